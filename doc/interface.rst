@@ -1,0 +1,339 @@
+Foulard-DMM interface specification
+===================================
+
+This document gives everything that is seen at the ports and at the APB
+registers of ``foulard_dmm``, fully enough to verify the block from. Record and
+beat formats and the arithmetic are in the specification (``doc/plan.rst``).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Edge of the block
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - -
+     - south
+     - Core clock, 1.111 ns
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - Core reset, active low
+   * - ``pclk``
+     - in
+     - 1
+     - -
+     - south
+     - APB clock, 10 ns, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - south
+     - APB reset, active low
+   * - ``vtx_valid``, ``vtx_ready``, ``vtx_data``
+     - in, out, in
+     - 1, 1, 128
+     - ``clk``
+     - west
+     - Vertex stream
+   * - ``tri_valid``, ``tri_ready``, ``tri_data``
+     - in, out, in
+     - 1, 1, 64
+     - ``clk``
+     - west
+     - Triangle stream
+   * - ``res_valid``, ``res_ready``, ``res_data``
+     - out, in, out
+     - 1, 1, 128
+     - ``clk``
+     - east
+     - Result stream
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - ``pclk``
+     - south
+     - APB control
+   * - ``apb_paddr``, ``apb_pwdata``
+     - in
+     - 12, 32
+     - ``pclk``
+     - south
+     - APB address (bytes) and write data
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - 32, 1, 1
+     - ``pclk``
+     - south
+     - APB read data and response
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1 each
+     - static
+     - south
+     - Test controls, 0 in functional use
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16 each
+     - ``clk`` (0 to 14), ``pclk`` (15)
+     - south
+     - Scan chains
+
+Every output is driven from a register, apart from ``scan_out`` in functional
+mode, which is low.
+
+Streams
+-------
+
+A beat transfers at a rising edge of ``clk`` at which ``valid`` and ``ready``
+are both high. A source holds ``valid`` and the data until the beat transfers.
+``vtx_ready`` and ``tri_ready`` are driven from registers and may be low in any
+cycle; the source must not wait for ``ready`` before raising ``valid``.
+``res_valid`` and ``res_data`` come from registers and stay unchanged while
+``res_valid`` is high and ``res_ready`` is low. Each port has a two-entry skid
+buffer, so ``ready`` high means that the beat is taken, whatever the block does
+in that cycle.
+
+The two input streams are independent. The vertices of cluster N+1 may arrive
+before, during or after the triangles of cluster N, and the order in which the
+block takes beats from the two streams is free. Within a stream, beats are taken
+in order.
+
+Back-pressure
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Low when
+   * - ``vtx_ready``
+     - Both vertex-store slots hold clusters that have not finished their shell
+       pass; or the replicas are in use by the triangle or shell pass and the
+       skid buffer is full; or ``CONTROL.enable`` is 0 and a header is next;
+       or in reset.
+   * - ``tri_ready``
+     - No triangle pass is running and the skid buffer holds a first beat; or
+       the face-normal pipeline is stalled by a full accumulator queue or slot
+       buffer; or in reset.
+   * - ``res_valid``
+     - No record is ready; or in reset.
+
+With ``res_ready`` low the block keeps order: the direction pass of cluster N+1
+does not start before end(N) has been sent, and the shell pass of N+1 does not
+start before every leaf of N has been read out.
+
+Framing
+~~~~~~~
+
+After a core reset or a flush, each input stream discards beats until a beat
+with its first-beat bit set.
+
+* Vertex stream: a header is followed by ``count`` vertex beats. A beat that is
+  due to be a header and is not one is discarded and sets
+  ``ERRORS.framing``. A vertex beat with the first-beat bit set is taken as a
+  vertex and sets the cluster's framing flag.
+* Triangle stream: beats from a first beat to a last beat form the cluster. A
+  beat after a last beat that is not a first beat is discarded and sets
+  ``ERRORS.framing``. A beat inside a cluster with the first-beat bit set is
+  taken as a triangle of that cluster and sets its framing flag. Triangles past
+  the 256th are discarded up to the last beat and set the overflow flag.
+* A cluster starts only when the cluster numbers of the two streams agree; the
+  stream that is behind loses whole clusters (specification, section "Cluster
+  matching").
+
+Results
+~~~~~~~
+
+For each cluster, in this order: ``count`` direction records in vertex order, 64
+leaf records in leaf order, and one end record. Records of different clusters
+never interleave. Formats are in the specification, section "Records on
+res_data".
+
+A triangle that names a vertex at or above the vertex count is skipped: it adds
+to no normal, no count and no leaf, and it sets the index-error flag. A vertex
+that no triangle names has a zero normal, a count of 0 and direction (+0, +0,
++0), and its shell points are its snapped position.
+
+Errors
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - End-record flag
+     - ``ERRORS`` bit
+   * - Vertex coordinate off the grid or not finite (clamped)
+     - off-grid
+     - 0
+   * - Origin not a whole number of steps, not finite, or out of range
+     - header error
+     - 1
+   * - Triangle index at or above the vertex count (triangle skipped)
+     - index error
+     - 2
+   * - Neighbourhood count saturated at 255
+     - count saturated
+     - 3
+   * - More than 256 triangles (rest dropped)
+     - triangle overflow
+     - 4
+   * - First-beat bit inside a cluster, or a discarded beat between clusters
+     - framing (inside a cluster only)
+     - 5
+   * - Bias or scale not finite (taken as zero)
+     - displacement
+     - 6
+   * - Shell point beyond the grid on some face (saturated)
+     - unbounded faces
+     - 7
+   * - Cluster dropped by cluster matching
+     - -
+     - 8
+
+Every end-record flag also sets its ``ERRORS`` bit when the end record is sent.
+
+APB
+---
+
+The slave follows the AMBA APB protocol (APB4 without ``PPROT`` and
+``PSTRB``). Accesses use ``apb_paddr[11:2]``; bits 1:0 are ignored. An address
+that is not in the table completes with ``apb_pslverr`` high, and a write to it
+changes nothing. Local registers answer with no wait state. Core registers
+cross to ``clk`` and back, so ``apb_pready`` is low for several ``pclk``
+cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Side
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - local
+     - 0x444D4D01
+     - Block identification
+   * - 0x004
+     - ``CONTROL``
+     - RW
+     - core
+     - 0x1
+     - bit 0 ``enable``; bit 1 ``flush`` (write-only, reads 0)
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - local
+     - 0x4 (core in reset)
+     - bit 0 ``busy``; bit 1 ``idle``; bit 2 ``core_in_reset``; bits 5:4
+       ``SHELL_LANES``
+   * - 0x00C
+     - ``ERRORS``
+     - W1C
+     - core
+     - 0x0
+     - bits 8:0 as in the table above
+   * - 0x010
+     - ``CLUSTERS``
+     - RO
+     - core
+     - 0x0
+     - End records sent, 32 bits, wrapping
+
+``enable`` at 0 stops the block from starting new clusters: no new header is
+taken and no new triangle pass starts. Clusters that have started run to their
+end record. ``flush`` written as 1 while ``enable`` is 0 and ``busy`` is 0
+makes both intakes discard their partial input and any vertex cluster loaded
+but not started, and then wait for a first beat. A flush written while
+``enable`` is 1 or ``busy`` is 1 is ignored.
+
+``busy`` is 1 while any cluster is between the start of its triangle pass and
+its end record. ``idle`` is 1 when ``busy`` is 0, no vertex cluster is loaded,
+and the stream skid buffers are empty. Both are synchronized into ``pclk`` one
+bit at a time, so a read may see a change one or two ``pclk`` cycles late, and
+the two bits may briefly both read 0. ``core_in_reset`` is 1 while the core
+reset, as seen in the ``pclk`` domain, is asserted.
+
+Outcomes where requests meet
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* APB write to ``CONTROL`` while a cluster runs: the new ``enable`` applies at
+  the next cluster start; the running cluster is not affected.
+* ``ERRORS`` write-one-to-clear in the same ``clk`` cycle as a new error on
+  that bit: the bit stays set (the new error wins). A read straight after a
+  clear returns the register with the cleared bits at 0 unless a new error set
+  them again.
+* Read of ``CLUSTERS`` while it counts: the value is the count at the ``clk``
+  edge at which the core takes the request. All 32 bits come from that edge.
+* Two accesses never overlap: APB issues one at a time, and the block holds
+  ``apb_pready`` low until the core has answered.
+
+Resets
+------
+
+Both resets are active low and may assert at any time. Both clocks must run
+while either reset is asserted. The minimum length of each reset is 60 ns
+(6 ``pclk`` cycles).
+
+Derivation. A reset is sampled by a two-flop synchronizer, so it reaches the
+logic two or three edges after it falls. One more edge passes it through the
+per-unit reset copies, and one more clocks every unit once with its gates forced
+open: five edges of the reset's own clock. For ``presetn`` that is 50 ns. For
+``rst_n`` the core needs 5 ``clk`` cycles (5.6 ns), but the crossing's ``pclk``
+end must also be held in reset: the core reset reaches the ``pclk`` domain
+through a synchronizer in two or three ``pclk`` edges and holds the crossing
+from the next edge, 40 ns. Both are rounded up by one ``pclk`` cycle to 60 ns.
+
+Core reset (``rst_n``) alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* At most four rising ``clk`` edges after ``rst_n`` falls, ``vtx_ready``,
+  ``tri_ready`` and ``res_valid`` are low, and they stay low until the core has
+  left reset. They change only on ``clk`` edges. Beats taken in the last edges
+  before ``ready`` fell are lost, as is all cluster state: the loaded slots, the
+  accumulator, the leaf-valid vector and the records not yet sent.
+* ``CONTROL``, ``ERRORS`` and ``CLUSTERS`` return to their reset values.
+* An APB access to a core register that is in flight when the core reset is
+  seen in ``pclk``, or that starts while it is seen, completes with
+  ``apb_pslverr`` and changes nothing. Local registers answer as usual.
+* After release, each input stream discards beats until a first beat, and
+  cluster matching brings the two streams to the same cluster. ``ready`` rises
+  only after the units have left reset. Core-register accesses that start
+  within four ``pclk`` cycles after ``rst_n`` rises may still see the core in
+  reset and complete with ``apb_pslverr``; software reads ``STATUS`` until
+  ``core_in_reset`` is 0.
+
+APB reset (``presetn``) alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``apb_pready`` is low while the APB slave is in reset, and an access in flight
+  is abandoned. The core's end of the crossing is held in reset too, so no
+  half-finished request is applied. A request that the core had already applied
+  stays applied.
+* The core keeps running: streams, clusters and the core registers are not
+  affected.
+* After release, ``apb_pready`` stays low until the slave has left reset (at
+  most five ``pclk`` cycles), so an access that starts in the first cycle after
+  release completes normally once it rises.
+
+Both resets together
+~~~~~~~~~~~~~~~~~~~~
+
+The block behaves as after both single resets: all state returns to reset
+values. The order of release is free.

@@ -1,0 +1,608 @@
+Foulard-DMM specification
+=========================
+
+Foulard-DMM rebuilds the per-vertex directions and the leaf bounds of one
+displacement-micromapped cluster of a skinned mesh. It takes skinned vertices
+and triangles on two input streams, forms an area-weighted normal for every
+vertex, normalizes it to FP16, places every vertex on an inner and an outer
+shell, and merges each triangle's prism box into the bounds of its leaf. The
+results leave on one output stream. The block is flat, runs at 900 MHz on
+ASAP7, and holds 14 SRAM macros.
+
+This document is the specification. It refines the Foulard-DMM architecture
+plan, and where the two differ it says why. Everything seen at the ports and at
+the APB registers is specified in the interface specification
+(``doc/interface.rst``).
+
+Units and data flow
+-------------------
+
+One cluster holds up to 128 vertices, 256 triangles and 64 leaves. It passes
+four phases in order. The next cluster's vertices load while the current one is
+in its direction phase, and the leaf readout of one cluster runs under the
+triangle and direction phases of the next.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Unit
+     - Work
+     - Cycles for a full cluster
+   * - V, vertex intake of cluster N+1
+     - ``dmm_intake``
+     - Snaps each FP32 coordinate outward onto the 21-bit grid and writes the
+       three vertex-store replicas in one cycle.
+     - 128 + header
+   * - T, triangle pass
+     - ``dmm_tri_intake``, ``dmm_fnorm``, ``dmm_accum``
+     - Writes the triangle store, reads the three positions, forms the cross
+       product and adds it into the three vertices.
+     - 256 + fill
+   * - D, direction pass
+     - ``dmm_dir``
+     - Normalizes each vertex sum to three FP16 components, sends a direction
+       record and writes the packed direction back in place.
+     - vertex count + fill
+   * - S, shell pass
+     - ``dmm_spass``, ``dmm_shell`` (``SHELL_LANES`` lanes), ``dmm_leaf``
+     - Places each (triangle, vertex) pair on both shells and merges each
+       triangle's prism box into its leaf.
+     - 3 x triangle count / ``SHELL_LANES`` + fill
+   * - L, leaf readout of N
+     - ``dmm_leaf``, ``dmm_result``
+     - Sends the 64 leaf records, clears each leaf, then sends the end record.
+     - 64 + 1
+
+``dmm_seq`` runs the phases, owns the two vertex-store slots and the per-slot
+counts and flags, holds the core-side registers, and drives every unit-level
+clock-gate enable. ``dmm_apb`` is the APB slave in the ``pclk`` domain.
+``dmm_cdc`` carries register accesses between the two clocks.
+
+Module list
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Instance in ``foulard_dmm``
+     - Function
+   * - ``dmm_pkg``
+     - (package)
+     - Sizes, record types, bank map.
+   * - ``dmm_intake``
+     - ``u_intake``
+     - Vertex stream skid buffer, header decode, grid snap, vertex-store write.
+   * - ``dmm_tri_intake``
+     - ``u_tri_intake``
+     - Triangle stream skid buffer, framing, triangle-store write, position
+       reads.
+   * - ``dmm_fnorm``
+     - ``u_fnorm``
+     - Edge vectors, 12-bit rounding, cross product, conversion.
+   * - ``dmm_accum``
+     - ``u_accum``
+     - Slot buffer, bank queues, four read-modify-write bank pipelines,
+       touched vector.
+   * - ``dmm_dir``
+     - ``u_dir``
+     - Normalization to FP16, direction records, packed write-back.
+   * - ``dmm_spass``
+     - ``u_spass``
+     - Shell-pass scheduling of the lanes and their memory reads.
+   * - ``dmm_shell``
+     - ``u_spass.u_lane_N``
+     - One shell lane: shell points, prism box, fold by leaf.
+   * - ``dmm_leaf``
+     - ``u_leaf``
+     - Leaf merge with forwarding, leaf-valid vector, leaf readout.
+   * - ``dmm_result``
+     - ``u_result``
+     - Record selection and the result skid buffer.
+   * - ``dmm_seq``
+     - ``u_seq``
+     - Phases, slots, end record, core-side registers, gate enables.
+   * - ``dmm_apb``
+     - ``u_apb``
+     - APB slave, local registers, access abort on core reset.
+   * - ``dmm_cdc``
+     - ``u_cdc``
+     - Toggle handshake for register accesses between ``pclk`` and ``clk``.
+   * - ``dmm_sram_256x128``
+     - ``u_vstore_a``, ``u_vstore_b``, ``u_vstore_c``
+     - Vertex-store replica with its read-data register bank.
+   * - ``dmm_sram_256x64``
+     - ``u_tstore``
+     - Triangle store.
+   * - ``dmm_rf_32x46``
+     - ``u_accmem_b0_lo`` ... ``u_accmem_b3_hi``
+     - Accumulator macros, two per bank.
+   * - ``dmm_rf_64x64``
+     - ``u_leafmem_min``, ``u_leafmem_max``
+     - Leaf partials, minimum and maximum corners.
+   * - ``dmm_icg``
+     - (in every unit)
+     - Clock gate wrapper around the kit's LVT ICG cell.
+   * - ``dmm_sync``
+     - (in ``dmm_cdc``, ``dmm_apb``, top)
+     - Two-flop level synchronizer.
+   * - ``dmm_rst_sync``
+     - ``u_rst_sync_core``, ``u_rst_sync_apb``
+     - Two-flop reset synchronizer with test bypass.
+
+Input formats
+-------------
+
+Bit 127 of ``vtx_data`` and bit 63 of ``tri_data`` are first-beat bits. Every
+cluster starts with a first beat on each stream. The first beats carry a 3-bit
+cluster number, and a cluster is processed only when the numbers on the two
+streams agree (see `Cluster matching`_).
+
+Vertex header beat (first beat of a cluster on ``vtx_data``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:0
+     - Grid origin x, FP32
+   * - 63:32
+     - Grid origin y, FP32
+   * - 95:64
+     - Grid origin z, FP32
+   * - 103:96
+     - Grid step exponent ``e``, signed: the step is 2^e
+   * - 110:104
+     - Vertex count minus one (1 to 128 vertices)
+   * - 123:111
+     - Reserved, ignored
+   * - 126:124
+     - Cluster number
+   * - 127
+     - First-beat bit, 1
+
+Vertex beat (the ``count`` beats after the header, vertex index 0 first):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:0, 63:32, 95:64
+     - Position x, y, z, FP32
+   * - 126:96
+     - Reserved, ignored
+   * - 127
+     - First-beat bit, 0
+
+Triangle beat (one beat per triangle, up to 256 per cluster):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 6:0, 13:7, 20:14
+     - Vertex indices i0, i1, i2
+   * - 36:21
+     - Shell bias ``b``, FP16, in grid steps
+   * - 52:37
+     - Shell scale ``s``, FP16, in grid steps
+   * - 58:53
+     - Leaf number (0 to 63)
+   * - 61:59
+     - Cluster number (read on the first beat only)
+   * - 62
+     - Last-beat bit: the last triangle of the cluster
+   * - 63
+     - First-beat bit: the first triangle of the cluster
+
+The bias and scale are in grid steps, so that the front end, which knows the
+step, scales them once per cluster and the block needs no conversion. A triangle
+with the first-beat and last-beat bits both set is a cluster of one triangle.
+
+Grid snap (intake)
+------------------
+
+Each FP32 coordinate ``c`` is placed on the cluster's grid as
+``g = c / 2^e - O``, where ``O = origin / 2^e``. The origin must be a whole
+number of steps. The intake computes it at the header as ``floor(origin / 2^e)``
+per axis, held as a signed 32-bit integer, and sets the header error flag when
+the origin is not a whole number of steps, is not finite, or does not fit.
+
+Each coordinate is stored as its lower grid corner ``G = floor(g)`` (21 bits,
+unsigned) and an inexact bit ``X = (g != G)``. The exact position lies in
+``[G, G + X]``, so the snap is outward. All of this is exact: ``floor(c / 2^e)``
+is a shift of the FP32 significand with the shifted-out bits giving ``X``, and
+subnormal inputs are taken at their value.
+
+A coordinate is off the grid when ``G < 0``, when ``G + X > 2^21 - 1``, or when
+``c`` is not finite. It is then clamped (to ``G = 0, X = 0`` below the grid or
+for a NaN, to ``G = 2^21 - 1, X = 0`` above it), and the cluster's off-grid flag
+is set.
+
+Vertex-store word (replicas A, B and C hold the same word; address
+``slot x 128 + index``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 20:0, 41:21, 62:42
+     - ``G`` for x, y, z
+   * - 63, 64, 65
+     - ``X`` for x, y, z
+   * - 66
+     - Vertex clamped (off the grid)
+   * - 127:67
+     - Zero
+
+Face normal (dmm_fnorm)
+-----------------------
+
+Positions enter in half steps, ``Q = 2G + X`` (22 bits), the centre of the
+snapped interval. For a triangle (v0, v1, v2) the edge vectors are
+``E1 = Q1 - Q0`` and ``E2 = Q2 - Q0`` (23-bit signed components).
+
+Each edge vector is rounded to 12 significant bits as a block: with ``L`` the
+bit length of the largest component magnitude, the shift is
+``k = max(0, L - 12)`` and each component becomes
+``m = sign(c) x floor((|c| + 2^(k-1)) / 2^k)`` for ``k > 0`` (round half away
+from zero), or ``m = c`` for ``k = 0``. Magnitudes are at most 4096.
+
+The cross product of the rounded vectors ``(m1, k1)`` and ``(m2, k2)`` is exact:
+``N = m1 x m2``, with exponent ``K = k1 + k2``, and its value is ``N x 2^K``
+in quarter steps squared. Each component is a difference of two products of
+magnitudes up to 4096, so ``|N| <= 2^25``. Six products are formed, pipelined.
+
+Conversion to the accumulator format: a component needs at most 27 bits signed.
+If every component fits in 26 bits signed, the addend is ``(N, K)``; otherwise
+every component is shifted right by one place (arithmetic shift, that is floor)
+and the exponent is ``K + 1``.
+
+Accumulator (dmm_accum)
+-----------------------
+
+Word format
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 25:0, 51:26, 77:52
+     - Mantissas ``Mx``, ``My``, ``Mz``, 26-bit two's complement
+   * - 83:78
+     - Shared exponent ``S`` (value = mantissa x 2^S)
+   * - 91:84
+     - Neighbourhood count, saturating at 255
+
+The low macro of a bank holds bits 45:0, the high macro bits 91:46. A 128-bit
+touched vector replaces clearing: it is cleared when a triangle pass starts,
+and a word whose bit is clear reads as zero (mantissas, exponent and count).
+
+Bank map
+~~~~~~~~
+
+Vertex ``i`` lives in bank ``i[1:0] ^ i[3:2] ^ i[5:4] ^ {0, i[6]}`` at word
+``i[6:2]``. The map is one-to-one, and strips of 4, 8 or 16 vertices spread
+over all four banks.
+
+Add
+~~~
+
+An update adds ``(A, Sa)`` into ``(B, Sb)``: the result exponent is
+``max(Sa, Sb)``, the operand with the smaller exponent is shifted right
+(arithmetic, floor) by the difference (a shift of 26 or more leaves 0 or -1),
+the three mantissas are added, and when any sum does not fit in 26 bits signed
+all three are shifted right by one place (floor) and the exponent grows by one.
+The count grows by one, saturating at 255; a saturation sets the cluster's
+count-saturated flag. The exponent cannot pass 63: a conversion gives at most
+23 and 256 additions at most 9 more.
+
+A triangle adds its addend into each of its three vertices. A triangle that
+names one vertex twice adds into it twice.
+
+Pipeline and hazards
+~~~~~~~~~~~~~~~~~~~~
+
+A triangle's addend enters an 8-entry slot buffer, and each of its three
+updates enters the queue of its bank (three enqueue ports, one dequeue a cycle
+per bank, 8 entries). The face-normal pipeline stalls only when a queue or the
+slot buffer is full. A slot is freed when its third update has been applied.
+
+Each bank runs read-modify-write: the read address is presented in cycle k, the
+macro's read data is valid in cycle k+1, and in k+1 the operand is selected,
+aligned and added, and the sum is registered. The registered sum is written to
+both macros of the bank in cycle k+2. A read sampled at the edge of a write
+returns the old word, so the operand is forwarded from the bank's previous sum
+(update k-1) or the one before (update k-2) when the word matches, the newer
+first. The match flags are computed and registered a cycle early. The loop from
+the sum register through select, align, add and renormalize back to the sum
+register is one cycle, local to one bank, so consecutive updates of one vertex
+never stall.
+
+The triangle pass ends when the triangle intake has sent its last triangle and
+the slot buffer, every queue and every bank pipeline are empty.
+
+Direction (dmm_dir)
+-------------------
+
+The direction pass reads each vertex ``i < count`` in order, one a cycle, from
+both macros of its bank, and computes three FP16 components of ``M / |M|``. The
+exponent ``S`` does not enter. The steps are exact integer operations:
+
+1. ``a = |M|`` per component (26-bit unsigned), with the signs kept. If all
+   three are zero the vertex has a zero normal: the components are +0 and the
+   zero-normal flag is set.
+2. ``L`` is the index of the leading one of ``max(a)``. Each component is
+   aligned and cut to 16 bits: ``b = floor(a x 2^(25 - L) / 2^10)``. The
+   largest ``b`` lies in [2^15, 2^16].
+3. ``P = bx^2 + by^2 + bz^2`` (at most 34 bits).
+4. ``T = P`` when ``P < 2^32``, with ``j = 15``; otherwise ``T = floor(P / 4)``,
+   with ``j = 16``. ``T`` lies in [2^30, 2^32) and stands for ``T / 2^30`` in
+   [1, 4).
+5. Table: ``n = floor(T / 2^24)`` (64 to 255) and
+   ``Y0 = round(2^16 / sqrt((n + 0.5) / 64))`` (ties away from zero, 17 bits).
+6. One Newton step: ``Q = floor(floor(T / 2^14) x Y0^2 / 2^32)``,
+   ``D = 3 x 2^16 - Q``, ``Y1 = floor(Y0 x D / 2^17)``.
+7. Each component: ``Z = b x Y1``, and its value is ``Z / 2^(16 + j)``. It is
+   rounded to FP16 with round to nearest, ties to even, subnormals included,
+   and a result above 1.0 becomes 1.0. The sign is the mantissa's sign; a zero
+   component is +0.
+
+Packed direction, written to both macros of the vertex's bank after the pass:
+bit 45 is 1, bits 44:0 hold the three components as sign, 4-bit exponent and
+10-bit fraction (x in 14:0, y in 29:15, z in 44:30). Every component is at most
+1.0, so its FP16 exponent fits in 4 bits and the packing is lossless.
+
+Shell lanes (dmm_shell)
+-----------------------
+
+For each triangle and each of its vertices, with ``d`` the FP16 direction that
+the block emitted for that vertex, ``G`` and ``X`` the snapped position, and
+``h`` taken as ``b`` and as ``b + s`` (exact, not rounded), per axis:
+
+* ``lo = G + floor(min(b x d, (b + s) x d))``
+* ``hi = G + X + ceil(max(b x d, (b + s) x d))``
+
+The products and the sum ``b + s`` are exact. The triangle's prism box is the
+minimum of ``lo`` and the maximum of ``hi`` over its three vertices. Any value
+below 0 is raised to 0 and sets the unbounded flag of that axis's low face; any
+value above 2^21 - 1 is lowered to 2^21 - 1 and sets the flag of the high face.
+A bias or scale that is not finite is taken as zero and sets the cluster's
+displacement flag; the triangle intake replaces it with zero before it is
+stored.
+
+Every displaced point ``sum(w_i (p_i + h d_i))`` with barycentric weights
+``w_i``, ``h`` in ``[b, b + s]`` and ``p_i`` the exact position, is a convex
+combination of the six shell points, so it lies inside the prism box unless a
+face was flagged.
+
+Each lane takes one (triangle, vertex) pair a cycle, folds the three pairs of a
+triangle into its box, and folds consecutive boxes of one leaf in a register. It
+sends a box to ``dmm_leaf`` when the leaf changes and after its last triangle.
+Lane ``k`` of ``n`` takes the contiguous run of triangles
+``[k x ceil(t / n), (k + 1) x ceil(t / n))`` for a cluster of ``t`` triangles,
+reads vertex-store replica ``k`` (A, B, C), and reads the low (lane 0) or high
+(lane 1) accumulator macro of the vertex's bank. A third lane reads whichever
+macro of the bank the other two leave free, and waits when both are busy with
+that bank. The triangle store is single-port: lane ``k`` reads it in cycles
+``k`` mod 3 of a three-cycle schedule. Triangles with an index error are skipped.
+
+Leaf partials (dmm_leaf)
+------------------------
+
+The minimum macro holds the minimum corner (x in 20:0, y in 41:21, z in 62:42)
+and, in bit 63, the leaf's unbounded flag. The maximum macro holds the maximum
+corner in the same layout. A 64-bit leaf-valid vector is cleared by core reset
+and by readout; a leaf whose bit is clear reads as the empty box (minimum
+``2^21 - 1`` on every axis, maximum 0, flag 0), which is the identity of the
+merge.
+
+Boxes from the lanes are merged by read-modify-write, one a cycle, with the
+same one-cycle forwarding as the accumulator, since a read sampled at the edge
+of the previous write returns the old word. The merge takes the minimum of the
+minimum corners, the maximum of the maximum corners and the OR of the flags.
+
+The readout sends the 64 leaves in order and clears each leaf-valid bit. The
+shell pass of the next cluster does not start before the readout has cleared
+every leaf.
+
+Records on res_data
+-------------------
+
+The record type is in bits 127:126. Per cluster the block sends one direction
+record per vertex (``count`` records, vertex index order), then 64 leaf records
+(leaf order), then one end record.
+
+Direction record (type 0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:0, 31:16, 47:32
+     - Direction x, y, z, FP16
+   * - 106:48
+     - Zero
+   * - 107
+     - Zero-normal flag
+   * - 115:108
+     - Neighbourhood count
+   * - 122:116
+     - Vertex index
+   * - 125:123
+     - Cluster number
+
+Leaf record (type 1, or type 2 when the leaf's unbounded flag is set):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 20:0, 41:21, 62:42
+     - Minimum corner x, y, z
+   * - 83:63, 104:84, 125:105
+     - Maximum corner x, y, z
+
+An empty leaf is sent as the empty box. The leaf number is the record's place
+in the cluster.
+
+End record (type 3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 92:0
+     - Zero
+   * - 93
+     - Displacement flag: a bias or scale was not finite
+   * - 94
+     - Framing flag: a vertex beat of this cluster had its first-beat bit set
+   * - 95
+     - Triangle overflow: more than 256 triangles, the rest dropped
+   * - 96
+     - Count saturated: a neighbourhood count reached 255 and stopped
+   * - 97
+     - Index error: a triangle named a vertex at or above the count, and was
+       skipped
+   * - 98
+     - Header error (see `Grid snap (intake)`_)
+   * - 99
+     - Off-grid: a vertex coordinate was clamped
+   * - 105:100
+     - Unbounded faces: x low, x high, y low, y high, z low, z high
+   * - 114:106
+     - Triangle count (triangles taken, 1 to 256)
+   * - 122:115
+     - Vertex count (1 to 128)
+   * - 125:123
+     - Cluster number
+
+Phases and sequencing
+---------------------
+
+``dmm_seq`` starts each phase when its memories are free:
+
+* T(N) starts when slot N is loaded, the first triangle beat of N is at the
+  triangle intake and the cluster numbers agree, S(N-1) has finished, and
+  ``CONTROL.enable`` is 1.
+* D(N) starts when T(N) has ended and end(N-1) has been sent.
+* S(N) starts when D(N) has ended, L(N-1) has cleared every leaf, and V(N+1)
+  is not part-way through.
+* L(N) starts when S(N) has ended. At that point the slot's cluster number,
+  counts and flags are copied into the end-record register, so that a later
+  header in the same slot cannot change them.
+
+The intake writes the vertex store in any cycle in which neither the triangle
+pass nor the shell pass reads it: in the drain of T(N) after its last read, in
+D(N), and between clusters. Once V(N+1) has written its first vertex, S(N) waits
+for it to finish.
+
+Cluster period
+~~~~~~~~~~~~~~
+
+For back-to-back clusters with the source and sink always ready, the period is
+``T + max(D(N), V(N+1)) + S``. For full clusters at ``SHELL_LANES`` = 2 this is
+about 268 + 140 + 396 = 804 cycles; with one lane about 1,188 and with three
+about 676. The bench measures it as ``cluster_cycles`` (see the bench section of
+the interface specification).
+
+Cluster matching
+~~~~~~~~~~~~~~~~
+
+When a loaded vertex cluster with number ``nv`` meets a triangle cluster with
+number ``nt`` and the two differ, the cluster that is behind is dropped whole:
+with ``d = (nt - nv) mod 8``, a ``d`` of 1 to 4 drops the vertex cluster (its
+slot is freed and the intake loads the next one), and a ``d`` of 5 to 7 drops
+the triangle cluster (its beats are discarded through its last beat). Each drop
+sets ``ERRORS.cluster_dropped``. After a core reset both streams resume on the
+same cluster this way.
+
+Memories and port schedule
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Count
+     - T(N)
+     - D(N)
+     - S(N)
+     - L(N-1)
+   * - Vertex store replica 256x128 single port, two slots
+     - 3
+     - read v0 (A), v1 (B), v2 (C)
+     - intake of N+1 writes all three
+     - lane k reads replica k
+     - -
+   * - Triangle store 256x64 single port
+     - 1
+     - one write a cycle
+     - idle
+     - lanes read in turn
+     - -
+   * - Accumulator 32x46 1R1W
+     - 8
+     - read-modify-write
+     - read sum, write packed direction
+     - lane direction reads
+     - -
+   * - Leaf partials 64x64 1R1W
+     - 2
+     - -
+     - -
+     - merge
+     - readout and clear
+
+The directions are kept in the accumulator words and not in the vertex store,
+because the three single-port replicas have no port-cycles to spare for the
+direction writes: at two lanes they have 2,400 port-cycles per cluster, and
+intake, the triangle pass and the shell pass already need 1,920 of them, with
+the direction pass's 384 more leaving the intake no window. Vertex-store read
+data is registered at each replica's pins (read latency two cycles), and the
+register drives every consumer.
+
+Clocks, resets and gating
+-------------------------
+
+``clk`` (1.111 ns) runs the core and ``pclk`` (10 ns) the APB slave. The two
+are asynchronous. Register accesses cross by a toggle handshake with held data
+(see the interface specification).
+
+Each reset enters through a two-flop synchronizer in its own domain
+(``dmm_rst_sync``), whose flops are plain scan flops, so that both the assertion
+and the release of the reset reach the logic on a clock edge. In ``test_mode``
+the synchronizer is bypassed. The synchronized core reset goes first to the
+stream-port handshake registers and, one edge later, through a registered copy
+per unit to the units. On release the order is reversed. Every reset copy also
+forces its unit's clock-gate enables open. Each reset is also synchronized into
+the other domain, and both ends of the register crossing are held in reset
+while either domain is.
+
+Clock gating uses ``dmm_icg``, which wraps the kit's LVT ICG cell. Every
+register bank in a unit sits behind one gate whose enable combines the
+sequencer's phase flag for the unit, the stage's valid and the unit's reset.
+Gates are not cascaded, so every register has a gate depth of one. The
+boundary data and handshake registers of a stream share one gate. In idle only
+the sequencer, the stream handshakes, the synchronizers and the APB register
+file are clocked.
+
+Scan
+----
+
+Flops are swapped to the kit's scan flops after the floorplan and stitched by
+location after global placement. Chains 0 to 14 are on ``clk`` and chain 15 is
+on ``pclk``. No chain ends on a synchronizer's first stage. In the ``shift``
+mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at 10 ns. The scan
+ports stand in the RTL, with the outputs tied low until stitching.
