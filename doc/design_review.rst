@@ -1,0 +1,180 @@
+Foulard-DMM design review
+=========================
+
+The architecture plan was reviewed before design work, by readers of the
+requirements and the plan alone. Each finding below gives the failing case, its
+severity, the fix taken into the specification (or the reason for none), and
+the test or run that covers it. A finding counts as closed only when the named
+test or run has passed, and the status column says where that stands.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R1
+     - Bank by index mod 4: a torus of 16 rings of 8 vertices sent strip by
+       strip puts 48 updates on each of two banks per 32 triangles, and the
+       triangle pass runs at 2/3 rate (period 928 at two lanes).
+     - serious
+     - Bank ``i[1:0] ^ i[3:2] ^ i[5:4] ^ {0, i[6]}``, word ``i[6:2]``.
+     - Bench cases: torus in strip order and ring order, grid strides 4 and
+       16; ``cluster_cycles`` within the goal.
+     - open
+   * - R2
+     - Leaf merge without forwarding loses a box when two lanes deliver boxes
+       of one leaf in consecutive cycles.
+     - serious
+     - One-cycle forwarding in ``dmm_leaf``, compare registered a cycle early;
+       lanes fold consecutive boxes of one leaf.
+     - Leaf-face cluster at 1, 2 and 3 lanes in the ``dmm_spass`` and
+       ``dmm_leaf`` unit bench, and in the top bench.
+     - open
+   * - R3
+     - A vertex at the grid edge with outward displacement has its outer shell
+       point beyond the 21-bit grid; clamping hides it.
+     - serious
+     - Saturate to the grid edge and set the face's unbounded flag in the end
+       record, leaf record type 2, and ``ERRORS``.
+     - Grid-face cases: flags set, containment on every face not flagged.
+     - open
+   * - R4
+     - Synchronous reset behind a closed gate leaves queue state random.
+     - serious
+     - Every reset copy forces its unit's gate enables open; the minimum reset
+       length covers the reset pipeline and one gated edge.
+     - Gate simulation from random starts and all ones (sign-off ``gatesim``),
+       then a full cluster against the model.
+     - open
+   * - R5
+     - Toggle handshake with one domain reset alone applies a phantom write, or
+       a write after APB saw OKAY.
+     - serious
+     - Each reset synchronized into the other domain; both crossing ends held
+       in reset while either is; an access in flight ends with
+       ``apb_pslverr``.
+     - ``dmm_cdc`` unit bench and the top bench's reset runs: each reset alone
+       in every cycle of a write and a read handshake.
+     - open
+   * - R6
+     - Core reset alone in mid-traffic: ports keep taking beats while the
+       logic behind them is in reset, and intake misframes.
+     - serious
+     - Port handshake registers drop first on the synchronized reset;
+       first-beat bits; discard until a first beat.
+     - Top bench: ``rst_n`` alone in each phase with source and sink running.
+     - open
+   * - R7
+     - 28-bit fixed-point sums cannot hold both a full-span fan and small
+       triangles.
+     - serious
+     - Block floating point: three 26-bit mantissas, 6-bit shared exponent.
+     - Precision cases (full-span fan, 2^9-step triangles, mix); error
+       bounds; loop slack at placement.
+     - open
+   * - R8
+     - IR with one feed point per bump exceeds 2.5% with the locked macro
+       powers.
+     - serious
+     - Feed every M9 strap under each bump's pad; spread the accumulator
+       macros.
+     - ``signoff run --only power,ir`` with the planned sources.
+     - open
+   * - R9
+     - Core sized before scan and taps lands at 57 to 58%.
+     - serious
+     - Size the core from the placed netlist with scan flops and taps.
+     - The utilization script on the globally placed database.
+     - open
+   * - R10
+     - Port registers at unequal gate depth fall outside the port-skew window.
+     - serious
+     - One gate level everywhere; a stream's boundary registers share a gate.
+     - Sign-off ``clocks`` item after the tree; port-register arrival report.
+     - open
+   * - R11
+     - Intake errors of cluster N+1 show in end(N).
+     - minor
+     - Flags and counts kept per slot.
+     - Clean cluster followed by one with an off-grid vertex.
+     - open
+   * - R12
+     - Intake has no window in S(N); the plan's period figures were off.
+     - minor
+     - Intake only in the drain of T(N), in D(N) and between clusters;
+       period ``T + max(D(N), V(N+1)) + S``.
+     - Alternating 32-vertex and full clusters: measured periods match the
+       formula.
+     - open
+   * - R13
+     - Containment along the exact directions fails correct boxes.
+     - minor
+     - Containment along the FP16 directions that the block emits.
+     - The bench's containment check.
+     - open
+
+Second review of the plan
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - C1
+     - After a core reset in S(N) the vertex intake resumes at N+3 and the
+       triangle intake at N+2, and every later cluster pairs vertices with the
+       wrong triangles.
+     - serious
+     - A 3-bit cluster number in both first beats; the stream that is behind
+       loses whole clusters until the numbers agree.
+     - Top bench: reset with the streams at different clusters; mismatched
+       numbers without reset.
+     - open
+   * - C2
+     - The header of N+2 shares N's slot and overwrites the counts and flags
+       that end(N) still needs.
+     - serious
+     - The slot's cluster number, counts and flags are copied into an
+       end-record register when S(N) ends.
+     - Top bench: a one-triangle cluster N+1 between flagged clusters, and
+       ``res_ready`` held low through T(N+1).
+     - open
+   * - C3
+     - Leaf partials keep the boxes of a cluster aborted by reset, and start
+       with random contents.
+     - serious
+     - A 64-bit leaf-valid vector, cleared by reset and by readout.
+     - Top bench: reset in S(N), then a cluster with empty leaves; gate
+       simulation from random starts.
+     - open
+   * - C4
+     - Asynchronous clock groups cancel the maximum-delay bounds on the
+       crossings.
+     - serious
+     - No clock groups; each crossing has ``set_max_delay
+       -ignore_clock_latency`` and ``set_false_path -hold``.
+     - Sign-off ``constrained`` and ``exceptions`` in both modes.
+     - open
+   * - C5
+     - The asynchronous reset edge reaches ``vtx_ready``, ``tri_ready`` and
+       ``res_valid`` between clock edges.
+     - serious
+     - Reset assertion synchronized too (plain-flop synchronizer); the port
+       registers drop first, the units follow an edge later, and release in
+       the opposite order.
+     - Top bench reset runs: port outputs change only on ``clk`` edges.
+     - open
