@@ -1,0 +1,94 @@
+module dmm_accum_slots
+  import dmm_pkg::*;
+(
+  input  logic                                         clk,
+  input  logic                                         rst,
+  input  logic                                         test_mode,
+  input  logic                                         write,
+  input  logic [ACC_WORD-ACC_COUNT-1:0]                write_addend,
+  output logic                                         available,
+  output logic [2:0]                                   write_slot,
+  output logic                                         empty,
+  input  logic [ACC_BANKS-1:0]                         release_valid,
+  input  logic [ACC_BANKS-1:0][2:0]                    release_slot,
+  output logic [ACC_BANKS-1:0][ACC_WORD-ACC_COUNT-1:0] read_addend
+);
+
+  logic [7:0][ACC_WORD-ACC_COUNT-1:0] addend;
+  logic [7:0][1:0]                     pending;
+  logic [7:0]                          free;
+
+  for (genvar s = 0; s < 8; s++) begin : g_free
+    assign free[s] = pending[s] == 2'd0;
+  end
+
+  assign available = |free;
+  assign empty = &free;
+
+  // lowest free slot
+  always_comb begin
+    write_slot = '0;
+    for (int s = 7; s >= 0; s--) begin
+      if (free[s]) begin
+        write_slot = 3'(s);
+      end
+    end
+  end
+
+  // addend store, one gate a slot
+  for (genvar s = 0; s < 8; s++) begin : g_slot
+    logic                          gated_clk;
+    logic [ACC_WORD-ACC_COUNT-1:0] stored;
+
+    dmm_icg u_icg (
+      .clk(clk),
+      .enable(rst | (write & (write_slot == 3'(s)))),
+      .test_enable(test_mode),
+      .gated_clk(gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      stored <= write_addend;
+    end
+
+    assign addend[s] = stored;
+  end
+
+  for (genvar b = 0; b < ACC_BANKS; b++) begin : g_read
+    assign read_addend[b] = addend[release_slot[b]];
+  end
+
+  // updates still queued per slot
+  logic [7:0][2:0] released;
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      released[s] = '0;
+      for (int b = 0; b < ACC_BANKS; b++) begin
+        released[s] = released[s] + 3'(release_valid[b] && release_slot[b] == 3'(s));
+      end
+    end
+  end
+
+  logic state_clk;
+
+  dmm_icg u_state_icg (
+    .clk(clk),
+    .enable(rst | write | (|release_valid)),
+    .test_enable(test_mode),
+    .gated_clk(state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
+    for (int s = 0; s < 8; s++) begin
+      if (rst) begin
+        pending[s] <= '0;
+      end else if (write && write_slot == 3'(s)) begin
+        pending[s] <= 2'd3;
+      end else begin
+        pending[s] <= pending[s] - released[s][1:0];
+      end
+    end
+  end
+
+endmodule
