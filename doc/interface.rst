@@ -90,8 +90,8 @@ Ports
      - south
      - Scan chains
 
-Every output is driven from a register, apart from ``scan_out`` in functional
-mode, which is low.
+Every output is driven from a register. ``scan_out`` carries the last flop of
+its chain; in functional mode its value has no meaning.
 
 Streams
 -------
@@ -119,10 +119,9 @@ Back-pressure
    * - Port
      - Low when
    * - ``vtx_ready``
-     - Both vertex-store slots hold clusters that have not finished their shell
-       pass; or the replicas are in use by the triangle or shell pass and the
-       skid buffer is full; or ``CONTROL.enable`` is 0 and a header is next;
-       or in reset.
+     - A header is next and no slot is free, or ``CONTROL.enable`` is 0; or
+       the replicas are in use by the triangle or shell pass and the skid
+       buffer is full; or in reset.
    * - ``tri_ready``
      - No triangle pass is running and the skid buffer holds a first beat; or
        the face-normal pipeline is stalled by a full accumulator queue or slot
@@ -138,7 +137,7 @@ Framing
 ~~~~~~~
 
 After a core reset or a flush, each input stream discards beats until a beat
-with its first-beat bit set.
+with its first-beat bit set. These discards set no flag.
 
 * Vertex stream: a header is followed by ``count`` vertex beats. A beat that is
   due to be a header and is not one is discarded and sets
@@ -240,7 +239,7 @@ cycles.
      - ``STATUS``
      - RO
      - local
-     - 0x4 (core in reset)
+     - 0x4 + (``SHELL_LANES`` << 4) while the core is in reset
      - bit 0 ``busy``; bit 1 ``idle``; bit 2 ``core_in_reset``; bits 5:4
        ``SHELL_LANES``
    * - 0x00C
@@ -257,14 +256,18 @@ cycles.
      - End records sent, 32 bits, wrapping
 
 ``enable`` at 0 stops the block from starting new clusters: no new header is
-taken and no new triangle pass starts. Clusters that have started run to their
-end record. ``flush`` written as 1 while ``enable`` is 0 and ``busy`` is 0
-makes both intakes discard their partial input and any vertex cluster loaded
-but not started, and then wait for a first beat. A flush written while
-``enable`` is 1 or ``busy`` is 1 is ignored.
+taken, no cluster matching is done and no new triangle pass starts. Clusters
+that have started run to their end record. ``flush`` written as 1 acts when,
+after the write, ``enable`` is 0 and ``busy`` is 0: both intakes discard their
+partial input and any vertex cluster loaded but not started, and then wait for
+a first beat. Otherwise the flush is ignored. A write of 0x3 therefore sets
+``enable`` and ignores the flush.
+
+Writes to ``ID``, ``STATUS`` and ``CLUSTERS`` complete without error and change
+nothing. Reserved bits read as 0 and ignore writes.
 
 ``busy`` is 1 while any cluster is between the start of its triangle pass and
-its end record. ``idle`` is 1 when ``busy`` is 0, no vertex cluster is loaded,
+the transfer of its end record on the result port. ``idle`` is 1 when ``busy`` is 0, no vertex cluster is loaded,
 and the stream skid buffers are empty. Both are synchronized into ``pclk`` one
 bit at a time, so a read may see a change one or two ``pclk`` cycles late, and
 the two bits may briefly both read 0. ``core_in_reset`` is 1 while the core
@@ -279,8 +282,16 @@ Outcomes where requests meet
   that bit: the bit stays set (the new error wins). A read straight after a
   clear returns the register with the cleared bits at 0 unless a new error set
   them again.
-* Read of ``CLUSTERS`` while it counts: the value is the count at the ``clk``
-  edge at which the core takes the request. All 32 bits come from that edge.
+* Read of ``CLUSTERS`` or ``ERRORS`` while it changes: the value is the
+  register's value at the ``clk`` edge at which the core takes the request,
+  before any update at that edge. All 32 bits come from that edge.
+* An acknowledge and the core reset seen at the same ``pclk`` edge: the access
+  may end with OKAY or with ``apb_pslverr``. Either way the core reset then
+  clears any effect of it.
+* The two input streams: the source must be able to send all vertices of
+  cluster N+1 while no triangle of N+1 is taken, and the two streams must stay
+  within three clusters of each other, or cluster matching may drop the wrong
+  one.
 * Two accesses never overlap: APB issues one at a time, and the block holds
   ``apb_pready`` low until the core has answered.
 
@@ -305,7 +316,8 @@ Core reset (``rst_n``) alone
 
 * At most four rising ``clk`` edges after ``rst_n`` falls, ``vtx_ready``,
   ``tri_ready`` and ``res_valid`` are low, and they stay low until the core has
-  left reset. They change only on ``clk`` edges. Beats taken in the last edges
+  left reset. They change only on ``clk`` edges. ``res_valid`` may fall while
+  ``res_ready`` is low, and the record it held is lost. Beats taken in the last edges
   before ``ready`` fell are lost, as is all cluster state: the loaded slots, the
   accumulator, the leaf-valid vector and the records not yet sent.
 * ``CONTROL``, ``ERRORS`` and ``CLUSTERS`` return to their reset values.
@@ -314,7 +326,7 @@ Core reset (``rst_n``) alone
   ``apb_pslverr`` and changes nothing. Local registers answer as usual.
 * After release, each input stream discards beats until a first beat, and
   cluster matching brings the two streams to the same cluster. ``ready`` rises
-  only after the units have left reset. Core-register accesses that start
+  no earlier than the edge after the units have left reset. Core-register accesses that start
   within four ``pclk`` cycles after ``rst_n`` rises may still see the core in
   reset and complete with ``apb_pslverr``; software reads ``STATUS`` until
   ``core_in_reset`` is 0.
@@ -337,3 +349,14 @@ Both resets together
 
 The block behaves as after both single resets: all state returns to reset
 values. The order of release is free.
+
+Bench figures
+-------------
+
+The workload run of the top-level bench streams full clusters (128 vertices,
+256 triangles) back to back with the source and the sink always ready, and
+prints ``FIGURE cluster_cycles N``: the cycles between consecutive end records
+in the steady state (the median over the clusters after the first two). It also
+prints ``FIGURE shell_lanes N``, read from ``STATUS``. It then leaves the block
+idle for a stretch and prints the times in ns that bound the full-load window
+and the idle window, from which the power figures are taken.

@@ -20,7 +20,7 @@ Units and data flow
 One cluster holds up to 128 vertices, 256 triangles and 64 leaves. It passes
 four phases in order. The next cluster's vertices load while the current one is
 in its direction phase, and the leaf readout of one cluster runs under the
-triangle and direction phases of the next.
+triangle pass of the next.
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +48,7 @@ triangle and direction phases of the next.
      - ``dmm_spass``, ``dmm_shell`` (``SHELL_LANES`` lanes), ``dmm_leaf``
      - Places each (triangle, vertex) pair on both shells and merges each
        triangle's prism box into its leaf.
-     - 3 x triangle count / ``SHELL_LANES`` + fill
+     - 3 x ceil(triangle count / ``SHELL_LANES``) + fill
    * - L, leaf readout of N
      - ``dmm_leaf``, ``dmm_result``
      - Sends the 64 leaf records, clears each leaf, then sends the end record.
@@ -259,9 +259,14 @@ in quarter steps squared. Each component is a difference of two products of
 magnitudes up to 4096, so ``|N| <= 2^25``. Six products are formed, pipelined.
 
 Conversion to the accumulator format: a component needs at most 27 bits signed.
-If every component fits in 26 bits signed, the addend is ``(N, K)``; otherwise
-every component is shifted right by one place (arithmetic shift, that is floor)
-and the exponent is ``K + 1``.
+If some component does not fit in 26 bits signed, every component is shifted
+right by one place (arithmetic shift, that is floor) and the exponent is
+``K + 1``. Otherwise the addend is normalized to the left: with ``B`` the bit
+length of the largest component magnitude, every component is shifted left by
+``z = min(K, 25 - B)`` places and the exponent is ``K - z``. The left shift is
+exact. A zero addend gets exponent 0. Without it, a degenerate or nearly
+collinear triangle, whose cross product is zero or tiny at a large exponent,
+would force the vertex sum to that exponent and shift its small terms away.
 
 Accumulator (dmm_accum)
 -----------------------
@@ -300,9 +305,13 @@ An update adds ``(A, Sa)`` into ``(B, Sb)``: the result exponent is
 (arithmetic, floor) by the difference (a shift of 26 or more leaves 0 or -1),
 the three mantissas are added, and when any sum does not fit in 26 bits signed
 all three are shifted right by one place (floor) and the exponent grows by one.
-The count grows by one, saturating at 255; a saturation sets the cluster's
-count-saturated flag. The exponent cannot pass 63: a conversion gives at most
-23 and 256 additions at most 9 more.
+The count grows by one, saturating at 255; the first update that would take it
+past 255 sets the cluster's count-saturated flag. The exponent cannot pass 63:
+a conversion gives at most 23 and 256 additions at most 9 more.
+
+Because the alignment rounds down, the result depends on the order of the adds.
+Updates to one vertex are applied in triangle order, and the three updates of
+one triangle in index order 0, 1, 2.
 
 A triangle adds its addend into each of its three vertices. A triangle that
 names one vertex twice adds into it twice.
@@ -347,12 +356,13 @@ exponent ``S`` does not enter. The steps are exact integer operations:
    with ``j = 16``. ``T`` lies in [2^30, 2^32) and stands for ``T / 2^30`` in
    [1, 4).
 5. Table: ``n = floor(T / 2^24)`` (64 to 255) and
-   ``Y0 = round(2^16 / sqrt((n + 0.5) / 64))`` (ties away from zero, 17 bits).
+   ``Y0 = round(2^16 / sqrt((n + 0.5) / 64))`` (ties away from zero, 16 bits).
 6. One Newton step: ``Q = floor(floor(T / 2^14) x Y0^2 / 2^32)``,
    ``D = 3 x 2^16 - Q``, ``Y1 = floor(Y0 x D / 2^17)``.
 7. Each component: ``Z = b x Y1``, and its value is ``Z / 2^(16 + j)``. It is
-   rounded to FP16 with round to nearest, ties to even, subnormals included,
-   and a result above 1.0 becomes 1.0. The sign is the mantissa's sign; a zero
+   rounded to FP16 with round to nearest, ties to even, subnormals included.
+   ``Y1`` is at most about 1.3e-5 above the exact reciprocal square root, so
+   no component rounds above 1.0 and no clamp is needed. The sign is the mantissa's sign; a zero
    component is +0.
 
 Packed direction, written to both macros of the vertex's bank after the pass:
@@ -381,7 +391,9 @@ stored.
 Every displaced point ``sum(w_i (p_i + h d_i))`` with barycentric weights
 ``w_i``, ``h`` in ``[b, b + s]`` and ``p_i`` the exact position, is a convex
 combination of the six shell points, so it lies inside the prism box unless a
-face was flagged.
+face was flagged, a vertex was clamped (off-grid flag) or the header was in
+error. A flagged face always reads as the grid edge (0 or 2^21 - 1), so a
+checker skips exactly the sides that sit on the grid edge of a flagged leaf.
 
 Each lane takes one (triangle, vertex) pair a cycle, folds the three pairs of a
 triangle into its box, and folds consecutive boxes of one leaf in a register. It
@@ -405,8 +417,8 @@ and by readout; a leaf whose bit is clear reads as the empty box (minimum
 merge.
 
 Boxes from the lanes are merged by read-modify-write, one a cycle, with the
-same one-cycle forwarding as the accumulator, since a read sampled at the edge
-of the previous write returns the old word. The merge takes the minimum of the
+same forwarding as the accumulator from the previous merge and the one before,
+since a read sampled at the edge of the previous write returns the old word. The merge takes the minimum of the
 minimum corners, the maximum of the maximum corners and the OR of the flags.
 
 The readout sends the 64 leaves in order and clears each leaf-valid bit. The
@@ -467,7 +479,8 @@ End record (type 3):
    * - 93
      - Displacement flag: a bias or scale was not finite
    * - 94
-     - Framing flag: a vertex beat of this cluster had its first-beat bit set
+     - Framing flag: a vertex or triangle beat inside this cluster had its
+       first-beat bit set
    * - 95
      - Triangle overflow: more than 256 triangles, the rest dropped
    * - 96
@@ -482,7 +495,8 @@ End record (type 3):
    * - 105:100
      - Unbounded faces: x low, x high, y low, y high, z low, z high
    * - 114:106
-     - Triangle count (triangles taken, 1 to 256)
+     - Triangle count (triangle beats taken, 1 to 256, skipped triangles
+       included)
    * - 122:115
      - Vertex count (1 to 128)
    * - 125:123
@@ -503,19 +517,28 @@ Phases and sequencing
   counts and flags are copied into the end-record register, so that a later
   header in the same slot cannot change them.
 
-The intake writes the vertex store in any cycle in which neither the triangle
-pass nor the shell pass reads it: in the drain of T(N) after its last read, in
-D(N), and between clusters. Once V(N+1) has written its first vertex, S(N) waits
-for it to finish.
+The intake writes the vertex store only in the drain of T(N) after its last
+position read, in D(N), and between clusters (no triangle or shell pass
+running). Once V(N+1) has written its first vertex, S(N) waits for it to
+finish. Matching and starts happen only while ``CONTROL.enable`` is 1. The two
+slots are used in turn, and the older loaded slot is the one compared with the
+triangle stream.
 
 Cluster period
 ~~~~~~~~~~~~~~
 
 For back-to-back clusters with the source and sink always ready, the period is
-``T + max(D(N), V(N+1)) + S``. For full clusters at ``SHELL_LANES`` = 2 this is
-about 268 + 140 + 396 = 804 cycles; with one lane about 1,188 and with three
-about 676. The bench measures it as ``cluster_cycles`` (see the bench section of
-the interface specification).
+``T + max(D(N), V(N+1)) + S``, where T is the triangle count plus the pipeline
+fill, D is the vertex count plus fill, V is the next cluster's vertex count
+plus one, and S is ``3 x ceil(t / SHELL_LANES)`` plus fill. For full clusters at
+``SHELL_LANES`` = 2 this is about 268 + 140 + 396 = 804 cycles; with one lane
+about 1,188 and with three about 676. Two more rules bound small clusters: D(N)
+starts no earlier than end(N-1) is sent, which is at least 65 records after
+L(N-1) starts, and V(N+1) may start in the drain of T(N). A cluster of three
+vertices and one triangle therefore takes about 100 cycles, set by the 68
+records on the result port, not by the formula. The bench measures the period
+of full clusters as ``cluster_cycles`` (interface specification, section
+"Bench figures").
 
 Cluster matching
 ~~~~~~~~~~~~~~~~
@@ -594,9 +617,14 @@ Clock gating uses ``dmm_icg``, which wraps the kit's LVT ICG cell. Every
 register bank in a unit sits behind one gate whose enable combines the
 sequencer's phase flag for the unit, the stage's valid and the unit's reset.
 Gates are not cascaded, so every register has a gate depth of one. The
-boundary data and handshake registers of a stream share one gate. In idle only
-the sequencer, the stream handshakes, the synchronizers and the APB register
-file are clocked.
+boundary data and handshake registers of a stream share one gate, so that the
+port registers see one clock arrival. Its enable is the port's valid (or ready,
+for the result port), a non-empty skid buffer, a pending change of the ready or
+valid register, and both ``rst`` and the undelayed port reset, so that the port
+registers take the reset on the first edge and do not clock while the stream is
+idle. The synchronizers and the reset-copy flops are not gated. In idle only
+the sequencer, the synchronizers, the reset copies and the APB register file are
+clocked.
 
 Scan
 ----
