@@ -178,3 +178,98 @@ Second review of the plan
        the opposite order.
      - Top bench reset runs: port outputs change only on ``clk`` edges.
      - open
+
+Review of the specification
+---------------------------
+
+The specification changed the plan (synchronous reset assertion, cluster
+numbers, end-record register, leaf-valid vector, bias and scale in grid steps,
+the reset length). It was reviewed the same way, by a reader who had no part in
+it, against the requirements and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - S1
+     - A triangle that names a vertex twice (or is collinear) gives a zero or
+       tiny addend at a large exponent; added to a vertex whose other
+       triangles are small, it shifts the sum away: error distance 1.35 in a
+       worked case.
+     - serious
+     - The addend is normalized to the left in the conversion; a zero addend
+       has exponent 0.
+     - Precision case with a degenerate triangle in a fan of small triangles.
+     - open
+   * - S2
+     - The specification stated no error-distance bounds and no bench section.
+     - serious
+     - Bounds derived from the model's measurements and stated with their
+       conditions; bench figures section added.
+     - The bench's error check on every cluster.
+     - open
+   * - S3
+     - The stream port gate opened only on the unit's reset copy, so a beat
+       could transfer into an intake that was already in reset.
+     - serious
+     - The port gate's enable takes the undelayed port reset and the port's
+       valid; synchronizers and reset copies are not gated.
+     - Top bench reset runs with the source raising valid at each edge after
+       the reset.
+     - open
+   * - S4
+     - The period formula ignored that D(N) waits for end(N-1); small
+       clusters run slower than the formula.
+     - minor
+     - Event rules stated; the formula is given for full clusters.
+     - Mixed-size bench run.
+     - open
+   * - S5
+     - ``vtx_ready`` rule read literally deadlocks while N+1 loads.
+     - minor
+     - Reworded: a header is next and no slot is free.
+     - Workload run.
+     - open
+   * - S6
+     - ``STATUS`` reset value left out ``SHELL_LANES``.
+     - minor
+     - Corrected.
+     - APB register test.
+     - open
+   * - S7
+     - End-record framing bit defined for vertex beats only.
+     - minor
+     - Defined for both streams.
+     - Error run.
+     - open
+   * - S8
+     - Containment claimed for clamped vertices, which lie outside the grid.
+     - minor
+     - Claim limited to clusters without off-grid or header errors.
+     - The bench's containment check.
+     - open
+   * - S9
+     - ``CONTROL`` write with flush and enable together had no stated
+       outcome.
+     - minor
+     - The flush is judged against ``enable`` after the write.
+     - APB register test.
+     - open
+   * - S10
+     - One unbounded flag per leaf cannot tell the verifier which side to skip.
+     - minor
+     - A flagged side always reads as the grid edge; the checker skips those.
+     - Grid-face cases.
+     - open
+   * - S11
+     - The origin after a header error was undefined.
+     - minor
+     - Stated: see the specification, section "Grid snap (intake)".
+     - Error run.
+     - open

@@ -210,7 +210,9 @@ Each FP32 coordinate ``c`` is placed on the cluster's grid as
 ``g = c / 2^e - O``, where ``O = origin / 2^e``. The origin must be a whole
 number of steps. The intake computes it at the header as ``floor(origin / 2^e)``
 per axis, held as a signed 32-bit integer, and sets the header error flag when
-the origin is not a whole number of steps, is not finite, or does not fit.
+the origin is not a whole number of steps, is not finite, or does not fit. In
+those cases ``O`` is the floor when it fits, the nearest end of the 32-bit range
+when it does not, and 0 for a NaN.
 
 Each coordinate is stored as its lower grid corner ``G = floor(g)`` (21 bits,
 unsigned) and an inexact bit ``X = (g != G)``. The exact position lies in
