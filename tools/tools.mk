@@ -1,0 +1,21 @@
+# Tools of the flow: gatesyn for synthesis, laypnr (OpenROAD's command line and
+# Tcl) for floorplan and placement, openroad for pictures.
+
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+SYNTHESIS_VERSION := $(shell gatesyn --version 2>/dev/null)
+LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null)
+
+# synthesis OUT_DIR SOURCE_LIST SDC
+synthesis = gatesyn tools/synth.tcl setup $(BLOCK_DIR)/setup.tcl sources $(2) sdc $(3) \
+	dont_use $(DONT_USE_LIST) out $(1) > $(1)/synthesis.log 2>&1
+
+# layout SCRIPT LOG
+layout = laypnr -exit $(1) > $(2) 2>&1
+
+# picture DEF PNG
+picture = DEF=$(1) IMAGE=$(2) QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(2).log 2>&1
+
+# messages of a layout log that fail a stage: constraints that match nothing,
+# and errors
+layout_faults = grep -E '^\[(ERROR|WARNING) STA-[0-9]+\].*(not found|does nothing|matches nothing)|^\[ERROR ' $(1)
