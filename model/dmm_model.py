@@ -239,26 +239,33 @@ def match_clusters(vertex_numbers, triangle_numbers):
 # intake
 
 def grid_origin(origin_bits, step_exponent):
-    """Return (O as three integers or None, header_error)."""
+    """Return (O as three integers, header_error).
+
+    After a header error O is the floor when it fits, the nearest end of the
+    signed 32-bit range when it does not, and 0 for a NaN.
+    """
+    low = -(1 << 31)
+    high = (1 << 31) - 1
     origin = []
     error = False
     for bits in origin_bits:
         kind, value = fp32_value(bits)
-        if kind != 'num':
+        if kind == 'nan':
             error = True
-            origin.append(None)
+            origin.append(0)
+            continue
+        if kind == 'inf':
+            error = True
+            origin.append(high if value > 0 else low)
             continue
         scaled = value / Fraction(2) ** step_exponent
         whole = math.floor(scaled)
         if whole != scaled:
             error = True
-        if not fits_signed(whole, 32):
+        if whole > high or whole < low:
             error = True
-            origin.append(None)
-            continue
+            whole = high if whole > high else low
         origin.append(whole)
-    if any(o is None for o in origin):
-        return None, True
     return origin, error
 
 
@@ -317,9 +324,14 @@ def face_addend(q0, q1, q2):
     normal = cross(m1, m2)
     exponent = k1 + k2
     assert all(abs(c) <= 1 << 25 for c in normal)
-    if all(fits_signed(c, 26) for c in normal):
-        return normal, exponent
-    return [c >> 1 for c in normal], exponent + 1
+    if not all(fits_signed(c, 26) for c in normal):
+        return [c >> 1 for c in normal], exponent + 1
+    length = max(abs(c) for c in normal).bit_length()
+    if length == 0:
+        return [0, 0, 0], 0
+    # a component of -2^25 has bit length 26 and is left as it is
+    shift = max(0, min(exponent, 25 - length))
+    return [c << shift for c in normal], exponent - shift
 
 
 # accumulator
@@ -372,8 +384,7 @@ def direction(mantissas):
             components.append(0)
             continue
         bits = fp16_round(z, 1 << (16 + j))
-        if bits > 0x3C00:
-            bits = 0x3C00
+        assert bits <= 0x3C00, 'a direction component rounds above 1.0'
         if mantissas[axis] < 0:
             bits |= 0x8000
         components.append(bits)
@@ -409,14 +420,11 @@ def run_cluster(vertex_cluster, triangle_cluster):
         bits = position_bits(beat)
         axes = []
         for axis in range(3):
-            if origin is None:
-                axes.append((0, 0, False))
-            else:
-                axes.append(snap_coordinate(bits[axis], step, origin[axis]))
+            axes.append(snap_coordinate(bits[axis], step, origin[axis]))
         if any(a[2] for a in axes):
             flags['off_grid'] = True
         snapped.append(axes)
-        position = None if origin is None else [exact_position(bits[a], step, origin[a]) for a in range(3)]
+        position = [exact_position(bits[a], step, origin[a]) for a in range(3)]
         exact.append(None if position is None or None in position else position)
     half_steps = [[2 * a[0] + a[1] for a in axes] for axes in snapped]
 

@@ -19,7 +19,6 @@ COMMAND = 'python3 model/gen_cases.py'
 BOUND_EDGE = 512
 
 # idx flags per output cluster
-FLAG_MASK_BODY = 1
 FLAG_CONTAINMENT = 2
 FLAG_BOUND = 4
 FLAG_STATS = 8
@@ -438,6 +437,17 @@ def set_precision(rng):
     # a fan whose centre gets exactly 255 triangles
     clusters.append(fan_cluster(rng, 255))
 
+    # degenerate and exactly collinear triangles with long edges among small triangles: zero addends
+    points, triangles, leaves = patch(9, 7, 600, 150, rng, jitter=0.0)
+    centre = 31
+    base = len(points)
+    points += [[points[centre][0] + 900000, points[centre][1], points[centre][2]],
+               [points[centre][0] - 900000, points[centre][1], points[centre][2]]]
+    triangles = [(centre, centre, base)] + triangles[:40] + [(centre, base, base + 1)] + triangles[40:] \
+        + [(base + 1, centre, base)]
+    leaves = [rng.randrange(m.LEAVES) for _ in triangles]
+    clusters.append(Cluster(points, triangles, leaves, rng, rotate=False, exact_grid=True, bias=-100.0, scale=300.0))
+
     # edges of 16 to 40 steps: outside the bound's condition, measured only
     clusters.append(patch_cluster(rng, 16, 8, 24, 10, step_exponent=-6))
     return streams_in_order(clusters)
@@ -663,18 +673,15 @@ def build_set(name, builder, seed, out_dir, figures):
         errors |= m.errors_bits(result['records'][-1])
         count = vertex_clusters[v]['count']
         flags = 0
-        if result['origin'] is None:
-            flags |= FLAG_MASK_BODY
-        else:
-            flags |= FLAG_CONTAINMENT
         shortest = min_edge(result, triangle_clusters[t]['triangles'])
         position_errors = result['flags']['off_grid'] or result['flags']['header']
-        if result['origin'] is not None:
+        if not result['flags']['header']:
+            flags |= FLAG_CONTAINMENT
             failures = containment_self_check(result, triangle_clusters[t]['triangles'], check_rng)
             if failures:
                 raise SystemExit('%s: model boxes miss %d sampled points' % (name, failures))
         reference = [None] * count
-        if result['origin'] is not None and not position_errors:
+        if not position_errors:
             reference = m.reference_directions(result['exact'], triangle_clusters[t]['triangles'], result['valid'], count)
             if name not in ERROR_SETS:
                 flags |= FLAG_STATS
@@ -707,7 +714,6 @@ def build_set(name, builder, seed, out_dir, figures):
              len(expected), len(references), errors, loopable, 0, 0, 0, 0, 0, 0, 0]
     for c in vertex_clusters:
         origin, _ = m.grid_origin(c['origin_bits'], c['step_exponent'])
-        origin = origin or [0, 0, 0]
         index += [c['start'], c['beats'], c['cluster'], c['count'], c['step_exponent'] & 0xFFFFFFFF] + \
             [o & 0xFFFFFFFF for o in origin]
     for c in triangle_clusters:
