@@ -12,8 +12,7 @@ source constraints/streams.sdc
 source constraints/apb.sdc
 source constraints/crossings.sdc
 
-# The scan ports carry data only while scan_en is high. In functional mode the
-# scan inputs reach only deselected scan inputs of flops, and nothing outside
-# reads the scan outputs.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
+# Outside shift the scan inputs reach only deselected scan inputs of flops, and
+# the scan outputs carry functional flops; both take the stream budget.
+set scan_budget 400
+source constraints/scan.sdc

@@ -5,12 +5,12 @@ for {set chain 0} {$chain < 15} {incr chain} {
 }
 set core_scan_in [get_ports [lmap chain $core_chains { string cat "scan_in\[" $chain "\]" }]]
 set core_scan_out [get_ports [lmap chain $core_chains { string cat "scan_out\[" $chain "\]" }]]
-set_input_delay {*}$core_edge -max 4000 $core_scan_in
+set_input_delay {*}$core_edge -max $scan_budget $core_scan_in
 set_input_delay {*}$core_edge -min 0 $core_scan_in
-set_output_delay {*}$core_edge -max 4000 $core_scan_out
+set_output_delay {*}$core_edge -max $scan_budget $core_scan_out
 set_output_delay {*}$core_edge -min 0 $core_scan_out
 
-set_input_delay {*}$apb_edge -max 4000 [get_ports {scan_in[15]}]
+set_input_delay {*}$apb_edge -max $scan_budget [get_ports {scan_in[15]}]
 set_input_delay {*}$apb_edge -min 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$apb_edge -max 4000 [get_ports {scan_out[15]}]
+set_output_delay {*}$apb_edge -max $scan_budget [get_ports {scan_out[15]}]
 set_output_delay {*}$apb_edge -min 0 [get_ports {scan_out[15]}]

@@ -16,4 +16,5 @@ set apb_budget 4000
 source constraints/streams.sdc
 source constraints/apb.sdc
 source constraints/crossings.sdc
+set scan_budget 4000
 source constraints/scan.sdc
