@@ -1,0 +1,113 @@
+DESIGN := foulard_dmm
+BUILD := build/flow
+BLOCK_DIR := flow/$(DESIGN)
+export BLOCK_DIR
+
+include tools/tools.mk
+
+RTL_SOURCES ?= rtl/dmm_pkg.sv $(filter-out rtl/dmm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+MACROS := fakeram_256x128 fakeram_256x64 fakeregfile_32x46 fakeregfile_64x64
+
+CELLLIST := $(BUILD)/celllist
+export DONT_USE_LIST := $(CELLLIST)/dont_use.txt
+ALLOWED_LIST := $(CELLLIST)/allowed.txt
+
+SYNTH := $(BUILD)/synth
+FLOORPLAN := $(BUILD)/floorplan
+PLACE := $(BUILD)/place
+EARLY := $(BUILD)/early
+
+SYNTH_NETLIST := $(SYNTH)/$(DESIGN).v
+FLOORPLAN_DB := $(FLOORPLAN)/$(DESIGN).odb
+PLACE_DB := $(PLACE)/$(DESIGN).odb
+PLACE_DEF := $(PLACE)/$(DESIGN).def
+
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+BLOCK_SCRIPTS := $(sort $(wildcard $(BLOCK_DIR)/*.tcl))
+PLATFORM_VIEWS := $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/* $(PLATFORM_DIR)/lef/*))
+
+.PHONY: all celllist synth floorplan place check-celllist test-check-celllist early pictures clean FORCE
+all: place check-celllist
+
+# Each stage depends on a file that holds the hashes of its inputs. The file is
+# rewritten only when a hash changes, so a checkout laid anew with build/ kept
+# reruns nothing, and a changed input reruns its stage and those after it.
+define input_hashes
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@D) changed"; fi
+endef
+
+# restricted cell list
+celllist: $(ALLOWED_LIST)
+
+$(CELLLIST)/inputs.sha256: FORCE
+	$(call input_hashes,flow/celllist.py,$(PLATFORM_DIR) $(shell ls -l $(PLATFORM_VIEWS) | md5sum))
+
+$(ALLOWED_LIST) $(DONT_USE_LIST) &: $(CELLLIST)/inputs.sha256
+	python3 flow/celllist.py $(PLATFORM_DIR) $(CELLLIST) > $(CELLLIST)/decisions.log
+	tail -n 1 $(CELLLIST)/decisions.log
+
+# synthesis at the slow corner on the restricted list
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH)/inputs.sha256: $(DONT_USE_LIST) FORCE
+	$(call input_hashes,$(RTL_SOURCES) $(CONSTRAINTS) tools/synth.tcl $(BLOCK_DIR)/setup.tcl $(DONT_USE_LIST) flow/units.tcl flow/synth_report.tcl,$(SYNTHESIS_VERSION) $(LAYOUT_VERSION) $(RTL_SOURCES))
+
+$(SYNTH_NETLIST): $(SYNTH)/inputs.sha256
+	printf '%s\n' $(RTL_SOURCES) > $(SYNTH)/sources.txt
+	$(call synthesis,$(SYNTH),$(SYNTH)/sources.txt,constraints/flow.sdc) || { tail -n 30 $(SYNTH)/synthesis.log; exit 1; }
+	grep -E 'FLOW-040|PROOF-001' $(SYNTH)/synthesis.log
+	NETLIST=$@ OUT_DIR=$(SYNTH) $(call layout,flow/synth_report.tcl,$(SYNTH)/report.log)
+	cat $(SYNTH)/units.txt
+
+# floorplan: outline, macros, pins, taps, grid and scan flops
+floorplan: $(FLOORPLAN_DB)
+
+$(FLOORPLAN)/inputs.sha256: $(SYNTH_NETLIST) FORCE
+	$(call input_hashes,$(SYNTH_NETLIST) $(CONSTRAINTS) $(BLOCK_SCRIPTS) $(DONT_USE_LIST) flow/floorplan.tcl flow/libraries.tcl flow/scan_swap.tcl flow/checks.tcl,$(LAYOUT_VERSION))
+
+$(FLOORPLAN_DB): $(FLOORPLAN)/inputs.sha256
+	NETLIST=$(SYNTH_NETLIST) SDC=constraints/flow.sdc OUT_DIR=$(FLOORPLAN) $(call layout,flow/floorplan.tcl,$(FLOORPLAN)/floorplan.log) || { tail -n 30 $(FLOORPLAN)/floorplan.log; exit 1; }
+	! $(call layout_faults,$(FLOORPLAN)/floorplan.log)
+	grep -E '^(checks|scan):' $(FLOORPLAN)/floorplan.log
+
+# global placement with the chains stitched, and its timing
+place: $(PLACE_DB)
+
+$(PLACE)/inputs.sha256: $(FLOORPLAN_DB) FORCE
+	$(call input_hashes,$(FLOORPLAN_DB) $(CONSTRAINTS) $(BLOCK_SCRIPTS) $(DONT_USE_LIST) flow/place.tcl flow/libraries.tcl flow/scan_stitch.tcl flow/checks.tcl flow/timing_report.tcl flow/units.tcl,$(LAYOUT_VERSION))
+
+$(PLACE_DB): $(PLACE)/inputs.sha256
+	IN_DB=$(FLOORPLAN_DB) SDC=constraints/flow.sdc OUT_DIR=$(PLACE) $(call layout,flow/place.tcl,$(PLACE)/place.log) || { tail -n 30 $(PLACE)/place.log; exit 1; }
+	! $(call layout_faults,$(PLACE)/place.log)
+	grep -E '^(checks|scan):' $(PLACE)/place.log
+	head -n 2 $(PLACE)/timing.txt
+	cat $(PLACE)/units.txt
+
+# off-list instances in every netlist the flow writes
+check-celllist: $(ALLOWED_LIST) $(SYNTH_NETLIST) $(PLACE_DB)
+	python3 flow/check_celllist.py $(ALLOWED_LIST) $(SYNTH_NETLIST) $(MACROS)
+	python3 flow/check_celllist.py $(ALLOWED_LIST) $(PLACE)/$(DESIGN).v $(MACROS)
+
+# the check must fail on a netlist with off-list cells planted in it
+test-check-celllist: $(ALLOWED_LIST)
+	python3 flow/check_celllist.py $(ALLOWED_LIST) tests/cases/celllist_offlist.v > $(CELLLIST)/planted.log; \
+	status=$$?; cat $(CELLLIST)/planted.log; \
+	if [ $$status -ne 1 ] || ! grep -q 'AOI211xp5_ASAP7_75t_L' $(CELLLIST)/planted.log || ! grep -q 'DFFHQNx1_ASAP7_75t_SL' $(CELLLIST)/planted.log; then \
+		echo "test-check-celllist: FAIL, the planted off-list cells were not reported"; exit 1; fi; \
+	echo "test-check-celllist: PASS, the check failed on the planted netlist as it must"
+
+# constraints and taps in every mode and corner, before routing
+early: $(PLACE_DB)
+	signoff run signoff/$(DESIGN).toml --early $(PLACE_DEF) --out $(EARLY) > $(BUILD)/early.log 2>&1; \
+	status=$$?; tail -n 40 $(BUILD)/early.log; exit $$status
+
+pictures: $(PLACE_DB)
+	$(call picture,$(FLOORPLAN)/$(DESIGN).def,$(FLOORPLAN)/floorplan.png)
+	$(call picture,$(PLACE_DEF),$(PLACE)/place.png)
+
+clean:
+	rm -rf $(CELLLIST) $(SYNTH) $(FLOORPLAN) $(PLACE) $(EARLY)
+
+FORCE:

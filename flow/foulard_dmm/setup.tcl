@@ -1,0 +1,57 @@
+set design_top foulard_dmm
+set platform_dir $::env(PLATFORM_DIR)
+set thread_count 4
+
+# threshold plan
+# LVT is the base flavour and SLVT is kept for critical paths; RVT is loaded
+# only for the leakage recovery after routing.
+set logic_flavours {L SL}
+set base_flavour L
+set tap_cell TAPCELL_ASAP7_75t_$base_flavour
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+set scan_buffer BUFx2_ASAP7_75t_$base_flavour
+
+# views
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach flavour {L R SL} {
+    lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+set macro_masters {fakeram_256x128 fakeram_256x64 fakeregfile_32x46 fakeregfile_64x64}
+set macro_lefs [lmap master $macro_masters { string cat $platform_dir/lef/$master.lef }]
+set macro_libs [lmap master $macro_masters { string cat $platform_dir/lib/NLDM/$master.lib }]
+
+# liberty by corner, base flavour first since the first file sets the units
+set liberty(slow) {}
+set liberty(fast) {}
+foreach flavour $logic_flavours {
+    set vt [string map {L LVT SL SLVT R RVT} $flavour]
+    foreach {corner code} {slow SS fast FF} {
+        lappend liberty($corner) \
+            $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}_${code}_nldm_211120.lib.gz \
+            $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${code}_nldm_220122.lib.gz \
+            $platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt}_${code}_nldm_211120.lib.gz \
+            $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${code}_nldm_211120.lib.gz \
+            $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${code}_nldm_220123.lib
+    }
+}
+
+# core outline
+# 3:2 core sized for 54% utilization of the placed netlist (cells with scan
+# flops, taps and macros); rows of 0.27 um and sites of 0.054 um.
+set core_rows 467
+set core_sites 3502
+set core_margin 1.08
+set target_utilization 0.54
+
+# routing
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# placement
+set place_density 0.62
+set macro_halo 2.0
+set tap_distance 25

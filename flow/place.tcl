@@ -1,0 +1,27 @@
+source $::env(BLOCK_DIR)/setup.tcl
+set_thread_count $thread_count
+set out_dir $::env(OUT_DIR)
+
+source flow/libraries.tcl
+read_db $::env(IN_DB)
+read_sdc $::env(SDC)
+source $platform_dir/setRC.tcl
+source $::env(BLOCK_DIR)/clock.tcl
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# global placement, then chains by location, then the new buffers
+global_placement -timing_driven -density $place_density
+source flow/scan_stitch.tcl
+global_placement -incremental -timing_driven -density $place_density
+
+# design rules: slew, capacitance and fanout, the scan enable tree among them
+estimate_parasitics -placement
+repair_design
+
+source flow/checks.tcl
+estimate_parasitics -placement
+source flow/timing_report.tcl
+
+write_db $out_dir/$design_top.odb
+write_def $out_dir/$design_top.def
+write_verilog $out_dir/$design_top.v
