@@ -1,0 +1,118 @@
+include = "signoff/foulard_dmm.limits.toml"
+design = "design.json"
+
+# the placed layout until the routed one lands
+[files]
+synth = "build/flow/synth/foulard_dmm.v"
+def = "build/flow/place/foulard_dmm.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Outside shift the scan ports take the stream budget; the specification gives
+# them a budget in shift mode only.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+# the kit's register-file models have the wrong ports
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["rtl/models/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous resets, each sampled only by the two-flop reset synchronizer of its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so in shift mode the resets reach the logic straight from the pins"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.request_toggle", "u_cdc.acknowledge_toggle", "u_cdc.core_running", "u_cdc.pclk_end_reset_held"]
+reason = "toggle handshake of register accesses and the reset of each end, synchronized by dmm_sync in the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.held_write", "u_cdc.held_address", "u_cdc.held_write_data", "u_cdc.held_read_data", "u_cdc.held_error"]
+reason = "request and response held stable until the synchronized toggle enables their capture gate"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# IR feed points: bumps on a 50 um grid for each rail, VSS 25 um east of VDD,
+# each bump feeding every M9 strap of its net under its 16 um pad
+[power]
+sources.VDD = [
+    ["M9", 23.080, 14.000],
+    ["M9", 15.080, 14.000],
+    ["M9", 23.080, 64.000],
+    ["M9", 15.080, 64.000],
+    ["M9", 23.080, 114.000],
+    ["M9", 15.080, 114.000],
+    ["M9", 71.080, 14.000],
+    ["M9", 63.080, 14.000],
+    ["M9", 71.080, 64.000],
+    ["M9", 63.080, 64.000],
+    ["M9", 71.080, 114.000],
+    ["M9", 63.080, 114.000],
+    ["M9", 127.080, 14.000],
+    ["M9", 119.080, 14.000],
+    ["M9", 127.080, 64.000],
+    ["M9", 119.080, 64.000],
+    ["M9", 127.080, 114.000],
+    ["M9", 119.080, 114.000],
+    ["M9", 175.080, 14.000],
+    ["M9", 167.080, 14.000],
+    ["M9", 175.080, 64.000],
+    ["M9", 167.080, 64.000],
+    ["M9", 175.080, 114.000],
+    ["M9", 167.080, 114.000],
+]
+sources.VSS = [
+    ["M9", 51.080, 14.000],
+    ["M9", 43.080, 14.000],
+    ["M9", 51.080, 64.000],
+    ["M9", 43.080, 64.000],
+    ["M9", 51.080, 114.000],
+    ["M9", 43.080, 114.000],
+    ["M9", 99.080, 14.000],
+    ["M9", 91.080, 14.000],
+    ["M9", 99.080, 64.000],
+    ["M9", 91.080, 64.000],
+    ["M9", 99.080, 114.000],
+    ["M9", 91.080, 114.000],
+    ["M9", 147.080, 14.000],
+    ["M9", 139.080, 14.000],
+    ["M9", 147.080, 64.000],
+    ["M9", 139.080, 64.000],
+    ["M9", 147.080, 114.000],
+    ["M9", 139.080, 114.000],
+]
