@@ -4,4 +4,6 @@ foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
 read_def $::env(DEF)
-save_image -width 1500 $::env(IMAGE)
+
+# cells and macros over the grid, without the supply wires
+save_image -width 1500 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
