@@ -1,5 +1,8 @@
 package dmm_tb_pkg;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   // register map
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CONTROL = 12'h004;

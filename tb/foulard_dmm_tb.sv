@@ -344,6 +344,9 @@ module foulard_dmm_tb;
   int ed_values = 0;
   int containment_points = 0;
   int containment_skipped = 0;
+  int record_mismatches = 0;
+  int containment_misses = 0;
+  int bound_misses = 0;
 
   function automatic int pair_next();
     int v;
@@ -431,9 +434,11 @@ module foulard_dmm_tb;
     count = v_count[o_vertex[current_output]];
     flags = o_flags[current_output];
     expected = exp_mem[o_exp_start[current_output] + record_index];
-    if (!record_matches(record, expected, flags, count, record_index))
+    if (!record_matches(record, expected, flags, count, record_index)) begin
+      record_mismatches++;
       fail($sformatf("set %s result %0d record %0d (cycle %0d): model %s, block %s", set_name, current_output,
                      record_index, cycle, record_text(expected), record_text(record)));
+    end
     if (record_index < count && record[127:126] == 2'd0) begin
       for (int axis = 0; axis < 3; axis++)
         got_direction[record_index][axis] = record[16 * axis +: 16];
@@ -521,9 +526,11 @@ module foulard_dmm_tb;
         ed_sum[axis] += error;
         if (error > ed_worst[axis])
           ed_worst[axis] = error;
-        if (error > BOUND_WORST_ED)
+        if (error > BOUND_WORST_ED) begin
+          bound_misses++;
           fail($sformatf("set %s result %0d vertex %0d axis %0d: direction error %g above the bound %g", set_name,
                          output_index, i, axis, error, BOUND_WORST_ED));
+        end
       end
     end
   endfunction
@@ -612,6 +619,7 @@ module foulard_dmm_tb;
                                    + height * fp16_to_real(got_direction[indices[k]][axis]));
           if (!skip_face[2 * axis] && point < real'(got_leaf[leaf][21 * axis +: 21]) - CONTAINMENT_SLACK) begin
             failures++;
+            containment_misses++;
             if (failures <= 3)
               fail($sformatf("set %s result %0d triangle %0d leaf %0d axis %0d: point %f below the box minimum %0d",
                              set_name, output_index, n, leaf, axis, point, got_leaf[leaf][21 * axis +: 21]));
@@ -619,6 +627,7 @@ module foulard_dmm_tb;
           if (!skip_face[2 * axis + 1] && point > real'(got_leaf[leaf][63 + 21 * axis +: 21]) + CONTAINMENT_SLACK)
           begin
             failures++;
+            containment_misses++;
             if (failures <= 3)
               fail($sformatf("set %s result %0d triangle %0d leaf %0d axis %0d: point %f above the box maximum %0d",
                              set_name, output_index, n, leaf, axis, point, got_leaf[leaf][63 + 21 * axis +: 21]));
@@ -889,6 +898,7 @@ module foulard_dmm_tb;
     int clusters;
     int periods [$];
     int median;
+    string text;
     realtime load_start;
     realtime load_end;
     realtime idle_start;
@@ -912,7 +922,9 @@ module foulard_dmm_tb;
         periods.push_back(int'(end_cycle[k] - end_cycle[k - 1]));
       periods.sort();
       median = periods[periods.size() / 2];
-      note($sformatf("workload periods: %p", periods));
+      for (int k = 0; k < periods.size(); k++)
+        text = $sformatf("%s %0d", text, periods[k]);
+      note($sformatf("workload periods, sorted:%s", text));
       $display("FIGURE cluster_cycles %0d", median);
       if (real'(median) > 1.05 * planned_period(shell_lanes))
         fail($sformatf("workload: %0d cycles a cluster, the goal is at most %0.1f", median,
@@ -1504,6 +1516,8 @@ module foulard_dmm_tb;
     end
     note($sformatf("%0d results, %0d records, %0d contained points checked, %0d triangles skipped, %0d drops",
                    outputs_done, records_received, containment_points, containment_skipped, drops_seen));
+    note($sformatf("misses: %0d records, %0d contained points, %0d direction components over the bound",
+                   record_mismatches, containment_misses, bound_misses));
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
