@@ -356,13 +356,22 @@ module dmm_accum_tb;
     endcase
   endfunction
 
+  function automatic int random_gap(input int busy_percent);
+    if (random_below(100) < busy_percent) begin
+      return 0;
+    end
+    return 1 + random_below(3);
+  endfunction
+
+  // every random draw is a statement of its own, so that all simulators send the same stream
   function automatic triangle_t make_triangle(
     input int i0,
     input int i1,
     input int i2,
     input int kind,
-    input int exponent,
-    input int gap
+    input int exponent_low,
+    input int exponent_span,
+    input int busy_percent
   );
     triangle_t t;
     t.index[0] = 7'(i0);
@@ -371,16 +380,9 @@ module dmm_accum_tb;
     for (int c = 0; c < 3; c++) begin
       t.mantissa[c] = random_mantissa(kind);
     end
-    t.exponent = ACC_EXP'(exponent);
-    t.gap = 4'(gap);
+    t.exponent = ACC_EXP'(exponent_low + random_below(exponent_span));
+    t.gap = 4'(random_gap(busy_percent));
     return t;
-  endfunction
-
-  function automatic int random_gap(input int busy_percent);
-    if (random_below(100) < busy_percent) begin
-      return 0;
-    end
-    return 1 + random_below(3);
   endfunction
 
   // one pass: clear, send the stream, drain, read every word back and compare
@@ -437,11 +439,17 @@ module dmm_accum_tb;
 
   // tests
   task automatic test_random();
+    int a;
+    int b;
+    int c;
     for (int v = 0; v < MAX_VERTICES; v += 3) begin
-      stream.push_back(make_triangle(v, (v + 1) % MAX_VERTICES, (v + 2) % MAX_VERTICES, 0, random_below(24), 0));
+      stream.push_back(make_triangle(v, (v + 1) % MAX_VERTICES, (v + 2) % MAX_VERTICES, 0, 0, 24, 100));
     end
     for (int n = 0; n < 400; n++) begin
-      stream.push_back(make_triangle(random_below(128), random_below(128), random_below(128), 0, random_below(24), random_gap(80)));
+      a = random_below(MAX_VERTICES);
+      b = random_below(MAX_VERTICES);
+      c = random_below(MAX_VERTICES);
+      stream.push_back(make_triangle(a, b, c, 0, 0, 24, 80));
     end
     run_pass("random", 1'b0);
   endtask
@@ -449,10 +457,14 @@ module dmm_accum_tb;
   task automatic test_one_vertex();
     int centre;
     int bank;
+    int a;
+    int b;
     centre = random_below(MAX_VERTICES);
     bank = int'(acc_bank(7'(centre)));
     for (int n = 0; n < 200; n++) begin
-      stream.push_back(make_triangle(centre, vertex_in_bank((bank + 1) % 4), vertex_in_bank((bank + 2) % 4), 0, random_below(24), 0));
+      a = int'(vertex_in_bank((bank + 1) % 4));
+      b = int'(vertex_in_bank((bank + 2) % 4));
+      stream.push_back(make_triangle(centre, a, b, 0, 0, 24, 100));
     end
     watch_bank = bank;
     longest_write_run = 0;
@@ -469,6 +481,8 @@ module dmm_accum_tb;
     int first;
     int second;
     int bank;
+    int a;
+    int b;
     first = random_below(MAX_VERTICES);
     bank = int'(acc_bank(7'(first)));
     second = int'(vertex_in_bank(bank));
@@ -476,7 +490,9 @@ module dmm_accum_tb;
       second = int'(vertex_in_bank(bank));
     end
     for (int n = 0; n < 300; n++) begin
-      stream.push_back(make_triangle((n % 2 == 1) ? second : first, vertex_in_bank((bank + 1) % 4), vertex_in_bank((bank + 3) % 4), 0, random_below(24), random_gap(60)));
+      a = int'(vertex_in_bank((bank + 1) % 4));
+      b = int'(vertex_in_bank((bank + 3) % 4));
+      stream.push_back(make_triangle((n % 2 == 1) ? second : first, a, b, 0, 0, 24, 60));
     end
     run_pass("two apart", 1'b0);
   endtask
@@ -485,15 +501,17 @@ module dmm_accum_tb;
     int a;
     int b;
     int c;
+    int shape;
     for (int n = 0; n < 150; n++) begin
       a = int'(vertex_in_bank(0));
       b = int'(vertex_in_bank(0));
       c = int'(vertex_in_bank(0));
-      case (random_below(4))
-        0: stream.push_back(make_triangle(a, a, a, 0, random_below(24), 0));
-        1: stream.push_back(make_triangle(a, a, b, 0, random_below(24), 0));
-        2: stream.push_back(make_triangle(a, b, a, 0, random_below(24), 0));
-        default: stream.push_back(make_triangle(a, b, c, 0, random_below(24), 0));
+      shape = random_below(4);
+      case (shape)
+        0: stream.push_back(make_triangle(a, a, a, 0, 0, 24, 100));
+        1: stream.push_back(make_triangle(a, a, b, 0, 0, 24, 100));
+        2: stream.push_back(make_triangle(a, b, a, 0, 0, 24, 100));
+        default: stream.push_back(make_triangle(a, b, c, 0, 0, 24, 100));
       endcase
     end
     run_pass("one bank", 1'b0);
@@ -513,8 +531,8 @@ module dmm_accum_tb;
         b = r * 8 + (j + 1) % 8;
         c = ((r + 1) % 16) * 8 + j;
         d = ((r + 1) % 16) * 8 + (j + 1) % 8;
-        stream.push_back(make_triangle(a, b, c, 0, random_below(24), 0));
-        stream.push_back(make_triangle(b, d, c, 0, random_below(24), 0));
+        stream.push_back(make_triangle(a, b, c, 0, 0, 24, 100));
+        stream.push_back(make_triangle(b, d, c, 0, 0, 24, 100));
       end
     end
     run_pass("torus strip", 1'b0);
@@ -524,16 +542,16 @@ module dmm_accum_tb;
         b = r * 8 + (j + 1) % 8;
         c = ((r + 1) % 16) * 8 + j;
         d = ((r + 1) % 16) * 8 + (j + 1) % 8;
-        stream.push_back(make_triangle(a, b, c, 0, random_below(24), 0));
-        stream.push_back(make_triangle(b, d, c, 0, random_below(24), 0));
+        stream.push_back(make_triangle(a, b, c, 0, 0, 24, 100));
+        stream.push_back(make_triangle(b, d, c, 0, 0, 24, 100));
       end
     end
     run_pass("torus ring", 1'b0);
     for (int r = 0; r < 7; r++) begin
       for (int j = 0; j < 15; j++) begin
         a = r * 16 + j;
-        stream.push_back(make_triangle(a, a + 1, a + 16, 0, random_below(24), 0));
-        stream.push_back(make_triangle(a + 1, a + 17, a + 16, 0, random_below(24), 0));
+        stream.push_back(make_triangle(a, a + 1, a + 16, 0, 0, 24, 100));
+        stream.push_back(make_triangle(a + 1, a + 17, a + 16, 0, 0, 24, 100));
       end
     end
     run_pass("grid 16", 1'b0);
@@ -541,20 +559,42 @@ module dmm_accum_tb;
 
   task automatic test_fan();
     int centre;
+    int bank;
+    int a;
+    int b;
     centre = random_below(MAX_VERTICES);
     for (int n = 0; n < 256; n++) begin
-      stream.push_back(make_triangle(centre, (centre + 1 + n % 127) % 128, (centre + 2 + n % 126) % 128, 2, 20 + random_below(2), 0));
+      stream.push_back(make_triangle(centre, (centre + 1 + n % 127) % 128, (centre + 2 + n % 126) % 128, 2, 20, 2, 100));
+    end
+
+    // the centre last in its bank, so that the pass ends on a saturated count
+    bank = int'(acc_bank(7'(centre)));
+    for (int n = 0; n < 4; n++) begin
+      a = int'(vertex_in_bank((bank + 1) % 4));
+      b = int'(vertex_in_bank((bank + 2) % 4));
+      stream.push_back(make_triangle(centre, a, b, 2, 20, 1, 100));
     end
     run_pass("fan", 1'b1);
+  endtask
+
+  task automatic test_fan_three();
+    int centre;
+    centre = random_below(MAX_VERTICES);
     for (int n = 0; n < 90; n++) begin
-      stream.push_back(make_triangle(centre, centre, centre, 3, random_below(24), random_gap(90)));
+      stream.push_back(make_triangle(centre, centre, centre, 3, 0, 24, 90));
     end
     run_pass("fan 3x", 1'b1);
   endtask
 
   task automatic test_exponents();
+    int a;
+    int b;
+    int c;
     for (int n = 0; n < 300; n++) begin
-      stream.push_back(make_triangle(random_below(16), random_below(16), random_below(16), 3, random_below(41), random_gap(70)));
+      a = random_below(16);
+      b = random_below(16);
+      c = random_below(16);
+      stream.push_back(make_triangle(a, b, c, 3, 0, 41, 70));
     end
     run_pass("exponents", 1'b0);
   endtask
@@ -563,42 +603,53 @@ module dmm_accum_tb;
   task automatic test_carry();
     int v;
     int w;
+    int kind;
     for (int n = 0; n < 128; n++) begin
       v = (n * 37) % MAX_VERTICES;
       w = (v + 64) % MAX_VERTICES;
-      stream.push_back(make_triangle(v, v, v, 2, 5, 0));
-      stream.push_back(make_triangle(v, w, (v + 1) % MAX_VERTICES, 3, 30 + random_below(8), 0));
+      stream.push_back(make_triangle(v, v, v, 2, 5, 1, 100));
+      stream.push_back(make_triangle(v, w, (v + 1) % MAX_VERTICES, 3, 30, 8, 100));
     end
     run_pass("carry far", 1'b0);
     for (int n = 0; n < 300; n++) begin
       v = random_below(8);
-      stream.push_back(make_triangle(v, v, random_below(8), 2 + random_below(2), random_below(41), random_gap(85)));
+      w = random_below(8);
+      kind = 2 + random_below(2);
+      stream.push_back(make_triangle(v, v, w, kind, 0, 41, 85));
     end
     run_pass("carry mixed", 1'b0);
   endtask
 
   task automatic test_reset();
+    int a;
+    int b;
+    int c;
     for (int n = 0; n < 200; n++) begin
-      stream.push_back(make_triangle(random_below(128), random_below(128), random_below(128), 0, random_below(24), 0));
+      a = random_below(MAX_VERTICES);
+      b = random_below(MAX_VERTICES);
+      c = random_below(MAX_VERTICES);
+      stream.push_back(make_triangle(a, b, c, 0, 0, 24, 100));
     end
-    pass_start = 1'b1;
+    // traffic on top of the last pass, whose saturation flag and touched words are still set
+    if (count_saturated !== 1'b1) begin
+      fail("reset test: count_saturated not set before the reset");
+    end
     driving = 1'b1;
-    @(negedge clk);
-    pass_start = 1'b0;
     repeat (60) @(negedge clk);
+
+    // one cycle of reset in mid-traffic, then a pass from the first cycle after it
     rst = 1'b1;
     driving = 1'b0;
     stream.delete();
-    @(negedge clk);
+    #(period_ns / 4.0);
     if (update_ready !== 1'b0) begin
       fail("update_ready high in reset");
     end
-    repeat (2) @(negedge clk);
-    model_clear();
-    rst = 1'b0;
     @(negedge clk);
-    if (empty !== 1'b1 || touched !== '0) begin
-      fail($sformatf("after reset: empty %b, touched %h", empty, touched));
+    rst = 1'b0;
+    model_clear();
+    if (empty !== 1'b1 || touched !== '0 || count_saturated !== 1'b0) begin
+      fail($sformatf("after reset: empty %b, count_saturated %b, touched %h", empty, count_saturated, touched));
     end
     test_random();
   endtask
@@ -617,9 +668,8 @@ module dmm_accum_tb;
     end
     bench_read_address = '0;
     offered = '0;
-    repeat (4) @(negedge clk);
-    rst = 1'b0;
     @(negedge clk);
+    rst = 1'b0;
     test_random();
     test_one_vertex();
     test_two_apart();
@@ -628,6 +678,7 @@ module dmm_accum_tb;
     test_fan();
     test_exponents();
     test_carry();
+    test_fan_three();
     test_reset();
     if (errors == 0) begin
       $display("BENCH PASS");
