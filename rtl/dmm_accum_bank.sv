@@ -23,9 +23,10 @@ module dmm_accum_bank
   localparam int EXP_LSB = 3 * ACC_MANT;
   localparam int COUNT_LSB = EXP_LSB + ACC_EXP;
 
-  // Exponent of the sum, the shift of each operand. The sum register holds 27-bit mantissas
-  // whose renormalization is left to the next add: a held carry adds one place to the sum's
-  // shift, and floor of floor is one floor, so the result is exact.
+  // Alignment of an add: the base exponent of the sum and the shift of each operand. The sum
+  // register keeps 27-bit mantissas and a carry bit, and the renormalization is left to the next
+  // add and to the write, which keeps it out of the forwarding loop. A held carry adds one place
+  // to the sum's shift, and a floor of a floor is one floor, so the result is exact.
   typedef struct packed {
     logic [ACC_EXP-1:0] base;
     logic [4:0]         shift_addend;

@@ -115,7 +115,10 @@ module dmm_accum_tb;
     end
   endtask
 
-  // reference: the add rule of the specification, one update at a time in acceptance order
+  // The reference adds by the rule of the specification, one update at a time. The sum of a
+  // vertex depends on the order of its adds. The design keeps every update of a vertex in one
+  // bank queue in arrival order, with the ports of a triangle in order 0, 1, 2, so the reference
+  // adds them in the order in which triangles are taken, and within a triangle in port order.
   longint ref_mantissa [MAX_VERTICES][3];
   int     ref_exponent [MAX_VERTICES];
   int     ref_count [MAX_VERTICES];
