@@ -669,6 +669,12 @@ module dmm_accum_tb;
     if ($value$plusargs("period_ns=%f", period_ns)) begin
       $display("clock period %0.3f ns", period_ns);
     end
+    // xorshift stays at zero from a zero seed
+    if ($value$plusargs("seed=%d", seed) && seed != 0) begin
+      $display("seed %0d", seed);
+    end else begin
+      seed = 32'h1234_5678;
+    end
     bench_read_address = '0;
     offered = '0;
     @(negedge clk);
