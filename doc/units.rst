@@ -103,39 +103,65 @@ dmm_tri_intake
   input  pass_slot           // vertex-store slot of the cluster
   input  pass_count[7:0]     // its vertex count
   output ts_write, ts_address[7:0], ts_write_data[63:0]   triangle store, one write a beat
-  output vs_read             // read replicas A, B, C this cycle
+  output vs_read             // read replicas A, B, C this cycle; equal to tri_valid_out & tri_ready_out
   output vs_address_a[7:0], vs_address_b[7:0], vs_address_c[7:0]   {slot, i0}, {slot, i1}, {slot, i2}
-  output reads_done          // level from the last position read of the pass until pass_start
-  output pass_end            // pulse: last triangle handed to dmm_fnorm
+  output reads_done          // level from the cycle after the last beat of the pass until pass_start; 1 after reset
+  output pass_end            // pulse: the cycle after the last beat of the pass was taken
   output pass_triangles[8:0] // triangles taken, valid with pass_end
   output pass_index_error, pass_overflow, pass_framing, pass_displacement   // valid with pass_end
   output stray_beat
   output skid_empty
-  output tri_valid_out       // to dmm_fnorm: a triangle whose positions arrive two cycles after its read
-  input  tri_ready_out
+  output tri_valid_out       // to dmm_fnorm: the head triangle is ready to be handed over
+  input  tri_ready_out       // from dmm_fnorm: it can take the positions of one more triangle
   output tri_index0[6:0], tri_index1[6:0], tri_index2[6:0]
 
+A triangle is handed over in the cycle in which ``tri_valid_out`` and
+``tri_ready_out`` are both high, and its three position reads are issued in the
+same cycle (``vs_read``). Its positions are on the replicas' read data two
+cycles later, where ``dmm_fnorm`` takes them without a handshake. In the same
+cycle the beat leaves the skid buffer and the triangle word is written to the
+store (``ts_write``, ``ts_address`` is the triangle number).
+
 The triangle word is written to the store as specified, with a non-finite bias
-or scale replaced by zero and bit 59 set for a triangle with an index error.
-Triangles with an index error are written but not sent to ``dmm_fnorm``. The
-unit issues position reads only when it can hand the triangle on, so the
-two-cycle read latency needs a small buffer of positions, not a stall of the
-memories.
+or scale replaced by zero and bit 59 set for a triangle with an index error;
+bits 63:60 are zero. Triangles with an index error are written but not handed
+over and issue no reads. Beats past the 256th are discarded without a write up
+to the last beat. ``pass_end`` and ``reads_done`` follow the last beat of the
+pass, whether that triangle was handed over, skipped or discarded.
+``pass_displacement`` counts every stored triangle, those with an index error
+included. After a reset or a flush, beats without the first-beat bit are
+discarded without ``stray_beat``; after the first cluster, each such beat
+between clusters gives one ``stray_beat`` pulse. Beats discarded by
+``head_drop`` give none.
 
 dmm_fnorm
 ---------
 
 ::
 
-  input  tri_valid, output tri_ready
+  input  tri_valid, output tri_ready       // tri_ready is a function of one register
   input  tri_index0..2[6:0]
-  input  position_a[127:0], position_b[127:0], position_c[127:0]   vertex-store words of v0, v1, v2, two cycles after the read
-  input  position_valid     // the positions of the oldest triangle not yet taken are on position_a..c
+  input  position_a[127:0], position_b[127:0], position_c[127:0]   vertex-store read data, replicas A, B, C
   output update_valid, input update_ready
   output update_index0..2[6:0]
   output update_mantissa_x, _y, _z[25:0]
   output update_exponent[5:0]
-  output empty              // no triangle in the pipeline
+  output empty              // no triangle accepted and not yet sent on the update port
+
+The unit holds the position buffer. A triangle accepted at a rising edge (its
+reads were issued in the cycle before that edge) has its positions on
+``position_a``, ``position_b`` and ``position_c`` in the second cycle after
+that edge, and the unit captures the edge vectors then, whatever the state of
+``update_ready``. The buffer has four entries. ``tri_ready`` is high while
+fewer than four triangles are accepted and not yet taken into the rounding
+stage, which allows one triangle a cycle with ``tri_ready`` taken straight
+from a register.
+
+Three stages follow the buffer: block rounding, the six products, and the two
+differences with the conversion into the output register. Every stage holds
+while ``update_valid`` is high and ``update_ready`` is low. With
+``update_ready`` high, a triangle reaches the update port four cycles after
+its positions arrive.
 
 dmm_accum
 ---------
