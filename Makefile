@@ -5,7 +5,7 @@ export BLOCK_DIR
 
 include tools/tools.mk
 
-RTL_SOURCES ?= rtl/dmm_pkg.sv $(filter-out rtl/dmm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 MACROS := fakeram_256x128 fakeram_256x64 fakeregfile_32x46 fakeregfile_64x64
 
 CELLLIST := $(BUILD)/celllist
@@ -100,7 +100,7 @@ test-check-celllist: $(ALLOWED_LIST)
 
 # constraints and taps in every mode and corner, before routing
 early: $(PLACE_DB)
-	signoff run signoff/$(DESIGN).toml --early $(PLACE_DEF) --out $(EARLY) > $(BUILD)/early.log 2>&1; \
+	signoff run signoff/$(DESIGN).toml -j 4 --early $(PLACE_DEF) --out $(EARLY) > $(BUILD)/early.log 2>&1; \
 	status=$$?; tail -n 40 $(BUILD)/early.log; exit $$status
 
 pictures: $(PLACE_DB)

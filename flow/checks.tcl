@@ -26,8 +26,9 @@ foreach inst [$block getInsts] {
         }
     }
 }
+set utilization [expr {($cell_area + $macro_area) / $core_area}]
 puts [format "checks: core %.1f um2, cells %.1f um2, macros %.1f um2, utilization %.1f%%" \
-    $core_area $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+    $core_area $cell_area $macro_area [expr {100.0 * $utilization}]]
 
 # illegal macros: outside the core, off the site grid, or overlapping
 set illegal {}

@@ -18,6 +18,9 @@ source $::env(BLOCK_DIR)/pins.tcl
 source $::env(BLOCK_DIR)/pdn.tcl
 source flow/scan_swap.tcl
 source flow/checks.tcl
+if {abs($utilization - $target_utilization) > 0.01} {
+    error "floorplan: utilization [format %.3f $utilization] is not within 1 point of [format %.2f $target_utilization]"
+}
 
 write_db $out_dir/$design_top.odb
 write_def $out_dir/$design_top.def
