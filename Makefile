@@ -65,7 +65,7 @@ $(SYNTH_NETLIST): $(SYNTH)/inputs.sha256
 floorplan: $(FLOORPLAN_DB)
 
 $(FLOORPLAN)/inputs.sha256: $(SYNTH_NETLIST) FORCE
-	$(call input_hashes,$(SYNTH_NETLIST) $(CONSTRAINTS) $(BLOCK_SCRIPTS) $(DONT_USE_LIST) flow/floorplan.tcl flow/libraries.tcl flow/scan_swap.tcl flow/checks.tcl,$(LAYOUT_VERSION))
+	$(call input_hashes,$(SYNTH_NETLIST) $(CONSTRAINTS) $(BLOCK_SCRIPTS) $(DONT_USE_LIST) flow/floorplan.tcl flow/libraries.tcl flow/scan_swap.tcl flow/bump_power.tcl flow/checks.tcl,$(LAYOUT_VERSION))
 
 $(FLOORPLAN_DB): $(FLOORPLAN)/inputs.sha256
 	NETLIST=$(SYNTH_NETLIST) SDC=constraints/flow.sdc OUT_DIR=$(FLOORPLAN) $(call layout,flow/floorplan.tcl,$(FLOORPLAN)/floorplan.log) || { tail -n 30 $(FLOORPLAN)/floorplan.log; exit 1; }
@@ -76,7 +76,7 @@ $(FLOORPLAN_DB): $(FLOORPLAN)/inputs.sha256
 place: $(PLACE_DB)
 
 $(PLACE)/inputs.sha256: $(FLOORPLAN_DB) FORCE
-	$(call input_hashes,$(FLOORPLAN_DB) $(CONSTRAINTS) $(BLOCK_SCRIPTS) $(DONT_USE_LIST) flow/place.tcl flow/libraries.tcl flow/scan_stitch.tcl flow/checks.tcl flow/timing_report.tcl flow/units.tcl,$(LAYOUT_VERSION))
+	$(call input_hashes,$(FLOORPLAN_DB) $(CONSTRAINTS) $(BLOCK_SCRIPTS) $(DONT_USE_LIST) flow/place.tcl flow/libraries.tcl flow/scan_stitch.tcl flow/power_sources.tcl flow/checks.tcl flow/timing_report.tcl flow/units.tcl,$(LAYOUT_VERSION))
 
 $(PLACE_DB): $(PLACE)/inputs.sha256
 	IN_DB=$(FLOORPLAN_DB) SDC=constraints/flow.sdc OUT_DIR=$(PLACE) $(call layout,flow/place.tcl,$(PLACE)/place.log) || { tail -n 30 $(PLACE)/place.log; exit 1; }
@@ -84,6 +84,8 @@ $(PLACE_DB): $(PLACE)/inputs.sha256
 	grep -E '^(checks|scan):' $(PLACE)/place.log
 	head -n 2 $(PLACE)/timing.txt
 	cat $(PLACE)/units.txt
+	grep -vxF -f signoff/$(DESIGN).toml $(PLACE)/power_sources.toml \
+		&& { echo "place: the IR feed points in signoff/$(DESIGN).toml differ from $(PLACE)/power_sources.toml"; exit 1; } || true
 
 # off-list instances in every netlist the flow writes
 check-celllist: $(ALLOWED_LIST) $(SYNTH_NETLIST) $(PLACE_DB)
@@ -111,3 +113,5 @@ clean:
 	rm -rf $(CELLLIST) $(SYNTH) $(FLOORPLAN) $(PLACE) $(EARLY)
 
 FORCE:
+
+.DELETE_ON_ERROR:

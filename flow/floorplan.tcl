@@ -18,6 +18,7 @@ source $::env(BLOCK_DIR)/pins.tcl
 source $::env(BLOCK_DIR)/pdn.tcl
 source flow/scan_swap.tcl
 source flow/checks.tcl
+source flow/bump_power.tcl
 if {abs($utilization - $target_utilization) > 0.01} {
     error "floorplan: utilization [format %.3f $utilization] is not within 1 point of [format %.2f $target_utilization]"
 }

@@ -21,6 +21,7 @@ repair_design
 source flow/checks.tcl
 estimate_parasitics -placement
 source flow/timing_report.tcl
+source flow/power_sources.tcl
 
 write_db $out_dir/$design_top.odb
 write_def $out_dir/$design_top.def

@@ -1,19 +1,15 @@
-# Feed points for the IR analysis of sign-off: one bump of each rail every
-# 50 um, VSS 25 um east of VDD, each bump feeding every M9 strap of its net
-# under its 16 um pad.
-source $::env(BLOCK_DIR)/setup.tcl
-read_db $::env(IN_DB)
+# Feed points for the IR analysis of sign-off: each bump feeds every M9 strap
+# of its net under its pad.
+source $::env(BLOCK_DIR)/bumps.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set die_width [expr {double([$die xMax]) / $dbu}]
 set die_height [expr {double([$die yMax]) / $dbu}]
 
-set bump_pitch 50.0
-set pad_half 8.0
-set first_bump {VDD {20.0 14.0} VSS {45.0 14.0}}
+set pad_half [expr {$bump_pad / 2}]
 
-set out [open $::env(OUT_FILE) w]
+set out [open $out_dir/power_sources.toml w]
 foreach net_name {VDD VSS} {
     set straps {}
     foreach wire [[$block findNet $net_name] getSWires] {

@@ -115,4 +115,10 @@ sources.VSS = [
     ["M9", 139.080, 64.000],
     ["M9", 147.080, 114.000],
     ["M9", 139.080, 114.000],
+    ["M9", 195.080, 14.000],
+    ["M9", 187.080, 14.000],
+    ["M9", 195.080, 64.000],
+    ["M9", 187.080, 64.000],
+    ["M9", 195.080, 114.000],
+    ["M9", 187.080, 114.000],
 ]
