@@ -112,7 +112,8 @@ module dmm_seq
   logic [8:0] errors;
   logic [31:0] clusters;
 
-  // slot table
+  // slot table: a slot is used from its header to the end of its shell pass,
+  // and loaded from its last vertex to the start of its triangle pass
   logic [1:0] slot_used;
   logic [1:0] slot_loaded;
   logic [1:0][2:0] slot_cluster;
@@ -266,6 +267,12 @@ module dmm_seq
   // is written, so load_done names the oldest slot still loading (done_slot),
   // not the one before load_slot. A flush clears the table in the cycle of its
   // pulse, so that a load_done of that cycle is discarded with the slot.
+  // A vertex cluster dropped while the other slot holds the running cluster
+  // leaves its own slot as the only free one, so all three pointers go to it.
+  logic other_running;
+
+  assign other_running = ~core_free & pass_slot != head_slot;
+
   always_ff @(posedge clk) begin
     if (rst | flush) begin
       slot_used <= '0;
@@ -279,6 +286,9 @@ module dmm_seq
           slot_used[s] <= 1'b0;
           slot_loaded[s] <= 1'b0;
         end
+        if (start_t & head_slot == 1'(s)) begin
+          slot_loaded[s] <= 1'b0;
+        end
         if (intake_header_taken & load_slot == 1'(s)) begin
           slot_used[s] <= 1'b1;
           slot_loaded[s] <= 1'b0;
@@ -287,9 +297,14 @@ module dmm_seq
           slot_loaded[s] <= 1'b1;
         end
       end
-      load_slot <= load_slot ^ intake_header_taken;
-      done_slot <= done_slot ^ intake_load_done;
-      head_slot <= head_slot ^ start_t ^ drop_vertex;
+      if (drop_vertex & other_running) begin
+        load_slot <= head_slot;
+        done_slot <= head_slot;
+      end else begin
+        load_slot <= load_slot ^ intake_header_taken;
+        done_slot <= done_slot ^ intake_load_done;
+      end
+      head_slot <= head_slot ^ start_t ^ (drop_vertex & ~other_running);
     end
   end
 
