@@ -61,7 +61,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": null,
+    "seconds": 2,
     "plusargs": [
       "+test=workload",
       "+test=stalls",
