@@ -6,3 +6,8 @@
 set_case_analysis 0 [get_ports test_mode]
 
 source constraints/functional.sdc
+
+# The scan enable settles long before a shift or capture edge; its budget here
+# gives its buffer tree a bound in the flow.
+set_input_delay {*}$core_edge -max 0 [get_ports scan_en]
+set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
