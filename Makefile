@@ -42,7 +42,7 @@ endef
 celllist: $(ALLOWED_LIST)
 
 $(CELLLIST)/inputs.sha256: FORCE
-	$(call input_hashes,flow/celllist.py,$(PLATFORM_DIR) $(shell ls -l $(PLATFORM_VIEWS) | md5sum))
+	$(call input_hashes,flow/celllist.py,$(PLATFORM_DIR) $(shell stat -c '%n %s' $(PLATFORM_VIEWS) | sha256sum))
 
 $(ALLOWED_LIST) $(DONT_USE_LIST) &: $(CELLLIST)/inputs.sha256
 	python3 flow/celllist.py $(PLATFORM_DIR) $(CELLLIST) > $(CELLLIST)/decisions.log

@@ -16,6 +16,9 @@ source $::env(BLOCK_DIR)/floorplan.tcl
 source $::env(BLOCK_DIR)/macros.tcl
 source $::env(BLOCK_DIR)/pins.tcl
 source $::env(BLOCK_DIR)/pdn.tcl
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
 source flow/scan_swap.tcl
 source flow/checks.tcl
 source flow/bump_power.tcl
