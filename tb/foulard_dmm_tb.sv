@@ -95,7 +95,7 @@ module foulard_dmm_tb;
 
   function automatic void fail(string text);
     error_count++;
-    if (error_count <= 60)
+    if (error_count <= 200)
       $display("[%0.3f ns] error: %s", $realtime, text);
   endfunction
 
@@ -213,6 +213,8 @@ module foulard_dmm_tb;
   int triangle_started [$];
   int drops_seen = 0;
 
+  bit sources_paused = 1'b0;
+
   // vertex source
   bit vtx_run = 1'b0;
   int vtx_sent = 0;
@@ -243,7 +245,7 @@ module foulard_dmm_tb;
     end
     if (vtx_valid && !vtx_ready) begin
       vtx_valid <= 1'b1;
-    end else if (vtx_run && vtx_sent < vtx_limit && $urandom_range(99) >= vtx_gap_percent) begin
+    end else if (vtx_run && !sources_paused && vtx_sent < vtx_limit && $urandom_range(99) >= vtx_gap_percent) begin
       vtx_valid <= 1'b1;
       vtx_data <= vtx_mem[vtx_sent % set_vtx_beats];
     end else begin
@@ -290,7 +292,7 @@ module foulard_dmm_tb;
     end
     if (tri_valid && !tri_ready) begin
       tri_valid <= 1'b1;
-    end else if (tri_run && tri_sent < tri_limit && $urandom_range(99) >= tri_gap_percent) begin
+    end else if (tri_run && !sources_paused && tri_sent < tri_limit && $urandom_range(99) >= tri_gap_percent) begin
       tri_valid <= 1'b1;
       tri_data <= tri_mem[tri_sent % set_tri_beats];
     end else begin
@@ -336,6 +338,7 @@ module foulard_dmm_tb;
   logic [127:0] got_leaf [64];
   longint end_cycle [$];
   int end_output [$];
+  int end_errors [$];
   realtime end_time [$];
 
   // direction error figures
@@ -345,6 +348,7 @@ module foulard_dmm_tb;
   int containment_points = 0;
   int containment_skipped = 0;
   int record_mismatches = 0;
+  int result_mismatches = 0;
   int containment_misses = 0;
   int bound_misses = 0;
 
@@ -420,6 +424,7 @@ module foulard_dmm_tb;
     if (current_output == -1) begin
       current_output = pair_next();
       record_index = 0;
+      result_mismatches = 0;
       if (current_output == -1) begin
         fail($sformatf("set %s: record with no cluster started on both streams: %s", set_name,
                        record_text(record)));
@@ -436,8 +441,12 @@ module foulard_dmm_tb;
     expected = exp_mem[o_exp_start[current_output] + record_index];
     if (!record_matches(record, expected, flags, count, record_index)) begin
       record_mismatches++;
-      fail($sformatf("set %s result %0d record %0d (cycle %0d): model %s, block %s", set_name, current_output,
+      result_mismatches++;
+      if (result_mismatches <= 4)
+        fail($sformatf("set %s result %0d record %0d (cycle %0d): model %s, block %s", set_name, current_output,
                      record_index, cycle, record_text(expected), record_text(record)));
+      else
+        error_count++;
     end
     if (record_index < count && record[127:126] == 2'd0) begin
       for (int axis = 0; axis < 3; axis++)
@@ -474,11 +483,15 @@ module foulard_dmm_tb;
   function automatic void finish_cluster(logic [127:0] record);
     int flags;
     flags = o_flags[current_output];
+    if (result_mismatches > 4)
+      note($sformatf("set %s result %0d: %0d records differ from the model in all", set_name, current_output,
+                     result_mismatches));
     outputs_done++;
     ends_since_reset++;
     errors_seen |= end_record_errors(record);
     end_cycle.push_back(cycle);
     end_output.push_back(current_output);
+    end_errors.push_back(end_record_errors(record));
     end_time.push_back($realtime);
     if (record_index == v_count[o_vertex[current_output]] + LEAVES) begin
       check_face_flags(record);
@@ -1001,6 +1014,45 @@ module foulard_dmm_tb;
     apb_read(ADDR_ERRORS, errors);
     apb_write(ADDR_ERRORS, 32'h100);
     expect_register(ADDR_ERRORS, 32'h1FF, errors & ~32'h100, "ERRORS after clearing bit 8 alone");
+
+    // clears while end records keep setting bits: a bit set after the clear is never lost
+    fork
+      play_set_once("errors", 40000);
+      clear_errors_while_running();
+    join
+  endtask
+
+  task automatic clear_errors_while_running();
+    logic [31:0] data;
+    int write_start;
+    int write_end;
+    int read_start;
+    int read_end;
+    int must;
+    int may;
+    localparam int RECORD_BITS = 32'h0DF;
+    while (outputs_done == 0 || current_output != -1 || pairs_pending() != 0 || vtx_sent < vtx_limit) begin
+      write_start = end_errors.size();
+      apb_write(ADDR_ERRORS, RECORD_BITS);
+      write_end = end_errors.size();
+      repeat ($urandom_range(3)) @(posedge pclk);
+      read_start = end_errors.size();
+      apb_read(ADDR_ERRORS, data);
+      read_end = end_errors.size();
+      must = 0;
+      may = 0;
+      for (int k = write_end; k < read_start; k++)
+        must |= end_errors[k];
+      for (int k = write_start; k < read_end; k++)
+        may |= end_errors[k];
+      if ((data & must & RECORD_BITS) != (must & RECORD_BITS))
+        fail($sformatf("ERRORS reads 0x%03h after a clear, but end records sent after the clear set 0x%03h",
+                       data & RECORD_BITS, must & RECORD_BITS));
+      if ((data & ~may & RECORD_BITS) != 0)
+        fail($sformatf("ERRORS reads 0x%03h after a clear, but end records since the clear set only 0x%03h",
+                       data & RECORD_BITS, may & RECORD_BITS));
+      repeat ($urandom_range(40)) @(posedge pclk);
+    end
   endtask
 
   // one core reset in a chosen phase of a full cluster, with the sources and the sink running
@@ -1072,10 +1124,27 @@ module foulard_dmm_tb;
     string phases [4] = '{"T", "D", "S", "L"};
     load_set("full");
     set_traffic(10, 10, 5);
-    start_streams(56);
+    start_streams(400);
     for (int round = 0; round < 2; round++)
       for (int p = 0; p < 4; p++)
         core_reset_in_phase(phases[p], round == 0 ? 60.0 : 60.0 + $urandom_range(200));
+
+    // idle sources that raise valid at each clk edge after the reset falls
+    for (int k = 0; k < 8; k++) begin
+      repeat (200 + $urandom_range(600)) @(posedge clk);
+      sources_paused = 1'b1;
+      wait (!vtx_valid && !tri_valid);
+      fork
+        apply_resets(1'b1, 1'b0, 60.0);
+        begin
+          @(negedge rst_n);
+          repeat (k) @(posedge clk);
+          sources_paused = 1'b0;
+        end
+      join
+      note($sformatf("core reset with the sources raising valid at clk edge %0d after it fell", k));
+      wait_whole_cluster($sformatf("sources raising valid at edge %0d", k));
+    end
     stop_at_cluster_boundary();
     wait_drained(20000);
     expect_register(ADDR_CONTROL, 32'h3, 32'h1, "CONTROL after the core resets");
