@@ -287,12 +287,33 @@ module dmm_shell
   logic [2:0] outer_rest;
   logic [2:0] inner_negative;
   logic [2:0] scale_against;
+  logic [5:0] outer_zeros;
+  logic [3:0] significand_zeros [3];
+
+  // Bits 33:0 of H md are all zero exactly when the trailing zeros of H and of
+  // md add up to 34 or more; counting them keeps this test off the product.
+  always_comb begin
+    outer_zeros = 6'd0;
+    for (int position = 40; position >= 0; position--) begin
+      if (context_outer[position]) begin
+        outer_zeros = 6'(position);
+      end
+    end
+    for (int axis = 0; axis < 3; axis++) begin
+      significand_zeros[axis] = 4'd0;
+      for (int position = 10; position >= 0; position--) begin
+        if (stage2_significand[axis][position]) begin
+          significand_zeros[axis] = 4'(position);
+        end
+      end
+    end
+  end
 
   always_comb begin
     for (int axis = 0; axis < 3; axis++) begin
       inner_product[axis] = context_significand * stage2_significand[axis];
       outer_product[axis] = context_outer * $signed({1'b0, stage2_significand[axis]});
-      outer_rest[axis] = |outer_product[axis][33:0];
+      outer_rest[axis] = (context_outer != 42'sd0) & (stage2_significand[axis] != 11'd0) & (7'(outer_zeros) + 7'(significand_zeros[axis]) < 7'd34);
       inner_shift[axis] = 6'd50 - 6'(context_exponent) - 6'(stage2_exponent[axis]);
       outer_shift[axis] = 4'd15 - stage2_exponent[axis];
       inner_negative[axis] = context_bias_sign ^ stage2_sign[axis];
@@ -353,6 +374,8 @@ module dmm_shell
   logic [2:0] inexact;
   logic signed [22:0] shell_low [3];
   logic signed [22:0] shell_high [3];
+  logic [23:0] low_against_fold [3];
+  logic [23:0] high_against_fold [3];
 
   always_comb begin
     for (int axis = 0; axis < 3; axis++) begin
@@ -377,6 +400,10 @@ module dmm_shell
       inexact[axis] = vs_read_data[63 + axis];
       shell_low[axis] = $signed(23'(corner[axis]) + low_code[axis] + 23'(low_carry[axis]));
       shell_high[axis] = $signed(23'(corner[axis]) + 23'(inexact[axis]) + high_code[axis] + 23'(high_carry[axis]));
+
+      // compare against the fold as one sum, so that its sign does not wait for the shell point
+      low_against_fold[axis] = 24'(corner[axis]) + {low_code[axis][22], low_code[axis]} + 24'(low_carry[axis]) - {fold_low[axis][22], fold_low[axis]};
+      high_against_fold[axis] = {fold_high[axis][22], fold_high[axis]} - 24'(corner[axis]) - 24'(inexact[axis]) - {high_code[axis][22], high_code[axis]} - 24'(high_carry[axis]);
     end
   end
 
@@ -440,10 +467,10 @@ module dmm_shell
       fold_leaf <= stage3_leaf;
     end
     for (int axis = 0; axis < 3; axis++) begin
-      if (leaf_change || shell_low[axis] < fold_low[axis]) begin
+      if (leaf_change || low_against_fold[axis][23]) begin
         fold_low[axis] <= shell_low[axis];
       end
-      if (leaf_change || shell_high[axis] > fold_high[axis]) begin
+      if (leaf_change || high_against_fold[axis][23]) begin
         fold_high[axis] <= shell_high[axis];
       end
     end

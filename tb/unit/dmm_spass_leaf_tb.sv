@@ -576,7 +576,7 @@ module dmm_spass_leaf_tb;
     grid_face_cluster();
     run_cluster("grid faces", 100);
     if (expected_faces != 6'b111111) fail("grid-face cluster does not flag every face");
-    for (int cluster = 0; cluster < 40; cluster++) begin
+    for (int cluster = 0; cluster < 120; cluster++) begin
       random_cluster();
       run_cluster($sformatf("random cluster %0d", cluster), cluster % 2 == 0 ? 100 : 40);
     end
