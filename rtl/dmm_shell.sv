@@ -164,11 +164,14 @@ module dmm_shell
   assign issue = acc_request & acc_grant;
   assign pop = issue & (pair == 2'd2);
 
-  // stage 1: accumulator read data; the vertex-store read is made here
+  // the vertex-store word arrives in stage 2 and is registered for stage 3
+  assign vs_read = issue;
+  assign vs_address = {slot, vertex};
+
+  // stage 1: accumulator read data
   logic stage1_valid;
   logic stage1_first;
   logic [5:0] stage1_leaf;
-  logic [6:0] stage1_vertex;
   logic [1:0] stage1_bank;
   logic stage1_hi;
   logic stage1_clk;
@@ -183,13 +186,9 @@ module dmm_shell
   always_ff @(posedge stage1_clk) begin
     stage1_first <= pair == 2'd0;
     stage1_leaf <= head.leaf;
-    stage1_vertex <= vertex;
     stage1_bank <= acc_request_bank;
     stage1_hi <= acc_grant_hi;
   end
-
-  assign vs_read = stage1_valid;
-  assign vs_address = {slot, stage1_vertex};
 
   // triangle context, loaded as the first pair of a triangle leaves stage 1;
   // the head still holds that triangle, since its last pair issues later
@@ -332,6 +331,7 @@ module dmm_shell
   logic [2:0] stage3_inner_negative;
   logic [2:0] stage3_direction_negative;
   logic [2:0] stage3_scale_against;
+  logic [65:0] stage3_position;
   logic stage3_clk;
 
   dmm_icg u_stage3_gate (
@@ -354,6 +354,7 @@ module dmm_shell
     stage3_inner_negative <= inner_negative;
     stage3_direction_negative <= stage2_sign;
     stage3_scale_against <= scale_against;
+    stage3_position <= vs_read_data[65:0];
   end
 
   // stage 3: floor and ceiling, and the shell points against the vertex-store word
@@ -396,8 +397,8 @@ module dmm_shell
         high_code[axis] = outer_code[axis];
         high_carry[axis] = stage3_direction_negative[axis] | outer_remainder[axis];
       end
-      corner[axis] = vs_read_data[axis * GRID_BITS +: GRID_BITS];
-      inexact[axis] = vs_read_data[63 + axis];
+      corner[axis] = stage3_position[axis * GRID_BITS +: GRID_BITS];
+      inexact[axis] = stage3_position[63 + axis];
       shell_low[axis] = $signed(23'(corner[axis]) + low_code[axis] + 23'(low_carry[axis]));
       shell_high[axis] = $signed(23'(corner[axis]) + 23'(inexact[axis]) + high_code[axis] + 23'(high_carry[axis]));
 
