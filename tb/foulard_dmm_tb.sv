@@ -7,6 +7,7 @@ module foulard_dmm_tb;
 
   // clocks
   real clk_period = 1.111;
+  real clk_high;
   real pclk_period = 10.0;
   logic clk = 1'b0;
   logic pclk = 1'b0;
@@ -16,7 +17,12 @@ module foulard_dmm_tb;
   initial begin
     if (!$value$plusargs("period_ns=%f", clk_period))
       clk_period = 1.111;
-    forever #(clk_period / 2.0) clk = ~clk;
+    // the low phase takes the remainder, so the period is exact at the 1 ps precision
+    clk_high = real'(int'(clk_period * 500.0 - 0.5)) / 1000.0;
+    forever begin
+      #(clk_period - clk_high) clk = 1'b1;
+      #(clk_high) clk = 1'b0;
+    end
   end
 
   // pclk starts at an odd phase so that its edges slide over the clk edges
@@ -1132,8 +1138,10 @@ module foulard_dmm_tb;
     // idle sources that raise valid at each clk edge after the reset falls
     for (int k = 0; k < 8; k++) begin
       repeat (200 + $urandom_range(600)) @(posedge clk);
+      // a source that holds a beat the block cannot take yet keeps it through the reset
       sources_paused = 1'b1;
-      wait (!vtx_valid && !tri_valid);
+      for (int wait_cycles = 0; wait_cycles < 300 && (vtx_valid || tri_valid); wait_cycles++)
+        @(posedge clk);
       fork
         apply_resets(1'b1, 1'b0, 60.0);
         begin
