@@ -52,6 +52,8 @@ module dmm_spass_leaf_tb;
   int pass_ends [SYSTEMS];
   int records [SYSTEMS];
   int readout_ends [SYSTEMS];
+  int back_to_back [SYSTEMS];
+  int two_apart [SYSTEMS];
   logic [127:0] expected_record [64];
   logic [5:0] expected_faces;
   logic checking;
@@ -218,6 +220,34 @@ module dmm_spass_leaf_tb;
     // sink of leaf records
     always @(posedge clk) begin
       record_ready <= $urandom_range(0, 99) < ready_share;
+    end
+
+    // merges of one leaf from two lanes in consecutive cycles, and two cycles apart
+    logic [1:0] taken_recent;
+    logic [1:0][5:0] taken_leaf;
+    logic [1:0][1:0] taken_lane;
+
+    always @(posedge clk) begin
+      logic taken;
+      logic [5:0] leaf;
+      logic [1:0] lane;
+      taken = 1'b0;
+      leaf = '0;
+      lane = '0;
+      for (int index = 0; index < LANES; index++) begin
+        if (box_valid[index] && box_ready[index]) begin
+          taken = 1'b1;
+          leaf = box_leaf[index];
+          lane = 2'(index);
+        end
+      end
+      if (checking && taken) begin
+        if (taken_recent[0] && taken_leaf[0] == leaf && taken_lane[0] != lane) back_to_back[system]++;
+        if (taken_recent[1] && taken_leaf[1] == leaf && taken_lane[1] != lane) two_apart[system]++;
+      end
+      taken_recent <= {taken_recent[0], taken};
+      taken_leaf <= {taken_leaf[0], leaf};
+      taken_lane <= {taken_lane[0], lane};
     end
 
     // checks
@@ -515,6 +545,8 @@ module dmm_spass_leaf_tb;
     load_cluster();
     ready_share = share;
     for (int system = 0; system < SYSTEMS; system++) begin
+      back_to_back[system] = 0;
+      two_apart[system] = 0;
       pass_cycles[system] = 0;
       pass_ends[system] = 0;
       records[system] = 0;
@@ -572,6 +604,9 @@ module dmm_spass_leaf_tb;
     for (int lanes = 1; lanes <= 3; lanes++) begin
       leaf_face_cluster(lanes);
       run_cluster($sformatf("leaf faces for %0d lanes", lanes), 100);
+      $display("  merges of one leaf from two lanes: %0d %0d %0d in consecutive cycles, %0d %0d %0d two cycles apart", back_to_back[0], back_to_back[1], back_to_back[2], two_apart[0], two_apart[1], two_apart[2]);
+      if (lanes > 1 && back_to_back[lanes - 1] == 0) fail($sformatf("leaf faces for %0d lanes: no merge of one leaf from two lanes in consecutive cycles", lanes));
+      if (lanes > 2 && two_apart[lanes - 1] == 0) fail($sformatf("leaf faces for %0d lanes: no merge of one leaf from two lanes two cycles apart", lanes));
     end
     grid_face_cluster();
     run_cluster("grid faces", 100);
