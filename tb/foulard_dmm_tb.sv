@@ -308,6 +308,7 @@ module foulard_dmm_tb;
 
   // result sink
   int sink_stall_percent = 0;
+  bit sink_started = 1'b0;
   bit res_valid_before = 1'b0;
   bit res_ready_before = 1'b0;
   logic [127:0] res_data_before = '0;
@@ -326,7 +327,8 @@ module foulard_dmm_tb;
     res_ready_before = res_ready;
     res_data_before = res_data;
     rst_n_before = rst_n;
-    if (cycle < sink_hold_until)
+    // the start state is random until the first reset has acted, so nothing is taken before
+    if (!sink_started || cycle < sink_hold_until)
       res_ready <= 1'b0;
     else
       res_ready <= $urandom_range(99) >= sink_stall_percent;
@@ -900,6 +902,7 @@ module foulard_dmm_tb;
     #100;
     rst_n = 1'b1;
     presetn = 1'b1;
+    sink_started = 1'b1;
     wait_core_out_of_reset();
   endtask
 
