@@ -491,8 +491,8 @@ module dmm_front_tb;
         if (expected_headers.size() == 0) begin
           fail("header_taken with no header expected");
         end else begin
-          if (header_cluster != expected_headers[0].cluster || header_count != expected_headers[0].count
-              || header_error != expected_headers[0].error) begin
+          if (header_cluster !== expected_headers[0].cluster || header_count !== expected_headers[0].count
+              || header_error !== expected_headers[0].error) begin
             fail($sformatf("header %0d: cluster %0d count %0d error %0d, expected %0d %0d %0d", header_seen,
                            header_cluster, header_count, header_error, expected_headers[0].cluster,
                            expected_headers[0].count, expected_headers[0].error));
@@ -510,8 +510,8 @@ module dmm_front_tb;
         end else if (expected_writes[0].cluster >= slot_of_cluster.size()) begin
           fail("vertex write before its header was reported");
         end else begin
-          if (vs_write_address != {slot_of_cluster[expected_writes[0].cluster], expected_writes[0].index}
-              || vs_write_data != expected_writes[0].word) begin
+          if (vs_write_address !== {slot_of_cluster[expected_writes[0].cluster], expected_writes[0].index}
+              || vs_write_data !== expected_writes[0].word) begin
             fail($sformatf("vertex %0d of cluster %0d: address %h word %h, expected address %h word %h",
                            expected_writes[0].index, expected_writes[0].cluster, vs_write_address, vs_write_data,
                            {slot_of_cluster[expected_writes[0].cluster], expected_writes[0].index}, expected_writes[0].word));
@@ -528,7 +528,7 @@ module dmm_front_tb;
         if (expected_loads.size() == 0) begin
           fail("load_done with no cluster expected");
         end else begin
-          if (load_off_grid != expected_loads[0].off_grid || load_framing != expected_loads[0].framing) begin
+          if (load_off_grid !== expected_loads[0].off_grid || load_framing !== expected_loads[0].framing) begin
             fail($sformatf("load flags off-grid %0d framing %0d, expected %0d %0d", load_off_grid, load_framing,
                            expected_loads[0].off_grid, expected_loads[0].framing));
           end
@@ -538,6 +538,16 @@ module dmm_front_tb;
       if (vertex_stray) begin
         vertex_strays_seen++;
       end
+    end
+  end
+
+  // no control output is unknown once the units have left reset
+  always @(negedge clk) begin
+    #0.2;
+    if (!rst && $isunknown({vtx_ready, vs_write, header_taken, load_busy, load_done, vertex_stray, vertex_skid_empty,
+                            tri_ready, head_valid, ts_write, vs_read, reads_done, pass_end, triangle_stray,
+                            triangle_skid_empty, handover_valid, handover_ready, update_valid, fnorm_empty})) begin
+      fail("a control output is unknown");
     end
   end
 
@@ -879,7 +889,7 @@ module dmm_front_tb;
         if (expected_triangle_writes.size() == 0) begin
           fail("triangle write with none expected");
         end else begin
-          if (ts_address != expected_triangle_writes[0].address || ts_write_data != expected_triangle_writes[0].word) begin
+          if (ts_address !== expected_triangle_writes[0].address || ts_write_data !== expected_triangle_writes[0].word) begin
             fail($sformatf("triangle write %h %h, expected %h %h", ts_address, ts_write_data,
                            expected_triangle_writes[0].address, expected_triangle_writes[0].word));
           end
@@ -894,10 +904,10 @@ module dmm_front_tb;
         if (expected_updates.size() == 0) begin
           fail("update with none expected");
         end else begin
-          if (update_index0 != expected_updates[0].index[0] || update_index1 != expected_updates[0].index[1]
-              || update_index2 != expected_updates[0].index[2]
-              || update_mantissa_x != expected_updates[0].mantissa[0] || update_mantissa_y != expected_updates[0].mantissa[1]
-              || update_mantissa_z != expected_updates[0].mantissa[2] || update_exponent != expected_updates[0].exponent) begin
+          if (update_index0 !== expected_updates[0].index[0] || update_index1 !== expected_updates[0].index[1]
+              || update_index2 !== expected_updates[0].index[2]
+              || update_mantissa_x !== expected_updates[0].mantissa[0] || update_mantissa_y !== expected_updates[0].mantissa[1]
+              || update_mantissa_z !== expected_updates[0].mantissa[2] || update_exponent !== expected_updates[0].exponent) begin
             fail($sformatf("update %0d: %0d %0d %0d (%h %h %h) x 2^%0d, expected %0d %0d %0d (%h %h %h) x 2^%0d", updates_seen,
                            update_index0, update_index1, update_index2, update_mantissa_x, update_mantissa_y,
                            update_mantissa_z, update_exponent, expected_updates[0].index[0], expected_updates[0].index[1],
@@ -912,9 +922,9 @@ module dmm_front_tb;
         if (!pass_running || expected_passes.size() == 0) begin
           fail("pass_end with no pass running");
         end else begin
-          if (pass_triangles != expected_passes[0].triangles || pass_index_error != expected_passes[0].index_error
-              || pass_overflow != expected_passes[0].overflow || pass_framing != expected_passes[0].framing
-              || pass_displacement != expected_passes[0].displacement) begin
+          if (pass_triangles !== expected_passes[0].triangles || pass_index_error !== expected_passes[0].index_error
+              || pass_overflow !== expected_passes[0].overflow || pass_framing !== expected_passes[0].framing
+              || pass_displacement !== expected_passes[0].displacement) begin
             fail($sformatf("pass end: %0d triangles, flags %b%b%b%b, expected %0d, %b%b%b%b", pass_triangles,
                            pass_index_error, pass_overflow, pass_framing, pass_displacement, expected_passes[0].triangles,
                            expected_passes[0].index_error, expected_passes[0].overflow, expected_passes[0].framing,
