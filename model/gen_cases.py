@@ -119,6 +119,7 @@ class Cluster:
                  centre=None, rotate=True, exact_grid=False):
         self.rng = rng
         self.step_exponent = rng.randint(-20, 4) if step_exponent is None else step_exponent
+        assert -128 <= self.step_exponent <= 127, 'the step exponent is an 8-bit field'
         self.origin = [rng.randint(-(1 << 22), 1 << 22) for _ in range(3)] if origin is None else origin
         if rotate:
             points = transform(points, rotation(rng), [0, 0, 0])
@@ -255,9 +256,17 @@ def set_mixed(rng):
     flagged.scale_bits.append(f16(10.0))
     clusters.append(flagged)
 
-    # subnormal positions: step 2^-149, origin 0
-    tiny = patch_cluster(rng, 8, 6, 150000, 50000, step_exponent=-149, origin=[0, 0, 0], exact_grid=True)
+    # the smallest step, 2^-128, with the grid origin at 0: coordinates below 4 steps are FP32 subnormals
+    tiny = patch_cluster(rng, 8, 6, 150000, 50000, step_exponent=-128, origin=[0, 0, 0], rotate=False,
+                         centre=[530000, 380000, 300000])
+    tiny.position_override[0] = [m.fp32_bits(1.5 * 2.0 ** -128), m.fp32_bits(2.25 * 2.0 ** -128),
+                                 m.fp32_bits(0.75 * 2.0 ** -128)]
+    tiny.position_override[1] = [m.fp32_bits(tiny.grid_points[1][0] * 2.0 ** -128), m.fp32_bits(0.5 * 2.0 ** -128),
+                                 0x80000000]
     clusters.append(tiny)
+
+    # a large step, 2^100
+    clusters.append(patch_cluster(rng, 9, 7, 100000, 30000, step_exponent=100))
 
     # full cluster with a large step
     clusters.append(torus_cluster(rng, step_exponent=20))
@@ -693,7 +702,7 @@ def build_set(name, builder, seed, out_dir, figures):
                 references += [0, 0, 0]
             else:
                 references += [struct.unpack('<Q', struct.pack('<d', c))[0] for c in reference[i]]
-            if flags & FLAG_STATS and reference[i] is not None and not (result['records'][i] >> 107) & 1:
+            if flags & FLAG_STATS and reference[i] is not None:
                 for axis in range(3):
                     error = abs(reference[i][axis] - m.fp16_to_float(result['directions'][i][axis]))
                     stats['all'][axis].append(error)

@@ -227,19 +227,13 @@ module foulard_dmm_tb;
   int vtx_limit = 0;
   int vtx_gap_percent = 0;
   int vtx_jump = -1;
-  int vtx_headers_sent = 0;
-  longint vtx_last_transfer = 0;
 
   always @(posedge clk) begin
     int position;
     if (vtx_valid && vtx_ready) begin
       position = vtx_sent % set_vtx_beats;
-      vtx_last_transfer = cycle;
-      if (vtx_cluster_at[position] >= 0) begin
-        vtx_headers_sent++;
-        if (rst_n)
-          vertex_started.push_back(vtx_cluster_at[position]);
-      end
+      if (vtx_cluster_at[position] >= 0 && rst_n)
+        vertex_started.push_back(vtx_cluster_at[position]);
       vtx_sent++;
       if (vtx_jump >= 0) begin
         vtx_sent = vtx_jump;
@@ -267,7 +261,6 @@ module foulard_dmm_tb;
   int tri_jump = -1;
   int tri_current = -1;
   int tri_beat_in_cluster = 0;
-  longint tri_last_transfer = 0;
   bit hold_sink_on_single = 1'b0;
   longint sink_hold_until = 0;
 
@@ -275,7 +268,6 @@ module foulard_dmm_tb;
     int position;
     if (tri_valid && tri_ready) begin
       position = tri_sent % set_tri_beats;
-      tri_last_transfer = cycle;
       if (tri_cluster_at[position] >= 0) begin
         tri_current = tri_cluster_at[position];
         tri_beat_in_cluster = 0;
@@ -539,8 +531,7 @@ module foulard_dmm_tb;
         reference[axis] = ref_mem[o_ref_start[output_index] + 3 * i + axis];
       if (reference[0] == 0 && reference[1] == 0 && reference[2] == 0)
         continue;
-      if (got_zero[i])
-        continue;
+      // a zero normal where the reference has one counts with its components at 0
       ed_values++;
       for (int axis = 0; axis < 3; axis++) begin
         error = abs_real($bitstoreal(reference[axis]) - fp16_to_real(got_direction[i][axis]));
