@@ -25,6 +25,11 @@ read_rtl -top $design_top {*}$sources
 # across their ports. Registers keep their names and polarity so that the
 # netlist can be proved against the RTL register by register.
 set_keep_hierarchy -all -across
+# The reset synchronizers keep their ports, so that the test bypass stays
+# inside them; merged into its readers it came out with a term that keeps the
+# output known when test_mode is unknown, through which the raw reset reached
+# every reader with test_mode held at 0.
+set_keep_hierarchy -ports dmm_rst_sync
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
