@@ -33,20 +33,33 @@ proc source_port {net} {
     return ""
 }
 
-# the flop that drives a net through buffers and inverters, or the port
-proc data_source {net} {
-    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
-        set bterms [$net getBTerms]
-        if {[llength $bterms]} { return [list port [[lindex $bterms 0] getName]] }
-        set driver [driver_of $net]
-        if {$driver eq ""} { return {} }
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match SDFH* $master]} { return [list flop $inst] }
-        if {![regexp {^(BUF|INV)} $master]} { return {} }
-        set net [[$inst findITerm A] getNet]
+# the flops and ports that reach a net through a few levels of logic
+proc data_sources {net} {
+    set sources {}
+    set frontier [list $net]
+    set seen {}
+    for {set level 0} {$level < 6 && [llength $frontier]} {incr level} {
+        set next {}
+        foreach net $frontier {
+            if {$net eq "NULL" || [dict exists $seen $net]} continue
+            dict set seen $net 1
+            foreach bterm [$net getBTerms] {
+                lappend sources [list port [$bterm getName]]
+            }
+            set driver [driver_of $net]
+            if {$driver eq ""} continue
+            set inst [$driver getInst]
+            if {[string match SDFH* [[$inst getMaster] getName]]} {
+                lappend sources [list flop $inst]
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal]} { lappend next [$iterm getNet] }
+            }
+        }
+        set frontier $next
     }
-    return {}
+    return $sources
 }
 
 # scan flops and their clocks
@@ -62,19 +75,26 @@ foreach inst [$block getInsts] {
     }
 }
 
-# synchronizer stages, which must not end a chain: a flop fed by a reset port
-# or by a flop of the other clock, and the flop behind it
+# synchronizer stages, which must not end a chain: a flop that a reset port or
+# a flop of the other clock reaches through a few gates, and the flop behind it
 set no_end {}
 foreach inst $flops {
-    lassign [data_source [[$inst findITerm D] getNet]] kind from
-    if {($kind eq "port" && $from in {rst_n presetn}) || ($kind eq "flop" && $domain($from) ne $domain($inst))} {
-        lappend no_end $inst
+    foreach source [data_sources [[$inst findITerm D] getNet]] {
+        lassign $source kind from
+        if {($kind eq "port" && $from in {rst_n presetn}) || ($kind eq "flop" && $domain($from) ne $domain($inst))} {
+            lappend no_end $inst
+            break
+        }
     }
 }
+set first_stages $no_end
 foreach inst $flops {
-    lassign [data_source [[$inst findITerm D] getNet]] kind from
-    if {$kind eq "flop" && $from in $no_end && $inst ni $no_end} {
-        lappend no_end $inst
+    if {$inst in $no_end} continue
+    foreach source [data_sources [[$inst findITerm D] getNet]] {
+        if {[lindex $source 0] eq "flop" && [lindex $source 1] in $first_stages} {
+            lappend no_end $inst
+            break
+        }
     }
 }
 puts "scan: [llength $flops] flops, [llength $no_end] synchronizer stages kept off the chain ends"

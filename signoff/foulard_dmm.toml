@@ -57,6 +57,11 @@ from = ["u_cdc.request_toggle", "u_cdc.acknowledge_toggle", "u_cdc.core_running"
 reason = "toggle handshake of register accesses and the reset of each end, synchronized by dmm_sync in the other domain"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_seq.status_busy", "u_seq.status_idle"]
+reason = "status levels of the sequencer, read in the APB status register through dmm_sync"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_cdc.held_write", "u_cdc.held_address", "u_cdc.held_write_data", "u_cdc.held_read_data", "u_cdc.held_error"]
 reason = "request and response held stable until the synchronized toggle enables their capture gate"
