@@ -349,6 +349,7 @@ module foulard_dmm_tb;
   int containment_skipped = 0;
   int record_mismatches = 0;
   int result_mismatches = 0;
+  int max_printed_mismatches = 4;
   int containment_misses = 0;
   int bound_misses = 0;
 
@@ -442,7 +443,7 @@ module foulard_dmm_tb;
     if (!record_matches(record, expected, flags, count, record_index)) begin
       record_mismatches++;
       result_mismatches++;
-      if (result_mismatches <= 4)
+      if (result_mismatches <= max_printed_mismatches)
         fail($sformatf("set %s result %0d record %0d (cycle %0d): model %s, block %s", set_name, current_output,
                      record_index, cycle, record_text(expected), record_text(record)));
       else
@@ -483,7 +484,7 @@ module foulard_dmm_tb;
   function automatic void finish_cluster(logic [127:0] record);
     int flags;
     flags = o_flags[current_output];
-    if (result_mismatches > 4)
+    if (result_mismatches > max_printed_mismatches)
       note($sformatf("set %s result %0d: %0d records differ from the model in all", set_name, current_output,
                      result_mismatches));
     outputs_done++;
@@ -1220,6 +1221,9 @@ module foulard_dmm_tb;
       end
     join
 
+    note($sformatf("APB reset in pclk cycle %0d of a %s: the access %0s", k, write ? "write" : "read",
+                   completed ? (error ? "ended with pslverr" : "ended OKAY") : "was abandoned"));
+
     // an access in the first pclk cycle after the release completes normally
     apb_access(1'b0, ADDR_ID, 32'h0, data, error, wait_states);
     if (apb_aborted || error || data != ID_VALUE)
@@ -1255,6 +1259,9 @@ module foulard_dmm_tb;
         rst_n = 1'b1;
       end
     join
+    note($sformatf("core reset in pclk cycle %0d of a %s: the access ended %0s %0d pclk edges after the reset fell",
+                   k, write ? "write" : "read", !completed ? "abandoned" : error ? "with pslverr" : "OKAY",
+                   done_edge - fall_edge));
     if (completed && !error && done_edge >= fall_edge + 6)
       fail($sformatf("core reset in cycle %0d of a %s: the access ended OKAY %0d pclk edges after the reset fell",
                      k, write ? "write" : "read", done_edge - fall_edge));
@@ -1548,6 +1555,7 @@ module foulard_dmm_tb;
       void'($urandom(seed));
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("watchdog_us=%d", watchdog_us));
+    void'($value$plusargs("print_mismatches=%d", max_printed_mismatches));
     for (int axis = 0; axis < 3; axis++) begin
       ed_worst[axis] = 0.0;
       ed_sum[axis] = 0.0;
