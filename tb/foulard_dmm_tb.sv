@@ -932,7 +932,7 @@ module foulard_dmm_tb;
       fail($sformatf("workload: %0d end records, %0d clusters sent", end_cycle.size(), clusters));
     if (end_cycle.size() >= 5) begin
       // the median over the clusters after the first two
-      for (int k = 3; k < end_cycle.size(); k++)
+      for (int k = 2; k < end_cycle.size(); k++)
         periods.push_back(int'(end_cycle[k] - end_cycle[k - 1]));
       periods.sort();
       median = periods[periods.size() / 2];
