@@ -265,7 +265,7 @@ If some component does not fit in 26 bits signed, every component is shifted
 right by one place (arithmetic shift, that is floor) and the exponent is
 ``K + 1``. Otherwise the addend is normalized to the left: with ``B`` the bit
 length of the largest component magnitude, every component is shifted left by
-``z = min(K, 25 - B)`` places and the exponent is ``K - z``. The left shift is
+``z = max(0, min(K, 25 - B))`` places and the exponent is ``K - z``. The left shift is
 exact. A zero addend gets exponent 0. Without it, a degenerate or nearly
 collinear triangle, whose cross product is zero or tiny at a large exponent,
 would force the vertex sum to that exponent and shift its small terms away.

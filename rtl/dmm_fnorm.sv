@@ -147,14 +147,15 @@ module dmm_fnorm (
   // pipeline control: every stage holds while the output waits
   logic round_valid;
   logic product_valid;
+  logic convert_valid;
   logic valid_clk;
 
   assign freeze = update_valid & ~update_ready;
-  assign empty = (reserved == 3'd0) & ~round_valid & ~product_valid & ~update_valid;
+  assign empty = (reserved == 3'd0) & ~round_valid & ~product_valid & ~convert_valid & ~update_valid;
 
   dmm_icg u_valid_gate (
     .clk(clk),
-    .enable(rst | (~freeze & (entry_valid | round_valid | product_valid | update_valid))),
+    .enable(rst | (~freeze & (entry_valid | round_valid | product_valid | convert_valid | update_valid))),
     .test_enable(test_mode),
     .gated_clk(valid_clk)
   );
@@ -163,11 +164,13 @@ module dmm_fnorm (
     if (rst) begin
       round_valid <= 1'b0;
       product_valid <= 1'b0;
+      convert_valid <= 1'b0;
       update_valid <= 1'b0;
     end else begin
       round_valid <= entry_valid;
       product_valid <= round_valid;
-      update_valid <= product_valid;
+      convert_valid <= product_valid;
+      update_valid <= convert_valid;
     end
   end
 
@@ -271,23 +274,67 @@ module dmm_fnorm (
   // conversion to the accumulator addend: one place right when a component needs 27 bits
   assign narrow = (normal[0][26] == normal[0][25]) & (normal[1][26] == normal[1][25]) & (normal[2][26] == normal[2][25]);
 
+  logic [2:0][25:0] convert_mantissa;
+  logic [5:0]       convert_exponent;
+  logic [20:0]      convert_index;
+  logic             convert_clk;
+
+  dmm_icg u_convert_gate (
+    .clk(clk),
+    .enable(rst | (~freeze & product_valid)),
+    .test_enable(test_mode),
+    .gated_clk(convert_clk)
+  );
+
+  always_ff @(posedge convert_clk) begin
+    for (int component = 0; component < 3; component++) begin
+      convert_mantissa[component] <= narrow ? normal[component][25:0] : normal[component][26:1];
+    end
+    convert_exponent <= {1'b0, product_exponent} + {5'd0, ~narrow};
+    convert_index <= product_index;
+  end
+
+  // left normalization: shift by z = max(0, min(K, 25 - B)), B the bit length of the largest magnitude,
+  // so that a degenerate triangle's tiny addend does not carry a large exponent into the vertex sum
+  logic [2:0][25:0] addend_magnitude;
+  logic [25:0]      magnitude_any;
+  logic [4:0]       length;
+  logic [5:0]       headroom;
+  logic [5:0]       left_shift;
+
+  always_comb begin
+    for (int component = 0; component < 3; component++) begin
+      addend_magnitude[component] = convert_mantissa[component][25] ? 26'(-convert_mantissa[component]) : convert_mantissa[component];
+    end
+    magnitude_any = addend_magnitude[0] | addend_magnitude[1] | addend_magnitude[2];
+    length = 5'd0;
+    for (int bit_index = 0; bit_index < 26; bit_index++) begin
+      if (magnitude_any[bit_index]) begin
+        length = 5'(bit_index + 1);
+      end
+    end
+    headroom = (length >= 5'd25) ? 6'd0 : 6'd25 - {1'b0, length};
+    left_shift = (convert_exponent < headroom) ? convert_exponent : headroom;
+  end
+
   logic update_clk;
 
   dmm_icg u_update_gate (
     .clk(clk),
-    .enable(rst | (~freeze & product_valid)),
+    .enable(rst | (~freeze & convert_valid)),
     .test_enable(test_mode),
     .gated_clk(update_clk)
   );
 
+  // a zero addend has length 0, so it shifts by its whole exponent and leaves with exponent 0
   always_ff @(posedge update_clk) begin
-    update_mantissa_x <= narrow ? normal[0][25:0] : normal[0][26:1];
-    update_mantissa_y <= narrow ? normal[1][25:0] : normal[1][26:1];
-    update_mantissa_z <= narrow ? normal[2][25:0] : normal[2][26:1];
-    update_exponent <= {1'b0, product_exponent} + {5'd0, ~narrow};
-    update_index0 <= product_index[6:0];
-    update_index1 <= product_index[13:7];
-    update_index2 <= product_index[20:14];
+    update_mantissa_x <= convert_mantissa[0] << left_shift;
+    update_mantissa_y <= convert_mantissa[1] << left_shift;
+    update_mantissa_z <= convert_mantissa[2] << left_shift;
+    update_exponent <= convert_exponent - left_shift;
+    update_index0 <= convert_index[6:0];
+    update_index1 <= convert_index[13:7];
+    update_index2 <= convert_index[20:14];
   end
 
 endmodule

@@ -751,6 +751,8 @@ module dmm_front_tb;
     int      length;
     int      shift[2];
     logic    narrow;
+    int      exponent;
+    int      left;
     update_t update;
     for (int vertex = 0; vertex < 3; vertex++) begin
       for (int axis = 0; axis < 3; axis++) begin
@@ -788,11 +790,36 @@ module dmm_front_tb;
         narrow = 1'b0;
       end
     end
+    exponent = shift[0] + shift[1];
+    if (!narrow) begin
+      for (int axis = 0; axis < 3; axis++) begin
+        normal[axis] = normal[axis] >>> 1;
+      end
+      exponent++;
+    end
+    largest = 0;
+    for (int axis = 0; axis < 3; axis++) begin
+      magnitude = normal[axis] < 0 ? -normal[axis] : normal[axis];
+      if (magnitude > largest) begin
+        largest = magnitude;
+      end
+    end
+    length = 0;
+    while (length < 64 && (largest >>> length) != 0) begin
+      length++;
+    end
+    left = 25 - length;
+    if (left > exponent) begin
+      left = exponent;
+    end
+    if (left < 0) begin
+      left = 0;
+    end
     for (int axis = 0; axis < 3; axis++) begin
       update.index[axis] = index[axis];
-      update.mantissa[axis] = narrow ? normal[axis][25:0] : 26'(normal[axis] >>> 1);
+      update.mantissa[axis] = 26'(normal[axis] <<< left);
     end
-    update.exponent = 6'(shift[0] + shift[1] + (narrow ? 0 : 1));
+    update.exponent = 6'(exponent - left);
     count_wide += !narrow;
     return update;
   endfunction
