@@ -15,7 +15,7 @@ timing of ``constraints/flow.sdc`` (ideal clocks, estimated wires).
 Core outline
 ------------
 
-The earlier RTL of the same day gave 7,222 um2 of cells in synthesis, 8,112
+An earlier revision of the RTL gave 7,222 um2 of cells in synthesis, 8,112
 um2 with scan flops swapped in, 124 um2 of taps and 6,201 um2 of macros. At 54%
 that is a core of 26,735 um2, taken as 494 rows by 3,705 sites: 200.07 x 133.38
 um (die 202.23 x 135.54 um). The plan's first estimate was 189 x 126 um from
