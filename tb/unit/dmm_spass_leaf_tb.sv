@@ -611,6 +611,21 @@ module dmm_spass_leaf_tb;
     grid_face_cluster();
     run_cluster("grid faces", 100);
     if (expected_faces != 6'b111111) fail("grid-face cluster does not flag every face");
+    // reset in mid-pass, then whole clusters: every lane and the leaf-valid vector start clean
+    random_cluster();
+    load_cluster();
+    pass_triangles <= 9'(triangle_count);
+    pass_start <= 1'b1;
+    @(negedge clk);
+    pass_start <= 1'b0;
+    repeat ($urandom_range(20, 120)) @(negedge clk);
+    rst <= 1'b1;
+    repeat (2) @(negedge clk);
+    rst <= 1'b0;
+    @(negedge clk);
+    random_cluster();
+    run_cluster("after a reset in mid-pass", 100);
+
     for (int cluster = 0; cluster < 120; cluster++) begin
       random_cluster();
       run_cluster($sformatf("random cluster %0d", cluster), cluster % 2 == 0 ? 100 : 40);
