@@ -210,9 +210,9 @@ Each FP32 coordinate ``c`` is placed on the cluster's grid as
 ``g = c / 2^e - O``, where ``O = origin / 2^e``. The origin must be a whole
 number of steps. The intake computes it at the header as ``floor(origin / 2^e)``
 per axis, held as a signed 32-bit integer, and sets the header error flag when
-the origin is not a whole number of steps, is not finite, or does not fit. In
-those cases ``O`` is the floor when it fits, the nearest end of the 32-bit range
-when it does not, and 0 for a NaN.
+the origin is not a whole number of steps, is not finite, or does not fit. An
+origin that is not a whole number of steps keeps the floor; an origin that is
+not finite or does not fit is taken as ``O = 0``.
 
 Each coordinate is stored as its lower grid corner ``G = floor(g)`` (21 bits,
 unsigned) and an inexact bit ``X = (g != G)``. The exact position lies in
@@ -607,8 +607,9 @@ are asynchronous. Register accesses cross by a toggle handshake with held data
 
 Each reset enters through a two-flop synchronizer in its own domain
 (``dmm_rst_sync``), whose flops are plain scan flops, so that both the assertion
-and the release of the reset reach the logic on a clock edge. In ``test_mode``
-the synchronizer is bypassed. The synchronized core reset goes first to the
+and the release of the reset reach the logic on a clock edge. The synchronizer
+has no test bypass: the only test mode is scan shift, in which every flop takes
+its scan input and the synchronous resets have no effect. The synchronized core reset goes first to the
 stream-port handshake registers and, one edge later, through a registered copy
 per unit to the units. On release the order is reversed. Every reset copy also
 forces its unit's clock-gate enables open. Each reset is also synchronized into

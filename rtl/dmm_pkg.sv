@@ -1,7 +1,7 @@
 package dmm_pkg;
 
   // sizing
-  parameter int SHELL_LANES = 2;
+  parameter int SHELL_LANES = 1;
   parameter int SCAN_CHAINS = 16;
 
   // cluster limits

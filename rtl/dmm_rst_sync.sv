@@ -1,7 +1,6 @@
 module dmm_rst_sync (
   input  logic clk,
   input  logic reset_n,
-  input  logic test_mode,
   output logic reset
 );
 
@@ -14,7 +13,6 @@ module dmm_rst_sync (
     stage_2 <= stage_1;
   end
 
-  // scan drives the reset straight from the pin
-  assign reset = test_mode ? ~reset_n : stage_2;
+  assign reset = stage_2;
 
 endmodule

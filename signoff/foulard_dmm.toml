@@ -49,7 +49,7 @@ reason = "asynchronous resets, each sampled only by the two-flop reset synchroni
 scheme = "other"
 from = ["rst_n", "presetn"]
 modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so in shift mode the resets reach the logic straight from the pins"
+reason = "in shift mode every flop takes its scan input, so the resets reach no logic; the synchronizers have no test bypass"
 
 [[crossing]]
 scheme = "synchroniser"
