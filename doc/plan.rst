@@ -92,7 +92,7 @@ Module list
      - ``u_spass``
      - Shell-pass scheduling of the lanes and their memory reads.
    * - ``dmm_shell``
-     - ``u_spass.u_lane_N``
+     - ``u_spass.g_lane[N].u_lane``
      - One shell lane: shell points, prism box, fold by leaf.
    * - ``dmm_leaf``
      - ``u_leaf``
@@ -130,6 +130,68 @@ Module list
    * - ``dmm_rst_sync``
      - ``u_rst_sync_core``, ``u_rst_sync_apb``
      - Two-flop reset synchronizer with test bypass.
+
+Size and lane count
+-------------------
+
+The statement of work plans about 50,000 cell instances and accepts one to
+three shell lanes. Synthesis at the slow corner on the restricted cell list
+(the flow's ``make synth``) gave these counts; the lane figures are from the
+same synthesis of ``dmm_spass`` alone at one, two and three lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells (one lane)
+     - Area (um2)
+   * - ``u_accum``
+     - 14,278
+     - 1,971
+   * - ``u_dir``
+     - 8,608
+     - 1,092
+   * - ``u_spass`` (one lane)
+     - 7,914
+     - 1,028
+   * - ``u_fnorm``
+     - 6,928
+     - 997
+   * - ``u_intake``
+     - 3,336
+     - 488
+   * - ``u_leaf``
+     - 2,171
+     - 323
+   * - ``u_result``
+     - 930
+     - 134
+   * - ``u_vstore_a``, ``_b``, ``_c`` (read-data registers)
+     - 783
+     - 131
+   * - ``u_seq``
+     - 720
+     - 94
+   * - ``u_tri_intake``
+     - 709
+     - 97
+   * - ``u_cdc``, ``u_apb``
+     - 555
+     - 82
+   * - top and reset copies
+     - 595
+     - 71
+   * - Total
+     - 47,527
+     - 6,508
+
+``dmm_spass`` alone takes 7,999 cells at one lane, 15,975 at two and 24,216 at
+three, so the block takes about 47,500, 55,500 and 63,800 cells. One lane comes
+nearest the planned 50,000, and its cluster period (1,192 cycles in the
+workload run, against the goal of 1,150 x 1.05) meets the throughput goal, so
+``SHELL_LANES`` is 1. The figures come from the synthesis of the RTL at the
+commit that set the parameter, before scan and placement; after scan swap and
+global placement the block holds 49,194 logic cells.
 
 Input formats
 -------------
@@ -617,9 +679,12 @@ the other domain, and both ends of the register crossing are held in reset
 while either domain is.
 
 Clock gating uses ``dmm_icg``, which wraps the kit's LVT ICG cell. Every
-register bank in a unit sits behind one gate whose enable combines the
-sequencer's phase flag for the unit, the stage's valid and the unit's reset.
-Gates are not cascaded, so every register has a gate depth of one. The
+register bank in a unit sits behind one gate whose enable is the bank's own
+activity (a stage valid, a beat taken, a queue write) or the unit's reset. The
+units need no phase flag from the sequencer, because a unit between phases has
+no activity and all its gates are closed. The sequencer gates the clocks of the
+memory groups (triangle store, accumulator macros, leaf macros) by their owner
+flags. Gates are not cascaded, so every register has a gate depth of one. The
 boundary data and handshake registers of a stream share one gate, so that the
 port registers see one clock arrival. Its enable is the port's valid (or ready,
 for the result port), a non-empty skid buffer, a pending change of the ready or

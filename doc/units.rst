@@ -196,7 +196,7 @@ dmm_dir
 dmm_spass and dmm_shell
 -----------------------
 
-``dmm_spass`` instantiates ``SHELL_LANES`` lanes (``u_lane_0`` ...) of
+``dmm_spass`` instantiates ``SHELL_LANES`` lanes (``g_lane[k].u_lane``) of
 ``dmm_shell`` and schedules their reads.
 
 ::
@@ -222,7 +222,13 @@ dmm_leaf
   input  readout_start       // pulse
   output record_valid, input record_ready, output record_data[127:0]
   output readout_end         // pulse: the 64th leaf record was handed on and every leaf-valid bit is clear
-  output leaf_memory ports   (u_leafmem_min, u_leafmem_max, via the top)
+  output leaf_read_enable, leaf_read_address[5:0]     // both macros read the same word
+  input  leaf_read_data_min[63:0], leaf_read_data_max[63:0]
+  output leaf_write_enable, leaf_write_address[5:0]
+  output leaf_write_data_min[63:0], leaf_write_data_max[63:0]
+
+``dmm_leaf`` takes the parameter ``LANES`` (default ``SHELL_LANES``) for the
+width of its box ports, as ``dmm_spass`` does.
 
 dmm_result
 ----------
@@ -253,7 +259,7 @@ core-side registers and every unit enable. It drives:
   vs_owner_intake, vs_owner_tri, vs_owner_shell   // one-hot, replica input mux
   ts_owner_tri, ts_owner_shell
   acc_owner_accum, acc_owner_dir, acc_owner_shell
-  unit_enable_<unit>                           // one register per unit, driving only gate enables
+  memory-group gate enables (triangle store, accumulator macros, leaf macros)
   end_valid, end_data[127:0] to dmm_result
   creg_* (core register access from dmm_cdc): creg_valid, creg_write, creg_address[9:0], creg_write_data[31:0], creg_read_data[31:0], creg_error
   status_busy, status_idle (to dmm_cdc for synchronization into pclk)

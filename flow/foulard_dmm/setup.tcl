@@ -38,13 +38,13 @@ foreach flavour $logic_flavours {
 }
 
 # core outline
-# 3:2 core sized for 54% utilization of the placed netlist. The first synthesis
-# of the RTL gave 7,222 um2 of cells; with scan flops swapped in they take
-# 8,112 um2, taps 124 um2 and macros 6,201 um2, so the core takes
-# 14,437 / 0.54 = 26,735 um2: 494 rows of 0.27 um by 3,705 sites of 0.054 um
-# (200.07 x 133.38 um). This outline is the die-area goal from now on.
-set core_rows 494
-set core_sites 3705
+# 3:2 core sized for 54% utilization of the placed netlist. With one shell
+# lane the floorplan holds 7,185 um2 of cells (scan flops swapped in, taps
+# included) and 6,201 um2 of macros, so the core takes 13,386 / 0.54 =
+# 24,790 um2: 476 rows of 0.27 um by 3,570 sites of 0.054 um
+# (192.78 x 128.52 um, 54.0%). This outline is the die-area goal from now on.
+set core_rows 476
+set core_sites 3570
 set core_margin 1.08
 set target_utilization 0.54
 
