@@ -241,30 +241,24 @@ def match_clusters(vertex_numbers, triangle_numbers):
 def grid_origin(origin_bits, step_exponent):
     """Return (O as three integers, header_error).
 
-    After a header error O is the floor when it fits, the nearest end of the
-    signed 32-bit range when it does not, and 0 for a NaN.
+    An axis whose origin is not a whole number of steps keeps the floor; one
+    that is not finite or does not fit in 32 bits signed is taken as 0.
     """
-    low = -(1 << 31)
-    high = (1 << 31) - 1
     origin = []
     error = False
     for bits in origin_bits:
         kind, value = fp32_value(bits)
-        if kind == 'nan':
+        if kind != 'num':
             error = True
             origin.append(0)
-            continue
-        if kind == 'inf':
-            error = True
-            origin.append(high if value > 0 else low)
             continue
         scaled = value / Fraction(2) ** step_exponent
         whole = math.floor(scaled)
         if whole != scaled:
             error = True
-        if whole > high or whole < low:
+        if not fits_signed(whole, 32):
             error = True
-            whole = high if whole > high else low
+            whole = 0
         origin.append(whole)
     return origin, error
 

@@ -540,6 +540,12 @@ def set_errors(rng):
     c.origin_bits_override = [bits[0], bits[1], m.fp32_bits(3.0e9 * 2.0 ** -20)]
     add(c)
 
+    # origin infinite on one axis
+    c = small()
+    bits = c.origin_bits()
+    c.origin_bits_override = [F32_NEG_INF, bits[1], bits[2]]
+    add(c)
+
     # vertex framing: a first-beat bit inside the vertex cluster
     c = small()
     c.vertex_first = {4}

@@ -896,6 +896,7 @@ module foulard_dmm_tb;
     presetn = 1'b1;
     sink_started = 1'b1;
     wait_core_out_of_reset();
+    read_lanes();
   endtask
 
   task automatic read_lanes();
@@ -918,7 +919,6 @@ module foulard_dmm_tb;
     realtime idle_start;
     realtime idle_end;
     logic [31:0] status;
-    read_lanes();
     $display("FIGURE shell_lanes %0d", shell_lanes);
     load_set("full");
     set_traffic(0, 0, 0);
@@ -975,7 +975,6 @@ module foulard_dmm_tb;
   endtask
 
   task automatic test_throughput();
-    read_lanes();
     set_traffic(0, 0, 0);
     end_cycle.delete();
     end_output.delete();
