@@ -115,3 +115,54 @@ clean:
 FORCE:
 
 .DELETE_ON_ERROR:
+
+# Checks of the targets that sign-off does not measure. Each check has a
+# test-* target that plants a fault and passes only when the check fails on it.
+CHECKS := build/checks
+CHECK_NETLIST ?= $(PLACE)/$(DESIGN).v
+
+# expect_failure COMMAND LOG PATTERNS: the command exits non-zero and its log
+# holds every pattern
+define expect_failure
+	@mkdir -p $(dir $(2))
+	$(1) > $(2) 2>&1; status=$$?; cat $(2); \
+	if [ $$status -eq 0 ]; then echo "$@: FAIL, the check passed on the planted fault"; exit 1; fi; \
+	for pattern in $(3); do \
+		grep -qF -- "$$pattern" $(2) || { echo "$@: FAIL, the log does not report '$$pattern'"; exit 1; }; \
+	done; \
+	echo "$@: PASS, the check failed on the planted fault as it must"
+endef
+
+.PHONY: checks check-floorplan test-check-floorplan check-slvt test-check-slvt check-gating test-check-gating
+
+checks: check-floorplan check-slvt check-gating
+
+# floorplan and scan targets on the placed design and the flow's settings
+check-floorplan: $(PLACE_DB)
+	@mkdir -p $(CHECKS)
+	IN_DB=$(PLACE_DB) $(call layout,scripts/check_floorplan.tcl,$(CHECKS)/floorplan.log); \
+	status=$$?; grep -E '^(floorplan|check_floorplan):' $(CHECKS)/floorplan.log || tail -n 20 $(CHECKS)/floorplan.log; \
+	[ $$status -eq 0 ] && grep -q '^check_floorplan: PASS' $(CHECKS)/floorplan.log
+
+test-check-floorplan: $(PLACE_DB)
+	@mkdir -p $(CHECKS)/faults
+	IN_DB=$(PLACE_DB) OUT_DB=$(CHECKS)/faults/floorplan.odb $(call layout,tests/cases/floorplan_faults.tcl,$(CHECKS)/faults/floorplan_plant.log) \
+		|| { tail -n 20 $(CHECKS)/faults/floorplan_plant.log; exit 1; }
+	$(call expect_failure,IN_DB=$(CHECKS)/faults/floorplan.odb laypnr -exit scripts/check_floorplan.tcl,$(CHECKS)/faults/floorplan.log,\
+		'utilization  FAIL 44.' 'outline      FAIL' 'keep-outs    FAIL' 'vtx_valid (east/M4, expected west)' \
+		'u_vstore_a.u_ram pins west' "chain 3 starts at 'scan_in[4]'" 'signal levels 2 to 9')
+
+# SLVT share of the standard cells
+check-slvt: $(CHECK_NETLIST)
+	python3 scripts/slvt_share.py $(CHECK_NETLIST)
+
+test-check-slvt:
+	$(call expect_failure,python3 scripts/slvt_share.py tests/cases/slvt_heavy.v,$(CHECKS)/faults/slvt.log,'60.0% SLVT of 5')
+
+# flops behind clock gates
+check-gating: $(CHECK_NETLIST)
+	python3 scripts/gated_share.py $(CHECK_NETLIST)
+
+test-check-gating:
+	$(call expect_failure,python3 scripts/gated_share.py tests/cases/gating_sparse.v,$(CHECKS)/faults/gating.log,\
+		'25.0% of 4 flops' 'enable tied high')
