@@ -173,6 +173,14 @@ class Cluster:
         return beats
 
 
+def random_shells(cluster, rng):
+    """Bias and scale of either sign from 2^-20 (FP16 subnormals) to 2^14 steps."""
+    def value():
+        return rng.choice((-1, 1)) * 2.0 ** rng.uniform(-20, 14)
+    cluster.bias_bits = [f16(value()) for _ in cluster.triangles]
+    cluster.scale_bits = [f16(value()) for _ in cluster.triangles]
+
+
 def torus_cluster(rng, rings=16, segments=8, layout='ring', order='strip', permute=False, **options):
     points, triangles, leaves = torus(rings, segments, 0.27 * (1 << 21), 0.1 * (1 << 21), 0.15, rng, layout, order)
     if permute:
@@ -238,6 +246,7 @@ def set_mixed(rng):
         cluster.bias_bits = [cluster.bias_bits[i] for i in keep]
         cluster.scale_bits = [cluster.scale_bits[i] for i in keep]
         cluster.junk = True
+        random_shells(cluster, rng)
         clusters.append(cluster)
 
     # one vertex named three times

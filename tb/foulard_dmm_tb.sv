@@ -1100,11 +1100,25 @@ module foulard_dmm_tb;
 
   task automatic status_during_core_reset();
     logic [31:0] status;
+    logic [31:0] data;
+    bit error;
+    int wait_states;
     repeat (5) @(posedge pclk);
     if (!rst_n) begin
       apb_read(ADDR_STATUS, status);
       if (status[2] != 1'b1 || status[31:6] != 0 || status[3] != 1'b0 || int'(status[5:4]) != shell_lanes)
         fail($sformatf("STATUS reads 0x%08h during a core reset", status));
+    end
+
+    // core-register accesses that start while the core is seen in reset end with an error
+    for (int write = 0; write < 2; write++) begin
+      if (!rst_n) begin
+        apb_access(write == 1, ADDR_CONTROL, 32'h0, data, error, wait_states);
+        if (!rst_n && !error)
+          fail($sformatf("CONTROL %s started in a core reset ended OKAY", write ? "write" : "read"));
+        else if (!rst_n)
+          note($sformatf("CONTROL %s started in a core reset ended with pslverr", write ? "write" : "read"));
+      end
     end
   endtask
 
@@ -1127,7 +1141,7 @@ module foulard_dmm_tb;
     start_streams(400);
     for (int round = 0; round < 2; round++)
       for (int p = 0; p < 4; p++)
-        core_reset_in_phase(phases[p], round == 0 ? 60.0 : 60.0 + $urandom_range(200));
+        core_reset_in_phase(phases[p], round == 0 ? 60.0 : 160.0 + $urandom_range(140));
 
     // idle sources that raise valid at each clk edge after the reset falls
     for (int k = 0; k < 8; k++) begin
