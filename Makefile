@@ -15,18 +15,20 @@ ALLOWED_LIST := $(CELLLIST)/allowed.txt
 SYNTH := $(BUILD)/synth
 FLOORPLAN := $(BUILD)/floorplan
 PLACE := $(BUILD)/place
+CTS := $(BUILD)/cts
 EARLY := $(BUILD)/early
 
 SYNTH_NETLIST := $(SYNTH)/$(DESIGN).v
 FLOORPLAN_DB := $(FLOORPLAN)/$(DESIGN).odb
 PLACE_DB := $(PLACE)/$(DESIGN).odb
 PLACE_DEF := $(PLACE)/$(DESIGN).def
+CTS_DB := $(CTS)/$(DESIGN).odb
 
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 BLOCK_SCRIPTS := $(sort $(wildcard $(BLOCK_DIR)/*.tcl))
 PLATFORM_VIEWS := $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/* $(PLATFORM_DIR)/lef/*))
 
-.PHONY: all celllist synth floorplan place check-celllist test-check-celllist early pictures clean FORCE
+.PHONY: all celllist synth floorplan place cts check-celllist test-check-celllist early pictures clean FORCE
 all: place check-celllist
 
 # Each stage depends on a file that holds the hashes of its inputs. The file is
@@ -87,6 +89,19 @@ $(PLACE_DB): $(PLACE)/inputs.sha256
 	grep -vxF -f signoff/$(DESIGN).toml $(PLACE)/power_sources.toml \
 		&& { echo "place: the IR feed points in signoff/$(DESIGN).toml differ from $(PLACE)/power_sources.toml"; exit 1; } || true
 
+# clock tree, hung macros, and timing repair at the slow and fast corners
+cts: $(CTS_DB)
+
+$(CTS)/inputs.sha256: $(PLACE_DB) FORCE
+	$(call input_hashes,$(PLACE_DB) $(CONSTRAINTS) $(BLOCK_SCRIPTS) $(DONT_USE_LIST) flow/cts.tcl flow/libraries.tcl flow/macro_clock_hang.tcl flow/clock_report.tcl flow/hold_report.tcl flow/checks.tcl flow/timing_report.tcl flow/units.tcl,$(LAYOUT_VERSION))
+
+$(CTS_DB): $(CTS)/inputs.sha256
+	IN_DB=$(PLACE_DB) SDC=constraints/flow.sdc OUT_DIR=$(CTS) $(call layout,flow/cts.tcl,$(CTS)/cts.log) || { tail -n 30 $(CTS)/cts.log; exit 1; }
+	! $(call layout_faults,$(CTS)/cts.log)
+	grep -E '^(macro clocks|hold|checks):' $(CTS)/cts.log
+	cat $(CTS)/clock_tree.txt
+	head -n 4 $(CTS)/timing.txt
+
 # off-list instances in every netlist the flow writes
 check-celllist: $(ALLOWED_LIST) $(SYNTH_NETLIST) $(PLACE_DB)
 	python3 flow/check_celllist.py $(ALLOWED_LIST) $(SYNTH_NETLIST) $(MACROS)
@@ -110,7 +125,7 @@ pictures: $(PLACE_DB)
 	$(call picture,$(PLACE_DEF),$(PLACE)/place.png)
 
 clean:
-	rm -rf $(CELLLIST) $(SYNTH) $(FLOORPLAN) $(PLACE) $(EARLY)
+	rm -rf $(CELLLIST) $(SYNTH) $(FLOORPLAN) $(PLACE) $(CTS) $(EARLY)
 
 FORCE:
 

@@ -58,3 +58,8 @@ set pin_layer_vertical M5
 set place_density 0.62
 set macro_halo 2.0
 set tap_distance 25
+
+# repair margins by stage, in ps: setup keeps room for the wires still to
+# come, hold for the difference between estimated and extracted wires
+set setup_margin(cts) 20
+set hold_margin(cts) 5
