@@ -249,6 +249,12 @@ def set_mixed(rng):
         random_shells(cluster, rng)
         clusters.append(cluster)
 
+    # shells thinner than a step: floor and ceil of products just below and above zero
+    thin = patch_cluster(rng, 10, 8, 90000, 30000)
+    thin.bias_bits = [f16(-2.0 ** -10) if n % 3 else f16(2.0 ** -10) for n in range(len(thin.triangles))]
+    thin.scale_bits = [f16(2.0 ** -12) if n % 2 else f16(-2.0 ** -14) for n in range(len(thin.triangles))]
+    clusters.append(thin)
+
     # one vertex named three times
     single = Cluster([[0, 0, 0]], [(0, 0, 0)], [5], rng, bias=100.0, scale=50.0)
     clusters.append(single)
