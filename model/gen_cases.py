@@ -1,8 +1,5 @@
 #!/usr/bin/env python3
-"""Write the bench's test clusters into tests/cases/ and print the direction error figures.
-
-Usage: python3 model/gen_cases.py [--figures-only] [--out DIR]
-"""
+"""Write the bench's test clusters into tests/cases/ and print the direction error figures."""
 
 import argparse
 import math
