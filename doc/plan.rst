@@ -274,7 +274,8 @@ number of steps. The intake computes it at the header as ``floor(origin / 2^e)``
 per axis, held as a signed 32-bit integer, and sets the header error flag when
 the origin is not a whole number of steps, is not finite, or does not fit. An
 origin that is not a whole number of steps keeps the floor; an origin that is
-not finite or does not fit is taken as ``O = 0``.
+not finite or does not fit is taken as ``O = 0``. Each axis is treated on its
+own.
 
 Each coordinate is stored as its lower grid corner ``G = floor(g)`` (21 bits,
 unsigned) and an inexact bit ``X = (g != G)``. The exact position lies in
@@ -434,6 +435,43 @@ bit 45 is 1, bits 44:0 hold the three components as sign, 4-bit exponent and
 10-bit fraction (x in 14:0, y in 29:15, z in 44:30). Every component is at most
 1.0, so its FP16 exponent fits in 4 bits and the packing is lossless.
 
+Direction precision
+~~~~~~~~~~~~~~~~~~~
+
+Direction error is measured against the exact reference: the sum of the exact
+cross products of each vertex's triangles, formed from the FP32 input
+positions, normalized in double precision. Error distance, mean error distance
+and normalized error distance are as defined in "Error Analysis of Approximate
+Array Multipliers", section "Accuracy Metrics": ED is the absolute difference of
+one component, MED its mean, and NED the MED over the largest exact value, which
+is 1 for a unit vector, so NED equals MED here.
+
+The bounds hold per component for a cluster in which every triangle of non-zero
+area has edges of at least 512 grid steps and a height of at least 256 steps,
+no vertex is clamped and the header is free of errors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Metric
+     - Bound
+     - Measured by the model
+   * - Worst-case ED
+     - 2^-7 (7.8e-3)
+     - 2.69e-3 (2^-8.5)
+   * - MED (= NED), over the vertices of a case set
+     - 2^-10 (9.8e-4)
+     - 2.8e-4 in the precision set, 1.2e-4 over all sets together
+
+The measured figures are printed by ``python3 model/gen_cases.py`` over the case
+sets in ``tests/cases``, for the vertices within the conditions. The error comes
+mostly from the grid snap and the 12-bit edge rounding: at 512 steps a half-step
+snap error alone tilts an edge by about 1e-3. Slivers break the bound: a
+triangle with 900,000-step edges and a height of 1 to 16 steps gives its far
+vertices a zero or reversed normal (error distance up to 1), which is why the
+height condition is stated. A vertex with a zero normal whose reference is not
+zero counts with components of 0. The bench checks both bounds on every run.
+
 Shell lanes (dmm_shell)
 -----------------------
 
@@ -557,7 +595,8 @@ End record (type 3):
    * - 99
      - Off-grid: a vertex coordinate was clamped
    * - 105:100
-     - Unbounded faces: x low, x high, y low, y high, z low, z high
+     - Unbounded faces, bit 100 first: x low, x high, y low, y high, z low,
+       z high
    * - 114:106
      - Triangle count (triangle beats taken, 1 to 256, skipped triangles
        included)

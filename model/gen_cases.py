@@ -14,6 +14,7 @@ import dmm_model as m  # noqa: E402
 
 COMMAND = 'python3 model/gen_cases.py'
 BOUND_EDGE = 512
+BOUND_HEIGHT = 256
 
 # idx flags per output cluster
 FLAG_CONTAINMENT = 2
@@ -637,6 +638,30 @@ def min_edge(result, cluster_triangles):
     return 0 if shortest is None else shortest
 
 
+def min_height(result, cluster_triangles):
+    """Smallest height of a triangle of non-zero area; zero-area triangles add nothing to the sums."""
+    lowest = None
+    for triangle, ok in zip(cluster_triangles, result['valid']):
+        if not ok:
+            continue
+        p = [result['exact'][i] for i in triangle['indices']]
+        if any(point is None for point in p):
+            continue
+        edge1 = [float(p[1][k] - p[0][k]) for k in range(3)]
+        edge2 = [float(p[2][k] - p[0][k]) for k in range(3)]
+        normal = [edge1[1] * edge2[2] - edge1[2] * edge2[1],
+                  edge1[2] * edge2[0] - edge1[0] * edge2[2],
+                  edge1[0] * edge2[1] - edge1[1] * edge2[0]]
+        area2 = math.sqrt(sum(c * c for c in normal))
+        if area2 == 0:
+            continue
+        longest = max(math.sqrt(sum(float(p[a][k] - p[b][k]) ** 2 for k in range(3)))
+                      for a, b in ((0, 1), (1, 2), (2, 0)))
+        height = area2 / longest
+        lowest = height if lowest is None else min(lowest, height)
+    return 0 if lowest is None else lowest
+
+
 def containment_self_check(result, triangles, rng):
     """The model's boxes hold sampled displaced points (exact arithmetic, model directions)."""
     failures = 0
@@ -712,7 +737,7 @@ def build_set(name, builder, seed, out_dir, figures):
             reference = m.reference_directions(result['exact'], triangle_clusters[t]['triangles'], result['valid'], count)
             if name not in ERROR_SETS:
                 flags |= FLAG_STATS
-                if shortest >= BOUND_EDGE:
+                if shortest >= BOUND_EDGE and min_height(result, triangle_clusters[t]['triangles']) >= BOUND_HEIGHT:
                     flags |= FLAG_BOUND
         reference_start = len(references)
         for i in range(count):
@@ -774,8 +799,8 @@ def print_figures(figures):
     if every[0]:
         worst = max(max(v) for v in every)
         mean = max(sum(v) / len(v) for v in every)
-        print('every set, edges of at least %d steps: worst ED %.3e (2^%.2f), largest per-component MED %.3e (2^%.2f)'
-              % (BOUND_EDGE, worst, math.log2(worst), mean, math.log2(mean)))
+        print('every set, edges of at least %d steps and heights of at least %d: worst ED %.3e (2^%.2f), largest per-component MED %.3e (2^%.2f)'
+              % (BOUND_EDGE, BOUND_HEIGHT, worst, math.log2(worst), mean, math.log2(mean)))
 
 
 def main():

@@ -29,8 +29,8 @@ package dmm_tb_pkg;
   localparam int FLAG_STATS = 8;
 
   // provisional direction error bounds, edges of at least 512 steps
-  localparam real BOUND_WORST_ED = 1.0 / 64.0;
-  localparam real BOUND_MED = 1.0 / 512.0;
+  localparam real BOUND_WORST_ED = 1.0 / 128.0;
+  localparam real BOUND_MED = 1.0 / 1024.0;
 
   // containment slack against double rounding, in grid steps
   localparam real CONTAINMENT_SLACK = 1.0e-6;
