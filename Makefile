@@ -16,6 +16,10 @@ SYNTH := $(BUILD)/synth
 FLOORPLAN := $(BUILD)/floorplan
 PLACE := $(BUILD)/place
 CTS := $(BUILD)/cts
+GROUTE := $(BUILD)/groute
+ROUTE := $(BUILD)/route
+ECO := $(BUILD)/eco
+FINAL := $(BUILD)/final
 EARLY := $(BUILD)/early
 
 SYNTH_NETLIST := $(SYNTH)/$(DESIGN).v
@@ -23,12 +27,27 @@ FLOORPLAN_DB := $(FLOORPLAN)/$(DESIGN).odb
 PLACE_DB := $(PLACE)/$(DESIGN).odb
 PLACE_DEF := $(PLACE)/$(DESIGN).def
 CTS_DB := $(CTS)/$(DESIGN).odb
+GROUTE_DB := $(GROUTE)/$(DESIGN).odb
+ROUTE_DB := $(ROUTE)/$(DESIGN).odb
+ECO_DB := $(ECO)/$(DESIGN).odb
+FINAL_DB := $(FINAL)/$(DESIGN).odb
+FINAL_DEF := $(FINAL)/$(DESIGN).def
+FINAL_GDS := $(FINAL)/$(DESIGN).gds
+
+# views for the GDS: the platform's technology, the three flavours' cells and
+# the macros; the kit's macros have no layout
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+CELL_GDS := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
+EMPTY_MASTERS := fakeram_.*|fakeregfile_.*
 
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 BLOCK_SCRIPTS := $(sort $(wildcard $(BLOCK_DIR)/*.tcl))
 PLATFORM_VIEWS := $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/* $(PLATFORM_DIR)/lef/*))
 
-.PHONY: all celllist synth floorplan place cts check-celllist test-check-celllist early pictures clean FORCE
+.PHONY: all celllist synth floorplan place cts groute route eco final gds layout-picture check-celllist check-celllist-final test-check-celllist early pictures clean FORCE
 all: place check-celllist
 
 # Each stage depends on a file that holds the hashes of its inputs. The file is
@@ -102,10 +121,79 @@ $(CTS_DB): $(CTS)/inputs.sha256
 	cat $(CTS)/clock_tree.txt
 	head -n 4 $(CTS)/timing.txt
 
+# global routes, and repair on their parasitics
+groute: $(GROUTE_DB)
+
+$(GROUTE)/inputs.sha256: $(CTS_DB) FORCE
+	$(call input_hashes,$(CTS_DB) $(CONSTRAINTS) $(BLOCK_SCRIPTS) $(DONT_USE_LIST) flow/groute.tcl flow/libraries.tcl flow/hold_report.tcl flow/checks.tcl flow/timing_report.tcl flow/units.tcl,$(LAYOUT_VERSION))
+
+$(GROUTE_DB): $(GROUTE)/inputs.sha256
+	IN_DB=$(CTS_DB) SDC=constraints/flow.sdc OUT_DIR=$(GROUTE) $(call layout,flow/groute.tcl,$(GROUTE)/groute.log) || { tail -n 30 $(GROUTE)/groute.log; exit 1; }
+	! $(call layout_faults,$(GROUTE)/groute.log)
+	grep -E '^\[INFO GRT-(9011|0018)\]|^Total |^(hold|checks):' $(GROUTE)/groute.log
+	cat $(GROUTE)/before_repair.txt
+	head -n 4 $(GROUTE)/timing.txt
+
+# detailed routes, antennas and wiring, and timing on extracted parasitics
+route: $(ROUTE_DB)
+
+$(ROUTE)/inputs.sha256: $(GROUTE_DB) FORCE
+	$(call input_hashes,$(GROUTE_DB) $(CONSTRAINTS) $(BLOCK_SCRIPTS) $(DONT_USE_LIST) flow/route.tcl flow/libraries.tcl flow/checks.tcl flow/timing_report.tcl flow/units.tcl,$(LAYOUT_VERSION))
+
+$(ROUTE_DB): $(ROUTE)/inputs.sha256
+	IN_DB=$(GROUTE_DB) SDC=constraints/flow.sdc OUT_DIR=$(ROUTE) $(call layout,flow/route.tcl,$(ROUTE)/route.log) || { tail -n 30 $(ROUTE)/route.log; exit 1; }
+	! $(call layout_faults,$(ROUTE)/route.log)
+	grep -E '^(route|checks):' $(ROUTE)/route.log
+	head -n 4 $(ROUTE)/timing.txt
+
+# last repairs on the routed layout
+eco: $(ECO_DB)
+
+$(ECO)/inputs.sha256: $(ROUTE_DB) FORCE
+	$(call input_hashes,$(ROUTE_DB) $(CONSTRAINTS) $(BLOCK_SCRIPTS) $(DONT_USE_LIST) flow/eco.tcl flow/libraries.tcl flow/hold_report.tcl flow/checks.tcl flow/timing_report.tcl flow/units.tcl,$(LAYOUT_VERSION))
+
+$(ECO_DB): $(ECO)/inputs.sha256
+	IN_DB=$(ROUTE_DB) SDC=constraints/flow.sdc OUT_DIR=$(ECO) $(call layout,flow/eco.tcl,$(ECO)/eco.log) || { tail -n 30 $(ECO)/eco.log; exit 1; }
+	! $(call layout_faults,$(ECO)/eco.log)
+	grep -E '^(eco|hold|checks):' $(ECO)/eco.log
+	cat $(ECO)/before_eco.txt
+	head -n 4 $(ECO)/timing.txt
+
+# fill, and the final database, DEF and netlist
+final: $(FINAL_DB)
+
+$(FINAL)/inputs.sha256: $(ECO_DB) FORCE
+	$(call input_hashes,$(ECO_DB) $(CONSTRAINTS) $(BLOCK_SCRIPTS) $(DONT_USE_LIST) flow/final.tcl flow/libraries.tcl flow/clock_report.tcl flow/hold_report.tcl flow/checks.tcl flow/timing_report.tcl flow/units.tcl,$(LAYOUT_VERSION))
+
+$(FINAL_DB) $(FINAL_DEF) &: $(FINAL)/inputs.sha256
+	IN_DB=$(ECO_DB) SDC=constraints/flow.sdc OUT_DIR=$(FINAL) $(call layout,flow/final.tcl,$(FINAL)/final.log) || { tail -n 30 $(FINAL)/final.log; exit 1; }
+	! $(call layout_faults,$(FINAL)/final.log)
+	grep -E '^(final|hold|checks):' $(FINAL)/final.log
+	cat $(FINAL)/clock_tree.txt
+	head -n 4 $(FINAL)/timing.txt
+
+# GDS with the platform's layer map
+gds: $(FINAL_GDS)
+
+$(FINAL_GDS): $(FINAL_DEF) flow/stream.py
+	$(call stream,$(LAYER_MAP),$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),$(CELL_GDS),$(FINAL_DEF),$(DESIGN),$(EMPTY_MASTERS),$@) || { tail -n 20 $@.log; rm -f $@; exit 1; }
+	grep '^stream:' $@.log
+
+# the layout picture of the run records
+layout-picture: runs/layout.png
+
+runs/layout.png: $(FINAL_DEF) flow/picture.tcl
+	IMAGE_WIDTH=640 $(call picture,$(FINAL_DEF),$(FINAL)/layout.png)
+	cp $(FINAL)/layout.png $@
+
 # off-list instances in every netlist the flow writes
 check-celllist: $(ALLOWED_LIST) $(SYNTH_NETLIST) $(PLACE_DB)
 	python3 flow/check_celllist.py $(ALLOWED_LIST) $(SYNTH_NETLIST) $(MACROS)
 	python3 flow/check_celllist.py $(ALLOWED_LIST) $(PLACE)/$(DESIGN).v $(MACROS)
+
+# off-list instances in the final netlist, hold, tree and ECO cells included
+check-celllist-final: $(ALLOWED_LIST) $(FINAL_DB)
+	python3 flow/check_celllist.py $(ALLOWED_LIST) $(FINAL)/$(DESIGN).v $(MACROS)
 
 # the check must fail on a netlist with off-list cells planted in it
 test-check-celllist: $(ALLOWED_LIST)
@@ -125,7 +213,7 @@ pictures: $(PLACE_DB)
 	$(call picture,$(PLACE_DEF),$(PLACE)/place.png)
 
 clean:
-	rm -rf $(CELLLIST) $(SYNTH) $(FLOORPLAN) $(PLACE) $(CTS) $(EARLY)
+	rm -rf $(CELLLIST) $(SYNTH) $(FLOORPLAN) $(PLACE) $(CTS) $(GROUTE) $(ROUTE) $(ECO) $(FINAL) $(EARLY)
 
 FORCE:
 

@@ -1,10 +1,6 @@
-# Cells that hold repair put in front of the macros' timed inputs: each input
-# is walked back through the buffers that were not there before the repair.
-# The plan keeps this under about four buffers an input.
-set before [dict create]
-foreach name $cells_before_hold {
-    dict set before $name 1
-}
+# Hold cells in front of the macros' timed inputs: each input is walked back
+# through the buffers that hold repair made (it names them hold*), whichever
+# stage made them. The plan keeps this under about four buffers an input.
 set added [expr {[llength [$block getInsts]] - [llength $cells_before_hold]}]
 
 set inputs 0
@@ -23,18 +19,18 @@ foreach inst [$block getInsts] {
             foreach candidate [$net getITerms] {
                 if {[$candidate getIoType] eq "OUTPUT"} { set driver [$candidate getInst] }
             }
-            if {$driver eq "" || [dict exists $before [$driver getName]]} break
-            if {![get_property [get_cells [$driver getName]] is_buffer]} break
+            if {$driver eq "" || ![string match hold* [$driver getName]]} break
             incr depth
-            set net [[lindex [lmap pin [$driver getITerms] { expr {[$pin getIoType] eq "INPUT" && [$pin getSigType] ni {POWER GROUND} ? $pin : [continue]} }] 0] getNet]
+            set net [[$driver findITerm A] getNet]
         }
         if {$depth} { incr delayed }
         incr buffers $depth
         set deepest [expr {max($deepest, $depth)}]
     }
 }
-set hold_summary [format "hold: %d cells added by hold repair; at the macros %d buffers on %d of %d inputs, %.2f an input, %d at most" \
-    $added $buffers $delayed $inputs [expr {double($buffers) / $inputs}] $deepest]
+set hold_cells [llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] hold*]]
+set hold_summary [format "hold: %d cells added here, %d hold cells in all; at the macros %d on %d of %d inputs, %.2f an input, %d at most" \
+    $added $hold_cells $buffers $delayed $inputs [expr {double($buffers) / $inputs}] $deepest]
 puts $hold_summary
 set report [open $out_dir/hold.txt w]
 puts $report $hold_summary

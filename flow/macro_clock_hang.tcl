@@ -112,17 +112,23 @@ dict for {net gate} $gates {
     }
 }
 
-# Join each cell to the nearest tree net first, then twice to the net that
-# brings its macro nearest the target, with the delay below it as measured.
-foreach pass {nearest target target} {
-    estimate_parasitics -placement
+# Join each cell to the nearest tree net first, then to the net that brings
+# its macro nearest the target by the delay below the cell as last measured.
+# Each round is measured, since a new wire and load shift that delay, and
+# every cell keeps the net of its best round.
+proc macro_offset {input pins target} {
+    expr {abs([tcl::mathop::+ {*}[lmap iterm $pins { clock_arrival $iterm }]] / [llength $pins] - $target)}
+}
+set best_net {}
+set best_offset {}
+foreach pass {nearest target target target target} {
     foreach {input pins} $hangers {
         lassign [iterm_center $input] input_x input_y
         if {$pass ne "nearest"} {
             set below [expr {[tcl::mathop::+ {*}[lmap iterm $pins { clock_arrival $iterm }]] / [llength $pins] - [clock_arrival $input]}]
         }
-        set best ""
-        set best_cost 1e30
+        set chosen ""
+        set chosen_cost 1e30
         foreach net $tree {
             lassign [iterm_center [driver_iterm $net]] x y
             set distance [expr {double(abs($x - $input_x) + abs($y - $input_y)) / $dbu}]
@@ -130,16 +136,28 @@ foreach pass {nearest target target} {
             if {$pass ne "nearest"} {
                 set cost [expr {abs([clock_arrival [driver_iterm $net]] + $below - $target) + $macro_clock_distance_cost * $distance}]
             }
-            if {$cost < $best_cost} {
-                set best $net
-                set best_cost $cost
+            if {$cost < $chosen_cost} {
+                set chosen $net
+                set chosen_cost $cost
             }
         }
         if {[$input getNet] ne "NULL"} {
             $input disconnect
         }
-        $input connect $best
+        $input connect $chosen
     }
+    estimate_parasitics -placement
+    foreach {input pins} $hangers {
+        set offset [macro_offset $input $pins $target]
+        if {![dict exists $best_offset $input] || $offset < [dict get $best_offset $input]} {
+            dict set best_offset $input $offset
+            dict set best_net $input [$input getNet]
+        }
+    }
+}
+foreach {input pins} $hangers {
+    $input disconnect
+    $input connect [dict get $best_net $input]
 }
 
 # macros' arrival against the target

@@ -6,4 +6,5 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_def $::env(DEF)
 
 # cells and macros over the grid, without the supply wires
-save_image -width 1500 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1500}]
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)

@@ -1,10 +1,10 @@
 include = "signoff/foulard_dmm.limits.toml"
 design = "design.json"
 
-# the placed layout until the routed one lands
 [files]
 synth = "build/flow/synth/foulard_dmm.v"
-def = "build/flow/place/foulard_dmm.def"
+def = "build/flow/final/foulard_dmm.def"
+gds = "build/flow/final/foulard_dmm.gds"
 
 [[mode]]
 name = "func"

@@ -1,5 +1,6 @@
 # Tools of the flow: gatesyn for synthesis, laypnr (OpenROAD's command line and
-# Tcl) for floorplan and placement, openroad for pictures.
+# Tcl) from floorplan to the final layout, klayout for the GDS, openroad for
+# pictures.
 
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
@@ -12,6 +13,10 @@ synthesis = gatesyn tools/synth.tcl setup $(BLOCK_DIR)/setup.tcl sources $(2) sd
 
 # layout SCRIPT LOG
 layout = laypnr -exit $(1) > $(2) 2>&1
+
+# stream LAYER_MAP LEFS GDS_FILES DEF TOP EMPTY_MASTERS GDS
+stream = klayout -zz -r flow/stream.py -rd tech=$(1) -rd lefs="$(2)" -rd gds_files="$(3)" \
+	-rd def_file=$(4) -rd top=$(5) -rd allow_empty='$(6)' -rd out=$(7) > $(7).log 2>&1
 
 # picture DEF PNG
 picture = DEF=$(1) IMAGE=$(2) QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(2).log 2>&1

@@ -24,13 +24,17 @@ set channel [on_grid [expr {14.0 + 2 * $macro_halo}] up]
 # vertex-store replicas, flush with the north edge in the west half:
 # A and B face each other across one channel that holds both read-data banks,
 # B and C stand back to back, and C faces the face-normal and accumulator logic
+# Macros that stand back to back keep two grid steps between them, so that
+# their obstructions are more than the 72 nm apart that wide metal needs.
+set macro_gap [expr {2 * $grid}]
+
 set replica_width [on_grid 16.72 up]
 set replica_height [on_grid 84.0 up]
 set replica_y [expr {$core_top - $replica_height}]
 set place(vstore_a) [list $core_left $replica_y MY]
 set place(vstore_b) [list [expr {$core_left + $replica_width + $channel}] $replica_y R0]
-set place(vstore_c) [list [expr {$core_left + 2 * $replica_width + $channel}] $replica_y MY]
-set replica_east [expr {$core_left + 3 * $replica_width + $channel}]
+set place(vstore_c) [list [expr {$core_left + 2 * $replica_width + $channel + $macro_gap}] $replica_y MY]
+set replica_east [expr {$core_left + 3 * $replica_width + $channel + $macro_gap}]
 
 # accumulator banks: low halves in a west column with pins east, high halves in
 # an east column with pins west, the bank logic between them; rows a quarter of
@@ -56,7 +60,7 @@ set place(tstore) [list [expr {$high_x + $bank_width + $channel}] $core_bottom M
 set leaf_width [on_grid 8.36 up]
 set leaf_height [on_grid 28.0 up]
 set place(leafmem_min) [list [expr {$core_right - $leaf_width}] [expr {$core_top - $leaf_height}] R0]
-set place(leafmem_max) [list [expr {$core_right - $leaf_width}] [expr {$core_top - 2 * $leaf_height}] R0]
+set place(leafmem_max) [list [expr {$core_right - $leaf_width}] [expr {$core_top - 2 * $leaf_height - $macro_gap}] R0]
 
 # each macro by its master, and its slot by the name of its wrapper
 set slots {

@@ -53,6 +53,10 @@ set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+# Global routing fills under a fifth of the tracks on every layer, so no
+# layer's capacity is cut.
+set routing_adjustments {}
+set route_thread_count 6
 
 # placement
 set place_density 0.62
@@ -63,3 +67,14 @@ set tap_distance 25
 # come, hold for the difference between estimated and extracted wires
 set setup_margin(cts) 20
 set hold_margin(cts) 5
+set setup_margin(groute) 10
+set hold_margin(groute) 5
+set setup_margin(eco) 5
+set hold_margin(eco) 3
+
+# fill: every gap in the rows, taps kept; each flavour's fillers, since a gap
+# takes the implant of the cells beside it
+set fill_cells {}
+foreach flavour {L R SL} {
+    lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
