@@ -36,7 +36,8 @@ set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff [dict get $options sdc]
 
-synthesize -effort high
+# the inner stages guide eqcheck and leave the netlist as it is
+synthesize -effort high -stages $out_dir/stages
 report_results > $out_dir/results.txt
 report_cell_usage > $out_dir/cells_by_module.txt
 report_estimate -path_count 4 > $out_dir/estimate.txt
