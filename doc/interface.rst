@@ -323,7 +323,8 @@ Core reset (``rst_n``) alone
 * ``CONTROL``, ``ERRORS`` and ``CLUSTERS`` return to their reset values.
 * An APB access to a core register that is in flight when the core reset is
   seen in ``pclk``, or that starts while it is seen, completes with
-  ``apb_pslverr`` and changes nothing. Local registers answer as usual. The
+  ``apb_pslverr`` and changes nothing. One that starts while the core reset is
+  seen ends with no wait state. Local registers answer as usual. The
   core reset is seen in ``pclk`` at most five ``pclk`` edges after ``rst_n``
   falls, so an access that ends earlier may still end with OKAY.
 * After release, each input stream discards beats until a first beat, and

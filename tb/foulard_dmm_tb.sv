@@ -1114,9 +1114,12 @@ module foulard_dmm_tb;
     for (int write = 0; write < 2; write++) begin
       if (!rst_n) begin
         apb_access(write == 1, ADDR_CONTROL, 32'h0, data, error, wait_states);
-        if (!rst_n && !error)
+        if (!error)
           fail($sformatf("CONTROL %s started in a core reset ended OKAY", write ? "write" : "read"));
-        else if (!rst_n)
+        else if (wait_states != 0)
+          fail($sformatf("CONTROL %s started in a core reset took %0d wait states", write ? "write" : "read",
+                         wait_states));
+        else
           note($sformatf("CONTROL %s started in a core reset ended with pslverr", write ? "write" : "read"));
       end
     end
