@@ -1,0 +1,29 @@
+# Tools of the project's own checks: gatesyn writes cell models and the
+# reference for equivalence, poppy simulates in four states from all X, and
+# eqcheck proves a netlist equal to the RTL.
+
+# cell_models LIBS FILE: simulation models without delays; clock gates get none
+cell_models = gatesyn models $(addprefix --lib ,$(1)) -o $(2) > $(2).log 2>&1
+
+# simulate FILE_LIST TOPS LOG PLUSARGS: one run; the list holds sources and plusargs
+simulate = poppy sim -f $(1) $(addprefix --top ,$(2)) --threads 1 --timescale 1ns/1ps $(4) > $(3) 2>&1
+
+# equivalence TOP SOURCES NETLIST STAGES LIBS DIR: the netlist against the
+# RTL, guided by the stages of synthesis. EQUIVALENCE_CLOCKS, _RESETS,
+# _CONSTANTS and _REMOVED give the clocks, the resets, the inputs held and the
+# outputs that the netlist's copy and the reference leave out. eqcheck refuses
+# paths through a link and inputs in its working folder, so it runs in the
+# real folder with its inputs in in/. Only exit 0 is a proof.
+define equivalence
+	rm -rf $(6) && mkdir -p $(6)/in
+	gatesyn ref --top $(1) $(addprefix --lib ,$(5)) $(addprefix --remove-port ,$(EQUIVALENCE_REMOVED)) \
+		--findings $(6)/in/findings.txt -o $(6)/in/ref.v $(2) > $(6)/ref.log 2>&1 || { tail -n 20 $(6)/ref.log; exit 1; }
+	test -f $(4)/hints.lec || { echo "equivalence: no stages of synthesis in $(4)"; exit 1; }
+	cp -r $(4) $(6)/in/stages
+	python3 tools/equivalence_job.py --netlist $(3) --out $(6) --top $(1) $(addprefix --lib ,$(5)) \
+		$(addprefix --clock ,$(EQUIVALENCE_CLOCKS)) $(addprefix --reset ,$(EQUIVALENCE_RESETS)) \
+		$(addprefix --constant ,$(EQUIVALENCE_CONSTANTS)) $(addprefix --remove-port ,$(EQUIVALENCE_REMOVED)) \
+		--hints in/stages
+	cd $$(realpath $(6)) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+		grep -E 'Verdict' run.log || tail -n 20 run.log; exit $$status
+endef
