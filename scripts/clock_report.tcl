@@ -1,0 +1,149 @@
+source $::env(BLOCK_DIR)/setup.tcl
+set corner $::env(CORNER)
+set design $::env(IN_DB)
+if {![info exists liberty($corner)]} {
+    puts "clocks: FAIL, no Liberty files for the corner '$corner'"
+    exit 1
+}
+foreach lib [concat $liberty($corner) $macro_libs] {
+    read_liberty $lib
+}
+if {[file extension $design] eq ".def"} {
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] {
+        read_lef $lef
+    }
+    read_def $design
+} else {
+    read_db $design
+}
+read_sdc constraints/func.sdc
+source $platform_dir/setRC.tcl
+source $::env(BLOCK_DIR)/clock.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set block [ord::get_db_block]
+set failed {}
+
+proc result {name ok text} {
+    global failed corner
+    puts [format "clocks: %-5s %-22s %s %s" $corner $name [expr {$ok ? "PASS" : "FAIL"}] $text]
+    if {!$ok} { lappend failed $name }
+}
+
+# Budgets of the project: the specification sets none for skew and insertion
+# delay. Skew takes at most 10% of the period and insertion delay 40%, since
+# gate enables lose the insertion delay; registers on port paths stay within
+# 30 ps of their mean, the plan's budget inside sign-off's 5% window.
+set skew_share 0.10
+set insertion_share 0.40
+set port_budget 30.0
+
+# a tree: buffers or inverters between the clock port and its sinks
+proc tree_cells {net} {
+    set count 0
+    set frontier [list $net]
+    set seen {}
+    while {[llength $frontier]} {
+        set net [lindex $frontier end]
+        set frontier [lrange $frontier 0 end-1]
+        if {$net eq "NULL" || [dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(BUF|INV|CKINV|CKBUF|HB|ICG)} $master]} continue
+            if {![string match ICG* $master]} { incr count }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} { lappend frontier [$output getNet] }
+            }
+        }
+    }
+    return $count
+}
+
+# arrival of the rising clock edge at each register and macro clock pin
+array unset arrival
+foreach pin [all_registers -clock_pins] {
+    foreach clock [get_property $pin clocks] {
+        lappend arrival([get_name $clock]) [list [get_full_name $pin] [get_property $pin arrival_max_rise]]
+    }
+}
+
+# registers on port paths, by the clock of their ports
+set port_groups {
+    clk {{vtx_valid vtx_data[*] tri_valid tri_data[*] res_ready} {vtx_ready tri_ready res_valid res_data[*]}}
+    pclk {{apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]} {apb_prdata[*] apb_pready apb_pslverr}}
+}
+
+set report [open $::env(OUT) w]
+puts $report "corner\tclock\tregister clock pin\tarrival_ps\tfrom_mean_ps"
+foreach {clock_name ports} $port_groups {
+    set clock [get_clocks -quiet $clock_name]
+    if {$clock eq ""} {
+        result "$clock_name tree" 0 "no clock $clock_name in the constraints"
+        continue
+    }
+    set period [get_property $clock period]
+
+    # tree
+    set port_net [[$block findBTerm $clock_name] getNet]
+    set buffers [tree_cells $port_net]
+    if {![info exists arrival($clock_name)]} {
+        result "$clock_name tree" 0 "no register on $clock_name"
+        continue
+    }
+    set times [lmap entry $arrival($clock_name) { lindex $entry 1 }]
+    set latest [tcl::mathfunc::max {*}$times]
+    set earliest [tcl::mathfunc::min {*}$times]
+    if {!$buffers || $latest <= 0.0} {
+        result "$clock_name tree" 0 "no clock tree built: $buffers buffers on $clock_name, latest arrival [format %.1f $latest] ps"
+        continue
+    }
+    result "$clock_name tree" 1 "$buffers buffers and inverters, [llength $times] register and macro clock pins"
+
+    # skew and insertion delay
+    set skew [expr {$latest - $earliest}]
+    result "$clock_name skew" [expr {$skew <= $skew_share * $period}] \
+        [format "%.1f ps, at most %.1f ps (%.0f%% of %.0f ps)" $skew [expr {$skew_share * $period}] [expr {100 * $skew_share}] $period]
+    result "$clock_name insertion" [expr {$latest <= $insertion_share * $period}] \
+        [format "%.1f to %.1f ps, at most %.1f ps (%.0f%% of the period)" $earliest $latest [expr {$insertion_share * $period}] [expr {100 * $insertion_share}]]
+
+    # port registers against their mean
+    lassign $ports inputs outputs
+    set data_pins [get_fanout -from [get_ports $inputs] -endpoints_only]
+    set output_pins [get_fanin -to [get_ports $outputs] -startpoints_only]
+    set registers {}
+    foreach pin [concat $data_pins $output_pins] {
+        if {[get_property $pin is_port]} continue
+        set inst [get_property $pin instance]
+        foreach clock_pin [get_pins -quiet -of_objects $inst -filter "is_register_clock == 1"] {
+            dict set registers [get_full_name $clock_pin] [get_property $clock_pin arrival_max_rise]
+        }
+    }
+    if {![dict size $registers]} {
+        result "$clock_name port registers" 0 "no register found on the paths of the $clock_name ports"
+        continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $registers]] / [dict size $registers]}]
+    set worst 0.0
+    set worst_pin ""
+    dict for {pin time} $registers {
+        puts $report [format "%s\t%s\t%s\t%.1f\t%+.1f" $corner $clock_name $pin $time [expr {$time - $mean}]]
+        if {abs($time - $mean) > abs($worst)} {
+            set worst [expr {$time - $mean}]
+            set worst_pin $pin
+        }
+    }
+    result "$clock_name port registers" [expr {abs($worst) <= $port_budget}] \
+        [format "%d registers, mean %.1f ps, farthest %+.1f ps (%s), within %.0f ps" \
+            [dict size $registers] $mean $worst $worst_pin $port_budget]
+}
+close $report
+
+if {[llength $failed]} {
+    puts "clock_report: $corner FAIL ([join $failed {, }])"
+    exit 1
+}
+puts "clock_report: $corner PASS"
