@@ -1,0 +1,74 @@
+// A stand-in for the scan-stitched netlist: one scan flop a chain, two on
+// chain 5, whose second flop has its scan enable tied low, so that chain 5
+// breaks in shift mode while its wiring still traces from scan_in to scan_out.
+module foulard_dmm (clk, rst_n, pclk, presetn, vtx_valid, vtx_ready, vtx_data, tri_valid, tri_ready,
+    tri_data, res_valid, res_ready, res_data, apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pwdata,
+    apb_prdata, apb_pready, apb_pslverr, test_mode, scan_en, scan_in, scan_out);
+  input clk;
+  input rst_n;
+  input pclk;
+  input presetn;
+  input vtx_valid;
+  output vtx_ready;
+  input [127:0] vtx_data;
+  input tri_valid;
+  output tri_ready;
+  input [63:0] tri_data;
+  output res_valid;
+  input res_ready;
+  output [127:0] res_data;
+  input apb_psel;
+  input apb_penable;
+  input apb_pwrite;
+  input [11:0] apb_paddr;
+  input [31:0] apb_pwdata;
+  output [31:0] apb_prdata;
+  output apb_pready;
+  output apb_pslverr;
+  input test_mode;
+  input scan_en;
+  input [15:0] scan_in;
+  output [15:0] scan_out;
+  wire [15:0] chain_end;
+  wire chain_5_middle;
+  SDFHx1_ASAP7_75t_L u_flop_0 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[0]), .QN(chain_end[0]));
+  BUFx2_ASAP7_75t_L u_scan_out_0 (.A(chain_end[0]), .Y(scan_out[0]));
+  SDFHx1_ASAP7_75t_L u_flop_1 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[1]), .QN(chain_end[1]));
+  BUFx2_ASAP7_75t_L u_scan_out_1 (.A(chain_end[1]), .Y(scan_out[1]));
+  SDFHx1_ASAP7_75t_L u_flop_2 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[2]), .QN(chain_end[2]));
+  BUFx2_ASAP7_75t_L u_scan_out_2 (.A(chain_end[2]), .Y(scan_out[2]));
+  SDFHx1_ASAP7_75t_L u_flop_3 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[3]), .QN(chain_end[3]));
+  BUFx2_ASAP7_75t_L u_scan_out_3 (.A(chain_end[3]), .Y(scan_out[3]));
+  SDFHx1_ASAP7_75t_L u_flop_4 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[4]), .QN(chain_end[4]));
+  BUFx2_ASAP7_75t_L u_scan_out_4 (.A(chain_end[4]), .Y(scan_out[4]));
+  SDFHx1_ASAP7_75t_L u_flop_5_0 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[5]), .QN(chain_5_middle));
+  SDFHx1_ASAP7_75t_L u_flop_5_1 (.CLK(clk), .D(1'b0), .SE(1'b0), .SI(chain_5_middle), .QN(chain_end[5]));
+  BUFx2_ASAP7_75t_L u_scan_out_5 (.A(chain_end[5]), .Y(scan_out[5]));
+  SDFHx1_ASAP7_75t_L u_flop_6 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[6]), .QN(chain_end[6]));
+  BUFx2_ASAP7_75t_L u_scan_out_6 (.A(chain_end[6]), .Y(scan_out[6]));
+  SDFHx1_ASAP7_75t_L u_flop_7 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[7]), .QN(chain_end[7]));
+  BUFx2_ASAP7_75t_L u_scan_out_7 (.A(chain_end[7]), .Y(scan_out[7]));
+  SDFHx1_ASAP7_75t_L u_flop_8 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[8]), .QN(chain_end[8]));
+  BUFx2_ASAP7_75t_L u_scan_out_8 (.A(chain_end[8]), .Y(scan_out[8]));
+  SDFHx1_ASAP7_75t_L u_flop_9 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[9]), .QN(chain_end[9]));
+  BUFx2_ASAP7_75t_L u_scan_out_9 (.A(chain_end[9]), .Y(scan_out[9]));
+  SDFHx1_ASAP7_75t_L u_flop_10 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[10]), .QN(chain_end[10]));
+  BUFx2_ASAP7_75t_L u_scan_out_10 (.A(chain_end[10]), .Y(scan_out[10]));
+  SDFHx1_ASAP7_75t_L u_flop_11 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[11]), .QN(chain_end[11]));
+  BUFx2_ASAP7_75t_L u_scan_out_11 (.A(chain_end[11]), .Y(scan_out[11]));
+  SDFHx1_ASAP7_75t_L u_flop_12 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[12]), .QN(chain_end[12]));
+  BUFx2_ASAP7_75t_L u_scan_out_12 (.A(chain_end[12]), .Y(scan_out[12]));
+  SDFHx1_ASAP7_75t_L u_flop_13 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[13]), .QN(chain_end[13]));
+  BUFx2_ASAP7_75t_L u_scan_out_13 (.A(chain_end[13]), .Y(scan_out[13]));
+  SDFHx1_ASAP7_75t_L u_flop_14 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[14]), .QN(chain_end[14]));
+  BUFx2_ASAP7_75t_L u_scan_out_14 (.A(chain_end[14]), .Y(scan_out[14]));
+  SDFHx1_ASAP7_75t_L u_flop_15 (.CLK(pclk), .D(1'b0), .SE(scan_en), .SI(scan_in[15]), .QN(chain_end[15]));
+  BUFx2_ASAP7_75t_L u_scan_out_15 (.A(chain_end[15]), .Y(scan_out[15]));
+  assign vtx_ready = 1'b0;
+  assign tri_ready = 1'b0;
+  assign res_valid = 1'b0;
+  assign res_data = 128'h0;
+  assign apb_prdata = 32'h0;
+  assign apb_pready = 1'b0;
+  assign apb_pslverr = 1'b0;
+endmodule
