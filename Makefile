@@ -221,8 +221,14 @@ FORCE:
 
 # Checks of the targets that sign-off does not measure. Each check has a
 # test-* target that plants a fault and passes only when the check fails on it.
+include tools/checks.mk
 CHECKS := build/checks
 CHECK_NETLIST ?= $(PLACE)/$(DESIGN).v
+CHECK_LIBS := $(foreach flavour,LVT RVT SLVT,$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(flavour)_SS_nldm_2*.lib*))) \
+	$(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+CELL_MODELS := $(CHECKS)/sim/cells.v
+GATE_MODELS := $(CELL_MODELS) $(sort $(wildcard tb/cells/*.sv)) $(sort $(wildcard rtl/models/*.sv))
+BENCH_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
 # expect_failure COMMAND LOG PATTERNS: the command exits non-zero and its log
 # holds every pattern
@@ -236,22 +242,27 @@ define expect_failure
 	echo "$@: PASS, the check failed on the planted fault as it must"
 endef
 
-.PHONY: checks check-floorplan test-check-floorplan check-slvt test-check-slvt check-gating test-check-gating
+# passed LOG LINES VERDICT: shows the log's result lines; the last command
+# exited 0 and the log holds the verdict
+passed = status=$$?; grep -E -- '$(2)' $(1) || tail -n 20 $(1); [ $$status -eq 0 ] && grep -qE -- '$(3)' $(1)
 
-checks: check-floorplan check-slvt check-gating
+.PHONY: checks check-floorplan test-check-floorplan check-slvt test-check-slvt check-gating test-check-gating \
+	check-clocks test-check-clocks check-power test-check-power check-scan test-check-scan \
+	check-reset-x test-check-reset-x equivalence test-equivalence
+
+checks: check-floorplan check-slvt check-gating check-clocks check-power check-scan check-reset-x equivalence
 
 # floorplan and scan targets on the placed design and the flow's settings
 check-floorplan: $(PLACE_DB)
 	@mkdir -p $(CHECKS)
 	IN_DB=$(PLACE_DB) $(call layout,scripts/check_floorplan.tcl,$(CHECKS)/floorplan.log); \
-	status=$$?; grep -E '^(floorplan|check_floorplan):' $(CHECKS)/floorplan.log || tail -n 20 $(CHECKS)/floorplan.log; \
-	[ $$status -eq 0 ] && grep -q '^check_floorplan: PASS' $(CHECKS)/floorplan.log
+	$(call passed,$(CHECKS)/floorplan.log,^(floorplan|check_floorplan):,^check_floorplan: PASS)
 
 test-check-floorplan: $(PLACE_DB)
 	@mkdir -p $(CHECKS)/faults
 	IN_DB=$(PLACE_DB) OUT_DB=$(CHECKS)/faults/floorplan.odb $(call layout,tests/cases/floorplan_faults.tcl,$(CHECKS)/faults/floorplan_plant.log) \
 		|| { tail -n 20 $(CHECKS)/faults/floorplan_plant.log; exit 1; }
-	$(call expect_failure,IN_DB=$(CHECKS)/faults/floorplan.odb laypnr -exit scripts/check_floorplan.tcl,$(CHECKS)/faults/floorplan.log,\
+	$(call expect_failure,IN_DB=$(CHECKS)/faults/floorplan.odb $(call layout,scripts/check_floorplan.tcl,/dev/stdout),$(CHECKS)/faults/floorplan.log,\
 		'utilization  FAIL 44.' 'outline      FAIL' 'keep-outs    FAIL' 'vtx_valid (east/M4, expected west)' \
 		'u_vstore_a.u_ram pins west' "chain 3 starts at 'scan_in[4]'" 'signal levels 2 to 9')
 
@@ -269,3 +280,111 @@ check-gating: $(CHECK_NETLIST)
 test-check-gating:
 	$(call expect_failure,python3 scripts/gated_share.py tests/cases/gating_sparse.v,$(CHECKS)/faults/gating.log,\
 		'25.0% of 4 flops' 'enable tied high')
+
+# Skew, insertion delay and port-register spread at SS and FF, on the newest
+# database of the flow unless CLOCK_DB names one; a database without a clock
+# tree fails.
+CLOCK_DB ?= $(firstword $(shell ls -t $(BUILD)/*/$(DESIGN).odb 2>/dev/null))
+check-clocks:
+	@mkdir -p $(CHECKS)
+	@test -n "$(CLOCK_DB)" || { echo "check-clocks: FAIL, no database under $(BUILD)"; exit 1; }
+	@echo "check-clocks: $(CLOCK_DB)"
+	status=0; for corner in slow fast; do \
+		CORNER=$$corner IN_DB=$(CLOCK_DB) OUT=$(CHECKS)/clocks_$$corner.tsv \
+			$(call layout,scripts/clock_report.tcl,$(CHECKS)/clocks_$$corner.log) || status=1; \
+		grep -E '^(clocks|clock_report):' $(CHECKS)/clocks_$$corner.log || { tail -n 20 $(CHECKS)/clocks_$$corner.log; status=1; }; \
+		grep -q "^clock_report: $$corner PASS" $(CHECKS)/clocks_$$corner.log || status=1; \
+	done; exit $$status
+
+# the placed design has ideal clocks
+test-check-clocks: $(PLACE_DB)
+	$(call expect_failure,CORNER=slow IN_DB=$(PLACE_DB) OUT=$(CHECKS)/faults/clocks.tsv $(call layout,scripts/clock_report.tcl,/dev/stdout),\
+		$(CHECKS)/faults/clocks.log,'no clock tree built: 0 buffers on clk' 'no clock tree built: 0 buffers on pclk')
+
+$(CELL_MODELS): $(CHECK_LIBS)
+	@mkdir -p $(@D)
+	$(call cell_models,$(filter %.lib %.lib.gz,$(CHECK_LIBS)),$@) || { tail -n 5 $@.log; exit 1; }
+
+# Idle over full-load standard-cell power: the workload runs on a netlist and
+# prints its windows; each window is dumped in a run of its own and its power
+# reported at the typical corner. POWER_DESIGN may be the layout database of
+# the simulated netlist, for wires estimated from the placement.
+POWER_NETLIST ?= $(SYNTH_NETLIST)
+POWER_DESIGN ?= $(POWER_NETLIST)
+POWER := $(CHECKS)/power
+check-power: $(POWER_NETLIST) $(CELL_MODELS)
+	@mkdir -p $(POWER)
+	printf '%s\n' $(GATE_MODELS) $(POWER_NETLIST) $(BENCH_SOURCES) tb/power_dump.sv > $(POWER)/files.f
+	$(call simulate,$(POWER)/files.f,foulard_dmm_tb,$(POWER)/workload.log,+test=workload); \
+	$(call passed,$(POWER)/workload.log,^(FIGURE|BENCH),^BENCH PASS)
+	figure() { awk -v name=$$1 '$$1 == "FIGURE" && $$2 == name { print $$3 }' $(POWER)/workload.log; }; \
+	load_start=$$(figure load_start_ns); load_end=$$(figure load_end_ns); \
+	idle_start=$$(figure idle_start_ns); idle_end=$$(figure idle_end_ns); \
+	if [ -z "$$load_start" ] || [ -z "$$load_end" ] || [ -z "$$idle_start" ] || [ -z "$$idle_end" ]; then \
+		echo "check-power: FAIL, the workload printed no window figures"; exit 1; fi; \
+	$(call simulate,$(POWER)/files.f,foulard_dmm_tb power_dump,$(POWER)/load_dump.log,\
+		+test=workload +dump_file=$(POWER)/load.vcd +dump_from_ns=$$load_start +dump_to_ns=$$load_end) || exit 1; \
+	$(call simulate,$(POWER)/files.f,foulard_dmm_tb power_dump,$(POWER)/idle_dump.log,\
+		+test=workload +dump_file=$(POWER)/idle.vcd +dump_from_ns=$$idle_start +dump_to_ns=$$idle_end) || exit 1; \
+	POWER_DESIGN=$(POWER_DESIGN) SCOPE=foulard_dmm_tb/dut LOAD_VCD=$(POWER)/load.vcd IDLE_VCD=$(POWER)/idle.vcd \
+		LOAD_WINDOW="$$load_start $$load_end" IDLE_WINDOW="$$idle_start $$idle_end" \
+		$(call layout,scripts/power_windows.tcl,$(POWER)/power.log); \
+	$(call passed,$(POWER)/power.log,^power:,^power: idle over .*: PASS$$)
+
+test-check-power:
+	$(call expect_failure,POWER_DESIGN=tests/cases/power_busy_idle/netlist.v POWER_TOP=power_case \
+		POWER_SDC=tests/cases/power_busy_idle/clock.sdc SCOPE=power_case_tb/dut \
+		LOAD_VCD=tests/cases/power_busy_idle/busy.vcd IDLE_VCD=tests/cases/power_busy_idle/busy.vcd \
+		LOAD_WINDOW="0 10" IDLE_WINDOW="0 10" $(call layout,scripts/power_windows.tcl,/dev/stdout),\
+		$(CHECKS)/faults/power.log,'standard-cell power 100.0%')
+
+# scan flush through every chain of the stitched netlist, in shift mode
+SCAN_NETLIST ?= $(PLACE)/$(DESIGN).v
+check-scan: $(SCAN_NETLIST) $(CELL_MODELS)
+	@mkdir -p $(CHECKS)/sim
+	python3 scripts/scan_chains.py $(SCAN_NETLIST) $(CHECKS)/sim/chains.txt
+	printf '%s\n' $(GATE_MODELS) $(SCAN_NETLIST) tb/scan_flush_tb.sv | cat - $(CHECKS)/sim/chains.txt > $(CHECKS)/sim/scan.f
+	$(call simulate,$(CHECKS)/sim/scan.f,scan_flush_tb,$(CHECKS)/sim/scan.log); \
+	$(call passed,$(CHECKS)/sim/scan.log,^scan:,^scan: PASS)
+
+# chain 5 of the stand-in breaks in shift mode
+test-check-scan: $(CELL_MODELS)
+	@mkdir -p $(CHECKS)/faults
+	python3 scripts/scan_chains.py tests/cases/scan_broken_chain.v $(CHECKS)/faults/chains.txt
+	printf '%s\n' $(CELL_MODELS) tests/cases/scan_broken_chain.v tb/scan_flush_tb.sv | cat - $(CHECKS)/faults/chains.txt > $(CHECKS)/faults/scan.f
+	$(call expect_failure,$(call simulate,$(CHECKS)/faults/scan.f,scan_flush_tb,/dev/stdout),$(CHECKS)/faults/scan.log,\
+		'scan: chain 5' '15 of 16 chains' 'scan: FAIL')
+
+# no control output unknown after reset, on the RTL and the synthesized netlist
+check-reset-x: $(SYNTH_NETLIST) $(CELL_MODELS)
+	@mkdir -p $(CHECKS)/sim
+	printf '%s\n' $(RTL_SOURCES) $(sort $(wildcard rtl/models/*.sv)) $(sort $(wildcard tb/cells/*.sv)) tb/reset_x_tb.sv > $(CHECKS)/sim/reset_x_rtl.f
+	$(call simulate,$(CHECKS)/sim/reset_x_rtl.f,reset_x_tb,$(CHECKS)/sim/reset_x_rtl.log); \
+	$(call passed,$(CHECKS)/sim/reset_x_rtl.log,^reset_x:,^reset_x: PASS)
+	printf '%s\n' $(GATE_MODELS) $(SYNTH_NETLIST) tb/reset_x_tb.sv > $(CHECKS)/sim/reset_x_netlist.f
+	$(call simulate,$(CHECKS)/sim/reset_x_netlist.f,reset_x_tb,$(CHECKS)/sim/reset_x_netlist.log); \
+	$(call passed,$(CHECKS)/sim/reset_x_netlist.log,^reset_x:,^reset_x: PASS)
+
+test-check-reset-x:
+	@mkdir -p $(CHECKS)/faults
+	printf '%s\n' tests/cases/reset_x_unreset.sv tb/reset_x_tb.sv > $(CHECKS)/faults/reset_x.f
+	$(call expect_failure,$(call simulate,$(CHECKS)/faults/reset_x.f,reset_x_tb,/dev/stdout),$(CHECKS)/faults/reset_x.log,\
+		'vtx_ready is x' 'reset_x: FAIL')
+
+# the placed netlist proved equal to the RTL, in shift-free functional use
+EQUIVALENCE_CLOCKS := clk pclk
+EQUIVALENCE_RESETS := rst_n=0 presetn=0
+EQUIVALENCE_CONSTANTS := scan_en=0
+EQUIVALENCE_REMOVED := scan_out
+EQUIVALENCE_NETLIST ?= $(PLACE)/$(DESIGN).v
+equivalence: $(EQUIVALENCE_NETLIST)
+	$(call equivalence,$(DESIGN),$(RTL_SOURCES),$(EQUIVALENCE_NETLIST),$(SYNTH)/stages,$(CHECK_LIBS),$(CHECKS)/equivalence)
+
+# the proof must fail on a copy of the netlist with one gate changed
+test-equivalence: $(EQUIVALENCE_NETLIST)
+	@mkdir -p $(CHECKS)/faults
+	sed -f tests/cases/equivalence_fault.sed $(EQUIVALENCE_NETLIST) > $(CHECKS)/faults/equivalence_fault.v
+	! cmp -s $(EQUIVALENCE_NETLIST) $(CHECKS)/faults/equivalence_fault.v
+	$(call expect_failure,$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(CHECKS)/faults/equivalence_fault.v \
+		CHECKS=$(CHECKS)/faults,$(CHECKS)/faults/equivalence.log,'Verdict: NOT-EQUIVALENT (exit 1)')
+
