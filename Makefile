@@ -388,3 +388,45 @@ test-equivalence: $(EQUIVALENCE_NETLIST)
 	$(call expect_failure,$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(CHECKS)/faults/equivalence_fault.v \
 		CHECKS=$(CHECKS)/faults,$(CHECKS)/faults/equivalence.log,'Verdict: NOT-EQUIVALENT (exit 1)')
 
+# The test command of every landing. Each step runs with its log in build/ci;
+# a step after a failed placement is not run and counts as failed.
+CI := build/ci
+CI_STEPS := function place check-floorplan test-check-floorplan check-celllist test-check-celllist equivalence early
+.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+ci:
+	@mkdir -p $(CI); passed=0; failed=0; placed=yes; \
+	for step in $(CI_STEPS); do \
+		start=$$(date +%s); \
+		if [ $$placed = no ] && [ $$step != test-check-celllist ]; then \
+			result="FAIL, not run because place failed"; \
+		elif $(MAKE) --no-print-directory ci-$$step > $(CI)/$$step.log 2>&1; then \
+			result=PASS; \
+		else \
+			result=FAIL; \
+		fi; \
+		echo "ci: $$step $$result in $$(($$(date +%s) - start)) s, log $(CI)/$$step.log"; \
+		case $$result in \
+			PASS) passed=$$((passed + 1)); tail -n 3 $(CI)/$$step.log | sed 's/^/    /' ;; \
+			*) failed=$$((failed + 1)); [ -f $(CI)/$$step.log ] && tail -n 25 $(CI)/$$step.log | sed 's/^/    /' ;; \
+		esac; \
+		if [ $$step = place ] && [ "$$result" != PASS ]; then placed=no; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+ci-function:
+	signoff run signoff/$(DESIGN).toml -j 2 --only lock,design,bench --out $(CI)/function
+
+ci-place: place
+
+ci-check-floorplan: check-floorplan
+
+ci-test-check-floorplan: test-check-floorplan
+
+ci-check-celllist: check-celllist
+
+ci-test-check-celllist: test-check-celllist
+
+ci-equivalence: equivalence
+
+ci-early: $(PLACE_DB)
+	signoff run signoff/$(DESIGN).toml -j 2 --early $(PLACE_DEF) --out $(CI)/early
