@@ -56,35 +56,43 @@ if {![llength $macros]} {
     result macros 0 "no macro in the design"
 }
 
-# keep-outs: a halo on every macro, and no cell centre inside the halo (or,
-# where a macro has none, within the setup's halo width)
-set without_halo {}
-set inside_halo 0
-set setup_halo [expr {round($macro_halo * $dbu)}]
+# Keep-outs: every macro has a halo in the database, or rows kept at least
+# the setup's halo width from each of its edges, as tapcell cuts them. Cells of
+# global placement may still lie in a keep-out until they are legalized onto
+# rows, so their count is shown and not judged.
+set keep_out [expr {round($macro_halo * $dbu)}]
+set rows [$block getRows]
+set without_keep_out {}
+set inside 0
 foreach macro $macros {
-    set halo [$macro getHalo]
-    if {$halo eq "NULL"} {
-        lappend without_halo [$macro getName]
-        set margins [list $setup_halo $setup_halo $setup_halo $setup_halo]
-    } else {
-        set margins [list [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]]
-        if {[tcl::mathfunc::min {*}$margins] < $setup_halo} { lappend without_halo [$macro getName] }
-    }
     set box [$macro getBBox]
-    set left [expr {[$box xMin] - [lindex $margins 0]}]
-    set bottom [expr {[$box yMin] - [lindex $margins 1]}]
-    set right [expr {[$box xMax] + [lindex $margins 2]}]
-    set top [expr {[$box yMax] + [lindex $margins 3]}]
+    set halo [$macro getHalo]
+    if {$halo ne "NULL" && [tcl::mathfunc::min [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]] >= $keep_out} {
+        set kind halo
+    } else {
+        set kind rows
+        foreach row $rows {
+            set row_box [$row getBBox]
+            if {[$row_box xMin] < [$box xMax] + $keep_out && [$row_box xMax] > [$box xMin] - $keep_out
+                && [$row_box yMin] < [$box yMax] + $keep_out && [$row_box yMax] > [$box yMin] - $keep_out} {
+                set kind ""
+                break
+            }
+        }
+    }
+    if {$kind eq ""} { lappend without_keep_out [$macro getName] }
     foreach cell $cells {
         set cell_box [$cell getBBox]
         set x [expr {([$cell_box xMin] + [$cell_box xMax]) / 2}]
         set y [expr {([$cell_box yMin] + [$cell_box yMax]) / 2}]
-        if {$x > $left && $x < $right && $y > $bottom && $y < $top} { incr inside_halo }
+        if {$x > [$box xMin] - $keep_out && $x < [$box xMax] + $keep_out && $y > [$box yMin] - $keep_out && $y < [$box yMax] + $keep_out} {
+            incr inside
+        }
     }
 }
-result keep-outs [expr {![llength $without_halo] && !$inside_halo}] \
-    "[expr {[llength $macros] - [llength $without_halo]}] of [llength $macros] macros with a halo of at least $macro_halo um,\
-    $inside_halo cell centres inside a halo[expr {[llength $without_halo] ? ", no halo: [lrange $without_halo 0 3]" : ""}]"
+result keep-outs [expr {![llength $without_keep_out]}] \
+    "[expr {[llength $macros] - [llength $without_keep_out]}] of [llength $macros] macros with a halo or rows kept $macro_halo um away,\
+    $inside cell centres inside a keep-out before legalization[expr {[llength $without_keep_out] ? ", none around: [lrange $without_keep_out 0 3]" : ""}]"
 
 # pin sides
 set sides {

@@ -16,13 +16,11 @@ $replica setPlacementStatus PLACED
 $replica setOrient R0
 $replica setPlacementStatus LOCKED
 
-# a read-data cell of replica C pulled against its pin edge, inside any halo
+# a row in the keep-out east of replica C
 set replica [$block findInst u_vstore_c.u_ram]
-set net [[$replica findITerm "rd_out\[0\]"] getNet]
-foreach iterm [$net getITerms] {
-    if {[$iterm getInst] ne $replica} { set cell [$iterm getInst] }
-}
-$cell setLocation [expr {[[$replica getBBox] xMax] + 100}] [lindex [$cell getLocation] 1]
+set row [lindex [$block getRows] 0]
+odb::dbRow_create $block fault_row [$row getSite] [expr {[[$replica getBBox] xMax] + 54}] \
+    [expr {[[$replica getBBox] yMin] + 2700}] R0 HORIZONTAL 20 [$row getSpacing]
 
 # vtx_valid on the east edge
 foreach bpin [[$block findBTerm vtx_valid] getBPins] {
