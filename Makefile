@@ -399,7 +399,7 @@ ci:
 		start=$$(date +%s); \
 		if [ $$placed = no ] && [ $$step != test-check-celllist ]; then \
 			result="FAIL, not run because place failed"; \
-		elif $(MAKE) --no-print-directory ci-$$step > $(CI)/$$step.log 2>&1; then \
+		elif $(MAKE) -s --no-print-directory ci-$$step > $(CI)/$$step.log 2>&1; then \
 			result=PASS; \
 		else \
 			result=FAIL; \
