@@ -230,11 +230,11 @@ CELL_MODELS := $(CHECKS)/sim/cells.v
 GATE_MODELS := $(CELL_MODELS) $(sort $(wildcard tb/cells/*.sv)) $(sort $(wildcard rtl/models/*.sv))
 BENCH_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
-# expect_failure COMMAND LOG PATTERNS: the command exits non-zero and its log
-# holds every pattern
+# expect_failure COMMAND LOG PATTERNS: the command, which writes the log,
+# exits non-zero and the log holds every pattern
 define expect_failure
 	@mkdir -p $(dir $(2))
-	$(1) > $(2) 2>&1; status=$$?; cat $(2); \
+	$(1); status=$$?; cat $(2); \
 	if [ $$status -eq 0 ]; then echo "$@: FAIL, the check passed on the planted fault"; exit 1; fi; \
 	for pattern in $(3); do \
 		grep -qF -- "$$pattern" $(2) || { echo "$@: FAIL, the log does not report '$$pattern'"; exit 1; }; \
@@ -262,7 +262,7 @@ test-check-floorplan: $(PLACE_DB)
 	@mkdir -p $(CHECKS)/faults
 	IN_DB=$(PLACE_DB) OUT_DB=$(CHECKS)/faults/floorplan.odb $(call layout,tests/cases/floorplan_faults.tcl,$(CHECKS)/faults/floorplan_plant.log) \
 		|| { tail -n 20 $(CHECKS)/faults/floorplan_plant.log; exit 1; }
-	$(call expect_failure,IN_DB=$(CHECKS)/faults/floorplan.odb $(call layout,scripts/check_floorplan.tcl,/dev/stdout),$(CHECKS)/faults/floorplan.log,\
+	$(call expect_failure,IN_DB=$(CHECKS)/faults/floorplan.odb $(call layout,scripts/check_floorplan.tcl,$(CHECKS)/faults/floorplan.log),$(CHECKS)/faults/floorplan.log,\
 		'utilization  FAIL 44.' 'outline      FAIL' 'keep-outs    FAIL' 'vtx_valid (east/M4, expected west)' \
 		'u_vstore_a.u_ram pins west' "chain 3 starts at 'scan_in[4]'" 'signal levels 2 to 9')
 
@@ -271,14 +271,14 @@ check-slvt: $(CHECK_NETLIST)
 	python3 scripts/slvt_share.py $(CHECK_NETLIST)
 
 test-check-slvt:
-	$(call expect_failure,python3 scripts/slvt_share.py tests/cases/slvt_heavy.v,$(CHECKS)/faults/slvt.log,'60.0% SLVT of 5')
+	$(call expect_failure,python3 scripts/slvt_share.py tests/cases/slvt_heavy.v > $(CHECKS)/faults/slvt.log 2>&1,$(CHECKS)/faults/slvt.log,'60.0% SLVT of 5')
 
 # flops behind clock gates
 check-gating: $(CHECK_NETLIST)
 	python3 scripts/gated_share.py $(CHECK_NETLIST)
 
 test-check-gating:
-	$(call expect_failure,python3 scripts/gated_share.py tests/cases/gating_sparse.v,$(CHECKS)/faults/gating.log,\
+	$(call expect_failure,python3 scripts/gated_share.py tests/cases/gating_sparse.v > $(CHECKS)/faults/gating.log 2>&1,$(CHECKS)/faults/gating.log,\
 		'25.0% of 4 flops' 'enable tied high')
 
 # Skew, insertion delay and port-register spread at SS and FF, on the newest
@@ -298,7 +298,7 @@ check-clocks:
 
 # the placed design has ideal clocks
 test-check-clocks: $(PLACE_DB)
-	$(call expect_failure,CORNER=slow IN_DB=$(PLACE_DB) OUT=$(CHECKS)/faults/clocks.tsv $(call layout,scripts/clock_report.tcl,/dev/stdout),\
+	$(call expect_failure,CORNER=slow IN_DB=$(PLACE_DB) OUT=$(CHECKS)/faults/clocks.tsv $(call layout,scripts/clock_report.tcl,$(CHECKS)/faults/clocks.log),\
 		$(CHECKS)/faults/clocks.log,'no clock tree built: 0 buffers on clk' 'no clock tree built: 0 buffers on pclk')
 
 $(CELL_MODELS): $(CHECK_LIBS)
@@ -335,7 +335,7 @@ test-check-power:
 	$(call expect_failure,POWER_DESIGN=tests/cases/power_busy_idle/netlist.v POWER_TOP=power_case \
 		POWER_SDC=tests/cases/power_busy_idle/clock.sdc SCOPE=power_case_tb/dut \
 		LOAD_VCD=tests/cases/power_busy_idle/busy.vcd IDLE_VCD=tests/cases/power_busy_idle/busy.vcd \
-		LOAD_WINDOW="0 10" IDLE_WINDOW="0 10" $(call layout,scripts/power_windows.tcl,/dev/stdout),\
+		LOAD_WINDOW="0 10" IDLE_WINDOW="0 10" $(call layout,scripts/power_windows.tcl,$(CHECKS)/faults/power.log),\
 		$(CHECKS)/faults/power.log,'standard-cell power 100.0%')
 
 # scan flush through every chain of the stitched netlist, in shift mode
@@ -352,7 +352,7 @@ test-check-scan: $(CELL_MODELS)
 	@mkdir -p $(CHECKS)/faults
 	python3 scripts/scan_chains.py tests/cases/scan_broken_chain.v $(CHECKS)/faults/chains.txt
 	printf '%s\n' $(CELL_MODELS) tests/cases/scan_broken_chain.v tb/scan_flush_tb.sv | cat - $(CHECKS)/faults/chains.txt > $(CHECKS)/faults/scan.f
-	$(call expect_failure,$(call simulate,$(CHECKS)/faults/scan.f,scan_flush_tb,/dev/stdout),$(CHECKS)/faults/scan.log,\
+	$(call expect_failure,$(call simulate,$(CHECKS)/faults/scan.f,scan_flush_tb,$(CHECKS)/faults/scan.log),$(CHECKS)/faults/scan.log,\
 		'scan: chain 5' '15 of 16 chains' 'scan: FAIL')
 
 # no control output unknown after reset, on the RTL and the synthesized netlist
@@ -368,7 +368,7 @@ check-reset-x: $(SYNTH_NETLIST) $(CELL_MODELS)
 test-check-reset-x:
 	@mkdir -p $(CHECKS)/faults
 	printf '%s\n' tests/cases/reset_x_unreset.sv tb/reset_x_tb.sv > $(CHECKS)/faults/reset_x.f
-	$(call expect_failure,$(call simulate,$(CHECKS)/faults/reset_x.f,reset_x_tb,/dev/stdout),$(CHECKS)/faults/reset_x.log,\
+	$(call expect_failure,$(call simulate,$(CHECKS)/faults/reset_x.f,reset_x_tb,$(CHECKS)/faults/reset_x.log),$(CHECKS)/faults/reset_x.log,\
 		'vtx_ready is x' 'reset_x: FAIL')
 
 # the placed netlist proved equal to the RTL, in shift-free functional use
@@ -386,7 +386,7 @@ test-equivalence: $(EQUIVALENCE_NETLIST)
 	sed -f tests/cases/equivalence_fault.sed $(EQUIVALENCE_NETLIST) > $(CHECKS)/faults/equivalence_fault.v
 	! cmp -s $(EQUIVALENCE_NETLIST) $(CHECKS)/faults/equivalence_fault.v
 	$(call expect_failure,$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(CHECKS)/faults/equivalence_fault.v \
-		CHECKS=$(CHECKS)/faults,$(CHECKS)/faults/equivalence.log,'Verdict: NOT-EQUIVALENT (exit 1)')
+		CHECKS=$(CHECKS)/faults > $(CHECKS)/faults/equivalence.log 2>&1,$(CHECKS)/faults/equivalence.log,'Verdict: NOT-EQUIVALENT (exit 1)')
 
 # The test command of every landing. Each step runs with its log in build/ci;
 # a step after a failed placement is not run and counts as failed.
