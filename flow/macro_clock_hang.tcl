@@ -91,7 +91,7 @@ foreach {macro net pins} $macro_clock_pins {
         set input [$cell findITerm CLK]
         set output [$cell findITerm GCLK]
     }
-    set cell_net [odb::dbNet_create $block $name]
+    set cell_net [odb::dbNet_create $block ${name}_out]
     $cell_net setSigType CLOCK
     $output disconnect
     $output connect $cell_net

@@ -14,6 +14,11 @@ global_placement -timing_driven -density $place_density
 source flow/scan_stitch.tcl
 global_placement -incremental -timing_driven -density $place_density
 
+# A buffer at every port that switches, which later repairs keep: the port's
+# outside then sees one known cell.
+set_opt_config -keep_port_buffers 1
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
 # design rules: slew, capacitance and fanout, the scan enable tree among them
 estimate_parasitics -placement
 repair_design

@@ -18,10 +18,10 @@ set macro_gate_cell ICGx8DC_ASAP7_75t_L
 # Macros are clocked ahead of the mean register arrival: their read data
 # (218 ps from the clock) starts the accumulator loop, and their inputs need
 # 50 ps of hold, which an early clock eases.
-set macro_clock_advance 30
+set macro_clock_advance 50
 
-# A macro's cell joins a far tree net only for a gain of 0.1 ps a micron.
-set macro_clock_distance_cost 0.1
+# A macro's cell joins a far tree net only for a gain of 0.03 ps a micron.
+set macro_clock_distance_cost 0.03
 
 # ports whose registers sign-off holds within 5% of the period or 30 ps of
 # the mean register arrival; the plan budgets 30 ps

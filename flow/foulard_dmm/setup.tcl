@@ -11,6 +11,7 @@ set tap_cell TAPCELL_ASAP7_75t_$base_flavour
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 set scan_buffer BUFx2_ASAP7_75t_$base_flavour
+set port_buffer BUFx2_ASAP7_75t_$base_flavour
 
 # views
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
