@@ -99,7 +99,8 @@ each one's arrival against their mean goes to ``build/checks/clocks_CORNER.tsv``
 The specification gives no skew or insertion-delay figure, so the check holds
 them to budgets of its own: skew at most 10% of the period, and insertion delay
 at most 40%, because the gate enables lose the insertion delay. Port registers
-are held to the plan's 30 ps, inside sign-off's 5% window.
+are held to 30 ps, the budget of the Foulard-DMM architecture plan (section
+"Clocks, resets, modes, test"), inside sign-off's 5% window.
 
 Power
 -----
