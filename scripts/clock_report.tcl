@@ -63,12 +63,38 @@ proc tree_cells {net} {
     return $count
 }
 
-# arrival of the rising clock edge at each register and macro clock pin
+# Arrival of the rising clock edge at each register clock pin and at each
+# macro clock pin. Macros are told by their LEF class, since is_macro reads 0
+# for them, and their clock pins are taken from their CLOCK pins, since
+# all_registers leaves out the write clocks, which have no arc to an output.
 array unset arrival
+array unset macro_arrival
+set macro_names {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { dict set macro_names [$inst getName] 1 }
+}
 foreach pin [all_registers -clock_pins] {
+    if {[dict exists $macro_names [get_full_name [get_property $pin instance]]]} continue
     foreach clock [get_property $pin clocks] {
-        lappend arrival([get_name $clock]) [list [get_full_name $pin] [get_property $pin arrival_max_rise]]
+        lappend arrival([get_name $clock]) [get_property $pin arrival_max_rise]
     }
+}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "CLOCK"} continue
+        set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        set clocks [get_property $pin clocks]
+        if {![llength $clocks]} {
+            lappend macro_arrival(none) [get_full_name $pin]
+        }
+        foreach clock $clocks {
+            lappend macro_arrival([get_name $clock]) [list [get_full_name $pin] [get_property $pin arrival_max_rise]]
+        }
+    }
+}
+if {[info exists macro_arrival(none)]} {
+    result "macro clocks" 0 "no clock reaches [llength $macro_arrival(none)] macro clock pins, e.g. [lindex $macro_arrival(none) 0]"
 }
 
 # registers on port paths, by the clock of their ports
@@ -94,21 +120,48 @@ foreach {clock_name ports} $port_groups {
         result "$clock_name tree" 0 "no register on $clock_name"
         continue
     }
-    set times [lmap entry $arrival($clock_name) { lindex $entry 1 }]
+    set times $arrival($clock_name)
     set latest [tcl::mathfunc::max {*}$times]
     set earliest [tcl::mathfunc::min {*}$times]
+    set macro_times {}
+    if {[info exists macro_arrival($clock_name)]} {
+        set macro_times [lmap entry $macro_arrival($clock_name) { lindex $entry 1 }]
+    }
     if {!$buffers || $latest <= 0.0} {
         result "$clock_name tree" 0 "no clock tree built: $buffers buffers on $clock_name, latest arrival [format %.1f $latest] ps"
         continue
     }
-    result "$clock_name tree" 1 "$buffers buffers and inverters, [llength $times] register and macro clock pins"
+    result "$clock_name tree" 1 "$buffers buffers and inverters, [llength $times] register and [llength $macro_times] macro clock pins"
 
-    # skew and insertion delay
+    # skew over the registers, insertion delay over registers and macros
     set skew [expr {$latest - $earliest}]
-    result "$clock_name skew" [expr {$skew <= $skew_share * $period}] \
-        [format "%.1f ps, at most %.1f ps (%.0f%% of %.0f ps)" $skew [expr {$skew_share * $period}] [expr {100 * $skew_share}] $period]
-    result "$clock_name insertion" [expr {$latest <= $insertion_share * $period}] \
-        [format "%.1f to %.1f ps, at most %.1f ps (%.0f%% of the period)" $earliest $latest [expr {$insertion_share * $period}] [expr {100 * $insertion_share}]]
+    set skew_budget [expr {$skew_share * $period}]
+    result "$clock_name skew" [expr {$skew <= $skew_budget}] \
+        [format "%.1f ps over the registers, at most %.1f ps (%.0f%% of %.0f ps)" $skew $skew_budget [expr {100 * $skew_share}] $period]
+    set all_times [concat $times $macro_times]
+    set first [tcl::mathfunc::min {*}$all_times]
+    set last [tcl::mathfunc::max {*}$all_times]
+    result "$clock_name insertion" [expr {$last <= $insertion_share * $period}] \
+        [format "%.1f to %.1f ps, at most %.1f ps (%.0f%% of the period)" $first $last [expr {$insertion_share * $period}] [expr {100 * $insertion_share}]]
+
+    # Macros may be clocked apart from the registers on purpose, for hold at
+    # their inputs; each stays within the skew budget of the registers' mean.
+    if {[llength $macro_times]} {
+        set register_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        set farthest 0.0
+        set farthest_pin ""
+        foreach entry $macro_arrival($clock_name) {
+            lassign $entry pin time
+            if {abs($time - $register_mean) > abs($farthest)} {
+                set farthest [expr {$time - $register_mean}]
+                set farthest_pin $pin
+            }
+        }
+        result "$clock_name macro clocks" [expr {abs($farthest) <= $skew_budget}] \
+            [format "%d pins, %+.1f to %+.1f ps from the registers' mean, farthest %s, within %.1f ps" [llength $macro_times] \
+                [expr {[tcl::mathfunc::min {*}$macro_times] - $register_mean}] [expr {[tcl::mathfunc::max {*}$macro_times] - $register_mean}] \
+                $farthest_pin $skew_budget]
+    }
 
     # port registers against their mean
     lassign $ports inputs outputs
