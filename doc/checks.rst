@@ -90,9 +90,12 @@ Clocks
 The check reads a post-tree database with the Liberty files of one corner at a
 time (SS, then FF), the functional constraints and propagated clocks, with
 wires estimated from the placement. It fails when no buffer or inverter stands
-between a clock port and its sinks. For each clock it gives the arrival of the
-rising edge at every register and macro clock pin, the skew (latest less
-earliest arrival) and the insertion delay. The registers on port paths are
+between a clock port and its sinks. For each clock it gives the late arrival of
+the rising edge at every register and macro clock pin, the skew over the
+registers (latest less earliest arrival) and the insertion delay over both.
+Macros may be clocked apart from the registers on purpose, for hold at their
+inputs, so each macro clock pin is held within the skew budget of the
+registers' mean instead. The registers on port paths are
 those that the stream and APB inputs reach and those that drive the outputs;
 each one's arrival against their mean goes to ``build/checks/clocks_CORNER.tsv``.
 
@@ -127,8 +130,9 @@ Results
 
 Unless noted, the figures come from ``make ci`` and ``make checks`` in a fresh
 clone of commit f83bb04 with an empty build folder. The post-tree figures come
-from a copy of the clock-tree stage's database and netlist while that stage
-was being built, before it was committed.
+from a copy of the clock-tree stage's database and netlist, built in the working
+checkout from the flow of commit daed63d (macro clocks 50 ps ahead of the
+registers).
 
 .. list-table::
    :header-rows: 1
@@ -146,19 +150,21 @@ was being built, before it was committed.
        shapes on M8 and M9. PASS
    * - SLVT share
      - placed netlist; post-tree netlist
-     - 13.3% of 49,215; 13.3% of 53,996. PASS
+     - 13.3% of 49,215; 9.7% of 54,328. PASS
    * - Flops behind clock gates
      - placed and post-tree netlists
      - 98.5% of 7,658 (95 flops on ``clk`` and 17 on ``pclk`` ungated). PASS
    * - Clocks, SS
      - post-tree database
-     - ``clk``: skew 62.9 ps, insertion 207 to 270 ps, 495 port registers
-       within 7.0 ps of their mean; ``pclk``: skew 0.9 ps, 79 port registers
-       within 0.5 ps. PASS
+     - ``clk``: skew 52.9 ps over 7,533 registers, insertion 177 to 286 ps,
+       24 macro clock pins 34 to 76 ps ahead of the registers' mean, 495 port
+       registers within 25.6 ps of their mean; ``pclk``: skew 0.9 ps, 79 port
+       registers within 0.5 ps. PASS
    * - Clocks, FF
      - post-tree database
-     - ``clk``: skew 33.1 ps, insertion 120 to 153 ps, port registers within
-       9.7 ps; ``pclk``: skew 2.4 ps, within 1.4 ps. PASS
+     - ``clk``: skew 43.8 ps, insertion 97 to 174 ps, macro clock pins 9 to
+       49 ps ahead, port registers within 21.9 ps; ``pclk``: skew 2.4 ps, port
+       registers within 1.4 ps. PASS
    * - Clocks
      - placed database, ideal clocks
      - no clock tree built on ``clk`` or ``pclk``. FAIL, as it must
@@ -170,7 +176,7 @@ was being built, before it was committed.
      - 0.307 over 6.590 mW: 4.7%. PASS
    * - Power
      - post-tree netlist and database
-     - 0.949 over 7.775 mW: 12.2%; the tree's trunk runs in idle (clock group
+     - 0.923 over 7.734 mW: 11.9%; the tree's trunk runs in idle (clock group
        0.656 mW). PASS
    * - Scan shift
      - placed netlist; post-tree netlist
