@@ -20,6 +20,7 @@ GROUTE := $(BUILD)/groute
 ROUTE := $(BUILD)/route
 ECO := $(BUILD)/eco
 FINAL := $(BUILD)/final
+VIEWS := $(BUILD)/views
 EARLY := $(BUILD)/early
 
 SYNTH_NETLIST := $(SYNTH)/$(DESIGN).v
@@ -43,11 +44,12 @@ CELL_GDS := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavou
 LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
 EMPTY_MASTERS := fakeram_.*|fakeregfile_.*
 
-CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+# the views' constraints bear on no stage of the flow
+CONSTRAINTS := $(filter-out constraints/views.sdc,$(sort $(wildcard constraints/*.sdc)))
 BLOCK_SCRIPTS := $(sort $(wildcard $(BLOCK_DIR)/*.tcl))
 PLATFORM_VIEWS := $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/* $(PLATFORM_DIR)/lef/*))
 
-.PHONY: all celllist synth floorplan place cts groute route eco final gds layout-picture check-celllist check-celllist-final test-check-celllist early pictures clean FORCE
+.PHONY: all celllist synth floorplan place cts groute route eco final gds views layout-picture check-celllist check-celllist-final test-check-celllist early pictures clean FORCE
 all: place check-celllist
 
 # Each stage depends on a file that holds the hashes of its inputs. The file is
@@ -105,8 +107,8 @@ $(PLACE_DB): $(PLACE)/inputs.sha256
 	grep -E '^(checks|scan):' $(PLACE)/place.log
 	head -n 2 $(PLACE)/timing.txt
 	cat $(PLACE)/units.txt
-	grep -vxF -f signoff/$(DESIGN).toml $(PLACE)/power_sources.toml \
-		&& { echo "place: the IR feed points in signoff/$(DESIGN).toml differ from $(PLACE)/power_sources.toml"; exit 1; } || true
+	sed -n '/^sources\./,/^\]/p' signoff/$(DESIGN).toml | cmp -s - $(PLACE)/power_sources.toml \
+		|| { echo "place: the IR feed points in signoff/$(DESIGN).toml differ from $(PLACE)/power_sources.toml"; exit 1; }
 
 # clock tree, hung macros, and timing repair at the slow and fast corners
 cts: $(CTS_DB)
@@ -179,6 +181,21 @@ $(FINAL_GDS): $(FINAL_DEF) flow/stream.py
 	$(call stream,$(LAYER_MAP),$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),$(CELL_GDS),$(FINAL_DEF),$(DESIGN),$(EMPTY_MASTERS),$@) || { tail -n 20 $@.log; rm -f $@; exit 1; }
 	grep '^stream:' $@.log
 
+# hand-off views for the cluster: abstract, timing model at each corner,
+# parasitics, constraints, netlist and GDS
+VIEW_CORNERS := slow typical fast
+views: $(VIEWS)/$(DESIGN).lef
+
+$(VIEWS)/$(DESIGN).lef: $(FINAL_DB) $(FINAL_GDS) flow/views.tcl flow/libraries.tcl constraints/views.sdc $(CONSTRAINTS)
+	mkdir -p $(VIEWS)
+	for corner in $(VIEW_CORNERS); do \
+		CORNER=$$corner IN_DB=$(FINAL_DB) SDC=constraints/views.sdc OUT_DIR=$(VIEWS) $(call layout,flow/views.tcl,$(VIEWS)/views_$$corner.log) \
+			|| { tail -n 20 $(VIEWS)/views_$$corner.log; exit 1; }; \
+		! $(call layout_faults,$(VIEWS)/views_$$corner.log) || exit 1; \
+	done
+	cp $(FINAL)/$(DESIGN).v $(FINAL_GDS) $(VIEWS)/
+	ls $(VIEWS)
+
 # the layout picture of the run records
 layout-picture: runs/layout.png
 
@@ -213,7 +230,7 @@ pictures: $(PLACE_DB)
 	$(call picture,$(PLACE_DEF),$(PLACE)/place.png)
 
 clean:
-	rm -rf $(CELLLIST) $(SYNTH) $(FLOORPLAN) $(PLACE) $(CTS) $(GROUTE) $(ROUTE) $(ECO) $(FINAL) $(EARLY)
+	rm -rf $(CELLLIST) $(SYNTH) $(FLOORPLAN) $(PLACE) $(CTS) $(GROUTE) $(ROUTE) $(ECO) $(FINAL) $(VIEWS) $(EARLY)
 
 FORCE:
 

@@ -37,7 +37,7 @@ foreach clock [all_clocks] {
         set port_mids {}
         foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
             set cell [$pin instance]
-            if {[get_property $cell is_macro] || [get_property $cell is_clock_gate]} continue
+            if {[get_property $cell is_macro] || [get_property $cell is_memory] || [get_property $cell is_clock_gate]} continue
             set times [arrival_at $pin $clock_name $corner]
             if {![llength $times]} continue
             lassign $times early late

@@ -46,12 +46,6 @@ modes = ["func"]
 reason = "asynchronous resets, each sampled only by the two-flop reset synchronizer of its own domain"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "in shift mode every flop takes its scan input, so the resets reach no logic; the synchronizers have no test bypass"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_cdc.request_toggle", "u_cdc.acknowledge_toggle", "u_cdc.core_running", "u_cdc.pclk_end_reset_held"]
 reason = "toggle handshake of register accesses and the reset of each end, synchronized by dmm_sync in the other domain"
@@ -65,6 +59,22 @@ reason = "status levels of the sequencer, read in the APB status register throug
 scheme = "qualified"
 from = ["u_cdc.held_write", "u_cdc.held_address", "u_cdc.held_write_data", "u_cdc.held_read_data", "u_cdc.held_error"]
 reason = "request and response held stable until the synchronized toggle enables their capture gate"
+
+[[allow]]
+what = "unread_input"
+names = ["vtx_data[111]", "vtx_data[112]", "vtx_data[113]", "vtx_data[114]", "vtx_data[115]", "vtx_data[116]",
+    "vtx_data[117]", "vtx_data[118]", "vtx_data[119]", "vtx_data[120]", "vtx_data[121]", "vtx_data[122]", "vtx_data[123]"]
+reason = "reserved bits of the vertex header, ignored by the specification (section Input formats); vertex beats use bits 95:0 and 127 only"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are word-addressed: accesses use apb_paddr[11:2] and bits 1:0 are ignored (interface specification, section APB)"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "dmm_apb takes an access on apb_psel and answers with a registered apb_pready, which can rise only at the edge that ends the setup phase or later, so apb_penable carries nothing that it needs"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -120,10 +130,4 @@ sources.VSS = [
     ["M9", 139.080, 64.000],
     ["M9", 147.080, 114.000],
     ["M9", 139.080, 114.000],
-    ["M9", 195.080, 14.000],
-    ["M9", 187.080, 14.000],
-    ["M9", 195.080, 64.000],
-    ["M9", 187.080, 64.000],
-    ["M9", 195.080, 114.000],
-    ["M9", 187.080, 114.000],
 ]
