@@ -1,0 +1,9 @@
+run,record,stage,setup_wns_ss_ps,setup_tns_ss_ps,hold_wns_ff_ps,overflow,drc,cell_area_um2,utilization_pct,signoff_setup_ps,signoff_hold_ps,note
+first_placement,first_placement.rst,place,29.1,0,,,,8502,55.1,,,two shell lanes; earlier RTL
+one_lane_placement,first_placement.rst,place,20.1,0,,,,7365.0,54.8,,,one shell lane; core 192.78 x 128.52 um
+tree_macros_as_sinks,clock_tree.rst,cts,-2.6,-2.6,-40.1,,,,,,,trial before repair; macros on the tree builder's own tree; skew 59 ps
+tree_macros_hung,clock_tree.rst,cts,32.4,0,5.5,,,7839.1,56.7,,,macros hung by arrival; 4006 hold cells; 48 at the macros
+route_1,first_route.rst,route,34.2,0,5.0,0,2,7909.9,57.0,,,M4 spacing between the abutting macros
+route_2,first_route.rst,final,37.5,0,4.9,0,0,7865.8,56.8,46.6,3.8,sign-off groups; 58 ports without a buffer
+route_3,first_route.rst,final,31.3,0,5.0,0,0,7909.6,57.0,,,port buffers; sign-off groups; netlist unreadable (a cell and a net of one name)
+route_4,signoff.rst,final,48.1,0,5.2,0,0,7993.2,57.3,51.5,5.1,whole sign-off FAIL on structure crossings ir (configuration)

@@ -1,0 +1,109 @@
+Whole sign-off of the first routed layout
+=========================================
+
+``signoff run signoff/foulard_dmm.toml -j 4 --record --out build/signoff_full``
+on the layout of route 4 (``runs/runs.csv``): the final DEF and GDS of
+``make gds``, one shell lane, core 192.78 x 128.52 um. It took 21 minutes.
+The figures it wrote are in ``runs/signoff.csv``.
+
+Verdict
+-------
+
+.. code-block:: text
+
+   SIGNOFF FAIL foulard_dmm (not signed off): 25 passed; failed: structure, crossings, ir;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+All three failures lay in the sign-off configuration, not in the layout:
+
+.. code-block:: text
+
+   FAIL  structure    5 of 6 items passed, 34 s
+           fail unread_input: 16 unread inputs not listed under [[allow]] what = "unread_input":
+           apb_paddr[0], apb_paddr[1], apb_penable, vtx_data[111], vtx_data[112] and 11 more
+   FAIL  crossings    6 of 7 items passed, 205 s
+           fail other/rst_n: rst_n, presetn: matches no crossing that an earlier entry has not taken
+           note: mode shift only shifts scan chains, and was not searched
+   ERROR ir           1 of 2 items passed, 871 s
+           error drop/VSS: power.sources: ['M9', 195.08, 14.0] lies on no wire of VSS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Cause
+     - Fix
+   * - ``structure:unread_input``
+     - The specification ignores the reserved header bits ``vtx_data[123:111]``
+       and ``apb_paddr[1:0]``, and ``dmm_apb`` does not read ``apb_penable``.
+     - Each listed under ``[[allow]]`` with its reason.
+   * - ``crossings:other/rst_n``
+     - The entry for the resets in shift mode matched nothing, since sign-off
+       does not search the shift mode.
+     - Entry removed.
+   * - ``ir:drop/VSS``
+     - The feed points were those of the two-lane die (202.23 um wide). On the
+       one-lane die (194.94 um) the easternmost VSS bump column falls off the
+       die.
+     - Feed points copied from the placement's ``power_sources.toml``. The
+       placement stage now fails unless the two are equal; the old
+       configuration fails that comparison.
+
+``signoff run ... --only structure,crossings,power,ir --record --out
+build/signoff_fix`` then passed all four:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 31 s
+   PASS  crossings    6 of 6 items passed, 50 s
+   PASS  power        4 of 4 items passed, 168 s
+   PASS  ir           2 of 2 items passed, 310 s
+           drop/VDD: 1.8603 % (at most 2.5), 13 mV at u_accmem_b3_lo.u_rf (90.496, 113.712)
+           drop/VSS: 2.2439 % (at most 2.5), 15.7 mV at u_leafmem_min.u_rf (189.604, 115.488)
+
+No whole run has been made since, so the block is not signed off.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Sign-off
+     - Flow (extracted, same layout)
+   * - Setup slack, func, SS / TT / FF
+     - +51.5 / +274.9 / +359.4 ps
+     - +48.1 ps at SS
+   * - Hold slack, func, SS / TT / FF
+     - +16.3 / +9.3 / +5.1 ps
+     - +15.9 ps at SS, +5.2 ps at FF
+   * - Clock latency at SS, skew, port-register skew
+     - 227 ps, 42 ps, 20 ps
+     - -
+   * - Clock slew at the registers
+     - 23.6 ps
+     - -
+   * - Router violations, DRC markers judged
+     - 0, 0 (64,031 stock markers in 14 rules not judged)
+     - 0
+   * - Cells (no fill, tap or decap), cell area
+     - 55,800, 7,874.7 um2
+     - -
+   * - Utilization
+     - 57.3%
+     - 57.3%
+   * - Wire length, vias
+     - 330,074 um, 500,679
+     - -
+   * - Power on the workload
+     - 68.8 mW, of which 62.6 mW in the macros
+     - -
+   * - Static drop, VDD / VSS
+     - 1.86% / 2.24% (fix run)
+     - -
+
+Timing rests on typical-only views of the macros (derated by 10% in the
+SDC), and power and drop on their Liberty and the locked macro powers, so
+those figures are estimates. The DRC deck ran on 56 of the die's 280 windows.
+Antenna rules do not exist in the kit, so that check is not applicable.
