@@ -49,7 +49,7 @@ CONSTRAINTS := $(filter-out constraints/views.sdc,$(sort $(wildcard constraints/
 BLOCK_SCRIPTS := $(sort $(wildcard $(BLOCK_DIR)/*.tcl))
 PLATFORM_VIEWS := $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/* $(PLATFORM_DIR)/lef/*))
 
-.PHONY: all celllist synth floorplan place cts groute route eco final gds views layout-picture check-celllist check-celllist-final test-check-celllist early pictures clean FORCE
+.PHONY: all celllist synth floorplan place cts groute route eco final gds views layout-picture signoff check-celllist check-celllist-final test-check-celllist early pictures clean FORCE
 all: place check-celllist
 
 # Each stage depends on a file that holds the hashes of its inputs. The file is
@@ -207,6 +207,13 @@ runs/layout.png: $(FINAL_DEF) flow/picture.tcl
 check-celllist: $(ALLOWED_LIST) $(SYNTH_NETLIST) $(PLACE_DB)
 	python3 flow/check_celllist.py $(ALLOWED_LIST) $(SYNTH_NETLIST) $(MACROS)
 	python3 flow/check_celllist.py $(ALLOWED_LIST) $(PLACE)/$(DESIGN).v $(MACROS)
+
+# Every level from the checkout to the GDS and the views, the project's own
+# checks, and one whole sign-off (about 20 minutes and 36 GB: run it alone).
+SIGNOFF_OUT := build/signoff_full
+signoff: gds views check-celllist-final checks
+	signoff run signoff/$(DESIGN).toml -j 4 --out $(SIGNOFF_OUT) > $(BUILD)/signoff.log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF)' $(BUILD)/signoff.log; exit $$status
 
 # off-list instances in the final netlist, hold, tree and ECO cells included
 check-celllist-final: $(ALLOWED_LIST) $(FINAL_DB)

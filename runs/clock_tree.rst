@@ -61,34 +61,52 @@ is kept. The inputs into the macros have the slack to pay for it.
 Result
 ------
 
-The tree of the layout that went to sign-off, after repair at both corners:
+The tree of the layout that went to sign-off (route 4 in ``runs/runs.csv``),
+from ``build/flow/cts/clock_tree.txt`` after repair and from
+``build/flow/final/clock_tree.txt`` on the routed, extracted layout:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Trial
-     - Hung macros
+     - Hung macros, after the tree
+     - Hung macros, routed
    * - Register insertion (late, SS)
      - 194 to 254 ps
-     - 223 to 276 ps at the tree, mean 239 ps
-   * - Port registers from the mean
+     - 233 to 286 ps, mean 253 ps
+     - 227 to 276 ps, mean 245 ps
+   * - Register insertion (late, FF)
+     - -
+     - 130 to 174 ps, mean 146 ps
+     - 126 to 167 ps, mean 141 ps
+   * - Port registers from the mean, SS and FF
      - not measured
-     - at most 21 ps (window 30 ps)
+     - at most 21.4 ps (window 30 ps)
+     - at most 19.6 ps
    * - Macros from the mean (SS)
      - -44 to -20 ps
-     - -68 to -30 ps
+     - -68 to -31 ps
+     - -65 to -32 ps
    * - Hold cells, all
      - -
      - 3,753
+     - 5,213
    * - Hold cells at the macro inputs
      - -
      - 29 on 23 of 1,604 inputs, at most 2 on one
-   * - Setup slack
+     - 315 on 158 inputs (0.20 an input), at most 3 on one
+   * - Setup slack at SS
      - -2.6 ps before repair
      - +41.3 ps
+     - +48.1 ps (sign-off +51.5 ps)
 
-Most of the hold cells sit on the scan paths: the chains were stitched by
+The repair on the global routes added 1,159 hold cells, 286 of them at the
+macro inputs, with the hold margin of 5 ps against a worst FF hold of +0.5 ps
+on the routes' estimates. Sign-off read the tree's latency as 227 ps at SS,
+its skew as 42 ps and the port-register skew as 20 ps.
+
+About half of the hold cells sit on scan paths: of the 4,006 of the first
+tree with hung macros, 2,007 drove a scan input. The chains were stitched by
 location before the tree, so neighbours on a chain often hang on different
-leaves. A restitch along the leaves after the tree would remove most of them;
-it is not done.
+leaves. A restitch along the leaves after the tree has not been tried.
