@@ -114,12 +114,12 @@ $(PLACE_DB): $(PLACE)/inputs.sha256
 cts: $(CTS_DB)
 
 $(CTS)/inputs.sha256: $(PLACE_DB) FORCE
-	$(call input_hashes,$(PLACE_DB) $(CONSTRAINTS) $(BLOCK_SCRIPTS) $(DONT_USE_LIST) flow/cts.tcl flow/libraries.tcl flow/macro_clock_hang.tcl flow/clock_report.tcl flow/hold_report.tcl flow/checks.tcl flow/timing_report.tcl flow/units.tcl,$(LAYOUT_VERSION))
+	$(call input_hashes,$(PLACE_DB) $(CONSTRAINTS) $(BLOCK_SCRIPTS) $(DONT_USE_LIST) flow/cts.tcl flow/libraries.tcl flow/macro_clock_hang.tcl flow/scan_restitch.tcl flow/clock_report.tcl flow/hold_report.tcl flow/checks.tcl flow/timing_report.tcl flow/units.tcl,$(LAYOUT_VERSION))
 
 $(CTS_DB): $(CTS)/inputs.sha256
 	IN_DB=$(PLACE_DB) SDC=constraints/flow.sdc OUT_DIR=$(CTS) $(call layout,flow/cts.tcl,$(CTS)/cts.log) || { tail -n 30 $(CTS)/cts.log; exit 1; }
 	! $(call layout_faults,$(CTS)/cts.log)
-	grep -E '^(macro clocks|hold|checks):' $(CTS)/cts.log
+	grep -E '^(macro clocks|scan restitch|hold|checks):' $(CTS)/cts.log
 	cat $(CTS)/clock_tree.txt
 	head -n 4 $(CTS)/timing.txt
 

@@ -36,6 +36,7 @@ set ::clock_tree_built 1
 source flow/macro_clock_hang.tcl
 global_connect
 detailed_placement
+source flow/scan_restitch.tcl
 
 # port budgets from the mean register arrival of the built tree
 read_sdc $::env(SDC)
