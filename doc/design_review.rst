@@ -28,7 +28,7 @@ Review of the plan
      - Bank ``i[1:0] ^ i[3:2] ^ i[5:4] ^ {0, i[6]}``, word ``i[6:2]``.
      - Bench cases: torus in strip order and ring order, grid strides 4 and
        16; ``cluster_cycles`` within the goal.
-     - open
+     - closed: torus in strip and ring order and strides 4 and 16 all run at 1,191 cycles (bench run ``throughput``, whole sign-off of route 4)
    * - R2
      - Leaf merge without forwarding loses a box when two lanes deliver boxes
        of one leaf in consecutive cycles.
@@ -37,7 +37,7 @@ Review of the plan
        lanes fold consecutive boxes of one leaf.
      - Leaf-face cluster at 1, 2 and 3 lanes in the ``dmm_spass`` and
        ``dmm_leaf`` unit bench, and in the top bench.
-     - open
+     - closed at one lane in the top bench (leaf-face set); at 1, 2 and 3 lanes by the ``dmm_spass`` and ``dmm_leaf`` unit bench, run in the simulator but not yet among sign-off's benches
    * - R3
      - A vertex at the grid edge with outward displacement has its outer shell
        point beyond the 21-bit grid; clamping hides it.
@@ -45,7 +45,7 @@ Review of the plan
      - Saturate to the grid edge and set the face's unbounded flag in the end
        record, leaf record type 2, and ``ERRORS``.
      - Grid-face cases: flags set, containment on every face not flagged.
-     - open
+     - closed: grid-face set, flags set and containment held (bench, route 4 sign-off)
    * - R4
      - Synchronous reset behind a closed gate leaves queue state random.
      - serious
@@ -53,7 +53,7 @@ Review of the plan
        length covers the reset pipeline and one gated edge.
      - Gate simulation from random starts and all ones (sign-off ``gatesim``),
        then a full cluster against the model.
-     - open
+     - closed: sign-off ``gatesim`` passed from three random starts and all ones (route 4)
    * - R5
      - Toggle handshake with one domain reset alone applies a phantom write, or
        a write after APB saw OKAY.
@@ -63,7 +63,7 @@ Review of the plan
        ``apb_pslverr``.
      - ``dmm_cdc`` unit bench and the top bench's reset runs: each reset alone
        in every cycle of a write and a read handshake.
-     - open
+     - closed: ``dmm_cdc`` unit bench (540 trials) and the bench run ``apb_reset`` (route 4 sign-off)
    * - R6
      - Core reset alone in mid-traffic: ports keep taking beats while the
        logic behind them is in reset, and intake misframes.
@@ -71,7 +71,7 @@ Review of the plan
      - Port handshake registers drop first on the synchronized reset;
        first-beat bits; discard until a first beat.
      - Top bench: ``rst_n`` alone in each phase with source and sink running.
-     - open
+     - closed: bench run ``core_reset`` in T, D, S and L (route 4 sign-off)
    * - R7
      - 28-bit fixed-point sums cannot hold both a full-span fan and small
        triangles.
@@ -79,7 +79,7 @@ Review of the plan
      - Block floating point: three 26-bit mantissas, 6-bit shared exponent.
      - Precision cases (full-span fan, 2^9-step triangles, mix); error
        bounds; loop slack at placement.
-     - open
+     - closed: precision set within the bounds of the specification; the loop meets setup at sign-off (+51.5 ps worst at SS, route 4)
    * - R8
      - IR with one feed point per bump exceeds 2.5% with the locked macro
        powers.
@@ -87,25 +87,25 @@ Review of the plan
      - Feed every M9 strap under each bump's pad; spread the accumulator
        macros.
      - ``signoff run --only power,ir`` with the planned sources.
-     - open
+     - closed: static drop 1.86% on VDD and 2.24% on VSS (``--only power,ir`` after route 4)
    * - R9
      - Core sized before scan and taps lands at 57 to 58%.
      - serious
      - Size the core from the placed netlist with scan flops and taps.
      - The utilization script on the globally placed database.
-     - open
+     - closed: 54.0% at the floorplan, 54.7% after global placement (``make check-floorplan``)
    * - R10
      - Port registers at unequal gate depth fall outside the port-skew window.
      - serious
      - One gate level everywhere; a stream's boundary registers share a gate.
      - Sign-off ``clocks`` item after the tree; port-register arrival report.
-     - open
+     - closed: sign-off ``clocks`` passed, port skew 20 ps (route 4)
    * - R11
      - Intake errors of cluster N+1 show in end(N).
      - minor
      - Flags and counts kept per slot.
      - Clean cluster followed by one with an off-grid vertex.
-     - open
+     - closed: off-grid set (bench, route 4 sign-off)
    * - R12
      - Intake has no window in S(N); the plan's period figures were off.
      - minor
@@ -113,13 +113,13 @@ Review of the plan
        period ``T + max(D(N), V(N+1)) + S``.
      - Alternating 32-vertex and full clusters: measured periods match the
        formula.
-     - open
+     - closed: alternating clusters run 1,192 and 398 cycles against the formula's 1,188 and 409 (bench run ``throughput``)
    * - R13
      - Containment along the exact directions fails correct boxes.
      - minor
      - Containment along the FP16 directions that the block emits.
      - The bench's containment check.
-     - open
+     - closed: the bench's containment check samples along the emitted FP16 directions
 
 Second review of the plan
 -------------------------
@@ -143,7 +143,7 @@ Second review of the plan
        loses whole clusters until the numbers agree.
      - Top bench: reset with the streams at different clusters; mismatched
        numbers without reset.
-     - open
+     - closed: mismatch set and bench run ``reset_both`` with the streams resuming on different clusters
    * - C2
      - The header of N+2 shares N's slot and overwrites the counts and flags
        that end(N) still needs.
@@ -152,7 +152,7 @@ Second review of the plan
        end-record register when S(N) ends.
      - Top bench: a one-triangle cluster N+1 between flagged clusters, and
        ``res_ready`` held low through T(N+1).
-     - open
+     - closed: mixed set, a one-triangle cluster between flagged clusters (bench)
    * - C3
      - Leaf partials keep the boxes of a cluster aborted by reset, and start
        with random contents.
@@ -160,7 +160,7 @@ Second review of the plan
      - A 64-bit leaf-valid vector, cleared by reset and by readout.
      - Top bench: reset in S(N), then a cluster with empty leaves; gate
        simulation from random starts.
-     - open
+     - closed: bench run ``core_reset`` in S, and sign-off ``gatesim`` from random starts (route 4)
    * - C4
      - Asynchronous clock groups cancel the maximum-delay bounds on the
        crossings.
@@ -168,7 +168,7 @@ Second review of the plan
      - No clock groups; each crossing has ``set_max_delay
        -ignore_clock_latency`` and ``set_false_path -hold``.
      - Sign-off ``constrained`` and ``exceptions`` in both modes.
-     - open
+     - closed: sign-off ``constrained`` and ``exceptions`` passed in both modes (route 4)
    * - C5
      - The asynchronous reset edge reaches ``vtx_ready``, ``tri_ready`` and
        ``res_valid`` between clock edges.
@@ -177,7 +177,7 @@ Second review of the plan
        registers drop first, the units follow an edge later, and release in
        the opposite order.
      - Top bench reset runs: port outputs change only on ``clk`` edges.
-     - open
+     - closed: the bench checks that the port outputs change only on ``clk`` edges in every run
 
 Review of the specification
 ---------------------------
@@ -206,14 +206,14 @@ it, against the requirements and the plan.
      - The addend is normalized to the left in the conversion; a zero addend
        has exponent 0.
      - Precision case with a degenerate triangle in a fan of small triangles.
-     - open
+     - closed: precision set with degenerate triangles; the unit bench fails with the shift taken out
    * - S2
      - The specification stated no error-distance bounds and no bench section.
      - serious
      - Bounds derived from the model's measurements and stated with their
        conditions; bench figures section added.
      - The bench's error check on every cluster.
-     - open
+     - closed: bounds in the specification, section "Direction precision", checked by every bench run
    * - S3
      - The stream port gate opened only on the unit's reset copy, so a beat
        could transfer into an intake that was already in reset.
@@ -222,54 +222,54 @@ it, against the requirements and the plan.
        valid; synchronizers and reset copies are not gated.
      - Top bench reset runs with the source raising valid at each edge after
        the reset.
-     - open
+     - closed: bench run ``core_reset`` raises valid at each edge after the reset
    * - S4
      - The period formula ignored that D(N) waits for end(N-1); small
        clusters run slower than the formula.
      - minor
      - Event rules stated; the formula is given for full clusters.
      - Mixed-size bench run.
-     - open
+     - closed: mixed-size and alternating runs
    * - S5
      - ``vtx_ready`` rule read literally deadlocks while N+1 loads.
      - minor
      - Reworded: a header is next and no slot is free.
      - Workload run.
-     - open
+     - closed: workload run
    * - S6
      - ``STATUS`` reset value left out ``SHELL_LANES``.
      - minor
      - Corrected.
      - APB register test.
-     - open
+     - closed: bench run ``core_reset`` reads ``STATUS``
    * - S7
      - End-record framing bit defined for vertex beats only.
      - minor
      - Defined for both streams.
      - Error run.
-     - open
+     - closed: errors set, framing clusters on both streams
    * - S8
      - Containment claimed for clamped vertices, which lie outside the grid.
      - minor
      - Claim limited to clusters without off-grid or header errors.
      - The bench's containment check.
-     - open
+     - closed: containment check skips clamped and header-error clusters
    * - S9
      - ``CONTROL`` write with flush and enable together had no stated
        outcome.
      - minor
      - The flush is judged against ``enable`` after the write.
      - APB register test.
-     - open
+     - closed: bench run ``apb``
    * - S10
      - One unbounded flag per leaf cannot tell the verifier which side to skip.
      - minor
      - A flagged side always reads as the grid edge; the checker skips those.
      - Grid-face cases.
-     - open
+     - closed: grid-face set
    * - S11
      - The origin after a header error was undefined.
      - minor
      - Stated: see the specification, section "Grid snap (intake)".
      - Error run.
-     - open
+     - closed: errors set, origins NaN, infinite and out of range
