@@ -102,11 +102,55 @@ from ``build/flow/cts/clock_tree.txt`` after repair and from
      - +48.1 ps (sign-off +51.5 ps)
 
 The repair on the global routes added 1,159 hold cells, 286 of them at the
-macro inputs, with the hold margin of 5 ps against a worst FF hold of +0.5 ps
-on the routes' estimates. Sign-off read the tree's latency as 227 ps at SS,
+macro inputs. Sign-off read the tree's latency as 227 ps at SS,
 its skew as 42 ps and the port-register skew as 20 ps.
 
-About half of the hold cells sit on scan paths: of the 4,006 of the first
+Scan chains along the leaves
+----------------------------
+
+About half of the hold cells sat on scan paths: of the 4,006 of the first
 tree with hung macros, 2,007 drove a scan input. The chains were stitched by
-location before the tree, so neighbours on a chain often hang on different
-leaves. A restitch along the leaves after the tree has not been tried.
+location before the tree, so neighbours on a chain often hung on different
+leaves. A sample of 3,001 hops on the tree of route 4:
+
+.. code-block:: text
+
+   same leaf: n=1409 hold cells 0    slack at FF min 10.9 ps, median 16.8 ps
+   other leaf: n=1592 hold cells 850 slack at FF min 5.7 ps, median 15.5 ps
+
+``flow/scan_restitch.tcl`` now restitches each chain after the tree: it keeps
+the chain's flops and both ends (so no chain ends on a synchronizer stage),
+and groups the flops between by leaf net, each group in the order of its first
+flop on the old chain. The flush of ``make check-scan`` passes on every chain
+of the routed netlist (16 of 16 chains, 7,658 flops).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Route 4, chains by location
+     - Route 5, chains along the leaves
+   * - Hops between leaves
+     - 4,036
+     - 813
+   * - Hold cells after the tree
+     - 3,753
+     - 1,646
+   * - Hold cells, routed
+     - 5,213
+     - 3,088
+   * - Hold cells at the macro inputs, routed
+     - 315 on 158 inputs
+     - 352 on 158 inputs, at most 5 on one
+   * - Cell area with taps, utilization
+     - 7,993.2 um2, 57.3%
+     - 7,826.1 um2, 56.6%
+   * - Setup WNS at SS, hold WNS at FF (flow, routed)
+     - +48.1 ps, +5.2 ps
+     - +41.3 ps, +4.4 ps
+
+The repair on the global routes still adds about 1,100 hold cells, a third of
+them at the macro inputs: on the routes' estimates the worst FF hold falls
+from +5.5 ps (placement's estimates, after the tree) to -18.9 ps, with -589 ps
+in all, as the clock nets take their routed lengths. The extracted layout
+then reads +4.4 ps.

@@ -63,45 +63,69 @@ build/signoff_fix`` then passed all four:
 
 No whole run has been made since, so the block is not signed off.
 
+Route 5: the scan chains along the leaves
+-----------------------------------------
+
+The layout then changed once more: the scan chains are restitched along the
+clock tree's leaves (``runs/clock_tree.rst``), which took 2,125 hold cells out.
+``signoff run ... --only timing,layout,decks,logic,gatesim --out
+build/signoff_groups`` judged it:
+
+.. code-block:: text
+
+   SIGNOFF PARTIAL foulard_dmm (not signed off): 22 passed; not applicable: frozen, antenna;
+   not run: lock, design, bench, coverage, mutants, rebuilt, levels, goals, faults, record
+
+The checks left out judge the RTL, the bench and the configuration, which did
+not change since the whole run, where they passed, and the record, which that
+run wrote. ``--only placement,routing,slack,power --record`` then renewed the
+figures of ``runs/signoff.csv`` for this layout, since its cell area (-2.1%)
+and wire length (+2.0%) had moved past the record's 2%.
+
 Figures
 -------
+
+Route 4 is the layout of the whole run, route 5 the one handed on.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Sign-off
-     - Flow (extracted, same layout)
+     - Sign-off, route 4
+     - Sign-off, route 5
    * - Setup slack, func, SS / TT / FF
      - +51.5 / +274.9 / +359.4 ps
-     - +48.1 ps at SS
+     - +46.0 / +272.0 / +387.2 ps
    * - Hold slack, func, SS / TT / FF
      - +16.3 / +9.3 / +5.1 ps
-     - +15.9 ps at SS, +5.2 ps at FF
+     - +20.9 / +12.4 / +4.3 ps
    * - Clock latency at SS, skew, port-register skew
      - 227 ps, 42 ps, 20 ps
-     - -
+     - 226 ps, 41 ps, 20 ps
    * - Clock slew at the registers
      - 23.6 ps
-     - -
+     - 23.5 ps
    * - Router violations, DRC markers judged
      - 0, 0 (64,031 stock markers in 14 rules not judged)
-     - 0
+     - 0, 0 (63,797 stock markers)
    * - Cells (no fill, tap or decap), cell area
      - 55,800, 7,874.7 um2
-     - -
+     - 53,624, 7,707.6 um2
    * - Utilization
      - 57.3%
-     - 57.3%
+     - 56.6%
    * - Wire length, vias
      - 330,074 um, 500,679
-     - -
+     - 336,825 um, 492,746
    * - Power on the workload
      - 68.8 mW, of which 62.6 mW in the macros
-     - -
+     - 68.8 mW, of which 62.6 mW in the macros
    * - Static drop, VDD / VSS
      - 1.86% / 2.24% (fix run)
-     - -
+     - 1.86% / 2.24%
+
+The flow's own figures on the extracted route 5 are +41.3 ps of setup at SS
+and +4.4 ps of hold at FF.
 
 Timing rests on typical-only views of the macros (derated by 10% in the
 SDC), and power and drop on their Liberty and the locked macro powers, so
