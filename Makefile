@@ -438,7 +438,7 @@ ci:
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 ci-function:
-	signoff run signoff/$(DESIGN).toml -j 2 --only lock,design,bench --out $(CI)/function
+	signoff run signoff/$(DESIGN).toml -j 4 --only lock,design,bench,coverage,mutants --out $(CI)/function
 
 ci-place: place
 

@@ -741,3 +741,37 @@ location after global placement. Chains 0 to 14 are on ``clk`` and chain 15 is
 on ``pclk``. No chain ends on a synchronizer's first stage. In the ``shift``
 mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at 10 ns. The scan
 ports stand in the RTL, with the outputs tied low until stitching.
+After the clock tree the chains are stitched again along the tree's leaves,
+each chain keeping its flops and both ends, so that a shift path seldom crosses
+between leaves and needs fewer hold cells.
+
+Floorplan and clock tree
+------------------------
+
+The core is a 3:2 rectangle of 192.78 x 128.52 um (476 rows of 0.27 um, 3,570
+sites of 0.054 um), sized for 54% utilization of the placed netlist with scan
+flops, taps and macros (section "Size and lane count"). The vertex and
+triangle streams enter on the west edge and the results leave on the east,
+with APB, clocks, resets and test on the south, as the data flows: the three
+vertex-store replicas stand side by side in the west half beside the intake and
+the face-normal logic, the accumulator macros form two facing columns around
+the accumulator logic at the centre, spread so that no 50 um bump cell carries
+more than 3.1 mW of macro power, the triangle store sits between the triangle
+intake and the lane, and the leaf macros stand by the result stage near the
+east edge. Every macro's pins face its logic. Every switching port has a buffer
+beside its pin.
+
+The power grid runs from the M1 rails through straps on M2 to M9; M8 and M9
+carry only supply. Sign-off feeds each rail at the pads of a 50 um bump grid on
+M9, the two rails' bumps 25 um apart, each bump feeding every M9 strap under
+its 16 um pad.
+
+``clk`` enters at the south pin and drives a buffered trunk (a BUFx12 root,
+BUFx8 and BUFx4 below it), with clock wires estimated on M5. The 24 macro clock
+pins are taken off before the tree is built and hung on it afterwards, each
+through a cell beside the macro (a buffer for the ungated replicas, a copy of
+its group's clock gate for the gated macros) joined to the tree net that clocks
+the macro about 50 ps ahead of the mean register arrival. The early macro clock
+gives the macros' read data to the accumulator loop sooner and covers most of
+the macros' 50 ps input hold, so that few hold cells sit at the macro inputs.
+The routed figures are in ``runs/clock_tree.rst``.

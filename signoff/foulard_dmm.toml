@@ -76,6 +76,38 @@ what = "unread_input"
 names = ["apb_penable"]
 reason = "dmm_apb takes an access on apb_psel and answers with a registered apb_pready, which can rise only at the edge that ends the setup phase or later, so apb_penable carries nothing that it needs"
 
+# unit benches: their runs count for coverage and mutants; the leaf bench
+# builds one, two and three lanes, which the top bench cannot
+[[extra_bench]]
+top = "dmm_accum_tb"
+files = ["tb/unit/dmm_accum_tb.sv"]
+plusargs = ["+seed=1"]
+
+[[extra_bench]]
+top = "dmm_front_tb"
+files = ["tb/unit/dmm_front_tb.sv"]
+plusargs = ["+seed=1"]
+
+[[extra_bench]]
+top = "dmm_dir_tb"
+files = ["tb/unit/dmm_dir_tb.sv"]
+plusargs = ["+seed=1"]
+
+[[extra_bench]]
+top = "dmm_spass_leaf_tb"
+files = ["tb/unit/dmm_spass_leaf_tb.sv"]
+plusargs = ["+seed=1"]
+
+[[extra_bench]]
+top = "dmm_result_tb"
+files = ["tb/unit/dmm_result_tb.sv"]
+plusargs = ["+seed=1"]
+
+[[extra_bench]]
+top = "dmm_cdc_tb"
+files = ["tb/unit/dmm_cdc_tb.sv"]
+plusargs = ["+seed=1"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -39,14 +39,12 @@ module dmm_cdc_tb;
   dmm_rst_sync u_rst_sync_core (
     .clk(clk),
     .reset_n(rst_n),
-    .test_mode(test_mode),
     .reset(core_reset)
   );
 
   dmm_rst_sync u_rst_sync_apb (
     .clk(pclk),
     .reset_n(presetn),
-    .test_mode(test_mode),
     .reset(apb_reset)
   );
 
