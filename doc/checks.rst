@@ -223,3 +223,38 @@ as failed. From a fresh clone of commit f83bb04 with an empty build folder it to
 clone without the locked files beside it, sign-off's ``lock`` check is not
 applicable. The scan, reset, clock and power checks and the other planted
 faults run with ``make checks`` and the ``test-*`` targets, outside CI.
+
+Surviving mutants
+-----------------
+
+Sign-off's mutant check passes (96.7% of the mutants over all modules and 85%
+in control logic caught, whole run of route 5 at commit be9be62), with four
+survivors. None is removed by a change of the design; each is listed with what
+it changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why no test catches it
+   * - 20
+     - A lane's clock-gate test enable stuck at 1
+     - The gate stays open; the registers take the same values, so only power
+       changes. The proof of equality did not finish in its time.
+   * - 102
+     - A lane's buffer-entry gate enable stuck at 1
+     - The entry's register is clocked more often and loads the value it would
+       hold anyway; only power changes.
+   * - 103
+     - ``vs_read`` of the triangle intake stuck at 1
+     - Extra vertex-store reads in the triangle pass. The read-data register
+       changes only in cycles in which no position is captured from it, so no
+       output changes; only power does.
+   * - 110
+     - The lane's idle term takes ``box_valid`` inverted
+     - The shell pass would end one cycle early while the last box still waits
+       at the leaf unit. With one lane the leaf unit always takes a box in the
+       cycle it is offered, so the box never waits and the pass ends at the
+       same edge. The unit bench's two- and three-lane copies make boxes wait,
+       but the mutant is drawn in the top's one-lane instance.

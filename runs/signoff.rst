@@ -61,7 +61,9 @@ build/signoff_fix`` then passed all four:
            drop/VDD: 1.8603 % (at most 2.5), 13 mV at u_accmem_b3_lo.u_rf (90.496, 113.712)
            drop/VSS: 2.2439 % (at most 2.5), 15.7 mV at u_leafmem_min.u_rf (189.604, 115.488)
 
-No whole run has been made since, so the block is not signed off.
+The layout then changed once more (route 5, scan chains restitched along the
+clock leaves), and a whole run was made on it. See "Whole sign-off of route 5"
+below.
 
 Route 5: the scan chains along the leaves
 -----------------------------------------
@@ -131,3 +133,58 @@ Timing rests on typical-only views of the macros (derated by 10% in the
 SDC), and power and drop on their Liberty and the locked macro powers, so
 those figures are estimates. The DRC deck ran on 56 of the die's 280 windows.
 Antenna rules do not exist in the kit, so that check is not applicable.
+
+Whole sign-off of route 5
+-------------------------
+
+``signoff run signoff/foulard_dmm.toml -j 4 --out build/signoff_final`` at
+commit be9be62, on the final DEF and GDS of route 5, with the unit benches
+among the benches for coverage and mutants. It took 21.5 minutes.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 696 s
+   PASS  clocks       16 of 16 items passed, 934 s
+   PASS  ir           2 of 2 items passed, 820 s
+   PASS  drc          3 of 3 items passed, 1188 s
+           note: 63797 markers lie in 14 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed, 1289 s
+           note: survivor 20 (all): rtl/dmm_icg.sv:8: ... test_enable stuck at 1 ...
+           note: survivor 102 (control): rtl/dmm_shell.sv:141: ... stuck at 1, in the logic of ... u_entry_gate.enable
+           note: survivor 103 (control): rtl/dmm_tri_intake.sv:205: u_tri_intake.vs_read stuck at 1
+           note: survivor 110 (control): rtl/dmm_shell.sv:450: ... box_valid inverted in '~box_valid', ... idle
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS foulard_dmm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, func, SS / TT / FF
+     - +46.0 / +272.0 / +387.2 ps
+   * - Hold slack, func, SS / TT / FF
+     - +20.9 / +12.4 / +4.3 ps
+   * - Setup slack, shift, SS; hold, shift, FF
+     - +849.7 ps; +4.3 ps
+   * - Clock latency, skew, port skew, clock slew (TT)
+     - 226 ps, 41 ps, 20 ps, 23.5 ps
+   * - Static drop, VDD / VSS
+     - 1.86% / 2.24% (limit 2.5%)
+   * - Power on the workload (macros 62.6 mW, as Liberty and the locked
+       estimates give)
+     - 68.8 mW
+   * - Cells: synthesized, logic after layout, placed with taps and buffers
+     - 47,513; 46,863; 53,624
+   * - Utilization after routing
+     - 56.6%
+   * - Coverage: lines, branches
+     - 100%, 99.4%
+   * - Mutants caught: all, control
+     - 96.7%, 85.0%
+   * - ``cluster_cycles`` against the goal
+     - 1,192 (1.037 of 1,150; at most 1.05)
+
+The four surviving mutants are listed in ``doc/checks.rst``. The hold slack at
+FF (+4.3 ps) is thin, and the VSS drop sits within 0.26 points of its limit,
+near the leaf macros at the east edge.
