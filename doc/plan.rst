@@ -775,3 +775,10 @@ the macro about 50 ps ahead of the mean register arrival. The early macro clock
 gives the macros' read data to the accumulator loop sooner and covers most of
 the macros' 50 ps input hold, so that few hold cells sit at the macro inputs.
 The routed figures are in ``runs/clock_tree.rst``.
+
+The project's clock check (``make check-clocks``) holds the tree to these
+budgets at SS and FF: skew over the registers at most 10% of the period (111
+ps), insertion delay at most 40% (444 ps), every macro clock pin within the
+skew budget of the registers' mean, and every register on a port path within
+30 ps of the mean arrival of the port registers, inside sign-off's window of 5%
+of the period.
