@@ -5,7 +5,8 @@ The architecture plan was reviewed before design work, by readers of the
 requirements and the plan alone. Each finding below gives the failing case, its
 severity, the fix taken into the specification (or the reason for none), and
 the test or run that covers it. A finding counts as closed only when the named
-test or run has passed, and the status column says where that stands.
+test or run has passed, and the status column says where that stands. "Route 5
+sign-off" is the whole sign-off run at commit be9be62 (``runs/signoff.rst``).
 
 Review of the plan
 ------------------
@@ -28,7 +29,7 @@ Review of the plan
      - Bank ``i[1:0] ^ i[3:2] ^ i[5:4] ^ {0, i[6]}``, word ``i[6:2]``.
      - Bench cases: torus in strip order and ring order, grid strides 4 and
        16; ``cluster_cycles`` within the goal.
-     - closed: torus in strip and ring order and strides 4 and 16 all run at 1,191 cycles (bench run ``throughput``, whole sign-off of route 4)
+     - closed: torus in strip and ring order and strides 4 and 16 all run at 1,191 cycles (bench run ``throughput``, whole sign-off of route 5)
    * - R2
      - Leaf merge without forwarding loses a box when two lanes deliver boxes
        of one leaf in consecutive cycles.
@@ -45,7 +46,7 @@ Review of the plan
      - Saturate to the grid edge and set the face's unbounded flag in the end
        record, leaf record type 2, and ``ERRORS``.
      - Grid-face cases: flags set, containment on every face not flagged.
-     - closed: grid-face set, flags set and containment held (bench, route 4 sign-off)
+     - closed: grid-face set, flags set and containment held (bench, route 5 sign-off)
    * - R4
      - Synchronous reset behind a closed gate leaves queue state random.
      - serious
@@ -53,7 +54,7 @@ Review of the plan
        length covers the reset pipeline and one gated edge.
      - Gate simulation from random starts and all ones (sign-off ``gatesim``),
        then a full cluster against the model.
-     - closed: sign-off ``gatesim`` passed from three random starts and all ones (route 4)
+     - closed: sign-off ``gatesim`` passed from three random starts and all ones (route 5)
    * - R5
      - Toggle handshake with one domain reset alone applies a phantom write, or
        a write after APB saw OKAY.
@@ -63,7 +64,7 @@ Review of the plan
        ``apb_pslverr``.
      - ``dmm_cdc`` unit bench and the top bench's reset runs: each reset alone
        in every cycle of a write and a read handshake.
-     - closed: ``dmm_cdc`` unit bench (540 trials) and the bench run ``apb_reset`` (route 4 sign-off)
+     - closed: ``dmm_cdc`` unit bench (540 trials) and the bench run ``apb_reset`` (route 5 sign-off)
    * - R6
      - Core reset alone in mid-traffic: ports keep taking beats while the
        logic behind them is in reset, and intake misframes.
@@ -71,7 +72,7 @@ Review of the plan
      - Port handshake registers drop first on the synchronized reset;
        first-beat bits; discard until a first beat.
      - Top bench: ``rst_n`` alone in each phase with source and sink running.
-     - closed: bench run ``core_reset`` in T, D, S and L (route 4 sign-off)
+     - closed: bench run ``core_reset`` in T, D, S and L (route 5 sign-off)
    * - R7
      - 28-bit fixed-point sums cannot hold both a full-span fan and small
        triangles.
@@ -79,7 +80,7 @@ Review of the plan
      - Block floating point: three 26-bit mantissas, 6-bit shared exponent.
      - Precision cases (full-span fan, 2^9-step triangles, mix); error
        bounds; loop slack at placement.
-     - closed: precision set within the bounds of the specification; the loop meets setup at sign-off (+51.5 ps worst at SS, route 4)
+     - closed: precision set within the bounds of the specification; the loop meets setup at sign-off (+46.0 ps worst at SS, route 5)
    * - R8
      - IR with one feed point per bump exceeds 2.5% with the locked macro
        powers.
@@ -87,7 +88,7 @@ Review of the plan
      - Feed every M9 strap under each bump's pad; spread the accumulator
        macros.
      - ``signoff run --only power,ir`` with the planned sources.
-     - closed: static drop 1.86% on VDD and 2.24% on VSS (``--only power,ir`` after route 4)
+     - closed: static drop 1.86% on VDD and 2.24% on VSS (whole sign-off of route 5)
    * - R9
      - Core sized before scan and taps lands at 57 to 58%.
      - serious
@@ -99,13 +100,13 @@ Review of the plan
      - serious
      - One gate level everywhere; a stream's boundary registers share a gate.
      - Sign-off ``clocks`` item after the tree; port-register arrival report.
-     - closed: sign-off ``clocks`` passed, port skew 20 ps (route 4)
+     - closed: sign-off ``clocks`` passed, port skew 20 ps (route 5)
    * - R11
      - Intake errors of cluster N+1 show in end(N).
      - minor
      - Flags and counts kept per slot.
      - Clean cluster followed by one with an off-grid vertex.
-     - closed: off-grid set (bench, route 4 sign-off)
+     - closed: off-grid set (bench, route 5 sign-off)
    * - R12
      - Intake has no window in S(N); the plan's period figures were off.
      - minor
@@ -160,7 +161,7 @@ Second review of the plan
      - A 64-bit leaf-valid vector, cleared by reset and by readout.
      - Top bench: reset in S(N), then a cluster with empty leaves; gate
        simulation from random starts.
-     - closed: bench run ``core_reset`` in S, and sign-off ``gatesim`` from random starts (route 4)
+     - closed: bench run ``core_reset`` in S, and sign-off ``gatesim`` from random starts (route 5)
    * - C4
      - Asynchronous clock groups cancel the maximum-delay bounds on the
        crossings.
@@ -168,7 +169,7 @@ Second review of the plan
      - No clock groups; each crossing has ``set_max_delay
        -ignore_clock_latency`` and ``set_false_path -hold``.
      - Sign-off ``constrained`` and ``exceptions`` in both modes.
-     - closed: sign-off ``constrained`` and ``exceptions`` passed in both modes (route 4)
+     - closed: sign-off ``constrained`` and ``exceptions`` passed in both modes (route 5)
    * - C5
      - The asynchronous reset edge reaches ``vtx_ready``, ``tri_ready`` and
        ``res_valid`` between clock edges.
