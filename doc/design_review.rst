@@ -38,7 +38,7 @@ Review of the plan
        lanes fold consecutive boxes of one leaf.
      - Leaf-face cluster at 1, 2 and 3 lanes in the ``dmm_spass`` and
        ``dmm_leaf`` unit bench, and in the top bench.
-     - closed at one lane in the top bench (leaf-face set); at 1, 2 and 3 lanes by the ``dmm_spass`` and ``dmm_leaf`` unit bench, run in the simulator but not yet among sign-off's benches
+     - closed at one lane in the top bench (leaf-face set); at 1, 2 and 3 lanes by the ``dmm_spass`` and ``dmm_leaf`` unit bench, which sign-off runs among its benches for coverage and mutants
    * - R3
      - A vertex at the grid edge with outward displacement has its outer shell
        point beyond the 21-bit grid; clamping hides it.
