@@ -236,6 +236,28 @@ pictures: $(PLACE_DB)
 	$(call picture,$(FLOORPLAN)/$(DESIGN).def,$(FLOORPLAN)/floorplan.png)
 	$(call picture,$(PLACE_DEF),$(PLACE)/place.png)
 
+# Every figure of the integration notes, from the final database with the
+# views' parasitics (one corner a session), the views, the routed netlist and
+# the sign-off report of the same DEF. A figure that cannot be had fails.
+INTEGRATION := $(BUILD)/integration
+SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
+FLOW_INPUTS := rtl constraints flow tools/synth.tcl design.json
+.PHONY: integration-figures
+integration-figures: $(FINAL_DB) $(VIEWS)/$(DESIGN).lef $(ALLOWED_LIST)
+	@mkdir -p $(INTEGRATION)
+	@echo "integration-figures: $(FINAL) of $$(date -u -r $(FINAL_DB) '+%F %H:%M UTC'), checkout $$(git log -1 --format=%h)"
+	@git status --porcelain -- $(FLOW_INPUTS) | sed 's/^/integration-figures: not committed: /'
+	for corner in $(VIEW_CORNERS); do \
+		figures=clocks; [ $$corner = slow ] && figures="layout clocks"; \
+		FIGURES="$$figures" CORNER=$$corner IN_DB=$(FINAL_DB) SPEF=$(VIEWS)/$(DESIGN).spef \
+			$(call layout,scripts/integration_figures.tcl,$(INTEGRATION)/$$corner.log) || { tail -n 20 $(INTEGRATION)/$$corner.log; exit 1; }; \
+		! $(call layout_faults,$(INTEGRATION)/$$corner.log) || exit 1; \
+		grep -E '^(integration|outline|pins|power|bumps|scan|clocks):' $(INTEGRATION)/$$corner.log; \
+	done
+	python3 flow/check_celllist.py $(ALLOWED_LIST) $(FINAL)/$(DESIGN).v $(MACROS)
+	python3 scripts/integration_figures.py --views $(VIEWS) --def $(FINAL_DEF) --netlist $(FINAL)/$(DESIGN).v \
+		--signoff $(SIGNOFF_REPORT) --dont-use $(DONT_USE_LIST)
+
 clean:
 	rm -rf $(CELLLIST) $(SYNTH) $(FLOORPLAN) $(PLACE) $(CTS) $(GROUTE) $(ROUTE) $(ECO) $(FINAL) $(VIEWS) $(EARLY)
 
