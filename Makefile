@@ -254,6 +254,7 @@ integration-figures: $(FINAL_DB) $(VIEWS)/$(DESIGN).lef $(ALLOWED_LIST)
 		! $(call layout_faults,$(INTEGRATION)/$$corner.log) || exit 1; \
 		grep -E '^(integration|outline|pins|power|bumps|scan|clocks):' $(INTEGRATION)/$$corner.log; \
 	done
+	tail -n 1 $(CELLLIST)/decisions.log
 	python3 flow/check_celllist.py $(ALLOWED_LIST) $(FINAL)/$(DESIGN).v $(MACROS)
 	python3 scripts/integration_figures.py --views $(VIEWS) --def $(FINAL_DEF) --netlist $(FINAL)/$(DESIGN).v \
 		--signoff $(SIGNOFF_REPORT) --dont-use $(DONT_USE_LIST)

@@ -140,6 +140,18 @@ else:
         for item in items:
             print(f"ir: {item['name']} {item['status']} {item['text']}")
 
+        # the other sign-off figures that the notes quote
+        checks = report.get("checks", {})
+        for item in checks.get("slack", {}).get("items", []):
+            if item["name"] in ("setup/func/SS", "hold/func/FF"):
+                print(f"signoff: slack {item['name']} {item['text']}")
+        for item in checks.get("power", {}).get("items", []):
+            if item["name"] == "total":
+                print(f"signoff: power {item['text']}")
+        for name in ("drc", "lvs", "antenna"):
+            for note in checks.get(name, {}).get("notes", []):
+                print(f"signoff: {name} {note}")
+
 # instances of the flow's do-not-use cells, the project's own among them
 netlist = arguments.netlist
 print(f"integration: {arguments.dont_use} {netlist}")
