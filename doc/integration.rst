@@ -2,8 +2,8 @@ Foulard-DMM integration notes
 =============================
 
 Foulard-DMM is delivered as a hard block, one copy per processing cluster. This
-document is for the cluster integrator. Port behaviour is in the interface
-specification (``doc/interface.rst``).
+document is for the cluster integrator and gives what the hand-off views do not
+show. Port behaviour is in the interface specification (``doc/interface.rst``).
 
 Views
 -----
@@ -29,40 +29,540 @@ Views
    * - Constraints
      - ``foulard_dmm.sdc``; the constraints by mode are ``constraints/func.sdc``
        and ``constraints/shift.sdc``
+   * - Restricted cell list and its check
+     - ``build/flow/celllist/restricted.txt``, ``flow/check_celllist.py``
 
 Each timing view is written in a session with that corner alone, from
 constraints with ideal input drivers, so that the fast view carries the fast
-clock-to-output delays and no driving cell is counted twice. The SRAM macros'
-timing views are typical only, so paths through them are estimates at the slow
-and fast corners.
+clock-to-output delays and no driving cell is counted twice.
+
+Runs
+~~~~
+
+``make integration-figures`` prints every figure of this document from the
+final database, its views, the routed netlist and the sign-off report, so
+that each figure can be made again. It fails when a figure cannot be had, for
+example when the sign-off report judged another DEF than the final one. The
+figures below come from these runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage folder
+     - Source
+   * - Route 5, final database, DEF and routed netlist
+     - ``build/flow/final`` (2026-12-23 07:08 UTC)
+     - Layout scripts of commit 0a4a3e6. The flow run of the RTL with the
+       bounded leaf-arbiter index synthesized a netlist byte-identical to
+       route 5's, so no layout stage ran again and route 5 stands.
+   * - Views of route 5
+     - ``build/flow/views`` (2026-12-23 08:43 UTC)
+     - ``make views`` in that flow run
+   * - Restricted cell list
+     - ``build/flow/celllist`` (2026-12-23 08:41 UTC)
+     - ``make celllist`` in that flow run
+   * - Whole sign-off of route 5
+     - ``build/signoff_final``
+     - commit be9be62, on the same final DEF (sha256 6950b9d266ed); the
+       record is ``runs/signoff.rst``
+
+``make integration-figures SIGNOFF_REPORT=build/signoff_final/report.json``
+made the figures; by default the target reads the report of ``make signoff``.
 
 Outline and pins
 ----------------
 
-The core is 192.78 x 128.52 um (476 rows, 3,570 sites), with a 1.08 um margin
-to the die edge. The vertex and triangle streams enter on the west edge and the
-results leave on the east edge, on horizontal layers. APB, both clocks, both
-resets and the test ports are on the south edge, on vertical layers. Buses are
-in bit order.
+The die is 194.94 x 130.68 um, with a core of 192.78 x 128.52 um at (1.08,
+1.08) um. Signal pins stand on the die edge, 0.024 um wide and 0.084 um deep,
+on M4 on the west and east edges and on M5 on the south edge. The north edge
+has no pin. Each interface is spread evenly over its span, and every pin sits
+on a routing track, so the pitch varies by one track (0.048 um) within the
+range given. Buses run in bit order, bit 0 first, from
+south to north on the west and east edges and from west to east on the south
+edge. The abstract (``foulard_dmm.lef``) gives each pin's coordinates.
 
-Signals use M1 to M7. M8 and M9 carry only the supply straps, which the cluster
-connects from its own M9 bumps or grid. The block's IR budget (2.5% per rail)
-is its own share; the cluster's drop adds to it.
+.. list-table:: Pins by interface (route 5)
+   :header-rows: 1
 
-Clocks and resets
------------------
+   * - Interface
+     - Edge, layer
+     - Pins
+     - Span (um)
+     - Pitch (um)
+     - Order from the first end of the span
+   * - Triangle stream
+     - west, M4
+     - 66
+     - y 1.980 to 13.500
+     - 0.144 to 0.192
+     - ``tri_valid``, ``tri_ready``, ``tri_data[0]`` to ``tri_data[63]``
+   * - Vertex stream
+     - west, M4
+     - 130
+     - y 14.508 to 40.524
+     - 0.192 to 0.240
+     - ``vtx_valid``, ``vtx_ready``, ``vtx_data[0]`` to ``vtx_data[127]``
+   * - Result stream
+     - east, M4
+     - 130
+     - y 1.980 to 66.012
+     - 0.480 to 0.528
+     - ``res_valid``, ``res_ready``, ``res_data[0]`` to ``res_data[127]``
+   * - Scan chains
+     - south, M5
+     - 32
+     - x 3.996 to 60.012
+     - 1.776 to 1.824
+     - ``scan_in[i]``, ``scan_out[i]`` in pairs, i = 0 to 15
+   * - Test controls
+     - south, M5
+     - 2
+     - x 61.980 to 62.988
+     - 1.008
+     - ``test_mode``, ``scan_en``
+   * - Core clock and reset
+     - south, M5
+     - 2
+     - x 95.004 to 96.012
+     - 1.008
+     - ``clk``, ``rst_n``
+   * - APB clock, reset and bus
+     - south, M5
+     - 83
+     - x 103.980 to 145.020
+     - 0.480 to 0.528
+     - ``pclk``, ``presetn``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+       ``apb_paddr[0..11]``, ``apb_pwdata[0..31]``, ``apb_prdata[0..31]``,
+       ``apb_pready``, ``apb_pslverr``
+
+The table holds all 445 signal ports. Every switching port has a BUFx2 beside
+its pin, and every output comes from a register through that buffer, so the
+neighbours see one known cell at each pin.
+
+Power
+-----
+
+Signals use M1 to M7. M8 and M9 carry only the supply straps. The cluster
+connects its grid or its bumps to the M9 straps, which are the ``VDD`` and
+``VSS`` pins of the abstract. The straps of the two rails alternate 4 um
+apart.
+
+.. list-table:: Supply straps on M8 and M9 (route 5)
+   :header-rows: 1
+
+   * - Rail
+     - Layer
+     - Straps
+     - Width (um)
+     - Pitch (um)
+     - Centres (um)
+     - Extent (um)
+   * - ``VDD``
+     - M9, vertical
+     - 24
+     - 1.6
+     - 8.0
+     - x 7.08 to 191.08
+     - y 1.071 to 129.609
+   * - ``VSS``
+     - M9, vertical
+     - 24
+     - 1.6
+     - 8.0
+     - x 3.08 to 187.08
+     - y 1.071 to 129.609
+   * - ``VDD``
+     - M8, horizontal
+     - 16
+     - 1.6
+     - 8.0
+     - y 7.08 to 127.08
+     - x 2.896 to 192.440
+   * - ``VSS``
+     - M8, horizontal
+     - 16
+     - 1.6
+     - 8.0
+     - y 3.08 to 123.08
+     - x 1.808 to 191.352
+
+The block's IR figures assume the cluster's bumps on a 50 um grid for each
+rail, with 16 um pads, each pad feeding every M9 strap of its rail that lies
+under it. The cluster must feed the straps at these points or more densely, or
+the block's drop below does not hold.
+
+.. list-table:: Feed points of the IR analysis (route 5)
+   :header-rows: 1
+
+   * - Rail
+     - Bump centres (um)
+     - Bumps
+     - M9 straps fed
+   * - ``VDD``
+     - x 20, 70, 120, 170; y 14, 64, 114
+     - 12
+     - 24
+   * - ``VSS``
+     - x 45, 95, 145; y 14, 64, 114
+     - 9
+     - 18
+
+The ``VSS`` column at x = 195 um falls just off the die, so ``VSS`` has three
+bump columns and ``VDD`` four. Sign-off's worst ``VSS`` drop lies at the leaf
+macros by the east edge, farthest from the last ``VSS`` column.
+
+The statement of work limits the static drop to 2.5% per rail and shares the
+limit out between the levels of the hierarchy, since their drops add. The
+block's own drop, from the feed points to its cells, is:
+
+.. list-table:: Static drop (whole sign-off of route 5)
+   :header-rows: 1
+
+   * - Rail
+     - Drop
+     - Worst point
+     - Left of the block's 2.5%
+   * - ``VDD``
+     - 1.86% (13.0 mV)
+     - ``u_accmem_b3_lo`` at (90.5, 113.7) um
+     - 0.64 points
+   * - ``VSS``
+     - 2.24% (15.7 mV)
+     - ``u_leafmem_min`` at (189.6, 115.5) um
+     - 0.26 points
+
+The cluster's drop up to the feed points adds to these. The figures rest on
+estimated macro power (section `What the views leave out`_).
+
+The abstract obstructs only the shapes that the block draws, not whole layers:
+
+.. list-table:: Obstructions of the abstract (views of route 5)
+   :header-rows: 1
+
+   * - Layers
+     - Obstruction, share of the block's area
+   * - M1, M2
+     - 89.9%, 92.0%
+   * - M3, M4, M5
+     - 76.6%, 78.2%, 70.5%
+   * - M6, M7
+     - 62.0%, 54.7%
+   * - M8
+     - 38.1%, the 32 straps of both rails
+   * - M9
+     - 38.8%, the 48 straps of both rails (also the supply pins)
+
+A cluster router can therefore find gaps through the block on every layer.
+The block was routed and checked without any wire of the cluster over it, so
+the cluster must place a routing blockage over the whole block on M1 to M7,
+and keep its signals off M8 and M9 over the block, where only its supply
+connections to the straps belong.
+
+Clocks
+------
 
 ``clk`` (1.111 ns) and ``pclk`` (10 ns) are asynchronous to each other. Both
-must run while either reset is asserted. Each reset must stay asserted for at
-least 60 ns. The block's port budgets assume the stream neighbours sit beside
-it: 0.4 ns of the ``clk`` period outside the block for the vertex and triangle
-streams, 0.55 ns for the result stream, and 4 ns of ``pclk`` for APB, counted
-from the mean clock arrival at the block's port registers.
+enter on the south edge. Each port drives a BUFx12 root buffer, and the trees
+below reach every register with the arrivals below. Arrivals are midway between
+the early and late arrival at each corner's 5% derates, as the port budgets
+count them, with propagated clocks on the final database and the views'
+parasitics, one corner a session.
+
+.. list-table:: Clock arrival at the register clock pins, ps (route 5)
+   :header-rows: 1
+
+   * - Clock, corner
+     - Registers
+     - Minimum
+     - Mean
+     - Maximum
+     - Port registers, mean
+   * - ``clk`` SS
+     - 7,533
+     - 209.0
+     - 225.3
+     - 249.8
+     - 224.5 (521 registers)
+   * - ``clk`` TT
+     - 7,533
+     - 151.2
+     - 164.4
+     - 186.4
+     - 165.2
+   * - ``clk`` FF
+     - 7,533
+     - 117.5
+     - 130.1
+     - 151.3
+     - 131.8
+   * - ``pclk`` SS
+     - 125
+     - 89.2
+     - 90.9
+     - 92.1
+     - 91.4 (80 registers)
+   * - ``pclk`` TT
+     - 125
+     - 65.0
+     - 66.4
+     - 67.4
+     - 66.8
+   * - ``pclk`` FF
+     - 125
+     - 51.1
+     - 52.5
+     - 54.0
+     - 52.6
+
+The timing views carry this insertion delay inside their arcs: a
+clock-to-output arc of ``res_valid`` at SS starts at about 250 ps, and the
+setup and hold arcs of the inputs are moved by the same amount. The port
+budgets of the constraints count from the mean register arrival. The cluster's
+tree must therefore treat each clock pin as a sink whose own insertion delay is
+the mean register arrival at the corner that the tree is balanced at (225.3 ps
+for ``clk`` at SS), and deliver the edge to the pin that much earlier than to
+the registers of the stream neighbours. A tree that balances the pin as a
+register clock pin would clock the block 225 ps late. That delay would come out
+of the neighbours' 0.4 ns and 0.55 ns shares of each stream path, and add as
+much hold at the block's inputs. ``pclk`` needs no such care, since its 4 ns
+budgets dwarf its 91 ps.
+
+.. list-table:: Load of the clock pins (route 5 and its views)
+   :header-rows: 1
+
+   * - Corner
+     - Timing views, ``clk`` and ``pclk`` (fF)
+     - ``clk`` net: pin and wire (fF)
+     - ``pclk`` net: pin and wire (fF)
+   * - SS
+     - 1.162
+     - 1.162 + 5.258
+     - 1.162 + 0.309
+   * - TT
+     - 1.252
+     - 1.252 + 5.258
+     - 1.252 + 0.309
+   * - FF
+     - 1.392
+     - 1.392 + 5.258
+     - 1.392 + 0.309
+
+The timing views give only the root buffer's input pin. The ``clk`` root
+buffer stands 40.9 um from its pin, under the accumulator, so the cluster's
+driver sees about 6.4 fF on ``clk`` at SS, five and a half times the view's figure. The
+``pclk`` root stands 2.2 um from its pin. The views accept up to 320 ps of
+transition at either clock pin, the same limit as at every other pin.
+
+The 24 macro clock pins hang on the register tree of ``clk``, each at the tree
+net that brings it nearest 50 ps ahead of the mean register arrival
+(``flow/macro_clock_hang.tcl``). The early clock serves the macros' 50 ps input
+hold and their read data into the accumulator loop.
+
+.. list-table:: Macro clock arrival against the registers' mean, ps (route 5)
+   :header-rows: 1
+
+   * - Corner
+     - Macro clock pins, minimum / mean / maximum
+     - From the registers' mean
+   * - SS
+     - 160.6 / 176.4 / 192.8
+     - -64.7 to -32.5
+   * - TT
+     - 114.1 / 128.3 / 144.8
+     - -50.3 to -19.6
+   * - FF
+     - 87.8 / 101.6 / 118.8
+     - -42.3 to -11.3
+
+No port path starts or ends at a macro, since every port is registered, so the
+macros' advance stays inside the block's timing and the views.
+
+Resets
+------
+
+Both resets are active low, assert asynchronously and may assert at any time.
+Each enters through a two-flop synchronizer in its own domain, so the cluster
+need not synchronize them. Both clocks must run while either reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Alone, at the ports
+   * - ``rst_n``
+     - 60 ns (6 ``pclk`` cycles)
+     - ``vtx_ready``, ``tri_ready`` and ``res_valid`` fall within four ``clk``
+       edges and stay low until the core leaves reset. Beats taken just
+       before, the cluster state and the records not yet sent are lost, and
+       the core registers return to their reset values. APB accesses to core
+       registers end with ``apb_pslverr`` while the core reset is seen in
+       ``pclk``, and ``STATUS.core_in_reset`` tells software when it ends.
+   * - ``presetn``
+     - 60 ns (6 ``pclk`` cycles)
+     - ``apb_pready`` is low and an access in flight is abandoned. The streams
+       and the core registers are not affected.
+
+The 60 ns covers, for each reset, its two-flop synchronizer, the per-unit reset
+copies and one clock edge with every gate forced open (five edges of its own
+clock), and for ``rst_n`` also the crossing's ``pclk`` end, which the core reset
+reaches through a synchronizer (interface specification, section "Resets").
+The resets may assert and release in any order and together. A transfer may
+start in the first cycle after release: the streams raise ``ready`` once the
+units have left reset, and an APB access completes once ``apb_pready`` rises.
+After ``rst_n`` each input stream discards beats until a first beat.
 
 Test
 ----
 
-``test_mode`` and ``scan_en`` are 0 in functional use. In scan shift both are
-1 and both clocks run at 10 ns. Chains 0 to 14 shift on ``clk`` and chain 15 on
-``pclk``. The chains are stitched by location after global placement, so their
-lengths follow the layout; the placement log lists them.
+``test_mode`` and ``scan_en`` must be tied to 0 in functional use. The
+functional constraints and the timing views hold both at 0, and the
+equivalence proof holds ``scan_en`` at 0. In scan shift both are 1, both clocks
+run at 10 ns and every port has 4 ns. ``scan_out`` has no meaning in functional
+use. A capture takes the functional paths, which the functional mode times at
+the full clock rate. No test patterns are delivered. The project simulates a
+flush through every chain (``make check-scan``).
+
+Every chain shifts on the rising edge of its clock. Chains 0 to 14 shift on
+``clk`` and chain 15 on ``pclk``. Every flop of the kit's scan library drives
+its chain from its inverted output, so a chain with an odd number of flops
+returns its pattern inverted.
+
+.. list-table:: Scan chains of the routed netlist (route 5)
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - Output against input
+   * - 0 to 3
+     - ``clk``
+     - 502 each
+     - not inverted
+   * - 4
+     - ``clk``
+     - 503
+     - inverted
+   * - 5 to 8
+     - ``clk``
+     - 502 each
+     - not inverted
+   * - 9
+     - ``clk``
+     - 503
+     - inverted
+   * - 10 to 13
+     - ``clk``
+     - 502 each
+     - not inverted
+   * - 14
+     - ``clk``
+     - 503
+     - inverted
+   * - 15
+     - ``pclk``
+     - 125
+     - inverted
+
+The 16 chains hold 7,658 flops. The chains are stitched by location after
+global placement and again along the clock tree's leaves, so their lengths
+follow the layout and change with it.
+
+Restricted cell list
+--------------------
+
+``make celllist`` writes the restricted cell list from the installed ASAP7
+views into ``build/flow/celllist/restricted.txt``. The list applies the three
+rules of the statement of work and nothing else: no cell below x1, no AND-OR or
+OR-AND cell with a three-input stack, and no SLVT flop, latch or clock gate.
+``decisions.tsv`` beside it gives each cell's decision with its reason. The
+flow leaves out more cells than the list does. Its do-not-use list
+(``dont_use.txt``) adds the project's own cells of
+``flow/foulard_dmm/do_not_use.tsv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells (LVT and RVT)
+     - Reason
+   * - ``DFFHQNV2Xx1`` to ``x3``, ``DFFHQNV4Xx1`` to ``x3``,
+       ``DFFHQNH2V2Xx1`` to ``x3``
+     - Multi-bit flops: the kit ships their timing views only, with no layout
+       or abstract.
+   * - ``DFFHQx4``
+     - No scan twin: synthesis would map every flop to it and scan insertion
+       could not swap it.
+   * - ``DFFASRHQNx1``
+     - Asynchronous set and reset and no scan twin; the block's resets are
+       synchronized and need neither.
+
+The list of the flow run above holds 354 cells. Its rules remove 309, and the
+project's list takes 22 more out of the flow. The check counts the instances of a netlist that
+are not on a list, allowing the named macros, and exits 0 when there is none,
+1 when there is any and 2 when the netlist or list cannot be read:
+
+.. code-block:: text
+
+   python3 flow/check_celllist.py build/flow/celllist/restricted.txt NETLIST \
+       fakeram_256x128 fakeram_256x64 fakeregfile_32x46 fakeregfile_64x64
+   make check-celllist-final
+
+On the routed netlist of route 5 it counts no off-list instance among 369,542
+instances (53,624 logic cells, 14 macros, the rest fill and taps), and the
+netlist holds no instance of the flow's do-not-use cells either.
+
+What the views leave out
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - What it rests on
+     - Effect
+   * - SRAM timing
+     - The kit's macro models are typical only. The constraints derate them by
+       10% instead of 5%.
+     - Paths into and out of the 14 macros are estimates at SS and FF, in the
+       block's sign-off and inside the timing views. The worst setup path at
+       SS (+46.0 ps) starts at an accumulator macro's read data.
+   * - Macro power
+     - The macro models carry no power. The IR analysis uses the statement of
+       work's estimates, 2 mW for each 256-word single-port macro and 1 mW for
+       each 1R1W macro (18 mW for the 14).
+     - The drops of the Power section are estimates, and the views give no
+       macro power. Sign-off's power on the workload, 68.84 mW at TT, holds
+       the macros as Liberty and these estimates state them, and leaves out
+       glitch power. The block's own idle power check counts standard cells
+       alone.
+   * - Parasitics at SS and FF
+     - One set of extraction rules serves every corner.
+     - The SPEF and the wire delays of the SS and FF views are the typical
+       extraction's.
+   * - Clock pin load
+     - The timing views give the root buffer's pin alone.
+     - The ``clk`` net carries 5.3 fF more wire (Clocks section).
+   * - Macro layout
+     - The kit's macros have no layout.
+     - The 14 macros are empty cells in the GDS. Sign-off's DRC and LVS take
+       them as black boxes with their LEF pins.
+   * - Obstructions
+     - The abstract obstructs drawn shapes only.
+     - The cluster must add its own blockage (Power section).
+   * - DRC
+     - Sign-off's deck ran on 56 of the die's 280 windows and does not judge
+       63,797 markers in 14 rules that stock blocks break too (whole sign-off
+       of route 5). The kit has no antenna rules and no LVS deck, so LVS
+       traced the metal and vias to the cells' pins and extracted no device.
+     - DRC is a sample, antennas are unchecked and LVS is a check of
+       connectivity.
+   * - Margins
+     - Hold at FF is +4.3 ps and the ``VSS`` drop 2.24% of 2.5% (whole
+       sign-off of route 5).
+     - Both are thin. The worst hold path at FF starts at a port
+       (``apb_pwdata[7]``, against a minimum input delay of 0 from the mean
+       ``pclk`` arrival), so an APB driver that changes its data before the
+       ``pclk`` edge reaches the block's registers breaks it first. A drop
+       at the feed points beyond the cluster's own share takes the ``VSS``
+       margin.
