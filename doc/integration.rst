@@ -350,9 +350,10 @@ budgets dwarf its 91 ps.
 
 The timing views give only the root buffer's input pin. The ``clk`` root
 buffer stands 40.9 um from its pin, under the accumulator, so the cluster's
-driver sees about 6.4 fF on ``clk`` at SS, five and a half times the view's figure. The
-``pclk`` root stands 2.2 um from its pin. The views accept up to 320 ps of
-transition at either clock pin, the same limit as at every other pin.
+driver sees about 6.4 fF on ``clk`` at SS, five and a half times the view's
+figure. The ``pclk`` root stands 2.2 um from its pin. The views accept up to
+320 ps of transition at either clock pin, the same limit as at every other
+pin.
 
 The 24 macro clock pins hang on the register tree of ``clk``, each at the tree
 net that brings it nearest 50 ps ahead of the mean register arrival
