@@ -499,9 +499,10 @@ flow leaves out more cells than the list does. Its do-not-use list
        synchronized and need neither.
 
 The list of the flow run above holds 354 cells. Its rules remove 309, and the
-project's list takes 22 more out of the flow. The check counts the instances of a netlist that
-are not on a list, allowing the named macros, and exits 0 when there is none,
-1 when there is any and 2 when the netlist or list cannot be read:
+project's list takes 22 more out of the flow. The check counts the instances
+of a netlist that are not on a list, allowing the named macros, and exits 0
+when there is none, 1 when there is any and 2 when the netlist or list cannot
+be read:
 
 .. code-block:: text
 
