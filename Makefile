@@ -9,8 +9,11 @@ RTL_SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 MACROS := fakeram_256x128 fakeram_256x64 fakeregfile_32x46 fakeregfile_64x64
 
 CELLLIST := $(BUILD)/celllist
+# the restricted cell list is the statement of work's three rules alone; the
+# flow's do-not-use list adds the project's own cells, each with its reason
+PROJECT_DONT_USE := $(BLOCK_DIR)/do_not_use.tsv
 export DONT_USE_LIST := $(CELLLIST)/dont_use.txt
-ALLOWED_LIST := $(CELLLIST)/allowed.txt
+ALLOWED_LIST := $(CELLLIST)/restricted.txt
 
 SYNTH := $(BUILD)/synth
 FLOORPLAN := $(BUILD)/floorplan
@@ -65,10 +68,10 @@ endef
 celllist: $(ALLOWED_LIST)
 
 $(CELLLIST)/inputs.sha256: FORCE
-	$(call input_hashes,flow/celllist.py,$(PLATFORM_DIR) $(shell stat -c '%n %s' $(PLATFORM_VIEWS) | sha256sum))
+	$(call input_hashes,flow/celllist.py $(PROJECT_DONT_USE),$(PLATFORM_DIR) $(shell stat -c '%n %s' $(PLATFORM_VIEWS) | sha256sum))
 
 $(ALLOWED_LIST) $(DONT_USE_LIST) &: $(CELLLIST)/inputs.sha256
-	python3 flow/celllist.py $(PLATFORM_DIR) $(CELLLIST) > $(CELLLIST)/decisions.log
+	python3 flow/celllist.py $(PLATFORM_DIR) $(CELLLIST) $(PROJECT_DONT_USE) > $(CELLLIST)/decisions.log
 	tail -n 1 $(CELLLIST)/decisions.log
 
 # synthesis at the slow corner on the restricted list

@@ -1,7 +1,11 @@
 #!/usr/bin/env python3
-"""Write the restricted cell list of the block from the installed ASAP7 views.
+"""Write the restricted cell list from the installed ASAP7 views, and the flow's do-not-use list.
 
-Usage: celllist.py PLATFORM_DIR OUT_DIR
+Usage: celllist.py PLATFORM_DIR OUT_DIR PROJECT_LIST
+
+The restricted list (restricted.txt) applies the three rules of the statement
+of work and nothing else. The flow's do-not-use list (dont_use.txt) is every
+cell that the rules remove and the project's own cells of PROJECT_LIST.
 """
 
 import gzip
@@ -36,9 +40,9 @@ def liberty_cells(path):
             cell = match.group(1)
             cells[cell] = {"sequential": None, "functions": {}}
         elif cell and depth == 2:
-            if re.match(r"ff\s*\(", stripped):
+            if re.match(r"ff(_bank)?\s*\(", stripped):
                 cells[cell]["sequential"] = "flop"
-            elif re.match(r"latch\s*\(", stripped):
+            elif re.match(r"latch(_bank)?\s*\(", stripped):
                 cells[cell]["sequential"] = cells[cell]["sequential"] or "latch"
             elif stripped.startswith("clock_gating_integrated_cell"):
                 cells[cell]["sequential"] = "clock gate"
@@ -154,16 +158,10 @@ def decide(name, flavour, info):
     """Return (allowed, reason) for one logic cell; every rule that removes it is named."""
     base = name.split("_")[0]
     reasons = []
-    if any(base.startswith(prefix) for prefix in MULTI_BIT):
-        reasons.append("multi-bit flop without layout")
     if re.search(r"xp\d", base):
         reasons.append("drive below x1")
     if flavour == "SLVT" and info["sequential"]:
         reasons.append(f"SLVT {info['sequential']}")
-    if base == "DFFHQx4":
-        reasons.append("flop without a scan twin")
-    if base.startswith("DFFASRHQN"):
-        reasons.append("flop with asynchronous set and reset, no scan twin")
     parsed = and_or_tree(name)
     stacks = ""
     if parsed:
@@ -181,11 +179,25 @@ def decide(name, flavour, info):
     return True, f"and-or, {stacks}" if stacks else "kept"
 
 
+def project_list(path):
+    """Return [(pattern, reason)] of the project's own do-not-use cells."""
+    rows = []
+    for line in path.read_text().splitlines():
+        if not line.strip() or line.startswith("#"):
+            continue
+        pattern, reason = line.split("\t", 1)
+        rows.append((re.compile(pattern + "$"), reason.strip()))
+    if not rows:
+        raise SystemExit(f"celllist: {path} holds no cell")
+    return rows
+
+
 def main():
-    if len(sys.argv) != 3:
+    if len(sys.argv) != 4:
         raise SystemExit(__doc__.strip())
     platform = pathlib.Path(sys.argv[1])
     out = pathlib.Path(sys.argv[2])
+    own = project_list(pathlib.Path(sys.argv[3]))
     library_dir = platform / "lib" / "NLDM"
 
     # logic cells
@@ -214,22 +226,36 @@ def main():
         for name, kind in lef_spacers(platform / "lef" / f"asap7sc7p5t_28_{tag}_1x_220121a.lef"):
             decisions[name] = (flavour, True, f"{kind} without transistors that drive a net")
 
+    # the project's own cells, on top of the rules
+    project = {}
+    for pattern, reason in own:
+        matched = [name for name in decisions if pattern.match(name)]
+        if not matched:
+            raise SystemExit(f"celllist: the project's pattern {pattern.pattern} matches no cell")
+        for name in matched:
+            project.setdefault(name, reason)
+
     out.mkdir(parents=True, exist_ok=True)
     allowed = sorted(name for name, (_, keep, _) in decisions.items() if keep)
     barred = sorted(name for name, (_, keep, _) in decisions.items() if not keep)
-    (out / "allowed.txt").write_text("".join(f"{name}\n" for name in allowed))
-    (out / "dont_use.txt").write_text("".join(f"{name}\n" for name in barred))
+    flow_barred = sorted(set(barred) | set(project))
+    (out / "restricted.txt").write_text("".join(f"{name}\n" for name in allowed))
+    (out / "dont_use.txt").write_text("".join(f"{name}\n" for name in flow_barred))
     with open(out / "decisions.tsv", "w") as table:
-        table.write("cell\tflavour\tallowed\treason\n")
+        table.write("cell\tflavour\trestricted list\treason\tproject\n")
         for name in sorted(decisions):
             flavour, keep, reason = decisions[name]
-            table.write(f"{name}\t{flavour}\t{'yes' if keep else 'no'}\t{reason}\n")
+            table.write(f"{name}\t{flavour}\t{'yes' if keep else 'no'}\t{reason}\t{project.get(name, '')}\n")
 
     for name in sorted(decisions):
         flavour, keep, reason = decisions[name]
         if name.endswith("_L") and and_or_tree(name):
             print(f"{name.split('_')[0]:14s} {'allowed' if keep else 'removed':8s} {reason}")
-    print(f"celllist: {len(allowed)} allowed, {len(barred)} removed, written to {out}")
+    own_only = sorted(set(project) - set(barred))
+    for name in own_only:
+        print(f"{name:28s} project  {project[name]}")
+    print(f"celllist: restricted list {len(allowed)} cells, {len(barred)} removed by its rules; "
+          f"the flow also leaves out {len(own_only)} of the project's own; written to {out}")
 
 
 if __name__ == "__main__":
