@@ -46,7 +46,8 @@ module dmm_leaf
       if (lane >= 3'(LANES)) begin
         lane = lane - 3'(LANES);
       end
-      if (box_valid[lane[1:0]]) begin
+      // the bound keeps the index inside the port even from a start state that reset never reaches
+      if (lane < 3'(LANES) && box_valid[lane[1:0]]) begin
         grant = '0;
         grant[lane[1:0]] = 1'b1;
         granted_lane = lane[1:0];
@@ -80,11 +81,20 @@ module dmm_leaf
   logic [62:0] select_max;
   logic select_unbounded;
 
+  // lane 0 unless another lane holds the grant; no index passes the port
   always_comb begin
-    select_leaf = box_leaf[granted_lane];
-    select_min = box_min[granted_lane];
-    select_max = box_max[granted_lane];
-    select_unbounded = |box_faces[granted_lane];
+    select_leaf = box_leaf[0];
+    select_min = box_min[0];
+    select_max = box_max[0];
+    select_unbounded = |box_faces[0];
+    for (int index = 1; index < LANES; index++) begin
+      if (granted_lane == 2'(index)) begin
+        select_leaf = box_leaf[index];
+        select_min = box_min[index];
+        select_max = box_max[index];
+        select_unbounded = |box_faces[index];
+      end
+    end
   end
 
   // leaf-valid vector

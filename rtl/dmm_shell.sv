@@ -377,6 +377,8 @@ module dmm_shell
   logic signed [22:0] shell_high [3];
   logic [23:0] low_against_fold [3];
   logic [23:0] high_against_fold [3];
+  logic signed [22:0] fold_low [3];
+  logic signed [22:0] fold_high [3];
 
   always_comb begin
     for (int axis = 0; axis < 3; axis++) begin
@@ -432,8 +434,6 @@ module dmm_shell
   // fold the shell points of consecutive triangles of one leaf
   logic fold_valid;
   logic [5:0] fold_leaf;
-  logic signed [22:0] fold_low [3];
-  logic signed [22:0] fold_high [3];
   logic drained;
   logic leaf_change;
   logic send_on_change;

@@ -46,10 +46,9 @@ def mapping(items):
     return "{" + ", ".join(f"{port}: {value}" for port, value in (item.split("=") for item in items)) + "}"
 
 
-# The reference holds x where the RTL reads past the end of an array (see
-# in/findings.txt), so an x of the reference may stand for any value. The two
-# clocks are asynchronous, so the control rule, which looks for glitches on
-# clocks and resets, is off; crossings are left to sign-off.
+# The two clocks are asynchronous, so the control rule, which looks for
+# glitches on clocks and resets, is off; crossings are left to sign-off. An x
+# of the reference is a value like any other: the netlist must match it.
 job = [
     "input_paths:",
     "  - ['in/ref.v', 'in/ref.v.boxes']",
@@ -58,7 +57,6 @@ job = [
     f"verilog_design2_top: '{arguments.top}'",
     f"liberty_files: {listed(os.path.abspath(lib) for lib in arguments.lib)}",
     "mode: replace",
-    "golden_x: dont_care",
     "coarse_cells: true",
     f"clock: {listed(arguments.clock)}",
     "control_rule: off",
