@@ -214,7 +214,7 @@ check-celllist: $(ALLOWED_LIST) $(SYNTH_NETLIST) $(PLACE_DB)
 # Every level from the checkout to the GDS and the views, the project's own
 # checks, and one whole sign-off (about 20 minutes and 36 GB: run it alone).
 SIGNOFF_OUT := build/signoff_full
-signoff: gds views check-celllist-final checks
+signoff: gds views check-celllist-final checks equivalence-final
 	signoff run signoff/$(DESIGN).toml -j 4 --out $(SIGNOFF_OUT) > $(BUILD)/signoff.log 2>&1; \
 	status=$$?; grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF)' $(BUILD)/signoff.log; exit $$status
 
@@ -271,13 +271,19 @@ FORCE:
 
 # Checks of the targets that sign-off does not measure. Each check has a
 # test-* target that plants a fault and passes only when the check fails on it.
+# The checks read the final layout unless a variable names another design.
+# They read the layout's files and never build them, so that no check starts a
+# stage of the flow; make signoff builds the layout and the views first.
 include tools/checks.mk
 CHECKS := build/checks
-CHECK_NETLIST ?= $(PLACE)/$(DESIGN).v
+FINAL_NETLIST := $(FINAL)/$(DESIGN).v
+FINAL_SPEF := $(VIEWS)/$(DESIGN).spef
+CHECK_NETLIST ?= $(FINAL_NETLIST)
 CHECK_LIBS := $(foreach flavour,LVT RVT SLVT,$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(flavour)_SS_nldm_2*.lib*))) \
 	$(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 CELL_MODELS := $(CHECKS)/sim/cells.v
-GATE_MODELS := $(CELL_MODELS) $(sort $(wildcard tb/cells/*.sv)) $(sort $(wildcard rtl/models/*.sv))
+PHYSICAL_MODELS := $(CHECKS)/sim/physical.v
+GATE_MODELS := $(CELL_MODELS) $(PHYSICAL_MODELS) $(sort $(wildcard tb/cells/*.sv)) $(sort $(wildcard rtl/models/*.sv))
 BENCH_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
 # expect_failure COMMAND LOG PATTERNS: the command, which writes the log,
@@ -296,88 +302,136 @@ endef
 # exited 0 and the log holds the verdict
 passed = status=$$?; grep -E -- '$(2)' $(1) || tail -n 20 $(1); [ $$status -eq 0 ] && grep -qE -- '$(3)' $(1)
 
-.PHONY: checks check-floorplan test-check-floorplan check-slvt test-check-slvt check-gating test-check-gating \
-	check-clocks test-check-clocks check-power test-check-power check-scan test-check-scan \
-	check-reset-x test-check-reset-x equivalence test-equivalence
+# need FILES: every file that the check reads and does not build is there
+need = for file in $(1); do test -f $$file || { echo "$@: FAIL, no file $$file"; exit 1; }; done
 
-checks: check-floorplan check-slvt check-gating check-clocks check-power check-scan check-reset-x equivalence
+.PHONY: checks check-floorplan test-check-floorplan check-slvt test-check-slvt check-gating test-check-gating \
+	check-clocks test-check-clocks check-power test-check-power check-idle-clocks test-check-idle-clocks \
+	check-scan test-check-scan check-reset-x test-check-reset-x equivalence test-equivalence equivalence-final
+
+checks: check-floorplan check-slvt check-gating check-clocks check-power check-idle-clocks check-scan check-reset-x equivalence
 
 # floorplan and scan targets on the placed design and the flow's settings
-check-floorplan: $(PLACE_DB)
+check-floorplan:
 	@mkdir -p $(CHECKS)
+	@$(call need,$(PLACE_DB))
 	IN_DB=$(PLACE_DB) $(call layout,scripts/check_floorplan.tcl,$(CHECKS)/floorplan.log); \
-	$(call passed,$(CHECKS)/floorplan.log,^(floorplan|check_floorplan):,^check_floorplan: PASS)
+	$(call passed,$(CHECKS)/floorplan.log,^(read |floorplan:|check_floorplan:),^check_floorplan: PASS)
 
-test-check-floorplan: $(PLACE_DB)
+test-check-floorplan:
 	@mkdir -p $(CHECKS)/faults
+	@$(call need,$(PLACE_DB))
 	IN_DB=$(PLACE_DB) OUT_DB=$(CHECKS)/faults/floorplan.odb $(call layout,tests/cases/floorplan_faults.tcl,$(CHECKS)/faults/floorplan_plant.log) \
 		|| { tail -n 20 $(CHECKS)/faults/floorplan_plant.log; exit 1; }
 	$(call expect_failure,IN_DB=$(CHECKS)/faults/floorplan.odb $(call layout,scripts/check_floorplan.tcl,$(CHECKS)/faults/floorplan.log),$(CHECKS)/faults/floorplan.log,\
 		'utilization  FAIL 44.' 'outline      FAIL' 'keep-outs    FAIL' 'vtx_valid (east/M4, expected west)' \
 		'u_vstore_a.u_ram pins west' "chain 3 starts at 'scan_in[4]'" 'signal levels 2 to 9')
 
-# SLVT share of the standard cells
-check-slvt: $(CHECK_NETLIST)
+# SLVT share of the standard cells of the routed netlist, tree, hold, port
+# buffer and ECO cells included
+check-slvt:
+	@$(call need,$(CHECK_NETLIST))
 	python3 scripts/slvt_share.py $(CHECK_NETLIST)
 
 test-check-slvt:
 	$(call expect_failure,python3 scripts/slvt_share.py tests/cases/slvt_heavy.v > $(CHECKS)/faults/slvt.log 2>&1,$(CHECKS)/faults/slvt.log,'60.0% SLVT of 5')
 
-# flops behind clock gates
-check-gating: $(CHECK_NETLIST)
+# flops behind clock gates, by the structure of the routed netlist
+check-gating:
+	@$(call need,$(CHECK_NETLIST))
 	python3 scripts/gated_share.py $(CHECK_NETLIST)
 
 test-check-gating:
 	$(call expect_failure,python3 scripts/gated_share.py tests/cases/gating_sparse.v > $(CHECKS)/faults/gating.log 2>&1,$(CHECKS)/faults/gating.log,\
 		'25.0% of 4 flops' 'enable tied high')
 
-# Skew, insertion delay and port-register spread at SS and FF, on the newest
-# database of the flow unless CLOCK_DB names one; a database without a clock
-# tree fails.
-CLOCK_DB ?= $(firstword $(shell ls -t $(BUILD)/*/$(DESIGN).odb 2>/dev/null))
+# Skew, insertion delay and port-register spread at SS and FF, on the final
+# database with the wires extracted for the views. Another database named by
+# CLOCK_DB takes wires estimated from its placement unless CLOCK_SPEF names
+# its own; a database without a clock tree fails.
+CLOCK_DB ?= $(FINAL_DB)
+CLOCK_SPEF ?= $(if $(filter $(FINAL_DB),$(CLOCK_DB)),$(FINAL_SPEF))
 check-clocks:
 	@mkdir -p $(CHECKS)
-	@test -n "$(CLOCK_DB)" || { echo "check-clocks: FAIL, no database under $(BUILD)"; exit 1; }
-	@echo "check-clocks: $(CLOCK_DB)"
+	@$(call need,$(CLOCK_DB) $(CLOCK_SPEF))
 	status=0; for corner in slow fast; do \
-		CORNER=$$corner IN_DB=$(CLOCK_DB) OUT=$(CHECKS)/clocks_$$corner.tsv \
+		CORNER=$$corner IN_DB=$(CLOCK_DB) SPEF=$(CLOCK_SPEF) OUT=$(CHECKS)/clocks_$$corner.tsv \
 			$(call layout,scripts/clock_report.tcl,$(CHECKS)/clocks_$$corner.log) || status=1; \
 		grep -E '^(clocks|clock_report):' $(CHECKS)/clocks_$$corner.log || { tail -n 20 $(CHECKS)/clocks_$$corner.log; status=1; }; \
 		grep -q "^clock_report: $$corner PASS" $(CHECKS)/clocks_$$corner.log || status=1; \
 	done; exit $$status
 
 # the placed design has ideal clocks
-test-check-clocks: $(PLACE_DB)
+test-check-clocks:
+	@$(call need,$(PLACE_DB))
 	$(call expect_failure,CORNER=slow IN_DB=$(PLACE_DB) OUT=$(CHECKS)/faults/clocks.tsv $(call layout,scripts/clock_report.tcl,$(CHECKS)/faults/clocks.log),\
 		$(CHECKS)/faults/clocks.log,'no clock tree built: 0 buffers on clk' 'no clock tree built: 0 buffers on pclk')
+
+# Hold cells of the final layout by the class of the endpoint they serve, with
+# the delay they add and the stage that added them: a record, with no limit.
+HOLD_STAGE_DEFS := $(CTS)/$(DESIGN).def $(GROUTE)/$(DESIGN).def
+.PHONY: hold-classes test-hold-classes
+hold-classes:
+	@mkdir -p $(CHECKS)
+	@$(call need,$(FINAL_DB) $(HOLD_STAGE_DEFS))
+	IN_DB=$(FINAL_DB) OUT=$(CHECKS)/hold_classes.txt STAGE_DEFS="$(HOLD_STAGE_DEFS)" \
+		$(call layout,scripts/hold_classes.tcl,$(CHECKS)/hold_classes.log); \
+	$(call passed,$(CHECKS)/hold_classes.log,^hold_classes:,^hold_classes: PASS)
+
+# the placed design has no hold cells
+test-hold-classes:
+	@mkdir -p $(CHECKS)/faults
+	@$(call need,$(PLACE_DB))
+	$(call expect_failure,IN_DB=$(PLACE_DB) OUT=$(CHECKS)/faults/hold_classes.txt $(call layout,scripts/hold_classes.tcl,$(CHECKS)/faults/hold_classes.log),\
+		$(CHECKS)/faults/hold_classes.log,'hold_classes: FAIL' 'no hold cell')
 
 $(CELL_MODELS): $(CHECK_LIBS)
 	@mkdir -p $(@D)
 	$(call cell_models,$(filter %.lib %.lib.gz,$(CHECK_LIBS)),$@) || { tail -n 5 $@.log; exit 1; }
 
-# Idle over full-load standard-cell power: the workload runs on a netlist and
-# prints its windows; each window is dumped in a run of its own and its power
-# reported at the typical corner. POWER_DESIGN may be the layout database of
-# the simulated netlist, for wires estimated from the placement.
-POWER_NETLIST ?= $(SYNTH_NETLIST)
-POWER_DESIGN ?= $(POWER_NETLIST)
+# fill, taps and decaps of every flavour, which the routed netlist holds
+$(PHYSICAL_MODELS): $(CELL_LEFS) tb/cells/physical.sv scripts/physical_models.py
+	@mkdir -p $(@D)
+	python3 scripts/physical_models.py $(addprefix --lef ,$(CELL_LEFS)) --defined tb/cells/physical.sv $@
+
+# Idle over full-load standard-cell power. The workload runs on the routed
+# netlist and prints its windows; each window is dumped in a run of its own
+# and its power reported at the typical corner with the wires extracted for
+# the views. The dumps are remade only when a simulation input changes.
+POWER_NETLIST ?= $(FINAL_NETLIST)
+POWER_SPEF ?= $(if $(filter $(FINAL_NETLIST),$(POWER_NETLIST)),$(FINAL_SPEF))
 POWER := $(CHECKS)/power
-check-power: $(POWER_NETLIST) $(CELL_MODELS)
-	@mkdir -p $(POWER)
-	printf '%s\n' $(GATE_MODELS) $(POWER_NETLIST) $(BENCH_SOURCES) tb/power_dump.sv > $(POWER)/files.f
+POWER_FILES := $(GATE_MODELS) $(POWER_NETLIST) $(BENCH_SOURCES) tb/power_dump.sv
+window = $$(awk '$$1 == "$(1)" { print $$2, $$3 }' $(POWER)/windows.txt)
+
+$(POWER)/inputs.sha256: $(POWER_FILES) FORCE
+	$(call input_hashes,$(POWER_FILES),$(POWER_NETLIST))
+
+$(POWER)/windows.txt: $(POWER)/inputs.sha256
+	printf '%s\n' $(POWER_FILES) > $(POWER)/files.f
+	printf 'power: read %s\n' $(POWER_FILES)
 	$(call simulate,$(POWER)/files.f,foulard_dmm_tb,$(POWER)/workload.log,+test=workload); \
 	$(call passed,$(POWER)/workload.log,^(FIGURE|BENCH),^BENCH PASS)
 	figure() { awk -v name=$$1 '$$1 == "FIGURE" && $$2 == name { print $$3 }' $(POWER)/workload.log; }; \
-	load_start=$$(figure load_start_ns); load_end=$$(figure load_end_ns); \
-	idle_start=$$(figure idle_start_ns); idle_end=$$(figure idle_end_ns); \
-	if [ -z "$$load_start" ] || [ -z "$$load_end" ] || [ -z "$$idle_start" ] || [ -z "$$idle_end" ]; then \
-		echo "check-power: FAIL, the workload printed no window figures"; exit 1; fi; \
-	$(call simulate,$(POWER)/files.f,foulard_dmm_tb power_dump,$(POWER)/load_dump.log,\
-		+test=workload +dump_file=$(POWER)/load.vcd +dump_from_ns=$$load_start +dump_to_ns=$$load_end) || exit 1; \
-	$(call simulate,$(POWER)/files.f,foulard_dmm_tb power_dump,$(POWER)/idle_dump.log,\
-		+test=workload +dump_file=$(POWER)/idle.vcd +dump_from_ns=$$idle_start +dump_to_ns=$$idle_end) || exit 1; \
-	POWER_DESIGN=$(POWER_DESIGN) SCOPE=foulard_dmm_tb/dut LOAD_VCD=$(POWER)/load.vcd IDLE_VCD=$(POWER)/idle.vcd \
-		LOAD_WINDOW="$$load_start $$load_end" IDLE_WINDOW="$$idle_start $$idle_end" \
+	for window in load idle; do \
+		start=$$(figure $${window}_start_ns); end=$$(figure $${window}_end_ns); \
+		[ -n "$$start" ] && [ -n "$$end" ] || { echo "check-power: FAIL, the workload printed no $$window window"; exit 1; }; \
+		echo "$$window $$start $$end"; \
+	done > $@
+
+# each dump's run must give the same windows as the workload run
+$(POWER)/load.vcd $(POWER)/idle.vcd: $(POWER)/%.vcd: $(POWER)/windows.txt
+	set -- $(call window,$*); \
+	$(call simulate,$(POWER)/files.f,foulard_dmm_tb power_dump,$(POWER)/$*_dump.log,+test=workload +dump_file=$@ +dump_from_ns=$$1 +dump_to_ns=$$2) \
+		|| { tail -n 20 $(POWER)/$*_dump.log; exit 1; }
+	awk '$$1 == "FIGURE" && $$2 ~ /^(load|idle)_start_ns$$/ { window = substr($$2, 1, 4); start = $$3 } \
+		$$1 == "FIGURE" && $$2 == window "_end_ns" { print window, start, $$3 }' $(POWER)/$*_dump.log | cmp -s - $< \
+		|| { echo "check-power: FAIL, the $* dump's run gave other windows than $<"; exit 1; }
+
+check-power: $(POWER)/load.vcd $(POWER)/idle.vcd
+	@$(call need,$(POWER_SPEF))
+	POWER_DESIGN=$(POWER_NETLIST) POWER_SPEF=$(POWER_SPEF) SCOPE=foulard_dmm_tb/dut \
+		LOAD_VCD=$(POWER)/load.vcd IDLE_VCD=$(POWER)/idle.vcd LOAD_WINDOW="$(call window,load)" IDLE_WINDOW="$(call window,idle)" \
 		$(call layout,scripts/power_windows.tcl,$(POWER)/power.log); \
 	$(call passed,$(POWER)/power.log,^power:,^power: idle over .*: PASS$$)
 
@@ -388,12 +442,44 @@ test-check-power:
 		LOAD_WINDOW="0 10" IDLE_WINDOW="0 10" $(call layout,scripts/power_windows.tcl,$(CHECKS)/faults/power.log),\
 		$(CHECKS)/faults/power.log,'standard-cell power 100.0%')
 
-# scan flush through every chain of the stitched netlist, in shift mode
-SCAN_NETLIST ?= $(PLACE)/$(DESIGN).v
-check-scan: $(SCAN_NETLIST) $(CELL_MODELS)
+# Flops that get no clock edge in the idle window of the power check's dump.
+# The specification lets the sequencer, the synchronizers, the reset copies
+# and the APB register file clock in idle; clocked flops outside them are
+# listed apart.
+IDLE_CLOCKED := u_seq.* u_apb.* reset_* u_rst_sync_*.* *_sync.stage_*
+check-idle-clocks: $(POWER)/idle.vcd
+	python3 scripts/idle_clocks.py $(POWER_NETLIST) $(POWER)/idle.vcd --scope foulard_dmm_tb.dut --window $(call window,idle) \
+		--clock clk --clock pclk $(foreach pattern,$(IDLE_CLOCKED),--allowed '$(pattern)') --list $(CHECKS)/idle_clocks.tsv \
+		> $(CHECKS)/idle_clocks.log 2>&1; \
+	$(call passed,$(CHECKS)/idle_clocks.log,^idle_clocks:,^idle_clocks: .*: PASS$$)
+
+# A small netlist whose unit gate is enabled by a tie-high cell: the check
+# passes on the netlist as generated and must fail on the planted copy.
+IDLE_CASE := tests/cases/idle_clocks
+IDLE_FAULTS := $(CHECKS)/faults/idle_clocks
+idle_case = printf '%s\n' $(CELL_MODELS) tb/cells/clock_gates.sv $(1) $(IDLE_CASE)/bench.sv > $(2).f \
+	&& $(call simulate,$(2).f,idle_case_tb,$(2)_simulation.log,+dump_file=$(2).vcd) \
+	&& python3 scripts/idle_clocks.py $(1) $(2).vcd --scope idle_case_tb.dut --window 30 100 --clock clk --allowed 'u_seq.*' > $(2).log 2>&1
+
+test-check-idle-clocks: $(CELL_MODELS)
+	@mkdir -p $(IDLE_FAULTS)
+	sed -f $(IDLE_CASE)/enable_high.sed $(IDLE_CASE)/netlist.v > $(IDLE_FAULTS)/planted.v
+	! cmp -s $(IDLE_CASE)/netlist.v $(IDLE_FAULTS)/planted.v
+	$(call idle_case,$(IDLE_CASE)/netlist.v,$(IDLE_FAULTS)/clean); \
+	status=$$?; cat $(IDLE_FAULTS)/clean.log; \
+	[ $$status -eq 0 ] || { echo "$@: FAIL, the check did not pass on the case without the fault"; exit 1; }
+	$(call expect_failure,$(call idle_case,$(IDLE_FAULTS)/planted.v,$(IDLE_FAULTS)/planted),$(IDLE_FAULTS)/planted.log,\
+		'16 not in the list of units clocked in idle' '32.0% of 25 flops get no clock edge')
+
+# scan flush through every chain of the routed netlist, in shift mode, with
+# the chains in the order in which they were stitched again along the leaves
+SCAN_NETLIST ?= $(FINAL_NETLIST)
+check-scan: $(GATE_MODELS)
 	@mkdir -p $(CHECKS)/sim
+	@$(call need,$(SCAN_NETLIST))
 	python3 scripts/scan_chains.py $(SCAN_NETLIST) $(CHECKS)/sim/chains.txt
 	printf '%s\n' $(GATE_MODELS) $(SCAN_NETLIST) tb/scan_flush_tb.sv | cat - $(CHECKS)/sim/chains.txt > $(CHECKS)/sim/scan.f
+	printf 'scan: read %s\n' $(GATE_MODELS) $(SCAN_NETLIST) tb/scan_flush_tb.sv
 	$(call simulate,$(CHECKS)/sim/scan.f,scan_flush_tb,$(CHECKS)/sim/scan.log); \
 	$(call passed,$(CHECKS)/sim/scan.log,^scan:,^scan: PASS)
 
@@ -405,13 +491,17 @@ test-check-scan: $(CELL_MODELS)
 	$(call expect_failure,$(call simulate,$(CHECKS)/faults/scan.f,scan_flush_tb,$(CHECKS)/faults/scan.log),$(CHECKS)/faults/scan.log,\
 		'scan: chain 5' '15 of 16 chains' 'scan: FAIL')
 
-# no control output unknown after reset, on the RTL and the synthesized netlist
-check-reset-x: $(SYNTH_NETLIST) $(CELL_MODELS)
+# no control output unknown after reset, on the RTL and the routed netlist
+RESET_X_NETLIST ?= $(FINAL_NETLIST)
+check-reset-x: $(GATE_MODELS)
 	@mkdir -p $(CHECKS)/sim
+	@$(call need,$(RESET_X_NETLIST))
 	printf '%s\n' $(RTL_SOURCES) $(sort $(wildcard rtl/models/*.sv)) $(sort $(wildcard tb/cells/*.sv)) tb/reset_x_tb.sv > $(CHECKS)/sim/reset_x_rtl.f
+	sed 's/^/reset_x: read /' $(CHECKS)/sim/reset_x_rtl.f
 	$(call simulate,$(CHECKS)/sim/reset_x_rtl.f,reset_x_tb,$(CHECKS)/sim/reset_x_rtl.log); \
 	$(call passed,$(CHECKS)/sim/reset_x_rtl.log,^reset_x:,^reset_x: PASS)
-	printf '%s\n' $(GATE_MODELS) $(SYNTH_NETLIST) tb/reset_x_tb.sv > $(CHECKS)/sim/reset_x_netlist.f
+	printf '%s\n' $(GATE_MODELS) $(RESET_X_NETLIST) tb/reset_x_tb.sv > $(CHECKS)/sim/reset_x_netlist.f
+	sed 's/^/reset_x: read /' $(CHECKS)/sim/reset_x_netlist.f
 	$(call simulate,$(CHECKS)/sim/reset_x_netlist.f,reset_x_tb,$(CHECKS)/sim/reset_x_netlist.log); \
 	$(call passed,$(CHECKS)/sim/reset_x_netlist.log,^reset_x:,^reset_x: PASS)
 
@@ -427,12 +517,23 @@ EQUIVALENCE_RESETS := rst_n=0 presetn=0
 EQUIVALENCE_CONSTANTS := scan_en=0
 EQUIVALENCE_REMOVED := scan_out
 EQUIVALENCE_NETLIST ?= $(PLACE)/$(DESIGN).v
-equivalence: $(EQUIVALENCE_NETLIST)
+equivalence:
+	@$(call need,$(EQUIVALENCE_NETLIST))
+	@echo "equivalence: read $(EQUIVALENCE_NETLIST) $(RTL_SOURCES)"
 	$(call equivalence,$(DESIGN),$(RTL_SOURCES),$(EQUIVALENCE_NETLIST),$(SYNTH)/stages,$(CHECK_LIBS),$(CHECKS)/equivalence)
 
+# the final netlist, tree, hold, port-buffer and ECO cells included, with
+# test_mode held at 0 as well
+equivalence-final: private EQUIVALENCE_CONSTANTS += test_mode=0
+equivalence-final:
+	@$(call need,$(FINAL_NETLIST))
+	@echo "equivalence: read $(FINAL_NETLIST) $(RTL_SOURCES)"
+	$(call equivalence,$(DESIGN),$(RTL_SOURCES),$(FINAL_NETLIST),$(SYNTH)/stages,$(CHECK_LIBS),$(CHECKS)/equivalence_final)
+
 # the proof must fail on a copy of the netlist with one gate changed
-test-equivalence: $(EQUIVALENCE_NETLIST)
+test-equivalence:
 	@mkdir -p $(CHECKS)/faults
+	@$(call need,$(EQUIVALENCE_NETLIST))
 	sed -f tests/cases/equivalence_fault.sed $(EQUIVALENCE_NETLIST) > $(CHECKS)/faults/equivalence_fault.v
 	! cmp -s $(EQUIVALENCE_NETLIST) $(CHECKS)/faults/equivalence_fault.v
 	$(call expect_failure,$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(CHECKS)/faults/equivalence_fault.v \

@@ -5,23 +5,44 @@ if {![info exists liberty($corner)]} {
     puts "clocks: FAIL, no Liberty files for the corner '$corner'"
     exit 1
 }
+
+proc input {path} {
+    global corner
+    if {![file isfile $path]} {
+        puts "clocks: $corner FAIL, no file $path"
+        puts "clock_report: $corner FAIL (inputs)"
+        exit 1
+    }
+    puts "clocks: $corner read $path"
+    return $path
+}
+
 foreach lib [concat $liberty($corner) $macro_libs] {
-    read_liberty $lib
+    read_liberty [input $lib]
 }
 if {[file extension $design] eq ".def"} {
-    read_lef $tech_lef
+    read_lef [input $tech_lef]
     foreach lef [concat $cell_lefs $macro_lefs] {
-        read_lef $lef
+        read_lef [input $lef]
     }
-    read_def $design
+    read_def [input $design]
 } else {
-    read_db $design
+    read_db [input $design]
 }
-read_sdc constraints/func.sdc
+read_sdc [input constraints/func.sdc]
 source $platform_dir/setRC.tcl
 source $::env(BLOCK_DIR)/clock.tcl
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# wires of a routed layout from its extraction, else estimated from the placement
+set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
+if {$spef ne ""} {
+    read_spef [input $spef]
+    puts "clocks: $corner wires from $spef"
+} else {
+    estimate_parasitics -placement
+    puts "clocks: $corner wires estimated from the placement"
+}
 set block [ord::get_db_block]
 set failed {}
 

@@ -1,4 +1,5 @@
 import argparse
+import glob
 import os
 import re
 import sys
@@ -12,7 +13,10 @@ arguments = parser.parse_args()
 
 try:
     platform_dir = os.environ["PLATFORM_DIR"]
+    for lef in sorted(glob.glob(os.path.join(platform_dir, "lef", "*.lef"))):
+        print(f"gating: read {lef}")
     directions = pin_directions(platform_dir)
+    print(f"gating: read {arguments.design}")
     design = read_design(arguments.design)
 except KeyError:
     print("gating: FAIL, PLATFORM_DIR is not set")

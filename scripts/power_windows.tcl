@@ -1,38 +1,94 @@
 source $::env(BLOCK_DIR)/setup.tcl
 
+proc input {path} {
+    if {![file isfile $path]} {
+        puts "power: FAIL, no file $path"
+        exit 1
+    }
+    puts "power: read $path"
+    return $path
+}
+
 # power at the typical corner, as sign-off's power check takes it
+set corner typical
 set typical [lmap lib $liberty(slow) { string map {_SS_ _TT_} $lib }]
 foreach lib [concat $typical $macro_libs] {
-    read_liberty $lib
+    read_liberty [input $lib]
 }
-set design $::env(POWER_DESIGN)
+set design [input $::env(POWER_DESIGN)]
 switch [file extension $design] {
     .odb {
         read_db $design
     }
-    .def {
-        read_lef $tech_lef
-        foreach lef [concat $cell_lefs $macro_lefs] {
-            read_lef $lef
-        }
-        read_def $design
-    }
     default {
-        read_lef $tech_lef
+        read_lef [input $tech_lef]
         foreach lef [concat $cell_lefs $macro_lefs] {
-            read_lef $lef
+            read_lef [input $lef]
         }
-        read_verilog $design
-        link_design [expr {[info exists ::env(POWER_TOP)] ? $::env(POWER_TOP) : $design_top}]
+        if {[file extension $design] eq ".def"} {
+            read_def $design
+        } else {
+            read_verilog $design
+            link_design [expr {[info exists ::env(POWER_TOP)] ? $::env(POWER_TOP) : $design_top}]
+        }
     }
 }
-read_sdc [expr {[info exists ::env(POWER_SDC)] ? $::env(POWER_SDC) : "constraints/func.sdc"}]
-set wires "no wires"
-if {[file extension $design] ne ".v"} {
+set sdc [input [expr {[info exists ::env(POWER_SDC)] ? $::env(POWER_SDC) : "constraints/func.sdc"}]]
+read_sdc $sdc
+
+# every cell with signal pins has a timing model; fill and taps have none
+set block [ord::get_db_block]
+set unmodelled {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[dict exists $unmodelled $name] || [llength [get_lib_cells -quiet */$name]]} continue
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+            dict set unmodelled $name 1
+            break
+        }
+    }
+}
+if {[dict size $unmodelled]} {
+    puts "power: FAIL, cells without a timing model at the $corner corner: [dict keys $unmodelled]"
+    exit 1
+}
+
+# Wires come from the routed layout's extraction where one is given; a
+# driver whose net has no load has no wire and is not counted as missing.
+set spef [expr {[info exists ::env(POWER_SPEF)] ? $::env(POWER_SPEF) : ""}]
+if {$spef ne ""} {
+    set_propagated_clock [all_clocks]
+    read_spef [input $spef]
+    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+    set missing {}
+    foreach line [split $annotation "\n"] {
+        set pin [string trim $line]
+        if {$pin eq "" || [string match Found* $pin]} continue
+        set net [get_nets -quiet -of_objects [get_pins $pin]]
+        if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+            lappend missing $pin
+        }
+    }
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+        puts "power: FAIL, the parasitic annotation report was not understood"
+        exit 1
+    }
+    if {[llength $missing]} {
+        puts "power: FAIL, [llength $missing] driven nets have no parasitics in $spef, e.g. [lindex $missing 0]"
+        exit 1
+    }
+    set wires "wires from $spef, propagated clocks"
+    puts "power: parasitics of every driven net read; $unannotated drivers without a load have none"
+} elseif {[file extension $design] ne ".v"} {
     source $platform_dir/setRC.tcl
     estimate_parasitics -placement
     set wires "wires estimated from placement"
+} else {
+    set wires "no wires"
 }
+puts "power: netlist $design, $wires, $corner corner"
 
 # the dump's time unit, from its header
 proc time_unit_ns {file} {
@@ -46,10 +102,20 @@ proc time_unit_ns {file} {
     expr {$count * [dict get {s 1e9 ms 1e6 us 1e3 ns 1.0 ps 1e-3 fs 1e-6} $unit]}
 }
 
+# Clock network: the tool's clock group holds the tree's buffers and
+# inverters, the clock gates and the macros' clock cells, with the switching
+# power of every clock net (wire and clock-pin load). The flops' internal
+# power on clock edges stays in the sequential group, since the tool gives a
+# cell's internal power whole; it is reported beside the clock group.
+set flops {}
+foreach cell [get_cells -quiet -filter "is_sequential == true"] {
+    if {![string match ICG* [get_property $cell ref_name]]} { lappend flops $cell }
+}
+
 # standard-cell power of each window: every group but the macros and pads
 set failed 0
 foreach window {load idle} {
-    set file $::env([string toupper $window]_VCD)
+    set file [input $::env([string toupper $window]_VCD)]
     lassign $::env([string toupper $window]_WINDOW) from_ns to_ns
     set unit [time_unit_ns $file]
     read_vcd -scope $::env(SCOPE) -begin_time [expr {round($from_ns / $unit)}] -end_time [expr {round($to_ns / $unit)}] $file
@@ -78,6 +144,21 @@ foreach window {load idle} {
         puts "power: FAIL, the dump of the $window window gives the activity of fewer than 95% of the pins"
         set failed 1
     }
+
+    set flop_internal($window) 0.0
+    if {[llength $flops]} {
+        with_output_to_variable report { report_power -instances $flops -format json -digits 6 }
+        foreach {- value} [regexp -all -inline {"internal": ([-+.e0-9]+)} $report] {
+            set flop_internal($window) [expr {$flop_internal($window) + 1e3 * $value}]
+        }
+    }
+}
+
+if {$cells(idle) > 0.0} {
+    set clock_share [expr {100 * $power(idle,Clock) / $cells(idle)}]
+    set with_flops [expr {100 * ($power(idle,Clock) + $flop_internal(idle)) / $cells(idle)}]
+    puts [format "power: clock network in the idle window %.3f mW, %.1f%% of standard-cell power (tree buffers and inverters, clock gates, macro clock cells, clock-net switching with the flops' clock-pin load); with the internal power of the %d flops, %.3f mW more, %.1f%%" \
+        $power(idle,Clock) $clock_share [llength $flops] $flop_internal(idle) $with_flops]
 }
 
 set limit 0.15
@@ -87,6 +168,6 @@ if {$cells(load) <= 0.0} {
 }
 set ratio [expr {$cells(idle) / $cells(load)}]
 set verdict [expr {$ratio <= $limit && !$failed ? "PASS" : "FAIL"}]
-puts [format "power: idle over full-load standard-cell power %.1f%% (typical corner, %s), at most %.0f%%: %s" \
-    [expr {100 * $ratio}] $wires [expr {100 * $limit}] $verdict]
+puts [format "power: idle over full-load standard-cell power %.1f%% (%s corner, %s), at most %.0f%%: %s" \
+    [expr {100 * $ratio}] $corner $wires [expr {100 * $limit}] $verdict]
 exit [expr {$verdict eq "PASS" ? 0 : 1}]

@@ -1,4 +1,5 @@
 import argparse
+import glob
 import os
 import re
 import sys
@@ -11,7 +12,10 @@ parser.add_argument("plusargs", help="file to write")
 arguments = parser.parse_args()
 
 try:
+    for lef in sorted(glob.glob(os.path.join(os.environ["PLATFORM_DIR"], "lef", "*.lef"))):
+        print(f"scan: read {lef}")
     directions = pin_directions(os.environ["PLATFORM_DIR"])
+    print(f"scan: read {arguments.netlist}")
     design = read_design(arguments.netlist)
 except KeyError:
     sys.exit("scan: FAIL, PLATFORM_DIR is not set")

@@ -9,6 +9,7 @@ parser.add_argument("design", help="netlist (.v) or DEF")
 parser.add_argument("--limit", type=float, default=28.0, help="largest share in percent")
 arguments = parser.parse_args()
 
+print(f"slvt: read {arguments.design}")
 try:
     design = read_design(arguments.design)
 except (NetlistError, OSError) as error:
