@@ -274,3 +274,38 @@ it, against the requirements and the plan.
      - Stated: see the specification, section "Grid snap (intake)".
      - Error run.
      - closed: errors set, origins NaN, infinite and out of range
+
+Changes after the RTL freeze
+----------------------------
+
+The RTL was frozen at commit 103ea8f. Each later change gives its reason, the
+finding that raised it, and the runs that show it changed nothing else.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - F1
+     - Reason: the equivalence job. The leaf unit's round-robin arbiter read
+       ``box_valid[lane]`` and the selected box ``box_leaf[granted_lane]``
+       with a two-bit index into a one-lane port. Reset never reaches a state
+       where the index passes the port, but the reference for equivalence
+       held x there, and the proof of the netlist needed x of the reference
+       to be free (``golden_x: dont_care``).
+     - minor
+     - The arbiter tests ``lane < LANES`` before it reads ``box_valid``; the
+       selected box is lane 0 unless another lane's number holds the grant,
+       so no read passes the port at any lane count. The fold registers of the
+       shell unit are declared before their first use (a warning of the same
+       reference). The proof no longer treats x of the reference as free.
+     - Synthesis of the changed RTL gives a netlist byte-identical to route
+       5's (sha256 e6f6db4f), so the layout stands; the placed netlist is
+       proved equal to the changed RTL with no freedom for x
+       (``make equivalence``, 20 s); sign-off's bench group passes.
+     - closed: commit 8e0d72d, ``make equivalence`` and sign-off's bench group
