@@ -21,6 +21,9 @@ stream = klayout -zz -r flow/stream.py -rd tech=$(1) -rd lefs="$(2)" -rd gds_fil
 # picture DEF PNG
 picture = DEF=$(1) IMAGE=$(2) QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(2).log 2>&1
 
+# unit_picture LEFS DEF PNG
+unit_picture = klayout -zz -r flow/unit_picture.py -rd lefs="$(1)" -rd def_file=$(2) -rd out=$(3) > $(3).log 2>&1
+
 # messages of a layout log that fail a stage: constraints that match nothing,
 # and errors
 layout_faults = grep -E '^\[(ERROR|WARNING) STA-[0-9]+\].*(not found|does nothing|matches nothing)|^\[ERROR ' $(1)
