@@ -206,6 +206,16 @@ runs/layout.png: $(FINAL_DEF) flow/picture.tcl
 	IMAGE_WIDTH=640 $(call picture,$(FINAL_DEF),$(FINAL)/layout.png)
 	cp $(FINAL)/layout.png $@
 
+# The placement by unit against the macros, for the floorplan section of the
+# specification. It reads the final DEF and never builds it.
+.PHONY: unit-picture
+unit-picture:
+	@test -f $(FINAL_DEF) || { echo "$@: FAIL, no file $(FINAL_DEF)"; exit 1; }
+	$(call unit_picture,$(CELL_LEFS) $(MACRO_LEFS),$(FINAL_DEF),$(FINAL)/placement_units.png) \
+		|| { tail -n 20 $(FINAL)/placement_units.png.log; exit 1; }
+	grep '^unit_picture:' $(FINAL)/placement_units.png.log
+	cp $(FINAL)/placement_units.png runs/placement_units.png
+
 # off-list instances in every netlist the flow writes
 check-celllist: $(ALLOWED_LIST) $(SYNTH_NETLIST) $(PLACE_DB)
 	python3 flow/check_celllist.py $(ALLOWED_LIST) $(SYNTH_NETLIST) $(MACROS)
