@@ -35,6 +35,17 @@ package dmm_tb_pkg;
   // containment slack against double rounding, in grid steps
   localparam real CONTAINMENT_SLACK = 1.0e-6;
 
+  // stretches in which the bound gate monitors watch every clock gate
+  typedef enum int {
+    WATCH_NONE,
+    WATCH_IDLE,
+    WATCH_STARVED
+  } gate_watch_t;
+
+  gate_watch_t gate_watch = WATCH_NONE;
+  int gates_watched = 0;
+  int gates_clocked = 0;
+
   function automatic real fp16_to_real(logic [15:0] bits);
     real magnitude;
     int exponent;

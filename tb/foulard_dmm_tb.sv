@@ -909,6 +909,16 @@ module foulard_dmm_tb;
     end
   endtask
 
+  // clock gates that ran in a watched stretch; each monitor reports its gate
+  task automatic check_gate_watch(string stretch);
+    note($sformatf("%s: %0d clock gates watched, %0d clocked where they must not", stretch, gates_watched,
+                   gates_clocked));
+    if (gates_watched == 0)
+      fail($sformatf("%s: no clock gate is watched", stretch));
+    if (gates_clocked != 0)
+      fail($sformatf("%s: %0d clock gates clocked", stretch, gates_clocked));
+  endtask
+
   task automatic test_workload();
     int clusters;
     int periods [$];
@@ -954,10 +964,15 @@ module foulard_dmm_tb;
       fail($sformatf("workload: STATUS 0x%08h after the load, expected busy 0 and idle 1", status));
     repeat (20) @(posedge clk);
     idle_start = $realtime;
+    // the gate monitors watch from the next edge on, away from the race with this one
+    @(negedge clk);
+    gate_watch = WATCH_IDLE;
     repeat (4000) @(posedge clk);
+    gate_watch = WATCH_NONE;
     idle_end = $realtime;
     $display("FIGURE idle_start_ns %0d", int'(idle_start));
     $display("FIGURE idle_end_ns %0d", int'(idle_end));
+    check_gate_watch("idle stretch");
     expect_register(ADDR_CLUSTERS, 32'hFFFF_FFFF, clusters, "CLUSTERS after the workload");
   endtask
 
@@ -996,6 +1011,36 @@ module foulard_dmm_tb;
     play_set_once("leafface", 20000);
     play_set_once("gridface", 20000);
     play_set_once("precision", 20000);
+    starved_triangle_pass();
+  endtask
+
+  // One full cluster whose triangle stream stops halfway for 400 cycles. Once
+  // the pass has drained what it took, no unit has work, and only the gates
+  // that run in idle and those of the memory groups that the pass owns may
+  // clock.
+  task automatic starved_triangle_pass();
+    int previous;
+    load_set("full");
+    previous = outputs_done;
+    set_traffic(0, 0, 0);
+    vtx_sent = 0;
+    tri_sent = 0;
+    vtx_limit = vertex_position_of_cluster(1);
+    tri_limit = triangle_position_of_cluster(0) + t_beats[0] / 2;
+    vtx_run = 1'b1;
+    tri_run = 1'b1;
+    while (tri_sent < tri_limit || tri_valid)
+      @(posedge clk);
+    repeat (100) @(posedge clk);
+    @(negedge clk);
+    gate_watch = WATCH_STARVED;
+    repeat (400) @(posedge clk);
+    gate_watch = WATCH_NONE;
+    check_gate_watch("triangle pass waiting for triangles");
+    tri_limit = triangle_position_of_cluster(1);
+    wait_drained(20000);
+    if (outputs_done - previous != 1)
+      fail($sformatf("starved triangle pass: %0d results received, expected 1", outputs_done - previous));
   endtask
 
   task automatic test_errors();
