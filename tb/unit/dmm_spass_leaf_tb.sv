@@ -54,6 +54,8 @@ module dmm_spass_leaf_tb;
   int readout_ends [SYSTEMS];
   int back_to_back [SYSTEMS];
   int two_apart [SYSTEMS];
+  int box_waits [SYSTEMS];
+  int last_wait [SYSTEMS];
   logic [127:0] expected_record [64];
   logic [5:0] expected_faces;
   logic checking;
@@ -254,8 +256,16 @@ module dmm_spass_leaf_tb;
     always @(posedge clk) begin
       if (checking) begin
         if (pass_ends[system] == 0) pass_cycles[system]++;
+        // a box offered while the leaf unit serves another lane
+        if ((box_valid & ~box_ready) != '0) begin
+          box_waits[system]++;
+          last_wait[system] = pass_cycles[system];
+        end
         if (pass_end[system]) begin
           pass_ends[system]++;
+          if (box_valid != '0) begin
+            fail($sformatf("%0d lanes: pass end while lanes %b still offer a box", LANES, box_valid));
+          end
           if (pass_faces[system] != expected_faces) begin
             fail($sformatf("%0d lanes: pass faces %b, expected %b", LANES, pass_faces[system], expected_faces));
           end
@@ -471,6 +481,36 @@ module dmm_spass_leaf_tb;
     end
   endtask
 
+  // A cluster in which boxes of the third lane wait at the leaf unit. Each
+  // lane's triangles read vertices of a bank of its own, except the first
+  // triangle of every lane, whose vertices all lie in bank 3. The third lane
+  // then finds both macros of that bank busy and slips one cycle, so that it
+  // offers its boxes in the same cycles as the first lane, one leaf behind it.
+  // It has one triangle fewer, and the two also offer their last boxes
+  // together. Two lanes never make a box wait, since each offers boxes only in
+  // its own cycle of three.
+  task automatic waiting_box_cluster();
+    int bank_vertex [ACC_BANKS][$];
+    int corner_vertex [3];
+    int lane;
+    int bank;
+    vertex_count = 128;
+    triangle_count = 23;
+    slot = 1'($urandom);
+    random_vertices(0);
+    for (int vertex = 0; vertex < 128; vertex++) begin
+      bank_vertex[acc_bank(7'(vertex))].push_back(vertex);
+    end
+    for (int index = 0; index < triangle_count; index++) begin
+      lane = index / 8;
+      bank = index % 8 == 0 ? 3 : lane;
+      for (int corner = 0; corner < 3; corner++) begin
+        corner_vertex[corner] = bank_vertex[bank][$urandom_range(0, bank_vertex[bank].size() - 1)];
+      end
+      triangle[index] = make_triangle(corner_vertex[0], corner_vertex[1], corner_vertex[2], random_height(12), random_height(12), index % 16);
+    end
+  endtask
+
   // a vertex on each grid face, displaced outward, one leaf a face; and two
   // that reach the edge exactly, which sets no flag
   task automatic grid_face_cluster();
@@ -547,6 +587,8 @@ module dmm_spass_leaf_tb;
     for (int system = 0; system < SYSTEMS; system++) begin
       back_to_back[system] = 0;
       two_apart[system] = 0;
+      box_waits[system] = 0;
+      last_wait[system] = -1;
       pass_cycles[system] = 0;
       pass_ends[system] = 0;
       records[system] = 0;
@@ -608,6 +650,11 @@ module dmm_spass_leaf_tb;
       if (lanes > 1 && back_to_back[lanes - 1] == 0) fail($sformatf("leaf faces for %0d lanes: no merge of one leaf from two lanes in consecutive cycles", lanes));
       if (lanes > 2 && two_apart[lanes - 1] == 0) fail($sformatf("leaf faces for %0d lanes: no merge of one leaf from two lanes two cycles apart", lanes));
     end
+    waiting_box_cluster();
+    run_cluster("waiting boxes", 100);
+    $display("  cycles with a box waiting: %0d %0d %0d, the last %0d %0d %0d cycles into the pass", box_waits[0], box_waits[1], box_waits[2], last_wait[0], last_wait[1], last_wait[2]);
+    if (box_waits[2] == 0) fail("waiting boxes: no box of the three lanes waited");
+    else if (pass_cycles[2] - last_wait[2] > 4) fail($sformatf("waiting boxes: the last wait of the three lanes is %0d cycles before the pass end", pass_cycles[2] - last_wait[2]));
     grid_face_cluster();
     run_cluster("grid faces", 100);
     if (expected_faces != 6'b111111) fail("grid-face cluster does not flag every face");
