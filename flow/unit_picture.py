@@ -98,6 +98,7 @@ blockage_layer = layout.layer(103, 0)
 cell_boxes = []
 counts = [0] * len(classes)
 areas = [0.0] * len(classes)
+centres = [[] for _ in classes]
 macros = []
 for statement in components:
     name, master = statement[1], statement[2]
@@ -133,6 +134,7 @@ for statement in components:
     cell_boxes.append(box)
     counts[index] += 1
     areas[index] += width * height
+    centres[index].append(box.center())
 
 # Each label takes one line or two (split after the wrapper's name), whichever
 # lets it be larger. The view's font 2 is a sans-serif one with characters
@@ -263,8 +265,15 @@ for name, quarter in quarters.items():
                  f"({empty.width():.1f} x {empty.height():.1f} um, {empty.area():.0f} um2)")
     print(text)
 
+# where each class sits: the 10th to the 90th percentile of its cell centres
 for index, (label, _, _) in enumerate(classes):
-    print(f"unit_picture: {label:26s} {counts[index]:7d} cells {areas[index]:9.1f} um2")
+    text = f"unit_picture: {label:26s} {counts[index]:7d} cells {areas[index]:9.1f} um2"
+    if centres[index]:
+        xs = sorted(point.x for point in centres[index])
+        ys = sorted(point.y for point in centres[index])
+        low, high = len(xs) // 10, (9 * len(xs)) // 10
+        text += f", x {xs[low]:5.1f} to {xs[high]:5.1f}, y {ys[low]:5.1f} to {ys[high]:5.1f} um"
+    print(text)
 print(f"unit_picture: {len(macros)} macros, {len(blockages)} placement blockages")
 print(f"unit_picture: read {def_file}")
 print(f"unit_picture: wrote {out} ({image_width} x {image_height})")
