@@ -761,6 +761,118 @@ intake and the lane, and the leaf macros stand by the result stage near the
 east edge. Every macro's pins face its logic. Every switching port has a buffer
 beside its pin.
 
+``make unit-picture`` draws the placement of the final DEF by unit
+(``runs/placement_units.png``). Each unit's standard cells have one colour, the
+unit being the first level of the instance name. Clock-tree cells, hold cells
+and port buffers are drawn apart, and so are the top level's own cells with the
+repair cells, which carry no unit name. Fill and taps are left out, and the 14
+macros are outlined. The figures below are from the picture's log on route 5.
+Route 5 is also the layout of the present RTL: the flow run after the last RTL
+change synthesized the same netlist and reran no layout stage.
+
+.. figure:: ../runs/placement_units.png
+   :width: 100%
+
+   Placement of route 5 by unit. The soft blockage at the mouth of the replica
+   channel is outlined in blue.
+
+The units lie along the data flow from the stream inputs on the west edge to
+the results on the east. Each span is the 10th to 90th percentile of the unit's
+cell centres, in die coordinates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - x (um)
+     - y (um)
+     - Against the data flow and the macros
+   * - ``u_intake``
+     - 3,269
+     - 5 to 28
+     - 21 to 85
+     - At the ``vtx_*`` pins (west edge, y 15 to 41) and up the channel between
+       replicas A and B, whose pin edges face it.
+   * - ``u_tri_intake``
+     - 642
+     - 38 to 57
+     - 14 to 34
+     - At the ``tri_*`` pins (west edge, y 2 to 14), below the replicas that it
+       reads. Its writes cross about 95 um to the triangle store.
+   * - ``u_fnorm``
+     - 6,581
+     - 32 to 88
+     - 38 to 120
+     - Along the pin edge of replica C and below the replicas, between the
+       positions it reads and the accumulator.
+   * - ``u_accum``
+     - 14,003
+     - 74 to 121
+     - 21 to 114
+     - Between the two accumulator macro columns (x 87 to 94 and 126 to 132),
+       whose pin edges face it. Part of the four banks' logic spreads west of
+       the low column in the south half.
+   * - ``u_dir``
+     - 8,162
+     - 107 to 183
+     - 6 to 58
+     - South-east, from the south ends of the bank columns around the triangle
+       store to the result stage.
+   * - ``u_spass`` (the lane)
+     - 7,706
+     - 144 to 174
+     - 51 to 94
+     - East of the high accumulator column, between the triangle store (south),
+       whose pins face east, and the leaf macros.
+   * - ``u_leaf``
+     - 2,128
+     - 164 to 182
+     - 74 to 111
+     - Against the pin edges of the two leaf macros (x 185 to 194, y 73 to
+       130).
+   * - ``u_result``
+     - 1,086
+     - 180 to 192
+     - 43 to 66
+     - At the ``res_*`` pins (east edge, y 2 to 66), below the leaf macros.
+   * - ``u_seq``
+     - 617
+     - 40 to 172
+     - 5 to 55
+     - Spread over the south half, since it drives the gate enables of every
+       unit.
+   * - ``u_apb``, ``u_cdc``, reset synchronizers
+     - 525
+     - 84 to 130
+     - 1 to 5
+     - Along the south edge at the APB and clock pins (x 95 to 145).
+   * - Memory wrappers
+     - 1,193
+     - 21 to 183
+     - 42 to 119
+     - The replicas' read-data banks in the channel between A and B and beside
+       C, and the other wrappers' cells at their macros.
+
+The dark area in the north-east quarter of the routed picture is a block of
+empty rows. Its largest empty rectangle, x 133.6 to 175.6 and y 113.6 to 129.6
+um (42.0 x 16.0 um, 672 um2, 2.7% of the core), holds no standard cell but its
+taps, and the rows below it beside the high accumulator column are sparse. It
+is neither a keep-out nor a halo. The only placement blockage is the soft one
+at the mouth of the replica channel, and the 2 um halo of ``u_accmem_b3_hi``
+ends at x 133.6, where the rectangle begins. Global placement left the area
+empty (49.5 x 14.0 um in the placed DEF), and no later stage filled it. The
+standard cells take 43.5% of the row area after placement and 46.2% at the end,
+while global placement packs them to its target density of 62%, so at that
+density they need only about 70% of the rows. The placer leaves the rest where
+no net pulls: no pin is on the north edge, the high accumulator macros turn
+their pin edges away from the area, the leaf logic gathers at the lower half of
+the leaf macros' pin edges toward the lane and the result stage, and the lane
+is drawn south toward the triangle store. The north-east quarter as a whole
+holds 45.6%, close to the core's 46.2%. The next largest empty rectangles are
+less than half as large: 42.5 x 7.0 um along the south edge below the triangle
+intake, and 11.0 x 27.0 um at the north end of the replica channel.
+
 The power grid runs from the M1 rails through straps on M2 to M9; M8 and M9
 carry only supply. Sign-off feeds each rail at the pads of a 50 um bump grid on
 M9, the two rails' bumps 25 um apart, each bump feeding every M9 strap under
