@@ -154,3 +154,121 @@ them at the macro inputs: on the routes' estimates the worst FF hold falls
 from +5.5 ps (placement's estimates, after the tree) to -18.9 ps, with -589 ps
 in all, as the clock nets take their routed lengths. The extracted layout
 then reads +4.4 ps.
+
+Hold cells by class
+-------------------
+
+``make hold-classes`` (``scripts/hold_classes.tcl``) counts the hold cells of
+the final layout by the endpoints that they serve. It follows each cell's
+output forward through buffers and logic to the register, macro and port
+endpoints of its cone. A cell whose worst hold path starts at an input port,
+or whose cone reaches an output port, is on a port path. Every other cell
+counts in the class of most of its endpoints: scan input (SI pin of a scan
+flop), macro input, or other register (D pins, with the few scan-enable and
+clock-gate enable pins). 252 cells serve endpoints of more than one class and are
+counted in the class of the majority. Timing is at FF, with the flow's
+constraints and wires extracted as in the final stage. Its hold WNS (+4.4 ps)
+is the flow's.
+
+The run is route 5 (``build/flow/final``), made by the flow scripts of commit
+0a4a3e6, which are unchanged at the commit of this record. The flow run after
+the last RTL change synthesized the same netlist and rebuilt no layout stage.
+The stage that added each cell comes from the DEF files of the tree and
+global-route stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Hold cells
+     - Share
+     - Delay added at FF
+     - Endpoints served
+     - Median slack of the worst path through a cell
+     - Added after the tree
+     - Added on the global routes
+   * - Scan input (SI)
+     - 569
+     - 18.4%
+     - 7.8 ns
+     - 402
+     - 24.1 ps
+     - 420
+     - 149
+   * - Macro input
+     - 589
+     - 19.1%
+     - 8.9 ns
+     - 298
+     - 42.5 ps
+     - 242
+     - 347
+   * - Port path
+     - 940
+     - 30.4%
+     - 11.1 ns
+     - 408
+     - 30.9 ps
+     - 461
+     - 479
+   * - Other register
+     - 990
+     - 32.1%
+     - 11.8 ns
+     - 698
+     - 26.3 ps
+     - 523
+     - 467
+   * - All
+     - 3,088 (5.8% of 53,624 standard cells)
+     - 100%
+     - 39.6 ns (12.8 ps a cell)
+     - 1,806
+     - -
+     - 1,646
+     - 1,442
+
+The ECO added no hold cell. The global-route stage's own report counts 1,113
+instances more after its hold repair, since the repair also takes cells out;
+1,442 hold cells are new in its DEF. The 589 cells of the macro class are more
+than the 352 that ``flow/hold_report.tcl`` finds at the macro inputs, because
+that report walks back from each macro pin through hold cells alone, while
+this count follows the cone through logic.
+
+The report splits the worst hold path of each endpoint served into the clock
+skew (capture late minus launch early, or minus the input's arrival for a
+port), the hold requirement at the pin (library hold and 10 ps uncertainty,
+less the reconvergence credit) and the data delay without the path's hold
+cells. A path lacks skew + requirement - data without its cells:
+
+.. code-block:: text
+
+   class                        leaves      endpoints hold_cells skew_ps requirement_ps data_ps lacked_ps  lacking
+   scan input (SI)              other leaf        402        577    23.7         9.4    35.7      -2.6      113
+   macro input                  other leaf        298        655    -1.7        54.1    59.7      -7.2       90
+   port path                    from port         408       1130    20.7        15.7    30.9       5.6      296
+   other register (D, SE, ENA)  other leaf        698       1030    26.3         9.4    43.9      -8.2       45
+
+The largest class, other register inputs, comes from clock skew between
+leaves on short register-to-register paths. Every one of its 698 endpoints
+hangs on another leaf net than the flop that launches its worst hold path. The
+capture clock arrives 26.3 ps after the launch on average, against a hold
+requirement of 9.4 ps and 43.9 ps of data delay. On the extracted wires these
+paths would keep 8.2 ps of slack on average without their cells, and 45 of
+the 698 would fail. The cells were placed on estimated wires: 523 by the
+repair after the tree, and 467 by the repair on the global routes, whose
+estimates put the worst FF hold at -18.9 ps before that repair (-589 ps in
+all), where the extracted layout reads +4.4 ps. Most of this class records the skew that the
+flow saw before routing and is no longer needed on the routed layout.
+
+Port paths are the class that most needs its cells: 296 of 408 endpoints would
+fail without them. The inputs' minimum delay is 0 at the mean register
+arrival, the port registers' late clock comes 20.7 ps after it at FF, and the
+path through the port buffer and the skid buffer's input logic takes 30.9 ps.
+The macro inputs need theirs for the macros' 50 ps library hold, which the
+early macro clock does not cover on these paths (skew -1.7 ps). The scan
+inputs served are all hops between leaves, with 23.7 ps of skew.
+
+Not checked: hold at SS without the cells (its worst hold with them is +22.0
+ps), and the loads that a removed cell would change, so the counts of paths
+that lack delay are estimates. No target asks for fewer hold cells.
