@@ -249,16 +249,16 @@ cells. A path lacks skew + requirement - data without its cells:
    port path                    from port         408       1130    20.7        15.7    30.9       5.6      296
    other register (D, SE, ENA)  other leaf        698       1030    26.3         9.4    43.9      -8.2       45
 
-The largest class, other register inputs, comes from clock skew between
-leaves on short register-to-register paths. Every one of its 698 endpoints
-hangs on another leaf net than the flop that launches its worst hold path. The
-capture clock arrives 26.3 ps after the launch on average, against a hold
-requirement of 9.4 ps and 43.9 ps of data delay. On the extracted wires these
-paths would keep 8.2 ps of slack on average without their cells, and 45 of
-the 698 would fail. The cells were placed on estimated wires: 523 by the
-repair after the tree, and 467 by the repair on the global routes, whose
-estimates put the worst FF hold at -18.9 ps before that repair (-589 ps in
-all), where the extracted layout reads +4.4 ps. Most of this class records the skew that the
+The largest class, other register inputs, comes from clock skew between leaves
+on short register-to-register paths. Every one of its 698 endpoints hangs on
+another leaf net than the flop that launches its worst hold path. The capture
+clock arrives 26.3 ps after the launch on average, against a hold requirement
+of 9.4 ps and 43.9 ps of data delay. On the extracted wires these paths would
+keep 8.2 ps of slack on average without their cells, and 45 of the 698 would
+fail. The cells were placed on estimated wires: 523 by the repair after the
+tree, and 467 by the repair on the global routes, whose estimates put the
+worst FF hold at -18.9 ps before that repair (-589 ps in all), where the
+extracted layout reads +4.4 ps. Most of this class records the skew that the
 flow saw before routing and is no longer needed on the routed layout.
 
 Port paths are the class that most needs its cells: 296 of 408 endpoints would
