@@ -184,12 +184,16 @@ $(FINAL_GDS): $(FINAL_DEF) flow/stream.py
 	$(call stream,$(LAYER_MAP),$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),$(CELL_GDS),$(FINAL_DEF),$(DESIGN),$(EMPTY_MASTERS),$@) || { tail -n 20 $@.log; rm -f $@; exit 1; }
 	grep '^stream:' $@.log
 
-# hand-off views for the cluster: abstract, timing model at each corner,
-# parasitics, constraints, netlist and GDS
+# Hand-off views for the cluster: abstract, timing model at each corner,
+# parasitics, constraints, netlist and GDS. The abstract and the timing models
+# are kept in views/ too, and sign-off holds them to the ones just built. The
+# writer's stamp in their first line gives way to one that names this target,
+# and the GDS loses the dates of writing.
 VIEW_CORNERS := slow typical fast
+COMMITTED_VIEWS := $(DESIGN).lef $(DESIGN)_SS.lib $(DESIGN)_TT.lib $(DESIGN)_FF.lib
 views: $(VIEWS)/$(DESIGN).lef
 
-$(VIEWS)/$(DESIGN).lef: $(FINAL_DB) $(FINAL_GDS) flow/views.tcl flow/libraries.tcl constraints/views.sdc $(CONSTRAINTS)
+$(VIEWS)/$(DESIGN).lef: $(FINAL_DB) $(FINAL_GDS) flow/views.tcl flow/libraries.tcl flow/gds_dates.py constraints/views.sdc $(CONSTRAINTS)
 	mkdir -p $(VIEWS)
 	for corner in $(VIEW_CORNERS); do \
 		CORNER=$$corner IN_DB=$(FINAL_DB) SDC=constraints/views.sdc OUT_DIR=$(VIEWS) $(call layout,flow/views.tcl,$(VIEWS)/views_$$corner.log) \
@@ -197,6 +201,13 @@ $(VIEWS)/$(DESIGN).lef: $(FINAL_DB) $(FINAL_GDS) flow/views.tcl flow/libraries.t
 		! $(call layout_faults,$(VIEWS)/views_$$corner.log) || exit 1; \
 	done
 	cp $(FINAL)/$(DESIGN).v $(FINAL_GDS) $(VIEWS)/
+	python3 flow/gds_dates.py $(VIEWS)/$(DESIGN).gds
+	sed -i -e '1i # make views writes this file from the routed layout' -e '1{/generated-by:/d}' $(VIEWS)/$(DESIGN).lef
+	sed -i -e '1i /* make views writes this file from the routed layout */' -e '1{/generated-by:/d}' $(VIEWS)/$(DESIGN)_*.lib
+	if grep -l -F -e '$(CURDIR)' -e '$(realpath $(BUILD))' $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).sdc $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_*.lib; then \
+		echo "views: the files above hold an absolute path of this checkout"; exit 1; fi
+	mkdir -p views
+	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
 	ls $(VIEWS)
 
 # the layout picture of the run records
