@@ -210,6 +210,42 @@ $(VIEWS)/$(DESIGN).lef: $(FINAL_DB) $(FINAL_GDS) flow/views.tcl flow/libraries.t
 	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
 	ls $(VIEWS)
 
+# The timing models of views/ against the routed netlist on its SPEF, at the
+# slow and fast corners under the views' port budgets. The check fails where a
+# model is optimistic by over 5 ps or 2%.
+VIEW_CHECKS = $(CHECKS)/views
+.PHONY: check-views test-check-views
+check-views: $(VIEWS)/$(DESIGN).lef
+	@mkdir -p $(VIEW_CHECKS)
+	@status=0; reasons=; for pair in slow:SS fast:FF; do \
+		corner=$${pair%:*}; code=$${pair#*:}; \
+		VIEW=flat CORNER=$$corner NETLIST=$(VIEWS)/$(DESIGN).v SPEF=$(VIEWS)/$(DESIGN).spef SDC=constraints/views.sdc \
+			OUT=$(VIEW_CHECKS)/flat_$$corner.tsv $(call layout,scripts/model_against_flat.tcl,$(VIEW_CHECKS)/flat_$$corner.log); \
+		if [ $$? -ne 0 ]; then tail -n 20 $(VIEW_CHECKS)/flat_$$corner.log; status=1; reasons="$$reasons $$corner flat timing did not run;"; continue; fi; \
+		grep '^model_against_flat: read' $(VIEW_CHECKS)/flat_$$corner.log; \
+		VIEW=model CORNER=$$corner NETLIST=$(VIEWS)/$(DESIGN).v LEF=views/$(DESIGN).lef MODEL=views/$(DESIGN)_$$code.lib \
+			SDC=constraints/views.sdc OUT=$(VIEW_CHECKS)/model_$$corner.tsv FLAT=$(VIEW_CHECKS)/flat_$$corner.tsv \
+			$(call layout,scripts/model_against_flat.tcl,$(VIEW_CHECKS)/model_$$corner.log); \
+		result=$$?; grep '^model_against_flat:' $(VIEW_CHECKS)/model_$$corner.log || tail -n 20 $(VIEW_CHECKS)/model_$$corner.log; \
+		if [ $$result -ne 0 ] || ! grep -q "^model_against_flat: $$corner PASS" $(VIEW_CHECKS)/model_$$corner.log; then \
+			status=1; reasons="$$reasons $$corner model optimistic or not timed;"; fi; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "check-views: FAIL,$$reasons"; exit 1; fi; \
+	echo "check-views: PASS"
+
+# the check must fail on a slow model whose result clock-to-output arcs are
+# 10% short
+test-check-views: $(VIEWS)/$(DESIGN).lef
+	@mkdir -p $(VIEW_CHECKS)/faults
+	python3 tests/cases/model_short_arcs.py views/$(DESIGN)_SS.lib $(VIEW_CHECKS)/faults/$(DESIGN)_SS.lib 'res_*' 0.9
+	VIEW=flat CORNER=slow NETLIST=$(VIEWS)/$(DESIGN).v SPEF=$(VIEWS)/$(DESIGN).spef SDC=constraints/views.sdc \
+		OUT=$(VIEW_CHECKS)/faults/flat_slow.tsv $(call layout,scripts/model_against_flat.tcl,$(VIEW_CHECKS)/faults/flat_slow.log) \
+		|| { tail -n 20 $(VIEW_CHECKS)/faults/flat_slow.log; exit 1; }
+	$(call expect_failure,VIEW=model CORNER=slow NETLIST=$(VIEWS)/$(DESIGN).v LEF=views/$(DESIGN).lef MODEL=$(VIEW_CHECKS)/faults/$(DESIGN)_SS.lib \
+		SDC=constraints/views.sdc OUT=$(VIEW_CHECKS)/faults/model_slow.tsv FLAT=$(VIEW_CHECKS)/faults/flat_slow.tsv \
+		$(call layout,scripts/model_against_flat.tcl,$(VIEW_CHECKS)/faults/model_slow.log),$(VIEW_CHECKS)/faults/model_slow.log,\
+		'result clock_to_output_max optimistic' 'model_against_flat: slow FAIL')
+
 # the layout picture of the run records
 layout-picture: runs/layout.png
 
