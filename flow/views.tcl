@@ -15,19 +15,24 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-# The timer takes extracted wires only with -for_timing or from a SPEF read
-# back. Without them the models leave out every wire, and gave clock-to-output
-# delays up to 212 ps short of the flat layout's at SS.
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+# The timer takes the extracted wires only from a SPEF read back. Without
+# them the models leave out every wire, and gave clock-to-output delays up to
+# 212 ps short of the flat layout's at SS. One set of extraction rules serves
+# every corner, but the last digits of a SPEF follow the Liberty files that
+# its session has read, so only the typical session's SPEF is handed off.
+set spef $out_dir/$design_top.spef
+if {$corner ne "typical"} {
+    set spef $out_dir/$design_top.$corner.spef
+}
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $spef
+read_spef $spef
 set code [dict get {slow SS typical TT fast FF} $corner]
 write_timing_model -library_name ${design_top}_$code $out_dir/${design_top}_$code.lib
 
-# One set of extraction rules serves every corner. The SPEF is written in the
-# typical session alone, since its last digits follow the Liberty files that
-# the session has read.
 if {$corner eq "typical"} {
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $out_dir/$design_top.spef
     write_sdc -map_hpins $out_dir/$design_top.sdc
     write_abstract_lef $out_dir/$design_top.lef
+} else {
+    file delete $spef
 }
