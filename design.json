@@ -55,7 +55,6 @@
     "top": "foulard_dmm_tb",
     "files": [
       "tb/dmm_tb_pkg.sv",
-      "tb/dmm_gate_monitor.sv",
       "tb/foulard_dmm_tb.sv"
     ],
     "inc": [],

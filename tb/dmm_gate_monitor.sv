@@ -66,7 +66,9 @@ module dmm_gate_monitor (
 
 endmodule
 
-// every clock gate of the kit that the netlists may hold, LVT and RVT
+// Every clock gate of the kit that the netlists may hold, LVT and RVT. The
+// project's gate check compiles this file with the top bench; sign-off's bench
+// leaves it out, because a bind into the design's cells reaches inside it.
 bind ICGx1_ASAP7_75t_L dmm_gate_monitor u_gate_monitor (.enable(ENA), .test_enable(SE), .gated_clock(GCLK));
 bind ICGx2_ASAP7_75t_L dmm_gate_monitor u_gate_monitor (.enable(ENA), .test_enable(SE), .gated_clock(GCLK));
 bind ICGx2p67DC_ASAP7_75t_L dmm_gate_monitor u_gate_monitor (.enable(ENA), .test_enable(SE), .gated_clock(GCLK));
