@@ -528,6 +528,44 @@ test-check-idle-clocks: $(CELL_MODELS)
 	$(call expect_failure,$(call idle_case,$(IDLE_FAULTS)/planted.v,$(IDLE_FAULTS)/planted),$(IDLE_FAULTS)/planted.log,\
 		'16 not in the list of units clocked in idle' '32.0% of 25 flops get no clock edge')
 
+# Clock gates in two stretches of the top bench on the RTL: the workload's
+# idle stretch, and the directed run's triangle pass that waits for triangles.
+# The monitor binds to the kit's clock gates, which sign-off's bench may not
+# do, so it runs here and fails the run on any gate that clocks where the
+# specification does not let it.
+GATE_WATCH_RUNS := workload directed
+.PHONY: check-gate-watch test-check-gate-watch
+check-gate-watch:
+	@mkdir -p $(CHECKS)/sim
+	printf '%s\n' $(RTL_SOURCES) $(sort $(wildcard rtl/models/*.sv)) $(sort $(wildcard tb/cells/*.sv)) $(BENCH_SOURCES) \
+		tb/dmm_gate_monitor.sv > $(CHECKS)/sim/gate_watch.f
+	@$(call need,$(RTL_SOURCES) $(BENCH_SOURCES) tb/dmm_gate_monitor.sv)
+	sed 's/^/gate_watch: read /' $(CHECKS)/sim/gate_watch.f
+	status=0; for run in $(GATE_WATCH_RUNS); do \
+		$(call simulate,$(CHECKS)/sim/gate_watch.f,foulard_dmm_tb,$(CHECKS)/sim/gate_watch_$$run.log,+test=$$run +watch_gates) || status=1; \
+		grep -E 'clock gate|^BENCH' $(CHECKS)/sim/gate_watch_$$run.log | sed "s/^/gate_watch: $$run: /"; \
+		grep -q '^BENCH PASS' $(CHECKS)/sim/gate_watch_$$run.log || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "gate_watch: FAIL, a clock gate ran in a watched stretch or a run failed"; exit 1; fi; \
+	echo "gate_watch: PASS"
+
+# copies of the lane and the triangle intake with a gate held open in each
+# stretch: the lane's setup gate by its test enable, the vertex-store read
+# gates by position reads in every cycle of the triangle pass
+GATE_WATCH_FAULTS := $(CHECKS)/faults/gate_watch
+GATE_WATCH_PLANTED := dmm_shell dmm_tri_intake
+test-check-gate-watch:
+	@mkdir -p $(GATE_WATCH_FAULTS)
+	for file in $(GATE_WATCH_PLANTED); do \
+		sed -f tests/cases/gates_open/$$file.sed rtl/$$file.sv > $(GATE_WATCH_FAULTS)/$$file.sv; \
+		! cmp -s rtl/$$file.sv $(GATE_WATCH_FAULTS)/$$file.sv || { echo "$@: FAIL, the fault in $$file.sv was not planted"; exit 1; }; \
+	done
+	$(call expect_failure,$(MAKE) --no-print-directory check-gate-watch CHECKS=$(GATE_WATCH_FAULTS) \
+		RTL_SOURCES="$(foreach file,$(RTL_SOURCES),$(if $(filter $(GATE_WATCH_PLANTED),$(basename $(notdir $(file)))),$(GATE_WATCH_FAULTS)/$(notdir $(file)),$(file)))" \
+		> $(GATE_WATCH_FAULTS)/gate_watch.log 2>&1,$(GATE_WATCH_FAULTS)/gate_watch.log,\
+		'idle stretch: clock gate u_spass.g_lane[0].u_lane.u_setup_gate.u_cell clocks' \
+		'triangle pass waiting for triangles: clock gate u_vstore_a.u_read_gate.u_cell clocks' 'gate_watch: FAIL')
+
 # scan flush through every chain of the routed netlist, in shift mode, with
 # the chains in the order in which they were stitched again along the leaves
 SCAN_NETLIST ?= $(FINAL_NETLIST)
