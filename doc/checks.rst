@@ -3,11 +3,21 @@ Project checks
 
 The sign-off command judges the function, timing, layout and power of the
 block. The checks below cover the targets that it does not measure. Each is a
-make target that prints one result line for each item it judges and a final
-PASS or FAIL, and exits non-zero when an item fails or when the check cannot
-run: a missing file, tool or report section is a failure. Each check has a
-``test-*`` target that plants a fault, kept small under ``tests/cases/``, and
-passes only when the check fails on it. Logs go to ``build/checks/``.
+make target that prints the path of every file it reads, one result line for
+each item it judges and a final PASS or FAIL, and exits non-zero when an item
+fails or when the check cannot run: a missing file, tool or report section is a
+failure. Each check has a ``test-*`` target that plants a fault, kept small
+under ``tests/cases/``, and passes only when the check fails on it. Logs go to
+``build/checks/``.
+
+The checks read the final layout: the routed netlist and database of the final
+stage (tree, hold, port-buffer and ECO cells included) and the parasitics that
+``make views`` extracts. The floorplan check and the equivalence proof of CI
+read the placed design. A make variable names another design where one is
+wanted (``CHECK_NETLIST``, ``CLOCK_DB``, ``POWER_NETLIST``, ``SCAN_NETLIST``,
+``RESET_X_NETLIST``, ``EQUIVALENCE_NETLIST``). The checks read these files and
+never build them, so ``make checks`` after the flow starts no stage of it;
+``make signoff`` builds the layout and the views first.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +36,7 @@ passes only when the check fails on it. Logs go to ``build/checks/``.
      - ``make check-slvt`` (``scripts/slvt_share.py``)
      - at most 28%
      - ``make test-check-slvt``: ``tests/cases/slvt_heavy.v``
-   * - Flops behind clock gates
+   * - Flops behind clock gates, by structure
      - ``make check-gating`` (``scripts/gated_share.py``)
      - at least 90%
      - ``make test-check-gating``: ``tests/cases/gating_sparse.v``
@@ -39,18 +49,33 @@ passes only when the check fails on it. Logs go to ``build/checks/``.
      - ``make check-power`` (``scripts/power_windows.tcl``)
      - at most 15%
      - ``make test-check-power``: ``tests/cases/power_busy_idle/``
+   * - Flops with no clock edge in the idle stretch
+     - ``make check-idle-clocks`` (``scripts/idle_clocks.py``)
+     - at least 90%
+     - ``make test-check-idle-clocks``: ``tests/cases/idle_clocks/``, a unit
+       gate enabled by a tie-high cell
    * - Scan shift through every chain
      - ``make check-scan`` (``tb/scan_flush_tb.sv``)
      - every chain returns its pattern after its length
      - ``make test-check-scan``: ``tests/cases/scan_broken_chain.v``
    * - No control output unknown after reset
      - ``make check-reset-x`` (``tb/reset_x_tb.sv``)
-     - none unknown, on the RTL and the synthesized netlist
+     - none unknown, on the RTL and the routed netlist
      - ``make test-check-reset-x``: ``tests/cases/reset_x_unreset.sv``
    * - Placed netlist equal to the RTL
      - ``make equivalence``
      - a proof (exit 0 of the checker)
      - ``make test-equivalence``: ``tests/cases/equivalence_fault.sed``
+   * - Final netlist equal to the RTL
+     - ``make equivalence-final`` (in ``make signoff``)
+     - a proof (exit 0 of the checker)
+     - covered by ``make test-equivalence``, which plants its fault through
+       the same proof
+
+The limits of the SLVT share, the gate share and the idle power are those of
+the Foulard-DMM statement of work (section "Targets"). The idle-clock share
+takes the gate share's 90% and holds it on the activity of the idle stretch
+instead of the netlist's structure.
 
 Floorplan and scan
 ------------------
@@ -87,17 +112,20 @@ The check reads the placed database and the block's setup file.
 Clocks
 ------
 
-The check reads a post-tree database with the Liberty files of one corner at a
-time (SS, then FF), the functional constraints and propagated clocks, with
-wires estimated from the placement. It fails when no buffer or inverter stands
-between a clock port and its sinks. For each clock it gives the late arrival of
-the rising edge at every register and macro clock pin, the skew over the
-registers (latest less earliest arrival) and the insertion delay over both.
-Macros may be clocked apart from the registers on purpose, for hold at their
-inputs, so each macro clock pin is held within the skew budget of the
-registers' mean instead. The registers on port paths are
+The check reads the final database with the Liberty files of one corner at a
+time (SS, then FF), the functional constraints and propagated clocks, with the
+wires that ``make views`` extracts (``build/flow/views/foulard_dmm.spef``, one
+set of extraction rules for every corner). A database named by ``CLOCK_DB``
+takes wires estimated from its placement unless ``CLOCK_SPEF`` names its own. It
+fails when no buffer or inverter stands between a clock port and its sinks. For
+each clock it gives the late arrival of the rising edge at every register and
+macro clock pin, the skew over the registers (latest less earliest arrival) and
+the insertion delay over both. Macros may be clocked apart from the registers
+on purpose, for hold at their inputs, so each macro clock pin is held within
+the skew budget of the registers' mean instead. The registers on port paths are
 those that the stream and APB inputs reach and those that drive the outputs;
-each one's arrival against their mean goes to ``build/checks/clocks_CORNER.tsv``.
+each one's arrival against their mean goes to
+``build/checks/clocks_CORNER.tsv``.
 
 The specification gives no skew or insertion-delay figure, so the check holds
 them to budgets of its own: skew at most 10% of the period, and insertion delay
@@ -113,90 +141,167 @@ groups, with the macros and pads left out) in the idle window over that in the
 full-load window. ``make check-power`` takes it as follows.
 
 1. The workload run of the top-level bench (``+test=workload``) runs on the
-   netlist in the simulator, from all X, with the kit's cell functions, the
-   project's clock-gate models and the macro models. It prints
-   ``FIGURE load_start_ns``, ``load_end_ns``, ``idle_start_ns`` and
-   ``idle_end_ns``.
-2. The workload runs twice more, each time dumping the block's nets to a VCD
-   file over one window (from 100 ns before it).
-3. ``scripts/power_windows.tcl`` reads each dump for its window alone
-   (``read_vcd -scope foulard_dmm_tb/dut -begin_time -end_time``), requires the
-   activity of at least 95% of the pins, and reports power at the typical
-   corner, on the netlist alone or, for a layout database, with wires estimated
-   from the placement.
+   routed netlist in the simulator, from all X, with the kit's cell functions,
+   the project's clock-gate models, empty models of the fill, tap and decap
+   cells, and the macro models. It prints ``FIGURE load_start_ns``,
+   ``load_end_ns``, ``idle_start_ns`` and ``idle_end_ns``, which go to
+   ``build/checks/power/windows.txt``.
+2. The workload runs twice more, each time dumping the block's nets and cell
+   pins to a VCD file over one window (from 100 ns before it). Each run must
+   print the same windows. The dumps are made again only when a simulation
+   input changes (``build/checks/power/inputs.sha256``).
+3. ``scripts/power_windows.tcl`` reads the routed netlist, the functional
+   constraints with propagated clocks and the extracted parasitics of the
+   views. Every net with a load must have parasitics; drivers whose net has no
+   load are counted apart. It reads each dump for its window alone
+   (``read_vcd -scope foulard_dmm_tb/dut -begin_time -end_time``), requires
+   the activity of at least 95% of the pins, and reports power at the typical
+   corner.
+
+The log also gives the clock network's share of the idle standard-cell power.
+The clock group holds the tree's buffers and inverters, every clock gate (the
+macros' gate copies included) and the macros' clock buffers, with the
+switching power of every clock net, whose load includes the flops' clock pins.
+The flops' internal power on a clock edge stays in the sequential group,
+because power analysis gives a cell's internal power whole and not pin by pin.
+The log therefore gives the clock group alone and the clock group with the
+internal power of every flop, an upper bound that also counts the flops' data
+pins.
+
+Idle clocks
+-----------
+
+``make check-idle-clocks`` reads the idle dump of the power check, so no
+simulation is added. For every flop of the routed netlist (every sequential
+cell but the clock gates) it counts the rising edges at the flop's own clock
+pin within the idle window, and the share of flops that get none must be at
+least 90%. The clocks ``clk`` and ``pclk`` must run in the window, or the count
+would mean nothing. The clocked flops are counted by unit (the first level of
+the instance name, with the reset copies at the top level) and listed in
+``build/checks/idle_clocks.tsv``.
+
+The specification (section "Clocks, resets and gating") lets the sequencer,
+the synchronizers, the reset copies and the APB register file clock in idle.
+The check takes these as the name patterns ``u_seq.*``, ``u_apb.*``,
+``u_rst_sync_*.*``, ``*_sync.stage_*`` and ``reset_*``, and counts the clocked
+flops outside them apart. They are reported and do not fail the check. The
+structural share of ``make check-gating`` stays beside it: a flop behind a gate
+can still clock in idle when its enable is held open.
 
 Results
 -------
 
-Unless noted, the figures come from ``make ci`` and ``make checks`` in a fresh
-clone of commit f83bb04 with an empty build folder. The post-tree figures come
-from a copy of the clock-tree stage's database and netlist, built in the working
-checkout from the flow of commit daed63d (macro clocks 50 ps ahead of the
-registers).
+The figures come from ``make checks`` (84 s) in the working checkout at
+commit 5c40ce0 and from each ``test-*`` target, on the layout in
+``build/flow``. The flow run after the leaf arbiter's change (commit 8e0d72d)
+gave a synthesized netlist identical to that of route 5, so no layout stage
+ran again and the layout is route 5's, with its views made again. An earlier
+``make checks`` with the bench of commit e336cb2 gave the same figures.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Design
-     - Figure
+     - File read
+     - Limit
+     - Result
    * - Floorplan and scan
-     - placed database
-     - utilization 54.7%; core 192.78 x 128.52 um (1.500), die 1.492; 14 of
-       14 macros with rows kept 2 um away (170 cell centres inside before
-       legalization); 445 of 445 ports on their edge; 14 of 14 macros face
-       their logic; 7,658 of 7,658 flops on 16 chains (502 or 503 flops on
-       ``clk``, 125 on ``pclk``); signals M2 to M7, clocks M4 to M7, 80 supply
-       shapes on M8 and M9. PASS
+     - ``build/flow/place/foulard_dmm.odb``
+     - 54% +- 1; 3:2 within 1%
+     - utilization 54.8%; core 192.78 x 128.52 um (1.5000), die 1.4917; 14 of
+       14 macros kept 2 um away and facing their logic; 445 of 445 ports on
+       their edge; 7,658 of 7,658 flops on 16 chains; signals M2 to M7. PASS
    * - SLVT share
-     - placed netlist; post-tree netlist
-     - 13.3% of 49,215; 9.7% of 54,328. PASS
+     - ``build/flow/final/foulard_dmm.v``
+     - at most 28%
+     - 9.4% of 53,624 (L 48,569, R 0, SL 5,055). PASS
    * - Flops behind clock gates
-     - placed and post-tree netlists
+     - ``build/flow/final/foulard_dmm.v``
+     - at least 90%
      - 98.5% of 7,658 (95 flops on ``clk`` and 17 on ``pclk`` ungated). PASS
    * - Clocks, SS
-     - post-tree database
-     - ``clk``: skew 52.9 ps over 7,533 registers, insertion 177 to 286 ps,
-       24 macro clock pins 34 to 76 ps ahead of the registers' mean, 495 port
-       registers within 25.6 ps of their mean; ``pclk``: skew 0.9 ps, 79 port
-       registers within 0.5 ps. PASS
+     - ``build/flow/final/foulard_dmm.odb``,
+       ``build/flow/views/foulard_dmm.spef``
+     - 111 ps skew, 444 ps insertion, 30 ps port registers
+     - ``clk``: 543 tree cells, skew 48.3 ps over 7,533 registers, insertion
+       172.0 to 274.8 ps, 24 macro clock pins 35.9 to 72.7 ps ahead of the
+       registers' mean, 495 port registers within 25.5 ps; ``pclk``: skew 3.3
+       ps, 79 port registers within 0.8 ps. PASS
    * - Clocks, FF
-     - post-tree database
-     - ``clk``: skew 43.8 ps, insertion 97 to 174 ps, macro clock pins 9 to
-       49 ps ahead, port registers within 21.9 ps; ``pclk``: skew 2.4 ps, port
-       registers within 1.4 ps. PASS
-   * - Clocks
-     - placed database, ideal clocks
-     - no clock tree built on ``clk`` or ``pclk``. FAIL, as it must
+     - as at SS
+     - as at SS
+     - ``clk``: skew 39.8 ps, insertion 94.1 to 166.0 ps, macro clock pins
+       11.4 to 46.8 ps ahead, port registers within 20.9 ps; ``pclk``: skew
+       3.1 ps, port registers within 1.1 ps. PASS
    * - Power
-     - synthesized netlist, no wires
-     - 0.262 mW idle over 5.392 mW at full load: 4.9%. PASS
-   * - Power
-     - placed netlist and database, no clock tree
-     - 0.307 over 6.590 mW: 4.7%. PASS
-   * - Power
-     - post-tree netlist and database
-     - 0.923 over 7.734 mW: 11.9%; the tree's trunk runs in idle (clock group
-       0.656 mW). PASS
+     - ``build/flow/final/foulard_dmm.v``,
+       ``build/flow/views/foulard_dmm.spef``, the two dumps
+     - at most 15%
+     - 1.054 mW idle over 7.994 mW at full load: 13.2% (typical corner).
+       Clock group in idle 0.792 mW (75.2% of the idle standard-cell power),
+       85.7% with the flops' internal power. PASS
+   * - Idle clocks
+     - ``build/flow/final/foulard_dmm.v``, ``build/checks/power/idle.vcd``
+     - at least 90%
+     - 98.5% of 7,658 flops get no clock edge in 4,000 ``clk`` and 444
+       ``pclk`` cycles; 112 clocked, 11 of them outside the specification's
+       list (below). PASS
    * - Scan shift
-     - placed netlist; post-tree netlist
-     - 16 of 16 chains (7,658 flops) return a random pattern after their
-       length, over 567 shifts. PASS
+     - ``build/flow/final/foulard_dmm.v``
+     - every chain
+     - 16 of 16 chains (7,658 flops, 502 or 503 on ``clk``, 125 on ``pclk``)
+       return a random pattern after their length, over 567 shifts. PASS
    * - Reset X
-     - RTL; synthesized netlist
+     - RTL; ``build/flow/final/foulard_dmm.v``
+     - none unknown
      - no unknown value of the five control outputs in 400 samples from 60 to
-       460 ns. PASS
+       460 ns, on both. PASS
    * - Equivalence
-     - placed netlist against the RTL
-     - equivalent in 27 s with the synthesis stages as hints. PASS
+     - ``build/flow/place/foulard_dmm.v`` and the RTL
+     - a proof
+     - equivalent, with the synthesis stages as hints. PASS
 
-On the same clone every ``test-*`` target passed: each check failed on its
-planted fault and reported it (the equivalence fault in 149 s, as
-NOT-EQUIVALENT). The post-tree figures are to be taken again from the committed
-flow. The power
-figures rest on the kit's typical Liberty and on wires estimated from the
-placement; the routed database with extracted parasitics will move them, and
-the idle figure most, since the tree's clock power dominates it.
+The idle clocks by unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clocked in idle
+     - Outside the specification's list
+   * - reset copies (top level)
+     - 10 of 10
+     - none
+   * - ``u_seq``
+     - 72 of 165
+     - none
+   * - ``u_apb``
+     - 7 of 39
+     - none
+   * - ``u_rst_sync_core``, ``u_rst_sync_apb``
+     - 2 of 2 each
+     - none
+   * - ``u_cdc``
+     - 16 of 168
+     - 8: ``request_toggle``, ``request_seen``, ``acknowledge_toggle``,
+       ``acknowledge_seen``, ``creg_valid``, ``response_valid``,
+       ``core_running``, ``pclk_end_reset_held``
+   * - ``u_vstore_a``, ``u_vstore_b``, ``u_vstore_c``
+     - 1 of 129 each
+     - 1 each: ``read_pending``
+
+The clocked flops are exactly the 112 flops that no gate drives, so every
+gate that drives flops is closed in idle. The ends of the register crossing and the
+vertex-store wrappers' ``read_pending`` flops have no gate, so they clock in
+idle although the specification does not name them.
+
+Every ``test-*`` target of these checks passed: each check failed on its
+planted fault and reported it (the equivalence fault as NOT-EQUIVALENT in
+42 s). The idle-clock test also requires the check to pass on its case before
+the fault is planted (96.0% of 25 flops quiet, against 32.0% with the fault).
+The power figures rest on the kit's typical Liberty and on the parasitics
+extracted for the views; the macros carry no power model that the check
+counts.
 
 Equivalence
 -----------
@@ -205,9 +310,15 @@ Equivalence
 the placed netlist against it, guided by the stages that synthesis writes. Both
 clocks are listed, the resets are named, ``scan_en`` is held at 0, and the scan
 outputs are taken off the reference and off a copy of the netlist. Glitches on
-clocks and resets are not looked for, since the two clocks are asynchronous; an
-x of the reference (reads past the end of an array) may stand for any value.
+clocks and resets are not looked for, since the two clocks are asynchronous. An
+x of the reference is a value like any other, which the netlist must match.
 Only a proof passes; an answer of no proof within the time budget fails.
+
+``make equivalence-final`` runs the same proof on the final netlist, with
+``test_mode`` held at 0 as well, into ``build/checks/equivalence_final/``.
+``make signoff`` runs it; CI keeps the proof of the placed netlist. On route
+5's final netlist it found no proof within its 600 s budget (inconclusive, so
+it fails) and stays open.
 
 Continuous integration
 ----------------------
