@@ -185,30 +185,41 @@ $(FINAL_GDS): $(FINAL_DEF) flow/stream.py
 	grep '^stream:' $@.log
 
 # Hand-off views for the cluster: abstract, timing model at each corner,
-# parasitics, constraints, netlist and GDS. The abstract and the timing models
-# are kept in views/ too, and sign-off holds them to the ones just built. The
+# parasitics, the constraints of each mode, netlist and GDS. The abstract and
+# the timing models are kept in views/ too (make update-views copies them
+# there), and sign-off holds the committed ones to the ones just built. The
 # writer's stamp in their first line gives way to one that names this target,
 # and the GDS loses the dates of writing.
 VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift
 COMMITTED_VIEWS := $(DESIGN).lef $(DESIGN)_SS.lib $(DESIGN)_TT.lib $(DESIGN)_FF.lib
 views: $(VIEWS)/$(DESIGN).lef
 
-$(VIEWS)/$(DESIGN).lef: $(FINAL_DB) $(FINAL_GDS) flow/views.tcl flow/libraries.tcl flow/gds_dates.py constraints/views.sdc $(CONSTRAINTS)
+$(VIEWS)/$(DESIGN).lef: $(FINAL_DB) $(FINAL_GDS) flow/views.tcl flow/view_constraints.tcl flow/libraries.tcl flow/gds_dates.py constraints/views.sdc $(CONSTRAINTS)
 	mkdir -p $(VIEWS)
 	for corner in $(VIEW_CORNERS); do \
 		CORNER=$$corner IN_DB=$(FINAL_DB) SDC=constraints/views.sdc OUT_DIR=$(VIEWS) $(call layout,flow/views.tcl,$(VIEWS)/views_$$corner.log) \
 			|| { tail -n 20 $(VIEWS)/views_$$corner.log; exit 1; }; \
 		! $(call layout_faults,$(VIEWS)/views_$$corner.log) || exit 1; \
 	done
+	for mode in $(VIEW_MODES); do \
+		MODE=$$mode IN_DB=$(FINAL_DB) SDC=constraints/$$mode.sdc OUT_DIR=$(VIEWS) $(call layout,flow/view_constraints.tcl,$(VIEWS)/constraints_$$mode.log) \
+			|| { tail -n 20 $(VIEWS)/constraints_$$mode.log; exit 1; }; \
+		! $(call layout_faults,$(VIEWS)/constraints_$$mode.log) || exit 1; \
+	done
 	cp $(FINAL)/$(DESIGN).v $(FINAL_GDS) $(VIEWS)/
 	python3 flow/gds_dates.py $(VIEWS)/$(DESIGN).gds
 	sed -i -e '1i # make views writes this file from the routed layout' -e '1{/generated-by:/d}' $(VIEWS)/$(DESIGN).lef
 	sed -i -e '1i /* make views writes this file from the routed layout */' -e '1{/generated-by:/d}' $(VIEWS)/$(DESIGN)_*.lib
-	if grep -l -F -e '$(CURDIR)' -e '$(realpath $(BUILD))' $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).sdc $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_*.lib; then \
+	if grep -l -F -e '$(CURDIR)' -e '$(realpath $(BUILD))' $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)*.sdc $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_*.lib; then \
 		echo "views: the files above hold an absolute path of this checkout"; exit 1; fi
+	ls $(VIEWS)
+
+# the committed abstract and timing models, renewed from the views just built
+.PHONY: update-views
+update-views: $(VIEWS)/$(DESIGN).lef
 	mkdir -p views
 	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
-	ls $(VIEWS)
 
 # The timing models of views/ against the routed netlist on its SPEF, at the
 # slow and fast corners under the views' port budgets. The check fails where a

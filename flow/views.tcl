@@ -31,8 +31,11 @@ set code [dict get {slow SS typical TT fast FF} $corner]
 write_timing_model -library_name ${design_top}_$code $out_dir/${design_top}_$code.lib
 
 if {$corner eq "typical"} {
-    write_sdc -map_hpins $out_dir/$design_top.sdc
-    write_abstract_lef $out_dir/$design_top.lef
+    write_sdc -map_hpins $out_dir/${design_top}_models.sdc
+
+    # every routing layer the block uses is obstructed whole, so the cluster
+    # routes over the block only on the layers it leaves free
+    write_abstract_lef -bloat_occupied_layers $out_dir/$design_top.lef
 } else {
     file delete $spef
 }
