@@ -71,7 +71,10 @@ set hold_margin(cts) 5
 set setup_margin(groute) 10
 set hold_margin(groute) 5
 set setup_margin(eco) 5
-set hold_margin(eco) 3
+# the cluster's flat timing reads hold 4 to 6 ps worse inside a block than the
+# block alone, so the routed block keeps 8 ps; at 3 ps the fast corner's worst
+# hold was +4.3 ps at sign-off, at 8 ps +9.9 ps for 816 more hold cells
+set hold_margin(eco) 8
 
 # fill: every gap in the rows, taps kept; each flavour's fillers, since a gap
 # takes the implant of the cells beside it
