@@ -338,34 +338,75 @@ faults run with ``make checks`` and the ``test-*`` targets, outside CI.
 Surviving mutants
 -----------------
 
-Sign-off's mutant check passes (96.7% of the mutants over all modules and 85%
-in control logic caught, whole run of route 5 at commit be9be62), with four
-survivors. None is removed by a change of the design; each is listed with what
-it changes.
+Sign-off's mutant check passes with 29 of 30 mutants over all modules (96.7%)
+and 17 of 20 in control logic (85%) caught, in
+``signoff run signoff/foulard_dmm.toml -j 4 --only lock,design,bench,coverage,mutants``
+with its output in ``build/mutants_dev/so`` at commit befedf1. The leaf
+arbiter's index bound (commit 8e0d72d) left the draw as it was, and the same
+four mutants survive. None is removed by a change of the design, which is
+frozen. Each is listed with the test tried and the reason that sign-off does
+not count it.
+
+Three of them change only the clocking, and no port shows them in any cycle.
+Sign-off's bench may watch only the ports: with the clock-gate monitor
+(``tb/dmm_gate_monitor.sv``) among the bench files, sign-off's design check
+failed on its 20 ``bind`` lines as reaching inside the design, while its
+mutant check then caught mutants 20, 102 and 103 (30 of 30 and 19 of 20, run
+in ``build/mutants_dev/so_bound`` at commit 58a285e). The monitor therefore
+runs in ``make check-gate-watch``, which binds it to every clock gate of the
+kit and runs the top bench's workload and directed runs on the RTL in the
+simulator. Only the sequencer and the APB register file may clock in the idle
+stretch. In the triangle pass that waits for triangles (the directed run stops
+the triangle stream halfway through a full cluster for 400 cycles), the
+triangle-store and accumulator memory groups may clock too, since their gates
+follow the sequencer's owner flags. The check passes on the RTL and fails on a
+copy of the RTL with each of the three mutations made by hand.
+``make test-check-gate-watch`` plants the first and the third.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Change
-     - Why no test catches it
+     - Test tried
+     - Why sign-off does not count it
    * - 20
-     - A lane's clock-gate test enable stuck at 1
-     - The gate stays open; the registers take the same values, so only power
-       changes. The proof of equality did not finish in its time.
+     - The test enable of a lane's setup gate stuck at 1
+     - ``make check-gate-watch``: the setup gate clocks in both stretches.
+       The check fails.
+     - The gate stays open and its registers take the values that they hold,
+       so only power changes. The proof of equality did not finish in its
+       time.
    * - 102
-     - A lane's buffer-entry gate enable stuck at 1
-     - The entry's register is clocked more often and loads the value it would
-       hold anyway; only power changes.
+     - The enable of a lane's buffer-entry gate stuck at 1
+     - ``make check-gate-watch``: the entry gate clocks in both stretches.
+       The check fails.
+     - The entry's register loads the value it already holds, so only power
+       changes.
    * - 103
      - ``vs_read`` of the triangle intake stuck at 1
+     - ``make check-gate-watch``: the read gates of the three vertex-store
+       replicas clock in the triangle pass that waits for triangles. The
+       idle stretch does not show it, because the vertex store is read only
+       while the sequencer gives it to the triangle pass. The check fails.
      - Extra vertex-store reads in the triangle pass. The read-data register
-       changes only in cycles in which no position is captured from it, so no
-       output changes; only power does.
+       changes only in cycles in which no position is captured from it, so
+       only power changes.
    * - 110
-     - The lane's idle term takes ``box_valid`` inverted
-     - The shell pass would end one cycle early while the last box still waits
-       at the leaf unit. With one lane the leaf unit always takes a box in the
-       cycle it is offered, so the box never waits and the pass ends at the
-       same edge. The unit bench's two- and three-lane copies make boxes wait,
-       but the mutant is drawn in the top's one-lane instance.
+     - The lane's idle term takes ``box_valid`` in place of its inverse
+     - The lane and leaf unit bench runs every cluster at one, two and three
+       lanes, and checks that no lane still offers a box at a pass end. A
+       directed cluster makes the third lane slip one cycle on the
+       accumulator macros, so that its boxes wait at the leaf unit, the last
+       two offered together (14 cycles with a box waiting, the last 3 cycles
+       before the pass end). No box can wait at two lanes, since each lane
+       offers boxes only in its own cycle of three. On a copy of
+       ``dmm_shell.sv`` with the change, no pass ends at two or three lanes,
+       because the pass then needs every lane to offer a box in one cycle,
+       and the bench fails in both simulators.
+     - Sign-off draws the mutant in its flat copy of the top, which has one
+       lane, and builds the unit benches from the unchanged modules. At one
+       lane the pass ends one cycle earlier, after the last box was taken, as
+       the unit's specification allows. The top bench passes with every
+       record equal and each cluster one cycle shorter (``cluster_cycles``
+       1,191 against 1,192).
