@@ -280,11 +280,18 @@ check-celllist: $(ALLOWED_LIST) $(SYNTH_NETLIST) $(PLACE_DB)
 	python3 flow/check_celllist.py $(ALLOWED_LIST) $(PLACE)/$(DESIGN).v $(MACROS)
 
 # Every level from the checkout to the GDS and the views, the project's own
-# checks, and one whole sign-off (about 20 minutes and 36 GB: run it alone).
+# checks, one whole sign-off (about 20 minutes and 36 GB: run it alone) and
+# the final netlist's proof (equivalence-final). The proof runs after the
+# sign-off command, so that a proof not found does not hold back the sign-off
+# run, and either failure fails the target. No line calls make again, since
+# make -n would run such a line, the sign-off command with it.
 SIGNOFF_OUT := build/signoff_full
-signoff: gds views check-celllist-final checks equivalence-final
+signoff: private EQUIVALENCE_CONSTANTS += test_mode=0
+signoff: gds views check-celllist-final checks
 	signoff run signoff/$(DESIGN).toml -j 4 --out $(SIGNOFF_OUT) > $(BUILD)/signoff.log 2>&1; \
-	status=$$?; grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF)' $(BUILD)/signoff.log; exit $$status
+	echo $$? > $(BUILD)/signoff.status; grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF)' $(BUILD)/signoff.log
+	$(equivalence_final)
+	exit $$(cat $(BUILD)/signoff.status)
 
 # off-list instances in the final netlist, hold, tree and ECO cells included
 check-celllist-final: $(ALLOWED_LIST) $(FINAL_DB)
@@ -629,12 +636,16 @@ equivalence:
 	$(call equivalence,$(DESIGN),$(RTL_SOURCES),$(EQUIVALENCE_NETLIST),$(SYNTH)/stages,$(CHECK_LIBS),$(CHECKS)/equivalence)
 
 # the final netlist, tree, hold, port-buffer and ECO cells included, with
-# test_mode held at 0 as well
-equivalence-final: private EQUIVALENCE_CONSTANTS += test_mode=0
-equivalence-final:
+# test_mode held at 0 as well; make signoff runs the same recipe
+define equivalence_final
 	@$(call need,$(FINAL_NETLIST))
 	@echo "equivalence: read $(FINAL_NETLIST) $(RTL_SOURCES)"
 	$(call equivalence,$(DESIGN),$(RTL_SOURCES),$(FINAL_NETLIST),$(SYNTH)/stages,$(CHECK_LIBS),$(CHECKS)/equivalence_final)
+endef
+
+equivalence-final: private EQUIVALENCE_CONSTANTS += test_mode=0
+equivalence-final:
+	$(equivalence_final)
 
 # the proof must fail on a copy of the netlist with one gate changed
 test-equivalence:
