@@ -261,7 +261,7 @@ test-check-views: $(VIEWS)/$(DESIGN).lef
 layout-picture: runs/layout.png
 
 runs/layout.png: $(FINAL_DEF) flow/picture.tcl
-	IMAGE_WIDTH=640 $(call picture,$(FINAL_DEF),$(FINAL)/layout.png)
+	IMAGE_WIDTH=400 $(call picture,$(FINAL_DEF),$(FINAL)/layout.png)
 	cp $(FINAL)/layout.png $@
 
 # The placement by unit against the macros, for the floorplan section of the
