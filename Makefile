@@ -287,7 +287,7 @@ check-celllist: $(ALLOWED_LIST) $(SYNTH_NETLIST) $(PLACE_DB)
 # make -n would run such a line, the sign-off command with it.
 SIGNOFF_OUT := build/signoff_full
 signoff: private EQUIVALENCE_CONSTANTS += test_mode=0
-signoff: gds views check-celllist-final checks
+signoff: gds views check-views check-celllist-final checks
 	signoff run signoff/$(DESIGN).toml -j 4 --out $(SIGNOFF_OUT) > $(BUILD)/signoff.log 2>&1; \
 	echo $$? > $(BUILD)/signoff.status; grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF)' $(BUILD)/signoff.log
 	$(equivalence_final)
@@ -384,7 +384,7 @@ need = for file in $(1); do test -f $$file || { echo "$@: FAIL, no file $$file";
 	check-clocks test-check-clocks check-power test-check-power check-idle-clocks test-check-idle-clocks \
 	check-scan test-check-scan check-reset-x test-check-reset-x equivalence test-equivalence equivalence-final
 
-checks: check-floorplan check-slvt check-gating check-clocks check-power check-idle-clocks check-scan check-reset-x equivalence
+checks: check-floorplan check-slvt check-gating check-clocks check-power check-idle-clocks check-gate-watch check-scan check-reset-x equivalence
 
 # floorplan and scan targets on the placed design and the flow's settings
 check-floorplan:
