@@ -14,16 +14,26 @@ simulate = poppy sim -f $(1) $(addprefix --top ,$(2)) --threads 1 --timescale 1n
 # outputs that the netlist's copy and the reference leave out. eqcheck refuses
 # paths through a link and inputs in its working folder, so it runs in the
 # real folder with its inputs in in/. Only exit 0 is a proof.
+# Where the layout copied clock gates, the job script folds the copies onto
+# their gates in in/folded.v and writes job_copies.yaml. The RTL is then
+# proved against folded.v, and folded.v against the netlist's copy, so both
+# jobs must pass.
 define equivalence
 	rm -rf $(6) && mkdir -p $(6)/in
 	gatesyn ref --top $(1) $(addprefix --lib ,$(5)) $(addprefix --remove-port ,$(EQUIVALENCE_REMOVED)) \
-		--findings $(6)/in/findings.txt -o $(6)/in/ref.v $(2) > $(6)/ref.log 2>&1 || { tail -n 20 $(6)/ref.log; exit 1; }
-	test -f $(4)/hints.lec || { echo "equivalence: no stages of synthesis in $(4)"; exit 1; }
+		--findings $(6)/in/findings.txt -o $(6)/in/ref.v $(2) > $(6)/ref.log 2>&1 || { tail -n 20 $(6)/ref.log; echo "equivalence: FAIL, no reference"; exit 1; }
+	test -f $(4)/hints.lec || { echo "equivalence: FAIL, no stages of synthesis in $(4)"; exit 1; }
 	cp -r $(4) $(6)/in/stages
 	python3 tools/equivalence_job.py --netlist $(3) --out $(6) --top $(1) $(addprefix --lib ,$(5)) \
 		$(addprefix --clock ,$(EQUIVALENCE_CLOCKS)) $(addprefix --reset ,$(EQUIVALENCE_RESETS)) \
 		$(addprefix --constant ,$(EQUIVALENCE_CONSTANTS)) $(addprefix --remove-port ,$(EQUIVALENCE_REMOVED)) \
-		--hints in/stages
+		--hints in/stages || { echo "equivalence: FAIL, no job file"; exit 1; }
 	cd $$(realpath $(6)) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
-		grep -E 'Verdict' run.log || tail -n 20 run.log; exit $$status
+		grep -E 'Verdict' run.log || tail -n 20 run.log; \
+		if [ $$status -ne 0 ]; then echo "equivalence: FAIL, no proof of the netlist against the RTL (exit $$status)"; exit 1; fi; \
+		if [ -f job_copies.yaml ]; then \
+			eqcheck --config job_copies.yaml > run_copies.log 2>&1; status=$$?; \
+			grep -E 'Verdict' run_copies.log || tail -n 20 run_copies.log; \
+			if [ $$status -ne 0 ]; then echo "equivalence: FAIL, no proof of the netlist against its copy with the gate copies folded (exit $$status)"; exit 1; fi; \
+		fi; echo "equivalence: PASS"
 endef
