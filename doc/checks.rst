@@ -68,9 +68,10 @@ never build them, so ``make checks`` after the flow starts no stage of it;
      - ``make test-equivalence``: ``tests/cases/equivalence_fault.sed``
    * - Final netlist equal to the RTL
      - ``make equivalence-final`` (in ``make signoff``)
-     - a proof (exit 0 of the checker)
-     - covered by ``make test-equivalence``, which plants its fault through
-       the same proof
+     - a proof (exit 0 of the checker) in each of its two jobs
+     - ``make test-equivalence`` with ``EQUIVALENCE_NETLIST`` set to the final
+       netlist and ``test_mode`` held at 0: the same planted gate, which the
+       final netlist also holds
 
 The limits of the SLVT share, the gate share and the idle power are those of
 the Foulard-DMM statement of work (section "Targets"). The idle-clock share
@@ -316,9 +317,49 @@ Only a proof passes; an answer of no proof within the time budget fails.
 
 ``make equivalence-final`` runs the same proof on the final netlist, with
 ``test_mode`` held at 0 as well, into ``build/checks/equivalence_final/``.
-``make signoff`` runs it; CI keeps the proof of the placed netlist. On route
-5's final netlist it found no proof within its 600 s budget (inconclusive, so
-it fails) and stays open.
+``make signoff`` runs it; CI keeps the proof of the placed netlist.
+
+The final netlist keeps the names of synthesis for every flop and clock gate
+that synthesis wrote. The tree, repair, hold, port-buffer and ECO steps change
+combinational cells only (tree and hold buffers, remapped and resized gates),
+which the proof follows. The scan restitch changes only the scan path, which
+``scan_en`` at 0 leaves unread. The step that hangs the macros on the tree
+(``flow/macro_clock_hang.tcl``) adds clock gates. A gated macro group keeps its
+own gate for its first macro, and every other macro of the group gets a copy
+of that gate, named ``macro_clock_<macro>``, with the same enable and test
+inputs. Route 6's final netlist holds eight copies: seven of
+``u_accmem_gate.u_cell`` and one of ``u_leafmem_gate.u_cell``. The checker
+takes the latch of each copy to power up apart from its gate, so the macros of
+one group could take different first edges at their clock pins, which it
+compares. With two clocks it counts no clock tick in the reset, so it cannot
+relate the copies to the RTL. With one job, the proof of route 5's final
+netlist ended with no answer at its 600 s budget.
+
+The job script therefore looks for copies: a clock gate that synthesis did not
+write, whose clock, enable and test pins are driven, through buffers, from the
+same nets as those of a gate that synthesis wrote. It writes a second copy of
+the netlist, ``in/folded.v``, in which each copy is removed and its output net
+is driven by an assign from the output of its gate. No name is changed in
+either copy. The RTL is then proved against ``folded.v`` by the same job as
+the placed netlist, and a second job (``job_copies.yaml``) proves the
+netlist's copy equal to ``folded.v``. The second job starts from a reset held
+for one tick of ``clk`` and then one of ``pclk``. The interface specification
+(section "Resets") requires both clocks to run during a reset of at least
+60 ns, so every legal reset gives these ticks. A clock
+gate's latch is open while its clock is low, so a copy takes its gate's enable
+before the first rising edge, and the ticks stand for that low phase. Without
+them the checker reports that the two netlists differ in the first frame.
+Both jobs must pass. On the placed netlist no copy is found, and the proof is
+the one job as before.
+
+At commit 9f77470, the final netlist of route 6 passes in 45 s with
+``make equivalence``, ``EQUIVALENCE_NETLIST`` set to it and ``test_mode`` held
+at 0. The proof of the RTL against ``folded.v`` took 18 s and that of the
+netlist against ``folded.v`` 23 s. The same two jobs pass on the final netlist
+of route 5 (23 s and 27 s). The placed netlist passes in 21 s. The planted
+fault of ``make test-equivalence`` (``_3891_``, the first AND2x2 gate) is in
+the final netlist too, and the proof of that netlist fails on it as it must
+(34 s).
 
 Continuous integration
 ----------------------
