@@ -5,17 +5,17 @@ foulard_dmm,bench_idle_start_ns,16890
 foulard_dmm,bench_load_end_ns,16288
 foulard_dmm,bench_load_start_ns,4369
 foulard_dmm,bench_shell_lanes,1
-foulard_dmm,cell_area_um2,7707.63
+foulard_dmm,cell_area_um2,7772.36
 foulard_dmm,cluster_period_vs_plan,1.03652
 foulard_dmm,core_area_um2,24776.1
 foulard_dmm,die_area_um2,25474.8
 foulard_dmm,excepted_endpoints,336
 foulard_dmm,exceptions,10
-foulard_dmm,hold_slack_ns,0.00431
+foulard_dmm,hold_slack_ns,0.009925
 foulard_dmm,max_delays_ns,1
 foulard_dmm,period_ns,1.111
-foulard_dmm,power_mw,68.8372
-foulard_dmm,setup_slack_ns,0.045961
+foulard_dmm,power_mw,68.8572
+foulard_dmm,setup_slack_ns,0.04596
 foulard_dmm,synth_cells,47513
 foulard_dmm,timed_endpoints,33066
-foulard_dmm,wire_length_um,336825
+foulard_dmm,wire_length_um,337334
