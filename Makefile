@@ -659,7 +659,7 @@ test-equivalence:
 # The test command of every landing. Each step runs with its log in build/ci;
 # a step after a failed placement is not run and counts as failed.
 CI := build/ci
-CI_STEPS := function place check-floorplan test-check-floorplan check-celllist test-check-celllist equivalence early
+CI_STEPS := function check-gate-watch test-check-gate-watch place check-floorplan test-check-floorplan check-celllist test-check-celllist equivalence test-equivalence early
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 ci:
 	@mkdir -p $(CI); passed=0; failed=0; placed=yes; \
@@ -695,6 +695,12 @@ ci-check-celllist: check-celllist
 ci-test-check-celllist: test-check-celllist
 
 ci-equivalence: equivalence
+
+ci-test-equivalence: test-equivalence
+
+ci-check-gate-watch: check-gate-watch
+
+ci-test-check-gate-watch: test-check-gate-watch
 
 ci-early: $(PLACE_DB)
 	signoff run signoff/$(DESIGN).toml -j 2 --early $(PLACE_DEF) --out $(CI)/early
