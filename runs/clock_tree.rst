@@ -165,18 +165,20 @@ endpoints of its cone. A cell whose worst hold path starts at an input port,
 or whose cone reaches an output port, is on a port path. Every other cell
 counts in the class of most of its endpoints: scan input (SI pin of a scan
 flop), macro input, or other register (D pins, with the few scan-enable and
-clock-gate enable pins). 252 cells serve endpoints of more than one class and are
-counted in the class of the majority. Timing is at FF, with the flow's
-constraints and wires extracted as in the final stage. Its hold WNS (+4.4 ps)
+clock-gate enable pins). 277 cells serve endpoints of more than one class and
+are counted in the class of the majority. Timing is at FF, with the flow's
+constraints and wires extracted as in the final stage. Its hold WNS (+10.2 ps)
 is the flow's.
 
-The run is route 5 (``build/flow/final``), made by the flow scripts of commit
-0a4a3e6, which are unchanged at the commit of this record. The flow run after
-the last RTL change synthesized the same netlist and rebuilt no layout stage.
-The stage that added each cell comes from the DEF files of the tree and
-global-route stages.
+The run is route 6 (``build/flow/final``), the layout of the ECO hold margin of
+8 ps, built from the flow inputs of commit 59bbece. ``make hold-classes
+CHECKS=build/refresh/checks`` wrote ``build/refresh/checks/hold_classes.txt``.
+``HOLD_STAGE_DEFS`` also named the route stage's DEF
+(``build/flow/route/foulard_dmm.def``), so that a cell found in none of the
+earlier DEF files is one that the ECO stage added. The final stage adds no
+hold cell.
 
-.. list-table::
+.. list-table:: Hold cells by class, route 6
    :header-rows: 1
 
    * - Class
@@ -187,88 +189,176 @@ global-route stages.
      - Median slack of the worst path through a cell
      - Added after the tree
      - Added on the global routes
+     - Added by the ECO
    * - Scan input (SI)
-     - 569
-     - 18.4%
-     - 7.8 ns
-     - 402
-     - 24.1 ps
+     - 847
+     - 21.7%
+     - 11.4 ns
+     - 594
+     - 26.7 ps
      - 420
      - 149
+     - 278
    * - Macro input
-     - 589
-     - 19.1%
-     - 8.9 ns
-     - 298
-     - 42.5 ps
+     - 611
+     - 15.7%
+     - 9.2 ns
+     - 306
+     - 40.9 ps
      - 242
      - 347
+     - 22
    * - Port path
-     - 940
-     - 30.4%
-     - 11.1 ns
-     - 408
+     - 971
+     - 24.9%
+     - 11.4 ns
+     - 409
      - 30.9 ps
      - 461
      - 479
+     - 31
    * - Other register
-     - 990
-     - 32.1%
-     - 11.8 ns
-     - 698
-     - 26.3 ps
+     - 1,475
+     - 37.8%
+     - 17.2 ns
+     - 1,017
+     - 28.0 ps
      - 523
      - 467
+     - 485
    * - All
-     - 3,088 (5.8% of 53,624 standard cells)
+     - 3,904 (7.2% of 54,440 standard cells)
      - 100%
-     - 39.6 ns (12.8 ps a cell)
-     - 1,806
+     - 49.3 ns (12.6 ps a cell)
+     - 2,326
      - -
      - 1,646
      - 1,442
+     - 816
 
-The ECO added no hold cell. The global-route stage's own report counts 1,113
-instances more after its hold repair, since the repair also takes cells out;
-1,442 hold cells are new in its DEF. The 589 cells of the macro class are more
-than the 352 that ``flow/hold_report.tcl`` finds at the macro inputs, because
-that report walks back from each macro pin through hold cells alone, while
-this count follows the cone through logic.
+The global-route stage's own report counts 1,113 instances more after its
+hold repair, since the repair also takes cells out; 1,442 hold cells are new
+in its DEF. The 611 cells of the macro class are more than the 355 that
+``flow/hold_report.tcl`` finds at the macro inputs, because that report walks
+back from each macro pin through hold cells alone, while this count follows
+the cone through logic.
+
+What the ECO changed
+~~~~~~~~~~~~~~~~~~~~
+
+Route 6 is route 5 up to the route stage. The DEF files of the tree, global
+route and route stages are the same bytes in both layouts, and the 3,088 cells
+of those stages keep their class. Only the ECO stage differs. Its hold margin
+went from 3 to 8 ps, since the cluster's flat timing reads hold 4 to 6 ps
+worse inside a block. Before the ECO the worst FF hold on the extracted wires
+was +4.4 ps (``build/flow/eco/before_eco.txt``), so no path failed hold. The
+ECO's repair inserted 816 buffers and resized 180 cells, and lifted the worst
+FF hold to +10.2 ps and the worst SS hold from +22.0 to +29.9 ps. Setup at SS
+stayed at +41.3 ps. Sign-off's worst FF hold went from +4.3 to +9.9 ps.
+
+The same run on route 5 (``build/route5/final``, written to
+``build/refresh/route5_checks/``) gives again every figure of route 5's
+earlier record of this section:
+
+.. list-table:: Route 5 against route 6
+   :header-rows: 1
+
+   * - Class
+     - Hold cells, route 5
+     - Hold cells, route 6
+     - Added by the ECO
+     - Endpoints served, route 5
+     - Endpoints served, route 6
+     - Delay added at FF, route 5 and route 6
+   * - Scan input (SI)
+     - 569
+     - 847
+     - 278
+     - 402
+     - 594
+     - 7.8 and 11.4 ns
+   * - Macro input
+     - 589
+     - 611
+     - 22
+     - 298
+     - 306
+     - 8.9 and 9.2 ns
+   * - Port path
+     - 940
+     - 971
+     - 31
+     - 408
+     - 409
+     - 11.1 and 11.4 ns
+   * - Other register
+     - 990
+     - 1,475
+     - 485
+     - 698
+     - 1,017
+     - 11.8 and 17.2 ns
+   * - All
+     - 3,088 (5.8% of 53,624)
+     - 3,904 (7.2% of 54,440)
+     - 816
+     - 1,806
+     - 2,326
+     - 39.6 and 49.3 ns
+
+The ECO's cells went where paths between leaves had less than 8 ps of slack
+on the extracted wires: 485 of them (59%) to other register inputs and 278
+(34%) to scan inputs, and the endpoints served rose by 319 and 192 in these
+two classes. Few port paths and macro inputs were under 8 ps after the
+earlier repairs, and they took only 31 and 22 cells. Other register inputs
+are now the largest class by far.
+
+Why each class needs its cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The report splits the worst hold path of each endpoint served into the clock
 skew (capture late minus launch early, or minus the input's arrival for a
 port), the hold requirement at the pin (library hold and 10 ps uncertainty,
 less the reconvergence credit) and the data delay without the path's hold
-cells. A path lacks skew + requirement - data without its cells:
+cells. A path lacks skew + requirement - data without its cells. Route 6:
 
 .. code-block:: text
 
    class                        leaves      endpoints hold_cells skew_ps requirement_ps data_ps lacked_ps  lacking
-   scan input (SI)              other leaf        402        577    23.7         9.4    35.7      -2.6      113
-   macro input                  other leaf        298        655    -1.7        54.1    59.7      -7.2       90
-   port path                    from port         408       1130    20.7        15.7    30.9       5.6      296
-   other register (D, SE, ENA)  other leaf        698       1030    26.3         9.4    43.9      -8.2       45
+   scan input (SI)              other leaf        594        861    22.1         7.6    35.4      -5.7      117
+   macro input                  other leaf        306        675    -1.7        54.1    60.0      -7.6       90
+   port path                    from port         409       1163    20.7        15.7    31.0       5.5      296
+   other register (D, SE, ENA)  other leaf       1017       1527    24.6         9.7    44.6     -10.4       48
+
+Route 5 had 113 scan inputs, 90 macro inputs, 296 port paths and 45 other
+register inputs that lacked delay without their cells. The endpoints that the
+ECO added would meet hold without any cell, so the mean of each of its two
+classes moves further below zero (scan inputs -2.6 to -5.7 ps, other
+registers -8.2 to -10.4 ps). The counts that lack delay rise by 4 and 3, which
+this run does not trace to their paths.
 
 The largest class, other register inputs, comes from clock skew between leaves
-on short register-to-register paths. Every one of its 698 endpoints hangs on
+on short register-to-register paths. Every one of its 1,017 endpoints hangs on
 another leaf net than the flop that launches its worst hold path. The capture
-clock arrives 26.3 ps after the launch on average, against a hold requirement
-of 9.4 ps and 43.9 ps of data delay. On the extracted wires these paths would
-keep 8.2 ps of slack on average without their cells, and 45 of the 698 would
-fail. The cells were placed on estimated wires: 523 by the repair after the
-tree, and 467 by the repair on the global routes, whose estimates put the
-worst FF hold at -18.9 ps before that repair (-589 ps in all), where the
-extracted layout reads +4.4 ps. Most of this class records the skew that the
-flow saw before routing and is no longer needed on the routed layout.
+clock arrives 24.6 ps after the launch on average, against a hold requirement
+of 9.7 ps and 44.6 ps of data delay. On the extracted wires these paths would
+keep 10.4 ps of slack on average without their cells, and 48 of the 1,017
+would fail. The cells came in three steps: 523 by the repair after the tree
+and 467 by the repair on the global routes, both on estimated wires (the
+global routes' estimates put the worst FF hold at -18.9 ps before that repair,
+-589 ps in all, where the extracted layout reads +4.4 ps), and 485 by the ECO
+on the extracted wires for its 8 ps margin. The first two steps mostly record
+the skew that the flow saw before routing. The ECO's cells add margin, since
+no path failed hold before them.
 
-Port paths are the class that most needs its cells: 296 of 408 endpoints would
+Port paths are the class that most needs its cells: 296 of 409 endpoints would
 fail without them. The inputs' minimum delay is 0 at the mean register
 arrival, the port registers' late clock comes 20.7 ps after it at FF, and the
-path through the port buffer and the skid buffer's input logic takes 30.9 ps.
+path through the port buffer and the skid buffer's input logic takes 31.0 ps.
 The macro inputs need theirs for the macros' 50 ps library hold, which the
 early macro clock does not cover on these paths (skew -1.7 ps). The scan
-inputs served are all hops between leaves, with 23.7 ps of skew.
+inputs served are all hops between leaves, with 22.1 ps of skew.
 
-Not checked: hold at SS without the cells (its worst hold with them is +22.0
+Not checked: hold at SS without the cells (its worst hold with them is +29.9
 ps), and the loads that a removed cell would change, so the counts of paths
 that lack delay are estimates. No target asks for fewer hold cells.
