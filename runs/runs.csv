@@ -9,3 +9,4 @@ route_3,first_route.rst,final,31.3,0,5.0,0,0,7909.6,57.0,,,port buffers; sign-of
 route_4,signoff.rst,final,48.1,0,5.2,0,0,7993.2,57.3,51.5,5.1,whole sign-off FAIL on structure crossings ir (configuration)
 route_5,clock_tree.rst,final,41.3,0,4.4,0,0,7826.1,56.6,46.0,4.3,scan chains along the leaves; 3088 hold cells; sign-off groups all pass
 route_5_signoff,signoff.rst,signoff,46.0,0,4.3,0,0,7707.6,56.6,46.0,4.3,whole sign-off PASS at commit be9be62
+route_6,release.rst,final,41.3,0,10.2,0,0,7772.4,56.9,46.0,9.9,ECO hold margin 8 ps; 3904 hold cells; make signoff in a fresh clone: SIGNOFF PASS 30 passed

@@ -1,5 +1,23 @@
+Sign-off runs
+=============
+
+Release 1.0: route 6 from a fresh clone
+---------------------------------------
+
+``make signoff`` in a fresh clone of commit 4984104 with an empty build folder
+gave ``SIGNOFF PASS foulard_dmm: 30 passed; not applicable: frozen, antenna,
+levels, faults`` and every project check passed, in 24 minutes. Its group
+lines, project-check lines and figures are in ``runs/release.rst``.
+Route 6 differs from route 5 only in the ECO stage (hold margin 8 ps in place
+of 3, 816 more hold cells). ``runs/signoff.csv`` was renewed on route 6 by
+``signoff run signoff/foulard_dmm.toml -j 4 --record --out build/signoff_r6``
+(SIGNOFF PASS, 29 passed; ``record`` not applicable while recording) at commit
+c069608, and the release run's ``record`` check then passed 22 of 22 items.
+
+The sections below are the earlier runs, kept as they were written.
+
 Whole sign-off of the first routed layout
-=========================================
+-----------------------------------------
 
 ``signoff run signoff/foulard_dmm.toml -j 4 --record --out build/signoff_full``
 on the layout of route 4 (``runs/runs.csv``): the final DEF and GDS of

@@ -1,0 +1,182 @@
+Release 1.0
+===========
+
+The release commit is 4984104. ``make signoff`` ran once in a fresh clone of
+that commit, with an empty build folder, an empty ``HOME`` and the thread
+counts that ``flow/foulard_dmm/setup.tcl`` pins (4 threads, 6 for routing; the
+sign-off command with ``-j 4``). It rebuilt the restricted cell list,
+synthesis, floorplan, placement, clock tree, global and detailed routing, the
+ECO, fill, the GDS and the hand-off views, checked the timing models against
+the flat layout, ran every project check and one whole sign-off run, and
+proved the routed netlist equal to the RTL. It exited 0 after 24 minutes 17
+seconds (wall clock; 96 minutes of processor time). The layout is route 6
+(``runs/runs.csv``).
+
+Two earlier fresh-clone runs of the same flow inputs (commits 59bbece and
+9c900b8) gave the same DEF, netlist, GDS, SPEF, abstract and timing models
+byte for byte, and the same sign-off figures; the run of 9c900b8 took 21
+minutes.
+
+Sign-off
+--------
+
+The verdict and group lines, in the order the groups ended:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      4 of 4 items passed, 1 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 35 s
+   PASS  structure    7 of 7 items passed, 41 s
+   PASS  design       14 of 14 items passed, 66 s
+   PASS  crossings    6 of 6 items passed, 125 s
+   PASS  lvs          7 of 7 items passed, 178 s
+   PASS  placement    4 of 4 items passed, 250 s
+   PASS  equiv        6 of 6 items passed, 251 s
+   PASS  grid         7 of 7 items passed, 260 s
+   PASS  parasitics   3 of 3 items passed, 367 s
+   PASS  electrical   13 of 13 items passed, 367 s
+   PASS  slack        36 of 36 items passed, 368 s
+   PASS  corners      11 of 11 items passed, 368 s
+   PASS  power        4 of 4 items passed, 531 s
+   PASS  routing      6 of 6 items passed, 643 s
+   PASS  ir           2 of 2 items passed, 655 s
+   PASS  constrained  19 of 19 items passed, 677 s
+   PASS  clocks       16 of 16 items passed, 677 s
+   PASS  exceptions   3 of 3 items passed, 677 s
+   PASS  sdc          23 of 23 items passed, 677 s
+   PASS  coverage     3 of 3 items passed, 746 s
+   PASS  macros       19 of 19 items passed, 784 s
+   PASS  bench        13 of 13 items passed, 817 s
+   PASS  gatesim      18 of 18 items passed, 874 s
+   PASS  rtl          7 of 7 items passed, 932 s
+   PASS  drc          3 of 3 items passed, 1102 s
+   PASS  mutants      2 of 2 items passed, 1215 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS foulard_dmm: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The sign-off figures of this run, from its ``report.json``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, ``func``, SS / TT / FF
+     - +46.0 / +272.0 / +387.4 ps
+   * - Hold slack, ``func``, SS / TT / FF
+     - +29.2 / +17.2 / +9.9 ps
+   * - Setup and hold slack, ``shift``
+     - +849.7 ps at SS, +9.9 ps at FF
+   * - Clock skew, port-register skew, clock insertion (``clk``, SS)
+     - 41.3 ps, 19.9 ps, 226.5 ps mean
+   * - IR drop
+     - VDD 1.86% (13 mV), VSS 2.24% (15.7 mV), at most 2.5%
+   * - Power on the workload, TT
+     - 68.86 mW (62.56 mW of it macros, from the locked macro powers)
+   * - Cells
+     - 47,513 synthesized, 46,863 logic cells, 54,440 standard cells placed,
+       7,658 registers
+   * - Area
+     - die 25,474.8 um2 (194.94 x 130.68 um), cell area 7,772.4 um2,
+       utilization 56.9%
+   * - Wire length
+     - 337,334 um, 495,910 vias, 0 router violations
+   * - DRC, LVS
+     - 0 judged markers (63,790 in 14 rules that stock blocks break too);
+       LVS: 0 shorts, 0 of 58,807 nets open
+   * - Coverage, mutants
+     - 100% of lines, 99.4% of branches; 96.7% of all mutants, 85.0% in
+       control
+   * - Cluster period
+     - 1,192 cycles, 1.037 of the plan
+
+Project checks
+--------------
+
+The result lines of the project checks in the same run (``make checks``,
+``check-views``, ``check-celllist-final`` and the routed netlist's proof; the
+flow's own last lines of the final stage at the end):
+
+.. code-block:: text
+
+   check-celllist: build/flow/final/foulard_dmm.v: 368197 instances, 54440 logic cells, 14 macros
+   check-celllist: PASS, no off-list instance
+   model_against_flat: slow PASS
+   model_against_flat: fast PASS
+   check-views: PASS
+   check_floorplan: PASS
+   floorplan: utilization  PASS 54.8% of the core, target 54.0 +- 1.0
+   floorplan: outline      PASS core 192.78 x 128.52 um (1.5000), die 194.94 x 130.68 um (1.4917), 3:2 within 1%
+   floorplan: keep-outs    PASS 14 of 14 macros with a halo or rows kept 2.0 um away, 170 cell centres inside a keep-out before legalization
+   floorplan: pin-sides    PASS 445 of 445 ports on their edge and layer
+   floorplan: macro-facing PASS 14 of 14 macros face their logic
+   floorplan: scan         PASS 7658 of 7658 flops on 16 chains (lengths 502/502/502/502/503/502/502/502/502/503/502/502/502/502/503/125)
+   floorplan: layers       PASS signals M2-M7, clocks M4-M7, database levels 2-7, 80 supply shapes on M8-M9
+   slvt: 9.3% SLVT of 54440 standard-cell instances (L 49385, R 0, SL 5055), at most 28%: PASS
+   gating: 98.5% of 7658 flops behind a clock gate (ungated: 95 from port clk, 17 from port pclk), at least 90%: PASS
+   clock_report: slow PASS
+   clock_report: fast PASS
+   power: idle over full-load standard-cell power 13.2% (typical corner, wires from build/flow/views/foulard_dmm.spef, propagated clocks), at most 15%: PASS
+   power: clock network in the idle window 0.792 mW, 75.1% of standard-cell power (tree buffers and inverters, clock gates, macro clock cells, clock-net switching with the flops' cloc
+   idle_clocks: 98.5% of 7658 flops get no clock edge in the idle window (112 clocked), at least 90%: PASS
+   gate_watch: PASS
+   scan: 16 of 16 chains (7658 flops) return a random pattern after their length, over 567 shifts
+   scan: PASS
+   reset_x: PASS
+   equivalence: PASS
+   final: 0 router violations
+   final: 0 wiring faults
+   hold: 0 cells added here, 3904 hold cells in all; at the macros 355 on 160 of 1604 inputs, 0.22 an input, 5 at most
+
+``equivalence: PASS`` appears twice: first for the placed netlist (CI's
+proof), then for the routed netlist with ``scan_en`` and ``test_mode`` at 0.
+
+Hand-off files
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - What it is
+     - How it is built
+   * - ``build/flow/views/foulard_dmm.gds``
+     - layout
+     - ``make views``: the final DEF streamed with the kit's cell layouts by
+       ``flow/stream.py``, dates cleared by ``flow/gds_dates.py``; the SRAM
+       macros have no layout in the kit and stay empty cells
+   * - ``views/foulard_dmm.lef``
+     - abstract, every used layer obstructed whole
+     - ``make views`` (``flow/views.tcl``, typical session), copied by
+       ``make update-views``; sign-off's ``rebuilt`` check compares it with
+       the one just built
+   * - ``views/foulard_dmm_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing models on the extracted wires
+     - ``make views``, one corner a session, copied by ``make update-views``;
+       compared by ``rebuilt`` and checked against the flat layout by
+       ``make check-views``
+   * - ``build/flow/views/foulard_dmm.v``
+     - routed netlist
+     - ``make final``, copied by ``make views``
+   * - ``build/flow/views/foulard_dmm.spef``
+     - parasitics
+     - ``make views`` (typical session)
+   * - ``build/flow/views/foulard_dmm_func.sdc``, ``_shift.sdc``
+     - constraints of each mode, written out whole
+     - ``make views`` (``flow/view_constraints.tcl`` from
+       ``constraints/func.sdc`` and ``constraints/shift.sdc``)
+   * - ``build/flow/views/foulard_dmm_models.sdc``
+     - port budgets under which the timing models are written
+     - ``make views`` (``constraints/views.sdc``)
+   * - ``build/flow/celllist/restricted.txt``, ``flow/check_celllist.py``
+     - restricted cell list and its check
+     - ``make celllist``; ``make check-celllist-final`` runs the check on the
+       routed netlist
+
+What stays open is listed in the README; none of it fails a check.
