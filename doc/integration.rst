@@ -9,7 +9,10 @@ Views
 -----
 
 ``make views`` writes the hand-off views from the routed database into
-``build/flow/views/``:
+``build/flow/views/``. ``make update-views`` copies the abstract and the three
+timing models from there into ``views/`` of the repository, and sign-off
+holds the committed copies to the ones that ``make views`` has just built.
+``make views`` alone changes nothing in ``views/``.
 
 .. list-table::
    :header-rows: 1
@@ -26,15 +29,24 @@ Views
      - ``foulard_dmm.v``
    * - Parasitics
      - ``foulard_dmm.spef``
-   * - Constraints
-     - ``foulard_dmm.sdc``; the constraints by mode are ``constraints/func.sdc``
-       and ``constraints/shift.sdc``
+   * - Constraints of each mode
+     - ``foulard_dmm_func.sdc`` (functional) and ``foulard_dmm_shift.sdc``
+       (scan shift), each written whole by ``flow/view_constraints.tcl`` from
+       ``constraints/func.sdc`` and ``constraints/shift.sdc``, with every
+       sourced file and variable written out
+   * - Constraints of the timing models
+     - ``foulard_dmm_models.sdc``, the port budgets, loads and ideal input
+       drivers under which the timing models are written
+       (``constraints/views.sdc``)
    * - Restricted cell list and its check
      - ``build/flow/celllist/restricted.txt``, ``flow/check_celllist.py``
 
 Each timing view is written in a session with that corner alone, from
 constraints with ideal input drivers, so that the fast view carries the fast
-clock-to-output delays and no driving cell is counted twice.
+clock-to-output delays and no driving cell is counted twice. The three SDC
+files name registers of the routed netlist (each port budget counts from the
+clock pin of a reference register), so they serve timing of the routed
+netlist with its SPEF.
 
 Runs
 ~~~~
@@ -51,24 +63,33 @@ figures below come from these runs.
    * - Run
      - Stage folder
      - Source
-   * - Route 5, final database, DEF and routed netlist
-     - ``build/flow/final`` (2026-12-23 07:08 UTC)
-     - Layout scripts of commit 0a4a3e6. The flow run of the RTL with the
-       bounded leaf-arbiter index synthesized a netlist byte-identical to
-       route 5's, so no layout stage ran again and route 5 stands.
-   * - Views of route 5
-     - ``build/flow/views`` (2026-12-23 08:43 UTC)
+   * - Route 6, final database, DEF and routed netlist
+     - ``build/flow/final`` (2026-12-23 09:38 UTC)
+     - The flow inputs of commit 59bbece, with the ECO stage's hold margin of
+       8 ps. Route 6 is route 5 up to the route stage; the ECO stage added
+       816 hold cells (``runs/clock_tree.rst``, section "Hold cells by
+       class").
+   * - Views of route 6
+     - ``build/flow/views`` (2026-12-23 09:39 UTC)
      - ``make views`` in that flow run
    * - Restricted cell list
-     - ``build/flow/celllist`` (2026-12-23 08:41 UTC)
-     - ``make celllist`` in that flow run
-   * - Whole sign-off of route 5
-     - ``build/signoff_final``
-     - commit be9be62, on the same final DEF (sha256 6950b9d266ed); the
-       record is ``runs/signoff.rst``
+     - ``build/flow/celllist`` (2026-12-23 10:52 UTC)
+     - Written again after commit 4984104, which changed only the reasons
+       in the project's do-not-use list; the same 354 cells
+   * - Whole sign-off of route 6
+     - ``build/signoff_full`` of a clean checkout of commit 59bbece
+       (``/var/cache/foulard_dmm/clean``)
+     - ``make signoff`` from that checkout with an empty build folder:
+       SIGNOFF PASS, 29 passed. It built the same final DEF (sha256
+       b44fc624ffc3), and its ``[[rebuilt]]`` items found the views of
+       ``views/`` equal to the ones it built.
 
-``make integration-figures SIGNOFF_REPORT=build/signoff_final/report.json``
-made the figures; by default the target reads the report of ``make signoff``.
+``make integration-figures INTEGRATION=build/refresh/integration
+SIGNOFF_REPORT=/var/cache/foulard_dmm/clean/build/signoff_full/report.json``
+made the figures in the checkout of commit 4984104. The same target with
+``build/signoff_r6/report.json``, the sign-off record of route 6 on the same
+DEF, gave the same figures. By default the target reads the report of ``make
+signoff``.
 
 Outline and pins
 ----------------
@@ -82,7 +103,7 @@ range given. Buses run in bit order, bit 0 first, from
 south to north on the west and east edges and from west to east on the south
 edge. The abstract (``foulard_dmm.lef``) gives each pin's coordinates.
 
-.. list-table:: Pins by interface (route 5)
+.. list-table:: Pins by interface (route 6)
    :header-rows: 1
 
    * - Interface
@@ -148,7 +169,7 @@ connects its grid or its bumps to the M9 straps, which are the ``VDD`` and
 ``VSS`` pins of the abstract. The straps of the two rails alternate 4 um
 apart.
 
-.. list-table:: Supply straps on M8 and M9 (route 5)
+.. list-table:: Supply straps on M8 and M9 (route 6)
    :header-rows: 1
 
    * - Rail
@@ -192,7 +213,7 @@ rail, with 16 um pads, each pad feeding every M9 strap of its rail that lies
 under it. The cluster must feed the straps at these points or more densely, or
 the block's drop below does not hold.
 
-.. list-table:: Feed points of the IR analysis (route 5)
+.. list-table:: Feed points of the IR analysis (route 6)
    :header-rows: 1
 
    * - Rail
@@ -216,7 +237,7 @@ The statement of work limits the static drop to 2.5% per rail and shares the
 limit out between the levels of the hierarchy, since their drops add. The
 block's own drop, from the feed points to its cells, is:
 
-.. list-table:: Static drop (whole sign-off of route 5)
+.. list-table:: Static drop (whole sign-off of route 6)
    :header-rows: 1
 
    * - Rail
@@ -235,29 +256,14 @@ block's own drop, from the feed points to its cells, is:
 The cluster's drop up to the feed points adds to these. The figures rest on
 estimated macro power (section `What the views leave out`_).
 
-The abstract obstructs only the shapes that the block draws, not whole layers:
-
-.. list-table:: Obstructions of the abstract (views of route 5)
-   :header-rows: 1
-
-   * - Layers
-     - Obstruction, share of the block's area
-   * - M1, M2
-     - 89.9%, 92.0%
-   * - M3, M4, M5
-     - 76.6%, 78.2%, 70.5%
-   * - M6, M7
-     - 62.0%, 54.7%
-   * - M8
-     - 38.1%, the 32 straps of both rails
-   * - M9
-     - 38.8%, the 48 straps of both rails (also the supply pins)
-
-A cluster router can therefore find gaps through the block on every layer.
-The block was routed and checked without any wire of the cluster over it, so
-the cluster must place a routing blockage over the whole block on M1 to M7,
-and keep its signals off M8 and M9 over the block, where only its supply
-connections to the straps belong.
+The abstract obstructs the whole block on every layer that the block uses,
+M1 to M9, with one rectangle of 194.94 x 130.68 um a layer
+(``write_abstract_lef -bloat_occupied_layers`` in ``flow/views.tcl``; views
+of route 6). The ``VDD`` and ``VSS`` pins, the 48 M9 straps, lie inside the M9
+obstruction. The block was routed and checked without any wire of the cluster
+over it, and the abstract keeps it so: a cluster router finds no track over
+the block on any layer, and the cluster needs no routing blockage of its own
+there. Its supply connections go to the M9 straps at the feed points above.
 
 Clocks
 ------
@@ -269,7 +275,7 @@ the early and late arrival at each corner's 5% derates, as the port budgets
 count them, with propagated clocks on the final database and the views'
 parasitics, one corner a session.
 
-.. list-table:: Clock arrival at the register clock pins, ps (route 5)
+.. list-table:: Clock arrival at the register clock pins, ps (route 6)
    :header-rows: 1
 
    * - Clock, corner
@@ -328,39 +334,43 @@ of the neighbours' 0.4 ns and 0.55 ns shares of each stream path, and add as
 much hold at the block's inputs. ``pclk`` needs no such care, since its 4 ns
 budgets dwarf its 91 ps.
 
-.. list-table:: Load of the clock pins (route 5 and its views)
+.. list-table:: Load of the clock pins (route 6 and its views)
    :header-rows: 1
 
    * - Corner
-     - Timing views, ``clk`` and ``pclk`` (fF)
+     - Timing views, ``clk`` (fF)
+     - Timing views, ``pclk`` (fF)
      - ``clk`` net: pin and wire (fF)
      - ``pclk`` net: pin and wire (fF)
    * - SS
-     - 1.162
-     - 1.162 + 5.258
-     - 1.162 + 0.309
+     - 6.421
+     - 1.467
+     - 1.162 + 5.259
+     - 1.162 + 0.306
    * - TT
-     - 1.252
-     - 1.252 + 5.258
-     - 1.252 + 0.309
+     - 6.511
+     - 1.558
+     - 1.252 + 5.259
+     - 1.252 + 0.306
    * - FF
-     - 1.392
-     - 1.392 + 5.258
-     - 1.392 + 0.309
+     - 6.651
+     - 1.698
+     - 1.392 + 5.259
+     - 1.392 + 0.306
 
-The timing views give only the root buffer's input pin. The ``clk`` root
-buffer stands 40.9 um from its pin, under the accumulator, so the cluster's
-driver sees about 6.4 fF on ``clk`` at SS, five and a half times the view's
-figure. The ``pclk`` root stands 2.2 um from its pin. The views accept up to
-320 ps of transition at either clock pin, the same limit as at every other
-pin.
+The timing views give each clock pin's load as the root buffer's input pin
+and the wire from the block's pin to it. The ``clk`` root buffer stands
+40.9 um from its pin, under the accumulator, so the wire is more than four
+fifths of the load that the cluster's driver sees on ``clk``. The ``pclk``
+root stands 2.2 um from its pin. The views accept up to 315 ps of transition
+at ``clk`` and 320 ps at ``pclk``, about the 320 ps limit of every other pin.
 
 The 24 macro clock pins hang on the register tree of ``clk``, each at the tree
 net that brings it nearest 50 ps ahead of the mean register arrival
 (``flow/macro_clock_hang.tcl``). The early clock serves the macros' 50 ps input
 hold and their read data into the accumulator loop.
 
-.. list-table:: Macro clock arrival against the registers' mean, ps (route 5)
+.. list-table:: Macro clock arrival against the registers' mean, ps (route 6)
    :header-rows: 1
 
    * - Corner
@@ -430,7 +440,7 @@ Every chain shifts on the rising edge of its clock. Chains 0 to 14 shift on
 its chain from its inverted output, so a chain with an odd number of flops
 returns its pattern inverted.
 
-.. list-table:: Scan chains of the routed netlist (route 5)
+.. list-table:: Scan chains of the routed netlist (route 6)
    :header-rows: 1
 
    * - Chain
@@ -489,8 +499,8 @@ flow leaves out more cells than the list does. Its do-not-use list
      - Reason
    * - ``DFFHQNV2Xx1`` to ``x3``, ``DFFHQNV4Xx1`` to ``x3``,
        ``DFFHQNH2V2Xx1`` to ``x3``
-     - Multi-bit flops: the kit ships their timing views only, with no layout
-       or abstract.
+     - Multi-bit flops: the kit ships their timing views and abstracts only,
+       with no layout in its GDS.
    * - ``DFFHQx4``
      - No scan twin: synthesis would map every flop to it and scan insertion
        could not swap it.
@@ -510,8 +520,8 @@ be read:
        fakeram_256x128 fakeram_256x64 fakeregfile_32x46 fakeregfile_64x64
    make check-celllist-final
 
-On the routed netlist of route 5 it counts no off-list instance among 369,542
-instances (53,624 logic cells, 14 macros, the rest fill and taps), and the
+On the routed netlist of route 6 it counts no off-list instance among 368,197
+instances (54,440 logic cells, 14 macros, the rest fill and taps), and the
 netlist holds no instance of the flow's do-not-use cells either.
 
 What the views leave out
@@ -534,7 +544,7 @@ What the views leave out
        work's estimates, 2 mW for each 256-word single-port macro and 1 mW for
        each 1R1W macro (18 mW for the 14).
      - The drops of the Power section are estimates, and the views give no
-       macro power. Sign-off's power on the workload, 68.84 mW at TT, holds
+       macro power. Sign-off's power on the workload, 68.86 mW at TT, holds
        the macros as Liberty and these estimates state them, and leaves out
        glitch power. The block's own idle power check counts standard cells
        alone.
@@ -542,29 +552,24 @@ What the views leave out
      - One set of extraction rules serves every corner.
      - The SPEF and the wire delays of the SS and FF views are the typical
        extraction's.
-   * - Clock pin load
-     - The timing views give the root buffer's pin alone.
-     - The ``clk`` net carries 5.3 fF more wire (Clocks section).
    * - Macro layout
      - The kit's macros have no layout.
      - The 14 macros are empty cells in the GDS. Sign-off's DRC and LVS take
        them as black boxes with their LEF pins.
-   * - Obstructions
-     - The abstract obstructs drawn shapes only.
-     - The cluster must add its own blockage (Power section).
    * - DRC
      - Sign-off's deck ran on 56 of the die's 280 windows and does not judge
-       63,797 markers in 14 rules that stock blocks break too (whole sign-off
-       of route 5). The kit has no antenna rules and no LVS deck, so LVS
+       63,790 markers in 14 rules that stock blocks break too (whole sign-off
+       of route 6). The kit has no antenna rules and no LVS deck, so LVS
        traced the metal and vias to the cells' pins and extracted no device.
      - DRC is a sample, antennas are unchecked and LVS is a check of
        connectivity.
    * - Margins
-     - Hold at FF is +4.3 ps and the ``VSS`` drop 2.24% of 2.5% (whole
-       sign-off of route 5).
-     - Both are thin. The worst hold path at FF starts at a port
-       (``apb_pwdata[7]``, against a minimum input delay of 0 from the mean
-       ``pclk`` arrival), so an APB driver that changes its data before the
-       ``pclk`` edge reaches the block's registers breaks it first. A drop
-       at the feed points beyond the cluster's own share takes the ``VSS``
-       margin.
+     - Hold at FF is +9.9 ps and the ``VSS`` drop 2.24% of 2.5% (whole
+       sign-off of route 6).
+     - The worst hold path at FF is a scan hop inside the block, between two
+       read-data flops of vertex-store replica A (``u_vstore_a.read_data[74]``
+       to the scan input of ``read_data[59]``). Every path from an input port
+       has at least as much. The ECO stage repairs hold to 8 ps in the flow's
+       own timing, since the cluster's flat timing reads hold 4 to 6 ps worse
+       inside a block. The ``VSS`` margin is thin: a drop at the feed points
+       beyond the cluster's own share takes it.
