@@ -1,13 +1,16 @@
-Hand-off views of route 5 against the flat layout
+Hand-off views of route 6 against the flat layout
 =================================================
 
-``make views`` wrote the hand-off views from the final database of route 5
-(``build/flow/final/foulard_dmm.odb``, row ``route_5`` of ``runs/runs.csv``).
-The flow run on the current RTL gave a synthesized netlist equal byte for byte
-to route 5's and reran no layout stage, so the database is route 5's own. The
-abstract LEF and the SS, TT and FF timing models in ``views/`` were committed
-at d7dd692 and are unchanged since. The comparison below is ``make
-check-views`` at commit b72bfd9.
+``make views`` wrote the hand-off views from the final database of route 6
+(``build/flow/final/foulard_dmm.odb``), the layout of the ECO stage's hold
+margin of 8 ps, built from the flow inputs of commit 59bbece. ``make
+update-views`` copied the abstract LEF and the SS, TT and FF timing models
+into ``views/`` at commit c069608, and they equal those of
+``build/flow/views`` byte for byte. The comparison below is ``make check-views
+CHECKS=build/refresh/checks`` in the checkout of commit 5ddd5f4, whose views,
+scripts and constraints are those of 59bbece. The check of the clean-checkout
+``make signoff`` of commit 59bbece wrote the same comparison files byte for
+byte.
 
 Timing models without wires
 ---------------------------
@@ -15,8 +18,9 @@ Timing models without wires
 The first timing models were written after the extraction but before the
 timer had the extracted wires, which it takes only from a SPEF read back. Each
 model therefore left out every wire delay, inside the clock tree too. On the
-same layout, ``make check-views`` failed those models at both corners. The
-largest optimism at a single port, by interface, in ps:
+same layout (route 5), ``make check-views`` failed those models at both
+corners. The largest optimism at a single port, by interface, in ps
+(route 5):
 
 .. list-table::
    :header-rows: 1
@@ -89,22 +93,22 @@ reference register (late and early, in ps):
      - FF late
      - FF early
    * - ``clk``
-     - 225.21
-     - 191.14
-     - 132.18
-     - 112.90
+     - 225.33
+     - 191.05
+     - 132.06
+     - 113.02
    * - ``pclk``
-     - 92.82
-     - 77.25
-     - 53.99
-     - 45.33
+     - 92.85
+     - 77.28
+     - 54.00
+     - 45.34
 
 The model's delay arcs are nominal, and the 5% derates of the constraints
 scale them as they scale any cell. At SS the table of ``res_data[0]`` gives
-387.7 ps at the 5 fF load, 407.4 ps derated, against 407.2 ps flat. Its setup
-and hold arcs carry the derates already: the setup arc of ``res_ready``, 60.8
-ps, equals the flat layout's derated data delay and setup time less its early
-clock arrival.
+388.0 ps at the 5 fF load and an ideal clock, 407.65 ps derated, against
+407.45 ps flat. Its setup and hold arcs carry the derates already: the setup
+arc of ``res_ready``, 60.7 ps, equals the flat layout's derated data delay
+and setup time less its early clock arrival.
 
 For each interface of the interface specification, section Ports, the script
 takes the worst setup and hold slack over its ports and the longest and
@@ -130,88 +134,88 @@ Result
      - FF model
    * - vertex
      - setup slack
-     - 264.86
-     - 264.86
-     - 453.70
-     - 453.70
+     - 264.68
+     - 264.68
+     - 453.79
+     - 453.79
    * - vertex
      - hold slack
-     - 74.00
-     - 74.00
-     - 26.97
-     - 26.97
+     - 74.08
+     - 74.08
+     - 27.09
+     - 27.09
    * - vertex
      - clock to output, longest
-     - 386.09
-     - 386.30
-     - 213.98
-     - 214.19
+     - 386.10
+     - 386.31
+     - 213.99
+     - 214.20
    * - vertex
      - clock to output, shortest
-     - 330.49
-     - 330.47
-     - 184.35
-     - 184.35
+     - 330.51
+     - 330.48
+     - 184.36
+     - 184.36
    * - triangle
      - setup slack
-     - 235.05
-     - 235.04
-     - 438.43
-     - 438.43
+     - 234.92
+     - 234.92
+     - 438.55
+     - 438.55
    * - triangle
      - hold slack
-     - 61.31
-     - 61.30
-     - 25.01
-     - 25.01
+     - 62.63
+     - 62.63
+     - 26.34
+     - 26.34
    * - triangle
      - clock to output, longest
      - 396.50
-     - 396.80
+     - 396.79
      - 218.15
      - 218.31
    * - triangle
      - clock to output, shortest
      - 341.91
      - 341.71
-     - 188.78
+     - 188.77
      - 188.78
    * - result
      - setup slack
-     - 245.00
-     - 244.99
-     - 388.81
-     - 388.81
+     - 244.98
+     - 244.97
+     - 388.98
+     - 388.98
    * - result
      - hold slack
-     - 65.25
-     - 61.20
-     - 29.46
-     - 29.46
+     - 65.16
+     - 61.11
+     - 29.58
+     - 29.58
    * - result
      - clock to output, longest
-     - 434.36
-     - 434.81
-     - 250.92
-     - 251.24
+     - 434.39
+     - 434.84
+     - 250.94
+     - 251.26
    * - result
      - clock to output, shortest
-     - 296.43
-     - 296.41
-     - 174.19
-     - 174.10
+     - 296.46
+     - 296.44
+     - 174.21
+     - 174.11
    * - APB
      - setup slack
-     - 5523.66
-     - 5523.59
-     - 5731.01
-     - 5730.95
+     - 5523.36
+     - 5523.29
+     - 5730.85
+     - 5730.80
    * - APB
      - hold slack
-     - 15.93
-     - 15.93
-     - 0.71
-     - 0.71
+     - 25.68
+     - 25.68
+     - 6.06
+     - 6.06
    * - APB
      - clock to output, longest
      - 303.67
@@ -220,50 +224,57 @@ Result
      - 160.16
    * - APB
      - clock to output, shortest
-     - 177.97
-     - 177.88
-     - 97.62
-     - 97.62
+     - 178.00
+     - 177.91
+     - 97.63
+     - 97.63
    * - scan
      - setup slack
-     - 340.25
-     - 335.99
-     - 499.97
-     - 497.32
+     - 340.29
+     - 336.04
+     - 500.19
+     - 497.53
    * - scan
      - hold slack
-     - 27.41
-     - 27.41
-     - 8.65
-     - 8.65
+     - 37.70
+     - 37.70
+     - 12.51
+     - 12.52
    * - scan
      - clock to output, longest
-     - 535.92
-     - 536.15
-     - 296.22
-     - 296.58
+     - 535.78
+     - 536.01
+     - 296.13
+     - 296.49
    * - scan
      - clock to output, shortest
-     - 244.41
-     - 244.32
-     - 130.49
-     - 130.39
+     - 244.52
+     - 244.43
+     - 130.55
+     - 130.45
 
 No port's model figure is optimistic by more than 0.01 ps. The model is
 pessimistic where the flat layout earns clock reconvergence credit between a
 port register and the reference register, which the model cannot see: 4.05 ps
-on the result hold slack and 4.26 ps on the scan setup slack at SS.
+on the result hold slack and 4.25 ps on the scan setup slack at SS.
+
+Against route 5 (``make check-views`` at commit b72bfd9) the ECO's hold cells
+moved the hold slack at the inputs: at FF from 0.71 to 6.06 ps at the APB
+inputs and from 8.65 to 12.51 ps at the scan inputs, at SS from 15.93 to
+25.68 ps and from 27.41 to 37.70 ps. The triangle inputs gained 1.3 ps of
+hold slack at both corners. Every other figure moved by 0.3 ps or less.
 
 ``make test-check-views`` plants an SS model whose result pins have their
-delay tables scaled by 0.9 (``tests/cases/model_short_arcs.py``). The check
-failed on it as it must:
+delay tables scaled by 0.9 (``tests/cases/model_short_arcs.py``). ``make
+test-check-views CHECKS=build/refresh/checks`` on route 6 failed the check on
+it as it must:
 
 .. code-block:: text
 
-   model_against_flat: slow  result    setup_slack             245.00    244.99     -0.01     5.00  res_valid           39.00  FAIL
-   model_against_flat: slow  result    clock_to_output_max     434.36    391.33     43.03     8.69  res_valid           43.03  FAIL
+   model_against_flat: slow  result    setup_slack             244.98    244.97     -0.01     5.00  res_valid           39.01  FAIL
+   model_against_flat: slow  result    clock_to_output_max     434.39    391.36     43.03     8.69  res_valid           43.03  FAIL
    model_against_flat: slow FAIL, result clock_to_output_max optimistic by 43.03 ps, at res_valid by 43.03 ps;
-   result setup_slack optimistic by -0.01 ps, at res_valid by 39.00 ps
+   result setup_slack optimistic by -0.01 ps, at res_valid by 39.01 ps
 
 The interface's worst setup slack stays at ``res_ready``, an input, so only the
 comparison by port shows the short arcs in the setup slack of ``res_valid``.
@@ -271,12 +282,20 @@ comparison by port shows the short arcs in the setup slack of ``res_valid``.
 Rebuilt views
 -------------
 
-``make views VIEWS=FOLDER`` into two folders, from the same database at the
-pinned four threads, gave the same bytes in all eight
-views (GDS, LEF, SDC, SPEF, netlist, three Liberty models); only the run times
-in the logs differ. Written at two threads, the LEF, SDC, SPEF and the three
-models were again the same. ``signoff run signoff/foulard_dmm.toml
---only rebuilt`` passed the four ``[[rebuilt]]`` items.
+On route 6, the clean-checkout ``make signoff`` of commit 59bbece built the
+whole flow and the views anew from an empty build folder. It reached the same
+final DEF (sha256 b44fc624ffc3), and all ten views that it wrote (GDS, LEF,
+the three SDC files, SPEF, netlist and three Liberty models) are the same
+bytes as those of ``build/flow/views``; only the run times in the logs differ.
+Its ``[[rebuilt]]`` items passed: ``views/foulard_dmm.lef`` equals the LEF just
+built, and no entry of the three committed models differs from the ones just
+built.
+
+On route 5, ``make views VIEWS=FOLDER`` into two folders, from the same
+database at the pinned four threads, gave the same bytes in all eight views
+(GDS, LEF, SDC, SPEF, netlist, three Liberty models). Written at two threads,
+the LEF, SDC, SPEF and the three models were again the same. That comparison
+was not repeated on route 6.
 
 No view holds an absolute path of this machine. The SPEF's ``*DATE`` is empty
 and the SDC has no time stamp. The GDS held the time of writing in its library
@@ -290,9 +309,10 @@ Not checked
 
 - The TT model is not compared with flat timing. The specification times the
   block at SS and FF.
-- The models are of the functional mode of ``constraints/views.sdc``; the
-  shift mode has no model. ``views/`` holds one SDC, written from the same
-  file, not one for each mode.
+- The models are of the functional mode of ``constraints/views.sdc``
+  (``foulard_dmm_models.sdc``); the shift mode has no model. The SDC of each
+  mode (``foulard_dmm_func.sdc``, ``foulard_dmm_shift.sdc``) is handed off
+  beside them and is not read by this check. ``views/`` holds no SDC.
 - The model's clock-tree latency is not compared with the flat layout's, and
   the reset ports ``rst_n`` and ``presetn``, which have a bound and no clock,
   are left out.
