@@ -192,12 +192,14 @@ can still clock in idle when its enable is held open.
 Results
 -------
 
-The figures come from ``make checks`` (84 s) in the working checkout at
-commit 5c40ce0 and from each ``test-*`` target, on the layout in
-``build/flow``. The flow run after the leaf arbiter's change (commit 8e0d72d)
-gave a synthesized netlist identical to that of route 5, so no layout stage
-ran again and the layout is route 5's, with its views made again. An earlier
-``make checks`` with the bench of commit e336cb2 gave the same figures.
+The figures are those of route 6, the layout of the ECO stage's hold margin
+of 8 ps. They come from ``make checks`` (about 90 s) within ``make signoff`` in
+a clean checkout of commit 59bbece (``/var/cache/foulard_dmm/clean``), which
+built the flow from an empty build folder. Its logs are in that checkout's
+``build/checks/``. Its final DEF is the one in ``build/flow/final`` of the
+working checkout (sha256 b44fc624ffc3). The whole ``make signoff`` passed:
+the checks, ``SIGNOFF PASS foulard_dmm: 29 passed`` and the final netlist's
+proof.
 
 .. list-table::
    :header-rows: 1
@@ -215,7 +217,7 @@ ran again and the layout is route 5's, with its views made again. An earlier
    * - SLVT share
      - ``build/flow/final/foulard_dmm.v``
      - at most 28%
-     - 9.4% of 53,624 (L 48,569, R 0, SL 5,055). PASS
+     - 9.3% of 54,440 (L 49,385, R 0, SL 5,055). PASS
    * - Flops behind clock gates
      - ``build/flow/final/foulard_dmm.v``
      - at least 90%
@@ -238,8 +240,8 @@ ran again and the layout is route 5's, with its views made again. An earlier
      - ``build/flow/final/foulard_dmm.v``,
        ``build/flow/views/foulard_dmm.spef``, the two dumps
      - at most 15%
-     - 1.054 mW idle over 7.994 mW at full load: 13.2% (typical corner).
-       Clock group in idle 0.792 mW (75.2% of the idle standard-cell power),
+     - 1.055 mW idle over 8.021 mW at full load: 13.2% (typical corner).
+       Clock group in idle 0.792 mW (75.1% of the idle standard-cell power),
        85.7% with the flops' internal power. PASS
    * - Idle clocks
      - ``build/flow/final/foulard_dmm.v``, ``build/checks/power/idle.vcd``
@@ -260,7 +262,18 @@ ran again and the layout is route 5's, with its views made again. An earlier
    * - Equivalence
      - ``build/flow/place/foulard_dmm.v`` and the RTL
      - a proof
-     - equivalent, with the synthesis stages as hints. PASS
+     - equivalent, with the synthesis stages as hints (23 s). PASS
+   * - Final equivalence (``make signoff``)
+     - ``build/flow/final/foulard_dmm.v`` and the RTL
+     - a proof in each of two jobs
+     - eight clock-gate copies folded; the RTL equivalent to the folded copy
+       and the netlist to the folded copy (37 s in all). PASS
+   * - Clock gates in watched stretches (``make check-gate-watch``, section
+       "Surviving mutants")
+     - the RTL
+     - no gate clocks where it must not
+     - 111 gates watched, none clocked in the idle stretch of the workload
+       run or in the triangle pass that waits for triangles. PASS
 
 The idle clocks by unit:
 
@@ -296,10 +309,18 @@ gate that drives flops is closed in idle. The ends of the register crossing and 
 vertex-store wrappers' ``read_pending`` flops have no gate, so they clock in
 idle although the specification does not name them.
 
-Every ``test-*`` target of these checks passed: each check failed on its
-planted fault and reported it (the equivalence fault as NOT-EQUIVALENT in
-42 s). The idle-clock test also requires the check to pass on its case before
-the fault is planted (96.0% of 25 flops quiet, against 32.0% with the fault).
+Against route 5 (``make checks`` at commit 5c40ce0) the ECO's 816 hold cells
+changed only the SLVT share (9.4% of 53,624) and the power figures (1.054 mW
+over 7.994 mW, clock group 75.2%). The other figures of the rows that route
+5's table held are unchanged.
+
+``make signoff`` runs no ``test-*`` target, and they were not run again on
+route 6. On route 5 every ``test-*`` target of these checks passed: each
+check failed on its planted fault and reported it (the equivalence fault as
+NOT-EQUIVALENT in 42 s). The idle-clock test also requires the check to pass
+on its case before the fault is planted (96.0% of 25 flops quiet, against
+32.0% with the fault). On route 6 the planted fault of the final netlist's
+proof failed as it must (section "Equivalence").
 The power figures rest on the kit's typical Liberty and on the parasitics
 extracted for the views; the macros carry no power model that the check
 counts.
@@ -352,9 +373,11 @@ them the checker reports that the two netlists differ in the first frame.
 Both jobs must pass. On the placed netlist no copy is found, and the proof is
 the one job as before.
 
-At commit 9f77470, the final netlist of route 6 passes in 45 s with
-``make equivalence``, ``EQUIVALENCE_NETLIST`` set to it and ``test_mode`` held
-at 0. The proof of the RTL against ``folded.v`` took 18 s and that of the
+In the clean-checkout ``make signoff`` of commit 59bbece, the final netlist's
+proof found the eight copies and passed both jobs (16 s and 18 s, 37 s with
+the reference). At commit 9f77470, the final netlist of route 6 passed in
+45 s with ``make equivalence``, ``EQUIVALENCE_NETLIST`` set to it and
+``test_mode`` held at 0. The proof of the RTL against ``folded.v`` took 18 s and that of the
 netlist against ``folded.v`` 23 s. The same two jobs pass on the final netlist
 of route 5 (23 s and 27 s). The placed netlist passes in 21 s. The planted
 fault of ``make test-equivalence`` (``_3891_``, the first AND2x2 gate) is in
