@@ -766,14 +766,19 @@ beside its pin.
 unit being the first level of the instance name. Clock-tree cells, hold cells
 and port buffers are drawn apart, and so are the top level's own cells with the
 repair cells, which carry no unit name. Fill and taps are left out, and the 14
-macros are outlined. The figures below are from the picture's log on route 5.
-Route 5 is also the layout of the present RTL: the flow run after the last RTL
-change synthesized the same netlist and reran no layout stage.
+macros are outlined. The picture and the figures below are those of route 6,
+the layout of the present flow inputs (commit 59bbece), from ``make
+unit-picture`` at commit c069608 and its log
+``build/flow/final/placement_units.png.log``. The final DEF has not changed
+since, so the picture was not drawn again. Route 6 differs from route 5 only
+in the 816 hold cells of the ECO stage. Every unit keeps its cells and its
+span, and the hold cells, drawn apart, are 3,904 (323.6 um2) in x 5.0 to
+181.3 um and y 15.8 to 101.4 um.
 
 .. figure:: ../runs/placement_units.png
    :width: 100%
 
-   Placement of route 5 by unit. The soft blockage at the mouth of the replica
+   Placement of route 6 by unit. The soft blockage at the mouth of the replica
    channel is outlined in blue.
 
 The units lie along the data flow from the stream inputs on the west edge to
@@ -862,14 +867,14 @@ is neither a keep-out nor a halo. The only placement blockage is the soft one
 at the mouth of the replica channel, and the 2 um halo of ``u_accmem_b3_hi``
 ends at x 133.6, where the rectangle begins. Global placement left the area
 empty (49.5 x 14.0 um in the placed DEF), and no later stage filled it. The
-standard cells take 43.5% of the row area after placement and 46.2% at the end,
+standard cells take 43.5% of the row area after placement and 46.6% at the end,
 while global placement packs them to its target density of 62%, so at that
 density they need only about 70% of the rows. The placer leaves the rest where
 no net pulls: no pin is on the north edge, the high accumulator macros turn
 their pin edges away from the area, the leaf logic gathers at the lower half of
 the leaf macros' pin edges toward the lane and the result stage, and the lane
 is drawn south toward the triangle store. The north-east quarter as a whole
-holds 45.6%, close to the core's 46.2%. The next largest empty rectangles are
+holds 45.8%, close to the core's 46.6%. The next largest empty rectangles are
 less than half as large: 42.5 x 7.0 um along the south edge below the triangle
 intake, and 11.0 x 27.0 um at the north end of the replica channel.
 
