@@ -194,7 +194,7 @@ Results
 
 The figures are those of route 6, the layout of the ECO stage's hold margin
 of 8 ps. They come from ``make checks`` (about 90 s) within ``make signoff`` in
-a clean checkout of commit 59bbece (``/var/cache/foulard_dmm/clean``), which
+a clean checkout of commit 59bbece, which
 built the flow from an empty build folder. Its logs are in that checkout's
 ``build/checks/``. Its final DEF is the one in ``build/flow/final`` of the
 working checkout (sha256 b44fc624ffc3). The whole ``make signoff`` passed:

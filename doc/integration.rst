@@ -78,15 +78,13 @@ figures below come from these runs.
        in the project's do-not-use list; the same 354 cells
    * - Whole sign-off of route 6
      - ``build/signoff_full`` of a clean checkout of commit 59bbece
-       (``/var/cache/foulard_dmm/clean``)
      - ``make signoff`` from that checkout with an empty build folder:
        SIGNOFF PASS, 29 passed. It built the same final DEF (sha256
        b44fc624ffc3), and its ``[[rebuilt]]`` items found the views of
        ``views/`` equal to the ones it built.
 
-``make integration-figures INTEGRATION=build/refresh/integration
-SIGNOFF_REPORT=/var/cache/foulard_dmm/clean/build/signoff_full/report.json``
-made the figures in the checkout of commit 4984104. The same target with
+``make integration-figures`` with ``SIGNOFF_REPORT`` naming that clean
+checkout's ``build/signoff_full/report.json`` made the figures in the checkout of commit 4984104. The same target with
 ``build/signoff_r6/report.json``, the sign-off record of route 6 on the same
 DEF, gave the same figures. By default the target reads the report of ``make
 signoff``.
