@@ -460,6 +460,28 @@ test-hold-classes:
 	$(call expect_failure,IN_DB=$(PLACE_DB) OUT=$(CHECKS)/faults/hold_classes.txt $(call layout,scripts/hold_classes.tcl,$(CHECKS)/faults/hold_classes.log),\
 		$(CHECKS)/faults/hold_classes.log,'hold_classes: FAIL' 'no hold cell')
 
+# The accumulator's and the leaf merge's one-cycle loops through their
+# macros, at SS: read data into the unit's registers, and those registers
+# into the macros' write pins. LOOP_DB names the stage; the placed design has
+# ideal clocks, and a routed database takes LOOP_SPEF for its wires.
+LOOP_DB ?= $(PLACE_DB)
+LOOP_SPEF ?= $(if $(filter $(FINAL_DB),$(LOOP_DB)),$(FINAL_SPEF))
+LOOP_SDC ?= constraints/func.sdc
+LOOP_LOG ?= $(CHECKS)/loop_timing_$(notdir $(patsubst %/,%,$(dir $(LOOP_DB)))).log
+.PHONY: loop-timing test-loop-timing
+loop-timing:
+	@mkdir -p $(dir $(LOOP_LOG))
+	@$(call need,$(LOOP_DB) $(LOOP_SPEF) $(LOOP_SDC))
+	IN_DB=$(LOOP_DB) SPEF=$(LOOP_SPEF) SDC=$(LOOP_SDC) $(call layout,scripts/loop_timing.tcl,$(LOOP_LOG)); \
+	$(call passed,$(LOOP_LOG),^loop_timing:,^loop_timing: PASS)
+
+# the placed design on a core clock cut to 800 ps
+test-loop-timing:
+	@$(call need,$(PLACE_DB))
+	$(call expect_failure,IN_DB=$(PLACE_DB) SDC=tests/cases/loop_timing_tight_clock.sdc \
+		$(call layout,scripts/loop_timing.tcl,$(CHECKS)/faults/loop_timing.log),\
+		$(CHECKS)/faults/loop_timing.log,'clk period 800.0 ps' 'accumulator loop: worst slack -' 'loop_timing: FAIL')
+
 $(CELL_MODELS): $(CHECK_LIBS)
 	@mkdir -p $(@D)
 	$(call cell_models,$(filter %.lib %.lib.gz,$(CHECK_LIBS)),$@) || { tail -n 5 $@.log; exit 1; }
