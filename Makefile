@@ -421,7 +421,8 @@ test-check-gating:
 		'25.0% of 4 flops' 'enable tied high')
 
 # Skew, insertion delay and port-register spread at SS and FF, on the final
-# database with the wires extracted for the views. Another database named by
+# database with the wires extracted for the views, with the register arrivals
+# by gate depth and the macro clock pins against their mean. Another database named by
 # CLOCK_DB takes wires estimated from its placement unless CLOCK_SPEF names
 # its own; a database without a clock tree fails.
 CLOCK_DB ?= $(FINAL_DB)
@@ -436,11 +437,18 @@ check-clocks:
 		grep -q "^clock_report: $$corner PASS" $(CHECKS)/clocks_$$corner.log || status=1; \
 	done; exit $$status
 
-# the placed design has ideal clocks
+# the placed design has ideal clocks; in a copy of the tree's database a
+# sequencer flop takes its clock through an AND gate, which the gate-depth
+# walk does not pass
 test-check-clocks:
-	@$(call need,$(PLACE_DB))
+	@$(call need,$(PLACE_DB) $(CTS_DB))
 	$(call expect_failure,CORNER=slow IN_DB=$(PLACE_DB) OUT=$(CHECKS)/faults/clocks.tsv $(call layout,scripts/clock_report.tcl,$(CHECKS)/faults/clocks.log),\
 		$(CHECKS)/faults/clocks.log,'no clock tree built: 0 buffers on clk' 'no clock tree built: 0 buffers on pclk')
+	IN_DB=$(CTS_DB) OUT_DB=$(CHECKS)/faults/clock_depth.odb $(call layout,tests/cases/clock_depth_fault.tcl,$(CHECKS)/faults/clock_depth_plant.log) \
+		|| { tail -n 20 $(CHECKS)/faults/clock_depth_plant.log; exit 1; }
+	$(call expect_failure,CORNER=slow IN_DB=$(CHECKS)/faults/clock_depth.odb OUT=$(CHECKS)/faults/clock_depth.tsv \
+		$(call layout,scripts/clock_report.tcl,$(CHECKS)/faults/clock_depth.log),\
+		$(CHECKS)/faults/clock_depth.log,'1 register or macro clock pins not reached from the clk port' 'clock_report: slow FAIL (clk gate depths)')
 
 # Hold cells of the final layout by the class of the endpoint they serve, with
 # the delay they add and the stage that added them: a record, with no limit.

@@ -94,10 +94,12 @@ set macro_names {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { dict set macro_names [$inst getName] 1 }
 }
+array unset register_arrival
 foreach pin [all_registers -clock_pins] {
     if {[dict exists $macro_names [get_full_name [get_property $pin instance]]]} continue
     foreach clock [get_property $pin clocks] {
         lappend arrival([get_name $clock]) [get_property $pin arrival_max_rise]
+        dict set register_arrival([get_name $clock]) [get_full_name $pin] [get_property $pin arrival_max_rise]
     }
 }
 foreach inst [$block getInsts] {
@@ -118,6 +120,60 @@ if {[info exists macro_arrival(none)]} {
     result "macro clocks" 0 "no clock reaches [llength $macro_arrival(none)] macro clock pins, e.g. [lindex $macro_arrival(none) 0]"
 }
 
+# Gate depth of each clock sink: the number of clock gates between the clock
+# port and the pin. Depth one is a gate on the trunk, depth two a gate below a
+# unit gate. Buffers and inverters keep the depth; any other cell on a clock
+# net ends the walk and is listed.
+proc gate_depths {port_net} {
+    set depths {}
+    set others {}
+    set frontier [list $port_net 0]
+    set seen {}
+    while {[llength $frontier]} {
+        set depth [lindex $frontier end]
+        set net [lindex $frontier end-1]
+        set frontier [lrange $frontier 0 end-2]
+        if {$net eq "NULL" || [dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            set pin [sta::db_to_sta_pin $iterm]
+            set name [get_full_name $pin]
+            if {[[$inst getMaster] isBlock]} {
+                dict set depths $name $depth
+                continue
+            }
+            set cell [sta::db_inst_to_sta $inst]
+            if {[get_property $cell is_clock_gate]} {
+                set next [expr {$depth + 1}]
+            } elseif {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+                set next $depth
+            } elseif {[get_property $pin is_register_clock]} {
+                dict set depths $name $depth
+                continue
+            } else {
+                lappend others $name
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} { lappend frontier [$output getNet] $next }
+            }
+        }
+    }
+    list $depths $others
+}
+
+proc note {name text} {
+    global corner
+    puts [format "clocks: %-5s %-22s %s" $corner $name $text]
+}
+
+proc spread {values} {
+    set sorted [lsort -real $values]
+    list [lindex $sorted 0] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [lindex $sorted end]
+}
+
 # registers on port paths, by the clock of their ports
 set port_groups {
     clk {{vtx_valid vtx_data[*] tri_valid tri_data[*] res_ready} {vtx_ready tri_ready res_valid res_data[*]}}
@@ -125,7 +181,7 @@ set port_groups {
 }
 
 set report [open $::env(OUT) w]
-puts $report "corner\tclock\tregister clock pin\tarrival_ps\tfrom_mean_ps"
+puts $report "corner\tclock\tregister clock pin\tarrival_ps\tfrom_mean_ps\tgate_depth"
 foreach {clock_name ports} $port_groups {
     set clock [get_clocks -quiet $clock_name]
     if {$clock eq ""} {
@@ -153,6 +209,47 @@ foreach {clock_name ports} $port_groups {
         continue
     }
     result "$clock_name tree" 1 "$buffers buffers and inverters, [llength $times] register and [llength $macro_times] macro clock pins"
+
+    # register arrivals by gate depth, and the macros against their mean
+    lassign [gate_depths $port_net] depths others
+    set register_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set by_depth {}
+    set missing {}
+    dict for {pin time} $register_arrival($clock_name) {
+        if {![dict exists $depths $pin]} {
+            lappend missing $pin
+            continue
+        }
+        dict lappend by_depth [dict get $depths $pin] $time
+    }
+    foreach depth [lsort -integer [dict keys $by_depth]] {
+        lassign [spread [dict get $by_depth $depth]] least mean most
+        note "$clock_name depth $depth" [format "%d registers, %.1f to %.1f ps (mean %.1f, %+.1f from the registers' mean of %.1f ps), late arrival" \
+            [llength [dict get $by_depth $depth]] $least $most $mean [expr {$mean - $register_mean}] $register_mean]
+    }
+    set macro_groups {}
+    if {[info exists macro_arrival($clock_name)]} {
+        foreach entry $macro_arrival($clock_name) {
+            lassign $entry pin time
+            if {![dict exists $depths $pin]} {
+                lappend missing $pin
+                continue
+            }
+            set master [get_property [get_property [get_pins $pin] instance] ref_name]
+            dict lappend macro_groups "$master depth [dict get $depths $pin]" [expr {$time - $register_mean}]
+        }
+    }
+    foreach group [lsort [dict keys $macro_groups]] {
+        lassign [spread [dict get $macro_groups $group]] least mean most
+        note "$clock_name macros" [format "%s: %d clock pin%s, %+.1f to %+.1f ps from the registers' mean (mean %+.1f; the plan: %.0f ps ahead at SS)" \
+            $group [llength [dict get $macro_groups $group]] [expr {[llength [dict get $macro_groups $group]] == 1 ? "" : "s"}] $least $most $mean $macro_clock_advance]
+    }
+    if {[llength $others]} {
+        note "$clock_name other cells" "[llength $others] pins of cells that are neither gates nor buffers on the tree, e.g. [lrange $others 0 2]"
+    }
+    result "$clock_name gate depths" [expr {![llength $missing]}] [expr {[llength $missing] \
+        ? "[llength $missing] register or macro clock pins not reached from the $clock_name port through buffers and gates, e.g. [lindex $missing 0]" \
+        : "every register and macro clock pin reached from the $clock_name port, depths [lsort -integer [dict keys $by_depth]]"}]
 
     # skew over the registers, insertion delay over registers and macros
     set skew [expr {$latest - $earliest}]
@@ -201,10 +298,20 @@ foreach {clock_name ports} $port_groups {
         continue
     }
     set mean [expr {[tcl::mathop::+ {*}[dict values $registers]] / [dict size $registers]}]
+    set port_depths {}
+    dict for {pin time} $registers {
+        set depth [expr {[dict exists $depths $pin] ? [dict get $depths $pin] : "-"}]
+        dict lappend port_depths $depth $pin
+    }
+    lassign [spread [dict values $registers]] least - most
+    note "$clock_name port window" [format "%d registers at depth %s, %.1f to %.1f ps, window %.1f ps; mean %.1f ps, %+.1f from the registers' mean; budget %.0f ps from their mean" \
+        [dict size $registers] [join [lmap depth [lsort [dict keys $port_depths]] { string cat $depth " (" [llength [dict get $port_depths $depth]] ")" }] {, }] \
+        $least $most [expr {$most - $least}] $mean [expr {$mean - $register_mean}] $port_budget]
     set worst 0.0
     set worst_pin ""
     dict for {pin time} $registers {
-        puts $report [format "%s\t%s\t%s\t%.1f\t%+.1f" $corner $clock_name $pin $time [expr {$time - $mean}]]
+        set depth [expr {[dict exists $depths $pin] ? [dict get $depths $pin] : "-"}]
+        puts $report [format "%s\t%s\t%s\t%.1f\t%+.1f\t%s" $corner $clock_name $pin $time [expr {$time - $mean}] $depth]
         if {abs($time - $mean) > abs($worst)} {
             set worst [expr {$time - $mean}]
             set worst_pin $pin
