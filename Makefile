@@ -422,9 +422,9 @@ test-check-gating:
 
 # Skew, insertion delay and port-register spread at SS and FF, on the final
 # database with the wires extracted for the views, with the register arrivals
-# by gate depth and the macro clock pins against their mean. Another database named by
-# CLOCK_DB takes wires estimated from its placement unless CLOCK_SPEF names
-# its own; a database without a clock tree fails.
+# by gate depth and the macro clock pins against their mean. Another database
+# named by CLOCK_DB takes wires estimated from its placement unless CLOCK_SPEF
+# names its own; a database without a clock tree fails.
 CLOCK_DB ?= $(FINAL_DB)
 CLOCK_SPEF ?= $(if $(filter $(FINAL_DB),$(CLOCK_DB)),$(FINAL_SPEF))
 check-clocks:
