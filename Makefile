@@ -656,10 +656,68 @@ test-equivalence:
 	$(call expect_failure,$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(CHECKS)/faults/equivalence_fault.v \
 		CHECKS=$(CHECKS)/faults > $(CHECKS)/faults/equivalence.log 2>&1,$(CHECKS)/faults/equivalence.log,'Verdict: NOT-EQUIVALENT (exit 1)')
 
+# Wake-up and idle-access bench at the ports, built as sign-off builds its
+# benches. Sign-off runs an extra bench only in its coverage and mutant
+# checks, not in its bench group, so make ci runs it here as well.
+WAKE_BENCH := tests/bench/dmm_wake_tb.sv
+WAKE_RUNS := idle_start reset_first_beat vertex_pause triangle_pause apb_idle apb_reset_idle
+WAKE := $(CHECKS)/bench_wake
+WAKE_SOURCES ?= $(RTL_SOURCES)
+.PHONY: bench-wake test-bench-wake
+bench-wake:
+	@mkdir -p $(WAKE)
+	@$(call need,$(WAKE_SOURCES) $(WAKE_BENCH) tb/dmm_tb_pkg.sv tb/cells/clock_gates.sv)
+	printf '%s\n' tb/cells/clock_gates.sv $(WAKE_SOURCES) $(sort $(wildcard rtl/models/*.sv)) tb/dmm_tb_pkg.sv $(WAKE_BENCH) > $(WAKE)/files.f
+	sed 's/^/bench_wake: read /' $(WAKE)/files.f
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module dmm_wake_tb -Mdir $(WAKE)/obj \
+		-f $(WAKE)/files.f > $(WAKE)/build.log 2>&1 || { tail -n 20 $(WAKE)/build.log; echo "bench_wake: FAIL, the bench does not build"; exit 1; }
+	status=0; for run in $(WAKE_RUNS); do \
+		start=$$(date +%s.%N); \
+		timeout 120 $(WAKE)/obj/Vdmm_wake_tb +test=$$run +seed=1 +period_ns=1.111 > $(WAKE)/$$run.log 2>&1; code=$$?; \
+		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+		if [ $$code -eq 0 ] && ! grep -q '^BENCH FAIL' $(WAKE)/$$run.log && [ "$$(grep -v '^- ' $(WAKE)/$$run.log | tail -n 1)" = "BENCH PASS" ]; then \
+			printf 'bench_wake: %s PASS in %.2f s\n' $$run $$seconds; \
+		else \
+			printf 'bench_wake: %s FAIL in %.2f s, log %s\n' $$run $$seconds $(WAKE)/$$run.log; \
+			grep -m 3 'error:' $(WAKE)/$$run.log | sed "s/^/bench_wake: $$run: /"; status=1; \
+		fi; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "bench_wake: FAIL, a run did not end with BENCH PASS"; exit 1; fi; \
+	echo "bench_wake: PASS"
+
+# Faults planted one at a time in a copy of the RTL, each with the runs that
+# must fail on it (fault:file:runs). Written for release 1.0, whose units have
+# no unit gates: the two enable faults add a unit enable register that is set
+# one edge late, as the review's hazard describes.
+WAKE_FAULTS := intake_enable_late:dmm_intake:idle_start,reset_first_beat,vertex_pause \
+	intake_enable_late_in_cluster:dmm_intake:vertex_pause \
+	tri_intake_enable_late:dmm_tri_intake:triangle_pause \
+	ready_in_reset:dmm_intake:reset_first_beat \
+	core_end_gated:foulard_dmm:apb_idle \
+	acknowledge_kept:dmm_cdc:apb_reset_idle
+test-bench-wake:
+	@mkdir -p $(WAKE)/faults
+	status=0; for entry in $(WAKE_FAULTS); do \
+		fault=$${entry%%:*}; rest=$${entry#*:}; module=$${rest%%:*}; runs=$$(echo $${rest#*:} | tr , ' '); \
+		folder=$(WAKE)/faults/$$fault; mkdir -p $$folder; \
+		echo "$@: read tests/cases/wake_faults/$$fault.sed rtl/$$module.sv"; \
+		sed -f tests/cases/wake_faults/$$fault.sed rtl/$$module.sv > $$folder/$$module.sv; \
+		if cmp -s rtl/$$module.sv $$folder/$$module.sv; then echo "$@: fault $$fault was not planted in $$module.sv"; status=1; continue; fi; \
+		sources=$$(for file in $(RTL_SOURCES); do if [ "$$(basename $$file .sv)" = $$module ]; then echo $$folder/$$module.sv; else echo $$file; fi; done | tr '\n' ' '); \
+		$(MAKE) --no-print-directory bench-wake WAKE=$$folder WAKE_SOURCES="$$sources" > $$folder/bench_wake.log 2>&1; code=$$?; \
+		grep -E '^bench_wake: [a-z_]+ (PASS|FAIL)' $$folder/bench_wake.log | sed "s/^/$@: $$fault: /"; \
+		if [ $$code -eq 0 ]; then echo "$@: fault $$fault: the bench passed"; status=1; fi; \
+		for run in $$runs; do \
+			grep -q "^bench_wake: $$run FAIL" $$folder/bench_wake.log || { echo "$@: fault $$fault: run $$run did not fail"; status=1; }; \
+		done; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "$@: FAIL, a planted fault was not caught by the runs that must catch it"; exit 1; fi; \
+	echo "$@: PASS, every planted fault failed the runs that must catch it"
+
 # The test command of every landing. Each step runs with its log in build/ci;
 # a step after a failed placement is not run and counts as failed.
 CI := build/ci
-CI_STEPS := function check-gate-watch test-check-gate-watch place check-floorplan test-check-floorplan check-celllist test-check-celllist equivalence test-equivalence early
+CI_STEPS := function bench-wake test-bench-wake check-gate-watch test-check-gate-watch place check-floorplan test-check-floorplan check-celllist test-check-celllist equivalence test-equivalence early
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 ci:
 	@mkdir -p $(CI); passed=0; failed=0; placed=yes; \
@@ -697,6 +755,10 @@ ci-test-check-celllist: test-check-celllist
 ci-equivalence: equivalence
 
 ci-test-equivalence: test-equivalence
+
+ci-bench-wake: bench-wake
+
+ci-test-bench-wake: test-bench-wake
 
 ci-check-gate-watch: check-gate-watch
 
