@@ -660,7 +660,7 @@ test-equivalence:
 # benches. Sign-off runs an extra bench only in its coverage and mutant
 # checks, not in its bench group, so make ci runs it here as well.
 WAKE_BENCH := tests/bench/dmm_wake_tb.sv
-WAKE_RUNS := idle_start reset_first_beat vertex_pause triangle_pause apb_idle apb_reset_idle
+WAKE_RUNS := idle_start reset_first_beat vertex_pause triangle_pause error_pauses apb_idle apb_reset_idle
 WAKE := $(CHECKS)/bench_wake
 WAKE_SOURCES ?= $(RTL_SOURCES)
 .PHONY: bench-wake test-bench-wake
@@ -686,24 +686,28 @@ bench-wake:
 	echo "bench_wake: PASS"
 
 # Faults planted one at a time in a copy of the RTL, each with the runs that
-# must fail on it (fault:file:runs). Written for release 1.0, whose units have
-# no unit gates: the two enable faults add a unit enable register that is set
-# one edge late, as the review's hazard describes.
+# must fail on it (fault:files:runs, the files joined by +). The enable faults
+# add to release 1.0's intakes a unit enable register that is set one edge
+# late, as the design review's hazard describes; the faults named *_wake_* and
+# *_unmasked are written for the unit gates of release 1.1.
 WAKE_FAULTS := intake_enable_late:dmm_intake:idle_start,reset_first_beat,vertex_pause \
 	intake_enable_late_in_cluster:dmm_intake:vertex_pause \
-	tri_intake_enable_late:dmm_tri_intake:triangle_pause \
+	tri_intake_enable_late:dmm_tri_intake:triangle_pause,error_pauses \
 	ready_in_reset:dmm_intake:reset_first_beat \
 	core_end_gated:foulard_dmm:apb_idle \
 	acknowledge_kept:dmm_cdc:apb_reset_idle
 test-bench-wake:
 	@mkdir -p $(WAKE)/faults
 	status=0; for entry in $(WAKE_FAULTS); do \
-		fault=$${entry%%:*}; rest=$${entry#*:}; module=$${rest%%:*}; runs=$$(echo $${rest#*:} | tr , ' '); \
+		fault=$${entry%%:*}; rest=$${entry#*:}; modules=$$(echo $${rest%%:*} | tr + ' '); runs=$$(echo $${rest#*:} | tr , ' '); \
 		folder=$(WAKE)/faults/$$fault; mkdir -p $$folder; \
-		echo "$@: read tests/cases/wake_faults/$$fault.sed rtl/$$module.sv"; \
-		sed -f tests/cases/wake_faults/$$fault.sed rtl/$$module.sv > $$folder/$$module.sv; \
-		if cmp -s rtl/$$module.sv $$folder/$$module.sv; then echo "$@: fault $$fault was not planted in $$module.sv"; status=1; continue; fi; \
-		sources=$$(for file in $(RTL_SOURCES); do if [ "$$(basename $$file .sv)" = $$module ]; then echo $$folder/$$module.sv; else echo $$file; fi; done | tr '\n' ' '); \
+		for module in $$modules; do \
+			echo "$@: read tests/cases/wake_faults/$$fault.sed rtl/$$module.sv"; \
+			sed -f tests/cases/wake_faults/$$fault.sed rtl/$$module.sv > $$folder/$$module.sv; \
+			if cmp -s rtl/$$module.sv $$folder/$$module.sv; then echo "$@: fault $$fault was not planted in $$module.sv"; status=1; fi; \
+		done; \
+		sources=$$(for file in $(RTL_SOURCES); do name=$$(basename $$file .sv); \
+			case " $$modules " in *" $$name "*) echo $$folder/$$name.sv ;; *) echo $$file ;; esac; done | tr '\n' ' '); \
 		$(MAKE) --no-print-directory bench-wake WAKE=$$folder WAKE_SOURCES="$$sources" > $$folder/bench_wake.log 2>&1; code=$$?; \
 		grep -E '^bench_wake: [a-z_]+ (PASS|FAIL)' $$folder/bench_wake.log | sed "s/^/$@: $$fault: /"; \
 		if [ $$code -eq 0 ]; then echo "$@: fault $$fault: the bench passed"; status=1; fi; \

@@ -109,13 +109,15 @@ files = ["tb/unit/dmm_cdc_tb.sv"]
 plusargs = ["+seed=1"]
 
 # the top at its ports: clusters from idle, the first beats after each reset,
-# source pauses in the direction and triangle passes, and register accesses
-# and the APB reset in idle
+# source pauses in the direction and triangle passes, pauses before beats that
+# an intake takes without its consumer, and register accesses and the APB
+# reset in idle
 [[extra_bench]]
 top = "dmm_wake_tb"
 files = ["tb/dmm_tb_pkg.sv", "tests/bench/dmm_wake_tb.sv"]
 plusargs = ["+test=idle_start +seed=1", "+test=reset_first_beat +seed=1", "+test=vertex_pause +seed=1",
-    "+test=triangle_pause +seed=1", "+test=apb_idle +seed=1", "+test=apb_reset_idle +seed=1"]
+    "+test=triangle_pause +seed=1", "+test=error_pauses +seed=1", "+test=apb_idle +seed=1",
+    "+test=apb_reset_idle +seed=1"]
 
 [[inserted]]
 hold = { scan_en = 0 }

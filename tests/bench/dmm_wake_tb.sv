@@ -109,6 +109,7 @@ module dmm_wake_tb;
   int set_tri_beats = 0;
   int set_errors_expected = 0;
   int v_start [MAX_STREAM_CLUSTERS];
+  int v_beats [MAX_STREAM_CLUSTERS];
   int v_count [MAX_STREAM_CLUSTERS];
   int t_start [MAX_STREAM_CLUSTERS];
   int t_beats [MAX_STREAM_CLUSTERS];
@@ -138,6 +139,7 @@ module dmm_wake_tb;
     base = 16;
     for (int i = 0; i < set_clusters; i++) begin
       v_start[i] = int'(idx_mem[base]);
+      v_beats[i] = int'(idx_mem[base + 1]);
       v_count[i] = int'(idx_mem[base + 3]);
       base += 8;
     end
@@ -660,6 +662,119 @@ module dmm_wake_tb;
     wait_results(8000, "clusters after the triangle pauses");
   endtask
 
+  // ERRORS bits that the model's end record of a result sets
+  function automatic logic [31:0] result_errors(int output_index);
+    logic [127:0] record;
+    logic [31:0] bits;
+    record = exp_mem[o_exp_start[output_index] + o_exp_count[output_index] - 1];
+    bits = '0;
+    bits[0] = record[99];
+    bits[1] = record[98];
+    bits[2] = record[97];
+    bits[3] = record[96];
+    bits[4] = record[95];
+    bits[5] = record[94];
+    bits[6] = record[93];
+    bits[7] = |record[105:100];
+    return bits;
+  endfunction
+
+  function automatic bit index_error_at(int cluster, int position);
+    logic [63:0] beat;
+    beat = tri_mem[t_start[cluster] + position];
+    return int'(beat[6:0]) >= v_count[cluster] || int'(beat[13:7]) >= v_count[cluster]
+           || int'(beat[20:14]) >= v_count[cluster];
+  endfunction
+
+  task automatic pause_triangles_before(input int position, input int cycles, input string what);
+    longint reached;
+    @(negedge clk);
+    tri_stop = position;
+    reached = cycle;
+    while ((tri_position != tri_stop || tri_valid) && !late(reached, 6000, what))
+      @(posedge clk);
+    reached = cycle;
+    idle(cycles);
+    note($sformatf("triangle stream stopped before %s from cycle %0d to %0d", what, reached, cycle));
+  endtask
+
+  // Beats that an intake takes without its consumer after a pause or idle:
+  // triangles with an index error or past the 256th, and stray beats between
+  // clusters. A clean triangle also waits for the face-normal unit, which
+  // hides a late intake; these do not.
+  task automatic test_error_pauses();
+    logic [31:0] errors;
+    longint start;
+    load_set("errors");
+    if (!index_error_at(0, 3) || !index_error_at(0, 7) || t_beats[1] <= 257
+        || v_start[4] - (v_start[3] + v_beats[3]) != 2 || t_start[5] - (t_start[4] + t_beats[4]) != 2)
+      $fatal(1, "case set errors: index errors, overflow or stray beats not where this test expects them");
+
+    note("clusters 0 to 3, the triangle stream paused before index errors and before the last dropped triangle");
+    @(negedge clk);
+    for (int k = 0; k < 4; k++)
+      expected.push_back(k);
+    vtx_stop = v_start[3] + v_beats[3];
+    pause_triangles_before(t_start[0] + 3, 300, "triangle 3 of cluster 0, an index error");
+    pause_triangles_before(t_start[0] + 7, 300, "triangle 7 of cluster 0, an index error");
+    pause_triangles_before(t_start[1] + t_beats[1] - 1, 300,
+                           $sformatf("the last of cluster 1's %0d triangles", t_beats[1]));
+    @(negedge clk);
+    tri_stop = t_start[4];
+    wait_results(12000, "clusters 0 to 3");
+    errors = '0;
+    for (int k = 0; k < 4; k++)
+      errors |= result_errors(k);
+    if (errors[5])
+      $fatal(1, "case set errors: clusters 0 to 3 already set the framing bit");
+    idle(1000);
+    expect_register(ADDR_ERRORS, errors, CORE_WAIT_BOUND, "ERRORS after clusters 0 to 3");
+
+    note("two stray vertex beats from idle");
+    @(negedge clk);
+    vtx_stop = v_start[4];
+    start = cycle;
+    while ((vtx_position < vtx_stop || vtx_valid) && !late(start, 2000, "stray vertex beats sent"))
+      @(posedge clk);
+    idle(500);
+    expect_register(ADDR_ERRORS, errors | 32'h20, CORE_WAIT_BOUND, "ERRORS after stray vertex beats");
+    apb_checked(1'b1, ADDR_ERRORS, 32'h20, CORE_WAIT_BOUND, "ERRORS write-one-to-clear of bit 5", errors);
+    errors = '0;
+    for (int k = 0; k < 4; k++)
+      errors |= result_errors(k);
+
+    note("cluster 4, then two stray triangle beats from idle");
+    @(negedge clk);
+    expected.push_back(4);
+    vtx_stop = v_start[5];
+    tri_stop = t_start[4] + t_beats[4];
+    wait_results(4000, "cluster 4");
+    errors |= result_errors(4);
+    idle(500);
+    @(negedge clk);
+    tri_stop = t_start[5];
+    start = cycle;
+    while ((tri_position < tri_stop || tri_valid) && !late(start, 2000, "stray triangle beats sent"))
+      @(posedge clk);
+    idle(500);
+    expect_register(ADDR_ERRORS, errors | 32'h20, CORE_WAIT_BOUND, "ERRORS after stray triangle beats");
+    apb_checked(1'b1, ADDR_ERRORS, 32'hFFFF_FFFF, CORE_WAIT_BOUND, "ERRORS write-one-to-clear of all bits", errors);
+
+    note("clusters 5 to 10");
+    send_clusters(5, set_clusters - 5);
+    wait_results(12000, "clusters 5 to 10");
+    errors = '0;
+    for (int k = 5; k < set_clusters; k++)
+      errors |= result_errors(k);
+    idle(500);
+    expect_register(ADDR_ERRORS, errors, CORE_WAIT_BOUND, "ERRORS after clusters 5 to 10");
+    for (int k = 0; k < 5; k++)
+      errors |= result_errors(k);
+    if ((errors | 32'h20) != set_errors_expected)
+      fail($sformatf("case set errors: the end records and the strays give ERRORS 0x%03h, the model's total is 0x%03h",
+                     errors | 32'h20, set_errors_expected));
+  endtask
+
   // register accesses in the idle stretch complete within the bound and read right
   task automatic test_apb_idle();
     logic [31:0] data;
@@ -783,6 +898,7 @@ module dmm_wake_tb;
       "reset_first_beat": test_reset_first_beat();
       "vertex_pause": test_vertex_pause();
       "triangle_pause": test_triangle_pause();
+      "error_pauses": test_error_pauses();
       "apb_idle": test_apb_idle();
       "apb_reset_idle": test_apb_reset_idle();
       default: fail($sformatf("unknown test %s", test_name));
