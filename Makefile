@@ -517,6 +517,38 @@ test-check-power:
 		LOAD_WINDOW="0 10" IDLE_WINDOW="0 10" $(call layout,scripts/power_windows.tcl,$(CHECKS)/faults/power.log),\
 		$(CHECKS)/faults/power.log,'standard-cell power 100.0%')
 
+# Standard-cell power of both windows of the power check by level of each
+# clock tree, from the same netlist, dumps, wires and corner: a record for the
+# idle budget. It fails when the levels do not add up to the power check's
+# totals within 1%.
+POWER_LEVELS := $(POWER)/levels.tsv
+.PHONY: power-levels test-power-levels
+power-levels: $(POWER)/load.vcd $(POWER)/idle.vcd
+	@$(call need,$(POWER_SPEF))
+	POWER_DESIGN=$(POWER_NETLIST) POWER_SPEF=$(POWER_SPEF) SCOPE=foulard_dmm_tb/dut OUT=$(POWER_LEVELS) \
+		LOAD_VCD=$(POWER)/load.vcd IDLE_VCD=$(POWER)/idle.vcd LOAD_WINDOW="$(call window,load)" IDLE_WINDOW="$(call window,idle)" \
+		$(call layout,scripts/power_levels.tcl,$(POWER)/levels.log); \
+	$(call passed,$(POWER)/levels.log,^power_levels:,^power_levels: PASS$$)
+
+# the idle dump cut in the middle of its window (its time unit is 1 ps), and
+# the netlist with the clk port driving nothing
+LEVELS_FAULTS := $(CHECKS)/faults/power_levels
+power_levels_case = POWER_DESIGN=$(1) POWER_SPEF=$(POWER_SPEF) SCOPE=foulard_dmm_tb/dut OUT=$(LEVELS_FAULTS)/levels.tsv \
+	LOAD_VCD=$(POWER)/load.vcd IDLE_VCD=$(2) LOAD_WINDOW="$(call window,load)" IDLE_WINDOW="$(call window,idle)" \
+	$(call layout,scripts/power_levels.tcl,$(3))
+test-power-levels: $(POWER)/load.vcd $(POWER)/idle.vcd
+	@mkdir -p $(LEVELS_FAULTS)
+	@$(call need,$(POWER_SPEF))
+	set -- $(call window,idle); awk -v stop=$$(( ($$1 + $$2) * 500 )) '/^#/ && substr($$0, 2) + 0 > stop { exit } { print }' \
+		$(POWER)/idle.vcd > $(LEVELS_FAULTS)/idle_cut.vcd
+	grep -q '^\$$timescale 1 ps' $(LEVELS_FAULTS)/idle_cut.vcd
+	sed -f tests/cases/power_levels/clk_unconnected.sed $(POWER_NETLIST) > $(LEVELS_FAULTS)/clk_unconnected.v
+	! cmp -s $(POWER_NETLIST) $(LEVELS_FAULTS)/clk_unconnected.v
+	$(call expect_failure,$(call power_levels_case,$(POWER_NETLIST),$(LEVELS_FAULTS)/idle_cut.vcd,$(LEVELS_FAULTS)/cut.log),\
+		$(LEVELS_FAULTS)/cut.log,'the idle dump ends at')
+	$(call expect_failure,$(call power_levels_case,$(LEVELS_FAULTS)/clk_unconnected.v,$(POWER)/idle.vcd,$(LEVELS_FAULTS)/unconnected.log),\
+		$(LEVELS_FAULTS)/unconnected.log,'the clk port reaches no flop or macro clock pin')
+
 # Flops that get no clock edge in the idle window of the power check's dump.
 # The specification lets the sequencer, the synchronizers, the reset copies
 # and the APB register file clock in idle; clocked flops outside them are
