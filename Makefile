@@ -552,31 +552,42 @@ test-power-levels: $(POWER)/load.vcd $(POWER)/idle.vcd
 # Flops that get no clock edge in the idle window of the power check's dump.
 # The specification lets the sequencer, the synchronizers, the reset copies
 # and the APB register file clock in idle; clocked flops outside them are
-# listed apart.
+# listed apart. Macros clocked in the window are listed too; they fail the
+# check only with IDLE_MACROS=must-idle, since release 1.0 clocks the
+# vertex-store replicas on every edge.
 IDLE_CLOCKED := u_seq.* u_apb.* reset_* u_rst_sync_*.* *_sync.stage_*
+IDLE_MACROS ?= reported
 check-idle-clocks: $(POWER)/idle.vcd
 	python3 scripts/idle_clocks.py $(POWER_NETLIST) $(POWER)/idle.vcd --scope foulard_dmm_tb.dut --window $(call window,idle) \
 		--clock clk --clock pclk $(foreach pattern,$(IDLE_CLOCKED),--allowed '$(pattern)') --list $(CHECKS)/idle_clocks.tsv \
+		$(addprefix --macro ,$(MACROS)) $(if $(filter must-idle,$(IDLE_MACROS)),--macros-must-idle) \
 		> $(CHECKS)/idle_clocks.log 2>&1; \
-	$(call passed,$(CHECKS)/idle_clocks.log,^idle_clocks:,^idle_clocks: .*: PASS$$)
+	$(call passed,$(CHECKS)/idle_clocks.log,^idle_clocks:,^idle_clocks: PASS$$)
 
-# A small netlist whose unit gate is enabled by a tie-high cell: the check
-# passes on the netlist as generated and must fail on the planted copy.
+# A small netlist whose second gate also clocks a macro. The check passes on
+# the netlist as generated, with the macros judged, and must fail on two
+# planted copies: the unit gate enabled by a tie-high cell, and the macro
+# clocked from the port with the macros judged.
 IDLE_CASE := tests/cases/idle_clocks
 IDLE_FAULTS := $(CHECKS)/faults/idle_clocks
-idle_case = printf '%s\n' $(CELL_MODELS) tb/cells/clock_gates.sv $(1) $(IDLE_CASE)/bench.sv > $(2).f \
+idle_case = printf '%s\n' $(CELL_MODELS) tb/cells/clock_gates.sv rtl/models/fakeregfile_32x46.sv $(1) $(IDLE_CASE)/bench.sv > $(2).f \
 	&& $(call simulate,$(2).f,idle_case_tb,$(2)_simulation.log,+dump_file=$(2).vcd) \
-	&& python3 scripts/idle_clocks.py $(1) $(2).vcd --scope idle_case_tb.dut --window 30 100 --clock clk --allowed 'u_seq.*' > $(2).log 2>&1
+	&& python3 scripts/idle_clocks.py $(1) $(2).vcd --scope idle_case_tb.dut --window 30 100 --clock clk --allowed 'u_seq.*' \
+		--macro 'fakeregfile_*' $(3) > $(2).log 2>&1
 
 test-check-idle-clocks: $(CELL_MODELS)
 	@mkdir -p $(IDLE_FAULTS)
 	sed -f $(IDLE_CASE)/enable_high.sed $(IDLE_CASE)/netlist.v > $(IDLE_FAULTS)/planted.v
 	! cmp -s $(IDLE_CASE)/netlist.v $(IDLE_FAULTS)/planted.v
-	$(call idle_case,$(IDLE_CASE)/netlist.v,$(IDLE_FAULTS)/clean); \
+	sed -f $(IDLE_CASE)/macro_ungated.sed $(IDLE_CASE)/netlist.v > $(IDLE_FAULTS)/macro_planted.v
+	! cmp -s $(IDLE_CASE)/netlist.v $(IDLE_FAULTS)/macro_planted.v
+	$(call idle_case,$(IDLE_CASE)/netlist.v,$(IDLE_FAULTS)/clean,--macros-must-idle); \
 	status=$$?; cat $(IDLE_FAULTS)/clean.log; \
 	[ $$status -eq 0 ] || { echo "$@: FAIL, the check did not pass on the case without the fault"; exit 1; }
 	$(call expect_failure,$(call idle_case,$(IDLE_FAULTS)/planted.v,$(IDLE_FAULTS)/planted),$(IDLE_FAULTS)/planted.log,\
 		'16 not in the list of units clocked in idle' '32.0% of 25 flops get no clock edge')
+	$(call expect_failure,$(call idle_case,$(IDLE_FAULTS)/macro_planted.v,$(IDLE_FAULTS)/macro_planted,--macros-must-idle),\
+		$(IDLE_FAULTS)/macro_planted.log,'macro u_keep_mem.u_rf clocked in the idle window' '1 macros clocked in the idle window (u_keep_mem.u_rf)')
 
 # Clock gates in two stretches of the top bench on the RTL: the workload's
 # idle stretch, and the directed run's triangle pass that waits for triangles.

@@ -14,6 +14,8 @@ parser.add_argument("--clock", action="append", default=[], help="clock port tha
 parser.add_argument("--allowed", action="append", default=[], help="pattern of the flops that may be clocked in the window")
 parser.add_argument("--list", help="file to write the clocked flops to")
 parser.add_argument("--limit", type=float, default=90.0, help="least share in percent")
+parser.add_argument("--macro", action="append", default=[], help="pattern of the macro masters, whose pins named *clk are counted")
+parser.add_argument("--macros-must-idle", action="store_true", help="fail when a macro clock pin gets an edge in the window")
 arguments = parser.parse_args()
 
 
@@ -42,11 +44,23 @@ for name, (master, pins) in design.instances.items():
 if not flops:
     fail(f"no flop in {arguments.netlist}")
 
+# macro clock pins: the pins named *clk of the macro masters given
+macro_pins = {}
+for name, (master, pins) in design.instances.items():
+    if any(fnmatch.fnmatchcase(master, pattern) for pattern in arguments.macro):
+        clocks = {pin: design.net(net) for pin, net in pins.items() if pin.endswith("clk")}
+        if not clocks:
+            fail(f"the macro {name} ({master}) has no pin named *clk")
+        macro_pins[name] = clocks
+if arguments.macro and not macro_pins:
+    fail(f"no macro of the masters {', '.join(arguments.macro)} in {arguments.netlist}")
+
 # dump header: the clock pin of each flop's own scope, and the clock ports
 print(f"idle_clocks: read {arguments.dump}")
 scope_path = arguments.scope.split(".")
 wanted = {}            # dump code: names that read it
 pin_code = {}
+macro_code = {}
 port_code = {}
 net_code = {}
 unit_ns = None
@@ -78,6 +92,8 @@ for line in handle:
         inner = stack[len(scope_path):]
         if len(inner) == 1 and reference == "CLK" and inner[0] in flops:
             pin_code[inner[0]] = code
+        elif len(inner) == 1 and inner[0] in macro_pins and reference in macro_pins[inner[0]]:
+            macro_code[(inner[0], reference)] = code
         elif not inner:
             net_code[reference] = code
             if reference in arguments.clock:
@@ -104,6 +120,14 @@ for name, (net, _) in flops.items():
     wanted.setdefault(code, []).append(name)
 if missing:
     fail(f"the dump has neither the clock pin nor the clock net of {len(missing)} flops, e.g. {missing[0]}")
+macro_wanted = {}
+for name, clocks in macro_pins.items():
+    for pin, net in clocks.items():
+        code = macro_code.get((name, pin), net_code.get(net))
+        if code is None:
+            fail(f"the dump has neither the pin {pin} nor its net for the macro {name}")
+        macro_wanted[(name, pin)] = code
+        wanted.setdefault(code, [])
 for clock in arguments.clock:
     if clock not in port_code:
         fail(f"the dump has no port {clock} in {arguments.scope}")
@@ -183,11 +207,28 @@ if arguments.list:
             listing.write(f"{name}\t{unit_of(name)}\t{edges}\t{'yes' if allowed(name) else 'no'}\n")
     print(f"idle_clocks: clocked flops listed in {arguments.list}")
 
+# macro clock pins with a rising edge in the window
+clocked_macros = {}
+for (name, pin), code in sorted(macro_wanted.items()):
+    if rises[code]:
+        clocked_macros.setdefault(name, []).append(f"{pin} {rises[code]}")
+for name, pins in clocked_macros.items():
+    print(f"idle_clocks: macro {name} clocked in the idle window, rising edges: {', '.join(pins)}")
+if macro_pins:
+    judged = "must get none" if arguments.macros_must_idle else "reported, not judged"
+    print(f"idle_clocks: {len(clocked_macros)} of {len(macro_pins)} macros clocked in the idle window ({judged})")
+
 quiet = len(flops) - len(clocked)
 share = 100.0 * quiet / len(flops)
 outside = sum(1 for name, _ in clocked if not allowed(name))
-verdict = "PASS" if share >= arguments.limit else "FAIL"
 print(f"idle_clocks: {len(clocked)} clocked flops, {outside} of them outside the list of units clocked in idle")
 print(f"idle_clocks: {share:.1f}% of {len(flops)} flops get no clock edge in the idle window ({len(clocked)} clocked), "
-      f"at least {arguments.limit:g}%: {verdict}")
-sys.exit(0 if verdict == "PASS" else 1)
+      f"at least {arguments.limit:g}%")
+reasons = []
+if share < arguments.limit:
+    reasons.append(f"{share:.1f}% of the flops get no clock edge, fewer than {arguments.limit:g}%")
+if arguments.macros_must_idle and clocked_macros:
+    reasons.append(f"{len(clocked_macros)} macros clocked in the idle window ({', '.join(clocked_macros)})")
+if reasons:
+    fail("; ".join(reasons))
+print("idle_clocks: PASS")

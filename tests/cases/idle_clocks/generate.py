@@ -1,8 +1,9 @@
 import sys
 
 # A sequencer flop that is never gated, and two units of toggling flops
-# behind clock gates that the sequencer's busy flag enables. Once start
-# falls, both gates close and 24 of the 25 flops get no clock edge.
+# behind clock gates that the sequencer's busy flag enables, with a macro
+# behind the second gate. Once start falls, both gates close, 24 of the 25
+# flops get no clock edge and the macro gets none.
 units = {"u_unit": 16, "u_keep": 8}
 
 lines = [
@@ -27,5 +28,12 @@ for index, (unit, count) in enumerate(units.items()):
         lines.append(f"  SDFHx1_ASAP7_75t_L \\{unit}.state_reg[{bit}]  (.CLK({unit}_clock), .D(\\{unit}.state_n[{bit}] ), "
                      f".SE(low), .SI(low), .QN(\\{unit}.state_n[{bit}] ));")
     lines.append(f"  BUFx2_ASAP7_75t_L \\{unit}.out  (.A(\\{unit}.state_n[0] ), .Y(bits[{index}]));")
+
+# a register-file macro clocked by the second unit's gate, so it gets no edge
+# in idle either
+lows = ", ".join(["low"] * 46)
+lines.append(f"  fakeregfile_32x46 \\u_keep_mem.u_rf  (.rclk(u_keep_clock), .ren_in(low), .raddr_in({{low, low, low, low, low}}), "
+             f".rdata_out(), .wclk(u_keep_clock), .wen_in(low), .waddr_in({{low, low, low, low, low}}), "
+             f".wdata_in({{{lows}}}), .wmask_in({{{lows}}}));")
 lines.append("endmodule")
 sys.stdout.write("\n".join(lines) + "\n")

@@ -64,4 +64,5 @@ module idle_case (clk, start, busy, bits);
   wire \u_keep.state_n[7] ;
   SDFHx1_ASAP7_75t_L \u_keep.state_reg[7]  (.CLK(u_keep_clock), .D(\u_keep.state_n[7] ), .SE(low), .SI(low), .QN(\u_keep.state_n[7] ));
   BUFx2_ASAP7_75t_L \u_keep.out  (.A(\u_keep.state_n[0] ), .Y(bits[1]));
+  fakeregfile_32x46 \u_keep_mem.u_rf  (.rclk(u_keep_clock), .ren_in(low), .raddr_in({low, low, low, low, low}), .rdata_out(), .wclk(u_keep_clock), .wen_in(low), .waddr_in({low, low, low, low, low}), .wdata_in({low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low}), .wmask_in({low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low, low}));
 endmodule
