@@ -733,6 +733,219 @@ idle. The synchronizers and the reset-copy flops are not gated. In idle only
 the sequencer, the synchronizers, the reset copies and the APB register file are
 clocked.
 
+Idle power by tree level
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The idle budget of release 1.1 is derived from release 1.0's power by level of
+the clock trees. The figures come from ``make power-levels`` on route 6 (the
+layout of commit 4984104, final DEF sha256 b44fc624ffc3), run at commit
+82dcab5. It reads what ``make check-power`` reads: the routed netlist, the
+views' extracted wires, the typical corner and the two dumps of the workload
+run (full load 4,369 to 16,288 ns, idle 16,890 to 21,334 ns).
+
+``scripts/power_levels.tcl`` traces each clock from its port through buffers
+and inverters. A trace stops at a clock gate, which starts a trace one gate
+deeper, and at a flop or macro clock pin. The trunk is every buffer with its
+output net between the port and the gates and depth-one sinks. A gate's own
+row is its internal power, and its output net counts below the gates. The
+clock-pin power of a flop is its internal power with every other pin held
+still at its own duty, so that only the clock pin's energy tables count. The
+rest of a flop's internal power and its output net are logic. Leakage of
+every standard cell is one row. The rows add up to the power check's totals
+(1.0553 and 8.0205 mW, within the report's 1 uW), and the traced trees, leakage
+included, equal the analysis's clock group (0.7923 and 1.8282 mW).
+
+.. list-table:: Release 1.0 standard-cell power by tree level (typical corner)
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Idle (mW)
+     - Idle (%)
+     - Full load (mW)
+     - Full load (%)
+   * - ``clk`` root and trunk
+     - 86 buffers
+     - 0.714
+     - 67.7
+     - 0.714
+     - 8.9
+   * - Memory group gates and macro copies
+     - 11
+     - 0.011
+     - 1.1
+     - 0.048
+     - 0.6
+   * - Port-register transfer gates
+     - 3
+     - 0.002
+     - 0.2
+     - 0.004
+     - 0.05
+   * - Sequencer and crossing gates
+     - 6
+     - 0.004
+     - 0.4
+     - 0.004
+     - 0.05
+   * - Bank and stage gates
+     - 96
+     - 0.053
+     - 5.0
+     - 0.110
+     - 1.4
+   * - Below the gates (gate output nets, buffers)
+     - 457 buffers
+     - 0.000
+     - 0.03
+     - 0.941
+     - 11.7
+   * - Flop clock pins below the gates
+     - 7,438 flops
+     - 0.001
+     - 0.05
+     - 1.337
+     - 16.7
+   * - Depth-one flops' clock pins
+     - 95 flops
+     - 0.107
+     - 10.1
+     - 0.106
+     - 1.3
+   * - ``pclk`` tree (trunk, 3 gates, 108 gated and 17 depth-one flops)
+     - 19 cells, 125 flops
+     - 0.007
+     - 0.7
+     - 0.007
+     - 0.1
+   * - Logic
+     - 
+     - 0.009
+     - 0.8
+     - 4.649
+     - 58.0
+   * - Leakage
+     - 
+     - 0.148
+     - 14.0
+     - 0.102
+     - 1.3
+   * - Standard cells
+     - 
+     - 1.055
+     - 100
+     - 8.021
+     - 100
+
+The trunk switches on every edge in both windows, so it alone is 67.7% of the
+idle power. Its 86 buffers sit at five levels under the port (0.016, 0.133,
+0.377, 0.127 and 0.061 mW from the root down). Of them, 36 reach only bank and
+stage gates (0.261 mW), and 50 reach a depth-one sink or another gate (0.453
+mW), among them the three buffers that clock the vertex-store replicas (0.045
+mW). The output nets of these 50 carry 0.123 mW of switching in proportion to
+the bank and stage gates and branches among their loads. The 95 depth-one
+flops are the sequencer (72 flops, 0.081 mW), the reset copies (10, 0.011 mW),
+the crossing's core end (8, 0.009 mW), the core reset synchronizer (2, 0.002
+mW) and the ``read_pending`` flop of each replica wrapper (3, 0.003 mW). On
+``pclk`` the APB slave (7), the crossing's APB end (8) and the reset
+synchronizer (2) are at depth one. Leakage reads higher in idle than at full
+load because the Liberty leakage depends on the state in which the nets rest.
+
+The macros carry Liberty power that the standard-cell figures leave out. In
+the idle window the three replicas, hung on the trunk through buffers, take
+2.550 mW each, and the eleven gated macros 0.129 mW each, their leakage: 9.072
+mW in all (56.603 mW at full load).
+
+Idle budget of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 must hold idle standard-cell power to 9% of full load, 0.72 mW of
+release 1.0's 8.021 mW. In idle it keeps switching the trunk up to the eight
+unit gates and the depth-one gates and flops, the clock pins of the gates on
+it, the depth-one flops, the ``pclk`` tree and leakage. Each item is estimated
+from the table above.
+
+* Trunk. The 36 buffers that reach only bank and stage gates leave the trunk
+  (-0.261 mW), because those gates move below their unit's gate. The three
+  replica buffers become replica gates (-0.045 mW), whose output nets switch
+  only on accesses. The 50 buffers that stay lose the bank and stage loads
+  from their nets. Half of the 0.123 mW in proportion to those loads is
+  taken (-0.061 mW), since the wires to the loads that stay keep most of
+  their length. Each unit gate takes a branch of the mean power of the
+  removed buffers (8 x 0.0073 = +0.058 mW). The estimate is 0.405 mW, within
+  0.344 mW (the whole 0.123 mW saved) and 0.466 mW (none saved).
+* Gates clocked in idle, at gate depth one: 8 unit gates and 3 replica macro
+  gates at 1.0 uW each (the memory group gates' figure), 3 replica pending
+  gates at 0.6 uW, and the 11 memory group gates, 3 port gates and 6
+  sequencer and crossing gates as measured: 0.030 mW. The bank and stage
+  gates at depth two get no clock edge in idle (0.053 mW in 1.0).
+* Below the gates and gated flop clock pins: 0.001 mW, as in 1.0, since
+  every gate is closed.
+* Depth-one flops: 1.0's 0.107 mW less the three ``read_pending`` flops,
+  which move behind the pending gates (-0.003 mW), and with the eight new
+  unit-enable registers of the sequencer at 1.13 uW each (+0.009 mW): 0.113
+  mW.
+* ``pclk`` tree: 0.007 mW, unchanged.
+* Logic: 0.010 mW, 1.0's 0.009 mW and the unit-enable logic.
+* Leakage: 1.0's 0.148 mW less the hold cells removed (3,904 cells leak
+  0.0066 mW, and at most 1,000 remain: -0.005 mW): 0.143 mW. The threshold
+  swap is not counted.
+
+.. list-table:: Idle budget of release 1.1 (typical corner)
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0 (mW)
+     - Release 1.1 estimate (mW)
+     - Budget (mW)
+   * - ``clk`` trunk to the unit gates and depth-one sinks
+     - 0.714
+     - 0.405
+     - 0.410
+   * - Gates at gate depth one (34 on ``clk``)
+     - 0.070 (116 gates)
+     - 0.030
+     - 0.030
+   * - Below the gates and gated flop clock pins
+     - 0.001
+     - 0.001
+     - 0.002
+   * - Depth-one flops' clock pins (100 flops)
+     - 0.107
+     - 0.113
+     - 0.115
+   * - ``pclk`` tree
+     - 0.007
+     - 0.007
+     - 0.008
+   * - Logic
+     - 0.009
+     - 0.010
+     - 0.012
+   * - Leakage
+     - 0.148
+     - 0.143
+     - 0.143
+   * - Idle standard cells
+     - 1.055 (13.2%)
+     - 0.709 (8.8%)
+     - 0.720 (9.0%)
+
+The margin is small, and the trunk carries nearly all of the uncertainty.
+The ratio is taken against release 1.1's own full load, which the trunk cut
+also lowers: with the moved branches switching only while their unit runs,
+full load is estimated at about 7.9 mW, against which 9% is about 0.71 mW and
+the estimate of 0.709 mW just holds. If the tree does not lighten the nets
+that stay, idle power reaches about 0.77 mW (9.6%). Two steps then remain:
+the threshold swap on the leakage (14% of idle power in 1.0), and a gate for
+the sequencer registers that hold their value in idle (the 72 sequencer flops
+take 0.081 mW). ``make power-levels`` on the first routed layout of release
+1.1 checks each row against this budget. With the replica gates, the idle
+macro power falls from 9.072 mW to about 1.81 mW (14 x 0.129 mW of leakage).
+``make check-idle-clocks`` reports the three replicas clocked in the idle
+window of route 6 and fails on them with ``IDLE_MACROS=must-idle``, which
+release 1.1 uses.
+
 Scan
 ----
 
