@@ -49,11 +49,18 @@ never build them, so ``make checks`` after the flow starts no stage of it;
      - ``make check-power`` (``scripts/power_windows.tcl``)
      - at most 15%
      - ``make test-check-power``: ``tests/cases/power_busy_idle/``
-   * - Flops with no clock edge in the idle stretch
+   * - Standard-cell power by clock-tree level (a record for the idle
+       budget)
+     - ``make power-levels`` (``scripts/power_levels.tcl``)
+     - levels within 1% of the power check's totals
+     - ``make test-power-levels``: the idle dump cut in its window, and the
+       netlist with nothing on the ``clk`` port's net
+       (``tests/cases/power_levels/``)
+   * - Flops with no clock edge in the idle stretch; macros clocked in it
      - ``make check-idle-clocks`` (``scripts/idle_clocks.py``)
-     - at least 90%
+     - at least 90%; no macro with ``IDLE_MACROS=must-idle``
      - ``make test-check-idle-clocks``: ``tests/cases/idle_clocks/``, a unit
-       gate enabled by a tie-high cell
+       gate enabled by a tie-high cell, and a macro clocked from the port
    * - Scan shift through every chain
      - ``make check-scan`` (``tb/scan_flush_tb.sv``)
      - every chain returns its pattern after its length
@@ -188,6 +195,21 @@ The check takes these as the name patterns ``u_seq.*``, ``u_apb.*``,
 flops outside them apart. They are reported and do not fail the check. The
 structural share of ``make check-gating`` stays beside it: a flop behind a gate
 can still clock in idle when its enable is held open.
+
+The check also counts the rising edges at the clock pins (``*clk``) of every
+macro. Release 1.0 clocks the three vertex-store replicas on every edge, so
+the macros clocked in the window are listed and, by default, not judged.
+``make check-idle-clocks IDLE_MACROS=must-idle`` passes ``--macros-must-idle``
+and fails on any of them, as release 1.1 requires. On route 6 it reports
+``u_vstore_a.u_ram``, ``u_vstore_b.u_ram`` and ``u_vstore_c.u_ram`` with 4,000
+edges each (``runs/power_levels.rst``).
+
+``make power-levels`` reads the power check's netlist, wires, corner and
+dumps, and splits each window's standard-cell power by level of the clock
+trees, traced from the clock ports. It writes ``build/checks/power/levels.tsv``
+and fails when the levels do not add up to the power check's totals within
+1%. The method and route 6's figures are in the specification (section "Idle
+power by tree level") and in ``runs/power_levels.rst``.
 
 Results
 -------
