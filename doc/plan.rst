@@ -717,21 +717,75 @@ forces its unit's clock-gate enables open. Each reset is also synchronized into
 the other domain, and both ends of the register crossing are held in reset
 while either domain is.
 
-Clock gating uses ``dmm_icg``, which wraps the kit's LVT ICG cell. Every
-register bank in a unit sits behind one gate whose enable is the bank's own
-activity (a stage valid, a beat taken, a queue write) or the unit's reset. The
-units need no phase flag from the sequencer, because a unit between phases has
-no activity and all its gates are closed. The sequencer gates the clocks of the
-memory groups (triangle store, accumulator macros, leaf macros) by their owner
-flags. Gates are not cascaded, so every register has a gate depth of one. The
-boundary data and handshake registers of a stream share one gate, so that the
-port registers see one clock arrival. Its enable is the port's valid (or ready,
-for the result port), a non-empty skid buffer, a pending change of the ready or
-valid register, and both ``rst`` and the undelayed port reset, so that the port
-registers take the reset on the first edge and do not clock while the stream is
-idle. The synchronizers and the reset-copy flops are not gated. In idle only
-the sequencer, the synchronizers, the reset copies and the APB register file are
-clocked.
+Clock gating uses ``dmm_icg``, which wraps the kit's LVT ICG cell. Gates sit
+at two levels (release 1.1; release 1.0 had one).
+
+* Unit gates. Each unit has one gate on the trunk: intake, triangle intake,
+  face normal, accumulator logic, direction, the shell lane, leaf and result
+  (``u_unit_gate_fnorm``, ``u_unit_gate_accum``, ``u_unit_gate_dir``,
+  ``u_unit_gate_spass``, ``u_unit_gate_leaf`` at the top; ``u_unit_gate``
+  inside ``dmm_intake``, ``dmm_tri_intake`` and ``dmm_result``, below their
+  port registers). The sequencer owns the enables: each is one register,
+  ``unit_enable_<unit>``, that drives only gate enables.
+* Bank gates. Every register bank in a unit sits behind one gate whose enable
+  is the bank's own activity (a stage valid, a beat taken, a queue write) or the
+  unit's reset, below its unit's gate (gate depth two).
+
+A unit-gate enable is set from the cycle before the unit's first gated edge is
+needed until the unit has drained, and while the unit's reset copy is asserted.
+Its register takes the reset copies' own input (the synchronized core reset),
+so the enable and the reset copy rise at the same edge and every flop sees its
+reset on the same edge as in release 1.0. The terms of each enable:
+
+====================  ===========================================================
+unit                  enable register's input, besides the core reset
+====================  ===========================================================
+intake                beat taken at ``vtx``; flush request; skid buffer not empty,
+                      any pipeline valid, header pending or reported, load done
+triangle intake       beat taken at ``tri``; flush request; triangle-pass start or
+                      header drop decided; skid buffer not empty; pass end; stray
+                      beat
+face normal           triangle offered by the triangle intake; not empty
+accumulator           triangle-pass start decided; update offered by the face
+                      normal; not empty (slots, queues, bank pipelines)
+direction             next phase state is D
+shell lane            next phase state is S
+leaf                  next phase state is S, the wait for L, or L
+result                next phase state is D or L; end record valid next; a
+                      direction, leaf or end record offered; port or spare
+                      register full; end record sent
+====================  ===========================================================
+
+A stream-fed unit wakes from the valid it is offered. For the two port streams
+the enable register takes the port's valid with its transfer condition, so it
+is set at the edge that captures the beat into the skid buffer, and the unit
+takes the beat from the skid buffer at the next edge, as in release 1.0; the
+port waveform is unchanged. A gated unit offers ``ready`` to the registers
+before it only while its enable register is set (the skid buffer's head, the
+face normal's triangle input, the accumulator's update input, the leaf's box
+input, the result's three sources), so no beat is handed to a sleeping unit
+after a reset or a pause. A record or update offered to a sleeping unit inside
+the core waits one cycle.
+
+Depth one, on the trunk, and clocked in idle as in release 1.0: the sequencer
+with its own gates, the synchronizers, the reset copies, the unit-gate enable
+registers, the crossing's core end with its own gates and the core-side
+registers it writes (so an APB access in idle completes, and a reset of either
+domain in idle clears both ends), the stream port registers with their shared
+transfer-enabled gates (so the port registers keep one clock arrival), and the
+memory-group gates (triangle store, accumulator macros, leaf macros), which
+follow the sequencer's owner flags. The vertex-store replicas have gates of
+their own in ``dmm_sram_256x128``: the macro's clock is enabled by its own
+access (a write of the intake or a read of a consumer at that edge), and
+``read_pending`` by an access or a pending read, so no macro is clocked in idle.
+
+``test_mode`` opens every gate through the ICG's test-enable pin. The enable
+registers are scan flops like any other, so in shift their input is scan data
+and no gate follows it.
+
+In idle only the sequencer, the synchronizers, the reset copies, the unit-gate
+enable registers and the APB register file are clocked; the trunk runs up to
+the unit gates and the depth-one gates, which are closed.
 
 Scan
 ----

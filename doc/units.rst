@@ -11,8 +11,13 @@ Conventions
 * Every core unit has ``clk``, ``rst`` (its own registered reset copy, active
   high, synchronous) and ``test_mode`` (to the test enable of its clock gates).
   Every register bank of a unit sits behind a ``dmm_icg`` whose enable is
-  ``rst | (unit condition)``. Registers with a reset value reset synchronously
-  on ``rst``.
+  ``rst | (unit condition)``, below the unit's own gate (specification,
+  section "Clocks, resets and gating"). Registers with a reset value reset
+  synchronously on ``rst``.
+* ``dmm_intake``, ``dmm_tri_intake`` and ``dmm_result`` hold their unit gate
+  inside, below the port registers, and take its enable as ``unit_enable``,
+  whose default of 1 leaves the gate open where a unit bench does not connect
+  it. The other units get a gated ``clk`` from their gate at the top.
 * A valid/ready pair transfers when both are high at a rising edge of ``clk``.
   Data is held while valid is high and ready is low.
 * A "pulse" is high for exactly one ``clk`` cycle.
@@ -31,7 +36,7 @@ Memory wrappers
 store)::
 
   input  logic          clk
-  input  logic          test_mode    // dmm_sram_256x128 only: the read-data register's gate
+  input  logic          test_mode    // dmm_sram_256x128 only: its gates' test enable
   input  logic          enable       // chip enable: read or write this cycle
   input  logic          write        // with enable: write, else read
   input  logic [7:0]    address
@@ -49,7 +54,9 @@ store)::
   input  logic [W-1:0]  write_data   // every bit written; the mask pins are tied to all ones
 
 Each wrapper instantiates its macro as ``u_ram`` (single port) or ``u_rf``
-(1R1W). Read data is undefined after a cycle without a read, and the units never
+(1R1W). ``dmm_sram_256x128`` clocks its macro through ``u_macro_gate``, enabled
+by ``enable``, and ``read_pending`` through ``u_pending_gate``, enabled by
+``enable`` or a pending read. Read data is undefined after a cycle without a read, and the units never
 use it then. A single-port read in the cycle of a write to the same macro is
 never made. The simulation model of each macro is the project's own
 (``rtl/models/``), since the kit's register-file models have the wrong ports
@@ -78,6 +85,8 @@ dmm_intake
   output header_cluster[2:0], header_count[7:0], header_error
   output load_busy         // level: a vertex cluster is part-way through loading (first vertex written, not done)
   output load_done         // pulse: the last vertex of the cluster was written
+  output busy              // level: skid buffer, pipeline or status not empty, for the unit gate
+  input  unit_enable       // unit gate enable, from dmm_seq (default 1)
   output load_off_grid     // pulse with load_done: some vertex was clamped
   output load_framing      // pulse with load_done: a vertex beat had bit 127 set
   output stray_beat        // pulse: a beat was discarded between clusters (ERRORS.framing)
@@ -95,6 +104,7 @@ dmm_tri_intake
 
   tri_valid, tri_ready, tri_data[63:0]        port side, skid buffer inside
   input  rst_port
+  input  unit_enable         // unit gate enable, from dmm_seq (default 1)
   input  flush
   output head_valid          // level: a first beat waits at the head, no pass running
   output head_cluster[2:0]
@@ -236,6 +246,7 @@ dmm_result
 ::
 
   input  rst_port
+  input  unit_enable         // unit gate enable, from dmm_seq (default 1)
   input  dir_valid, output dir_ready, input dir_data[127:0]
   input  leaf_valid, output leaf_ready, input leaf_data[127:0]
   input  end_valid, output end_ready, input end_data[127:0]
@@ -260,6 +271,7 @@ core-side registers and every unit enable. It drives:
   ts_owner_tri, ts_owner_shell
   acc_owner_accum, acc_owner_dir, acc_owner_shell
   memory-group gate enables (triangle store, accumulator macros, leaf macros)
+  unit-gate enables unit_enable_intake, _tri_intake, _fnorm, _accum, _dir, _spass, _leaf, _result
   end_valid, end_data[127:0] to dmm_result
   creg_* (core register access from dmm_cdc): creg_valid, creg_write, creg_address[9:0], creg_write_data[31:0], creg_read_data[31:0], creg_error
   status_busy, status_idle (to dmm_cdc for synchronization into pclk)

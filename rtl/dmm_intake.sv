@@ -3,6 +3,8 @@ module dmm_intake (
   input  logic         rst,
   input  logic         test_mode,
   input  logic         rst_port,
+  // the unit bench leaves the gate open
+  input  logic         unit_enable = 1'b1,
 
   input  logic         vtx_valid,
   output logic         vtx_ready,
@@ -28,7 +30,8 @@ module dmm_intake (
   output logic         load_off_grid,
   output logic         load_framing,
   output logic         stray_beat,
-  output logic         skid_empty
+  output logic         skid_empty,
+  output logic         busy
 );
 
   // port skid buffer: the beat entry is the head, the spare entry holds a beat taken while the head waits
@@ -76,6 +79,19 @@ module dmm_intake (
     end
   end
 
+  // unit gate: every register below this point is clocked through it
+  logic unit_clk;
+  logic beat_offered;
+
+  dmm_icg u_unit_gate (
+    .clk(clk),
+    .enable(unit_enable),
+    .test_enable(test_mode),
+    .gated_clk(unit_clk)
+  );
+
+  assign beat_offered = beat_valid & unit_enable;
+
   // framing
   logic       beat_first;
   logic       framed;
@@ -92,14 +108,14 @@ module dmm_intake (
   logic       control_clk;
 
   assign beat_first = beat_data[127];
-  assign discard = beat_valid & ~in_cluster & ~beat_first;
-  assign header_go = beat_valid & ~in_cluster & beat_first & enable & load_slot_free & ~header_pending & advance;
-  assign vertex_go = beat_valid & in_cluster & advance;
+  assign discard = beat_offered & ~in_cluster & ~beat_first;
+  assign header_go = beat_offered & ~in_cluster & beat_first & enable & load_slot_free & ~header_pending & advance;
+  assign vertex_go = beat_offered & in_cluster & advance;
   assign beat_pop = discard | header_go | vertex_go;
   assign last_vertex = ({1'b0, vertex_index} + 8'd1) == header_count;
 
   dmm_icg u_control_gate (
-    .clk(clk),
+    .clk(unit_clk),
     .enable(rst | flush | beat_pop | stray_beat),
     .test_enable(test_mode),
     .gated_clk(control_clk)
@@ -123,7 +139,7 @@ module dmm_intake (
   logic header_clk;
 
   dmm_icg u_header_gate (
-    .clk(clk),
+    .clk(unit_clk),
     .enable(rst | header_go),
     .test_enable(test_mode),
     .gated_clk(header_clk)
@@ -152,7 +168,7 @@ module dmm_intake (
   assign header_report = advance & shifted_valid & shifted_header;
 
   dmm_icg u_valid_gate (
-    .clk(clk),
+    .clk(unit_clk),
     .enable(rst | flush | (advance & (unpack_load | unpack_valid | shifted_valid | offset_valid | write_valid))),
     .test_enable(test_mode),
     .gated_clk(valid_clk)
@@ -180,7 +196,7 @@ module dmm_intake (
   logic report_clk;
 
   dmm_icg u_report_gate (
-    .clk(clk),
+    .clk(unit_clk),
     .enable(rst | flush | header_go | header_report | header_taken),
     .test_enable(test_mode),
     .gated_clk(report_clk)
@@ -220,7 +236,7 @@ module dmm_intake (
   end
 
   dmm_icg u_unpack_gate (
-    .clk(clk),
+    .clk(unit_clk),
     .enable(rst | unpack_load),
     .test_enable(test_mode),
     .gated_clk(unpack_clk)
@@ -263,7 +279,7 @@ module dmm_intake (
   end
 
   dmm_icg u_shift_gate (
-    .clk(clk),
+    .clk(unit_clk),
     .enable(rst | (advance & unpack_valid)),
     .test_enable(test_mode),
     .gated_clk(shift_clk)
@@ -306,7 +322,7 @@ module dmm_intake (
   logic origin_clk;
 
   dmm_icg u_origin_gate (
-    .clk(clk),
+    .clk(unit_clk),
     .enable(rst | header_report),
     .test_enable(test_mode),
     .gated_clk(origin_clk)
@@ -330,7 +346,7 @@ module dmm_intake (
   logic             offset_clk;
 
   dmm_icg u_offset_gate (
-    .clk(clk),
+    .clk(unit_clk),
     .enable(rst | (advance & shifted_valid & ~shifted_header)),
     .test_enable(test_mode),
     .gated_clk(offset_clk)
@@ -373,7 +389,7 @@ module dmm_intake (
   logic             write_clk;
 
   dmm_icg u_write_gate (
-    .clk(clk),
+    .clk(unit_clk),
     .enable(rst | (advance & offset_valid)),
     .test_enable(test_mode),
     .gated_clk(write_clk)
@@ -393,6 +409,10 @@ module dmm_intake (
   assign vs_write = write_valid & write_allow;
   assign vs_write_data = {61'd0, write_clamped, write_inexact, write_grid};
 
+  // activity for the unit gate's enable
+  assign busy = ~skid_empty | stray_beat | header_pending | header_taken
+              | unpack_valid | shifted_valid | offset_valid | write_valid | load_done;
+
   // load status, kept per cluster
   logic write_first;
   logic status_clk;
@@ -400,7 +420,7 @@ module dmm_intake (
   assign write_first = vs_address[6:0] == 7'd0;
 
   dmm_icg u_status_gate (
-    .clk(clk),
+    .clk(unit_clk),
     .enable(rst | flush | vs_write | load_done),
     .test_enable(test_mode),
     .gated_clk(status_clk)

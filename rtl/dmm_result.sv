@@ -5,6 +5,8 @@ module dmm_result
   input  logic         rst,
   input  logic         test_mode,
   input  logic         rst_port,
+  // the unit bench leaves the gate open
+  input  logic         unit_enable = 1'b1,
   input  logic         dir_valid,
   output logic         dir_ready,
   input  logic [127:0] dir_data,
@@ -25,6 +27,17 @@ module dmm_result
 
   assign reset_any = rst | rst_port;
 
+  // unit gate: the spare entry and the end flag are clocked through it, the
+  // port registers are not
+  logic unit_clk;
+
+  dmm_icg u_unit_gate (
+    .clk(clk),
+    .enable(unit_enable),
+    .test_enable(test_mode),
+    .gated_clk(unit_clk)
+  );
+
   // record selection
   logic spare_valid;
   logic [127:0] spare_data;
@@ -32,10 +45,10 @@ module dmm_result
   logic [127:0] offered_data;
   logic push;
 
-  assign dir_ready = ~spare_valid;
-  assign leaf_ready = ~spare_valid & ~dir_valid;
-  assign end_ready = ~spare_valid & ~dir_valid & ~leaf_valid;
-  assign offered = dir_valid | leaf_valid | end_valid;
+  assign dir_ready = ~spare_valid & unit_enable;
+  assign leaf_ready = ~spare_valid & ~dir_valid & unit_enable;
+  assign end_ready = ~spare_valid & ~dir_valid & ~leaf_valid & unit_enable;
+  assign offered = (dir_valid | leaf_valid | end_valid) & unit_enable;
   assign offered_data = dir_valid ? dir_data : (leaf_valid ? leaf_data : end_data);
   assign push = offered & ~spare_valid;
 
@@ -70,7 +83,7 @@ module dmm_result
   assign spare_move = spare_valid & (~res_valid | pop);
 
   dmm_icg u_spare_gate (
-    .clk(clk),
+    .clk(unit_clk),
     .enable(reset_any | push | spare_move),
     .test_enable(test_mode),
     .gated_clk(spare_clk)
@@ -89,7 +102,7 @@ module dmm_result
   logic status_clk;
 
   dmm_icg u_status_gate (
-    .clk(clk),
+    .clk(unit_clk),
     .enable(reset_any | pop | end_sent),
     .test_enable(test_mode),
     .gated_clk(status_clk)

@@ -3,6 +3,7 @@ module dmm_seq
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         unit_reset,
   input  logic         test_mode,
 
   // vertex intake
@@ -78,6 +79,25 @@ module dmm_seq
   output logic         unit_enable_tstore,
   output logic         unit_enable_accmem,
   output logic         unit_enable_leafmem,
+
+  // unit activity, for the unit clock gates
+  input  logic         vtx_taken,
+  input  logic         intake_busy,
+  input  logic         tri_taken,
+  input  logic         triangle_valid,
+  input  logic         update_valid,
+  input  logic         dir_record_valid,
+  input  logic         leaf_record_valid,
+
+  // unit clock-gate enables
+  output logic         unit_enable_intake,
+  output logic         unit_enable_tri_intake,
+  output logic         unit_enable_fnorm,
+  output logic         unit_enable_accum,
+  output logic         unit_enable_dir,
+  output logic         unit_enable_spass,
+  output logic         unit_enable_leaf,
+  output logic         unit_enable_result,
 
   // core registers
   input  logic         creg_valid,
@@ -449,6 +469,25 @@ module dmm_seq
       unit_enable_accmem <= phase_t_next | phase_d_next | phase_s_next;
       unit_enable_leafmem <= phase_s_next | wait_l_next | phase_l_next;
     end
+  end
+
+  // unit clock-gate enables
+  // Each enable is set from the cycle before the unit's first gated edge is
+  // needed until the unit has drained, and while its reset copy is asserted:
+  // unit_reset is the reset copies' own input, so the two rise together.
+  // A stream-fed unit wakes at the edge that hands it a beat; its ready is
+  // masked by the enable, so a beat offered to a sleeping unit waits a cycle.
+  always_ff @(posedge clk) begin
+    unit_enable_intake <= unit_reset | flush_request | vtx_taken | intake_busy;
+    unit_enable_tri_intake <= unit_reset | flush_request | start_t | drop_triangle | tri_taken
+                            | ~tri_skid_empty | tri_pass_end | tri_stray_beat;
+    unit_enable_fnorm <= unit_reset | triangle_valid | ~fnorm_empty;
+    unit_enable_accum <= unit_reset | start_t | update_valid | ~accum_empty;
+    unit_enable_dir <= unit_reset | phase_d_next;
+    unit_enable_spass <= unit_reset | phase_s_next;
+    unit_enable_leaf <= unit_reset | phase_s_next | wait_l_next | phase_l_next;
+    unit_enable_result <= unit_reset | phase_d_next | phase_l_next | end_valid_next | dir_record_valid
+                        | leaf_record_valid | end_valid | ~result_empty | end_sent;
   end
 
   assign write_allow = vs_owner_intake;

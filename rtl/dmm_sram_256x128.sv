@@ -8,10 +8,20 @@ module dmm_sram_256x128 (
   output logic [127:0] read_data
 );
 
+  // macro clocked only at its own accesses
+  logic macro_clk;
+
+  dmm_icg u_macro_gate (
+    .clk(clk),
+    .enable(enable),
+    .test_enable(test_mode),
+    .gated_clk(macro_clk)
+  );
+
   logic [127:0] macro_read_data;
 
   fakeram_256x128 u_ram (
-    .clk(clk),
+    .clk(macro_clk),
     .ce_in(enable),
     .we_in(write),
     .addr_in(address),
@@ -21,9 +31,17 @@ module dmm_sram_256x128 (
 
   // read data register at the pins, gated by the delayed read
   logic read_pending;
+  logic pending_clk;
   logic read_gated_clk;
 
-  always_ff @(posedge clk) begin
+  dmm_icg u_pending_gate (
+    .clk(clk),
+    .enable(enable | read_pending),
+    .test_enable(test_mode),
+    .gated_clk(pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
     read_pending <= enable & ~write;
   end
 

@@ -3,6 +3,8 @@ module dmm_tri_intake (
   input  logic        rst,
   input  logic        test_mode,
   input  logic        rst_port,
+  // the unit bench leaves the gate open
+  input  logic        unit_enable = 1'b1,
 
   input  logic        tri_valid,
   output logic        tri_ready,
@@ -87,6 +89,19 @@ module dmm_tri_intake (
     end
   end
 
+  // unit gate: every register below this point is clocked through it
+  logic unit_clk;
+  logic beat_offered;
+
+  dmm_icg u_unit_gate (
+    .clk(clk),
+    .enable(unit_enable),
+    .test_enable(test_mode),
+    .gated_clk(unit_clk)
+  );
+
+  assign beat_offered = beat_valid & unit_enable;
+
   // beat fields
   logic       beat_first;
   logic       beat_last;
@@ -110,7 +125,7 @@ module dmm_tri_intake (
   logic       pass_clk;
 
   dmm_icg u_pass_gate (
-    .clk(clk),
+    .clk(unit_clk),
     .enable(rst | pass_start),
     .test_enable(test_mode),
     .gated_clk(pass_clk)
@@ -132,18 +147,18 @@ module dmm_tri_intake (
   logic pass_last;
   logic control_clk;
 
-  assign head_valid = beat_valid & beat_first & ~passing & ~dropping;
+  assign head_valid = beat_offered & beat_first & ~passing & ~dropping;
   assign head_cluster = beat_data[61:59];
   assign overflow = pass_triangles[8];
   assign index_error = ({1'b0, beat_index0} >= vertex_count) | ({1'b0, beat_index1} >= vertex_count) | ({1'b0, beat_index2} >= vertex_count);
-  assign discard = beat_valid & ~beat_first & ~passing & ~dropping;
-  assign tri_valid_out = beat_valid & passing & ~overflow & ~index_error;
-  assign triangle_pop = beat_valid & passing & (overflow | index_error | tri_ready_out);
-  assign beat_pop = discard | triangle_pop | (beat_valid & dropping);
+  assign discard = beat_offered & ~beat_first & ~passing & ~dropping;
+  assign tri_valid_out = beat_offered & passing & ~overflow & ~index_error;
+  assign triangle_pop = beat_offered & passing & (overflow | index_error | tri_ready_out);
+  assign beat_pop = discard | triangle_pop | (beat_offered & dropping);
   assign pass_last = triangle_pop & beat_last;
 
   dmm_icg u_control_gate (
-    .clk(clk),
+    .clk(unit_clk),
     .enable(rst | flush | beat_pop | pass_start | head_drop | pass_end | stray_beat),
     .test_enable(test_mode),
     .gated_clk(control_clk)
@@ -160,7 +175,7 @@ module dmm_tri_intake (
     end else begin
       framed <= framed | pass_start | head_drop;
       passing <= pass_start | (passing & ~pass_last);
-      dropping <= head_drop | (dropping & ~(beat_valid & beat_last));
+      dropping <= head_drop | (dropping & ~(beat_offered & beat_last));
       reads_done <= pass_last | (reads_done & ~pass_start);
       pass_end <= pass_last;
       stray_beat <= discard & framed;
@@ -171,7 +186,7 @@ module dmm_tri_intake (
   logic count_clk;
 
   dmm_icg u_count_gate (
-    .clk(clk),
+    .clk(unit_clk),
     .enable(rst | pass_start | triangle_pop),
     .test_enable(test_mode),
     .gated_clk(count_clk)

@@ -102,6 +102,14 @@ module foulard_dmm
   logic         unit_enable_tstore;
   logic         unit_enable_accmem;
   logic         unit_enable_leafmem;
+  logic         unit_enable_intake;
+  logic         unit_enable_tri_intake;
+  logic         unit_enable_fnorm;
+  logic         unit_enable_accum;
+  logic         unit_enable_dir;
+  logic         unit_enable_spass;
+  logic         unit_enable_leaf;
+  logic         unit_enable_result;
   logic         status_busy;
   logic         status_idle;
 
@@ -127,11 +135,13 @@ module foulard_dmm
   logic         intake_load_framing;
   logic         intake_stray_beat;
   logic         intake_skid_empty;
+  logic         intake_busy;
 
   dmm_intake u_intake (
     .clk(clk),
     .rst(reset_intake),
     .rst_port(core_reset),
+    .unit_enable(unit_enable_intake),
     .test_mode(test_mode),
     .vtx_valid(vtx_valid),
     .vtx_ready(vtx_ready),
@@ -153,7 +163,8 @@ module foulard_dmm
     .load_off_grid(intake_load_off_grid),
     .load_framing(intake_load_framing),
     .stray_beat(intake_stray_beat),
-    .skid_empty(intake_skid_empty)
+    .skid_empty(intake_skid_empty),
+    .busy(intake_busy)
   );
 
   // triangle intake
@@ -185,6 +196,7 @@ module foulard_dmm
     .clk(clk),
     .rst(reset_tri_intake),
     .rst_port(core_reset),
+    .unit_enable(unit_enable_tri_intake),
     .test_mode(test_mode),
     .tri_valid(tri_valid),
     .tri_ready(tri_ready),
@@ -231,13 +243,28 @@ module foulard_dmm
   logic [ACC_MANT-1:0] update_mantissa_z;
   logic [ACC_EXP-1:0]  update_exponent;
   logic         fnorm_empty;
+  logic         fnorm_clk;
+  logic         fnorm_tri_valid;
+  logic         fnorm_tri_ready;
+  logic         fnorm_update_ready;
+
+  dmm_icg u_unit_gate_fnorm (
+    .clk(clk),
+    .enable(unit_enable_fnorm),
+    .test_enable(test_mode),
+    .gated_clk(fnorm_clk)
+  );
+
+  // a sleeping unit takes no triangle
+  assign fnorm_tri_valid = triangle_valid & unit_enable_fnorm;
+  assign triangle_ready = fnorm_tri_ready & unit_enable_fnorm;
 
   dmm_fnorm u_fnorm (
-    .clk(clk),
+    .clk(fnorm_clk),
     .rst(reset_fnorm),
     .test_mode(test_mode),
-    .tri_valid(triangle_valid),
-    .tri_ready(triangle_ready),
+    .tri_valid(fnorm_tri_valid),
+    .tri_ready(fnorm_tri_ready),
     .tri_index0(triangle_index0),
     .tri_index1(triangle_index1),
     .tri_index2(triangle_index2),
@@ -245,7 +272,7 @@ module foulard_dmm
     .position_b(vs_read_data[1]),
     .position_c(vs_read_data[2]),
     .update_valid(update_valid),
-    .update_ready(update_ready),
+    .update_ready(fnorm_update_ready),
     .update_index0(update_index0),
     .update_index1(update_index1),
     .update_index2(update_index2),
@@ -267,13 +294,26 @@ module foulard_dmm
   logic [ACC_BANKS-1:0]               accum_write_enable;
   logic [ACC_BANKS-1:0][4:0]          accum_write_address;
   logic [ACC_BANKS-1:0][ACC_WORD-1:0] accum_write_data;
+  logic                               accum_clk;
+  logic                               accum_update_valid;
+
+  dmm_icg u_unit_gate_accum (
+    .clk(clk),
+    .enable(unit_enable_accum),
+    .test_enable(test_mode),
+    .gated_clk(accum_clk)
+  );
+
+  // a sleeping unit takes no update
+  assign accum_update_valid = update_valid & unit_enable_accum;
+  assign fnorm_update_ready = update_ready & unit_enable_accum;
 
   dmm_accum u_accum (
-    .clk(clk),
+    .clk(accum_clk),
     .rst(reset_accum),
     .test_mode(test_mode),
     .pass_start(triangle_pass_start),
-    .update_valid(update_valid),
+    .update_valid(accum_update_valid),
     .update_ready(update_ready),
     .update_index0(update_index0),
     .update_index1(update_index1),
@@ -304,9 +344,17 @@ module foulard_dmm
   logic                            dir_record_ready;
   logic [127:0]                    dir_record_data;
   logic                            direction_pass_end;
+  logic                            dir_clk;
+
+  dmm_icg u_unit_gate_dir (
+    .clk(clk),
+    .enable(unit_enable_dir),
+    .test_enable(test_mode),
+    .gated_clk(dir_clk)
+  );
 
   dmm_dir u_dir (
-    .clk(clk),
+    .clk(dir_clk),
     .rst(reset_dir),
     .test_mode(test_mode),
     .pass_start(direction_pass_start),
@@ -344,9 +392,19 @@ module foulard_dmm
   logic [SHELL_LANES-1:0][5:0]          box_faces;
   logic                                 shell_pass_end;
   logic [5:0]                           shell_pass_faces;
+  logic                                 spass_clk;
+  logic [SHELL_LANES-1:0]               leaf_box_valid;
+  logic [SHELL_LANES-1:0]               leaf_box_ready;
+
+  dmm_icg u_unit_gate_spass (
+    .clk(clk),
+    .enable(unit_enable_spass),
+    .test_enable(test_mode),
+    .gated_clk(spass_clk)
+  );
 
   dmm_spass u_spass (
-    .clk(clk),
+    .clk(spass_clk),
     .rst(reset_spass),
     .test_mode(test_mode),
     .pass_start(shell_pass_start),
@@ -388,13 +446,25 @@ module foulard_dmm
   logic [5:0]   leaf_write_address;
   logic [63:0]  leaf_write_data_min;
   logic [63:0]  leaf_write_data_max;
+  logic         leaf_clk;
+
+  dmm_icg u_unit_gate_leaf (
+    .clk(clk),
+    .enable(unit_enable_leaf),
+    .test_enable(test_mode),
+    .gated_clk(leaf_clk)
+  );
+
+  // a sleeping unit takes no box
+  assign leaf_box_valid = box_valid & {SHELL_LANES{unit_enable_leaf}};
+  assign box_ready = leaf_box_ready & {SHELL_LANES{unit_enable_leaf}};
 
   dmm_leaf u_leaf (
-    .clk(clk),
+    .clk(leaf_clk),
     .rst(reset_leaf),
     .test_mode(test_mode),
-    .box_valid(box_valid),
-    .box_ready(box_ready),
+    .box_valid(leaf_box_valid),
+    .box_ready(leaf_box_ready),
     .box_leaf(box_leaf),
     .box_min(box_min),
     .box_max(box_max),
@@ -424,6 +494,7 @@ module foulard_dmm
     .clk(clk),
     .rst(reset_result),
     .rst_port(core_reset),
+    .unit_enable(unit_enable_result),
     .test_mode(test_mode),
     .dir_valid(dir_record_valid),
     .dir_ready(dir_record_ready),
@@ -442,9 +513,17 @@ module foulard_dmm
   );
 
   // sequencer
+  // beats taken at the stream ports wake their units
+  logic vtx_taken;
+  logic tri_taken;
+
+  assign vtx_taken = vtx_valid & vtx_ready;
+  assign tri_taken = tri_valid & tri_ready;
+
   dmm_seq u_seq (
     .clk(clk),
     .rst(reset_seq),
+    .unit_reset(core_reset),
     .test_mode(test_mode),
     .control_enable(control_enable),
     .flush(flush),
@@ -506,6 +585,21 @@ module foulard_dmm
     .unit_enable_tstore(unit_enable_tstore),
     .unit_enable_accmem(unit_enable_accmem),
     .unit_enable_leafmem(unit_enable_leafmem),
+    .vtx_taken(vtx_taken),
+    .intake_busy(intake_busy),
+    .tri_taken(tri_taken),
+    .triangle_valid(triangle_valid),
+    .update_valid(update_valid),
+    .dir_record_valid(dir_record_valid),
+    .leaf_record_valid(leaf_record_valid),
+    .unit_enable_intake(unit_enable_intake),
+    .unit_enable_tri_intake(unit_enable_tri_intake),
+    .unit_enable_fnorm(unit_enable_fnorm),
+    .unit_enable_accum(unit_enable_accum),
+    .unit_enable_dir(unit_enable_dir),
+    .unit_enable_spass(unit_enable_spass),
+    .unit_enable_leaf(unit_enable_leaf),
+    .unit_enable_result(unit_enable_result),
     .creg_valid(creg_valid),
     .creg_write(creg_write),
     .creg_address(creg_address),
