@@ -309,3 +309,108 @@ finding that raised it, and the runs that show it changed nothing else.
        proved equal to the changed RTL with no freedom for x
        (``make equivalence``, 20 s); sign-off's bench group passes.
      - closed: commit 8e0d72d, ``make equivalence`` and sign-off's bench group
+
+Review of release 1.1
+---------------------
+
+Release 1.1 adds a second clock-gate level (section 8 of the architecture plan,
+"Release 1.1: idle clock power and hold recovery"). Its review found the rows
+below. The reason for the change after the freeze: on release 1.0's routed
+netlist (route 6) idle standard-cell power is 1.055 of 8.021 mW at full load
+(13.2%), 0.792 mW of it in the clock network (75.1%), and the three vertex-store
+replicas draw 9.07 mW in the idle window, clocked on every edge (``make
+check-power``, release 1.0). The RTL change is commit "RTL 1.1" on top of
+release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - P1
+     - Idle, intake gate closed, the intake's first stage empty so its ready
+       is 1: the header beat enters the skid buffer at edge 0 and is handed
+       over at edge 1, but an enable register that rises only at edge 1 lets
+       the gated intake miss the header and take vertex 0 as one. The same on
+       the first beat after each reset, after a vertex-source pause in D and a
+       triangle-source pause in T.
+     - serious
+     - The enable register of a stream-fed unit takes the port's valid with
+       its transfer condition, so it is set at the edge that captures the
+       beat; a gated unit offers ``ready`` to the registers before it only
+       while its enable register is set. The port waveform is unchanged.
+     - New bench cases: a cluster from idle, a first beat in the first cycle
+       after each reset, a vertex-source pause long enough for the intake to
+       drain in D, a triangle-source pause in T; each against the model.
+     - open
+   * - P2
+     - An APB read or a write-one-to-clear in idle: a crossing core end behind
+       a gate that only stream beats open never acknowledges; ``presetn``
+       alone in idle leaves the core end unreset and the next access completes
+       on a stale acknowledge.
+     - serious
+     - The crossing's core end and the core-side registers it writes keep
+       their release 1.0 gating at depth one and stay clocked in idle; either
+       domain's reset clears both ends.
+     - New bench cases: an APB read and a write-one-to-clear in the idle
+       stretch; ``presetn`` alone in idle, then an access in its first cycle.
+     - open
+   * - P3
+     - Bank registers at depth two and the accumulator and leaf macros at
+       depth one: the one-cycle loops into the macros' write pins lose the unit
+       gate's delay at SS; an unbalanced tree moves the same time into hold at
+       FF between the levels.
+     - serious
+     - The tree balances register arrivals across the two levels, the macro
+       clock cells keep their 50 ps advance on the mean register arrival, the
+       loops are timed from the first placement, and hold at the level
+       boundary counts in the hold-cell target.
+     - ``make loop-timing`` at placement and after routing; ``make
+       check-clocks`` by gate depth at SS and FF; hold cells by class.
+     - open
+   * - P4
+     - The idle target of 8% needs the idle clock network cut by about half,
+       and the idle list left out the trunk up to the unit gates and those
+       gates' clock pins.
+     - minor
+     - Target 9%, with the budget derived in the specification from release
+       1.0's idle power by tree level; leakage recovered by threshold swap.
+     - ``make power-levels`` on route 6; ``make check-power`` on the routed
+       netlist.
+     - open
+   * - P5
+     - If scan enable forced a unit gate through its enable register, in shift
+       that register's input is scan data and the gate follows it.
+     - minor
+     - ``test_mode`` opens every gate through the ICG's test-enable pin; no
+       enable register sees it.
+     - Scan flush through every chain on the final netlist (``make
+       check-scan``).
+     - open
+   * - P6
+     - Scan hops between gate groups cannot all be avoided and need hold in
+       shift.
+     - minor
+     - Counted in the hold-cell target.
+     - Hold at FF in ``shift``; hold cells by class.
+     - open
+   * - P7
+     - Removing about 2,900 hold cells raises the SLVT share by about 6% of
+       itself.
+     - minor
+     - None needed: release 1.0 is at 9.3% of 28%.
+     - ``make check-slvt``.
+     - open
+   * - P8
+     - The throughput goal read as for two lanes.
+     - minor
+     - The block is built at one lane; the goal is 1.05 of 1,150 cycles at one
+       lane.
+     - Bench figure ``cluster_cycles``: 1,194 on commit "RTL 1.1" (sign-off's
+       bench group), against 1,192 in release 1.0.
+     - closed for the RTL; held at each later run
