@@ -161,7 +161,8 @@ if {$cells(idle) > 0.0} {
         $power(idle,Clock) $clock_share [llength $flops] $flop_internal(idle) $with_flops]
 }
 
-set limit 0.15
+# release 1.1's target; release 1.0 was held to 15% and read 13.2%
+set limit 0.09
 if {$cells(load) <= 0.0} {
     puts "power: FAIL, no standard-cell power at full load"
     exit 1
