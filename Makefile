@@ -580,13 +580,14 @@ test-power-levels: $(POWER)/load.vcd $(POWER)/idle.vcd
 		$(LEVELS_FAULTS)/unconnected.log,'the clk port reaches no flop or macro clock pin')
 
 # Flops that get no clock edge in the idle window of the power check's dump.
-# The specification lets the sequencer, the synchronizers, the reset copies
-# and the APB register file clock in idle; clocked flops outside them are
-# listed apart. Macros clocked in the window are listed too; they fail the
-# check only with IDLE_MACROS=must-idle, since release 1.0 clocks the
-# vertex-store replicas on every edge.
-IDLE_CLOCKED := u_seq.* u_apb.* reset_* u_rst_sync_*.* *_sync.stage_*
-IDLE_MACROS ?= reported
+# The specification (release 1.1) lets the sequencer with the unit-gate
+# enable registers, the synchronizers, the reset copies, the register
+# crossing and the APB register file clock in idle; clocked flops outside
+# them are listed apart. A macro clocked in the window fails the check, since
+# release 1.1 gates the vertex-store replicas by their own accesses;
+# IDLE_MACROS=reported lists such macros without failing, as for release 1.0.
+IDLE_CLOCKED := u_seq.* u_apb.* u_cdc.* reset_* u_rst_sync_*.* *_sync.stage_*
+IDLE_MACROS ?= must-idle
 check-idle-clocks: $(POWER)/idle.vcd
 	python3 scripts/idle_clocks.py $(POWER_NETLIST) $(POWER)/idle.vcd --scope foulard_dmm_tb.dut --window $(call window,idle) \
 		--clock clk --clock pclk $(foreach pattern,$(IDLE_CLOCKED),--allowed '$(pattern)') --list $(CHECKS)/idle_clocks.tsv \
