@@ -761,20 +761,18 @@ bench-wake:
 
 # Faults planted one at a time in a copy of the RTL, each with the runs that
 # must fail on it (fault:files:runs, the files joined by +). The enable faults
-# add to release 1.0's intakes a unit enable register that is set one edge
-# late, as the design review's hazard describes.
+# of the intakes' framing gates add a register that opens the gate one edge
+# late, as the design review's hazard describes. The unit-gate faults remove
+# both halves of the wake-up fix at once: the enable register without the
+# port's transfer, and the beat offered without the enable. Either half alone
+# only delays the handover by one edge, which the ports do not show.
 WAKE_FAULTS := intake_enable_late:dmm_intake:idle_start,reset_first_beat,vertex_pause \
 	intake_enable_late_in_cluster:dmm_intake:vertex_pause \
-	tri_intake_enable_late:dmm_tri_intake:triangle_pause,error_pauses \
+	tri_intake_enable_late:dmm_tri_intake:error_pauses \
 	ready_in_reset:dmm_intake:reset_first_beat \
 	core_end_gated:foulard_dmm:apb_idle \
-	acknowledge_kept:dmm_cdc:apb_reset_idle
-
-# For release 1.1's unit gates: the intake's enable register without the
-# port's transfer and its beat offered without the enable, both at once.
-# Either half alone only delays the handover by one edge, which the ports do
-# not show.
-WAKE_FAULTS_UNIT_GATES := intake_wake_late_unmasked:dmm_seq+dmm_intake:idle_start,reset_first_beat,vertex_pause \
+	acknowledge_kept:dmm_cdc:apb_reset_idle \
+	intake_wake_late_unmasked:dmm_seq+dmm_intake:idle_start,reset_first_beat,vertex_pause \
 	tri_intake_wake_late_unmasked:dmm_seq+dmm_tri_intake:error_pauses
 test-bench-wake:
 	@mkdir -p $(WAKE)/faults

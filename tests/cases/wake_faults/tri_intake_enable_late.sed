@@ -1,7 +1,9 @@
 # A unit enable register in the triangle intake, set from the skid buffer's
 # state and not from the port's valid input, holds the framing and count
 # registers' clock: a triangle that arrives in a pass after a pause is handed
-# over at the edge after its capture and missed.
+# over at the edge after its capture and missed. Since release 1.1 a clean
+# triangle waits one cycle for the face-normal unit to wake, which hides the
+# late enable, so only a triangle dropped for an index error shows it.
 /^  dmm_icg u_control_gate (/i\
   logic unit_awake;\
 \
