@@ -658,6 +658,39 @@ test-check-gate-watch:
 		'idle stretch: clock gate u_spass.g_lane[0].u_lane.u_setup_gate.u_cell clocks' \
 		'triangle pass waiting for triangles: clock gate u_vstore_a.u_read_gate.u_cell clocks' 'gate_watch: FAIL')
 
+# Sign-off's surviving mutants that change only which edges a clock gate
+# passes, each planted in a copy of the RTL (patch:number:file:gate). The gate
+# watch must fail on every one and name the gate that the mutant opens. The
+# lane's entry gate (103) sits below the lane's unit gate, which is closed in
+# both watched stretches, so the watch does not see it and this test fails.
+GATE_WATCH_MUTANTS := spass_unit_gate_open:13:foulard_dmm:u_unit_gate_spass.u_cell \
+	shell_entry_gate_open:103:dmm_shell:u_spass.g_lane[0].u_lane.g_entry[0].u_entry_gate.u_cell \
+	tri_intake_reads_always:104:dmm_tri_intake:u_vstore_a.u_macro_gate.u_cell \
+	result_enable_set:109:dmm_seq:u_result.u_unit_gate.u_cell
+GATE_WATCH_MUTANT_CHECKS := $(CHECKS)/faults/gate_watch_mutants
+.PHONY: test-gate-watch-mutants
+test-gate-watch-mutants:
+	@mkdir -p $(GATE_WATCH_MUTANT_CHECKS)
+	status=0; missed=""; for entry in $(GATE_WATCH_MUTANTS); do \
+		patch=$${entry%%:*}; rest=$${entry#*:}; number=$${rest%%:*}; rest=$${rest#*:}; module=$${rest%%:*}; gate=$${rest#*:}; \
+		folder=$(GATE_WATCH_MUTANT_CHECKS)/$$patch; mkdir -p $$folder; \
+		echo "$@: read tests/cases/gate_watch_mutants/$$patch.sed rtl/$$module.sv"; \
+		sed -f tests/cases/gate_watch_mutants/$$patch.sed rtl/$$module.sv > $$folder/$$module.sv; \
+		if cmp -s rtl/$$module.sv $$folder/$$module.sv; then echo "$@: mutant $$number: $$patch was not planted"; status=1; continue; fi; \
+		sources=$$(for file in $(RTL_SOURCES); do \
+			if [ "$$(basename $$file .sv)" = $$module ]; then echo $$folder/$$module.sv; else echo $$file; fi; done | tr '\n' ' '); \
+		$(MAKE) --no-print-directory check-gate-watch CHECKS=$$folder RTL_SOURCES="$$sources" > $$folder/gate_watch.log 2>&1; code=$$?; \
+		if [ $$code -ne 0 ] && grep -qF "clock gate $$gate clocks" $$folder/gate_watch.log; then \
+			grep -m 1 -F "clock gate $$gate clocks" $$folder/gate_watch.log | sed "s/^.*: \([a-z ]*: clock gate\)/$@: mutant $$number caught, \1/"; \
+		elif [ $$code -ne 0 ]; then \
+			echo "$@: mutant $$number: the gate watch failed without naming $$gate, log $$folder/gate_watch.log"; status=1; missed="$$missed $$number"; \
+		else \
+			echo "$@: mutant $$number not caught, the gate watch passed, log $$folder/gate_watch.log"; status=1; missed="$$missed $$number"; \
+		fi; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "$@: FAIL, mutants not caught by the gate watch:$$missed"; exit 1; fi; \
+	echo "$@: PASS"
+
 # scan flush through every chain of the routed netlist, in shift mode, with
 # the chains in the order in which they were stitched again along the leaves
 SCAN_NETLIST ?= $(FINAL_NETLIST)
@@ -799,7 +832,7 @@ test-bench-wake:
 # The test command of every landing. Each step runs with its log in build/ci;
 # a step after a failed placement is not run and counts as failed.
 CI := build/ci
-CI_STEPS := function bench-wake test-bench-wake check-gate-watch test-check-gate-watch place check-floorplan test-check-floorplan check-celllist test-check-celllist equivalence test-equivalence early
+CI_STEPS := function bench-wake test-bench-wake check-gate-watch test-check-gate-watch test-gate-watch-mutants place check-floorplan test-check-floorplan check-celllist test-check-celllist equivalence test-equivalence early
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 ci:
 	@mkdir -p $(CI); passed=0; failed=0; placed=yes; \
@@ -845,6 +878,8 @@ ci-test-bench-wake: test-bench-wake
 ci-check-gate-watch: check-gate-watch
 
 ci-test-check-gate-watch: test-check-gate-watch
+
+ci-test-gate-watch-mutants: test-gate-watch-mutants
 
 ci-early: $(PLACE_DB)
 	signoff run signoff/$(DESIGN).toml -j 2 --early $(PLACE_DEF) --out $(CI)/early
