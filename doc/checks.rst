@@ -69,6 +69,15 @@ never build them, so ``make checks`` after the flow starts no stage of it;
      - ``make check-reset-x`` (``tb/reset_x_tb.sv``)
      - none unknown, on the RTL and the routed netlist
      - ``make test-check-reset-x``: ``tests/cases/reset_x_unreset.sv``
+   * - Wake-up and idle register access at the ports
+     - ``make bench-wake`` (``tests/bench/dmm_wake_tb.sv``)
+     - every run ends with BENCH PASS
+     - ``make test-bench-wake``: eight faults, each with the runs that must
+       fail on it (``tests/cases/wake_faults/``)
+   * - Clock-only surviving mutants in the gate watch
+     - ``make test-gate-watch-mutants``
+     - the gate watch fails on every one and names its gate
+     - the mutants themselves (``tests/cases/gate_watch_mutants/``)
    * - Placed netlist equal to the RTL
      - ``make equivalence``
      - a proof (exit 0 of the checker)
@@ -210,6 +219,94 @@ trees, traced from the clock ports. It writes ``build/checks/power/levels.tsv``
 and fails when the levels do not add up to the power check's totals within
 1%. The method and route 6's figures are in the specification (section "Idle
 power by tree level") and in ``runs/power_levels.rst``.
+
+Wake-up bench
+-------------
+
+``tests/bench/dmm_wake_tb.sv`` drives the block at its ports and checks every
+record against the model's case sets. It covers rows P1 and P2 of the design
+review's release 1.1 table. Sign-off runs it as an extra bench in its coverage
+and mutant checks only, so ``make bench-wake`` builds it as sign-off builds its
+benches and runs it, and ``make ci`` runs that target and its planted faults.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+   * - ``idle_start``
+     - clusters from idle on each stream
+   * - ``reset_first_beat``
+     - first beats valid in the first cycle after power-on, after a reset in
+       mid-pass and after a reset in idle
+   * - ``vertex_pause``
+     - vertex-source pauses in the direction pass, long enough for the intake
+       to drain
+   * - ``triangle_pause``
+     - triangle-source pauses in the triangle pass
+   * - ``error_pauses``
+     - triangle pauses before triangles dropped for an index error and before
+       the last dropped triangle, and stray beats from idle, with ``ERRORS``
+       read after each
+   * - ``apb_idle``
+     - register reads and write-one-to-clear in the idle stretch, each within
+       8 wait states
+   * - ``apb_reset_idle``
+     - ``presetn`` alone in idle, then an access in its first cycle, with no
+       stale acknowledge
+
+``make test-bench-wake`` plants each fault in a copy of the RTL and passes only
+when the runs listed for it fail. On the release 1.1 RTL (commit 3bc7447) all
+seven runs pass (0.6 s together) and every fault fails its runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Runs that must fail
+     - Runs that fail
+   * - ``intake_wake_late_unmasked``: the intake's enable register without
+       the port's transfer, and its beat offered without the enable
+     - ``idle_start``, ``reset_first_beat``, ``vertex_pause``
+     - all seven
+   * - ``tri_intake_wake_late_unmasked``: the same in the triangle intake
+     - ``error_pauses``
+     - ``error_pauses``
+   * - ``intake_enable_late``: the intake's framing gate opened one edge after
+       the beat is handed over
+     - ``idle_start``, ``reset_first_beat``, ``vertex_pause``
+     - all seven
+   * - ``intake_enable_late_in_cluster``: the same, only inside a cluster
+     - ``vertex_pause``
+     - ``idle_start``, ``vertex_pause``
+   * - ``tri_intake_enable_late``: the triangle intake's framing gate opened
+       one edge late
+     - ``error_pauses``
+     - ``error_pauses``
+   * - ``ready_in_reset``: ``vtx_ready`` set by the reset
+     - ``reset_first_beat``
+     - ``reset_first_beat``
+   * - ``core_end_gated``: the crossing's core end clocked only in a reset or
+       a cluster pass
+     - ``apb_idle``
+     - ``idle_start``, ``reset_first_beat``, ``error_pauses``, ``apb_idle``,
+       ``apb_reset_idle``
+   * - ``acknowledge_kept``: the APB end's acknowledge kept over an APB reset
+     - ``apb_reset_idle``
+     - ``apb_reset_idle``
+
+In release 1.0 ``tri_intake_enable_late`` also failed ``triangle_pause``. Since
+release 1.1 a clean triangle waits one cycle for the face-normal unit to wake,
+which hides the late framing enable, so only triangles dropped for an index
+error show it.
+
+No run catches either half of the wake-up fix alone. Each was planted by hand
+in a copy of the release 1.1 RTL (the enable register without the port's
+transfer, or the beat offered without the enable, in each intake), and all
+seven runs passed on each of the four copies. The enable register alone makes
+the unit take the beat one edge later, and the mask alone lets the beat meet a
+unit that the port's transfer has already woken. Neither changes the port
+waveform or a record.
 
 Results
 -------
@@ -424,75 +521,86 @@ faults run with ``make checks`` and the ``test-*`` targets, outside CI.
 Surviving mutants
 -----------------
 
-Sign-off's mutant check passes with 29 of 30 mutants over all modules (96.7%)
-and 17 of 20 in control logic (85%) caught, in
+On the release 1.1 RTL, sign-off's mutant check passes with 29 of 30 mutants
+over all modules (96.7%) and 17 of 20 in control logic (85%) caught, in
 ``signoff run signoff/foulard_dmm.toml -j 4 --only lock,design,bench,coverage,mutants``
-with its output in ``build/mutants_dev/so`` at commit befedf1. The leaf
-arbiter's index bound (commit 8e0d72d) left the draw as it was, and the same
-four mutants survive. None is removed by a change of the design, which is
-frozen. Each is listed with the test tried and the reason that sign-off does
-not count it.
+with its output in ``build/signoff_function`` at commit 8cdf4bd (6 minutes).
+Two further mutants were replaced as proved to change no output (18, the
+result unit's status gate enable stuck at 1, and 96, a bank reset stuck at 0
+in another bank's gate enable). The same run's coverage, with every bench,
+reaches 1,130 of 1,130 lines (100%) and 312 of 314 branches (99.4%); the top
+bench alone reaches 97.4% and 94.3%. The two branches not reached are the
+``else`` arms at ``rtl/dmm_accum.sv`` line 150 and ``rtl/dmm_accum_bank.sv``
+line 231. The wake-up bench counts in both checks, and the four survivors are
+those of the RTL without it. None is removed by a change of the design.
 
-Three of them change only the clocking, and no port shows them in any cycle.
-Sign-off's bench may watch only the ports: with the clock-gate monitor
-(``tb/dmm_gate_monitor.sv``) among the bench files, sign-off's design check
-failed on its 20 ``bind`` lines as reaching inside the design, while its
-mutant check then caught mutants 20, 102 and 103 (30 of 30 and 19 of 20, run
-in ``build/mutants_dev/so_bound`` at commit 58a285e). The monitor therefore
-runs in ``make check-gate-watch``, which binds it to every clock gate of the
-kit and runs the top bench's workload and directed runs on the RTL in the
-simulator. Only the sequencer and the APB register file may clock in the idle
-stretch. In the triangle pass that waits for triangles (the directed run stops
-the triangle stream halfway through a full cluster for 400 cycles), the
+Every survivor changes only which edges a clock gate passes, and no port shows
+it in any cycle. Sign-off's bench may watch only the ports: with the clock-gate
+monitor (``tb/dmm_gate_monitor.sv``) among the bench files, sign-off's design
+check failed on its ``bind`` lines as reaching inside the design (release 1.0,
+``build/mutants_dev/so_bound`` at commit 58a285e). The monitor therefore runs
+in ``make check-gate-watch``, which binds it to every clock gate of the kit and
+runs the top bench's workload and directed runs on the RTL in the simulator.
+Only the sequencer and the APB register file may clock in the idle stretch. In
+the triangle pass that waits for triangles (the directed run stops the
+triangle stream halfway through a full cluster for 400 cycles), the
 triangle-store and accumulator memory groups may clock too, since their gates
-follow the sequencer's owner flags. The check passes on the RTL and fails on a
-copy of the RTL with each of the three mutations made by hand.
-``make test-check-gate-watch`` plants the first and the third.
+follow the sequencer's owner flags. On the release 1.1 RTL it watches 125
+gates and passes.
+
+``make test-gate-watch-mutants`` (in ``make ci``) plants each survivor as a
+``sed`` patch (``tests/cases/gate_watch_mutants/``) in a copy of the RTL, runs
+the gate watch on the copy, and passes only when the gate watch fails on every
+one and names the gate that the mutant opens. At commit 5f021bb it catches 13,
+104 and 109 and misses 103, so it fails (3.6 s):
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Change
-     - Test tried
+     - Gate watch
      - Why sign-off does not count it
-   * - 20
-     - The test enable of a lane's setup gate stuck at 1
-     - ``make check-gate-watch``: the setup gate clocks in both stretches.
-       The check fails.
-     - The gate stays open and its registers take the values that they hold,
-       so only power changes. The proof of equality did not finish in its
-       time.
-   * - 102
-     - The enable of a lane's buffer-entry gate stuck at 1
-     - ``make check-gate-watch``: the entry gate clocks in both stretches.
-       The check fails.
+   * - 13
+     - The lane's unit-gate enable stuck at 1 at the gate's enable pin
+     - ``u_unit_gate_spass.u_cell`` clocks in the idle stretch and in the
+       triangle-starved pass. Caught.
+     - Every bank gate below the unit gate keeps its own enable, so only the
+       clocking changes. The proof of equality did not finish in its time.
+   * - 103
+     - The enable of the lane's first triangle-buffer entry gate stuck at 1
+     - Not caught. The entry gate sits below the lane's unit gate, which is
+       closed in both watched stretches, so the entry gate passes no edge
+       there. It passes extra edges only in the shell pass, which the gate
+       watch does not watch.
      - The entry's register loads the value it already holds, so only power
        changes.
-   * - 103
+   * - 104
      - ``vs_read`` of the triangle intake stuck at 1
-     - ``make check-gate-watch``: the read gates of the three vertex-store
-       replicas clock in the triangle pass that waits for triangles. The
-       idle stretch does not show it, because the vertex store is read only
-       while the sequencer gives it to the triangle pass. The check fails.
+     - The three vertex-store replicas' macro, pending and read gates clock in
+       the triangle-starved pass. The idle stretch does not show it, because
+       the replicas take the triangle intake's reads only while the sequencer
+       gives the vertex store to the triangle pass. Caught.
      - Extra vertex-store reads in the triangle pass. The read-data register
        changes only in cycles in which no position is captured from it, so
        only power changes.
-   * - 110
-     - The lane's idle term takes ``box_valid`` in place of its inverse
-     - The lane and leaf unit bench runs every cluster at one, two and three
-       lanes, and checks that no lane still offers a box at a pass end. A
-       directed cluster makes the third lane slip one cycle on the
-       accumulator macros, so that its boxes wait at the leaf unit, the last
-       two offered together (14 cycles with a box waiting, the last 3 cycles
-       before the pass end). No box can wait at two lanes, since each lane
-       offers boxes only in its own cycle of three. On a copy of
-       ``dmm_shell.sv`` with the change, no pass ends at two or three lanes,
-       because the pass then needs every lane to offer a box in one cycle,
-       and the bench fails in both simulators.
-     - Sign-off draws the mutant in its flat copy of the top, which has one
-       lane, and builds the unit benches from the unchanged modules. At one
-       lane the pass ends one cycle earlier, after the last box was taken, as
-       the unit's specification allows. The top bench passes with every
-       record equal and each cluster one cycle shorter (``cluster_cycles``
-       1,191 against 1,192).
+   * - 109
+     - The result unit's enable register set at every edge
+     - ``u_result.u_unit_gate.u_cell`` clocks in the idle stretch and in the
+       triangle-starved pass. Caught.
+     - Every bank gate below the unit gate keeps its own enable, so only the
+       clocking changes. The proof of equality did not finish in its time.
+
+Mutant 103 needs a watched stretch inside the shell pass in which the lane
+takes no triangle, such as a result stall long enough to fill the lane's
+buffer. The locked top bench has none, and no such test exists yet.
+
+Release 1.0's survivors were 20 (the test enable of a lane's setup gate stuck
+at 1), 102 (the same entry-gate enable as 103), 103 (the same ``vs_read`` as
+104) and 110 (the lane's idle term with ``box_valid`` in place of its inverse,
+caught by the lane and leaf unit bench at two and three lanes), at commit
+befedf1. ``make test-check-gate-watch`` plants the first and the third. On the
+release 1.1 RTL it fails: the setup gate now sits below the lane's unit gate,
+so the held test enable passes no edge in the idle stretch, and the log does
+not report the setup gate (run at commit 5f021bb). The ``vs_read`` fault is
+still caught.

@@ -344,10 +344,19 @@ release 1.0.
        its transfer condition, so it is set at the edge that captures the
        beat; a gated unit offers ``ready`` to the registers before it only
        while its enable register is set. The port waveform is unchanged.
-     - New bench cases: a cluster from idle, a first beat in the first cycle
-       after each reset, a vertex-source pause long enough for the intake to
-       drain in D, a triangle-source pause in T; each against the model.
-     - open
+     - Wake-up bench ``tests/bench/dmm_wake_tb.sv`` at the ports, against the
+       model: runs ``idle_start``, ``reset_first_beat``, ``vertex_pause``,
+       ``triangle_pause`` and ``error_pauses`` (triangle pauses before
+       triangles dropped for an index error, which take no face-normal
+       ``ready``). ``make bench-wake`` passes all seven runs on the release
+       1.1 RTL at commit 3bc7447. ``make test-bench-wake`` plants the hazard
+       in copies of the RTL: the intake's enable register without the port's
+       transfer together with its beat offered without the enable fails all
+       seven runs, and the same in the triangle intake fails
+       ``error_pauses``. Either half alone only delays the handover by one
+       edge, which the ports do not show, and no run fails on it. Both make
+       targets run in ``make ci``.
+     - closed for the RTL
    * - P2
      - An APB read or a write-one-to-clear in idle: a crossing core end behind
        a gate that only stream beats open never acknowledges; ``presetn``
@@ -357,9 +366,15 @@ release 1.0.
      - The crossing's core end and the core-side registers it writes keep
        their release 1.0 gating at depth one and stay clocked in idle; either
        domain's reset clears both ends.
-     - New bench cases: an APB read and a write-one-to-clear in the idle
-       stretch; ``presetn`` alone in idle, then an access in its first cycle.
-     - open
+     - Wake-up bench runs ``apb_idle`` (register reads and write-one-to-clear
+       in the idle stretch, each within 8 wait states) and ``apb_reset_idle``
+       (``presetn`` alone in idle, then an access in its first cycle, with no
+       stale acknowledge). Both pass in ``make bench-wake`` on the release 1.1
+       RTL at commit 3bc7447. In ``make test-bench-wake`` the crossing's core
+       end behind a gate that only a reset or a cluster pass opens fails
+       ``apb_idle`` (and four other runs), and the APB end's acknowledge kept
+       over an APB reset fails ``apb_reset_idle``.
+     - closed for the RTL
    * - P3
      - Bank registers at depth two and the accumulator and leaf macros at
        depth one: the one-cycle loops into the macros' write pins lose the unit
@@ -390,7 +405,10 @@ release 1.0.
      - ``test_mode`` opens every gate through the ICG's test-enable pin; no
        enable register sees it.
      - Scan flush through every chain on the final netlist (``make
-       check-scan``).
+       check-scan``), not run: no release 1.1 layout exists yet. On the RTL of
+       commit 3bc7447 all 91 ``dmm_icg`` instances take ``test_mode`` at their
+       test enable, and no unit-enable register of the sequencer reads it.
+       The wake-up bench holds ``test_mode`` at 0 and does not cover this row.
      - open
    * - P6
      - Scan hops between gate groups cannot all be avoided and need hold in
