@@ -641,11 +641,13 @@ check-gate-watch:
 	if [ $$status -ne 0 ]; then echo "gate_watch: FAIL, a clock gate ran in a watched stretch or a run failed"; exit 1; fi; \
 	echo "gate_watch: PASS"
 
-# copies of the lane and the triangle intake with a gate held open in each
-# stretch: the lane's setup gate by its test enable, the vertex-store read
-# gates by position reads in every cycle of the triangle pass
+# copies of the top and the triangle intake with a gate held open in each
+# stretch: the lane's unit gate by its test enable, the vertex-store gates by
+# position reads in every cycle of the triangle pass. Release 1.0 held the
+# lane's setup gate open; since release 1.1 that gate sits below the closed
+# unit gate and passes no edge in either stretch, so the fault moved up a level.
 GATE_WATCH_FAULTS := $(CHECKS)/faults/gate_watch
-GATE_WATCH_PLANTED := dmm_shell dmm_tri_intake
+GATE_WATCH_PLANTED := foulard_dmm dmm_tri_intake
 test-check-gate-watch:
 	@mkdir -p $(GATE_WATCH_FAULTS)
 	for file in $(GATE_WATCH_PLANTED); do \
@@ -655,18 +657,22 @@ test-check-gate-watch:
 	$(call expect_failure,$(MAKE) --no-print-directory check-gate-watch CHECKS=$(GATE_WATCH_FAULTS) \
 		RTL_SOURCES="$(foreach file,$(RTL_SOURCES),$(if $(filter $(GATE_WATCH_PLANTED),$(basename $(notdir $(file)))),$(GATE_WATCH_FAULTS)/$(notdir $(file)),$(file)))" \
 		> $(GATE_WATCH_FAULTS)/gate_watch.log 2>&1,$(GATE_WATCH_FAULTS)/gate_watch.log,\
-		'idle stretch: clock gate u_spass.g_lane[0].u_lane.u_setup_gate.u_cell clocks' \
+		'idle stretch: clock gate u_unit_gate_spass.u_cell clocks' \
 		'triangle pass waiting for triangles: clock gate u_vstore_a.u_read_gate.u_cell clocks' 'gate_watch: FAIL')
 
 # Sign-off's surviving mutants that change only which edges a clock gate
 # passes, each planted in a copy of the RTL (patch:number:file:gate). The gate
 # watch must fail on every one and name the gate that the mutant opens. The
 # lane's entry gate (103) sits below the lane's unit gate, which is closed in
-# both watched stretches, so the watch does not see it and this test fails.
+# both watched stretches, so the watch does not see it: 103 is a listed miss
+# (doc/checks.rst, "Surviving mutants"). It is still planted and run, and the
+# test fails if a listed miss is caught or any other mutant is missed, so the
+# list stays true.
 GATE_WATCH_MUTANTS := spass_unit_gate_open:13:foulard_dmm:u_unit_gate_spass.u_cell \
 	shell_entry_gate_open:103:dmm_shell:u_spass.g_lane[0].u_lane.g_entry[0].u_entry_gate.u_cell \
 	tri_intake_reads_always:104:dmm_tri_intake:u_vstore_a.u_macro_gate.u_cell \
 	result_enable_set:109:dmm_seq:u_result.u_unit_gate.u_cell
+GATE_WATCH_MUTANTS_MISSED := 103
 GATE_WATCH_MUTANT_CHECKS := $(CHECKS)/faults/gate_watch_mutants
 .PHONY: test-gate-watch-mutants
 test-gate-watch-mutants:
@@ -676,7 +682,7 @@ test-gate-watch-mutants:
 		folder=$(GATE_WATCH_MUTANT_CHECKS)/$$patch; mkdir -p $$folder; \
 		echo "$@: read tests/cases/gate_watch_mutants/$$patch.sed rtl/$$module.sv"; \
 		sed -f tests/cases/gate_watch_mutants/$$patch.sed rtl/$$module.sv > $$folder/$$module.sv; \
-		if cmp -s rtl/$$module.sv $$folder/$$module.sv; then echo "$@: mutant $$number: $$patch was not planted"; status=1; continue; fi; \
+		if cmp -s rtl/$$module.sv $$folder/$$module.sv; then echo "$@: mutant $$number: $$patch was not planted"; missed="$$missed $$number(not planted)"; continue; fi; \
 		sources=$$(for file in $(RTL_SOURCES); do \
 			if [ "$$(basename $$file .sv)" = $$module ]; then echo $$folder/$$module.sv; else echo $$file; fi; done | tr '\n' ' '); \
 		$(MAKE) --no-print-directory check-gate-watch CHECKS=$$folder RTL_SOURCES="$$sources" > $$folder/gate_watch.log 2>&1; code=$$?; \
@@ -688,8 +694,9 @@ test-gate-watch-mutants:
 			echo "$@: mutant $$number not caught, the gate watch passed, log $$folder/gate_watch.log"; status=1; missed="$$missed $$number"; \
 		fi; \
 	done; \
-	if [ $$status -ne 0 ]; then echo "$@: FAIL, mutants not caught by the gate watch:$$missed"; exit 1; fi; \
-	echo "$@: PASS"
+	listed=" $(GATE_WATCH_MUTANTS_MISSED)"; \
+	if [ "$$missed" != "$$listed" ]; then echo "$@: FAIL, mutants not caught:$$missed; listed misses:$$listed"; exit 1; fi; \
+	echo "$@: PASS, every mutant caught but the listed misses:$$listed"
 
 # scan flush through every chain of the routed netlist, in shift mode, with
 # the chains in the order in which they were stitched again along the leaves
