@@ -54,22 +54,24 @@ foreach clock [all_clocks] {
         puts $report [format "%s %s: %d registers, insertion %.1f to %.1f ps (mean %.1f, late), spread %.1f ps, mean arrival %.1f ps" \
             $clock_name $corner [llength $mids] $least $most $mean [expr {$most - $least}] $mean_mid]
 
-        # registers at the ports
-        set worst 0.0
-        set worst_cell ""
-        set outside 0
-        foreach entry $port_mids {
-            lassign $entry mid cell port
-            set off [expr {$mid - $mean_mid}]
-            if {abs($off) > $port_register_window} { incr outside }
-            if {abs($off) > abs($worst)} {
-                set worst $off
-                set worst_cell "$cell ($port)"
-            }
-        }
+        # registers at the ports, against their own mean as the window counts
+        # them, and that mean against the mean of all registers
         if {[llength $port_mids]} {
-            puts $report [format "%s %s: %d port registers, farthest %+.1f ps from the mean at %s, %d outside %d ps" \
-                $clock_name $corner [llength $port_mids] $worst $worst_cell $outside $port_register_window]
+            set port_mean [expr {[tcl::mathop::+ {*}[lmap entry $port_mids { lindex $entry 0 }]] / [llength $port_mids]}]
+            set worst 0.0
+            set worst_cell ""
+            set outside 0
+            foreach entry $port_mids {
+                lassign $entry mid cell port
+                set off [expr {$mid - $port_mean}]
+                if {abs($off) > $port_register_window} { incr outside }
+                if {abs($off) > abs($worst)} {
+                    set worst $off
+                    set worst_cell "$cell ($port)"
+                }
+            }
+            puts $report [format "%s %s: %d port registers, mean %+.1f ps from the mean of all, farthest %+.1f ps from their mean at %s, %d outside %d ps" \
+                $clock_name $corner [llength $port_mids] [expr {$port_mean - $mean_mid}] $worst $worst_cell $outside $port_register_window]
         }
 
         # macros
@@ -110,7 +112,7 @@ foreach inst [$block getInsts] {
             lassign [$inst getLocation] x y
             lappend gate_distances [expr {double(abs($x - [tcl::mathop::+ {*}$xs] / [llength $xs]) + abs($y - [tcl::mathop::+ {*}$ys] / [llength $ys])) / [$block getDbUnitsPerMicron]}]
         }
-    } elseif {[get_property $cell is_buffer] && [regexp {^clk(buf|net)_|^macro_clock_} [$inst getName]]} {
+    } elseif {[get_property $cell is_buffer] && [regexp {^clk(buf|net)_|^(macro|port)_clock_} [$inst getName]]} {
         incr buffers
     }
 }

@@ -47,11 +47,12 @@ file delete $clock_report
 set clock_report_title "after the tree"
 source flow/clock_report.tcl
 
-# design rules, then setup and hold at both corners
+# Design rules and setup at both corners. Hold is left to the repairs on
+# the global routes and the extracted wires: on placement's estimates the
+# tree stage's hold cells mostly served skew that routing does not keep.
 repair_design
-repair_timing -setup -setup_margin $setup_margin(cts)
 set cells_before_hold [lmap inst [$block getInsts] { $inst getName }]
-repair_timing -hold -hold_margin $hold_margin(cts)
+repair_timing -setup -setup_margin $setup_margin(cts)
 detailed_placement
 check_placement
 

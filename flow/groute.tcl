@@ -30,7 +30,8 @@ close $timing_file
 repair_design
 repair_timing -setup -setup_margin $setup_margin(groute)
 set cells_before_hold [lmap inst [$block getInsts] { $inst getName }]
-repair_timing -hold -hold_margin $hold_margin(groute)
+source tools/hold_repair.tcl
+repair_timing -hold -hold_margin $hold_margin(groute) {*}$hold_repair_options
 detailed_placement
 check_placement
 global_route -congestion_report_file $out_dir/congestion.rpt -verbose

@@ -1,8 +1,9 @@
 # Hang the macros, whose clock pins came off before the tree, on the register
 # tree. Each macro gets a cell of its own at its clock pins: a buffer for an
 # ungated macro, and a copy of its gate for a gated one (the gate itself for
-# the first macro of its group). That cell then joins the tree net at which
-# the macro's arrival comes nearest the mean register arrival less the advance.
+# the first macro of its group). That cell is driven by a tap buffer on the
+# tree net at which the macro's arrival comes nearest the mean register
+# arrival less the advance.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -16,6 +17,23 @@ proc driver_iterm {net} {
 proc output_net {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm getIoType] eq "OUTPUT"} { return [$iterm getNet] }
+    }
+}
+
+# the first cell above a clock pin that is not a buffer, or none at the port
+proc clock_driver {iterm} {
+    set driver [driver_iterm [$iterm getNet]]
+    while {$driver ne "" && [get_property [get_cells [[$driver getInst] getName]] is_buffer]} {
+        set driver [driver_iterm [[[$driver getInst] findITerm A] getNet]]
+    }
+    return $driver
+}
+
+# A cell that moves onto the trunk must have had no gate above it, or the
+# move would clock it past that gate.
+proc on_trunk {inst} {
+    if {[clock_driver [$inst findITerm CLK]] ne ""} {
+        error "macro clocks: [$inst getName] sits below another clock gate and cannot join the trunk"
     }
 }
 
@@ -58,6 +76,7 @@ set target [expr {[mean_clock_arrival $macro_clock_root slow] - $macro_clock_adv
 
 # a cell at each macro's clock pins; its input joins the tree below
 set buffer_master [$db findMaster $macro_clock_buffer]
+set tap_master [$db findMaster $macro_tap_buffer]
 set gate_master [$db findMaster $macro_gate_cell]
 set gates {}
 foreach {macro net pins} $macro_clock_pins {
@@ -79,6 +98,7 @@ foreach {macro net pins} $macro_clock_pins {
             error "macro clocks: [$macro getName] is clocked by [$gate getName], neither the root nor a clock gate"
         }
         if {$gate ni $gates_used} {
+            on_trunk $gate
             lappend gates_used $gate
             set cell $gate
             $cell swapMaster $gate_master
@@ -102,7 +122,17 @@ foreach {macro net pins} $macro_clock_pins {
     lassign [iterm_center [lindex $pins 0]] x y
     $cell setLocation [expr {$x - [$master getWidth]}] [expr {$y - [$master getHeight] / 2}]
     $cell setPlacementStatus PLACED
-    lappend hangers $input $pins
+
+    # The wire from the tree to a macro is up to 100 um long. A tap buffer
+    # beside the tree net's driver carries it, so that the wire loads no net
+    # of the register tree and the branches below keep their balance.
+    set tap [odb::dbInst_create $block $tap_master [string map {macro_clock_ macro_clock_tap_} $name]]
+    set tap_net [odb::dbNet_create $block ${name}_tap]
+    $tap_net setSigType CLOCK
+    [$tap findITerm Y] connect $tap_net
+    $input connect $tap_net
+    $tap setPlacementStatus PLACED
+    lappend hangers [$tap findITerm A] $pins $input $target macro
 }
 
 # the gates' former nets are left without pins
@@ -112,18 +142,90 @@ dict for {net gate} $gates {
     }
 }
 
+# Registers that capture the stream inputs are clocked ahead of the mean
+# register arrival too. An input's hold counts from the mean with no delay
+# outside, and its path is a port buffer and a mux, so on a balanced tree
+# every input bit needs hold cells. Each clock gate of such registers moves,
+# with the subtree below it, onto a tap of its own, chosen as the macros'.
+set port_gates {}
+foreach port [get_ports $port_clock_ports] {
+    if {[get_property $port direction] ne "input"} continue
+    foreach cell [get_fanout -from $port -endpoints_only -only_cells] {
+        if {[get_property $cell is_clock_gate] || [get_property $cell is_memory]} continue
+        set clock_pin [[$block findInst [get_full_name $cell]] findITerm CLK]
+        if {$clock_pin eq "NULL"} continue
+        set driver [clock_driver $clock_pin]
+        if {$driver ne "" && [get_property [get_cells [[$driver getInst] getName]] is_clock_gate] && [$driver getInst] ni $port_gates} {
+            lappend port_gates [$driver getInst]
+        }
+    }
+}
+set port_target [expr {[mean_clock_arrival $macro_clock_root slow] - $port_clock_advance}]
+foreach gate $port_gates {
+    on_trunk $gate
+
+    # a sample of the gate's register clock pins
+    set pins {}
+    set frontier [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $frontier] && [llength $pins] < 16} {
+        set next {}
+        foreach net $frontier {
+            foreach iterm [$net getITerms] {
+                if {[$iterm getIoType] ne "INPUT"} continue
+                set inst [$iterm getInst]
+                if {[get_property [get_cells [$inst getName]] is_buffer]} {
+                    lappend next [output_net $inst]
+                } elseif {[$iterm getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
+                    lappend pins $iterm
+                }
+            }
+        }
+        set frontier $next
+    }
+
+    # the gate leaves its tree net; a buffer left driving nothing goes too
+    set input [$gate findITerm CLK]
+    set net [$input getNet]
+    $input disconnect
+    while {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+        set driver [[driver_iterm $net] getInst]
+        set above [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set tree [lsearch -all -inline -not -exact $tree $net]
+        set net $above
+    }
+
+    set name port_clock_tap_[string map {. _ \\ {} [ _ ] _} [$gate getName]]
+    set tap [odb::dbInst_create $block $tap_master $name]
+    set tap_net [odb::dbNet_create $block ${name}_out]
+    $tap_net setSigType CLOCK
+    [$tap findITerm Y] connect $tap_net
+    $input connect $tap_net
+    $tap setPlacementStatus PLACED
+    lappend hangers [$tap findITerm A] $pins $input $port_target port
+}
+
+# each tap stands beside the driver of its tree net
+proc place_tap {tap net} {
+    set driver [[driver_iterm $net] getInst]
+    lassign [$driver getLocation] x y
+    $tap setLocation [expr {$x + [[$driver getMaster] getWidth]}] $y
+}
+
 # Join each cell to the nearest tree net first, then to the net that brings
-# its macro nearest the target by the delay below the cell as last measured.
+# its macro or registers nearest the target by the delay below the cell as
+# last measured.
 # Each round is measured, since a new wire and load shift that delay, and
 # every cell keeps the net of its best round.
-proc macro_offset {input pins target} {
+proc arrival_offset {input pins target} {
     expr {abs([tcl::mathop::+ {*}[lmap iterm $pins { clock_arrival $iterm }]] / [llength $pins] - $target)}
 }
 set best_net {}
 set best_offset {}
 foreach pass {nearest target target target target} {
-    foreach {input pins} $hangers {
-        lassign [iterm_center $input] input_x input_y
+    foreach {input pins cell_input target kind} $hangers {
+        lassign [iterm_center $cell_input] input_x input_y
         if {$pass ne "nearest"} {
             set below [expr {[tcl::mathop::+ {*}[lmap iterm $pins { clock_arrival $iterm }]] / [llength $pins] - [clock_arrival $input]}]
         }
@@ -145,26 +247,28 @@ foreach pass {nearest target target target target} {
             $input disconnect
         }
         $input connect $chosen
+        place_tap [$input getInst] $chosen
     }
     estimate_parasitics -placement
-    foreach {input pins} $hangers {
-        set offset [macro_offset $input $pins $target]
+    foreach {input pins cell_input target kind} $hangers {
+        set offset [arrival_offset $input $pins $target]
         if {![dict exists $best_offset $input] || $offset < [dict get $best_offset $input]} {
             dict set best_offset $input $offset
             dict set best_net $input [$input getNet]
         }
     }
 }
-foreach {input pins} $hangers {
+foreach {input pins cell_input target kind} $hangers {
     $input disconnect
     $input connect [dict get $best_net $input]
+    place_tap [$input getInst] [dict get $best_net $input]
 }
 
-# macros' arrival against the target
+# arrival of the macros and the port registers against the targets
 estimate_parasitics -placement
-foreach {input pins} $hangers {
+foreach {input pins cell_input target kind} $hangers {
     set arrivals [lmap iterm $pins { clock_arrival $iterm }]
-    puts [format "macro clocks: %-34s %-22s on %-20s %6.1f to %6.1f ps, target %.1f ps" [[$input getInst] getName] \
-        [[[$input getInst] getMaster] getName] [[$input getNet] getName] \
+    puts [format "$kind clocks: %-34s %-22s on %-20s %6.1f to %6.1f ps, target %.1f ps" [[$cell_input getInst] getName] \
+        [[[$cell_input getInst] getMaster] getName] [[$input getNet] getName] \
         [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $target]
 }

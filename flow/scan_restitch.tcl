@@ -18,6 +18,30 @@ proc is_repeater {inst} {
     expr {[get_property $cell is_buffer] || [get_property $cell is_inverter]}
 }
 
+# the clock gate above a leaf net, or the clock port for an ungated leaf
+set gate_of_net {}
+proc clock_gate {net} {
+    global gate_of_net
+    if {[dict exists $gate_of_net $net]} {
+        return [dict get $gate_of_net $net]
+    }
+    set gate root
+    set current $net
+    while {1} {
+        set driver [scan_driver $current]
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        if {[get_property [get_cells [$inst getName]] is_clock_gate]} {
+            set gate [$inst getName]
+            break
+        }
+        if {![is_repeater $inst]} break
+        set current [[$inst findITerm A] getNet]
+    }
+    dict set gate_of_net $net $gate
+    return $gate
+}
+
 # the scan inputs and ports that a net reaches through buffers and inverters,
 # which repairs put in as pairs
 proc scan_loads {net} {
@@ -48,6 +72,8 @@ proc scan_loads {net} {
 
 set crossings_before 0
 set crossings_after 0
+set gate_crossings_before 0
+set gate_crossings_after 0
 set chain 0
 while {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
     # the chain as stitched
@@ -64,25 +90,46 @@ while {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
         set loads [scan_loads [[$inst findITerm QN] getNet]]
     }
 
-    # the flops between the ends, grouped by leaf in the order of each leaf's
-    # first flop on the old chain
+    # The flops between the ends, grouped by clock gate and within a gate by
+    # leaf, each group in the order of its first flop on the old chain. A hop
+    # between gates shares only the trunk, whose early and late derates cost
+    # hold, so the chain crosses each gate once where it can. The first flop's
+    # gate and leaf come first, the last flop's last.
     set first [lindex $order 0]
     set last [lindex $order end]
-    set groups {}
+    set leaves {}
+    set gate_leaves {}
     foreach inst [lrange $order 1 end-1] {
-        dict lappend groups [[$inst findITerm CLK] getNet] $inst
+        set leaf [[$inst findITerm CLK] getNet]
+        if {![dict exists $leaves $leaf]} {
+            dict lappend gate_leaves [clock_gate $leaf] $leaf
+        }
+        dict lappend leaves $leaf $inst
     }
     set first_leaf [[$first findITerm CLK] getNet]
     set last_leaf [[$last findITerm CLK] getNet]
+    set first_gate [clock_gate $first_leaf]
+    set last_gate [clock_gate $last_leaf]
+    set gate_order [list $first_gate]
+    foreach gate [dict keys $gate_leaves] {
+        if {$gate ne $first_gate && $gate ne $last_gate} { lappend gate_order $gate }
+    }
+    if {$last_gate ne $first_gate} {
+        lappend gate_order $last_gate
+    }
     set new_order [list $first]
-    if {[dict exists $groups $first_leaf]} {
-        lappend new_order {*}[dict get $groups $first_leaf]
-    }
-    dict for {leaf members} $groups {
-        if {$leaf ne $first_leaf && $leaf ne $last_leaf} { lappend new_order {*}$members }
-    }
-    if {$last_leaf ne $first_leaf && [dict exists $groups $last_leaf]} {
-        lappend new_order {*}[dict get $groups $last_leaf]
+    foreach gate $gate_order {
+        if {![dict exists $gate_leaves $gate]} continue
+        set members [dict get $gate_leaves $gate]
+        set ordered {}
+        if {$first_leaf in $members} { lappend ordered $first_leaf }
+        foreach leaf $members {
+            if {$leaf ne $first_leaf && $leaf ne $last_leaf} { lappend ordered $leaf }
+        }
+        if {$last_leaf in $members && $last_leaf ne $first_leaf} { lappend ordered $last_leaf }
+        foreach leaf $ordered {
+            lappend new_order {*}[dict get $leaves $leaf]
+        }
     }
     lappend new_order $last
     if {[llength $new_order] != [llength $order]} {
@@ -91,12 +138,14 @@ while {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
 
     # each scan input straight from the flop before it
     for {set index 1} {$index < [llength $order]} {incr index} {
-        if {[[[lindex $order $index] findITerm CLK] getNet] ne [[[lindex $order [expr {$index - 1}]] findITerm CLK] getNet]} {
-            incr crossings_before
-        }
-        if {[[[lindex $new_order $index] findITerm CLK] getNet] ne [[[lindex $new_order [expr {$index - 1}]] findITerm CLK] getNet]} {
-            incr crossings_after
-        }
+        set leaf [[[lindex $order $index] findITerm CLK] getNet]
+        set previous [[[lindex $order [expr {$index - 1}]] findITerm CLK] getNet]
+        if {$leaf ne $previous} { incr crossings_before }
+        if {[clock_gate $leaf] ne [clock_gate $previous]} { incr gate_crossings_before }
+        set leaf [[[lindex $new_order $index] findITerm CLK] getNet]
+        set previous [[[lindex $new_order [expr {$index - 1}]] findITerm CLK] getNet]
+        if {$leaf ne $previous} { incr crossings_after }
+        if {[clock_gate $leaf] ne [clock_gate $previous]} { incr gate_crossings_after }
     }
     for {set index 1} {$index < [llength $new_order]} {incr index} {
         set scan_input [[lindex $new_order $index] findITerm SI]
@@ -122,4 +171,5 @@ while {$again} {
         }
     }
 }
-puts "scan restitch: $chain chains, hops between leaves $crossings_before before and $crossings_after after, $removed repeaters removed"
+puts "scan restitch: $chain chains, hops between leaves $crossings_before before and $crossings_after after,\
+    between clock gates $gate_crossings_before before and $gate_crossings_after after, $removed repeaters removed"

@@ -14,6 +14,7 @@ set clock_max_skew 30
 set macro_clock_root clk
 set macro_clock_buffer BUFx8_ASAP7_75t_L
 set macro_gate_cell ICGx8DC_ASAP7_75t_L
+set macro_tap_buffer BUFx12_ASAP7_75t_L
 
 # Macros are clocked ahead of the mean register arrival: their read data
 # (218 ps from the clock) starts the accumulator loop, and their inputs need
@@ -22,6 +23,14 @@ set macro_clock_advance 50
 
 # A macro's cell joins a far tree net only for a gain of 0.03 ps a micron.
 set macro_clock_distance_cost 0.03
+
+# The gates of the registers that capture the stream inputs are clocked
+# ahead of the mean register arrival, by as much as the port-register window
+# allows with room for routing (at SS; about 15 ps at FF). Hold on those
+# inputs then needs few cells, and the ready outputs that the same gates
+# launch keep over 40 ps of hold at FF.
+set port_clock_ports {vtx_* tri_*}
+set port_clock_advance 15
 
 # ports whose registers sign-off holds within 5% of the period or 30 ps of
 # the mean register arrival; the plan budgets 30 ps
