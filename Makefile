@@ -22,6 +22,7 @@ CTS := $(BUILD)/cts
 GROUTE := $(BUILD)/groute
 ROUTE := $(BUILD)/route
 ECO := $(BUILD)/eco
+LEAKAGE := $(BUILD)/leakage
 FINAL := $(BUILD)/final
 VIEWS := $(BUILD)/views
 EARLY := $(BUILD)/early
@@ -34,6 +35,7 @@ CTS_DB := $(CTS)/$(DESIGN).odb
 GROUTE_DB := $(GROUTE)/$(DESIGN).odb
 ROUTE_DB := $(ROUTE)/$(DESIGN).odb
 ECO_DB := $(ECO)/$(DESIGN).odb
+LEAKAGE_DB := $(LEAKAGE)/$(DESIGN).odb
 FINAL_DB := $(FINAL)/$(DESIGN).odb
 FINAL_DEF := $(FINAL)/$(DESIGN).def
 FINAL_GDS := $(FINAL)/$(DESIGN).gds
@@ -52,7 +54,7 @@ CONSTRAINTS := $(filter-out constraints/views.sdc,$(sort $(wildcard constraints/
 BLOCK_SCRIPTS := $(sort $(wildcard $(BLOCK_DIR)/*.tcl))
 PLATFORM_VIEWS := $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/* $(PLATFORM_DIR)/lef/*))
 
-.PHONY: all celllist synth floorplan place cts groute route eco final gds views layout-picture signoff check-celllist check-celllist-final test-check-celllist early pictures clean FORCE
+.PHONY: all celllist synth floorplan place cts groute route eco leakage final gds views layout-picture signoff check-celllist check-celllist-final test-check-celllist early pictures clean FORCE
 all: place check-celllist
 
 # Each stage depends on a file that holds the hashes of its inputs. The file is
@@ -130,7 +132,7 @@ $(CTS_DB): $(CTS)/inputs.sha256
 groute: $(GROUTE_DB)
 
 $(GROUTE)/inputs.sha256: $(CTS_DB) FORCE
-	$(call input_hashes,$(CTS_DB) $(CONSTRAINTS) $(BLOCK_SCRIPTS) $(DONT_USE_LIST) flow/groute.tcl flow/libraries.tcl flow/hold_report.tcl flow/checks.tcl flow/timing_report.tcl flow/units.tcl,$(LAYOUT_VERSION))
+	$(call input_hashes,$(CTS_DB) $(CONSTRAINTS) $(BLOCK_SCRIPTS) $(DONT_USE_LIST) flow/groute.tcl tools/hold_repair.tcl flow/libraries.tcl flow/hold_report.tcl flow/checks.tcl flow/timing_report.tcl flow/units.tcl,$(LAYOUT_VERSION))
 
 $(GROUTE_DB): $(GROUTE)/inputs.sha256
 	IN_DB=$(CTS_DB) SDC=constraints/flow.sdc OUT_DIR=$(GROUTE) $(call layout,flow/groute.tcl,$(GROUTE)/groute.log) || { tail -n 30 $(GROUTE)/groute.log; exit 1; }
@@ -155,7 +157,7 @@ $(ROUTE_DB): $(ROUTE)/inputs.sha256
 eco: $(ECO_DB)
 
 $(ECO)/inputs.sha256: $(ROUTE_DB) FORCE
-	$(call input_hashes,$(ROUTE_DB) $(CONSTRAINTS) $(BLOCK_SCRIPTS) $(DONT_USE_LIST) flow/eco.tcl flow/libraries.tcl flow/hold_report.tcl flow/checks.tcl flow/timing_report.tcl flow/units.tcl,$(LAYOUT_VERSION))
+	$(call input_hashes,$(ROUTE_DB) $(CONSTRAINTS) $(BLOCK_SCRIPTS) $(DONT_USE_LIST) flow/eco.tcl tools/hold_repair.tcl flow/libraries.tcl flow/hold_report.tcl flow/checks.tcl flow/timing_report.tcl flow/units.tcl,$(LAYOUT_VERSION))
 
 $(ECO_DB): $(ECO)/inputs.sha256
 	IN_DB=$(ROUTE_DB) SDC=constraints/flow.sdc OUT_DIR=$(ECO) $(call layout,flow/eco.tcl,$(ECO)/eco.log) || { tail -n 30 $(ECO)/eco.log; exit 1; }
@@ -164,14 +166,26 @@ $(ECO_DB): $(ECO)/inputs.sha256
 	cat $(ECO)/before_eco.txt
 	head -n 4 $(ECO)/timing.txt
 
+# LVT cells to their RVT twins where slack allows, on the routed layout
+leakage: $(LEAKAGE_DB)
+
+$(LEAKAGE)/inputs.sha256: $(ECO_DB) FORCE
+	$(call input_hashes,$(ECO_DB) $(CONSTRAINTS) $(BLOCK_SCRIPTS) $(DONT_USE_LIST) flow/leakage.tcl flow/recovery_views.tcl flow/libraries.tcl flow/checks.tcl flow/timing_report.tcl flow/units.tcl,$(LAYOUT_VERSION))
+
+$(LEAKAGE_DB): $(LEAKAGE)/inputs.sha256
+	IN_DB=$(ECO_DB) SDC=constraints/flow.sdc OUT_DIR=$(LEAKAGE) $(call layout,flow/leakage.tcl,$(LEAKAGE)/leakage.log) || { tail -n 30 $(LEAKAGE)/leakage.log; exit 1; }
+	! $(call layout_faults,$(LEAKAGE)/leakage.log)
+	grep -E '^(leakage|checks):' $(LEAKAGE)/leakage.log
+	head -n 4 $(LEAKAGE)/timing.txt
+
 # fill, and the final database, DEF and netlist
 final: $(FINAL_DB)
 
-$(FINAL)/inputs.sha256: $(ECO_DB) FORCE
-	$(call input_hashes,$(ECO_DB) $(CONSTRAINTS) $(BLOCK_SCRIPTS) $(DONT_USE_LIST) flow/final.tcl flow/libraries.tcl flow/clock_report.tcl flow/hold_report.tcl flow/checks.tcl flow/timing_report.tcl flow/units.tcl,$(LAYOUT_VERSION))
+$(FINAL)/inputs.sha256: $(LEAKAGE_DB) FORCE
+	$(call input_hashes,$(LEAKAGE_DB) $(CONSTRAINTS) $(BLOCK_SCRIPTS) $(DONT_USE_LIST) flow/final.tcl flow/recovery_views.tcl flow/libraries.tcl flow/clock_report.tcl flow/hold_report.tcl flow/checks.tcl flow/timing_report.tcl flow/units.tcl,$(LAYOUT_VERSION))
 
 $(FINAL_DB) $(FINAL_DEF) &: $(FINAL)/inputs.sha256
-	IN_DB=$(ECO_DB) SDC=constraints/flow.sdc OUT_DIR=$(FINAL) $(call layout,flow/final.tcl,$(FINAL)/final.log) || { tail -n 30 $(FINAL)/final.log; exit 1; }
+	IN_DB=$(LEAKAGE_DB) SDC=constraints/flow.sdc OUT_DIR=$(FINAL) $(call layout,flow/final.tcl,$(FINAL)/final.log) || { tail -n 30 $(FINAL)/final.log; exit 1; }
 	! $(call layout_faults,$(FINAL)/final.log)
 	grep -E '^(final|hold|checks):' $(FINAL)/final.log
 	cat $(FINAL)/clock_tree.txt
@@ -338,7 +352,7 @@ integration-figures: $(FINAL_DB) $(VIEWS)/$(DESIGN).lef $(ALLOWED_LIST)
 		--signoff $(SIGNOFF_REPORT) --dont-use $(DONT_USE_LIST)
 
 clean:
-	rm -rf $(CELLLIST) $(SYNTH) $(FLOORPLAN) $(PLACE) $(CTS) $(GROUTE) $(ROUTE) $(ECO) $(FINAL) $(VIEWS) $(EARLY)
+	rm -rf $(CELLLIST) $(SYNTH) $(FLOORPLAN) $(PLACE) $(CTS) $(GROUTE) $(ROUTE) $(ECO) $(LEAKAGE) $(FINAL) $(VIEWS) $(EARLY)
 
 FORCE:
 

@@ -1,4 +1,5 @@
 source $::env(BLOCK_DIR)/setup.tcl
+source flow/recovery_views.tcl
 set_thread_count $route_thread_count
 set out_dir $::env(OUT_DIR)
 

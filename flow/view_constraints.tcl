@@ -1,6 +1,7 @@
 # The constraints of one mode as one file for the cluster, with every sourced
 # part and variable of constraints/ written out.
 source $::env(BLOCK_DIR)/setup.tcl
+source flow/recovery_views.tcl
 set_thread_count $thread_count
 set out_dir $::env(OUT_DIR)
 set mode $::env(MODE)

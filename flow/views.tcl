@@ -7,6 +7,7 @@ set corner $::env(CORNER)
 
 # the typical views of the slow corner's files
 set liberty(typical) [string map {_SS_ _TT_} $liberty(slow)]
+source flow/recovery_views.tcl
 set corners [list $corner]
 source flow/libraries.tcl
 read_db $::env(IN_DB)

@@ -1,4 +1,5 @@
 source $::env(BLOCK_DIR)/setup.tcl
+source flow/recovery_views.tcl
 set corner $::env(CORNER)
 set design $::env(IN_DB)
 if {![info exists liberty($corner)]} {

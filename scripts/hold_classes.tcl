@@ -1,4 +1,5 @@
 source $::env(BLOCK_DIR)/setup.tcl
+source flow/recovery_views.tcl
 set design $::env(IN_DB)
 set report_file $::env(OUT)
 

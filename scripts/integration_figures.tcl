@@ -5,6 +5,7 @@ set figures $::env(FIGURES)
 
 # the typical views of the slow corner's files, as for the hand-off views
 set liberty(typical) [string map {_SS_ _TT_} $liberty(slow)]
+source flow/recovery_views.tcl
 if {![info exists liberty($corner)]} {
     error "integration: no Liberty files for the corner '$corner'"
 }

@@ -1,4 +1,5 @@
 source $::env(BLOCK_DIR)/setup.tcl
+source flow/recovery_views.tcl
 set_thread_count $thread_count
 set view $::env(VIEW)
 set corner $::env(CORNER)

@@ -1,4 +1,5 @@
 source $::env(BLOCK_DIR)/setup.tcl
+source flow/recovery_views.tcl
 
 proc input {path} {
     if {![file isfile $path]} {

@@ -65,9 +65,9 @@ set macro_halo 2.0
 set tap_distance 25
 
 # repair margins by stage, in ps: setup keeps room for the wires still to
-# come, hold for the difference between estimated and extracted wires
+# come, hold for the difference between estimated and extracted wires. The
+# tree stage repairs no hold: its estimates put skew where routing puts none.
 set setup_margin(cts) 20
-set hold_margin(cts) 5
 set setup_margin(groute) 10
 set hold_margin(groute) 5
 set setup_margin(eco) 5
@@ -75,6 +75,11 @@ set setup_margin(eco) 5
 # block alone, so the routed block keeps 8 ps; at 3 ps the fast corner's worst
 # hold was +4.3 ps at sign-off, at 8 ps +9.9 ps for 816 more hold cells
 set hold_margin(eco) 8
+
+# leakage recovery on the routed layout: LVT cells swap to RVT in rounds,
+# from the most setup slack at SS down, while every path keeps this much
+set setup_margin(leakage) 45
+set leakage_rounds {300 200 120 80 60}
 
 # fill: every gap in the rows, taps kept; each flavour's fillers, since a gap
 # takes the implant of the cells beside it
