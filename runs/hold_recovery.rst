@@ -125,8 +125,29 @@ their cells. No routing changes.
 
 Route 6 read 93.4 uW of standard-cell leakage at TT in the same report.
 
+Sign-off timing
+---------------
+
+``signoff run signoff/foulard_dmm.toml --only timing -j 4 --out
+build/signoff_timing`` on the final DEF of commit 0b6ee6e passed its eight
+checks (SIGNOFF PARTIAL, the rest not run):
+
+.. code-block:: text
+
+   figures: period_ns=1.111 setup_slack_ns=0.047538 hold_slack_ns=0.006591
+   hold_slack_func_FF_ns 0.006591, hold_slack_shift_FF_ns 0.006591, hold SS 0.018408
+   clock_latency_ns 0.220, clock_skew_ns 0.055, port_skew_ns 0.042, clock_slew_ps 23.9
+
+Setup at SS is +47.5 ps (1.0: +46.0 ps). Hold at FF is +6.6 ps in both modes,
+1.4 ps under the flow's +8.0 ps and under the target of +8 ps. Port skew is
+41.6 ps against 20 ps in 1.0, inside sign-off's 55.6 ps window; the early
+input gates cause it.
+
 What failed or is open
 ----------------------
+
+* Hold at FF at sign-off is +6.6 ps, not +8 ps. The next run raises the ECO
+  margin by the measured gap (to 10 ps) and reads sign-off again.
 
 * Setup fell by 1.6 ps at SS in the leakage stage on paths that the take-back
   did not trace (no swapped cell on them or on their nets). The stage allows

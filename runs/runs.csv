@@ -11,4 +11,4 @@ route_5,clock_tree.rst,final,41.3,0,4.4,0,0,7826.1,56.6,46.0,4.3,scan chains alo
 route_5_signoff,signoff.rst,signoff,46.0,0,4.3,0,0,7707.6,56.6,46.0,4.3,whole sign-off PASS at commit be9be62
 route_6,release.rst,final,41.3,0,10.2,0,0,7772.4,56.9,46.0,9.9,ECO hold margin 8 ps; 3904 hold cells; make signoff in a fresh clone: SIGNOFF PASS 30 passed
 hold_recovery_tree_taps,hold_recovery.rst,final,43.5,0,9.9,0,0,7763.6,56.4,,,1.0 netlist; macro clock cells on taps; no hold repair at the tree stage; 2719 hold cells (cts 13 groute 1947 eco 759)
-hold_recovery_1,hold_recovery.rst,final,39.3,0,8.0,0,0,7614.8,55.8,,,1.0 netlist at commit 0b6ee6e; taps; stream input gates 15 ps early; chains by gate; hold repair of missed ends only; 925 hold cells (cts 26 groute 730 eco 169); RVT swap 30519 cells; leakage TT 97.33 to 77.63 uW
+hold_recovery_1,hold_recovery.rst,final,39.3,0,8.0,0,0,7614.8,55.8,47.5,6.6,1.0 netlist at commit 0b6ee6e; taps; stream input gates 15 ps early; chains by gate; hold repair of missed ends only; 925 hold cells (cts 26 groute 730 eco 169); RVT swap 30519 cells; leakage TT 97.33 to 77.63 uW
