@@ -72,7 +72,7 @@ while {[llength $frontier]} {
 }
 
 estimate_parasitics -placement
-set target [expr {[mean_clock_arrival $macro_clock_root slow] - $macro_clock_advance}]
+set target [expr {[mean_clock_arrival $macro_clock_root slow] - $macro_clock_advance + $tap_route_shift}]
 
 # a cell at each macro's clock pins; its input joins the tree below
 set buffer_master [$db findMaster $macro_clock_buffer]
@@ -148,6 +148,7 @@ dict for {net gate} $gates {
 # every input bit needs hold cells. Each clock gate of such registers moves,
 # with the subtree below it, onto a tap of its own, chosen as the macros'.
 set port_gates {}
+set port_trunk_registers {}
 foreach port [get_ports $port_clock_ports] {
     if {[get_property $port direction] ne "input"} continue
     foreach cell [get_fanout -from $port -endpoints_only -only_cells] {
@@ -157,10 +158,12 @@ foreach port [get_ports $port_clock_ports] {
         set driver [clock_driver $clock_pin]
         if {$driver ne "" && [get_property [get_cells [[$driver getInst] getName]] is_clock_gate] && [$driver getInst] ni $port_gates} {
             lappend port_gates [$driver getInst]
+        } elseif {$driver eq "" && $clock_pin ni $port_trunk_registers} {
+            lappend port_trunk_registers $clock_pin
         }
     }
 }
-set port_target [expr {[mean_clock_arrival $macro_clock_root slow] - $port_clock_advance}]
+set port_target [expr {[mean_clock_arrival $macro_clock_root slow] - $port_clock_advance + $tap_route_shift}]
 foreach gate $port_gates {
     on_trunk $gate
 
@@ -206,6 +209,24 @@ foreach gate $port_gates {
     lappend hangers [$tap findITerm A] $pins $input $port_target port
 }
 
+# Registers on the trunk that capture a stream input (the unit-gate enables
+# that take the port's valid) join the tree net whose arrival comes nearest
+# the port gates' target, so that they stay in the port registers' window.
+# They keep their place; only their clock pin moves.
+foreach clock_pin $port_trunk_registers {
+    set net [$clock_pin getNet]
+    $clock_pin disconnect
+    while {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+        set driver [[driver_iterm $net] getInst]
+        set above [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set tree [lsearch -all -inline -not -exact $tree $net]
+        set net $above
+    }
+    lappend hangers $clock_pin [list $clock_pin] $clock_pin $port_target register
+}
+
 # each tap stands beside the driver of its tree net
 proc place_tap {tap net} {
     set driver [[driver_iterm $net] getInst]
@@ -247,7 +268,9 @@ foreach pass {nearest target target target target} {
             $input disconnect
         }
         $input connect $chosen
-        place_tap [$input getInst] $chosen
+        if {$kind ne "register"} {
+            place_tap [$input getInst] $chosen
+        }
     }
     estimate_parasitics -placement
     foreach {input pins cell_input target kind} $hangers {
@@ -261,7 +284,9 @@ foreach pass {nearest target target target target} {
 foreach {input pins cell_input target kind} $hangers {
     $input disconnect
     $input connect [dict get $best_net $input]
-    place_tap [$input getInst] [dict get $best_net $input]
+    if {$kind ne "register"} {
+        place_tap [$input getInst] [dict get $best_net $input]
+    }
 }
 
 # arrival of the macros and the port registers against the targets

@@ -32,6 +32,13 @@ set macro_clock_distance_cost 0.03
 set port_clock_ports {vtx_* tri_*}
 set port_clock_advance 15
 
+# The routed tree clocks the registers later than the tree stage estimates,
+# and the tap branches earlier: on route 7 the registers' mean arrival at SS
+# went from 245.6 to 260.8 ps and the macro cells from 50 to about 75 ps
+# ahead of it, the port gates from 15 to 32 ps ahead. The taps' targets at the
+# tree stage allow for the difference.
+set tap_route_shift 20
+
 # ports whose registers sign-off holds within 5% of the period or 30 ps of
 # the mean register arrival; the plan budgets 30 ps
 set port_register_ports {vtx_* tri_* res_* apb_* scan_in* scan_out*}
