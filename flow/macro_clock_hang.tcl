@@ -68,11 +68,14 @@ while {[llength $frontier]} {
             lappend next [output_net $inst]
         }
     }
+    if {![info exists root_nets]} {
+        set root_nets $next
+    }
     set frontier $next
 }
 
 estimate_parasitics -placement
-set target [expr {[mean_clock_arrival $macro_clock_root slow] - $macro_clock_advance + $tap_route_shift}]
+set target [expr {[mean_clock_arrival $macro_clock_root slow] - $macro_clock_advance}]
 
 # a cell at each macro's clock pins; its input joins the tree below
 set buffer_master [$db findMaster $macro_clock_buffer]
@@ -163,7 +166,7 @@ foreach port [get_ports $port_clock_ports] {
         }
     }
 }
-set port_target [expr {[mean_clock_arrival $macro_clock_root slow] - $port_clock_advance + $tap_route_shift}]
+set port_target [expr {[mean_clock_arrival $macro_clock_root slow] - $port_clock_advance}]
 foreach gate $port_gates {
     on_trunk $gate
 
@@ -253,6 +256,10 @@ foreach pass {nearest target target target target} {
         set chosen ""
         set chosen_cost 1e30
         foreach net $tree {
+            # The root buffer's net runs across the core, and its routed delay
+            # came out 70 ps under the estimate at a macro tapped on it (route
+            # 7, u_leafmem_max), so no cell hangs there.
+            if {$net in $root_nets} continue
             lassign [iterm_center [driver_iterm $net]] x y
             set distance [expr {double(abs($x - $input_x) + abs($y - $input_y)) / $dbu}]
             set cost $distance

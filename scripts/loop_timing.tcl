@@ -1,4 +1,5 @@
 source $::env(BLOCK_DIR)/setup.tcl
+source flow/recovery_views.tcl
 set design $::env(IN_DB)
 set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
 set sdc [expr {[info exists ::env(SDC)] && $::env(SDC) ne "" ? $::env(SDC) : "constraints/func.sdc"}]

@@ -26,18 +26,13 @@ set macro_clock_distance_cost 0.03
 
 # The gates of the registers that capture the stream inputs are clocked
 # ahead of the mean register arrival, by as much as the port-register window
-# allows with room for routing (at SS; about 15 ps at FF). Hold on those
-# inputs then needs few cells, and the ready outputs that the same gates
-# launch keep over 40 ps of hold at FF.
+# allows with room for routing. Hold on those inputs then needs few cells,
+# and the ready outputs that the same gates launch keep over 40 ps of hold at
+# FF. At 15 ps the routed port gates came out 32 ps ahead at SS (route 7),
+# which left the result port's registers 54 ps from the port registers' mean
+# against the plan's 30 ps; 8 ps leaves room for that drift.
 set port_clock_ports {vtx_* tri_*}
-set port_clock_advance 15
-
-# The routed tree clocks the registers later than the tree stage estimates,
-# and the tap branches earlier: on route 7 the registers' mean arrival at SS
-# went from 245.6 to 260.8 ps and the macro cells from 50 to about 75 ps
-# ahead of it, the port gates from 15 to 32 ps ahead. The taps' targets at the
-# tree stage allow for the difference.
-set tap_route_shift 20
+set port_clock_advance 8
 
 # ports whose registers sign-off holds within 5% of the period or 30 ps of
 # the mean register arrival; the plan budgets 30 ps

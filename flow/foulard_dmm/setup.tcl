@@ -71,10 +71,12 @@ set setup_margin(cts) 20
 set setup_margin(groute) 10
 set hold_margin(groute) 5
 set setup_margin(eco) 5
-# the cluster's flat timing reads hold 4 to 6 ps worse inside a block than the
-# block alone, so the routed block keeps 8 ps; at 3 ps the fast corner's worst
-# hold was +4.3 ps at sign-off, at 8 ps +9.9 ps for 816 more hold cells
-set hold_margin(eco) 8
+# The cluster's flat timing reads hold 4 to 6 ps worse inside a block than the
+# block alone, so the routed block keeps 8 ps at sign-off. Sign-off's own
+# extraction reads the worst scan hop about 2.4 ps under the flow's, so the
+# ECO keeps 10 ps: with 8 ps sign-off read +6.3 ps for 1,001 hold cells, with
+# 10 ps +7.6 ps for 1,098, with 12 ps 1,508 hold cells (runs/hold_recovery.rst).
+set hold_margin(eco) 10
 
 # leakage recovery on the routed layout: LVT cells swap to RVT in rounds,
 # from the most setup slack at SS down, while every path keeps this much
