@@ -301,11 +301,15 @@ check-celllist: $(ALLOWED_LIST) $(SYNTH_NETLIST) $(PLACE_DB)
 # make -n would run such a line, the sign-off command with it.
 SIGNOFF_OUT := build/signoff_full
 signoff: private EQUIVALENCE_CONSTANTS += test_mode=0
-signoff: gds views check-views check-celllist-final checks
+# The project checks run to the end even where one fails, and sign-off runs
+# after them either way; make signoff fails if either did.
+signoff: gds views
+	$(MAKE) --no-print-directory -k check-views check-celllist-final checks; echo $$? > $(BUILD)/checks.status
 	signoff run signoff/$(DESIGN).toml -j 4 --out $(SIGNOFF_OUT) > $(BUILD)/signoff.log 2>&1; \
 	echo $$? > $(BUILD)/signoff.status; grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF)' $(BUILD)/signoff.log
 	$(equivalence_final)
-	exit $$(cat $(BUILD)/signoff.status)
+	echo "make signoff: project checks exit $$(cat $(BUILD)/checks.status), sign-off exit $$(cat $(BUILD)/signoff.status)"
+	[ $$(cat $(BUILD)/checks.status) -eq 0 ] && [ $$(cat $(BUILD)/signoff.status) -eq 0 ]
 
 # off-list instances in the final netlist, hold, tree and ECO cells included
 check-celllist-final: $(ALLOWED_LIST) $(FINAL_DB)

@@ -385,9 +385,14 @@ release 1.0.
        clock cells keep their 50 ps advance on the mean register arrival, the
        loops are timed from the first placement, and hold at the level
        boundary counts in the hold-cell target.
-     - ``make loop-timing`` at placement and after routing; ``make
-       check-clocks`` by gate depth at SS and FF; hold cells by class.
-     - open
+     - ``make loop-timing`` on route 9 at SS: accumulator loop +38.1 ps
+       placed and +46.0 ps routed (read data into the bank registers; the
+       registers into the write pins +425 ps), leaf loop +155.4 and +116.5 ps.
+       ``make check-clocks`` on route 9: registers at depth 0, 1 and 2 within
+       12 ps of the mean at SS, macro clock pins 44 to 65 ps ahead of it, port
+       registers within 25.0 ps of their mean; passes at SS and FF. Hold
+       cells by class in runs/clock_tree.rst.
+     - closed: route 9
    * - P4
      - The idle target of 8% needs the idle clock network cut by about half,
        and the idle list left out the trunk up to the unit gates and those
@@ -395,35 +400,36 @@ release 1.0.
      - minor
      - Target 9%, with the budget derived in the specification from release
        1.0's idle power by tree level; leakage recovered by threshold swap.
-     - ``make power-levels`` on route 6; ``make check-power`` on the routed
-       netlist.
-     - open
+     - ``make power-levels`` on route 6 gave the budget (specification,
+       section "Clocks, resets and gating"). ``make check-power`` on route 9:
+       idle 0.776 over 7.679 mW, 10.1%, against 9%; the tap buffers that keep
+       the macro and stream-input clock cells off the register nets switch in
+       idle (trunk 0.499 mW against the budget's 0.41 mW).
+     - open: target missed, listed in signoff/pending
    * - P5
      - If scan enable forced a unit gate through its enable register, in shift
        that register's input is scan data and the gate follows it.
      - minor
      - ``test_mode`` opens every gate through the ICG's test-enable pin; no
        enable register sees it.
-     - Scan flush through every chain on the final netlist (``make
-       check-scan``), not run: no release 1.1 layout exists yet. On the RTL of
-       commit 3bc7447 all 91 ``dmm_icg`` instances take ``test_mode`` at their
-       test enable, and no unit-enable register of the sequencer reads it.
-       The wake-up bench holds ``test_mode`` at 0 and does not cover this row.
-     - open
+     - Scan flush on route 9's final netlist (``make check-scan``): 16 of 16
+       chains return a random pattern.
+     - closed: route 9
    * - P6
      - Scan hops between gate groups cannot all be avoided and need hold in
        shift.
      - minor
      - Counted in the hold-cell target.
-     - Hold at FF in ``shift``; hold cells by class.
-     - open
+     - Sign-off hold at FF in ``shift`` on route 9: +7.6 ps, the worst end a
+       scan hop between two gate groups; 1,098 hold cells in all.
+     - open: hold and hold-cell targets missed by 0.4 ps and 98 cells, listed in signoff/pending
    * - P7
      - Removing about 2,900 hold cells raises the SLVT share by about 6% of
        itself.
      - minor
      - None needed: release 1.0 is at 9.3% of 28%.
-     - ``make check-slvt``.
-     - open
+     - ``make check-slvt`` on route 9: 12.3% of 51,109 standard cells.
+     - closed: route 9
    * - P8
      - The throughput goal read as for two lanes.
      - minor

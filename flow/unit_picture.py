@@ -7,7 +7,7 @@ import pya
 # class of a cell by its instance name, first match wins; a unit is the
 # first level of the hierarchical name
 classes = [
-    ("clock tree", r"clkbuf_.*|macro_clock_.*|port_clock_.*", 0x000000),
+    ("clock tree and unit gates", r"clkbuf_.*|macro_clock_.*|port_clock_.*|u_unit_gate_\w+\..*", 0x000000),
     ("hold cells", r"hold\d+", 0xb0b0b0),
     ("port buffers", r"(input|output)\d+", 0x606060),
     ("u_intake", r"u_intake\..*", 0x1f77b4),

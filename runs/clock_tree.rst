@@ -362,3 +362,59 @@ inputs served are all hops between leaves, with 22.1 ps of skew.
 Not checked: hold at SS without the cells (its worst hold with them is +29.9
 ps), and the loads that a removed cell would change, so the counts of paths
 that lack delay are estimates. No target asks for fewer hold cells.
+
+Release 1.1: two gate levels, taps, hold on known wires (route 9)
+-----------------------------------------------------------------
+
+Release 1.1 adds a unit gate above the bank gates, so registers sit at gate
+depth 0 (on the trunk), 1 (behind a gate on the trunk) or 2 (behind a bank
+gate below a unit gate). The tree steps of ``runs/hold_recovery.rst`` apply:
+each macro clock cell and each stream-input gate hangs on a tap buffer beside
+the driver of the tree net whose arrival comes nearest its target, the trunk
+registers that take a stream input hang at the port gates' target, no cell
+hangs on the root buffer's net, the tree stage repairs no hold, global route
+repairs hold on its parasitics and the ECO keeps 10 ps on extracted wires.
+``make check-clocks`` on route 9, SS, extracted wires:
+
+.. code-block:: text
+
+   clocks: slow  clk macro clocks       PASS 24 pins, -64.9 to -44.4 ps from the registers' mean, farthest u_accmem_b2_hi.u_rf/wclk, within 111.1 ps
+   clocks: slow  clk port registers     PASS 497 registers, mean 243.4 ps, farthest +25.0 ps (u_result.end_sent$_SDFF_PP0_/CLK), within 30 ps
+   clocks: fast  clk macro clocks       PASS 24 pins, -38.1 to -20.2 ps from the registers' mean, farthest u_accmem_b2_hi.u_rf/wclk, within 111.1 ps
+   clocks: fast  clk port registers     PASS 497 registers, mean 143.3 ps, farthest +15.1 ps (u_result.end_sent$_SDFF_PP0_/CLK), within 30 ps
+
+Hold cells by class, ``make hold-classes`` on route 9 against route 6 (release
+1.0; the classes as in the section "Hold cells by class" above):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Route 6
+     - Route 9
+     - Route 9: tree / global route / ECO
+   * - scan input (SI)
+     - 847
+     - 178
+     - 1 / 109 / 68
+   * - macro input
+     - 611
+     - 122
+     - 2 / 19 / 101
+   * - port path
+     - 971
+     - 345
+     - 9 / 217 / 119
+   * - other register (D, SE, ENA)
+     - 1,475
+     - 453
+     - 4 / 365 / 84
+   * - total
+     - 3,904
+     - 1,098 (2.1% of 51,109 standard cells)
+     - 16 / 710 / 372
+
+The ECO's 372 cells come from its 10 ps margin on extracted wires; sign-off
+reads the worst end, a scan hop between two gate groups, at +7.6 ps. The
+largest class is now the register-to-register paths between leaves (mean leaf
+skew 26.7 ps on the ends served), then the port paths.

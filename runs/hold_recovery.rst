@@ -158,3 +158,70 @@ What failed or is open
   hold cells stay LVT, and 3,730 candidates stayed LVT.
 * Not run here: full-load power, the project's checks (clocks, scan flush,
   equivalence) on this layout, and the shift mode at sign-off.
+
+Release 1.1 layouts
+-------------------
+
+The same steps on the RTL of release 1.1 (unit gates above the bank gates).
+Each row is a whole flow from synthesis, at the pinned thread counts; the
+sign-off figures come from ``signoff run --only timing`` on its final DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Hold cells
+     - Sign-off setup SS / hold FF
+     - Idle power
+     - Project clock check
+   * - route 7a
+     - release 1.0's tree steps, no taps (commit 3778c4e)
+     - 4,882
+     - not run (flow +37.8 / +10.3 ps)
+     - 9.0% (0.713 of 7.947 mW)
+     - port registers 31.7 ps from their mean at SS
+   * - route 7
+     - the steps above: taps, stream-input gates 15 ps early, no repair at
+       the tree, ECO margin 8 ps
+     - 1,001
+     - +37.7 / +6.3 ps
+     - not read
+     - macro pins up to 126 ps ahead of the registers' mean; port registers
+       54.4 ps from their mean (u_seq.unit_enable_intake)
+   * - route 8
+     - tap targets 20 ps later, to meet the routed shift
+     - 1,716 (ECO 10 ps), 1,873 (12 ps)
+     - not run
+     - not read
+     - not run; rejected on its hold cells
+   * - route 9
+     - the trunk registers that take a stream input hang at the port gates'
+       target; port gates 8 ps early; no tap on the root buffer's net; ECO
+       margin 10 ps
+     - 1,098
+     - +50.8 / +7.6 ps
+     - 10.1% (0.776 of 7.679 mW)
+     - passes at SS and FF
+   * - route 9b
+     - route 9 with an ECO margin of 12 ps
+     - 1,508
+     - +50.8 / +10.8 ps
+     - not read
+     - passes at SS and FF
+   * - route 9c
+     - route 9 with BUFx4 taps in place of BUFx12
+     - 1,747
+     - not run
+     - 9.5% (0.726 of 7.657 mW)
+     - not run
+
+Route 9 is the release layout. Against the targets of release 1.1 it misses
+three, each listed in ``signoff/pending`` with these figures: idle power 10.1%
+against 9%, hold cells 1,098 against 1,000, and sign-off hold at FF +7.6 ps
+against +8 ps. The three trade against each other: the taps cut the hold cells
+from 4,882 to about 1,000 and add idle power on the trunk; each 2 ps of ECO hold
+margin costs about 100 to 400 hold cells. On route 7 the routed tree clocked
+the registers about 15 ps later than the tree stage estimated, the stream-input
+gates 17 ps earlier and the macro cells 20 to 50 ps earlier; route 9 keeps the
+port gates' advance small so that the port registers stay inside 30 ps.

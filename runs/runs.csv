@@ -12,3 +12,7 @@ route_5_signoff,signoff.rst,signoff,46.0,0,4.3,0,0,7707.6,56.6,46.0,4.3,whole si
 route_6,release.rst,final,41.3,0,10.2,0,0,7772.4,56.9,46.0,9.9,ECO hold margin 8 ps; 3904 hold cells; make signoff in a fresh clone: SIGNOFF PASS 30 passed
 hold_recovery_tree_taps,hold_recovery.rst,final,43.5,0,9.9,0,0,7763.6,56.4,,,1.0 netlist; macro clock cells on taps; no hold repair at the tree stage; 2719 hold cells (cts 13 groute 1947 eco 759)
 hold_recovery_1,hold_recovery.rst,final,39.3,0,8.0,0,0,7614.8,55.8,47.5,6.6,1.0 netlist at commit 0b6ee6e; taps; stream input gates 15 ps early; chains by gate; hold repair of missed ends only; 925 hold cells (cts 26 groute 730 eco 169); RVT swap 30519 cells; leakage TT 97.33 to 77.63 uW
+route_7a,hold_recovery.rst,final,37.8,0,10.3,,,7969.9,57.2,,,RTL 1.1 (commit 3778c4e) with release 1.0's tree steps; 4882 hold cells; idle 9.0% of full load
+route_7,hold_recovery.rst,final,33.4,0,8.0,,0,7589.9,55.7,37.7,6.3,RTL 1.1 with taps and hold on known wires; ECO hold margin 8 ps; 1001 hold cells; clock check fails on macro advance and port window
+route_9,release.rst,final,44.7,0,10.0,,0,7630.4,55.8,50.8,7.6,port gates 8 ps early; trunk registers on the port target; no tap on the root net; ECO hold margin 10 ps; 1098 hold cells; idle 10.1%
+route_9b,hold_recovery.rst,final,44.7,0,12.0,,0,7660.7,55.9,50.8,10.8,route 9 with ECO hold margin 12 ps; 1508 hold cells
