@@ -235,9 +235,12 @@ update-views: $(VIEWS)/$(DESIGN).lef
 	mkdir -p views
 	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
 
-# The timing models of views/ against the routed netlist on its SPEF, at the
-# slow and fast corners under the views' port budgets. The check fails where a
-# model is optimistic by over 5 ps or 2%.
+# The timing models of make views against the routed netlist and SPEF of the
+# same run, at the slow and fast corners under the views' port budgets. The
+# check fails where a model is optimistic by over 5 ps or 2%. It reads the
+# models just built, not those of views/, since a committed model of an older
+# layout fails every port without any fault of the writer; sign-off's rebuilt
+# items hold views/ to the models just built.
 VIEW_CHECKS = $(CHECKS)/views
 .PHONY: check-views test-check-views
 check-views: $(VIEWS)/$(DESIGN).lef
@@ -248,7 +251,7 @@ check-views: $(VIEWS)/$(DESIGN).lef
 			OUT=$(VIEW_CHECKS)/flat_$$corner.tsv $(call layout,scripts/model_against_flat.tcl,$(VIEW_CHECKS)/flat_$$corner.log); \
 		if [ $$? -ne 0 ]; then tail -n 20 $(VIEW_CHECKS)/flat_$$corner.log; status=1; reasons="$$reasons $$corner flat timing did not run;"; continue; fi; \
 		grep '^model_against_flat: read' $(VIEW_CHECKS)/flat_$$corner.log; \
-		VIEW=model CORNER=$$corner NETLIST=$(VIEWS)/$(DESIGN).v LEF=views/$(DESIGN).lef MODEL=views/$(DESIGN)_$$code.lib \
+		VIEW=model CORNER=$$corner NETLIST=$(VIEWS)/$(DESIGN).v LEF=$(VIEWS)/$(DESIGN).lef MODEL=$(VIEWS)/$(DESIGN)_$$code.lib \
 			SDC=constraints/views.sdc OUT=$(VIEW_CHECKS)/model_$$corner.tsv FLAT=$(VIEW_CHECKS)/flat_$$corner.tsv \
 			$(call layout,scripts/model_against_flat.tcl,$(VIEW_CHECKS)/model_$$corner.log); \
 		result=$$?; grep '^model_against_flat:' $(VIEW_CHECKS)/model_$$corner.log || tail -n 20 $(VIEW_CHECKS)/model_$$corner.log; \
@@ -262,11 +265,11 @@ check-views: $(VIEWS)/$(DESIGN).lef
 # 10% short
 test-check-views: $(VIEWS)/$(DESIGN).lef
 	@mkdir -p $(VIEW_CHECKS)/faults
-	python3 tests/cases/model_short_arcs.py views/$(DESIGN)_SS.lib $(VIEW_CHECKS)/faults/$(DESIGN)_SS.lib 'res_*' 0.9
+	python3 tests/cases/model_short_arcs.py $(VIEWS)/$(DESIGN)_SS.lib $(VIEW_CHECKS)/faults/$(DESIGN)_SS.lib 'res_*' 0.9
 	VIEW=flat CORNER=slow NETLIST=$(VIEWS)/$(DESIGN).v SPEF=$(VIEWS)/$(DESIGN).spef SDC=constraints/views.sdc \
 		OUT=$(VIEW_CHECKS)/faults/flat_slow.tsv $(call layout,scripts/model_against_flat.tcl,$(VIEW_CHECKS)/faults/flat_slow.log) \
 		|| { tail -n 20 $(VIEW_CHECKS)/faults/flat_slow.log; exit 1; }
-	$(call expect_failure,VIEW=model CORNER=slow NETLIST=$(VIEWS)/$(DESIGN).v LEF=views/$(DESIGN).lef MODEL=$(VIEW_CHECKS)/faults/$(DESIGN)_SS.lib \
+	$(call expect_failure,VIEW=model CORNER=slow NETLIST=$(VIEWS)/$(DESIGN).v LEF=$(VIEWS)/$(DESIGN).lef MODEL=$(VIEW_CHECKS)/faults/$(DESIGN)_SS.lib \
 		SDC=constraints/views.sdc OUT=$(VIEW_CHECKS)/faults/model_slow.tsv FLAT=$(VIEW_CHECKS)/faults/flat_slow.tsv \
 		$(call layout,scripts/model_against_flat.tcl,$(VIEW_CHECKS)/faults/model_slow.log),$(VIEW_CHECKS)/faults/model_slow.log,\
 		'result clock_to_output_max optimistic' 'model_against_flat: slow FAIL')
