@@ -75,8 +75,11 @@ view:
 - flat: the routed netlist ``build/flow/views/foulard_dmm.v`` on
   ``build/flow/views/foulard_dmm.spef``, with the cell Liberty files of the
   corner;
-- model: ``views/foulard_dmm.lef`` and ``views/foulard_dmm_SS.lib`` (or
-  ``_FF``) instantiated under a top with the ports of the netlist.
+- model: ``build/flow/views/foulard_dmm.lef`` and
+  ``build/flow/views/foulard_dmm_SS.lib`` (or ``_FF``), the models of the same
+  ``make views`` run, instantiated under a top with the ports of the netlist.
+  On route 6 they equal those of ``views/`` byte for byte. Until the change of
+  section `Models of an older layout`_ the check read ``views/``.
 
 Both read ``constraints/views.sdc`` and propagate the clocks. The port budgets
 of that file count from the register nearest the mean clock arrival. The
@@ -317,3 +320,91 @@ Not checked
   the reset ports ``rst_n`` and ``presetn``, which have a bound and no clock,
   are left out.
 - The GDS of the final stage keeps its dates; only the views' copy is cleared.
+
+Models of an older layout
+-------------------------
+
+The first routed layout of release 1.1's RTL (commit 14e401d's flow with
+working-copy changes to the clock stage, an ECO hold margin of 12 ps and the
+leakage stage's rounds empty) failed ``make check-views`` on every interface
+at both corners, by 55 to 81 ps at a port at SS. The check timed the flat side
+on that layout's netlist and SPEF, but read the models from ``views/``, which
+still held route 6's models of release 1.0 (equal byte for byte to those of
+route 6's ``make views``). A model of one layout was judged against another.
+
+The path to ``apb_prdata[1]`` shows it. The APB unit's RTL did not change,
+but the layout did. In 1.0 its register is an ``SDFHx1`` below the read gate
+on the root net of ``pclk``. In 1.1 it is an ``SDFHx4``, and a leaf buffer
+stands between the root and the gate. Shortest clock to output at SS:
+
+.. code-block:: text
+
+   1.0 flat   77.98 ^ u_apb.apb_prdata[1]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_L)
+             158.71 ^ u_apb.apb_prdata[1]$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_L)
+             239.80 v apb_prdata[1] (out)
+   1.0 model 239.71 v block/apb_prdata[1] (foulard_dmm)
+   1.1 flat   90.87 ^ u_apb.apb_prdata[1]$_SDFF_PP0_/CLK (SDFHx4_ASAP7_75t_L)
+             139.28 ^ u_apb.apb_prdata[1]$_SDFF_PP0_/QN (SDFHx4_ASAP7_75t_L)
+             178.59 v apb_prdata[1] (out)
+   1.1 model 178.46 v block/apb_prdata[1] (foulard_dmm)
+
+The 1.0 model's 239.71 ps against the 1.1 layout's 178.59 ps is the 61.12 ps
+that failed the port. ``tri_ready`` moved the other way: its clock to output
+rose from 396.50 to 477.50 ps at SS, because the inverter after its register
+drives 12.5 fF in 1.1 against 0.7 fF in 1.0. The reference register of the
+port budgets changed too, from ``u_apb.u_busy_sync.stage_1`` at 92.85 ps to
+``u_cdc.held_address[4]`` at 107.30 ps (``pclk``, SS, late).
+
+``make check-views`` and ``make test-check-views`` now read the models of
+``build/flow/views``, written by the same ``make views`` run as the netlist
+and SPEF of the flat side. Sign-off's ``rebuilt`` items hold ``views/`` to
+those models, so a stale ``views/`` still fails sign-off, under its own name.
+The allowance is unchanged. Worst optimism at a single port, by interface, in
+ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - SS, ``views/`` (1.0)
+     - SS, built (1.1)
+     - FF, ``views/`` (1.0)
+     - FF, built (1.1)
+   * - vertex
+     - 67.82 (``vtx_data[48]``, hold)
+     - 0.01
+     - 36.69
+     - 0.01
+   * - triangle
+     - 80.71 (``tri_ready``, clock to output, longest)
+     - 0.01
+     - 40.46
+     - 0.00
+   * - result
+     - 57.87 (``res_ready``, hold)
+     - 0.00
+     - 24.13
+     - 0.00
+   * - APB
+     - 61.12 (``apb_prdata[1]``, clock to output, shortest)
+     - 0.01
+     - 25.28
+     - 0.01
+   * - scan
+     - 66.88 (``scan_out[11]``, clock to output, longest)
+     - 0.01
+     - 34.57
+     - 0.00
+
+With the 1.0 models, ``make test-check-views`` passed for the wrong reason:
+its unplanted model already failed the result clock to output at
+``res_data[126]`` by 14.15 ps. It now plants the fault in the fresh model, and
+the check fails on the plant alone (``result clock_to_output_max optimistic
+by 43.29 ps, at res_valid by 43.29 ps``).
+
+The macro clock taps, their nets and the moved flop clock pins were not the
+cause. The taps' nets (such as ``macro_clock_u_accmem_b0_hi_u_rf_tap``) stand
+in the SPEF and the netlist under the same names, and the flat session reads
+the SPEF without a net not found. The SS and FF models of that layout agree
+with it to 0.01 ps at every port. That layout is not a release layout, and its
+models were not copied into ``views/``.
