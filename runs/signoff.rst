@@ -1,6 +1,21 @@
 Sign-off runs
 =============
 
+Release 1.1: route 9
+--------------------
+
+``signoff run signoff/foulard_dmm.toml -j 4 --record --out build/signoff_r9``
+on route 9 (built from the flow inputs of commit ffedda6, which are
+unchanged since) gave ``SIGNOFF PASS foulard_dmm: 29 passed; not applicable:
+frozen, antenna, levels, faults, record`` in 29 minutes and renewed
+``runs/signoff.csv`` (commit 53006b0). Its figures: setup +50.8 ps at SS, hold
++7.6 ps at FF in both modes, 47,410 synthesized cells, 51,109 placed cells,
+cell area 7,511.9 um2, 64.18 mW on the workload at TT, IR drop VDD 1.79% and
+VSS 2.21%, 0 judged DRC markers (64,439 stock markers in 56 of 280 windows),
+coverage 100% of lines and 99.4% of branches, mutants 96.7% and 85.0% with
+survivors 13, 103, 104 and 109. The fresh-clone run of the release is in
+``runs/release.rst``.
+
 Release 1.0: route 6 from a fresh clone
 ---------------------------------------
 

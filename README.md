@@ -5,8 +5,8 @@ engine of a ray-tracing BVH builder. It takes the skinned vertices and the
 triangles of one cluster (up to 128 vertices and 256 triangles) on two streams,
 forms an area-weighted normal per vertex, normalizes it to FP16, places each
 vertex on an inner and an outer shell, and merges each triangle's prism box into
-the bounds of its leaf. It is a flat ASAP7 block of 47,513 synthesized cells
-(54,440 standard cells after layout, with the clock tree and 3,904 hold cells)
+the bounds of its leaf. It is a flat ASAP7 block of 47,410 synthesized cells
+(51,109 standard cells after layout, with the clock tree and 1,098 hold cells)
 and 14 SRAM macros, closed at 900 MHz on a restricted cell list.
 
 <img src="runs/layout.png" width="320" alt="routed layout of foulard_dmm">
@@ -20,7 +20,137 @@ behaviour [doc/interface.rst](doc/interface.rst), the review table
 [runs/release.rst](runs/release.rst). The tools and their versions are in
 [tools/README.rst](tools/README.rst).
 
+## Release 1.1
+
+CLEAN_RUN_STATUS
+
+Release 1.1 recovers idle clock power and hold cells on the function, outline,
+pins, macros and limits of release 1.0. The RTL adds a second clock-gate level
+(commit 3778c4e, reason and review rows P1 to P8 in
+[doc/design_review.rst](doc/design_review.rst)): one unit gate per unit above
+the bank gates, its enable a register owned by the sequencer and woken by the
+stream's valid, and gates on the vertex-store replicas enabled by their own
+accesses. The layout (route 9) hangs the macro clock cells and the
+stream-input gates on tap buffers, repairs hold on global-route and extracted
+wires only, and swaps LVT logic cells to RVT where slack allows
+([runs/hold_recovery.rst](runs/hold_recovery.rst)).
+
+Before and after, each figure from the routed layout ("sign-off" is the whole
+sign-off run, "checks" the project checks; release 1.0 is commit 4984104):
+
+| Figure | Release 1.0 (route 6) | 1.1 target | Release 1.1 (route 9) | Run |
+|---|---|---|---|---|
+| Idle over full-load standard-cell power | 13.2% | at most 9% | **10.1%** (0.776 of 7.679 mW): missed | `make check-power` |
+| Macros clocked in the idle window | 3 replicas, 9.07 mW | none | none of 14 (1.81 mW of macro leakage) | `make check-idle-clocks`, `make check-power` |
+| Hold cells | 3,904 | at most 1,000 | **1,098**: missed | `make hold-classes` |
+| Full-load standard-cell power, TT | 8.021 mW | not above | 7.679 mW | `make check-power` |
+| Standard-cell area | 7,772.4 um2 | not above | 7,511.9 um2 | sign-off |
+| Hold at FF, `func` and `shift` | +9.9 ps | at least +8 ps | **+7.6 ps** in both: missed | sign-off |
+| Setup at SS | +46.0 ps | held | +50.8 ps | sign-off |
+| Standard-cell leakage at TT | no swap | recovered by threshold swap | 98.99 to 78.89 uW (-20.3%), 31,229 cells swapped to RVT | flow, leakage stage |
+| Every other 1.0 target; `SIGNOFF PASS` | met | held | met; SIGNOFF PASS | sign-off, checks |
+
+The three missed targets trade against each other and stand in
+`signoff/pending` with their best figures: the tap buffers that cut the hold
+cells from 4,882 to about 1,000 also switch in idle (route 7a, without taps,
+read 9.0% idle with 4,882 hold cells), and each 2 ps of ECO hold margin costs
+100 to 400 hold cells (route 9b, with 12 ps, read +10.8 ps with 1,508 cells).
+
+Closed in this release:
+
+- No macro is clocked in the idle window; 98.5% of 7,666 flops get no clock
+  edge there, and every flop clocked in idle belongs to a unit that the
+  specification lets run (117; release 1.0 had 11 outside the list).
+- Hold cells fell from 3,904 to 1,098 and standard-cell area from 7,772.4 to
+  7,511.9 um2, with setup at SS up from +46.0 to +50.8 ps.
+- The wake-up hazards of the review (P1, P2) have a bench of their own at the
+  ports (`tests/bench/dmm_wake_tb.sv`, seven runs against the model), run by
+  sign-off's coverage and mutants and by `make ci`, with eight planted faults.
+- The accumulator and leaf loops into the macros are timed from the first
+  placement (`make loop-timing`: +38.1 ps placed, +46.0 ps routed at SS), and
+  the clock check reports arrivals by gate depth; the macro clock pins are 44
+  to 65 ps ahead of the registers' mean at SS and the port registers within
+  25.0 ps of their mean (P3).
+- The placed (CI) and routed (`make signoff`) netlists are proved equal to the
+  1.1 RTL; the hand-off models agree with the flat layout within 0.01 ps at
+  every port at SS and FF (`make check-views`).
+
+Open:
+
+- Idle power 10.1% of full load against 9%, hold cells 1,098 against 1,000,
+  hold at FF +7.6 ps against +8 ps (`signoff/pending`).
+- Mutants 13, 103, 104 and 109 survive sign-off's draw; all change only the
+  clocking. `make test-gate-watch-mutants` catches 13, 104 and 109 in the gate
+  watch; 103 (a gate below the lane's unit gate) is a listed miss that no test
+  catches ([doc/checks.rst](doc/checks.rst)).
+- Either half of the wake-up fix alone (the enable taking the port's valid, or
+  the ready masked by the enable) only delays a handover by one edge, which no
+  port test sees.
+- Sign-off's RTL check rests 471 of 24,128 compare points on 20,000 random
+  cycles rather than a proof.
+- The routed netlist's proof has a second job, for the clock-gate copies that
+  the macro clock step adds, that starts from a reset with one tick of each
+  clock.
+- The VSS drop is 2.21% of the 2.5% limit (VDD 1.79%).
+- The SRAM models carry typical timing only and no power: paths through the
+  macros, the macro power and the IR drop are estimates.
+- Sign-off's DRC deck ran on 56 of the die's 280 windows, and the kit has no
+  LVS deck: LVS is sign-off's trace of the GDS's metal to the cells' pins.
+- The clock-tree skew and insertion budgets are the project's own.
+
+## Targets and results
+
+"Sign-off" and "checks" are the whole sign-off run and the project checks of
+`make signoff` at commit CLEAN_COMMIT ([runs/release.rst](runs/release.rst));
+"model" is the output of `python3 model/gen_cases.py`.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock | 1.111 ns at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup slack +50.8 ps at SS (+271.0 TT, +347.2 FF) | sign-off |
+| Hold | at FF (and SS, TT), 10 ps uncertainty | +7.6 ps at FF (+26.4 SS, +16.2 TT); the 1.1 target of +8 ps is missed | sign-off |
+| Scan shift mode | both clocks at 10 ns | setup +814.5 ps at SS, hold +7.6 ps at FF | sign-off |
+| Port budgets | 0.4 ns (vtx, tri), 0.55 ns (res), 4 ns (APB), from the mean clock arrival | met; port-register skew 25.6 ps | sign-off |
+| Throughput | cluster period at most 1.05 of 1,150 cycles at one lane | 1,194 cycles (1.038) | sign-off (bench workload) |
+| Shell lanes | 1 to 3, nearest 50,000 cells | 1 | sign-off (bench) |
+| Cells | about 50,000 | 47,410 synthesized; 46,759 logic cells after layout | sign-off |
+| Direction error | worst ED at most 2^-7, MED at most 2^-10 | 2.69e-3 and 2.8e-4; the bench checks both on every run | model, sign-off (bench) |
+| Bounds | every displaced point inside its leaf box | no sampled point outside, on every cluster | sign-off (bench) |
+| SLVT share | at most 28% of instances | 12.3% of 51,109 | checks |
+| Gated flops | at least 90% | 98.5% of 7,666 behind a clock gate | checks |
+| Gating in idle | at least 90% of flops without a clock edge in the idle window; no macro clocked | 98.5% of 7,666; no macro | checks |
+| Idle power | release 1.1: at most 9% of full load (standard cells) | 10.1% on the routed netlist, typical corner, extracted wires: missed | checks |
+| Outline | 3:2 at 54% starting utilization; die at most 25,475 um2 | core 192.78 x 128.52 um; die 25,475 um2 | checks, sign-off (goals) |
+| Pins | inputs west, results east, APB, clocks and test south | 445 of 445 ports on their edge and layer | checks |
+| Layers | signals M1 to M7, M8 and M9 power only | met | sign-off (routing) |
+| IR drop | at most 2.5% per rail | VDD 1.79%, VSS 2.21% | sign-off |
+| Restricted cell list | no off-list instance in the routed netlist | none of 51,109 standard cells | checks |
+| DRC, LVS | no class of error beyond a stock block's | 0 judged markers; LVS clean | sign-off |
+| Coverage | 90% of lines and branches | 100% and 99.4% | sign-off |
+| Mutants | 85% of all, 70% in control | 96.7% and 85.0% | sign-off |
+| Equivalence | netlists equal to the RTL | placed and routed netlists proved | checks |
+| Timing models | within 5 ps or 2% of the flat layout, not optimistic | within 0.01 ps at every port, SS and FF | checks |
+| Clock tree | project budgets: skew 10%, insertion 40% of the period | skew 46.3 ps at SS, insertion 192.3 to 274.7 ps | checks |
+
+## Hand-off
+
+| File | Built by |
+|---|---|
+| `build/flow/views/foulard_dmm.gds` | `make views` (the final DEF streamed with the kit's cells; dates cleared) |
+| `views/foulard_dmm.lef` | `make views`, copied by `make update-views`; sign-off compares |
+| `views/foulard_dmm_SS.lib`, `_TT.lib`, `_FF.lib` | `make views`, one corner a session, copied by `make update-views`; sign-off compares |
+| `build/flow/views/foulard_dmm.v` | `make final` (routed netlist), copied by `make views` |
+| `build/flow/views/foulard_dmm.spef` | `make views` (typical session) |
+| `build/flow/views/foulard_dmm_func.sdc`, `_shift.sdc` | `make views` (`flow/view_constraints.tcl`) |
+| `build/flow/celllist/restricted.txt` and `flow/check_celllist.py` | `make celllist`; `make check-celllist-final` runs the check |
+
+The integration notes ([doc/integration.rst](doc/integration.rst)) give what
+the views leave out.
+
 ## Release 1.0
+
+Release 1.0 stays documented at its commit, 4984104: its record is in
+[runs/release.rst](runs/release.rst) and its figures are the "Release 1.0"
+column above. What follows is its status as it was released.
 
 **Signed off.** `make signoff` in a fresh clone of commit 4984104 with an empty
 build folder rebuilt the block from the RTL to the GDS and the hand-off views,
@@ -78,54 +208,6 @@ Open, none of which fails a check:
 - The clock-tree skew and insertion budgets are the project's own (10% and 40%
   of the period, in the specification).
 
-## Targets and results
-
-"Sign-off" and "checks" are the whole sign-off run and the project checks of
-`make signoff` at commit 4984104 ([runs/release.rst](runs/release.rst)); "model"
-is the output of `python3 model/gen_cases.py`.
-
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock | 1.111 ns at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup slack +46.0 ps at SS (+272.0 TT, +387.4 FF) | sign-off |
-| Hold | at FF (and SS, TT), 10 ps uncertainty | +9.9 ps at FF (+29.2 SS, +17.2 TT) | sign-off |
-| Scan shift mode | both clocks at 10 ns | setup +849.7 ps at SS, hold +9.9 ps at FF | sign-off |
-| Port budgets | 0.4 ns (vtx, tri), 0.55 ns (res), 4 ns (APB), from the mean clock arrival | met; port-register skew 19.9 ps | sign-off |
-| Throughput | cluster period at most 1.05 of 1,150 cycles at one lane | 1,192 cycles (1.037) | sign-off (bench workload) |
-| Shell lanes | 1 to 3, nearest 50,000 cells | 1 | sign-off (bench) |
-| Cells | about 50,000 | 47,513 synthesized; 46,863 logic cells after layout | sign-off |
-| Direction error | worst ED at most 2^-7, MED at most 2^-10 | 2.69e-3 and 2.8e-4; the bench checks both on every run | model, sign-off (bench) |
-| Bounds | every displaced point inside its leaf box | no sampled point outside, on every cluster | sign-off (bench) |
-| SLVT share | at most 28% of instances | 9.3% of 54,440 | checks |
-| Gated flops | at least 90% | 98.5% of 7,658 behind a clock gate | checks |
-| Gating in idle | at least 90% of flops without a clock edge in the idle window | 98.5% of 7,658 | checks |
-| Idle power | at most 15% of full load (standard cells) | 13.2% on the routed netlist, typical corner, extracted wires | checks |
-| Outline | 3:2 at 54% starting utilization; die at most 25,475 um2 | core 192.78 x 128.52 um, 54.8% after global placement; die 25,475 um2 | checks, sign-off (goals) |
-| Pins | inputs west, results east, APB, clocks and test south | 445 of 445 ports on their edge and layer | checks |
-| Layers | signals M1 to M7, M8 and M9 power only | met | sign-off (routing) |
-| IR drop | at most 2.5% per rail | VDD 1.86%, VSS 2.24% | sign-off |
-| Restricted cell list | no off-list instance in the routed netlist | none of 54,440 standard cells | checks |
-| DRC, LVS | no class of error beyond a stock block's | 0 judged markers; LVS clean | sign-off |
-| Coverage | 90% of lines and branches | 100% and 99.4% | sign-off |
-| Mutants | 85% of all, 70% in control | 96.7% and 85.0% | sign-off |
-| Equivalence | netlists equal to the RTL | placed and routed netlists proved | checks |
-| Timing models | within 5 ps or 2% of the flat layout, not optimistic | within 0.01 ps at every port, SS and FF | checks |
-| Clock tree | project budgets: skew 10%, insertion 40% of the period | skew 48.3 ps at SS, insertion 172.0 to 274.8 ps | checks |
-
-## Hand-off
-
-| File | Built by |
-|---|---|
-| `build/flow/views/foulard_dmm.gds` | `make views` (the final DEF streamed with the kit's cells; dates cleared) |
-| `views/foulard_dmm.lef` | `make views`, copied by `make update-views`; sign-off compares |
-| `views/foulard_dmm_SS.lib`, `_TT.lib`, `_FF.lib` | `make views`, one corner a session, copied by `make update-views`; sign-off compares |
-| `build/flow/views/foulard_dmm.v` | `make final` (routed netlist), copied by `make views` |
-| `build/flow/views/foulard_dmm.spef` | `make views` (typical session) |
-| `build/flow/views/foulard_dmm_func.sdc`, `_shift.sdc` | `make views` (`flow/view_constraints.tcl`) |
-| `build/flow/celllist/restricted.txt` and `flow/check_celllist.py` | `make celllist`; `make check-celllist-final` runs the check |
-
-The integration notes ([doc/integration.rst](doc/integration.rst)) give what
-the views leave out.
-
 ## Building and testing
 
 The test command, which CI runs on every landing, is:
@@ -133,17 +215,20 @@ The test command, which CI runs on every landing, is:
     make ci
 
 It runs the function checks of the sign-off command (lock, design, bench,
-coverage, mutants), the clock-gate watch on the RTL and its planted gates, the
-flow through global placement with the floorplan and scan check, the
-restricted cell-list check and its planted failure, the equivalence proof of
-the placed netlist against the RTL and its planted fault, and the sign-off
-command's early run on the placed layout. It ends with a line
-`N passed, N failed` (8.6 minutes in a fresh clone at commit 5ddd5f4).
+coverage, mutants), the wake-up bench at the ports and its planted faults, the
+clock-gate watch on the RTL with its planted gates and the clock-only
+surviving mutants, the flow through global placement with the floorplan and
+scan check, the restricted cell-list check and its planted failure, the
+equivalence proof of the placed netlist against the RTL and its planted fault,
+and the sign-off command's early run on the placed layout. It ends with a line
+`N passed, N failed` (CI_TIME).
 
 `make signoff` rebuilds everything from a clean checkout to the GDS and the
 hand-off views, checks the timing models against the flat layout, runs the
 project's own checks (`make checks`) and one whole sign-off run (about 36 GB:
-run it alone), and proves the routed netlist equal to the RTL. The flow's
+run it alone), and proves the routed netlist equal to the RTL. The project
+checks run to the end and sign-off runs after them even where a check fails;
+`make signoff` then fails and its last line gives both exit codes. The flow's
 thread counts are pinned in `flow/foulard_dmm/setup.tcl`, and a rebuild gives
 the same layout and views byte for byte. `make update-views` renews the
 committed views after a layout change. `python3 model/gen_cases.py`
