@@ -55,7 +55,8 @@ Runs
 final database, its views, the routed netlist and the sign-off report, so
 that each figure can be made again. It fails when a figure cannot be had, for
 example when the sign-off report judged another DEF than the final one. The
-figures below come from these runs.
+figures below are those of release 1.1, whose layout is route 9, and come
+from these runs.
 
 .. list-table::
    :header-rows: 1
@@ -63,31 +64,35 @@ figures below come from these runs.
    * - Run
      - Stage folder
      - Source
-   * - Route 6, final database, DEF and routed netlist
-     - ``build/flow/final`` (2026-12-23 09:38 UTC)
-     - The flow inputs of commit 59bbece, with the ECO stage's hold margin of
-       8 ps. Route 6 is route 5 up to the route stage; the ECO stage added
-       816 hold cells (``runs/clock_tree.rst``, section "Hold cells by
-       class").
-   * - Views of route 6
-     - ``build/flow/views`` (2026-12-23 09:39 UTC)
+   * - Route 9, final database, DEF and routed netlist
+     - ``build/flow/final`` (2026-12-23 18:54 UTC, DEF sha256 ab49ef42fbd7)
+     - The flow inputs of commit 53006b0, with the ECO stage's hold margin of
+       10 ps and 1,098 hold cells (``runs/clock_tree.rst``, section "Release
+       1.1: two gate levels, taps, hold on known wires (route 9)")
+   * - Views of route 9
+     - ``build/flow/views`` (2026-12-23 18:55 UTC)
      - ``make views`` in that flow run
    * - Restricted cell list
      - ``build/flow/celllist`` (2026-12-23 10:52 UTC)
-     - Written again after commit 4984104, which changed only the reasons
-       in the project's do-not-use list; the same 354 cells
-   * - Whole sign-off of route 6
-     - ``build/signoff_full`` of a clean checkout of commit 59bbece
-     - ``make signoff`` from that checkout with an empty build folder:
-       SIGNOFF PASS, 29 passed. It built the same final DEF (sha256
-       b44fc624ffc3), and its ``[[rebuilt]]`` items found the views of
-       ``views/`` equal to the ones it built.
+     - Written after commit 4984104, which changed only the reasons in the
+       project's do-not-use list; the same 354 cells as in release 1.0
+   * - Sign-off record of route 9
+     - ``build/signoff_r9``
+     - ``signoff run --record`` on the same DEF (sha256 ab49ef42fbd7):
+       SIGNOFF PASS, 29 passed
+   * - Clock check of route 9
+     - ``build/flow/final`` and ``build/flow/views``
+     - ``make check-clocks`` at SS and FF on the views' extracted wires
 
-``make integration-figures`` with ``SIGNOFF_REPORT`` naming that clean
-checkout's ``build/signoff_full/report.json`` made the figures in the checkout of commit 4984104. The same target with
-``build/signoff_r6/report.json``, the sign-off record of route 6 on the same
-DEF, gave the same figures. By default the target reads the report of ``make
-signoff``.
+The figures come from make integration-figures on route 9, commit 53006b0:
+``make integration-figures SIGNOFF_REPORT=build/signoff_r9/report.json`` in
+the checkout of that commit. The figures by gate depth and by macro type come
+from ``make check-clocks`` on the same layout, the idle figures from ``make
+check-idle-clocks`` and ``make check-power``, and the models' agreement with
+the layout from ``make check-views``. By default the target reads the
+report of ``make signoff``. Release 1.0's figures were those of route 6
+(commit 4984104, DEF sha256 b44fc624ffc3). Outline, pins, supply straps, feed
+points and abstract are the same on both layouts.
 
 Outline and pins
 ----------------
@@ -101,7 +106,7 @@ range given. Buses run in bit order, bit 0 first, from
 south to north on the west and east edges and from west to east on the south
 edge. The abstract (``foulard_dmm.lef``) gives each pin's coordinates.
 
-.. list-table:: Pins by interface (route 6)
+.. list-table:: Pins by interface (route 9)
    :header-rows: 1
 
    * - Interface
@@ -167,7 +172,7 @@ connects its grid or its bumps to the M9 straps, which are the ``VDD`` and
 ``VSS`` pins of the abstract. The straps of the two rails alternate 4 um
 apart.
 
-.. list-table:: Supply straps on M8 and M9 (route 6)
+.. list-table:: Supply straps on M8 and M9 (route 9)
    :header-rows: 1
 
    * - Rail
@@ -211,7 +216,7 @@ rail, with 16 um pads, each pad feeding every M9 strap of its rail that lies
 under it. The cluster must feed the straps at these points or more densely, or
 the block's drop below does not hold.
 
-.. list-table:: Feed points of the IR analysis (route 6)
+.. list-table:: Feed points of the IR analysis (route 9)
    :header-rows: 1
 
    * - Rail
@@ -235,7 +240,7 @@ The statement of work limits the static drop to 2.5% per rail and shares the
 limit out between the levels of the hierarchy, since their drops add. The
 block's own drop, from the feed points to its cells, is:
 
-.. list-table:: Static drop (whole sign-off of route 6)
+.. list-table:: Static drop (sign-off record of route 9)
    :header-rows: 1
 
    * - Rail
@@ -243,13 +248,13 @@ block's own drop, from the feed points to its cells, is:
      - Worst point
      - Left of the block's 2.5%
    * - ``VDD``
-     - 1.86% (13.0 mV)
+     - 1.79% (12.5 mV)
      - ``u_accmem_b3_lo`` at (90.5, 113.7) um
-     - 0.64 points
+     - 0.71 points
    * - ``VSS``
-     - 2.24% (15.7 mV)
+     - 2.21% (15.5 mV)
      - ``u_leafmem_min`` at (189.6, 115.5) um
-     - 0.26 points
+     - 0.29 points
 
 The cluster's drop up to the feed points adds to these. The figures rest on
 estimated macro power (section `What the views leave out`_).
@@ -257,7 +262,7 @@ estimated macro power (section `What the views leave out`_).
 The abstract obstructs the whole block on every layer that the block uses,
 M1 to M9, with one rectangle of 194.94 x 130.68 um a layer
 (``write_abstract_lef -bloat_occupied_layers`` in ``flow/views.tcl``; views
-of route 6). The ``VDD`` and ``VSS`` pins, the 48 M9 straps, lie inside the M9
+of route 9). The ``VDD`` and ``VSS`` pins, the 48 M9 straps, lie inside the M9
 obstruction. The block was routed and checked without any wire of the cluster
 over it, and the abstract keeps it so: a cluster router finds no track over
 the block on any layer, and the cluster needs no routing blockage of its own
@@ -273,7 +278,7 @@ the early and late arrival at each corner's 5% derates, as the port budgets
 count them, with propagated clocks on the final database and the views'
 parasitics, one corner a session.
 
-.. list-table:: Clock arrival at the register clock pins, ps (route 6)
+.. list-table:: Clock arrival at the register clock pins, ps (route 9)
    :header-rows: 1
 
    * - Clock, corner
@@ -283,56 +288,64 @@ parasitics, one corner a session.
      - Maximum
      - Port registers, mean
    * - ``clk`` SS
-     - 7,533
-     - 209.0
-     - 225.3
-     - 249.8
-     - 224.5 (521 registers)
+     - 7,541
+     - 210.4
+     - 237.7
+     - 254.3
+     - 225.4 (521 registers)
    * - ``clk`` TT
-     - 7,533
-     - 151.2
-     - 164.4
-     - 186.4
-     - 165.2
+     - 7,541
+     - 156.1
+     - 173.9
+     - 185.2
+     - 166.3
    * - ``clk`` FF
-     - 7,533
-     - 117.5
-     - 130.1
-     - 151.3
-     - 131.8
+     - 7,541
+     - 125.8
+     - 137.8
+     - 148.8
+     - 132.8
    * - ``pclk`` SS
      - 125
-     - 89.2
-     - 90.9
-     - 92.1
-     - 91.4 (80 registers)
+     - 107.8
+     - 108.8
+     - 111.1
+     - 108.9 (79 registers)
    * - ``pclk`` TT
      - 125
-     - 65.0
-     - 66.4
-     - 67.4
-     - 66.8
+     - 79.5
+     - 80.3
+     - 82.2
+     - 80.4
    * - ``pclk`` FF
      - 125
-     - 51.1
-     - 52.5
-     - 54.0
-     - 52.6
+     - 63.4
+     - 64.1
+     - 65.6
+     - 64.1
+
+The ``clk`` port registers arrive 12.3 ps ahead of the registers' mean at SS,
+7.6 ps at TT and 5.0 ps at FF. The flow aims the gates of the registers that
+capture the stream inputs, and the trunk registers that take a stream input, 8
+ps ahead of the mean at SS (``flow/foulard_dmm/clock.tcl``). The latest late arrival at a register is
+274.7 ps for ``clk`` and 118.7 ps for ``pclk`` at SS. ``make check-clocks``
+reads late arrivals, so its figures below lie about 20 ps later than these at
+SS and 11 ps later at FF.
 
 The timing views carry this insertion delay inside their arcs: a
-clock-to-output arc of ``res_valid`` at SS starts at about 250 ps, and the
-setup and hold arcs of the inputs are moved by the same amount. The port
-budgets of the constraints count from the mean register arrival. The cluster's
-tree must therefore treat each clock pin as a sink whose own insertion delay is
-the mean register arrival at the corner that the tree is balanced at (225.3 ps
-for ``clk`` at SS), and deliver the edge to the pin that much earlier than to
-the registers of the stream neighbours. A tree that balances the pin as a
-register clock pin would clock the block 225 ps late. That delay would come out
-of the neighbours' 0.4 ns and 0.55 ns shares of each stream path, and add as
-much hold at the block's inputs. ``pclk`` needs no such care, since its 4 ns
-budgets dwarf its 91 ps.
+clock-to-output arc includes the arrival at its port register, 210.4 to 248.4
+ps at SS for ``clk``, and the setup and hold arcs of the inputs are moved in
+the same way. The port budgets of the constraints count from the mean register
+arrival. The cluster's tree must therefore treat each clock pin as a sink whose
+own insertion delay is the mean register arrival at the corner that the tree
+is balanced at (237.7 ps for ``clk`` at SS), and deliver the edge to the pin
+that much earlier than to the registers of the stream neighbours. A tree that
+balances the pin as a register clock pin would clock the block 238 ps late.
+That delay would come out of the neighbours' 0.4 ns and 0.55 ns shares of each
+stream path, and add as much hold at the block's inputs. ``pclk`` needs no such
+care, since its 4 ns budgets dwarf its 109 ps.
 
-.. list-table:: Load of the clock pins (route 6 and its views)
+.. list-table:: Load of the clock pins (route 9 and its views)
    :header-rows: 1
 
    * - Corner
@@ -341,51 +354,250 @@ budgets dwarf its 91 ps.
      - ``clk`` net: pin and wire (fF)
      - ``pclk`` net: pin and wire (fF)
    * - SS
-     - 6.421
-     - 1.467
-     - 1.162 + 5.259
-     - 1.162 + 0.306
+     - 5.219
+     - 3.033
+     - 1.162 + 4.057
+     - 1.162 + 1.871
    * - TT
-     - 6.511
-     - 1.558
-     - 1.252 + 5.259
-     - 1.252 + 0.306
+     - 5.309
+     - 3.123
+     - 1.252 + 4.057
+     - 1.252 + 1.871
    * - FF
-     - 6.651
-     - 1.698
-     - 1.392 + 5.259
-     - 1.392 + 0.306
+     - 5.449
+     - 3.263
+     - 1.392 + 4.057
+     - 1.392 + 1.871
 
 The timing views give each clock pin's load as the root buffer's input pin
-and the wire from the block's pin to it. The ``clk`` root buffer stands
-40.9 um from its pin, under the accumulator, so the wire is more than four
-fifths of the load that the cluster's driver sees on ``clk``. The ``pclk``
-root stands 2.2 um from its pin. The views accept up to 315 ps of transition
-at ``clk`` and 320 ps at ``pclk``, about the 320 ps limit of every other pin.
+and the wire from the block's pin to it. The pin figure is the top of the root
+buffer's input capacitance range (0.859 to 1.162 fF at SS). The ``clk`` root
+buffer stands north of its pin with 32.4 um of wire, so the wire is more than
+three quarters of the load that the cluster's driver sees on ``clk``. The
+``pclk`` root has 18.1 um of wire, three fifths of its load. The views accept
+up to 317 ps of transition at ``clk`` and 319 ps at ``pclk`` (SS), about the
+320 ps limit of every other pin. The clock gates add no load at the pins: the
+two root buffers are the only cells on the port nets.
 
-The 24 macro clock pins hang on the register tree of ``clk``, each at the tree
-net that brings it nearest 50 ps ahead of the mean register arrival
-(``flow/macro_clock_hang.tcl``). The early clock serves the macros' 50 ps input
-hold and their read data into the accumulator loop.
+Clock gates and gate depth
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Macro clock arrival against the registers' mean, ps (route 6)
+Release 1.1 gates the clock at two levels (specification, section "Clocks,
+resets and gating"). Each unit has one gate on the trunk, and its bank and
+stage gates sit below it. A register's gate depth is the number of gates
+between it and the clock port: 0 on the trunk, 1 behind a gate on the trunk,
+2 behind a bank or stage gate below a unit gate. Depth one holds the
+sequencer's gates, the crossing's gates, the stream port registers behind
+their transfer gates, the memory group gates and the vertex-store replicas'
+gates. ``make check-clocks`` on route 9 (late arrivals):
+
+.. list-table:: Registers by gate depth, ps (route 9, late arrivals)
+   :header-rows: 1
+
+   * - Clock, depth
+     - Registers
+     - SS, range
+     - SS, mean against all registers
+     - FF, range
+     - FF, mean against all registers
+   * - ``clk``, 0
+     - 100
+     - 250.1 to 263.2
+     - -2.0
+     - 145.8 to 150.6
+     - -0.7
+   * - ``clk``, 1
+     - 1,049
+     - 228.4 to 267.1
+     - -7.8
+     - 136.5 to 159.8
+     - -3.3
+   * - ``clk``, 2
+     - 6,392
+     - 241.9 to 274.7
+     - +1.3
+     - 137.4 to 159.2
+     - +0.6
+   * - ``pclk``, 0
+     - 17
+     - 117.2 to 118.7
+     - +0.4
+     - 68.1 to 69.8
+     - +0.3
+   * - ``pclk``, 1
+     - 108
+     - 116.6 to 118.2
+     - -0.1
+     - 68.2 to 69.4
+     - -0.0
+
+The tree balances the three depths against one another, so the gates' own
+delay does not show as skew between them: the ``clk`` skew is 46.3 ps at SS and
+23.3 ps at FF, within 111.1 ps. The stream port registers stay at depth one
+behind their transfer gates and not below a unit gate. ``make check-clocks``
+takes 497 ``clk`` port registers (2 at depth 0, 493 at depth 1, 2 at depth 2)
+and finds them within 25.0 ps of their mean at SS (farthest
+``u_result.end_sent``) and 15.1 ps at FF, against 30 ps. The 79 ``pclk`` port
+registers lie within 0.9 ps of their mean.
+
+What a top must know about the two gate levels:
+
+* The gates are inside the block. The clock pins see only the root buffers,
+  and the pin loads above do not change with the gates' state.
+* The hand-off timing models include the gates: each arc runs from the clock
+  pin through the tree and any gate at depth 1 or 2 to its port register. The
+  models agree with the flat layout within 0.01 ps at every port at SS and FF
+  (``make check-views`` on route 9). The top needs no model of the gates, no
+  clock-gating check on the block's pins and no constraint of its own for
+  them.
+* The gates change neither the port waveform nor the port timing: the port
+  registers are clocked on every edge, in idle too (section `Idle`_).
+* ``test_mode`` opens every gate through the ICG's test-enable pin, so in scan
+  shift every flop sees every edge of its clock. The enable registers are scan
+  flops like any other.
+* The core reset opens the unit gates on the same edge as it reaches the unit
+  reset copies, so every flop sees its reset on the same edge as in release
+  1.0 (section `Resets`_).
+
+Macro clocks
+~~~~~~~~~~~~
+
+The 24 macro clock pins of the 14 macros sit at gate depth one, each behind a
+memory group gate or a vertex-store replica's gate. Each macro has a clock
+cell of its own at its clock pins, a copy of its gate (the gate itself for
+the first macro of its group), and that cell hangs on a tap buffer beside the
+driver of the tree net whose arrival comes nearest 50 ps ahead of the mean
+register arrival at SS (``flow/macro_clock_hang.tcl``). The early clock serves
+the macros' 50 ps input hold and their read data into the accumulator loop.
+The vertex-store replicas clock their macro only at their own accesses, a
+write of the intake or a read of a consumer at that edge, through
+``u_vstore_a.u_macro_gate``, ``u_vstore_b.u_macro_gate`` and
+``u_vstore_c.u_macro_gate``. Their ``read_pending`` flops have a gate of their
+own, ``u_pending_gate``.
+
+.. list-table:: Macro clock arrival against the registers' mean, ps (route 9)
    :header-rows: 1
 
    * - Corner
      - Macro clock pins, minimum / mean / maximum
      - From the registers' mean
    * - SS
-     - 160.6 / 176.4 / 192.8
-     - -64.7 to -32.5
+     - 179.0 / 189.2 / 197.9
+     - -58.6 to -39.8
    * - TT
-     - 114.1 / 128.3 / 144.8
-     - -50.3 to -19.6
+     - 130.4 / 138.4 / 146.1
+     - -43.5 to -27.8
    * - FF
-     - 87.8 / 101.6 / 118.8
-     - -42.3 to -11.3
+     - 102.9 / 109.5 / 118.9
+     - -34.9 to -18.9
+
+On late arrivals ``make check-clocks`` reads the macro clock pins 44.4 to
+64.9 ps ahead of the registers' mean at SS and 20.2 to 38.1 ps at FF, within
+111.1 ps:
+
+.. list-table:: Macro clock pins by macro, ps ahead of the registers' mean (route 9, late arrivals)
+   :header-rows: 1
+
+   * - Macro
+     - Clock pins
+     - SS
+     - FF
+   * - ``fakeram_256x128`` (vertex-store replicas)
+     - 3
+     - 52.5 to 64.6
+     - 20.2 to 36.4
+   * - ``fakeram_256x64`` (triangle store)
+     - 1
+     - 44.4
+     - 25.1
+   * - ``fakeregfile_32x46`` (accumulator)
+     - 16
+     - 47.3 to 64.9
+     - 29.6 to 38.1
+   * - ``fakeregfile_64x64`` (leaf)
+     - 4
+     - 46.0 to 51.7
+     - 21.8 to 25.8
 
 No port path starts or ends at a macro, since every port is registered, so the
 macros' advance stays inside the block's timing and the views.
+
+Idle
+----
+
+The block is idle when no cluster is between the start of its triangle pass
+and the transfer of its end record, no vertex cluster is loaded and the stream
+skid buffers are empty (``STATUS.idle``, interface specification, section
+"APB").
+
+At the ports
+~~~~~~~~~~~~
+
+The gates of release 1.1 change no port waveform. The stream port registers
+and their transfer gates stay clocked in idle, so ``vtx_ready`` and
+``tri_ready`` keep their release 1.0 behaviour, and a beat offered in idle is
+taken at the same edge as in release 1.0. The port's transfer itself sets the
+enable register of the unit that takes the beat, and the unit takes the beat
+from the skid buffer at the next edge, so no first beat is lost after idle, a
+reset or a pause. Inside the core a record or update offered to a unit whose
+gate is closed waits one cycle. Results can therefore leave a cycle or two
+later than in release 1.0: the workload's cluster period is 1,194 cycles
+against 1,192 (sign-off's bench group on the release 1.1 RTL).
+
+APB accesses complete in idle. The crossing's core end and the core registers
+it writes are clocked in idle, so a core register access in idle completes
+within 8 wait states, and ``presetn`` alone in idle leaves no stale
+acknowledge for the next access. ``make bench-wake`` checks these cases at the
+ports against the model (runs ``idle_start``, ``reset_first_beat``,
+``vertex_pause``, ``triangle_pause``, ``error_pauses``, ``apb_idle`` and
+``apb_reset_idle``), and all seven pass on the release 1.1 RTL.
+
+Clocking in idle
+~~~~~~~~~~~~~~~~
+
+In idle the trunk of ``clk`` runs up to the unit gates and the depth-one
+gates, which are closed. What stays clocked is the sequencer with its
+unit-gate enable registers, the synchronizers, the reset copies, the register
+crossing and the APB side. ``make check-idle-clocks`` on route 9 counts the
+clock edges at every flop and macro in the idle window of the workload run
+(16,920 to 21,364 ns, 4,000 ``clk`` and 444 ``pclk`` edges):
+
+.. list-table:: Flops clocked in the idle window (route 9)
+   :header-rows: 1
+
+   * - Unit
+     - Clocked in idle
+   * - ``u_seq``, with the eight unit-gate enable registers
+     - 80 of 173
+   * - Reset copies (top level)
+     - 10 of 10
+   * - ``u_rst_sync_core``, ``u_rst_sync_apb``
+     - 2 of 2 each
+   * - ``u_cdc``, both ends of the register crossing
+     - 16 of 168
+   * - ``u_apb``
+     - 7 of 39
+   * - Every other unit
+     - none
+
+Of the 7,666 flops 117 are clocked and 98.5% get no edge, and none of the
+clocked flops lies outside the specification's list. 0 of 14 macros are
+clocked in the idle window: the vertex-store replicas, which release 1.0
+clocked on every edge, now clock only at their own accesses.
+
+Idle power
+~~~~~~~~~~
+
+``make check-power`` on route 9 (typical corner, the views' extracted wires,
+propagated clocks) gives idle standard-cell power of 0.776 mW against 7.679 mW
+at full load, 10.1%. Release 1.1's target is 9%, and it is missed: the check
+fails at its 9% limit. The clock network takes 0.534 mW of the idle figure
+(68.8%). The trunk alone takes 0.499 mW against the 0.41 mW that the idle
+budget allowed, because the tap buffers that keep the macro and stream-input
+clock cells off the register nets switch in idle. Release 1.0 (route 6) read
+1.055 of 8.021 mW, 13.2%. The macros' Liberty power, left out of these
+figures, is 1.808 mW in the idle window, their leakage, against 9.072 mW in
+release 1.0.
 
 Resets
 ------
@@ -417,6 +629,9 @@ The 60 ns covers, for each reset, its two-flop synchronizer, the per-unit reset
 copies and one clock edge with every gate forced open (five edges of its own
 clock), and for ``rst_n`` also the crossing's ``pclk`` end, which the core reset
 reaches through a synchronizer (interface specification, section "Resets").
+In release 1.1 each unit-gate enable register takes the synchronized core
+reset, the reset copies' own input, so a unit's gate opens on the same edge as
+its reset copy asserts and the minimum lengths are those of release 1.0.
 The resets may assert and release in any order and together. A transfer may
 start in the first cycle after release: the streams raise ``ready`` once the
 units have left reset, and an APB access completes once ``apb_pready`` rises.
@@ -436,45 +651,54 @@ flush through every chain (``make check-scan``).
 Every chain shifts on the rising edge of its clock. Chains 0 to 14 shift on
 ``clk`` and chain 15 on ``pclk``. Every flop of the kit's scan library drives
 its chain from its inverted output, so a chain with an odd number of flops
-returns its pattern inverted.
+returns its pattern inverted. ``test_mode`` opens every clock gate, so in
+shift every flop of a chain takes every edge of its clock.
 
-.. list-table:: Scan chains of the routed netlist (route 6)
+.. list-table:: Scan chains of the routed netlist (route 9)
    :header-rows: 1
 
    * - Chain
      - Clock
      - Flops
      - Output against input
-   * - 0 to 3
+   * - 0
      - ``clk``
-     - 502 each
+     - 502
      - not inverted
-   * - 4
+   * - 1 and 2
      - ``clk``
-     - 503
+     - 503 each
      - inverted
-   * - 5 to 8
+   * - 3
      - ``clk``
-     - 502 each
+     - 502
      - not inverted
-   * - 9
+   * - 4 to 6
      - ``clk``
-     - 503
+     - 503 each
      - inverted
-   * - 10 to 13
+   * - 7
      - ``clk``
-     - 502 each
+     - 502
      - not inverted
-   * - 14
+   * - 8 to 10
      - ``clk``
-     - 503
+     - 503 each
+     - inverted
+   * - 11
+     - ``clk``
+     - 502
+     - not inverted
+   * - 12 to 14
+     - ``clk``
+     - 503 each
      - inverted
    * - 15
      - ``pclk``
      - 125
      - inverted
 
-The 16 chains hold 7,658 flops. The chains are stitched by location after
+The 16 chains hold 7,666 flops, 7,541 on ``clk`` and 125 on ``pclk``. The chains are stitched by location after
 global placement and again along the clock tree's leaves, so their lengths
 follow the layout and change with it.
 
@@ -518,9 +742,10 @@ be read:
        fakeram_256x128 fakeram_256x64 fakeregfile_32x46 fakeregfile_64x64
    make check-celllist-final
 
-On the routed netlist of route 6 it counts no off-list instance among 368,197
-instances (54,440 logic cells, 14 macros, the rest fill and taps), and the
-netlist holds no instance of the flow's do-not-use cells either.
+On the routed netlist of route 9 it counts no off-list instance among 373,714
+instances (51,109 logic cells, 14 macros, the rest fill and taps), and the
+netlist holds no instance of the flow's 331 do-not-use cells either. Of the
+logic cells 26.6% are LVT, 61.1% RVT and 12.3% SLVT.
 
 What the views leave out
 ------------------------
@@ -536,13 +761,14 @@ What the views leave out
        10% instead of 5%.
      - Paths into and out of the 14 macros are estimates at SS and FF, in the
        block's sign-off and inside the timing views. The worst setup path at
-       SS (+46.0 ps) starts at an accumulator macro's read data.
+       SS (+50.8 ps, sign-off record of route 9) starts at an accumulator
+       macro's read data.
    * - Macro power
      - The macro models carry no power. The IR analysis uses the statement of
        work's estimates, 2 mW for each 256-word single-port macro and 1 mW for
        each 1R1W macro (18 mW for the 14).
      - The drops of the Power section are estimates, and the views give no
-       macro power. Sign-off's power on the workload, 68.86 mW at TT, holds
+       macro power. Sign-off's power on the workload, 64.18 mW at TT, holds
        the macros as Liberty and these estimates state them, and leaves out
        glitch power. The block's own idle power check counts standard cells
        alone.
@@ -556,18 +782,18 @@ What the views leave out
        them as black boxes with their LEF pins.
    * - DRC
      - Sign-off's deck ran on 56 of the die's 280 windows and does not judge
-       63,790 markers in 14 rules that stock blocks break too (whole sign-off
-       of route 6). The kit has no antenna rules and no LVS deck, so LVS
+       64,439 markers in 13 rules that stock blocks break too (sign-off
+       record of route 9). The kit has no antenna rules and no LVS deck, so LVS
        traced the metal and vias to the cells' pins and extracted no device.
      - DRC is a sample, antennas are unchecked and LVS is a check of
        connectivity.
    * - Margins
-     - Hold at FF is +9.9 ps and the ``VSS`` drop 2.24% of 2.5% (whole
-       sign-off of route 6).
+     - Hold at FF is +7.6 ps and the ``VSS`` drop 2.21% of 2.5% (sign-off
+       record of route 9). Release 1.1's hold target of +8 ps at FF is
+       missed by 0.4 ps and listed as missed.
      - The worst hold path at FF is a scan hop inside the block, between two
-       read-data flops of vertex-store replica A (``u_vstore_a.read_data[74]``
-       to the scan input of ``read_data[59]``). Every path from an input port
-       has at least as much. The ECO stage repairs hold to 8 ps in the flow's
-       own timing, since the cluster's flat timing reads hold 4 to 6 ps worse
-       inside a block. The ``VSS`` margin is thin: a drop at the feed points
-       beyond the cluster's own share takes it.
+       gate groups (``u_accum.g_bank[0].u_bank.addend[54]`` to the scan input
+       of ``u_intake.vs_address[7]``), in the functional and the shift mode.
+       The ECO stage repairs hold to 10 ps in the flow's own timing, and
+       sign-off reads this end 2.4 ps worse. The ``VSS`` margin is thin: a
+       drop at the feed points beyond the cluster's own share takes it.
