@@ -309,8 +309,93 @@ the unit take the beat one edge later, and the mask alone lets the beat meet a
 unit that the port's transfer has already woken. Neither changes the port
 waveform or a record.
 
-Results
--------
+Results of release 1.1
+----------------------
+
+The figures are those of route 9, the release 1.1 layout. They come from
+``make checks`` within ``make signoff`` in a clean checkout of commit 53006b0
+(``runs/release.rst``), which built the flow from an empty build folder; the
+layout is byte for byte the one of the working checkout (final DEF sha256
+ab49ef42fbd7). Every check passed but the power check, whose limit is release
+1.1's idle target of 9%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - File read
+     - Limit
+     - Result
+   * - Floorplan and scan
+     - ``build/flow/place/foulard_dmm.odb``
+     - 54% +- 1; 3:2 within 1%
+     - utilization 54.7%; core 192.78 x 128.52 um (1.5000), die 1.4917; 14 of
+       14 macros kept 2 um away; 445 of 445 ports on their edge. PASS
+   * - SLVT share
+     - ``build/flow/final/foulard_dmm.v``
+     - at most 28%
+     - 12.3% of 51,109 (L 13,599, R 31,229, SL 6,281). PASS
+   * - Flops behind clock gates
+     - ``build/flow/final/foulard_dmm.v``
+     - at least 90%
+     - 98.5% of 7,666 (100 flops on ``clk`` and 17 on ``pclk`` ungated). PASS
+   * - Clocks, SS
+     - ``build/flow/final/foulard_dmm.odb``,
+       ``build/flow/views/foulard_dmm.spef``
+     - 111 ps skew, 444 ps insertion, 30 ps port registers
+     - ``clk``: 575 tree cells, skew 46.3 ps over 7,541 registers, insertion
+       192.3 to 274.7 ps, 24 macro clock pins 44.4 to 64.9 ps ahead of the
+       registers' mean, 497 port registers within 25.0 ps; ``pclk``: skew 2.0
+       ps, port registers within 0.9 ps. PASS
+   * - Clocks, FF
+     - as at SS
+     - as at SS
+     - ``clk``: skew 23.3 ps, insertion 110.7 to 159.8 ps, macro clock pins
+       20.2 to 38.1 ps ahead, port registers within 15.1 ps; ``pclk``: skew
+       1.7 ps, port registers within 0.8 ps. PASS
+   * - Power
+     - ``build/flow/final/foulard_dmm.v``,
+       ``build/flow/views/foulard_dmm.spef``, the two dumps
+     - at most 9% (release 1.1)
+     - 0.776 mW idle over 7.679 mW at full load: 10.1% (typical corner);
+       clock group in idle 0.534 mW. FAIL, listed in ``signoff/pending``
+   * - Idle clocks
+     - ``build/flow/final/foulard_dmm.v``, ``build/checks/power/idle.vcd``
+     - at least 90%; no macro clocked
+     - 98.5% of 7,666 flops get no clock edge in 4,000 ``clk`` and 444
+       ``pclk`` cycles; 117 clocked, none outside the specification's list;
+       0 of 14 macros clocked. PASS
+   * - Scan shift
+     - ``build/flow/final/foulard_dmm.v``
+     - every chain
+     - 16 of 16 chains (7,666 flops) return a random pattern after their
+       length, over 567 shifts. PASS
+   * - Reset X
+     - RTL; ``build/flow/final/foulard_dmm.v``
+     - none unknown
+     - no unknown value of the five control outputs in 400 samples from 60 to
+       460 ns, on both. PASS
+   * - Equivalence
+     - ``build/flow/place/foulard_dmm.v`` and the RTL
+     - a proof
+     - equivalent, with the synthesis stages as hints. PASS
+   * - Clock gates in watched stretches
+     - the RTL
+     - no gate clocks where it must not
+     - 125 gates watched, none clocked in the idle stretch or in the triangle
+       pass that waits for triangles. PASS
+   * - Timing models against the flat layout (``make check-views``)
+     - ``build/flow/views``
+     - 5 ps or the stated fraction, not optimistic
+     - no port optimistic by more than 0.01 ps at SS and FF. PASS
+
+The ``test-*`` targets run in ``make ci`` where they are CI steps
+(``test-bench-wake``, ``test-check-gate-watch``, ``test-gate-watch-mutants``,
+``test-check-floorplan``, ``test-check-celllist``, ``test-equivalence``); the
+others were not run again on route 9.
+
+Results of release 1.0
+----------------------
 
 The figures are those of route 6, the layout of the ECO stage's hold margin
 of 8 ps. They come from ``make checks`` (about 90 s) within ``make signoff`` in
