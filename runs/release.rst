@@ -1,3 +1,116 @@
+Release 1.1
+===========
+
+The release commit is 53006b0 (route 9; ``runs/runs.csv``). ``make signoff``
+ran once in a fresh clone of that commit under ``/work``, with an empty build
+folder, an empty ``HOME`` and the thread counts that
+``flow/foulard_dmm/setup.tcl`` pins (4 threads, 6 for routing; the sign-off
+command with ``-j 4``). It rebuilt the restricted cell list, synthesis,
+floorplan, placement, clock tree, global and detailed routing, the ECO, the
+leakage recovery, fill, the GDS and the hand-off views, checked the timing
+models against the flat layout, ran every project check and one whole sign-off
+run, and proved the routed netlist equal to the RTL. It took 40 minutes 8
+seconds (wall clock; 154 minutes of processor time; the largest single
+process that ``time`` saw held 8.2 GB). The final DEF (sha256
+ab49ef42fbd7) and the four committed views are byte for byte those of the
+working checkout.
+
+It exited 2: sign-off passed, and so did every project check but the power
+check, whose limit is release 1.1's idle target (10.1% against 9%; listed in
+``signoff/pending``). Its last lines:
+
+.. code-block:: text
+
+   make signoff: project checks exit 2, sign-off exit 0
+
+Sign-off
+--------
+
+The verdict and group lines, in the order the groups ended:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      4 of 4 items passed, 2 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 47 s
+   PASS  structure    7 of 7 items passed, 56 s
+   PASS  design       14 of 14 items passed, 75 s
+   PASS  placement    4 of 4 items passed, 128 s
+   PASS  lvs          7 of 7 items passed, 268 s
+   PASS  equiv        6 of 6 items passed, 351 s
+   PASS  grid         7 of 7 items passed, 363 s
+   PASS  electrical   13 of 13 items passed, 441 s
+   PASS  parasitics   3 of 3 items passed, 443 s
+   PASS  slack        36 of 36 items passed, 444 s
+   PASS  corners      11 of 11 items passed, 444 s
+   PASS  routing      6 of 6 items passed, 773 s
+   PASS  bench        13 of 13 items passed, 774 s
+   PASS  crossings    6 of 6 items passed, 887 s
+   PASS  power        4 of 4 items passed, 948 s
+   PASS  constrained  19 of 19 items passed, 957 s
+   PASS  exceptions   3 of 3 items passed, 958 s
+   PASS  clocks       16 of 16 items passed, 958 s
+   PASS  sdc          23 of 23 items passed, 958 s
+   PASS  ir           2 of 2 items passed, 1154 s
+   PASS  rtl          7 of 7 items passed, 1247 s
+   PASS  macros       19 of 19 items passed, 1269 s
+   PASS  gatesim      18 of 18 items passed, 1304 s
+   PASS  coverage     3 of 3 items passed, 1307 s
+   PASS  drc          3 of 3 items passed, 1652 s
+   PASS  mutants      2 of 2 items passed, 1781 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS foulard_dmm: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Figures of the run: setup +50.8 ps at SS (+271.0 TT, +347.2 FF), hold +7.6 ps
+at FF in ``func`` and ``shift`` (+26.4 SS, +16.2 TT), shift setup +814.5 ps at
+SS, port-register skew 25.6 ps, clock skew 41.8 ps, 47,410 synthesized cells,
+51,109 placed cells (46,759 logic), 7,666 registers, cell area 7,511.9 um2,
+utilization 55.8%, wire 327,343 um, 64.18 mW on the workload at TT (58.20 mW
+macros), IR drop VDD 1.79% and VSS 2.21%, 0 judged DRC markers (64,439 stock
+markers in 56 of 280 windows), coverage 100% of lines and 99.4% of branches,
+mutants 96.7% and 85.0% (survivors 13, 103, 104, 109), cluster period 1,194
+cycles (1.038 of 1,150).
+
+Project checks
+--------------
+
+.. code-block:: text
+
+   check_floorplan: PASS
+   check-celllist: PASS, no off-list instance
+   check-views: PASS
+   slvt: 12.3% SLVT of 51109 standard-cell instances (L 13599, R 31229, SL 6281), at most 28%: PASS
+   gating: 98.5% of 7666 flops behind a clock gate (ungated: 100 from port clk, 17 from port pclk), at least 90%: PASS
+   clock_report: slow PASS
+   clock_report: fast PASS
+   power: idle over full-load standard-cell power 10.1% (typical corner, wires from build/flow/views/foulard_dmm.spef, propagated clocks), at most 9%: FAIL
+   idle_clocks: 0 of 14 macros clocked in the idle window (must get none)
+   idle_clocks: 98.5% of 7666 flops get no clock edge in the idle window (117 clocked), at least 90%
+   idle_clocks: PASS
+   gate_watch: PASS
+   scan: PASS
+   reset_x: PASS
+   reset_x: PASS
+   equivalence: PASS
+   equivalence: PASS
+
+The first ``equivalence: PASS`` is the placed netlist's proof in ``make
+checks``; the second is the routed netlist's two-job proof after sign-off
+(eight clock-gate copies folded).
+
+Hand-off files
+--------------
+
+As for release 1.0 (below): ``views/foulard_dmm.lef`` and the SS, TT and FF
+Liberty models (``make views``, copied by ``make update-views`` and compared by
+sign-off's rebuilt items), and in ``build/flow/views`` the GDS, routed netlist,
+SPEF and the SDC of each mode.
+
 Release 1.0
 ===========
 

@@ -22,7 +22,15 @@ behaviour [doc/interface.rst](doc/interface.rst), the review table
 
 ## Release 1.1
 
-CLEAN_RUN_STATUS
+**Signed off, with three targets missed.** `make signoff` in a fresh clone of
+commit 53006b0 with an empty build folder rebuilt the block from the RTL to
+the GDS and the hand-off views, gave `SIGNOFF PASS foulard_dmm: 30 passed` in
+both modes (`func`, `shift`) at the SS, TT and FF corners, and proved the
+placed and the routed netlist equal to the 1.1 RTL, in 40 minutes. Every
+project check passed but the power check, whose limit is this release's idle
+target, so `make signoff` exited 2 (`project checks exit 2, sign-off exit 0`).
+The lines of that run are in [runs/release.rst](runs/release.rst); every
+figure below comes from it unless its row names another run.
 
 Release 1.1 recovers idle clock power and hold cells on the function, outline,
 pins, macros and limits of release 1.0. The RTL adds a second clock-gate level
@@ -101,7 +109,7 @@ Open:
 ## Targets and results
 
 "Sign-off" and "checks" are the whole sign-off run and the project checks of
-`make signoff` at commit CLEAN_COMMIT ([runs/release.rst](runs/release.rst));
+`make signoff` at commit 53006b0 ([runs/release.rst](runs/release.rst));
 "model" is the output of `python3 model/gen_cases.py`.
 
 | Target | Specification | Measured | Run |
@@ -221,7 +229,7 @@ surviving mutants, the flow through global placement with the floorplan and
 scan check, the restricted cell-list check and its planted failure, the
 equivalence proof of the placed netlist against the RTL and its planted fault,
 and the sign-off command's early run on the placed layout. It ends with a line
-`N passed, N failed` (CI_TIME).
+`N passed, N failed`.
 
 `make signoff` rebuilds everything from a clean checkout to the GDS and the
 hand-off views, checks the timing models against the flat layout, runs the
