@@ -229,7 +229,7 @@ surviving mutants, the flow through global placement with the floorplan and
 scan check, the restricted cell-list check and its planted failure, the
 equivalence proof of the placed netlist against the RTL and its planted fault,
 and the sign-off command's early run on the placed layout. It ends with a line
-`N passed, N failed`.
+`N passed, N failed` (14 passed, 0 failed, 15 minutes in a fresh clone at commit 8fa266e).
 
 `make signoff` rebuilds everything from a clean checkout to the GDS and the
 hand-off views, checks the timing models against the flat layout, runs the
