@@ -569,7 +569,7 @@ test-check-power:
 		POWER_SDC=tests/cases/power_busy_idle/clock.sdc SCOPE=power_case_tb/dut \
 		LOAD_VCD=tests/cases/power_busy_idle/busy.vcd IDLE_VCD=tests/cases/power_busy_idle/busy.vcd \
 		LOAD_WINDOW="0 10" IDLE_WINDOW="0 10" $(call layout,scripts/power_windows.tcl,$(CHECKS)/faults/power.log),\
-		$(CHECKS)/faults/power.log,'standard-cell power 100.0%')
+		$(CHECKS)/faults/power.log,'standard-cell power 100.0%' 'at most 15%: FAIL')
 
 # Standard-cell power of both windows of the power check by level of each
 # clock tree, from the same netlist, dumps, wires and corner: a record for the

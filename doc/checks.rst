@@ -186,6 +186,22 @@ The log therefore gives the clock group alone and the clock group with the
 internal power of every flop, an upper bound that also counts the flops' data
 pins.
 
+The check fails above the statement of work's limit of 15%. Release 1.1's
+objective of 9% (specification, section "Idle budget of release 1.1") is
+printed on a line of its own, with the figure and whether the miss stands in
+``signoff/pending`` (row ``release_idle_power``), and fails nothing. On
+release 1.1's final layout (route 9, final DEF sha256 ab49ef42fbd7),
+``make check-power`` ends:
+
+.. code-block:: text
+
+   power: objective of release 1.1: 10.1% against 9% (missed, listed in signoff/pending)
+   power: idle over full-load standard-cell power 10.1% (typical corner, wires from
+     build/flow/views/foulard_dmm.spef, propagated clocks), at most 15%: PASS
+
+Until release 1.2 the check failed at 9%, so the release 1.1 results below
+read FAIL for a figure within the statement of work's limit.
+
 Idle clocks
 -----------
 
