@@ -2,8 +2,8 @@ Release 1.1
 ===========
 
 The release commit is 53006b0 (route 9; ``runs/runs.csv``). ``make signoff``
-ran once in a fresh clone of that commit under ``/work``, with an empty build
-folder, an empty ``HOME`` and the thread counts that
+ran once in a fresh clone of that commit with an empty build folder, an
+empty ``HOME`` and the thread counts that
 ``flow/foulard_dmm/setup.tcl`` pins (4 threads, 6 for routing; the sign-off
 command with ``-j 4``). It rebuilt the restricted cell list, synthesis,
 floorplan, placement, clock tree, global and detailed routing, the ECO, the
