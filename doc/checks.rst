@@ -325,6 +325,98 @@ the unit take the beat one edge later, and the mask alone lets the beat meet a
 unit that the port's transfer has already woken. Neither changes the port
 waveform or a record.
 
+The frozen check on the ECO
+---------------------------
+
+Release 1.2 is an ECO on release 1.1's final layout, and its sign-off
+configuration (``signoff/foulard_dmm_eco.toml``) holds the ECO layout to that
+start with sign-off's ``[frozen]`` table: ports, pins, pin order, outline,
+placement and clock tree kept. What the check counts was found by probing it
+on copies of release 1.1's final DEF (route 9, sha256 ab49ef42fbd7), each
+edited by ``tests/cases/frozen_probe.py`` in a few known ways and compared with
+the unedited DEF as the start:
+
+.. code-block:: text
+
+   python3 tests/cases/frozen_probe.py build/flow/final/foulard_dmm.def build/probe
+   signoff run build/probe/probe.toml -D variant=NAME --only frozen --out build/probe_frozen/NAME -v
+   signoff run build/probe/probe_except.toml -D variant=logic --only frozen --out build/probe_frozen/logic_except -v
+   signoff run build/probe/probe_patterns.toml -D variant=names --only frozen --out build/probe_frozen/names_patterns -v
+
+Each run took 130 to 160 s. The items and figures were these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edit (variant)
+     - ``placement``
+     - ``clock_tree``
+     - Figure
+   * - A logic cell moved one site (``logic``)
+     - changed, with both places
+     - no change
+     - ``cells_moved`` 1
+   * - A logic cell resized in place (``logic``)
+     - no change
+     - no change
+     - ``cells_resized`` 1
+   * - A logic cell removed, its pins taken off their nets (``logic``)
+     - changed (removed)
+     - no change
+     - ``cells_removed`` 1
+   * - A flop removed from a leaf clock net (``names``)
+     - changed (removed)
+     - changed (removed)
+     - ``cells_removed`` 1
+   * - A flop added on a leaf clock net (``logic``)
+     - no change
+     - changed (added)
+     - ``cells_added`` 1
+   * - A buffer added with its input on a net (``added``)
+     - no change
+     - no change
+     - ``cells_added`` 1
+   * - A buffer added with no pin on any net (``added``, ``logic``)
+     - no change
+     - no change
+     - not counted
+   * - A filler removed and another moved one site (``filler``)
+     - no change
+     - no change
+     - none
+   * - A tap removed (``tap``)
+     - no change
+     - no change
+     - none
+
+Ports, pins, pin order and outline passed in every variant, and
+``nets_rerouted`` read 0 in every variant, since the edits left the wiring as
+it was. Fill and taps are therefore never counted, and a tap that an ECO
+removes is not seen by this check (sign-off's placement check judges taps on
+its own). Added cells count only with a pin on a net, and are a change of the
+kept items only when they join the clock tree.
+
+Names in ``except`` are written as the failure prints them: instance names as
+the database holds them, with bus bits unescaped
+(``u_seq.errors[7]$_SDFF_PP0_``); the escaped spelling matched as well. One name
+clears its cell in every kept item (the removed flop above in both placement
+and clock tree), and the run notes how many changes the list allows in each.
+A name that matches no change of a kept item fails the item ``listed``, so a
+resized cell or an added cell off the clock tree cannot be listed, and the
+list must follow the patch exactly. A pattern with ``*`` passes when it
+matches at least one change and then also allows every other change that it
+matches (``u_seq._05*`` would allow any move or removal in that range), so the
+release 1.2 list names each cell in full.
+
+The list is written from the patch by ``eco/signoff_inputs.py frozen`` (make
+``eco-signoff-inputs``): every cell that the patch removes, because it drives
+nothing once its loads have moved, and the new flop, which joins the clock net
+of ``u_seq.control_enable``. It is committed as ``eco/frozen_except.toml``, so
+that the configuration can be read where no layout has been built (CI), and
+sign-off's rebuilt items hold it to the list written from the patch of the
+same run. Moved cells are not listed, since the configuration's goal allows
+none (``cells_moved`` at most 0), and ``cells_added`` is held to 50.
+
 Results of release 1.1
 ----------------------
 
