@@ -239,8 +239,8 @@ update-views: $(VIEWS)/$(DESIGN).lef
 # same run, at the slow and fast corners under the views' port budgets. The
 # check fails where a model is optimistic by over 5 ps or 2%. It reads the
 # models just built, not those of views/, since a committed model of an older
-# layout fails every port without any fault of the writer; sign-off's rebuilt
-# items hold views/ to the models just built.
+# layout fails every port without any fault of the writer; the rebuilt items
+# of release 1.2's sign-off configuration hold views/ to the ECO's models.
 VIEW_CHECKS = $(CHECKS)/views
 .PHONY: check-views test-check-views
 check-views: $(VIEWS)/$(DESIGN).lef
@@ -296,23 +296,38 @@ check-celllist: $(ALLOWED_LIST) $(SYNTH_NETLIST) $(PLACE_DB)
 	python3 flow/check_celllist.py $(ALLOWED_LIST) $(SYNTH_NETLIST) $(MACROS)
 	python3 flow/check_celllist.py $(ALLOWED_LIST) $(PLACE)/$(DESIGN).v $(MACROS)
 
-# Every level from the checkout to the GDS and the views, the project's own
-# checks, one whole sign-off (about 20 minutes and 36 GB: run it alone) and
-# the final netlist's proof (equivalence-final). The proof runs after the
-# sign-off command, so that a proof not found does not hold back the sign-off
-# run, and either failure fails the target. No line calls make again, since
-# make -n would run such a line, the sign-off command with it.
+# Every release from the checkout: release 1.1 to its GDS and views, its
+# project checks, its whole sign-off run and its final netlist's proof; then
+# release 1.2's ECO layout on that database, the whole sign-off run of its own
+# configuration, the project checks on the ECO layout and the ECO netlist's
+# proof. Every part runs even where one before it failed, and its exit status
+# goes to build/signoff_parts; the last lines give one line a part, and make
+# signoff fails if any part failed. The two sign-off runs (about 36 GB each)
+# run one after the other. No line that runs the sign-off command also calls
+# make, since make -n runs every line that calls make.
 SIGNOFF_OUT := build/signoff_full
-signoff: private EQUIVALENCE_CONSTANTS += test_mode=0
-# The project checks run to the end even where one fails, and sign-off runs
-# after them either way; make signoff fails if either did.
-signoff: gds views
-	$(MAKE) --no-print-directory -k check-views check-celllist-final checks; echo $$? > $(BUILD)/checks.status
-	signoff run signoff/$(DESIGN).toml -j 4 --out $(SIGNOFF_OUT) > $(BUILD)/signoff.log 2>&1; \
-	echo $$? > $(BUILD)/signoff.status; grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF)' $(BUILD)/signoff.log
-	$(equivalence_final)
-	echo "make signoff: project checks exit $$(cat $(BUILD)/checks.status), sign-off exit $$(cat $(BUILD)/signoff.status)"
-	[ $$(cat $(BUILD)/checks.status) -eq 0 ] && [ $$(cat $(BUILD)/signoff.status) -eq 0 ]
+SIGNOFF_PARTS := build/signoff_parts
+SIGNOFF_PART_NAMES := release-1.1-layout release-1.1-checks release-1.1-signoff release-1.1-equivalence \
+	release-1.2-layout release-1.2-inputs release-1.2-signoff release-1.2-checks
+# signoff_part NAME: keeps the exit status of the command before it
+signoff_part = status=$$?; echo $$status > $(SIGNOFF_PARTS)/$(1).status; echo "make signoff: $(1) exit $$status"
+signoff:
+	rm -rf $(SIGNOFF_PARTS) && mkdir -p $(SIGNOFF_PARTS)
+	$(MAKE) --no-print-directory -k gds views; $(call signoff_part,release-1.1-layout)
+	$(MAKE) --no-print-directory -k check-views check-celllist-final checks; $(call signoff_part,release-1.1-checks)
+	signoff run signoff/$(DESIGN).toml -j 4 --out $(SIGNOFF_OUT) > $(BUILD)/signoff.log 2>&1; $(call signoff_part,release-1.1-signoff); \
+	grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF)' $(BUILD)/signoff.log
+	$(MAKE) --no-print-directory equivalence-final; $(call signoff_part,release-1.1-equivalence)
+	$(MAKE) --no-print-directory -k $(ECO_LAYOUT_TARGETS); $(call signoff_part,release-1.2-layout)
+	$(MAKE) --no-print-directory eco-signoff-inputs; $(call signoff_part,release-1.2-inputs)
+	@mkdir -p $(ECO_SIGNOFF)
+	signoff run signoff/$(DESIGN)_eco.toml -j 4 --out $(ECO_SIGNOFF_OUT) > $(ECO_SIGNOFF)/signoff.log 2>&1; $(call signoff_part,release-1.2-signoff); \
+	grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF)' $(ECO_SIGNOFF)/signoff.log
+	$(MAKE) --no-print-directory -k checks-eco; $(call signoff_part,release-1.2-checks)
+	@failed=0; for part in $(SIGNOFF_PART_NAMES); do \
+		status=$$(cat $(SIGNOFF_PARTS)/$$part.status 2>/dev/null || echo "not run"); \
+		echo "make signoff: summary: $$part exit $$status"; [ "$$status" = 0 ] || failed=$$((failed + 1)); \
+	done; echo "make signoff: $$failed of $(words $(SIGNOFF_PART_NAMES)) parts failed"; [ $$failed -eq 0 ]
 
 # off-list instances in the final netlist, hold, tree and ECO cells included
 check-celllist-final: $(ALLOWED_LIST) $(FINAL_DB)
@@ -860,10 +875,19 @@ test-bench-wake:
 	if [ $$status -ne 0 ]; then echo "$@: FAIL, a planted fault was not caught by the runs that must catch it"; exit 1; fi; \
 	echo "$@: PASS, every planted fault failed the runs that must catch it"
 
+# release 1.2: its sign-off inputs, and the project checks on its layout
+include eco/signoff.mk
+
 # The test command of every landing. Each step runs with its log in build/ci;
-# a step after a failed placement is not run and counts as failed.
+# a step after a failed placement is not run and counts as failed. The
+# function groups, the stop-on-error faults and the gate watch run on the
+# released RTL, release 1.2's patched copy; the flow through global placement,
+# its checks, its proof and the early run are release 1.1's, whose database
+# the ECO starts from. The planted faults of the wake bench and the gate watch
+# test those checks on release 1.1's RTL.
 CI := build/ci
-CI_STEPS := function bench-wake test-bench-wake check-gate-watch test-check-gate-watch test-gate-watch-mutants place check-floorplan test-check-floorplan check-celllist test-check-celllist equivalence test-equivalence early
+CI_STEPS := function test-eco-bench-faults bench-wake test-bench-wake check-gate-watch test-check-gate-watch test-gate-watch-mutants \
+	place check-floorplan test-check-floorplan check-celllist test-check-celllist equivalence test-equivalence early
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 ci:
 	@mkdir -p $(CI); passed=0; failed=0; placed=yes; \
@@ -885,8 +909,10 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
-ci-function:
-	signoff run signoff/$(DESIGN).toml -j 4 --only lock,design,bench,coverage,mutants --out $(CI)/function
+ci-function: $(ECO_SIGNOFF_DESIGN)
+	signoff run signoff/$(DESIGN)_eco.toml -j 4 --only lock,design,bench,coverage,mutants --out $(CI)/function
+
+ci-test-eco-bench-faults: test-eco-bench-faults
 
 ci-place: place
 
@@ -906,7 +932,8 @@ ci-bench-wake: bench-wake
 
 ci-test-bench-wake: test-bench-wake
 
-ci-check-gate-watch: check-gate-watch
+ci-check-gate-watch: $(ECO_SIGNOFF_DESIGN)
+	$(MAKE) --no-print-directory check-gate-watch RTL_SOURCES="$(ECO_RTL_SOURCES_COPY)" BENCH_SOURCES="$(ECO_BENCH_SOURCES_COPY)"
 
 ci-test-check-gate-watch: test-check-gate-watch
 
