@@ -417,6 +417,44 @@ sign-off's rebuilt items hold it to the list written from the patch of the
 same run. Moved cells are not listed, since the configuration's goal allows
 none (``cells_moved`` at most 0), and ``cells_added`` is held to 50.
 
+Checks on the ECO layout
+------------------------
+
+``make checks-eco`` runs the checks of the table above on release 1.2's
+layout: the routed netlist and database of the ECO stage
+(``build/eco/final``), the parasitics and timing models that the ECO stage
+extracts and writes (``build/eco/views``), and the patched copy's RTL and top
+bench where a check simulates them. The recipes are those of ``make checks``,
+given the ECO's files by their variables (``CHECK_NETLIST``, ``CLOCK_DB``,
+``CLOCK_SPEF``, ``POWER_NETLIST``, ``POWER_SPEF``, ``SCAN_NETLIST``,
+``RESET_X_NETLIST``, ``VIEWS``, ``RTL_SOURCES``, ``BENCH_SOURCES``), and the
+logs go to ``build/checks_eco``. The checks are: the timing models against the
+flat layout, the SLVT share, the gate share, the clocks at SS and FF, the power
+and the idle clocks, the gate watch on the patched RTL, the scan flush through
+every chain of the ECO netlist, reset X on the patched RTL and the ECO netlist,
+the restricted cell list on the ECO netlist (``check-celllist-eco``), and the
+ECO netlist's proof against the patched RTL (``equivalence-eco``, with
+``test_mode`` held at 0 as for release 1.1's final netlist and the stages of
+the patched copy's synthesis as hints). The floorplan check is not run again,
+since the ECO places no cell outside the frozen placement. The planted faults
+of these checks do not depend on the release and are not repeated.
+
+Release 1.2 must also hold idle and full-load standard-cell power within 1% of
+release 1.1's (Foulard-DMM architecture plan, section "Release 1.2").
+``make check-power-against`` reads the logs of release 1.1's power check and
+the ECO's and fails when either window differs by more than 1%. Its planted
+fault (``make test-check-power-against``) is route 9's two windows against a
+copy with the idle figure 2% higher (``eco/cases/power_against/``). The IR
+drop's tolerance of 0.05 points a rail is read from the two sign-off runs and
+has no check of its own yet.
+
+``make signoff`` runs both releases in parts, each to its end even where a part
+before it failed: release 1.1's layout and views, its project checks, its whole
+sign-off run and its final netlist's proof, then the ECO stage, the inputs of
+release 1.2's configuration, its whole sign-off run and ``make checks-eco``.
+Each part's exit status is kept in ``build/signoff_parts``, the run ends with a
+line for each part, and it fails if any part failed.
+
 Results of release 1.1
 ----------------------
 

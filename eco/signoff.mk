@@ -52,13 +52,27 @@ eco_check_variables = CHECKS=$(ECO_CHECKS) VIEWS=$(ECO_FINAL_VIEWS) \
 	POWER_NETLIST=$(ECO_NETLIST) POWER_SPEF=$(ECO_FINAL_VIEWS)/$(DESIGN).spef \
 	RTL_SOURCES="$(ECO_RTL_SOURCES_COPY)" BENCH_SOURCES="$(ECO_BENCH_SOURCES_COPY)"
 
-.PHONY: checks-eco check-celllist-eco equivalence-eco
+.PHONY: checks-eco check-celllist-eco equivalence-eco check-power-against test-check-power-against
 checks-eco: $(ECO_SIGNOFF_DESIGN)
 	@mkdir -p $(ECO_CHECKS)
 	@echo "checks-eco: $(ECO_NETLIST), $(ECO_FINAL_VIEWS), RTL and top bench of $(ECO_SRC)"
-	$(MAKE) --no-print-directory -k check-celllist-eco equivalence-eco; status=$$?; \
-	$(MAKE) --no-print-directory -k -o $(ECO_FINAL_VIEWS)/$(DESIGN).lef $(ECO_CHECK_TARGETS) $(eco_check_variables) || status=1; \
+	$(MAKE) --no-print-directory -k -o $(ECO_FINAL_VIEWS)/$(DESIGN).lef $(ECO_CHECK_TARGETS) $(eco_check_variables); status=$$?; \
+	$(MAKE) --no-print-directory -k check-celllist-eco check-power-against equivalence-eco || status=1; \
 	exit $$status
+
+# Idle and full-load standard-cell power of the ECO layout within 1% of
+# release 1.1's, from the logs of the two power checks
+RELEASE_POWER_LOG := $(CHECKS)/power/power.log
+ECO_POWER_LOG := $(ECO_CHECKS)/power/power.log
+check-power-against:
+	@$(call need,$(RELEASE_POWER_LOG) $(ECO_POWER_LOG))
+	python3 eco/power_against.py --base $(RELEASE_POWER_LOG) --eco $(ECO_POWER_LOG) --tolerance-pct 1
+
+# route 9's windows against a copy with the idle figure 2% higher
+test-check-power-against:
+	@mkdir -p $(ECO_CHECKS)/faults
+	$(call expect_failure,python3 eco/power_against.py --base eco/cases/power_against/base.log --eco eco/cases/power_against/idle_high.log \
+		> $(ECO_CHECKS)/faults/power_against.log 2>&1,$(ECO_CHECKS)/faults/power_against.log,'idle standard cells 0.776 -> 0.792 mW (+2.06%)' 'within 1%: FAIL' 'power_against: FAIL')
 
 # off-list instances in the ECO netlist, hold, tree and ECO cells included
 check-celllist-eco: $(ALLOWED_LIST)

@@ -83,6 +83,7 @@ def main():
     command.add_argument("--patch", required=True)
     command.add_argument("--out", required=True)
     arguments = parser.parse_args()
+    os.makedirs(os.path.dirname(arguments.out) or ".", exist_ok=True)
     {"design": design, "frozen": frozen}[arguments.command](arguments)
 
 
