@@ -15,4 +15,4 @@ except = [
     "u_seq._0926_",
     "u_seq.control_stop_on_error$_SDFFE_PP0P_",
 ]
-reason = "the functional patch of release 1.2 removes 4 cells that drive nothing once their loads have moved, and adds 1 flop on the clock net of the register beside it; every other start cell keeps its place"
+reason = "the functional patch of release 1.2 removes 4 cells that drive nothing once their loads have moved, and adds 1 flop on the clock net of the register beside each; every other start cell keeps its place"

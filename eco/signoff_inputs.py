@@ -47,6 +47,10 @@ def toml_string(text):
     return '"' + text.replace("\\", "\\\\").replace('"', '\\"') + '"'
 
 
+def count(number, noun):
+    return f"{number} {noun}" if number == 1 else f"{number} {noun}s"
+
+
 def frozen(arguments):
     with open(arguments.patch) as handle:
         patch = json.load(handle)
@@ -64,9 +68,9 @@ def frozen(arguments):
     lines += [f"    {toml_string(name)}," for name, _ in entries]
     lines += ["]",
               "reason = " + toml_string(
-                  f"the functional patch of release 1.2 removes {len(patch['remove'])} cells that drive nothing "
-                  f"once their loads have moved, and adds {len(patch['flops'])} flop on the clock net of the "
-                  "register beside it; every other start cell keeps its place"),
+                  f"the functional patch of release 1.2 removes {count(len(patch['remove']), 'cell')} that drive "
+                  f"nothing once their loads have moved, and adds {count(len(patch['flops']), 'flop')} on the "
+                  "clock net of the register beside each; every other start cell keeps its place"),
               ""]
     with open(arguments.out, "w") as handle:
         handle.write("\n".join(lines))
