@@ -739,16 +739,25 @@ Continuous integration
 ----------------------
 
 ``make ci`` (called by ``.ci/run``) runs, each with its log in ``build/ci/``:
-sign-off's ``lock``, ``design`` and ``bench`` checks, the flow through global
-placement, the floorplan check and its planted faults, the cell-list check and
-its planted failure, equivalence of the placed netlist, and sign-off's early
-run on the placed DEF. It ends with a line ``N passed, N failed`` and fails when
-any step fails; after a failed placement the later steps are not run and count
-as failed. From a fresh clone of commit f83bb04 with an empty build folder it took 254 s
-(8 passed, 0 failed). In a
-clone without the locked files beside it, sign-off's ``lock`` check is not
+sign-off's ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants``
+checks of release 1.2's configuration on the patched copy, the stop-on-error
+bench's planted faults, the wake-up bench with its planted faults, the gate
+watch on the patched RTL, its planted gates and the clock-only mutants, the flow
+of release 1.1 through global placement, the floorplan check and its planted
+faults, the cell-list check and its planted failure, equivalence of the placed
+netlist and its planted fault, and sign-off's early run on the placed DEF. It
+ends with a line ``N passed, N failed`` and fails when any step fails; after a
+failed placement the later steps are not run and count as failed. In a clone
+without the locked files beside it, sign-off's ``lock`` check is not
 applicable. The scan, reset, clock and power checks and the other planted
 faults run with ``make checks`` and the ``test-*`` targets, outside CI.
+
+From a fresh clone of commit 43dfb27 with an empty build folder, ``make ci``
+took 658 s with 13 steps passed and 2 failed: the function step (36 s), since
+that commit's patch leaves release 1.1's bench, which reads the old ``ID``, and
+has no stop-on-error bench yet, and the stop-on-error faults, which had no
+target yet. The wake-up bench's planted faults took 251 s, the early run 174 s
+and the flow through global placement 54 s.
 
 Surviving mutants
 -----------------
