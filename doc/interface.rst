@@ -227,14 +227,15 @@ cycles.
      - ``ID``
      - RO
      - local
-     - 0x444D4D01
+     - 0x444D4D02 (release 1.2); 0x444D4D01 (releases 1.0 and 1.1)
      - Block identification
    * - 0x004
      - ``CONTROL``
      - RW
      - core
      - 0x1
-     - bit 0 ``enable``; bit 1 ``flush`` (write-only, reads 0)
+     - bit 0 ``enable``; bit 1 ``flush`` (write-only, reads 0); bit 2
+       ``stop_on_error`` (release 1.2; reserved before)
    * - 0x008
      - ``STATUS``
      - RO
@@ -257,11 +258,14 @@ cycles.
 
 ``enable`` at 0 stops the block from starting new clusters: no new header is
 taken, no cluster matching is done and no new triangle pass starts. Clusters
-that have started run to their end record. ``flush`` written as 1 acts when,
-after the write, ``enable`` is 0 and ``busy`` is 0: both intakes discard their
-partial input and any vertex cluster loaded but not started, and then wait for
-a first beat. Otherwise the flush is ignored. A write of 0x3 therefore sets
-``enable`` and ignores the flush.
+that have started run to their end record. ``flush`` written as 1 acts when the
+written ``enable`` bit is 0 and ``busy`` is 0 before the ``clk`` edge at which
+the core applies the write: both intakes then discard their partial input and
+any vertex cluster loaded but not started, and wait for a first beat. Otherwise
+the flush is ignored. A write of 0x3 therefore sets ``enable`` and ignores the
+flush. The ``enable`` that the register holds after that edge does not enter the
+rule, so a flush written at a stop edge (see `Stop on error`_) is judged on the
+written ``enable`` and on ``busy`` before the edge.
 
 Writes to ``ID``, ``STATUS`` and ``CLUSTERS`` complete without error and change
 nothing. Reserved bits read as 0 and ignore writes.
@@ -273,11 +277,63 @@ bit at a time, so a read may see a change one or two ``pclk`` cycles late, and
 the two bits may briefly both read 0. ``core_in_reset`` is 1 while the core
 reset, as seen in the ``pclk`` domain, is asserted.
 
+Stop on error
+~~~~~~~~~~~~~
+
+Release 1.2 adds ``CONTROL.stop_on_error`` (bit 2, read-write, reset 0,
+cleared by the core reset like the rest of ``CONTROL``). With it at 1, the
+``clk`` edge at which the end-record register of a cluster is loaded (the end of
+the cluster's shell pass) with any end-record flag set (bits 93 to 105 of the
+end record: the flags of the table in `Errors`_, bits 0 to 7) also clears
+``CONTROL.enable``. That edge is the last one before the next cluster's triangle
+pass may start, so no cluster starts after the flagged one, and no cluster is
+in flight behind it. The flagged cluster's leaf records and end record are still
+sent; ``ERRORS`` and ``CLUSTERS`` still update when its end record is sent.
+
+* What stops: a cluster whose end record carries a flag. What does not stop:
+  ``ERRORS`` bits with no end record, that is a discarded beat between clusters
+  (``ERRORS.framing``) and a cluster dropped by cluster matching (bit 8). They
+  set their bits as before, so every stop belongs to the cluster that
+  ``CLUSTERS`` counts last. ``ERRORS`` read at a stop may therefore also hold
+  bits from discarded beats or dropped clusters since the last clear; the end
+  record carries the cluster's own flags.
+* Resume: software waits for ``STATUS.busy`` = 0, reads ``ERRORS`` and
+  ``CLUSTERS``, clears ``ERRORS`` (write-one-to-clear), and writes ``CONTROL``
+  with ``enable`` = 1 (0x5 keeps ``stop_on_error`` set). A write of ``enable`` =
+  1 that the core applies after the stop edge is that resume.
+* With ``stop_on_error`` at 0 the block behaves as in release 1.1.
+* ``STATUS``, the streams, the records and the cluster period are as in release
+  1.1.
+
+.. list-table:: Behaviour by release
+   :header-rows: 1
+
+   * - Release
+     - ``ID``
+     - ``CONTROL`` bit 2
+     - Flagged cluster
+   * - 1.0, 1.1
+     - 0x444D4D01
+     - reserved: reads 0, writes ignored
+     - the block goes on with the next cluster
+   * - 1.2
+     - 0x444D4D02
+     - ``stop_on_error``
+     - with ``stop_on_error`` at 1, ``enable`` is cleared when the cluster's
+       end record is loaded
+
 Outcomes where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * APB write to ``CONTROL`` while a cluster runs: the new ``enable`` applies at
   the next cluster start; the running cluster is not affected.
+* APB write to ``CONTROL`` applied at a stop edge (release 1.2): the stop wins
+  for ``enable``, which reads 0 after the edge, so a stop is never lost;
+  ``stop_on_error`` takes the written value. A flush in that write is judged on
+  the written ``enable`` and on ``busy`` before the edge, which is 1 while the
+  flagged cluster is in its shell pass, so it is ignored: a write of 0x7 at the
+  stop edge leaves ``enable`` at 0, ``stop_on_error`` at 1 and a loaded cluster
+  in place.
 * ``ERRORS`` write-one-to-clear in the same ``clk`` cycle as a new error on
   that bit: the bit stays set (the new error wins). A read straight after a
   clear returns the register with the cleared bits at 0 unless a new error set

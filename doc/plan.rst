@@ -654,6 +654,52 @@ the triangle cluster (its beats are discarded through its last beat). Each drop
 sets ``ERRORS.cluster_dropped``. After a core reset both streams resume on the
 same cluster this way.
 
+Stop on error (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Software that finds an ``ERRORS`` bit set cannot tell which cluster raised it
+once later clusters have run. Release 1.2 adds ``CONTROL.stop_on_error`` (bit
+2, read-write, reset 0, cleared by the core reset). It is one register in
+``dmm_seq`` beside ``control_enable``, at gate depth one and clocked in idle like
+the other core-side registers that the crossing writes (see `Clocks, resets and
+gating`_).
+
+* The stop. With ``stop_on_error`` at 1, the edge that loads the end-record
+  register of a cluster (the end of S(N), when its counts and flags are copied)
+  with any flag set also clears ``control_enable``, from the same flag inputs:
+  the active cluster's off-grid, header-error, framing, overflow and
+  displacement flags, the triangle pass's index-error flag, the accumulator's
+  count-saturated flag and the shell pass's unbounded faces. T(N+1) needs S(N)
+  ended and ``enable`` at 1, so that edge is the last before T(N+1) may start:
+  no cluster starts after the flagged one and none is in flight behind it.
+  Holding T(N+1) until end(N) is sent was not chosen: it costs about 65 cycles
+  a cluster (1,257 cycles against the goal of 1,150 x 1.05).
+* The flagged cluster runs to its end: its leaf records and end record are sent,
+  and ``ERRORS`` and ``CLUSTERS`` update when the end record is sent, as in
+  release 1.1.
+* No stop without an end record. A discarded beat between clusters and a
+  cluster dropped by matching set their ``ERRORS`` bits and do not stop the
+  block, so every stop belongs to the cluster that ``CLUSTERS`` counts last.
+  ``ERRORS`` read at a stop may hold bits of such events since the last clear;
+  the end record carries the cluster's own flags.
+* A ``CONTROL`` write that the core applies at a stop edge: the stop wins for
+  ``enable`` (it reads 0 after the edge), so a stop is never lost;
+  ``stop_on_error`` takes the written value. The flush is judged on the written
+  ``enable`` and on ``busy`` before the edge, as in release 1.1; ``busy`` is 1
+  in S(N), so a flush written at a stop edge is ignored.
+* Resume: wait for ``STATUS.busy`` = 0, read ``ERRORS`` and ``CLUSTERS``, clear
+  ``ERRORS``, write ``CONTROL`` with ``enable`` = 1. A write of ``enable`` = 1
+  applied after the stop edge is the resume.
+* ``ID`` reads 0x444D4D02. ``STATUS``, the streams, the records and the cluster
+  period are unchanged; with ``stop_on_error`` at 0 the block behaves as
+  release 1.1.
+
+Release 1.2 is made as a functional change on release 1.1's routed layout
+(statement of work, section "Verification and sign-off"): release 1.1's RTL,
+model, bench, constraints and flow stay as they are, and the change is a patch
+applied to a copy of them. The interface specification, section "Stop on
+error", gives the register view and the behaviour of each release.
+
 Memories and port schedule
 --------------------------
 
