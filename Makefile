@@ -366,7 +366,7 @@ FORCE:
 .DELETE_ON_ERROR:
 
 # release 1.2: the patched copy of the RTL, model and bench
-include eco/eco.mk eco/synth.mk
+include eco/eco.mk eco/synth.mk eco/patch.mk
 
 # Checks of the targets that sign-off does not measure. Each check has a
 # test-* target that plants a fault and passes only when the check fails on it.
