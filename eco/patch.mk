@@ -23,7 +23,7 @@ $(ECO_PATCH_JSON): $(ECO_PATCH_DIR)/inputs.sha256
 	grep -E '^eco_patch: (endpoint|exhaustive|cells|reuse|time)' $(ECO_PATCH_DIR)/generate.log
 	python3 eco/eco_patch.py apply --final $(ECO_FINAL_NETLIST) --patch $@.new --out $(ECO_PATCH_DIR)/applied.v
 	python3 eco/eco_patch.py check $(ECO_COMPARE) --patched $(ECO_PATCH_DIR)/applied.v --patch $@.new \
-		> $(ECO_PATCH_DIR)/check.log 2>&1; $(call passed,$(ECO_PATCH_DIR)/check.log,^eco_patch check: (exhaustive|read|PASS|FAIL),^eco_patch check: PASS)
+		> $(ECO_PATCH_DIR)/check.log 2>&1; $(call passed,$(ECO_PATCH_DIR)/check.log,^eco_patch check: (exhaustive|[0-9]+ of the|read|PASS|FAIL),^eco_patch check: PASS)
 	mv $@.new $@
 
 # A patch with one copied gate changed from OAI21 to AOI21 (the gate that
