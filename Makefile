@@ -368,6 +368,9 @@ FORCE:
 # release 1.2: the patched copy of the RTL, model and bench
 include eco/eco.mk
 
+# release 1.2: the ECO on release 1.1's routed database
+include eco/layout.mk
+
 # Checks of the targets that sign-off does not measure. Each check has a
 # test-* target that plants a fault and passes only when the check fails on it.
 # The checks read the final layout unless a variable names another design.

@@ -1,0 +1,128 @@
+#!/usr/bin/env python3
+# Compare a layout after an ECO with its start, both as DEF: cells added,
+# removed, resized and moved (fillers apart), nets with other pins or other
+# wiring, and the supply wiring. Fails where a start cell moved or the supply
+# wiring changed.
+import re
+import sys
+
+FILLER = re.compile(r"FILLER.*")
+
+
+def statements(lines, section):
+    """Statements of one DEF section, each as its list of words."""
+    inside = False
+    words = []
+    for line in lines:
+        if not inside:
+            if line.startswith(section + " "):
+                inside = True
+            continue
+        if line.startswith("END " + section):
+            return
+        words += line.split()
+        if words and words[-1] == ";":
+            yield words
+            words = []
+
+
+def read_def(path):
+    with open(path) as handle:
+        lines = handle.readlines()
+    cells = {}
+    for words in statements(lines, "COMPONENTS"):
+        name, master = words[1], words[2]
+        place = None
+        for status in ("PLACED", "FIXED", "COVER"):
+            if status in words:
+                at = words.index(status)
+                place = (words[at + 2], words[at + 3], words[at + 5])
+        cells[name] = (master, place)
+    nets = {}
+    for words in statements(lines, "NETS"):
+        nets[words[1]] = net_content(words)
+    supplies = {}
+    for words in statements(lines, "SPECIALNETS"):
+        supplies[words[1]] = net_content(words)[1]
+    return cells, nets, supplies
+
+
+def net_content(words):
+    """Pins and wiring of a net; the wiring as a set of its segments."""
+    pins = set()
+    at = 2
+    while at < len(words) and words[at] == "(":
+        pins.add((words[at + 1], words[at + 2]))
+        at += 4
+    text = " ".join(words[at:])
+    routed = re.search(r"\+ (ROUTED|FIXED|COVER|NOSHIELD) (.*?)( \+ [A-Z]+ [^(]*)?;$", text)
+    wiring = frozenset(part.strip() for part in re.split(r" NEW ", routed.group(2))) if routed else frozenset()
+    return frozenset(pins), wiring
+
+
+def main():
+    start_path, end_path = sys.argv[1:3]
+    start_cells, start_nets, start_supplies = read_def(start_path)
+    end_cells, end_nets, end_supplies = read_def(end_path)
+    print(f"layout_diff: read {start_path} ({len(start_cells)} cells, {len(start_nets)} nets)")
+    print(f"layout_diff: read {end_path} ({len(end_cells)} cells, {len(end_nets)} nets)")
+
+    def kind(cells, name):
+        return "fillers" if FILLER.fullmatch(cells[name][0]) else "cells"
+
+    added = {"cells": [], "fillers": []}
+    removed = {"cells": [], "fillers": []}
+    resized = []
+    moved = []
+    for name in sorted(end_cells):
+        if name not in start_cells:
+            added[kind(end_cells, name)].append(name)
+            continue
+        if end_cells[name][0] != start_cells[name][0]:
+            resized.append(name)
+        if end_cells[name][1] != start_cells[name][1]:
+            moved.append(name)
+    for name in sorted(start_cells):
+        if name not in end_cells:
+            removed[kind(start_cells, name)].append(name)
+
+    new_nets = sorted(set(end_nets) - set(start_nets))
+    gone_nets = sorted(set(start_nets) - set(end_nets))
+    repinned = []
+    rewired = []
+    for name in sorted(set(start_nets) & set(end_nets)):
+        if end_nets[name][0] != start_nets[name][0]:
+            repinned.append(name)
+        if end_nets[name][1] != start_nets[name][1]:
+            rewired.append(name)
+    shifted = [name for name in rewired if name not in repinned]
+    supply_changes = sorted(name for name in set(start_supplies) | set(end_supplies)
+                            if start_supplies.get(name) != end_supplies.get(name))
+
+    def listed(names, most=12):
+        shown = ", ".join(names[:most])
+        return f" ({shown}{', ...' if len(names) > most else ''})" if names else ""
+
+    print(f"layout_diff: cells added {len(added['cells'])}{listed(added['cells'])}")
+    print(f"layout_diff: cells removed {len(removed['cells'])}{listed(removed['cells'])}")
+    print(f"layout_diff: cells resized {len(resized)}{listed(resized)}")
+    print(f"layout_diff: cells moved {len(moved)}{listed(moved)}")
+    print(f"layout_diff: fillers added {len(added['fillers'])}, removed {len(removed['fillers'])}")
+    print(f"layout_diff: nets added {len(new_nets)}{listed(new_nets)}, removed {len(gone_nets)}{listed(gone_nets)}")
+    print(f"layout_diff: nets with other pins {len(repinned)}{listed(repinned)}")
+    print(f"layout_diff: nets with other wiring {len(rewired)}, of which {len(shifted)} kept their pins{listed(shifted)}")
+    print(f"layout_diff: nets routed again {len(rewired) + len(new_nets)}")
+    print(f"layout_diff: supply nets with other wiring {len(supply_changes)}{listed(supply_changes)}")
+    faults = []
+    if moved:
+        faults.append(f"{len(moved)} start cells moved")
+    if supply_changes:
+        faults.append("supply wiring changed")
+    if faults:
+        print(f"layout_diff: FAIL, {'; '.join(faults)}")
+        sys.exit(1)
+    print("layout_diff: PASS, no start cell moved and the supply wiring is unchanged")
+
+
+if __name__ == "__main__":
+    main()

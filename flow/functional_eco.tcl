@@ -1,0 +1,642 @@
+source $::env(BLOCK_DIR)/setup.tcl
+source flow/recovery_views.tcl
+set_thread_count $thread_count
+set out_dir $::env(OUT_DIR)
+set started [clock seconds]
+
+set corners {slow fast}
+source flow/libraries.tcl
+read_db $::env(IN_DB)
+source $platform_dir/setRC.tcl
+source $::env(BLOCK_DIR)/clock.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# scan pins of the flops, as ASAP7's scan flops name them
+set scan_clock_pin CLK
+set scan_enable_pin SE
+set scan_input_pin SI
+set scan_output_pin QN
+
+# start cells: place, orientation, master and status
+array set start_cells {}
+foreach inst [$block getInsts] {
+    set start_cells([$inst getName]) [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName] [$inst getPlacementStatus]]
+}
+set start_wires {}
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} { lappend start_wires [$net getName] }
+}
+puts "eco: read $::env(IN_DB), [array size start_cells] cells, [llength $start_wires] routed nets"
+
+# timing of the start on extracted wires
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+proc corner_timing {file corners} {
+    foreach corner $corners {
+        puts $file [format "%s: setup wns %.1f tns %.1f ps, hold wns %.1f tns %.1f ps" $corner \
+            [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+            [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+    }
+}
+set timing_file [open $out_dir/before_eco.txt w]
+corner_timing $timing_file $corners
+close $timing_file
+foreach corner $corners {
+    set start_setup($corner) [sta::worst_slack -max -corner $corner]
+    set start_hold($corner) [sta::worst_slack -min -corner $corner]
+}
+
+# the patch, one edit a line
+set handle [open $::env(PATCH_TABLE)]
+set patch [lmap line [split [string trimright [read $handle] "\n"] "\n"] { split $line "\t" }]
+close $handle
+
+proc find_inst {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} { error "eco: no instance $name" }
+    return $inst
+}
+proc find_net {name} {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} { error "eco: no net $name" }
+    return $net
+}
+
+# Every net that gains or loses a pin is noted, since its wires are routed
+# again; nets of the patch start without wires.
+set changed_nets {}
+set new_nets {}
+proc note_net {net} {
+    global changed_nets new_nets
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getName] ni $new_nets} {
+        dict set changed_nets [$net getName] 1
+    }
+}
+proc connect_pin {inst pin net_name} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} { error "eco: [[$inst getMaster] getName] has no pin $pin" }
+    set net [find_net $net_name]
+    note_net [$iterm getNet]
+    if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+    $iterm connect $net
+    note_net $net
+}
+
+# incremental global routing takes note of every edit from here on
+global_route -start_incremental
+
+set removed_cells {}
+set added_cells {}
+set reconnected_pins {}
+set touched_pins {}
+set stitched {}
+foreach edit $patch {
+    set fields [lassign $edit kind]
+    switch $kind {
+        remove {
+            set inst [find_inst [lindex $fields 0]]
+            foreach iterm [$inst getITerms] { note_net [$iterm getNet] }
+            lappend removed_cells [$inst getName]
+            odb::dbInst_destroy $inst
+        }
+        net {
+            set name [lindex $fields 0]
+            if {[$block findNet $name] ne "NULL"} { error "eco: net $name exists" }
+            odb::dbNet_create $block $name
+            lappend new_nets $name
+        }
+        add {
+            set pins [lassign $fields name master_name]
+            set master [$db findMaster $master_name]
+            if {$master eq "NULL"} { error "eco: no master $master_name" }
+            set inst [odb::dbInst_create $block $master $name]
+            if {$inst eq "NULL"} { error "eco: instance $name exists" }
+            foreach {pin net_name} $pins { connect_pin $inst $pin $net_name }
+            lappend added_cells $name
+        }
+        reconnect {
+            lassign $fields name pin net_name
+            connect_pin [find_inst $name] $pin $net_name
+            lappend reconnected_pins $name/$pin
+            lappend touched_pins [list $name $pin]
+        }
+        flop {
+            set pins [lassign $fields name master_name beside_name]
+            set master [$db findMaster $master_name]
+            if {$master eq "NULL"} { error "eco: no master $master_name" }
+            set inst [odb::dbInst_create $block $master $name]
+            if {$inst eq "NULL"} { error "eco: instance $name exists" }
+            foreach {pin net_name} $pins { connect_pin $inst $pin $net_name }
+            lappend added_cells $name
+
+            # The new flop takes the clock and scan enable of the register
+            # beside it, and follows that register in its chain.
+            set beside [find_inst $beside_name]
+            set clock_net [[$beside findITerm $scan_clock_pin] getNet]
+            set enable_net [[$beside findITerm $scan_enable_pin] getNet]
+            set chain_net [[$beside findITerm $scan_output_pin] getNet]
+            set own_chain_net [[$inst findITerm $scan_output_pin] getNet]
+            if {$chain_net eq "NULL" || $own_chain_net eq "NULL"} { error "eco: $beside_name or $name has no scan output net" }
+            set next {}
+            foreach iterm [$chain_net getITerms] {
+                if {[[$iterm getMTerm] getName] eq $scan_input_pin && [$iterm getInst] ne $inst} { lappend next $iterm }
+            }
+            set next_ports [$chain_net getBTerms]
+            if {[llength $next] + [llength $next_ports] != 1} {
+                error "eco: [llength $next] scan inputs and [llength $next_ports] ports follow $beside_name on [$chain_net getName]"
+            }
+            connect_pin $inst $scan_clock_pin [$clock_net getName]
+            connect_pin $inst $scan_enable_pin [$enable_net getName]
+            connect_pin $inst $scan_input_pin [$chain_net getName]
+            if {[llength $next]} {
+                set next_iterm [lindex $next 0]
+                set next_name "[[$next_iterm getInst] getName]/$scan_input_pin"
+                connect_pin [$next_iterm getInst] $scan_input_pin [$own_chain_net getName]
+                lappend touched_pins [list [[$next_iterm getInst] getName] $scan_input_pin]
+            } else {
+                set next_port [lindex $next_ports 0]
+                set next_name "port [$next_port getName]"
+                note_net $chain_net
+                $next_port disconnect
+                $next_port connect $own_chain_net
+            }
+            set line "eco: stitched $name after $beside_name (SI on [$chain_net getName]), before $next_name (moved to [$own_chain_net getName]); clock [$clock_net getName], scan enable [$enable_net getName]"
+            puts $line
+            lappend stitched $line
+        }
+        endpoint {
+            puts "eco: patch endpoint [lindex $fields 0] ([lindex $fields 1])"
+        }
+        default {
+            error "eco: unknown edit $kind"
+        }
+    }
+}
+
+# every net of the edit has one driver and a load; a net left empty goes
+set dropped_nets {}
+foreach name [concat [dict keys $changed_nets] $new_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set drivers 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} { incr drivers } else { incr loads }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} { incr drivers } else { incr loads }
+    }
+    if {$drivers == 0 && $loads == 0} {
+        lappend dropped_nets $name
+        odb::dbNet_destroy $net
+        dict unset changed_nets $name
+    } elseif {$drivers != 1 || $loads == 0} {
+        error "eco: net $name has $drivers drivers and $loads loads after the patch"
+    }
+}
+global_connect
+
+# Free sites for the new cells: each cell takes the place nearest to the
+# centroid of the pins that its nets reach, among runs of filler cells in the
+# rows, and only the fillers under it go. Clock nets and nets of over 16 pins
+# (scan enable, resets) spread over a leaf or the block, so they do not count.
+set fillers {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
+    set box [$inst getBBox]
+    dict lappend fillers [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set rows {}
+foreach row [$block getRows] {
+    dict lappend rows [[$row getBBox] yMin] $row
+}
+set removed_fillers 0
+proc pin_centroid {inst placed} {
+    set x 0.0
+    set y 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        set others [$net getITerms]
+        if {[llength $others] > 16} continue
+        foreach other $others {
+            set other_inst [$other getInst]
+            if {$other_inst eq $inst || ![dict exists $placed [$other_inst getName]]} continue
+            set box [$other getBBox]
+            set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+            set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+            incr count
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+            set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+            incr count
+        }
+    }
+    if {$count == 0} { return {} }
+    return [list [expr {$x / $count}] [expr {$y / $count}] $count]
+}
+proc place_on_fillers {inst x y} {
+    global fillers rows removed_fillers
+    set master [$inst getMaster]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set best {}
+    foreach radius {5000 10000 20000 40000} {
+        foreach row_y [lsort -integer [dict keys $fillers]] {
+            set dy [expr {abs($row_y + $height / 2.0 - $y)}]
+            if {$dy > $radius} continue
+            set run_start ""
+            set run_end ""
+            foreach piece [concat [lsort -integer -index 0 [dict get $fillers $row_y]] {{"" "" ""}}] {
+                lassign $piece xmin xmax
+                if {$xmin ne "" && $run_start ne "" && $xmin == $run_end} {
+                    set run_end $xmax
+                    continue
+                }
+                # a run of fillers from run_start to run_end
+                if {$run_start ne "" && $run_end - $run_start >= $width} {
+                    foreach row [dict get $rows $row_y] {
+                        set box [$row getBBox]
+                        if {$run_start < [$box xMin] || $run_end > [$box xMax]} continue
+                        set site [[$row getSite] getWidth]
+                        set origin [$box xMin]
+                        set left [expr {$origin + round(($x - $width / 2.0 - $origin) / $site) * $site}]
+                        set left [expr {max($run_start, min($run_end - $width, $left))}]
+                        set cost [expr {abs($left + $width / 2.0 - $x) + $dy}]
+                        if {$best eq "" || $cost < [lindex $best 0]} {
+                            set best [list $cost $left $row_y [$row getOrient]]
+                        }
+                    }
+                }
+                set run_start $xmin
+                set run_end $xmax
+            }
+        }
+        if {$best ne "" && [lindex $best 0] <= $radius} break
+    }
+    if {$best eq ""} { error "eco: no free sites for [$inst getName] near $x $y" }
+    lassign $best cost left row_y orient
+    set kept {}
+    foreach piece [dict get $fillers $row_y] {
+        lassign $piece xmin xmax filler
+        if {$xmin < $left + $width && $xmax > $left} {
+            odb::dbInst_destroy $filler
+            incr removed_fillers
+        } else {
+            lappend kept $piece
+        }
+    }
+    dict set fillers $row_y $kept
+    $inst setOrient $orient
+    $inst setLocation $left $row_y
+    $inst setPlacementStatus PLACED
+    return [expr {$cost / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# One cell at a time, the one that reaches the most placed pins first, so
+# that each cell counts the new cells placed before it.
+set placed {}
+foreach name [array names start_cells] { dict set placed $name 1 }
+foreach name $removed_cells { dict unset placed $name }
+set unplaced $added_cells
+while {[llength $unplaced]} {
+    set best {}
+    foreach name $unplaced {
+        set centroid [pin_centroid [find_inst $name] $placed]
+        if {$centroid ne "" && ($best eq "" || [lindex $centroid 2] > [lindex $best 3])} {
+            set best [list $name {*}$centroid]
+        }
+    }
+    if {$best eq ""} { error "eco: no placed pin reaches $unplaced" }
+    lassign $best name x y count
+    set inst [find_inst $name]
+    set distance [place_on_fillers $inst $x $y]
+    dict set placed $name 1
+    set unplaced [lsearch -all -inline -not -exact $unplaced $name]
+    puts [format "eco: placed %s (%s) at %.3f %.3f %s, %.2f um from the centroid of %d pins" $name \
+        [[$inst getMaster] getName] {*}[lmap value [$inst getLocation] { expr {double($value) / [$block getDbUnitsPerMicron]} }] \
+        [$inst getOrient] $distance $count]
+}
+
+# Legalize with every start cell locked, so that only the new cells may move;
+# each start cell then takes its own status again.
+proc lock_start_cells {} {
+    global start_cells
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[info exists start_cells([$inst getName])]} { $inst setPlacementStatus LOCKED }
+    }
+}
+proc restore_start_cells {} {
+    global start_cells
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[info exists start_cells([$inst getName])]} { $inst setPlacementStatus [lindex $start_cells([$inst getName]) 4] }
+    }
+}
+lock_start_cells
+detailed_placement
+restore_start_cells
+
+# no start cell may move
+proc moved_start_cells {} {
+    global start_cells
+    set moved {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![info exists start_cells($name)]} continue
+        lassign $start_cells($name) x y orient
+        if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} { lappend moved $name }
+    }
+    return $moved
+}
+set moved [moved_start_cells]
+if {[llength $moved]} { error "eco: [llength $moved] start cells moved, e.g. [lrange $moved 0 4]" }
+foreach name $added_cells {
+    set inst [find_inst $name]
+    puts "eco: legal place of $name [$inst getLocation] [$inst getOrient]"
+}
+
+# Wires of every net whose pins changed are routed again from scratch; the
+# router keeps every other wire, though it may shift one to make way.
+proc route_again {nets} {
+    global out_dir thread_count route_thread_count
+    foreach name $nets {
+        set wire [[find_net $name] getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    set_thread_count $route_thread_count
+    detailed_route -output_drc $out_dir/route_drc.rpt
+    set_thread_count $thread_count
+}
+set rerouted {}
+foreach name [lsort [concat [dict keys $changed_nets] $new_nets]] {
+    if {[$block findNet $name] ne "NULL"} { lappend rerouted $name }
+}
+puts "eco: nets routed again: [llength $rerouted] ([join $rerouted {, }])"
+route_again $rerouted
+
+# Touched paths run through the new cells, the reconnected pins and the scan
+# input that moved: their endpoints are those pins' fanout, clock pins aside.
+foreach name $added_cells {
+    foreach iterm [[find_inst $name] getITerms] {
+        lappend touched_pins [list $name [[$iterm getMTerm] getName]]
+    }
+}
+set seeds {}
+foreach entry $touched_pins {
+    lassign $entry name pin
+    set iterm [[find_inst $name] findITerm $pin]
+    if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] in {CLOCK POWER GROUND}} continue
+    lappend seeds [sta::db_to_sta_pin $iterm]
+}
+set touched_endpoints [get_fanout -from $seeds -endpoints_only]
+puts "eco: [llength $touched_endpoints] endpoints on touched paths: [join [lsort [lmap pin $touched_endpoints { get_full_name $pin }]] {, }]"
+
+# worst slack of the touched endpoints by corner and check, with its endpoint
+proc touched_timing {label} {
+    global corners touched_endpoints out_dir
+    set report [open $out_dir/touched_paths.txt a]
+    set result {}
+    foreach corner $corners {
+        foreach {check delay} {setup max hold min} {
+            set paths [find_timing_paths -to $touched_endpoints -corner $corner -path_delay $delay \
+                -group_path_count [llength $touched_endpoints] -endpoint_path_count 1]
+            set worst ""
+            set at ""
+            foreach path $paths {
+                set slack [get_property $path slack]
+                if {$worst eq "" || $slack < $worst} {
+                    set worst $slack
+                    set at [get_full_name [get_property $path endpoint]]
+                }
+            }
+            dict set result $corner $check $worst
+            set line [format "eco: %s: touched paths %s %s worst %.1f ps at %s" $label $corner $check $worst $at]
+            puts $line
+            puts $report $line
+        }
+    }
+    close $report
+    return $result
+}
+file delete $out_dir/touched_paths.txt
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+set timing_file [open $out_dir/after_patch.txt w]
+corner_timing $timing_file $corners
+close $timing_file
+set touched [touched_timing patched]
+
+# The touched paths are repaired up to the start's worst setup slack, so
+# that no path of the patch sets a new worst, and up to the flow's ECO hold
+# margin. The start meets both everywhere, so only paths that the edit made
+# worse can miss them. Start cells keep their place: setup repair may swap
+# thresholds and buffer, hold repair pads, and the new cells take free sites
+# as the patch's cells did.
+source tools/hold_repair.tcl
+set setup_target [tcl::mathfunc::min {*}[lmap corner $corners { set start_setup($corner) }]]
+set hold_target $hold_margin(eco)
+puts [format "eco: repair targets: setup %.1f ps, hold %.1f ps" $setup_target $hold_target]
+proc misses {touched target check} {
+    set worst [tcl::mathfunc::min {*}[lmap corner [dict keys $touched] { dict get $touched $corner $check }]]
+    expr {$worst < $target}
+}
+
+# a resized start cell keeps its origin and may take only fillers beside it
+proc clear_fillers_under {inst} {
+    global fillers removed_fillers
+    set box [$inst getBBox]
+    set row_y [$box yMin]
+    set kept {}
+    foreach piece [dict get $fillers $row_y] {
+        lassign $piece xmin xmax filler
+        if {$xmin < [$box xMax] && $xmax > [$box xMin]} {
+            odb::dbInst_destroy $filler
+            incr removed_fillers
+        } else {
+            lappend kept $piece
+        }
+    }
+    dict set fillers $row_y $kept
+    foreach other [[ord::get_db_block] getInsts] {
+        set other_box [$other getBBox]
+        if {$other ne $inst && [$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin] \
+                && [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+            error "eco: resized [$inst getName] overlaps [$other getName]"
+        }
+    }
+}
+
+# A threshold swap keeps the cell's pins, and its wires stay.
+proc same_pins {master other} {
+    if {[$master getWidth] != [$other getWidth]} { return 0 }
+    foreach mterm [$master getMTerms] {
+        set other_mterm [$other findMTerm [$mterm getName]]
+        if {$other_mterm eq "NULL"} { return 0 }
+        set shapes [lmap mpin [$mterm getMPins] { lmap box [$mpin getGeometry] { list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] } }]
+        set other_shapes [lmap mpin [$other_mterm getMPins] { lmap box [$mpin getGeometry] { list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] } }]
+        if {$shapes ne $other_shapes} { return 0 }
+    }
+    return 1
+}
+
+set repair_cells {}
+set resized_cells {}
+set repair_rounds 0
+while {$repair_rounds < 3 && ([misses $touched $setup_target setup] || [misses $touched $hold_target hold])} {
+    incr repair_rounds
+    set cells_before_round [lmap inst [$block getInsts] { $inst getName }]
+    global_route -start_incremental
+    if {[misses $touched $setup_target setup]} {
+        repair_timing -setup -setup_margin $setup_target -sequence {vt_swap buffer} -skip_cell_moves -skip_last_gasp
+    }
+    if {[misses $touched $hold_target hold]} {
+        repair_timing -hold -hold_margin $hold_target {*}$hold_repair_options -skip_cell_moves
+    }
+
+    # cells that the round added or resized, and the nets on them
+    set round_nets {}
+    set round_cells {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[info exists start_cells($name)]} {
+            if {[[$inst getMaster] getName] eq [lindex $start_cells($name) 3] || $name in $resized_cells} continue
+            lappend resized_cells $name
+            clear_fillers_under $inst
+            puts "eco: repair round $repair_rounds resized $name from [lindex $start_cells($name) 3] to [[$inst getMaster] getName]"
+            if {[same_pins [$db findMaster [lindex $start_cells($name) 3]] [$inst getMaster]]} continue
+        } elseif {$name ni $added_cells && $name ni $repair_cells} {
+            lappend repair_cells $name
+            lappend round_cells $name
+        } else {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set round_nets [$net getName] 1 }
+        }
+    }
+    foreach name $cells_before_round {
+        if {[$block findInst $name] eq "NULL"} { error "eco: repair round $repair_rounds removed $name" }
+    }
+    foreach name $round_cells {
+        set inst [find_inst $name]
+        set centroid [pin_centroid $inst $placed]
+        if {$centroid eq ""} { error "eco: no placed pin reaches $name" }
+        set distance [place_on_fillers $inst {*}[lrange $centroid 0 1]]
+        dict set placed $name 1
+        puts [format "eco: repair round %d added %s (%s), %.2f um from the centroid of %d pins" $repair_rounds $name \
+            [[$inst getMaster] getName] $distance [lindex $centroid 2]]
+    }
+    global_connect
+    lock_start_cells
+    detailed_placement
+    restore_start_cells
+    set moved [moved_start_cells]
+    if {[llength $moved]} { error "eco: [llength $moved] start cells moved, e.g. [lrange $moved 0 4]" }
+
+    set round_nets [lsort [dict keys $round_nets]]
+    puts "eco: repair round $repair_rounds routes again [llength $round_nets] nets ([join $round_nets {, }])"
+    set rerouted [lsort -unique [concat $rerouted $round_nets]]
+    route_again $round_nets
+    extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+    set touched [touched_timing "repair round $repair_rounds"]
+}
+
+# every repair cell lies on a touched path
+set touched_cells [lmap cell [get_fanin -to $touched_endpoints -only_cells] { get_full_name $cell }]
+foreach name [concat $repair_cells $resized_cells] {
+    set cell [sta::db_inst_to_sta [find_inst $name]]
+    if {[get_full_name $cell] ni $touched_cells} { error "eco: repair cell $name lies on no touched path" }
+}
+if {[misses $touched $setup_target setup] || [misses $touched $hold_target hold]} {
+    puts "eco: touched paths still miss the repair targets after $repair_rounds rounds"
+}
+set cells_before_hold {}
+foreach inst [$block getInsts] {
+    if {[$inst getName] ni $repair_cells} { lappend cells_before_hold [$inst getName] }
+}
+source flow/hold_report.tcl
+
+# fill the gaps, with names apart from the start's fillers
+filler_placement -prefix ECO_FILLER_ $fill_cells
+global_connect
+check_placement
+set moved [moved_start_cells]
+if {[llength $moved]} { error "eco: [llength $moved] start cells moved, e.g. [lrange $moved 0 4]" }
+
+drt::check_drc -output_file $out_dir/drc.rpt
+set handle [open $out_dir/drc.rpt]
+set router_violations [regexp -all -line {^violation type} [read $handle]]
+close $handle
+puts "eco: $router_violations router violations"
+set wiring_faults [check_wiring]
+puts "eco: $wiring_faults wiring faults"
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+source flow/checks.tcl
+
+# extraction drops the router's patches, so the layout is written first
+write_db $out_dir/$design_top.odb
+write_def $out_dir/$design_top.def
+write_verilog $out_dir/$design_top.v
+
+# the new cells, for the picture of the ECO
+set handle [open $out_dir/new_cells.txt w]
+foreach {kind names} [list patch $added_cells repair $repair_cells] {
+    foreach name $names {
+        set box [[find_inst $name] getBBox]
+        set microns [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { format %.3f [expr {double($value) / [$block getDbUnitsPerMicron]}] }]
+        puts $handle [join [list $name $kind {*}$microns] "\t"]
+    }
+}
+close $handle
+
+# what the ECO changed against the start, fillers apart
+set counts {}
+foreach kind {added removed resized moved fillers_added fillers_removed} { dict set counts $kind 0 }
+set present {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set present $name 1
+    set filler [expr {[[$inst getMaster] getType] eq "CORE_SPACER"}]
+    if {![info exists start_cells($name)]} {
+        dict incr counts [expr {$filler ? "fillers_added" : "added"}]
+        continue
+    }
+    lassign $start_cells($name) x y orient master
+    if {[[$inst getMaster] getName] ne $master} { dict incr counts resized }
+    if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} { dict incr counts moved }
+}
+foreach name [array names start_cells] {
+    if {[dict exists $present $name]} continue
+    set master [$db findMaster [lindex $start_cells($name) 3]]
+    dict incr counts [expr {[$master getType] eq "CORE_SPACER" ? "fillers_removed" : "removed"}]
+}
+puts "eco: cells added [dict get $counts added] (patch [llength $added_cells], repair [llength $repair_cells])"
+puts "eco: cells removed [dict get $counts removed]"
+puts "eco: cells resized [dict get $counts resized]"
+puts "eco: cells moved [dict get $counts moved]"
+puts "eco: fillers removed [dict get $counts fillers_removed], fillers added [dict get $counts fillers_added]"
+puts "eco: nets routed again [llength $rerouted]"
+puts "eco: repair rounds $repair_rounds"
+if {[dict get $counts moved]} { error "eco: start cells moved" }
+
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+set timing_file [open $out_dir/after_eco.txt w]
+corner_timing $timing_file $corners
+close $timing_file
+touched_timing final
+set clock_report $out_dir/clock_tree.txt
+file delete $clock_report
+set clock_report_title "routed, after the ECO"
+source flow/clock_report.tcl
+source flow/timing_report.tcl
+puts "eco: run time [expr {[clock seconds] - $started}] s"
