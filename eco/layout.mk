@@ -12,7 +12,7 @@ ECO_MODES := func shift
 .PHONY: eco-layout eco-gds eco-views eco-picture test-eco-layout-diff
 eco-layout: $(ECO_LAYOUT_DB)
 
-$(ECO_LAYOUT)/inputs.sha256: $(FINAL_DB) $(ECO_PATCH_JSON) FORCE
+$(ECO_LAYOUT)/inputs.sha256: $(FINAL_DB) $(ALLOWED_LIST) $(ECO_PATCH_JSON) FORCE
 	$(call input_hashes,$(FINAL_DB) $(FINAL_DEF) $(ECO_PATCH_JSON) $(CONSTRAINTS) $(BLOCK_SCRIPTS) $(DONT_USE_LIST) flow/functional_eco.tcl eco/patch_table.py eco/mode_timing.tcl eco/layout_diff.py tools/hold_repair.tcl flow/recovery_views.tcl flow/libraries.tcl flow/clock_report.tcl flow/hold_report.tcl flow/checks.tcl flow/timing_report.tcl flow/units.tcl,$(LAYOUT_VERSION) $(ECO_PATCH_JSON))
 
 # Setup and hold by mode and corner, of the start and of the ECO, in one
@@ -24,6 +24,7 @@ $(ECO_LAYOUT_DB) $(ECO_LAYOUT_DEF) &: $(ECO_LAYOUT)/inputs.sha256
 	! $(call layout_faults,$(ECO_LAYOUT)/eco.log)
 	grep -E '^(eco|hold|checks):' $(ECO_LAYOUT)/eco.log
 	python3 eco/layout_diff.py $(FINAL_DEF) $(ECO_LAYOUT_DEF) > $(ECO_LAYOUT)/layout_diff.txt; status=$$?; cat $(ECO_LAYOUT)/layout_diff.txt; exit $$status
+	python3 flow/check_celllist.py $(ALLOWED_LIST) $(ECO_LAYOUT)/$(DESIGN).v $(MACROS)
 	for mode in $(ECO_MODES); do \
 		for layout in start:$(FINAL_DB) eco:$(ECO_LAYOUT_DB); do \
 			MODE=$$mode IN_DB=$${layout#*:} SDC=constraints/$$mode.sdc OUT=$(ECO_LAYOUT)/timing_$${layout%%:*}_$$mode.tsv \

@@ -47,7 +47,6 @@ corner_timing $timing_file $corners
 close $timing_file
 foreach corner $corners {
     set start_setup($corner) [sta::worst_slack -max -corner $corner]
-    set start_hold($corner) [sta::worst_slack -min -corner $corner]
 }
 
 # the patch, one edit a line
@@ -55,13 +54,21 @@ set handle [open $::env(PATCH_TABLE)]
 set patch [lmap line [split [string trimright [read $handle] "\n"] "\n"] { split $line "\t" }]
 close $handle
 
+# The database keeps a bus bit's brackets escaped in its names, as in
+# u_seq.errors\[3\]; a patch may name them either way.
 proc find_inst {name} {
     set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL" && ![string match {*\\\[*} $name]} {
+        set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+    }
     if {$inst eq "NULL"} { error "eco: no instance $name" }
     return $inst
 }
 proc find_net {name} {
     set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL" && ![string match {*\\\[*} $name]} {
+        set net [[ord::get_db_block] findNet [string map {[ \\[ ] \\]} $name]]
+    }
     if {$net eq "NULL"} { error "eco: no net $name" }
     return $net
 }
@@ -75,6 +82,16 @@ proc note_net {net} {
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getName] ni $new_nets} {
         dict set changed_nets [$net getName] 1
     }
+}
+# new cells come from the restricted list only
+proc create_cell {name master_name} {
+    global dont_use
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} { error "eco: no master $master_name" }
+    if {$master_name in $dont_use} { error "eco: $master_name of $name is off the restricted list" }
+    set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+    if {$inst eq "NULL"} { error "eco: instance $name exists" }
+    return $inst
 }
 proc connect_pin {inst pin net_name} {
     set iterm [$inst findITerm $pin]
@@ -91,9 +108,7 @@ global_route -start_incremental
 
 set removed_cells {}
 set added_cells {}
-set reconnected_pins {}
 set touched_pins {}
-set stitched {}
 foreach edit $patch {
     set fields [lassign $edit kind]
     switch $kind {
@@ -111,25 +126,18 @@ foreach edit $patch {
         }
         add {
             set pins [lassign $fields name master_name]
-            set master [$db findMaster $master_name]
-            if {$master eq "NULL"} { error "eco: no master $master_name" }
-            set inst [odb::dbInst_create $block $master $name]
-            if {$inst eq "NULL"} { error "eco: instance $name exists" }
+            set inst [create_cell $name $master_name]
             foreach {pin net_name} $pins { connect_pin $inst $pin $net_name }
             lappend added_cells $name
         }
         reconnect {
             lassign $fields name pin net_name
             connect_pin [find_inst $name] $pin $net_name
-            lappend reconnected_pins $name/$pin
             lappend touched_pins [list $name $pin]
         }
         flop {
             set pins [lassign $fields name master_name beside_name]
-            set master [$db findMaster $master_name]
-            if {$master eq "NULL"} { error "eco: no master $master_name" }
-            set inst [odb::dbInst_create $block $master $name]
-            if {$inst eq "NULL"} { error "eco: instance $name exists" }
+            set inst [create_cell $name $master_name]
             foreach {pin net_name} $pins { connect_pin $inst $pin $net_name }
             lappend added_cells $name
 
@@ -145,28 +153,16 @@ foreach edit $patch {
             foreach iterm [$chain_net getITerms] {
                 if {[[$iterm getMTerm] getName] eq $scan_input_pin && [$iterm getInst] ne $inst} { lappend next $iterm }
             }
-            set next_ports [$chain_net getBTerms]
-            if {[llength $next] + [llength $next_ports] != 1} {
-                error "eco: [llength $next] scan inputs and [llength $next_ports] ports follow $beside_name on [$chain_net getName]"
+            if {[llength $next] != 1} {
+                error "eco: [llength $next] scan inputs follow $beside_name on [$chain_net getName]"
             }
+            set next_inst [[lindex $next 0] getInst]
             connect_pin $inst $scan_clock_pin [$clock_net getName]
             connect_pin $inst $scan_enable_pin [$enable_net getName]
             connect_pin $inst $scan_input_pin [$chain_net getName]
-            if {[llength $next]} {
-                set next_iterm [lindex $next 0]
-                set next_name "[[$next_iterm getInst] getName]/$scan_input_pin"
-                connect_pin [$next_iterm getInst] $scan_input_pin [$own_chain_net getName]
-                lappend touched_pins [list [[$next_iterm getInst] getName] $scan_input_pin]
-            } else {
-                set next_port [lindex $next_ports 0]
-                set next_name "port [$next_port getName]"
-                note_net $chain_net
-                $next_port disconnect
-                $next_port connect $own_chain_net
-            }
-            set line "eco: stitched $name after $beside_name (SI on [$chain_net getName]), before $next_name (moved to [$own_chain_net getName]); clock [$clock_net getName], scan enable [$enable_net getName]"
-            puts $line
-            lappend stitched $line
+            connect_pin $next_inst $scan_input_pin [$own_chain_net getName]
+            lappend touched_pins [list [$next_inst getName] $scan_input_pin]
+            puts "eco: stitched $name after $beside_name (SI on [$chain_net getName]), before [$next_inst getName] (SI moved to [$own_chain_net getName]); clock [$clock_net getName], scan enable [$enable_net getName]"
         }
         endpoint {
             puts "eco: patch endpoint [lindex $fields 0] ([lindex $fields 1])"
@@ -178,7 +174,6 @@ foreach edit $patch {
 }
 
 # every net of the edit has one driver and a load; a net left empty goes
-set dropped_nets {}
 foreach name [concat [dict keys $changed_nets] $new_nets] {
     set net [$block findNet $name]
     if {$net eq "NULL"} continue
@@ -191,7 +186,7 @@ foreach name [concat [dict keys $changed_nets] $new_nets] {
         if {[$bterm getIoType] eq "INPUT"} { incr drivers } else { incr loads }
     }
     if {$drivers == 0 && $loads == 0} {
-        lappend dropped_nets $name
+        puts "eco: net $name left without pins and removed"
         odb::dbNet_destroy $net
         dict unset changed_nets $name
     } elseif {$drivers != 1 || $loads == 0} {
@@ -214,7 +209,6 @@ set rows {}
 foreach row [$block getRows] {
     dict lappend rows [[$row getBBox] yMin] $row
 }
-set removed_fillers 0
 proc pin_centroid {inst placed} {
     set x 0.0
     set y 0.0
@@ -243,7 +237,7 @@ proc pin_centroid {inst placed} {
     return [list [expr {$x / $count}] [expr {$y / $count}] $count]
 }
 proc place_on_fillers {inst x y} {
-    global fillers rows removed_fillers
+    global fillers rows
     set master [$inst getMaster]
     set width [$master getWidth]
     set height [$master getHeight]
@@ -288,7 +282,6 @@ proc place_on_fillers {inst x y} {
         lassign $piece xmin xmax filler
         if {$xmin < $left + $width && $xmax > $left} {
             odb::dbInst_destroy $filler
-            incr removed_fillers
         } else {
             lappend kept $piece
         }
@@ -303,6 +296,7 @@ proc place_on_fillers {inst x y} {
 # One cell at a time, the one that reaches the most placed pins first, so
 # that each cell counts the new cells placed before it.
 set placed {}
+set chosen {}
 foreach name [array names start_cells] { dict set placed $name 1 }
 foreach name $removed_cells { dict unset placed $name }
 set unplaced $added_cells
@@ -319,6 +313,7 @@ while {[llength $unplaced]} {
     set inst [find_inst $name]
     set distance [place_on_fillers $inst $x $y]
     dict set placed $name 1
+    dict set chosen $name [list {*}[$inst getLocation] [$inst getOrient]]
     set unplaced [lsearch -all -inline -not -exact $unplaced $name]
     puts [format "eco: placed %s (%s) at %.3f %.3f %s, %.2f um from the centroid of %d pins" $name \
         [[$inst getMaster] getName] {*}[lmap value [$inst getLocation] { expr {double($value) / [$block getDbUnitsPerMicron]} }] \
@@ -359,7 +354,9 @@ set moved [moved_start_cells]
 if {[llength $moved]} { error "eco: [llength $moved] start cells moved, e.g. [lrange $moved 0 4]" }
 foreach name $added_cells {
     set inst [find_inst $name]
-    puts "eco: legal place of $name [$inst getLocation] [$inst getOrient]"
+    if {[list {*}[$inst getLocation] [$inst getOrient]] ne [dict get $chosen $name]} {
+        puts "eco: legalization moved $name to [$inst getLocation] [$inst getOrient]"
+    }
 }
 
 # Wires of every net whose pins changed are routed again from scratch; the
@@ -450,7 +447,7 @@ proc misses {touched target check} {
 
 # a resized start cell keeps its origin and may take only fillers beside it
 proc clear_fillers_under {inst} {
-    global fillers removed_fillers
+    global fillers
     set box [$inst getBBox]
     set row_y [$box yMin]
     set kept {}
@@ -458,7 +455,6 @@ proc clear_fillers_under {inst} {
         lassign $piece xmin xmax filler
         if {$xmin < [$box xMax] && $xmax > [$box xMin]} {
             odb::dbInst_destroy $filler
-            incr removed_fillers
         } else {
             lappend kept $piece
         }
@@ -489,6 +485,10 @@ proc same_pins {master other} {
 set repair_cells {}
 set resized_cells {}
 set repair_rounds 0
+set patch_masters {}
+foreach name $added_cells {
+    dict set patch_masters $name [[[find_inst $name] getMaster] getName]
+}
 while {$repair_rounds < 3 && ([misses $touched $setup_target setup] || [misses $touched $hold_target hold])} {
     incr repair_rounds
     set cells_before_round [lmap inst [$block getInsts] { $inst getName }]
@@ -508,10 +508,19 @@ while {$repair_rounds < 3 && ([misses $touched $setup_target setup] || [misses $
         if {[info exists start_cells($name)]} {
             if {[[$inst getMaster] getName] eq [lindex $start_cells($name) 3] || $name in $resized_cells} continue
             lappend resized_cells $name
-            clear_fillers_under $inst
             puts "eco: repair round $repair_rounds resized $name from [lindex $start_cells($name) 3] to [[$inst getMaster] getName]"
-            if {[same_pins [$db findMaster [lindex $start_cells($name) 3]] [$inst getMaster]]} continue
-        } elseif {$name ni $added_cells && $name ni $repair_cells} {
+            set start_master [$db findMaster [lindex $start_cells($name) 3]]
+            if {[same_pins $start_master [$inst getMaster]]} continue
+            if {[[$inst getMaster] getWidth] != [$start_master getWidth]} { clear_fillers_under $inst }
+        } elseif {$name in $added_cells} {
+            set master [[$inst getMaster] getName]
+            if {$master eq [dict get $patch_masters $name]} continue
+            puts "eco: repair round $repair_rounds resized $name of the patch from [dict get $patch_masters $name] to $master"
+            set patch_master [$db findMaster [dict get $patch_masters $name]]
+            dict set patch_masters $name $master
+            if {[same_pins $patch_master [$inst getMaster]]} continue
+            if {[[$inst getMaster] getWidth] != [$patch_master getWidth]} { clear_fillers_under $inst }
+        } elseif {$name ni $repair_cells} {
             lappend repair_cells $name
             lappend round_cells $name
         } else {
@@ -640,3 +649,6 @@ set clock_report_title "routed, after the ECO"
 source flow/clock_report.tcl
 source flow/timing_report.tcl
 puts "eco: run time [expr {[clock seconds] - $started}] s"
+if {$router_violations || $wiring_faults} {
+    error "eco: $router_violations router violations and $wiring_faults wiring faults, where release 1.1 has none"
+}
