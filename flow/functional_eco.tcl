@@ -376,7 +376,7 @@ set rerouted {}
 foreach name [lsort [concat [dict keys $changed_nets] $new_nets]] {
     if {[$block findNet $name] ne "NULL"} { lappend rerouted $name }
 }
-puts "eco: nets routed again: [llength $rerouted] ([join $rerouted {, }])"
+puts "eco: nets whose wires are removed for routing: [llength $rerouted] ([join $rerouted {, }])"
 route_again $rerouted
 
 # Touched paths run through the new cells, the reconnected pins and the scan
@@ -469,7 +469,8 @@ proc clear_fillers_under {inst} {
     }
 }
 
-# A threshold swap keeps the cell's pins, and its wires stay.
+# A threshold swap keeps the cell's pins, so its nets are not released; the
+# router may still route them again.
 proc same_pins {master other} {
     if {[$master getWidth] != [$other getWidth]} { return 0 }
     foreach mterm [$master getMTerms] {
@@ -634,7 +635,7 @@ puts "eco: cells removed [dict get $counts removed]"
 puts "eco: cells resized [dict get $counts resized]"
 puts "eco: cells moved [dict get $counts moved]"
 puts "eco: fillers removed [dict get $counts fillers_removed], fillers added [dict get $counts fillers_added]"
-puts "eco: nets routed again [llength $rerouted]"
+puts "eco: nets whose wires were removed for routing [llength $rerouted]"
 puts "eco: repair rounds $repair_rounds"
 if {[dict get $counts moved]} { error "eco: start cells moved" }
 
