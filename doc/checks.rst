@@ -186,6 +186,22 @@ The log therefore gives the clock group alone and the clock group with the
 internal power of every flop, an upper bound that also counts the flops' data
 pins.
 
+The check fails above the statement of work's limit of 15%. Release 1.1's
+objective of 9% (specification, section "Idle budget of release 1.1") is
+printed on a line of its own, with the figure and whether the miss stands in
+``signoff/pending`` (row ``release_idle_power``), and fails nothing. On
+release 1.1's final layout (route 9, final DEF sha256 ab49ef42fbd7),
+``make check-power`` ends:
+
+.. code-block:: text
+
+   power: objective of release 1.1: 10.1% against 9% (missed, listed in signoff/pending)
+   power: idle over full-load standard-cell power 10.1% (typical corner, wires from
+     build/flow/views/foulard_dmm.spef, propagated clocks), at most 15%: PASS
+
+Until release 1.2 the check failed at 9%, so the release 1.1 results below
+read FAIL for a figure within the statement of work's limit.
+
 Idle clocks
 -----------
 
@@ -308,6 +324,136 @@ seven runs passed on each of the four copies. The enable register alone makes
 the unit take the beat one edge later, and the mask alone lets the beat meet a
 unit that the port's transfer has already woken. Neither changes the port
 waveform or a record.
+
+The frozen check on the ECO
+---------------------------
+
+Release 1.2 is an ECO on release 1.1's final layout, and its sign-off
+configuration (``signoff/foulard_dmm_eco.toml``) holds the ECO layout to that
+start with sign-off's ``[frozen]`` table: ports, pins, pin order, outline,
+placement and clock tree kept. What the check counts was found by probing it
+on copies of release 1.1's final DEF (route 9, sha256 ab49ef42fbd7), each
+edited by ``tests/cases/frozen_probe.py`` in a few known ways and compared with
+the unedited DEF as the start:
+
+.. code-block:: text
+
+   python3 tests/cases/frozen_probe.py build/flow/final/foulard_dmm.def build/probe
+   signoff run build/probe/probe.toml -D variant=NAME --only frozen --out build/probe_frozen/NAME -v
+   signoff run build/probe/probe_except.toml -D variant=logic --only frozen --out build/probe_frozen/logic_except -v
+   signoff run build/probe/probe_patterns.toml -D variant=names --only frozen --out build/probe_frozen/names_patterns -v
+
+Each run took 130 to 160 s. The items and figures were these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edit (variant)
+     - ``placement``
+     - ``clock_tree``
+     - Figure
+   * - A logic cell moved one site (``logic``)
+     - changed, with both places
+     - no change
+     - ``cells_moved`` 1
+   * - A logic cell resized in place (``logic``)
+     - no change
+     - no change
+     - ``cells_resized`` 1
+   * - A logic cell removed, its pins taken off their nets (``logic``)
+     - changed (removed)
+     - no change
+     - ``cells_removed`` 1
+   * - A flop removed from a leaf clock net (``names``)
+     - changed (removed)
+     - changed (removed)
+     - ``cells_removed`` 1
+   * - A flop added on a leaf clock net (``logic``)
+     - no change
+     - changed (added)
+     - ``cells_added`` 1
+   * - A buffer added with its input on a net (``added``)
+     - no change
+     - no change
+     - ``cells_added`` 1
+   * - A buffer added with no pin on any net (``added``, ``logic``)
+     - no change
+     - no change
+     - not counted
+   * - A filler removed and another moved one site (``filler``)
+     - no change
+     - no change
+     - none
+   * - A tap removed (``tap``)
+     - no change
+     - no change
+     - none
+
+Ports, pins, pin order and outline passed in every variant, and
+``nets_rerouted`` read 0 in every variant, since the edits left the wiring as
+it was. Fill and taps are therefore never counted, and a tap that an ECO
+removes is not seen by this check (sign-off's placement check judges taps on
+its own). Added cells count only with a pin on a net, and are a change of the
+kept items only when they join the clock tree.
+
+Names in ``except`` are written as the failure prints them: instance names as
+the database holds them, with bus bits unescaped
+(``u_seq.errors[7]$_SDFF_PP0_``); the escaped spelling matched as well. One name
+clears its cell in every kept item (the removed flop above in both placement
+and clock tree), and the run notes how many changes the list allows in each.
+A name that matches no change of a kept item fails the item ``listed``, so a
+resized cell or an added cell off the clock tree cannot be listed, and the
+list must follow the patch exactly. A pattern with ``*`` passes when it
+matches at least one change and then also allows every other change that it
+matches (``u_seq._05*`` would allow any move or removal in that range), so the
+release 1.2 list names each cell in full.
+
+The list is written from the patch by ``eco/signoff_inputs.py frozen`` (make
+``eco-signoff-inputs``): every cell that the patch removes, because it drives
+nothing once its loads have moved, and the new flop, which joins the clock net
+of ``u_seq.control_enable``. It is committed as ``eco/frozen_except.toml``, so
+that the configuration can be read where no layout has been built (CI), and
+sign-off's rebuilt items hold it to the list written from the patch of the
+same run. Moved cells are not listed, since the configuration's goal allows
+none (``cells_moved`` at most 0), and ``cells_added`` is held to 50.
+
+Checks on the ECO layout
+------------------------
+
+``make checks-eco`` runs the checks of the table above on release 1.2's
+layout: the routed netlist and database of the ECO stage
+(``build/eco/final``), the parasitics and timing models that the ECO stage
+extracts and writes (``build/eco/views``), and the patched copy's RTL and top
+bench where a check simulates them. The recipes are those of ``make checks``,
+given the ECO's files by their variables (``CHECK_NETLIST``, ``CLOCK_DB``,
+``CLOCK_SPEF``, ``POWER_NETLIST``, ``POWER_SPEF``, ``SCAN_NETLIST``,
+``RESET_X_NETLIST``, ``VIEWS``, ``RTL_SOURCES``, ``BENCH_SOURCES``), and the
+logs go to ``build/checks_eco``. The checks are: the timing models against the
+flat layout, the SLVT share, the gate share, the clocks at SS and FF, the power
+and the idle clocks, the gate watch on the patched RTL, the scan flush through
+every chain of the ECO netlist, reset X on the patched RTL and the ECO netlist,
+the restricted cell list on the ECO netlist (``check-celllist-eco``), and the
+ECO netlist's proof against the patched RTL (``equivalence-eco``, with
+``test_mode`` held at 0 as for release 1.1's final netlist and the stages of
+the patched copy's synthesis as hints). The floorplan check is not run again,
+since the ECO places no cell outside the frozen placement. The planted faults
+of these checks do not depend on the release and are not repeated.
+
+Release 1.2 must also hold idle and full-load standard-cell power within 1% of
+release 1.1's (Foulard-DMM architecture plan, section "Release 1.2").
+``make check-power-against`` reads the logs of release 1.1's power check and
+the ECO's and fails when either window differs by more than 1%. Its planted
+fault (``make test-check-power-against``) is route 9's two windows against a
+copy with the idle figure 2% higher (``eco/cases/power_against/``). The IR
+drop's tolerance of 0.05 points a rail is read from the two sign-off runs and
+has no check of its own yet.
+
+``make signoff`` runs both releases in parts, each to its end even where a part
+before it failed: release 1.1's layout and views, its project checks, its whole
+sign-off run and its final netlist's proof, then the ECO stage, the inputs of
+release 1.2's configuration, its whole sign-off run and ``make checks-eco``.
+Each part's exit status is kept in ``build/signoff_parts``, the run ends with a
+line for each part, and it fails if any part failed.
 
 Results of release 1.1
 ----------------------
