@@ -367,6 +367,7 @@ FORCE:
 
 # release 1.2: the patched copy of the RTL, model and bench
 include eco/eco.mk
+include eco/bench.mk
 
 # Checks of the targets that sign-off does not measure. Each check has a
 # test-* target that plants a fault and passes only when the check fails on it.
