@@ -381,7 +381,7 @@ FORCE:
 .DELETE_ON_ERROR:
 
 # release 1.2: the patched copy of the RTL, model and bench
-include eco/eco.mk eco/synth.mk eco/patch.mk
+include eco/eco.mk eco/synth.mk eco/patch.mk eco/bench.mk
 
 # release 1.2: the ECO on release 1.1's routed database
 include eco/layout.mk
