@@ -665,7 +665,7 @@ module dmm_stop_tb;
   // whether the block stopped after the flagged cluster, with every check done
   // and the block left idle with CONTROL at 0x5 and ERRORS clear.
   task automatic trial(input int offset, input int value, input int pclk_delay, output bit stopped,
-                       output longint leaf_offset);
+                       output longint leaf_offset, input logic [31:0] prior = CONTROL_RUN_AND_STOP);
     int r;
     string what;
     logic [31:0] data;
@@ -675,7 +675,9 @@ module dmm_stop_tb;
     r = next_pair;
     next_pair += 2;
     what = value < 0 ? $sformatf("trial at offset %0d with no write", offset)
-         : $sformatf("write of 0x%0h at offset %0d", value, offset);
+         : $sformatf("write of 0x%0h at offset %0d with CONTROL at 0x%0h before it", value, offset, prior);
+    if (prior != CONTROL_RUN_AND_STOP)
+      write_register(ADDR_CONTROL, prior, {what, ": CONTROL before the trial"});
     @(posedge pclk);
     p0_cycle = cycle;
     fork
@@ -794,6 +796,11 @@ module dmm_stop_tb;
     trial(high + 1, 1, pclk_delay, stopped, leaf_offset);
     if (stopped)
       fail("E4: a write of 0x1 one edge before the stop edge did not turn the stop off");
+
+    // the stop takes stop_on_error from before the edge, not the written one
+    trial(high, 7, pclk_delay, stopped, leaf_offset, CONTROL_ENABLE);
+    if (stopped)
+      fail("E4: with stop_on_error at 0, a write of 0x7 at the stop edge stopped the block");
     expect_register(ADDR_CLUSTERS, next_pair, CORE_WAIT_BOUND, "CLUSTERS after the trials");
   endtask
 
@@ -906,15 +913,20 @@ module dmm_stop_tb;
     tri_stop = tri_position;
     #(60.0 - ($realtime - reset_start));
     rst_n = 1'b1;
-    apb_access(1'b0, ADDR_STATUS, 32'h0, data, error, wait_states);
-    if (error || apb_aborted)
-      fail("STATUS read in the first pclk cycle after the core reset failed");
+
+    // a core-register read in the first pclk cycle may still see the core in
+    // reset and end with apb_pslverr; if it ends OKAY it reads the reset value
     apb_access(1'b0, ADDR_CONTROL, 32'h0, data, error, wait_states);
     if (apb_aborted)
-      fail("CONTROL read right after the core reset has no apb_pready");
+      fail("CONTROL read in the first pclk cycle after the core reset has no apb_pready");
     else if (!error && data != CONTROL_ENABLE)
-      fail($sformatf("CONTROL reads 0x%08h right after the core reset, expected its reset value 0x1", data));
-    note($sformatf("CONTROL read right after the core reset ends %s", error ? "with apb_pslverr" : "OKAY"));
+      fail($sformatf("CONTROL reads 0x%08h in the first pclk cycle after the core reset, expected its reset value 0x1",
+                     data));
+    note($sformatf("CONTROL read in the first pclk cycle after the core reset ends %s",
+                   error ? "with apb_pslverr" : "OKAY"));
+    apb_access(1'b0, ADDR_STATUS, 32'h0, data, error, wait_states);
+    if (error || apb_aborted)
+      fail("STATUS read right after the core reset failed");
     wait_core_out_of_reset();
     expect_register(ADDR_CONTROL, CONTROL_ENABLE, CORE_WAIT_BOUND, "CONTROL after the core reset");
     expect_register(ADDR_ERRORS, 32'h0, CORE_WAIT_BOUND, "ERRORS after the core reset");
