@@ -757,7 +757,13 @@ took 658 s with 13 steps passed and 2 failed: the function step (36 s), since
 that commit's patch leaves release 1.1's bench, which reads the old ``ID``, and
 has no stop-on-error bench yet, and the stop-on-error faults, which had no
 target yet. The wake-up bench's planted faults took 251 s, the early run 174 s
-and the flow through global placement 54 s.
+and the flow through global placement 54 s. With the patched bench and the
+stop-on-error bench merged (commit a8fa607), the function step alone
+(``make ci-function``) passed in 671 s: lock, design, bench, coverage and
+mutants, with other jobs sharing the machine. The stop-on-error faults were not
+timed in CI, so the whole of ``make ci`` on release 1.2 is still to be
+measured; from the parts above it is expected to exceed the 20 minutes aimed
+at.
 
 Surviving mutants
 -----------------
