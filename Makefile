@@ -889,11 +889,27 @@ include eco/signoff.mk
 # the ECO starts from. The planted faults of the wake bench and the gate watch
 # test those checks on release 1.1's RTL.
 CI := build/ci
-CI_STEPS := function test-eco-bench-faults bench-wake test-bench-wake check-gate-watch test-check-gate-watch test-gate-watch-mutants \
-	place check-floorplan test-check-floorplan check-celllist test-check-celllist equivalence test-equivalence early
-.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+# The function step (sign-off's function groups on the patched copy, about ten
+# minutes on four threads) runs in the background beside the others.
+CI_BACKGROUND_STEPS := function
+CI_STEPS := test-eco-bench-faults test-check-against-release test-bench-wake check-gate-watch test-check-gate-watch \
+	test-gate-watch-mutants place check-floorplan test-check-floorplan check-celllist test-check-celllist equivalence \
+	test-equivalence early
+.PHONY: ci $(addprefix ci-,$(CI_BACKGROUND_STEPS) $(CI_STEPS))
+# ci_result STEP RESULT START: prints a step's line and the tail of its log
+ci_result = echo "ci: $(1) $(2) in $$(($$(date +%s) - $(3))) s, log $(CI)/$(1).log"; \
+	case "$(2)" in \
+		PASS) passed=$$((passed + 1)); tail -n 3 $(CI)/$(1).log | sed 's/^/    /' ;; \
+		*) failed=$$((failed + 1)); [ -f $(CI)/$(1).log ] && tail -n 25 $(CI)/$(1).log | sed 's/^/    /' ;; \
+	esac
 ci:
 	@mkdir -p $(CI); passed=0; failed=0; placed=yes; \
+	$(MAKE) -s --no-print-directory eco-signoff-design > $(CI)/copy.log 2>&1 || { cat $(CI)/copy.log; echo "ci: the patched copy could not be made"; exit 1; }; \
+	background_start=$$(date +%s); \
+	for step in $(CI_BACKGROUND_STEPS); do \
+		rm -f $(CI)/$$step.status; \
+		{ $(MAKE) -s --no-print-directory ci-$$step > $(CI)/$$step.log 2>&1; echo $$? > $(CI)/$$step.status; } & \
+	done; \
 	for step in $(CI_STEPS); do \
 		start=$$(date +%s); \
 		if [ $$placed = no ] && [ $$step != test-check-celllist ]; then \
@@ -903,12 +919,13 @@ ci:
 		else \
 			result=FAIL; \
 		fi; \
-		echo "ci: $$step $$result in $$(($$(date +%s) - start)) s, log $(CI)/$$step.log"; \
-		case $$result in \
-			PASS) passed=$$((passed + 1)); tail -n 3 $(CI)/$$step.log | sed 's/^/    /' ;; \
-			*) failed=$$((failed + 1)); [ -f $(CI)/$$step.log ] && tail -n 25 $(CI)/$$step.log | sed 's/^/    /' ;; \
-		esac; \
+		$(call ci_result,$$step,$$result,$$start); \
 		if [ $$step = place ] && [ "$$result" != PASS ]; then placed=no; fi; \
+	done; \
+	wait; \
+	for step in $(CI_BACKGROUND_STEPS); do \
+		if [ "$$(cat $(CI)/$$step.status 2>/dev/null)" = 0 ]; then result=PASS; else result=FAIL; fi; \
+		$(call ci_result,$$step,$$result,$$background_start); \
 	done; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
@@ -916,6 +933,8 @@ ci-function: $(ECO_SIGNOFF_DESIGN)
 	signoff run signoff/$(DESIGN)_eco.toml -j 4 --only lock,design,bench,coverage,mutants --out $(CI)/function
 
 ci-test-eco-bench-faults: test-eco-bench-faults
+
+ci-test-check-against-release: test-check-against-release
 
 ci-place: place
 
@@ -930,8 +949,6 @@ ci-test-check-celllist: test-check-celllist
 ci-equivalence: equivalence
 
 ci-test-equivalence: test-equivalence
-
-ci-bench-wake: bench-wake
 
 ci-test-bench-wake: test-bench-wake
 

@@ -7,6 +7,8 @@ ECO_BENCH := build/eco/bench
 ECO_BENCH_SRC ?= $(ECO_SRC)
 ECO_BENCH_OUT ?= $(ECO_BENCH)
 STOP_BENCH := eco/bench/dmm_stop_tb.sv
+# threads of each bench build; the planted faults build four at once
+ECO_BENCH_THREADS ?= 4
 STOP_RUNS := back_to_back late_vertices resume stray_and_drop write_at_stop no_stop resets_stopped every_flag
 # the unit benches with their one run each, as the sign-off configuration lists them
 ECO_UNIT_BENCHES := dmm_accum_tb dmm_front_tb dmm_dir_tb dmm_spass_leaf_tb dmm_result_tb dmm_cdc_tb
@@ -25,7 +27,7 @@ define eco_bench
 	@printf '%s\n' $(3) > $(ECO_BENCH_OUT)/$(1)/files.f
 	@$(call need,$(3))
 	sed 's/^/eco_bench: $(1): read /' $(ECO_BENCH_OUT)/$(1)/files.f
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module $(2) -Mdir $(ECO_BENCH_OUT)/$(1)/obj \
+	verilator --binary --timing -j $(ECO_BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module $(2) -Mdir $(ECO_BENCH_OUT)/$(1)/obj \
 		-f $(ECO_BENCH_OUT)/$(1)/files.f > $(ECO_BENCH_OUT)/$(1)/build.log 2>&1 \
 		|| { tail -n 20 $(ECO_BENCH_OUT)/$(1)/build.log; echo "eco_bench: $(1) FAIL, the bench does not build"; exit 1; }
 	status=0; out=$(abspath $(ECO_BENCH_OUT)/$(1)); for run in $(5); do \
@@ -69,20 +71,29 @@ eco-bench-stop: eco-copy
 
 # Faults planted one at a time in a copy of the patched copy, each a patch in
 # eco/faults/ whose header names the run that must fail on it and a message
-# that the run's log must hold.
+# that the run's log must hold. The four benches build at once, and their
+# makes take the patched copy as laid (-o), so that none lays it again under
+# another.
 ECO_FAULTS := stop_at_end_sent write_wins stop_on_stray flush_at_stop
 test-eco-bench-faults: eco-copy
 	status=0; for fault in $(ECO_FAULTS); do \
 		folder=$(ECO_BENCH)/faults/$$fault; \
-		run=$$(sed -n 's/^Run: //p' eco/faults/$$fault.patch); \
-		message=$$(sed -n 's/^Message: //p' eco/faults/$$fault.patch); \
 		rm -rf $$folder; mkdir -p $$folder; cp -r $(ECO_SRC) $$folder/src; \
 		echo "$@: read eco/faults/$$fault.patch"; \
 		if ! patch -d $$folder/src -p1 --no-backup-if-mismatch --quiet < eco/faults/$$fault.patch \
 			|| diff -rq $(ECO_SRC)/rtl $$folder/src/rtl > /dev/null; then \
 			echo "$@: fault $$fault was not planted"; status=1; continue; \
 		fi; \
-		$(MAKE) --no-print-directory eco-bench-stop ECO_BENCH_SRC=$$folder/src ECO_BENCH_OUT=$$folder > $$folder/bench.log 2>&1; code=$$?; \
+		{ $(MAKE) --no-print-directory -o $(ECO_SRC)/inputs.sha256 -o $(ECO_SRC)/patched.sha256 eco-bench-stop ECO_BENCH_SRC=$$folder/src ECO_BENCH_OUT=$$folder ECO_BENCH_THREADS=2 > $$folder/bench.log 2>&1; \
+			echo $$? > $$folder/bench.status; } & \
+	done; \
+	wait; \
+	for fault in $(ECO_FAULTS); do \
+		folder=$(ECO_BENCH)/faults/$$fault; \
+		[ -f $$folder/bench.status ] || continue; \
+		run=$$(sed -n 's/^Run: //p' eco/faults/$$fault.patch); \
+		message=$$(sed -n 's/^Message: //p' eco/faults/$$fault.patch); \
+		code=$$(cat $$folder/bench.status); \
 		grep -E '^eco_bench: stop [a-z_]+ (PASS|FAIL)' $$folder/bench.log | sed "s/^/$@: $$fault: /"; \
 		if [ $$code -eq 0 ]; then echo "$@: fault $$fault: the bench passed"; status=1; continue; fi; \
 		if ! grep -q "^eco_bench: stop $$run FAIL" $$folder/bench.log; then \

@@ -57,8 +57,22 @@ checks-eco: $(ECO_SIGNOFF_DESIGN)
 	@mkdir -p $(ECO_CHECKS)
 	@echo "checks-eco: $(ECO_NETLIST), $(ECO_FINAL_VIEWS), RTL and top bench of $(ECO_SRC)"
 	$(MAKE) --no-print-directory -k -o $(ECO_FINAL_VIEWS)/$(DESIGN).lef $(ECO_CHECK_TARGETS) $(eco_check_variables); status=$$?; \
-	$(MAKE) --no-print-directory -k check-celllist-eco check-power-against equivalence-eco || status=1; \
+	$(MAKE) --no-print-directory -k check-celllist-eco check-power-against check-against-release equivalence-eco || status=1; \
 	exit $$status
+
+# Timing by corner and mode, IR drop by rail and the DRC markers of the ECO's
+# whole sign-off run against release 1.1's, both written by make signoff
+RELEASE_SIGNOFF_OUT ?= build/signoff_full
+.PHONY: check-against-release test-check-against-release
+check-against-release:
+	python3 eco/against_release.py --base $(RELEASE_SIGNOFF_OUT) --eco $(ECO_SIGNOFF_OUT)
+
+# a copy of route 9's figures with hold 3 ps lower, the VSS drop 0.06 points
+# higher and one DRC marker more
+test-check-against-release:
+	@mkdir -p $(ECO_CHECKS)/faults
+	$(call expect_failure,python3 eco/against_release.py --base eco/cases/against_release/base --eco eco/cases/against_release/eco \
+		> $(ECO_CHECKS)/faults/against_release.log 2>&1,$(ECO_CHECKS)/faults/against_release.log,'hold func FF: +7.6 -> +4.6 ps (-3.0)' 'IR VSS: 2.2096 -> 2.2696% (+0.0600 points)' 'DRC marker that release 1.1 lacks: V4.M5.AUX.2' 'against_release: FAIL')
 
 # Idle and full-load standard-cell power of the ECO layout within 1% of
 # release 1.1's, from the logs of the two power checks

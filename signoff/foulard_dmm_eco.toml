@@ -124,13 +124,14 @@ plusargs = ["+test=idle_start +seed=1", "+test=reset_first_beat +seed=1", "+test
 
 # stop on error: back-to-back clusters with the flagged cluster's successor
 # waiting or late, the resume sequence, stray beats and drops, a CONTROL write
-# at the stop edge, stop_on_error at 0, and resets while stopped
+# at the stop edge, stop_on_error at 0, resets while stopped, and a stop on
+# each end-record flag
 [[extra_bench]]
 top = "dmm_stop_tb"
 files = ["build/eco/src/tb/dmm_tb_pkg.sv", "eco/bench/dmm_stop_tb.sv"]
 plusargs = ["+test=back_to_back +seed=1", "+test=late_vertices +seed=1", "+test=resume +seed=1",
     "+test=stray_and_drop +seed=1", "+test=write_at_stop +seed=1", "+test=no_stop +seed=1",
-    "+test=resets_stopped +seed=1"]
+    "+test=resets_stopped +seed=1", "+test=every_flag +seed=1"]
 
 [[inserted]]
 hold = { scan_en = 0 }
