@@ -438,3 +438,99 @@ release 1.0.
      - Bench figure ``cluster_cycles``: 1,194 on commit "RTL 1.1" (sign-off's
        bench group), against 1,192 in release 1.0.
      - closed for the RTL; held at each later run
+
+Review of release 1.2
+---------------------
+
+Release 1.2 adds ``CONTROL.stop_on_error`` (section 9 of the architecture plan,
+"Release 1.2: stop on error, a functional ECO on the release 1.1 database"). It
+is made as an ECO on release 1.1's routed database: the change is
+``eco/release_1_2.patch`` on a copy of release 1.1's RTL, model and bench. Its
+review found the rows below. The bench is ``eco/bench/dmm_stop_tb.sv`` (eight
+runs against the patched model); ``make eco-bench`` runs it with release 1.1's
+benches on the patched copy, and ``make test-eco-bench-faults`` plants four
+faults in copies of the patched copy, each of which must fail its run. ``make
+ci`` in a fresh clone of commit 72afc58 ran both (the stop bench's eight runs
+in sign-off's coverage and mutants on the patched copy, and the four faults),
+and they passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - E1
+     - Full clusters back to back, ``stop_on_error`` at 1, cluster N with an
+       index error. If the stop came when end(N) is sent (about 67 cycles
+       after S(N) ends), T(N+1) would already have started and would run to
+       end(N+1): ``CLUSTERS`` would read N+1 and ``ERRORS`` would hold the
+       flags of both, or N if N+1's vertices came late.
+     - serious
+     - The stop clears ``enable`` at the edge that loads the end-record
+       register (end of S(N)), from the same flag inputs: the last edge before
+       T(N+1) may start. ``ERRORS`` and ``CLUSTERS`` update when end(N) is
+       sent; software waits for ``STATUS.busy`` = 0. Holding T(N+1) until
+       end(N) is sent was rejected: about 65 cycles a cluster, 1,257 against
+       the goal of 1,207.5.
+     - Runs ``back_to_back`` (the successor loaded, its first triangle beat
+       offered: no record of N+1 and at most the two skid-buffer beats taken
+       in 1,500 cycles after ``busy`` reads 0, ``CLUSTERS`` counting N last,
+       records equal to the model) and ``late_vertices``. Fault
+       ``stop_at_end_sent`` fails ``back_to_back``.
+     - closed: commit 72afc58
+   * - E2
+     - With a late stop, software's clear and write of 0x5 could meet a stop
+       of N+1 inside that window: the stop clears an ``enable`` that is
+       already 0 and the write sets it, so N+1's stop is lost.
+     - serious
+     - With E1 no cluster is in flight after a stop. The specification states
+       the resume sequence (wait for ``busy`` = 0, read, clear, write) and that
+       a write of ``enable`` = 1 applied after the stop edge is the resume.
+     - Run ``resume``: stop, the specified sequence, a second flagged
+       cluster: two stops, each with ``CLUSTERS`` at its own cluster and the
+       second ``ERRORS`` holding only the second cluster's flags.
+     - closed: commit 72afc58
+   * - E3
+     - ``ERRORS.framing`` also carries discarded beats between clusters, which
+       do not stop the block; at a later stop software may blame the stopped
+       cluster for them.
+     - minor
+     - The specification states that ``ERRORS`` at a stop may hold bits of
+       discarded beats or dropped clusters since the last clear, and that the
+       end record carries the cluster's own flags.
+     - Run ``stray_and_drop``: a stray triangle beat and a dropped vertex
+       cluster do not stop the block; the next flagged cluster does, with
+       ``ERRORS`` reading 0x124 (framing, dropped, index). Fault
+       ``stop_on_stray`` fails it.
+     - closed: commit 72afc58
+   * - E4
+     - A write of 0x3 or 0x7 at a stop edge: by the specification's old flush
+       sentence ("after the write, ``enable`` 0 and ``busy`` 0") the flush
+       acts; by its other sentence and the RTL (written ``enable``, ``busy``
+       before the edge) it is ignored.
+     - minor
+     - The flush is judged on the written ``enable`` and on ``busy`` before
+       the edge; the interface specification's sentence says so.
+     - Run ``write_at_stop``: writes of 0x7, 0x6 and 0x1 land on the stop edge
+       (found by a sweep and checked): ``enable`` reads 0, ``stop_on_error``
+       the written value, the loaded cluster is not flushed and runs after the
+       resume. Faults ``write_wins`` and ``flush_at_stop`` fail it.
+     - closed: commit 72afc58
+   * - E5
+     - "Idle power within release 1.1's figure" cannot hold: the new flop is
+       clocked in idle (about 1.13 uW for a depth-one clock pin) and its cone
+       leaks. IR drop and full-load power had no tolerance.
+     - minor
+     - Idle and full-load power within 1% of release 1.1's, IR drop within
+       0.05 percentage points per rail, with the flop's cost stated.
+     - ``make check-power-against`` (idle and full-load standard-cell power
+       of the ECO layout within 1% of release 1.1's, from the two power
+       checks) and ``make check-against-release`` (IR drop per rail within
+       0.05 points, from the two whole sign-off runs), both in ``make
+       checks-eco``; figures in the release record (section "Release 1.2").
+     - closed: release 1.2 run

@@ -747,6 +747,56 @@ instances (51,109 logic cells, 14 macros, the rest fill and taps), and the
 netlist holds no instance of the flow's 331 do-not-use cells either. Of the
 logic cells 26.6% are LVT, 61.1% RVT and 12.3% SLVT.
 
+Release 1.2: stop on error
+--------------------------
+
+Release 1.2 adds ``CONTROL.stop_on_error`` (bit 2, read-write, reset 0) as a
+functional ECO on release 1.1's routed layout. With it at 1, the block clears
+``CONTROL.enable`` at the edge that loads the end record of a cluster with any
+flag set, so no cluster starts after it (interface specification, section
+"Stop on error").
+
+* Software that uses it sets ``CONTROL`` to 0x5 once. After a stop it waits for
+  ``STATUS.busy`` = 0, reads ``ERRORS`` and ``CLUSTERS`` (``CLUSTERS`` counts
+  the flagged cluster last), clears ``ERRORS`` (write-one-to-clear), and
+  writes 0x5 to resume. ``ERRORS`` at a stop may also hold bits of discarded
+  beats and dropped clusters since the last clear; the end record carries the
+  stopped cluster's own flags.
+* ``ID`` reads 0x444D4D02; releases 1.0 and 1.1 read 0x444D4D01, so software
+  can tell whether bit 2 of ``CONTROL`` is ``stop_on_error`` or reserved.
+* With ``stop_on_error`` at 0 (its reset value) the block behaves as release
+  1.1: streams, records, ``STATUS`` and the cluster period are unchanged.
+
+The hand-off views of release 1.2 are written by ``make eco-views`` from the
+ECO's routed database (``build/eco/views/``) and copied into ``views/`` by
+``make update-eco-views``; sign-off's ECO configuration holds the committed
+copies to them. Against release 1.1's views (commit 53006b0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Change
+   * - Abstract (LEF)
+     - None but the first comment line: the outline, pins, layers and
+       obstructions are those of release 1.1.
+   * - Timing models
+     - Area 13,445.683 to 13,446.864 um2 (13 cells added, 4 removed). The
+       setup constraint of ``apb_pwrite`` against ``pclk`` is up to 10.5 ps
+       larger at SS (9.2 TT, 9.8 FF), from the gates of the new ``ID`` value
+       in the APB read path; it stays far inside the 4 ns input budget.
+       ``pclk``'s minimum period reads 460.5 ps at SS (436.8 before), against
+       its 10 ns period. ``scan_out[11]`` moves by up to 4.1 ps, and no other
+       arc by more than 0.55 ps.
+   * - Netlist, parasitics, GDS, constraints
+     - The ECO's routed netlist (13 cells added, 4 removed; the new flop
+       follows ``control_enable`` in its scan chain, which is one flop
+       longer), its extraction and its layout; the constraints of each mode
+       are unchanged.
+
+The figures of this table are from comparing the committed views of the two
+releases, table by table (largest change in any value of a pin's tables).
+
 What the views leave out
 ------------------------
 

@@ -5,8 +5,8 @@ engine of a ray-tracing BVH builder. It takes the skinned vertices and the
 triangles of one cluster (up to 128 vertices and 256 triangles) on two streams,
 forms an area-weighted normal per vertex, normalizes it to FP16, places each
 vertex on an inner and an outer shell, and merges each triangle's prism box into
-the bounds of its leaf. It is a flat ASAP7 block of 47,410 synthesized cells
-(51,109 standard cells after layout, with the clock tree and 1,098 hold cells)
+the bounds of its leaf. It is a flat ASAP7 block of 47,441 synthesized cells
+(51,118 standard cells after layout, with the clock tree and 1,098 hold cells)
 and 14 SRAM macros, closed at 900 MHz on a restricted cell list.
 
 <img src="runs/layout.png" width="320" alt="routed layout of foulard_dmm">
@@ -20,7 +20,104 @@ behaviour [doc/interface.rst](doc/interface.rst), the review table
 [runs/release.rst](runs/release.rst). The tools and their versions are in
 [tools/README.rst](tools/README.rst).
 
+## Release 1.2
+
+@@STATUS@@
+
+Release 1.2 adds `CONTROL.stop_on_error` (bit 2, reset 0): with it set, the
+edge that loads the end record of a cluster with any flag set also clears
+`CONTROL.enable`, so no cluster starts after the flagged one and `CLUSTERS`
+counts it last (interface specification, section "Stop on error"; review rows
+E1 to E5). `ID` reads 0x444D4D02. It is made as a functional ECO on release
+1.1's routed database, as the statement of work asks for a change after
+hand-off: release 1.1's RTL, model, bench, constraints and flow stay as they
+are (make still rebuilds release 1.1's final DEF, sha256 ab49ef42fbd7), and
+`eco/release_1_2.patch` changes a copy of them under `build/eco/src`. The ECO
+stage (`make eco-layout`) synthesizes the patched copy with the release's
+settings, copies into the routed database only the logic whose function
+changed (`eco/eco_patch.py`: 12 gates and the new flop for five registers,
+4 dead gates removed), places the new cells on free sites with every other
+cell locked, stitches the new flop into its neighbour's scan chain and clock
+net, and reroutes the 46 changed nets ([runs/eco_1_2.rst](runs/eco_1_2.rst),
+picture [runs/eco_layout.png](runs/eco_layout.png)). It has its own sign-off
+configuration, `signoff/foulard_dmm_eco.toml`, with the same locked limits and
+a `[frozen]` table that starts from release 1.1's final layout.
+
+Before and after, each figure from the routed layouts ("sign-off 1.1" and
+"sign-off 1.2" are the two whole sign-off runs of `make signoff`, "checks" the
+project checks on the ECO layout; release 1.1 is commit 53006b0):
+
+| Figure | Release 1.1 (route 9) | 1.2 target | Release 1.2 (ECO on route 9) | Run |
+|---|---|---|---|---|
+@@TABLE@@
+
+Closed in this release:
+
+@@CLOSED@@
+
+Open:
+
+@@OPEN@@
+
+## Targets and results
+
+Release 1.2's figures. "Sign-off" and "checks" are the whole sign-off run of
+the ECO configuration and the project checks on the ECO layout in `make
+signoff` at commit @@COMMIT@@ ([runs/release.rst](runs/release.rst), section
+"Release 1.2"); "model" is the output of `python3 model/gen_cases.py`.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock | 1.111 ns at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup slack +50.8 ps at SS (+271.0 TT, +346.6 FF) | sign-off |
+| Hold | at FF (and SS, TT), 10 ps uncertainty | +7.6 ps at FF (+26.4 SS, +16.2 TT); release 1.1's objective of +8 ps stays missed | sign-off |
+| Scan shift mode | both clocks at 10 ns | setup +814.5 ps at SS, hold +7.6 ps at FF | sign-off |
+| Port budgets | 0.4 ns (vtx, tri), 0.55 ns (res), 4 ns (APB), from the mean clock arrival | met; port-register skew 25.6 ps | sign-off |
+| Throughput | cluster period at most 1.05 of 1,150 cycles at one lane | 1,194 cycles (1.038) | sign-off (bench workload) |
+| Shell lanes | 1 to 3, nearest 50,000 cells | 1 | sign-off (bench) |
+| Cells | about 50,000 | 47,441 synthesized; 46,790 logic cells after layout | sign-off |
+| Direction error | worst ED at most 2^-7, MED at most 2^-10 | 2.69e-3 and 2.8e-4; the bench checks both on every run | model, sign-off (bench) |
+| Bounds | every displaced point inside its leaf box | no sampled point outside, on every cluster | sign-off (bench) |
+| SLVT share | at most 28% of instances | 12.3% of 51,118 | checks |
+| Gated flops | at least 90% | 98.5% of 7,667 behind a clock gate | checks |
+| Gating in idle | at least 90% of flops without a clock edge in the idle window; no macro clocked | 98.5% of 7,667 (118 clocked, none outside the list); no macro | checks |
+| Idle power | at most 15% of full load (standard cells); release 1.1's objective 9% | 10.1% (0.777 of 7.681 mW), typical corner, extracted wires; the 9% objective stays missed | checks |
+| Outline | 3:2 at 54% starting utilization; die at most 25,475 um2 | core 192.78 x 128.52 um; die 25,475 um2 | sign-off (goals, frozen) |
+| Pins | inputs west, results east, APB, clocks and test south | unchanged from release 1.1 (445 of 445 on their edge and layer) | sign-off (frozen: ports, pins, pin order) |
+| Layers | signals M1 to M7, M8 and M9 power only | met | sign-off (routing) |
+| IR drop | at most 2.5% per rail | VDD 1.79%, VSS 2.21% | sign-off |
+| Restricted cell list | no off-list instance in the routed netlist | none of 51,118 standard cells | checks |
+| DRC, LVS | no class of error beyond a stock block's | 0 judged markers; LVS clean | sign-off |
+| Coverage | 90% of lines and branches | 100% and 99.4% | sign-off |
+| Mutants | 85% of all, 70% in control | 96.7% and 85.0% | sign-off |
+| Equivalence | netlists equal to the RTL | ECO netlist equal to the patched RTL's synthesis (sign-off) and to the patched RTL (proof) | sign-off, checks |
+| Timing models | within 5 ps or 2% of the flat layout, not optimistic | @@VIEWS@@ | checks |
+| Clock tree | project budgets: skew 10%, insertion 40% of the period | skew 46.3 ps at SS, insertion 192.3 to 274.7 ps | checks |
+
+## Hand-off
+
+The committed views are release 1.2's, written from the ECO's routed database
+and held by the ECO configuration's rebuilt items.
+
+| File | Built by |
+|---|---|
+| `build/eco/views/foulard_dmm.gds` | `make eco-views` (the ECO's DEF streamed with the kit's cells; dates cleared) |
+| `views/foulard_dmm.lef` | `make eco-views`, copied by `make update-eco-views`; sign-off compares |
+| `views/foulard_dmm_SS.lib`, `_TT.lib`, `_FF.lib` | `make eco-views`, one corner a session, copied by `make update-eco-views`; sign-off compares |
+| `build/eco/views/foulard_dmm.v` | `make eco-layout` (routed netlist), copied by `make eco-views` |
+| `build/eco/views/foulard_dmm.spef` | `make eco-views` (typical session) |
+| `build/eco/views/foulard_dmm_func.sdc`, `_shift.sdc` | `make eco-views` |
+| `build/flow/celllist/restricted.txt` and `flow/check_celllist.py` | `make celllist`; `make check-celllist-eco` runs the check |
+
+The integration notes ([doc/integration.rst](doc/integration.rst)) give what
+the views leave out and what changed in them from release 1.1.
+
 ## Release 1.1
+
+Release 1.1 stays documented at its commit, 53006b0: its record is in
+[runs/release.rst](runs/release.rst). What follows is its status as it was
+released. Since release 1.2 the power check holds the specification's 15%
+and prints release 1.1's 9% objective on a line of its own, so `make signoff`
+no longer fails on that objective; it stays listed as missed.
 
 **Signed off, with three targets missed.** `make signoff` in a fresh clone of
 commit 53006b0 with an empty build folder rebuilt the block from the RTL to
@@ -106,54 +203,6 @@ Open:
   LVS deck: LVS is sign-off's trace of the GDS's metal to the cells' pins.
 - The clock-tree skew and insertion budgets are the project's own.
 
-## Targets and results
-
-"Sign-off" and "checks" are the whole sign-off run and the project checks of
-`make signoff` at commit 53006b0 ([runs/release.rst](runs/release.rst));
-"model" is the output of `python3 model/gen_cases.py`.
-
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock | 1.111 ns at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup slack +50.8 ps at SS (+271.0 TT, +347.2 FF) | sign-off |
-| Hold | at FF (and SS, TT), 10 ps uncertainty | +7.6 ps at FF (+26.4 SS, +16.2 TT); the 1.1 target of +8 ps is missed | sign-off |
-| Scan shift mode | both clocks at 10 ns | setup +814.5 ps at SS, hold +7.6 ps at FF | sign-off |
-| Port budgets | 0.4 ns (vtx, tri), 0.55 ns (res), 4 ns (APB), from the mean clock arrival | met; port-register skew 25.6 ps | sign-off |
-| Throughput | cluster period at most 1.05 of 1,150 cycles at one lane | 1,194 cycles (1.038) | sign-off (bench workload) |
-| Shell lanes | 1 to 3, nearest 50,000 cells | 1 | sign-off (bench) |
-| Cells | about 50,000 | 47,410 synthesized; 46,759 logic cells after layout | sign-off |
-| Direction error | worst ED at most 2^-7, MED at most 2^-10 | 2.69e-3 and 2.8e-4; the bench checks both on every run | model, sign-off (bench) |
-| Bounds | every displaced point inside its leaf box | no sampled point outside, on every cluster | sign-off (bench) |
-| SLVT share | at most 28% of instances | 12.3% of 51,109 | checks |
-| Gated flops | at least 90% | 98.5% of 7,666 behind a clock gate | checks |
-| Gating in idle | at least 90% of flops without a clock edge in the idle window; no macro clocked | 98.5% of 7,666; no macro | checks |
-| Idle power | release 1.1: at most 9% of full load (standard cells) | 10.1% on the routed netlist, typical corner, extracted wires: missed | checks |
-| Outline | 3:2 at 54% starting utilization; die at most 25,475 um2 | core 192.78 x 128.52 um; die 25,475 um2 | checks, sign-off (goals) |
-| Pins | inputs west, results east, APB, clocks and test south | 445 of 445 ports on their edge and layer | checks |
-| Layers | signals M1 to M7, M8 and M9 power only | met | sign-off (routing) |
-| IR drop | at most 2.5% per rail | VDD 1.79%, VSS 2.21% | sign-off |
-| Restricted cell list | no off-list instance in the routed netlist | none of 51,109 standard cells | checks |
-| DRC, LVS | no class of error beyond a stock block's | 0 judged markers; LVS clean | sign-off |
-| Coverage | 90% of lines and branches | 100% and 99.4% | sign-off |
-| Mutants | 85% of all, 70% in control | 96.7% and 85.0% | sign-off |
-| Equivalence | netlists equal to the RTL | placed and routed netlists proved | checks |
-| Timing models | within 5 ps or 2% of the flat layout, not optimistic | within 0.01 ps at every port, SS and FF | checks |
-| Clock tree | project budgets: skew 10%, insertion 40% of the period | skew 46.3 ps at SS, insertion 192.3 to 274.7 ps | checks |
-
-## Hand-off
-
-| File | Built by |
-|---|---|
-| `build/flow/views/foulard_dmm.gds` | `make views` (the final DEF streamed with the kit's cells; dates cleared) |
-| `views/foulard_dmm.lef` | `make views`, copied by `make update-views`; sign-off compares |
-| `views/foulard_dmm_SS.lib`, `_TT.lib`, `_FF.lib` | `make views`, one corner a session, copied by `make update-views`; sign-off compares |
-| `build/flow/views/foulard_dmm.v` | `make final` (routed netlist), copied by `make views` |
-| `build/flow/views/foulard_dmm.spef` | `make views` (typical session) |
-| `build/flow/views/foulard_dmm_func.sdc`, `_shift.sdc` | `make views` (`flow/view_constraints.tcl`) |
-| `build/flow/celllist/restricted.txt` and `flow/check_celllist.py` | `make celllist`; `make check-celllist-final` runs the check |
-
-The integration notes ([doc/integration.rst](doc/integration.rst)) give what
-the views leave out.
-
 ## Release 1.0
 
 Release 1.0 stays documented at its commit, 4984104: its record is in
@@ -222,25 +271,33 @@ The test command, which CI runs on every landing, is:
 
     make ci
 
-It runs the function checks of the sign-off command (lock, design, bench,
-coverage, mutants), the wake-up bench at the ports and its planted faults, the
-clock-gate watch on the RTL with its planted gates and the clock-only
-surviving mutants, the flow through global placement with the floorplan and
-scan check, the restricted cell-list check and its planted failure, the
-equivalence proof of the placed netlist against the RTL and its planted fault,
-and the sign-off command's early run on the placed layout. It ends with a line
-`N passed, N failed` (14 passed, 0 failed, 15 minutes in a fresh clone at commit 8fa266e).
+It tests the released RTL, release 1.2's patched copy: sign-off's function
+groups of the ECO configuration (lock, design, bench, coverage, mutants, with
+the stop-on-error bench), in the background beside the rest; the four planted
+stop-on-error faults, each of which must fail the bench run that must catch
+it; the planted fault of the release comparison; the wake-up bench's planted
+faults; the clock-gate watch on the patched RTL with its planted gates and the
+clock-only surviving mutants; and release 1.1's frozen flow through global
+placement with the floorplan and scan check, the restricted cell-list check
+and its planted failure, the equivalence proof of the placed netlist and its
+planted fault, and the sign-off command's early run on the placed layout. It
+ends with a line `N passed, N failed` (15 passed, 0 failed, 17 minutes 27
+seconds in a fresh clone of commit 72afc58 with an empty `HOME`).
 
-`make signoff` rebuilds everything from a clean checkout to the GDS and the
-hand-off views, checks the timing models against the flat layout, runs the
-project's own checks (`make checks`) and one whole sign-off run (about 36 GB:
-run it alone), and proves the routed netlist equal to the RTL. The project
-checks run to the end and sign-off runs after them even where a check fails;
-`make signoff` then fails and its last line gives both exit codes. The flow's
-thread counts are pinned in `flow/foulard_dmm/setup.tcl`, and a rebuild gives
-the same layout and views byte for byte. `make update-views` renews the
-committed views after a layout change. `python3 model/gen_cases.py`
-regenerates the test cases in `tests/cases/`.
+`make signoff` rebuilds every release from a clean checkout, one part after
+the other, each part running even where one before it failed: release 1.1 to
+its GDS and views, its project checks, its whole sign-off run and its routed
+netlist's proof; then release 1.2's ECO on that database (synthesis of the
+patched copy, patch, ECO stage, GDS, views), the whole sign-off run of the ECO
+configuration, and the project checks on the ECO layout with the ECO
+netlist's proof and the comparison with release 1.1. Each whole sign-off run
+takes up to 36 GB: run it alone. The last lines give one exit status a part,
+and `make signoff` fails if any part failed. The flow's thread counts are
+pinned in `flow/foulard_dmm/setup.tcl`, and a rebuild gives the same layouts
+and views byte for byte. `make update-eco-views` renews the committed views
+after a change of the ECO's layout. `python3 model/gen_cases.py` regenerates
+the test cases in `tests/cases/`; `make eco-bench` runs every bench on the
+patched copy.
 
 Required tools: the `signoff` command (the project's sign-off; only
 `SIGNOFF PASS` signs the block off), the synthesis, layout, simulation and
