@@ -8,18 +8,27 @@ ECO_LAYOUT_GDS := $(ECO_LAYOUT)/$(DESIGN).gds
 ECO_VIEWS := build/eco/views
 ECO_PATCH_JSON ?= eco/cases/patch.json
 ECO_MODES := func shift
+# Routing of the changed nets. A net that only gains pins keeps its wires and
+# gets branches to the new pins (ECO_KEEP_GAINED = 1); nets that lose a pin
+# and new nets are routed from scratch. The signal nets that the stage routes
+# keep to ECO_NET_LAYERS, apart from the ways into pins: new wires on M4 and
+# above put line ends and vias beside the start's wiring that the DRC deck's
+# parallel-run and via-width rules mark (run report "Release 1.2 ECO on the
+# route 9 database", section "DRC markers against release 1.1").
+ECO_NET_LAYERS ?= M2-M3
+ECO_KEEP_GAINED ?= 1
 
 .PHONY: eco-layout eco-gds eco-views eco-picture test-eco-layout-diff
 eco-layout: $(ECO_LAYOUT_DB)
 
 $(ECO_LAYOUT)/inputs.sha256: $(FINAL_DB) $(ALLOWED_LIST) $(ECO_PATCH_JSON) FORCE
-	$(call input_hashes,$(FINAL_DB) $(FINAL_DEF) $(ECO_PATCH_JSON) $(CONSTRAINTS) $(BLOCK_SCRIPTS) $(DONT_USE_LIST) flow/functional_eco.tcl eco/patch_table.py eco/mode_timing.tcl eco/layout_diff.py tools/hold_repair.tcl flow/recovery_views.tcl flow/libraries.tcl flow/clock_report.tcl flow/hold_report.tcl flow/checks.tcl flow/timing_report.tcl flow/units.tcl,$(LAYOUT_VERSION) $(ECO_PATCH_JSON))
+	$(call input_hashes,$(FINAL_DB) $(FINAL_DEF) $(ECO_PATCH_JSON) $(CONSTRAINTS) $(BLOCK_SCRIPTS) $(DONT_USE_LIST) flow/functional_eco.tcl eco/patch_table.py eco/mode_timing.tcl eco/layout_diff.py tools/hold_repair.tcl flow/recovery_views.tcl flow/libraries.tcl flow/clock_report.tcl flow/hold_report.tcl flow/checks.tcl flow/timing_report.tcl flow/units.tcl,$(LAYOUT_VERSION) $(ECO_PATCH_JSON) $(ECO_NET_LAYERS) $(ECO_KEEP_GAINED))
 
 # Setup and hold by mode and corner, of the start and of the ECO, in one
 # table: mode, corner, then setup WNS and TNS and hold WNS and TNS of each.
 $(ECO_LAYOUT_DB) $(ECO_LAYOUT_DEF) &: $(ECO_LAYOUT)/inputs.sha256
 	python3 eco/patch_table.py $(ECO_PATCH_JSON) $(ECO_LAYOUT)/patch.tsv
-	IN_DB=$(FINAL_DB) SDC=constraints/flow.sdc PATCH_TABLE=$(ECO_LAYOUT)/patch.tsv OUT_DIR=$(ECO_LAYOUT) \
+	ECO_NET_LAYERS=$(ECO_NET_LAYERS) ECO_KEEP_GAINED=$(ECO_KEEP_GAINED) IN_DB=$(FINAL_DB) SDC=constraints/flow.sdc PATCH_TABLE=$(ECO_LAYOUT)/patch.tsv OUT_DIR=$(ECO_LAYOUT) \
 		$(call layout,flow/functional_eco.tcl,$(ECO_LAYOUT)/eco.log) || { tail -n 30 $(ECO_LAYOUT)/eco.log; exit 1; }
 	! $(call layout_faults,$(ECO_LAYOUT)/eco.log)
 	grep -E '^(eco|hold|checks):' $(ECO_LAYOUT)/eco.log

@@ -77,11 +77,19 @@ proc find_net {name} {
 # again; nets of the patch start without wires.
 set changed_nets {}
 set new_nets {}
+set nets_losing_pins {}
 proc note_net {net} {
     global changed_nets new_nets
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getName] ni $new_nets} {
         dict set changed_nets [$net getName] 1
     }
+}
+# a net that loses a pin keeps no wire of its old route, since a wire to the
+# pin that left would stay behind as a stub
+proc note_lost_pin {net} {
+    global nets_losing_pins
+    note_net $net
+    if {$net ne "NULL"} { dict set nets_losing_pins [$net getName] 1 }
 }
 # new cells come from the restricted list only
 proc create_cell {name master_name} {
@@ -97,7 +105,7 @@ proc connect_pin {inst pin net_name} {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} { error "eco: [[$inst getMaster] getName] has no pin $pin" }
     set net [find_net $net_name]
-    note_net [$iterm getNet]
+    note_lost_pin [$iterm getNet]
     if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
     $iterm connect $net
     note_net $net
@@ -114,7 +122,7 @@ foreach edit $patch {
     switch $kind {
         remove {
             set inst [find_inst [lindex $fields 0]]
-            foreach iterm [$inst getITerms] { note_net [$iterm getNet] }
+            foreach iterm [$inst getITerms] { note_lost_pin [$iterm getNet] }
             lappend removed_cells [$inst getName]
             odb::dbInst_destroy $inst
         }
@@ -359,13 +367,44 @@ foreach name $added_cells {
     }
 }
 
-# Wires of every net whose pins changed are routed again from scratch; the
-# router keeps every other wire, though it may shift one to make way.
-proc route_again {nets} {
-    global out_dir thread_count route_thread_count
+# Wires of every net that lost a pin are routed again from scratch, since a
+# wire to the pin that left would stay as a stub. A net that only gained pins
+# keeps its wires when ECO_KEEP_GAINED is 1, and the router adds branches to
+# the new pins. The router keeps every other wire, though it may shift one to
+# make way. With ECO_NET_LAYERS (such as M2-M3) the signal nets routed here
+# keep to that layer range, apart from the ways into pins, and the router may
+# route a kept wire outside the range again; clock nets keep the clock layers.
+# New wires on M4 and above put line ends and vias next to the start's wires,
+# where the DRC deck marks parallel runs under 44 nm (M4.S.5, M5.S.5) and the
+# router's V5 (V5.M6.AUX.2); M2 and M3 wires of the ECO made no such marker.
+set keep_gained [expr {[info exists ::env(ECO_KEEP_GAINED)] && $::env(ECO_KEEP_GAINED) eq "1"}]
+set net_layers [expr {[info exists ::env(ECO_NET_LAYERS)] ? $::env(ECO_NET_LAYERS) : ""}]
+set kept_nets {}
+# Nets of a repair round are routed from scratch: a buffer takes loads off a
+# net without a note here, so may_keep is 0 for them.
+proc route_again {nets {may_keep 1}} {
+    global out_dir thread_count route_thread_count keep_gained net_layers nets_losing_pins new_nets kept_nets
+    set kept {}
+    set ranged {}
     foreach name $nets {
-        set wire [[find_net $name] getWire]
+        set net [find_net $name]
+        if {$net_layers ne "" && [$net getSigType] ne "CLOCK"} { lappend ranged $name }
+        if {$may_keep && $keep_gained && ![dict exists $nets_losing_pins $name] && $name ni $new_nets} {
+            lappend kept $name
+            continue
+        }
+        set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "eco: nets that keep their wires and gain branches: [llength $kept] ([join $kept {, }])"
+    set kept_nets [lsort -unique [concat $kept_nets $kept]]
+    if {[llength $ranged]} {
+        set ranged_nets [get_nets $ranged]
+        if {[llength $ranged_nets] != [llength $ranged]} {
+            error "eco: [llength $ranged] nets to hold to $net_layers, [llength $ranged_nets] found"
+        }
+        set_net_routing -layers $net_layers $ranged_nets
+        puts "eco: nets held to layers $net_layers: [llength $ranged]"
     }
     global_route -end_incremental
     set_thread_count $route_thread_count
@@ -376,7 +415,7 @@ set rerouted {}
 foreach name [lsort [concat [dict keys $changed_nets] $new_nets]] {
     if {[$block findNet $name] ne "NULL"} { lappend rerouted $name }
 }
-puts "eco: nets whose wires are removed for routing: [llength $rerouted] ([join $rerouted {, }])"
+puts "eco: nets routed again: [llength $rerouted] ([join $rerouted {, }])"
 route_again $rerouted
 
 # Touched paths run through the new cells, the reconnected pins and the scan
@@ -554,7 +593,7 @@ while {$repair_rounds < 3 && ([misses $touched $setup_target setup] || [misses $
     set round_nets [lsort [dict keys $round_nets]]
     puts "eco: repair round $repair_rounds routes again [llength $round_nets] nets ([join $round_nets {, }])"
     set rerouted [lsort -unique [concat $rerouted $round_nets]]
-    route_again $round_nets
+    route_again $round_nets 0
     extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
     set touched [touched_timing "repair round $repair_rounds"]
 }
@@ -635,7 +674,7 @@ puts "eco: cells removed [dict get $counts removed]"
 puts "eco: cells resized [dict get $counts resized]"
 puts "eco: cells moved [dict get $counts moved]"
 puts "eco: fillers removed [dict get $counts fillers_removed], fillers added [dict get $counts fillers_added]"
-puts "eco: nets whose wires were removed for routing [llength $rerouted]"
+puts "eco: nets routed again [llength $rerouted], of which [llength $kept_nets] kept their wires"
 puts "eco: repair rounds $repair_rounds"
 if {[dict get $counts moved]} { error "eco: start cells moved" }
 
