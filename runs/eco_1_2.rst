@@ -7,10 +7,11 @@ Release 1.2 adds ``CONTROL.stop_on_error`` as a functional ECO on release
 functional patch to that database. The patch is the file that ``make
 eco-patch`` writes at commit ee4b763 (``build/eco/patch/patch.json``, sha256
 258ce4c535da). The figures below come from ``make eco-layout eco-gds
-eco-views eco-picture ECO_PATCH_JSON=build/eco/patch/patch.json`` with 4
-threads for layout work and 6 for detailed routing, as the block setup sets
-them. That command took 2 minutes 8 seconds in all, and the stage itself 20
-seconds.
+ECO_PATCH_JSON=build/eco/patch/patch.json`` with 4 threads for layout work
+and 6 for detailed routing, as the block setup sets them; the stage itself
+took 25 seconds. The views and the picture (``make eco-views eco-picture``)
+were made from the stage before the change of routing in section "DRC
+markers against release 1.1" and were not made again.
 
 Method
 ------
@@ -35,8 +36,15 @@ own status back afterwards. The stage fails if a start cell has moved, and
 ``eco/layout_diff.py`` checks the same on the written DEF against release
 1.1's.
 
-The nets whose pins changed lose their wires inside an incremental global
-route, and the detailed router routes them again. The touched paths are the
+The nets whose pins changed are routed again inside an incremental global
+route and the detailed router. A net that loses a pin, and every new net, is
+routed from scratch, since a wire to the pin that left would stay as a stub.
+A net that only gains pins keeps its wires, and the router adds branches to
+the new pins (``ECO_KEEP_GAINED = 1`` in ``eco/layout.mk``). The signal nets
+of the edit are held to M2 and M3 (``set_net_routing -layers``, from
+``ECO_NET_LAYERS = M2-M3``), apart from the ways into pins; the clock net
+keeps the clock layers. Section "DRC markers against release 1.1" gives the
+reason. The touched paths are the
 fanout of the new cells' pins, the reconnected pins and the scan input that
 moved. They are repaired where they fall below the start's worst setup slack
 (44.7 ps at SS) or the ECO hold margin (10 ps at FF). Repair uses threshold
@@ -48,7 +56,8 @@ Results
 -------
 
 The release 1.2 patch needed no repair. The touched paths (8 endpoints) are
-at 479.9 ps of setup slack at SS. Their worst hold slack is 16.9 ps at FF, on
+at 471.8 ps of setup slack at SS (479.9 ps when the changed nets could use
+M4 to M7). Their worst hold slack is 16.9 ps at FF, on
 the scan hop from ``control_enable`` into the new flop.
 
 .. list-table:: Changes against release 1.1 (``build/eco/final/layout_diff.txt``)
@@ -79,10 +88,13 @@ the scan hop from ``control_enable`` into the new flop.
    * - Off-list instances in the routed netlist
      - 0
 
-The one net that the router moved without a change of pins is
-``macro_clock_u_tstore_u_ram_tap``, a macro clock net beside the new cells.
-The clock report of the stage shows the same macro clock pin figures as
-release 1.1 (-58.6 to -39.8 ps from the mean at SS).
+Of the 33 nets with other pins, 22 kept their wires and gained branches
+(the clock net ``clknet_leaf_26_clk`` and the scan enable net ``net4499``
+among them), and 11 were routed from scratch with the 13 new nets. The one
+net that the router moved without a change of pins is
+``u_spass.g_lane\[0\].u_lane._00722_``, an M2 and M3 net beside the new
+cells. The clock report of the stage shows the same macro clock pin figures
+as release 1.1 (-58.6 to -39.8 ps from the mean at SS).
 
 Timing is measured in one session for each mode on the flow's extraction
 (``eco/mode_timing.tcl``), for the start and for the ECO, in ps
@@ -120,8 +132,11 @@ Timing is measured in one session for each mode on the flow's extraction
 TNS is 0 in every row. The flow reports the slow and fast corners only, and
 the typical corner was not timed.
 
-Three runs of the stage on the same inputs, two of them outside make, wrote
-the same DEF (sha256 db59c836f9ab1a089eb462adedb2e25640b9a3e6794a89b1bc16e95faf3964eb).
+Three runs of the stage on the same inputs, two into ``build/eco/final`` and
+one into another output folder (``ECO_LAYOUT``), wrote the same DEF (sha256
+bc7cd2732ebae092bab827f4e7e5cae16a40f04cf3d4fca7e5cace9e7d6a01d4). Before
+the change of routing described in section "DRC markers against release
+1.1", the stage wrote db59c836f9ab.
 The GDS holds its date of writing, so its hash changes from run to run; the
 copy in ``build/eco/views`` has the dates cleared.
 
@@ -130,6 +145,100 @@ copy in ``build/eco/views`` has the dates cleared.
    The 13 new cells in red, in the block (left, with a white frame around
    them) and in a view of 81.6 x 54.4 um around them (right), metal layers
    only (``make eco-picture``, from ``build/eco/final/foulard_dmm.gds``).
+
+DRC markers against release 1.1
+-------------------------------
+
+One target of the release is no DRC marker that release 1.1 lacks (the
+plan, section 9). Sign-off's DRC deck runs on 56 fixed windows of the die
+and lists markers of 13 rules that stock blocks also break; those are not
+judged, but the ECO must not add one. The comparison takes the rule and the
+box of each marker, as ``make check-against-release`` does, against release
+1.1's sign-off DRC run (64,439 markers).
+
+The first ECO configuration run (stage before this change, DEF db59c836f9ab)
+had 17 markers that release 1.1 lacks and lacked 3 of release 1.1's. Each
+lies on wires that the stage routed again (read from the ECO's DEF around
+each box):
+
+.. list-table:: Markers of the first stage, by cause
+   :header-rows: 1
+
+   * - Rule
+     - Markers
+     - Nets and shapes
+   * - M4.S.5, parallel run of two M4 wires on adjacent tracks under 44 nm
+     - 6 (3 places, 2 edges each)
+     - M4 line ends of ``_1780_`` (at 136.79, 45.25), ``_0647_`` (169.37,
+       44.15) and ``u_seq._0452_`` (170.13, 45.49): each ends a few nm past
+       the line end of another net's wire on the next track
+   * - M5.S.5, the same on M5
+     - 2
+     - the M5 patch of ``u_seq._0183_`` under its new V5 at (134.75, 43.94)
+   * - V5.M6.AUX.2, V5 not as wide as M6 across the M6 wire
+     - 9
+     - new V5 of ``net2377``, ``u_seq._0183_`` (2), ``eco_net_5`` (2),
+       ``_0648_`` (2), ``eco_net_7`` and ``_0649_``
+   * - V5.M6.AUX.2, gone
+     - -3
+     - the old V5 of ``net2377`` and ``u_seq._0183_``, whose wires were
+       routed again
+
+Release 1.1 has 4,224 V5.M6.AUX.2, 638 M4.S.5 and 126 M5.S.5 markers: the
+router's usual V5 and its staggered line ends break these rules, so every
+new V5 or M4/M5 line end that the ECO draws beside the start's wires can add
+one. The cause is therefore that the stage routed the changed nets from
+scratch on all signal layers (M2 to M7), which put new V5s and new M4 and M5
+line ends into wiring that sign-off had seen without them. Markers of the
+layers that the ECO's M2 and M3 wires touch (V2.M3.AUX.2 and below) did not
+grow in any run.
+
+The change keeps the old wires of nets that only gained pins, and holds the
+signal nets of the edit to a smaller layer range. Each attempt was judged by
+sign-off's own deck (``signoff run`` of a copy of the ECO configuration whose
+``def`` and ``gds`` keys name the attempt's folder, ``--only drc``, 4 jobs,
+about 19 minutes), against release 1.1's marker list:
+
+.. list-table:: Attempts (new and gone against release 1.1)
+   :header-rows: 1
+
+   * - Attempt, run folder
+     - Routing of the changed nets
+     - New markers
+     - Gone
+   * - first stage (first ECO configuration run)
+     - all 46 from scratch, M2 to M7
+     - 17 (M4.S.5 6, M5.S.5 2, V5.M6.AUX.2 9)
+     - 3
+   * - 1, ``build/probe_drc_1``
+     - all 46 from scratch, signal nets M2 to M4
+     - 7 (M4.S.5 6, V5.M6.AUX.2 1)
+     - 4
+   * - 2, ``build/probe_drc_2``
+     - 22 nets that only gained pins keep their wires, signal nets M2 to M4
+     - 4 (M4.S.5 4)
+     - 3
+   * - 3, ``build/probe_drc_3``
+     - as 2, signal nets M2 and M3
+     - 0
+     - 3
+
+In attempt 1 the M4.S.5 markers are new M4 line ends of ``_1780_`` (137.15,
+45.68) and ``_0647_`` (175.82, 44.05 and 182.65, 43.76) beside line ends of
+``net2801``, ``net2424`` and ``net2256``; the V5.M6.AUX.2 marker is a V5 of
+``net993``, which the stage did not release but the router moved by 96 nm to
+make way (its old V5 marker at 136.80, 45.44 is gone). In attempt 2 the
+M4.S.5 markers are the new M4 branches of ``u_seq._0448_`` (136.79, 45.25,
+beside ``net993``) and ``u_seq._0450_`` (141.08, 44.96, beside ``net728``),
+both nets that kept their wires; no net outside the edit was moved.
+
+Attempt 3 is the stage as committed: no marker that release 1.1 lacks, and
+the 3 V5.M6.AUX.2 markers of the old V5s of ``net2377`` and
+``u_seq._0183_`` are gone (64,436 markers against 64,439). Its DEF is the
+one given above (bc7cd2732eba). The comparison was made by rule and box as
+``make check-against-release`` does; that target itself needs whole runs
+with slack and IR figures, and no whole run of the ECO configuration was
+made on this layout.
 
 Repair on a test patch
 ----------------------
@@ -148,6 +257,13 @@ at SS (44.7 to 45.0 ps). The router routed again 17 nets of the swapped cells
 that the stage had kept, so the DEF shows 29 nets routed again against the 12
 that the stage released.
 
+The case was run again after the change of routing in section "DRC markers
+against release 1.1": the same round, the same hold buffer and resizes, the
+same slacks (47.3 ps setup at SS, 15.5 ps hold at FF), 0 router violations.
+Two of its nets (the clock net and ``net4499``) kept their wires, and the
+nets of the repair round were routed from scratch, as the stage does for
+every repair round.
+
 Open items
 ----------
 
@@ -161,7 +277,18 @@ Open items
   part goes too; the gaps left take 23 new fillers named ``ECO_FILLER_*``.
   Whether the ``[frozen]`` placement check counts fillers is not settled.
 - The router may move nets that the stage did not release (one here, 17 in the
-  repair case).
+  repair case). In attempt 1 of section "DRC markers against release 1.1"
+  such a move (``net993``) made a marker.
+- The layer range holds the signal nets only. The clock net keeps the clock
+  layers; its new branch drew one M4 wire here, with no marker. A patch
+  whose new cells lie far from their loads would put long wires on M2 and
+  M3; the touched paths lost 8.1 ps of setup slack at SS here, against
+  479.9 ps.
+- The DRC comparison sees the deck's 56 windows only, in both releases; ECO
+  wires outside them are not judged.
+- The committed ECO views and the ECO configuration's whole run were made
+  from the stage before this change (DEF db59c836f9ab); they are to be made
+  again from this layout.
 - If the detailed router stops on a pin that it cannot reach (DRT-1231), the
   stage fails. It does not destroy the wires of the named nets and route
   again, since no run here met that fault.
