@@ -752,18 +752,20 @@ without the locked files beside it, sign-off's ``lock`` check is not
 applicable. The scan, reset, clock and power checks and the other planted
 faults run with ``make checks`` and the ``test-*`` targets, outside CI.
 
-From a fresh clone of commit 43dfb27 with an empty build folder, ``make ci``
-took 658 s with 13 steps passed and 2 failed: the function step (36 s), since
-that commit's patch leaves release 1.1's bench, which reads the old ``ID``, and
-has no stop-on-error bench yet, and the stop-on-error faults, which had no
-target yet. The wake-up bench's planted faults took 251 s, the early run 174 s
-and the flow through global placement 54 s. With the patched bench and the
-stop-on-error bench merged (commit a8fa607), the function step alone
-(``make ci-function``) passed in 671 s: lock, design, bench, coverage and
-mutants, with other jobs sharing the machine. The stop-on-error faults were not
-timed in CI, so the whole of ``make ci`` on release 1.2 is still to be
-measured; from the parts above it is expected to exceed the 20 minutes aimed
-at.
+The function step runs in the background beside the other steps, which run
+one after the other; the four stop-on-error faults build their benches at
+once. From a fresh clone of commit 72afc58 with an empty build folder and an
+empty ``HOME``, ``make ci`` (``bash .ci/run``) passed 15 steps and failed none
+in 17 minutes 27 seconds. The function step took 1,046 s in the background
+(lock, design, bench, coverage and mutants of the ECO configuration: SIGNOFF
+PARTIAL, 5 passed; survivors 13, 103, 104 and 109, as in release 1.1); the
+stop-on-error faults 253 s, the wake-up bench's planted faults 319 s, the early
+run 264 s, the flow through global placement 74 s and the placed netlist's
+proof 44 s. Release 1.1's own function steps (its configuration's bench
+groups and the wake-up bench on release 1.1's RTL) no longer run in CI, since
+the released RTL is release 1.2's; ``make bench-wake`` and ``signoff run
+signoff/foulard_dmm.toml`` still run them, and ``make signoff`` runs release
+1.1's whole sign-off.
 
 Surviving mutants
 -----------------
