@@ -455,6 +455,58 @@ release 1.2's configuration, its whole sign-off run and ``make checks-eco``.
 Each part's exit status is kept in ``build/signoff_parts``, the run ends with a
 line for each part, and it fails if any part failed.
 
+Results of release 1.2
+----------------------
+
+From ``make checks-eco`` within ``make signoff`` in a fresh clone of commit
+de92b41 with an empty build folder, on the ECO layout (``build/eco/final``,
+DEF sha256 bc7cd2732eba) and the patched copy. Every check passed; the lines
+are in the release record (``runs/release.rst``, section "Release 1.2").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Limit
+     - Result
+   * - Timing models against the flat layout
+     - within 5 ps or 2%, not optimistic
+     - no port optimistic by more than 0.01 ps at SS and FF. PASS
+   * - SLVT share
+     - at most 28%
+     - 12.3% of 51,118 (L 13,612, R 31,225, SL 6,281). PASS
+   * - Flops behind clock gates
+     - at least 90%
+     - 98.5% of 7,667 (101 on ``clk`` and 17 on ``pclk`` ungated). PASS
+   * - Clocks, SS and FF
+     - 111 ps skew, 444 ps insertion, 30 ps port registers
+     - as release 1.1: skew 46.3 ps at SS, insertion 192.3 to 274.7 ps. PASS
+   * - Power
+     - at most 15%; release 1.1's 9% objective printed
+     - 10.1% (objective missed, listed). PASS
+   * - Power against release 1.1
+     - within 1%
+     - load 7.679 to 7.681 mW (+0.03%), idle 0.776 to 0.777 mW (+0.13%). PASS
+   * - Idle clocks
+     - at least 90%; no macro clocked
+     - 98.5% of 7,667; 118 clocked (the new flop among them), none outside
+       the list; 0 of 14 macros. PASS
+   * - Gate watch, reset-x
+     - no gate open in a watched stretch; no unknown control output
+     - PASS, PASS
+   * - Scan shift
+     - every chain
+     - 16 of 16 chains (7,667 flops). PASS
+   * - Restricted cell list
+     - no off-list instance
+     - none of 51,118. PASS
+   * - Against release 1.1
+     - timing within 2 ps, IR within 0.05 points, no new DRC marker
+     - every figure within 0.3 ps; IR unchanged; 0 new markers, 3 gone. PASS
+   * - Equivalence of the ECO netlist
+     - EQUIVALENT against the patched RTL
+     - both jobs EQUIVALENT. PASS
+
 Results of release 1.1
 ----------------------
 

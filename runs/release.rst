@@ -1,3 +1,138 @@
+Release 1.2
+===========
+
+The release commit is de92b41. ``make signoff`` ran once in a fresh clone of
+that commit with an empty build folder, an empty ``HOME`` and the thread
+counts that ``flow/foulard_dmm/setup.tcl`` pins (4 threads, 6 for routing; the
+sign-off command with ``-j 4``). It took 117 minutes 51 seconds (wall clock;
+438 minutes of processor time) and ran eight parts, each even where one
+before it failed. Its last lines:
+
+.. code-block:: text
+
+   make signoff: summary: release-1.1-layout exit 0
+   make signoff: summary: release-1.1-checks exit 0
+   make signoff: summary: release-1.1-signoff exit 0
+   make signoff: summary: release-1.1-equivalence exit 0
+   make signoff: summary: release-1.2-layout exit 0
+   make signoff: summary: release-1.2-inputs exit 0
+   make signoff: summary: release-1.2-signoff exit 0
+   make signoff: summary: release-1.2-checks exit 0
+   make signoff: 0 of 8 parts failed
+
+Release 1.1 was rebuilt byte for byte (final DEF sha256 ab49ef42fbd7), its
+project checks passed (power 10.1% against the specification's 15%, with the
+9% objective of release 1.1 printed as missed), and its whole sign-off run
+gave ``SIGNOFF PASS foulard_dmm: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults`` (the committed views are now held by release 1.2's
+configuration), with setup +50.8 ps at SS and hold +7.6 ps at FF as at its
+release. Its routed netlist was proved equal to its RTL.
+
+The ECO of release 1.2 then synthesized the patched copy (47,441 cells, 7,667
+registers), wrote the patch (13 cells added, 4 removed), laid it on release
+1.1's final database (DEF sha256 bc7cd2732eba, the same as in the working
+checkout; the four committed views equal the ones built), and wrote the GDS
+and the views.
+
+Sign-off of the ECO configuration
+---------------------------------
+
+The verdict and group lines, in the order the groups ended:
+
+.. code-block:: text
+
+   PASS  rebuilt      5 of 5 items passed, 2 s
+   PASS  lock         2 of 2 items passed, 3 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 95 s
+   PASS  structure    7 of 7 items passed, 111 s
+   PASS  design       14 of 14 items passed, 166 s
+   PASS  frozen       7 of 7 items passed, 273 s
+   PASS  grid         7 of 7 items passed, 370 s
+   PASS  placement    4 of 4 items passed, 408 s
+   PASS  equiv        6 of 6 items passed, 479 s
+   PASS  lvs          7 of 7 items passed, 504 s
+   PASS  electrical   13 of 13 items passed, 604 s
+   PASS  parasitics   3 of 3 items passed, 609 s
+   PASS  slack        36 of 36 items passed, 612 s
+   PASS  corners      11 of 11 items passed, 612 s
+   PASS  crossings    6 of 6 items passed, 814 s
+   PASS  bench        13 of 13 items passed, 1121 s
+   PASS  macros       19 of 19 items passed, 1148 s
+   PASS  routing      6 of 6 items passed, 1396 s
+   PASS  power        4 of 4 items passed, 1514 s
+   PASS  clocks       16 of 16 items passed, 1645 s
+   PASS  exceptions   3 of 3 items passed, 1645 s
+   PASS  constrained  19 of 19 items passed, 1645 s
+   PASS  sdc          23 of 23 items passed, 1645 s
+   PASS  ir           2 of 2 items passed, 1749 s
+   PASS  coverage     3 of 3 items passed, 1878 s
+   PASS  gatesim      18 of 18 items passed, 1995 s
+   PASS  rtl          7 of 7 items passed, 2118 s
+   PASS  drc          3 of 3 items passed, 2578 s
+   PASS  mutants      2 of 2 items passed, 2786 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS foulard_dmm_eco: 31 passed; not applicable: antenna, levels, faults
+
+Figures of the run: setup +50.8 ps at SS (+271.0 TT, +346.9 FF) in ``func``,
++814.5 ps at SS in ``shift``; hold +7.6 ps at FF in both modes (+26.4 SS,
++16.2 TT); cells added 13, removed 4, resized 0, moved 0, nets rerouted 51;
+47,441 synthesized cells, 46,790 logic cells and 51,118 placed cells; cell
+area 7,513.1 um2; utilization 55.8%; wire 327,969 um; power 64.18 mW; IR drop
+VDD 1.7919%, VSS 2.2096%; DRC 0 judged markers (64,436 of stock classes, 56
+of 280 windows); coverage 100% of lines and 99.4% of branches; mutants 96.7%
+and 85.0%; cluster period 1,194 cycles. The ``rtl`` check rests 475 of 24,131
+compare points on 20,000 random cycles.
+
+Project checks on the ECO layout
+--------------------------------
+
+``make checks-eco`` within the same run, on ``build/eco/final`` and the
+patched copy:
+
+.. code-block:: text
+
+   check-views: PASS
+   slvt: 12.3% SLVT of 51118 standard-cell instances (L 13612, R 31225, SL 6281), at most 28%: PASS
+   gating: 98.5% of 7667 flops behind a clock gate (ungated: 101 from port clk, 17 from port pclk), at least 90%: PASS
+   clock_report: slow PASS
+   clock_report: fast PASS
+   power: objective of release 1.1: 10.1% against 9% (missed, listed in signoff/pending)
+   power: idle over full-load standard-cell power 10.1% (typical corner, wires from build/eco/views/foulard_dmm.spef, propagated clocks), at most 15%: PASS
+   idle_clocks: 0 of 14 macros clocked in the idle window (must get none)
+   idle_clocks: 118 clocked flops, 0 of them outside the list of units clocked in idle
+   idle_clocks: 98.5% of 7667 flops get no clock edge in the idle window (118 clocked), at least 90%
+   idle_clocks: PASS
+   gate_watch: PASS
+   scan: 16 of 16 chains (7667 flops) return a random pattern after their length, over 568 shifts
+   scan: PASS
+   reset_x: PASS
+   check-celllist: build/eco/final/foulard_dmm.v: 373687 instances, 51118 logic cells, 14 macros
+   check-celllist: PASS, no off-list instance
+   power_against: load standard cells 7.679 -> 7.681 mW (+0.03%), within 1%: PASS
+   power_against: idle standard cells 0.776 -> 0.777 mW (+0.13%), within 1%: PASS
+   against_release: hold func FF: +7.6 -> +7.6 ps (+0.0), at most 2 ps lower: PASS
+   against_release: hold shift FF: +7.6 -> +7.6 ps (+0.0), at most 2 ps lower: PASS
+   against_release: setup func SS: +50.8 -> +50.8 ps (+0.0), at most 2 ps lower: PASS
+   against_release: IR VDD: 1.7919 -> 1.7919% (+0.0000 points), within 0.05 points: PASS
+   against_release: IR VSS: 2.2096 -> 2.2096% (+0.0000 points), within 0.05 points: PASS
+   against_release: DRC markers 64439 -> 64436 on the deck ran on 56 of the die's 280 windows; 0 that release 1.1 lacks (none), 3 of release 1.1's gone: PASS
+   against_release: PASS
+   equivalence: PASS
+
+Hand-off files
+--------------
+
+``views/foulard_dmm.lef`` and the SS, TT and FF Liberty models are written
+by ``make eco-views`` and copied by ``make update-eco-views``; sign-off's ECO
+configuration holds them to the ones just built (rebuilt, 5 of 5 items with
+the frozen exceptions). The netlist, SPEF, GDS and the SDC of each mode are in
+``build/eco/views``. Their changes from release 1.1 are in the integration
+notes, section "Release 1.2: stop on error".
+
 Release 1.1
 ===========
 

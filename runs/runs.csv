@@ -16,4 +16,4 @@ route_7a,hold_recovery.rst,final,37.8,0,10.3,,,7969.9,57.2,,,RTL 1.1 (commit 377
 route_7,hold_recovery.rst,final,33.4,0,8.0,,0,7589.9,55.7,37.7,6.3,RTL 1.1 with taps and hold on known wires; ECO hold margin 8 ps; 1001 hold cells; clock check fails on macro advance and port window
 route_9,release.rst,final,44.7,0,10.0,,0,7630.4,55.8,50.8,7.6,port gates 8 ps early; trunk registers on the port target; no tap on the root net; ECO hold margin 10 ps; 1098 hold cells; idle 10.1%
 route_9b,hold_recovery.rst,final,44.7,0,12.0,,0,7660.7,55.9,50.8,10.8,route 9 with ECO hold margin 12 ps; 1508 hold cells
-eco_1_2,eco_1_2.rst,eco,44.7,0,10.0,,0,7631.6,55.8,,,release 1.2 functional ECO on route 9 (patch of make eco-patch at commit ee4b763); 13 cells added 4 removed 0 resized 0 moved; 47 nets routed again; no repair needed; flow timing by mode unchanged; sign-off not run
+eco_1_2,eco_1_2.rst,eco,44.7,0,10.0,,0,7631.6,55.8,50.8,7.6,release 1.2 functional ECO on route 9; 13 cells added 4 removed 0 resized 0 moved; changed nets held to M2-M3; no DRC marker that route 9 lacks; sign-off from make signoff at de92b41

@@ -22,7 +22,19 @@ behaviour [doc/interface.rst](doc/interface.rst), the review table
 
 ## Release 1.2
 
-@@STATUS@@
+**Signed off.** `make signoff` in a fresh clone of commit de92b41 with an
+empty build folder and an empty `HOME` rebuilt release 1.1 from the RTL to
+its GDS and views (final DEF sha256 ab49ef42fbd7), signed it off (`SIGNOFF
+PASS foulard_dmm: 29 passed`), proved its routed netlist, then ran the ECO
+of release 1.2 on that database (DEF sha256 bc7cd2732eba), signed it off with
+its own configuration (`SIGNOFF PASS foulard_dmm_eco: 31 passed`, the
+`[frozen]` table included), ran every project check on the ECO layout and
+proved the ECO netlist equal to the patched RTL. All 8 parts passed and `make
+signoff` exited 0 (`make signoff: 0 of 8 parts failed`) in 117 minutes. The
+lines of that run are in [runs/release.rst](runs/release.rst); every figure
+below comes from it unless its row names another run. Release 1.1's three
+missed objectives (idle power 9%, 1,000 hold cells, +8 ps hold) stay missed
+and listed in `signoff/pending`; release 1.2 met every target of its own.
 
 Release 1.2 adds `CONTROL.stop_on_error` (bit 2, reset 0): with it set, the
 edge that loads the end record of a cluster with any flag set also clears
@@ -38,7 +50,7 @@ settings, copies into the routed database only the logic whose function
 changed (`eco/eco_patch.py`: 12 gates and the new flop for five registers,
 4 dead gates removed), places the new cells on free sites with every other
 cell locked, stitches the new flop into its neighbour's scan chain and clock
-net, and reroutes the 46 changed nets ([runs/eco_1_2.rst](runs/eco_1_2.rst),
+net, and reroutes the 46 changed nets, holding their new wiring to M2 and M3 ([runs/eco_1_2.rst](runs/eco_1_2.rst),
 picture [runs/eco_layout.png](runs/eco_layout.png)). It has its own sign-off
 configuration, `signoff/foulard_dmm_eco.toml`, with the same locked limits and
 a `[frozen]` table that starts from release 1.1's final layout.
@@ -49,26 +61,76 @@ project checks on the ECO layout; release 1.1 is commit 53006b0):
 
 | Figure | Release 1.1 (route 9) | 1.2 target | Release 1.2 (ECO on route 9) | Run |
 |---|---|---|---|---|
-@@TABLE@@
+| `SIGNOFF PASS` | 1.1 configuration, 30 passed | both configurations, one clean `make signoff` | 1.1: 29 passed (its views now held by 1.2); 1.2: 31 passed | sign-off 1.1, sign-off 1.2 |
+| Setup, every corner and mode | +50.8 ps SS func (TT +271.0, FF +347.2; shift +814.5 SS) | within 2 ps | +50.8 ps SS func; FF func +346.9 (-0.3); every other figure unchanged | `make check-against-release` |
+| Hold, every corner and mode | +7.6 ps FF func and shift (SS +26.4, TT +16.2) | within 2 ps | unchanged in all six | `make check-against-release` |
+| Cells added, moved (frozen check) | - | at most 50, none | 13 added (12 gates and the flop), 4 removed, 0 resized, 0 moved; ports, pins, pin order, outline, placement and clock tree kept | sign-off 1.2 (`frozen`, goals) |
+| Idle and full-load standard-cell power | 0.776 and 7.679 mW | within 1% | 0.777 mW (+0.13%) and 7.681 mW (+0.03%) | `make check-power-against` |
+| IR drop per rail | VDD 1.79%, VSS 2.21% | within 0.05 points | VDD 1.7919% and VSS 2.2096%, both +0.0000 | `make check-against-release` |
+| DRC markers | 64,439 in 13 stock classes, 0 judged | none that 1.1 lacks | 64,436; 0 that 1.1 lacks, 3 of 1.1's gone; 0 judged | `make check-against-release` |
+| LVS, off-list cells, SLVT, gating, idle clocks, scan | met | held | LVS clean; none of 51,118 off-list; SLVT 12.3%; 98.5% gated; 118 flops and no macro clocked in idle; 16 of 16 chains (7,667 flops) flush | sign-off 1.2, checks |
+| Equivalence | routed netlist equal to RTL 1.1 | ECO netlist equal to the patched RTL | sign-off `equiv` against the patched synthesis: PASS; the project's proof against the patched RTL: EQUIVALENT (both jobs) | sign-off 1.2, checks |
+| Every other 1.1 figure | as in the release 1.1 section | held | held: area 7,513.1 um2 (+1.2), wire 327,969 um (+0.19%), cluster period 1,194 cycles, coverage 100% and 99.4%, mutants 96.7% and 85.0% | sign-off 1.2 |
 
 Closed in this release:
 
-@@CLOSED@@
+- `CONTROL.stop_on_error` stops the block at the edge that loads a flagged
+  cluster's end record, with the resume sequence, the `ERRORS` bits that do
+  not stop, a `CONTROL` write at the stop edge and the flush rule specified
+  (review rows E1 to E5). The stop-on-error bench (`eco/bench/dmm_stop_tb.sv`,
+  eight runs against the patched model) and release 1.1's benches pass on the
+  patched copy (`make eco-bench`, 30 runs), and four planted faults each fail
+  the run that must catch them (`make test-eco-bench-faults`, in `make ci`).
+- The change is an ECO of 13 added cells on release 1.1's routed database,
+  which `make` still rebuilds byte for byte; no start cell moved, and the
+  new wiring, held to M2 and M3, adds no DRC marker.
+- Timing, power and IR drop are those of release 1.1 within the release's
+  tolerances (most figures unchanged to the last digit).
+- `make check-power` holds the specification's 15% and prints release 1.1's
+  9% objective on its own line, so `make signoff` exits 0 on a block that
+  meets the specification.
 
 Open:
 
-@@OPEN@@
+- Release 1.1's objectives stay missed: idle power 10.1% against 9%, hold
+  cells 1,098 against 1,000, hold at FF +7.6 ps against +8 ps
+  (`signoff/pending`).
+- No mutant of sign-off's draw falls in the new stop logic; it is covered by
+  the stop-on-error bench and its four planted faults. Survivors 13, 103, 104
+  and 109 are those of release 1.1 (103 is a listed miss).
+- The stop edge cannot be seen at the ports: the bench infers the stop from
+  records and taken beats, and only its `write_at_stop` run finds the edge,
+  with `pclk` at nine `clk` periods so that the write lands on it.
+- Besides the `ID` value, the patched copy of release 1.1's top bench writes
+  0xFFFFFFF9 instead of 0xFFFFFFFD in its reserved-bit test, since bit 2 of
+  `CONTROL` is no longer reserved.
+- The patch generator judges functions by simulation signatures; the proofs
+  (sign-off's `equiv` and `rtl`, and the project's eqcheck proof) are the
+  check. Sign-off's `rtl` check rests 475 of 24,131 compare points on random
+  cycles.
+- Sign-off's `lock` check judges 2 items for the ECO configuration, since no
+  locked limits file carries its name; the configuration includes the
+  locked limits of the block.
+- The frozen check counts no fill or tap (59 fillers were removed, 23 added),
+  and sign-off's DRC deck runs on 56 of 280 windows, so new wires outside
+  them are not judged.
+- `runs/signoff.csv`'s release 1.2 rows were recorded on the first ECO layout
+  (DEF db59c836f9ab, before the wiring was held to M2 and M3); the clean run's
+  record check found the final layout within 2% of them (22 of 22).
+- As in release 1.1: VSS drop 2.21%; SRAM models typical only, with no power;
+  LVS is sign-off's trace; the clock budgets are the project's own; the
+  routed proof's second job starts from a reset tick.
 
 ## Targets and results
 
 Release 1.2's figures. "Sign-off" and "checks" are the whole sign-off run of
 the ECO configuration and the project checks on the ECO layout in `make
-signoff` at commit @@COMMIT@@ ([runs/release.rst](runs/release.rst), section
+signoff` at commit de92b41 ([runs/release.rst](runs/release.rst), section
 "Release 1.2"); "model" is the output of `python3 model/gen_cases.py`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.111 ns at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup slack +50.8 ps at SS (+271.0 TT, +346.6 FF) | sign-off |
+| Core clock | 1.111 ns at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup slack +50.8 ps at SS (+271.0 TT, +346.9 FF) | sign-off |
 | Hold | at FF (and SS, TT), 10 ps uncertainty | +7.6 ps at FF (+26.4 SS, +16.2 TT); release 1.1's objective of +8 ps stays missed | sign-off |
 | Scan shift mode | both clocks at 10 ns | setup +814.5 ps at SS, hold +7.6 ps at FF | sign-off |
 | Port budgets | 0.4 ns (vtx, tri), 0.55 ns (res), 4 ns (APB), from the mean clock arrival | met; port-register skew 25.6 ps | sign-off |
@@ -90,7 +152,7 @@ signoff` at commit @@COMMIT@@ ([runs/release.rst](runs/release.rst), section
 | Coverage | 90% of lines and branches | 100% and 99.4% | sign-off |
 | Mutants | 85% of all, 70% in control | 96.7% and 85.0% | sign-off |
 | Equivalence | netlists equal to the RTL | ECO netlist equal to the patched RTL's synthesis (sign-off) and to the patched RTL (proof) | sign-off, checks |
-| Timing models | within 5 ps or 2% of the flat layout, not optimistic | @@VIEWS@@ | checks |
+| Timing models | within 5 ps or 2% of the flat layout, not optimistic | no port optimistic by more than 0.01 ps, at SS and FF | checks |
 | Clock tree | project budgets: skew 10%, insertion 40% of the period | skew 46.3 ps at SS, insertion 192.3 to 274.7 ps | checks |
 
 ## Hand-off
