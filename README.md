@@ -343,8 +343,8 @@ clock-only surviving mutants; and release 1.1's frozen flow through global
 placement with the floorplan and scan check, the restricted cell-list check
 and its planted failure, the equivalence proof of the placed netlist and its
 planted fault, and the sign-off command's early run on the placed layout. It
-ends with a line `N passed, N failed` (15 passed, 0 failed, 17 minutes 27
-seconds in a fresh clone of commit 72afc58 with an empty `HOME`).
+ends with a line `N passed, N failed` (15 passed, 0 failed, 17 minutes 15
+seconds in a fresh clone of commit 78db1a0 with an empty `HOME`).
 
 `make signoff` rebuilds every release from a clean checkout, one part after
 the other, each part running even where one before it failed: release 1.1 to
