@@ -240,7 +240,7 @@ update-views: $(VIEWS)/$(DESIGN).lef
 # check fails where a model is optimistic by over 5 ps or 2%. It reads the
 # models just built, not those of views/, since a committed model of an older
 # layout fails every port without any fault of the writer; the rebuilt items
-# of release 1.2's sign-off configuration hold views/ to the ECO's models.
+# of the sign-off configuration hold views/ to the models just built.
 VIEW_CHECKS = $(CHECKS)/views
 .PHONY: check-views test-check-views
 check-views: $(VIEWS)/$(DESIGN).lef
@@ -296,34 +296,24 @@ check-celllist: $(ALLOWED_LIST) $(SYNTH_NETLIST) $(PLACE_DB)
 	python3 flow/check_celllist.py $(ALLOWED_LIST) $(SYNTH_NETLIST) $(MACROS)
 	python3 flow/check_celllist.py $(ALLOWED_LIST) $(PLACE)/$(DESIGN).v $(MACROS)
 
-# Every release from the checkout: release 1.1 to its GDS and views, its
-# project checks, its whole sign-off run and its final netlist's proof; then
-# release 1.2's ECO layout on that database, the whole sign-off run of its own
-# configuration, the project checks on the ECO layout and the ECO netlist's
-# proof. Every part runs even where one before it failed, and its exit status
-# goes to build/signoff_parts; the last lines give one line a part, and make
-# signoff fails if any part failed. The two sign-off runs (about 36 GB each)
-# run one after the other. No line that runs the sign-off command also calls
+# The release from the checkout: the layout to its GDS and views, the project
+# checks, the whole sign-off run and the final netlist's proof. Every part runs
+# even where one before it failed, and its exit status goes to
+# build/signoff_parts; the last lines give one line a part, and make signoff
+# fails if any part failed. No line that runs the sign-off command also calls
 # make, since make -n runs every line that calls make.
 SIGNOFF_OUT := build/signoff_full
 SIGNOFF_PARTS := build/signoff_parts
-SIGNOFF_PART_NAMES := release-1.1-layout release-1.1-checks release-1.1-signoff release-1.1-equivalence \
-	release-1.2-layout release-1.2-inputs release-1.2-signoff release-1.2-checks
+SIGNOFF_PART_NAMES := layout checks signoff equivalence
 # signoff_part NAME: keeps the exit status of the command before it
 signoff_part = status=$$?; echo $$status > $(SIGNOFF_PARTS)/$(1).status; echo "make signoff: $(1) exit $$status"
 signoff:
 	rm -rf $(SIGNOFF_PARTS) && mkdir -p $(SIGNOFF_PARTS)
-	$(MAKE) --no-print-directory -k gds views; $(call signoff_part,release-1.1-layout)
-	$(MAKE) --no-print-directory -k check-views check-celllist-final checks; $(call signoff_part,release-1.1-checks)
-	signoff run signoff/$(DESIGN).toml -j 4 --out $(SIGNOFF_OUT) > $(BUILD)/signoff.log 2>&1; $(call signoff_part,release-1.1-signoff); \
+	$(MAKE) --no-print-directory -k gds views; $(call signoff_part,layout)
+	$(MAKE) --no-print-directory -k check-views check-celllist-final checks; $(call signoff_part,checks)
+	signoff run signoff/$(DESIGN).toml -j 4 --out $(SIGNOFF_OUT) > $(BUILD)/signoff.log 2>&1; $(call signoff_part,signoff); \
 	grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF)' $(BUILD)/signoff.log
-	$(MAKE) --no-print-directory equivalence-final; $(call signoff_part,release-1.1-equivalence)
-	$(MAKE) --no-print-directory -k $(ECO_LAYOUT_TARGETS); $(call signoff_part,release-1.2-layout)
-	$(MAKE) --no-print-directory eco-signoff-inputs; $(call signoff_part,release-1.2-inputs)
-	@mkdir -p $(ECO_SIGNOFF)
-	signoff run signoff/$(DESIGN)_eco.toml -j 4 --out $(ECO_SIGNOFF_OUT) > $(ECO_SIGNOFF)/signoff.log 2>&1; $(call signoff_part,release-1.2-signoff); \
-	grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF)' $(ECO_SIGNOFF)/signoff.log
-	$(MAKE) --no-print-directory -k checks-eco; $(call signoff_part,release-1.2-checks)
+	$(MAKE) --no-print-directory equivalence-final; $(call signoff_part,equivalence)
 	@failed=0; for part in $(SIGNOFF_PART_NAMES); do \
 		status=$$(cat $(SIGNOFF_PARTS)/$$part.status 2>/dev/null || echo "not run"); \
 		echo "make signoff: summary: $$part exit $$status"; [ "$$status" = 0 ] || failed=$$((failed + 1)); \
@@ -379,12 +369,6 @@ clean:
 FORCE:
 
 .DELETE_ON_ERROR:
-
-# release 1.2: the patched copy of the RTL, model and bench
-include eco/eco.mk eco/synth.mk eco/patch.mk eco/bench.mk
-
-# release 1.2: the ECO on release 1.1's routed database
-include eco/layout.mk
 
 # Checks of the targets that sign-off does not measure. Each check has a
 # test-* target that plants a fault and passes only when the check fails on it.
@@ -878,21 +862,84 @@ test-bench-wake:
 	if [ $$status -ne 0 ]; then echo "$@: FAIL, a planted fault was not caught by the runs that must catch it"; exit 1; fi; \
 	echo "$@: PASS, every planted fault failed the runs that must catch it"
 
-# release 1.2: its sign-off inputs, and the project checks on its layout
-include eco/signoff.mk
+# Stop-on-error bench at the ports, built and run as bench-wake builds and
+# runs its bench. It reads its case sets from tests/cases/stop_* (written by
+# tests/bench/gen_stop_cases.py from the model).
+STOP_BENCH := tests/bench/dmm_stop_tb.sv
+STOP_RUNS := back_to_back late_vertices resume stray_and_drop write_at_stop no_stop resets_stopped every_flag
+STOP := $(CHECKS)/bench_stop
+STOP_SOURCES ?= $(RTL_SOURCES)
+# threads of each bench build; the planted faults build four at once
+STOP_THREADS ?= 4
+.PHONY: bench-stop test-bench-stop
+bench-stop:
+	@mkdir -p $(STOP)
+	@$(call need,$(STOP_SOURCES) $(STOP_BENCH) tb/dmm_tb_pkg.sv tb/cells/clock_gates.sv)
+	printf '%s\n' tb/cells/clock_gates.sv $(STOP_SOURCES) $(sort $(wildcard rtl/models/*.sv)) tb/dmm_tb_pkg.sv $(STOP_BENCH) > $(STOP)/files.f
+	sed 's/^/bench_stop: read /' $(STOP)/files.f
+	verilator --binary --timing -j $(STOP_THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module dmm_stop_tb -Mdir $(STOP)/obj \
+		-f $(STOP)/files.f > $(STOP)/build.log 2>&1 || { tail -n 20 $(STOP)/build.log; echo "bench_stop: FAIL, the bench does not build"; exit 1; }
+	status=0; for run in $(STOP_RUNS); do \
+		start=$$(date +%s.%N); \
+		timeout 120 $(STOP)/obj/Vdmm_stop_tb +test=$$run +seed=1 +period_ns=1.111 > $(STOP)/$$run.log 2>&1; code=$$?; \
+		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+		if [ $$code -eq 0 ] && ! grep -q '^BENCH FAIL' $(STOP)/$$run.log && [ "$$(grep -v '^- ' $(STOP)/$$run.log | tail -n 1)" = "BENCH PASS" ]; then \
+			printf 'bench_stop: %s PASS in %.2f s\n' $$run $$seconds; \
+		else \
+			printf 'bench_stop: %s FAIL in %.2f s, log %s\n' $$run $$seconds $(STOP)/$$run.log; \
+			grep -m 3 'error:' $(STOP)/$$run.log | sed "s/^/bench_stop: $$run: /"; status=1; \
+		fi; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "bench_stop: FAIL, a run did not end with BENCH PASS"; exit 1; fi; \
+	echo "bench_stop: PASS"
+
+# Faults planted one at a time in a copy of the RTL, each a patch in
+# tests/cases/stop_faults/ whose header names the run that must fail on it and
+# a message that the run's log must hold. The four benches build at once.
+STOP_FAULTS := stop_at_end_sent write_wins stop_on_stray flush_at_stop
+test-bench-stop:
+	status=0; for fault in $(STOP_FAULTS); do \
+		folder=$(STOP)/faults/$$fault; \
+		rm -rf $$folder; mkdir -p $$folder; cp -r rtl $$folder/rtl; \
+		echo "$@: read tests/cases/stop_faults/$$fault.patch"; \
+		if ! patch -d $$folder -p1 --no-backup-if-mismatch --quiet < tests/cases/stop_faults/$$fault.patch \
+			|| diff -rq rtl $$folder/rtl > /dev/null; then \
+			echo "$@: fault $$fault was not planted"; status=1; continue; \
+		fi; \
+		sources=$$(for file in $(RTL_SOURCES); do echo $$folder/$$file; done | tr '\n' ' '); \
+		{ $(MAKE) --no-print-directory bench-stop STOP=$$folder STOP_SOURCES="$$sources" STOP_THREADS=2 > $$folder/bench.log 2>&1; \
+			echo $$? > $$folder/bench.status; } & \
+	done; \
+	wait; \
+	for fault in $(STOP_FAULTS); do \
+		folder=$(STOP)/faults/$$fault; \
+		[ -f $$folder/bench.status ] || continue; \
+		run=$$(sed -n 's/^Run: //p' tests/cases/stop_faults/$$fault.patch); \
+		message=$$(sed -n 's/^Message: //p' tests/cases/stop_faults/$$fault.patch); \
+		code=$$(cat $$folder/bench.status); \
+		grep -E '^bench_stop: [a-z_]+ (PASS|FAIL)' $$folder/bench.log | sed "s/^/$@: $$fault: /"; \
+		if [ $$code -eq 0 ]; then echo "$@: fault $$fault: the bench passed"; status=1; continue; fi; \
+		if ! grep -q "^bench_stop: $$run FAIL" $$folder/bench.log; then \
+			echo "$@: fault $$fault: run $$run did not fail"; status=1; \
+		elif ! grep -qF -- "$$message" $$folder/$$run.log; then \
+			echo "$@: fault $$fault: the log of run $$run does not report '$$message'"; status=1; \
+		else \
+			echo "$@: fault $$fault: run $$run fails with '$$message'"; \
+		fi; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "$@: FAIL, a planted fault was not caught by the run that must catch it"; exit 1; fi; \
+	echo "$@: PASS, every planted fault failed the run that must catch it"
 
 # The test command of every landing. Each step runs with its log in build/ci;
-# a step after a failed placement is not run and counts as failed. The
-# function groups, the stop-on-error faults and the gate watch run on the
-# released RTL, release 1.2's patched copy; the flow through global placement,
-# its checks, its proof and the early run are release 1.1's, whose database
-# the ECO starts from. The planted faults of the wake bench and the gate watch
-# test those checks on release 1.1's RTL.
+# a step after a failed placement is not run and counts as failed. The planted
+# faults of the stop and wake benches and of the gate watch test those checks on
+# the RTL; the flow runs through global placement with the spare cells, with its
+# checks, its proof and the early run.
 CI := build/ci
-# The function step (sign-off's function groups on the patched copy, about ten
+# The function step (sign-off's function groups, about ten
 # minutes on four threads) runs in the background beside the others.
 CI_BACKGROUND_STEPS := function
-CI_STEPS := test-eco-bench-faults test-check-against-release test-bench-wake check-gate-watch test-check-gate-watch \
+CI_STEPS := test-bench-stop test-bench-wake check-gate-watch test-check-gate-watch \
 	test-gate-watch-mutants place check-floorplan test-check-floorplan check-celllist test-check-celllist equivalence \
 	test-equivalence early
 .PHONY: ci $(addprefix ci-,$(CI_BACKGROUND_STEPS) $(CI_STEPS))
@@ -904,7 +951,6 @@ ci_result = echo "ci: $(1) $(2) in $$(($$(date +%s) - $(3))) s, log $(CI)/$(1).l
 	esac
 ci:
 	@mkdir -p $(CI); passed=0; failed=0; placed=yes; \
-	$(MAKE) -s --no-print-directory eco-signoff-design > $(CI)/copy.log 2>&1 || { cat $(CI)/copy.log; echo "ci: the patched copy could not be made"; exit 1; }; \
 	background_start=$$(date +%s); \
 	for step in $(CI_BACKGROUND_STEPS); do \
 		rm -f $(CI)/$$step.status; \
@@ -929,12 +975,10 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
-ci-function: $(ECO_SIGNOFF_DESIGN)
-	signoff run signoff/$(DESIGN)_eco.toml -j 4 --only lock,design,bench,coverage,mutants --out $(CI)/function
+ci-function:
+	signoff run signoff/$(DESIGN).toml -j 4 --only lock,design,bench,coverage,mutants --out $(CI)/function
 
-ci-test-eco-bench-faults: test-eco-bench-faults
-
-ci-test-check-against-release: test-check-against-release
+ci-test-bench-stop: test-bench-stop
 
 ci-place: place
 
@@ -952,8 +996,7 @@ ci-test-equivalence: test-equivalence
 
 ci-test-bench-wake: test-bench-wake
 
-ci-check-gate-watch: $(ECO_SIGNOFF_DESIGN)
-	$(MAKE) --no-print-directory check-gate-watch RTL_SOURCES="$(ECO_RTL_SOURCES_COPY)" BENCH_SOURCES="$(ECO_BENCH_SOURCES_COPY)"
+ci-check-gate-watch: check-gate-watch
 
 ci-test-check-gate-watch: test-check-gate-watch
 

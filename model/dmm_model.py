@@ -531,6 +531,64 @@ def errors_bits(end_record):
     return bits
 
 
+# registers
+
+ID_VALUE = 0x444D4D02
+CONTROL_ENABLE = 1 << 0
+CONTROL_FLUSH = 1 << 1
+CONTROL_STOP_ON_ERROR = 1 << 2
+CONTROL_RESET = CONTROL_ENABLE
+END_RECORD_FLAGS = ((1 << 13) - 1) << 93
+
+
+def end_flagged(end_record):
+    """True when an end record carries an unbounded face or any of its seven flags."""
+    return bool(end_record & END_RECORD_FLAGS)
+
+
+def control_edge(control, busy, end_loaded=None, write=None):
+    """CONTROL after one clk edge: return (control, flush, stop).
+
+    control is the register before the edge as read (enable, stop_on_error),
+    busy is the core's busy before the edge, end_loaded the end record that the
+    edge loads into the end-record register (None for none), and write the
+    CONTROL value that the core applies at the edge (None for none). The stop
+    wins over the written enable; stop_on_error takes the written value; the
+    flush is judged on the written enable and on busy before the edge.
+    """
+    stop = bool(control & CONTROL_STOP_ON_ERROR) and end_loaded is not None and end_flagged(end_loaded)
+    value = control & (CONTROL_ENABLE | CONTROL_STOP_ON_ERROR)
+    flush = False
+    if write is not None:
+        value = write & (CONTROL_ENABLE | CONTROL_STOP_ON_ERROR)
+        flush = bool(write & CONTROL_FLUSH) and not (write & CONTROL_ENABLE) and not busy
+    if stop:
+        value &= ~CONTROL_ENABLE
+    return value, flush, stop
+
+
+def stop_sequence(end_records, errors_before, stop_on_error):
+    """Where a run of matched clusters stops, with software that resumes after each stop.
+
+    end_records holds each matched cluster's end record in order, and
+    errors_before the ERRORS bits of stray beats and dropped clusters between
+    the cluster before it and itself. At each stop software waits for busy 0,
+    reads ERRORS and CLUSTERS, clears ERRORS and writes enable 1. Return, for
+    each cluster, None when the block goes on after it, else the pair
+    (CLUSTERS, ERRORS) read at its stop, CLUSTERS counted from the first cluster.
+    """
+    result = []
+    errors = 0
+    for number, (end_record, before) in enumerate(zip(end_records, errors_before)):
+        errors |= before | errors_bits(end_record)
+        if stop_on_error and end_flagged(end_record):
+            result.append((number + 1, errors))
+            errors = 0
+        else:
+            result.append(None)
+    return result
+
+
 # exact reference
 
 def reference_directions(exact, triangles, valid, count):

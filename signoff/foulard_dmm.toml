@@ -119,6 +119,17 @@ plusargs = ["+test=idle_start +seed=1", "+test=reset_first_beat +seed=1", "+test
     "+test=triangle_pause +seed=1", "+test=error_pauses +seed=1", "+test=apb_idle +seed=1",
     "+test=apb_reset_idle +seed=1"]
 
+# stop on error: back-to-back clusters with the flagged cluster's successor
+# waiting or late, the resume sequence, stray beats and drops, a CONTROL write
+# at the stop edge, stop_on_error at 0, resets while stopped, and a stop on
+# each end-record flag
+[[extra_bench]]
+top = "dmm_stop_tb"
+files = ["tb/dmm_tb_pkg.sv", "tests/bench/dmm_stop_tb.sv"]
+plusargs = ["+test=back_to_back +seed=1", "+test=late_vertices +seed=1", "+test=resume +seed=1",
+    "+test=stray_and_drop +seed=1", "+test=write_at_stop +seed=1", "+test=no_stop +seed=1",
+    "+test=resets_stopped +seed=1", "+test=every_flag +seed=1"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -174,3 +185,20 @@ sources.VSS = [
     ["M9", 147.080, 114.000],
     ["M9", 139.080, 114.000],
 ]
+
+# hand-off views kept in the repository, written from the final layout
+[[rebuilt]]
+committed = "views/foulard_dmm.lef"
+built = "build/flow/views/foulard_dmm.lef"
+
+[[rebuilt]]
+committed = "views/foulard_dmm_SS.lib"
+built = "build/flow/views/foulard_dmm_SS.lib"
+
+[[rebuilt]]
+committed = "views/foulard_dmm_TT.lib"
+built = "build/flow/views/foulard_dmm_TT.lib"
+
+[[rebuilt]]
+committed = "views/foulard_dmm_FF.lib"
+built = "build/flow/views/foulard_dmm_FF.lib"

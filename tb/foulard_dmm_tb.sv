@@ -1513,7 +1513,7 @@ module foulard_dmm_tb;
     expect_register(ADDR_CLUSTERS, 32'hFFFF_FFFF, 32'h0, "CLUSTERS after a write");
 
     // reserved bits read 0 and ignore writes
-    apb_write(ADDR_CONTROL, 32'hFFFF_FFFD);
+    apb_write(ADDR_CONTROL, 32'hFFFF_FFF9);
     expect_register(ADDR_CONTROL, 32'hFFFF_FFFF, 32'h1, "CONTROL after writing ones to reserved bits");
     apb_write(ADDR_ERRORS, 32'hFFFF_FE00);
     expect_register(ADDR_ERRORS, 32'hFFFF_FFFF, 32'h0, "ERRORS after writing ones to reserved bits");
