@@ -39,6 +39,11 @@ LEAKAGE_DB := $(LEAKAGE)/$(DESIGN).odb
 FINAL_DB := $(FINAL)/$(DESIGN).odb
 FINAL_DEF := $(FINAL)/$(DESIGN).def
 FINAL_GDS := $(FINAL)/$(DESIGN).gds
+# The floorplan places the spare cells and lists them; every later stage
+# compares its database with the list, and from placement on, when the spare
+# flops have their clocks, checks those too.
+SPARE_TABLE := $(FLOORPLAN)/spares.tsv
+SPARE_SCRIPTS := flow/spare_check.tcl
 
 # views for the GDS: the platform's technology, the three flavours' cells and
 # the macros; the kit's macros have no layout
@@ -93,23 +98,23 @@ $(SYNTH_NETLIST): $(SYNTH)/inputs.sha256
 floorplan: $(FLOORPLAN_DB)
 
 $(FLOORPLAN)/inputs.sha256: $(SYNTH_NETLIST) FORCE
-	$(call input_hashes,$(SYNTH_NETLIST) $(CONSTRAINTS) $(BLOCK_SCRIPTS) $(DONT_USE_LIST) flow/floorplan.tcl flow/libraries.tcl flow/scan_swap.tcl flow/bump_power.tcl flow/checks.tcl,$(LAYOUT_VERSION))
+	$(call input_hashes,$(SYNTH_NETLIST) $(CONSTRAINTS) $(BLOCK_SCRIPTS) $(DONT_USE_LIST) flow/floorplan.tcl flow/libraries.tcl flow/scan_swap.tcl flow/spares.tcl $(SPARE_SCRIPTS) flow/bump_power.tcl flow/checks.tcl,$(LAYOUT_VERSION))
 
 $(FLOORPLAN_DB): $(FLOORPLAN)/inputs.sha256
-	NETLIST=$(SYNTH_NETLIST) SDC=constraints/flow.sdc OUT_DIR=$(FLOORPLAN) $(call layout,flow/floorplan.tcl,$(FLOORPLAN)/floorplan.log) || { tail -n 30 $(FLOORPLAN)/floorplan.log; exit 1; }
+	NETLIST=$(SYNTH_NETLIST) SDC=constraints/flow.sdc OUT_DIR=$(FLOORPLAN) SPARE_TABLE=$(SPARE_TABLE) SPARE_CLOCKS=0 $(call layout,flow/floorplan.tcl,$(FLOORPLAN)/floorplan.log) || { tail -n 30 $(FLOORPLAN)/floorplan.log; exit 1; }
 	! $(call layout_faults,$(FLOORPLAN)/floorplan.log)
-	grep -E '^(checks|scan):' $(FLOORPLAN)/floorplan.log
+	grep -E '^(checks|scan):|^spares: [0-9]+ groups' $(FLOORPLAN)/floorplan.log
 
 # global placement with the chains stitched, and its timing
 place: $(PLACE_DB)
 
 $(PLACE)/inputs.sha256: $(FLOORPLAN_DB) FORCE
-	$(call input_hashes,$(FLOORPLAN_DB) $(CONSTRAINTS) $(BLOCK_SCRIPTS) $(DONT_USE_LIST) flow/place.tcl flow/libraries.tcl flow/scan_stitch.tcl flow/power_sources.tcl flow/checks.tcl flow/timing_report.tcl flow/units.tcl,$(LAYOUT_VERSION))
+	$(call input_hashes,$(FLOORPLAN_DB) $(CONSTRAINTS) $(BLOCK_SCRIPTS) $(DONT_USE_LIST) $(SPARE_TABLE) $(SPARE_SCRIPTS) flow/place.tcl flow/libraries.tcl flow/spare_clock.tcl flow/scan_stitch.tcl flow/power_sources.tcl flow/checks.tcl flow/timing_report.tcl flow/units.tcl,$(LAYOUT_VERSION))
 
 $(PLACE_DB): $(PLACE)/inputs.sha256
-	IN_DB=$(FLOORPLAN_DB) SDC=constraints/flow.sdc OUT_DIR=$(PLACE) $(call layout,flow/place.tcl,$(PLACE)/place.log) || { tail -n 30 $(PLACE)/place.log; exit 1; }
+	IN_DB=$(FLOORPLAN_DB) SDC=constraints/flow.sdc OUT_DIR=$(PLACE) SPARE_TABLE=$(SPARE_TABLE) SPARE_CLOCKS=1 $(call layout,flow/place.tcl,$(PLACE)/place.log) || { tail -n 30 $(PLACE)/place.log; exit 1; }
 	! $(call layout_faults,$(PLACE)/place.log)
-	grep -E '^(checks|scan):' $(PLACE)/place.log
+	grep -E '^(checks|scan):|^spare clocks: [0-9]+ spare' $(PLACE)/place.log
 	head -n 2 $(PLACE)/timing.txt
 	cat $(PLACE)/units.txt
 	sed -n '/^sources\./,/^\]/p' signoff/$(DESIGN).toml | cmp -s - $(PLACE)/power_sources.toml \
@@ -119,10 +124,10 @@ $(PLACE_DB): $(PLACE)/inputs.sha256
 cts: $(CTS_DB)
 
 $(CTS)/inputs.sha256: $(PLACE_DB) FORCE
-	$(call input_hashes,$(PLACE_DB) $(CONSTRAINTS) $(BLOCK_SCRIPTS) $(DONT_USE_LIST) flow/cts.tcl flow/libraries.tcl flow/macro_clock_hang.tcl flow/scan_restitch.tcl flow/clock_report.tcl flow/hold_report.tcl flow/checks.tcl flow/timing_report.tcl flow/units.tcl,$(LAYOUT_VERSION))
+	$(call input_hashes,$(PLACE_DB) $(CONSTRAINTS) $(BLOCK_SCRIPTS) $(DONT_USE_LIST) $(SPARE_TABLE) $(SPARE_SCRIPTS) flow/cts.tcl flow/libraries.tcl flow/macro_clock_hang.tcl flow/scan_restitch.tcl flow/clock_report.tcl flow/hold_report.tcl flow/checks.tcl flow/timing_report.tcl flow/units.tcl,$(LAYOUT_VERSION))
 
 $(CTS_DB): $(CTS)/inputs.sha256
-	IN_DB=$(PLACE_DB) SDC=constraints/flow.sdc OUT_DIR=$(CTS) $(call layout,flow/cts.tcl,$(CTS)/cts.log) || { tail -n 30 $(CTS)/cts.log; exit 1; }
+	IN_DB=$(PLACE_DB) SDC=constraints/flow.sdc OUT_DIR=$(CTS) SPARE_TABLE=$(SPARE_TABLE) SPARE_CLOCKS=1 $(call layout,flow/cts.tcl,$(CTS)/cts.log) || { tail -n 30 $(CTS)/cts.log; exit 1; }
 	! $(call layout_faults,$(CTS)/cts.log)
 	grep -E '^(macro clocks|scan restitch|hold|checks):' $(CTS)/cts.log
 	cat $(CTS)/clock_tree.txt
@@ -132,10 +137,10 @@ $(CTS_DB): $(CTS)/inputs.sha256
 groute: $(GROUTE_DB)
 
 $(GROUTE)/inputs.sha256: $(CTS_DB) FORCE
-	$(call input_hashes,$(CTS_DB) $(CONSTRAINTS) $(BLOCK_SCRIPTS) $(DONT_USE_LIST) flow/groute.tcl tools/hold_repair.tcl flow/libraries.tcl flow/hold_report.tcl flow/checks.tcl flow/timing_report.tcl flow/units.tcl,$(LAYOUT_VERSION))
+	$(call input_hashes,$(CTS_DB) $(CONSTRAINTS) $(BLOCK_SCRIPTS) $(DONT_USE_LIST) $(SPARE_TABLE) $(SPARE_SCRIPTS) flow/groute.tcl tools/hold_repair.tcl flow/libraries.tcl flow/hold_report.tcl flow/checks.tcl flow/timing_report.tcl flow/units.tcl,$(LAYOUT_VERSION))
 
 $(GROUTE_DB): $(GROUTE)/inputs.sha256
-	IN_DB=$(CTS_DB) SDC=constraints/flow.sdc OUT_DIR=$(GROUTE) $(call layout,flow/groute.tcl,$(GROUTE)/groute.log) || { tail -n 30 $(GROUTE)/groute.log; exit 1; }
+	IN_DB=$(CTS_DB) SDC=constraints/flow.sdc OUT_DIR=$(GROUTE) SPARE_TABLE=$(SPARE_TABLE) SPARE_CLOCKS=1 $(call layout,flow/groute.tcl,$(GROUTE)/groute.log) || { tail -n 30 $(GROUTE)/groute.log; exit 1; }
 	! $(call layout_faults,$(GROUTE)/groute.log)
 	grep -E '^\[INFO GRT-(9011|0018)\]|^Total |^(hold|checks):' $(GROUTE)/groute.log
 	cat $(GROUTE)/before_repair.txt
@@ -145,10 +150,10 @@ $(GROUTE_DB): $(GROUTE)/inputs.sha256
 route: $(ROUTE_DB)
 
 $(ROUTE)/inputs.sha256: $(GROUTE_DB) FORCE
-	$(call input_hashes,$(GROUTE_DB) $(CONSTRAINTS) $(BLOCK_SCRIPTS) $(DONT_USE_LIST) flow/route.tcl flow/libraries.tcl flow/checks.tcl flow/timing_report.tcl flow/units.tcl,$(LAYOUT_VERSION))
+	$(call input_hashes,$(GROUTE_DB) $(CONSTRAINTS) $(BLOCK_SCRIPTS) $(DONT_USE_LIST) $(SPARE_TABLE) $(SPARE_SCRIPTS) flow/route.tcl flow/libraries.tcl flow/checks.tcl flow/timing_report.tcl flow/units.tcl,$(LAYOUT_VERSION))
 
 $(ROUTE_DB): $(ROUTE)/inputs.sha256
-	IN_DB=$(GROUTE_DB) SDC=constraints/flow.sdc OUT_DIR=$(ROUTE) $(call layout,flow/route.tcl,$(ROUTE)/route.log) || { tail -n 30 $(ROUTE)/route.log; exit 1; }
+	IN_DB=$(GROUTE_DB) SDC=constraints/flow.sdc OUT_DIR=$(ROUTE) SPARE_TABLE=$(SPARE_TABLE) SPARE_CLOCKS=1 $(call layout,flow/route.tcl,$(ROUTE)/route.log) || { tail -n 30 $(ROUTE)/route.log; exit 1; }
 	! $(call layout_faults,$(ROUTE)/route.log)
 	grep -E '^(route|checks):' $(ROUTE)/route.log
 	head -n 4 $(ROUTE)/timing.txt
@@ -157,10 +162,10 @@ $(ROUTE_DB): $(ROUTE)/inputs.sha256
 eco: $(ECO_DB)
 
 $(ECO)/inputs.sha256: $(ROUTE_DB) FORCE
-	$(call input_hashes,$(ROUTE_DB) $(CONSTRAINTS) $(BLOCK_SCRIPTS) $(DONT_USE_LIST) flow/eco.tcl tools/hold_repair.tcl flow/libraries.tcl flow/hold_report.tcl flow/checks.tcl flow/timing_report.tcl flow/units.tcl,$(LAYOUT_VERSION))
+	$(call input_hashes,$(ROUTE_DB) $(CONSTRAINTS) $(BLOCK_SCRIPTS) $(DONT_USE_LIST) $(SPARE_TABLE) $(SPARE_SCRIPTS) flow/eco.tcl tools/hold_repair.tcl flow/libraries.tcl flow/hold_report.tcl flow/checks.tcl flow/timing_report.tcl flow/units.tcl,$(LAYOUT_VERSION))
 
 $(ECO_DB): $(ECO)/inputs.sha256
-	IN_DB=$(ROUTE_DB) SDC=constraints/flow.sdc OUT_DIR=$(ECO) $(call layout,flow/eco.tcl,$(ECO)/eco.log) || { tail -n 30 $(ECO)/eco.log; exit 1; }
+	IN_DB=$(ROUTE_DB) SDC=constraints/flow.sdc OUT_DIR=$(ECO) SPARE_TABLE=$(SPARE_TABLE) SPARE_CLOCKS=1 $(call layout,flow/eco.tcl,$(ECO)/eco.log) || { tail -n 30 $(ECO)/eco.log; exit 1; }
 	! $(call layout_faults,$(ECO)/eco.log)
 	grep -E '^(eco|hold|checks):' $(ECO)/eco.log
 	cat $(ECO)/before_eco.txt
@@ -170,10 +175,10 @@ $(ECO_DB): $(ECO)/inputs.sha256
 leakage: $(LEAKAGE_DB)
 
 $(LEAKAGE)/inputs.sha256: $(ECO_DB) FORCE
-	$(call input_hashes,$(ECO_DB) $(CONSTRAINTS) $(BLOCK_SCRIPTS) $(DONT_USE_LIST) flow/leakage.tcl flow/recovery_views.tcl flow/libraries.tcl flow/checks.tcl flow/timing_report.tcl flow/units.tcl,$(LAYOUT_VERSION))
+	$(call input_hashes,$(ECO_DB) $(CONSTRAINTS) $(BLOCK_SCRIPTS) $(DONT_USE_LIST) $(SPARE_TABLE) $(SPARE_SCRIPTS) flow/leakage.tcl flow/recovery_views.tcl flow/libraries.tcl flow/checks.tcl flow/timing_report.tcl flow/units.tcl,$(LAYOUT_VERSION))
 
 $(LEAKAGE_DB): $(LEAKAGE)/inputs.sha256
-	IN_DB=$(ECO_DB) SDC=constraints/flow.sdc OUT_DIR=$(LEAKAGE) $(call layout,flow/leakage.tcl,$(LEAKAGE)/leakage.log) || { tail -n 30 $(LEAKAGE)/leakage.log; exit 1; }
+	IN_DB=$(ECO_DB) SDC=constraints/flow.sdc OUT_DIR=$(LEAKAGE) SPARE_TABLE=$(SPARE_TABLE) SPARE_CLOCKS=1 $(call layout,flow/leakage.tcl,$(LEAKAGE)/leakage.log) || { tail -n 30 $(LEAKAGE)/leakage.log; exit 1; }
 	! $(call layout_faults,$(LEAKAGE)/leakage.log)
 	grep -E '^(leakage|checks):' $(LEAKAGE)/leakage.log
 	head -n 4 $(LEAKAGE)/timing.txt
@@ -182,10 +187,10 @@ $(LEAKAGE_DB): $(LEAKAGE)/inputs.sha256
 final: $(FINAL_DB)
 
 $(FINAL)/inputs.sha256: $(LEAKAGE_DB) FORCE
-	$(call input_hashes,$(LEAKAGE_DB) $(CONSTRAINTS) $(BLOCK_SCRIPTS) $(DONT_USE_LIST) flow/final.tcl flow/recovery_views.tcl flow/libraries.tcl flow/clock_report.tcl flow/hold_report.tcl flow/checks.tcl flow/timing_report.tcl flow/units.tcl,$(LAYOUT_VERSION))
+	$(call input_hashes,$(LEAKAGE_DB) $(CONSTRAINTS) $(BLOCK_SCRIPTS) $(DONT_USE_LIST) $(SPARE_TABLE) $(SPARE_SCRIPTS) flow/final.tcl flow/recovery_views.tcl flow/libraries.tcl flow/clock_report.tcl flow/hold_report.tcl flow/checks.tcl flow/timing_report.tcl flow/units.tcl,$(LAYOUT_VERSION))
 
 $(FINAL_DB) $(FINAL_DEF) &: $(FINAL)/inputs.sha256
-	IN_DB=$(LEAKAGE_DB) SDC=constraints/flow.sdc OUT_DIR=$(FINAL) $(call layout,flow/final.tcl,$(FINAL)/final.log) || { tail -n 30 $(FINAL)/final.log; exit 1; }
+	IN_DB=$(LEAKAGE_DB) SDC=constraints/flow.sdc OUT_DIR=$(FINAL) SPARE_TABLE=$(SPARE_TABLE) SPARE_CLOCKS=1 $(call layout,flow/final.tcl,$(FINAL)/final.log) || { tail -n 30 $(FINAL)/final.log; exit 1; }
 	! $(call layout_faults,$(FINAL)/final.log)
 	grep -E '^(final|hold|checks):' $(FINAL)/final.log
 	cat $(FINAL)/clock_tree.txt
@@ -290,6 +295,20 @@ unit-picture:
 		|| { tail -n 20 $(FINAL)/placement_units.png.log; exit 1; }
 	grep '^unit_picture:' $(FINAL)/placement_units.png.log
 	cp $(FINAL)/placement_units.png runs/placement_units.png
+
+# Sign-off's logic checks on the placed netlist with the spare cells, and
+# whether the tree builder accepts a spare flop marked dont_touch
+# (specification, section "Spare cells"). A record of how each treats the
+# spares; make signoff does not run it.
+SPARE_PROBE := build/spare_probe
+.PHONY: spare-probe
+spare-probe: $(PLACE_DB)
+	mkdir -p $(SPARE_PROBE)/touch
+	sed -e 's#^def = .*#def = "$(PLACE_DEF)"#' signoff/$(DESIGN).toml > $(SPARE_PROBE)/$(DESIGN).toml
+	signoff run $(SPARE_PROBE)/$(DESIGN).toml -j 4 --only structure,equiv,rtl --out $(SPARE_PROBE)/logic > $(SPARE_PROBE)/logic.log 2>&1; \
+	grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF)|^ +note' $(SPARE_PROBE)/logic.log
+	IN_DB=$(PLACE_DB) SDC=constraints/flow.sdc $(call layout,scripts/spare_touch_probe.tcl,$(SPARE_PROBE)/touch/probe.log); \
+	grep -E '^spare touch probe:|ODB-0370' $(SPARE_PROBE)/touch/probe.log
 
 # off-list instances in every netlist the flow writes
 check-celllist: $(ALLOWED_LIST) $(SYNTH_NETLIST) $(PLACE_DB)
@@ -416,7 +435,7 @@ checks: check-floorplan check-slvt check-gating check-clocks check-power check-i
 check-floorplan:
 	@mkdir -p $(CHECKS)
 	@$(call need,$(PLACE_DB))
-	IN_DB=$(PLACE_DB) $(call layout,scripts/check_floorplan.tcl,$(CHECKS)/floorplan.log); \
+	IN_DB=$(PLACE_DB) SPARE_TABLE=$(SPARE_TABLE) SPARE_CLOCKS=1 $(call layout,scripts/check_floorplan.tcl,$(CHECKS)/floorplan.log); \
 	$(call passed,$(CHECKS)/floorplan.log,^(read |floorplan:|check_floorplan:),^check_floorplan: PASS)
 
 test-check-floorplan:
@@ -424,9 +443,9 @@ test-check-floorplan:
 	@$(call need,$(PLACE_DB))
 	IN_DB=$(PLACE_DB) OUT_DB=$(CHECKS)/faults/floorplan.odb $(call layout,tests/cases/floorplan_faults.tcl,$(CHECKS)/faults/floorplan_plant.log) \
 		|| { tail -n 20 $(CHECKS)/faults/floorplan_plant.log; exit 1; }
-	$(call expect_failure,IN_DB=$(CHECKS)/faults/floorplan.odb $(call layout,scripts/check_floorplan.tcl,$(CHECKS)/faults/floorplan.log),$(CHECKS)/faults/floorplan.log,\
+	$(call expect_failure,IN_DB=$(CHECKS)/faults/floorplan.odb SPARE_TABLE=$(SPARE_TABLE) SPARE_CLOCKS=1 $(call layout,scripts/check_floorplan.tcl,$(CHECKS)/faults/floorplan.log),$(CHECKS)/faults/floorplan.log,\
 		'utilization  FAIL 44.' 'outline      FAIL' 'keep-outs    FAIL' 'vtx_valid (east/M4, expected west)' \
-		'u_vstore_a.u_ram pins west' "chain 3 starts at 'scan_in[4]'" 'signal levels 2 to 9')
+		'u_vstore_a.u_ram pins west' "chain 3 starts at 'scan_in[4]'" 'flops on no chain' 'signal levels 2 to 9')
 
 # SLVT share of the standard cells of the routed netlist, tree, hold, port
 # buffer and ECO cells included

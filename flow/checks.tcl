@@ -4,6 +4,7 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set cell_area 0.0
+set spare_area 0.0
 set macro_area 0.0
 set macros {}
 set unplaced_macros {}
@@ -19,6 +20,9 @@ foreach inst [$block getInsts] {
         }
     } elseif {![string match "*SPACER*" [$master getType]]} {
         set cell_area [expr {$cell_area + $area}]
+        if {[string match spare_* [$inst getName]]} {
+            set spare_area [expr {$spare_area + $area}]
+        }
     }
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
@@ -27,8 +31,8 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
-puts [format "checks: core %.1f um2, cells %.1f um2, macros %.1f um2, utilization %.1f%%" \
-    $core_area $cell_area $macro_area [expr {100.0 * $utilization}]]
+puts [format "checks: core %.1f um2, cells %.1f um2 (spares %.1f um2), macros %.1f um2, utilization %.1f%%" \
+    $core_area $cell_area $spare_area $macro_area [expr {100.0 * $utilization}]]
 
 # illegal macros: outside the core, off the site grid, or overlapping
 set illegal {}
@@ -53,3 +57,6 @@ if {[llength $open_supplies]} { lappend failures "[llength $open_supplies] suppl
 if {[llength $failures]} {
     error "checks: [join $failures {; }]"
 }
+
+# the spare cells as the floorplan placed them
+source flow/spare_check.tcl

@@ -20,6 +20,7 @@ foreach net {VDD VSS} {
     check_power_grid -net $net
 }
 source flow/scan_swap.tcl
+source flow/spares.tcl
 source flow/checks.tcl
 source flow/bump_power.tcl
 if {abs($utilization - $target_utilization) > 0.01} {

@@ -46,8 +46,11 @@ puts $summary [format "before: standard cells %.2f uW, macros %.2f uW at TT; %s"
 # clock gates and the clock tree keep their cells, so the clock arrivals do
 # not move, and so do the port buffers, which the ports' outside sees.
 set dont_use_names [lmap cell [get_lib_cells -quiet $dont_use] { get_name $cell }]
+# The spare cells keep their LVT masters.
+source $::env(BLOCK_DIR)/spares.tcl
 set candidates {}
 foreach inst [$block getInsts] {
+    if {[string match ${spare_prefix}* [$inst getName]]} continue
     set master [$inst getMaster]
     if {![regexp {^(.+)_ASAP7_75t_L$} [$master getName] -> base]} continue
     if {[regexp {^(DFF|SDF|DHL|DLL|ICG|TAP|FILL|DECAP|TIE)} $base]} continue

@@ -11,6 +11,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # global placement, then chains by location, then the new buffers
 global_placement -timing_driven -density $place_density
+source flow/spare_clock.tcl
 source flow/scan_stitch.tcl
 global_placement -incremental -timing_driven -density $place_density
 

@@ -155,12 +155,14 @@ while {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
     incr chain
 }
 
-# repeaters left driving nothing
+# repeaters left driving nothing, the spares kept
+source $::env(BLOCK_DIR)/spares.tcl
 set removed 0
 set again 1
 while {$again} {
     set again 0
     foreach inst [$block getInsts] {
+        if {[string match ${spare_prefix}* [$inst getName]]} continue
         if {![is_repeater $inst]} continue
         set net [[$inst findITerm Y] getNet]
         if {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {

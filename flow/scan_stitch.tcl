@@ -63,8 +63,11 @@ proc data_sources {net} {
 }
 
 # scan flops and their clocks
+# the spare flops stay out of the chains
+source $::env(BLOCK_DIR)/spares.tcl
 set flops {}
 foreach inst [$block getInsts] {
+    if {[string match ${spare_prefix}* [$inst getName]]} continue
     if {[string match SDFH* [[$inst getMaster] getName]]} {
         set clock [source_port [[$inst findITerm CLK] getNet]]
         if {$clock ni {clk pclk}} {
@@ -164,9 +167,10 @@ foreach order $chains {
     incr chain
 }
 
-# tie cells that now drive nothing
+# tie cells that now drive nothing, the spares' kept
 foreach inst [$block getInsts] {
     if {![string match TIE* [[$inst getMaster] getName]]} continue
+    if {[string match ${spare_prefix}* [$inst getName]]} continue
     set output_net NULL
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} { set output_net [$iterm getNet] }

@@ -9,6 +9,7 @@ foreach inst [$block getInsts] {
     if {[string match "*SPACER*" [$master getType]]} continue
     set unit [expr {[regexp {^([^.]+)\.} [$inst getName] -> prefix] ? $prefix : "top"}]
     if {[string match TAPCELL* [$master getName]]} { set unit taps }
+    if {[string match spare_* [$inst getName]]} { set unit spares }
     if {[$master isBlock]} { set unit "$unit (macros)" }
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     incr unit_cells($unit)

@@ -29,9 +29,13 @@ set tolerance 0.01
 if {[catch {source flow/checks.tcl} message]} {
     result utilization 0 [expr {[info exists utilization] ? [format "%.1f%%, " [expr {100 * $utilization}]] : ""}]$message
 } else {
-    result utilization [expr {abs($utilization - $target_utilization) <= $tolerance}] \
-        [format "%.1f%% of the core, target %.1f +- %.1f" [expr {100 * $utilization}] \
-            [expr {100 * $target_utilization}] [expr {100 * $tolerance}]]
+    # The core was sized for the logic; the spare cells come on top of it
+    # (specification, section "Spare cells").
+    set logic_utilization [expr {$utilization - $spare_area / $core_area}]
+    result utilization [expr {abs($logic_utilization - $target_utilization) <= $tolerance}] \
+        [format "%.1f%% of the core without the spare cells, target %.1f +- %.1f; %.1f%% with them" \
+            [expr {100 * $logic_utilization}] [expr {100 * $target_utilization}] [expr {100 * $tolerance}] \
+            [expr {100 * $utilization}]]
 }
 
 # outline
@@ -353,14 +357,30 @@ set twice 0
 dict for {inst count} $chained {
     if {$count > 1} { incr twice }
 }
+# A spare flop whose D, SE and SI are still on its group's tie net stays off
+# the chains; any other flop off a chain fails, a spare flop put to use too.
+proc is_unused_spare_flop {inst} {
+    if {![regexp {^spare_[rb][0-9]+_c[0-9]+_sdfh_[0-9]+$} [$inst getName]]} { return 0 }
+    foreach pin {D SE SI} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net eq "NULL" || ![regexp {^spare_[rb][0-9]+_c[0-9]+_tie_low$} [$net getName]]} { return 0 }
+    }
+    return 1
+}
 set unchained 0
+set unused_spares 0
 foreach inst $flops {
-    if {![dict exists $chained $inst]} { incr unchained }
+    if {[dict exists $chained $inst]} continue
+    if {[is_unused_spare_flop $inst]} {
+        incr unused_spares
+    } else {
+        incr unchained
+    }
 }
 if {$twice} { lappend chain_faults "$twice flops on two chains" }
 if {$unchained} { lappend chain_faults "$unchained of [llength $flops] flops on no chain" }
 result scan [expr {![llength $chain_faults]}] \
-    "[dict size $chained] of [llength $flops] flops on $chains chains (lengths [join $chain_lengths /])[expr {[llength $chain_faults] ? ", faults: [lrange $chain_faults 0 3]" : ""}]"
+    "[dict size $chained] of [llength $flops] flops on $chains chains (lengths [join $chain_lengths /]), $unused_spares unused spare flops off them[expr {[llength $chain_faults] ? ", faults: [lrange $chain_faults 0 3]" : ""}]"
 
 # routing layers: signals and clocks within M1 to M7 in the flow's settings and
 # in the database, M8 and M9 with supply wires only

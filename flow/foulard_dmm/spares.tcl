@@ -1,0 +1,61 @@
+# Spare cells: 48 groups of 16 LVT cells, so that a later functional change
+# can be made in the metal layers alone (specification, section "Spare cells").
+
+# cell names start with the prefix, then the group's place and the cell's kind
+set spare_prefix spare_
+
+# the group, west to east in its run of sites: kind and master. The TIELO
+# ties every input of the group; the TIEHI output is left open for a change
+# that needs a constant 1; the flop is the design's scan flop.
+set spare_group {
+    tielo_1 TIELOx1_ASAP7_75t_L
+    tiehi_1 TIEHIx1_ASAP7_75t_L
+    inv2_1 INVx2_ASAP7_75t_L
+    inv2_2 INVx2_ASAP7_75t_L
+    buf4_1 BUFx4_ASAP7_75t_L
+    nand2_1 NAND2x1_ASAP7_75t_L
+    nand2_2 NAND2x1_ASAP7_75t_L
+    nor2_1 NOR2x1_ASAP7_75t_L
+    nor2_2 NOR2x1_ASAP7_75t_L
+    and2_1 AND2x2_ASAP7_75t_L
+    or2_1 OR2x2_ASAP7_75t_L
+    xor2_1 XOR2x1_ASAP7_75t_L
+    aoi21_1 AOI21x1_ASAP7_75t_L
+    oai21_1 OAI21x1_ASAP7_75t_L
+    ao22_1 AO22x1_ASAP7_75t_L
+    sdfh_1 SDFHx1_ASAP7_75t_L
+}
+set spare_tie_kind tielo_1
+set spare_flop_kind sdfh_1
+
+# Grid: the centres of a 9 x 6 grid of 21.42 um squares over the core
+# (192.78 x 128.52 um). Points inside a macro or its halo are left out.
+set spare_grid_columns 9
+set spare_grid_rows 6
+
+# The south control band, where the sequencer, the APB slave, the crossing
+# and the reset logic lie, takes 8 groups of its own on a 4 x 2 lattice. Its
+# south row takes the place of four grid points of the first grid row, each
+# within 15 um of a band group; without them every placeable site is still
+# within 18 um of a group centre (the insertion checks 20 um).
+set spare_band {40.0 0.0 172.0 55.0}
+set spare_band_columns 4
+set spare_band_rows 2
+set spare_band_replaces {r0_c2 r0_c4 r0_c5 r0_c6}
+set spare_groups 48
+
+# Keep-outs besides the macros and their halos: the strip in front of a
+# macro's pin edge, this far beyond the halo, where the macro's pins reach
+# the logic; the placement blockages; and this band inside each core edge
+# that holds block pins, where the port buffers stand.
+set spare_pin_strip 3.0
+set spare_edge_band 5.0
+
+# farthest move from a point to its run of sites, and the distance from every
+# placeable site to the nearest group centre
+set spare_search 12.0
+set spare_reach 20.0
+
+# Each spare flop's clock: the nearest gated clock net below a unit gate,
+# never the trunk, so that the flop is clocked only while that unit runs.
+set spare_unit_gates {*u_unit_gate*}
