@@ -376,6 +376,7 @@ FORCE:
 # They read the layout's files and never build them, so that no check starts a
 # stage of the flow; make signoff builds the layout and the views first.
 include tools/checks.mk
+include tools/spares.mk
 CHECKS := build/checks
 FINAL_NETLIST := $(FINAL)/$(DESIGN).v
 FINAL_SPEF := $(VIEWS)/$(DESIGN).spef
