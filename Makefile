@@ -737,13 +737,26 @@ check-scan: $(GATE_MODELS)
 	$(call simulate,$(CHECKS)/sim/scan.f,scan_flush_tb,$(CHECKS)/sim/scan.log); \
 	$(call passed,$(CHECKS)/sim/scan.log,^scan:,^scan: PASS)
 
-# chain 5 of the stand-in breaks in shift mode
+# Chain 5 of the stand-in breaks in shift mode. A second stand-in holds an
+# unused spare flop, which the chain trace leaves out; the same with the spare
+# flop put to use, or with an ordinary flop on no chain, must fail.
 test-check-scan: $(CELL_MODELS)
 	@mkdir -p $(CHECKS)/faults
 	python3 scripts/scan_chains.py tests/cases/scan_broken_chain.v $(CHECKS)/faults/chains.txt
 	printf '%s\n' $(CELL_MODELS) tests/cases/scan_broken_chain.v tb/scan_flush_tb.sv | cat - $(CHECKS)/faults/chains.txt > $(CHECKS)/faults/scan.f
 	$(call expect_failure,$(call simulate,$(CHECKS)/faults/scan.f,scan_flush_tb,$(CHECKS)/faults/scan.log),$(CHECKS)/faults/scan.log,\
 		'scan: chain 5' '15 of 16 chains' 'scan: FAIL')
+	python3 scripts/scan_chains.py tests/cases/spare_figures/scan_spare.v $(CHECKS)/faults/spare_chains.txt
+	for fault in used_spare_flop unchained_flop; do \
+		sed -f tests/cases/spare_faults/$$fault.sed tests/cases/spare_figures/scan_spare.v > $(CHECKS)/faults/$$fault.v; \
+		! cmp -s tests/cases/spare_figures/scan_spare.v $(CHECKS)/faults/$$fault.v || { echo "$@: FAIL, the fault $$fault was not planted"; exit 1; }; \
+	done
+	$(call expect_failure,python3 scripts/scan_chains.py $(CHECKS)/faults/used_spare_flop.v $(CHECKS)/faults/used_spare_chains.txt \
+		> $(CHECKS)/faults/used_spare_flop.log 2>&1,$(CHECKS)/faults/used_spare_flop.log,\
+		'spare_r0_c0_sdfh_1 (SDFHx1_ASAP7_75t_L)' 'a spare flop put to use (D on logic_n)' 'scan: FAIL' '1 flops outside the chains: spare_r0_c0_sdfh_1')
+	$(call expect_failure,python3 scripts/scan_chains.py $(CHECKS)/faults/unchained_flop.v $(CHECKS)/faults/unchained_chains.txt \
+		> $(CHECKS)/faults/unchained_flop.log 2>&1,$(CHECKS)/faults/unchained_flop.log,\
+		'u_unchained (SDFHx1_ASAP7_75t_L) is outside the chains' 'scan: FAIL' '1 flops outside the chains: u_unchained')
 
 # no control output unknown after reset, on the RTL and the routed netlist
 RESET_X_NETLIST ?= $(FINAL_NETLIST)
