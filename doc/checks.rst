@@ -127,6 +127,161 @@ The check reads the placed database and the block's setup file.
   to M7, no port is above M7, and every shape on M8 and M9 belongs to a supply
   net.
 
+Spare cells
+-----------
+
+``make check-spares`` judges the spare cells of the final DEF, and ``make
+check-spares-place`` those of the placed DEF, against the rules of the
+specification (section "Spare cells"). Both run ``scripts/spare_figures.py``,
+which reads the DEF with the LEF files of the three cell flavours and of the
+macros, and prints one line a figure and a last line ``spare_figures: PASS``
+or ``spare_figures: FAIL`` with the reasons. A file that cannot be read or
+parsed fails. Each target first runs the script on the floorplan's DEF, whose
+figures must pass too, and writes its spare list
+(``build/checks/spares/floorplan.tsv``: name, master, x, y in database units,
+orientation, group). The later stage is then held to that list, so that a
+spare added, removed, resized or moved fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Rule
+   * - groups
+     - 48 groups, named ``r<R>_c<C>`` on the grid and ``b<R>_c<C>`` in the
+       south band
+   * - mix
+     - each group holds the 16 cells of its list, each of its LVT master
+   * - runs
+     - each group is one run of 119 abutting sites in one row, on the row's
+       site grid and orientation, in the listed order from west to east, and
+       no other cell or macro overlaps it
+   * - fixed
+     - every spare is ``FIXED`` in the DEF (the database writes FIRM and
+       LOCKED as ``FIXED``)
+   * - keep-outs
+     - no spare overlaps a keep-out
+   * - distance
+     - the centre of every standard cell (fill, decap, taps and spares left
+       out) lies within 20 um of a group centre, in a straight line
+   * - sites
+     - every row site outside the macros and their halos lies within 20 um of
+       a group centre
+   * - ties
+     - every gate input and the flop's ``D``, ``SE`` and ``SI`` are on the
+       group's net ``spare_<G>_tie_low``, which the group's TIELO drives and
+       which reaches no other pin, and the gate outputs, the TIEHI output and
+       the flop's ``QN`` drive nothing
+   * - clock
+     - each spare flop's ``CLK`` is traced back through buffers, inverters
+       and clock gates to the ``clk`` port, and at least one gate on the way
+       is a unit gate (``*u_unit_gate*``), so the trunk, a gate that is not a
+       unit gate, another port or an open pin fails
+   * - against
+     - the spares of the floorplan's list, with the same masters and places
+
+The keep-outs are found in the DEF and the LEF files: each macro with its
+2 um halo, the strip in front of each macro edge that holds signal pins
+(5 um deep from the macro edge, along the macro and its halo), each placement
+blockage of the DEF, and the band 5 um inside each core edge that holds block
+pins. The core is the extent of the rows. A group centre is the centre of its
+run. The site figure finds the largest distance along each row from the
+lower envelope of the squared distances to the group centres, so it is exact
+at every site without visiting each one.
+
+The floorplan has no placed standard cells and no spare clocks yet, so its
+run judges the sites alone (``--floorplan``) and leaves the clock out. The
+placed DEF holds the cells where global placement put them. Cells that lie
+over a spare run or whose centre is inside a macro or its halo are counted
+there and not judged (``--global-placement``), since legalization moves them.
+The final DEF is judged in full.
+
+Scan rule for spares
+~~~~~~~~~~~~~~~~~~~~
+
+The chain trace of ``make check-scan``
+(``scripts/scan_chains.py``) counts every flop and latch of the netlist that
+no chain passes. It leaves out a flop only when its name is a spare flop's
+(``spare_<G>_sdfh_<n>``) and its ``D``, ``SE`` and ``SI`` are all on a spare
+tie net (``spare_<G>_tie_low``). Any other flop outside the chains fails the
+check and is named, a spare flop put to use among them. This runs before the
+shift simulation.
+
+Planted faults and figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make test-check-spares`` first requires the script to pass on a small layout
+of two groups (``tests/cases/spare_figures/two_groups.py`` writes its DEF).
+It then plants each fault of ``tests/cases/spare_faults/`` with ``sed`` in a
+copy of the placed DEF and passes only when the script fails and reports the
+fault: a group without its second NOR2, a NAND2 moved in front of the triangle
+store's pin edge, one moved into the soft blockage, one moved 3.2 um from the
+south core edge, a spare flop clocked from the ``clk`` port's own net, and a
+NAND2 input taken off the tie net. ``make test-check-scan`` adds a stand-in
+netlist with one unused spare group (``tests/cases/spare_figures/scan_spare.v``),
+on which the trace must pass, and two planted faults on which it must fail: the
+spare flop's ``D`` moved to a logic net, and an ordinary flop on no chain.
+
+The figures below come from the first flow run with spare cells, built from
+commit dfb1864 with the spare-cell flow scripts before their commit (floorplan
+DEF sha256 4f94b6a33b11, placed DEF 7ecc282b49b3, final DEF 6d33f0107fad,
+final netlist ec28edcda860), checked with the scripts of commit dffb7c5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Floorplan
+     - Placed (``make check-spares-place``)
+     - Final (``make check-spares``)
+   * - groups
+     - 48 (40 on the grid, 8 in the band), 768 cells
+     - the same
+     - the same
+   * - mix, runs, fixed, ties
+     - 48 of 48 groups, 768 of 768 spares FIXED
+     - the same, with 336 cells of global placement over 39 runs not judged
+     - the same
+   * - keep-outs
+     - 0 spares in 14 macros with halos, 14 pin-edge strips, 1 blockage and
+       the west, south and east bands
+     - 0
+     - 0
+   * - distance
+     - not judged (no cell placed)
+     - 18.21 um over 49,274 cells (144 inside a macro or halo not judged),
+       ``output3466`` to group ``b0_c3``
+     - 18.23 um over 51,292 cells, ``output3466`` (the port buffer at
+       130.842, 1.080 um) to group ``b0_c3``
+   * - sites
+     - 18.34 um over 1,143,921 sites, the site at 130.815, 1.215 um to group
+       ``b0_c2``
+     - the same
+     - the same
+   * - clock
+     - not judged (no spare flop clocked yet)
+     - 48 of 48 below a unit gate: ``u_unit_gate_accum`` 15, ``_dir`` 8,
+       ``_fnorm`` 8, ``_spass`` 6, ``_leaf`` 5, ``u_intake.u_unit_gate`` 5,
+       ``u_result.u_unit_gate`` 1
+     - the same
+   * - against the floorplan
+     - 
+     - 768 spares, none missing, added or changed
+     - the same
+
+On the final netlist of the same run, ``make check-scan`` traced 7,667 flops
+on 16 chains and left out the 48 unused spare flops, and the flush passed on
+16 of 16 chains over 567 shifts. ``make test-check-spares`` passed on the
+placed DEF above with all six faults caught (45 s), and ``make
+test-check-scan`` passed with both spare faults caught. The script takes about
+5 s on the floorplan DEF and 15 s on the final DEF.
+
+The check does not judge where each group stands against its grid point or
+band lattice point, which group's clock net a flop takes (only that a unit
+gate is above it), or the ``dont_touch`` marks, which the DEF does not carry.
+The halo, strip and band widths are the script's defaults, not read from the
+database.
+
 Clocks
 ------
 
