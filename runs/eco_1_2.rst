@@ -9,9 +9,22 @@ eco-patch`` writes at commit ee4b763 (``build/eco/patch/patch.json``, sha256
 258ce4c535da). The figures below come from ``make eco-layout eco-gds
 ECO_PATCH_JSON=build/eco/patch/patch.json`` with 4 threads for layout work
 and 6 for detailed routing, as the block setup sets them; the stage itself
-took 25 seconds. The views and the picture (``make eco-views eco-picture``)
-were made from the stage before the change of routing in section "DRC
-markers against release 1.1" and were not made again.
+took 25 seconds.
+
+The views and the picture (``make eco-views eco-picture``) were first made
+from the stage before the change of routing in section "DRC markers against
+release 1.1" (DEF sha256 db59c836f9ab), and commit 72afc58 committed those
+views. Commit de92b41 made them again from the final layout of the stage
+(DEF sha256 bc7cd2732eba): it renewed the SS, TT and FF timing models and
+the picture. The abstract did not change, since the change of routing
+leaves the outline, pins and obstructions as they were. The clean-checkout
+``make signoff`` of commit de92b41 (117 minutes 51 seconds, ``make signoff:
+0 of 8 parts failed``) rebuilt this layout and its views from an empty build
+folder, and sign-off's rebuilt items passed on it (5 of 5: the abstract, the
+three timing models and the frozen exceptions), so the committed views are
+those of the released layout. No check compares the picture. The committed
+``eco_layout.png`` is the same file, byte for byte, as the picture that
+``make eco-picture`` wrote from the layout with DEF bc7cd2732eba.
 
 Method
 ------
@@ -237,8 +250,10 @@ the 3 V5.M6.AUX.2 markers of the old V5s of ``net2377`` and
 ``u_seq._0183_`` are gone (64,436 markers against 64,439). Its DEF is the
 one given above (bc7cd2732eba). The comparison was made by rule and box as
 ``make check-against-release`` does; that target itself needs whole runs
-with slack and IR figures, and no whole run of the ECO configuration was
-made on this layout.
+with slack and IR figures. Those runs came with the clean-checkout ``make
+signoff`` of commit de92b41 on this layout, whose ``make
+check-against-release`` found 0 markers that release 1.1 lacks and 3 of
+release 1.1's gone (section "Sign-off of the ECO").
 
 Repair on a test patch
 ----------------------
