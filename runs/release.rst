@@ -133,6 +133,29 @@ the frozen exceptions). The netlist, SPEF, GDS and the SDC of each mode are in
 ``build/eco/views``. Their changes from release 1.1 are in the integration
 notes, section "Release 1.2: stop on error".
 
+Figures on record
+-----------------
+
+Release 1.2's rows in ``runs/signoff.csv`` (name ``foulard_dmm_eco``) were
+not recorded on the released layout. They were written by the ECO
+configuration's first whole run (``signoff run
+signoff/foulard_dmm_eco.toml -j 4 --record``: ``SIGNOFF PASS``, 30 passed,
+committed with commit 72afc58) on the first ECO layout, DEF sha256
+db59c836f9ab, before the stage held the changed nets to M2 and M3. The
+released layout is DEF sha256 bc7cd2732eba (run record "Release 1.2 ECO on
+the route 9 database", section "DRC markers against release 1.1"). No run with ``--record`` was made on it, and
+``make signoff`` does not record. The release run's ``record`` check found
+the released layout's figures within 2% of the rows of the first layout (22
+of 22 items). Of the figures that both the rows and this record give, only
+the wire length differs: 327,913 um on record against 327,969 um in the
+release run. Cell area (7,513.06 against 7,513.1 um2), power (64.1813
+against 64.18 mW), setup and hold slack agree to the digits given.
+
+The ``foulard_dmm`` rows of the same file are release 1.1's, recorded on
+route 9 (DEF sha256 ab49ef42fbd7), which the release run rebuilt byte for
+byte. Section "Figures on record by release" below gives the layout of each
+release's rows.
+
 Release 1.1
 ===========
 
@@ -428,3 +451,50 @@ Hand-off files
        routed netlist
 
 What stays open is listed in the README; none of it fails a check.
+
+Figures on record by release
+============================
+
+``runs/signoff.csv`` holds the main figures that sign-off's ``record`` check
+compares with each run (within 2%). ``signoff run --record`` writes them, and
+a release's rows are the ones in the file at its release commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release, commit
+     - Rows
+     - Recorded by
+     - Layout of the rows
+     - Released layout
+   * - 1.0, 4984104
+     - ``foulard_dmm``
+     - ``--record`` on route 6 (``build/signoff_r6``), committed with commit
+       59bbece
+     - route 6, DEF sha256 b44fc624ffc3
+     - the same
+   * - 1.1, 53006b0
+     - ``foulard_dmm``
+     - ``--record`` on route 9 (``build/signoff_r9``), committed with commit
+       53006b0
+     - route 9, DEF sha256 ab49ef42fbd7
+     - the same
+   * - 1.2, de92b41
+     - ``foulard_dmm_eco``
+     - ``--record`` by the ECO configuration's first whole run, committed
+       with commit 72afc58
+     - first ECO layout, DEF sha256 db59c836f9ab
+     - ECO layout with the changed nets on M2 and M3, DEF sha256
+       bc7cd2732eba; not recorded (section "Figures on record" of release
+       1.2)
+   * - 1.3
+     - ``foulard_dmm``
+     - ``signoff run signoff/foulard_dmm.toml --record`` on the released
+       layout of release 1.3
+     - (DEF sha256 from the release run)
+     - the same
+
+In releases 1.0, 1.1 and 1.2 the release run's ``record`` check passed 22 of
+22 items.
+Release 1.2 kept release 1.1's ``foulard_dmm`` rows, since its release run
+rebuilt route 9 byte for byte.
