@@ -694,11 +694,15 @@ gating`_).
   period are unchanged; with ``stop_on_error`` at 0 the block behaves as
   release 1.1.
 
-Release 1.2 is made as a functional change on release 1.1's routed layout
-(statement of work, section "Verification and sign-off"): release 1.1's RTL,
-model, bench, constraints and flow stay as they are, and the change is a patch
-applied to a copy of them. The interface specification, section "Stop on
-error", gives the register view and the behaviour of each release.
+Release 1.2 was made as a functional change on release 1.1's routed layout
+(statement of work, section "Verification and sign-off"). Release 1.1's RTL,
+model, bench, constraints and flow stayed as they were, and the change was a
+patch applied to a copy of them. Release 1.3 holds the change in its RTL,
+model and bench, taken from that patch unchanged, so the function and ``ID``
+(0x444D4D02) are release 1.2's and no patch is applied. The stop-on-error
+bench runs with the block's other benches. Release 1.2 stays buildable from
+its commit, de92b41. The interface specification, section "Stop on error",
+gives the register view and the behaviour of each release.
 
 Memories and port schedule
 --------------------------
