@@ -1216,3 +1216,314 @@ ps), insertion delay at most 40% (444 ps), every macro clock pin within the
 skew budget of the registers' mean, and every register on a port path within
 30 ps of the mean arrival of the port registers, inside sign-off's window of 5%
 of the period.
+
+Spare cells (release 1.3)
+-------------------------
+
+Release 1.2's change had to be made in every layer, because release 1.1's
+layout holds no spare cells. Release 1.3 is the next base. It has release
+1.2's function in its RTL, and the flow places 48 groups of spare cells in it,
+so that the next functional change can be made in the metal layers alone.
+Function, ports, pins, outline, macros and their places, clocks, constraints
+and limits are those of release 1.2.
+
+Group
+~~~~~
+
+A group is 16 LVT cells in one run of 119 sites in one row (6.426 x 0.27 um,
+1.735 um2), in the order of the table from west to east. Every master is
+LVT (``NAME_ASAP7_75t_L``) and on the restricted cell list: none is below
+x1, none is an AND-OR or OR-AND cell with a three-input stack, and the flop
+is not SLVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Master
+     - Sites
+     - Use in a change
+   * - ``tielo_1``
+     - TIELOx1
+     - 3
+     - Drives the group's tie net, which holds every input of the group at 0.
+   * - ``tiehi_1``
+     - TIEHIx1
+     - 3
+     - A constant 1 for a change that needs one.
+   * - ``inv2_1``, ``inv2_2``
+     - INVx2
+     - 4 each
+     - The inverse of an enable, a select or a flag.
+   * - ``buf4_1``
+     - BUFx4
+     - 7
+     - A new net with a long wire or many loads, or delay on a hold path.
+   * - ``nand2_1``, ``nand2_2``
+     - NAND2x1
+     - 6 each
+     - Two-input terms. NAND or NOR gates alone can build a function that
+       has no cell of its own, so the group holds two of each.
+   * - ``nor2_1``, ``nor2_2``
+     - NOR2x1
+     - 6 each
+     - As the NAND gates.
+   * - ``and2_1``
+     - AND2x2
+     - 6
+     - An enable term in one cell.
+   * - ``or2_1``
+     - OR2x2
+     - 6
+     - One more term into a flag, a condition or a read-data bit.
+   * - ``xor2_1``
+     - XOR2x1
+     - 12
+     - A compare or a toggle.
+   * - ``aoi21_1``
+     - AOI21x1
+     - 8
+     - An AND term ORed with a third input, inverted, in one cell (a load
+       with a clear, for example).
+   * - ``oai21_1``
+     - OAI21x1
+     - 8
+     - An OR term ANDed with a third input, inverted, in one cell.
+   * - ``ao22_1``
+     - AO22x1
+     - 9
+     - A two-way select of a read-data or next-state bit.
+   * - ``sdfh_1``
+     - SDFHx1
+     - 25
+     - A new register. It is the design's scan flop, so it can be stitched
+       into a chain like every other flop.
+
+A small change in control logic adds an enable or select term, an inversion, a
+set or clear condition, a select of two values, or one register bit. The
+group holds one cell for each of these needs and two of the plain two-input
+gates, which serve any function that has no cell of its own. Wider gates are
+left out, since a change can build them from two cells, and each cell added
+to a group is added 48 times.
+
+Ties
+~~~~
+
+Each group has one tie net, ``spare_<group>_tie_low``, driven by the output
+``L`` of its ``tielo_1``. It reaches every input of the group's gates and the
+flop's ``D``, ``SE`` and ``SI``. The inputs are tied so that they rest at a
+known level. A floating input can sit midway and draw current through both
+halves of a gate. The output ``H`` of ``tiehi_1``, every gate output and the
+flop's ``QN`` are left open, with no net. The flop's ``CLK`` is not tied (see
+`Clock of the spare flop`_).
+
+A change that uses a gate cuts the gate's inputs from the tie net and joins
+them to its own nets. A change that needs a constant 1 takes it from the
+output of ``tiehi_1``.
+
+Count and placement
+~~~~~~~~~~~~~~~~~~~
+
+Every standard cell must lie within 20 um of a group's centre, so that the new
+wires of a change stay short. A group's centre is the centre of its run. The
+groups stand on a grid over the core, with more in the south band, where the
+control logic lies.
+
+* Main grid. The core of 192.78 x 128.52 um divides into 9 columns and 6 rows
+  of squares of 21.42 um (192.78 / 9 = 128.52 / 6 = 21.42), so the grid
+  covers the core exactly. Its points are the squares' centres, at
+  ``x = 1.08 + 21.42 (C + 0.5)`` and ``y = 1.08 + 21.42 (R + 0.5)`` um, with
+  column C = 0 to 8 from the west and row R = 0 to 5 from the south: 54
+  points.
+* Points in macros. 10 points lie inside a macro or its 2 um halo and are
+  left out: rows 2 to 5 of column 0 (replica A), rows 2 to 5 of column 2
+  (replica C), and rows 0 and 1 of column 7 (the triangle store). 44 points
+  remain.
+* South band. The sequencer, the APB slave, the crossing and the reset logic
+  lie in x 40 to 172 um and y 0 to 55 um (section `Floorplan and clock
+  tree`_). Functional changes fall mostly in control logic, so the band gets
+  8 groups of its own, on a lattice of 4 columns and 2 rows of 33 x 27.5 um
+  (132 / 4 and 55 / 2), at x 56.5, 89.5, 122.5 and 155.5 um and y 13.75 and
+  41.25 um.
+* The band's south row takes the place of 4 grid points, which lie close to
+  its groups and would add little: r0_c2 (2.7 um from the band group at
+  56.5, 13.75), r0_c4 (8.2 um from 89.5, 13.75), r0_c5 (4.1 um from 122.5,
+  13.75) and r0_c6 (15.3 um from 155.5, 13.75). That leaves 40 grid groups
+  and 8 band groups, 48 in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Groups
+     - 48 (40 on the grid, 8 in the band)
+   * - Spare instances
+     - 768, 1.5% of release 1.2's 51,118 standard cells
+   * - Area
+     - 83.3 um2, 1.1% of release 1.2's standard-cell area (7,513.1 um2)
+   * - Utilization
+     - about 0.34 points more on the same core (83.3 of 24,776 um2)
+
+Each group goes to the legal run nearest its point: 119 free sites in one row,
+with no tap and no other group on them, clear of every keep-out. The
+keep-outs are:
+
+* each macro with its 2 um halo,
+* the strip in front of each macro's pin edge, 3 um beyond the halo (5 um from
+  the macro's edge), over the macro's height and its halo,
+* the soft placement blockage at the mouth of the replica channel,
+* the first 5 um inside each core edge that holds block pins (west, east and
+  south).
+
+The 20 um follows from the grid. A point of the core lies at most half a
+square's diagonal from the centre of its square, 21.42 x sqrt(2) / 2 = 15.1
+um. The other 4.9 um is left for the shift of a group from its point to a
+legal run, and for the cells beside a keep-out or a point that was left out.
+The floorplan stage checks the rule at insertion on every placeable site (a
+row site outside the macros and halos) and fails if a site lies more than 20
+um from every group centre. ``make check-spares`` checks it on every standard
+cell of a layout. (Figure from the release run: the farthest placeable site
+and the farthest standard cell, each with its distance from a group centre.)
+
+The groups are placed by the floorplan stage after the macros, the taps and
+the power grid, and before global placement, with status ``FIRM``, so the
+placer places the logic round them.
+
+Names
+~~~~~
+
+Names are stable from run to run, so that a patch can name the cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Object
+     - Name
+     - Example
+   * - Group on the main grid, row R from the south, column C from the west
+     - ``r<R>_c<C>``
+     - ``r2_c5``
+   * - Group in the south band, lattice row R, column C
+     - ``b<R>_c<C>``
+     - ``b0_c3``
+   * - Cell
+     - ``spare_<group>_<cell>``, with the cell names of the table above
+     - ``spare_r2_c5_nand2_1``, ``spare_b0_c3_sdfh_1``
+   * - Tie net
+     - ``spare_<group>_tie_low``
+     - ``spare_r2_c5_tie_low``
+
+No later step changes a spare
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No step after insertion changes a spare cell or its tie: no repair, resizing,
+buffer removal, tie duplication, threshold swap (the leakage swap included),
+scan swap, scan stitching or hold step. The clock tree only drives the spare
+flops' clock pins. ``dont_touch`` is set on every spare gate, on both tie
+cells and on each tie net. It is not set on the spare flop, because the clock
+tree step stops with an error (ODB-0370) on a register marked ``dont_touch``,
+and the flop must be a sink of the tree. The scan stitching, the leakage swap
+and the hold repair leave out every spare, the flop included.
+
+Every stage counts the spares (``flow/spare_check.tcl``, read by each stage)
+and fails if the count of groups or cells, a master, a place or a tie
+connection has changed since insertion.
+
+Clock of the spare flop
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The flop's ``CLK`` is a clock pin in the kit's Liberty. With ``CLK`` on the
+tie net, the timer's setup check would report 48 unclocked registers in
+every mode and corner, and sign-off's ``constrained`` check would fail, since
+no ``[[allow]]`` kind covers an unclocked register.
+
+Each spare flop's ``CLK`` is therefore connected, in the placement stage after
+global placement and before the clock tree, to the nearest gated clock net
+below a unit gate: a net that the output of a unit gate (an instance named
+``*u_unit_gate*``) reaches through buffers and further gates. It is never the
+trunk and never a net of the depth-one gates that stay clocked in idle. The
+tree then takes the flop as one of its sinks. The spare flop is clocked only
+while that unit runs, counts as a gated flop, and gets no clock edge in idle.
+A change that uses the flop keeps its clock net, so the tree's sinks do not
+change.
+
+A flop clock pin clocked on every edge costs about 1.13 uW, the figure of
+release 1.0's 95 depth-one flops (0.107 mW, section `Idle power by tree
+level`_). The 48 spare clock pins cost at most about 54 uW at full load,
+0.7% of release 1.2's full-load standard-cell power (7.681 mW), and nothing
+in idle. The groups' leakage is about 0.83 uW at TT with every input at 0,
+from the kit's LVT Liberty tables.
+
+The project's checks and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The checks count the spares as the cells that they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Spares
+   * - Off-list instances (``make check-celllist-final``)
+     - Counted. Every spare master is on the list.
+   * - SLVT share (``make check-slvt``)
+     - Counted among the standard cells, all as LVT.
+   * - Flops behind clock gates (``make check-gating``)
+     - The 48 spare flops count as gated, behind their unit gate.
+   * - Idle clocks and idle power (``make check-idle-clocks``, ``make
+       check-power``)
+     - Counted. The spare flops get no clock edge in the idle window.
+   * - Scan (``make check-scan`` and the chain trace of ``make
+       check-floorplan``)
+     - A spare flop whose ``D``, ``SE`` and ``SI`` are all still on a spare
+       tie net is left out. Any other flop outside a chain fails, so a spare
+       flop put to use must be stitched into a chain or the check fails.
+       ``make test-check-scan`` plants a used spare flop left outside the
+       chains.
+   * - Spares (``flow/spare_check.tcl`` at every stage, ``make check-spares``
+       on a layout)
+     - 48 groups of 16 cells with their masters, places and tie connections
+       unchanged since insertion, every standard cell within 20 um of a
+       group's centre, and every spare flop on a gated clock net below a unit
+       gate.
+
+Sign-off judges the spares like any other cells. The block's configuration
+lists them under ``[[allow]]``, by name pattern and with a reason, only where
+one of sign-off's checks shows the need. (From the first placed netlist with
+spares: the checks that need an entry, each entry with its reason, and how
+sign-off's ``equiv`` and ``rtl`` checks and the project's equivalence proof
+treat a spare flop, a clocked register with constant inputs whose output
+drives nothing.)
+
+Metal-only mode of the ECO stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage gains a metal-only mode for the next functional change. The
+all-layer mode of release 1.2 cannot serve, because it copies the whole
+changed cone into the layout. Synthesis maps that cone to kinds that the
+groups do not hold (NAND3, AO21, OA22 and others), and the old cone cannot be
+removed in a change of the metal layers. In metal-only mode:
+
+* The patch is the logic difference only. Every gate whose function is
+  unchanged is kept.
+* The new logic is mapped with a do-not-use list that leaves only the groups'
+  functions.
+* Each new cell is mapped to the nearest unused spare of its function. Its
+  inputs are cut from the tie net, and only the changed nets are routed.
+* No cell is added, moved, resized or removed, and the fill stays, so that
+  sign-off's ``[frozen]`` check with ``base_layers`` kept holds.
+* Hold and antenna faults are fixed by wiring and spares alone (a spare
+  buffer, a change of layer), never by a new cell.
+* When a cell finds no spare of its function within the stage's distance
+  limit, the stage fails and names the function.
+
+A trial patch, kept as a test case, raises ``ID``'s low byte to 0x03 with one
+OR of the ``ID`` select into read-data bit 0, the revision change that a
+metal-only release would make. ``make trial`` lays it in this mode on release
+1.3's routed layout, outside CI. A trial configuration of sign-off judges it
+with ``[frozen]`` keeping ports, pins, pin order, outline, placement, clock
+tree and ``base_layers``, and the project's equivalence proof compares it with
+the trial's RTL. A second planted patch needs a function that no group holds
+and must fail the stage. The trial is not a release. Its record is
+``runs/trial_1_3.rst``.
