@@ -452,7 +452,10 @@ benches on the patched copy, and ``make test-eco-bench-faults`` plants four
 faults in copies of the patched copy, each of which must fail its run. ``make
 ci`` in a fresh clone of commit 72afc58 ran both (the stop bench's eight runs
 in sign-off's coverage and mutants on the patched copy, and the four faults),
-and they passed.
+and they passed. Since release 1.3 the change is in the RTL, model and bench
+themselves, and the stop-on-error bench (``tests/bench/dmm_stop_tb.sv``) runs
+with the block's own configuration, with ``make bench-stop`` and with its
+planted faults in ``make test-bench-stop``.
 
 .. list-table::
    :header-rows: 1
@@ -534,3 +537,88 @@ and they passed.
        0.05 points, from the two whole sign-off runs), both in ``make
        checks-eco``; figures in the release record (section "Release 1.2").
      - closed: release 1.2 run
+
+Review of release 1.3
+---------------------
+
+Release 1.3 takes release 1.2's change into the RTL and places 48 groups of
+spare cells, so that the next functional change can be made in the metal
+layers alone (section 10 of the architecture plan, "Release 1.3: a new base
+with spare cells, and release 1.2's change in the RTL"; specification,
+section "Spare cells (release 1.3)"). One reviewer with no part in the change
+read the requirements, the plan and the locked limits, with sign-off's help
+and the kit's Liberty files for facts, and stopped after four findings when
+its reading time ran out. The reviewer did not check release 1.2's own
+figures, the floorplan geometry behind the 20 um distance, whether sign-off's
+early run includes ``constrained``, or the kinds that the ``ID`` cone maps to.
+Each row stays open until the test or run named in it has passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - S1
+     - Each group's SDFHx1 with ``CLK`` on the tie net. The Liberty marks
+       ``CLK`` as a clock pin, so the timer's setup check reports 48
+       unclocked register pins in every mode and corner, and sign-off's
+       ``constrained`` check fails. No ``[[allow]]`` kind covers an
+       unclocked register, so ``SIGNOFF PASS`` cannot be reached.
+     - serious
+     - Each spare flop's ``CLK`` is connected before the clock tree to the
+       nearest gated clock net below a unit gate, never the trunk or a
+       depth-one net, with ``D``, ``SE`` and ``SI`` tied low. It is clocked
+       only while that unit runs, counts as gated, and costs about 54 uW at
+       full load for the 48 and none in idle.
+     - Sign-off's ``constrained`` check on the first placed netlist with
+       spares and in the release run; ``make check-gating`` (the 48 spare
+       flops gated) and ``make check-idle-clocks`` (no spare flop clocked in
+       the idle window) on the release layout.
+     - open: closes when those runs pass
+   * - S2
+     - Trial patch (``ID`` low byte 0x03). The all-layer mode copies the
+       whole changed cone (the ``apb_paddr`` decode and the read mux),
+       mapped to kinds that the groups do not hold (NAND3, AO21, OA22, MAJ
+       and others), and the old cone cannot be removed in a metal-only
+       change. The first such cell finds no spare, and the trial cannot
+       pass.
+     - serious
+     - In metal-only mode the patch is the logic difference only. Unchanged
+       gates are kept, and the new logic is mapped with a do-not-use list
+       that leaves only the groups' functions. The stage fails and names the
+       function when a cell finds no spare.
+     - ``make trial``: the trial patch laid in metal-only mode on release
+       1.3's routed layout and judged by the trial configuration's
+       ``[frozen]`` check with ``base_layers`` kept (``runs/trial_1_3.rst``);
+       a planted patch with a function that no group holds fails the stage.
+     - open: closes when the trial passes its frozen check and the planted
+       patch fails the stage
+   * - S3
+     - A later change that uses a spare flop on a tied clock adds a clock
+       sink and breaks the ``clock_tree`` keep. A scan check that leaves out
+       spare flops by name passes a used spare flop that was never stitched.
+     - minor
+     - With S1 the spare flop already sits on its clock net, so using it
+       adds no sink. The scan check leaves out only spare flops whose ``D``,
+       ``SE`` and ``SI`` are still on a spare tie net, and fails on any
+       other flop outside a chain.
+     - ``make test-check-scan``: the scan check fails on a planted used
+       spare flop left outside the chains.
+     - open: closes when ``make test-check-scan`` passes with that fault
+   * - S4
+     - The group as listed is 16 cells, not 17 (119 sites), so a stage count
+       of 17 a group fails on the first run. The leakage figure was an
+       average over input states, not the figure with every input at 0.
+     - minor
+     - 16 cells a group, 768 instances, 83 um2. Leakage about 0.83 uW for
+       all groups at TT with inputs at 0, from the kit's LVT tables.
+     - The stage spare count (``flow/spare_check.tcl``) at every stage of
+       the release run, and ``make check-spares``
+       (``scripts/spare_figures.py``) on its layout: 48 groups of 16 cells.
+     - open: closes when the release run's stages and ``make check-spares``
+       pass
