@@ -227,7 +227,7 @@ cycles.
      - ``ID``
      - RO
      - local
-     - 0x444D4D02 (release 1.2); 0x444D4D01 (releases 1.0 and 1.1)
+     - 0x444D4D02 (releases 1.2 and 1.3); 0x444D4D01 (releases 1.0 and 1.1)
      - Block identification
    * - 0x004
      - ``CONTROL``
@@ -235,7 +235,7 @@ cycles.
      - core
      - 0x1
      - bit 0 ``enable``; bit 1 ``flush`` (write-only, reads 0); bit 2
-       ``stop_on_error`` (release 1.2; reserved before)
+       ``stop_on_error`` (releases 1.2 and 1.3; reserved before)
    * - 0x008
      - ``STATUS``
      - RO
@@ -289,6 +289,8 @@ end record: the flags of the table in `Errors`_, bits 0 to 7) also clears
 pass may start, so no cluster starts after the flagged one, and no cluster is
 in flight behind it. The flagged cluster's leaf records and end record are still
 sent; ``ERRORS`` and ``CLUSTERS`` still update when its end record is sent.
+Release 1.3 has the same function in its RTL, and its ``ID`` reads 0x444D4D02
+as in release 1.2, since the function has not changed.
 
 * What stops: a cluster whose end record carries a flag. What does not stop:
   ``ERRORS`` bits with no end record, that is a discarded beat between clusters
@@ -316,7 +318,7 @@ sent; ``ERRORS`` and ``CLUSTERS`` still update when its end record is sent.
      - 0x444D4D01
      - reserved: reads 0, writes ignored
      - the block goes on with the next cluster
-   * - 1.2
+   * - 1.2, 1.3
      - 0x444D4D02
      - ``stop_on_error``
      - with ``stop_on_error`` at 1, ``enable`` is cleared when the cluster's
@@ -327,8 +329,8 @@ Outcomes where requests meet
 
 * APB write to ``CONTROL`` while a cluster runs: the new ``enable`` applies at
   the next cluster start; the running cluster is not affected.
-* APB write to ``CONTROL`` applied at a stop edge (release 1.2): the stop wins
-  for ``enable``, which reads 0 after the edge, so a stop is never lost;
+* APB write to ``CONTROL`` applied at a stop edge (releases 1.2 and 1.3): the
+  stop wins for ``enable``, which reads 0 after the edge, so a stop is never lost;
   ``stop_on_error`` takes the written value. A flush in that write is judged on
   the written ``enable`` and on ``busy`` before the edge, which is 1 while the
   flagged cluster is in its shell pass, so it is ignored: a write of 0x7 at the
