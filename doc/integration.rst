@@ -754,7 +754,9 @@ Release 1.2 adds ``CONTROL.stop_on_error`` (bit 2, read-write, reset 0) as a
 functional ECO on release 1.1's routed layout. With it at 1, the block clears
 ``CONTROL.enable`` at the edge that loads the end record of a cluster with any
 flag set, so no cluster starts after it (interface specification, section
-"Stop on error").
+"Stop on error"). Release 1.3 has the same function in its RTL, taken from
+release 1.2's patch unchanged, and ``ID`` stays 0x444D4D02. What follows for
+software holds for both releases.
 
 * Software that uses it sets ``CONTROL`` to 0x5 once. After a stop it waits for
   ``STATUS.busy`` = 0, reads ``ERRORS`` and ``CLUSTERS`` (``CLUSTERS`` counts
@@ -767,10 +769,12 @@ flag set, so no cluster starts after it (interface specification, section
 * With ``stop_on_error`` at 0 (its reset value) the block behaves as release
   1.1: streams, records, ``STATUS`` and the cluster period are unchanged.
 
-The hand-off views of release 1.2 are written by ``make eco-views`` from the
-ECO's routed database (``build/eco/views/``) and copied into ``views/`` by
-``make update-eco-views``; sign-off's ECO configuration holds the committed
-copies to them. Against release 1.1's views (commit 53006b0):
+The hand-off views of release 1.2 (commit de92b41) were written by ``make
+eco-views`` from the ECO's routed database (``build/eco/views/``) and copied
+into ``views/`` by ``make update-eco-views``; sign-off's ECO configuration
+held the committed copies to them. Release 1.3 has no ECO stage in its build:
+``make views`` writes its views from its own routed layout, as in releases 1.0
+and 1.1. Release 1.2's views against release 1.1's (commit 53006b0):
 
 .. list-table::
    :header-rows: 1
@@ -796,6 +800,69 @@ copies to them. Against release 1.1's views (commit 53006b0):
 
 The figures of this table are from comparing the committed views of the two
 releases, table by table (largest change in any value of a pin's tables).
+
+Release 1.3: spare cells
+------------------------
+
+Release 1.3 holds 48 groups of spare cells, so that a later functional change
+can be made in the metal layers alone, with the base layers of the block
+unchanged. The spares change nothing at the ports: outline, pins, supply
+straps and feed points are those of release 1.2. The specification gives the
+rules (section "Spare cells (release 1.3)"). A metal-only change can use the
+following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Names
+     - State as delivered
+   * - Groups
+     - ``r<R>_c<C>`` on a grid of 21.42 um (row R from the south, column C
+       from the west), ``b<R>_c<C>`` in the south band where the control
+       logic lies
+     - 48 groups; every standard cell lies within 20 um of a group's centre
+   * - Gates
+     - ``spare_<group>_<cell>``: ``inv2_1``, ``inv2_2`` (INVx2),
+       ``buf4_1`` (BUFx4), ``nand2_1``, ``nand2_2`` (NAND2x1), ``nor2_1``,
+       ``nor2_2`` (NOR2x1), ``and2_1`` (AND2x2), ``or2_1`` (OR2x2),
+       ``xor2_1`` (XOR2x1), ``aoi21_1`` (AOI21x1), ``oai21_1`` (OAI21x1),
+       ``ao22_1`` (AO22x1), all LVT
+     - every input on the group's tie net, every output open
+   * - Tie net
+     - ``spare_<group>_tie_low``, driven by ``spare_<group>_tielo_1`` (TIELOx1)
+     - holds every gate input and the flop's ``D``, ``SE`` and ``SI`` at 0;
+       a change cuts the inputs of each cell it uses from it
+   * - Constant 1
+     - output ``H`` of ``spare_<group>_tiehi_1`` (TIEHIx1)
+     - open
+   * - Flop
+     - ``spare_<group>_sdfh_1`` (SDFHx1, the design's scan flop)
+     - ``CLK`` on the nearest gated clock net below a unit gate, so it is
+       clocked only while that unit runs; ``QN`` open
+   * - Clock of the flop
+     - the net that the release's layout connects, given by group below
+     - kept by a change that uses the flop, so the clock tree's sinks do not
+       change; a used flop must also be stitched into a scan chain
+
+Every spare gate, both tie cells and each tie net carry ``dont_touch`` in the
+routed database. The spare flop does not, since the clock tree must reach
+it. No cell of a group may be moved, resized or removed by a metal-only
+change, and a function that no group holds needs a change of every layer.
+
+The groups' places and the clock net of each spare flop:
+
+.. list-table:: Spare groups (figures from the release run)
+   :header-rows: 1
+
+   * - Group
+     - Centre x, y (um)
+     - Clock net of the spare flop
+     - Unit gate above it
+   * - (each of the 48 groups, from the release run)
+     - 
+     - 
+     - 
 
 What the views leave out
 ------------------------
