@@ -430,7 +430,7 @@ need = for file in $(1); do test -f $$file || { echo "$@: FAIL, no file $$file";
 	check-clocks test-check-clocks check-power test-check-power check-idle-clocks test-check-idle-clocks \
 	check-scan test-check-scan check-reset-x test-check-reset-x equivalence test-equivalence equivalence-final
 
-checks: check-floorplan check-slvt check-gating check-clocks check-power check-idle-clocks check-gate-watch check-scan check-reset-x equivalence
+checks: check-floorplan check-spares check-slvt check-gating check-clocks check-power check-idle-clocks check-gate-watch check-scan check-reset-x equivalence
 
 # floorplan and scan targets on the placed design and the flow's settings
 check-floorplan:
@@ -973,8 +973,8 @@ CI := build/ci
 # minutes on four threads) runs in the background beside the others.
 CI_BACKGROUND_STEPS := function
 CI_STEPS := test-bench-stop test-bench-wake check-gate-watch test-check-gate-watch \
-	test-gate-watch-mutants place check-floorplan test-check-floorplan check-celllist test-check-celllist equivalence \
-	test-equivalence early
+	test-gate-watch-mutants place check-floorplan test-check-floorplan check-spares-place test-check-spares \
+	check-celllist test-check-celllist equivalence test-equivalence early
 .PHONY: ci $(addprefix ci-,$(CI_BACKGROUND_STEPS) $(CI_STEPS))
 # ci_result STEP RESULT START: prints a step's line and the tail of its log
 ci_result = echo "ci: $(1) $(2) in $$(($$(date +%s) - $(3))) s, log $(CI)/$(1).log"; \
@@ -1016,6 +1016,10 @@ ci-test-bench-stop: test-bench-stop
 ci-place: place
 
 ci-check-floorplan: check-floorplan
+
+ci-check-spares-place: check-spares-place
+
+ci-test-check-spares: test-check-spares
 
 ci-test-check-floorplan: test-check-floorplan
 

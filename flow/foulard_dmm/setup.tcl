@@ -65,18 +65,18 @@ set macro_halo 2.0
 set tap_distance 25
 
 # repair margins by stage, in ps: setup keeps room for the wires still to
-# come, hold for the difference between estimated and extracted wires. The
-# tree stage repairs no hold: its estimates put skew where routing puts none.
+# come. The tree stage repairs no hold: its estimates put skew where routing
+# puts none. Hold is repaired on the global routes to no margin, and on the
+# extracted wires of the routed layout to 8 ps: sign-off's extraction reads
+# the worst scan hop about 2.4 ps under the flow's, and the specification of
+# release 1.3 asks for at least +5 ps at sign-off. With the spare cells in,
+# margins of 5 and 10 ps took 1,306 hold cells, 5 and 8 ps took 1,114, 0 and
+# 10 ps 1,213, and 0 and 8 ps 1,027 (runs/spares_1_3.rst).
 set setup_margin(cts) 20
 set setup_margin(groute) 10
-set hold_margin(groute) 5
+set hold_margin(groute) 0
 set setup_margin(eco) 5
-# The cluster's flat timing reads hold 4 to 6 ps worse inside a block than the
-# block alone, so the routed block keeps 8 ps at sign-off. Sign-off's own
-# extraction reads the worst scan hop about 2.4 ps under the flow's, so the
-# ECO keeps 10 ps: with 8 ps sign-off read +6.3 ps for 1,001 hold cells, with
-# 10 ps +7.6 ps for 1,098, with 12 ps 1,508 hold cells (runs/hold_recovery.rst).
-set hold_margin(eco) 10
+set hold_margin(eco) 8
 
 # leakage recovery on the routed layout: LVT cells swap to RVT in rounds,
 # from the most setup slack at SS down, while every path keeps this much
