@@ -118,7 +118,7 @@ foreach inst [$block getInsts] {
             lappend spare_failures "$name/$pin drives $net_name"
         }
     }
-    if {$kind ne $spare_flop_kind && ![$inst isDoNotTouch]} {
+    if {![$inst isDoNotTouch]} {
         lappend spare_failures "$name may be touched"
     }
 }

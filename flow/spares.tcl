@@ -246,11 +246,9 @@ foreach {group px py} $points {
                 $iterm connect $tie_net
             }
         }
-        # The tree builder stops on a register that may not be touched, so the
-        # flop stays free; the stages' spare check keeps it unchanged.
-        if {$kind ne $spare_flop_kind} {
-            $inst setDoNotTouch 1
-        }
+        # The tree builder takes a register marked so as a sink (make
+        # spare-probe), so the flop is marked too.
+        $inst setDoNotTouch 1
         puts $table [join [list $name [$master getName] {*}[$inst getLocation] $orientation $group] "\t"]
     }
     $tie_net setDoNotTouch 1
