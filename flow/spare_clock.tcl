@@ -66,7 +66,10 @@ foreach inst [$block getInsts] {
     if {[$clock_pin getNet] ne "NULL"} {
         error "spare clocks: $name/CLK is already on [[$clock_pin getNet] getName]"
     }
+    # a dont_touch cell takes no new connection: the mark is lifted for it
+    $inst setDoNotTouch 0
     $clock_pin connect $net
+    $inst setDoNotTouch 1
     incr spare_flops
     puts [format "spare clocks: %-28s on %-48s nearest register %.1f um" $name [$net getName] [expr {$distance / $dbu}]]
 }
