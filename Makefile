@@ -279,11 +279,15 @@ test-check-views: $(VIEWS)/$(DESIGN).lef
 		$(call layout,scripts/model_against_flat.tcl,$(VIEW_CHECKS)/faults/model_slow.log),$(VIEW_CHECKS)/faults/model_slow.log,\
 		'result clock_to_output_max optimistic' 'model_against_flat: slow FAIL')
 
-# the layout picture of the run records
+# the layout picture of the run records: the routed block's M1 to M3 with the
+# spare groups marked in red
 layout-picture: runs/layout.png
 
-runs/layout.png: $(FINAL_DEF) flow/picture.tcl
-	IMAGE_WIDTH=400 $(call picture,$(FINAL_DEF),$(FINAL)/layout.png)
+runs/layout.png: $(FINAL_GDS) $(SPARE_TABLE) flow/spare_picture.py
+	klayout -zz -r flow/spare_picture.py -rd gds=$(FINAL_GDS) -rd layers=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd spares=$(SPARE_TABLE) \
+		-rd dbu=$$(awk '/^UNITS DISTANCE MICRONS/ { print $$4; exit }' $(FINAL_DEF)) -rd width=400 -rd out=$(FINAL)/layout.png \
+		> $(FINAL)/layout.png.log 2>&1 || { tail -n 20 $(FINAL)/layout.png.log; exit 1; }
+	grep '^spare_picture:' $(FINAL)/layout.png.log
 	cp $(FINAL)/layout.png $@
 
 # The placement by unit against the macros, for the floorplan section of the
