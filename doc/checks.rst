@@ -29,9 +29,18 @@ never build them, so ``make checks`` after the flow starts no stage of it;
    * - Utilization, outline, keep-outs, pin sides, macro orientation, scan
        chains, routing layers
      - ``make check-floorplan`` (``scripts/check_floorplan.tcl``)
-     - 54% within 1 point; 3:2 within 1%; the rest as below
-     - ``make test-check-floorplan``: one fault for each item
-       (``tests/cases/floorplan_faults.tcl``)
+     - 54% within 1 point, without the spare cells; 3:2 within 1%; the rest
+       as below
+     - ``make test-check-floorplan``: one fault for each item, and a spare
+       flop put to use (``tests/cases/floorplan_faults.tcl``)
+   * - Spare cells: groups, mix, runs, keep-outs, distance, ties, spare flop
+       clocks, no change since the floorplan
+     - ``make check-spares`` (final DEF), ``make check-spares-place`` (placed
+       DEF) (``scripts/spare_figures.py``)
+     - 48 groups of 16 cells; every standard cell and row site within 20 um
+       of a group centre; the rest as in section "Spare cells"
+     - ``make test-check-spares``: a two-group case that must pass and six
+       faults (``tests/cases/spare_faults/``)
    * - SLVT share of the standard-cell instances
      - ``make check-slvt`` (``scripts/slvt_share.py``)
      - at most 28%
@@ -64,7 +73,9 @@ never build them, so ``make checks`` after the flow starts no stage of it;
    * - Scan shift through every chain
      - ``make check-scan`` (``tb/scan_flush_tb.sv``)
      - every chain returns its pattern after its length
-     - ``make test-check-scan``: ``tests/cases/scan_broken_chain.v``
+     - ``make test-check-scan``: ``tests/cases/scan_broken_chain.v``; a
+       spare flop put to use and an ordinary flop on no chain
+       (``tests/cases/spare_faults/``)
    * - No control output unknown after reset
      - ``make check-reset-x`` (``tb/reset_x_tb.sv``)
      - none unknown, on the RTL and the routed netlist
@@ -74,6 +85,11 @@ never build them, so ``make checks`` after the flow starts no stage of it;
      - every run ends with BENCH PASS
      - ``make test-bench-wake``: eight faults, each with the runs that must
        fail on it (``tests/cases/wake_faults/``)
+   * - Stop on error at the ports
+     - ``make bench-stop`` (``tests/bench/dmm_stop_tb.sv``)
+     - every run ends with BENCH PASS
+     - ``make test-bench-stop``: four faults, each with the run that must
+       fail on it and its message (``tests/cases/stop_faults/``)
    * - Clock-only surviving mutants in the gate watch
      - ``make test-gate-watch-mutants``
      - the gate watch fails on every one and names its gate, but for the
@@ -100,9 +116,13 @@ Floorplan and scan
 
 The check reads the placed database and the block's setup file.
 
-* Utilization is the flow's own measure (``flow/checks.tcl``): standard cells,
-  taps and macros over the core. The tolerance is the floorplan stage's, one
-  point.
+* Utilization is the flow's own measure (``flow/checks.tcl``): standard cells
+  (fill left out), taps and macros over the core. The core was sized for the
+  logic, and the spare cells come on top of it (specification, section "Spare
+  cells (release 1.3)"), so the check takes the area of the cells named
+  ``spare_*`` off before it judges. The target is 54% and the tolerance is the
+  floorplan stage's, one point. The result line gives the figure without the
+  spare cells and the total with them.
 * The core and the die are 3:2 within 1%.
 * Every macro has a keep-out: a halo in the database, or rows kept at least the
   setup's halo width (2 um) from each edge, as the taps step cuts them. Cells
@@ -122,20 +142,41 @@ The check reads the placed database and the block's setup file.
   ``clk`` and 15 on ``pclk``, every flop is on exactly one, and no chain ends on
   a synchronizer's first stage: neither on a ``stage_1`` register of a
   synchronizer nor on a flop whose data comes, through logic, from a reset port
-  or from a flop of the other clock.
+  or from a flop of the other clock. An unused spare flop is left out and
+  counted: its name is a spare flop's and its ``D``, ``SE`` and ``SI`` are on
+  a spare tie net, as in section "Scan rule for spares". Any other flop on no
+  chain fails, a spare flop put to use among them.
 * Signal and clock layers in the setup file and in the database lie within M1
   to M7, no port is above M7, and every shape on M8 and M9 belongs to a supply
   net.
+
+``make test-check-floorplan`` plants its faults in a copy of the placed
+database (``tests/cases/floorplan_faults.tcl``): die and core 30 um taller,
+replica A turned to face replica B, a row inside the keep-out east of replica
+C, ``vtx_valid`` moved to the east edge, the last flop of chain 3 fed from
+``scan_in[4]``, the spare flop ``spare_r2_c4_sdfh_1`` put to use (its ``D``
+moved from the tie net to the ``test_mode`` net) and left off the chains, and
+signal routing allowed up to M9. The test passes only when the check fails and
+its log holds a line for each item, among them ``utilization  FAIL 44.`` for
+the taller core. Its scan pattern is ``flops on no chain``, which the chain-3
+fault alone also prints, since the flops of the broken chain are on no chain.
+So the test does not show on its own that the used spare flop is counted;
+``make test-check-scan`` is the test that names a used spare flop.
 
 Spare cells
 -----------
 
 ``make check-spares`` judges the spare cells of the final DEF, and ``make
 check-spares-place`` those of the placed DEF, against the rules of the
-specification (section "Spare cells"). Both run ``scripts/spare_figures.py``,
-which reads the DEF with the LEF files of the three cell flavours and of the
-macros, and prints one line a figure and a last line ``spare_figures: PASS``
-or ``spare_figures: FAIL`` with the reasons. A file that cannot be read or
+specification (section "Spare cells (release 1.3)"). ``make checks``, and so
+``make signoff``, runs ``make check-spares``. ``make ci`` runs ``make
+check-spares-place`` and ``make test-check-spares`` after the flow through
+global placement. The three targets stand in ``tools/spares.mk``.
+
+Both checks run ``scripts/spare_figures.py``, which reads the DEF with the LEF
+files of the three cell flavours and of the macros, and prints one line a
+figure and a last line ``spare_figures: PASS`` or ``spare_figures: FAIL``
+with the reasons. A file that cannot be read or
 parsed fails. Each target first runs the script on the floorplan's DEF, whose
 figures must pass too, and writes its spare list
 (``build/checks/spares/floorplan.tsv``: name, master, x, y in database units,
@@ -201,7 +242,8 @@ Scan rule for spares
 
 The chain trace of ``make check-scan``
 (``scripts/scan_chains.py``) counts every flop and latch of the netlist that
-no chain passes. It leaves out a flop only when its name is a spare flop's
+no chain passes. The chain trace of ``make check-floorplan`` applies the same
+rule to the placed database. It leaves out a flop only when its name is a spare flop's
 (``spare_<G>_sdfh_<n>``) and its ``D``, ``SE`` and ``SI`` are all on a spare
 tie net (``spare_<G>_tie_low``). Any other flop outside the chains fails the
 check and is named, a spare flop put to use among them. This runs before the
@@ -397,9 +439,12 @@ Wake-up bench
 
 ``tests/bench/dmm_wake_tb.sv`` drives the block at its ports and checks every
 record against the model's case sets. It covers rows P1 and P2 of the design
-review's release 1.1 table. Sign-off runs it as an extra bench in its coverage
-and mutant checks only, so ``make bench-wake`` builds it as sign-off builds its
-benches and runs it, and ``make ci`` runs that target and its planted faults.
+review's release 1.1 table. Sign-off runs it as an extra bench
+(``[[extra_bench]]`` in ``signoff/foulard_dmm.toml``) in its coverage and
+mutant checks only, not in its bench group. ``make bench-wake`` builds it as
+sign-off builds its benches and runs it. ``make ci`` runs its planted faults
+(``make test-bench-wake``), and the function step of ``make ci`` runs the
+bench itself in sign-off's coverage and mutant checks.
 
 .. list-table::
    :header-rows: 1
@@ -480,8 +525,205 @@ the unit take the beat one edge later, and the mask alone lets the beat meet a
 unit that the port's transfer has already woken. Neither changes the port
 waveform or a record.
 
+Stop-on-error bench
+-------------------
+
+``tests/bench/dmm_stop_tb.sv`` drives the block at its ports with
+``CONTROL.stop_on_error`` set or clear and checks every record, the stop and
+the registers read at it against the model (interface specification, section
+"Stop on error"). It covers rows E1 to E4 of the design review's release 1.2
+table. Its case sets are ``tests/cases/stop_edge``, ``stop_full``,
+``stop_kinds``, ``stop_off``, ``stop_resume`` and ``stop_stray``, written from
+the model by ``python3 tests/bench/gen_stop_cases.py``. Each set holds the top
+bench's files (``vtx``, ``tri``, ``exp``, ``idx``) and ``stop.hex``, the
+model's stops with the ``CLUSTERS`` and ``ERRORS`` values read at each.
+
+Like the wake-up bench it is an extra bench of ``signoff/foulard_dmm.toml``,
+so sign-off runs it in its coverage and mutant checks and not in its bench
+group. ``make bench-stop`` builds it with Verilator as sign-off builds its
+benches (``STOP_THREADS`` build threads, 4 by default) and runs each run with
+``+seed=1`` and the 1.111 ns clock, each within 120 s. A run passes when it
+exits 0, prints no ``BENCH FAIL`` and ends with ``BENCH PASS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+     - Review row
+   * - ``back_to_back``
+     - back-to-back full clusters with the flagged cluster's successor loaded
+       and waiting: no triangle of the successor taken after the stop,
+       ``CLUSTERS`` at the flagged cluster once ``busy`` is 0
+     - E1
+   * - ``late_vertices``
+     - the same with the successor's vertices late, in the shell pass and
+       after the stop
+     - E1
+   * - ``resume``
+     - the resume sequence, then a second flagged cluster: two stops, each
+       with ``CLUSTERS`` at its own cluster
+     - E2
+   * - ``stray_and_drop``
+     - a stray triangle beat and a dropped cluster do not stop the block; the
+       flagged cluster after them does
+     - E3
+   * - ``write_at_stop``
+     - ``CONTROL`` writes at and around the stop edge: the stop wins for
+       ``enable``, ``stop_on_error`` takes the written value, and a flush
+       written at the stop edge is ignored
+     - E4
+   * - ``no_stop``
+     - ``stop_on_error`` at 0: flagged clusters do not stop the block, and
+       the bit is taken at the edge that loads the end record
+     - 
+   * - ``resets_stopped``
+     - each reset alone while stopped, then an access in the first cycle
+       after it
+     - 
+   * - ``every_flag``
+     - one flagged cluster of each end-record flag, each followed by a clean
+       one that waits: every flag stops the block
+     - 
+
+``make test-bench-stop`` copies the RTL once for each fault of
+``tests/cases/stop_faults/``, applies the fault's patch and checks that the
+copy differs, then builds and runs ``make bench-stop`` on the four copies at
+once (two build threads each). Each patch's header names the run that must
+fail and a message that the run's log must hold. The test passes only when
+every bench fails, its named run fails and that run's log holds the message.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Run that must fail
+     - Message in its log
+   * - ``stop_at_end_sent``: the stop clears ``enable`` at the edge that sends
+       the flagged cluster's end record, not at the edge that loads it
+     - ``back_to_back``
+     - ``triangle beats of cluster 2 taken after the stop at cluster 1``
+   * - ``write_wins``: a ``CONTROL`` write at the stop edge wins over the
+       stop for ``enable``
+     - ``write_at_stop``
+     - ``a write at the stop edge won over the stop``
+   * - ``stop_on_stray``: a stray beat between clusters also stops the block
+     - ``stray_and_drop``
+     - ``the flagged cluster after the stray triangle beat and the dropped
+       cluster: not seen within``
+   * - ``flush_at_stop``: a flush written at the stop edge flushes
+     - ``write_at_stop``
+     - ``did not run after the resume, so it was flushed``
+
+Release 1.2 ran the same bench and faults from ``eco/`` on the patched copy of
+release 1.1's RTL (``make eco-bench`` and ``make test-eco-bench-faults`` in a
+checkout of commit de92b41). Since release 1.3 the change is in the RTL. The
+bench runs on it as it was, but that it reads its case sets from
+``tests/cases/``.
+
+The release run
+---------------
+
+``make signoff`` builds the release from the checkout in four parts, one
+after the other. Each part runs to its end even where a part before it failed,
+and its exit status goes to ``build/signoff_parts/PART.status``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - What it runs
+   * - ``layout``
+     - ``make -k gds views``: the flow from the RTL to the final database,
+       the GDS and the hand-off views
+   * - ``checks``
+     - ``make -k check-views check-celllist-final checks``: the timing models
+       against the flat layout, the restricted cell list on the final
+       netlist, and ``make checks`` (floorplan and scan, spare cells, SLVT
+       share, gate share, clocks, power, idle clocks, gate watch, scan flush,
+       reset X and the placed netlist's proof)
+   * - ``signoff``
+     - ``signoff run signoff/foulard_dmm.toml -j 4 --out build/signoff_full``,
+       the whole sign-off run of the block's configuration, with its log in
+       ``build/flow/signoff.log``; its result lines are printed
+   * - ``equivalence``
+     - ``make equivalence-final``: the final netlist's proof against the RTL
+       with ``test_mode`` held at 0
+
+The run ends with one line a part (``make signoff: summary: PART exit N``) and
+``make signoff: N of 4 parts failed``, and fails if any part failed. The whole
+sign-off run takes up to 36 GB, so it is run alone on the machine.
+The stop-on-error and wake-up benches run there as extra benches in sign-off's
+coverage and mutant checks. ``make signoff`` runs no ``test-*`` target.
+
+Results of release 1.3
+----------------------
+
+To be filled from ``make checks`` within ``make signoff`` in a fresh clone of
+the release commit with an empty build folder, on the final layout
+(``build/flow/final``). The limits in parentheses are release 1.3's own
+objectives (Foulard-DMM architecture plan, section "Release 1.3"). They are
+read from the figures, and no check fails on them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Limit
+     - Result
+   * - Floorplan and scan
+     - 54% within 1 point without the spare cells; 3:2 within 1%; every flop
+       on a chain but the unused spare flops
+     - (from the release run)
+   * - Spare cells
+     - 48 groups of 16 cells, unchanged since the floorplan; every standard
+       cell and row site within 20 um of a group centre; every spare flop
+       below a unit gate
+     - (from the release run)
+   * - Timing models against the flat layout
+     - within 5 ps or 2%, not optimistic
+     - (from the release run)
+   * - SLVT share
+     - at most 28% (release 1.3: at most 13%)
+     - (from the release run)
+   * - Flops behind clock gates
+     - at least 90% (release 1.3: at least 98%)
+     - (from the release run)
+   * - Clocks, SS and FF
+     - 111 ps skew, 444 ps insertion, 30 ps port registers
+     - (from the release run)
+   * - Power
+     - at most 15%; release 1.1's 9% objective printed (release 1.3: idle at
+       most 10.5% of full load)
+     - (from the release run)
+   * - Idle clocks
+     - at least 90%; no macro clocked
+     - (from the release run)
+   * - Gate watch, reset-x
+     - no gate open in a watched stretch; no unknown control output
+     - (from the release run)
+   * - Scan shift
+     - every chain
+     - (from the release run)
+   * - Restricted cell list
+     - no off-list instance, spares counted
+     - (from the release run)
+   * - Equivalence of the final netlist
+     - a proof against the RTL in each job
+     - (from the release run)
+
+Release 1.3's comparisons with release 1.2 (standard-cell power within 2%,
+standard-cell area within 1% plus the spare cells, IR drop within 0.1 points a
+rail) have no check target on this commit. Release 1.2's
+``make check-power-against`` and ``make check-against-release`` were retired
+with its ECO configuration.
+
 The frozen check on the ECO
 ---------------------------
+
+This section describes release 1.2, built by ``make signoff`` in a checkout
+of commit de92b41, and the release 1.2 make targets and configuration that it
+names no longer exist on this commit.
 
 Release 1.2 is an ECO on release 1.1's final layout, and its sign-off
 configuration (``signoff/foulard_dmm_eco.toml``) holds the ECO layout to that
@@ -575,6 +817,10 @@ none (``cells_moved`` at most 0), and ``cells_added`` is held to 50.
 Checks on the ECO layout
 ------------------------
 
+This section describes release 1.2, built by ``make signoff`` in a checkout
+of commit de92b41, and the release 1.2 make targets and configuration that it
+names no longer exist on this commit.
+
 ``make checks-eco`` runs the checks of the table above on release 1.2's
 layout: the routed netlist and database of the ECO stage
 (``build/eco/final``), the parasitics and timing models that the ECO stage
@@ -603,15 +849,18 @@ copy with the idle figure 2% higher (``eco/cases/power_against/``). The IR
 drop's tolerance of 0.05 points a rail is read from the two sign-off runs and
 has no check of its own yet.
 
-``make signoff`` runs both releases in parts, each to its end even where a part
-before it failed: release 1.1's layout and views, its project checks, its whole
-sign-off run and its final netlist's proof, then the ECO stage, the inputs of
-release 1.2's configuration, its whole sign-off run and ``make checks-eco``.
-Each part's exit status is kept in ``build/signoff_parts``, the run ends with a
-line for each part, and it fails if any part failed.
+At commit de92b41 ``make signoff`` ran both releases in eight parts, each to
+its end even where a part before it failed: release 1.1's layout and views,
+its project checks, its whole sign-off run and its final netlist's proof, then
+the ECO stage, the inputs of release 1.2's configuration, its whole sign-off
+run and ``make checks-eco``.
 
 Results of release 1.2
 ----------------------
+
+This section describes release 1.2, built by ``make signoff`` in a checkout
+of commit de92b41, and the release 1.2 make targets and configuration that it
+names no longer exist on this commit.
 
 From ``make checks-eco`` within ``make signoff`` in a fresh clone of commit
 de92b41 with an empty build folder, on the ECO layout (``build/eco/final``,
@@ -742,10 +991,10 @@ ab49ef42fbd7). Every check passed but the power check, whose limit is release
      - 5 ps or the stated fraction, not optimistic
      - no port optimistic by more than 0.01 ps at SS and FF. PASS
 
-The ``test-*`` targets run in ``make ci`` where they are CI steps
+The ``test-*`` targets that were CI steps in release 1.1
 (``test-bench-wake``, ``test-check-gate-watch``, ``test-gate-watch-mutants``,
-``test-check-floorplan``, ``test-check-celllist``, ``test-equivalence``); the
-others were not run again on route 9.
+``test-check-floorplan``, ``test-check-celllist``, ``test-equivalence``) ran
+in ``make ci``; the others were not run again on route 9.
 
 Results of release 1.0
 ----------------------
@@ -945,34 +1194,64 @@ the final netlist too, and the proof of that netlist fails on it as it must
 Continuous integration
 ----------------------
 
-``make ci`` (called by ``.ci/run``) runs, each with its log in ``build/ci/``:
-sign-off's ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants``
-checks of release 1.2's configuration on the patched copy, the stop-on-error
-bench's planted faults, the wake-up bench with its planted faults, the gate
-watch on the patched RTL, its planted gates and the clock-only mutants, the flow
-of release 1.1 through global placement, the floorplan check and its planted
-faults, the cell-list check and its planted failure, equivalence of the placed
-netlist and its planted fault, and sign-off's early run on the placed DEF. It
-ends with a line ``N passed, N failed`` and fails when any step fails; after a
-failed placement the later steps are not run and count as failed. In a clone
-without the locked files beside it, sign-off's ``lock`` check is not
-applicable. The scan, reset, clock and power checks and the other planted
-faults run with ``make checks`` and the ``test-*`` targets, outside CI.
+``make ci`` (called by ``.ci/run``) runs 16 steps, each with its log in
+``build/ci/STEP.log``. The function step runs in the background beside the
+others, which run one after the other in this order:
 
-The function step runs in the background beside the other steps, which run
-one after the other; the four stop-on-error faults build their benches at
-once. From a fresh clone of commit 72afc58 with an empty build folder and an
-empty ``HOME``, ``make ci`` (``bash .ci/run``) passed 15 steps and failed none
-in 17 minutes 27 seconds. The function step took 1,046 s in the background
-(lock, design, bench, coverage and mutants of the ECO configuration: SIGNOFF
-PARTIAL, 5 passed; survivors 13, 103, 104 and 109, as in release 1.1); the
-stop-on-error faults 253 s, the wake-up bench's planted faults 319 s, the early
-run 264 s, the flow through global placement 74 s and the placed netlist's
-proof 44 s. Release 1.1's own function steps (its configuration's bench
-groups and the wake-up bench on release 1.1's RTL) no longer run in CI, since
-the released RTL is release 1.2's; ``make bench-wake`` and ``signoff run
-signoff/foulard_dmm.toml`` still run them, and ``make signoff`` runs release
-1.1's whole sign-off.
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - What it runs
+   * - ``function`` (background)
+     - ``signoff run signoff/foulard_dmm.toml -j 4 --only
+       lock,design,bench,coverage,mutants --out build/ci/function``: sign-off's
+       function groups on the RTL, with the unit, wake-up and stop-on-error
+       benches as extra benches in coverage and mutants
+   * - ``test-bench-stop``
+     - the four stop-on-error faults, their benches built at once
+   * - ``test-bench-wake``
+     - the wake-up bench's eight faults
+   * - ``check-gate-watch``, ``test-check-gate-watch``,
+       ``test-gate-watch-mutants``
+     - the gate watch on the RTL, its planted gates and the clock-only
+       surviving mutants
+   * - ``place``
+     - the flow through global placement, with the spare cells
+   * - ``check-floorplan``, ``test-check-floorplan``
+     - the floorplan and scan check on the placed database and its planted
+       faults
+   * - ``check-spares-place``, ``test-check-spares``
+     - the spare-cell check on the placed DEF and its planted faults
+   * - ``check-celllist``, ``test-check-celllist``
+     - the restricted cell list on the synthesized and placed netlists, and
+       its planted failure
+   * - ``equivalence``, ``test-equivalence``
+     - the placed netlist's proof against the RTL and its planted fault
+   * - ``early``
+     - ``signoff run signoff/foulard_dmm.toml -j 2 --early`` on the placed
+       DEF, into ``build/ci/early``
+
+Each step prints a line ``ci: STEP PASS`` or ``FAIL`` with its time and the
+tail of its log. The run ends with a line ``N passed, N failed`` and fails
+when any step fails. After a failed placement the later steps but
+``test-check-celllist`` are not run and count as failed. In a clone without
+the locked files beside it, sign-off's ``lock`` check is not applicable. The
+spare-cell check of the final DEF, the scan, reset, clock and power checks and
+the other planted faults run with ``make checks`` and the ``test-*`` targets,
+outside CI. The steps of release 1.3 have not yet been timed in a fresh clone.
+
+Release 1.2's ``make ci`` ran 15 steps: its function step on the ECO
+configuration and the patched copy, the stop-on-error faults from ``eco/``,
+the planted fault of the comparison with release 1.1, and release 1.1's frozen
+flow in place of the flow with spare cells, with the other steps as above but
+for the spare-cell steps. From a fresh clone of commit 72afc58 with an empty
+build folder and an empty ``HOME``, it (``bash .ci/run``) passed 15 steps and
+failed none in 17 minutes 27 seconds. The function step took 1,046 s in the
+background (SIGNOFF PARTIAL, 5 passed; survivors 13, 103, 104 and 109, as in
+release 1.1); the stop-on-error faults 253 s, the wake-up bench's planted
+faults 319 s, the early run 264 s, the flow through global placement 74 s and
+the placed netlist's proof 44 s.
 
 Surviving mutants
 -----------------
