@@ -329,37 +329,63 @@ Open, none of which fails a check:
 
 ## Building and testing
 
+`make` builds the flow through global placement, with the spare cells, and
+checks the synthesized and placed netlists against the restricted cell list.
+
 The test command, which CI runs on every landing, is:
 
     make ci
 
-It tests the released RTL, release 1.2's patched copy: sign-off's function
-groups of the ECO configuration (lock, design, bench, coverage, mutants, with
-the stop-on-error bench), in the background beside the rest; the four planted
-stop-on-error faults, each of which must fail the bench run that must catch
-it; the planted fault of the release comparison; the wake-up bench's planted
-faults; the clock-gate watch on the patched RTL with its planted gates and the
-clock-only surviving mutants; and release 1.1's frozen flow through global
-placement with the floorplan and scan check, the restricted cell-list check
-and its planted failure, the equivalence proof of the placed netlist and its
-planted fault, and the sign-off command's early run on the placed layout. It
-ends with a line `N passed, N failed` (15 passed, 0 failed, 17 minutes 15
-seconds in a fresh clone of commit 78db1a0 with an empty `HOME`).
+It runs 16 steps, each with its log in `build/ci/`. Sign-off's function groups
+(lock, design, bench, coverage and mutants of `signoff/foulard_dmm.toml`, with
+the unit, wake-up and stop-on-error benches as extra benches) run in the
+background beside the others. The other steps run one after the other: the
+four planted stop-on-error faults, each of which must fail the bench run that
+must catch it (`make test-bench-stop`); the wake-up bench's planted faults;
+the clock-gate watch on the RTL with its planted gates and the clock-only
+surviving mutants; the flow through global placement; the floorplan and scan
+check with its planted faults; the spare-cell check on the placed layout with
+its planted faults (`make check-spares-place`, `make test-check-spares`); the
+restricted cell-list check and its planted failure; the equivalence proof of
+the placed netlist and its planted fault; and the sign-off command's early run
+on the placed layout. It ends with a line `N passed, N failed`. These steps
+have not yet been timed in a fresh clone. Release 1.2's 15 steps took 17
+minutes 15 seconds in a fresh clone of commit 78db1a0 with an empty `HOME`.
 
-`make signoff` rebuilds every release from a clean checkout, one part after
-the other, each part running even where one before it failed: release 1.1 to
-its GDS and views, its project checks, its whole sign-off run and its routed
-netlist's proof; then release 1.2's ECO on that database (synthesis of the
-patched copy, patch, ECO stage, GDS, views), the whole sign-off run of the ECO
-configuration, and the project checks on the ECO layout with the ECO
-netlist's proof and the comparison with release 1.1. Each whole sign-off run
-takes up to 36 GB: run it alone. The last lines give one exit status a part,
-and `make signoff` fails if any part failed. The flow's thread counts are
-pinned in `flow/foulard_dmm/setup.tcl`, and a rebuild gives the same layouts
-and views byte for byte. `make update-eco-views` renews the committed views
-after a change of the ECO's layout. `python3 model/gen_cases.py` regenerates
-the test cases in `tests/cases/`; `make eco-bench` runs every bench on the
-patched copy.
+`make signoff` builds the release from a clean checkout in four parts, each
+running even where one before it failed:
+
+1. `layout`: the flow to the final layout, its GDS and the hand-off views.
+2. `checks`: the timing models against the flat layout, the restricted cell
+   list on the final netlist and `make checks`, the project checks with the
+   spare-cell check of the final layout (`make check-spares`).
+3. `signoff`: the whole sign-off run of `signoff/foulard_dmm.toml`.
+4. `equivalence`: the proof of the final netlist against the RTL.
+
+The whole sign-off run takes up to 36 GB: run it alone. The last lines give
+one exit status a part, and `make signoff` fails if any part failed. The
+flow's thread counts are pinned in `flow/foulard_dmm/setup.tcl`.
+`make update-views` renews the committed views from the views just built.
+The project checks and their planted faults are described in
+[doc/checks.rst](doc/checks.rst).
+
+Single benches and checks:
+
+- `make bench-stop` builds and runs the stop-on-error bench
+  (`tests/bench/dmm_stop_tb.sv`, eight runs), and `make test-bench-stop`
+  plants its four faults (`tests/cases/stop_faults/`).
+- `make bench-wake` and `make test-bench-wake` do the same for the wake-up
+  bench.
+- `make check-spares` judges the spare cells of the final layout,
+  `make check-spares-place` those of the placed layout, and
+  `make test-check-spares` plants the check's faults.
+- `python3 model/gen_cases.py` regenerates the test cases in `tests/cases/`,
+  and `python3 tests/bench/gen_stop_cases.py` the stop-on-error bench's case
+  sets.
+
+Earlier releases are built from their own commits: release 1.2 by `make
+signoff` in a checkout of commit de92b41 (release 1.1 rebuilt, then its ECO),
+and release 1.1 by `make signoff` in a checkout of commit 53006b0.
 
 Required tools: the `signoff` command (the project's sign-off; only
 `SIGNOFF PASS` signs the block off), the synthesis, layout, simulation and
