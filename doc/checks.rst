@@ -242,12 +242,13 @@ Scan rule for spares
 
 The chain trace of ``make check-scan``
 (``scripts/scan_chains.py``) counts every flop and latch of the netlist that
-no chain passes. The chain trace of ``make check-floorplan`` applies the same
-rule to the placed database. It leaves out a flop only when its name is a spare flop's
+no chain passes. It leaves out a flop only when its name is a spare flop's
 (``spare_<G>_sdfh_<n>``) and its ``D``, ``SE`` and ``SI`` are all on a spare
 tie net (``spare_<G>_tie_low``). Any other flop outside the chains fails the
 check and is named, a spare flop put to use among them. This runs before the
-shift simulation.
+shift simulation. The chain trace of ``make check-floorplan`` applies the same
+rule to the placed database, and counts the flops on no chain without naming
+them.
 
 Planted faults and figures
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -569,9 +570,9 @@ exits 0, prints no ``BENCH FAIL`` and ends with ``BENCH PASS``.
        flagged cluster after them does
      - E3
    * - ``write_at_stop``
-     - ``CONTROL`` writes at and around the stop edge: the stop wins for
-       ``enable``, ``stop_on_error`` takes the written value, and a flush
-       written at the stop edge is ignored
+     - ``CONTROL`` writes swept across the stop edge: the stop wins for
+       ``enable``, a flush written at the stop edge is ignored, and the stop
+       takes ``stop_on_error`` from before the edge
      - E4
    * - ``no_stop``
      - ``stop_on_error`` at 0: flagged clusters do not stop the block, and
