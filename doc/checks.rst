@@ -12,10 +12,11 @@ under ``tests/cases/``, and passes only when the check fails on it. Logs go to
 
 The checks read the final layout: the routed netlist and database of the final
 stage (tree, hold, port-buffer and ECO cells included) and the parasitics that
-``make views`` extracts. The floorplan check and the equivalence proof of CI
-read the placed design. A make variable names another design where one is
-wanted (``CHECK_NETLIST``, ``CLOCK_DB``, ``POWER_NETLIST``, ``SCAN_NETLIST``,
-``RESET_X_NETLIST``, ``EQUIVALENCE_NETLIST``). The checks read these files and
+``make views`` extracts. The floorplan check, and the spare-cell check and the
+equivalence proof of CI, read the placed design. A make variable names another
+design where one is wanted (``CHECK_NETLIST``, ``CLOCK_DB``,
+``POWER_NETLIST``, ``SCAN_NETLIST``, ``RESET_X_NETLIST``,
+``EQUIVALENCE_NETLIST``). The checks read these files and
 never build them, so ``make checks`` after the flow starts no stage of it;
 ``make signoff`` builds the layout and the views first.
 
