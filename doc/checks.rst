@@ -617,10 +617,10 @@ every bench fails, its named run fails and that run's log holds the message.
      - ``write_at_stop``
      - ``did not run after the resume, so it was flushed``
 
-Release 1.2 ran the same bench and faults from ``eco/`` on the patched copy of
-release 1.1's RTL (``make eco-bench`` and ``make test-eco-bench-faults`` in a
-checkout of commit de92b41). Since release 1.3 the change is in the RTL. The
-bench runs on it as it was, but that it reads its case sets from
+Release 1.2 ran the same bench and faults from ``eco/`` on the patched copy
+of release 1.1's RTL (``make eco-bench`` and ``make test-eco-bench-faults``
+in a checkout of commit de92b41). Since release 1.3 the change is in the RTL.
+The bench runs on it as it was, but that it reads its case sets from
 ``tests/cases/``.
 
 The release run
