@@ -617,6 +617,29 @@ every bench fails, its named run fails and that run's log holds the message.
      - ``write_at_stop``
      - ``did not run after the resume, so it was flushed``
 
+On the RTL of commit 6c93698, ``make bench-stop STOP_THREADS=1`` built the
+bench in 4 minutes 24 seconds and passed all eight runs (1.2 s together). The
+steps of ``make test-bench-stop`` were then run on one fault at a time with
+one build thread (about 4 minutes a fault), to keep to one thread, and every
+fault failed its run with its message. The other runs that failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Runs that fail
+   * - ``stop_at_end_sent``
+     - all but ``late_vertices``
+   * - ``write_wins``
+     - ``write_at_stop``
+   * - ``stop_on_stray``
+     - ``stray_and_drop``
+   * - ``flush_at_stop``
+     - ``write_at_stop``
+
+``make test-bench-stop`` itself, with its four builds at once, was not run at
+that commit.
+
 Release 1.2 ran the same bench and faults from ``eco/`` on the patched copy
 of release 1.1's RTL (``make eco-bench`` and ``make test-eco-bench-faults``
 in a checkout of commit de92b41). Since release 1.3 the change is in the RTL.
