@@ -621,13 +621,13 @@ On the RTL of commit 6c93698, ``make bench-stop STOP_THREADS=1`` built the
 bench in 4 minutes 24 seconds and passed all eight runs (1.2 s together). The
 steps of ``make test-bench-stop`` were then run on one fault at a time with
 one build thread (about 4 minutes a fault), to keep to one thread, and every
-fault failed its run with its message. The other runs that failed:
+fault failed its run with its message. The runs that failed on each copy:
 
 .. list-table::
    :header-rows: 1
 
    * - Fault
-     - Runs that fail
+     - Runs that failed
    * - ``stop_at_end_sent``
      - all but ``late_vertices``
    * - ``write_wins``
