@@ -845,9 +845,8 @@ following.
      - kept by a change that uses the flop, so the clock tree's sinks do not
        change; a used flop must also be stitched into a scan chain
 
-Every spare gate, both tie cells and each tie net carry ``dont_touch`` in the
-routed database. The spare flop does not, since the clock tree must reach
-it. No cell of a group may be moved, resized or removed by a metal-only
+Every spare cell, the flop included, and each tie net carry ``dont_touch``
+in the routed database; a change clears the mark on what it uses. No cell of a group may be moved, resized or removed by a metal-only
 change, and a function that no group holds needs a change of every layer.
 
 The groups' places and the clock net of each spare flop:

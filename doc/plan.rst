@@ -1420,11 +1420,16 @@ No later step changes a spare
 No step after insertion changes a spare cell or its tie: no repair, resizing,
 buffer removal, tie duplication, threshold swap (the leakage swap included),
 scan swap, scan stitching or hold step. The clock tree only drives the spare
-flops' clock pins. ``dont_touch`` is set on every spare gate, on both tie
-cells and on each tie net. It is not set on the spare flop, because the clock
-tree step stops with an error (ODB-0370) on a register marked ``dont_touch``,
-and the flop must be a sink of the tree. The scan stitching, the leakage swap
-and the hold repair leave out every spare, the flop included.
+flops' clock pins. ``dont_touch`` is set on every spare cell, the flop
+included, and on each tie net. The tool notes warn that the tree builder
+stops (ODB-0370) on a register so marked; that was checked against the tree
+step first: ``make spare-probe`` marks the 48 spare flops of the first placed
+database and runs the flow's tree step, which took them as sinks and ran
+(runs/spares_1_3.rst, section "The spare flops and the tree builder"). A cell
+so marked takes no new connection (ODB-0369), so the place stage lifts the
+mark while it connects the flop's clock pin and sets it again. The scan
+stitching, the leakage swap and the hold repair leave out every spare, the
+flop included.
 
 Every stage counts the spares (``flow/spare_check.tcl``, read by each stage)
 and fails if the count of groups or cells, a master, a place or a tie

@@ -1,7 +1,7 @@
 # Whether the tree builder accepts a register that may not be touched: the
 # placed database with every spare flop marked dont_touch, then the clock
-# tree step as the flow runs it. Prints the outcome; the flow itself leaves
-# the flops free.
+# tree step as the flow runs it. Prints the outcome, which decided that the
+# flow marks the spare flops too.
 source $::env(BLOCK_DIR)/setup.tcl
 source $::env(BLOCK_DIR)/spares.tcl
 set_thread_count $thread_count
