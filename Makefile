@@ -450,7 +450,7 @@ test-check-floorplan:
 		|| { tail -n 20 $(CHECKS)/faults/floorplan_plant.log; exit 1; }
 	$(call expect_failure,IN_DB=$(CHECKS)/faults/floorplan.odb SPARE_TABLE=$(SPARE_TABLE) SPARE_CLOCKS=1 $(call layout,scripts/check_floorplan.tcl,$(CHECKS)/faults/floorplan.log),$(CHECKS)/faults/floorplan.log,\
 		'utilization  FAIL 44.' 'outline      FAIL' 'keep-outs    FAIL' 'vtx_valid (east/M4, expected west)' \
-		'u_vstore_a.u_ram pins west' "chain 3 starts at 'scan_in[4]'" 'flops on no chain' 'signal levels 2 to 9')
+		'u_vstore_a.u_ram pins west' "chain 3 starts at 'scan_in[4]'" 'flops on no chain: ' 'spare_r2_c4_sdfh_1' 'signal levels 2 to 9')
 
 # SLVT share of the standard cells of the routed netlist, tree, hold, port
 # buffer and ECO cells included

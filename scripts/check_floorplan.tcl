@@ -367,18 +367,21 @@ proc is_unused_spare_flop {inst} {
     }
     return 1
 }
-set unchained 0
+set unchained {}
 set unused_spares 0
 foreach inst $flops {
     if {[dict exists $chained $inst]} continue
     if {[is_unused_spare_flop $inst]} {
         incr unused_spares
     } else {
-        incr unchained
+        lappend unchained [$inst getName]
     }
 }
 if {$twice} { lappend chain_faults "$twice flops on two chains" }
-if {$unchained} { lappend chain_faults "$unchained of [llength $flops] flops on no chain" }
+if {[llength $unchained]} {
+    lappend chain_faults "[llength $unchained] of [llength $flops] flops on no chain"
+    puts "floorplan: flops on no chain: [lrange [lsort $unchained] 0 9]"
+}
 result scan [expr {![llength $chain_faults]}] \
     "[dict size $chained] of [llength $flops] flops on $chains chains (lengths [join $chain_lengths /]), $unused_spares unused spare flops off them[expr {[llength $chain_faults] ? ", faults: [lrange $chain_faults 0 3]" : ""}]"
 

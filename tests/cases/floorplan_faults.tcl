@@ -50,6 +50,7 @@ $scan_input connect [[$block findBTerm "scan_in\[4\]"] getNet]
 # a spare flop put to use, its D taken off the tie net, and left off the chains
 set spare [$block findInst spare_r2_c4_sdfh_1]
 set spare_data [$spare findITerm D]
+$spare setDoNotTouch 0
 [$spare_data getNet] setDoNotTouch 0
 $spare_data disconnect
 $spare_data connect [[$block findBTerm test_mode] getNet]
