@@ -42,9 +42,10 @@ set summary [open $out_dir/leakage.txt w]
 lassign [leakage] cells_before macros_before
 puts $summary [format "before: standard cells %.2f uW, macros %.2f uW at TT; %s" $cells_before $macros_before [timing_line]]
 
-# Candidates: LVT logic cells whose RVT twin is on the cell list. Flops,
-# clock gates and the clock tree keep their cells, so the clock arrivals do
-# not move, and so do the port buffers, which the ports' outside sees.
+# Candidates: SLVT logic cells whose LVT twin, and LVT logic cells whose RVT
+# twin, is on the cell list; each cell moves one step. Flops, clock gates and
+# the clock tree keep their cells, so the clock arrivals do not move, and so
+# do the port buffers, which the ports' outside sees.
 set dont_use_names [lmap cell [get_lib_cells -quiet $dont_use] { get_name $cell }]
 # The spare cells keep their LVT masters.
 source $::env(BLOCK_DIR)/spares.tcl
@@ -52,11 +53,12 @@ set candidates {}
 foreach inst [$block getInsts] {
     if {[string match ${spare_prefix}* [$inst getName]]} continue
     set master [$inst getMaster]
-    if {![regexp {^(.+)_ASAP7_75t_L$} [$master getName] -> base]} continue
+    if {![regexp {^(.+)_ASAP7_75t_(L|SL)$} [$master getName] -> base flavour]} continue
     if {[regexp {^(DFF|SDF|DHL|DLL|ICG|TAP|FILL|DECAP|TIE)} $base]} continue
+    set twin_flavour [expr {$flavour eq "SL" ? "L" : "R"}]
     # the kit's RVT view at FF lacks some timing arcs of these cells
-    if {[regexp {^X(N)?OR2x} $base]} continue
-    set twin [$db findMaster ${base}_ASAP7_75t_R]
+    if {$twin_flavour eq "R" && [regexp {^X(N)?OR2x} $base]} continue
+    set twin [$db findMaster ${base}_ASAP7_75t_$twin_flavour]
     if {$twin eq "NULL" || [$twin getName] in $dont_use_names} continue
     set skip 0
     foreach iterm [$inst getITerms] {
@@ -133,7 +135,12 @@ foreach threshold $leakage_rounds {
 lassign [leakage] cells_after macros_after
 puts $summary [format "after: standard cells %.2f uW, macros %.2f uW at TT, %.1f%% less in the cells; %s" $cells_after $macros_after \
     [expr {100.0 * ($cells_before - $cells_after) / $cells_before}] [timing_line]]
-puts $summary [format "%d of %d candidates swapped to RVT" [dict size $swapped] [expr {[llength $candidates] / 3}]]
+set to_lvt 0
+dict for {inst master} $swapped {
+    if {[string match *_SL [$master getName]]} { incr to_lvt }
+}
+puts $summary [format "%d of %d candidates swapped: %d SLVT to LVT, %d LVT to RVT" [dict size $swapped] \
+    [expr {[llength $candidates] / 3}] $to_lvt [expr {[dict size $swapped] - $to_lvt}]]
 close $summary
 set handle [open $out_dir/leakage.txt]
 puts -nonewline [regsub -all -line {^} [read $handle] "leakage: "]

@@ -78,8 +78,9 @@ set hold_margin(groute) 0
 set setup_margin(eco) 5
 set hold_margin(eco) 8
 
-# leakage recovery on the routed layout: LVT cells swap to RVT in rounds,
-# from the most setup slack at SS down, while every path keeps this much
+# leakage recovery on the routed layout: SLVT cells swap to LVT and LVT cells
+# to RVT in rounds, from the most setup slack at SS down, while every path
+# keeps this much
 set setup_margin(leakage) 45
 set leakage_rounds {300 200 120 80 60}
 
