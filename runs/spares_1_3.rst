@@ -130,3 +130,77 @@ within 2.4 ps; the global-route repair works on estimates, and with no margin
 there it put 223 fewer cells in, of which the routed repair needed back 130
 at 10 ps and 136 at 8 ps. Release 1.3 takes 0 and 8 ps. Each total also
 counts the 103 hold cells of the earlier repairs, the same in all four.
+
+Threshold flavours and power
+----------------------------
+
+The layout with margins 0 and 8 ps (spares_d) met the hold cells but missed
+three other targets of release 1.3: SLVT 15.9% of standard cells (at most
+13%), idle power 10.6% of full load (at most 10.5%), and idle and full-load
+power 7.6% and 2.9% over release 1.2's. ``make check-power`` split the
+change: in the idle window the combinational cells rose from 0.101 to 0.131
+mW and the clock network from 0.534 to 0.563 mW; at full load the
+combinational cells rose from 3.329 to 3.437 mW and the clock network from
+1.799 to 1.875 mW, 54 uW of it the spare flops' clock pins as planned.
+
+Synthesis gives the same 4,143 SLVT cells as release 1.2's. The place stage
+took 3,666 more: timing-driven placement keeps the repairs of its timing
+passes (``Timing-driven iteration ... virtual: false``), and with the spare
+groups in the rows they swapped far more cells to SLVT than on release 1.2's
+netlist without them (1,735, from ``make place`` in a checkout of de92b41).
+SLVT cells leak most, and the leakage recovery swapped only LVT to RVT.
+
+Two changes, each tried alone and then together, from the tree of spares_d:
+
+* spares_e: ``global_placement -keep_resize_below_overflow 0``, so that the
+  placer's timing passes weight nets and keep no repair; the tree stage's
+  setup repair works on the placed netlist instead.
+* spares_f: the leakage recovery also swaps SLVT cells to their LVT twins, by
+  the same rounds and slack floors (each cell one step).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - SLVT
+     - Hold cells
+     - Leakage at TT after recovery
+     - Idle / full load (``make check-power``)
+     - Flow setup SS / hold FF
+     - Final DEF sha256
+   * - spares_d
+     - 15.9% (8,227)
+     - 1,027
+     - 96.1 uW
+     - 0.836 / 7.906 mW (10.6%)
+     - +45.2 / +8.0 ps
+     - cc00ec1bac43
+   * - spares_e
+     - 11.5% (5,945)
+     - 929
+     - 79.6 uW
+     - 0.767 / 7.788 mW (9.8%)
+     - +45.1 / +8.0 ps
+     - e91f3e6577c7
+   * - spares_f
+     - 6.5% (3,373)
+     - 1,027
+     - 64.1 uW
+     - 0.780 / 7.804 mW (10.0%)
+     - +45.0 / +8.0 ps
+     - 4cb76060190b
+   * - spares_g (both)
+     - 5.5% (2,861)
+     - 929
+     - 59.7 uW
+     - 0.732 / 7.726 mW (9.5%)
+     - +45.1 / +8.0 ps
+     - 9300ef6ef749
+
+spares_e also lost the tree of spares_d: its idle clock network is 0.523 mW
+against 0.563, since the tree follows the placement. With no repair kept,
+the placed netlist reads -44.4 ps at SS (spares_d: +23.1 ps), and the tree
+stage added 539 cells in its setup repair where spares_d's stage removed 8 net; the routed
+setup is the same. Release 1.3 takes both changes (spares_g). The SLVT
+figures here count the flow's netlist; ``make check-slvt`` gives the same
+shares.
