@@ -9,15 +9,11 @@ source $platform_dir/setRC.tcl
 source $::env(BLOCK_DIR)/clock.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-# Global placement, then chains by location, then the new buffers. The
-# placer's timing passes weight nets but keep no repair: with the spare cells
-# in, the repairs that it kept took 3,666 cells to SLVT against 1,735 without
-# them (runs/spares_1_3.rst); the tree stage repairs setup on the placed
-# netlist instead.
-global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
+# global placement, then chains by location, then the new buffers
+global_placement -timing_driven -density $place_density
 source flow/spare_clock.tcl
 source flow/scan_stitch.tcl
-global_placement -incremental -timing_driven -density $place_density -keep_resize_below_overflow 0
+global_placement -incremental -timing_driven -density $place_density
 
 # A buffer at every port that switches, which later repairs keep: the port's
 # outside then sees one known cell.

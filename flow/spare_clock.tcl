@@ -24,22 +24,26 @@ if {![llength $unit_gates]} {
     error "spare clocks: no unit gate matches $spare_unit_gates"
 }
 set sinks {}
-set frontier [lmap gate $unit_gates { [$gate findITerm GCLK] getNet }]
+set frontier {}
+foreach gate $unit_gates {
+    lappend frontier [[$gate findITerm GCLK] getNet] [$gate getName]
+}
 set seen {}
 while {[llength $frontier]} {
     set next {}
-    foreach net $frontier {
+    foreach {net unit} $frontier {
         if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
         dict set seen [$net getName] 1
+        set unit_of([$net getName]) $unit
         foreach iterm [$net getITerms] {
             if {[$iterm getIoType] ne "INPUT"} continue
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
             if {[string match ${spare_prefix}* [$inst getName]]} continue
             if {[string match ICG* $master]} {
-                lappend next [[$inst findITerm GCLK] getNet]
+                lappend next [[$inst findITerm GCLK] getNet] $unit
             } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-                lappend next [[$inst findITerm Y] getNet]
+                lappend next [[$inst findITerm Y] getNet] $unit
             } elseif {[regexp {^(SDF|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
                 lappend sinks $net {*}[centre_of $inst]
             }
@@ -71,6 +75,7 @@ foreach inst [$block getInsts] {
     $clock_pin connect $net
     $inst setDoNotTouch 1
     incr spare_flops
-    puts [format "spare clocks: %-28s on %-48s nearest register %.1f um" $name [$net getName] [expr {$distance / $dbu}]]
+    puts [format "spare clocks: %-28s on %-48s below %-34s nearest register %.1f um" $name [$net getName] \
+        $unit_of([$net getName]) [expr {$distance / $dbu}]]
 }
 puts "spare clocks: $spare_flops spare flops clocked below unit gates"

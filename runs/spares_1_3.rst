@@ -150,7 +150,8 @@ groups in the rows they swapped far more cells to SLVT than on release 1.2's
 netlist without them (1,735, from ``make place`` in a checkout of de92b41).
 SLVT cells leak most, and the leakage recovery swapped only LVT to RVT.
 
-Two changes, each tried alone and then together, from the tree of spares_d:
+Two changes, each tried alone and then together, from the tree of spares_d
+(commit be6c92f for spares_g, its two parts alone for spares_e and f):
 
 * spares_e: ``global_placement -keep_resize_below_overflow 0``, so that the
   placer's timing passes weight nets and keep no repair; the tree stage's
@@ -200,7 +201,17 @@ Two changes, each tried alone and then together, from the tree of spares_d:
 spares_e also lost the tree of spares_d: its idle clock network is 0.523 mW
 against 0.563, since the tree follows the placement. With no repair kept,
 the placed netlist reads -44.4 ps at SS (spares_d: +23.1 ps), and the tree
-stage added 539 cells in its setup repair where spares_d's stage removed 8 net; the routed
-setup is the same. Release 1.3 takes both changes (spares_g). The SLVT
-figures here count the flow's netlist; ``make check-slvt`` gives the same
-shares.
+stage added 539 cells in its setup repair where spares_d's stage removed 8
+net; the routed setup is the same.
+
+spares_g was taken first, and ``make checks`` on it failed the floorplan
+check: with no repair kept in placement, 151 of the 214 cells connected to
+the triangle store lie beyond its west edge, against 63 beyond its pin edge
+(east), so the store no longer faces its logic (spares_d: 90 and 73 of 166,
+which the check passes). spares_e has the same placement. Release 1.3 takes
+spares_f: timing-driven placement as before, and the leakage recovery with
+the SLVT step. It meets every target of the release that these runs measure:
+SLVT 6.5% (at most 13%), 1,027 hold cells (at most 1,200), idle 0.780 mW
+(+0.4% on release 1.2's 0.777) and full load 7.804 mW (+1.6% on 7.681; at
+most 2% more), idle 10.0% of full load (at most 10.5%). The SLVT figures
+here count the flow's netlists; ``make check-slvt`` gives the same shares.
