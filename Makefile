@@ -385,6 +385,9 @@ integration-figures: $(FINAL_DB) $(VIEWS)/$(DESIGN).lef $(ALLOWED_LIST)
 	python3 flow/check_celllist.py $(ALLOWED_LIST) $(FINAL)/$(DESIGN).v $(MACROS)
 	python3 scripts/integration_figures.py --views $(VIEWS) --def $(FINAL_DEF) --netlist $(FINAL)/$(DESIGN).v \
 		--signoff $(SIGNOFF_REPORT) --dont-use $(DONT_USE_LIST)
+	python3 scripts/spare_table.py --spares $(SPARE_TABLE) $(addprefix --lef ,$(CELL_LEFS)) --place-log $(PLACE)/place.log \
+		--dbu $$(awk '/^UNITS DISTANCE MICRONS/ { print $$4; exit }' $(FINAL_DEF)) > $(INTEGRATION)/spare_table.rst
+	echo "integration-figures: wrote $(INTEGRATION)/spare_table.rst"
 
 clean:
 	rm -rf $(CELLLIST) $(SYNTH) $(FLOORPLAN) $(PLACE) $(CTS) $(GROUTE) $(ROUTE) $(ECO) $(LEAKAGE) $(FINAL) $(VIEWS) $(EARLY)
