@@ -2,7 +2,11 @@
 # Compare a layout after an ECO with its start, both as DEF: cells added,
 # removed, resized and moved (fillers apart), nets with other pins or other
 # wiring, and the supply wiring. Fails where a start cell moved or the supply
-# wiring changed.
+# wiring changed. With --metal-only (the file of the nets that the change
+# routed) it also fails on any cell or filler added, removed or resized, and
+# on any other net with other pins or wiring; --removed names the nets that
+# the change may remove.
+import argparse
 import re
 import sys
 
@@ -61,7 +65,13 @@ def net_content(words):
 
 
 def main():
-    start_path, end_path = sys.argv[1:3]
+    parser = argparse.ArgumentParser(description="layout after an ECO against its start")
+    parser.add_argument("start")
+    parser.add_argument("end")
+    parser.add_argument("--metal-only", help="nets that the metal-only change routed, one a line")
+    parser.add_argument("--removed", help="nets that the metal-only change removed, one a line")
+    arguments = parser.parse_args()
+    start_path, end_path = arguments.start, arguments.end
     start_cells, start_nets, start_supplies = read_def(start_path)
     end_cells, end_nets, end_supplies = read_def(end_path)
     print(f"layout_diff: read {start_path} ({len(start_cells)} cells, {len(start_nets)} nets)")
@@ -118,10 +128,37 @@ def main():
         faults.append(f"{len(moved)} start cells moved")
     if supply_changes:
         faults.append("supply wiring changed")
+    if arguments.metal_only:
+        with open(arguments.metal_only) as handle:
+            routed = set(handle.read().split())
+        allowed_gone = set()
+        if arguments.removed:
+            with open(arguments.removed) as handle:
+                allowed_gone = set(handle.read().split())
+        cells_changed = len(added["cells"]) + len(removed["cells"]) + len(resized)
+        fill_changed = len(added["fillers"]) + len(removed["fillers"])
+        others = sorted((set(repinned) | set(rewired) | set(new_nets)) - routed)
+        gone = sorted(set(gone_nets) - allowed_gone)
+        unrouted = sorted(routed - set(end_nets))
+        print(f"layout_diff: metal-only: {len(routed)} nets routed by the change, {len(others)} other nets "
+              f"with other pins or wiring{listed(others)}, {len(gone)} nets removed that the change does not list{listed(gone)}")
+        if cells_changed:
+            faults.append(f"{cells_changed} cells added, removed or resized")
+        if fill_changed:
+            faults.append(f"{fill_changed} fillers added or removed")
+        if others:
+            faults.append(f"{len(others)} nets outside the change with other pins or wiring")
+        if gone:
+            faults.append(f"{len(gone)} nets removed that the change does not list")
+        if unrouted:
+            faults.append(f"{len(unrouted)} nets of the change missing")
     if faults:
         print(f"layout_diff: FAIL, {'; '.join(faults)}")
         sys.exit(1)
-    print("layout_diff: PASS, no start cell moved and the supply wiring is unchanged")
+    if arguments.metal_only:
+        print("layout_diff: PASS, every cell, filler and supply wire and every net outside the change is unchanged")
+    else:
+        print("layout_diff: PASS, no start cell moved and the supply wiring is unchanged")
 
 
 if __name__ == "__main__":

@@ -15,6 +15,7 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set db [ord::get_db]
 set block [ord::get_db_block]
+set metal_only [expr {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "metal_only"}]
 
 # scan pins of the flops, as ASAP7's scan flops name them
 set scan_clock_pin CLK
@@ -111,16 +112,117 @@ proc connect_pin {inst pin net_name} {
     note_net $net
 }
 
-# incremental global routing takes note of every edit from here on
-global_route -start_incremental
+# Metal-only mode: every new cell is a spare of the groups that the flow
+# placed (spare_<group>_<kind>_<n>), taken as it stands. A spare is free while
+# its outputs drive no net and every input but a clock is on its group's tie
+# net. Each new cell takes the free spare of its function nearest to the
+# centroid of the pins that its nets reach, within ECO_SPARE_DISTANCE um.
+proc master_function {master_name} {
+    if {[regexp {^(.+?)x(p?[0-9]+)_} $master_name -> function]} { return $function }
+    return $master_name
+}
+proc spare_free {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        if {[$mterm getIoType] eq "OUTPUT"} {
+            if {$net ne "NULL"} { return 0 }
+        } elseif {[$mterm getSigType] ne "CLOCK" && ($net eq "NULL" || ![string match spare_*_tie_low [$net getName]])} {
+            return 0
+        }
+    }
+    return 1
+}
+set spares {}
+set spares_taken {}
+set spare_distance [expr {[info exists ::env(ECO_SPARE_DISTANCE)] ? $::env(ECO_SPARE_DISTANCE) : 40}]
+if {$metal_only} {
+    set spare_count 0
+    foreach inst [$block getInsts] {
+        if {![string match spare_* [$inst getName]]} continue
+        incr spare_count
+        if {[spare_free $inst]} { dict lappend spares [master_function [[$inst getMaster] getName]] $inst }
+    }
+    if {$spare_count == 0} { error "eco: metal-only mode, but the database holds no spare cell" }
+    puts "eco: metal-only mode, $spare_count spare cells, free by function: [join [lmap function [lsort [dict keys $spares]] { format %s:%d $function [llength [dict get $spares $function]] }] {, }]; distance limit $spare_distance um"
+}
+# centroid of the placed pins on the nets of a cell's pins, as x y count;
+# clock nets and nets of over 16 pins are left out
+proc net_centroid {net_names} {
+    set x 0.0
+    set y 0.0
+    set count 0
+    foreach name $net_names {
+        set net [find_net $name]
+        if {[$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > 16} continue
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+            set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+            incr count
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+            set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+            incr count
+        }
+    }
+    if {$count == 0} { return {} }
+    return [list [expr {$x / $count}] [expr {$y / $count}] $count]
+}
+# the nearest free spare of a function, optionally on a given clock net
+proc take_spare {name master_name x y {clock_net ""}} {
+    global spares spares_taken spare_distance scan_clock_pin
+    set function [master_function $master_name]
+    if {![dict exists $spares $function]} {
+        error "eco: no spare group holds the function $function ($name, $master_name)"
+    }
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    set best {}
+    foreach inst [dict get $spares $function] {
+        if {[dict exists $spares_taken [$inst getName]]} continue
+        if {$clock_net ne "" && [[$inst findITerm $scan_clock_pin] getNet] ne $clock_net} continue
+        set box [$inst getBBox]
+        set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2.0 - $x) + abs(([$box yMin] + [$box yMax]) / 2.0 - $y)) / $units}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $inst] }
+    }
+    set where [format "%.2f %.2f" [expr {$x / $units}] [expr {$y / $units}]]
+    set clocked [expr {$clock_net eq "" ? "" : " on clock net [$clock_net getName]"}]
+    if {$best eq ""} { error "eco: no free spare of the function $function$clocked for $name ($master_name) at $where" }
+    lassign $best distance inst
+    if {$distance > $spare_distance} {
+        error [format "eco: no free spare of the function %s%s within %s um of %s (%s) at %s; the nearest, %s, is %.2f um away" \
+            $function $clocked $spare_distance $name $master_name $where [$inst getName] $distance]
+    }
+    dict set spares_taken [$inst getName] $name
+    puts [format "eco: %s (%s) takes %s (%s), %.2f um from the centroid at %s" $name $master_name [$inst getName] \
+        [[$inst getMaster] getName] $distance $where]
+    return $inst
+}
+
+# incremental global routing takes note of every edit from here on; in
+# metal-only mode the changed nets are routed in a session of their own
+if {!$metal_only} {
+    global_route -start_incremental
+}
 
 set removed_cells {}
 set added_cells {}
 set touched_pins {}
+set spare_adds {}
+set spare_flops {}
 foreach edit $patch {
     set fields [lassign $edit kind]
+    if {$metal_only && $kind in {add flop}} {
+        # taken once every net of the patch exists
+        if {$kind eq "add"} { lappend spare_adds $fields } else { lappend spare_flops $fields }
+        continue
+    }
     switch $kind {
         remove {
+            if {$metal_only} { error "eco: metal-only mode removes no cell, and the patch removes [lindex $fields 0]" }
             set inst [find_inst [lindex $fields 0]]
             foreach iterm [$inst getITerms] { note_lost_pin [$iterm getNet] }
             lappend removed_cells [$inst getName]
@@ -181,7 +283,67 @@ foreach edit $patch {
     }
 }
 
-# every net of the edit has one driver and a load; a net left empty goes
+# Spares for the new cells, the cell that reaches the most placed pins first,
+# so that each cell counts the spares taken before it; then a spare flop on
+# the clock net of the register beside each new register, stitched after it.
+set spare_of {}
+while {[llength $spare_adds]} {
+    set best {}
+    foreach fields $spare_adds {
+        set pins [lassign $fields name master_name]
+        set centroid [net_centroid [dict values $pins]]
+        if {$centroid ne "" && ($best eq "" || [lindex $centroid 2] > [lindex $best 3])} {
+            set best [list $fields {*}$centroid]
+        }
+    }
+    if {$best eq ""} { error "eco: no placed pin reaches [join [lmap fields $spare_adds { lindex $fields 0 }] {, }]" }
+    lassign $best fields x y
+    set pins [lassign $fields name master_name]
+    set inst [take_spare $name $master_name $x $y]
+    foreach {pin net_name} $pins { connect_pin $inst $pin $net_name }
+    dict set spare_of $name [$inst getName]
+    lappend added_cells [$inst getName]
+    set spare_adds [lsearch -all -inline -not -exact $spare_adds $fields]
+}
+foreach fields $spare_flops {
+    set pins [lassign $fields name master_name beside_name]
+    set beside [find_inst $beside_name]
+    set clock_net [[$beside findITerm $scan_clock_pin] getNet]
+    set centroid [net_centroid [dict values $pins]]
+    if {$centroid eq ""} { set centroid [net_centroid [list [[[$beside findITerm $scan_output_pin] getNet] getName]]] }
+    set inst [take_spare $name $master_name {*}[lrange $centroid 0 1] $clock_net]
+    foreach {pin net_name} $pins { connect_pin $inst $pin $net_name }
+    dict set spare_of $name [$inst getName]
+    lappend added_cells [$inst getName]
+    set enable_net [[$beside findITerm $scan_enable_pin] getNet]
+    set chain_net [[$beside findITerm $scan_output_pin] getNet]
+    set own_chain_net [[$inst findITerm $scan_output_pin] getNet]
+    if {$chain_net eq "NULL" || $own_chain_net eq "NULL"} { error "eco: $beside_name or [$inst getName] has no scan output net" }
+    set next {}
+    foreach iterm [$chain_net getITerms] {
+        if {[[$iterm getMTerm] getName] eq $scan_input_pin && [$iterm getInst] ne $inst} { lappend next $iterm }
+    }
+    if {[llength $next] != 1} { error "eco: [llength $next] scan inputs follow $beside_name on [$chain_net getName]" }
+    set next_inst [[lindex $next 0] getInst]
+    connect_pin $inst $scan_enable_pin [$enable_net getName]
+    connect_pin $inst $scan_input_pin [$chain_net getName]
+    connect_pin $next_inst $scan_input_pin [$own_chain_net getName]
+    lappend touched_pins [list [$next_inst getName] $scan_input_pin]
+    puts "eco: stitched [$inst getName] after $beside_name, before [$next_inst getName]; clock [$clock_net getName], scan enable [$enable_net getName]"
+}
+foreach inst [lmap name [dict values $spare_of] { find_inst $name }] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [string match spare_*_tie_low [$net getName]]} {
+            error "eco: [$inst getName] keeps pin [[$iterm getMTerm] getName] on its tie net [$net getName]"
+        }
+    }
+}
+
+# every net of the edit has one driver and a load; a net left empty goes.
+# In metal-only mode a net left with its driver alone goes too, and the
+# driver's output stays open, as a spare's does: no cell may be removed.
+set dead_nets {}
 foreach name [concat [dict keys $changed_nets] $new_nets] {
     set net [$block findNet $name]
     if {$net eq "NULL"} continue
@@ -197,11 +359,67 @@ foreach name [concat [dict keys $changed_nets] $new_nets] {
         puts "eco: net $name left without pins and removed"
         odb::dbNet_destroy $net
         dict unset changed_nets $name
+    } elseif {$metal_only && $drivers == 1 && $loads == 0 && [llength [$net getBTerms]] == 0} {
+        set driver [lindex [$net getITerms] 0]
+        puts "eco: net $name left with its driver [[$driver getInst] getName]/[[$driver getMTerm] getName] alone; the output stays open and the net is removed"
+        lappend dead_nets $name
+        $driver disconnect
+        odb::dbNet_destroy $net
+        dict unset changed_nets $name
     } elseif {$drivers != 1 || $loads == 0} {
         error "eco: net $name has $drivers drivers and $loads loads after the patch"
     }
 }
 global_connect
+
+# Metal-only mode ends here with the patched layout: the changed nets lose
+# their wires and are routed in a session of their own (eco/metal_route.tcl),
+# whose wiring of these nets alone is spliced into this DEF.
+if {$metal_only} {
+    set rerouted {}
+    foreach name [lsort [concat [dict keys $changed_nets] $new_nets]] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        lappend rerouted $name
+    }
+    set handle [open $out_dir/changed_nets.txt w]
+    puts $handle [join $rerouted "\n"]
+    close $handle
+    set handle [open $out_dir/dead_nets.txt w]
+    puts $handle [join $dead_nets "\n"]
+    close $handle
+    set handle [open $out_dir/spares_used.tsv w]
+    dict for {name spare} $spare_of {
+        set inst [find_inst $spare]
+        set box [$inst getBBox]
+        puts $handle [join [list $name $spare [[$inst getMaster] getName] \
+            {*}[lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { format %.3f [expr {double($value) / [$block getDbUnitsPerMicron]}] }]] "\t"]
+    }
+    close $handle
+    # no cell added, removed, moved or resized
+    set changed_cells {}
+    set present 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        incr present
+        if {![info exists start_cells($name)]} {
+            lappend changed_cells $name
+        } elseif {[list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]] ne [lrange $start_cells($name) 0 3]} {
+            lappend changed_cells $name
+        }
+    }
+    if {[llength $changed_cells] || $present != [array size start_cells]} {
+        error "eco: metal-only mode changed cells ($present of [array size start_cells] present): [lrange $changed_cells 0 4]"
+    }
+    write_def $out_dir/patched.def
+    puts "eco: spares used [dict size $spare_of] ([join [dict values $spare_of] {, }])"
+    puts "eco: dead nets removed [llength $dead_nets] ([join $dead_nets {, }])"
+    puts "eco: nets to route [llength $rerouted] ([join $rerouted {, }])"
+    puts "eco: run time [expr {[clock seconds] - $started}] s"
+    exit 0
+}
 
 # Free sites for the new cells: each cell takes the place nearest to the
 # centroid of the pins that its nets reach, among runs of filler cells in the

@@ -1,0 +1,87 @@
+# The layout of a metal-only change, read from its spliced DEF: wiring,
+# router and antenna checks, the database and netlist for the later steps,
+# and timing of the block and of the paths through the changed nets on
+# extracted wires. Hold and antenna misses fail the stage, since a
+# metal-only change may mend them with wiring and spares only.
+source $::env(BLOCK_DIR)/setup.tcl
+source flow/recovery_views.tcl
+set_thread_count $thread_count
+set out_dir $::env(OUT_DIR)
+set started [clock seconds]
+
+set corners {slow fast}
+source flow/libraries.tcl
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+read_def $::env(IN_DEF)
+source $platform_dir/setRC.tcl
+source $::env(BLOCK_DIR)/clock.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set block [ord::get_db_block]
+
+set handle [open $::env(NETS)]
+set changed [split [string trim [read $handle]] "\n"]
+close $handle
+
+# wiring, the router's rules and antennas
+set wiring_faults [check_wiring]
+drt::check_drc -output_file $out_dir/drc.rpt
+set handle [open $out_dir/drc.rpt]
+set router_violations [regexp -all -line {^violation type} [read $handle]]
+close $handle
+check_antennas -report_file $out_dir/antenna.rpt
+set handle [open $out_dir/antenna.rpt]
+set antenna_report [read $handle]
+close $handle
+set antenna_violations [regexp -all -line {VIOLATED|violated} $antenna_report]
+puts "metal_check: $wiring_faults wiring faults, $router_violations router violations, $antenna_violations antenna lines marked violated"
+
+write_db $out_dir/$design_top.odb
+write_verilog $out_dir/$design_top.v
+
+# the paths through the changed nets: their loads' fanout
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+set seeds {}
+foreach name $changed {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "metal_check: no net $name" }
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "OUTPUT" && [[$iterm getMTerm] getSigType] ni {CLOCK POWER GROUND}} {
+            lappend seeds [sta::db_to_sta_pin $iterm]
+        }
+    }
+}
+set touched_endpoints [get_fanout -from $seeds -endpoints_only]
+puts "metal_check: [llength $touched_endpoints] endpoints on paths through the changed nets"
+set report [open $out_dir/touched_paths.txt w]
+set misses {}
+foreach corner $corners {
+    puts $report [format "%s: block setup wns %.1f ps, hold wns %.1f ps" $corner \
+        [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+    foreach {check delay} {setup max hold min} {
+        set worst ""
+        set at ""
+        foreach path [find_timing_paths -to $touched_endpoints -corner $corner -path_delay $delay \
+                -group_path_count [llength $touched_endpoints] -endpoint_path_count 1] {
+            set slack [get_property $path slack]
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+                set at [get_full_name [get_property $path endpoint]]
+            }
+        }
+        set line [format "metal_check: touched paths %s %s worst %.1f ps at %s" $corner $check $worst $at]
+        puts $line
+        puts $report $line
+        if {$worst < 0} { lappend misses "$corner $check" }
+    }
+}
+close $report
+puts "metal_check: run time [expr {[clock seconds] - $started}] s"
+if {$wiring_faults || $router_violations || $antenna_violations || [llength $misses]} {
+    error "metal_check: $wiring_faults wiring faults, $router_violations router violations, $antenna_violations antenna violations, timing misses on touched paths: [join $misses {, }]"
+}

@@ -1,0 +1,83 @@
+# Routing of a metal-only change in a session of its own, read from the
+# patched DEF: every other net is held as special wiring, so that the router
+# can neither move nor rip it, and only the changed nets (listed one a line in
+# NETS, without wires in the DEF) are routed. The database of the flow cannot
+# serve here, since the router stops on a database read with special nets
+# made from its wires.
+source $::env(BLOCK_DIR)/setup.tcl
+set_thread_count $thread_count
+set out_dir $::env(OUT_DIR)
+set started [clock seconds]
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+read_def $::env(IN_DEF)
+set block [ord::get_db_block]
+
+set handle [open $::env(NETS)]
+set changed [split [string trim [read $handle]] "\n"]
+close $handle
+foreach name $changed {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "metal_route: no net $name" }
+    if {[$net getWire] ne "NULL"} { error "metal_route: changed net $name still has wires" }
+}
+
+# held nets: each wire and via of a routed net becomes a special shape of
+# the same net, and the net's own wire goes
+set held 0
+set shapes 0
+set shape [odb::dbShape]
+set walk [odb::dbWireShapeItr]
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial]} continue
+    set special [odb::dbSWire_create $net ROUTED]
+    $walk begin $wire
+    while {[$walk next $shape]} {
+        if {[$shape isVia]} {
+            lassign [$shape getViaXY] x y
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} { set via [$shape getVia] }
+            odb::dbSBox_create $special $via $x $y NONE
+        } else {
+            odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+        incr shapes
+    }
+    odb::dbWire_destroy $wire
+    $net setSpecial
+    incr held
+}
+puts "metal_route: held $held nets as special wiring, $shapes shapes, in [expr {[clock seconds] - $started}] s"
+
+# the changed nets, held to a layer range apart from the ways into pins
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+if {[info exists ::env(ECO_NET_LAYERS)] && $::env(ECO_NET_LAYERS) ne ""} {
+    set signal_changed {}
+    foreach name $changed {
+        if {[[$block findNet $name] getSigType] ne "CLOCK"} { lappend signal_changed $name }
+    }
+    if {[llength $signal_changed]} {
+        set_net_routing -layers $::env(ECO_NET_LAYERS) [get_nets $signal_changed]
+        puts "metal_route: [llength $signal_changed] signal nets held to $::env(ECO_NET_LAYERS)"
+    }
+}
+global_route
+detailed_route -output_drc $out_dir/route_drc.rpt -bridge_antennas -no_timing
+
+set handle [open $out_dir/route_drc.rpt]
+set violations [regexp -all -line {^violation type} [read $handle]]
+close $handle
+set unrouted {}
+foreach name $changed {
+    if {[[$block findNet $name] getWire] eq "NULL"} { lappend unrouted $name }
+}
+puts "metal_route: $violations router violations, [llength $unrouted] changed nets without wires"
+write_def $out_dir/routed.def
+puts "metal_route: run time [expr {[clock seconds] - $started}] s"
+if {$violations || [llength $unrouted]} {
+    error "metal_route: $violations violations; unrouted: [join $unrouted {, }]"
+}
