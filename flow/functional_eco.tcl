@@ -34,8 +34,8 @@ foreach net [$block getNets] {
 }
 puts "eco: read $::env(IN_DB), [array size start_cells] cells, [llength $start_wires] routed nets"
 
-# timing of the start on extracted wires
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+# timing of the start on extracted wires; metal-only mode times the layout
+# in its last session
 proc corner_timing {file corners} {
     foreach corner $corners {
         puts $file [format "%s: setup wns %.1f tns %.1f ps, hold wns %.1f tns %.1f ps" $corner \
@@ -43,11 +43,14 @@ proc corner_timing {file corners} {
             [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
     }
 }
-set timing_file [open $out_dir/before_eco.txt w]
-corner_timing $timing_file $corners
-close $timing_file
-foreach corner $corners {
-    set start_setup($corner) [sta::worst_slack -max -corner $corner]
+if {!$metal_only} {
+    extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+    set timing_file [open $out_dir/before_eco.txt w]
+    corner_timing $timing_file $corners
+    close $timing_file
+    foreach corner $corners {
+        set start_setup($corner) [sta::worst_slack -max -corner $corner]
+    }
 }
 
 # the patch, one edit a line
@@ -172,6 +175,36 @@ proc net_centroid {net_names} {
     if {$count == 0} { return {} }
     return [list [expr {$x / $count}] [expr {$y / $count}] $count]
 }
+# The flow sets dont_touch on every spare gate and tie net; a spare that a
+# change takes and the tie nets that it leaves lose it while the patch is laid,
+# and get it back afterwards.
+set released {}
+proc release_spare {inst} {
+    global released
+    if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        dict set released inst [$inst getName] 1
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+            dict set released net [$net getName] 1
+        }
+    }
+}
+proc restore_dont_touch {} {
+    global released
+    set block [ord::get_db_block]
+    foreach kind {inst net} {
+        if {![dict exists $released $kind]} continue
+        foreach name [dict keys [dict get $released $kind]] {
+            set object [expr {$kind eq "inst" ? [$block findInst $name] : [$block findNet $name]}]
+            if {$object ne "NULL"} { $object setDoNotTouch 1 }
+        }
+    }
+}
+
 # the nearest free spare of a function, optionally on a given clock net
 proc take_spare {name master_name x y {clock_net ""}} {
     global spares spares_taken spare_distance scan_clock_pin
@@ -197,6 +230,7 @@ proc take_spare {name master_name x y {clock_net ""}} {
             $function $clocked $spare_distance $name $master_name $where [$inst getName] $distance]
     }
     dict set spares_taken [$inst getName] $name
+    release_spare $inst
     puts [format "eco: %s (%s) takes %s (%s), %.2f um from the centroid at %s" $name $master_name [$inst getName] \
         [[$inst getMaster] getName] $distance $where]
     return $inst
@@ -413,6 +447,7 @@ if {$metal_only} {
     if {[llength $changed_cells] || $present != [array size start_cells]} {
         error "eco: metal-only mode changed cells ($present of [array size start_cells] present): [lrange $changed_cells 0 4]"
     }
+    restore_dont_touch
     write_def $out_dir/patched.def
     puts "eco: spares used [dict size $spare_of] ([join [dict values $spare_of] {, }])"
     puts "eco: dead nets removed [llength $dead_nets] ([join $dead_nets {, }])"
