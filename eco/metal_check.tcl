@@ -34,12 +34,9 @@ drt::check_drc -output_file $out_dir/drc.rpt
 set handle [open $out_dir/drc.rpt]
 set router_violations [regexp -all -line {^violation type} [read $handle]]
 close $handle
-check_antennas -report_file $out_dir/antenna.rpt
-set handle [open $out_dir/antenna.rpt]
-set antenna_report [read $handle]
-close $handle
-set antenna_violations [regexp -all -line {VIOLATED|violated} $antenna_report]
-puts "metal_check: $wiring_faults wiring faults, $router_violations router violations, $antenna_violations antenna lines marked violated"
+set antenna_violations [check_antennas -report_file $out_dir/antenna.rpt]
+if {![string is integer -strict $antenna_violations]} { error "metal_check: check_antennas gave no count ($antenna_violations)" }
+puts "metal_check: $wiring_faults wiring faults, $router_violations router violations, $antenna_violations nets with antenna violations"
 
 write_db $out_dir/$design_top.odb
 write_verilog $out_dir/$design_top.v

@@ -5,7 +5,7 @@
 ECO_SIGNOFF := $(ECO_DIR)/signoff_inputs
 ECO_SIGNOFF_DESIGN := $(ECO_SIGNOFF)/design.json
 ECO_SIGNOFF_OUT := $(ECO_DIR)/signoff
-ECO_SIGNOFF_CHECKS ?= frozen,structure,equiv,routing,antenna,slack
+ECO_SIGNOFF_CHECKS ?= frozen,goals,structure,equiv,routing,antenna,slack
 ECO_NETLIST := $(ECO_LAYOUT)/$(DESIGN).v
 ECO_CHECKS := $(ECO_DIR)/checks
 ECO_RTL_SOURCES_COPY = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_SIGNOFF_DESIGN))
