@@ -5,12 +5,12 @@
 ECO_SIGNOFF := $(ECO_DIR)/signoff_inputs
 ECO_SIGNOFF_DESIGN := $(ECO_SIGNOFF)/design.json
 ECO_SIGNOFF_OUT := $(ECO_DIR)/signoff
-ECO_SIGNOFF_CHECKS ?= frozen,goals,structure,equiv,routing,antenna,slack
+ECO_SIGNOFF_CHECKS ?= frozen,structure,equiv,routing,antenna,slack,drc
 ECO_NETLIST := $(ECO_LAYOUT)/$(DESIGN).v
 ECO_CHECKS := $(ECO_DIR)/checks
 ECO_RTL_SOURCES_COPY = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_SIGNOFF_DESIGN))
 
-.PHONY: trial trial-signoff-inputs trial-signoff trial-equivalence check-celllist-trial
+.PHONY: trial trial-signoff-inputs trial-signoff trial-equivalence test-trial-equivalence check-celllist-trial
 trial-signoff-inputs: $(ECO_SIGNOFF_DESIGN)
 
 $(ECO_SIGNOFF_DESIGN): $(ECO_SRC)/patched.sha256 eco/signoff_inputs.py
@@ -37,6 +37,14 @@ trial-equivalence: $(ECO_SIGNOFF_DESIGN)
 	$(call equivalence,$(DESIGN),$(ECO_RTL_SOURCES_COPY),$(ECO_NETLIST),$(ECO_SYNTH)/stages,$(CHECK_LIBS),$(ECO_CHECKS)/equivalence)
 
 trial-equivalence: private EQUIVALENCE_CONSTANTS += test_mode=0
+
+# the proof must fail on the release's own final netlist, which still reads
+# ID 0x444D4D02, against the trial's RTL
+test-trial-equivalence: $(ECO_SIGNOFF_DESIGN)
+	@mkdir -p $(ECO_CHECKS)/faults
+	@$(call need,$(ECO_START_NETLIST))
+	$(call expect_failure,$(MAKE) --no-print-directory trial-equivalence ECO_NETLIST=$(ECO_START_NETLIST) \
+		ECO_CHECKS=$(ECO_CHECKS)/faults > $(ECO_CHECKS)/faults/equivalence.log 2>&1,$(ECO_CHECKS)/faults/equivalence.log,'Verdict: NOT-EQUIVALENT (exit 1)')
 
 # The trial from the release's routed database: patch, layout, GDS, the
 # off-list count, the proof and the sign-off run. Each part runs even where

@@ -1,0 +1,220 @@
+Trial metal-only change on release 1.3
+======================================
+
+The trial raises ``ID`` to 0x444D4D03 as a metal-only change on release
+1.3's routed database, to show that the next functional change can be made
+in the metal layers alone (plan section "Metal-only mode of the ECO stage",
+review row S2). It is not a release. The RTL, model and bench change is
+``tests/cases/trial_id03.patch``, which ``make trial`` applies to a copy
+under ``build/trial/src``. The start is the final database of the release
+1.3 flow with its 48 spare groups (final DEF sha256 6d33f0107fad, 768 spare
+cells, ``checks: spares: 48 groups, 768 cells unchanged, ties intact`` in its
+final log). The figures below come from ``make trial-layout``, ``make
+trial-gds check-celllist-trial trial-equivalence`` and ``make trial-signoff``
+on that database, with 4 threads. The run was made on a copy of the final
+database taken while the release 1.3 flow was still being worked on, so a
+later release database needs the trial run again.
+
+Method
+------
+
+The copy is synthesized twice with the release's script, block setup and
+constraints. The first synthesis uses the flow's do-not-use list; sign-off
+and the proof compare the trial with it. The second leaves only the masters
+that a spare group holds (INVx2, BUFx4, NAND2x1, NOR2x1, AND2x2, OR2x2,
+XOR2x1, AOI21x1, OAI21x1, AO22x1, SDFHx1, TIELOx1 and TIEHIx1, all LVT),
+with DFFHQNx1 and ICGx1 for the registers and gate wrappers that synthesis
+maps; it gave 64,976 cells. The patch generator (``eco/eco_patch.py`` with
+``--spare-masters``) takes its new logic from that netlist. For each changed
+endpoint it first looks for the new function as the old net combined with
+one routed net by an OR2, AND2 or XOR2, over the signatures of every routed
+net, then as the old net combined with an AND2 or OR2 of two nets of the
+endpoint's cones. Only when neither exists is the changed cone copied, and
+then with spare masters only. No start gate is removed.
+
+The ECO stage (``flow/functional_eco.tcl`` with ``ECO_MODE = metal_only``)
+lists the free spares (outputs open, every input but a clock on the group's
+tie net). Each new cell takes the free spare of its function nearest to the
+centroid of the pins that its nets reach, within 40 um (Manhattan). A cell
+whose function no group holds, or that finds no free spare within the
+limit, fails the stage with the function in the message. The spare keeps its
+name, master and place; its inputs leave the tie net and its output joins
+the new net. The stage writes the patched DEF with the changed nets
+unrouted.
+
+The changed nets are routed in a session of their own
+(``eco/metal_route.tcl``), read from that DEF. Every other routed net is
+held there as special wiring, each wire and via of the net made a special
+shape, so the router can neither move nor rip it. The changed signal nets
+are held to M2 and M3, as in release 1.2 (run report "Release 1.2 ECO on the
+route 9 database", section "DRC markers against release 1.1"). The wiring of
+the changed nets alone is then spliced into the patched DEF
+(``eco/def_splice.py``), which fails if a net's pins differ between the two
+files or the files define other vias. ``eco/layout_diff.py --metal-only``
+compares the result with the start DEF and fails on any cell or filler
+added, removed, moved or resized and on any net outside the change with
+other pins or wiring. ``eco/metal_check.tcl`` then reads the spliced DEF,
+checks wiring, router rules and antennas, writes the database and netlist,
+and times the paths through the changed nets on extracted wires. A hold or
+antenna miss fails it, since a metal-only change may mend them only with
+wiring and spares.
+
+Results
+-------
+
+The patch is one OR2 of the old read-data bit 0 net and the existing
+ID-read term, as the plan foresaw. The generator log::
+
+  eco_patch: difference at u_apb.apb_prdata[0]$_SDFF_PP0_/D: 50370 routed
+  signatures tried alone, 35 in pairs; OR2 of the old net u_apb._064_ and
+  ['u_apb._066_']
+  eco_patch: exhaustive u_apb.apb_prdata[0]$_SDFF_PP0_: 17 cut points,
+  equal over every value
+  eco_patch: cells added: 1 (1 gates, 0 flops); cells removed: 0; pins
+  moved: 1; new nets: 1
+
+``u_apb._066_`` is the term that bit 1 of ``ID`` already uses (an APB read
+of ``ID`` with no access waiting and the APB side out of reset). The patch
+check found every register, output, clock-gate enable and macro input equal
+to the spare synthesis in 65,536 vectors, with the 48 free spare flops left
+out. A signature match is not a proof; the proofs follow below.
+
+.. list-table:: Spares used and nets routed (``build/trial/final/patch/eco.log``)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Spare used
+     - ``spare_b0_c3_or2_1`` (OR2x2, at 143.86, 13.50 um) for the OR2,
+       24.24 um from the centroid of its pins (130.79, 2.62 um)
+   * - Nets routed
+     - 4: ``eco_net_1`` (new, OR2 to ``apb_prdata[0]`` D),
+       ``u_apb._064_`` (old D net, now to the OR2), ``u_apb._066_`` (gains
+       the OR2), ``spare_b0_c3_tie_low`` (loses the OR2's inputs)
+   * - Nets held as special wiring
+     - 55,689 (958,884 shapes), converted in 2 s; routing took 9 s
+   * - Wire of the changed nets (global route)
+     - 136 um: 91 on M2, 44 on M3
+   * - Dead nets removed
+     - 0
+
+.. list-table:: Layout against the start (``build/trial/final/layout_diff.txt``)
+   :header-rows: 1
+
+   * - Item
+     - Count
+   * - Cells added, removed, resized, moved
+     - 0, 0, 0, 0
+   * - Fillers added, removed
+     - 0, 0
+   * - Nets added
+     - 1 (``eco_net_1``)
+   * - Nets with other pins, with other wiring
+     - 3, 3
+   * - Other nets with other pins or wiring
+     - 0
+   * - Supply nets with other wiring
+     - 0
+   * - Wiring faults, router violations, nets with antenna violations
+     - 0, 0, 0 (``build/trial/final/check.log``)
+   * - Off-list instances (``make check-celllist-trial``)
+     - 0 of 370,665 instances
+
+Timing was measured in one session for each mode on the flow's extraction
+(``eco/mode_timing.tcl``), for the start and for the trial, in ps
+(``build/trial/final/timing_modes.tsv``). Every figure is unchanged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS, start
+     - Setup WNS, trial
+     - Hold WNS, start
+     - Hold WNS, trial
+   * - func, slow
+     - 45.0
+     - 45.0
+     - 24.8
+     - 24.8
+   * - func, fast
+     - 338.7
+     - 338.7
+     - 10.0
+     - 10.0
+   * - shift, slow
+     - 831.5
+     - 831.5
+     - 24.8
+     - 24.8
+   * - shift, fast
+     - 917.2
+     - 917.2
+     - 10.0
+     - 10.0
+
+The paths through the changed nets (12 endpoints) have 5,475.6 ps of setup
+slack at SS (``apb_prdata[0]`` on the 10 ns ``pclk``) and at least 28.8 ps of
+hold at FF (``apb_prdata[1]``), so no hold or setup repair was needed.
+
+Sign-off and proof
+------------------
+
+``make trial-equivalence`` proved the trial netlist equal to the trial's RTL
+(both jobs ``Verdict: EQUIVALENT (exit 0)``, the second with the macro clock
+gate copies folded). ``make test-trial-equivalence`` runs the same proof on
+the start's netlist, which still reads 0x444D4D02, and must see it fail.
+
+``make trial-signoff`` ran ``signoff run signoff/foulard_dmm_trial.toml
+--only frozen,goals,structure,equiv,routing,antenna,slack --out
+build/trial/signoff``:
+
+.. code-block:: text
+
+   SIGNOFF_LINES
+
+The ``[frozen]`` table starts from the release's final DEF and keeps ports,
+pins, pin order, outline, placement, clock tree and base layers, with no
+exception. Sign-off judges no antenna rule for this kit; the flow's
+``check_antennas`` in ``eco/metal_check.tcl`` found none.
+
+Planted faults
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Planted fault (``tests/cases/``)
+     - Result
+   * - ``make test-trial-no-spare``
+     - the OR2 made a NAND3 (``eco_layout/no_spare.sed``)
+     - NO_SPARE_RESULT
+   * - ``make test-eco-patch``
+     - the OR2 made an AND2; the OR2 left out (``eco_patch/*.sed``)
+     - PATCH_RESULT
+   * - ``make test-trial-layout-diff``
+     - one filler taken out and one M2 wire moved by one unit
+       (``eco_layout/filler_and_wire.sed``)
+     - LAYOUT_DIFF_RESULT
+   * - ``make test-trial-equivalence``
+     - the start's netlist against the trial's RTL
+     - EQUIVALENCE_RESULT
+
+Open items
+----------
+
+- The routed database is a copy of the release 1.3 flow's final database
+  taken during that release's work (DEF 6d33f0107fad), not the released one.
+- Hold and antenna misses fail the stage; mending them with a spare buffer
+  or a layer change is not written yet. The trial needed neither.
+- Every changed net is routed from scratch, nets that only gain a pin too
+  (``u_apb._066_``, 16 pins), since a held net cannot take a new branch.
+  Release 1.2's stage kept such wires.
+- A new register would take a free spare flop on the clock net of the
+  register beside it and be stitched after it; no patch has used that path,
+  and the spare flop keeps its own name, which the proofs would have to map.
+- The all-layer mode of the stage (``ECO_MODE = all_layer``) was kept but not
+  run again after this change.
+- Sign-off's DRC deck was not run on the trial (``drc`` left out of the
+  ``--only`` list); the new wires are on M2 and M3 only.
