@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 # Splice the wiring of the routed nets of a metal-only change into the
-# patched DEF: each listed net's statement in the patched DEF (pins, no wires)
-# gives way to the same net's statement from the routing session's DEF.
+# patched DEF: each listed net's statement in the patched DEF (pins, and no
+# wires unless the net is in the optional file of kept nets) gives way to the
+# same net's statement from the routing session's DEF.
 # Nothing else of the patched DEF changes, so every other wire, cell and
 # filler stays as it is. Fails where a listed net's pins differ between the
 # two files or the two files define other vias.
@@ -47,6 +48,10 @@ def main():
     patched_path, routed_path, nets_path, out_path = sys.argv[1:5]
     with open(nets_path) as handle:
         nets = handle.read().split()
+    kept = set()
+    if len(sys.argv) > 5:
+        with open(sys.argv[5]) as handle:
+            kept = set(handle.read().split())
     patched, patched_nets, patched_vias = sections(patched_path)
     routed, routed_nets, routed_vias = sections(routed_path)
     faults = []
@@ -63,7 +68,7 @@ def main():
         new = "".join(routed[begin:end])
         if pins(old) != pins(new):
             faults.append(f"net {name} has other pins in {routed_path}")
-        if "ROUTED" in old:
+        if "ROUTED" in old and name not in kept:
             faults.append(f"net {name} has wires in {patched_path}")
         if "ROUTED" not in new:
             faults.append(f"net {name} has no wires in {routed_path}")

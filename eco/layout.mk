@@ -23,9 +23,8 @@ ECO_SPARE_DISTANCE ?= 40
 # ECO_NET_LAYERS apart from the ways into pins: new wires on M4 and above put
 # line ends and vias beside the start's wiring that the DRC deck's
 # parallel-run and via-width rules mark (run report "Release 1.2 ECO on the
-# route 9 database", section "DRC markers against release 1.1"). In
-# all-layer mode a net that only gains pins keeps its wires and gets branches
-# (ECO_KEEP_GAINED = 1).
+# route 9 database", section "DRC markers against release 1.1"). A net that
+# only gains pins keeps its wires and gets branches (ECO_KEEP_GAINED = 1).
 ECO_NET_LAYERS ?= M2-M3
 ECO_KEEP_GAINED ?= 1
 
@@ -49,10 +48,12 @@ ifeq ($(ECO_MODE),metal_only)
 	$(call eco_stage,$(ECO_LAYOUT_PATCH),$(ECO_LAYOUT)/patch) || { tail -n 30 $(ECO_LAYOUT)/patch/eco.log; exit 1; }
 	! $(call layout_faults,$(ECO_LAYOUT)/patch/eco.log)
 	grep -E '^eco:' $(ECO_LAYOUT)/patch/eco.log
-	ECO_NET_LAYERS=$(ECO_NET_LAYERS) IN_DEF=$(ECO_LAYOUT)/patch/patched.def NETS=$(ECO_LAYOUT)/patch/changed_nets.txt OUT_DIR=$(ECO_LAYOUT)/route \
+	ECO_NET_LAYERS=$(ECO_NET_LAYERS) IN_DEF=$(ECO_LAYOUT)/patch/patched.def NETS=$(ECO_LAYOUT)/patch/changed_nets.txt \
+		KEPT=$(ECO_LAYOUT)/patch/kept_nets.txt OUT_DIR=$(ECO_LAYOUT)/route \
 		$(call layout,eco/metal_route.tcl,$(ECO_LAYOUT)/route/route.log) || { tail -n 30 $(ECO_LAYOUT)/route/route.log; exit 1; }
 	grep -E '^metal_route:' $(ECO_LAYOUT)/route/route.log
-	python3 eco/def_splice.py $(ECO_LAYOUT)/patch/patched.def $(ECO_LAYOUT)/route/routed.def $(ECO_LAYOUT)/patch/changed_nets.txt $(ECO_LAYOUT_DEF)
+	python3 eco/def_splice.py $(ECO_LAYOUT)/patch/patched.def $(ECO_LAYOUT)/route/routed.def $(ECO_LAYOUT)/patch/changed_nets.txt $(ECO_LAYOUT_DEF) \
+		$(ECO_LAYOUT)/patch/kept_nets.txt
 	python3 eco/layout_diff.py $(ECO_START_DEF) $(ECO_LAYOUT_DEF) --metal-only $(ECO_LAYOUT)/patch/changed_nets.txt \
 		--removed $(ECO_LAYOUT)/patch/dead_nets.txt > $(ECO_LAYOUT)/layout_diff.txt; status=$$?; cat $(ECO_LAYOUT)/layout_diff.txt; exit $$status
 	IN_DEF=$(ECO_LAYOUT_DEF) SDC=constraints/flow.sdc NETS=$(ECO_LAYOUT)/patch/changed_nets.txt OUT_DIR=$(ECO_LAYOUT) \

@@ -16,13 +16,19 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_def $::env(IN_DEF)
 set block [ord::get_db_block]
 
-set handle [open $::env(NETS)]
-set changed [split [string trim [read $handle]] "\n"]
-close $handle
+# changed nets, and those of them that keep their wires and gain branches
+proc read_names {path} {
+    set handle [open $path]
+    set names [split [string trim [read $handle]] "\n"]
+    close $handle
+    return $names
+}
+set changed [read_names $::env(NETS)]
+set kept [expr {[info exists ::env(KEPT)] ? [read_names $::env(KEPT)] : {}}]
 foreach name $changed {
     set net [$block findNet $name]
     if {$net eq "NULL"} { error "metal_route: no net $name" }
-    if {[$net getWire] ne "NULL"} { error "metal_route: changed net $name still has wires" }
+    if {[$net getWire] ne "NULL" && $name ni $kept} { error "metal_route: changed net $name still has wires" }
 }
 
 # held nets: each wire and via of a routed net becomes a special shape of
@@ -33,7 +39,7 @@ set shape [odb::dbShape]
 set walk [odb::dbWireShapeItr]
 foreach net [$block getNets] {
     set wire [$net getWire]
-    if {$wire eq "NULL" || [$net isSpecial]} continue
+    if {$wire eq "NULL" || [$net isSpecial] || [$net getName] in $kept} continue
     set special [odb::dbSWire_create $net ROUTED]
     $walk begin $wire
     while {[$walk next $shape]} {

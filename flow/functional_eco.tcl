@@ -409,17 +409,29 @@ global_connect
 # Metal-only mode ends here with the patched layout: the changed nets lose
 # their wires and are routed in a session of their own (eco/metal_route.tcl),
 # whose wiring of these nets alone is spliced into this DEF.
+# With ECO_KEEP_GAINED a net that only gains pins keeps its wires there and
+# gets branches to the new pins.
 if {$metal_only} {
+    set keep_gained [expr {[info exists ::env(ECO_KEEP_GAINED)] && $::env(ECO_KEEP_GAINED) eq "1"}]
     set rerouted {}
+    set kept {}
     foreach name [lsort [concat [dict keys $changed_nets] $new_nets]] {
         set net [$block findNet $name]
         if {$net eq "NULL"} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
         lappend rerouted $name
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        if {$keep_gained && ![dict exists $nets_losing_pins $name] && $name ni $new_nets} {
+            lappend kept $name
+        } else {
+            odb::dbWire_destroy $wire
+        }
     }
     set handle [open $out_dir/changed_nets.txt w]
     puts $handle [join $rerouted "\n"]
+    close $handle
+    set handle [open $out_dir/kept_nets.txt w]
+    puts $handle [join $kept "\n"]
     close $handle
     set handle [open $out_dir/dead_nets.txt w]
     puts $handle [join $dead_nets "\n"]
@@ -451,7 +463,7 @@ if {$metal_only} {
     write_def $out_dir/patched.def
     puts "eco: spares used [dict size $spare_of] ([join [dict values $spare_of] {, }])"
     puts "eco: dead nets removed [llength $dead_nets] ([join $dead_nets {, }])"
-    puts "eco: nets to route [llength $rerouted] ([join $rerouted {, }])"
+    puts "eco: nets to route [llength $rerouted] ([join $rerouted {, }]), of which [llength $kept] keep their wires and gain branches ([join $kept {, }])"
     puts "eco: run time [expr {[clock seconds] - $started}] s"
     exit 0
 }
