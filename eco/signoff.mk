@@ -49,7 +49,12 @@ test-trial-equivalence: $(ECO_SIGNOFF_DESIGN)
 # The trial from the release's routed database: patch, layout, GDS, the
 # off-list count, the proof and the sign-off run. Each part runs even where
 # one before it failed, and the last line counts the parts that failed.
-TRIAL_PARTS := trial-layout trial-gds check-celllist-trial trial-equivalence trial-signoff
+TRIAL_PARTS := trial-layout trial-gds check-celllist-trial trial-equivalence trial-signoff trial-tests
+
+# the planted faults of the patch check, the stage, the layout comparison and
+# the proof, each of which must fail
+.PHONY: trial-tests
+trial-tests: test-eco-patch test-trial-no-spare test-trial-layout-diff test-trial-equivalence
 trial:
 	@failed=0; for part in $(TRIAL_PARTS); do \
 		$(MAKE) --no-print-directory $$part; status=$$?; \

@@ -7,13 +7,14 @@ in the metal layers alone (plan section "Metal-only mode of the ECO stage",
 review row S2). It is not a release. The RTL, model and bench change is
 ``tests/cases/trial_id03.patch``, which ``make trial`` applies to a copy
 under ``build/trial/src``. The start is the final database of the release
-1.3 flow with its 48 spare groups (final DEF sha256 6d33f0107fad, 768 spare
-cells, ``checks: spares: 48 groups, 768 cells unchanged, ties intact`` in its
-final log). The figures below come from ``make trial-layout``, ``make
-trial-gds check-celllist-trial trial-equivalence`` and ``make trial-signoff``
-on that database, with 4 threads. The run was made on a copy of the final
-database taken while the release 1.3 flow was still being worked on, so a
-later release database needs the trial run again.
+1.3 flow at commit a010740 with its 48 spare groups (final DEF sha256
+cc00ec1bac43, 768 spare cells, ``checks: spares: 48 groups, 768 cells
+unchanged, ties intact`` in its final log). The figures below come from
+``make trial-layout``, then ``make trial-gds check-celllist-trial
+trial-equivalence`` and ``make trial-signoff`` on that database, with 4
+threads for every step, routing included. The trial's DEF has sha256
+90fb2e3bbc6a. A later release database needs the trial run again, and the
+patch may then name other nets.
 
 Method
 ------
@@ -45,8 +46,9 @@ unrouted.
 The changed nets are routed in a session of their own
 (``eco/metal_route.tcl``), read from that DEF. Every other routed net is
 held there as special wiring, each wire and via of the net made a special
-shape, so the router can neither move nor rip it. The changed signal nets
-are held to M2 and M3, as in release 1.2 (run report "Release 1.2 ECO on the
+shape, so the router can neither move nor rip it. A net that only gains pins
+keeps its wires and gets a branch; the other changed nets are routed from
+scratch. The changed signal nets are held to M2 and M3, as in release 1.2 (run report "Release 1.2 ECO on the
 route 9 database", section "DRC markers against release 1.1"). The wiring of
 the changed nets alone is then spliced into the patched DEF
 (``eco/def_splice.py``), which fails if a net's pins differ between the two
@@ -65,7 +67,7 @@ Results
 The patch is one OR2 of the old read-data bit 0 net and the existing
 ID-read term, as the plan foresaw. The generator log::
 
-  eco_patch: difference at u_apb.apb_prdata[0]$_SDFF_PP0_/D: 50370 routed
+  eco_patch: difference at u_apb.apb_prdata[0]$_SDFF_PP0_/D: 50343 routed
   signatures tried alone, 35 in pairs; OR2 of the old net u_apb._064_ and
   ['u_apb._066_']
   eco_patch: exhaustive u_apb.apb_prdata[0]$_SDFF_PP0_: 17 cut points,
@@ -88,13 +90,16 @@ out. A signature match is not a proof; the proofs follow below.
      - ``spare_b0_c3_or2_1`` (OR2x2, at 143.86, 13.50 um) for the OR2,
        24.24 um from the centroid of its pins (130.79, 2.62 um)
    * - Nets routed
-     - 4: ``eco_net_1`` (new, OR2 to ``apb_prdata[0]`` D),
-       ``u_apb._064_`` (old D net, now to the OR2), ``u_apb._066_`` (gains
-       the OR2), ``spare_b0_c3_tie_low`` (loses the OR2's inputs)
+     - 4: ``eco_net_1`` (new, OR2 to ``apb_prdata[0]`` D, 63 wire and via
+       segments), ``u_apb._064_`` (old D net, now to the OR2; 5 segments
+       gone, 75 new), ``spare_b0_c3_tie_low`` (loses the OR2's inputs; 30 of
+       71 segments kept, 34 new), ``u_apb._066_`` (gains the OR2; all 82
+       segments kept, 21 new)
    * - Nets held as special wiring
-     - 55,689 (958,884 shapes), converted in 2 s; routing took 9 s
+     - 55,410 (957,393 shapes), converted in 1 s; the routing session took
+       8 s
    * - Wire of the changed nets (global route)
-     - 136 um: 91 on M2, 44 on M3
+     - 133 um: 67 on M2, 41 on M3
    * - Dead nets removed
      - 0
 
@@ -118,7 +123,7 @@ out. A signature match is not a proof; the proofs follow below.
    * - Wiring faults, router violations, nets with antenna violations
      - 0, 0, 0 (``build/trial/final/check.log``)
    * - Off-list instances (``make check-celllist-trial``)
-     - 0 of 370,665 instances
+     - 0 of 371,027 instances
 
 Timing was measured in one session for each mode on the flow's extraction
 (``eco/mode_timing.tcl``), for the start and for the trial, in ps
@@ -133,29 +138,30 @@ Timing was measured in one session for each mode on the flow's extraction
      - Hold WNS, start
      - Hold WNS, trial
    * - func, slow
-     - 45.0
-     - 45.0
-     - 24.8
-     - 24.8
+     - 45.2
+     - 45.2
+     - 22.3
+     - 22.3
    * - func, fast
-     - 338.7
-     - 338.7
-     - 10.0
-     - 10.0
+     - 375.8
+     - 375.8
+     - 8.0
+     - 8.0
    * - shift, slow
-     - 831.5
-     - 831.5
-     - 24.8
-     - 24.8
+     - 827.5
+     - 827.5
+     - 22.3
+     - 22.3
    * - shift, fast
-     - 917.2
-     - 917.2
-     - 10.0
-     - 10.0
+     - 913.5
+     - 913.5
+     - 8.0
+     - 8.0
 
-The paths through the changed nets (12 endpoints) have 5,475.6 ps of setup
-slack at SS (``apb_prdata[0]`` on the 10 ns ``pclk``) and at least 28.8 ps of
-hold at FF (``apb_prdata[1]``), so no hold or setup repair was needed.
+The paths through the changed nets (12 endpoints,
+``build/trial/final/touched_paths.txt``) have 5,465.1 ps of setup slack at
+SS (``apb_prdata[0]`` on the 10 ns ``pclk``) and at least 30.1 ps of hold at
+FF (``apb_prdata[1]``), so no hold or setup repair was needed.
 
 Sign-off and proof
 ------------------
@@ -204,13 +210,14 @@ Planted faults
 Open items
 ----------
 
-- The routed database is a copy of the release 1.3 flow's final database
-  taken during that release's work (DEF 6d33f0107fad), not the released one.
+- The start is the release 1.3 flow's final database at commit a010740
+  (DEF cc00ec1bac43), not a released one. A first run on an earlier layout of
+  that flow (DEF 6d33f0107fad) took the same spare, with the same results.
 - Hold and antenna misses fail the stage; mending them with a spare buffer
   or a layer change is not written yet. The trial needed neither.
-- Every changed net is routed from scratch, nets that only gain a pin too
-  (``u_apb._066_``, 16 pins), since a held net cannot take a new branch.
-  Release 1.2's stage kept such wires.
+- The tie net of the used group and the old data net are routed from
+  scratch, since they lost pins; the router may place their new wires
+  anywhere on M2 and M3 within the held wiring.
 - A new register would take a free spare flop on the clock net of the
   register beside it and be stitched after it; no patch has used that path,
   and the spare flop keeps its own name, which the proofs would have to map.
