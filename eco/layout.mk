@@ -10,7 +10,7 @@
 # fill stays, which eco/layout_diff.py checks against the start. In all-layer
 # mode the stage places new cells on free sites, routes incrementally and
 # repairs the touched paths, as release 1.2 did.
-ECO_LAYOUT := $(ECO_DIR)/final
+ECO_LAYOUT ?= $(ECO_DIR)/final
 ECO_LAYOUT_DB := $(ECO_LAYOUT)/$(DESIGN).odb
 ECO_LAYOUT_DEF := $(ECO_LAYOUT)/$(DESIGN).def
 ECO_LAYOUT_GDS := $(ECO_LAYOUT)/$(DESIGN).gds
@@ -27,12 +27,17 @@ ECO_SPARE_DISTANCE ?= 40
 # only gains pins keeps its wires and gets branches (ECO_KEEP_GAINED = 1).
 ECO_NET_LAYERS ?= M2-M3
 ECO_KEEP_GAINED ?= 1
+# Hold on the paths through the changed nets below ECO_HOLD_TARGET ps at
+# either corner gets a spare buffer in front of the endpoint, in up to
+# ECO_HOLD_ROUNDS further rounds of the stage.
+ECO_HOLD_TARGET ?= 0
+ECO_HOLD_ROUNDS ?= 2
 
 .PHONY: trial-layout trial-gds trial-views trial-picture test-trial-no-spare test-trial-layout-diff
 trial-layout: $(ECO_LAYOUT_DB)
 
 $(ECO_LAYOUT)/inputs.sha256: $(ECO_START_DB) $(ALLOWED_LIST) $(ECO_LAYOUT_PATCH) FORCE
-	$(call input_hashes,$(ECO_START_DB) $(ECO_START_DEF) $(ECO_LAYOUT_PATCH) $(CONSTRAINTS) $(BLOCK_SCRIPTS) $(DONT_USE_LIST) flow/functional_eco.tcl eco/patch_table.py eco/metal_route.tcl eco/def_splice.py eco/metal_check.tcl eco/mode_timing.tcl eco/layout_diff.py tools/hold_repair.tcl flow/recovery_views.tcl flow/libraries.tcl flow/clock_report.tcl flow/hold_report.tcl flow/checks.tcl flow/timing_report.tcl flow/units.tcl,$(LAYOUT_VERSION) $(ECO_MODE) $(ECO_SPARE_DISTANCE) $(ECO_NET_LAYERS) $(ECO_KEEP_GAINED))
+	$(call input_hashes,$(ECO_START_DB) $(ECO_START_DEF) $(ECO_LAYOUT_PATCH) $(CONSTRAINTS) $(BLOCK_SCRIPTS) $(DONT_USE_LIST) flow/functional_eco.tcl eco/patch_table.py eco/metal_route.tcl eco/def_splice.py eco/metal_check.tcl eco/hold_spares.py eco/mode_timing.tcl eco/layout_diff.py tools/hold_repair.tcl flow/recovery_views.tcl flow/libraries.tcl flow/clock_report.tcl flow/hold_report.tcl flow/checks.tcl flow/timing_report.tcl flow/units.tcl,$(LAYOUT_VERSION) $(ECO_MODE) $(ECO_SPARE_DISTANCE) $(ECO_NET_LAYERS) $(ECO_KEEP_GAINED) $(ECO_HOLD_TARGET) $(ECO_HOLD_ROUNDS))
 
 # eco_stage PATCH OUT: the first session of the stage, which applies the patch
 eco_stage = python3 eco/patch_table.py $(1) $(2)/patch.tsv && \
@@ -44,22 +49,32 @@ eco_stage = python3 eco/patch_table.py $(1) $(2)/patch.tsv && \
 # table: mode, corner, then setup WNS and TNS and hold WNS and TNS of each.
 $(ECO_LAYOUT_DB) $(ECO_LAYOUT_DEF) &: $(ECO_LAYOUT)/inputs.sha256
 ifeq ($(ECO_MODE),metal_only)
-	mkdir -p $(ECO_LAYOUT)/patch $(ECO_LAYOUT)/route
-	$(call eco_stage,$(ECO_LAYOUT_PATCH),$(ECO_LAYOUT)/patch) || { tail -n 30 $(ECO_LAYOUT)/patch/eco.log; exit 1; }
-	! $(call layout_faults,$(ECO_LAYOUT)/patch/eco.log)
-	grep -E '^eco:' $(ECO_LAYOUT)/patch/eco.log
-	ECO_NET_LAYERS=$(ECO_NET_LAYERS) IN_DEF=$(ECO_LAYOUT)/patch/patched.def NETS=$(ECO_LAYOUT)/patch/changed_nets.txt \
-		KEPT=$(ECO_LAYOUT)/patch/kept_nets.txt OUT_DIR=$(ECO_LAYOUT)/route \
-		$(call layout,eco/metal_route.tcl,$(ECO_LAYOUT)/route/route.log) || { tail -n 30 $(ECO_LAYOUT)/route/route.log; exit 1; }
-	grep -E '^metal_route:' $(ECO_LAYOUT)/route/route.log
-	python3 eco/def_splice.py $(ECO_LAYOUT)/patch/patched.def $(ECO_LAYOUT)/route/routed.def $(ECO_LAYOUT)/patch/changed_nets.txt $(ECO_LAYOUT_DEF) \
-		$(ECO_LAYOUT)/patch/kept_nets.txt
-	python3 eco/layout_diff.py $(ECO_START_DEF) $(ECO_LAYOUT_DEF) --metal-only $(ECO_LAYOUT)/patch/changed_nets.txt \
-		--removed $(ECO_LAYOUT)/patch/dead_nets.txt > $(ECO_LAYOUT)/layout_diff.txt; status=$$?; cat $(ECO_LAYOUT)/layout_diff.txt; exit $$status
-	IN_DEF=$(ECO_LAYOUT_DEF) SDC=constraints/flow.sdc NETS=$(ECO_LAYOUT)/patch/changed_nets.txt OUT_DIR=$(ECO_LAYOUT) \
-		$(call layout,eco/metal_check.tcl,$(ECO_LAYOUT)/check.log) || { tail -n 30 $(ECO_LAYOUT)/check.log; exit 1; }
-	! $(call layout_faults,$(ECO_LAYOUT)/check.log)
-	grep -E '^metal_check:' $(ECO_LAYOUT)/check.log
+	rm -rf $(ECO_LAYOUT)/patch $(ECO_LAYOUT)/route $(ECO_LAYOUT)/rounds && mkdir -p $(ECO_LAYOUT)/rounds
+	cp $(ECO_LAYOUT_PATCH) $(ECO_LAYOUT)/rounds/patch_0.json
+	round=0; while :; do \
+		rm -rf $(ECO_LAYOUT)/patch $(ECO_LAYOUT)/route && mkdir -p $(ECO_LAYOUT)/patch $(ECO_LAYOUT)/route; \
+		echo "trial-layout: round $$round, patch $(ECO_LAYOUT)/rounds/patch_$$round.json"; \
+		$(call eco_stage,$(ECO_LAYOUT)/rounds/patch_$$round.json,$(ECO_LAYOUT)/patch) || { tail -n 30 $(ECO_LAYOUT)/patch/eco.log; exit 1; }; \
+		! $(call layout_faults,$(ECO_LAYOUT)/patch/eco.log) || exit 1; \
+		grep -E '^eco:' $(ECO_LAYOUT)/patch/eco.log; \
+		ECO_NET_LAYERS=$(ECO_NET_LAYERS) IN_DEF=$(ECO_LAYOUT)/patch/patched.def NETS=$(ECO_LAYOUT)/patch/changed_nets.txt \
+			KEPT=$(ECO_LAYOUT)/patch/kept_nets.txt OUT_DIR=$(ECO_LAYOUT)/route \
+			$(call layout,eco/metal_route.tcl,$(ECO_LAYOUT)/route/route.log) || { tail -n 30 $(ECO_LAYOUT)/route/route.log; exit 1; }; \
+		grep -E '^metal_route:' $(ECO_LAYOUT)/route/route.log; \
+		python3 eco/def_splice.py $(ECO_LAYOUT)/patch/patched.def $(ECO_LAYOUT)/route/routed.def $(ECO_LAYOUT)/patch/changed_nets.txt $(ECO_LAYOUT_DEF) \
+			$(ECO_LAYOUT)/patch/kept_nets.txt || exit 1; \
+		python3 eco/layout_diff.py $(ECO_START_DEF) $(ECO_LAYOUT_DEF) --metal-only $(ECO_LAYOUT)/patch/changed_nets.txt \
+			--removed $(ECO_LAYOUT)/patch/dead_nets.txt > $(ECO_LAYOUT)/layout_diff.txt; status=$$?; cat $(ECO_LAYOUT)/layout_diff.txt; [ $$status -eq 0 ] || exit 1; \
+		HOLD_TARGET=$(ECO_HOLD_TARGET) IN_DEF=$(ECO_LAYOUT_DEF) SDC=constraints/flow.sdc NETS=$(ECO_LAYOUT)/patch/changed_nets.txt OUT_DIR=$(ECO_LAYOUT) \
+			$(call layout,eco/metal_check.tcl,$(ECO_LAYOUT)/check.log); status=$$?; \
+		grep -E '^metal_check:' $(ECO_LAYOUT)/check.log || tail -n 30 $(ECO_LAYOUT)/check.log; \
+		! $(call layout_faults,$(ECO_LAYOUT)/check.log) || exit 1; \
+		[ $$status -eq 0 ] && break; \
+		if [ ! -s $(ECO_LAYOUT)/hold_misses.tsv ] || [ $$round -ge $(ECO_HOLD_ROUNDS) ]; then exit 1; fi; \
+		python3 eco/hold_spares.py $(ECO_LAYOUT)/rounds/patch_$$round.json $(ECO_LAYOUT)/hold_misses.tsv \
+			$(ECO_LAYOUT)/rounds/patch_$$((round + 1)).json || exit 1; \
+		round=$$((round + 1)); \
+	done
 else
 	$(call eco_stage,$(ECO_LAYOUT_PATCH),$(ECO_LAYOUT)) || { tail -n 30 $(ECO_LAYOUT)/eco.log; exit 1; }
 	! $(call layout_faults,$(ECO_LAYOUT)/eco.log)
