@@ -6,14 +6,14 @@ The trial raises ``ID`` to 0x444D4D03 as a metal-only change on release
 in the metal layers alone (plan section "Metal-only mode of the ECO stage",
 review row S2). It is not a release. The RTL, model and bench change is
 ``tests/cases/trial_id03.patch``, which ``make trial`` applies to a copy
-under ``build/trial/src``. The start is the final database of the release
-1.3 flow at commit a010740 with its 48 spare groups (final DEF sha256
-cc00ec1bac43, 768 spare cells, ``checks: spares: 48 groups, 768 cells
+under ``build/trial/src``. The start is release 1.3's final database, the
+layout whose views commit 224a9be holds, with its 48 spare groups (final DEF
+sha256 4cb76060190b, 768 spare cells, ``checks: spares: 48 groups, 768 cells
 unchanged, ties intact`` in its final log). The figures below come from
 ``make trial-layout``, then ``make trial-gds check-celllist-trial
 trial-equivalence`` and ``make trial-signoff`` on that database, with 4
 threads for every step, routing included. The trial's DEF has sha256
-90fb2e3bbc6a. A later release database needs the trial run again, and the
+330335cca66e. A later release database needs the trial run again, and the
 patch may then name other nets.
 
 Method
@@ -141,10 +141,10 @@ Timing was measured in one session for each mode on the flow's extraction
      - Hold WNS, start
      - Hold WNS, trial
    * - func, slow
-     - 45.2
-     - 45.2
-     - 22.3
-     - 22.3
+     - 45.0
+     - 45.0
+     - 22.0
+     - 22.0
    * - func, fast
      - 375.8
      - 375.8
@@ -153,8 +153,8 @@ Timing was measured in one session for each mode on the flow's extraction
    * - shift, slow
      - 827.5
      - 827.5
-     - 22.3
-     - 22.3
+     - 22.0
+     - 22.0
    * - shift, fast
      - 913.5
      - 913.5
@@ -181,17 +181,17 @@ build/trial/signoff``:
 .. code-block:: text
 
    N/A   antenna      the kit has no antenna rules
-   PASS  structure    7 of 7 items passed, 87 s
-   PASS  frozen       7 of 7 items passed, 232 s
-   PASS  equiv        6 of 6 items passed, 287 s
-   PASS  slack        36 of 36 items passed, 437 s
-   PASS  routing      6 of 6 items passed, 648 s
-   PASS  drc          3 of 3 items passed, 1363 s
+   PASS  structure    7 of 7 items passed, 93 s
+   PASS  frozen       7 of 7 items passed, 242 s
+   PASS  equiv        6 of 6 items passed, 301 s
+   PASS  slack        36 of 36 items passed, 454 s
+   PASS  routing      6 of 6 items passed, 647 s
+   PASS  drc          3 of 3 items passed, 1306 s
    SIGNOFF PARTIAL foulard_dmm_trial (not signed off): 6 passed; not applicable: antenna
 
 The frozen figures are cells_added 0, cells_removed 0, cells_resized 0,
 cells_moved 0 and nets_rerouted 4. The whole block's slack in that run is
-+48.0 ps of setup at SS in ``func`` and +6.9 ps of hold at FF; the trial does
++47.2 ps of setup at SS in ``func`` and +6.9 ps of hold at FF; the trial does
 not move either, as the flow's timing by mode above shows. The DRC deck ran
 on 56 of the die's 280 windows and left 64,772 markers of 13 rules that stock
 blocks also break unjudged; no marker was compared with a DRC run of the
@@ -207,13 +207,18 @@ pins, pin order, outline, placement, clock tree and base layers, with no
 exception. Sign-off judges no antenna rule for this kit; the flow's
 ``check_antennas`` in ``eco/metal_check.tcl`` found none.
 
-A second run of ``make trial-layout`` with the same inputs wrote the same
-DEF (sha256 90fb2e3bbc6a).
+Earlier runs on two layouts of the release 1.3 flow during its work (final
+DEF 6d33f0107fad, and cc00ec1bac43 at commit a010740) took the same spare and
+gave the same local figures. On cc00ec1bac43 a second run of ``make
+trial-layout`` with the same inputs wrote the same DEF (sha256
+90fb2e3bbc6a), and its sign-off run with the same checks passed them all
+(frozen, structure, equiv, slack, routing, drc).
 
 Hold repair with spares
 -----------------------
 
-The trial needed no hold repair. To show the repair, the stage was run into
+The trial needed no hold repair. To show the repair, the stage was run on
+the earlier layout (DEF cc00ec1bac43, the same touched-path figures) into
 another folder with ``ECO_HOLD_TARGET=30.3`` (``make trial-layout
 ECO_LAYOUT=build/trial/hold_test ECO_HOLD_TARGET=30.3``), above the 30.1 ps
 of ``apb_prdata[1]`` at FF. Round 1 put ``spare_b0_c2_buf4_1`` (16.35 um from
@@ -259,9 +264,9 @@ Planted faults
 Open items
 ----------
 
-- The start is the release 1.3 flow's final database at commit a010740
-  (DEF cc00ec1bac43), not a released one. A first run on an earlier layout of
-  that flow (DEF 6d33f0107fad) took the same spare, with the same results.
+- The start is the final database in the build at the time (DEF
+  4cb76060190b). A later rebuild that changes the layout needs ``make trial``
+  again; the patch may then name other nets.
 - Hold repair takes BUFx4 spares only; an inverter pair of a group is not
   used in place of a buffer. Antennas are mended by metal bridges of the
   router; no antenna violation arose, so that path was not seen working.
