@@ -846,22 +846,313 @@ following.
        change; a used flop must also be stitched into a scan chain
 
 Every spare cell, the flop included, and each tie net carry ``dont_touch``
-in the routed database; a change clears the mark on what it uses. No cell of a group may be moved, resized or removed by a metal-only
-change, and a function that no group holds needs a change of every layer.
+in the routed database; a change clears the mark on what it uses. No cell
+of a group may be moved, resized or removed by a metal-only change, and a function that no group holds needs a change of every layer.
 
-The groups' places and the clock net of each spare flop:
+The groups' places and the clock net of each spare flop, as ``make
+integration-figures`` writes them (``build/flow/integration/spare_table.rst``)
+from release 1.3's layout (final DEF sha256 4cb76060190b): the floorplan's
+spare list and the place stage's spare clock lines. The clock tree inserts
+buffers below these nets; the flop's final driver is a tree buffer on the same
+branch.
 
-.. list-table:: Spare groups (figures from the release run)
+.. list-table:: Spare groups of the release layout (written by scripts/spare_table.py)
    :header-rows: 1
 
    * - Group
      - Centre x, y (um)
-     - Clock net of the spare flop
+     - Run x (um)
+     - Cells
+     - Flop clock net
      - Unit gate above it
-   * - (each of the 48 groups, from the release run)
-     - 
-     - 
-     - 
+   * - ``r0_c0``
+     - 11.80, 11.74
+     - 8.586 to 15.012
+     - 16
+     - ``u_intake._0816_``
+     - ``u_intake.u_unit_gate``
+   * - ``r0_c1``
+     - 33.24, 11.74
+     - 30.024 to 36.450
+     - 16
+     - ``u_intake._0814_``
+     - ``u_intake.u_unit_gate``
+   * - ``r0_c3``
+     - 76.06, 11.74
+     - 72.846 to 79.272
+     - 16
+     - ``u_accum.g_bank[1].u_queue._0074_``
+     - ``u_unit_gate_accum``
+   * - ``r0_c8``
+     - 183.14, 11.74
+     - 179.928 to 186.354
+     - 16
+     - ``u_spass.g_lane[0].u_lane._00741_``
+     - ``u_unit_gate_spass``
+   * - ``r1_c0``
+     - 11.80, 33.07
+     - 8.586 to 15.012
+     - 16
+     - ``u_intake._0815_``
+     - ``u_intake.u_unit_gate``
+   * - ``r1_c1``
+     - 33.24, 33.07
+     - 30.024 to 36.450
+     - 16
+     - ``u_intake._0813_``
+     - ``u_intake.u_unit_gate``
+   * - ``r1_c2``
+     - 54.62, 33.07
+     - 51.408 to 57.834
+     - 16
+     - ``u_fnorm._01161_``
+     - ``u_unit_gate_fnorm``
+   * - ``r1_c3``
+     - 76.06, 33.34
+     - 72.846 to 79.272
+     - 16
+     - ``u_accum.g_bank[2].u_bank._0336_``
+     - ``u_unit_gate_accum``
+   * - ``r1_c4``
+     - 97.50, 33.07
+     - 94.284 to 100.710
+     - 16
+     - ``u_accum.g_bank[0].u_bank._0334_``
+     - ``u_unit_gate_accum``
+   * - ``r1_c5``
+     - 118.88, 33.07
+     - 115.668 to 122.094
+     - 16
+     - ``u_accum.g_bank[0].u_bank._0334_``
+     - ``u_unit_gate_accum``
+   * - ``r1_c6``
+     - 140.32, 33.07
+     - 137.106 to 143.532
+     - 16
+     - ``u_dir._00835_``
+     - ``u_unit_gate_dir``
+   * - ``r1_c8``
+     - 183.14, 33.07
+     - 179.928 to 186.354
+     - 16
+     - ``u_result._0261_``
+     - ``u_result.u_unit_gate``
+   * - ``r2_c1``
+     - 27.62, 54.67
+     - 24.408 to 30.834
+     - 16
+     - ``u_fnorm._01161_``
+     - ``u_unit_gate_fnorm``
+   * - ``r2_c3``
+     - 77.68, 54.67
+     - 74.466 to 80.892
+     - 16
+     - ``u_spass.g_lane[0].u_lane._00737_``
+     - ``u_unit_gate_spass``
+   * - ``r2_c4``
+     - 101.76, 54.67
+     - 98.550 to 104.976
+     - 16
+     - ``u_accum.g_bank[1].u_bank._0334_``
+     - ``u_unit_gate_accum``
+   * - ``r2_c5``
+     - 117.31, 54.67
+     - 114.102 to 120.528
+     - 16
+     - ``u_accum.g_bank[1].u_bank._0334_``
+     - ``u_unit_gate_accum``
+   * - ``r2_c6``
+     - 140.32, 54.67
+     - 137.106 to 143.532
+     - 16
+     - ``u_dir._00838_``
+     - ``u_unit_gate_dir``
+   * - ``r2_c7``
+     - 161.92, 54.67
+     - 158.706 to 165.132
+     - 16
+     - ``u_spass.g_lane[0].u_lane._00741_``
+     - ``u_unit_gate_spass``
+   * - ``r2_c8``
+     - 183.14, 54.67
+     - 179.928 to 186.354
+     - 16
+     - ``u_leaf._0616_``
+     - ``u_unit_gate_leaf``
+   * - ``r3_c1``
+     - 27.62, 76.01
+     - 24.408 to 30.834
+     - 16
+     - ``u_fnorm._01160_``
+     - ``u_unit_gate_fnorm``
+   * - ``r3_c3``
+     - 77.68, 76.01
+     - 74.466 to 80.892
+     - 16
+     - ``u_fnorm._01158_``
+     - ``u_unit_gate_fnorm``
+   * - ``r3_c4``
+     - 101.76, 76.01
+     - 98.550 to 104.976
+     - 16
+     - ``u_accum.g_bank[1].u_bank._0335_``
+     - ``u_unit_gate_accum``
+   * - ``r3_c5``
+     - 117.31, 76.01
+     - 114.102 to 120.528
+     - 16
+     - ``u_accum.g_bank[2].u_bank._0334_``
+     - ``u_unit_gate_accum``
+   * - ``r3_c6``
+     - 140.32, 76.01
+     - 137.106 to 143.532
+     - 16
+     - ``u_accum.g_bank[2].u_bank._0334_``
+     - ``u_unit_gate_accum``
+   * - ``r3_c7``
+     - 161.76, 76.01
+     - 158.544 to 164.970
+     - 16
+     - ``u_spass.g_lane[0].u_lane._00737_``
+     - ``u_unit_gate_spass``
+   * - ``r3_c8``
+     - 183.14, 70.88
+     - 179.928 to 186.354
+     - 16
+     - ``u_leaf._0615_``
+     - ``u_unit_gate_leaf``
+   * - ``r4_c1``
+     - 27.62, 97.34
+     - 24.408 to 30.834
+     - 16
+     - ``u_intake._0813_``
+     - ``u_intake.u_unit_gate``
+   * - ``r4_c3``
+     - 77.68, 97.34
+     - 74.466 to 80.892
+     - 16
+     - ``u_fnorm._01158_``
+     - ``u_unit_gate_fnorm``
+   * - ``r4_c4``
+     - 97.50, 97.61
+     - 94.284 to 100.710
+     - 16
+     - ``u_accum.u_slots._0691_``
+     - ``u_unit_gate_accum``
+   * - ``r4_c5``
+     - 118.88, 97.34
+     - 115.668 to 122.094
+     - 16
+     - ``u_accum.u_slots._0694_``
+     - ``u_unit_gate_accum``
+   * - ``r4_c6``
+     - 140.32, 97.34
+     - 137.106 to 143.532
+     - 16
+     - ``u_accum.u_slots._0695_``
+     - ``u_unit_gate_accum``
+   * - ``r4_c7``
+     - 161.76, 97.34
+     - 158.544 to 164.970
+     - 16
+     - ``u_spass.g_lane[0].u_lane._00737_``
+     - ``u_unit_gate_spass``
+   * - ``r4_c8``
+     - 177.20, 97.34
+     - 173.988 to 180.414
+     - 16
+     - ``u_leaf._0613_``
+     - ``u_unit_gate_leaf``
+   * - ``r5_c1``
+     - 27.62, 118.94
+     - 24.408 to 30.834
+     - 16
+     - ``u_fnorm._01159_``
+     - ``u_unit_gate_fnorm``
+   * - ``r5_c3``
+     - 77.68, 118.94
+     - 74.466 to 80.892
+     - 16
+     - ``u_fnorm._01158_``
+     - ``u_unit_gate_fnorm``
+   * - ``r5_c4``
+     - 101.76, 118.94
+     - 98.550 to 104.976
+     - 16
+     - ``u_accum.g_bank[3].u_bank._0334_``
+     - ``u_unit_gate_accum``
+   * - ``r5_c5``
+     - 117.31, 118.94
+     - 114.102 to 120.528
+     - 16
+     - ``u_accum.g_bank[3].u_bank._0334_``
+     - ``u_unit_gate_accum``
+   * - ``r5_c6``
+     - 140.32, 118.94
+     - 137.106 to 143.532
+     - 16
+     - ``u_accum.g_bank[3].u_bank._0334_``
+     - ``u_unit_gate_accum``
+   * - ``r5_c7``
+     - 161.92, 118.94
+     - 158.706 to 165.132
+     - 16
+     - ``u_leaf._0619_``
+     - ``u_unit_gate_leaf``
+   * - ``r5_c8``
+     - 177.20, 118.94
+     - 173.988 to 180.414
+     - 16
+     - ``u_leaf._0615_``
+     - ``u_unit_gate_leaf``
+   * - ``b0_c0``
+     - 56.51, 13.63
+     - 53.298 to 59.724
+     - 16
+     - ``u_fnorm._01157_``
+     - ``u_unit_gate_fnorm``
+   * - ``b0_c1``
+     - 89.50, 6.62
+     - 86.292 to 92.718
+     - 16
+     - ``u_dir._00829_``
+     - ``u_unit_gate_dir``
+   * - ``b0_c2``
+     - 117.31, 13.63
+     - 114.102 to 120.528
+     - 16
+     - ``u_dir._00833_``
+     - ``u_unit_gate_dir``
+   * - ``b0_c3``
+     - 144.31, 13.63
+     - 141.102 to 147.528
+     - 16
+     - ``u_dir._00834_``
+     - ``u_unit_gate_dir``
+   * - ``b1_c0``
+     - 56.51, 41.17
+     - 53.298 to 59.724
+     - 16
+     - ``u_spass.g_lane[0].u_lane._00737_``
+     - ``u_unit_gate_spass``
+   * - ``b1_c1``
+     - 89.50, 38.74
+     - 86.292 to 92.718
+     - 16
+     - ``u_dir._00830_``
+     - ``u_unit_gate_dir``
+   * - ``b1_c2``
+     - 122.50, 38.74
+     - 119.286 to 125.712
+     - 16
+     - ``u_dir._00842_``
+     - ``u_unit_gate_dir``
+   * - ``b1_c3``
+     - 155.38, 45.49
+     - 152.172 to 158.598
+     - 16
+     - ``u_dir._00836_``
+     - ``u_unit_gate_dir``
 
 What the views leave out
 ------------------------
