@@ -55,8 +55,8 @@ Runs
 final database, its views, the routed netlist and the sign-off report, so
 that each figure can be made again. It fails when a figure cannot be had, for
 example when the sign-off report judged another DEF than the final one. The
-figures below are those of release 1.1, whose layout is route 9, and come
-from these runs.
+figures below are those of release 1.3 and come from these runs, unless a
+table or sentence names release 1.1's route 9.
 
 .. list-table::
    :header-rows: 1
@@ -64,35 +64,39 @@ from these runs.
    * - Run
      - Stage folder
      - Source
-   * - Route 9, final database, DEF and routed netlist
-     - ``build/flow/final`` (2026-12-23 18:54 UTC, DEF sha256 ab49ef42fbd7)
-     - The flow inputs of commit 53006b0, with the ECO stage's hold margin of
-       10 ps and 1,098 hold cells (``runs/clock_tree.rst``, section "Release
-       1.1: two gate levels, taps, hold on known wires (route 9)")
-   * - Views of route 9
-     - ``build/flow/views`` (2026-12-23 18:55 UTC)
-     - ``make views`` in that flow run
+   * - Release 1.3, final database, DEF and routed netlist
+     - ``build/flow/final`` (2026-12-24 05:30 UTC, DEF sha256 4cb76060190b)
+     - The flow inputs of commit 16abcc4: spare cells, hold margins of 0 ps
+       on the global routes and 8 ps on the routed layout, the leakage
+       recovery with its SLVT step, 1,027 hold cells (layout spares_f of the
+       run record "Release 1.3: spare cells in the flow")
+   * - Views of release 1.3
+     - ``build/flow/views`` (2026-12-24 05:32 UTC)
+     - ``make views`` in that flow run; the committed ``views/`` of commit
+       224a9be and later equal them
    * - Restricted cell list
-     - ``build/flow/celllist`` (2026-12-23 10:52 UTC)
-     - Written after commit 4984104, which changed only the reasons in the
-       project's do-not-use list; the same 354 cells as in release 1.0
-   * - Sign-off record of route 9
-     - ``build/signoff_r9``
-     - ``signoff run --record`` on the same DEF (sha256 ab49ef42fbd7):
-       SIGNOFF PASS, 29 passed
-   * - Clock check of route 9
-     - ``build/flow/final`` and ``build/flow/views``
-     - ``make check-clocks`` at SS and FF on the views' extracted wires
+     - ``build/flow/celllist``
+     - ``make celllist``: the same 354 cells as in releases 1.0 to 1.2
+   * - Sign-off record of release 1.3
+     - ``build/signoff_r3``
+     - ``signoff run signoff/foulard_dmm.toml --record`` on the same DEF
+       (sha256 4cb76060190b), views of commit 224a9be: SIGNOFF PASS, 29
+       passed
+   * - Figures run of release 1.3
+     - ``build/flow/integration``
+     - ``make integration-figures SIGNOFF_REPORT=build/signoff_r3/report.json``
+       in the checkout of commit 16abcc4, with no flow input uncommitted;
+       one session a corner (``slow.log``, ``typical.log``, ``fast.log``)
 
-The figures come from make integration-figures on route 9, commit 53006b0:
-``make integration-figures SIGNOFF_REPORT=build/signoff_r9/report.json`` in
-the checkout of that commit. The figures by gate depth and by macro type come
-from ``make check-clocks`` on the same layout, the idle figures from ``make
-check-idle-clocks`` and ``make check-power``, and the models' agreement with
-the layout from ``make check-views``. By default the target reads the
-report of ``make signoff``. Release 1.0's figures were those of route 6
-(commit 4984104, DEF sha256 b44fc624ffc3). Outline, pins, supply straps, feed
-points and abstract are the same on both layouts.
+Release 1.1's figures that this document still gives come from route 9
+(commit 53006b0, DEF sha256 ab49ef42fbd7, sign-off record ``build/signoff_r9``):
+the figures by gate depth and by macro type from ``make check-clocks``, the
+idle figures from ``make check-idle-clocks`` and ``make check-power``, and
+the models' agreement with the layout from ``make check-views``. The figures
+run of release 1.3 does not make these, and each such table says so.
+Release 1.2's layout was release 1.1's with an ECO of 13 cells (section
+`Release 1.2: stop on error`_). Outline, pins, supply straps, feed points and
+abstract are the same on the layouts of releases 1.0 to 1.3.
 
 Outline and pins
 ----------------
@@ -106,7 +110,7 @@ range given. Buses run in bit order, bit 0 first, from
 south to north on the west and east edges and from west to east on the south
 edge. The abstract (``foulard_dmm.lef``) gives each pin's coordinates.
 
-.. list-table:: Pins by interface (route 9)
+.. list-table:: Pins by interface (figures run of release 1.3)
    :header-rows: 1
 
    * - Interface
@@ -172,7 +176,7 @@ connects its grid or its bumps to the M9 straps, which are the ``VDD`` and
 ``VSS`` pins of the abstract. The straps of the two rails alternate 4 um
 apart.
 
-.. list-table:: Supply straps on M8 and M9 (route 9)
+.. list-table:: Supply straps on M8 and M9 (figures run of release 1.3)
    :header-rows: 1
 
    * - Rail
@@ -216,7 +220,7 @@ rail, with 16 um pads, each pad feeding every M9 strap of its rail that lies
 under it. The cluster must feed the straps at these points or more densely, or
 the block's drop below does not hold.
 
-.. list-table:: Feed points of the IR analysis (route 9)
+.. list-table:: Feed points of the IR analysis (figures run of release 1.3)
    :header-rows: 1
 
    * - Rail
@@ -240,7 +244,7 @@ The statement of work limits the static drop to 2.5% per rail and shares the
 limit out between the levels of the hierarchy, since their drops add. The
 block's own drop, from the feed points to its cells, is:
 
-.. list-table:: Static drop (sign-off record of route 9)
+.. list-table:: Static drop (sign-off record of release 1.3)
    :header-rows: 1
 
    * - Rail
@@ -248,13 +252,17 @@ block's own drop, from the feed points to its cells, is:
      - Worst point
      - Left of the block's 2.5%
    * - ``VDD``
-     - 1.79% (12.5 mV)
+     - 1.81% (12.7 mV)
      - ``u_accmem_b3_lo`` at (90.5, 113.7) um
-     - 0.71 points
+     - 0.69 points
    * - ``VSS``
-     - 2.21% (15.5 mV)
+     - 2.24% (15.7 mV)
      - ``u_leafmem_min`` at (189.6, 115.5) um
-     - 0.29 points
+     - 0.26 points
+
+Release 1.1 (sign-off record of route 9) read 1.79% and 2.21% at the same
+points, and release 1.2 the same to four digits (``make
+check-against-release`` in release 1.2's ``make signoff``).
 
 The cluster's drop up to the feed points adds to these. The figures rest on
 estimated macro power (section `What the views leave out`_).
@@ -262,7 +270,7 @@ estimated macro power (section `What the views leave out`_).
 The abstract obstructs the whole block on every layer that the block uses,
 M1 to M9, with one rectangle of 194.94 x 130.68 um a layer
 (``write_abstract_lef -bloat_occupied_layers`` in ``flow/views.tcl``; views
-of route 9). The ``VDD`` and ``VSS`` pins, the 48 M9 straps, lie inside the M9
+of release 1.3). The ``VDD`` and ``VSS`` pins, the 48 M9 straps, lie inside the M9
 obstruction. The block was routed and checked without any wire of the cluster
 over it, and the abstract keeps it so: a cluster router finds no track over
 the block on any layer, and the cluster needs no routing blockage of its own
