@@ -286,7 +286,7 @@ the early and late arrival at each corner's 5% derates, as the port budgets
 count them, with propagated clocks on the final database and the views'
 parasitics, one corner a session.
 
-.. list-table:: Clock arrival at the register clock pins, ps (route 9)
+.. list-table:: Clock arrival at the register clock pins, ps (figures run of release 1.3)
    :header-rows: 1
 
    * - Clock, corner
@@ -294,66 +294,78 @@ parasitics, one corner a session.
      - Minimum
      - Mean
      - Maximum
-     - Port registers, mean
+     - Port registers, minimum / mean / maximum
    * - ``clk`` SS
-     - 7,541
-     - 210.4
-     - 237.7
-     - 254.3
-     - 225.4 (521 registers)
+     - 7,590
+     - 225.5
+     - 241.3
+     - 257.4
+     - 228.6 / 238.1 / 257.4 (521 registers)
    * - ``clk`` TT
-     - 7,541
-     - 156.1
-     - 173.9
-     - 185.2
-     - 166.3
+     - 7,590
+     - 166.0
+     - 176.8
+     - 191.5
+     - 168.1 / 176.1 / 191.5
    * - ``clk`` FF
-     - 7,541
-     - 125.8
-     - 137.8
-     - 148.8
-     - 132.8
+     - 7,590
+     - 130.4
+     - 140.3
+     - 153.8
+     - 133.5 / 140.6 / 153.1
    * - ``pclk`` SS
      - 125
-     - 107.8
-     - 108.8
-     - 111.1
-     - 108.9 (79 registers)
+     - 88.9
+     - 89.8
+     - 91.5
+     - 88.9 / 89.6 / 91.4 (79 registers)
    * - ``pclk`` TT
      - 125
-     - 79.5
-     - 80.3
-     - 82.2
-     - 80.4
+     - 64.5
+     - 66.0
+     - 67.3
+     - 64.5 / 65.7 / 67.3
    * - ``pclk`` FF
      - 125
-     - 63.4
-     - 64.1
-     - 65.6
-     - 64.1
+     - 50.6
+     - 52.5
+     - 53.5
+     - 50.6 / 52.1 / 53.4
 
-The ``clk`` port registers arrive 12.3 ps ahead of the registers' mean at SS,
-7.6 ps at TT and 5.0 ps at FF. The flow aims the gates of the registers that
-capture the stream inputs, and the trunk registers that take a stream input, 8
-ps ahead of the mean at SS (``flow/foulard_dmm/clock.tcl``). The latest late arrival at a register is
-274.7 ps for ``clk`` and 118.7 ps for ``pclk`` at SS. ``make check-clocks``
-reads late arrivals, so its figures below lie about 20 ps later than these at
-SS and 11 ps later at FF.
+The 7,590 ``clk`` registers are the 7,542 flops of the scan chains and the
+48 spare flops. The ``clk`` port registers arrive 3.2 ps ahead of the
+registers' mean at SS, 0.8 ps ahead at TT and 0.3 ps behind at FF. The flow
+aims the gates of the registers that capture the stream inputs, and the trunk
+registers that take a stream input, 8 ps ahead of the mean at SS
+(``flow/foulard_dmm/clock.tcl``). The latest late arrival at a register is
+279.6 ps for ``clk`` and 99.8 ps for ``pclk`` at SS. Sign-off's port skew
+check (sign-off record of release 1.3) finds the 521 ``clk`` port registers
+within 17.7 ps of their mean at SS (farthest ``u_result.end_sent``), 15.9 ps
+at TT and 14.0 ps at FF, against its 55.6 ps window, and the 79 ``pclk`` port
+registers within 2.1 ps.
+
+Release 1.1 (route 9, kept by release 1.2's ECO) read a mean register arrival
+of 237.7 ps at SS for ``clk``, with the port registers at 210.4 to 248.4 ps
+(mean 225.4 ps, 12.3 ps ahead of the mean), and 108.8 ps for ``pclk``. The
+release 1.3 layout has a tree of its own, with the spare flops among its
+sinks, so the port registers now arrive 12.7 ps later on average at SS and
+``pclk`` 19.0 ps earlier. The arcs of the timing views move with them (section
+`Views of release 1.3`_).
 
 The timing views carry this insertion delay inside their arcs: a
-clock-to-output arc includes the arrival at its port register, 210.4 to 248.4
+clock-to-output arc includes the arrival at its port register, 228.6 to 257.4
 ps at SS for ``clk``, and the setup and hold arcs of the inputs are moved in
 the same way. The port budgets of the constraints count from the mean register
 arrival. The cluster's tree must therefore treat each clock pin as a sink whose
 own insertion delay is the mean register arrival at the corner that the tree
-is balanced at (237.7 ps for ``clk`` at SS), and deliver the edge to the pin
+is balanced at (241.3 ps for ``clk`` at SS), and deliver the edge to the pin
 that much earlier than to the registers of the stream neighbours. A tree that
-balances the pin as a register clock pin would clock the block 238 ps late.
+balances the pin as a register clock pin would clock the block 241 ps late.
 That delay would come out of the neighbours' 0.4 ns and 0.55 ns shares of each
 stream path, and add as much hold at the block's inputs. ``pclk`` needs no such
-care, since its 4 ns budgets dwarf its 109 ps.
+care, since its 4 ns budgets dwarf its 90 ps.
 
-.. list-table:: Load of the clock pins (route 9 and its views)
+.. list-table:: Load of the clock pins (figures run of release 1.3, and the views of release 1.3)
    :header-rows: 1
 
    * - Corner
@@ -362,30 +374,33 @@ care, since its 4 ns budgets dwarf its 109 ps.
      - ``clk`` net: pin and wire (fF)
      - ``pclk`` net: pin and wire (fF)
    * - SS
-     - 5.219
-     - 3.033
-     - 1.162 + 4.057
-     - 1.162 + 1.871
+     - 3.724
+     - 2.345
+     - 1.162 + 2.562
+     - 1.162 + 1.183
    * - TT
-     - 5.309
-     - 3.123
-     - 1.252 + 4.057
-     - 1.252 + 1.871
+     - 3.814
+     - 2.435
+     - 1.252 + 2.562
+     - 1.252 + 1.183
    * - FF
-     - 5.449
-     - 3.263
-     - 1.392 + 4.057
-     - 1.392 + 1.871
+     - 3.954
+     - 2.575
+     - 1.392 + 2.562
+     - 1.392 + 1.183
 
 The timing views give each clock pin's load as the root buffer's input pin
 and the wire from the block's pin to it. The pin figure is the top of the root
 buffer's input capacitance range (0.859 to 1.162 fF at SS). The ``clk`` root
-buffer stands north of its pin with 32.4 um of wire, so the wire is more than
-three quarters of the load that the cluster's driver sees on ``clk``. The
-``pclk`` root has 18.1 um of wire, three fifths of its load. The views accept
-up to 317 ps of transition at ``clk`` and 319 ps at ``pclk`` (SS), about the
-320 ps limit of every other pin. The clock gates add no load at the pins: the
-two root buffers are the only cells on the port nets.
+buffer (``clkbuf_0_clk``) stands 20.6 um from its pin (in x and y together),
+and the wire is about two thirds of the load that the cluster's driver sees
+on ``clk``. The ``pclk`` root (``clkbuf_0_pclk``) stands 10.2 um from its
+pin, and its wire is about half its load. Release 1.1's roots stood 32.4 and
+18.1 um from their pins, with loads of 5.219 and 3.033 fF at SS (route 9), so
+the loads fell by 1.495 and 0.688 fF. The views accept up to 318 ps of
+transition at ``clk`` and 319 ps at ``pclk`` (SS), about the 320 ps limit of
+every other pin. The clock gates add no load at the pins: the two root buffers
+are the only cells on the port nets.
 
 Clock gates and gate depth
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -397,9 +412,12 @@ between it and the clock port: 0 on the trunk, 1 behind a gate on the trunk,
 2 behind a bank or stage gate below a unit gate. Depth one holds the
 sequencer's gates, the crossing's gates, the stream port registers behind
 their transfer gates, the memory group gates and the vertex-store replicas'
-gates. ``make check-clocks`` on route 9 (late arrivals):
+gates. The figures run of release 1.3 gives no arrivals by gate depth, so the
+table below is release 1.1's, from ``make check-clocks`` on route 9 (late
+arrivals). The release 1.3 layout has its own tree, with 7,590 ``clk``
+registers against 7,541.
 
-.. list-table:: Registers by gate depth, ps (route 9, late arrivals)
+.. list-table:: Registers by gate depth, ps (release 1.1: route 9, late arrivals)
    :header-rows: 1
 
    * - Clock, depth
@@ -440,13 +458,16 @@ gates. ``make check-clocks`` on route 9 (late arrivals):
      - -0.0
 
 The tree balances the three depths against one another, so the gates' own
-delay does not show as skew between them: the ``clk`` skew is 46.3 ps at SS and
-23.3 ps at FF, within 111.1 ps. The stream port registers stay at depth one
-behind their transfer gates and not below a unit gate. ``make check-clocks``
-takes 497 ``clk`` port registers (2 at depth 0, 493 at depth 1, 2 at depth 2)
-and finds them within 25.0 ps of their mean at SS (farthest
-``u_result.end_sent``) and 15.1 ps at FF, against 30 ps. The 79 ``pclk`` port
-registers lie within 0.9 ps of their mean.
+delay does not show as skew between them: on route 9 the ``clk`` skew is
+46.3 ps at SS and 23.3 ps at FF, within 111.1 ps. The stream port registers
+stay at depth one behind their transfer gates and not below a unit gate. On
+route 9 ``make check-clocks`` takes 497 ``clk`` port registers (2 at depth 0,
+493 at depth 1, 2 at depth 2) and finds them within 25.0 ps of their mean at
+SS (farthest ``u_result.end_sent``) and 15.1 ps at FF, against 30 ps, and the
+79 ``pclk`` port registers within 0.9 ps of their mean. On release 1.3's
+layout the figures run finds the ``clk`` register arrivals at SS between
+225.5 and 257.4 ps (a spread of 31.9 ps, midway arrivals), and sign-off finds
+the port registers within 17.7 ps of their mean (section `Clocks`_).
 
 What a top must know about the two gate levels:
 
@@ -454,8 +475,9 @@ What a top must know about the two gate levels:
   and the pin loads above do not change with the gates' state.
 * The hand-off timing models include the gates: each arc runs from the clock
   pin through the tree and any gate at depth 1 or 2 to its port register. The
-  models agree with the flat layout within 0.01 ps at every port at SS and FF
-  (``make check-views`` on route 9). The top needs no model of the gates, no
+  models agreed with the flat layout within 0.01 ps at every port at SS and
+  FF on release 1.1 (``make check-views`` on route 9; the figures run of
+  release 1.3 does not make this comparison). The top needs no model of the gates, no
   clock-gating check on the block's pins and no constraint of its own for
   them.
 * The gates change neither the port waveform nor the port timing: the port
@@ -483,27 +505,31 @@ write of the intake or a read of a consumer at that edge, through
 ``u_vstore_c.u_macro_gate``. Their ``read_pending`` flops have a gate of their
 own, ``u_pending_gate``.
 
-.. list-table:: Macro clock arrival against the registers' mean, ps (route 9)
+.. list-table:: Macro clock arrival against the registers' mean, ps (figures run of release 1.3)
    :header-rows: 1
 
    * - Corner
      - Macro clock pins, minimum / mean / maximum
      - From the registers' mean
    * - SS
-     - 179.0 / 189.2 / 197.9
-     - -58.6 to -39.8
+     - 178.1 / 189.1 / 205.4
+     - -63.2 to -35.9
    * - TT
-     - 130.4 / 138.4 / 146.1
-     - -43.5 to -27.8
+     - 131.0 / 140.3 / 149.2
+     - -45.9 to -27.6
    * - FF
-     - 102.9 / 109.5 / 118.9
-     - -34.9 to -18.9
+     - 103.8 / 112.5 / 123.6
+     - -36.5 to -16.6
 
-On late arrivals ``make check-clocks`` reads the macro clock pins 44.4 to
-64.9 ps ahead of the registers' mean at SS and 20.2 to 38.1 ps at FF, within
-111.1 ps:
+Release 1.1 (route 9) read -58.6 to -39.8 ps at SS and -34.9 to -18.9 ps at
+FF. The figures run of release 1.3 does not split the pins by macro, so the
+table below is release 1.1's.
 
-.. list-table:: Macro clock pins by macro, ps ahead of the registers' mean (route 9, late arrivals)
+On late arrivals ``make check-clocks`` on route 9 read the macro clock pins
+44.4 to 64.9 ps ahead of the registers' mean at SS and 20.2 to 38.1 ps at FF,
+within 111.1 ps:
+
+.. list-table:: Macro clock pins by macro, ps ahead of the registers' mean (release 1.1: route 9, late arrivals)
    :header-rows: 1
 
    * - Macro
