@@ -576,7 +576,8 @@ from the skid buffer at the next edge, so no first beat is lost after idle, a
 reset or a pause. Inside the core a record or update offered to a unit whose
 gate is closed waits one cycle. Results can therefore leave a cycle or two
 later than in release 1.0: the workload's cluster period is 1,194 cycles
-against 1,192 (sign-off's bench group on the release 1.1 RTL).
+against 1,192 (sign-off's bench group on the release 1.1 RTL, and again 1,194
+in the sign-off record of release 1.3).
 
 APB accesses complete in idle. The crossing's core end and the core registers
 it writes are clocked in idle, so a core register access in idle completes
@@ -592,11 +593,17 @@ Clocking in idle
 In idle the trunk of ``clk`` runs up to the unit gates and the depth-one
 gates, which are closed. What stays clocked is the sequencer with its
 unit-gate enable registers, the synchronizers, the reset copies, the register
-crossing and the APB side. ``make check-idle-clocks`` on route 9 counts the
+crossing and the APB side. ``make check-idle-clocks`` on route 9 counted the
 clock edges at every flop and macro in the idle window of the workload run
-(16,920 to 21,364 ns, 4,000 ``clk`` and 444 ``pclk`` edges):
+(16,920 to 21,364 ns, 4,000 ``clk`` and 444 ``pclk`` edges). The figures run
+of release 1.3 does not count idle clocks, so the table is release 1.1's.
+Release 1.2 adds ``stop_on_error``'s flop beside ``control_enable`` in
+``u_seq``, clocked in idle (118 clocked flops in release 1.2's ``make
+signoff``). Each spare flop of release 1.3 hangs on a gated clock net below a
+unit gate (section `Release 1.3: spare cells`_), so it is clocked only while
+that unit runs.
 
-.. list-table:: Flops clocked in the idle window (route 9)
+.. list-table:: Flops clocked in the idle window (release 1.1: route 9)
    :header-rows: 1
 
    * - Unit
@@ -614,24 +621,33 @@ clock edges at every flop and macro in the idle window of the workload run
    * - Every other unit
      - none
 
-Of the 7,666 flops 117 are clocked and 98.5% get no edge, and none of the
-clocked flops lies outside the specification's list. 0 of 14 macros are
-clocked in the idle window: the vertex-store replicas, which release 1.0
-clocked on every edge, now clock only at their own accesses.
+On route 9, of the 7,666 flops 117 are clocked and 98.5% get no edge, and
+none of the clocked flops lies outside the specification's list. 0 of 14
+macros are clocked in the idle window: the vertex-store replicas, which
+release 1.0 clocked on every edge, now clock only at their own accesses.
 
 Idle power
 ~~~~~~~~~~
 
-``make check-power`` on route 9 (typical corner, the views' extracted wires,
-propagated clocks) gives idle standard-cell power of 0.776 mW against 7.679 mW
-at full load, 10.1%. Release 1.1's target is 9%, and it is missed: the check
-fails at its 9% limit. The clock network takes 0.534 mW of the idle figure
-(68.8%). The trunk alone takes 0.499 mW against the 0.41 mW that the idle
-budget allowed, because the tap buffers that keep the macro and stream-input
-clock cells off the register nets switch in idle. Release 1.0 (route 6) read
-1.055 of 8.021 mW, 13.2%. The macros' Liberty power, left out of these
-figures, is 1.808 mW in the idle window, their leakage, against 9.072 mW in
-release 1.0.
+The figures run of release 1.3 does not measure power. ``make check-power``
+on release 1.3's layout (layout spares_f, DEF sha256 4cb76060190b, run record
+"Release 1.3: spare cells in the flow", section "Threshold flavours and
+power") gives idle standard-cell power of 0.780 mW against 7.804 mW at full
+load, 10.0%, against the specification's limit of 15% and release 1.3's
+target of at most 10.5%. Release 1.1's objective of 9% stays missed and
+listed. Sign-off's power on the workload is 64.28 mW at TT (sign-off record
+of release 1.3), macros included as their Liberty and the statement of work's
+estimates state them.
+
+The split that follows is release 1.1's, from ``make check-power`` on route 9
+(typical corner, the views' extracted wires, propagated clocks): idle
+standard-cell power of 0.776 mW against 7.679 mW at full load, 10.1%. The
+clock network takes 0.534 mW of the idle figure (68.8%). The trunk alone
+takes 0.499 mW against the 0.41 mW that the idle budget allowed, because the
+tap buffers that keep the macro and stream-input clock cells off the register
+nets switch in idle. Release 1.0 (route 6) read 1.055 of 8.021 mW, 13.2%. The
+macros' Liberty power, left out of these figures, is 1.808 mW in the idle
+window, their leakage, against 9.072 mW in release 1.0.
 
 Resets
 ------
@@ -688,7 +704,7 @@ its chain from its inverted output, so a chain with an odd number of flops
 returns its pattern inverted. ``test_mode`` opens every clock gate, so in
 shift every flop of a chain takes every edge of its clock.
 
-.. list-table:: Scan chains of the routed netlist (route 9)
+.. list-table:: Scan chains of the routed netlist (figures run of release 1.3)
    :header-rows: 1
 
    * - Chain
@@ -699,31 +715,23 @@ shift every flop of a chain takes every edge of its clock.
      - ``clk``
      - 502
      - not inverted
-   * - 1 and 2
+   * - 1 to 4
      - ``clk``
      - 503 each
      - inverted
-   * - 3
+   * - 5
      - ``clk``
      - 502
      - not inverted
-   * - 4 to 6
+   * - 6 to 9
      - ``clk``
      - 503 each
      - inverted
-   * - 7
+   * - 10
      - ``clk``
      - 502
      - not inverted
-   * - 8 to 10
-     - ``clk``
-     - 503 each
-     - inverted
-   * - 11
-     - ``clk``
-     - 502
-     - not inverted
-   * - 12 to 14
+   * - 11 to 14
      - ``clk``
      - 503 each
      - inverted
@@ -732,9 +740,14 @@ shift every flop of a chain takes every edge of its clock.
      - 125
      - inverted
 
-The 16 chains hold 7,666 flops, 7,541 on ``clk`` and 125 on ``pclk``. The chains are stitched by location after
-global placement and again along the clock tree's leaves, so their lengths
-follow the layout and change with it.
+The 16 chains hold 7,667 flops, 7,542 on ``clk`` and 125 on ``pclk``: release
+1.1's 7,666 and the flop of ``stop_on_error``. The chains are stitched by
+location after global placement and again along the clock tree's leaves, so
+their lengths follow the layout and change with it. Release 1.1's chains
+(route 9) were the same in number, with chains 0, 3, 7 and 11 of 502 flops.
+The 48 spare flops are on no chain: their ``D``, ``SE`` and ``SI`` stay on
+their group's tie net until a change uses them, and a used spare flop must be
+stitched into a chain.
 
 Restricted cell list
 --------------------
@@ -764,7 +777,7 @@ flow leaves out more cells than the list does. Its do-not-use list
      - Asynchronous set and reset and no scan twin; the block's resets are
        synchronized and need neither.
 
-The list of the flow run above holds 354 cells. Its rules remove 309, and the
+The list of the flow run above holds 354 cells (figures run of release 1.3). Its rules remove 309, and the
 project's list takes 22 more out of the flow. The check counts the instances
 of a netlist that are not on a list, allowing the named macros, and exits 0
 when there is none, 1 when there is any and 2 when the netlist or list cannot
@@ -776,10 +789,14 @@ be read:
        fakeram_256x128 fakeram_256x64 fakeregfile_32x46 fakeregfile_64x64
    make check-celllist-final
 
-On the routed netlist of route 9 it counts no off-list instance among 373,714
-instances (51,109 logic cells, 14 macros, the rest fill and taps), and the
-netlist holds no instance of the flow's 331 do-not-use cells either. Of the
-logic cells 26.6% are LVT, 61.1% RVT and 12.3% SLVT.
+On the routed netlist of release 1.3 (figures run of release 1.3) it counts
+no off-list instance among 371,027 instances (51,781 logic cells with the 768
+spare cells, 14 macros, the rest fill and taps), and the netlist holds no
+instance of the flow's 331 do-not-use cells either. Of the logic cells 37.4%
+are LVT, 56.1% RVT and 6.5% SLVT. Release 1.1 (route 9) had 373,714
+instances and 51,109 logic cells, 26.6% LVT, 61.1% RVT and 12.3% SLVT. The
+leakage recovery of release 1.3 also swaps SLVT cells to LVT where slack
+allows (run record "Release 1.3: spare cells in the flow").
 
 Release 1.2: stop on error
 --------------------------
