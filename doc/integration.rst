@@ -827,7 +827,7 @@ held the committed copies to them. Release 1.3 has no ECO stage in its build:
 ``make views`` writes its views from its own routed layout, as in releases 1.0
 and 1.1. Release 1.2's views against release 1.1's (commit 53006b0):
 
-.. list-table::
+.. list-table:: Views of release 1.2 (commit de92b41) against release 1.1's
    :header-rows: 1
 
    * - View
@@ -849,8 +849,196 @@ and 1.1. Release 1.2's views against release 1.1's (commit 53006b0):
        longer), its extraction and its layout; the constraints of each mode
        are unchanged.
 
-The figures of this table are from comparing the committed views of the two
-releases, table by table (largest change in any value of a pin's tables).
+The figures of this table are release 1.2's, from comparing the committed
+views of the two releases, table by table (largest change in any value of a
+pin's tables). Release 1.3's views replace them (section `Views of release
+1.3`_).
+
+Views of release 1.3
+--------------------
+
+Release 1.3 is a new layout of the same function, outline, pins and macros,
+with 48 groups of spare cells, a clock tree of its own and 1,027 hold cells.
+Its views are written by ``make views`` from that layout and committed at
+224a9be. ``python3 scripts/compare_views.py de92b41 16abcc4`` compares them
+with release 1.2's committed views: the abstract line by line and by its
+size, pins and obstructions, and the timing models pin by pin at each corner.
+Where a table's index points changed, the new table is read at the old
+points (bilinear), so that each change is taken at the same slew and load.
+
+.. list-table:: Views of release 1.3 (commit 224a9be) against release 1.2's (commit de92b41)
+   :header-rows: 1
+
+   * - View
+     - Change
+   * - Abstract (LEF)
+     - None but the first comment line, which names ``make views`` in place
+       of ``make eco-views``: size 194.94 x 130.68 um, the 447 pins with
+       their shapes, layers, directions and uses, and the 15 obstruction
+       rectangles are release 1.2's.
+   * - Timing models, area
+     - 13,446.864 to 13,544.490 um2 (+97.626) at each corner, as sign-off's
+       cell area (7,513.1 to 7,610.7 um2). The 48 spare groups take 83.3 um2
+       (48 of 1.736 um2).
+   * - Timing models, pin loads
+     - Changes at SS, and within 0.16 fF of them at TT and FF. ``clk`` 5.219
+       to 3.724 fF and ``pclk`` 3.033 to 2.345 fF (section `Clocks`_).
+       ``test_mode`` 21.690 to 27.733 fF (+6.043), ``scan_en`` +0.843 fF.
+       APB inputs -1.212 to +1.994 fF (largest ``apb_pwdata[11]``, 1.337 to
+       3.330 fF), scan inputs -0.618 to +1.886 fF (``scan_in[13]``, 1.470 to
+       3.356 fF), vertex stream inputs -0.532 to +0.312 fF, triangle stream
+       inputs -0.043 to +0.068 fF, resets +0.017 to +0.040 fF, ``res_ready``
+       -0.052 fF. Outputs -0.082 to +0.067 fF.
+   * - Timing models, arcs
+     - The setup, hold and clock-to-output arcs of every port group change,
+       by up to 154 ps in one table entry (table below). No output
+       transition changes by more than 6.3 ps. The early clock-to-output
+       arcs (the groups with an ``sdf_cond``) change by the late arcs'
+       ranges within 8 ps.
+   * - Netlist, parasitics, GDS
+     - The routed netlist, extraction and layout of the new layout (768
+       spare cells, 1,027 hold cells against 1,098, the chains of section
+       `Test`_).
+   * - Constraints of each mode and of the models
+     - Written from the same files under ``constraints/``; the reference
+       registers of the port budgets are chosen in the routed netlist, so
+       their names may differ from release 1.2's.
+
+The arc changes by port group, from ``scripts/compare_views.py``. Each pin
+gives its largest change in any entry of the arc's tables (positive: a
+larger setup or hold requirement at the pin, or a later output). The range
+is over the group's pins, with their median in parentheses. The last column
+gives the group's bounding value at SS in the entry of ideal edges and least
+load (largest setup, hold or clock-to-output), release 1.2 to 1.3.
+
+.. list-table:: Arc changes of release 1.3's timing models against release 1.2's, ps
+   :header-rows: 1
+
+   * - Port group, arc (pins)
+     - SS
+     - TT
+     - FF
+     - Bound at SS, 1.2 to 1.3
+   * - Vertex stream inputs, setup (116 timed)
+     - -81.7 to +10.9 (-24.5)
+     - -53.8 to +6.9 (-16.5)
+     - -37.6 to +7.9 (-11.2)
+     - 243.4 to 233.9
+   * - Vertex stream inputs, hold
+     - -4.0 to +45.2 (+23.9)
+     - -2.7 to +28.7 (+14.9)
+     - -3.0 to +19.4 (+9.4)
+     - 144.3 to 162.7
+   * - Triangle stream inputs, setup (65)
+     - -86.0 to +29.4 (-45.4)
+     - -58.5 to +22.2 (-33.4)
+     - -44.8 to +17.8 (-27.2)
+     - 201.0 to 227.1
+   * - Triangle stream inputs, hold
+     - -11.8 to +28.4 (+13.2)
+     - -2.8 to +21.5 (+11.2)
+     - +2.4 to +18.8 (+9.9)
+     - 161.8 to 160.3
+   * - ``res_ready``, setup
+     - -82.4
+     - -56.5
+     - -41.9
+     - 117.0 to 35.7
+   * - ``res_ready``, hold
+     - +25.1
+     - +19.7
+     - +12.6
+     - 122.8 to 143.9
+   * - ``vtx_ready``, clock to output
+     - +9.9
+     - +5.9
+     - +3.7
+     - 371.3 to 380.5
+   * - ``tri_ready``, clock to output
+     - -52.6
+     - -33.9
+     - -21.3
+     - 464.9 to 412.4
+   * - Result stream outputs, clock to output (129)
+     - -5.3 to +64.6 (+22.5)
+     - +1.2 to +45.3 (+18.2)
+     - +4.6 to +33.7 (+15.6)
+     - 413.0 to 451.5
+   * - APB inputs, setup against ``pclk`` (44 timed)
+     - -8.2 to +36.9 (+22.4)
+     - +2.1 to +31.6 (+18.6)
+     - +3.9 to +26.1 (+14.3)
+     - 384.2 to 404.2
+   * - APB inputs, hold against ``pclk``
+     - -38.2 to -3.5 (-22.5)
+     - -29.7 to -5.1 (-16.1)
+     - -23.6 to -6.4 (-12.9)
+     - 41.6 to 26.2
+   * - APB outputs, clock to output (34)
+     - -31.5 to +32.8 (-3.5)
+     - -21.7 to +18.5 (-3.0)
+     - -16.1 to +11.1 (-3.7)
+     - 231.2 to 263.2
+   * - Scan inputs of ``clk``, setup (15)
+     - -37.3 to +33.4 (-20.6)
+     - -28.9 to +20.0 (-12.4)
+     - -23.1 to +13.6 (-8.2)
+     - -35.1 to -32.8
+   * - Scan inputs of ``clk``, hold
+     - -30.9 to +36.0 (+17.8)
+     - -20.3 to +25.9 (+11.3)
+     - -13.6 to +21.2 (+6.7)
+     - 159.1 to 169.8
+   * - ``scan_in[15]`` (``pclk``), setup and hold
+     - -9.0 and -12.9
+     - +8.5 and -9.6
+     - +8.4 and -10.4
+     - 16.9 to 20.0 and 40.5 to 29.1
+   * - Scan outputs of ``clk``, clock to output (15)
+     - -154.0 to +93.0 (+14.1)
+     - -100.1 to +65.0 (+11.6)
+     - -70.2 to +48.1 (+7.4)
+     - 551.7 to 575.1
+   * - ``scan_out[15]`` (``pclk``), clock to output
+     - +31.1
+     - +18.7
+     - +11.5
+     - 232.7 to 263.8
+   * - ``rst_n`` and ``presetn``, setup
+     - -4.4 and +25.4
+     - -4.0 and +18.6
+     - -3.9 and +13.9
+     - -148.6 to -152.6 and -40.2 to -15.7
+   * - ``clk``, insertion (clock tree path arcs, late and early)
+     - +14.1 and +2.5
+     - +10.8 and +3.0
+     - +7.7 and +2.6
+     - 261.1 to 275.1 (late)
+   * - ``pclk``, insertion (late and early)
+     - -22.1 and -23.1
+     - -14.9 and -16.0
+     - -10.8 and -13.0
+     - not taken
+   * - ``pclk``, minimum period
+     - +42.7
+     - +25.0
+     - +16.3
+     - 461.9 to 504.6
+
+The changes follow the new clock tree and the new placement of the port
+registers and their buffers. The ``clk`` port registers are clocked 12.7 ps
+later on average at SS than in release 1.2, so at their medians the input
+hold requirements and the clock-to-output delays rise (by 13 to 24 ps at SS)
+and the stream input setup requirements fall, while single pins move with
+their own wires. ``pclk`` arrives 19 ps earlier, so the APB hold
+requirements fall and the setup requirements rise. ``scan_out[11]`` moves
+most (-154.0 ps at SS in one entry); the chains are stitched anew in each
+layout (section `Test`_), and scan outputs have no meaning in functional use.
+Every port keeps its budget: sign-off's output setup at SS is +292.0 ps
+(``res_valid``) and its output hold at FF +40.8 ps (``apb_prdata[12]``), in
+the sign-off record of release 1.3. The ``clk`` minimum period of the models
+changes by at most 1.2 ps, and ``clk`` and ``pclk`` pulse width arcs by at
+most 1.6 and 13.3 ps.
 
 Release 1.3: spare cells
 ------------------------
