@@ -270,8 +270,8 @@ estimated macro power (section `What the views leave out`_).
 The abstract obstructs the whole block on every layer that the block uses,
 M1 to M9, with one rectangle of 194.94 x 130.68 um a layer
 (``write_abstract_lef -bloat_occupied_layers`` in ``flow/views.tcl``; views
-of release 1.3). The ``VDD`` and ``VSS`` pins, the 48 M9 straps, lie inside the M9
-obstruction. The block was routed and checked without any wire of the cluster
+of release 1.3). The ``VDD`` and ``VSS`` pins, the 48 M9 straps, lie inside
+the M9 obstruction. The block was routed and checked without any wire of the cluster
 over it, and the abstract keeps it so: a cluster router finds no track over
 the block on any layer, and the cluster needs no routing blockage of its own
 there. Its supply connections go to the M9 straps at the feed points above.
@@ -477,8 +477,9 @@ What a top must know about the two gate levels:
   pin through the tree and any gate at depth 1 or 2 to its port register. The
   models agreed with the flat layout within 0.01 ps at every port at SS and
   FF on release 1.1 (``make check-views`` on route 9; the figures run of
-  release 1.3 does not make this comparison). The top needs no model of the gates, no
-  clock-gating check on the block's pins and no constraint of its own for
+  release 1.3 does not make this comparison). The top needs no model of the
+  gates, no clock-gating check on the block's pins and no constraint of its
+  own for
   them.
 * The gates change neither the port waveform nor the port timing: the port
   registers are clocked on every edge, in idle too (section `Idle`_).
@@ -777,8 +778,8 @@ flow leaves out more cells than the list does. Its do-not-use list
      - Asynchronous set and reset and no scan twin; the block's resets are
        synchronized and need neither.
 
-The list of the flow run above holds 354 cells (figures run of release 1.3). Its rules remove 309, and the
-project's list takes 22 more out of the flow. The check counts the instances
+The list of the flow run above holds 354 cells (figures run of release 1.3).
+Its rules remove 309, and the project's list takes 22 more out of the flow. The check counts the instances
 of a netlist that are not on a list, allowing the named macros, and exits 0
 when there is none, 1 when there is any and 2 when the netlist or list cannot
 be read:
@@ -1407,14 +1408,15 @@ What the views leave out
        10% instead of 5%.
      - Paths into and out of the 14 macros are estimates at SS and FF, in the
        block's sign-off and inside the timing views. The worst setup path at
-       SS (+50.8 ps, sign-off record of route 9) starts at an accumulator
-       macro's read data.
+       SS (+47.2 ps, sign-off record of release 1.3) starts at an accumulator
+       macro's read data (``u_accmem_b3_hi``).
    * - Macro power
      - The macro models carry no power. The IR analysis uses the statement of
        work's estimates, 2 mW for each 256-word single-port macro and 1 mW for
        each 1R1W macro (18 mW for the 14).
      - The drops of the Power section are estimates, and the views give no
-       macro power. Sign-off's power on the workload, 64.18 mW at TT, holds
+       macro power. Sign-off's power on the workload, 64.28 mW at TT (sign-off
+       record of release 1.3), holds
        the macros as Liberty and these estimates state them, and leaves out
        glitch power. The block's own idle power check counts standard cells
        alone.
@@ -1428,18 +1430,21 @@ What the views leave out
        them as black boxes with their LEF pins.
    * - DRC
      - Sign-off's deck ran on 56 of the die's 280 windows and does not judge
-       64,439 markers in 13 rules that stock blocks break too (sign-off
-       record of route 9). The kit has no antenna rules and no LVS deck, so LVS
-       traced the metal and vias to the cells' pins and extracted no device.
+       64,772 markers in 13 rules that stock blocks break too (sign-off
+       record of release 1.3; 64,439 on route 9). The kit has no antenna
+       rules and no LVS deck, so LVS traced the metal and vias to the cells'
+       pins and extracted no device.
      - DRC is a sample, antennas are unchecked and LVS is a check of
        connectivity.
    * - Margins
-     - Hold at FF is +7.6 ps and the ``VSS`` drop 2.21% of 2.5% (sign-off
-       record of route 9). Release 1.1's hold target of +8 ps at FF is
-       missed by 0.4 ps and listed as missed.
-     - The worst hold path at FF is a scan hop inside the block, between two
-       gate groups (``u_accum.g_bank[0].u_bank.addend[54]`` to the scan input
-       of ``u_intake.vs_address[7]``), in the functional and the shift mode.
-       The ECO stage repairs hold to 10 ps in the flow's own timing, and
-       sign-off reads this end 2.4 ps worse. The ``VSS`` margin is thin: a
-       drop at the feed points beyond the cluster's own share takes it.
+     - Hold at FF is +6.9 ps and the ``VSS`` drop 2.24% of 2.5% (sign-off
+       record of release 1.3). Release 1.3's hold target of at least +5 ps
+       at FF is met. Release 1.1's objective of +8 ps (route 9 read +7.6 ps)
+       stays missed and listed.
+     - The worst hold path at FF runs from ``u_intake.write_grid[18]`` to the
+       write data of a vertex-store replica (``u_vstore_c.u_ram``, pin
+       ``wd_in[18]``), in the functional and the shift mode. The ECO stage
+       repairs hold to 8 ps in the flow's own timing (+8.0 ps at FF, run
+       record "Release 1.3: spare cells in the flow"), and sign-off reads
+       +6.9 ps. The ``VSS`` margin is thin: a drop at the feed points beyond
+       the cluster's own share takes it.
