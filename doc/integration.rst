@@ -479,8 +479,7 @@ What a top must know about the two gate levels:
   FF on release 1.1 (``make check-views`` on route 9; the figures run of
   release 1.3 does not make this comparison). The top needs no model of the
   gates, no clock-gating check on the block's pins and no constraint of its
-  own for
-  them.
+  own for them.
 * The gates change neither the port waveform nor the port timing: the port
   registers are clocked on every edge, in idle too (section `Idle`_).
 * ``test_mode`` opens every gate through the ICG's test-enable pin, so in scan
