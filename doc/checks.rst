@@ -684,11 +684,13 @@ coverage and mutant checks. ``make signoff`` runs no ``test-*`` target.
 Results of release 1.3
 ----------------------
 
-To be filled from ``make checks`` within ``make signoff`` in a fresh clone of
-the release commit with an empty build folder, on the final layout
-(``build/flow/final``). The limits in parentheses are release 1.3's own
-objectives (Foulard-DMM architecture plan, section "Release 1.3"). They are
-read from the figures, and no check fails on them.
+From ``make checks`` (with ``check-views`` and ``check-celllist-final``)
+within ``make signoff`` in a fresh clone of commit 16abcc4 with an empty build
+folder, on the final layout (``build/flow/final``, DEF sha256 4cb76060190b).
+The lines of that run are in the release record (``runs/release.rst``,
+section "Release 1.3"). The limits in parentheses are release 1.3's own
+targets (specification, section "Spare cells (release 1.3)"). They are read
+from the figures, and no check fails on them.
 
 .. list-table::
    :header-rows: 1
@@ -699,43 +701,43 @@ read from the figures, and no check fails on them.
    * - Floorplan and scan
      - 54% within 1 point without the spare cells; 3:2 within 1%; every flop
        on a chain but the unused spare flops
-     - (from the release run)
+     - 54.8% without the spare cells (55.2% with them); core and die 3:2; 7,667 flops on 16 chains, 48 unused spare flops off them. PASS
    * - Spare cells
      - 48 groups of 16 cells, unchanged since the floorplan; every standard
        cell and row site within 20 um of a group centre; every spare flop
        below a unit gate
-     - (from the release run)
+     - 48 groups of 16 cells, 0 changed from the floorplan; farthest standard cell 18.23 um, farthest site 18.34 um; 0 in a keep-out; 48 of 48 spare flops below a unit gate. PASS
    * - Timing models against the flat layout
      - within 5 ps or 2%, not optimistic
-     - (from the release run)
+     - no port optimistic beyond the bounds at SS and FF. PASS
    * - SLVT share
      - at most 28% (release 1.3: at most 13%)
-     - (from the release run)
+     - 6.5% of 51,781 (L 19,375, R 29,033, SL 3,373). PASS
    * - Flops behind clock gates
      - at least 90% (release 1.3: at least 98%)
-     - (from the release run)
+     - 98.5% of 7,715 (ungated: 101 from ``clk``, 17 from ``pclk``). PASS
    * - Clocks, SS and FF
      - 111 ps skew, 444 ps insertion, 30 ps port registers
-     - (from the release run)
+     - skew 38.6 ps at SS and 25.8 ps at FF; insertion 191.3 to 279.6 ps at SS; port registers within 22.7 ps. PASS
    * - Power
      - at most 15%; release 1.1's 9% objective printed (release 1.3: idle at
        most 10.5% of full load)
-     - (from the release run)
+     - 10.0% (0.780 of 7.804 mW); release 1.1's 9% objective printed as missed. PASS
    * - Idle clocks
      - at least 90%; no macro clocked
-     - (from the release run)
+     - 98.5% of 7,715 flops without a clock edge (118 clocked, all on the list); 0 of 14 macros. PASS
    * - Gate watch, reset-x
      - no gate open in a watched stretch; no unknown control output
-     - (from the release run)
+     - no gate open in either stretch; 0 unknown values in 400 samples. PASS
    * - Scan shift
      - every chain
-     - (from the release run)
+     - 16 of 16 chains (7,667 flops) over 567 shifts; 48 unused spare flops left out. PASS
    * - Restricted cell list
      - no off-list instance, spares counted
-     - (from the release run)
+     - none of 51,781 standard cells. PASS
    * - Equivalence of the final netlist
      - a proof against the RTL in each job
-     - (from the release run)
+     - EQUIVALENT in both jobs. PASS
 
 Release 1.3's comparisons with release 1.2 (standard-cell power within 2%,
 standard-cell area within 1% plus the spare cells, IR drop within 0.1 points a
@@ -1264,7 +1266,13 @@ when any step fails. After a failed placement the later steps but
 the locked files beside it, sign-off's ``lock`` check is not applicable. The
 spare-cell check of the final DEF, the scan, reset, clock and power checks and
 the other planted faults run with ``make checks`` and the ``test-*`` targets,
-outside CI. The steps of release 1.3 have not yet been timed in a fresh clone.
+outside CI. From a fresh clone of commit c7a421e with an empty build folder
+and an empty ``HOME``, ``bash .ci/run`` passed 16 steps and failed none in
+994 seconds (16 minutes 34 seconds). The function step took 994 s in the
+background (SIGNOFF PARTIAL, 5 passed; survivors 13, 103, 104 and 109, as in
+release 1.2); the stop-on-error faults 249 s, the wake-up bench's planted
+faults 297 s, the spare-cell check of the placed layout 10 s and its planted
+faults 44 s, the placed netlist's proof 48 s and the early run 196 s.
 
 Release 1.2's ``make ci`` ran 15 steps: its function step on the ECO
 configuration and the patched copy, the stop-on-error faults from ``eco/``,

@@ -579,7 +579,13 @@ Each row stays open until the test or run named in it has passed.
        spares and in the release run; ``make check-gating`` (the 48 spare
        flops gated) and ``make check-idle-clocks`` (no spare flop clocked in
        the idle window) on the release layout.
-     - open: closes when those runs pass
+     - closed: ``constrained`` PASS (19 of 19) in the release run of
+       ``make signoff`` at commit 16abcc4, with each spare flop clocked below
+       a unit gate (48 of 48, ``make check-spares``); 98.5% of 7,715 flops
+       gated and no spare flop clocked in idle (118 clocked flops, all on the
+       list of units clocked in idle). On the first placed netlist the check
+       could not run (no routed net to extract); it passed on the first
+       routed layout with spares (runs/spares_1_3.rst).
    * - S2
      - Trial patch (``ID`` low byte 0x03). The all-layer mode copies the
        whole changed cone (the ``apb_paddr`` decode and the read mux),
@@ -596,8 +602,11 @@ Each row stays open until the test or run named in it has passed.
        1.3's routed layout and judged by the trial configuration's
        ``[frozen]`` check with ``base_layers`` kept (``runs/trial_1_3.rst``);
        a planted patch with a function that no group holds fails the stage.
-     - open: closes when the trial passes its frozen check and the planted
-       patch fails the stage
+     - closed: ``make trial`` on release 1.3's layout (final DEF
+       4cb76060190b): one spare OR2, 4 nets routed, ``frozen`` 7 of 7 with
+       ``base_layers`` kept, the trial netlist EQUIVALENT to the trial RTL;
+       a planted NAND3 patch fails the stage naming the function
+       (runs/trial_1_3.rst)
    * - S3
      - A later change that uses a spare flop on a tied clock adds a clock
        sink and breaks the ``clock_tree`` keep. A scan check that leaves out
@@ -609,7 +618,9 @@ Each row stays open until the test or run named in it has passed.
        other flop outside a chain.
      - ``make test-check-scan``: the scan check fails on a planted used
        spare flop left outside the chains.
-     - open: closes when ``make test-check-scan`` passes with that fault
+     - closed: ``make test-check-scan`` fails the check on a used spare flop
+       left outside the chains and passes; ``make test-check-floorplan`` does
+       the same for the floorplan check, which names the flop
    * - S4
      - The group as listed is 16 cells, not 17 (119 sites), so a stage count
        of 17 a group fails on the first run. The leakage figure was an
@@ -620,5 +631,6 @@ Each row stays open until the test or run named in it has passed.
      - The stage spare count (``flow/spare_check.tcl``) at every stage of
        the release run, and ``make check-spares``
        (``scripts/spare_figures.py``) on its layout: 48 groups of 16 cells.
-     - open: closes when the release run's stages and ``make check-spares``
-       pass
+     - closed: every stage of the release run printed ``48 groups, 768
+       cells unchanged, ties intact``, and ``make check-spares`` passed on its
+       layout (48 groups of 16 cells, 0 changed from the floorplan)

@@ -1383,8 +1383,9 @@ legal run, and for the cells beside a keep-out or a point that was left out.
 The floorplan stage checks the rule at insertion on every placeable site (a
 row site outside the macros and halos) and fails if a site lies more than 20
 um from every group centre. ``make check-spares`` checks it on every standard
-cell of a layout. (Figure from the release run: the farthest placeable site
-and the farthest standard cell, each with its distance from a group centre.)
+cell of a layout. On release 1.3's layout (``make signoff`` at commit
+16abcc4) the farthest placeable site lies 18.34 um from a group centre and
+the farthest standard cell 18.23 um.
 
 The groups are placed by the floorplan stage after the macros, the taps and
 the power grid, and before global placement, with status ``FIRM``, so the
@@ -1495,11 +1496,16 @@ The checks count the spares as the cells that they are.
 
 Sign-off judges the spares like any other cells. The block's configuration
 lists them under ``[[allow]]``, by name pattern and with a reason, only where
-one of sign-off's checks shows the need. (From the first placed netlist with
-spares: the checks that need an entry, each entry with its reason, and how
-sign-off's ``equiv`` and ``rtl`` checks and the project's equivalence proof
-treat a spare flop, a clocked register with constant inputs whose output
-drives nothing.)
+one of sign-off's checks shows the need. None does: on the first placed
+netlist with spares (``make spare-probe``) sign-off's ``structure``,
+``equiv`` and ``rtl`` checks passed with no finding on the spares, whose
+outputs have no net, and the project's proof (``make equivalence``) was
+EQUIVALENT with its count of dropped candidate instances unchanged from
+release 1.2's placed netlist, so the spares leave the proof before it counts.
+``constrained`` needs a routed layout; it passed on the first routed layout
+with spares and in the release run, since each spare flop is clocked. The
+block's configuration has no ``[[allow]]`` entry for the spares
+(runs/spares_1_3.rst, section "The first placed netlist with spares").
 
 Metal-only mode of the ECO stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

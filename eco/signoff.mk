@@ -31,7 +31,7 @@ check-celllist-trial: $(ALLOWED_LIST)
 # The trial netlist proved equal to the trial's RTL, with test_mode held at 0
 # as for the release's final netlist, guided by the stages of the trial
 # copy's synthesis with the release settings.
-trial-equivalence: $(ECO_SIGNOFF_DESIGN)
+trial-equivalence: $(ECO_SIGNOFF_DESIGN) $(ECO_SYNTH_NETLIST)
 	@$(call need,$(ECO_NETLIST) $(ECO_SYNTH)/stages/hints.lec)
 	@echo "equivalence: read $(ECO_NETLIST) $(ECO_RTL_SOURCES_COPY)"
 	$(call equivalence,$(DESIGN),$(ECO_RTL_SOURCES_COPY),$(ECO_NETLIST),$(ECO_SYNTH)/stages,$(CHECK_LIBS),$(ECO_CHECKS)/equivalence)

@@ -1,3 +1,185 @@
+Release 1.3
+===========
+
+The release commit is 16abcc4. ``make signoff`` ran once in a fresh clone of
+that commit with an empty build folder, an empty ``HOME`` and the thread
+counts that ``flow/foulard_dmm/setup.tcl`` pins (4 threads, 6 for routing; the
+sign-off command with ``-j 4``). It took 54 minutes 2 seconds (wall clock;
+211 minutes of processor time) and ran four parts, each even where one before
+it failed. Its last lines:
+
+.. code-block:: text
+
+   make signoff: summary: layout exit 0
+   make signoff: summary: checks exit 0
+   make signoff: summary: signoff exit 0
+   make signoff: summary: equivalence exit 0
+   make signoff: 0 of 4 parts failed
+
+The layout is spares_f of runs/spares_1_3.rst: final DEF sha256
+4cb76060190b, the same as in the working checkout, and the four committed
+views equal the ones built. Every stage printed ``checks: spares: 48 groups,
+768 cells unchanged, ties intact`` (the floorplan with ``48 flops not clocked
+yet``, every later stage with ``48 of 48 flops clocked below a unit gate``).
+The stages' hold lines: 46 hold cells after the tree stage, 629 added on the
+global routes (732 in all), 295 added on the routed layout (1,027 in all), none
+after.
+
+Project checks
+--------------
+
+From the ``checks`` part (``make -k check-views check-celllist-final
+checks``), each check's result line:
+
+.. code-block:: text
+
+   check-views: PASS
+   check-celllist: PASS, no off-list instance
+   floorplan: utilization  PASS 54.8% of the core without the spare cells, target 54.0 +- 1.0; 55.2% with them
+   floorplan: scan         PASS 7667 of 7715 flops on 16 chains (...), 48 unused spare flops off them
+   check_floorplan: PASS
+   spare_figures: distance  51013 standard cells (...): largest distance 18.23 um (...) to group b0_c3
+   spare_figures: sites     1143921 placeable sites (...): largest distance 18.34 um (...) to group b0_c2, at most 20 um: PASS
+   spare_figures: against   768 spares against 768 in build/checks/spares/floorplan.tsv: 0 missing, 0 added, 0 with another master or place: PASS
+   spare_figures: PASS
+   slvt: 6.5% SLVT of 51781 standard-cell instances (L 19375, R 29033, SL 3373), at most 28%: PASS
+   gating: 98.5% of 7715 flops behind a clock gate (ungated: 101 from port clk, 17 from port pclk), at least 90%: PASS
+   power: load window 4376 to 16314 ns, standard cells 7.804 mW (sequential 2.593, combinational 3.336, clock 1.875), ...
+   power: idle window 16920 to 21364 ns, standard cells 0.780 mW (sequential 0.142, combinational 0.075, clock 0.563), ...
+   power: objective of release 1.1: 10.0% against 9% (missed, listed in signoff/pending)
+   power: idle over full-load standard-cell power 10.0% (...), at most 15%: PASS
+   idle_clocks: 0 of 14 macros clocked in the idle window (must get none)
+   idle_clocks: 98.5% of 7715 flops get no clock edge in the idle window (118 clocked), at least 90%
+   idle_clocks: PASS
+   gate_watch: PASS
+   scan: 16 of 16 chains (7667 flops) return a random pattern after their length, over 567 shifts
+   scan: PASS
+   reset_x: PASS
+   equivalence: PASS
+
+The placed netlist's proof (``equivalence`` in ``make checks``) and the final
+netlist's proof (the ``equivalence`` part, ``test_mode`` held at 0, both
+jobs) gave ``Verdict: EQUIVALENT (exit 0)``.
+
+Sign-off
+--------
+
+The verdict and group lines, in the order the groups ended:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  rebuilt      4 of 4 items passed, 2 s
+   PASS  lock         3 of 3 items passed, 2 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 56 s
+   PASS  structure    7 of 7 items passed, 72 s
+   PASS  design       14 of 14 items passed, 98 s
+   PASS  crossings    6 of 6 items passed, 282 s
+   PASS  lvs          7 of 7 items passed, 306 s
+   PASS  placement    4 of 4 items passed, 388 s
+   PASS  electrical   13 of 13 items passed, 424 s
+   PASS  parasitics   3 of 3 items passed, 426 s
+   PASS  slack        36 of 36 items passed, 429 s
+   PASS  corners      11 of 11 items passed, 429 s
+   PASS  equiv        6 of 6 items passed, 599 s
+   PASS  routing      6 of 6 items passed, 1019 s
+   PASS  exceptions   3 of 3 items passed, 1148 s
+   PASS  constrained  19 of 19 items passed, 1149 s
+   PASS  clocks       16 of 16 items passed, 1149 s
+   PASS  sdc          23 of 23 items passed, 1150 s
+   PASS  bench        13 of 13 items passed, 1174 s
+   PASS  grid         7 of 7 items passed, 1204 s
+   PASS  power        4 of 4 items passed, 1349 s
+   PASS  rtl          7 of 7 items passed, 1742 s
+   PASS  macros       19 of 19 items passed, 1789 s
+   PASS  ir           2 of 2 items passed, 1795 s
+   PASS  coverage     3 of 3 items passed, 1857 s
+   PASS  gatesim      18 of 18 items passed, 1906 s
+   PASS  drc          3 of 3 items passed, 2280 s
+   PASS  mutants      2 of 2 items passed, 2479 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS foulard_dmm: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The record check compared the run with the rows of ``runs/signoff.csv`` that
+``signoff run signoff/foulard_dmm.toml --record`` wrote from the same layout
+at commit 224a9be (committed with 16abcc4): 22 of 22 within 2%. Of the run's
+107 figures only the RTL simulation time differs from that run's.
+
+Figures against release 1.2 (clean-checkout run of de92b41):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+     - Target
+   * - Setup at SS, ``func``
+     - +50.8 ps
+     - +47.2 ps (TT +267.2, FF +380.4; ``shift`` +831.5 at SS)
+     - at least +45 ps
+   * - Hold at FF, both modes
+     - +7.6 ps
+     - +6.9 ps (SS +21.7, TT +13.9)
+     - at least +5 ps
+   * - Hold cells
+     - 1,098
+     - 1,027
+     - at most 1,200
+   * - Idle and full-load standard-cell power
+     - 0.777 and 7.681 mW
+     - 0.780 (+0.4%) and 7.804 mW (+1.6%); idle 10.0% of full load
+     - within 2%; idle at most 10.5% of full load
+   * - Standard-cell area (sign-off)
+     - 7,513.1 um2
+     - 7,610.7 um2 (+0.19% on 7,596.4 um2, release 1.2 plus the spares' 83.3)
+     - within 1%
+   * - IR drop
+     - VDD 1.79%, VSS 2.21%
+     - VDD 1.81%, VSS 2.24%
+     - within 0.1 points a rail
+   * - SLVT, gating, idle clocks
+     - 12.3%, 98.5%, no macro
+     - 6.5%, 98.5%, no macro (118 flops clocked in idle)
+     - at most 13%, at least 98%, no macro
+   * - Coverage, mutants
+     - 100/99.4%, 96.7/85.0%
+     - 100/99.4%, 96.7/85.0%
+     - not below 1.2
+   * - Die
+     - 25,474.8 um2
+     - 25,474.8 um2
+     - unchanged
+   * - Wire length
+     - 327,969 um
+     - 340,736 um
+     - (record)
+
+CI
+--
+
+``bash .ci/run`` in a fresh clone of commit c7a421e (the flow and checks of
+16abcc4; later commits change documents and the sign-off record only) with an
+empty build folder and an empty ``HOME``: 16 passed, 0 failed, exit 0 in 994
+seconds.
+
+The trial
+---------
+
+``make trial`` ran in the working checkout on this layout after the release
+run (runs/trial_1_3.rst): the layout, GDS and cell-list parts passed, the
+trial's sign-off run gave ``SIGNOFF PARTIAL foulard_dmm_trial (not signed
+off): 6 passed`` with ``frozen`` 7 of 7, and the planted-fault targets
+passed. Its proof part failed at first because the trial's synthesis with the
+release settings, whose stages guide the proof, was not yet a prerequisite of
+it (``no file build/trial/synth/stages/hints.lec``); with the prerequisite
+added, ``make trial-equivalence`` gave ``EQUIVALENT`` in both jobs. The trial
+DEF (sha256 330335cca66e) equals the one of the trial record.
+
 Release 1.2
 ===========
 
@@ -490,11 +672,12 @@ a release's rows are the ones in the file at its release commit.
    * - 1.3
      - ``foulard_dmm``
      - ``signoff run signoff/foulard_dmm.toml --record`` on the released
-       layout of release 1.3
-     - (DEF sha256 from the release run)
+       layout (``build/signoff_r3``, commit 224a9be), committed with commit
+       16abcc4
+     - release 1.3's final layout, DEF sha256 4cb76060190b
      - the same
 
-In releases 1.0, 1.1 and 1.2 the release run's ``record`` check passed 22 of
-22 items.
+In releases 1.0, 1.1, 1.2 and 1.3 the release run's ``record`` check passed
+22 of 22 items.
 Release 1.2 kept release 1.1's ``foulard_dmm`` rows, since its release run
 rebuilt route 9 byte for byte.

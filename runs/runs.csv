@@ -17,3 +17,10 @@ route_7,hold_recovery.rst,final,33.4,0,8.0,,0,7589.9,55.7,37.7,6.3,RTL 1.1 with 
 route_9,release.rst,final,44.7,0,10.0,,0,7630.4,55.8,50.8,7.6,port gates 8 ps early; trunk registers on the port target; no tap on the root net; ECO hold margin 10 ps; 1098 hold cells; idle 10.1%
 route_9b,hold_recovery.rst,final,44.7,0,12.0,,0,7660.7,55.9,50.8,10.8,route 9 with ECO hold margin 12 ps; 1508 hold cells
 eco_1_2,eco_1_2.rst,eco,44.7,0,10.0,,0,7631.6,55.8,50.8,7.6,release 1.2 functional ECO on route 9; 13 cells added 4 removed 0 resized 0 moved; changed nets held to M2-M3; no DRC marker that route 9 lacks; sign-off from make signoff at de92b41
+spares_a,spares_1_3.rst,final,45.0,0,10.0,,,7748.6,56.3,,,first layout with 48 spare groups; hold margins 5 and 10 ps; 1306 hold cells; SLVT 15.9%; idle 10.6%
+spares_b,spares_1_3.rst,final,45.0,0,8.1,,,7735.3,56.2,,,hold margins 5 and 8 ps; 1114 hold cells
+spares_c,spares_1_3.rst,final,45.2,0,10.0,,,7742.7,56.3,,,hold margins 0 and 10 ps; 1213 hold cells
+spares_d,spares_1_3.rst,final,45.2,0,8.0,,,7729.2,56.2,,,hold margins 0 and 8 ps; 1027 hold cells; SLVT 15.9%; idle 0.836 of 7.906 mW (10.6%)
+spares_e,spares_1_3.rst,final,45.1,0,8.0,,,7719.7,56.2,,,spares_d with placement keeping no repair; 929 hold cells; SLVT 11.5%; idle 9.8%
+spares_f,spares_1_3.rst,final,45.0,0,8.0,,0,7729.2,56.2,47.2,6.9,release 1.3: spares_d with the SLVT-to-LVT step of the leakage recovery; 1027 hold cells; SLVT 6.5%; idle 0.780 of 7.804 mW (10.0%); sign-off from signoff run --record at commit 224a9be
+spares_g,spares_1_3.rst,final,45.1,0,8.0,,,7719.7,56.2,,,spares_e and spares_f together; 929 hold cells; SLVT 5.5%; idle 9.5%; failed the floorplan check (triangle store's logic beyond its west edge)

@@ -283,3 +283,18 @@ Open items
   made to compare markers.
 - Sign-off's ``rtl``, ``lvs``, ``electrical``, ``clocks`` and the function
   groups were not run on the trial.
+
+``make trial`` in the working checkout
+--------------------------------------
+
+After the release run of commit 16abcc4, ``make trial`` ran in the working
+checkout on the same layout (final DEF sha256 4cb76060190b). The layout, GDS
+and cell-list parts passed, the trial's sign-off run gave ``SIGNOFF PARTIAL
+foulard_dmm_trial (not signed off): 6 passed`` with ``frozen`` 7 of 7, and the
+planted-fault targets passed (``make trial: 1 of 6 parts failed``). The failed
+part was the proof: the trial's synthesis with the release settings, whose
+stages guide it, was not a prerequisite of ``trial-equivalence`` and had not
+yet run (``trial-equivalence: FAIL, no file
+build/trial/synth/stages/hints.lec``). ``eco/signoff.mk`` now names it, and
+``make trial-equivalence`` then gave ``Verdict: EQUIVALENT (exit 0)`` in both
+jobs. The trial DEF is sha256 330335cca66e, the same as above.

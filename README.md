@@ -6,10 +6,11 @@ triangles of one cluster (up to 128 vertices and 256 triangles) on two streams,
 forms an area-weighted normal per vertex, normalizes it to FP16, places each
 vertex on an inner and an outer shell, and merges each triangle's prism box into
 the bounds of its leaf. It is a flat ASAP7 block of 47,441 synthesized cells
-(51,118 standard cells after layout, with the clock tree and 1,098 hold cells)
-and 14 SRAM macros, closed at 900 MHz on a restricted cell list.
+(51,781 standard cells after layout, with the clock tree, 1,027 hold cells
+and 768 spare cells in 48 groups) and 14 SRAM macros, closed at 900 MHz on a
+restricted cell list.
 
-<img src="runs/layout.png" width="320" alt="routed layout of foulard_dmm">
+<img src="runs/layout.png" width="320" alt="routed layout of foulard_dmm, spare groups in red">
 
 The specification is [doc/plan.rst](doc/plan.rst), the port and register
 behaviour [doc/interface.rst](doc/interface.rst), the review table
@@ -20,7 +21,166 @@ behaviour [doc/interface.rst](doc/interface.rst), the review table
 [runs/release.rst](runs/release.rst). The tools and their versions are in
 [tools/README.rst](tools/README.rst).
 
+## Release 1.3
+
+**Signed off.** `make signoff` in a fresh clone of commit 16abcc4 with an
+empty build folder and an empty `HOME` built the block from the RTL to its
+GDS and hand-off views (final DEF sha256 4cb76060190b, the same as in the
+working checkout; the four committed views equal the ones built), passed every
+project check, gave `SIGNOFF PASS foulard_dmm: 30 passed; not applicable:
+frozen, antenna, levels, faults` (the record check 22 of 22 against the rows
+of this layout), and proved the placed and the routed netlist equal to the
+RTL. All four parts passed and `make signoff` exited 0 (`make signoff: 0 of 4
+parts failed`) in 54 minutes. The lines of that run are in
+[runs/release.rst](runs/release.rst); every figure below comes from it unless
+its row names another run. Every target of release 1.3 is met; release 1.1's
+three own objectives stay missed and listed in `signoff/pending`.
+
+Release 1.3 is the next base for changes after hand-off. It has release
+1.2's function (`CONTROL.stop_on_error`, `ID` 0x444D4D02) in its RTL, model
+and bench: release 1.2's patch is applied to `rtl/`, `model/` and `tb/`, and
+the stop-on-error bench, its case sets and its four planted faults run under
+the block's own configuration (`make bench-stop`, `make test-bench-stop`).
+The flow places 48 groups of 16 LVT spare cells (two INVx2, BUFx4, two
+NAND2x1, two NOR2x1, AND2x2, OR2x2, XOR2x1, AOI21x1, OAI21x1, AO22x1, SDFHx1,
+TIELOx1 and TIEHIx1; 768 cells, 83.3 um2): 40 on a 21.42 um grid over the
+logic rows and 8 in the south control band, each one run of sites in one row,
+fixed before global placement, with every input tied low by its group's
+TIELO and each spare flop clocked on the nearest gated net below a unit gate
+(specification, section "Spare cells (release 1.3)"; review rows S1 to S4).
+Every stage compares the spares with the floorplan's list and fails on any
+change. The ECO stage gains a metal-only mode that maps a change onto unused
+spares and routes only the changed nets; a trial patch (`ID` low byte 0x03,
+not a release) is laid in that mode on this layout by `make trial`
+([runs/trial_1_3.rst](runs/trial_1_3.rst)). The runs that decided the spare
+insertion, the hold margins and the threshold flavours are in
+[runs/spares_1_3.rst](runs/spares_1_3.rst).
+
+Before and after, each figure from the routed layouts (release 1.2 is the
+clean-checkout run of commit de92b41; "sign-off" and "checks" are the whole
+sign-off run and the project checks of `make signoff` at commit 16abcc4):
+
+| Figure | Release 1.2 (de92b41) | 1.3 target | Release 1.3 | Run |
+|---|---|---|---|---|
+| `SIGNOFF PASS`, project checks | both configurations; all PASS, exit 0 | `foulard_dmm` from one clean `make signoff`, every project check PASS, exit 0 | `SIGNOFF PASS foulard_dmm: 30 passed`; every project check PASS; `make signoff: 0 of 4 parts failed`, exit 0 | `make signoff` |
+| Benches | locked, wake-up and stop-on-error benches pass; 4 stop faults fail their runs | the same under the block's configuration | the unit, wake-up and stop-on-error benches run as extra benches of `signoff/foulard_dmm.toml` (bench, coverage, mutants PASS); the 4 stop faults each fail their run (`make test-bench-stop`) | sign-off; `make ci` |
+| Spare groups | none | 48 groups of 16 cells (768, 83 um2); none changed after insertion; every standard cell within 20 um of a group's centre; none in a keep-out; every spare flop on a gated clock net | 48 groups of 16 (768 cells, 83.3 um2); 0 changed from the floorplan to the final layout; farthest standard cell 18.23 um, farthest placeable site 18.34 um; 0 in a keep-out; 48 of 48 spare flops below a unit gate | checks (`make check-spares`, the stages' spare check) |
+| Setup, SS, `func` | +50.8 ps | at least +45 ps | +47.2 ps (TT +267.2, FF +380.4; `shift` +831.5 at SS) | sign-off |
+| Hold, FF, both modes | +7.6 ps | at least +5 ps | +6.9 ps in `func` and `shift` (SS +21.7, TT +13.9) | sign-off |
+| Hold cells | 1,098 | at most 1,200 | 1,027 | flow (final stage log) |
+| Idle and full-load standard-cell power | 0.777 and 7.681 mW | within 2% of 1.2 with the spares in; idle at most 10.5% of full load | 0.780 mW (+0.4%) and 7.804 mW (+1.6%); idle 10.0% of full load | checks (`make check-power`) |
+| Standard-cell area | 7,513.1 um2 | within 1% of 1.2 plus the spares' 83 um2 (7,596.4 um2) | 7,610.7 um2 (+0.19%) | sign-off |
+| IR drop per rail | VDD 1.79%, VSS 2.21% | within 0.1 percentage points of 1.2 | VDD 1.81% (+0.02), VSS 2.24% (+0.03) | sign-off |
+| SLVT, gating, idle clocks | 12.3%, 98.5%, no macro clocked | at most 13%, at least 98%, no macro clocked | 6.5% of 51,781; 98.5% of 7,715 flops gated (the 48 spare flops among them); 118 flops and no macro clocked in idle | checks |
+| Coverage, mutants | 100/99.4%, 96.7/85.0% | not below 1.2 | 100/99.4%, 96.7/85.0% (survivors 13, 103, 104, 109 as in 1.2) | sign-off |
+| Outline, pins, macros | die 25,474.8 um2 | unchanged | die 25,474.8 um2; 445 of 445 pins on their edge and layer; 14 macros in release 1.2's places | sign-off (goals); checks (floorplan) |
+| Equivalence | ECO netlist equal to the patched RTL | placed and routed netlists equal to the RTL | placed netlist (`make equivalence`) and routed netlist (`make equivalence-final`, both jobs) EQUIVALENT; sign-off `equiv` and `rtl` PASS | checks; sign-off |
+| Metal-only trial | - | frozen check with `base_layers` kept passes; trial netlist proved equal to the trial RTL | one OR2 spare (`spare_b0_c3_or2_1`), 4 nets routed, 0 cells added, removed, resized or moved; frozen 7 of 7 with `base_layers` kept; trial netlist EQUIVALENT to the trial RTL | `make trial` ([runs/trial_1_3.rst](runs/trial_1_3.rst)) |
+
+
+Closed in this release:
+
+- Release 1.2's stop on error is in the RTL, model and bench (they equal the
+  locked files), with its bench and faults under the block's configuration;
+  release 1.2's ECO configuration, patch and targets are retired.
+- 48 spare groups of 16 cells with the placement rule of the specification:
+  every standard cell within 18.23 um of a group's centre, none in a
+  keep-out, none changed from the floorplan to the final layout, every spare
+  flop on a gated clock net below a unit gate (`make check-spares`).
+- The spare flops are clocked, so sign-off's `constrained` check needs no
+  exception (S1); the scan check leaves out only spare flops still on their
+  tie net and fails on a used one left off the chains (S3).
+- The metal-only ECO mode and its trial (S2): the trial patch (`ID` low byte 0x03)
+  takes one spare OR2 and reroutes 4 nets with every other wire and all
+  cells and fill kept; sign-off's `[frozen]` check with `base_layers` kept
+  passes (7 of 7), and the trial netlist is proved equal to the trial RTL.
+  A planted patch that needs a NAND3 fails the stage, which names the
+  function.
+
+Open:
+
+- Release 1.1's three objectives stay missed (`signoff/pending`): idle power
+  10.0% against 9%, 1,027 hold cells against 1,000, hold at FF +6.9 ps
+  against +8 ps. The routed stage's hold margin is 8 ps, set for this
+  release's +5 ps target and its 1,200 hold cells (runs/spares_1_3.rst).
+- Release 1.3's comparisons with release 1.2 (power within 2%, area within
+  1%, IR drop within 0.1 points) are read from the two runs' figures; no
+  check target compares them on this commit.
+- The trial is laid on this layout only; a metal-only change that uses a
+  spare flop, and the all-layer mode after the changes to the ECO stage,
+  have not been run (runs/trial_1_3.rst).
+- The spare check reads group membership from names and the unit gate from
+  a name pattern; the scan rule trusts the tie net's name.
+- Timing-driven placement without kept repairs (fewer SLVT cells and hold
+  cells) turned the triangle store's logic away from its pin edge, so the
+  flow keeps the placer's repairs and recovers SLVT in the leakage stage.
+- As in release 1.2: mutant 103 uncaught and no mutant of the draw in the
+  stop logic; the stop edge is not visible at the ports; the patch generator
+  matches by signatures (the proofs are the check); sign-off's `rtl` check
+  rests 472 of 24,131 compare points on random cycles; VSS drop 2.24%; SRAM
+  models typical only, with no power; LVS is sign-off's trace; the clock
+  budgets are the project's own; the routed proof's second job starts from a
+  reset tick.
+
+## Targets and results
+
+Release 1.3's figures. "Sign-off" and "checks" are the whole sign-off run
+and the project checks of `make signoff` at commit 16abcc4 ([runs/release.rst](runs/release.rst),
+section "Release 1.3"); "model" is the output of `python3 model/gen_cases.py`.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock | 1.111 ns at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup slack +47.2 ps at SS (+267.2 TT, +380.4 FF) | sign-off |
+| Hold | at FF (and SS, TT), 10 ps uncertainty | +6.9 ps at FF (+21.7 SS, +13.9 TT); release 1.1's objective of +8 ps stays missed | sign-off |
+| Scan shift mode | both clocks at 10 ns | setup +831.5 ps at SS, hold +6.9 ps at FF | sign-off |
+| Port budgets | 0.4 ns (vtx, tri), 0.55 ns (res), 4 ns (APB), from the mean clock arrival | met; port-register skew 17.7 ps | sign-off |
+| Throughput | cluster period at most 1.05 of 1,150 cycles at one lane | 1,194 cycles (1.038) | sign-off (bench workload) |
+| Shell lanes | 1 to 3, nearest 50,000 cells | 1 | sign-off (bench) |
+| Cells | about 50,000 | 47,441 synthesized; 46,790 logic cells after layout | sign-off |
+| Direction error | worst ED at most 2^-7, MED at most 2^-10 | 2.69e-3 and 2.8e-4; the bench checks both on every run | model, sign-off (bench) |
+| Bounds | every displaced point inside its leaf box | no sampled point outside, on every cluster | sign-off (bench) |
+| SLVT share | at most 28% of instances (release 1.3: 13%) | 6.5% of 51,781 | checks |
+| Gated flops | at least 90% | 98.5% of 7,715 behind a clock gate | checks |
+| Gating in idle | at least 90% of flops without a clock edge in the idle window; no macro clocked | 98.5% of 7,715 (118 clocked, none outside the list); no macro | checks |
+| Idle power | at most 15% of full load (standard cells); release 1.3 at most 10.5%; release 1.1's objective 9% | 10.0% (0.780 of 7.804 mW), typical corner, extracted wires; the 9% objective stays missed | checks |
+| Spare cells | 48 groups of 16, every standard cell within 20 um of a group's centre, none in a keep-out, none changed | met: 18.23 um farthest cell, 0 in keep-outs, 0 changed | checks |
+| Outline | 3:2 at 54% starting utilization; die at most 25,475 um2 | core 192.78 x 128.52 um; die 25,475 um2; 54.8% placed without the spare cells | sign-off (goals), checks |
+| Pins | inputs west, results east, APB, clocks and test south | 445 of 445 on their edge and layer | checks |
+| Layers | signals M1 to M7, M8 and M9 power only | met | sign-off (routing) |
+| IR drop | at most 2.5% per rail | VDD 1.81%, VSS 2.24% | sign-off |
+| Restricted cell list | no off-list instance in the routed netlist | none of 51,781 standard cells | checks |
+| DRC, LVS | no class of error beyond a stock block's | 0 judged markers (64,772 in 13 stock classes); LVS clean | sign-off |
+| Coverage | 90% of lines and branches | 100% and 99.4% | sign-off |
+| Mutants | 85% of all, 70% in control | 96.7% and 85.0% | sign-off |
+| Equivalence | netlists equal to the RTL | placed and routed netlists equal to the RTL (proof); final netlist equal to the synthesized one (sign-off) | checks, sign-off |
+| Timing models | within 5 ps or 2% of the flat layout, not optimistic | no port optimistic beyond the check's bounds, at SS and FF | checks |
+| Clock tree | project budgets: skew 10%, insertion 40% of the period | skew 38.6 ps at SS, insertion 191.3 to 279.6 ps | checks |
+
+## Hand-off
+
+The committed views are release 1.3's, written from the final layout and
+held by the rebuilt items of `signoff/foulard_dmm.toml`.
+
+| File | Built by |
+|---|---|
+| `build/flow/views/foulard_dmm.gds` | `make views` (the final DEF streamed with the kit's cells; dates cleared) |
+| `views/foulard_dmm.lef` | `make views`, copied by `make update-views`; sign-off compares |
+| `views/foulard_dmm_SS.lib`, `_TT.lib`, `_FF.lib` | `make views`, one corner a session, copied by `make update-views`; sign-off compares |
+| `build/flow/views/foulard_dmm.v` | the final stage (routed netlist), copied by `make views` |
+| `build/flow/views/foulard_dmm.spef` | `make views` (typical session) |
+| `build/flow/views/foulard_dmm_func.sdc`, `_shift.sdc` | `make views` |
+| `build/flow/celllist/restricted.txt` and `flow/check_celllist.py` | `make celllist`; `make check-celllist-final` runs the check |
+
+The integration notes ([doc/integration.rst](doc/integration.rst)) give the
+spare groups, what the views leave out and what changed in them from release
+1.2.
+
 ## Release 1.2
+
+Release 1.2 stays documented at its commit, de92b41, and is built by `make
+signoff` in a checkout of that commit; the make targets and files named in
+this section exist there, not on this commit. What follows is its status as
+it was released.
 
 **Signed off.** `make signoff` in a fresh clone of commit de92b41 with an
 empty build folder and an empty `HOME` rebuilt release 1.1 from the RTL to
@@ -121,57 +281,6 @@ Open:
   LVS is sign-off's trace; the clock budgets are the project's own; the
   routed proof's second job starts from a reset tick.
 
-## Targets and results
-
-Release 1.2's figures. "Sign-off" and "checks" are the whole sign-off run of
-the ECO configuration and the project checks on the ECO layout in `make
-signoff` at commit de92b41 ([runs/release.rst](runs/release.rst), section
-"Release 1.2"); "model" is the output of `python3 model/gen_cases.py`.
-
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock | 1.111 ns at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup slack +50.8 ps at SS (+271.0 TT, +346.9 FF) | sign-off |
-| Hold | at FF (and SS, TT), 10 ps uncertainty | +7.6 ps at FF (+26.4 SS, +16.2 TT); release 1.1's objective of +8 ps stays missed | sign-off |
-| Scan shift mode | both clocks at 10 ns | setup +814.5 ps at SS, hold +7.6 ps at FF | sign-off |
-| Port budgets | 0.4 ns (vtx, tri), 0.55 ns (res), 4 ns (APB), from the mean clock arrival | met; port-register skew 25.6 ps | sign-off |
-| Throughput | cluster period at most 1.05 of 1,150 cycles at one lane | 1,194 cycles (1.038) | sign-off (bench workload) |
-| Shell lanes | 1 to 3, nearest 50,000 cells | 1 | sign-off (bench) |
-| Cells | about 50,000 | 47,441 synthesized; 46,790 logic cells after layout | sign-off |
-| Direction error | worst ED at most 2^-7, MED at most 2^-10 | 2.69e-3 and 2.8e-4; the bench checks both on every run | model, sign-off (bench) |
-| Bounds | every displaced point inside its leaf box | no sampled point outside, on every cluster | sign-off (bench) |
-| SLVT share | at most 28% of instances | 12.3% of 51,118 | checks |
-| Gated flops | at least 90% | 98.5% of 7,667 behind a clock gate | checks |
-| Gating in idle | at least 90% of flops without a clock edge in the idle window; no macro clocked | 98.5% of 7,667 (118 clocked, none outside the list); no macro | checks |
-| Idle power | at most 15% of full load (standard cells); release 1.1's objective 9% | 10.1% (0.777 of 7.681 mW), typical corner, extracted wires; the 9% objective stays missed | checks |
-| Outline | 3:2 at 54% starting utilization; die at most 25,475 um2 | core 192.78 x 128.52 um; die 25,475 um2 | sign-off (goals, frozen) |
-| Pins | inputs west, results east, APB, clocks and test south | unchanged from release 1.1 (445 of 445 on their edge and layer) | sign-off (frozen: ports, pins, pin order) |
-| Layers | signals M1 to M7, M8 and M9 power only | met | sign-off (routing) |
-| IR drop | at most 2.5% per rail | VDD 1.79%, VSS 2.21% | sign-off |
-| Restricted cell list | no off-list instance in the routed netlist | none of 51,118 standard cells | checks |
-| DRC, LVS | no class of error beyond a stock block's | 0 judged markers; LVS clean | sign-off |
-| Coverage | 90% of lines and branches | 100% and 99.4% | sign-off |
-| Mutants | 85% of all, 70% in control | 96.7% and 85.0% | sign-off |
-| Equivalence | netlists equal to the RTL | ECO netlist equal to the patched RTL's synthesis (sign-off) and to the patched RTL (proof) | sign-off, checks |
-| Timing models | within 5 ps or 2% of the flat layout, not optimistic | no port optimistic by more than 0.01 ps, at SS and FF | checks |
-| Clock tree | project budgets: skew 10%, insertion 40% of the period | skew 46.3 ps at SS, insertion 192.3 to 274.7 ps | checks |
-
-## Hand-off
-
-The committed views are release 1.2's, written from the ECO's routed database
-and held by the ECO configuration's rebuilt items.
-
-| File | Built by |
-|---|---|
-| `build/eco/views/foulard_dmm.gds` | `make eco-views` (the ECO's DEF streamed with the kit's cells; dates cleared) |
-| `views/foulard_dmm.lef` | `make eco-views`, copied by `make update-eco-views`; sign-off compares |
-| `views/foulard_dmm_SS.lib`, `_TT.lib`, `_FF.lib` | `make eco-views`, one corner a session, copied by `make update-eco-views`; sign-off compares |
-| `build/eco/views/foulard_dmm.v` | `make eco-layout` (routed netlist), copied by `make eco-views` |
-| `build/eco/views/foulard_dmm.spef` | `make eco-views` (typical session) |
-| `build/eco/views/foulard_dmm_func.sdc`, `_shift.sdc` | `make eco-views` |
-| `build/flow/celllist/restricted.txt` and `flow/check_celllist.py` | `make celllist`; `make check-celllist-eco` runs the check |
-
-The integration notes ([doc/integration.rst](doc/integration.rst)) give what
-the views leave out and what changed in them from release 1.1.
 
 ## Release 1.1
 
@@ -349,8 +458,8 @@ its planted faults (`make check-spares-place`, `make test-check-spares`); the
 restricted cell-list check and its planted failure; the equivalence proof of
 the placed netlist and its planted fault; and the sign-off command's early run
 on the placed layout. It ends with a line `N passed, N failed`. These steps
-have not yet been timed in a fresh clone. Release 1.2's 15 steps took 17
-minutes 15 seconds in a fresh clone of commit 78db1a0 with an empty `HOME`.
+passed 16 of 16 in 16 minutes 34 seconds in a fresh clone of commit c7a421e
+with an empty build folder and an empty `HOME` (`bash .ci/run`, exit 0).
 
 `make signoff` builds the release from a clean checkout in four parts, each
 running even where one before it failed:
@@ -379,6 +488,13 @@ Single benches and checks:
 - `make check-spares` judges the spare cells of the final layout,
   `make check-spares-place` those of the placed layout, and
   `make test-check-spares` plants the check's faults.
+- `make trial` lays the trial patch (`tests/cases/trial_id03.patch`, `ID`
+  low byte 0x03) on the final layout in the ECO stage's metal-only mode,
+  proves the trial netlist against the trial RTL and runs the trial's
+  sign-off checks (`signoff/foulard_dmm_trial.toml`); it is not part of CI
+  or of `make signoff` ([runs/trial_1_3.rst](runs/trial_1_3.rst)).
+- `make spare-probe` runs sign-off's logic checks on the placed netlist with
+  the spares and the tree step with the spare flops marked `dont_touch`.
 - `python3 model/gen_cases.py` regenerates the test cases in `tests/cases/`,
   and `python3 tests/bench/gen_stop_cases.py` the stop-on-error bench's case
   sets.
