@@ -1049,5 +1049,5 @@ ci-test-gate-watch-mutants: test-gate-watch-mutants
 ci-early: $(PLACE_DB)
 	signoff run signoff/$(DESIGN).toml -j 2 --early $(PLACE_DEF) --out $(CI)/early
 
-# functional changes after release: the trial metal-only change, its patch, layout and sign-off inputs
+# functional changes after release: release 1.4's metal-only change, its patch, layout and sign-off inputs
 include eco/copy.mk eco/synth.mk eco/patch.mk eco/layout.mk eco/signoff.mk

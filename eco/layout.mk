@@ -33,8 +33,8 @@ ECO_KEEP_GAINED ?= 1
 ECO_HOLD_TARGET ?= 0
 ECO_HOLD_ROUNDS ?= 2
 
-.PHONY: trial-layout trial-gds trial-views trial-picture test-trial-no-spare test-trial-layout-diff
-trial-layout: $(ECO_LAYOUT_DB)
+.PHONY: eco-layout eco-gds eco-views eco-picture test-eco-no-spare test-eco-layout-diff
+eco-layout: $(ECO_LAYOUT_DB)
 
 $(ECO_LAYOUT)/inputs.sha256: $(ECO_START_DB) $(ALLOWED_LIST) $(ECO_LAYOUT_PATCH) FORCE
 	$(call input_hashes,$(ECO_START_DB) $(ECO_START_DEF) $(ECO_LAYOUT_PATCH) $(CONSTRAINTS) $(BLOCK_SCRIPTS) $(DONT_USE_LIST) flow/functional_eco.tcl eco/patch_table.py eco/metal_route.tcl eco/def_splice.py eco/metal_check.tcl eco/hold_spares.py eco/mode_timing.tcl eco/layout_diff.py tools/hold_repair.tcl flow/recovery_views.tcl flow/libraries.tcl flow/clock_report.tcl flow/hold_report.tcl flow/checks.tcl flow/timing_report.tcl flow/units.tcl,$(LAYOUT_VERSION) $(ECO_MODE) $(ECO_SPARE_DISTANCE) $(ECO_NET_LAYERS) $(ECO_KEEP_GAINED) $(ECO_HOLD_TARGET) $(ECO_HOLD_ROUNDS))
@@ -53,7 +53,7 @@ ifeq ($(ECO_MODE),metal_only)
 	cp $(ECO_LAYOUT_PATCH) $(ECO_LAYOUT)/rounds/patch_0.json
 	round=0; while :; do \
 		rm -rf $(ECO_LAYOUT)/patch $(ECO_LAYOUT)/route && mkdir -p $(ECO_LAYOUT)/patch $(ECO_LAYOUT)/route; \
-		echo "trial-layout: round $$round, patch $(ECO_LAYOUT)/rounds/patch_$$round.json"; \
+		echo "eco-layout: round $$round, patch $(ECO_LAYOUT)/rounds/patch_$$round.json"; \
 		$(call eco_stage,$(ECO_LAYOUT)/rounds/patch_$$round.json,$(ECO_LAYOUT)/patch) || { tail -n 30 $(ECO_LAYOUT)/patch/eco.log; exit 1; }; \
 		! $(call layout_faults,$(ECO_LAYOUT)/patch/eco.log) || exit 1; \
 		grep -E '^eco:' $(ECO_LAYOUT)/patch/eco.log; \
@@ -97,7 +97,7 @@ endif
 		$(ECO_LAYOUT)/timing_modes.tsv
 
 # GDS with the platform's layer map, as make gds streams the release
-trial-gds: $(ECO_LAYOUT_GDS)
+eco-gds: $(ECO_LAYOUT_GDS)
 
 $(ECO_LAYOUT_GDS): $(ECO_LAYOUT_DEF) flow/stream.py
 	$(call stream,$(LAYER_MAP),$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),$(CELL_GDS),$(ECO_LAYOUT_DEF),$(DESIGN),$(EMPTY_MASTERS),$@) || { tail -n 20 $@.log; rm -f $@; exit 1; }
@@ -107,7 +107,7 @@ $(ECO_LAYOUT_GDS): $(ECO_LAYOUT_DEF) flow/stream.py
 # function that no spare group holds: the trial's patch with its gate made a
 # three-input NAND.
 ECO_NO_SPARE := $(ECO_DIR)/faults/no_spare
-test-trial-no-spare: $(ECO_PATCH_JSON)
+test-eco-no-spare: $(ECO_PATCH_JSON)
 	@mkdir -p $(ECO_NO_SPARE)
 	sed -f tests/cases/eco_layout/no_spare.sed $(ECO_PATCH_JSON) > $(ECO_NO_SPARE)/patch.json
 	! cmp -s $(ECO_PATCH_JSON) $(ECO_NO_SPARE)/patch.json
@@ -116,7 +116,7 @@ test-trial-no-spare: $(ECO_PATCH_JSON)
 
 # the layout comparison must fail on a copy of the trial's DEF with one filler
 # taken out and one wire of a net outside the change moved by one track
-test-trial-layout-diff:
+test-eco-layout-diff:
 	@mkdir -p $(ECO_LAYOUT)/faults
 	@test -f $(ECO_LAYOUT_DEF) || { echo "$@: FAIL, no file $(ECO_LAYOUT_DEF)"; exit 1; }
 	sed -f tests/cases/eco_layout/filler_and_wire.sed $(ECO_LAYOUT_DEF) > $(ECO_LAYOUT)/faults/filler_and_wire.def
@@ -127,7 +127,7 @@ test-trial-layout-diff:
 
 # The change's cells on the routed layout: the block with a ring around them,
 # and a view around them.
-trial-picture: $(ECO_LAYOUT)/layout.png
+eco-picture: $(ECO_LAYOUT)/layout.png
 
 $(ECO_LAYOUT)/layout.png: $(ECO_LAYOUT_GDS) eco/picture.py
 	cut -f 2- $(ECO_LAYOUT)/patch/spares_used.tsv | awk -F '\t' 'BEGIN { OFS = "\t" } { print $$1, "patch", $$3, $$4, $$5, $$6 }' > $(ECO_LAYOUT)/new_cells.txt

@@ -20,8 +20,8 @@ ECO_PATCH_MODE_ARGS := $(if $(filter metal_only,$(ECO_MODE)),--spare-masters $(E
 ECO_LIBS = $(CHECK_LIBS)
 ECO_COMPARE = --new $(ECO_NEW_NETLIST) --lib $(ECO_LIBS) $(addprefix --removed-port ,$(EQUIVALENCE_REMOVED))
 
-.PHONY: trial-patch test-eco-patch
-trial-patch: $(ECO_PATCH_JSON)
+.PHONY: eco-patch test-eco-patch
+eco-patch: $(ECO_PATCH_JSON)
 
 $(ECO_PATCH_DIR)/inputs.sha256: $(ECO_START_DB) $(ECO_NEW_NETLIST) $(ALLOWED_LIST) FORCE
 	$(call input_hashes,$(ECO_START_NETLIST) $(ECO_NEW_NETLIST) $(ALLOWED_LIST) eco/eco_patch.py,$(shell stat -c '%n %s' $(ECO_LIBS) | sha256sum) $(EQUIVALENCE_REMOVED) $(ECO_MODE))

@@ -2,13 +2,13 @@
 # script, block setup, constraints and do-not-use list as the synth stage, on
 # the copy's sources. The source list is read from the copy's design.json once
 # the copy is made, so the variable is expanded in the recipe only. This
-# netlist is the one that sign-off and the proof compare the trial with.
+# netlist is the one that sign-off and the proof compare the change with.
 ECO_SYNTH := $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH)/$(DESIGN).v
 ECO_RTL_SOURCES = $(addprefix $(ECO_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))'))
 
-.PHONY: trial-synth trial-spare-synth
-trial-synth: $(ECO_SYNTH_NETLIST)
+.PHONY: eco-synth eco-spare-synth
+eco-synth: $(ECO_SYNTH_NETLIST)
 
 $(ECO_SYNTH)/inputs.sha256: $(ECO_SRC)/patched.sha256 $(DONT_USE_LIST) FORCE
 	$(call input_hashes,$(ECO_RTL_SOURCES) $(CONSTRAINTS) tools/synth.tcl $(BLOCK_DIR)/setup.tcl $(DONT_USE_LIST),$(SYNTHESIS_VERSION) $(ECO_RTL_SOURCES))
@@ -29,15 +29,15 @@ ECO_SPARE_DONT_USE := $(ECO_SPARE_SYNTH)/dont_use.txt
 ECO_SPARE_MASTERS := $(addsuffix _ASAP7_75t_L,INVx2 BUFx4 NAND2x1 NOR2x1 AND2x2 OR2x2 XOR2x1 AOI21x1 OAI21x1 AO22x1 SDFHx1 TIELOx1 TIEHIx1)
 ECO_SPARE_SYNTH_KEPT := $(addsuffix _ASAP7_75t_L,DFFHQNx1 ICGx1)
 
-trial-spare-synth: $(ECO_SPARE_SYNTH_NETLIST)
+eco-spare-synth: $(ECO_SPARE_SYNTH_NETLIST)
 
 $(ECO_SPARE_DONT_USE): $(ALLOWED_LIST) $(DONT_USE_LIST)
 	@mkdir -p $(@D)
 	for master in $(ECO_SPARE_MASTERS) $(ECO_SPARE_SYNTH_KEPT); do \
-		grep -qxF $$master $(ALLOWED_LIST) || { echo "trial-spare-synth: $$master is not on the restricted list"; exit 1; }; \
+		grep -qxF $$master $(ALLOWED_LIST) || { echo "eco-spare-synth: $$master is not on the restricted list"; exit 1; }; \
 	done
 	sort -u $(ALLOWED_LIST) $(DONT_USE_LIST) | grep -vxF $(addprefix -e ,$(ECO_SPARE_MASTERS) $(ECO_SPARE_SYNTH_KEPT)) > $@
-	echo "trial-spare-synth: $$(wc -l < $@) masters left out, $(words $(ECO_SPARE_MASTERS) $(ECO_SPARE_SYNTH_KEPT)) kept"
+	echo "eco-spare-synth: $$(wc -l < $@) masters left out, $(words $(ECO_SPARE_MASTERS) $(ECO_SPARE_SYNTH_KEPT)) kept"
 
 $(ECO_SPARE_SYNTH)/inputs.sha256: $(ECO_SRC)/patched.sha256 $(ECO_SPARE_DONT_USE) FORCE
 	$(call input_hashes,$(ECO_RTL_SOURCES) $(CONSTRAINTS) tools/synth.tcl $(BLOCK_DIR)/setup.tcl $(ECO_SPARE_DONT_USE),$(SYNTHESIS_VERSION) $(ECO_RTL_SOURCES))
