@@ -7,7 +7,7 @@ import argparse
 import json
 import os
 
-COPIED = ("rtl/", "model/", "tb/", "constraints/")
+COPIED = ("rtl/", "model/", "tb/", "tests/bench/", "constraints/")
 
 
 def in_copy(path, copy):

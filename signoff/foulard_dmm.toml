@@ -185,20 +185,3 @@ sources.VSS = [
     ["M9", 147.080, 114.000],
     ["M9", 139.080, 114.000],
 ]
-
-# hand-off views kept in the repository, written from the final layout
-[[rebuilt]]
-committed = "views/foulard_dmm.lef"
-built = "build/flow/views/foulard_dmm.lef"
-
-[[rebuilt]]
-committed = "views/foulard_dmm_SS.lib"
-built = "build/flow/views/foulard_dmm_SS.lib"
-
-[[rebuilt]]
-committed = "views/foulard_dmm_TT.lib"
-built = "build/flow/views/foulard_dmm_TT.lib"
-
-[[rebuilt]]
-committed = "views/foulard_dmm_FF.lib"
-built = "build/flow/views/foulard_dmm_FF.lib"

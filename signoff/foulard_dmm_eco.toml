@@ -1,14 +1,15 @@
-# The trial metal-only change (ID 0x444D4D03) laid on release 1.3's routed
-# database by make trial. It is not a release. The design file is the trial
-# copy's with its paths pointing into the copy (make trial-signoff-inputs).
-# The rest follows signoff/foulard_dmm.toml.
+# Release 1.4: ERRORS bit 9 stopped and ID 0x444D4D03, a metal-only change on
+# release 1.3's final layout. The design file is the patched copy's, with its
+# paths pointing into the copy (make eco-signoff-inputs). The rest follows
+# signoff/foulard_dmm.toml.
 include = "signoff/foulard_dmm.limits.toml"
-design = "build/trial/signoff_inputs/design.json"
+name = "foulard_dmm_eco"
+design = "build/eco/signoff_inputs/design.json"
 
 [files]
-synth = "build/trial/synth/foulard_dmm.v"
-def = "build/trial/final/foulard_dmm.def"
-gds = "build/trial/final/foulard_dmm.gds"
+synth = "build/eco/synth/foulard_dmm.v"
+def = "build/eco/final/foulard_dmm.def"
+gds = "build/eco/final/foulard_dmm.gds"
 
 [[mode]]
 name = "func"
@@ -29,19 +30,19 @@ output_ns = [0.0, 0.4]
 # the kit's register-file models have the wrong ports
 [[macro]]
 name = "fakeram_256x128"
-model = ["build/trial/src/rtl/models/fakeram_256x128.sv"]
+model = ["build/eco/src/rtl/models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["build/trial/src/rtl/models/fakeram_256x64.sv"]
+model = ["build/eco/src/rtl/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeregfile_32x46"
-model = ["build/trial/src/rtl/models/fakeregfile_32x46.sv"]
+model = ["build/eco/src/rtl/models/fakeregfile_32x46.sv"]
 
 [[macro]]
 name = "fakeregfile_64x64"
-model = ["build/trial/src/rtl/models/fakeregfile_64x64.sv"]
+model = ["build/eco/src/rtl/models/fakeregfile_64x64.sv"]
 
 [[crossing]]
 scheme = "reset"
@@ -84,32 +85,32 @@ reason = "dmm_apb takes an access on apb_psel and answers with a registered apb_
 # builds one, two and three lanes, which the top bench cannot
 [[extra_bench]]
 top = "dmm_accum_tb"
-files = ["build/trial/src/tb/unit/dmm_accum_tb.sv"]
+files = ["build/eco/src/tb/unit/dmm_accum_tb.sv"]
 plusargs = ["+seed=1"]
 
 [[extra_bench]]
 top = "dmm_front_tb"
-files = ["build/trial/src/tb/unit/dmm_front_tb.sv"]
+files = ["build/eco/src/tb/unit/dmm_front_tb.sv"]
 plusargs = ["+seed=1"]
 
 [[extra_bench]]
 top = "dmm_dir_tb"
-files = ["build/trial/src/tb/unit/dmm_dir_tb.sv"]
+files = ["build/eco/src/tb/unit/dmm_dir_tb.sv"]
 plusargs = ["+seed=1"]
 
 [[extra_bench]]
 top = "dmm_spass_leaf_tb"
-files = ["build/trial/src/tb/unit/dmm_spass_leaf_tb.sv"]
+files = ["build/eco/src/tb/unit/dmm_spass_leaf_tb.sv"]
 plusargs = ["+seed=1"]
 
 [[extra_bench]]
 top = "dmm_result_tb"
-files = ["build/trial/src/tb/unit/dmm_result_tb.sv"]
+files = ["build/eco/src/tb/unit/dmm_result_tb.sv"]
 plusargs = ["+seed=1"]
 
 [[extra_bench]]
 top = "dmm_cdc_tb"
-files = ["build/trial/src/tb/unit/dmm_cdc_tb.sv"]
+files = ["build/eco/src/tb/unit/dmm_cdc_tb.sv"]
 plusargs = ["+seed=1"]
 
 # the top at its ports: clusters from idle, the first beats after each reset,
@@ -118,7 +119,7 @@ plusargs = ["+seed=1"]
 # reset in idle
 [[extra_bench]]
 top = "dmm_wake_tb"
-files = ["build/trial/src/tb/dmm_tb_pkg.sv", "tests/bench/dmm_wake_tb.sv"]
+files = ["build/eco/src/tb/dmm_tb_pkg.sv", "build/eco/src/tests/bench/dmm_wake_tb.sv"]
 plusargs = ["+test=idle_start +seed=1", "+test=reset_first_beat +seed=1", "+test=vertex_pause +seed=1",
     "+test=triangle_pause +seed=1", "+test=error_pauses +seed=1", "+test=apb_idle +seed=1",
     "+test=apb_reset_idle +seed=1"]
@@ -129,7 +130,7 @@ plusargs = ["+test=idle_start +seed=1", "+test=reset_first_beat +seed=1", "+test
 # each end-record flag
 [[extra_bench]]
 top = "dmm_stop_tb"
-files = ["build/trial/src/tb/dmm_tb_pkg.sv", "tests/bench/dmm_stop_tb.sv"]
+files = ["build/eco/src/tb/dmm_tb_pkg.sv", "build/eco/src/tests/bench/dmm_stop_tb.sv"]
 plusargs = ["+test=back_to_back +seed=1", "+test=late_vertices +seed=1", "+test=resume +seed=1",
     "+test=stray_and_drop +seed=1", "+test=write_at_stop +seed=1", "+test=no_stop +seed=1",
     "+test=resets_stopped +seed=1", "+test=every_flag +seed=1"]
@@ -190,8 +191,25 @@ sources.VSS = [
     ["M9", 139.080, 114.000],
 ]
 
+# hand-off views kept in the repository, written from the ECO layout
+[[rebuilt]]
+committed = "views/foulard_dmm.lef"
+built = "build/eco/views/foulard_dmm.lef"
+
+[[rebuilt]]
+committed = "views/foulard_dmm_SS.lib"
+built = "build/eco/views/foulard_dmm_SS.lib"
+
+[[rebuilt]]
+committed = "views/foulard_dmm_TT.lib"
+built = "build/eco/views/foulard_dmm_TT.lib"
+
+[[rebuilt]]
+committed = "views/foulard_dmm_FF.lib"
+built = "build/eco/views/foulard_dmm_FF.lib"
+
 # Release 1.3's final layout is the start. A metal-only change keeps every
-# cell and filler where it was, so nothing is excepted.
+# cell and filler where it was.
 [frozen]
 start = "build/flow/final/foulard_dmm.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
@@ -211,3 +229,7 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 40
