@@ -204,41 +204,41 @@ $(FINAL_GDS): $(FINAL_DEF) flow/stream.py
 	grep '^stream:' $@.log
 
 # Hand-off views for the cluster: abstract, timing model at each corner,
-# parasitics, the constraints of each mode, netlist and GDS. The abstract and
-# the timing models are kept in views/ too (make update-views copies them
-# there), and sign-off holds the committed ones to the ones just built. The
-# writer's stamp in their first line gives way to one that names this target,
-# and the GDS loses the dates of writing.
+# parasitics, the constraints of each mode, netlist and GDS. The writer's
+# stamp in their first line gives way to one that names the make target, and
+# the GDS loses the dates of writing. The abstract and timing models of the
+# current release, the ECO layout's since release 1.4, are kept in views/
+# (make update-views, eco/views.mk).
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
 COMMITTED_VIEWS := $(DESIGN).lef $(DESIGN)_SS.lib $(DESIGN)_TT.lib $(DESIGN)_FF.lib
 views: $(VIEWS)/$(DESIGN).lef
 
-$(VIEWS)/$(DESIGN).lef: $(FINAL_DB) $(FINAL_GDS) flow/views.tcl flow/view_constraints.tcl flow/libraries.tcl flow/gds_dates.py constraints/views.sdc $(CONSTRAINTS)
-	mkdir -p $(VIEWS)
+# write_views DB NETLIST GDS OUT WRITER: every view of one layout
+define write_views
+	mkdir -p $(4)
 	for corner in $(VIEW_CORNERS); do \
-		CORNER=$$corner IN_DB=$(FINAL_DB) SDC=constraints/views.sdc OUT_DIR=$(VIEWS) $(call layout,flow/views.tcl,$(VIEWS)/views_$$corner.log) \
-			|| { tail -n 20 $(VIEWS)/views_$$corner.log; exit 1; }; \
-		! $(call layout_faults,$(VIEWS)/views_$$corner.log) || exit 1; \
+		CORNER=$$corner IN_DB=$(1) SDC=constraints/views.sdc OUT_DIR=$(4) $(call layout,flow/views.tcl,$(4)/views_$$corner.log) \
+			|| { tail -n 20 $(4)/views_$$corner.log; exit 1; }; \
+		! $(call layout_faults,$(4)/views_$$corner.log) || exit 1; \
 	done
 	for mode in $(VIEW_MODES); do \
-		MODE=$$mode IN_DB=$(FINAL_DB) SDC=constraints/$$mode.sdc OUT_DIR=$(VIEWS) $(call layout,flow/view_constraints.tcl,$(VIEWS)/constraints_$$mode.log) \
-			|| { tail -n 20 $(VIEWS)/constraints_$$mode.log; exit 1; }; \
-		! $(call layout_faults,$(VIEWS)/constraints_$$mode.log) || exit 1; \
+		MODE=$$mode IN_DB=$(1) SDC=constraints/$$mode.sdc OUT_DIR=$(4) $(call layout,flow/view_constraints.tcl,$(4)/constraints_$$mode.log) \
+			|| { tail -n 20 $(4)/constraints_$$mode.log; exit 1; }; \
+		! $(call layout_faults,$(4)/constraints_$$mode.log) || exit 1; \
 	done
-	cp $(FINAL)/$(DESIGN).v $(FINAL_GDS) $(VIEWS)/
-	python3 flow/gds_dates.py $(VIEWS)/$(DESIGN).gds
-	sed -i -e '1i # make views writes this file from the routed layout' -e '1{/generated-by:/d}' $(VIEWS)/$(DESIGN).lef
-	sed -i -e '1i /* make views writes this file from the routed layout */' -e '1{/generated-by:/d}' $(VIEWS)/$(DESIGN)_*.lib
-	if grep -l -F -e '$(CURDIR)' -e '$(realpath $(BUILD))' $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)*.sdc $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_*.lib; then \
+	cp $(2) $(4)/$(DESIGN).v
+	cp $(3) $(4)/$(DESIGN).gds
+	python3 flow/gds_dates.py $(4)/$(DESIGN).gds
+	sed -i -e '1i # $(5) writes this file' -e '1{/generated-by:/d}' $(4)/$(DESIGN).lef
+	sed -i -e '1i /* $(5) writes this file */' -e '1{/generated-by:/d}' $(4)/$(DESIGN)_*.lib
+	if grep -l -F -e '$(CURDIR)' -e '$(realpath $(BUILD))' -e '$(realpath build)' $(4)/$(DESIGN).lef $(4)/$(DESIGN)*.sdc $(4)/$(DESIGN).spef $(4)/$(DESIGN).v $(4)/$(DESIGN)_*.lib; then \
 		echo "views: the files above hold an absolute path of this checkout"; exit 1; fi
-	ls $(VIEWS)
+	ls $(4)
+endef
 
-# the committed abstract and timing models, renewed from the views just built
-.PHONY: update-views
-update-views: $(VIEWS)/$(DESIGN).lef
-	mkdir -p views
-	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
+$(VIEWS)/$(DESIGN).lef: $(FINAL_DB) $(FINAL_GDS) flow/views.tcl flow/view_constraints.tcl flow/libraries.tcl flow/gds_dates.py constraints/views.sdc $(CONSTRAINTS)
+	$(call write_views,$(FINAL_DB),$(FINAL)/$(DESIGN).v,$(FINAL_GDS),$(VIEWS),make views from release 1.3's routed layout)
 
 # The timing models of make views against the routed netlist and SPEF of the
 # same run, at the slow and fast corners under the views' port budgets. The
@@ -1050,4 +1050,4 @@ ci-early: $(PLACE_DB)
 	signoff run signoff/$(DESIGN).toml -j 2 --early $(PLACE_DEF) --out $(CI)/early
 
 # functional changes after release: release 1.4's metal-only change, its patch, layout and sign-off inputs
-include eco/copy.mk eco/synth.mk eco/patch.mk eco/layout.mk eco/signoff.mk
+include eco/copy.mk eco/synth.mk eco/patch.mk eco/layout.mk eco/views.mk eco/signoff.mk
