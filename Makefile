@@ -319,15 +319,17 @@ check-celllist: $(ALLOWED_LIST) $(SYNTH_NETLIST) $(PLACE_DB)
 	python3 flow/check_celllist.py $(ALLOWED_LIST) $(SYNTH_NETLIST) $(MACROS)
 	python3 flow/check_celllist.py $(ALLOWED_LIST) $(PLACE)/$(DESIGN).v $(MACROS)
 
-# The release from the checkout: the layout to its GDS and views, the project
-# checks, the whole sign-off run and the final netlist's proof. Every part runs
-# even where one before it failed, and its exit status goes to
-# build/signoff_parts; the last lines give one line a part, and make signoff
-# fails if any part failed. No line that runs the sign-off command also calls
+# The releases from the checkout: release 1.3's layout to its GDS and views,
+# the project checks, the whole sign-off run and the final netlist's proof;
+# then release 1.4's metal-only ECO on that layout with its GDS, views and
+# picture, the same checks, its own sign-off run and the proof of the ECO
+# netlist against the patched RTL. Every part runs even where one before it
+# failed, and its exit status goes to build/signoff_parts; the last lines give
+# one line a part, and make signoff fails if any part failed. No line that runs the sign-off command also calls
 # make, since make -n runs every line that calls make.
 SIGNOFF_OUT := build/signoff_full
 SIGNOFF_PARTS := build/signoff_parts
-SIGNOFF_PART_NAMES := layout checks signoff equivalence
+SIGNOFF_PART_NAMES := layout checks signoff equivalence eco-layout eco-checks eco-signoff eco-equivalence
 # signoff_part NAME: keeps the exit status of the command before it
 signoff_part = status=$$?; echo $$status > $(SIGNOFF_PARTS)/$(1).status; echo "make signoff: $(1) exit $$status"
 signoff:
@@ -337,6 +339,11 @@ signoff:
 	signoff run signoff/$(DESIGN).toml -j 4 --out $(SIGNOFF_OUT) > $(BUILD)/signoff.log 2>&1; $(call signoff_part,signoff); \
 	grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF)' $(BUILD)/signoff.log
 	$(MAKE) --no-print-directory equivalence-final; $(call signoff_part,equivalence)
+	$(MAKE) --no-print-directory -k eco-signoff-build eco-layout-picture; $(call signoff_part,eco-layout)
+	$(MAKE) --no-print-directory -k eco-checks check-celllist-eco; $(call signoff_part,eco-checks)
+	signoff run signoff/$(DESIGN)_eco.toml -j 4 --out $(ECO_SIGNOFF_OUT) > $(ECO_DIR)/signoff.log 2>&1; $(call signoff_part,eco-signoff); \
+	grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF)' $(ECO_DIR)/signoff.log
+	$(MAKE) --no-print-directory eco-equivalence; $(call signoff_part,eco-equivalence)
 	@failed=0; for part in $(SIGNOFF_PART_NAMES); do \
 		status=$$(cat $(SIGNOFF_PARTS)/$$part.status 2>/dev/null || echo "not run"); \
 		echo "make signoff: summary: $$part exit $$status"; [ "$$status" = 0 ] || failed=$$((failed + 1)); \
