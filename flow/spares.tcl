@@ -1,8 +1,3 @@
-# Spare cell groups, placed after the macros, taps and power grid and before
-# global placement, each as one run of sites in one row with a FIRM status, so
-# that the placer flows round them. The block's plan is in spares.tcl of the
-# block folder. Writes $out_dir/spares.tsv, which every later stage compares
-# with its own database (flow/spare_check.tcl).
 source $::env(BLOCK_DIR)/spares.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -31,7 +26,7 @@ proc box_of {box} {
     list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 
-# --- keep-outs ---------------------------------------------------------------
+# keep-outs
 set halo [dbu_of $macro_halo]
 set strip [dbu_of [expr {$macro_halo + $spare_pin_strip}]]
 set macro_boxes {}
@@ -106,7 +101,7 @@ proc in_macro {x y} {
     return 0
 }
 
-# --- the group's masters and its width in sites ------------------------------
+# group masters and width
 set masters {}
 set run_width 0
 foreach {kind master_name} $spare_group {
@@ -118,7 +113,7 @@ foreach {kind master_name} $spare_group {
     incr run_width [$master getWidth]
 }
 
-# --- rows and the sites that taps already hold -------------------------------
+# rows and tap sites
 set rows {}
 foreach row [$block getRows] {
     lassign [box_of [$row getBBox]] x0 y0 x1 y1
@@ -173,7 +168,7 @@ proc nearest_run {px py} {
     return $best
 }
 
-# --- the points: grid, then band ----------------------------------------------
+# grid and band points
 set points {}
 set pitch_x [expr {double($core_x1 - $core_x0) / $spare_grid_columns}]
 set pitch_y [expr {double($core_y1 - $core_y0) / $spare_grid_rows}]
@@ -208,7 +203,7 @@ if {[llength $points] / 3 != $spare_groups} {
     error "spares: [expr {[llength $points] / 3}] groups planned, not $spare_groups"
 }
 
-# --- place the groups ---------------------------------------------------------
+# place the groups
 set table [open $out_dir/spares.tsv w]
 puts $table "# spare cells written by the floorplan stage: name, master, x, y (database units), orientation, group"
 set centres {}
@@ -256,7 +251,7 @@ foreach {group px py} $points {
 close $table
 global_connect
 
-# --- every placeable site within reach of a group centre ----------------------
+# reach of every site
 set reach [dbu_of $spare_reach]
 set farthest 0.0
 set farthest_at {}
