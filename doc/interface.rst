@@ -227,7 +227,8 @@ cycles.
      - ``ID``
      - RO
      - local
-     - 0x444D4D02 (releases 1.2 and 1.3); 0x444D4D01 (releases 1.0 and 1.1)
+     - 0x444D4D03 (release 1.4); 0x444D4D02 (releases 1.2 and 1.3);
+       0x444D4D01 (releases 1.0 and 1.1)
      - Block identification
    * - 0x004
      - ``CONTROL``
@@ -235,7 +236,7 @@ cycles.
      - core
      - 0x1
      - bit 0 ``enable``; bit 1 ``flush`` (write-only, reads 0); bit 2
-       ``stop_on_error`` (releases 1.2 and 1.3; reserved before)
+       ``stop_on_error`` (releases 1.2 to 1.4; reserved before)
    * - 0x008
      - ``STATUS``
      - RO
@@ -248,7 +249,8 @@ cycles.
      - W1C
      - core
      - 0x0
-     - bits 8:0 as in the table above
+     - bits 8:0 as in the table above; bit 9 ``stopped`` (release 1.4;
+       reserved before, see `Stop record`_)
    * - 0x010
      - ``CLUSTERS``
      - RO
@@ -290,7 +292,9 @@ pass may start, so no cluster starts after the flagged one, and no cluster is
 in flight behind it. The flagged cluster's leaf records and end record are still
 sent; ``ERRORS`` and ``CLUSTERS`` still update when its end record is sent.
 Release 1.3 has the same function in its RTL, and its ``ID`` reads 0x444D4D02
-as in release 1.2, since the function has not changed.
+as in release 1.2, since the function has not changed. Release 1.4 keeps the
+stop as it is and adds a record of it, ``ERRORS.stopped`` (see `Stop
+record`_).
 
 * What stops: a cluster whose end record carries a flag. What does not stop:
   ``ERRORS`` bits with no end record, that is a discarded beat between clusters
@@ -300,9 +304,10 @@ as in release 1.2, since the function has not changed.
   bits from discarded beats or dropped clusters since the last clear; the end
   record carries the cluster's own flags.
 * Resume: software waits for ``STATUS.busy`` = 0, reads ``ERRORS`` and
-  ``CLUSTERS``, clears ``ERRORS`` (write-one-to-clear), and writes ``CONTROL``
-  with ``enable`` = 1 (0x5 keeps ``stop_on_error`` set). A write of ``enable`` =
-  1 that the core applies after the stop edge is that resume.
+  ``CLUSTERS``, clears ``ERRORS`` by writing 0x3FF (0x1FF in releases 1.2 and
+  1.3), and writes ``CONTROL`` with ``enable`` = 1 (0x5 keeps
+  ``stop_on_error`` set). A write of ``enable`` = 1 that the core applies after
+  the stop edge is that resume.
 * With ``stop_on_error`` at 0 the block behaves as in release 1.1.
 * ``STATUS``, the streams, the records and the cluster period are as in release
   1.1.
@@ -314,32 +319,71 @@ as in release 1.2, since the function has not changed.
      - ``ID``
      - ``CONTROL`` bit 2
      - Flagged cluster
+     - ``ERRORS`` bit 9
    * - 1.0, 1.1
      - 0x444D4D01
      - reserved: reads 0, writes ignored
      - the block goes on with the next cluster
+     - reserved: reads 0, writes ignored
    * - 1.2, 1.3
      - 0x444D4D02
      - ``stop_on_error``
      - with ``stop_on_error`` at 1, ``enable`` is cleared when the cluster's
        end record is loaded
+     - reserved: reads 0, writes ignored
+   * - 1.4
+     - 0x444D4D03
+     - ``stop_on_error``
+     - as in releases 1.2 and 1.3
+     - ``stopped``, set at the stop edge
+
+Stop record
+~~~~~~~~~~~
+
+Release 1.4 adds ``ERRORS`` bit 9 ``stopped``. After a late read a driver
+cannot tell a stop from its own pause, since both leave ``enable`` at 0, and
+``ERRORS`` may hold bits of events that never stop the block. ``stopped`` is
+set only by a stop.
+
+* Set: at the stop edge, the ``clk`` edge at which ``stop_on_error`` at 1 and
+  a flagged cluster's end-record load clear ``enable`` (see `Stop on
+  error`_). With ``stop_on_error`` at 0 it is never set.
+* Clear: a write to ``ERRORS`` with bit 9 at 1 clears it at the ``clk`` edge
+  at which the core applies the write. A write with bit 9 at 0 leaves it.
+* Reset: the core reset clears it with the rest of ``ERRORS``. ``presetn``
+  alone leaves it.
+* It has no effect on the block. A resume with bit 9 still set runs as usual,
+  and a later stop leaves it set.
+
+The stop edge comes before the flagged cluster's end record is sent, while the
+cluster's own bits of ``ERRORS`` are set when the end record is sent. A read
+between the two can return bit 9 set and the cluster's bits still clear. Once
+``STATUS.busy`` reads 0 both are set.
+
+A driver written for releases 1.2 and 1.3 clears ``ERRORS`` with 0x1FF. On
+release 1.4 that leaves bit 9 set, so after its resume ``ERRORS`` reads 0x200
+where reserved bits read 0 before. ``ID`` tells a driver which release it
+has.
 
 Outcomes where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * APB write to ``CONTROL`` while a cluster runs: the new ``enable`` applies at
   the next cluster start; the running cluster is not affected.
-* APB write to ``CONTROL`` applied at a stop edge (releases 1.2 and 1.3): the
+* APB write to ``CONTROL`` applied at a stop edge (releases 1.2 to 1.4): the
   stop wins for ``enable``, which reads 0 after the edge, so a stop is never lost;
   ``stop_on_error`` takes the written value. A flush in that write is judged on
   the written ``enable`` and on ``busy`` before the edge, which is 1 while the
   flagged cluster is in its shell pass, so it is ignored: a write of 0x7 at the
   stop edge leaves ``enable`` at 0, ``stop_on_error`` at 1 and a loaded cluster
-  in place.
+  in place. The stop is judged on ``stop_on_error`` as held before the edge,
+  so in release 1.4 ``stopped`` is set at that edge whatever value the write
+  gives ``stop_on_error``.
 * ``ERRORS`` write-one-to-clear in the same ``clk`` cycle as a new error on
-  that bit: the bit stays set (the new error wins). A read straight after a
-  clear returns the register with the cleared bits at 0 unless a new error set
-  them again.
+  that bit: the bit stays set (the new error wins). For bit 9 (release 1.4)
+  the new error is a stop, so a clear of bit 9 applied at a stop edge leaves it
+  set. A read straight after a clear returns the register with the cleared
+  bits at 0 unless a new error set them again.
 * Read of ``CLUSTERS`` or ``ERRORS`` while it changes: the value is the
   register's value at the ``clk`` edge at which the core takes the request,
   before any update at that edge. All 32 bits come from that edge.
