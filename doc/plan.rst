@@ -1451,8 +1451,9 @@ below a unit gate: a net that the output of a unit gate (an instance named
 trunk and never a net of the depth-one gates that stay clocked in idle. The
 tree then takes the flop as one of its sinks. The spare flop is clocked only
 while that unit runs, counts as a gated flop, and gets no clock edge in idle.
-A change that uses the flop keeps its clock net, so the tree's sinks do not
-change.
+A change whose function runs with that unit keeps the flop's clock net, so the
+tree's sinks do not change. Release 1.4 moves one flop's clock pin, since its
+register must be clocked in idle (section `Clock of the used flop`_).
 
 A flop clock pin clocked on every edge costs about 1.13 uW, the figure of
 release 1.0's 95 depth-one flops (0.107 mW, section `Idle power by tree
@@ -1529,12 +1530,173 @@ removed in a change of the metal layers. In metal-only mode:
 * When a cell finds no spare of its function within the stage's distance
   limit, the stage fails and names the function.
 
-A trial patch, kept as a test case, raises ``ID``'s low byte to 0x03 with one
-OR of the ``ID`` select into read-data bit 0, the revision change that a
-metal-only release would make. ``make trial`` lays it in this mode on release
-1.3's routed layout, outside CI. A trial configuration of sign-off judges it
-with ``[frozen]`` keeping ports, pins, pin order, outline, placement, clock
-tree and ``base_layers``, and the project's equivalence proof compares it with
-the trial's RTL. A second planted patch needs a function that no group holds
-and must fail the stage. The trial is not a release. Its record is
+Release 1.3 tried the mode on its own routed layout with a trial patch that
+raised ``ID``'s low byte to 0x03 (one OR of the ``ID`` select into read-data
+bit 0), judged by a trial configuration of sign-off with ``[frozen]`` keeping
+``base_layers`` and proved against the trial's RTL. The trial was not a
+release. It was retired with its patch, make target and configuration when
+release 1.4 took ``ID`` 0x444D4D03 for a real change, and its record is
 ``runs/trial_1_3.rst``.
+
+Stop record (release 1.4)
+-------------------------
+
+Release 1.4 adds ``ERRORS`` bit 9 ``stopped``, a record of a stop on error,
+and raises ``ID`` to 0x444D4D03 (interface specification, section "Stop
+record"). Release 1.3 (commit 16abcc4, final DEF sha256 4cb76060190b) is the
+frozen design. Its RTL, model, benches, constraints, design file, synthesis
+script, cell list and the flow's stage and block scripts stay as they are, so
+that make rebuilds its database byte for byte. The change is a patch in
+``eco/`` that make applies to a copy of the sources, and it is laid on release
+1.3's routed layout as a metal-only ECO: only wires and vias change, and spare
+cells are put to use.
+
+Logic
+~~~~~
+
+``stopped`` is one register in ``dmm_seq`` beside ``errors``, in the same
+process on the ungated ``clk``.
+
+* Next state: not core reset, and (``stop``, or (``stopped`` and not the
+  clear)). ``stop`` is the term that clears ``control_enable`` (section `Stop
+  on error (release 1.2)`_). The clear is the existing ``ERRORS`` write term
+  with write-data bit 9. A stop therefore wins over a clear at the same edge.
+* Read: ``stopped`` is ORed, under the ``ERRORS`` address select, into core
+  read-data bit 9. ``CLUSTERS`` already uses that bit, so the crossing's held
+  read-data register and the APB read-data register of bit 9 exist in release
+  1.3's netlist and need no spare flop.
+* ``ID``: the APB slave's constant rises to 0x444D4D03, one more term of the
+  ``ID`` select into read-data bit 0.
+
+A spare SDFHx1 has no reset pin and drives ``QN`` only. The core reset enters
+its ``D`` as a synchronous clear, as it does for every other core register,
+which is sound because ``clk`` runs while either reset is asserted (interface
+specification, section "Resets"). With ``SE`` at 0 the flop stores ``D`` and
+drives its inverse, so the generator maps the inverted next state into ``D``
+or follows ``QN`` with a spare inverter. About five to eight spare gates and
+one spare flop are expected, all from the south band's groups, where
+``u_seq`` lies.
+
+Clock of the used flop
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every spare flop hangs on a gated net below a unit gate (section `Clock of the
+spare flop`_), and every unit gate is closed in idle. ``stopped`` must clear
+at a core reset and at an APB write in idle, like ``errors``. The used flop's
+``CLK`` is therefore cut from its unit net and joined, by wiring alone, to the
+ungated trunk net that clocks ``u_seq.errors`` and ``u_seq.control_enable``.
+The net is named by these sinks because the integration notes count the trunk
+as gate depth 0 and call the nets behind the sequencer's and the crossing's
+own gates depth one, and those are closed in idle. Of the free spare flops the
+one nearest that net is taken, so that the new clock wire stays short.
+
+The flop is then clocked in idle like the registers beside it. That is one
+more flop clocked in idle (at most 119), about 1.2 uW of clock-pin power, and
+about 0.1 uW for each um of new clock wire at 0.7 V and 900 MHz (an
+estimate). The moved sink changes two clock nets, the unit net that loses it
+and the trunk net that gains it, and no clock cell. Whether sign-off's
+``[frozen]`` ``clock_tree`` item reports it is found on the first ECO layout.
+If it does, the ECO configuration's ``except`` names that one flop with its
+reason and nothing else.
+
+Scan chain of the used flop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A used spare flop must be on a chain (section `The project's checks and
+sign-off`_). The flop is stitched by wiring into the ``clk`` chain that holds
+``control_enable``, at a hop between two trunk-clocked ``u_seq`` flops, as
+release 1.2's flop was. ``SE`` joins the scan-enable net, ``SI`` takes the
+hop's driver, and the flop's output drives the hop's receiver, through a spare
+inverter where the polarity of ``QN`` needs one. The scan flush expects the
+chain as traced. That chain grows by one flop, and the 16 chains stay.
+
+The ``pclk`` chain (chain 15) is never used, although its ``u_apb`` and
+crossing flops lie a few um away in the same band. A hop there would mix the
+two clocks on one chain with no lockup latch. At FF ``pclk`` arrives at about
+52 ps and ``clk`` at 130 to 154 ps, so the hop into the flop would be about
+65 ps short of hold, more than the groups' buffers can mend. Shift hold on the
+two new hops is fixed by wiring and spare buffers only.
+
+Limits of the metal-only mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage runs in the mode of section `Metal-only mode of the ECO stage`_,
+with these settings.
+
+* Each new cell goes to the nearest free spare of its function within 40 um,
+  measured Manhattan from the centroid of the pins that its nets reach. The
+  nearest group lies within 20 um of every standard cell (about 28 um
+  Manhattan), so 40 um reaches it and most of its neighbours.
+* Only the changed nets are routed, with every other net held. Changed signal
+  nets keep to M2 and M3 apart from the ways into pins, because new wires on
+  M4 and above put line ends and vias beside the start's wiring that the DRC
+  deck marks (run record "Release 1.2 ECO on the route 9 database"). The
+  moved clock pin's branch is routed under the clock nets' own rule and
+  layers.
+* No cell is added, moved, resized or removed, and the fill stays.
+* Setup and hold on the touched paths are fixed by wiring and spare buffers
+  only.
+
+The mode cannot serve a change that needs a function that no group holds, more
+spares of one function than lie within 40 um, a new clock gate, a flop with a
+reset or set pin, a new port, or timing that wiring and spare buffers cannot
+mend. The stage fails and names the function when a cell finds no spare, and
+such a change needs every layer again. The stage's planted faults (a function
+that no group holds, a filler taken out, a moved wire, and a wrong or a
+dropped gate in the patch) run on release 1.4's change outside CI, and each
+must fail. The kit has no antenna rules, so
+antennas on the new wires go unchecked. Sign-off's DRC deck samples windows,
+which the new wires may miss, so sign-off's ``routing`` check judges every
+changed wire by the LEF's rules.
+
+Spares in the checks
+~~~~~~~~~~~~~~~~~~~~
+
+A used spare is one that the patch names, and every other spare is free. On
+the ECO layout the checks tell them apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Used spares
+     - Free spares
+   * - Off-list instances and SLVT share
+     - Counted, all as LVT.
+     - Counted, all as LVT.
+   * - Flops behind clock gates (``make check-gating``)
+     - The used flop is named and counted by its clock, on the trunk like
+       ``errors``, so it is not gated.
+     - Counted as gated, behind their unit gate.
+   * - Idle clocks (``make check-idle-clocks``)
+     - The used flop keeps its top-level spare name, so it is named among the
+       flops that may be clocked in idle. Any other clocked flop outside the
+       list fails.
+     - No clock edge in the idle window.
+   * - Idle and full-load power (``make check-power``)
+     - Counted, with the new clock wire.
+     - Counted.
+   * - Scan (``make check-scan`` and the chain trace of ``make
+       check-floorplan``)
+     - The used flop must be on the chain that holds ``control_enable``.
+     - Left out while ``D``, ``SE`` and ``SI`` are on a spare tie net.
+   * - Spares (``make check-spares``)
+     - Named with their places. Masters and places unchanged, inputs off
+       the tie net, and the used flop's clock on the trunk net.
+     - Unchanged since insertion and on their tie net, every free flop below
+       a unit gate.
+
+Sign-off
+~~~~~~~~
+
+The ECO has its own configuration (``signoff/foulard_dmm_eco.toml``, name
+``foulard_dmm_eco``). It includes the block's locked limits and reads the
+patched copy and the ECO layout. Its ``[frozen]`` table starts from release
+1.3's final DEF and keeps ``ports``, ``pins``, ``pin_order``, ``outline``,
+``placement``, ``clock_tree`` and ``base_layers``. Its goals are no cell
+added, removed, resized or moved, and at most 40 nets rerouted. The committed
+views are release 1.4's, so its ``[[rebuilt]]`` items hold them, and the
+block's configuration signs the rebuilt release 1.3 layout off without them.
+The new logic is a few lines in sign-off's mutant draw, which seldom lands in
+them, so the configuration plants three faults of ``stopped`` (a stuck set, a
+stuck clear and a stuck read term), each of which must fail the bench.
