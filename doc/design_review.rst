@@ -634,3 +634,124 @@ Each row stays open until the test or run named in it has passed.
      - closed: every stage of the release run printed ``48 groups, 768
        cells unchanged, ties intact``, and ``make check-spares`` passed on its
        layout (48 groups of 16 cells, 0 changed from the floorplan)
+
+Review of release 1.4
+---------------------
+
+Release 1.4 adds ``ERRORS.stopped`` and ``ID`` 0x444D4D03 as a metal-only ECO
+on release 1.3's routed layout (section 11 of the architecture plan, "Release
+1.4: a record of the stop, as a metal-only ECO on the release 1.3 database";
+specification, section "Stop record (release 1.4)"). One reviewer with no part
+in the change read the requirements, the whole plan, the locked limits, the
+block's configuration, the interface specification, the specification, the
+integration notes and the sequencer, crossing, APB and top-level RTL, with
+sign-off's help and the kit's Liberty files for facts. The reviewer found
+sound the behaviour of ``stopped`` through a reset of either domain, a stop,
+a clear and a ``CONTROL`` write at the stop edge, the read-data registers of
+bit 9 in the base netlist, the inverted next state on an SDFHx1, and the
+estimate of 20 to 32 nets rerouted. The reviewer did not check whether the
+netlist has distinct stop and ``ERRORS``-write nets, whether the new nets
+route on M2 and M3 alone in the band, how the shift constraints relate
+``clk`` and ``pclk``, what the ``clock_tree`` item prints for the moved sink,
+whether release 1.3's DEF rebuilds byte for byte, whether the proof matches a
+spare register by its name, which DRC windows are sampled, or the trunk net's
+slew with the new branch. Each row stays open until the test or run named in
+it has passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - M1
+     - The block's configuration keeps its four ``[[rebuilt]]`` items while
+       the committed views become release 1.4's. The ``ID`` term moves the
+       ``apb_pwrite`` setup arc by about 10 ps at SS on a 384 to 404 ps bound
+       (2.6%, as release 1.2's change did), beyond the item's 1%, so
+       ``rebuilt`` fails on ``foulard_dmm`` and the two configurations cannot
+       both pass.
+     - serious
+     - The ``[[rebuilt]]`` items move to ``signoff/foulard_dmm_eco.toml`` with
+       ``built`` on the ECO's views. The block's configuration signs the
+       rebuilt release 1.3 layout off without them, and release 1.3's views
+       are no longer committed.
+     - Both sign-off runs of the clean-checkout ``make signoff``.
+     - open
+   * - M2
+     - The chain whose hop passes nearest can be chain 15, the ``pclk``
+       chain, whose ``u_apb`` and crossing flops lie at y 1 to 5 um beside
+       the band groups ``b0_c1`` and ``b0_c2``. At FF ``pclk`` arrives at
+       about 52 ps and ``clk`` at 130 to 154 ps, so the hop into the spare
+       flop is about 65 ps short of hold, more than the groups' buffers can
+       mend, and the clocks mix on one chain with no lockup latch.
+     - serious
+     - The flop is stitched only into a ``clk`` chain, at a hop between two
+       trunk-clocked ``u_seq`` flops in the chain that holds
+       ``control_enable``.
+     - Hold at FF in ``shift`` on the ECO layout (sign-off of
+       ``foulard_dmm_eco``); ``make check-scan`` (a flush through every chain
+       of the ECO netlist) and the scan check's chain trace.
+     - open
+   * - M3
+     - The idle-clock check lists clocked flops by unit and fails on any
+       other, and the gating check counts every spare flop as gated. The used
+       flop keeps its top-level spare name, so ``make check-idle-clocks``
+       fails and the gating figure counts it wrongly.
+     - minor
+     - Both checks name the used flop.
+     - ``make check-idle-clocks`` and ``make check-gating`` on the ECO layout.
+     - open
+   * - M4
+     - "The depth-one net that clocks ``errors``": the integration notes
+       count the trunk as depth 0 and call the nets behind the sequencer's
+       and the crossing's gates depth one, which are closed in idle, so a
+       script that follows the notes would hang the flop where it cannot
+       clear in idle.
+     - minor
+     - The net is named by its sinks: the ungated trunk net that clocks
+       ``u_seq.errors`` and ``u_seq.control_enable``.
+     - ``make check-idle-clocks`` on the ECO layout, and the bench's run of a
+       clear in idle with every unit gate closed, on the ECO netlist.
+     - open
+   * - M5
+     - Idle power within 0.5% (3.9 uW) left out the new clock wire. The
+       1.2 uW is the clock pin alone, and about 25 um of clock wire at 0.7 V
+       and 900 MHz adds about 2.8 uW.
+     - minor
+     - The free spare flop nearest that net is taken. Idle power within 1% of
+       release 1.3's and full load within 0.5%, with the wire counted.
+     - ``make check-power`` on the ECO layout against release 1.3's figures.
+     - open
+   * - M6
+     - "No surviving mutant in the new logic" cannot be measured: sign-off
+       draws 30 and 20 mutants over the whole RTL, which seldom land in a few
+       new lines.
+     - minor
+     - ``[[fault]]`` entries in the ECO configuration plant a stuck set, a
+       stuck clear and a stuck read term of ``stopped``, each of which must
+       fail the bench.
+     - Sign-off's ``faults`` check of ``foulard_dmm_eco``.
+     - open
+   * - M7
+     - A release 1.2 or 1.3 driver that clears with 0x1FF leaves bit 9 set, so
+       ``ERRORS`` reads 0x200 after its resume where reserved bits read 0
+       before.
+     - minor
+     - The interface specification says so (section "Stop record"), and
+       ``ID`` (0x444D4D03) tells the driver the release.
+     - Bench runs on the patched RTL and the ECO netlist: a clear with 0x1FF
+       after a stop reads 0x200, and a clear with 0x3FF reads 0.
+     - open
+   * - M8
+     - "No DRC marker that release 1.3 lacks" is judged on sampled windows,
+       which the ECO's wires may miss.
+     - minor
+     - The release targets say so, and sign-off's ``routing`` check judges
+       every changed wire by the LEF's rules.
+     - Sign-off's ``drc`` and ``routing`` checks of ``foulard_dmm_eco``.
+     - open
