@@ -12,7 +12,9 @@ Views
 ``build/flow/views/``. ``make update-views`` copies the abstract and the three
 timing models from there into ``views/`` of the repository, and sign-off
 holds the committed copies to the ones that ``make views`` has just built.
-``make views`` alone changes nothing in ``views/``.
+``make views`` alone changes nothing in ``views/``. Release 1.4's views are
+written in the same way from the ECO layout into ``build/eco/views/``, and
+sign-off's ECO configuration holds the committed copies to them.
 
 .. list-table::
    :header-rows: 1
@@ -56,7 +58,7 @@ final database, its views, the routed netlist and the sign-off report, so
 that each figure can be made again. It fails when a figure cannot be had, for
 example when the sign-off report judged another DEF than the final one. The
 figures below are those of release 1.3 and come from these runs, unless a
-table or sentence names release 1.1's route 9.
+table or sentence names release 1.1's route 9 or release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -87,6 +89,13 @@ table or sentence names release 1.1's route 9.
      - ``make integration-figures SIGNOFF_REPORT=build/signoff_r3/report.json``
        in the checkout of commit 16abcc4, with no flow input uncommitted;
        one session a corner (``slow.log``, ``typical.log``, ``fast.log``)
+   * - Release 1.4, ECO layout, DEF and netlist
+     - ``build/eco/final`` (DEF sha256 not yet measured)
+     - The metal-only ECO of release 1.4 on release 1.3's final database
+       (section `Release 1.4: stop record`_); run not yet made
+   * - Views of release 1.4
+     - ``build/eco/views``
+     - Written from the ECO layout; run not yet made
 
 Release 1.1's figures that this document still gives come from route 9
 (commit 53006b0, DEF sha256 ab49ef42fbd7, sign-off record ``build/signoff_r9``):
@@ -601,7 +610,8 @@ Release 1.2 adds ``stop_on_error``'s flop beside ``control_enable`` in
 ``u_seq``, clocked in idle (118 clocked flops in release 1.2's ``make
 signoff``). Each spare flop of release 1.3 hangs on a gated clock net below a
 unit gate (section `Release 1.3: spare cells`_), so it is clocked only while
-that unit runs.
+that unit runs. Release 1.4 moves the one spare flop that it uses to the trunk,
+so that flop is clocked in idle (section `Release 1.4: stop record`_).
 
 .. list-table:: Flops clocked in the idle window (release 1.1: route 9)
    :header-rows: 1
@@ -747,7 +757,8 @@ their lengths follow the layout and change with it. Release 1.1's chains
 (route 9) were the same in number, with chains 0, 3, 7 and 11 of 502 flops.
 The 48 spare flops are on no chain: their ``D``, ``SE`` and ``SI`` stay on
 their group's tie net until a change uses them, and a used spare flop must be
-stitched into a chain.
+stitched into a chain. Release 1.4 stitches one into the chain that holds
+``control_enable`` (section `Release 1.4: stop record`_).
 
 Restricted cell list
 --------------------
@@ -1081,12 +1092,14 @@ following.
        clocked only while that unit runs; ``QN`` open
    * - Clock of the flop
      - the net that the release's layout connects, given by group below
-     - kept by a change that uses the flop, so the clock tree's sinks do not
-       change; a used flop must also be stitched into a scan chain
+     - kept by a change whose function runs with that unit, so the clock
+       tree's sinks do not change; a used flop must also be stitched into a
+       scan chain
 
 Every spare cell, the flop included, and each tie net carry ``dont_touch``
 in the routed database; a change clears the mark on what it uses. No cell
-of a group may be moved, resized or removed by a metal-only change, and a function that no group holds needs a change of every layer.
+of a group may be moved, resized or removed by a metal-only change, and a
+function that no group holds needs a change of every layer.
 
 The groups' places and the clock net of each spare flop, as ``make
 integration-figures`` writes them (``build/flow/integration/spare_table.rst``)
@@ -1392,6 +1405,145 @@ branch.
      - 16
      - ``u_dir._00836_``
      - ``u_unit_gate_dir``
+
+Release 1.4: stop record
+------------------------
+
+Release 1.4 is a metal-only ECO on release 1.3's routed layout (final DEF
+sha256 4cb76060190b). Outline, pins, supply straps, feed points, macros, the
+placement of every cell and the fill are release 1.3's. Only wires and vias
+change, and some spare cells are put to use. The specification gives the
+rules (section "Stop record (release 1.4)").
+
+For software
+~~~~~~~~~~~~
+
+* ``ERRORS`` bit 9 ``stopped`` is set at a stop on error, cleared by a write
+  of 1 and by the core reset, and kept by ``presetn`` alone (interface
+  specification, section "Stop record"). The resume clears ``ERRORS`` with
+  0x3FF.
+* A driver written for releases 1.2 and 1.3 that clears with 0x1FF leaves bit
+  9 set, so ``ERRORS`` reads 0x200 after its resume.
+* ``ID`` reads 0x444D4D03, so a driver can tell release 1.4 from 1.2 and 1.3
+  (0x444D4D02).
+* ``CONTROL``, ``STATUS``, ``CLUSTERS``, the streams, the records and the
+  cluster period are unchanged.
+
+Spares used and left
+~~~~~~~~~~~~~~~~~~~~
+
+The spares that release 1.4 uses, from the ECO stage's list of used spares on
+the ECO layout:
+
+.. list-table:: Spare cells used by release 1.4
+   :header-rows: 1
+
+   * - Spare cell
+     - Group centre x, y (um)
+     - Function in the change
+     - Distance to its pins (um)
+   * - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
+
+Every other spare is free: not yet measured of 768 cells, unchanged since
+insertion and on its group's tie net (``make check-spares`` on the ECO
+layout: not yet measured). The groups' places and the clock nets of the free
+spare flops are those of the table in section `Release 1.3: spare cells`_.
+A later metal-only change takes its cells from the free spares.
+
+Moved clock pin
+~~~~~~~~~~~~~~~
+
+The used spare flop holds ``stopped``, which must clear in idle, while every
+spare flop was delivered on a gated net below a unit gate. Its ``CLK`` is
+therefore cut from its unit net and joined, by wiring alone, to the ungated
+trunk net that clocks ``u_seq.errors`` and ``u_seq.control_enable``. No clock
+cell changes.
+
+.. list-table:: Clock of the used flop
+   :header-rows: 1
+
+   * - Item
+     - Release 1.4
+   * - Used flop
+     - not yet measured
+   * - Unit net that it leaves
+     - not yet measured
+   * - Trunk net that it joins
+     - not yet measured
+   * - New clock wire
+     - not yet measured
+   * - Clock arrival at SS: used flop, ``u_seq.errors``,
+       ``u_seq.control_enable``
+     - not yet measured
+   * - Clock arrival at FF: the same
+     - not yet measured
+
+The flop is clocked in idle like the registers beside it, so the block has
+one more flop clocked in idle than release 1.3's 118 (``make
+check-idle-clocks`` on the ECO layout: not yet measured), and the gating
+check counts it as ungated (``make check-gating``: not yet measured).
+
+Longer chain
+~~~~~~~~~~~~
+
+The used flop is stitched by wiring into the ``clk`` chain that holds
+``control_enable``, at a hop between two trunk-clocked ``u_seq`` flops. That
+chain is one flop longer, and its output against its input may change with
+the flop's inverted output. The 16 chains and their clocks stay.
+
+.. list-table:: Chain of the used flop
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+     - Release 1.4
+   * - Chain
+     - -
+     - not yet measured
+   * - Flops in the chain
+     - not yet measured
+     - not yet measured
+   * - Output against input
+     - not yet measured
+     - not yet measured
+   * - Flops in the 16 chains
+     - 7,667
+     - not yet measured
+
+The scan flush through every chain of the ECO netlist (``make check-scan``):
+not yet measured.
+
+Views of release 1.4
+~~~~~~~~~~~~~~~~~~~~
+
+The views of release 1.4 are written from the ECO layout and replace release
+1.3's in ``views/``. ``python3 scripts/compare_views.py 16abcc4 RELEASE``,
+with the release commit of release 1.4, compares them with release 1.3's
+committed views as in section `Views of release 1.3`_.
+
+.. list-table:: Views of release 1.4 against release 1.3's (commit 16abcc4)
+   :header-rows: 1
+
+   * - View
+     - Change
+   * - Abstract (LEF)
+     - not yet measured
+   * - Timing models, area
+     - not yet measured
+   * - Timing models, pin loads
+     - not yet measured
+   * - Timing models, arcs
+     - not yet measured (the ``ID`` term is expected to move the
+       ``apb_pwrite`` setup arc by about 10 ps at SS, as release 1.2's
+       change did)
+   * - Netlist, parasitics, GDS
+     - The ECO's routed netlist, extraction and layout, with the used spares
+       connected and the chain of section `Longer chain`_.
+   * - Constraints of each mode and of the models
+     - Written from the same files under ``constraints/``.
 
 What the views leave out
 ------------------------
