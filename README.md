@@ -63,17 +63,19 @@ Closed:
   to a copy of the released RTL, model and benches.
 - `signoff/foulard_dmm_eco.toml` judges the ECO layout with `[frozen]`
   starting from release 1.3's final DEF, and holds the committed views (review
-  row M1). `signoff/foulard_dmm.toml` signs the rebuilt release 1.3 layout off.
+  row M1). `signoff/foulard_dmm.toml` judges the rebuilt release 1.3 layout
+  without them.
 - The release 1.3 trial is retired (see below).
 
 Open:
 
 - Every figure of the release 1.4 column above, and review rows M1 to M8.
-- From release 1.3: mutant 103 is uncaught; the stop edge is not visible at
-  the ports; the patch generator matches by signatures, and the proofs are
-  the check; the VSS drop is 2.24%; the SRAM models are typical only, with no
-  power; the DRC deck runs on sampled windows and LVS is sign-off's trace;
-  the clock-tree budgets are the project's own.
+- Carried from release 1.3: mutant 103 is caught by no test, and the stop
+  edge is not visible at the ports. The patch generator matches by
+  signatures, so the proofs are the check. The VSS drop is 2.24% of 2.5%.
+  The SRAM models are typical only and carry no power. The DRC deck runs on
+  sampled windows, LVS is sign-off's trace, and the clock-tree budgets are
+  the project's own.
 
 ## Hand-off
 
