@@ -158,6 +158,6 @@ Its record and its status at release are in
 |---|---|---|
 | 1.0 | 4984104 | First release, signed off on the restricted cell list at 900 MHz |
 | 1.1 | 53006b0 | A second clock-gate level and hold repair on known wires: idle power 13.2% to 10.1% of full load, hold cells 3,904 to 1,098; three own objectives missed |
-| 1.2 | de92b41 | `CONTROL.stop_on_error`, an all-layer ECO of 13 cells on release 1.1's layout |
+| 1.2 | de92b41 | `CONTROL.stop_on_error`, an all-layer ECO on release 1.1's layout (13 cells added, 4 removed) |
 | 1.3 | 16abcc4 | Release 1.2's change in the RTL and 48 groups of spare cells, a new base for metal-only changes |
 | 1.4 | this release | `ERRORS.stopped` and `ID` 0x444D4D03, a metal-only ECO on release 1.3's layout |
