@@ -29,7 +29,7 @@ $(ECO_PATCH_DIR)/inputs.sha256: $(ECO_START_DB) $(ECO_NEW_NETLIST) $(ALLOWED_LIS
 $(ECO_PATCH_JSON): $(ECO_PATCH_DIR)/inputs.sha256
 	python3 eco/eco_patch.py generate $(ECO_COMPARE) --final $(ECO_START_NETLIST) --allowed $(ALLOWED_LIST) $(ECO_PATCH_MODE_ARGS) \
 		--out $@.new --report $(ECO_PATCH_DIR)/report.txt > $(ECO_PATCH_DIR)/generate.log 2>&1 || { tail -n 20 $(ECO_PATCH_DIR)/generate.log; exit 1; }
-	grep -E '^eco_patch: (endpoint|exhaustive|cells|reuse|every|metal-only|time)' $(ECO_PATCH_DIR)/generate.log
+	grep -E '^eco_patch: (endpoint|exhaustive|cells|reuse|every|metal-only|new register|difference|time)' $(ECO_PATCH_DIR)/generate.log
 	python3 eco/eco_patch.py apply --final $(ECO_START_NETLIST) --patch $@.new --out $(ECO_PATCH_DIR)/applied.v
 	python3 eco/eco_patch.py check $(ECO_COMPARE) --patched $(ECO_PATCH_DIR)/applied.v --patch $@.new \
 		> $(ECO_PATCH_DIR)/check.log 2>&1; $(call passed,$(ECO_PATCH_DIR)/check.log,^eco_patch check: (exhaustive|[0-9]+ of the|read|PASS|FAIL),^eco_patch check: PASS)

@@ -40,8 +40,11 @@ def main():
                      field(entry.get("pin"), "reconnected pin"), field(entry.get("net"), "net")])
     for entry in patch.get("flops", []):
         name = field(entry.get("name"), "flop")
-        rows.append(["flop", name, field(entry.get("master"), f"master of {name}"),
-                     field(entry.get("beside"), f"register beside {name}")] + pins(entry, name))
+        beside = entry.get("beside")
+        if not isinstance(beside, list) or not beside:
+            sys.exit(f"patch_table: flop {name} has no registers beside it")
+        beside = ",".join(f"{field(register, f'register beside {name}')}={int(shared)}" for register, shared in beside)
+        rows.append(["flop", name, field(entry.get("master"), f"master of {name}"), beside] + pins(entry, name))
     for entry in patch.get("endpoints", []):
         kind = entry.get("kind")
         if kind not in ("changed", "new"):
