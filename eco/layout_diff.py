@@ -5,7 +5,9 @@
 # wiring changed. With --metal-only (the file of the nets that the change
 # routed) it also fails on any cell or filler added, removed or resized, and
 # on any other net with other pins or wiring; --removed names the nets that
-# the change may remove.
+# the change may remove. A clock net may change only where --clock-moves (a
+# table of instance, pin, old net, new net) moves a clock pin, and then by
+# that pin alone.
 import argparse
 import re
 import sys
@@ -43,12 +45,15 @@ def read_def(path):
                 place = (words[at + 2], words[at + 3], words[at + 5])
         cells[name] = (master, place)
     nets = {}
+    clocks = set()
     for words in statements(lines, "NETS"):
         nets[words[1]] = net_content(words)
+        if "USE" in words and words[words.index("USE") + 1] == "CLOCK":
+            clocks.add(words[1])
     supplies = {}
     for words in statements(lines, "SPECIALNETS"):
         supplies[words[1]] = net_content(words)[1]
-    return cells, nets, supplies
+    return cells, nets, supplies, clocks
 
 
 def net_content(words):
@@ -64,16 +69,29 @@ def net_content(words):
     return frozenset(pins), wiring
 
 
+def wire_length(wiring):
+    """Length of the wires of a net in database units, vias and patches apart."""
+    total = 0
+    for part in wiring:
+        points = re.findall(r"\( (\S+) (\S+) \)", part.split(" RECT ")[0])
+        for (x1, y1), (x2, y2) in zip(points, points[1:]):
+            x2 = x1 if x2 == "*" else x2
+            y2 = y1 if y2 == "*" else y2
+            total += abs(int(x2) - int(x1)) + abs(int(y2) - int(y1))
+    return total
+
+
 def main():
     parser = argparse.ArgumentParser(description="layout after an ECO against its start")
     parser.add_argument("start")
     parser.add_argument("end")
     parser.add_argument("--metal-only", help="nets that the metal-only change routed, one a line")
     parser.add_argument("--removed", help="nets that the metal-only change removed, one a line")
+    parser.add_argument("--clock-moves", help="clock pins that the change moved: instance, pin, old net, new net")
     arguments = parser.parse_args()
     start_path, end_path = arguments.start, arguments.end
-    start_cells, start_nets, start_supplies = read_def(start_path)
-    end_cells, end_nets, end_supplies = read_def(end_path)
+    start_cells, start_nets, start_supplies, start_clocks = read_def(start_path)
+    end_cells, end_nets, end_supplies, end_clocks = read_def(end_path)
     print(f"layout_diff: read {start_path} ({len(start_cells)} cells, {len(start_nets)} nets)")
     print(f"layout_diff: read {end_path} ({len(end_cells)} cells, {len(end_nets)} nets)")
 
@@ -123,7 +141,45 @@ def main():
     print(f"layout_diff: nets with other wiring {len(rewired)}, of which {len(shifted)} kept their pins{listed(shifted)}")
     print(f"layout_diff: nets routed again {len(rewired) + len(new_nets)}")
     print(f"layout_diff: supply nets with other wiring {len(supply_changes)}{listed(supply_changes)}")
+    for name in sorted(set(rewired) | set(new_nets)):
+        before = wire_length(start_nets[name][1]) if name in start_nets else 0
+        after = wire_length(end_nets[name][1])
+        kind = "clock net" if name in end_clocks else "net"
+        old_parts = start_nets[name][1] if name in start_nets else frozenset()
+        new_parts = end_nets[name][1]
+        print(f"layout_diff: {kind} {name}: wire {before / 1000:.3f} um before, {after / 1000:.3f} um after "
+              f"({(after - before) / 1000:+.3f} um); {len(old_parts & new_parts)} of {len(old_parts)} wires, vias "
+              f"and patches kept, {len(new_parts - old_parts)} new")
+
+    # clock nets: only the listed clock pins move, each from its old net to its new one
+    moves = []
+    if arguments.clock_moves:
+        with open(arguments.clock_moves) as handle:
+            moves = [line.split("\t") for line in handle.read().splitlines() if line.strip()]
+    clock_faults = []
+    allowed_clock = {}
+    for inst, pin, old_net, new_net in moves:
+        allowed_clock.setdefault(old_net, set()).add(("lost", inst, pin))
+        allowed_clock.setdefault(new_net, set()).add(("gained", inst, pin))
+    clock_changes = sorted((set(repinned) | set(rewired) | set(new_nets) | set(gone_nets)) & (start_clocks | end_clocks))
+    for name in clock_changes:
+        if name not in allowed_clock:
+            clock_faults.append(f"clock net {name} changed, and no clock pin moves on it")
+            continue
+        lost = {("lost", *pin) for pin in start_nets.get(name, (set(),))[0] - end_nets.get(name, (set(),))[0]}
+        gained = {("gained", *pin) for pin in end_nets.get(name, (set(),))[0] - start_nets.get(name, (set(),))[0]}
+        if lost | gained != allowed_clock[name]:
+            clock_faults.append(f"clock net {name} has other pin changes than the moved clock pins: "
+                                f"{' '.join(sorted(f'{kind} {inst}/{pin}' for kind, inst, pin in lost | gained))}")
+    for name in sorted(set(allowed_clock) - set(clock_changes)):
+        clock_faults.append(f"clock net {name} of a moved clock pin is unchanged")
+    print(f"layout_diff: clock nets changed {len(clock_changes)}{listed(clock_changes)}; clock pins moved {len(moves)}"
+          + "".join(f" ({inst}/{pin} from {old_net} to {new_net})" for inst, pin, old_net, new_net in moves))
+    for fault in clock_faults:
+        print(f"layout_diff: {fault}")
     faults = []
+    if clock_faults and arguments.metal_only:
+        faults.append(f"{len(clock_faults)} clock net changes other than the moved clock pins")
     if moved:
         faults.append(f"{len(moved)} start cells moved")
     if supply_changes:

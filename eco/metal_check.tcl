@@ -1,9 +1,9 @@
 # The layout of a metal-only change, read from its spliced DEF: wiring,
 # router and antenna checks, the database and netlist for the later steps,
 # and timing of the block and of the paths through the changed nets on
-# extracted wires. A setup, hold or antenna miss fails it; antennas are
-# mended by metal bridges in the routing session, and hold by a spare buffer
-# in a further round of the stage.
+# extracted wires, with the clock arrival of each moved clock pin. A setup,
+# hold or antenna miss fails it; antennas are mended by metal bridges in the
+# routing session, and hold by a spare buffer in a further round of the stage.
 source $::env(BLOCK_DIR)/setup.tcl
 source flow/recovery_views.tcl
 set_thread_count $thread_count
@@ -56,10 +56,89 @@ foreach name $changed {
 }
 set touched_endpoints [get_fanout -from $seeds -endpoints_only]
 puts "metal_check: [llength $touched_endpoints] endpoints on paths through the changed nets"
+
+# Registers on a changed clock net see another clock arrival, so the paths
+# that they launch and capture count as touched too.
+set clock_seeds {}
+set clock_captures {}
+foreach name $changed {
+    set net [$block findNet $name]
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} continue
+        foreach pin [[$iterm getInst] getITerms] {
+            if {[$pin getNet] eq "NULL" || [[$pin getMTerm] getSigType] in {CLOCK POWER GROUND}} continue
+            if {[$pin getIoType] eq "OUTPUT"} {
+                lappend clock_seeds [sta::db_to_sta_pin $pin]
+            } else {
+                lappend clock_captures [sta::db_to_sta_pin $pin]
+            }
+        }
+    }
+}
+if {[llength $clock_seeds]} {
+    set touched_endpoints [lsort -unique [concat $touched_endpoints [get_fanout -from $clock_seeds -endpoints_only] $clock_captures]]
+    puts "metal_check: [llength $touched_endpoints] endpoints with those of the registers on the changed clock nets"
+}
+set handle [open $out_dir/touched_endpoints.txt w]
+puts $handle [join [lsort [lmap pin $touched_endpoints { get_full_name $pin }]] "\n"]
+close $handle
+
+# clock arrival of each moved clock pin against the other sinks of its new
+# net, early and late, by corner
+proc arrival_at {pin corner} {
+    with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+    if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { return [list $early $late] }
+    return {}
+}
+if {[info exists ::env(CLOCK_MOVES)] && [file size $::env(CLOCK_MOVES)]} {
+    set handle [open $::env(CLOCK_MOVES)]
+    set moves [split [string trim [read $handle]] "\n"]
+    close $handle
+    foreach move $moves {
+        lassign [split $move "\t"] inst_name pin_name old_net new_net
+        set moved [get_pins $inst_name/$pin_name]
+        foreach corner $corners {
+            set times [arrival_at $moved $corner]
+            if {![llength $times]} { error "metal_check: no clock arrival at $inst_name/$pin_name at $corner" }
+            set others {}
+            foreach iterm [[$block findNet $new_net] getITerms] {
+                if {[$iterm getIoType] eq "OUTPUT" || [[$iterm getInst] getName] eq $inst_name} continue
+                set other [arrival_at [sta::db_to_sta_pin $iterm] $corner]
+                if {[llength $other]} { lappend others $other }
+            }
+            set lates [lsort -real [lmap pair $others { lindex $pair 1 }]]
+            set earlies [lsort -real [lmap pair $others { lindex $pair 0 }]]
+            puts [format "metal_check: clock arrival at %s: %s/%s early %.1f late %.1f ps; the %d other sinks of %s early %.1f to %.1f, late %.1f to %.1f ps" \
+                $corner $inst_name $pin_name {*}$times [llength $others] $new_net [lindex $earlies 0] [lindex $earlies end] [lindex $lates 0] [lindex $lates end]]
+
+            # the paths that the moved register captures and launches
+            set inputs [get_pins -quiet -of_objects [get_cells $inst_name] -filter "direction == input"]
+            foreach {label paths} [list \
+                    "into $inst_name" [list -to [lsearch -all -inline -not -exact $inputs [get_pins $inst_name/$pin_name]]] \
+                    "from $inst_name" [list -from [get_pins $inst_name/$pin_name]]] {
+                set line {}
+                foreach {check delay} {setup max hold min} {
+                    set worst ""
+                    set at ""
+                    foreach path [find_timing_paths {*}$paths -corner $corner -path_delay $delay -group_path_count 100 -endpoint_path_count 1] {
+                        if {$worst eq "" || [get_property $path slack] < $worst} {
+                            set worst [get_property $path slack]
+                            set at [get_full_name [get_property $path endpoint]]
+                        }
+                    }
+                    lappend line [format "%s %.1f ps at %s" $check $worst $at]
+                }
+                puts "metal_check: paths $label at $corner: [join $line {, }]"
+            }
+        }
+    }
+}
 # Hold below HOLD_TARGET ps on a touched path is a miss: its endpoint pins go
 # to hold_misses.tsv, from which eco/hold_spares.py puts a spare buffer in
 # front of each for the next round of the stage.
 set hold_target [expr {[info exists ::env(HOLD_TARGET)] ? $::env(HOLD_TARGET) : 0}]
+set setup_target [expr {[info exists ::env(SETUP_TARGET)] ? $::env(SETUP_TARGET) : 0}]
 set report [open $out_dir/touched_paths.txt w]
 set misses {}
 set hold_misses {}
@@ -87,7 +166,7 @@ foreach corner $corners {
         set line [format "metal_check: touched paths %s %s worst %.1f ps at %s" $corner $check $worst $at]
         puts $line
         puts $report $line
-        if {$check eq "setup" && $worst < 0} { lappend misses "$corner setup" }
+        if {$check eq "setup" && $worst < $setup_target} { lappend misses "$corner setup under $setup_target ps" }
     }
 }
 close $report

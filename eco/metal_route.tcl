@@ -31,6 +31,41 @@ foreach name $changed {
     if {[$net getWire] ne "NULL" && $name ni $kept} { error "metal_route: changed net $name still has wires" }
 }
 
+# The clock nets' rules and layers, as the layout has them: a changed clock
+# net is routed under its own rule (the router takes a net's non-default rule
+# from the database) and on the flow's clock layers, apart from the ways
+# into pins.
+proc wire_layers {net} {
+    set found {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return {} }
+    set shape [odb::dbShape]
+    set walk [odb::dbWireShapeItr]
+    $walk begin $wire
+    while {[$walk next $shape]} {
+        if {![$shape isVia]} { dict set found [[$shape getTechLayer] getName] 1 }
+    }
+    lsort [dict keys $found]
+}
+proc rule_name {net} {
+    set rule [$net getNonDefaultRule]
+    expr {$rule eq "NULL" ? "default" : [$rule getName]}
+}
+set clock_rules {}
+set clock_layers_used {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    dict incr clock_rules [rule_name $net]
+    foreach layer [wire_layers $net] { dict set clock_layers_used $layer 1 }
+}
+puts "metal_route: clock nets by rule: [join [lmap {rule count} $clock_rules { format "%s %d" $rule $count }] {, }]; their wires on [join [lsort [dict keys $clock_layers_used]] { }]; clock routing layers [join $clock_layers -]"
+foreach name $changed {
+    set net [$block findNet $name]
+    if {[$net getSigType] eq "CLOCK"} {
+        puts "metal_route: changed clock net $name: rule [rule_name $net], wires on [join [wire_layers $net] { }], [llength [$net getITerms]] pins"
+    }
+}
+
 # held nets: each wire and via of a routed net becomes a special shape of
 # the same net, and the net's own wire goes
 set held 0
@@ -82,6 +117,13 @@ foreach name $changed {
     if {[[$block findNet $name] getWire] eq "NULL"} { lappend unrouted $name }
 }
 puts "metal_route: $violations router violations, [llength $unrouted] changed nets without wires"
+foreach name $changed {
+    set net [$block findNet $name]
+    if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+        puts [format "metal_route: routed clock net %s: rule %s, wires on %s, %.3f um" $name [rule_name $net] \
+            [join [wire_layers $net] { }] [expr {[[$net getWire] getLength] / double([$block getDbUnitsPerMicron])}]]
+    }
+}
 write_def $out_dir/routed.def
 puts "metal_route: run time [expr {[clock seconds] - $started}] s"
 if {$violations || [llength $unrouted]} {

@@ -22,3 +22,35 @@ foreach corner $corners {
     puts "mode_timing: $line"
 }
 close $report
+
+# worst setup and hold of the given endpoints, as the touched paths of a
+# change
+if {[info exists ::env(ENDPOINTS)]} {
+    set handle [open $::env(ENDPOINTS)]
+    set names [split [string trim [read $handle]] "\n"]
+    close $handle
+    set endpoints [get_pins -quiet $names]
+    if {[llength $endpoints] != [llength $names]} {
+        error "mode_timing: [llength $names] endpoints listed, [llength $endpoints] found"
+    }
+    set report [open $::env(TOUCHED_OUT) w]
+    foreach corner $corners {
+        set worst {}
+        foreach {check delay} {setup max hold min} {
+            set slack ""
+            set at ""
+            foreach path [find_timing_paths -to $endpoints -corner $corner -path_delay $delay \
+                    -group_path_count [llength $endpoints] -endpoint_path_count 1] {
+                if {$slack eq "" || [get_property $path slack] < $slack} {
+                    set slack [get_property $path slack]
+                    set at [get_full_name [get_property $path endpoint]]
+                }
+            }
+            lappend worst [expr {$slack eq "" ? "none" : [format %.1f $slack]}] [expr {$at eq "" ? "-" : $at}]
+        }
+        set line [join [list $::env(MODE) $corner {*}$worst] "\t"]
+        puts $report $line
+        puts "mode_timing: touched $line"
+    }
+    close $report
+}

@@ -78,22 +78,33 @@ proc find_net {name} {
 }
 
 # Every net that gains or loses a pin is noted, since its wires are routed
-# again; nets of the patch start without wires.
+# again; nets of the patch start without wires. The pins of a net are noted
+# before its first edit, and each pin that leaves a net with it.
 set changed_nets {}
 set new_nets {}
 set nets_losing_pins {}
+set start_pins {}
+set lost_pins {}
+proc net_pins {net} {
+    set pins [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+    concat $pins [lmap bterm [$net getBTerms] { list PIN [$bterm getName] }]
+}
 proc note_net {net} {
-    global changed_nets new_nets
+    global changed_nets new_nets start_pins
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getName] ni $new_nets} {
         dict set changed_nets [$net getName] 1
+        if {![dict exists $start_pins [$net getName]]} { dict set start_pins [$net getName] [net_pins $net] }
     }
 }
-# a net that loses a pin keeps no wire of its old route, since a wire to the
-# pin that left would stay behind as a stub
-proc note_lost_pin {net} {
-    global nets_losing_pins
+# A net that loses a pin: in all-layer mode it keeps no wire of its old
+# route, since a wire to the pin that left would stay behind as a stub; in
+# metal-only mode the branch to the pin is cut away later.
+proc note_lost_pin {net {iterm ""}} {
+    global nets_losing_pins lost_pins
     note_net $net
-    if {$net ne "NULL"} { dict set nets_losing_pins [$net getName] 1 }
+    if {$net eq "NULL"} return
+    dict set nets_losing_pins [$net getName] 1
+    if {$iterm ne ""} { lappend lost_pins [list [$net getName] [[$iterm getInst] getName] [[$iterm getMTerm] getName]] }
 }
 # new cells come from the restricted list only
 proc create_cell {name master_name} {
@@ -109,10 +120,10 @@ proc connect_pin {inst pin net_name} {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} { error "eco: [[$inst getMaster] getName] has no pin $pin" }
     set net [find_net $net_name]
-    note_lost_pin [$iterm getNet]
+    note_lost_pin [$iterm getNet] $iterm
     if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
-    $iterm connect $net
     note_net $net
+    $iterm connect $net
 }
 
 # Metal-only mode: every new cell is a spare of the groups that the flow
@@ -317,10 +328,186 @@ foreach edit $patch {
     }
 }
 
-# Spares for the new cells, the cell that reaches the most placed pins first,
-# so that each cell counts the spares taken before it; then a spare flop on
-# the clock net of the register beside each new register, stitched after it.
 set spare_of {}
+# A new register takes a free spare flop, whose clock pin leaves the unit
+# net that the flow hung it on and joins, by wiring alone, the clock net of
+# the registers beside it: of their clock nets, the one that clocks the most
+# shared cut points. That net must reach the clock port through buffers and
+# inverters only, since the registers beside it are clocked while every unit
+# gate is closed, and so must the new one. The free spare flop nearest to the
+# net's wiring is taken.
+proc shape_distance {x y box} {
+    expr {max([$box xMin] - $x, 0, $x - [$box xMax]) + max([$box yMin] - $y, 0, $y - [$box yMax])}
+}
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc net_distance {x y net} {
+    set best ""
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        set shape [odb::dbShape]
+        set walk [odb::dbWireShapeItr]
+        $walk begin $wire
+        while {[$walk next $shape]} {
+            set distance [shape_distance $x $y $shape]
+            if {$best eq "" || $distance < $best} { set best $distance }
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set distance [shape_distance $x $y [$iterm getBBox]]
+        if {$best eq "" || $distance < $best} { set best $distance }
+    }
+    return $best
+}
+proc ungated_path {net} {
+    set path [list [$net getName]]
+    while {1} {
+        if {[llength [$net getBTerms]]} { return [concat $path [lmap bterm [$net getBTerms] { $bterm getName }]] }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT"} { set driver $iterm }
+        }
+        if {$driver eq ""} { error "eco: clock net [$net getName] has no driver" }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUF|INV|CKINV|CKBUF)} $master]} {
+            error "eco: clock net [lindex $path 0] passes [$inst getName] ($master) on its way from the clock port"
+        }
+        set net [[$inst findITerm A] getNet]
+        lappend path [$inst getName] [$net getName]
+    }
+}
+# the scan-out port that a flop's chain ends at, through flops, buffers and
+# inverters
+proc chain_port {inst} {
+    global scan_input_pin scan_output_pin
+    set net [[$inst findITerm $scan_output_pin] getNet]
+    for {set step 0} {$step < 20000} {incr step} {
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} { return [$bterm getName] }
+        }
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq $scan_input_pin} { set next [[$iterm getInst] findITerm $scan_output_pin] }
+        }
+        if {$next eq ""} {
+            foreach iterm [$net getITerms] {
+                set load [$iterm getInst]
+                if {[$iterm getIoType] eq "INPUT" && [regexp {^(BUF|INV)} [[$load getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+                    set next [$load findITerm Y]
+                }
+            }
+        }
+        if {$next eq "" || [$next getNet] eq "NULL"} { return "" }
+        set net [$next getNet]
+    }
+    return ""
+}
+set clock_moves {}
+foreach fields $spare_flops {
+    set pins [lassign $fields name master_name beside_list]
+    set beside {}
+    foreach entry [split $beside_list ,] {
+        lassign [split $entry =] register shared
+        set inst [$block findInst $register]
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $register]] }
+        if {$inst ne "NULL"} { dict set beside [$inst getName] $shared }
+    }
+    if {![dict size $beside]} { error "eco: no register beside $name is in the layout" }
+
+    # the clock net that clocks the most shared cut points
+    set weights {}
+    dict for {register shared} $beside {
+        set clock_net [[[$block findInst $register] findITerm $scan_clock_pin] getNet]
+        if {$clock_net ne "NULL"} { dict incr weights [$clock_net getName] $shared }
+    }
+    set trunk_name [lindex [lsort -stride 2 -index 1 -integer -decreasing $weights] 0]
+    set trunk [find_net $trunk_name]
+    set sinks {}
+    dict for {register shared} $beside {
+        if {[[[$block findInst $register] findITerm $scan_clock_pin] getNet] eq $trunk} { lappend sinks $register }
+    }
+    set path [lreverse [ungated_path $trunk]]
+    puts "eco: $name goes on clock net $trunk_name with [llength $sinks] registers beside it ([join $sinks {, }]); from the clock port [lindex $path 0]: [join [lrange $path 2 end] { > }], no clock gate"
+
+    # the free spare flop nearest to that net
+    set function [master_function $master_name]
+    if {![dict exists $spares $function]} { error "eco: no spare group holds the function $function ($name, $master_name)" }
+    set units [$block getDbUnitsPerMicron]
+    set best {}
+    foreach inst [dict get $spares $function] {
+        if {[dict exists $spares_taken [$inst getName]]} continue
+        set distance [expr {[net_distance {*}[pin_centre [$inst findITerm $scan_clock_pin]] $trunk] / double($units)}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $inst] }
+    }
+    if {$best eq ""} { error "eco: no free spare of the function $function for $name ($master_name)" }
+    lassign $best distance inst
+    if {$distance > $spare_distance} {
+        error [format "eco: no free spare of the function %s within %s um of clock net %s for %s (%s); the nearest, %s, is %.2f um away" \
+            $function $spare_distance $trunk_name $name $master_name [$inst getName] $distance]
+    }
+    dict set spares_taken [$inst getName] $name
+    release_spare $inst
+    set box [$inst getBBox]
+    puts [format "eco: %s (%s) takes %s (%s) at %.3f %.3f, its clock pin %.2f um from the wiring of %s" $name $master_name \
+        [$inst getName] [[$inst getMaster] getName] [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}] $distance $trunk_name]
+    foreach {pin net_name} $pins { connect_pin $inst $pin $net_name }
+    dict set spare_of $name [$inst getName]
+    lappend added_cells [$inst getName]
+
+    # the clock pin moves from its unit net to the trunk net
+    set unit_net [[$inst findITerm $scan_clock_pin] getNet]
+    connect_pin $inst $scan_clock_pin $trunk_name
+    lappend clock_moves [list [$inst getName] $scan_clock_pin [$unit_net getName] $trunk_name]
+    puts "eco: [$inst getName]/$scan_clock_pin moves from [$unit_net getName] to $trunk_name"
+
+    # Scan: a hop between two registers beside it on the trunk net, in the
+    # chain of the register that shares the most, where the least wire is
+    # added. The spare flop takes the hop's driver on its scan input and
+    # drives the hop's receiver from its output. The scan flush bench counts
+    # the inversions of each chain as the netlist traces them, so the extra
+    # inversion of the spare flop needs no inverter.
+    set first [lindex [dict keys $beside] 0]
+    set first_port [chain_port [$block findInst $first]]
+    if {$first_port eq ""} { error "eco: the chain of $first reaches no scan output" }
+    lassign [pin_centre [$inst findITerm $scan_input_pin]] in_x in_y
+    lassign [pin_centre [$inst findITerm $scan_output_pin]] out_x out_y
+    set best {}
+    foreach driver $sinks {
+        set driver_inst [$block findInst $driver]
+        set hop_net [[$driver_inst findITerm $scan_output_pin] getNet]
+        foreach iterm [$hop_net getITerms] {
+            set receiver [[$iterm getInst] getName]
+            if {[[$iterm getMTerm] getName] ne $scan_input_pin || $receiver ni $sinks || $receiver eq [$inst getName]} continue
+            if {[chain_port [$iterm getInst]] ne $first_port} continue
+            lassign [pin_centre [$driver_inst findITerm $scan_output_pin]] from_x from_y
+            lassign [pin_centre $iterm] to_x to_y
+            set added [expr {(abs($from_x - $in_x) + abs($from_y - $in_y) + abs($out_x - $to_x) + abs($out_y - $to_y) \
+                - abs($from_x - $to_x) - abs($from_y - $to_y)) / double($units)}]
+            if {$best eq "" || $added < [lindex $best 0]} { set best [list $added $driver_inst [$iterm getInst] $hop_net] }
+        }
+    }
+    if {$best eq ""} { error "eco: no scan hop between two registers beside $name on $trunk_name in the chain of $first ($first_port)" }
+    lassign $best added driver_inst receiver_inst hop_net
+    set enable_nets [lsort -unique [lmap flop [list $driver_inst $receiver_inst] { [[$flop findITerm $scan_enable_pin] getNet] getName }]]
+    set enable_name [lindex $enable_nets 0]
+    if {[llength $enable_nets] > 1} {
+        lassign [pin_centre [$inst findITerm $scan_enable_pin]] enable_x enable_y
+        set enable_name [lindex [lsort -real -index 1 [lmap net_name $enable_nets { list $net_name [net_distance $enable_x $enable_y [find_net $net_name]] }]] 0 0]
+    }
+    connect_pin $inst $scan_enable_pin $enable_name
+    connect_pin $inst $scan_input_pin [$hop_net getName]
+    connect_pin $receiver_inst $scan_input_pin [[[$inst findITerm $scan_output_pin] getNet] getName]
+    lappend touched_pins [list [$receiver_inst getName] $scan_input_pin]
+    puts [format "eco: scan: %s stitched into the chain of %s between %s and %s (SI of %s moved from %s to %s), scan enable %s, %.2f um of hop added" \
+        [$inst getName] $first_port [$driver_inst getName] [$receiver_inst getName] [$receiver_inst getName] [$hop_net getName] \
+        [[[$inst findITerm $scan_output_pin] getNet] getName] $enable_name $added]
+}
+# Spares for the new cells, after the new registers, so that the cells that
+# feed a register count its pins: the cell that reaches the most placed pins
+# first, so that each cell counts the spares taken before it.
 while {[llength $spare_adds]} {
     set best {}
     foreach fields $spare_adds {
@@ -339,32 +526,78 @@ while {[llength $spare_adds]} {
     lappend added_cells [$inst getName]
     set spare_adds [lsearch -all -inline -not -exact $spare_adds $fields]
 }
-foreach fields $spare_flops {
-    set pins [lassign $fields name master_name beside_name]
-    set beside [find_inst $beside_name]
-    set clock_net [[$beside findITerm $scan_clock_pin] getNet]
-    set centroid [net_centroid [dict values $pins]]
-    if {$centroid eq ""} { set centroid [net_centroid [list [[[$beside findITerm $scan_output_pin] getNet] getName]]] }
-    set inst [take_spare $name $master_name {*}[lrange $centroid 0 1] $clock_net]
-    foreach {pin net_name} $pins { connect_pin $inst $pin $net_name }
-    dict set spare_of $name [$inst getName]
-    lappend added_cells [$inst getName]
-    set enable_net [[$beside findITerm $scan_enable_pin] getNet]
-    set chain_net [[$beside findITerm $scan_output_pin] getNet]
-    set own_chain_net [[$inst findITerm $scan_output_pin] getNet]
-    if {$chain_net eq "NULL" || $own_chain_net eq "NULL"} { error "eco: $beside_name or [$inst getName] has no scan output net" }
-    set next {}
-    foreach iterm [$chain_net getITerms] {
-        if {[[$iterm getMTerm] getName] eq $scan_input_pin && [$iterm getInst] ne $inst} { lappend next $iterm }
+
+# Two cells of one function trade their spares where that shortens their
+# nets (half the perimeter of each net's pins, over the nets of both), since
+# a cell taken early did not see the cells taken after it. The spares in use
+# stay the same.
+proc spare_nets_length {insts} {
+    set nets {}
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && [llength [$net getITerms]] <= 16} { dict set nets $net 1 }
+        }
     }
-    if {[llength $next] != 1} { error "eco: [llength $next] scan inputs follow $beside_name on [$chain_net getName]" }
-    set next_inst [[lindex $next 0] getInst]
-    connect_pin $inst $scan_enable_pin [$enable_net getName]
-    connect_pin $inst $scan_input_pin [$chain_net getName]
-    connect_pin $next_inst $scan_input_pin [$own_chain_net getName]
-    lappend touched_pins [list [$next_inst getName] $scan_input_pin]
-    puts "eco: stitched [$inst getName] after $beside_name, before [$next_inst getName]; clock [$clock_net getName], scan enable [$enable_net getName]"
+    set total 0
+    foreach net [dict keys $nets] {
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            lassign [pin_centre $iterm] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            lappend xs [$box xMin]
+            lappend ys [$box yMin]
+        }
+        set total [expr {$total + [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    }
+    return $total
 }
+proc trade_spares {first second} {
+    foreach inst [list $first $second] {
+        set connections($inst) {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+            dict set connections($inst) [[$iterm getMTerm] getName] [$iterm getNet]
+            $iterm disconnect
+        }
+    }
+    foreach {inst other} [list $first $second $second $first] {
+        dict for {pin net} $connections($other) { [$inst findITerm $pin] connect $net }
+    }
+}
+set spare_flop_names {}
+foreach fields $spare_flops { dict set spare_flop_names [lindex $fields 0] 1 }
+set traded 1
+while {$traded} {
+    set traded 0
+    set names [dict keys $spare_of]
+    foreach first $names {
+        foreach second $names {
+            set first_inst [find_inst [dict get $spare_of $first]]
+            set second_inst [find_inst [dict get $spare_of $second]]
+            if {$first >= $second || [[$first_inst getMaster] getName] ne [[$second_inst getMaster] getName]} continue
+            if {[dict exists $spare_flop_names $first]} continue
+            set before [spare_nets_length [list $first_inst $second_inst]]
+            trade_spares $first_inst $second_inst
+            set after [spare_nets_length [list $first_inst $second_inst]]
+            if {$after < $before} {
+                dict set spare_of $first [$second_inst getName]
+                dict set spare_of $second [$first_inst getName]
+                puts [format "eco: %s and %s trade spares: %s takes %s, %s takes %s, %.2f um less wire" $first $second \
+                    $first [$second_inst getName] $second [$first_inst getName] [expr {($before - $after) / double([$block getDbUnitsPerMicron])}]]
+                set traded 1
+            } else {
+                trade_spares $first_inst $second_inst
+            }
+        }
+    }
+}
+
 foreach inst [lmap name [dict values $spare_of] { find_inst $name }] {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -406,27 +639,76 @@ foreach name [concat [dict keys $changed_nets] $new_nets] {
 }
 global_connect
 
-# Metal-only mode ends here with the patched layout: the changed nets lose
-# their wires and are routed in a session of their own (eco/metal_route.tcl),
-# whose wiring of these nets alone is spliced into this DEF.
-# With ECO_KEEP_GAINED a net that only gains pins keeps its wires there and
-# gets branches to the new pins.
+# Metal-only mode ends here with the patched layout: the changed nets are
+# routed in a session of their own (eco/metal_route.tcl), whose wiring of
+# these nets alone is spliced into this DEF. New nets have no wires. With
+# ECO_KEEP_GAINED a net that only gains pins keeps its wires and gets
+# branches to the new pins. With ECO_PRUNE_LOST a net that loses pins keeps
+# its wires too, and the branches that served only the lost pins are cut
+# away (eco/def_splice.py prune, from the pins written here); else it is
+# routed again from scratch.
 if {$metal_only} {
     set keep_gained [expr {[info exists ::env(ECO_KEEP_GAINED)] && $::env(ECO_KEEP_GAINED) eq "1"}]
+    set prune_lost [expr {[info exists ::env(ECO_PRUNE_LOST)] && $::env(ECO_PRUNE_LOST) eq "1"}]
     set rerouted {}
     set kept {}
+    set pruned {}
     foreach name [lsort [concat [dict keys $changed_nets] $new_nets]] {
         set net [$block findNet $name]
         if {$net eq "NULL"} continue
         lappend rerouted $name
         set wire [$net getWire]
         if {$wire eq "NULL"} continue
-        if {$keep_gained && ![dict exists $nets_losing_pins $name] && $name ni $new_nets} {
+        set losing [dict exists $nets_losing_pins $name]
+        if {$name ni $new_nets && (($keep_gained && !$losing) || ($prune_lost && $losing))} {
             lappend kept $name
+            if {$losing} { lappend pruned $name }
         } else {
             odb::dbWire_destroy $wire
         }
     }
+
+    # pins of the nets to prune, lost, kept or gained, with a row for each
+    # routing layer of the pin and the pin's box
+    proc pin_rows {net kind inst_name pin_name} {
+        set block [ord::get_db_block]
+        set layers {}
+        if {$inst_name eq "PIN"} {
+            set bterm [$block findBTerm $pin_name]
+            set box [$bterm getBBox]
+            foreach bpin [$bterm getBPins] {
+                foreach shape [$bpin getBoxes] { dict set layers [[$shape getTechLayer] getName] 1 }
+            }
+        } else {
+            set iterm [[find_inst $inst_name] findITerm $pin_name]
+            set box [$iterm getBBox]
+            foreach mpin [[$iterm getMTerm] getMPins] {
+                foreach shape [$mpin getGeometry] { dict set layers [[$shape getTechLayer] getName] 1 }
+            }
+        }
+        set rows {}
+        foreach layer [dict keys $layers] {
+            if {[[[[ord::get_db] getTech] findLayer $layer] getType] ne "ROUTING"} continue
+            lappend rows [join [list $net $kind $inst_name $pin_name $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]] "\t"]
+        }
+        join $rows "\n"
+    }
+    set handle [open $out_dir/pins.tsv w]
+    foreach name $pruned {
+        set before [dict get $start_pins $name]
+        set now [net_pins [find_net $name]]
+        foreach pin $now {
+            puts $handle [pin_rows $name [expr {$pin in $before ? "kept" : "gained"}] {*}$pin]
+        }
+        foreach entry $lost_pins {
+            lassign $entry net_name inst_name pin_name
+            if {$net_name eq $name && [list $inst_name $pin_name] ni $now} { puts $handle [pin_rows $name lost $inst_name $pin_name] }
+        }
+    }
+    close $handle
+    set handle [open $out_dir/clock_moves.tsv w]
+    foreach move $clock_moves { puts $handle [join $move "\t"] }
+    close $handle
     set handle [open $out_dir/changed_nets.txt w]
     puts $handle [join $rerouted "\n"]
     close $handle
@@ -463,7 +745,7 @@ if {$metal_only} {
     write_def $out_dir/patched.def
     puts "eco: spares used [dict size $spare_of] ([join [dict values $spare_of] {, }])"
     puts "eco: dead nets removed [llength $dead_nets] ([join $dead_nets {, }])"
-    puts "eco: nets to route [llength $rerouted] ([join $rerouted {, }]), of which [llength $kept] keep their wires and gain branches ([join $kept {, }])"
+    puts "eco: nets to route [llength $rerouted] ([join $rerouted {, }]), of which [llength $kept] keep their wires ([join $kept {, }]) and [llength $pruned] lose branches to the pins that left ([join $pruned {, }])"
     puts "eco: run time [expr {[clock seconds] - $started}] s"
     exit 0
 }
