@@ -128,8 +128,8 @@ $(ECO_LAYOUT_GDS): $(ECO_LAYOUT_DEF) flow/stream.py
 	grep '^stream:' $@.log
 
 # The stage must fail, and name the function, on a patch whose new cell has a
-# function that no spare group holds: the trial's patch with its gate made a
-# three-input NAND.
+# function that no spare group holds: release 1.4's patch with the NOR2 of the
+# stop record's read term made a three-input NAND.
 ECO_NO_SPARE := $(ECO_DIR)/faults/no_spare
 test-eco-no-spare: $(ECO_PATCH_JSON)
 	@mkdir -p $(ECO_NO_SPARE)
@@ -138,16 +138,23 @@ test-eco-no-spare: $(ECO_PATCH_JSON)
 	$(call expect_failure,$(call eco_stage,$(ECO_NO_SPARE)/patch.json,$(ECO_NO_SPARE)),$(ECO_NO_SPARE)/eco.log,\
 		'eco: no spare group holds the function NAND3')
 
-# the layout comparison must fail on a copy of the trial's DEF with one filler
-# taken out and one wire of a net outside the change moved by one track
+# The layout comparison must fail on a copy of the ECO's DEF with one filler
+# taken out and one wire of a net outside the change moved by one unit, and
+# on a copy with one more register taken off the trunk net that the used
+# spare flop joins.
+ECO_LAYOUT_DIFF = python3 eco/layout_diff.py $(ECO_START_DEF) $(1) --metal-only $(ECO_LAYOUT)/patch/changed_nets.txt \
+	--removed $(ECO_LAYOUT)/patch/dead_nets.txt --clock-moves $(ECO_LAYOUT)/patch/clock_moves.tsv
 test-eco-layout-diff:
 	@mkdir -p $(ECO_LAYOUT)/faults
 	@test -f $(ECO_LAYOUT_DEF) || { echo "$@: FAIL, no file $(ECO_LAYOUT_DEF)"; exit 1; }
-	sed -f tests/cases/eco_layout/filler_and_wire.sed $(ECO_LAYOUT_DEF) > $(ECO_LAYOUT)/faults/filler_and_wire.def
-	! cmp -s $(ECO_LAYOUT_DEF) $(ECO_LAYOUT)/faults/filler_and_wire.def
-	$(call expect_failure,python3 eco/layout_diff.py $(ECO_START_DEF) $(ECO_LAYOUT)/faults/filler_and_wire.def \
-		--metal-only $(ECO_LAYOUT)/patch/changed_nets.txt --removed $(ECO_LAYOUT)/patch/dead_nets.txt > $(ECO_LAYOUT)/faults/layout_diff.log 2>&1,\
-		$(ECO_LAYOUT)/faults/layout_diff.log,'1 fillers added or removed' 'nets outside the change with other pins or wiring' 'layout_diff: FAIL')
+	for fault in filler_and_wire clock_pin; do \
+		sed -f tests/cases/eco_layout/$$fault.sed $(ECO_LAYOUT_DEF) > $(ECO_LAYOUT)/faults/$$fault.def; \
+		! cmp -s $(ECO_LAYOUT_DEF) $(ECO_LAYOUT)/faults/$$fault.def || { echo "$@: FAIL, fault $$fault was not planted"; exit 1; }; \
+	done
+	$(call expect_failure,$(call ECO_LAYOUT_DIFF,$(ECO_LAYOUT)/faults/filler_and_wire.def) > $(ECO_LAYOUT)/faults/filler_and_wire.log 2>&1,\
+		$(ECO_LAYOUT)/faults/filler_and_wire.log,'1 fillers added or removed' 'nets outside the change with other pins or wiring' 'layout_diff: FAIL')
+	$(call expect_failure,$(call ECO_LAYOUT_DIFF,$(ECO_LAYOUT)/faults/clock_pin.def) > $(ECO_LAYOUT)/faults/clock_pin.log 2>&1,\
+		$(ECO_LAYOUT)/faults/clock_pin.log,'clock net clknet_leaf_32_clk has other pin changes than the moved clock pins' 'layout_diff: FAIL')
 
 # The change's cells on the routed layout: the block with a ring around them,
 # and a view around them.

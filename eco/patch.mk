@@ -35,11 +35,13 @@ $(ECO_PATCH_JSON): $(ECO_PATCH_DIR)/inputs.sha256
 		> $(ECO_PATCH_DIR)/check.log 2>&1; $(call passed,$(ECO_PATCH_DIR)/check.log,^eco_patch check: (exhaustive|[0-9]+ of the|read|PASS|FAIL),^eco_patch check: PASS)
 	mv $@.new $@
 
-# Two wrong patches: the trial's OR gate made an AND gate, and the trial's
-# OR gate left out, so that read-data bit 0 reads a net that nothing drives.
-# The check must fail on each and name what is wrong.
+# Two wrong patches: the OAI21 of the stopped flop's next state made an
+# AOI21, and the OR2 that joins the stop record into the held read data bit 9
+# left out, so that the register reads a net that nothing drives. The check
+# must fail on each and name what is wrong.
 ECO_PATCH_FAULTS := $(ECO_PATCH_DIR)/faults
-ECO_PATCH_FAULT_ENDPOINT := u_apb.apb_prdata[0]$$_SDFF_PP0_
+ECO_PATCH_CHANGED_ENDPOINT := u_seq.stopped$$_SDFF_PP0_
+ECO_PATCH_DROPPED_ENDPOINT := u_cdc.held_read_data[9]$$_DFF_P_
 test-eco-patch: $(ECO_PATCH_JSON)
 	@mkdir -p $(ECO_PATCH_FAULTS)
 	for fault in gate_changed gate_dropped; do \
@@ -50,7 +52,7 @@ test-eco-patch: $(ECO_PATCH_JSON)
 	done
 	$(call expect_failure,python3 eco/eco_patch.py check $(ECO_COMPARE) --patched $(ECO_PATCH_FAULTS)/gate_changed.v \
 		--patch $(ECO_PATCH_FAULTS)/gate_changed.json > $(ECO_PATCH_FAULTS)/gate_changed.log 2>&1,$(ECO_PATCH_FAULTS)/gate_changed.log,\
-		'endpoint $(ECO_PATCH_FAULT_ENDPOINT) differs' 'eco_patch check: FAIL')
+		'endpoint $(ECO_PATCH_CHANGED_ENDPOINT) differs' 'eco_patch check: FAIL')
 	$(call expect_failure,python3 eco/eco_patch.py check $(ECO_COMPARE) --patched $(ECO_PATCH_FAULTS)/gate_dropped.v \
 		--patch $(ECO_PATCH_FAULTS)/gate_dropped.json > $(ECO_PATCH_FAULTS)/gate_dropped.log 2>&1,$(ECO_PATCH_FAULTS)/gate_dropped.log,\
-		'endpoint $(ECO_PATCH_FAULT_ENDPOINT) reads the undriven net' 'eco_patch check: FAIL')
+		'endpoint $(ECO_PATCH_DROPPED_ENDPOINT) reads the undriven net eco_net_4' 'eco_patch check: FAIL')

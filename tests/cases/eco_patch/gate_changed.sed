@@ -1,2 +1,2 @@
-# the OR gate of the trial patch made an AND gate
-/"master": "OR2x2_ASAP7_75t_L"/ s/OR2x2_ASAP7_75t_L/AND2x2_ASAP7_75t_L/
+# the OAI21 of the stopped flop's next state made an AOI21
+/"master": "OAI21x1_ASAP7_75t_L"/ s/OAI21x1_ASAP7_75t_L/AOI21x1_ASAP7_75t_L/
