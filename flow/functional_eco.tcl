@@ -557,6 +557,27 @@ proc spare_nets_length {insts} {
     }
     return $total
 }
+# distance of a spare from the centroid of the other pins on its nets, in um
+proc spare_distance_now {inst} {
+    set x 0.0
+    set y 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > 16} continue
+        foreach other [$net getITerms] {
+            if {[$other getInst] eq $inst} continue
+            lassign [pin_centre $other] other_x other_y
+            set x [expr {$x + $other_x}]
+            set y [expr {$y + $other_y}]
+            incr count
+        }
+    }
+    if {$count == 0} { return 0.0 }
+    set box [$inst getBBox]
+    expr {(abs(([$box xMin] + [$box xMax]) / 2.0 - $x / $count) + abs(([$box yMin] + [$box yMax]) / 2.0 - $y / $count)) \
+        / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
 proc trade_spares {first second} {
     foreach inst [list $first $second] {
         set connections($inst) {}
@@ -585,7 +606,8 @@ while {$traded} {
             set before [spare_nets_length [list $first_inst $second_inst]]
             trade_spares $first_inst $second_inst
             set after [spare_nets_length [list $first_inst $second_inst]]
-            if {$after < $before} {
+            set within [expr {[spare_distance_now $first_inst] <= $spare_distance && [spare_distance_now $second_inst] <= $spare_distance}]
+            if {$after < $before && $within} {
                 dict set spare_of $first [$second_inst getName]
                 dict set spare_of $second [$first_inst getName]
                 puts [format "eco: %s and %s trade spares: %s takes %s, %s takes %s, %.2f um less wire" $first $second \
@@ -598,6 +620,14 @@ while {$traded} {
     }
 }
 
+dict for {name spare} $spare_of {
+    if {[dict exists $spare_flop_names $name]} continue
+    set inst [find_inst $spare]
+    set box [$inst getBBox]
+    set units [$block getDbUnitsPerMicron]
+    puts [format "eco: %s is %s (%s) at %.3f %.3f, %.2f um from the centroid of the other pins on its nets" $name $spare \
+        [[$inst getMaster] getName] [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}] [spare_distance_now $inst]]
+}
 foreach inst [lmap name [dict values $spare_of] { find_inst $name }] {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
