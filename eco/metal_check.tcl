@@ -98,6 +98,13 @@ if {[info exists ::env(CLOCK_MOVES)] && [file size $::env(CLOCK_MOVES)]} {
     foreach move $moves {
         lassign [split $move "\t"] inst_name pin_name old_net new_net
         set moved [get_pins $inst_name/$pin_name]
+        set slews [lmap iterm [[$block findNet $new_net] getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT"} continue
+            get_property [sta::db_to_sta_pin $iterm] slew_max
+        }]
+        puts [format "metal_check: clock net %s, %d sinks: slew %.1f ps at %s/%s, %.1f to %.1f ps at the sinks (worst of both corners)" \
+            $new_net [llength $slews] [get_property $moved slew_max] $inst_name $pin_name \
+            [tcl::mathfunc::min {*}$slews] [tcl::mathfunc::max {*}$slews]]
         foreach corner $corners {
             set times [arrival_at $moved $corner]
             if {![llength $times]} { error "metal_check: no clock arrival at $inst_name/$pin_name at $corner" }
