@@ -7,7 +7,7 @@ ECO_VIEWS := $(ECO_DIR)/views
 eco-views: $(ECO_VIEWS)/$(DESIGN).lef
 
 $(ECO_VIEWS)/$(DESIGN).lef: $(ECO_LAYOUT_DB) $(ECO_LAYOUT_GDS) flow/views.tcl flow/view_constraints.tcl flow/libraries.tcl flow/gds_dates.py constraints/views.sdc $(CONSTRAINTS)
-	$(call write_views,$(ECO_LAYOUT_DB),$(ECO_LAYOUT)/$(DESIGN).v,$(ECO_LAYOUT_GDS),$(ECO_VIEWS),make eco-views from release 1.4's ECO layout)
+	$(call write_views,$(ECO_LAYOUT_DB),$(ECO_LAYOUT)/$(DESIGN).v,$(ECO_LAYOUT_GDS),$(ECO_VIEWS),make eco-views from the release 1.4 ECO layout)
 
 update-views: $(ECO_VIEWS)/$(DESIGN).lef
 	mkdir -p views

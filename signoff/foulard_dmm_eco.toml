@@ -209,10 +209,13 @@ committed = "views/foulard_dmm_FF.lib"
 built = "build/eco/views/foulard_dmm_FF.lib"
 
 # Release 1.3's final layout is the start. A metal-only change keeps every
-# cell and filler where it was.
+# cell and filler where it was. The clock tree keeps its cells and places; one
+# sink moves.
 [frozen]
 start = "build/flow/final/foulard_dmm.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
+except = ["spare_b0_c2_sdfh_1"]
+reason = "the spare flop that holds ERRORS.stopped: its CLK moves by wiring from the u_dir unit net it hung on to the ungated trunk net that clocks u_seq.errors and u_seq.control_enable, since stopped must clear in idle with every unit gate closed (specification, section Stop record (release 1.4)); no clock cell is added, moved or removed"
 
 [[goal]]
 figure = "cells_added"

@@ -86,7 +86,7 @@ by the rebuilt items of `signoff/foulard_dmm_eco.toml`.
 | File | Built by |
 |---|---|
 | `build/eco/final/foulard_dmm.gds` | `make eco-gds` (the ECO DEF streamed with the kit's cells) |
-| `views/foulard_dmm.lef`, `views/foulard_dmm_SS.lib`, `_TT.lib`, `_FF.lib` | `make eco-views` into `build/eco/views`, copied by `make update-eco-views` |
+| `views/foulard_dmm.lef`, `views/foulard_dmm_SS.lib`, `_TT.lib`, `_FF.lib` | `make eco-views` into `build/eco/views`, copied by `make update-views` |
 | `build/eco/final/foulard_dmm.v` | `make eco-layout` (ECO netlist) |
 | `build/eco/views/foulard_dmm.spef`, `_func.sdc`, `_shift.sdc` | `make eco-views` |
 | `build/flow/celllist/restricted.txt` and `flow/check_celllist.py` | `make celllist`; the check runs on every netlist |
