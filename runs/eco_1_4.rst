@@ -347,10 +347,11 @@ Open items
   (exit 2)`` at its 600 s budget (``no relation between the registers was
   found``), so the proof fails as it stands. The used flop keeps its spare
   name, ``spare_b0_c2_sdfh_1``, where the patched RTL has ``u_seq.stopped``.
-  The same first job on a copy of the proof's folded netlist with that one
-  instance renamed ``u_seq.stopped$_SDFF_PP0_`` gave ``Verdict: EQUIVALENT
-  (exit 0)`` in about 4 minutes (``build/eco/checks/equivalence_renamed``), so
-  the proof needs that name mapped in its copy of the netlist.
+  The same two jobs with that one instance renamed
+  ``u_seq.stopped$_SDFF_PP0_`` in the proof's folded copy of the netlist
+  each gave ``Verdict: EQUIVALENT (exit 0)`` (the second against the netlist
+  as written, ``build/eco/checks/equivalence_renamed``), so the proof needs
+  that name mapped in its copy of the netlist.
 - ``eco_8`` sits 30 um west of the flop it feeds, in group ``b0_c1``; the
   trade of spares judges only cells of one function that are both in the
   change.
