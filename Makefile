@@ -418,7 +418,11 @@ CHECK_LIBS := $(foreach flavour,LVT RVT SLVT,$(sort $(wildcard $(PLATFORM_DIR)/l
 	$(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 CELL_MODELS := $(CHECKS)/sim/cells.v
 PHYSICAL_MODELS := $(CHECKS)/sim/physical.v
-GATE_MODELS := $(CELL_MODELS) $(PHYSICAL_MODELS) $(sort $(wildcard tb/cells/*.sv)) $(sort $(wildcard rtl/models/*.sv))
+# the benches and macro models that the checks simulate; a change after
+# release gives its patched copy's
+TB_DIR ?= tb
+RTL_MODELS ?= rtl/models
+GATE_MODELS := $(CELL_MODELS) $(PHYSICAL_MODELS) $(sort $(wildcard $(TB_DIR)/cells/*.sv)) $(sort $(wildcard $(RTL_MODELS)/*.sv))
 BENCH_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
 # expect_failure COMMAND LOG PATTERNS: the command, which writes the log,
@@ -471,14 +475,25 @@ check-slvt:
 test-check-slvt:
 	$(call expect_failure,python3 scripts/slvt_share.py tests/cases/slvt_heavy.v > $(CHECKS)/faults/slvt.log 2>&1,$(CHECKS)/faults/slvt.log,'60.0% SLVT of 5')
 
-# flops behind clock gates, by the structure of the routed netlist
+# Flops behind clock gates, by the structure of the routed netlist. A change
+# after release names its used spare flops (SPARES_USED), and GATING_TARGET
+# holds the release's own target beside the specification's limit.
+GATING_TARGET ?=
 check-gating:
-	@$(call need,$(CHECK_NETLIST))
-	python3 scripts/gated_share.py $(CHECK_NETLIST)
+	@$(call need,$(CHECK_NETLIST) $(SPARES_USED))
+	python3 scripts/gated_share.py $(CHECK_NETLIST) $(if $(SPARES_USED),--used $(SPARES_USED)) $(if $(GATING_TARGET),--target $(GATING_TARGET))
 
+# The sparse case fails. The stand-in of a change that uses a spare flop on
+# the trunk (tests/cases/scan_used/) counts that flop as ungated and names it.
 test-check-gating:
 	$(call expect_failure,python3 scripts/gated_share.py tests/cases/gating_sparse.v > $(CHECKS)/faults/gating.log 2>&1,$(CHECKS)/faults/gating.log,\
 		'25.0% of 4 flops' 'enable tied high')
+	python3 scripts/gated_share.py tests/cases/scan_used/netlist.v --used tests/cases/scan_used/spares_used.tsv --limit 10 \
+		> $(CHECKS)/faults/gating_used.log 2>&1; \
+	status=$$?; grep -v ': read ' $(CHECKS)/faults/gating_used.log; [ $$status -eq 0 ] \
+		&& grep -qF 'used spare flop spare_b0_c0_sdfh_1: ungated, from port clk' $(CHECKS)/faults/gating_used.log \
+		&& grep -qF '16 from port clk' $(CHECKS)/faults/gating_used.log \
+		|| { echo "$@: FAIL, the used spare flop on the trunk was not counted as ungated"; exit 1; }
 
 # Skew, insertion delay and port-register spread at SS and FF, on the final
 # database with the wires extracted for the views, with the register arrivals
@@ -555,9 +570,9 @@ $(CELL_MODELS): $(CHECK_LIBS)
 	$(call cell_models,$(filter %.lib %.lib.gz,$(CHECK_LIBS)),$@) || { tail -n 5 $@.log; exit 1; }
 
 # fill, taps and decaps of every flavour, which the routed netlist holds
-$(PHYSICAL_MODELS): $(CELL_LEFS) tb/cells/physical.sv scripts/physical_models.py
+$(PHYSICAL_MODELS): $(CELL_LEFS) $(TB_DIR)/cells/physical.sv scripts/physical_models.py
 	@mkdir -p $(@D)
-	python3 scripts/physical_models.py $(addprefix --lef ,$(CELL_LEFS)) --defined tb/cells/physical.sv $@
+	python3 scripts/physical_models.py $(addprefix --lef ,$(CELL_LEFS)) --defined $(TB_DIR)/cells/physical.sv $@
 
 # Idle over full-load standard-cell power. The workload runs on the routed
 # netlist and prints its windows; each window is dumped in a run of its own
@@ -566,7 +581,7 @@ $(PHYSICAL_MODELS): $(CELL_LEFS) tb/cells/physical.sv scripts/physical_models.py
 POWER_NETLIST ?= $(FINAL_NETLIST)
 POWER_SPEF ?= $(if $(filter $(FINAL_NETLIST),$(POWER_NETLIST)),$(FINAL_SPEF))
 POWER := $(CHECKS)/power
-POWER_FILES := $(GATE_MODELS) $(POWER_NETLIST) $(BENCH_SOURCES) tb/power_dump.sv
+POWER_FILES := $(GATE_MODELS) $(POWER_NETLIST) $(BENCH_SOURCES) $(TB_DIR)/power_dump.sv
 window = $$(awk '$$1 == "$(1)" { print $$2, $$3 }' $(POWER)/windows.txt)
 
 $(POWER)/inputs.sha256: $(POWER_FILES) FORCE
@@ -642,29 +657,39 @@ test-power-levels: $(POWER)/load.vcd $(POWER)/idle.vcd
 # Flops that get no clock edge in the idle window of the power check's dump.
 # The specification (release 1.1) lets the sequencer with the unit-gate
 # enable registers, the synchronizers, the reset copies, the register
-# crossing and the APB register file clock in idle; clocked flops outside
-# them are listed apart. A macro clocked in the window fails the check, since
-# release 1.1 gates the vertex-store replicas by their own accesses;
+# crossing and the APB register file clock in idle; a clocked flop outside
+# them fails the check. So does a macro clocked in the window, since release
+# 1.1 gates the vertex-store replicas by their own accesses;
 # IDLE_MACROS=reported lists such macros without failing, as for release 1.0.
+# A spare flop that a change after release puts to use keeps its spare name,
+# so the change's list (SPARES_USED) names it as the one addition. It must
+# clock in idle, because the register that it holds is written there.
+# IDLE_MAX_CLOCKED holds the release's own count.
 IDLE_CLOCKED := u_seq.* u_apb.* u_cdc.* reset_* u_rst_sync_*.* *_sync.stage_*
 IDLE_MACROS ?= must-idle
+IDLE_MAX_CLOCKED ?=
 check-idle-clocks: $(POWER)/idle.vcd
+	@$(call need,$(SPARES_USED))
 	python3 scripts/idle_clocks.py $(POWER_NETLIST) $(POWER)/idle.vcd --scope foulard_dmm_tb.dut --window $(call window,idle) \
-		--clock clk --clock pclk $(foreach pattern,$(IDLE_CLOCKED),--allowed '$(pattern)') --list $(CHECKS)/idle_clocks.tsv \
+		--clock clk --clock pclk $(foreach pattern,$(IDLE_CLOCKED),--allowed '$(pattern)') --only-allowed --list $(CHECKS)/idle_clocks.tsv \
 		$(addprefix --macro ,$(MACROS)) $(if $(filter must-idle,$(IDLE_MACROS)),--macros-must-idle) \
+		$(if $(SPARES_USED),--used $(SPARES_USED)) $(if $(IDLE_MAX_CLOCKED),--max-clocked $(IDLE_MAX_CLOCKED)) \
 		> $(CHECKS)/idle_clocks.log 2>&1; \
 	$(call passed,$(CHECKS)/idle_clocks.log,^idle_clocks:,^idle_clocks: PASS$$)
 
 # A small netlist whose second gate also clocks a macro. The check passes on
 # the netlist as generated, with the macros judged, and must fail on two
 # planted copies: the unit gate enabled by a tie-high cell, and the macro
-# clocked from the port with the macros judged.
+# clocked from the port with the macros judged. A flop of the second unit made
+# a change's used spare flop on the clock port passes with the change's list
+# and fails without it or beyond a count of one; left below its gate, it
+# fails with the list.
 IDLE_CASE := tests/cases/idle_clocks
 IDLE_FAULTS := $(CHECKS)/faults/idle_clocks
 idle_case = printf '%s\n' $(CELL_MODELS) tb/cells/clock_gates.sv rtl/models/fakeregfile_32x46.sv $(1) $(IDLE_CASE)/bench.sv > $(2).f \
 	&& $(call simulate,$(2).f,idle_case_tb,$(2)_simulation.log,+dump_file=$(2).vcd) \
 	&& python3 scripts/idle_clocks.py $(1) $(2).vcd --scope idle_case_tb.dut --window 30 100 --clock clk --allowed 'u_seq.*' \
-		--macro 'fakeregfile_*' $(3) > $(2).log 2>&1
+		--only-allowed --macro 'fakeregfile_*' $(3) > $(2).log 2>&1
 
 test-check-idle-clocks: $(CELL_MODELS)
 	@mkdir -p $(IDLE_FAULTS)
@@ -679,6 +704,19 @@ test-check-idle-clocks: $(CELL_MODELS)
 		'16 not in the list of units clocked in idle' '32.0% of 25 flops get no clock edge')
 	$(call expect_failure,$(call idle_case,$(IDLE_FAULTS)/macro_planted.v,$(IDLE_FAULTS)/macro_planted,--macros-must-idle),\
 		$(IDLE_FAULTS)/macro_planted.log,'macro u_keep_mem.u_rf clocked in the idle window' '1 macros clocked in the idle window (u_keep_mem.u_rf)')
+	for case in used_flop_trunk used_flop_gated; do \
+		sed -f $(IDLE_CASE)/$$case.sed $(IDLE_CASE)/netlist.v > $(IDLE_FAULTS)/$$case.v; \
+		! cmp -s $(IDLE_CASE)/netlist.v $(IDLE_FAULTS)/$$case.v || { echo "$@: FAIL, the case $$case was not planted"; exit 1; }; \
+	done
+	$(call idle_case,$(IDLE_FAULTS)/used_flop_trunk.v,$(IDLE_FAULTS)/used_flop_trunk,--used $(IDLE_CASE)/spares_used.tsv --max-clocked 2); \
+	status=$$?; cat $(IDLE_FAULTS)/used_flop_trunk.log; \
+	[ $$status -eq 0 ] || { echo "$@: FAIL, the check did not pass on the used spare flop on the clock port with the change's list"; exit 1; }
+	$(call expect_failure,$(call idle_case,$(IDLE_FAULTS)/used_flop_trunk.v,$(IDLE_FAULTS)/used_flop_unlisted),\
+		$(IDLE_FAULTS)/used_flop_unlisted.log,'1 clocked flops outside the list of units clocked in idle (spare_r0_c0_sdfh_1)')
+	$(call expect_failure,$(call idle_case,$(IDLE_FAULTS)/used_flop_trunk.v,$(IDLE_FAULTS)/used_flop_count,--used $(IDLE_CASE)/spares_used.tsv --max-clocked 1),\
+		$(IDLE_FAULTS)/used_flop_count.log,'2 flops clocked in the idle window' 'more than 1')
+	$(call expect_failure,$(call idle_case,$(IDLE_FAULTS)/used_flop_gated.v,$(IDLE_FAULTS)/used_flop_gated,--used $(IDLE_CASE)/spares_used.tsv),\
+		$(IDLE_FAULTS)/used_flop_gated.log,'the used spare flops spare_r0_c0_sdfh_1 get no clock edge in the idle window')
 
 # Clock gates in two stretches of the top bench on the RTL: the workload's
 # idle stretch, and the directed run's triangle pass that waits for triangles.
@@ -689,9 +727,9 @@ GATE_WATCH_RUNS := workload directed
 .PHONY: check-gate-watch test-check-gate-watch
 check-gate-watch:
 	@mkdir -p $(CHECKS)/sim
-	printf '%s\n' $(RTL_SOURCES) $(sort $(wildcard rtl/models/*.sv)) $(sort $(wildcard tb/cells/*.sv)) $(BENCH_SOURCES) \
-		tb/dmm_gate_monitor.sv > $(CHECKS)/sim/gate_watch.f
-	@$(call need,$(RTL_SOURCES) $(BENCH_SOURCES) tb/dmm_gate_monitor.sv)
+	printf '%s\n' $(RTL_SOURCES) $(sort $(wildcard $(RTL_MODELS)/*.sv)) $(sort $(wildcard $(TB_DIR)/cells/*.sv)) $(BENCH_SOURCES) \
+		$(TB_DIR)/dmm_gate_monitor.sv > $(CHECKS)/sim/gate_watch.f
+	@$(call need,$(RTL_SOURCES) $(BENCH_SOURCES) $(TB_DIR)/dmm_gate_monitor.sv)
 	sed 's/^/gate_watch: read /' $(CHECKS)/sim/gate_watch.f
 	status=0; for run in $(GATE_WATCH_RUNS); do \
 		$(call simulate,$(CHECKS)/sim/gate_watch.f,foulard_dmm_tb,$(CHECKS)/sim/gate_watch_$$run.log,+test=$$run +watch_gates) || status=1; \
@@ -758,21 +796,33 @@ test-gate-watch-mutants:
 	if [ "$$missed" != "$$listed" ]; then echo "$@: FAIL, mutants not caught:$$missed; listed misses:$$listed"; exit 1; fi; \
 	echo "$@: PASS, every mutant caught but the listed misses:$$listed"
 
-# scan flush through every chain of the routed netlist, in shift mode, with
-# the chains in the order in which they were stitched again along the leaves
+# Scan flush through every chain of the routed netlist, in shift mode, with
+# the chains in the order in which they were stitched again along the leaves.
+# A spare flop that a change after release puts to use (SPARES_USED) must be
+# on the chain that holds the sequencer's control register, between two
+# ungated sequencer flops, and ungated itself.
 SCAN_NETLIST ?= $(FINAL_NETLIST)
+SCAN_CHAINS := 16
 check-scan: $(GATE_MODELS)
 	@mkdir -p $(CHECKS)/sim
-	@$(call need,$(SCAN_NETLIST))
-	python3 scripts/scan_chains.py $(SCAN_NETLIST) $(CHECKS)/sim/chains.txt
-	printf '%s\n' $(GATE_MODELS) $(SCAN_NETLIST) tb/scan_flush_tb.sv | cat - $(CHECKS)/sim/chains.txt > $(CHECKS)/sim/scan.f
-	printf 'scan: read %s\n' $(GATE_MODELS) $(SCAN_NETLIST) tb/scan_flush_tb.sv
+	@$(call need,$(SCAN_NETLIST) $(SPARES_USED))
+	python3 scripts/scan_chains.py $(SCAN_NETLIST) $(CHECKS)/sim/chains.txt --chains $(SCAN_CHAINS) $(if $(SPARES_USED),--used $(SPARES_USED))
+	printf '%s\n' $(GATE_MODELS) $(SCAN_NETLIST) $(TB_DIR)/scan_flush_tb.sv | cat - $(CHECKS)/sim/chains.txt > $(CHECKS)/sim/scan.f
+	printf 'scan: read %s\n' $(GATE_MODELS) $(SCAN_NETLIST) $(TB_DIR)/scan_flush_tb.sv
 	$(call simulate,$(CHECKS)/sim/scan.f,scan_flush_tb,$(CHECKS)/sim/scan.log); \
 	$(call passed,$(CHECKS)/sim/scan.log,^scan:,^scan: PASS)
 
 # Chain 5 of the stand-in breaks in shift mode. A second stand-in holds an
 # unused spare flop, which the chain trace leaves out; the same with the spare
-# flop put to use, or with an ordinary flop on no chain, must fail.
+# flop put to use, or with an ordinary flop on no chain, must fail. A third
+# stands in for a change that uses a spare flop (tests/cases/scan_used/): its
+# flush passes, and the trace must fail with the flop beside a gated flop,
+# on a chain without the control register, below a unit gate, or off the
+# chains.
+SCAN_USED := tests/cases/scan_used
+SCAN_USED_FAULTS := hop_beside_gated holder_elsewhere used_flop_gated off_chain
+scan_used = python3 scripts/scan_chains.py $(1) $(CHECKS)/faults/$(2)_chains.txt --chains 16 --used $(SCAN_USED)/spares_used.tsv \
+	> $(CHECKS)/faults/$(2).log 2>&1
 test-check-scan: $(CELL_MODELS)
 	@mkdir -p $(CHECKS)/faults
 	python3 scripts/scan_chains.py tests/cases/scan_broken_chain.v $(CHECKS)/faults/chains.txt
@@ -790,17 +840,35 @@ test-check-scan: $(CELL_MODELS)
 	$(call expect_failure,python3 scripts/scan_chains.py $(CHECKS)/faults/unchained_flop.v $(CHECKS)/faults/unchained_chains.txt \
 		> $(CHECKS)/faults/unchained_flop.log 2>&1,$(CHECKS)/faults/unchained_flop.log,\
 		'u_unchained (SDFHx1_ASAP7_75t_L) is outside the chains' 'scan: FAIL' '1 flops outside the chains: u_unchained')
+	$(call scan_used,$(SCAN_USED)/netlist.v,scan_used) || { cat $(CHECKS)/faults/scan_used.log; exit 1; }
+	grep -F 'used spare flop spare_b0_c0_sdfh_1 on chain 0' $(CHECKS)/faults/scan_used.log
+	printf '%s\n' $(CELL_MODELS) tb/cells/clock_gates.sv $(SCAN_USED)/netlist.v tb/scan_flush_tb.sv \
+		| cat - $(CHECKS)/faults/scan_used_chains.txt > $(CHECKS)/faults/scan_used.f
+	$(call simulate,$(CHECKS)/faults/scan_used.f,scan_flush_tb,$(CHECKS)/faults/scan_used_flush.log); \
+	$(call passed,$(CHECKS)/faults/scan_used_flush.log,^scan:,^scan: PASS)
+	for fault in $(SCAN_USED_FAULTS); do \
+		sed -f $(SCAN_USED)/$$fault.sed $(SCAN_USED)/netlist.v > $(CHECKS)/faults/scan_used_$$fault.v; \
+		! cmp -s $(SCAN_USED)/netlist.v $(CHECKS)/faults/scan_used_$$fault.v || { echo "$@: FAIL, the fault $$fault was not planted"; exit 1; }; \
+	done
+	$(call expect_failure,$(call scan_used,$(CHECKS)/faults/scan_used_hop_beside_gated.v,scan_used_hop_beside_gated),\
+		$(CHECKS)/faults/scan_used_hop_beside_gated.log,'takes a hop beside u_seq.errors_reg' 'which is clocked from clk below u_unit_gate.u_cell')
+	$(call expect_failure,$(call scan_used,$(CHECKS)/faults/scan_used_holder_elsewhere.v,scan_used_holder_elsewhere),\
+		$(CHECKS)/faults/scan_used_holder_elsewhere.log,'is on chain 0' 'which holds no flop of u_seq.control_enable*')
+	$(call expect_failure,$(call scan_used,$(CHECKS)/faults/scan_used_used_flop_gated.v,scan_used_used_flop_gated),\
+		$(CHECKS)/faults/scan_used_used_flop_gated.log,'is clocked from clk below u_unit_gate.u_cell' 'not on an ungated clock net')
+	$(call expect_failure,$(call scan_used,$(CHECKS)/faults/scan_used_off_chain.v,scan_used_off_chain),\
+		$(CHECKS)/faults/scan_used_off_chain.log,'1 flops outside the chains: spare_b0_c0_sdfh_1')
 
 # no control output unknown after reset, on the RTL and the routed netlist
 RESET_X_NETLIST ?= $(FINAL_NETLIST)
 check-reset-x: $(GATE_MODELS)
 	@mkdir -p $(CHECKS)/sim
 	@$(call need,$(RESET_X_NETLIST))
-	printf '%s\n' $(RTL_SOURCES) $(sort $(wildcard rtl/models/*.sv)) $(sort $(wildcard tb/cells/*.sv)) tb/reset_x_tb.sv > $(CHECKS)/sim/reset_x_rtl.f
+	printf '%s\n' $(RTL_SOURCES) $(sort $(wildcard $(RTL_MODELS)/*.sv)) $(sort $(wildcard $(TB_DIR)/cells/*.sv)) $(TB_DIR)/reset_x_tb.sv > $(CHECKS)/sim/reset_x_rtl.f
 	sed 's/^/reset_x: read /' $(CHECKS)/sim/reset_x_rtl.f
 	$(call simulate,$(CHECKS)/sim/reset_x_rtl.f,reset_x_tb,$(CHECKS)/sim/reset_x_rtl.log); \
 	$(call passed,$(CHECKS)/sim/reset_x_rtl.log,^reset_x:,^reset_x: PASS)
-	printf '%s\n' $(GATE_MODELS) $(RESET_X_NETLIST) tb/reset_x_tb.sv > $(CHECKS)/sim/reset_x_netlist.f
+	printf '%s\n' $(GATE_MODELS) $(RESET_X_NETLIST) $(TB_DIR)/reset_x_tb.sv > $(CHECKS)/sim/reset_x_netlist.f
 	sed 's/^/reset_x: read /' $(CHECKS)/sim/reset_x_netlist.f
 	$(call simulate,$(CHECKS)/sim/reset_x_netlist.f,reset_x_tb,$(CHECKS)/sim/reset_x_netlist.log); \
 	$(call passed,$(CHECKS)/sim/reset_x_netlist.log,^reset_x:,^reset_x: PASS)

@@ -16,6 +16,10 @@ parser.add_argument("--list", help="file to write the clocked flops to")
 parser.add_argument("--limit", type=float, default=90.0, help="least share in percent")
 parser.add_argument("--macro", action="append", default=[], help="pattern of the macro masters, whose pins named *clk are counted")
 parser.add_argument("--macros-must-idle", action="store_true", help="fail when a macro clock pin gets an edge in the window")
+parser.add_argument("--only-allowed", action="store_true", help="fail on a clocked flop that no --allowed pattern or --used list names")
+parser.add_argument("--used", help="the spares that a change after release puts to use (patch cell, spare, master, box); "
+                                   "each spare flop of the list must be clocked in the window")
+parser.add_argument("--max-clocked", type=int, help="most flops clocked in the window")
 arguments = parser.parse_args()
 
 
@@ -24,6 +28,19 @@ def fail(reason):
     sys.exit(1)
 
 
+# A spare flop that a change puts to use keeps its spare name, so no unit
+# pattern names it; the change's list does.
+used = []
+if arguments.used:
+    print(f"idle_clocks: read {arguments.used}")
+    try:
+        with open(arguments.used) as handle:
+            for line in handle:
+                fields = line.rstrip("\n").split("\t")
+                if line.strip() and not line.startswith("#") and len(fields) >= 2 and re.match(r"^spare_[rb]\d+_c\d+_sdfh_\d+$", fields[1]):
+                    used.append(fields[1])
+    except OSError as error:
+        fail(error)
 print(f"idle_clocks: read {arguments.netlist}")
 try:
     design = read_design(arguments.netlist)
@@ -186,7 +203,7 @@ def unit_of(name):
 
 
 def allowed(name):
-    return any(fnmatch.fnmatchcase(name, pattern) for pattern in arguments.allowed)
+    return name in used or any(fnmatch.fnmatchcase(name, pattern) for pattern in arguments.allowed)
 
 
 totals = {}
@@ -218,13 +235,29 @@ if macro_pins:
     judged = "must get none" if arguments.macros_must_idle else "reported, not judged"
     print(f"idle_clocks: {len(clocked_macros)} of {len(macro_pins)} macros clocked in the idle window ({judged})")
 
+edges_of = dict(clocked)
+for name in used:
+    if name not in flops:
+        fail(f"the used spare flop {name} is not a flop of {arguments.netlist}")
+    print(f"idle_clocks: used spare flop {name}: {edges_of.get(name, 0)} clock edges in the idle window")
+
 quiet = len(flops) - len(clocked)
 share = 100.0 * quiet / len(flops)
 outside = sum(1 for name, _ in clocked if not allowed(name))
 print(f"idle_clocks: {len(clocked)} clocked flops, {outside} of them outside the list of units clocked in idle")
 print(f"idle_clocks: {share:.1f}% of {len(flops)} flops get no clock edge in the idle window ({len(clocked)} clocked), "
       f"at least {arguments.limit:g}%")
+if arguments.max_clocked is not None:
+    print(f"idle_clocks: {len(clocked)} flops clocked in the idle window, at most {arguments.max_clocked}")
 reasons = []
+if arguments.only_allowed and outside:
+    reasons.append(f"{outside} clocked flops outside the list of units clocked in idle "
+                   f"({', '.join(name for name, _ in clocked if not allowed(name))[:200]})")
+if arguments.max_clocked is not None and len(clocked) > arguments.max_clocked:
+    reasons.append(f"{len(clocked)} flops clocked in the idle window, more than {arguments.max_clocked}")
+idle_used = [name for name in used if name not in edges_of]
+if idle_used:
+    reasons.append(f"the used spare flops {', '.join(idle_used)} get no clock edge in the idle window, so they cannot be written there")
 if share < arguments.limit:
     reasons.append(f"{share:.1f}% of the flops get no clock edge, fewer than {arguments.limit:g}%")
 if arguments.macros_must_idle and clocked_macros:

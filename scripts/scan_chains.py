@@ -1,4 +1,5 @@
 import argparse
+import fnmatch
 import glob
 import os
 import re
@@ -9,6 +10,12 @@ from netlist import NetlistError, pin_directions, read_design
 parser = argparse.ArgumentParser(description="scan chains of a flat netlist, as plusargs of the scan flush bench")
 parser.add_argument("netlist")
 parser.add_argument("plusargs", help="file to write")
+parser.add_argument("--chains", type=int, help="number of chains that the netlist must have")
+parser.add_argument("--used", help="the spares that a change after release puts to use (patch cell, spare, master, box)")
+parser.add_argument("--holder", default="u_seq.control_enable*",
+                    help="pattern of the flop whose chain must take every used spare flop")
+parser.add_argument("--neighbour", default="u_seq.*",
+                    help="pattern of the flops on either side of a used spare flop, which must take their clock ungated")
 arguments = parser.parse_args()
 
 try:
@@ -31,11 +38,13 @@ for name, (master, pins) in design.instances.items():
 # each chain back from its scan output: flops through SI, buffers and inverters through A
 lines = []
 chained = set()
+orders = []
 chain = 0
 while f"scan_out[{chain}]" in design.ports:
     net = design.net(f"scan_out[{chain}]")
     flops = 0
     inversions = 0
+    orders.append([])
     while design.ports.get(net) != "input":
         driver = drivers.get(net)
         if driver is None:
@@ -44,6 +53,7 @@ while f"scan_out[{chain}]" in design.ports:
         if "SI" in pins:
             flops += 1
             chained.add(driver)
+            orders[-1].append(driver)
             inversions += 1 if "QN" in pins else 0
             net = design.net(pins["SI"])
         elif re.match(r"^(BUF|INV)", master):
@@ -78,10 +88,83 @@ for name in outside:
         faults.append(f"{name} ({master}), a spare flop put to use ({', '.join(untied)}), is outside the chains")
     else:
         faults.append(f"{name} ({master}) is outside the chains")
-print(f"scan: {len(chained)} flops on {chain} chains; {len(left_out)} unused spare flops left out (D, SE and SI on a spare tie net)")
+if arguments.chains is not None and chain != arguments.chains:
+    faults.append(f"{chain} chains, not {arguments.chains}")
+
+
+# the clock port of a flop and the clock gates on the way, back through
+# buffers and inverters
+def clock_of(flop):
+    net = design.net(design.instances[flop][1].get("CLK", ""))
+    gates = []
+    for _ in range(100):
+        if design.ports.get(net) == "input":
+            return net, gates
+        driver = drivers.get(net)
+        if driver is None:
+            return None, gates
+        master, pins = design.instances[driver]
+        if master.startswith("ICG"):
+            gates.append(driver)
+            net = design.net(pins.get("CLK", ""))
+        elif re.match(r"^(BUF|INV|CKINV|HB)", master):
+            net = design.net(pins.get("A", ""))
+        else:
+            return None, gates
+    return None, gates
+
+
+# A spare flop put to use by a change after release takes a hop between two
+# ungated flops of the sequencer, in the chain that holds the sequencer's
+# control register: a hop beside a gated or another clock's flop would need
+# hold in shift that the spares cannot give.
+used = []
+if arguments.used:
+    print(f"scan: read {arguments.used}")
+    with open(arguments.used) as handle:
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if line.strip() and not line.startswith("#") and len(fields) >= 2 and spare_flop.match(fields[1]):
+                used.append(fields[1])
+holders = {index for index, order in enumerate(orders) for flop in order if fnmatch.fnmatchcase(flop, arguments.holder)}
+for flop in used:
+    where = [index for index, order in enumerate(orders) if flop in order]
+    if flop not in design.instances:
+        faults.append(f"the used spare flop {flop} is not in the netlist")
+        continue
+    if not where:
+        continue
+    index = where[0]
+    order = orders[index]
+    position = order.index(flop)
+    after = order[position - 1] if position > 0 else f"scan_out[{index}]"
+    before = order[position + 1] if position + 1 < len(order) else f"scan_in[{index}]"
+    port, gates = clock_of(flop)
+    text_clock = f"clocked from {port or 'no port'}" + (f" below {', '.join(gates)}" if gates else ", ungated")
+    print(f"scan: used spare flop {flop} on chain {index} ({len(order)} flops), {position + 1} from its scan output, "
+          f"between {before} and {after}; {text_clock}")
+    if index not in holders:
+        faults.append(f"{flop}, a used spare flop, is on chain {index}, which holds no flop of {arguments.holder}")
+    if gates or port is None:
+        faults.append(f"{flop}, a used spare flop, is {text_clock}, not on an ungated clock net")
+    for neighbour in (before, after):
+        if neighbour not in design.instances or not fnmatch.fnmatchcase(neighbour, arguments.neighbour):
+            faults.append(f"{flop}, a used spare flop, takes a hop beside {neighbour}, which is not a flop of {arguments.neighbour}")
+            continue
+        neighbour_port, neighbour_gates = clock_of(neighbour)
+        if neighbour_gates or neighbour_port != port:
+            faults.append(f"{flop}, a used spare flop clocked from {port}, takes a hop beside {neighbour}, which is clocked from "
+                          f"{neighbour_port}" + (f" below {', '.join(neighbour_gates)}" if neighbour_gates else ""))
+if not holders and used:
+    faults.append(f"no chain holds a flop of {arguments.holder}")
+print(f"scan: {len(chained)} flops on {chain} chains; {len(left_out)} unused spare flops left out (D, SE and SI on a spare tie net)"
+      + (f"; {len(used)} used spare flops ({', '.join(used)})" if arguments.used else ""))
 for fault in faults:
     print(f"scan: {fault}")
+outside_faults = [fault for fault in faults if fault.endswith("is outside the chains")]
+if outside_faults:
+    sys.exit(f"scan: FAIL, {len(outside_faults)} flops outside the chains: {', '.join(fault.split()[0] for fault in outside_faults[:5])}")
 if faults:
-    sys.exit(f"scan: FAIL, {len(faults)} flops outside the chains: {', '.join(fault.split()[0] for fault in faults[:5])}")
+    sys.exit(f"scan: FAIL, {faults[0]}")
 with open(arguments.plusargs, "w") as handle:
     handle.write(f"+chains={chain}\n" + "\n".join(lines) + "\n")
