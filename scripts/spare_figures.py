@@ -252,6 +252,25 @@ def um(value, units):
     return f"{value / units:.3f}"
 
 
+def read_used_list(path):
+    used = {}
+    try:
+        handle = open(path)
+    except OSError as error:
+        raise ReadError(f"{path}: {error.strerror}")
+    with handle:
+        for number, line in enumerate(handle, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) < 3 or not SPARE_NAME.match(fields[1]):
+                raise ReadError(f"{path}:{number}: not a used spare line (patch cell, spare, master, box)")
+            if fields[1] in used:
+                raise ReadError(f"{path}:{number}: {fields[1]} listed twice")
+            used[fields[1]] = (fields[0], fields[2])
+    return used
+
+
 def read_spare_list(path):
     spares = {}
     try:
@@ -286,6 +305,11 @@ parser.add_argument("--clock-port", default="clk")
 parser.add_argument("--unit-gate", default="*u_unit_gate*", help="instance-name pattern of the unit clock gates")
 parser.add_argument("--write-tsv", metavar="FILE", help="write every spare: name, master, x, y (database units), orientation, group")
 parser.add_argument("--against", metavar="FILE", help="spare list of an earlier stage; any change in number, master or place fails")
+parser.add_argument("--used", metavar="FILE",
+                    help="the spares that a change after release puts to use (patch cell, spare, master, box in um), which the tie rule leaves out")
+parser.add_argument("--start", metavar="DEF", help="the layout that the change starts from; every spare that --used does not list keeps its nets")
+parser.add_argument("--trunk-sink", action="append", default=[], metavar="PATTERN",
+                    help="a used spare flop may take its clock from an ungated net of the clock port that clocks a flop of each pattern")
 arguments = parser.parse_args()
 
 
@@ -306,6 +330,14 @@ try:
     if arguments.against:
         print(f"spare_figures: read {arguments.against}")
         against = read_spare_list(arguments.against)
+    used = {}
+    if arguments.used:
+        print(f"spare_figures: read {arguments.used}")
+        used = read_used_list(arguments.used)
+    start_layout = None
+    if arguments.start:
+        print(f"spare_figures: read {arguments.start}")
+        start_layout = parse_def(arguments.start)
 except ReadError as error:
     stop(f"cannot read {error}")
 except (ValueError, IndexError, UnicodeDecodeError) as error:
@@ -608,30 +640,81 @@ if centres:
 else:
     result("sites", False, "no group placed, so no distance can be measured")
 
+# the pins of a spare that its group's tie net holds, and its outputs
+def spare_pins(name, kind):
+    tied = []
+    outputs = []
+    for pin, (direction, use, rects) in masters[layout.components[name][0]].pins.items():
+        if use in ("power", "ground"):
+            continue
+        if kind == TIE_KIND:
+            if pin == TIE_PIN:
+                tied.append(pin)
+        elif kind == FLOP_KIND:
+            if pin in FLOP_TIED_PINS:
+                tied.append(pin)
+            elif direction == "output":
+                outputs.append(pin)
+        elif direction == "input":
+            tied.append(pin)
+        elif direction == "output":
+            outputs.append(pin)
+    return tied, outputs
+
+
+def group_of(name):
+    return SPARE_NAME.match(name).group(1)
+
+
+# Spares put to use by a change after release: each must be listed, with its
+# master, and each listed one must be off its tie or drive a load.
+if arguments.used is not None:
+    use_faults = []
+    for name, (cell, master) in sorted(used.items()):
+        if name not in layout.components:
+            use_faults.append(f"{name}, listed for {cell}, is not in the layout")
+        elif layout.components[name][0] != master:
+            use_faults.append(f"{name}, listed as {master} for {cell}, is {layout.components[name][0]}")
+    in_use = {}
+    for group, cells in sorted(groups.items()):
+        for kind, name in cells.items():
+            if kind == TIE_KIND:
+                continue
+            tied, outputs = spare_pins(name, kind)
+            off = [f"{pin} on {instance_pins.get(name, {}).get(pin) or 'nothing'}" for pin in tied
+                   if instance_pins.get(name, {}).get(pin) != TIE_NET.format(group)]
+            driving = [f"{pin} drives {instance_pins[name][pin]}" for pin in outputs
+                       if instance_pins.get(name, {}).get(pin) and len(pins_of(instance_pins[name][pin])) > 1]
+            if off or driving:
+                in_use[name] = off + driving
+    for name in sorted(set(in_use) - set(used)):
+        use_faults.append(f"{name} in use ({', '.join(in_use[name][:3])}), but the change does not list it")
+    for name in sorted(set(used) - set(in_use)):
+        if name in layout.components:
+            use_faults.append(f"{name}, listed for {used[name][0]}, is still free")
+    named = []
+    for name in sorted(set(used) & set(in_use)):
+        master, status, x, y, orient = layout.components[name]
+        named.append(f"{name} ({master}) of group {group_of(name)} at {um(x, units)}, {um(y, units)} um "
+                     f"for {used[name][0]}: {', '.join(in_use[name])}")
+    result("used", not use_faults,
+           f"{len(set(used) & set(in_use))} spares put to use, as the change lists them in {arguments.used}; "
+           f"{len(spares) - len(in_use)} free", use_faults + named)
+
 # ties: every gate input and the flop's D, SE and SI on the group's tie net,
-# which the group's TIELO drives and which reaches nothing else; outputs open
+# which the group's TIELO drives and which reaches nothing else; outputs open.
+# A spare that the change uses may keep inputs on its tie net.
 tie_faults = []
 for group, cells in sorted(groups.items()):
     net = TIE_NET.format(group)
     wanted = set()
     outputs = []
     for kind, name in cells.items():
-        master = masters[layout.components[name][0]]
-        for pin, (direction, use, rects) in master.pins.items():
-            if use in ("power", "ground"):
-                continue
-            if kind == TIE_KIND:
-                if pin == TIE_PIN:
-                    wanted.add((name, pin))
-            elif kind == FLOP_KIND:
-                if pin in FLOP_TIED_PINS:
-                    wanted.add((name, pin))
-                elif direction == "output":
-                    outputs.append((name, pin))
-            elif direction == "input":
-                wanted.add((name, pin))
-            elif direction == "output":
-                outputs.append((name, pin))
+        if name in used:
+            continue
+        tied, pins = spare_pins(name, kind)
+        wanted.update((name, pin) for pin in tied)
+        outputs.extend((name, pin) for pin in pins)
     if net not in layout.nets:
         tie_faults.append(f"group {group}: no net {net}")
         continue
@@ -640,6 +723,8 @@ for group, cells in sorted(groups.items()):
         elsewhere = instance_pins.get(name, {}).get(pin)
         tie_faults.append(f"{name} {pin} not on {net} ({'on ' + elsewhere if elsewhere else 'open'})")
     for owner, pin in sorted(present - wanted):
+        if owner in used and group_of(owner) == group and pin in spare_pins(owner, SPARE_NAME.match(owner).group(2))[0]:
+            continue
         tie_faults.append(f"{net} reaches {'port ' + pin if owner == 'PIN' else owner + ' ' + pin}, which is not a tied pin of its group")
     for name, pin in outputs:
         output_net = instance_pins.get(name, {}).get(pin)
@@ -650,7 +735,8 @@ stray_ties = sorted(net for net in layout.nets if re.fullmatch(r"spare_.*_tie_lo
 tie_faults.extend(f"{net} belongs to no group" for net in stray_ties)
 result("ties", not tie_faults,
        f"{len(groups)} tie nets: every gate input and the flop's {', '.join(FLOP_TIED_PINS)} on the group's tie net, "
-       f"driven by its TIELO and reaching nothing else; {len(tie_faults)} faults; gate, TIEHI and flop outputs open", tie_faults)
+       f"driven by its TIELO and reaching nothing else; {len(tie_faults)} faults; gate, TIEHI and flop outputs open"
+       + (f"; the {len(used)} used spares left out" if used else ""), tie_faults)
 
 # each spare flop's clock: back through buffers, inverters and clock gates to
 # the clock port, under at least one unit gate
@@ -669,6 +755,7 @@ if not arguments.clock:
 else:
     clock_faults = []
     under = {}
+    trunk = []
     for flop in flops:
         net = instance_pins.get(flop, {}).get("CLK")
         if net is None:
@@ -704,7 +791,14 @@ else:
             fault = f"{flop} CLK on {start}, traced 200 cells without reaching a port"
         if fault is None:
             units_above = [gate for gate in gates if fnmatch.fnmatchcase(gate, arguments.unit_gate)]
-            if not gates:
+            if not gates and flop in used and arguments.trunk_sink:
+                sinks = [owner for owner, pin in pins_of(start) if pin == "CLK" and owner != flop]
+                missing = [pattern for pattern in arguments.trunk_sink if not any(fnmatch.fnmatchcase(sink, pattern) for sink in sinks)]
+                if missing:
+                    fault = f"{flop} CLK on {start}, an ungated net of {arguments.clock_port} that clocks no flop of {', '.join(missing)}"
+                else:
+                    trunk.append(f"{flop} on {start}")
+            elif not gates:
                 fault = f"{flop} CLK on {start}, the trunk of {arguments.clock_port}: no clock gate above it"
             elif not units_above:
                 fault = f"{flop} CLK on {start}, below {', '.join(gates)}, none a unit gate ({arguments.unit_gate})"
@@ -712,9 +806,13 @@ else:
                 under[units_above[0]] = under.get(units_above[0], 0) + 1
         if fault:
             clock_faults.append(fault)
+    trunk_note = ""
+    if trunk:
+        trunk_note = (f"; {len(trunk)} used spare flops on the ungated net that clocks {', '.join(arguments.trunk_sink)}: "
+                      f"{', '.join(trunk)}")
     result("clock", not clock_faults and len(flops) > 0,
-           f"{len(flops) - len(clock_faults)} of {len(flops)} spare flops with CLK on a gated net of {arguments.clock_port} below a unit gate"
-           f" ({', '.join(f'{gate} {count}' for gate, count in sorted(under.items())) or 'none'})", clock_faults)
+           f"{sum(under.values())} of {len(flops)} spare flops with CLK on a gated net of {arguments.clock_port} below a unit gate"
+           f" ({', '.join(f'{gate} {count}' for gate, count in sorted(under.items())) or 'none'}){trunk_note}", clock_faults)
 
 # against an earlier stage's list
 if against is not None:
@@ -734,6 +832,29 @@ if against is not None:
     result("against", not details,
            f"{len(now)} spares against {len(against)} in {arguments.against}: {len(missing)} missing, {len(added)} added, "
            f"{len(changed)} with another master or place", details)
+
+# every spare that the change does not list keeps each pin on its net of the start
+if start_layout is not None:
+    start_pins = {}
+    for net, pins in start_layout.nets.items():
+        for owner, pin in pins:
+            if owner.startswith("spare_"):
+                start_pins.setdefault(owner, {})[pin] = net
+    kept_faults = []
+    for name in spares:
+        if name in used:
+            continue
+        before = start_pins.get(name, {})
+        now = instance_pins.get(name, {})
+        if name not in start_layout.components:
+            kept_faults.append(f"{name} is not in {arguments.start}")
+            continue
+        for pin in sorted(set(before) | set(now)):
+            if before.get(pin) != now.get(pin):
+                kept_faults.append(f"{name} {pin} on {now.get(pin) or 'nothing'}, in the start on {before.get(pin) or 'nothing'}")
+    result("kept", not kept_faults,
+           f"{len(spares) - len(used)} spares not listed as used: every pin on its net of {arguments.start}; "
+           f"{len(kept_faults)} changes", kept_faults)
 
 if arguments.write_tsv:
     try:

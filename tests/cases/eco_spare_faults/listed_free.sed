@@ -1,0 +1,1 @@
+# the layout unchanged; the list names a spare AND2 that the change leaves free
