@@ -450,11 +450,17 @@ need = for file in $(1); do test -f $$file || { echo "$@: FAIL, no file $$file";
 
 checks: check-floorplan check-spares check-slvt check-gating check-clocks check-power check-idle-clocks check-gate-watch check-scan check-reset-x equivalence
 
-# floorplan and scan targets on the placed design and the flow's settings
+# Floorplan and scan targets on the placed design and the flow's settings. A
+# layout changed after release (FLOORPLAN_CHECK_DB, with the change's list of
+# used spares in SPARES_USED) is routed: its utilization is the release's
+# placed design's and is not judged again, and its spares are judged by
+# make check-spares.
+FLOORPLAN_CHECK_DB ?= $(PLACE_DB)
 check-floorplan:
 	@mkdir -p $(CHECKS)
-	@$(call need,$(PLACE_DB))
-	IN_DB=$(PLACE_DB) SPARE_TABLE=$(SPARE_TABLE) SPARE_CLOCKS=1 $(call layout,scripts/check_floorplan.tcl,$(CHECKS)/floorplan.log); \
+	@$(call need,$(FLOORPLAN_CHECK_DB) $(SPARES_USED))
+	IN_DB=$(FLOORPLAN_CHECK_DB) SPARE_TABLE=$(SPARE_TABLE) SPARE_CLOCKS=1 SPARES_USED=$(SPARES_USED) \
+		$(call layout,scripts/check_floorplan.tcl,$(CHECKS)/floorplan.log); \
 	$(call passed,$(CHECKS)/floorplan.log,^(read |floorplan:|check_floorplan:),^check_floorplan: PASS)
 
 test-check-floorplan:

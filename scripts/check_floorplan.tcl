@@ -26,8 +26,20 @@ proc microns {value} {
 
 # utilization, with the flow's own measure of cells, taps and macros
 set tolerance 0.01
+set changed_layout [expr {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""}]
+# A layout changed after release is routed, with the tree, hold and port
+# buffers that its placed design lacked, so its utilization is reported and
+# not judged. The flow's spare rule, the last of its checks, fails on every
+# spare that the change uses; make check-spares judges them with the list.
 if {[catch {source flow/checks.tcl} message]} {
-    result utilization 0 [expr {[info exists utilization] ? [format "%.1f%%, " [expr {100 * $utilization}]] : ""}]$message
+    if {$changed_layout && [info exists utilization] && [string match "spares: *" $message]} {
+        puts "floorplan: spares of the flow's check, left to make check-spares with $::env(SPARES_USED): $message"
+        puts [format "floorplan: utilization  not judged on a changed layout: %.1f%% with the spare cells" [expr {100 * $utilization}]]
+    } else {
+        result utilization 0 [expr {[info exists utilization] ? [format "%.1f%%, " [expr {100 * $utilization}]] : ""}]$message
+    }
+} elseif {$changed_layout} {
+    puts [format "floorplan: utilization  not judged on a changed layout: %.1f%% with the spare cells" [expr {100 * $utilization}]]
 } else {
     # The core was sized for the logic; the spare cells come on top of it
     # (specification, section "Spare cells").
