@@ -1051,6 +1051,65 @@ test-bench-stop:
 	if [ $$status -ne 0 ]; then echo "$@: FAIL, a planted fault was not caught by the run that must catch it"; exit 1; fi; \
 	echo "$@: PASS, every planted fault failed the run that must catch it"
 
+# The checks on the layout of a change after release (make eco-layout): its
+# database, DEF and netlist, the parasitics and timing models of its views,
+# the patched copy's RTL and benches, and the change's list of used spares.
+# The recipes are those of make checks, given the change's files by their
+# variables, with the release's own targets where a check holds them; the
+# logs go to build/eco/checks, so that the release's stay. Then the restricted
+# cell list, the power against the release's, and the proof of the change's
+# netlist against the patched RTL. make builds neither the views nor a stage
+# of the release here (-o).
+ECO_VIEWS ?= $(ECO_DIR)/views
+ECO_SPARES_USED ?= $(ECO_LAYOUT)/patch/spares_used.tsv
+ECO_BENCH_SOURCES = $(addprefix $(ECO_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["bench"]["files"]))'))
+ECO_CHECK_TARGETS := check-floorplan check-spares check-views check-slvt check-gating check-clocks check-power check-idle-clocks \
+	check-gate-watch check-scan check-reset-x
+ECO_CHECK_AFTER := check-celllist-eco check-power-against eco-equivalence
+# release 1.4's targets: gating at least 98%, at most 119 flops clocked in idle
+ECO_GATING_TARGET := 98
+ECO_IDLE_MAX_CLOCKED := 119
+eco_kept_files = -o $(ALLOWED_LIST) -o $(DONT_USE_LIST) -o $(FINAL_DB) -o $(FINAL_DEF) -o $(ECO_VIEWS)/$(DESIGN).lef
+eco_check_variables = CHECKS=$(ECO_CHECKS) VIEWS=$(ECO_VIEWS) TB_DIR=$(ECO_SRC)/tb RTL_MODELS=$(ECO_SRC)/rtl/models \
+	FLOORPLAN_CHECK_DB=$(ECO_LAYOUT_DB) SPARE_DEF=$(ECO_LAYOUT_DEF) SPARES_USED=$(ECO_SPARES_USED) \
+	CHECK_NETLIST=$(ECO_NETLIST) SCAN_NETLIST=$(ECO_NETLIST) RESET_X_NETLIST=$(ECO_NETLIST) \
+	CLOCK_DB=$(ECO_LAYOUT_DB) CLOCK_SPEF=$(ECO_VIEWS)/$(DESIGN).spef POWER_NETLIST=$(ECO_NETLIST) POWER_SPEF=$(ECO_VIEWS)/$(DESIGN).spef \
+	RTL_SOURCES="$(ECO_RTL_SOURCES)" BENCH_SOURCES="$(ECO_BENCH_SOURCES)" \
+	GATING_TARGET=$(ECO_GATING_TARGET) IDLE_MAX_CLOCKED=$(ECO_IDLE_MAX_CLOCKED)
+.PHONY: eco-checks eco-check-tests check-power-against test-check-power-against
+eco-checks: eco-copy
+	@mkdir -p $(ECO_CHECKS)
+	@echo "eco-checks: $(ECO_LAYOUT), $(ECO_VIEWS), $(ECO_SPARES_USED), RTL and benches of $(ECO_SRC)"
+	$(MAKE) --no-print-directory -k $(eco_kept_files) $(ECO_CHECK_TARGETS) $(eco_check_variables); status=$$?; \
+	$(MAKE) --no-print-directory -k $(eco_kept_files) $(ECO_CHECK_AFTER) || status=1; \
+	exit $$status
+
+# Idle and full-load standard-cell power of the changed layout against the
+# release's, from the logs of the two power checks: full load within 0.5%,
+# idle within 1%, and idle at most 10.5% of full load (release 1.4's targets)
+RELEASE_POWER_LOG := $(CHECKS)/power/power.log
+ECO_POWER_LOG = $(ECO_CHECKS)/power/power.log
+power_against = python3 scripts/power_against.py --base $(1) --changed $(2) --load-tolerance 0.5 --idle-tolerance 1 --idle-share 10.5
+check-power-against:
+	@$(call need,$(RELEASE_POWER_LOG) $(ECO_POWER_LOG))
+	$(call power_against,$(RELEASE_POWER_LOG),$(ECO_POWER_LOG))
+
+# release 1.3's two windows against copies with the full-load figure 0.59%
+# higher and the idle figure 5.8% higher
+test-check-power-against:
+	@mkdir -p $(CHECKS)/faults
+	$(call power_against,tests/cases/power_against/base.log,tests/cases/power_against/base.log)
+	$(call expect_failure,$(call power_against,tests/cases/power_against/base.log,tests/cases/power_against/load_high.log) \
+		> $(CHECKS)/faults/power_against_load.log 2>&1,$(CHECKS)/faults/power_against_load.log,\
+		'load standard cells 7.804 -> 7.850 mW (+0.59%)' 'within 0.5%: FAIL' 'power_against: FAIL')
+	$(call expect_failure,$(call power_against,tests/cases/power_against/base.log,tests/cases/power_against/idle_high.log) \
+		> $(CHECKS)/faults/power_against_idle.log 2>&1,$(CHECKS)/faults/power_against_idle.log,\
+		'idle standard cells 0.780 -> 0.825 mW (+5.77%)' 'within 1%: FAIL' '9.99% -> 10.57%' 'at most 10.5%: FAIL')
+
+# the planted faults that bear on a change after release: the spares of the
+# changed layout, the power comparison and the proof against the patched RTL
+eco-check-tests: test-eco-check-spares test-check-power-against test-eco-equivalence
+
 # The test command of every landing. Each step runs with its log in build/ci;
 # a step after a failed placement is not run and counts as failed. The planted
 # faults of the stop and wake benches and of the gate watch test those checks on
