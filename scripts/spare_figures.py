@@ -640,6 +640,7 @@ if centres:
 else:
     result("sites", False, "no group placed, so no distance can be measured")
 
+
 # the pins of a spare that its group's tie net holds, and its outputs
 def spare_pins(name, kind):
     tied = []
