@@ -1058,14 +1058,13 @@ test-bench-stop:
 # variables, with the release's own targets where a check holds them; the
 # logs go to build/eco/checks, so that the release's stay. Then the restricted
 # cell list, the power against the release's, and the proof of the change's
-# netlist against the patched RTL. make builds neither the views nor a stage
+# netlist against the patched RTL in both jobs. make builds neither the views nor a stage
 # of the release here (-o).
-ECO_VIEWS ?= $(ECO_DIR)/views
 ECO_SPARES_USED ?= $(ECO_LAYOUT)/patch/spares_used.tsv
 ECO_BENCH_SOURCES = $(addprefix $(ECO_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["bench"]["files"]))'))
 ECO_CHECK_TARGETS := check-floorplan check-spares check-views check-slvt check-gating check-clocks check-power check-idle-clocks \
 	check-gate-watch check-scan check-reset-x
-ECO_CHECK_AFTER := check-celllist-eco check-power-against eco-equivalence
+ECO_CHECK_AFTER := check-celllist-eco check-power-against eco-proof-netlist
 # release 1.4's targets: gating at least 98%, at most 119 flops clocked in idle
 ECO_GATING_TARGET := 98
 ECO_IDLE_MAX_CLOCKED := 119
@@ -1082,7 +1081,28 @@ eco-checks: eco-copy
 	@echo "eco-checks: $(ECO_LAYOUT), $(ECO_VIEWS), $(ECO_SPARES_USED), RTL and benches of $(ECO_SRC)"
 	$(MAKE) --no-print-directory -k $(eco_kept_files) $(ECO_CHECK_TARGETS) $(eco_check_variables); status=$$?; \
 	$(MAKE) --no-print-directory -k $(eco_kept_files) $(ECO_CHECK_AFTER) || status=1; \
+	$(MAKE) --no-print-directory $(eco_kept_files) eco-equivalence ECO_NETLIST=$(ECO_PROOF_NETLIST) || status=1; \
 	exit $$status
+
+# The proof reads a copy of the change's netlist in which each used spare
+# flop takes the name of the register that the patch maps to it. The
+# equivalence checker pairs registers by name, and with the spare's own name
+# it found no partner for the flop within its budget.
+ECO_PROOF_NETLIST = $(ECO_CHECKS)/proof/$(DESIGN).v
+.PHONY: eco-proof-netlist test-eco-proof
+eco-proof-netlist:
+	@mkdir -p $(dir $(ECO_PROOF_NETLIST))
+	@$(call need,$(ECO_NETLIST) $(ECO_SPARES_USED))
+	python3 scripts/proof_names.py $(ECO_NETLIST) $(ECO_SPARES_USED) $(ECO_PROOF_NETLIST)
+
+# the proof of that copy must fail with an AND of the APB slave made an OR,
+# a gate that the change leaves in place
+test-eco-proof: eco-proof-netlist
+	@mkdir -p $(ECO_CHECKS)/faults
+	sed -f tests/cases/eco_proof_fault.sed $(ECO_PROOF_NETLIST) > $(ECO_CHECKS)/faults/proof_fault.v
+	! cmp -s $(ECO_PROOF_NETLIST) $(ECO_CHECKS)/faults/proof_fault.v
+	$(call expect_failure,$(MAKE) --no-print-directory $(eco_kept_files) eco-equivalence ECO_NETLIST=$(ECO_CHECKS)/faults/proof_fault.v \
+		ECO_CHECKS=$(ECO_CHECKS)/faults/proof > $(ECO_CHECKS)/faults/proof.log 2>&1,$(ECO_CHECKS)/faults/proof.log,'Verdict: NOT-EQUIVALENT (exit 1)')
 
 # Idle and full-load standard-cell power of the changed layout against the
 # release's, from the logs of the two power checks: full load within 0.5%,
@@ -1108,7 +1128,7 @@ test-check-power-against:
 
 # the planted faults that bear on a change after release: the spares of the
 # changed layout, the power comparison and the proof against the patched RTL
-eco-check-tests: test-eco-check-spares test-check-power-against test-eco-equivalence
+eco-check-tests: test-eco-check-spares test-check-power-against test-eco-equivalence test-eco-proof
 
 # The test command of every landing. Each step runs with its log in build/ci;
 # a step after a failed placement is not run and counts as failed. The planted
