@@ -843,11 +843,15 @@ WAKE_BENCH := tests/bench/dmm_wake_tb.sv
 WAKE_RUNS := idle_start reset_first_beat vertex_pause triangle_pause error_pauses apb_idle apb_reset_idle
 WAKE := $(CHECKS)/bench_wake
 WAKE_SOURCES ?= $(RTL_SOURCES)
+# the patched copy's run gives its own package and cell and macro models
+WAKE_PACKAGE ?= tb/dmm_tb_pkg.sv
+WAKE_CELLS ?= tb/cells/clock_gates.sv
+WAKE_MODELS ?= $(sort $(wildcard rtl/models/*.sv))
 .PHONY: bench-wake test-bench-wake
 bench-wake:
 	@mkdir -p $(WAKE)
-	@$(call need,$(WAKE_SOURCES) $(WAKE_BENCH) tb/dmm_tb_pkg.sv tb/cells/clock_gates.sv)
-	printf '%s\n' tb/cells/clock_gates.sv $(WAKE_SOURCES) $(sort $(wildcard rtl/models/*.sv)) tb/dmm_tb_pkg.sv $(WAKE_BENCH) > $(WAKE)/files.f
+	@$(call need,$(WAKE_SOURCES) $(WAKE_BENCH) $(WAKE_PACKAGE) $(WAKE_CELLS))
+	printf '%s\n' $(WAKE_CELLS) $(WAKE_SOURCES) $(WAKE_MODELS) $(WAKE_PACKAGE) $(WAKE_BENCH) > $(WAKE)/files.f
 	sed 's/^/bench_wake: read /' $(WAKE)/files.f
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module dmm_wake_tb -Mdir $(WAKE)/obj \
 		-f $(WAKE)/files.f > $(WAKE)/build.log 2>&1 || { tail -n 20 $(WAKE)/build.log; echo "bench_wake: FAIL, the bench does not build"; exit 1; }
@@ -909,19 +913,28 @@ STOP_BENCH := tests/bench/dmm_stop_tb.sv
 STOP_RUNS := back_to_back late_vertices resume stray_and_drop write_at_stop no_stop resets_stopped every_flag
 STOP := $(CHECKS)/bench_stop
 STOP_SOURCES ?= $(RTL_SOURCES)
+# The patched copy's run gives its own package and cell and macro models, and
+# binds the gate monitor, which watches the clock gates in the idle stretch
+# of its resets_stopped run.
+STOP_PACKAGE ?= tb/dmm_tb_pkg.sv
+STOP_CELLS ?= tb/cells/clock_gates.sv
+STOP_MODELS ?= $(sort $(wildcard rtl/models/*.sv))
+STOP_MONITOR ?=
+STOP_PLUSARGS ?=
+STOP_BUILD_OPTIONS ?=
 # threads of each bench build; the planted faults build four at once
 STOP_THREADS ?= 4
 .PHONY: bench-stop test-bench-stop
 bench-stop:
 	@mkdir -p $(STOP)
-	@$(call need,$(STOP_SOURCES) $(STOP_BENCH) tb/dmm_tb_pkg.sv tb/cells/clock_gates.sv)
-	printf '%s\n' tb/cells/clock_gates.sv $(STOP_SOURCES) $(sort $(wildcard rtl/models/*.sv)) tb/dmm_tb_pkg.sv $(STOP_BENCH) > $(STOP)/files.f
+	@$(call need,$(STOP_SOURCES) $(STOP_BENCH) $(STOP_PACKAGE) $(STOP_CELLS) $(STOP_MONITOR))
+	printf '%s\n' $(STOP_CELLS) $(STOP_SOURCES) $(STOP_MODELS) $(STOP_PACKAGE) $(STOP_BENCH) $(STOP_MONITOR) > $(STOP)/files.f
 	sed 's/^/bench_stop: read /' $(STOP)/files.f
-	verilator --binary --timing -j $(STOP_THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module dmm_stop_tb -Mdir $(STOP)/obj \
+	verilator --binary --timing -j $(STOP_THREADS) -Wno-fatal -Wno-lint -Wno-style $(STOP_BUILD_OPTIONS) --top-module dmm_stop_tb -Mdir $(STOP)/obj \
 		-f $(STOP)/files.f > $(STOP)/build.log 2>&1 || { tail -n 20 $(STOP)/build.log; echo "bench_stop: FAIL, the bench does not build"; exit 1; }
 	status=0; for run in $(STOP_RUNS); do \
 		start=$$(date +%s.%N); \
-		timeout 120 $(STOP)/obj/Vdmm_stop_tb +test=$$run +seed=1 +period_ns=1.111 > $(STOP)/$$run.log 2>&1; code=$$?; \
+		timeout 120 $(STOP)/obj/Vdmm_stop_tb +test=$$run +seed=1 $(STOP_PLUSARGS) +period_ns=1.111 > $(STOP)/$$run.log 2>&1; code=$$?; \
 		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 		if [ $$code -eq 0 ] && ! grep -q '^BENCH FAIL' $(STOP)/$$run.log && [ "$$(grep -v '^- ' $(STOP)/$$run.log | tail -n 1)" = "BENCH PASS" ]; then \
 			printf 'bench_stop: %s PASS in %.2f s\n' $$run $$seconds; \
@@ -982,7 +995,7 @@ CI_BACKGROUND_STEPS := function
 CI_STEPS := test-bench-stop test-bench-wake check-gate-watch test-check-gate-watch \
 	test-gate-watch-mutants place check-floorplan test-check-floorplan check-spares-place test-check-spares \
 	check-celllist test-check-celllist equivalence test-equivalence early
-.PHONY: ci $(addprefix ci-,$(CI_BACKGROUND_STEPS) $(CI_STEPS))
+.PHONY: ci $(addprefix ci-,$(CI_BACKGROUND_STEPS) $(CI_STEPS)) ci-eco-function
 # ci_result STEP RESULT START: prints a step's line and the tail of its log
 ci_result = echo "ci: $(1) $(2) in $$(($$(date +%s) - $(3))) s, log $(CI)/$(1).log"; \
 	case "$(2)" in \
@@ -1018,6 +1031,14 @@ ci:
 ci-function:
 	signoff run signoff/$(DESIGN).toml -j 4 --only lock,design,bench,coverage,mutants --out $(CI)/function
 
+# The patched copy's benches, each in a folder of its own: sign-off's design
+# and bench groups on foulard_dmm_eco, which run the top bench on the copy,
+# then the copy's stop bench with the gate monitor bound.
+ci-eco-function:
+	$(MAKE) --no-print-directory eco-signoff-inputs
+	signoff run signoff/$(DESIGN)_eco.toml -j 4 --only design,bench --out $(CI)/eco_function
+	$(MAKE) --no-print-directory eco-bench-stop ECO_STOP=$(CI)/eco_bench_stop
+
 ci-test-bench-stop: test-bench-stop
 
 ci-place: place
@@ -1049,5 +1070,5 @@ ci-test-gate-watch-mutants: test-gate-watch-mutants
 ci-early: $(PLACE_DB)
 	signoff run signoff/$(DESIGN).toml -j 2 --early $(PLACE_DEF) --out $(CI)/early
 
-# functional changes after release: release 1.4's metal-only change, its patch, layout and sign-off inputs
-include eco/copy.mk eco/synth.mk eco/patch.mk eco/layout.mk eco/signoff.mk
+# functional changes after release: release 1.4's metal-only change, its patch, layout, sign-off inputs and benches
+include eco/copy.mk eco/synth.mk eco/patch.mk eco/layout.mk eco/signoff.mk eco/bench.mk
