@@ -124,9 +124,11 @@ plusargs = ["+test=idle_start +seed=1", "+test=reset_first_beat +seed=1", "+test
     "+test=triangle_pause +seed=1", "+test=error_pauses +seed=1", "+test=apb_idle +seed=1",
     "+test=apb_reset_idle +seed=1"]
 
-# stop on error: back-to-back clusters with the flagged cluster's successor
-# waiting or late, the resume sequence, stray beats and drops, a CONTROL write
-# at the stop edge, stop_on_error at 0, resets while stopped, and a stop on
+# stop on error and ERRORS.stopped: back-to-back clusters with the flagged
+# cluster's successor waiting or late, the resume sequence with clears of
+# 0x1FF, bit 9 alone and 0x3FF, stray beats and drops, a CONTROL write and an
+# ERRORS clear at the stop edge, stop_on_error at 0, resets while stopped with
+# an ERRORS read in the first cycle after each, a clear in idle, and a stop on
 # each end-record flag
 [[extra_bench]]
 top = "dmm_stop_tb"
@@ -233,3 +235,27 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 40
+
+# ERRORS.stopped: each term of the new bit planted stuck in the patched copy
+# (made by make eco-signoff-inputs), each of which must fail the stop bench.
+# Only that bench sets stop_on_error. Sign-off runs it in its coverage and
+# mutant checks, and its coverage check ends in error, with no failed item,
+# when a run fails, so the project's own run of the bench judges each fault. The set and read terms look the
+# same at the ports: ERRORS reads the cluster's bits without bit 9 at a stop.
+[[fault]]
+name = "stopped_set_stuck"
+build = '''sed -i "s/stopped <= stop | (stopped/stopped <= 1'b0 | (stopped/" build/eco/src/rtl/dmm_seq.sv'''
+command = "make eco-bench-stop ECO_BENCH_NEEDS= STOP_THREADS=1"
+says = "E1 stop after cluster 1: ERRORS at the stop: register 0x00c reads 0x00000004, expected 0x00000204"
+
+[[fault]]
+name = "stopped_clear_stuck"
+build = '''sed -i "s/assign stopped_cleared = .*;/assign stopped_cleared = 1'b0;/" build/eco/src/rtl/dmm_seq.sv'''
+command = "make eco-bench-stop ECO_BENCH_NEEDS= STOP_THREADS=1"
+says = "E1 stop after cluster 1: ERRORS after the clear with 0x3FF: register 0x00c reads 0x00000200, expected 0x00000000"
+
+[[fault]]
+name = "stopped_read_stuck"
+build = '''sed -i "s/{22'd0, stopped, errors}/{22'd0, 1'b0, errors}/" build/eco/src/rtl/dmm_seq.sv'''
+command = "make eco-bench-stop ECO_BENCH_NEEDS= STOP_THREADS=1"
+says = "E1 stop after cluster 1: ERRORS at the stop: register 0x00c reads 0x00000004, expected 0x00000204"
