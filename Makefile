@@ -323,9 +323,10 @@ check-celllist: $(ALLOWED_LIST) $(SYNTH_NETLIST) $(PLACE_DB)
 # the project checks, the whole sign-off run and the final netlist's proof;
 # then release 1.4's metal-only ECO on that layout with its GDS, views and
 # picture, the same checks with the proof of the ECO netlist against the
-# patched RTL (make eco-checks), and its own sign-off run. Every part runs even where one before it
-# failed, and its exit status goes to build/signoff_parts; the last lines give
-# one line a part, and make signoff fails if any part failed. No line that runs the sign-off command also calls
+# patched RTL (make eco-checks), and its own sign-off run. Every part runs
+# even where one before it failed, and its exit status goes to
+# build/signoff_parts; the last lines give one line a part, and make signoff
+# fails if any part failed. No line that runs the sign-off command also calls
 # make, since make -n runs every line that calls make.
 SIGNOFF_OUT := build/signoff_full
 SIGNOFF_PARTS := build/signoff_parts
