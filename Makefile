@@ -1149,13 +1149,15 @@ eco-check-tests: test-eco-check-spares test-check-power-against test-eco-equival
 # the RTL; the flow runs through global placement with the spare cells, with its
 # checks, its proof and the early run.
 CI := build/ci
-# The function step (sign-off's function groups, about ten
-# minutes on four threads) runs in the background beside the others.
-CI_BACKGROUND_STEPS := function
+# The function steps run in the background beside the others: sign-off's
+# function groups on the released sources (about ten minutes on four
+# threads), and release 1.4's patched copy with its design and bench groups
+# and the stop bench's runs (about four minutes).
+CI_BACKGROUND_STEPS := function eco-function
 CI_STEPS := test-bench-stop test-bench-wake check-gate-watch test-check-gate-watch \
 	test-gate-watch-mutants place check-floorplan test-check-floorplan check-spares-place test-check-spares \
 	check-celllist test-check-celllist equivalence test-equivalence early
-.PHONY: ci $(addprefix ci-,$(CI_BACKGROUND_STEPS) $(CI_STEPS)) ci-eco-function
+.PHONY: ci $(addprefix ci-,$(CI_BACKGROUND_STEPS) $(CI_STEPS))
 # ci_result STEP RESULT START: prints a step's line and the tail of its log
 ci_result = echo "ci: $(1) $(2) in $$(($$(date +%s) - $(3))) s, log $(CI)/$(1).log"; \
 	case "$(2)" in \
