@@ -24,3 +24,41 @@ $(ECO_LAYOUT)/block.png: $(ECO_LAYOUT_GDS) $(SPARE_TABLE) flow/spare_picture.py
 		-rd used=$(ECO_LAYOUT)/used_spares.txt -rd dbu=$$(awk '/^UNITS DISTANCE MICRONS/ { print $$4; exit }' $(ECO_LAYOUT_DEF)) \
 		-rd width=400 -rd out=$@ > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
 	grep '^spare_picture:' $@.log
+
+# Every figure of the integration notes for the ECO layout, by the generator
+# of make integration-figures, with the spares in use and the moved clock
+# pins besides. It reads the ECO's database, views, netlist and patch lists,
+# release 1.3's final netlist and spare list, and the sign-off report of
+# foulard_dmm_eco, and builds none of them, so that no stage of the flow or
+# of the ECO starts from here. A figure that cannot be had fails, as in make
+# integration-figures; the spare table is written before the sign-off report
+# is read.
+ECO_INTEGRATION := $(ECO_DIR)/integration
+ECO_SIGNOFF_REPORT ?= $(ECO_SIGNOFF_OUT)/report.json
+ECO_INTEGRATION_INPUTS = $(ECO_LAYOUT_DB) $(ECO_LAYOUT_DEF) $(ECO_LAYOUT)/$(DESIGN).v $(ECO_LAYOUT)/patch/clock_moves.tsv \
+	$(ECO_LAYOUT)/patch/spares_used.tsv $(addprefix $(ECO_VIEWS)/,$(COMMITTED_VIEWS) $(DESIGN).spef) \
+	$(ECO_START_NETLIST) $(SPARE_TABLE) $(PLACE)/place.log $(ALLOWED_LIST) $(DONT_USE_LIST) $(CELLLIST)/decisions.log
+
+.PHONY: eco-integration-figures
+eco-integration-figures:
+	@$(call need,$(ECO_INTEGRATION_INPUTS))
+	@mkdir -p $(ECO_INTEGRATION)
+	@echo "$@: $(ECO_LAYOUT) of $$(date -u -r $(ECO_LAYOUT_DB) '+%F %H:%M UTC'), DEF sha256 $$(sha256sum $(ECO_LAYOUT_DEF) | cut -c 1-12);" \
+		"$(ECO_VIEWS) of $$(date -u -r $(ECO_VIEWS)/$(DESIGN).lef '+%F %H:%M UTC'); checkout $$(git log -1 --format=%h)"
+	@git status --porcelain -- $(FLOW_INPUTS) eco | sed 's/^/$@: not committed: /'
+	for corner in $(VIEW_CORNERS); do \
+		figures=clocks; [ $$corner = slow ] && figures="layout clocks"; \
+		FIGURES="$$figures" CORNER=$$corner IN_DB=$(ECO_LAYOUT_DB) SPEF=$(ECO_VIEWS)/$(DESIGN).spef CLOCK_MOVES=$(ECO_LAYOUT)/patch/clock_moves.tsv \
+			$(call layout,scripts/integration_figures.tcl,$(ECO_INTEGRATION)/$$corner.log) || { tail -n 20 $(ECO_INTEGRATION)/$$corner.log; exit 1; }; \
+		! $(call layout_faults,$(ECO_INTEGRATION)/$$corner.log) || exit 1; \
+		grep -E '^(integration|outline|pins|power|bumps|scan|clocks):' $(ECO_INTEGRATION)/$$corner.log; \
+	done
+	tail -n 1 $(CELLLIST)/decisions.log
+	python3 flow/check_celllist.py $(ALLOWED_LIST) $(ECO_LAYOUT)/$(DESIGN).v $(MACROS)
+	python3 scripts/spare_table.py --spares $(SPARE_TABLE) $(addprefix --lef ,$(CELL_LEFS)) --place-log $(PLACE)/place.log \
+		--dbu $$(awk '/^UNITS DISTANCE MICRONS/ { print $$4; exit }' $(ECO_LAYOUT_DEF)) --netlist $(ECO_LAYOUT)/$(DESIGN).v \
+		--start-netlist $(ECO_START_NETLIST) --used $(ECO_LAYOUT)/patch/spares_used.tsv \
+		--title 'Spare groups of the release 1.4 layout' > $(ECO_INTEGRATION)/spare_table.rst
+	echo "$@: wrote $(ECO_INTEGRATION)/spare_table.rst"
+	python3 scripts/integration_figures.py --views $(ECO_VIEWS) --def $(ECO_LAYOUT_DEF) --netlist $(ECO_LAYOUT)/$(DESIGN).v \
+		--signoff $(ECO_SIGNOFF_REPORT) --dont-use $(DONT_USE_LIST)

@@ -320,6 +320,7 @@ if {"clocks" in $figures} {
         puts [format "clocks: %s %-4s %5d registers, arrival %.1f / %.1f / %.1f ps (minimum / mean / maximum), latest late arrival %.1f ps" \
             $code $clock_name [dict size $registers] $least $mean $most [tcl::mathfunc::max {*}$lates]]
         set register_mean $mean
+        set register_means($clock_name) $mean
 
         # registers on the stream and APB ports
         set port_arrivals {}
@@ -362,6 +363,81 @@ if {"clocks" in $figures} {
             puts [format "clocks: %s %-4s port net: pins %.3f to %.3f fF, wire %.3f fF, to %s (%s) %.1f um from the pin" \
                 $code $clock_name $pin_low $pin_high $wire [[$iterm getInst] getName] [[[$iterm getInst] getMaster] getName] \
                 [expr {double(abs($x - [$port_box xMin]) + abs($y - [$port_box yMin])) / $dbu}]]
+        }
+    }
+
+    # Clock pins that a metal-only change moved (instance, pin, old net, new
+    # net), each against the other sinks of the net that it joined. The list
+    # is the change's own, so the layout must show each move.
+    if {[info exists ::env(CLOCK_MOVES)]} {
+        set handle [open $::env(CLOCK_MOVES)]
+        set moves [split [string trim [read $handle]] "\n"]
+        close $handle
+        if {![llength $moves]} {
+            error "integration: no clock move in $::env(CLOCK_MOVES)"
+        }
+        foreach move $moves {
+            lassign [split $move "\t"] inst_name pin_name old_name new_name
+            set iterm [[$block findInst $inst_name] findITerm $pin_name]
+            if {[set net [$iterm getNet]] eq "NULL" || [$net getName] ne $new_name} {
+                error "integration: $inst_name/$pin_name is not on $new_name"
+            }
+            if {[set old_net [$block findNet $old_name]] eq "NULL"} {
+                error "integration: no net $old_name"
+            }
+
+            # the new net's way back to the clock port
+            set way {}
+            set trace $net
+            while {![llength [$trace getBTerms]]} {
+                set driver ""
+                foreach pin [$trace getITerms] {
+                    if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+                }
+                if {$driver eq ""} { error "integration: [$trace getName] has no driver" }
+                lappend way "[$driver getName] ([[$driver getMaster] getName])"
+                set input ""
+                foreach pin [$driver getITerms] {
+                    if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} { lappend input [$pin getNet] }
+                }
+                if {[llength $input] != 1} { break }
+                set trace [lindex $input 0]
+            }
+            puts [format "clocks: %s moved %s/%s from %s to %s; drivers to the port %s: %s" $code $inst_name $pin_name \
+                $old_name $new_name [expr {[llength [$trace getBTerms]] ? [[lindex [$trace getBTerms] 0] getName] : "not reached"}] [join $way ", "]]
+
+            set moved [get_pins $inst_name/$pin_name]
+            set clock_name [get_name [lindex [get_property $moved clocks] 0]]
+            set early [get_property $moved arrival_min_rise]
+            set late [get_property $moved arrival_max_rise]
+            puts [format "clocks: %s moved %s/%s on %s, arrival %.1f ps (early %.1f, late %.1f), %+.1f ps from the mean of the %s registers" \
+                $code $inst_name $pin_name $clock_name [expr {($early + $late) / 2}] $early $late \
+                [expr {($early + $late) / 2 - $register_means($clock_name)}] $clock_name]
+            foreach {label clock_net} [list joined $net left $old_net] {
+                set sinks {}
+                foreach sink [$clock_net getITerms] {
+                    if {[$sink isOutputSignal] || [[$sink getInst] getName] eq $inst_name} continue
+                    set pin [sta::db_to_sta_pin $sink]
+                    lappend sinks [list [get_full_name $pin] [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+                }
+                set arrivals [lmap sink $sinks { expr {([lindex $sink 1] + [lindex $sink 2]) / 2} }]
+                lassign [stats $arrivals] least mean most
+                with_output_to_variable text { report_net -digits 4 [$clock_net getName] }
+                if {![regexp {Wire capacitance: ([0-9.]+)} $text -> wire]} {
+                    error "integration: no wire capacitance of [$clock_net getName] in its report"
+                }
+                puts [format "clocks: %s %s net %s: wire %.3f fF, %d other sinks, arrival %.1f / %.1f / %.1f ps, early %.1f to %.1f, late %.1f to %.1f ps" \
+                    $code $label [$clock_net getName] $wire [llength $sinks] $least $mean $most \
+                    [tcl::mathfunc::min {*}[lmap sink $sinks { lindex $sink 1 }]] [tcl::mathfunc::max {*}[lmap sink $sinks { lindex $sink 1 }]] \
+                    [tcl::mathfunc::min {*}[lmap sink $sinks { lindex $sink 2 }]] [tcl::mathfunc::max {*}[lmap sink $sinks { lindex $sink 2 }]]]
+                if {$label eq "joined"} {
+                    foreach sink [lsort -index 0 $sinks] {
+                        lassign $sink name sink_early sink_late
+                        puts [format "clocks: %s joined net %s: sink %s arrival %.1f ps (early %.1f, late %.1f)" \
+                            $code [$clock_net getName] $name [expr {($sink_early + $sink_late) / 2}] $sink_early $sink_late]
+                    }
+                }
+            }
         }
     }
 }
