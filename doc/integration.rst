@@ -59,6 +59,10 @@ that each figure can be made again. It fails when a figure cannot be had, for
 example when the sign-off report judged another DEF than the final one. The
 figures below are those of release 1.3 and come from these runs, unless a
 table or sentence names release 1.1's route 9 or release 1.4.
+``make eco-integration-figures`` prints the same figures for release 1.4's
+ECO layout, its views, the ECO netlist and the sign-off report of
+``foulard_dmm_eco``, with the spares in use and each moved clock pin
+besides. It reads these files and builds none of them.
 
 .. list-table::
    :header-rows: 1
@@ -74,8 +78,8 @@ table or sentence names release 1.1's route 9 or release 1.4.
        run record "Release 1.3: spare cells in the flow")
    * - Views of release 1.3
      - ``build/flow/views`` (2026-12-24 05:32 UTC)
-     - ``make views`` in that flow run; the committed ``views/`` of commit
-       224a9be and later equal them
+     - ``make views`` in that flow run; the committed ``views/`` of commits
+       224a9be to 16abcc4 equal them
    * - Restricted cell list
      - ``build/flow/celllist``
      - ``make celllist``: the same 354 cells as in releases 1.0 to 1.2
@@ -90,12 +94,24 @@ table or sentence names release 1.1's route 9 or release 1.4.
        in the checkout of commit 16abcc4, with no flow input uncommitted;
        one session a corner (``slow.log``, ``typical.log``, ``fast.log``)
    * - Release 1.4, ECO layout, DEF and netlist
-     - ``build/eco/final`` (DEF sha256 not yet measured)
-     - The metal-only ECO of release 1.4 on release 1.3's final database
-       (section `Release 1.4: stop record`_); run not yet made
+     - ``build/eco/final`` (2026-12-24 09:16 UTC, DEF sha256 50b93e75f8f7)
+     - ``make eco-layout`` in metal-only mode on release 1.3's final
+       database (section `Release 1.4: stop record`_; run record "Release
+       1.4: the stop record as a metal-only ECO")
    * - Views of release 1.4
-     - ``build/eco/views``
-     - Written from the ECO layout; run not yet made
+     - ``build/eco/views`` (2026-12-24 09:25 UTC)
+     - ``make eco-views`` from that layout; the committed ``views/`` of
+       commit 7b81e6d and later equal them
+   * - Figures run of release 1.4
+     - ``build/eco/integration``
+     - ``make eco-integration-figures`` in the checkout of commit 6eb3bd1,
+       with no flow or ECO input uncommitted; one session a corner. It ends
+       failing, since no sign-off report of ``foulard_dmm_eco`` exists yet,
+       so the figures that need that report (static drop, sign-off slack,
+       power and DRC) are not measured for release 1.4
+   * - View comparison of release 1.4
+     - ``build/eco/logs/compare_views_16abcc4.log``
+     - ``python3 scripts/compare_views.py 16abcc4 build/eco/views``
 
 Release 1.1's figures that this document still gives come from route 9
 (commit 53006b0, DEF sha256 ab49ef42fbd7, sign-off record ``build/signoff_r9``):
@@ -105,7 +121,7 @@ the models' agreement with the layout from ``make check-views``. The figures
 run of release 1.3 does not make these, and each such table says so.
 Release 1.2's layout was release 1.1's with an ECO of 13 cells (section
 `Release 1.2: stop on error`_). Outline, pins, supply straps, feed points and
-abstract are the same on the layouts of releases 1.0 to 1.3.
+abstract are the same on the layouts of releases 1.0 to 1.4.
 
 Outline and pins
 ----------------
@@ -1432,26 +1448,141 @@ For software
 Spares used and left
 ~~~~~~~~~~~~~~~~~~~~
 
-The spares that release 1.4 uses, from the ECO stage's list of used spares on
-the ECO layout:
+The change uses nine spare cells, all in the south band beside ``u_seq``:
+seven in group ``b0_c2``, the AND2 of ``b0_c1`` and the OR2 of ``b0_c3``. The
+figures run of release 1.4 (``make eco-integration-figures``) finds them in
+the ECO netlist as the spares with a pin off their group's tie net, and holds
+them to the ECO stage's list of used spares. Each gate lies within 24.8 um of
+the other pins on its nets and the flop's clock pin 0.16 um from the wiring
+of the trunk net (run record "Release 1.4: the stop record as a metal-only
+ECO").
 
-.. list-table:: Spare cells used by release 1.4
+.. list-table:: Spare cells in use (figures run of release 1.4, written by scripts/spare_table.py)
    :header-rows: 1
 
    * - Spare cell
-     - Group centre x, y (um)
-     - Function in the change
-     - Distance to its pins (um)
-   * - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - Master
+     - Place x, y (um)
+     - Cell of the change
+     - Pins off the tie net
+   * - ``spare_b0_c1_and2_1``
+     - AND2x2
+     - 88.722, 6.480
+     - ``eco_8``
+     - A ``_0002_``, B ``eco_net_8``, Y ``eco_net_9``
+   * - ``spare_b0_c2_and2_1``
+     - AND2x2
+     - 116.532, 13.500
+     - ``eco_5``
+     - A ``eco_net_5``, B ``u_seq._0238_``, Y ``eco_net_6``
+   * - ``spare_b0_c2_inv2_1``
+     - INVx2
+     - 114.426, 13.500
+     - ``eco_4``
+     - A ``u_cdc._0074_``, Y ``eco_net_5``
+   * - ``spare_b0_c2_inv2_2``
+     - INVx2
+     - 114.642, 13.500
+     - ``eco_6``
+     - A ``u_seq._0426_``, Y ``eco_net_7``
+   * - ``spare_b0_c2_nor2_2``
+     - NOR2x1
+     - 116.208, 13.500
+     - ``eco_2``
+     - A ``eco_net_1``, B ``u_seq._0213_``, Y ``eco_net_3``
+   * - ``spare_b0_c2_oai21_1``
+     - OAI21x1
+     - 118.260, 13.500
+     - ``eco_7``
+     - A1 ``eco_net_1``, A2 ``eco_net_6``, B ``eco_net_7``, Y ``eco_net_8``
+   * - ``spare_b0_c2_or2_1``
+     - OR2x2
+     - 116.856, 13.500
+     - ``eco_1``
+     - A ``u_apb._064_``, B ``u_apb._066_``, Y ``eco_net_2``
+   * - ``spare_b0_c2_sdfh_1``
+     - SDFHx1
+     - 119.178, 13.500
+     - ``u_seq.stopped$_SDFF_PP0_``
+     - D ``eco_net_9``, QN ``eco_net_1``, SE ``net1732``, SI ``u_seq._0071_``
+   * - ``spare_b0_c3_or2_1``
+     - OR2x2
+     - 143.856, 13.500
+     - ``eco_3``
+     - A ``_0145_``, B ``eco_net_3``, Y ``eco_net_4``
 
-Every other spare is free: not yet measured of 768 cells, unchanged since
-insertion and on its group's tie net (``make check-spares`` on the ECO
-layout: not yet measured). The groups' places and the clock nets of the free
-spare flops are those of the table in section `Release 1.3: spare cells`_.
-A later metal-only change takes its cells from the free spares.
+The flop keeps its spare name in the netlist, the GDS and the views, so a
+top that looks for ``u_seq.stopped`` finds ``spare_b0_c2_sdfh_1``. The other
+759 spare cells are free, 47 of them flops:
+
+.. list-table:: Free spare cells by function (figures run of release 1.4)
+   :header-rows: 1
+
+   * - Master
+     - In the groups
+     - In use
+     - Free
+   * - INVx2
+     - 96
+     - 2
+     - 94
+   * - BUFx4
+     - 48
+     - 0
+     - 48
+   * - NAND2x1
+     - 96
+     - 0
+     - 96
+   * - NOR2x1
+     - 96
+     - 1
+     - 95
+   * - AND2x2
+     - 48
+     - 2
+     - 46
+   * - OR2x2
+     - 48
+     - 2
+     - 46
+   * - XOR2x1
+     - 48
+     - 0
+     - 48
+   * - AOI21x1
+     - 48
+     - 0
+     - 48
+   * - OAI21x1
+     - 48
+     - 1
+     - 47
+   * - AO22x1
+     - 48
+     - 0
+     - 48
+   * - SDFHx1
+     - 48
+     - 1
+     - 47
+   * - TIELOx1, TIEHIx1
+     - 48 each
+     - 0
+     - 48 each
+   * - Every spare
+     - 768
+     - 9
+     - 759
+
+Group ``b0_c2`` has 9 of its 16 cells left (both NAND2, one NOR2, the BUFx4,
+the XOR2, AOI21 and AO22, and its two tie cells), and ``b0_c1`` and ``b0_c3`` have 15
+each. Every other group is whole. The generated table of all 48 groups, with
+the free cells of each, is ``build/eco/integration/spare_table.rst``. The
+groups' places and the clock nets of the free spare flops are those of the
+table in section `Release 1.3: spare cells`_, and a later metal-only change
+takes its cells from the free spares. The spare check of the ECO layout
+(``make check-spares`` with the used spares named) is not yet measured.
 
 Moved clock pin
 ~~~~~~~~~~~~~~~
@@ -1460,7 +1591,10 @@ The used spare flop holds ``stopped``, which must clear in idle, while every
 spare flop was delivered on a gated net below a unit gate. Its ``CLK`` is
 therefore cut from its unit net and joined, by wiring alone, to the ungated
 trunk net that clocks ``u_seq.errors`` and ``u_seq.control_enable``. No clock
-cell changes.
+cell changes. Arrivals below are midway between early and late at each
+corner's derates, as in section `Clocks`_, from the figures run of release
+1.4 on the ECO database with the views' parasitics. Wire lengths come from
+the ECO run's layout comparison (``build/eco/final/layout_diff.txt``).
 
 .. list-table:: Clock of the used flop
    :header-rows: 1
@@ -1468,61 +1602,112 @@ cell changes.
    * - Item
      - Release 1.4
    * - Used flop
-     - not yet measured
+     - ``spare_b0_c2_sdfh_1`` (holds ``u_seq.stopped``)
    * - Unit net that it leaves
-     - not yet measured
+     - ``clknet_leaf_2_u_dir__00833_``, below ``u_unit_gate_dir``, with 12
+       ``u_dir`` registers left on it
    * - Trunk net that it joins
-     - not yet measured
-   * - New clock wire
-     - not yet measured
-   * - Clock arrival at SS: used flop, ``u_seq.errors``,
-       ``u_seq.control_enable``
-     - not yet measured
-   * - Clock arrival at FF: the same
-     - not yet measured
+     - ``clknet_leaf_32_clk``, with ``u_seq.control_enable``,
+       ``u_seq.control_stop_on_error`` and ``u_seq.errors[1]`` to
+       ``errors[7]``. Its drivers back to ``clk`` are six buffers
+       (``clkbuf_leaf_32_clk``, ``clkbuf_4_2__f_clk``, ``clkbuf_3_8_0_clk``,
+       ``clkbuf_1_1_0_clk``, ``clkbuf_leaf_2_clk``, ``clkbuf_0_clk``) and
+       no clock gate.
+   * - Clock wire
+     - A branch of 0.186 um on M4 with its vias down to the pin:
+       ``clknet_leaf_32_clk`` 22.959 to 23.145 um, and
+       ``clknet_leaf_2_u_dir__00833_`` 24.930 to 24.903 um. The trunk net
+       carries 3.295 fF of wire in the views' extraction.
+   * - Arrival at SS: used flop, the 9 other sinks of the trunk net
+       (``control_enable``)
+     - 240.8 ps, 240.5 to 241.2 ps (240.6 ps)
+   * - Arrival at TT: the same
+     - 176.2 ps, 175.9 to 176.6 ps (176.0 ps)
+   * - Arrival at FF: the same
+     - 139.0 ps, 138.7 to 139.4 ps (138.8 ps)
 
-The flop is clocked in idle like the registers beside it, so the block has
-one more flop clocked in idle than release 1.3's 118 (``make
+The flop thus arrives within 0.4 ps of the registers beside it at every
+corner, and 0.5 to 1.3 ps ahead of the mean ``clk`` register arrival. The
+``u_dir`` registers of the net that it left arrive at 238.1, 172.8 and
+136.2 ps. The flop is clocked in idle like the registers beside it, so the
+block has one more flop clocked in idle than release 1.3's 118 (``make
 check-idle-clocks`` on the ECO layout: not yet measured), and the gating
 check counts it as ungated (``make check-gating``: not yet measured).
 
 Longer chain
 ~~~~~~~~~~~~
 
-The used flop is stitched by wiring into the ``clk`` chain that holds
-``control_enable``, at a hop between two trunk-clocked ``u_seq`` flops. That
-chain is one flop longer, and its output against its input may change with
-the flop's inverted output. The 16 chains and their clocks stay.
+The used flop is stitched by wiring into chain 9, the ``clk`` chain that
+holds ``control_enable``, at the hop from ``u_seq.errors[5]`` to
+``u_seq.errors[7]``. Both flops hang on the trunk net that the used flop
+joins. The flop adds one inversion, since every flop of the kit's scan
+library drives its chain from its inverted output, so the chain's output now
+follows its input. The other 15 chains and their clocks stay as they are.
 
-.. list-table:: Chain of the used flop
+.. list-table:: Chain of the used flop (figures runs of releases 1.3 and 1.4)
    :header-rows: 1
 
    * - Item
      - Release 1.3
      - Release 1.4
    * - Chain
-     - -
-     - not yet measured
+     - 9 (``scan_in[9]`` to ``scan_out[9]``), ``clk``
+     - 9, ``clk``
    * - Flops in the chain
-     - not yet measured
-     - not yet measured
+     - 503
+     - 504
    * - Output against input
-     - not yet measured
-     - not yet measured
+     - inverted
+     - not inverted
    * - Flops in the 16 chains
      - 7,667
-     - not yet measured
+     - 7,668
 
 The scan flush through every chain of the ECO netlist (``make check-scan``):
 not yet measured.
 
+Pins, loads and clock insertion
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures run of release 1.4 reads the outline, the pins by interface,
+the supply straps, the feed points and the abstract's obstructions exactly as
+the figures run of release 1.3 read them (sections `Outline and pins`_ and
+`Power`_), and finds no instance off the restricted list or of the flow's
+do-not-use cells among the 371,027 of the ECO netlist. The clock arrivals at
+the register clock pins, the port registers and the macro clock pins are
+release 1.3's to 0.1 ps at SS, TT and FF (section `Clocks`_), since the move
+of one sink changes no clock cell. The wire of the ``clk`` port net reads
+2.563 fF against 2.562 fF. Its wiring is not among the nets that the change
+routed, so the difference is the extraction's.
+
+.. list-table:: Load of the clock pins in the timing views, fF (views of release 1.4)
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``, release 1.3
+     - ``clk``, release 1.4
+     - ``pclk``, both releases
+   * - SS
+     - 3.7242
+     - 3.7248
+     - 2.345
+   * - TT
+     - 3.8144
+     - 3.8150
+     - 2.435
+   * - FF
+     - 3.9542
+     - 3.9548
+     - 2.575
+
 Views of release 1.4
 ~~~~~~~~~~~~~~~~~~~~
 
-The views of release 1.4 are written from the ECO layout and replace release
-1.3's in ``views/``. ``python3 scripts/compare_views.py 16abcc4 RELEASE``,
-with the release commit of release 1.4, compares them with release 1.3's
-committed views as in section `Views of release 1.3`_.
+The views of release 1.4 are written by ``make eco-views`` from the ECO
+layout and replace release 1.3's in ``views/`` (commit 7b81e6d). ``python3
+scripts/compare_views.py 16abcc4 build/eco/views`` compares them with release
+1.3's committed views as in section `Views of release 1.3`_. The committed
+abstract and timing models equal those of ``build/eco/views`` byte for byte.
 
 .. list-table:: Views of release 1.4 against release 1.3's (commit 16abcc4)
    :header-rows: 1
@@ -1530,20 +1715,82 @@ committed views as in section `Views of release 1.3`_.
    * - View
      - Change
    * - Abstract (LEF)
-     - not yet measured
+     - The first comment line names ``make eco-views``, and the ``VDD`` and
+       ``VSS`` pins come first in place of last. The size, the 447 pins with
+       their shapes, layers, directions and uses, and the 15 obstruction
+       rectangles are release 1.3's, and every pin's text is unchanged.
    * - Timing models, area
-     - not yet measured
+     - 13,544.490 um2 at each corner, unchanged, since the change uses
+       spare cells that release 1.3 already counts.
    * - Timing models, pin loads
-     - not yet measured
+     - ``clk`` +0.0006 fF at each corner (table above). Every other pin
+       unchanged to 0.0001 fF.
    * - Timing models, arcs
-     - not yet measured (the ``ID`` term is expected to move the
-       ``apb_pwrite`` setup arc by about 10 ps at SS, as release 1.2's
-       change did)
+     - The setup arc of ``apb_pwrite`` against ``pclk`` (falling data) is
+       up to 6.89 ps larger at SS. At TT and FF it moves by 0.02 ps or less,
+       and the hold arc of ``apb_pwrite`` at FF by -0.26 ps. No other arc
+       moves by more than 0.13 ps at any corner (table below).
    * - Netlist, parasitics, GDS
      - The ECO's routed netlist, extraction and layout, with the used spares
        connected and the chain of section `Longer chain`_.
-   * - Constraints of each mode and of the models
-     - Written from the same files under ``constraints/``.
+   * - Constraints of each mode
+     - ``foulard_dmm_func.sdc`` and ``foulard_dmm_shift.sdc`` are release
+       1.3's, line for line.
+   * - Constraints of the timing models
+     - The reference register of the port budgets in
+       ``foulard_dmm_models.sdc`` (the register whose clock arrival the
+       budgets count from, chosen in the routed netlist) is
+       ``u_fnorm.update_exponent[2]`` in place of
+       ``u_fnorm.update_index1[0]``, in 712 lines. The budgets are unchanged.
+
+The ``ID`` term was expected to move the ``apb_pwrite`` setup arc by about
+10 ps at SS, as release 1.2's change did (10.5 ps at SS, 9.2 ps at TT, 9.8 ps
+at FF). Release 1.4 moves it by 6.89 ps at SS alone: the falling-data arc
+grows from 206.84 to 213.73 ps in the entry of ideal edges and by 6.3 to 6.9
+ps over the rest of its table, 3.3% of its value, which is beyond the 1% of
+the rebuilt items (design review table, row M1). In the ECO netlist the only
+used spare in the fan-out cone of ``apb_pwrite`` is ``eco_1``, the OR2 of
+``ID`` bit 0 in front of the ``apb_prdata[0]`` register. Why the arc moves
+at SS only was not traced. The bound of the whole APB input group stays at
+404.2 ps, set by another pin, against the 4 ns budget.
+
+.. list-table:: Arc changes of release 1.4's timing models against release 1.3's, ps (largest change per pin, range over the group)
+   :header-rows: 1
+
+   * - Port group, arc
+     - SS
+     - TT
+     - FF
+   * - APB inputs, setup against ``pclk`` (44 timed)
+     - -0.01 to +6.89 (``apb_pwrite``)
+     - -0.01 to +0.02
+     - -0.01 to +0.02
+   * - APB inputs, hold against ``pclk``
+     - +0.01
+     - +0.01
+     - -0.26 (``apb_pwrite``) to +0.01
+   * - APB outputs, clock to output (34)
+     - 0.00 to +0.13 (``apb_prdata[30]``)
+     - 0.00 to +0.08
+     - 0.00 to +0.06
+   * - Scan inputs of ``clk``, setup and hold (15)
+     - -0.08 to +0.09 (``scan_in[11]``)
+     - -0.06 to +0.06
+     - -0.04 to +0.04
+   * - Scan outputs of ``clk``, clock to output (15)
+     - 0.00 to +0.06 (``scan_out[9]``)
+     - 0.00 to +0.04
+     - 0.00 to +0.03
+   * - ``clk`` and ``pclk``, minimum period
+     - +0.06 and +0.02
+     - 0.00 and +0.01
+     - 0.00 and +0.01
+   * - Vertex and triangle streams, ``res_ready``, results, ready outputs,
+       resets, ``scan_in[15]``, ``scan_out[15]``, clock insertion and pulse
+       width
+     - -0.02 to +0.01
+     - -0.02 to +0.01
+     - -0.01 to +0.01
 
 What the views leave out
 ------------------------
