@@ -1070,14 +1070,15 @@ test-bench-stop:
 # The recipes are those of make checks, given the change's files by their
 # variables, with the release's own targets where a check holds them; the
 # logs go to build/eco/checks, so that the release's stay. Then the restricted
-# cell list, the power against the release's, and the proof of the change's
-# netlist against the patched RTL in both jobs. make builds neither the views nor a stage
+# cell list, the power against the release's, the patched stop bench on the
+# change's netlist, and the proof of that netlist against the patched RTL in
+# both jobs. make builds neither the views nor a stage
 # of the release here (-o).
 ECO_SPARES_USED ?= $(ECO_LAYOUT)/patch/spares_used.tsv
 ECO_BENCH_SOURCES = $(addprefix $(ECO_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["bench"]["files"]))'))
 ECO_CHECK_TARGETS := check-floorplan check-spares check-views check-slvt check-gating check-clocks check-power check-idle-clocks \
 	check-gate-watch check-scan check-reset-x
-ECO_CHECK_AFTER := check-celllist-eco check-power-against eco-proof-netlist
+ECO_CHECK_AFTER := check-celllist-eco check-power-against eco-proof-netlist eco-bench-stop-netlist
 # release 1.4's targets: gating at least 98%, at most 119 flops clocked in idle
 ECO_GATING_TARGET := 98
 ECO_IDLE_MAX_CLOCKED := 119

@@ -44,3 +44,14 @@ test-eco-gate-watch: $(ECO_SIGNOFF_DESIGN)
 		ECO_STOP_PLUSARGS="+watch_gates +verilator+error+limit+10" > $(ECO_GATE_FAULT)/bench.log 2>&1,\
 		$(ECO_GATE_FAULT)/resets_stopped.log,'idle stretch: clock gate u_unit_gate_spass.u_cell clocks' \
 		'register access in idle: clock gate u_unit_gate_spass.u_cell clocks' 'BENCH FAIL')
+
+# The patched copy's stop bench on the ECO netlist, with the cell models of
+# the checks in place of the RTL: every run of item "stop record" of the
+# interface specification on the layout's own gates.
+ECO_STOP_NETLIST := $(ECO_CHECKS)/bench_stop_netlist
+.PHONY: eco-bench-stop-netlist
+eco-bench-stop-netlist: $(ECO_SIGNOFF_DESIGN) $(CELL_MODELS) $(PHYSICAL_MODELS)
+	@$(call need,$(ECO_NETLIST))
+	$(MAKE) --no-print-directory bench-stop STOP=$(ECO_STOP_NETLIST) STOP_SOURCES="$(CELL_MODELS) $(PHYSICAL_MODELS) $(ECO_NETLIST)" \
+		STOP_BENCH=$(ECO_SRC)/tests/bench/dmm_stop_tb.sv STOP_PACKAGE=$(ECO_SRC)/tb/dmm_tb_pkg.sv \
+		STOP_CELLS="$(sort $(wildcard $(ECO_SRC)/tb/cells/*.sv))" STOP_MODELS="$(sort $(wildcard $(ECO_SRC)/rtl/models/*.sv))"

@@ -25,17 +25,17 @@ foulard_dmm_eco,bench_idle_start_ns,16920
 foulard_dmm_eco,bench_load_end_ns,16314
 foulard_dmm_eco,bench_load_start_ns,4376
 foulard_dmm_eco,bench_shell_lanes,1
-foulard_dmm_eco,cell_area_um2,7513.06
+foulard_dmm_eco,cell_area_um2,7610.69
 foulard_dmm_eco,cluster_period_vs_plan,1.03826
 foulard_dmm_eco,core_area_um2,24776.1
 foulard_dmm_eco,die_area_um2,25474.8
 foulard_dmm_eco,excepted_endpoints,336
 foulard_dmm_eco,exceptions,10
-foulard_dmm_eco,hold_slack_ns,0.007642
+foulard_dmm_eco,hold_slack_ns,0.006923
 foulard_dmm_eco,max_delays_ns,1
 foulard_dmm_eco,period_ns,1.111
-foulard_dmm_eco,power_mw,64.1813
-foulard_dmm_eco,setup_slack_ns,0.050774
-foulard_dmm_eco,synth_cells,47441
-foulard_dmm_eco,timed_endpoints,33130
-foulard_dmm_eco,wire_length_um,327913
+foulard_dmm_eco,power_mw,64.2786
+foulard_dmm_eco,setup_slack_ns,0.047203
+foulard_dmm_eco,synth_cells,47455
+foulard_dmm_eco,timed_endpoints,33134
+foulard_dmm_eco,wire_length_um,341003
