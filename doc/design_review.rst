@@ -681,7 +681,7 @@ it has passed.
        rebuilt release 1.3 layout off without them, and release 1.3's views
        are no longer committed.
      - Both sign-off runs of the clean-checkout ``make signoff``.
-     - open
+     - closed for the ECO configuration: its rebuilt items pass on the ECO views (signoff run --record at ae509e0); the block configuration without them is not yet run
    * - M2
      - The chain whose hop passes nearest can be chain 15, the ``pclk``
        chain, whose ``u_apb`` and crossing flops lie at y 1 to 5 um beside
@@ -696,7 +696,7 @@ it has passed.
      - Hold at FF in ``shift`` on the ECO layout (sign-off of
        ``foulard_dmm_eco``); ``make check-scan`` (a flush through every chain
        of the ECO netlist) and the scan check's chain trace.
-     - open
+     - closed: chain 9 at the hop u_seq.errors[5] to u_seq.errors[7]; hold at FF in shift +6.9 ps (sign-off of foulard_dmm_eco); flush of 16 chains (make eco-checks)
    * - M3
      - The idle-clock check lists clocked flops by unit and fails on any
        other, and the gating check counts every spare flop as gated. The used
@@ -705,7 +705,7 @@ it has passed.
      - minor
      - Both checks name the used flop.
      - ``make check-idle-clocks`` and ``make check-gating`` on the ECO layout.
-     - open
+     - closed: make eco-checks names spare_b0_c2_sdfh_1 (119 flops clocked in idle, gating 98.5%)
    * - M4
      - "The depth-one net that clocks ``errors``": the integration notes
        count the trunk as depth 0 and call the nets behind the sequencer's
@@ -717,7 +717,7 @@ it has passed.
        ``u_seq.errors`` and ``u_seq.control_enable``.
      - ``make check-idle-clocks`` on the ECO layout, and the bench's run of a
        clear in idle with every unit gate closed, on the ECO netlist.
-     - open
+     - closed: make eco-checks (idle clocks); the clear in idle passes on the patched RTL and on the ECO netlist (make eco-bench-stop-netlist)
    * - M5
      - Idle power within 0.5% (3.9 uW) left out the new clock wire. The
        1.2 uW is the clock pin alone, and about 25 um of clock wire at 0.7 V
@@ -726,7 +726,7 @@ it has passed.
      - The free spare flop nearest that net is taken. Idle power within 1% of
        release 1.3's and full load within 0.5%, with the wire counted.
      - ``make check-power`` on the ECO layout against release 1.3's figures.
-     - open
+     - closed: idle +0.13% and full load +0.01% of release 1.3's, idle 10.01% (make eco-checks)
    * - M6
      - "No surviving mutant in the new logic" cannot be measured: sign-off
        draws 30 and 20 mutants over the whole RTL, which seldom land in a few
@@ -736,7 +736,7 @@ it has passed.
        stuck clear and a stuck read term of ``stopped``, each of which must
        fail the bench.
      - Sign-off's ``faults`` check of ``foulard_dmm_eco``.
-     - open
+     - closed: faults 3 of 3 (sign-off of foulard_dmm_eco)
    * - M7
      - A release 1.2 or 1.3 driver that clears with 0x1FF leaves bit 9 set, so
        ``ERRORS`` reads 0x200 after its resume where reserved bits read 0
@@ -746,7 +746,7 @@ it has passed.
        ``ID`` (0x444D4D03) tells the driver the release.
      - Bench runs on the patched RTL and the ECO netlist: a clear with 0x1FF
        after a stop reads 0x200, and a clear with 0x3FF reads 0.
-     - open
+     - closed: the resume runs of the stop bench on the patched RTL and the ECO netlist
    * - M8
      - "No DRC marker that release 1.3 lacks" is judged on sampled windows,
        which the ECO's wires may miss.
@@ -754,4 +754,4 @@ it has passed.
      - The release targets say so, and sign-off's ``routing`` check judges
        every changed wire by the LEF's rules.
      - Sign-off's ``drc`` and ``routing`` checks of ``foulard_dmm_eco``.
-     - open
+     - closed: drc 0 violations and 64,772 stock markers as release 1.3, routing PASS (sign-off of foulard_dmm_eco)

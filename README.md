@@ -25,51 +25,64 @@ behaviour [doc/interface.rst](doc/interface.rst), the review table
 
 ## Targets and results
 
-Release 1.4 is measured on its ECO layout against release 1.3, whose figures
-come from `make signoff` in a fresh clone of commit 16abcc4.
+Release 1.4 is measured on its ECO layout (DEF sha256 50b93e75f8f7) against
+release 1.3, whose figures come from `make signoff` in a fresh clone of commit
+16abcc4. The release 1.4 figures come from runs in the working checkout at
+commits 642d858 to ae509e0 (record `runs/eco_1_4.rst`), not from a
+clean-checkout `make signoff`.
 
 | Figure | Release 1.3 | Release 1.4 target | Release 1.4 | Run |
 |---|---|---|---|---|
-| `SIGNOFF PASS`, project checks | `foulard_dmm` 30 passed; every check PASS; exit 0 | `foulard_dmm` (release 1.3 rebuilt, final DEF 4cb76060190b) and `foulard_dmm_eco` from one clean-checkout `make signoff`; every project check PASS on both layouts; exit 0 | not yet measured | `make signoff` |
-| Frozen | - | ports, pins, pin order, outline, placement, clock tree and base layers kept, `except` only the moved clock pin if the check shows it; cells added, removed, resized and moved 0; fill unchanged; nets rerouted at most 40 | not yet measured | sign-off of `foulard_dmm_eco` |
-| Spares | 768 free | the used spares named with their places; every other spare unchanged and on its tie | not yet measured | `make check-spares` on the ECO layout |
-| Function | `ID` 0x444D4D02 | `ID` 0x444D4D03; the stop-record runs pass on the RTL and the ECO netlist; the three planted faults of `stopped` caught | not yet measured | sign-off (`bench`, `faults`) |
-| Setup, SS, `func` | +47.2 ps | at least +45 ps | not yet measured | sign-off |
-| Hold, FF, both modes | +6.9 ps | at least +5 ps | not yet measured | sign-off |
-| DRC | 64,772 markers on the sampled windows | no marker that release 1.3 lacks (the windows that cover the ECO's wires named); `routing` PASS | not yet measured | sign-off (`drc`, `routing`) |
-| Idle and full-load standard-cell power | 0.780 and 7.804 mW, 10.0% | idle within 1% and full load within 0.5% of release 1.3's; idle at most 10.5% of full load | not yet measured | `make check-power` |
-| IR drop per rail | VDD 1.81%, VSS 2.24% | within 0.05 percentage points | not yet measured | sign-off (`ir`) |
-| SLVT, off-list | 6.5%, 0 | unchanged | not yet measured | checks |
-| Gating, idle clocks | 98.5%; 118 flops, no macro | at least 98%; at most 119 flops (the used flop named), no macro | not yet measured | checks |
-| Scan | 16 chains, 7,667 flops | 16 chains, the used flop on the `control_enable` chain, a scan flush through every chain of the ECO netlist | not yet measured | `make check-scan` |
-| Equivalence | placed and routed netlists equal to the RTL | ECO netlist equal to the patched RTL (project proof, both jobs; sign-off `equiv` and `rtl`) | not yet measured | checks; sign-off |
-| Coverage, mutants | 100/99.4%, 96.7/85.0% | not below release 1.3's on the patched RTL | not yet measured | sign-off |
-| Outline, pins, macros | die 25,474.8 um2 | unchanged | not yet measured | sign-off (goals) |
-| Every other target of the specification | met ([runs/release.rst](runs/release.rst), release 1.3) | held | not yet measured | sign-off; checks |
+| `SIGNOFF PASS`, project checks | `foulard_dmm` 30 passed; every check PASS; exit 0 | `foulard_dmm` (release 1.3 rebuilt, final DEF 4cb76060190b) and `foulard_dmm_eco` from one clean-checkout `make signoff`; every project check PASS on both layouts; exit 0 | `foulard_dmm_eco`: SIGNOFF PASS, 31 passed; `make eco-checks` PASS on the ECO layout; the clean-checkout `make signoff` not run | `signoff run --record` and `make eco-checks` in the working checkout |
+| Frozen | - | ports, pins, pin order, outline, placement, clock tree and base layers kept, `except` only the moved clock pin if the check shows it; cells added, removed, resized and moved 0; fill unchanged; nets rerouted at most 40 | 7 keeps pass, `except` only `spare_b0_c2_sdfh_1` (the moved clock sink, as `--only frozen` printed it); cells added, removed, resized and moved 0; fillers unchanged; 24 nets rerouted | sign-off of `foulard_dmm_eco`; `eco/layout_diff.py` |
+| Spares | 768 free | the used spares named with their places; every other spare unchanged and on its tie | 9 used (8 gates and `spare_b0_c2_sdfh_1`, all in the south band), 759 free, none changed, every free spare on its tie | `make eco-checks` (spare check) |
+| Function | `ID` 0x444D4D02 | `ID` 0x444D4D03; the stop-record runs pass on the RTL and the ECO netlist; the three planted faults of `stopped` caught | `ID` 0x444D4D03; stop bench 8 of 8 runs on the patched RTL and on the ECO netlist; bench and gate simulation PASS; faults 3 of 3 caught | sign-off; `make eco-bench-stop`, `eco-bench-stop-netlist` |
+| Setup, SS, `func` | +47.2 ps | at least +45 ps | +47.2 ps | sign-off of `foulard_dmm_eco` |
+| Hold, FF, both modes | +6.9 ps | at least +5 ps | +6.9 ps | sign-off of `foulard_dmm_eco` |
+| DRC | 64,772 markers on the sampled windows | no marker that release 1.3 lacks (the windows that cover the ECO's wires named); `routing` PASS | 64,772 stock markers, as release 1.3; 0 violations; `routing` PASS on every changed wire | sign-off (`drc`, `routing`) |
+| Idle and full-load standard-cell power | 0.780 and 7.804 mW, 10.0% | idle within 1% and full load within 0.5% of release 1.3's; idle at most 10.5% of full load | 0.781 and 7.805 mW (idle +0.13%, full load +0.01%), 10.01% | `make eco-checks` (`check-power-against`) |
+| IR drop per rail | VDD 1.81%, VSS 2.24% | within 0.05 percentage points | VDD 1.81%, VSS 2.24%, as release 1.3 | sign-off (`ir`) |
+| SLVT, off-list | 6.5%, 0 | unchanged | 6.5%, 0 | `make eco-checks` |
+| Gating, idle clocks | 98.5%; 118 flops, no macro | at least 98%; at most 119 flops (the used flop named), no macro | 98.5%; 119 flops (the used flop named), no macro | `make eco-checks` |
+| Scan | 16 chains, 7,667 flops | 16 chains, the used flop on the `control_enable` chain, a scan flush through every chain of the ECO netlist | 16 chains, 7,668 flops; the used flop on chain 9 between `u_seq.errors[5]` and `[7]`; flush 16 of 16 chains | `make eco-checks` (`check-scan`) |
+| Equivalence | placed and routed netlists equal to the RTL | ECO netlist equal to the patched RTL (project proof, both jobs; sign-off `equiv` and `rtl`) | ECO netlist EQUIVALENT to the patched RTL in both jobs (used flop under its register's name); sign-off `equiv` and `rtl` PASS | `make eco-checks`; sign-off |
+| Coverage, mutants | 100/99.4%, 96.7/85.0% | not below release 1.3's on the patched RTL | 100/99.4%, 96.7/85.0% | sign-off of `foulard_dmm_eco` |
+| Outline, pins, macros | die 25,474.8 um2 | unchanged | die 25,474.8 um2; ports, pins, pin order, outline and placement unchanged | sign-off (goals, `frozen`) |
+| Every other target of the specification | met ([runs/release.rst](runs/release.rst), release 1.3) | held | held in the ECO sign-off run (SIGNOFF PASS) | sign-off |
 
 Release 1.1's three own objectives stay listed as missed in `signoff/pending`
 (idle power 9%, 1,000 hold cells, hold at FF +8 ps).
 
 ## Release 1.4 status
 
-**Not signed off yet.** Release 1.4's figures will come from one `make
-signoff` in a fresh clone of the release commit, which has not been run.
+**Not signed off as a release yet.** The ECO layout signs off in the working
+checkout: `signoff run --record` of `signoff/foulard_dmm_eco.toml` at commit
+ae509e0 gave `SIGNOFF PASS foulard_dmm_eco: 31 passed`, and `make
+eco-checks` passed on the same layout. The one clean-checkout `make signoff`
+that the release needs (release 1.3 rebuilt and signed off, then the ECO, its
+checks and its sign-off) was started at ae509e0 and stopped unfinished, so
+`foulard_dmm` without its rebuilt items has not been run since release 1.3.
 
 Closed:
 
-- `ERRORS.stopped` and `ID` 0x444D4D03 are specified (interface
-  specification, section "Stop record"; specification, section "Stop record
-  (release 1.4)"). The change is `eco/release_1_4.patch`, which make applies
-  to a copy of the released RTL, model and benches.
-- `signoff/foulard_dmm_eco.toml` judges the ECO layout with `[frozen]`
-  starting from release 1.3's final DEF, and holds the committed views (review
-  row M1). `signoff/foulard_dmm.toml` judges the rebuilt release 1.3 layout
-  without them.
-- The release 1.3 trial is retired (see below).
+- `ERRORS.stopped` and `ID` 0x444D4D03, specified in the interface
+  specification (section "Stop record") and made by `eco/release_1_4.patch`
+  on a copy of the released sources.
+- The metal-only ECO: 8 spare gates and spare flop `spare_b0_c2_sdfh_1`,
+  whose `CLK` moves by wiring to the ungated trunk net `clknet_leaf_32_clk`
+  and which joins scan chain 9. No cell added, removed, resized or moved.
+- Sign-off of `foulard_dmm_eco` with its frozen, goals, faults and rebuilt
+  views; the project checks on the ECO layout; the stop bench on the patched
+  RTL and on the ECO netlist; CI at 0f216d6 in a fresh clone (17 passed).
+- Release 1.3's final DEF rebuilt byte for byte (4cb76060190b) in the working
+  checkout after the comment change of `flow/spares.tcl`.
 
 Open:
 
-- Every figure of the release 1.4 column above, and review rows M1 to M8.
+- The clean-checkout `make signoff` and the release record of its run.
+- The project's proof reads a copy of the ECO netlist in which the used
+  spare flop takes its register's name; the equivalence checker found no
+  partner for the spare's own name within its budget.
 - Carried from release 1.3: mutant 103 is caught by no test, and the stop
   edge is not visible at the ports. The patch generator matches by
   signatures, so the proofs are the check. The VSS drop is 2.24% of 2.5%.
