@@ -6,9 +6,10 @@ block. The checks below cover the targets that it does not measure. Each is a
 make target that prints the path of every file it reads, one result line for
 each item it judges and a final PASS or FAIL, and exits non-zero when an item
 fails or when the check cannot run: a missing file, tool or report section is a
-failure. Each check has a ``test-*`` target that plants a fault, kept small
-under ``tests/cases/``, and passes only when the check fails on it. Logs go to
-``build/checks/``.
+failure. Each check but the final netlist's proof has a ``test-*`` target
+that plants a fault, kept small under ``tests/cases/``, and passes only when
+the check fails on it. Logs go to
+``build/checks/``, and to ``build/eco/checks/`` for the ECO layout.
 
 The checks read the final layout: the routed netlist and database of the final
 stage (tree, hold, port-buffer and ECO cells included) and the parasitics that
@@ -16,9 +17,11 @@ stage (tree, hold, port-buffer and ECO cells included) and the parasitics that
 equivalence proof of CI, read the placed design. A make variable names another
 design where one is wanted (``CHECK_NETLIST``, ``CLOCK_DB``,
 ``POWER_NETLIST``, ``SCAN_NETLIST``, ``RESET_X_NETLIST``,
-``EQUIVALENCE_NETLIST``). The checks read these files and
-never build them, so ``make checks`` after the flow starts no stage of it;
-``make signoff`` builds the layout and the views first.
+``EQUIVALENCE_NETLIST``, ``FLOORPLAN_CHECK_DB``, ``SPARE_DEF``), and ``make
+eco-checks`` uses them to run the same checks on an ECO layout (section
+"Checks on the ECO layout"). The checks read these files and never build
+them, so ``make checks`` after the flow starts no stage of it; ``make
+signoff`` builds the layout and the views first.
 
 .. list-table::
    :header-rows: 1
@@ -30,26 +33,30 @@ never build them, so ``make checks`` after the flow starts no stage of it;
    * - Utilization, outline, keep-outs, pin sides, macro orientation, scan
        chains, routing layers
      - ``make check-floorplan`` (``scripts/check_floorplan.tcl``)
-     - 54% within 1 point, without the spare cells; 3:2 within 1%; the rest
-       as below
+     - 54% within 1 point, without the spare cells (reported, not judged, on
+       an ECO layout); 3:2 within 1%; the rest as below
      - ``make test-check-floorplan``: one fault for each item, and a spare
        flop put to use (``tests/cases/floorplan_faults.tcl``)
    * - Spare cells: groups, mix, runs, keep-outs, distance, ties, spare flop
-       clocks, no change since the floorplan
-     - ``make check-spares`` (final DEF), ``make check-spares-place`` (placed
-       DEF) (``scripts/spare_figures.py``)
+       clocks, no change since the floorplan; on an ECO layout, the spares in
+       use against the change's list
+     - ``make check-spares`` (final DEF, or ``SPARE_DEF``), ``make
+       check-spares-place`` (placed DEF) (``scripts/spare_figures.py``)
      - 48 groups of 16 cells; every standard cell and row site within 20 um
        of a group centre; the rest as in section "Spare cells"
      - ``make test-check-spares``: a two-group case that must pass and six
-       faults (``tests/cases/spare_faults/``)
+       faults (``tests/cases/spare_faults/``); ``make test-eco-check-spares``:
+       a listed flop on the trunk that must pass and five faults
+       (``tests/cases/eco_spare_faults/``)
    * - SLVT share of the standard-cell instances
      - ``make check-slvt`` (``scripts/slvt_share.py``)
      - at most 28%
      - ``make test-check-slvt``: ``tests/cases/slvt_heavy.v``
    * - Flops behind clock gates, by structure
      - ``make check-gating`` (``scripts/gated_share.py``)
-     - at least 90%
-     - ``make test-check-gating``: ``tests/cases/gating_sparse.v``
+     - at least 90%, and a release's own target in ``GATING_TARGET``
+     - ``make test-check-gating``: ``tests/cases/gating_sparse.v``, and the
+       used spare flop of ``tests/cases/scan_used/`` counted as ungated
    * - Clock skew, insertion delay, port-register spread at SS and FF
      - ``make check-clocks`` (``scripts/clock_report.tcl``)
      - skew 10% and insertion delay 40% of the period; port registers 30 ps
@@ -59,6 +66,12 @@ never build them, so ``make checks`` after the flow starts no stage of it;
      - ``make check-power`` (``scripts/power_windows.tcl``)
      - at most 15%
      - ``make test-check-power``: ``tests/cases/power_busy_idle/``
+   * - Standard-cell power of an ECO layout against its release
+     - ``make check-power-against`` (``scripts/power_against.py``)
+     - full load within 0.5% and idle within 1% of the release's; idle at
+       most 10.5% of full load
+     - ``make test-check-power-against``: a full-load and an idle figure too
+       high (``tests/cases/power_against/``)
    * - Standard-cell power by clock-tree level (a record for the idle
        budget)
      - ``make power-levels`` (``scripts/power_levels.tcl``)
@@ -68,15 +81,24 @@ never build them, so ``make checks`` after the flow starts no stage of it;
        (``tests/cases/power_levels/``)
    * - Flops with no clock edge in the idle stretch; macros clocked in it
      - ``make check-idle-clocks`` (``scripts/idle_clocks.py``)
-     - at least 90%; no macro with ``IDLE_MACROS=must-idle``
+     - at least 90%; no clocked flop outside the list of units clocked in
+       idle; no macro clocked; at most ``IDLE_MAX_CLOCKED`` flops clocked, and
+       every used spare flop clocked, where given
      - ``make test-check-idle-clocks``: ``tests/cases/idle_clocks/``, a unit
-       gate enabled by a tie-high cell, and a macro clocked from the port
+       gate enabled by a tie-high cell, a macro clocked from the port, and
+       three cases of a used spare flop (on the clock port, listed and not
+       listed, and below its unit gate)
    * - Scan shift through every chain
-     - ``make check-scan`` (``tb/scan_flush_tb.sv``)
-     - every chain returns its pattern after its length
+     - ``make check-scan`` (``scripts/scan_chains.py``,
+       ``tb/scan_flush_tb.sv``)
+     - 16 chains; every flop on a chain but the unused spare flops; a used
+       spare flop in the hop of section "Scan rule for spares"; every chain
+       returns its pattern after its length
      - ``make test-check-scan``: ``tests/cases/scan_broken_chain.v``; a
        spare flop put to use and an ordinary flop on no chain
-       (``tests/cases/spare_faults/``)
+       (``tests/cases/spare_faults/``); a stand-in with a used spare flop,
+       whose flush must pass, and four faults of its hop
+       (``tests/cases/scan_used/``)
    * - No control output unknown after reset
      - ``make check-reset-x`` (``tb/reset_x_tb.sv``)
      - none unknown, on the RTL and the routed netlist
@@ -91,6 +113,12 @@ never build them, so ``make checks`` after the flow starts no stage of it;
      - every run ends with BENCH PASS
      - ``make test-bench-stop``: four faults, each with the run that must
        fail on it and its message (``tests/cases/stop_faults/``)
+   * - Stop record and wake-up on the patched copy
+     - ``make eco-bench-stop``, ``make eco-bench-wake`` (the copy's benches)
+     - every run ends with BENCH PASS; no unit gate clocks in the stop
+       bench's idle stretch
+     - ``make test-eco-gate-watch``: the lane's unit gate held open; the
+       three faults of ``stopped`` in ``signoff/foulard_dmm_eco.toml``
    * - Clock-only surviving mutants in the gate watch
      - ``make test-gate-watch-mutants``
      - the gate watch fails on every one and names its gate, but for the
@@ -99,18 +127,27 @@ never build them, so ``make checks`` after the flow starts no stage of it;
    * - Placed netlist equal to the RTL
      - ``make equivalence``
      - a proof (exit 0 of the checker)
-     - ``make test-equivalence``: ``tests/cases/equivalence_fault.sed``
+     - ``make test-equivalence``: the first LVT AND2 of the APB slave made
+       an OR2 (``tests/cases/equivalence_fault.sed``)
    * - Final netlist equal to the RTL
      - ``make equivalence-final`` (in ``make signoff``)
      - a proof (exit 0 of the checker) in each of its two jobs
-     - ``make test-equivalence`` with ``EQUIVALENCE_NETLIST`` set to the final
-       netlist and ``test_mode`` held at 0: the same planted gate, which the
-       final netlist also holds
+     - none of its own (section "Equivalence")
+   * - ECO netlist equal to the patched RTL
+     - ``make eco-equivalence`` on the proof's copy of the netlist (in
+       ``make eco-checks``)
+     - a proof in each of its two jobs
+     - ``make test-eco-proof``: an AND2 of the APB slave made an OR2 in the
+       copy (``tests/cases/eco_proof_fault.sed``); ``make
+       test-eco-equivalence``: release 1.3's final netlist
 
 The limits of the SLVT share, the gate share and the idle power are those of
 the Foulard-DMM statement of work (section "Targets"). The idle-clock share
 takes the gate share's 90% and holds it on the activity of the idle stretch
-instead of the netlist's structure.
+instead of the netlist's structure. The gate share of 98%, the 119 flops
+clocked in idle and the power against release 1.3 are release 1.4's own
+targets (specification, section "Stop record (release 1.4)"), which ``make
+eco-checks`` passes to the checks.
 
 Floorplan and scan
 ------------------
@@ -151,6 +188,16 @@ The check reads the placed database and the block's setup file.
   to M7, no port is above M7, and every shape on M8 and M9 belongs to a supply
   net.
 
+On an ECO layout, ``FLOORPLAN_CHECK_DB`` names its routed database and
+``SPARES_USED`` the change's list of used spares. A routed layout holds the
+tree, hold and port buffers that the placed design's target leaves out, so
+its utilization is printed and not judged. The target is held by the placed
+design of the release. The flow's own spare rule, the last step of
+``flow/checks.tcl``, fails on every used spare and on a database read from
+DEF, which carries no ``dont_touch`` marks. On an ECO layout the check
+therefore leaves the spares to ``make check-spares`` with the change's list.
+The other items are judged as on the placed design.
+
 ``make test-check-floorplan`` plants its faults in a copy of the placed
 database (``tests/cases/floorplan_faults.tcl``): die and core 30 um taller,
 replica A turned to face replica B, a row inside the keep-out east of replica
@@ -172,7 +219,8 @@ check-spares-place`` those of the placed DEF, against the rules of the
 specification (section "Spare cells (release 1.3)"). ``make checks``, and so
 ``make signoff``, runs ``make check-spares``. ``make ci`` runs ``make
 check-spares-place`` and ``make test-check-spares`` after the flow through
-global placement. The three targets stand in ``tools/spares.mk``.
+global placement. These targets and ``make test-eco-check-spares`` stand in
+``tools/spares.mk``.
 
 Both checks run ``scripts/spare_figures.py``, which reads the DEF with the LEF
 files of the three cell flavours and of the macros, and prints one line a
@@ -213,14 +261,22 @@ spare added, removed, resized or moved fails.
      - every gate input and the flop's ``D``, ``SE`` and ``SI`` are on the
        group's net ``spare_<G>_tie_low``, which the group's TIELO drives and
        which reaches no other pin, and the gate outputs, the TIEHI output and
-       the flop's ``QN`` drive nothing
+       the flop's ``QN`` drive nothing; the used spares of an ECO layout are
+       left out
    * - clock
      - each spare flop's ``CLK`` is traced back through buffers, inverters
        and clock gates to the ``clk`` port, and at least one gate on the way
        is a unit gate (``*u_unit_gate*``), so the trunk, a gate that is not a
-       unit gate, another port or an open pin fails
+       unit gate, another port or an open pin fails; a used spare flop may
+       instead be on the trunk, as below
    * - against
      - the spares of the floorplan's list, with the same masters and places
+   * - used (ECO layout)
+     - every spare in use is on the change's list with its master, and every
+       listed spare is in use
+   * - kept (ECO layout)
+     - every spare off the list keeps each pin on its net of the release's
+       final DEF
 
 The keep-outs are found in the DEF and the LEF files: each macro with its
 2 um halo, the strip in front of each macro edge that holds signal pins
@@ -238,6 +294,34 @@ over a spare run or whose centre is inside a macro or its halo are counted
 there and not judged (``--global-placement``), since legalization moves them.
 The final DEF is judged in full.
 
+Spares of an ECO layout
+~~~~~~~~~~~~~~~~~~~~~~~
+
+An ECO layout puts spares to use, so ``make check-spares`` takes its DEF from
+``SPARE_DEF`` and the change's list of used spares from ``SPARES_USED``
+(``patch/spares_used.tsv`` of the ECO layout: patch cell, spare, master and
+box). A spare is in use when an input has left its tie net or an output
+drives a load. The ``used`` figure names each used spare with its group,
+place and nets, and fails on a spare in use that the list leaves out and on a
+listed spare that is still free. The used spares are left out of the tie
+rule. Every other spare is held to the release's final DEF, pin by pin, in
+the ``kept`` figure. The used spare flop is the one spare flop that may take
+its clock from the trunk, and then only from an ungated net of ``clk`` that
+also clocks flops of both ``u_seq.control_enable*`` and ``u_seq.errors*``
+(``SPARE_TRUNK_SINKS``). Every free spare flop must still be below a unit
+gate.
+
+``make test-eco-check-spares`` plants its cases in copies of the ECO layout's
+DEF and list (``tests/cases/eco_spare_faults/``: a ``.sed`` file for the DEF
+and a ``.used`` file for lines added to the list). All cases use group
+``r2_c4``, far from the sequencer, where no change of release 1.4 takes a
+spare. The free flop of that group put to use, listed and moved onto the
+trunk net ``clknet_leaf_32_clk`` must pass. The check must fail on each of
+five faults: a NAND2 in use that the list leaves out, a free NOR2 input taken
+off its tie, a listed AND2 that is still free, the free flop moved onto the
+trunk net without a listing, and a listed flop on the ``clk`` port's own net,
+which clocks no sequencer register.
+
 Scan rule for spares
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -246,10 +330,21 @@ The chain trace of ``make check-scan``
 no chain passes. It leaves out a flop only when its name is a spare flop's
 (``spare_<G>_sdfh_<n>``) and its ``D``, ``SE`` and ``SI`` are all on a spare
 tie net (``spare_<G>_tie_low``). Any other flop outside the chains fails the
-check and is named, a spare flop put to use among them. This runs before the
-shift simulation. The chain trace of ``make check-floorplan`` applies the same
+check and is named, a spare flop put to use among them. The trace also
+requires exactly 16 chains (``SCAN_CHAINS``). This runs before the shift
+simulation. The chain trace of ``make check-floorplan`` applies the same
 rule to the placed database, and counts the flops on no chain without naming
 them.
+
+A spare flop that an ECO puts to use is named by the change's list
+(``SPARES_USED``) and must take a hop that keeps shift hold safe. It must be
+on the chain that holds a flop of ``u_seq.control_enable*``. Its clock must
+come from a clock port through buffers and inverters only, with no clock gate
+on the way. The flops on either side of it must be flops of ``u_seq.*``, each
+clocked ungated from the same port. A hop beside a gated flop or a flop of the
+other clock would need hold in shift that the spares cannot give. The log
+gives the used flop's chain, the chain's length, its place from the scan
+output and its two neighbours.
 
 Planted faults and figures
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -265,6 +360,16 @@ NAND2 input taken off the tie net. ``make test-check-scan`` adds a stand-in
 netlist with one unused spare group (``tests/cases/spare_figures/scan_spare.v``),
 on which the trace must pass, and two planted faults on which it must fail: the
 spare flop's ``D`` moved to a logic net, and an ordinary flop on no chain.
+
+A third stand-in (``tests/cases/scan_used/netlist.v``, with its list
+``spares_used.tsv``) holds a used spare flop in the hop between
+``u_seq.errors_reg`` and ``u_seq.control_enable_reg`` on chain 0, through a
+spare inverter. The trace must pass on it, and its flush must pass in the
+simulator. Four planted copies must fail the trace: the neighbour
+``u_seq.errors_reg`` clocked below a unit gate, the control register moved to
+another chain, the used flop clocked below the unit gate, and the used flop
+taken off the chain. ``make test-check-gating`` reads the same stand-in with
+its list and must name the used flop as ungated from ``clk``.
 
 The figures below come from the first flow run with spare cells, built from
 commit dfb1864 with the spare-cell flow scripts before their commit (floorplan
@@ -413,21 +518,39 @@ would mean nothing. The clocked flops are counted by unit (the first level of
 the instance name, with the reset copies at the top level) and listed in
 ``build/checks/idle_clocks.tsv``.
 
-The specification (section "Clocks, resets and gating") lets the sequencer,
-the synchronizers, the reset copies and the APB register file clock in idle.
-The check takes these as the name patterns ``u_seq.*``, ``u_apb.*``,
-``u_rst_sync_*.*``, ``*_sync.stage_*`` and ``reset_*``, and counts the clocked
-flops outside them apart. They are reported and do not fail the check. The
-structural share of ``make check-gating`` stays beside it: a flop behind a gate
-can still clock in idle when its enable is held open.
+The specification (section "Clocks, resets and gating") lets the sequencer
+with the unit-gate enable registers, the synchronizers, the reset copies, the
+register crossing and the APB register file clock in idle. The check takes
+these as the name patterns ``u_seq.*``, ``u_apb.*``, ``u_cdc.*``,
+``u_rst_sync_*.*``, ``*_sync.stage_*`` and ``reset_*``, and fails on any
+clocked flop outside them, which it names. The structural share of ``make
+check-gating`` stays beside it: a flop behind a gate can still clock in idle
+when its enable is held open.
+
+A spare flop that an ECO puts to use keeps its top-level spare name, so no
+unit pattern covers it. With ``SPARES_USED`` the check takes each used spare
+flop of the change's list as one more name that may clock in idle, and fails
+when that flop gets no clock edge in the window, because the register that it
+holds is written in idle. ``IDLE_MAX_CLOCKED`` holds a release's own count of
+flops clocked in idle.
 
 The check also counts the rising edges at the clock pins (``*clk``) of every
-macro. Release 1.0 clocks the three vertex-store replicas on every edge, so
-the macros clocked in the window are listed and, by default, not judged.
-``make check-idle-clocks IDLE_MACROS=must-idle`` passes ``--macros-must-idle``
-and fails on any of them, as release 1.1 requires. On route 6 it reports
+macro, and by default (``IDLE_MACROS=must-idle``) fails on any macro clocked
+in the window, as release 1.1 requires. ``IDLE_MACROS=reported`` lists such
+macros without failing, as for release 1.0, which clocks the three
+vertex-store replicas on every edge. On route 6 it reports
 ``u_vstore_a.u_ram``, ``u_vstore_b.u_ram`` and ``u_vstore_c.u_ram`` with 4,000
 edges each (``runs/power_levels.rst``).
+
+``make test-check-idle-clocks`` simulates a small netlist
+(``tests/cases/idle_clocks/``) whose second unit gate also clocks a macro,
+with ``u_seq.*`` as the one pattern. The check must pass on it as generated,
+and fail with the unit gate enabled by a tie-high cell and with the macro
+clocked from the port. Three cases make a flop of the second unit the used
+spare flop ``spare_r0_c0_sdfh_1``. On the clock port and listed, it must pass
+with a count limit of 2 and fail with a limit of 1. On the clock port and not
+listed, it must fail as a clocked flop outside the list. Left below its closed
+unit gate and listed, it must fail because it gets no clock edge.
 
 ``make power-levels`` reads the power check's netlist, wires, corner and
 dumps, and splits each window's standard-cell power by level of the clock
@@ -649,9 +772,11 @@ The bench runs on it as it was, but that it reads its case sets from
 The release run
 ---------------
 
-``make signoff`` builds the release from the checkout in four parts, one
-after the other. Each part runs to its end even where a part before it failed,
-and its exit status goes to ``build/signoff_parts/PART.status``.
+``make signoff`` builds both releases from the checkout in seven parts, one
+after the other: release 1.3's layout, checks, sign-off and proof, then
+release 1.4's ECO layout, its checks and its sign-off. Each part runs to its
+end even where a part before it failed, and its exit status goes to
+``build/signoff_parts/PART.status``.
 
 .. list-table::
    :header-rows: 1
@@ -674,12 +799,304 @@ and its exit status goes to ``build/signoff_parts/PART.status``.
    * - ``equivalence``
      - ``make equivalence-final``: the final netlist's proof against the RTL
        with ``test_mode`` held at 0
+   * - ``eco-layout``
+     - ``make -k eco-signoff-build eco-layout-picture``: the patched copy and
+       its synthesis, the metal-only ECO on release 1.3's final database, its
+       GDS and views, the inputs of ``signoff/foulard_dmm_eco.toml`` and the
+       layout picture
+   * - ``eco-checks``
+     - ``make eco-checks`` (section "Checks on the ECO layout")
+   * - ``eco-signoff``
+     - ``signoff run signoff/foulard_dmm_eco.toml -j 4 --out
+       build/signoff_eco``, the whole sign-off run of the ECO configuration,
+       with its log in ``build/eco/signoff.log``; its result lines are printed
 
 The run ends with one line a part (``make signoff: summary: PART exit N``) and
-``make signoff: N of 4 parts failed``, and fails if any part failed. The whole
+``make signoff: N of 7 parts failed``, and fails if any part failed. A whole
 sign-off run takes up to 36 GB, so it is run alone on the machine.
 The stop-on-error and wake-up benches run there as extra benches in sign-off's
-coverage and mutant checks. ``make signoff`` runs no ``test-*`` target.
+coverage and mutant checks, and the ECO configuration's planted faults of
+``stopped`` run in its ``faults`` check. ``make signoff`` runs no ``test-*``
+target.
+
+Checks on the ECO layout
+------------------------
+
+Release 1.4 is a metal-only ECO on release 1.3's final layout (specification,
+section "Stop record (release 1.4)"). ``make eco-checks`` runs the project
+checks on the ECO layout with the recipes of ``make checks``, given the ECO's
+files by their variables. It reads these files:
+
+* the ECO stage's routed database, DEF and netlist (``build/eco/final``),
+* the parasitics and timing models of the ECO layout's views
+  (``build/eco/views``),
+* the patched copy's RTL, benches and macro models (``build/eco/src``),
+* the change's list of used spares (``build/eco/final/patch/spares_used.tsv``:
+  patch cell, spare, master and box),
+* release 1.3's final DEF, which the spare check holds the free spares to,
+  and the log of release 1.3's power check (``build/checks/power/power.log``).
+
+The logs go to ``build/eco/checks``, so that release 1.3's logs in
+``build/checks`` stay. Release 1.3's cell lists, final database and DEF and
+the ECO's views are taken as they are (``make -o``), so no view and no stage
+of release 1.3 is built here, and a missing file fails the check that reads
+it. The patched copy is made first, and the proof may make the copy's
+synthesis, whose stages it reads as hints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Value in ``make eco-checks``
+     - Read by
+   * - ``SPARES_USED``
+     - ``build/eco/final/patch/spares_used.tsv``
+     - the floorplan, spare, gating, idle-clock and scan checks
+   * - ``FLOORPLAN_CHECK_DB``
+     - ``build/eco/final/foulard_dmm.odb``
+     - the floorplan check
+   * - ``SPARE_DEF``
+     - ``build/eco/final/foulard_dmm.def``
+     - the spare check
+   * - ``CHECK_NETLIST``, ``SCAN_NETLIST``, ``RESET_X_NETLIST``,
+       ``POWER_NETLIST``
+     - ``build/eco/final/foulard_dmm.v``
+     - the SLVT, gating, scan, reset X, power and idle-clock checks
+   * - ``CLOCK_DB``
+     - ``build/eco/final/foulard_dmm.odb``
+     - the clock check
+   * - ``CLOCK_SPEF``, ``POWER_SPEF``
+     - ``build/eco/views/foulard_dmm.spef``
+     - the clock and power checks
+   * - ``VIEWS``
+     - ``build/eco/views``
+     - the timing models against the flat layout
+   * - ``TB_DIR``, ``RTL_MODELS``
+     - ``build/eco/src/tb``, ``build/eco/src/rtl/models``
+     - every simulation: the bench's cell models, power dump, scan flush,
+       reset X bench and gate monitor, and the macro models
+   * - ``RTL_SOURCES``, ``BENCH_SOURCES``
+     - the patched copy's RTL and top bench
+     - the gate watch and reset X on the RTL, and the power runs (bench)
+   * - ``GATING_TARGET``
+     - 98
+     - the gating check
+   * - ``IDLE_MAX_CLOCKED``
+     - 119
+     - the idle-clock check
+
+``make eco-checks`` first runs, with ``make -k``, the floorplan and scan
+check, the spare check, the timing models against the flat layout, the SLVT
+share, the gate share, the clocks at SS and FF, the power, the idle clocks,
+the gate watch on the patched RTL, the scan flush through every chain of the
+ECO netlist and reset X on the patched RTL and the ECO netlist. It then runs
+the restricted cell list on the ECO netlist (``make check-celllist-eco``,
+spares counted), the power against release 1.3 and the proof of the ECO
+netlist against the patched RTL. It fails if any of them fails.
+
+These checks differ on the ECO layout:
+
+* The floorplan check reports utilization and does not judge it, since the
+  routed layout holds the tree, hold and port buffers that the placed
+  target leaves out (section "Floorplan and scan"). Outline, keep-outs, pin
+  sides, macros, chains and layers are judged.
+* The spare check gives the spares used and kept (section "Spares of an ECO
+  layout"): each used spare named with its place, every other spare on its
+  nets of release 1.3, and the used flop on the ungated trunk net that clocks
+  ``u_seq.control_enable`` and ``u_seq.errors``.
+* The gating check names the used flop, counts it as ungated, from ``clk``,
+  and holds the share to 98% beside the specification's 90%.
+* The idle-clock check allows the used flop by name, requires it to clock in
+  the idle window, and fails above 119 clocked flops.
+* The scan check requires the used flop in a hop between two ungated
+  sequencer flops of the chain that holds ``control_enable`` (section "Scan
+  rule for spares").
+* ``make check-power-against`` (``scripts/power_against.py``) reads the
+  window lines of release 1.3's own power log and of the ECO's. Full-load
+  power must be within 0.5% and idle power within 1% of release 1.3's, and
+  idle power at most 10.5% of full load on the ECO layout. The logs give mW to
+  three decimals, so each figure is rounded to 1 uW and an idle change of
+  one step reads as about 0.13%. Release 1.3's log must come from ``make
+  checks`` on release 1.3's layout, which ``make signoff`` runs first.
+
+The proof reads a copy of the ECO netlist (``build/eco/checks/proof/``,
+written by ``make eco-proof-netlist`` with ``scripts/proof_names.py``) in
+which each used spare flop takes the name of the register that the patch
+maps to it (``spare_b0_c2_sdfh_1`` becomes ``u_seq.stopped$_SDFF_PP0_``).
+The equivalence checker pairs registers by name, and with the spare's own
+name it found no partner for the flop and ended with no answer at its 600 s
+budget. No pin or net changes in the copy, and the script fails when a used
+flop is not declared exactly once or the register's name is already taken.
+The proof then runs as ``make equivalence-final`` does, in two jobs, with
+``test_mode`` held at 0 and the stages of the patched copy's synthesis as
+hints (``make eco-equivalence``).
+
+Release 1.4's other comparisons with release 1.3 (setup and hold, IR drop
+within 0.05 points a rail, no new DRC marker, the cell and net counts of the
+frozen check) are read from the two sign-off runs, and no project check
+compares them.
+
+Planted faults
+~~~~~~~~~~~~~~
+
+``make eco-check-tests`` runs the planted faults that bear on the change, on
+the files that ``make eco-checks`` reads:
+
+* ``make test-eco-check-spares``: a listed flop on the trunk that must pass,
+  and five faults (section "Spares of an ECO layout").
+* ``make test-check-power-against``: release 1.3's two window lines against
+  themselves, which must pass, and against copies with the full-load figure
+  0.59% higher and the idle figure 5.8% higher (10.6% of full load)
+  (``tests/cases/power_against/``).
+* ``make test-eco-equivalence``: release 1.3's final netlist, which has no
+  ``stopped`` flop and reads ``ID`` 0x444D4D02, against the patched RTL.
+* ``make test-eco-proof``: the first AND2x2 of the APB slave, a gate that the
+  change leaves in place, made an OR2x2 in the proof's copy
+  (``tests/cases/eco_proof_fault.sed``, which matches every threshold
+  flavour).
+
+Each must end with NOT-EQUIVALENT or with the failure named in its recipe.
+``make eco-tests`` runs the planted faults of the metal-only stage, outside
+CI: a wrong and a dropped gate in the patch, a function that no group holds,
+a filler taken out with a moved wire, one more register taken off the trunk
+net, and ``make test-eco-equivalence`` (run record "Release 1.4: the stop
+record as a metal-only ECO"). The other ``test-*`` targets do not depend on
+the layout they judge and are not repeated on the ECO layout. The used-flop
+cases of ``make test-check-scan``, ``test-check-idle-clocks`` and
+``test-check-gating`` run on stand-ins (sections "Scan rule for spares" and
+"Idle clocks").
+
+Benches of the patched copy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-bench-stop`` and ``make eco-bench-wake`` build and run the patched
+copy's stop and wake benches as ``make bench-stop`` and ``make bench-wake``
+run the released ones, from the copy's RTL, macro models, package and benches
+(``eco/bench.mk``). Logs go to ``build/eco/checks/bench_stop`` and
+``bench_wake``. The stop bench holds the runs of the stop record (interface
+specification, section "Stop record"), and it is built at ``-O1`` in split
+functions, which halves its build time for its short runs. It binds the gate
+monitor (``+watch_gates``), so its clear of ``ERRORS.stopped`` in idle, in
+the run ``resets_stopped``, also fails on any unit gate that clocks there.
+``make test-eco-gate-watch`` holds the lane's unit gate open by its test
+enable in a copy of the patched top (``tests/cases/gates_open/foulard_dmm.sed``)
+and runs ``resets_stopped``. The run must fail and report
+``u_unit_gate_spass.u_cell`` both in the idle stretch and during the register
+accesses in idle, so the simulator's error limit is raised for it. The
+``eco-function`` step of ``make ci`` runs ``make eco-bench-stop``.
+
+``signoff/foulard_dmm_eco.toml`` lists three faults of ``stopped``
+(``[[fault]]``): the set term, the clear term and the read term, each stuck
+at 0 by a ``sed`` on the copy's ``dmm_seq.sv``. Each then runs ``make
+eco-bench-stop`` with one build thread and ``ECO_BENCH_NEEDS`` empty, so that
+make does not copy the sources again over the fault, and must fail with the
+message that its entry gives. These are the project's own tests, run by
+sign-off's ``faults`` check. Sign-off's own bench runs cannot catch them,
+because the top bench never sets ``stop_on_error``, and sign-off's coverage
+check ends in error, with no failed item, when a run of an extra bench fails.
+In ``signoff run signoff/foulard_dmm_eco.toml --only faults`` at commit
+b8d7d00 all three were caught: the set and read faults with ``ERRORS at the
+stop: register 0x00c reads 0x00000004, expected 0x00000204``, and the clear
+fault with ``ERRORS after the clear with 0x3FF: register 0x00c reads
+0x00000200, expected 0x00000000``.
+
+Results of release 1.4
+----------------------
+
+The figures below are the check runs of commit e8834e0: ``make eco-checks``
+on the ECO layout (``build/eco/final``, DEF sha256 50b93e75f8f7) and ``make
+checks`` on release 1.3's layout as make rebuilds it (``build/flow/final``,
+DEF sha256 4cb76060190b) in the same checkout. They are not a clean-checkout
+run. ``make signoff`` in a fresh clone renews both columns. The limits in
+parentheses are release 1.4's own targets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Limit
+     - Release 1.3 (``make checks``)
+     - Release 1.4 ECO layout (``make eco-checks``)
+   * - Floorplan and scan
+     - 54% within 1 point without the spare cells (not judged on the ECO
+       layout); 3:2 within 1%; every flop on a chain but the free spare
+       flops
+     - 54.8% without the spare cells (55.2% with them); 7,667 flops on 16
+       chains, 48 free spare flops off them. PASS
+     - utilization not judged (56.2% with the spare cells, on the routed
+       layout); 7,668 flops on 16 chains (chain 9 has 504), 47 free spare
+       flops off them. PASS
+   * - Spare cells
+     - as in section "Spare cells"; on the ECO layout, the used spares as
+       listed and every other spare kept
+     - 768 free, none changed since the floorplan; 48 of 48 spare flops
+       below a unit gate. PASS
+     - 9 used: 7 in group ``b0_c2`` (``sdfh_1``, ``or2_1``, ``nor2_2``,
+       ``inv2_1``, ``inv2_2``, ``and2_1``, ``oai21_1``),
+       ``spare_b0_c1_and2_1`` and ``spare_b0_c3_or2_1``; 759 free, none
+       changed from release 1.3; the used flop on ``clknet_leaf_32_clk``, 47
+       free flops below a unit gate. PASS
+   * - Timing models against the flat layout
+     - within 5 ps or 2%, not optimistic
+     - not run
+     - PASS at slow and fast
+   * - SLVT share
+     - at most 28%
+     - 6.5% of 51,781. PASS
+     - 6.5% of 51,781. PASS
+   * - Flops behind clock gates
+     - at least 90% (98%)
+     - 98.5% of 7,715 (ungated: 101 on ``clk``, 17 on ``pclk``). PASS
+     - 98.5% of 7,715 (ungated: 102 on ``clk`` with the used flop, 17 on
+       ``pclk``). PASS
+   * - Clocks, SS and FF
+     - 111 ps skew, 444 ps insertion, 30 ps port registers
+     - skew 38.6 ps at SS and 25.8 ps at FF; port registers within 22.7 ps
+       at SS. PASS
+     - the same. PASS
+   * - Power
+     - at most 15%
+     - 10.0% (0.780 of 7.804 mW). PASS
+     - 10.0% (0.781 of 7.805 mW). PASS
+   * - Power against release 1.3
+     - full load within 0.5%, idle within 1%, idle at most 10.5% of full
+       load
+     - the base of the comparison
+     - full load +0.01%, idle +0.13%, idle 10.01% of full load. PASS
+   * - Idle clocks
+     - at least 90%; no flop outside the list; no macro (at most 119 flops)
+     - 118 flops clocked, none outside the list; 0 of 14 macros. PASS
+     - 119 flops clocked (limit 119), none outside the list, the used flop
+       clocked (4,000 edges); 0 of 14 macros. PASS
+   * - Gate watch, reset X
+     - no gate open in a watched stretch; no unknown control output
+     - PASS, PASS
+     - PASS, PASS (patched RTL, and the ECO netlist for reset X)
+   * - Scan shift
+     - every chain
+     - 16 of 16 chains over 567 shifts. PASS
+     - 16 of 16 chains over 568 shifts; the used flop on chain 9 between
+       ``u_seq.errors[5]`` and ``u_seq.errors[7]``, ungated. PASS
+   * - Restricted cell list
+     - no off-list instance, spares counted
+     - not run
+     - none of 51,781. PASS
+   * - Equivalence
+     - a proof
+     - the placed netlist EQUIVALENT. PASS
+     - the ECO netlist's proof copy EQUIVALENT in both jobs. PASS
+
+The power logs round to 1 uW, so the idle change of +0.13% is one step
+(0.780 to 0.781 mW), and the power check prints the idle share to one decimal
+(10.0%) where the comparison gives two (10.01%). At the same commit ``make
+eco-check-tests`` passed in 5 minutes 16 seconds, each of its four targets
+seeing every planted fault fail, and on release 1.3's layout the
+``test-*`` targets of the floorplan, spare, SLVT, gating, clock, power,
+idle-clock, gate-watch, scan, reset X and equivalence checks passed. The
+timing models and the cell list of release 1.3 were not checked in this
+rerun, since ``make checks`` does not run them (``make signoff`` does). The
+benches of the patched copy are not part of ``make eco-checks`` and are not
+in the table.
 
 Results of release 1.3
 ----------------------
@@ -741,12 +1158,13 @@ from the figures, and no check fails on them.
 
 Release 1.3's comparisons with release 1.2 (standard-cell power within 2%,
 standard-cell area within 1% plus the spare cells, IR drop within 0.1 points a
-rail) have no check target on this commit. Release 1.2's
-``make check-power-against`` and ``make check-against-release`` were retired
-with its ECO configuration.
+rail) have no check target. Release 1.2's ``make check-against-release`` was
+retired with its ECO configuration, and ``make check-power-against`` now
+compares release 1.4's ECO layout with release 1.3 (section "Checks on the
+ECO layout").
 
-The frozen check on the ECO
----------------------------
+The frozen check on the ECO (release 1.2)
+-----------------------------------------
 
 This section describes release 1.2, built by ``make signoff`` in a checkout
 of commit de92b41, and the release 1.2 make targets and configuration that it
@@ -841,47 +1259,6 @@ sign-off's rebuilt items hold it to the list written from the patch of the
 same run. Moved cells are not listed, since the configuration's goal allows
 none (``cells_moved`` at most 0), and ``cells_added`` is held to 50.
 
-Checks on the ECO layout
-------------------------
-
-This section describes release 1.2, built by ``make signoff`` in a checkout
-of commit de92b41, and the release 1.2 make targets and configuration that it
-names no longer exist on this commit.
-
-``make checks-eco`` runs the checks of the table above on release 1.2's
-layout: the routed netlist and database of the ECO stage
-(``build/eco/final``), the parasitics and timing models that the ECO stage
-extracts and writes (``build/eco/views``), and the patched copy's RTL and top
-bench where a check simulates them. The recipes are those of ``make checks``,
-given the ECO's files by their variables (``CHECK_NETLIST``, ``CLOCK_DB``,
-``CLOCK_SPEF``, ``POWER_NETLIST``, ``POWER_SPEF``, ``SCAN_NETLIST``,
-``RESET_X_NETLIST``, ``VIEWS``, ``RTL_SOURCES``, ``BENCH_SOURCES``), and the
-logs go to ``build/checks_eco``. The checks are: the timing models against the
-flat layout, the SLVT share, the gate share, the clocks at SS and FF, the power
-and the idle clocks, the gate watch on the patched RTL, the scan flush through
-every chain of the ECO netlist, reset X on the patched RTL and the ECO netlist,
-the restricted cell list on the ECO netlist (``check-celllist-eco``), and the
-ECO netlist's proof against the patched RTL (``equivalence-eco``, with
-``test_mode`` held at 0 as for release 1.1's final netlist and the stages of
-the patched copy's synthesis as hints). The floorplan check is not run again,
-since the ECO places no cell outside the frozen placement. The planted faults
-of these checks do not depend on the release and are not repeated.
-
-Release 1.2 must also hold idle and full-load standard-cell power within 1% of
-release 1.1's (Foulard-DMM architecture plan, section "Release 1.2").
-``make check-power-against`` reads the logs of release 1.1's power check and
-the ECO's and fails when either window differs by more than 1%. Its planted
-fault (``make test-check-power-against``) is route 9's two windows against a
-copy with the idle figure 2% higher (``eco/cases/power_against/``). The IR
-drop's tolerance of 0.05 points a rail is read from the two sign-off runs and
-has no check of its own yet.
-
-At commit de92b41 ``make signoff`` ran both releases in eight parts, each to
-its end even where a part before it failed: release 1.1's layout and views,
-its project checks, its whole sign-off run and its final netlist's proof, then
-the ECO stage, the inputs of release 1.2's configuration, its whole sign-off
-run and ``make checks-eco``.
-
 Results of release 1.2
 ----------------------
 
@@ -889,9 +1266,13 @@ This section describes release 1.2, built by ``make signoff`` in a checkout
 of commit de92b41, and the release 1.2 make targets and configuration that it
 names no longer exist on this commit.
 
-From ``make checks-eco`` within ``make signoff`` in a fresh clone of commit
-de92b41 with an empty build folder, on the ECO layout (``build/eco/final``,
-DEF sha256 bc7cd2732eba) and the patched copy. Every check passed; the lines
+Release 1.2's ``make checks-eco`` ran the checks of ``make checks`` on its
+ECO layout and the patched copy of release 1.1's RTL, with the ECO netlist's
+proof, the restricted cell list and the power against release 1.1 within 1%
+(``make check-power-against`` of that commit). The floorplan check was not
+run again. The figures are from ``make checks-eco`` within ``make signoff`` in
+a fresh clone of commit de92b41 with an empty build folder, on the ECO layout
+(``build/eco/final``, DEF sha256 bc7cd2732eba). Every check passed; the lines
 are in the release record (``runs/release.rst``, section "Release 1.2").
 
 .. list-table::
@@ -1214,16 +1595,28 @@ the reference). At commit 9f77470, the final netlist of route 6 passed in
 ``test_mode`` held at 0. The proof of the RTL against ``folded.v`` took 18 s and that of the
 netlist against ``folded.v`` 23 s. The same two jobs pass on the final netlist
 of route 5 (23 s and 27 s). The placed netlist passes in 21 s. The planted
-fault of ``make test-equivalence`` (``_3891_``, the first AND2x2 gate) is in
-the final netlist too, and the proof of that netlist fails on it as it must
-(34 s).
+fault of ``make test-equivalence`` was then the netlist's first AND2x2 gate
+(``_3891_``), which route 6's final netlist also held, and the proof of that
+netlist failed on it as it must (34 s).
+
+Since commit 3c778e8 ``tests/cases/equivalence_fault.sed`` turns the first
+LVT AND2x2 of the APB slave into an OR2x2 (``u_apb._140_`` in release 1.3's
+placed netlist). The sed matches ``_L`` cells alone. In release 1.3's final
+netlist the leakage recovery has made every AND2x2 of the slave an RVT cell
+(``_R``), so the sed finds nothing there, and ``make test-equivalence`` with
+``EQUIVALENCE_NETLIST`` set to the final netlist stops at its check that the
+copy differs. The test plants its fault in the placed netlist only, and the
+final netlist's proof has no planted fault of its own on this commit.
+``tests/cases/eco_proof_fault.sed`` matches the same gate in any threshold
+flavour, and ``make test-eco-proof`` plants it in the proof's copy of the ECO
+netlist (section "Checks on the ECO layout").
 
 Continuous integration
 ----------------------
 
-``make ci`` (called by ``.ci/run``) runs 16 steps, each with its log in
-``build/ci/STEP.log``. The function step runs in the background beside the
-others, which run one after the other in this order:
+``make ci`` (called by ``.ci/run``) runs 17 steps, each with its log in
+``build/ci/STEP.log``. The two function steps run in the background beside
+the others, which run one after the other in this order:
 
 .. list-table::
    :header-rows: 1
@@ -1235,6 +1628,12 @@ others, which run one after the other in this order:
        lock,design,bench,coverage,mutants --out build/ci/function``: sign-off's
        function groups on the RTL, with the unit, wake-up and stop-on-error
        benches as extra benches in coverage and mutants
+   * - ``eco-function`` (background)
+     - release 1.4's patched copy: ``make eco-signoff-inputs``, then
+       ``signoff run signoff/foulard_dmm_eco.toml -j 4 --only design,bench
+       --out build/ci/eco_function``, which runs the top bench on the copy,
+       then ``make eco-bench-stop`` into ``build/ci/eco_bench_stop``, the
+       copy's stop bench with the gate monitor bound
    * - ``test-bench-stop``
      - the four stop-on-error faults, their benches built at once
    * - ``test-bench-wake``
@@ -1266,7 +1665,13 @@ when any step fails. After a failed placement the later steps but
 the locked files beside it, sign-off's ``lock`` check is not applicable. The
 spare-cell check of the final DEF, the scan, reset, clock and power checks and
 the other planted faults run with ``make checks`` and the ``test-*`` targets,
-outside CI. From a fresh clone of commit c7a421e with an empty build folder
+outside CI, and so do the ECO layout, its checks, its sign-off and the
+planted faults of ``stopped``. ``make ci-eco-function`` alone took 247 s on
+four threads at commit eec3f57, with the patched copy already made. The whole
+``make ci`` with 17 steps has no recorded run yet.
+
+Release 1.3's ``make ci`` ran 16 steps, without ``eco-function``. From a
+fresh clone of commit c7a421e with an empty build folder
 and an empty ``HOME``, ``bash .ci/run`` passed 16 steps and failed none in
 994 seconds (16 minutes 34 seconds). The function step took 994 s in the
 background (SIGNOFF PARTIAL, 5 passed; survivors 13, 103, 104 and 109, as in
