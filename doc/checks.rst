@@ -1006,9 +1006,11 @@ Results of release 1.4
 The figures below are the check runs of commit e8834e0: ``make eco-checks``
 on the ECO layout (``build/eco/final``, DEF sha256 50b93e75f8f7) and ``make
 checks`` on release 1.3's layout as make rebuilds it (``build/flow/final``,
-DEF sha256 4cb76060190b) in the same checkout. They are not a clean-checkout
-run. ``make signoff`` in a fresh clone renews both columns. The limits in
-parentheses are release 1.4's own targets.
+DEF sha256 4cb76060190b) in the same checkout. ``make signoff`` in a fresh
+clone of commit e7e36d9 (the release record, section "Release 1.4") printed
+the same figures in both columns, and in its run the timing models and the
+cell list of release 1.3 passed too. The limits in parentheses are release
+1.4's own targets.
 
 .. list-table::
    :header-rows: 1

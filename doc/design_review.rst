@@ -681,7 +681,7 @@ it has passed.
        rebuilt release 1.3 layout off without them, and release 1.3's views
        are no longer committed.
      - Both sign-off runs of the clean-checkout ``make signoff``.
-     - closed for the ECO configuration: its rebuilt items pass on the ECO views (signoff run --record at ae509e0); the block configuration without them is not yet run
+     - closed: in the clean-checkout make signoff of e7e36d9, foulard_dmm signed off without its rebuilt items (SIGNOFF PASS, 29 passed) and foulard_dmm_eco with them on the ECO views (SIGNOFF PASS, 32 passed; rebuilt 4 of 4)
    * - M2
      - The chain whose hop passes nearest can be chain 15, the ``pclk``
        chain, whose ``u_apb`` and crossing flops lie at y 1 to 5 um beside

@@ -10,7 +10,8 @@ eco-layout``, ``make eco-gds`` and ``make eco-tests`` in a checkout whose
 ``build/flow`` held that database unchanged (``make final`` did nothing), with
 4 threads for layout work and 6 for routing. The ECO DEF has sha256
 50b93e75f8f7; two runs of ``make eco-layout`` with the same inputs wrote the
-same DEF.
+same DEF, and so did ``make signoff`` in a fresh clone of commit e7e36d9
+(release record, section "Release 1.4").
 
 Patch
 -----

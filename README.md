@@ -27,14 +27,17 @@ behaviour [doc/interface.rst](doc/interface.rst), the review table
 
 Release 1.4 is measured on its ECO layout (DEF sha256 50b93e75f8f7) against
 release 1.3, whose figures come from `make signoff` in a fresh clone of commit
-16abcc4. The release 1.4 figures come from runs in the working checkout at
-commits 642d858 to ae509e0 (record `runs/eco_1_4.rst`), not from a
-clean-checkout `make signoff`.
+16abcc4. The release 1.4 figures come from `make signoff` in a fresh clone of
+commit e7e36d9 with an empty build folder and an empty `HOME` (0 of 7 parts
+failed). The ECO's own record is `runs/eco_1_4.rst`. The runs in the last
+column are parts of that `make signoff`, except `make eco-bench-stop` on the
+patched RTL, which runs in `make ci` (sign-off's coverage check runs the same
+bench).
 
 | Figure | Release 1.3 | Release 1.4 target | Release 1.4 | Run |
 |---|---|---|---|---|
-| `SIGNOFF PASS`, project checks | `foulard_dmm` 30 passed; every check PASS; exit 0 | `foulard_dmm` (release 1.3 rebuilt, final DEF 4cb76060190b) and `foulard_dmm_eco` from one clean-checkout `make signoff`; every project check PASS on both layouts; exit 0 | `foulard_dmm_eco`: SIGNOFF PASS, 31 passed; `make eco-checks` PASS on the ECO layout; the clean-checkout `make signoff` not run | `signoff run --record` and `make eco-checks` in the working checkout |
-| Frozen | - | ports, pins, pin order, outline, placement, clock tree and base layers kept, `except` only the moved clock pin if the check shows it; cells added, removed, resized and moved 0; fill unchanged; nets rerouted at most 40 | 7 keeps pass, `except` only `spare_b0_c2_sdfh_1` (the moved clock sink, as `--only frozen` printed it); cells added, removed, resized and moved 0; fillers unchanged; 24 nets rerouted | sign-off of `foulard_dmm_eco`; `eco/layout_diff.py` |
+| `SIGNOFF PASS`, project checks | `foulard_dmm` 30 passed; every check PASS; exit 0 | `foulard_dmm` (release 1.3 rebuilt, final DEF 4cb76060190b) and `foulard_dmm_eco` from one clean-checkout `make signoff`; every project check PASS on both layouts; exit 0 | `SIGNOFF PASS foulard_dmm: 29 passed` (final DEF 4cb76060190b); `SIGNOFF PASS foulard_dmm_eco: 32 passed`; every project check PASS on both layouts; exit 0 | `make signoff` at e7e36d9 |
+| Frozen | - | ports, pins, pin order, outline, placement, clock tree and base layers kept, `except` only the moved clock pin if the check shows it; cells added, removed, resized and moved 0; fill unchanged; nets rerouted at most 40 | 7 keeps pass, `except` only `spare_b0_c2_sdfh_1` (the moved clock sink, as `--only frozen` printed it); cells added, removed, resized and moved 0; fillers unchanged; 24 nets rerouted | sign-off of `foulard_dmm_eco`; `eco/layout_diff.py` in `make eco-layout` |
 | Spares | 768 free | the used spares named with their places; every other spare unchanged and on its tie | 9 used (8 gates and `spare_b0_c2_sdfh_1`, all in the south band), 759 free, none changed, every free spare on its tie | `make eco-checks` (spare check) |
 | Function | `ID` 0x444D4D02 | `ID` 0x444D4D03; the stop-record runs pass on the RTL and the ECO netlist; the three planted faults of `stopped` caught | `ID` 0x444D4D03; stop bench 8 of 8 runs on the patched RTL and on the ECO netlist; bench and gate simulation PASS; faults 3 of 3 caught | sign-off; `make eco-bench-stop`, `eco-bench-stop-netlist` |
 | Setup, SS, `func` | +47.2 ps | at least +45 ps | +47.2 ps | sign-off of `foulard_dmm_eco` |
@@ -55,13 +58,13 @@ Release 1.1's three own objectives stay listed as missed in `signoff/pending`
 
 ## Release 1.4 status
 
-**Not signed off as a release yet.** The ECO layout signs off in the working
-checkout: `signoff run --record` of `signoff/foulard_dmm_eco.toml` at commit
-ae509e0 gave `SIGNOFF PASS foulard_dmm_eco: 31 passed`, and `make
-eco-checks` passed on the same layout. The one clean-checkout `make signoff`
-that the release needs (release 1.3 rebuilt and signed off, then the ECO, its
-checks and its sign-off) was started at ae509e0 and stopped unfinished, so
-`foulard_dmm` without its rebuilt items has not been run since release 1.3.
+**Signed off.** `make signoff` in a fresh clone of commit e7e36d9, with an
+empty build folder, an empty `HOME` and the pinned thread counts, rebuilt
+release 1.3 (final DEF 4cb76060190b) and signed it off (`SIGNOFF PASS
+foulard_dmm: 29 passed`), ran every project check and the proof on it, laid
+the ECO (DEF 50b93e75f8f7), ran every project check and the proof on the ECO
+layout, and signed it off (`SIGNOFF PASS foulard_dmm_eco: 32 passed`). All 7
+parts passed, in about 117 minutes. Later commits change only documents.
 
 Closed:
 
@@ -74,12 +77,12 @@ Closed:
 - Sign-off of `foulard_dmm_eco` with its frozen, goals, faults and rebuilt
   views; the project checks on the ECO layout; the stop bench on the patched
   RTL and on the ECO netlist; CI at 0f216d6 in a fresh clone (17 passed).
-- Release 1.3's final DEF rebuilt byte for byte (4cb76060190b) in the working
-  checkout after the comment change of `flow/spares.tcl`.
+- Release 1.3's final DEF rebuilt byte for byte (4cb76060190b) in the fresh
+  clone after the comment change of `flow/spares.tcl`, and signed off without
+  its rebuilt items.
 
 Open:
 
-- The clean-checkout `make signoff` and the release record of its run.
 - The project's proof reads a copy of the ECO netlist in which the used
   spare flop takes its register's name; the equivalence checker found no
   partner for the spare's own name within its budget.
@@ -112,10 +115,11 @@ what changed in the views from release 1.3.
 `make` builds the flow through global placement, with the spare cells, and
 checks the synthesized and placed netlists against the restricted cell list.
 
-`make ci` is the test of every landing. It runs 16 steps, each with its log in
+`make ci` is the test of every landing. It runs 17 steps, each with its log in
 `build/ci/`, and ends with a line `N passed, N failed`: sign-off's function
 groups (lock, design, bench, coverage and mutants, with the unit, wake-up and
-stop-on-error benches) in the background; the planted faults of the
+stop-on-error benches) and the patched copy's benches of release 1.4 (the top
+bench and the stop bench) in the background; the planted faults of the
 stop-on-error and wake-up benches; the clock-gate watch with its planted gates
 and the clock-only mutants; the flow through global placement; the floorplan
 and scan check, the spare check of the placed layout and the cell-list check,
@@ -173,4 +177,4 @@ Its record and its status at release are in
 | 1.1 | 53006b0 | A second clock-gate level and hold repair on known wires: idle power 13.2% to 10.1% of full load, hold cells 3,904 to 1,098; three own objectives missed |
 | 1.2 | de92b41 | `CONTROL.stop_on_error`, an all-layer ECO on release 1.1's layout (13 cells added, 4 removed) |
 | 1.3 | 16abcc4 | Release 1.2's change in the RTL and 48 groups of spare cells, a new base for metal-only changes |
-| 1.4 | this release | `ERRORS.stopped` and `ID` 0x444D4D03, a metal-only ECO on release 1.3's layout |
+| 1.4 | e7e36d9 | `ERRORS.stopped` and `ID` 0x444D4D03, a metal-only ECO on release 1.3's layout |
