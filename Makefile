@@ -323,14 +323,15 @@ check-celllist: $(ALLOWED_LIST) $(SYNTH_NETLIST) $(PLACE_DB)
 # the project checks, the whole sign-off run and the final netlist's proof;
 # then release 1.4's metal-only ECO on that layout with its GDS, views and
 # picture, the same checks with the proof of the ECO netlist against the
-# patched RTL (make eco-checks), and its own sign-off run. Every part runs
+# patched RTL (make eco-checks), its own sign-off run, and the DRC windows of
+# the two sign-off runs compared (make eco-drc-windows). Every part runs
 # even where one before it failed, and its exit status goes to
 # build/signoff_parts; the last lines give one line a part, and make signoff
 # fails if any part failed. No line that runs the sign-off command also calls
 # make, since make -n runs every line that calls make.
 SIGNOFF_OUT := build/signoff_full
 SIGNOFF_PARTS := build/signoff_parts
-SIGNOFF_PART_NAMES := layout checks signoff equivalence eco-layout eco-checks eco-signoff
+SIGNOFF_PART_NAMES := layout checks signoff equivalence eco-layout eco-checks eco-signoff eco-drc-windows
 # signoff_part NAME: keeps the exit status of the command before it
 signoff_part = status=$$?; echo $$status > $(SIGNOFF_PARTS)/$(1).status; echo "make signoff: $(1) exit $$status"
 signoff:
@@ -344,6 +345,7 @@ signoff:
 	$(MAKE) --no-print-directory eco-checks; $(call signoff_part,eco-checks)
 	signoff run signoff/$(DESIGN)_eco.toml -j 4 --out $(ECO_SIGNOFF_OUT) > $(ECO_DIR)/signoff.log 2>&1; $(call signoff_part,eco-signoff); \
 	grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF)' $(ECO_DIR)/signoff.log
+	$(MAKE) --no-print-directory eco-drc-windows; $(call signoff_part,eco-drc-windows)
 	@failed=0; for part in $(SIGNOFF_PART_NAMES); do \
 		status=$$(cat $(SIGNOFF_PARTS)/$$part.status 2>/dev/null || echo "not run"); \
 		echo "make signoff: summary: $$part exit $$status"; [ "$$status" = 0 ] || failed=$$((failed + 1)); \

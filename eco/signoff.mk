@@ -43,6 +43,38 @@ test-eco-equivalence: $(ECO_SIGNOFF_DESIGN) $(ECO_SYNTH_NETLIST)
 	$(call expect_failure,$(MAKE) --no-print-directory eco-equivalence ECO_NETLIST=$(ECO_START_NETLIST) \
 		ECO_CHECKS=$(ECO_CHECKS)/faults > $(ECO_CHECKS)/faults/equivalence.log 2>&1,$(ECO_CHECKS)/faults/equivalence.log,'Verdict: NOT-EQUIVALENT (exit 1)')
 
-# the planted faults of the patch check, the stage, the layout comparison and
-# the proof, each of which must fail
-eco-tests: test-eco-patch test-eco-no-spare test-eco-layout-diff test-eco-equivalence
+# the planted faults of the patch check, the stage, the layout comparison, the
+# proof and the DRC window comparison, each of which must fail
+eco-tests: test-eco-patch test-eco-no-spare test-eco-layout-diff test-eco-equivalence test-eco-drc-windows
+
+# The sampled DRC windows of the two sign-off runs of make signoff: which
+# cover the ECO's new wires, and no marker of the ECO layout that release
+# 1.3's lacks. The script reads the window files with KLayout's Python module.
+DRC_WINDOWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+DRC_WINDOWS_START ?= $(SIGNOFF_OUT)/drc
+DRC_WINDOWS_ECO ?= $(ECO_SIGNOFF_OUT)/drc
+DRC_WINDOWS_LOG ?= $(ECO_CHECKS)/drc_windows.log
+.PHONY: eco-drc-windows test-eco-drc-windows
+eco-drc-windows:
+	@mkdir -p $(dir $(DRC_WINDOWS_LOG))
+	@$(call need,$(FINAL_DEF) $(ECO_LAYOUT_DEF) $(DRC_WINDOWS_START)/violations.txt $(DRC_WINDOWS_ECO)/violations.txt)
+	$(DRC_WINDOWS_PYTHON) scripts/drc_windows.py --start-def $(FINAL_DEF) --eco-def $(ECO_LAYOUT_DEF) \
+		--start-drc $(DRC_WINDOWS_START) --eco-drc $(DRC_WINDOWS_ECO) > $(DRC_WINDOWS_LOG) 2>&1; \
+	$(call passed,$(DRC_WINDOWS_LOG),'^drc_windows:','^drc_windows: PASS$$')
+
+# planted: a marker that the start lacks, and a window left out
+DRC_WINDOWS_FAULTS := $(ECO_CHECKS)/faults/drc_windows
+test-eco-drc-windows:
+	@$(call need,$(DRC_WINDOWS_ECO)/violations.txt)
+	rm -rf $(DRC_WINDOWS_FAULTS) && mkdir -p $(DRC_WINDOWS_FAULTS)/marker $(DRC_WINDOWS_FAULTS)/window
+	for file in $(abspath $(wildcard $(DRC_WINDOWS_ECO)/window*.gds)); do ln -s $$file $(DRC_WINDOWS_FAULTS)/marker/; done
+	cp $(DRC_WINDOWS_ECO)/violations.txt $(DRC_WINDOWS_FAULTS)/marker/violations.txt
+	echo "M2.S.1 118.000 13.000 118.018 13.018" >> $(DRC_WINDOWS_FAULTS)/marker/violations.txt
+	for file in $(abspath $(filter-out %/window0.gds,$(wildcard $(DRC_WINDOWS_ECO)/window*.gds))); do ln -s $$file $(DRC_WINDOWS_FAULTS)/window/; done
+	cp $(DRC_WINDOWS_ECO)/violations.txt $(DRC_WINDOWS_FAULTS)/window/violations.txt
+	$(call expect_failure,$(MAKE) --no-print-directory eco-drc-windows DRC_WINDOWS_ECO=$(DRC_WINDOWS_FAULTS)/marker \
+		DRC_WINDOWS_LOG=$(DRC_WINDOWS_FAULTS)/marker.log > $(DRC_WINDOWS_FAULTS)/marker_make.log 2>&1,$(DRC_WINDOWS_FAULTS)/marker.log,\
+		'1 new, 0 gone' 'new marker M2.S.1 118.000 13.000 118.018 13.018' 'drc_windows: FAIL')
+	$(call expect_failure,$(MAKE) --no-print-directory eco-drc-windows DRC_WINDOWS_ECO=$(DRC_WINDOWS_FAULTS)/window \
+		DRC_WINDOWS_LOG=$(DRC_WINDOWS_FAULTS)/window.log > $(DRC_WINDOWS_FAULTS)/window_make.log 2>&1,$(DRC_WINDOWS_FAULTS)/window.log,\
+		'55 windows in' 'the two runs sampled other windows' 'drc_windows: FAIL')
