@@ -60,7 +60,7 @@ eco-drc-windows:
 	@$(call need,$(FINAL_DEF) $(ECO_LAYOUT_DEF) $(DRC_WINDOWS_START)/violations.txt $(DRC_WINDOWS_ECO)/violations.txt)
 	$(DRC_WINDOWS_PYTHON) scripts/drc_windows.py --start-def $(FINAL_DEF) --eco-def $(ECO_LAYOUT_DEF) \
 		--start-drc $(DRC_WINDOWS_START) --eco-drc $(DRC_WINDOWS_ECO) > $(DRC_WINDOWS_LOG) 2>&1; \
-	$(call passed,$(DRC_WINDOWS_LOG),'^drc_windows:','^drc_windows: PASS$$')
+	$(call passed,$(DRC_WINDOWS_LOG),^drc_windows:,^drc_windows: PASS$$)
 
 # planted: a marker that the start lacks, and a window left out
 DRC_WINDOWS_FAULTS := $(ECO_CHECKS)/faults/drc_windows
@@ -74,7 +74,7 @@ test-eco-drc-windows:
 	cp $(DRC_WINDOWS_ECO)/violations.txt $(DRC_WINDOWS_FAULTS)/window/violations.txt
 	$(call expect_failure,$(MAKE) --no-print-directory eco-drc-windows DRC_WINDOWS_ECO=$(DRC_WINDOWS_FAULTS)/marker \
 		DRC_WINDOWS_LOG=$(DRC_WINDOWS_FAULTS)/marker.log > $(DRC_WINDOWS_FAULTS)/marker_make.log 2>&1,$(DRC_WINDOWS_FAULTS)/marker.log,\
-		'1 new, 0 gone' 'new marker M2.S.1 118.000 13.000 118.018 13.018' 'drc_windows: FAIL')
+		'against 64772: 1 new' 'new marker M2.S.1 118.000 13.000 118.018 13.018' 'drc_windows: FAIL')
 	$(call expect_failure,$(MAKE) --no-print-directory eco-drc-windows DRC_WINDOWS_ECO=$(DRC_WINDOWS_FAULTS)/window \
 		DRC_WINDOWS_LOG=$(DRC_WINDOWS_FAULTS)/window.log > $(DRC_WINDOWS_FAULTS)/window_make.log 2>&1,$(DRC_WINDOWS_FAULTS)/window.log,\
 		'55 windows in' 'the two runs sampled other windows' 'drc_windows: FAIL')
