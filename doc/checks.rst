@@ -772,9 +772,10 @@ The bench runs on it as it was, but that it reads its case sets from
 The release run
 ---------------
 
-``make signoff`` builds both releases from the checkout in seven parts, one
+``make signoff`` builds both releases from the checkout in eight parts, one
 after the other: release 1.3's layout, checks, sign-off and proof, then
-release 1.4's ECO layout, its checks and its sign-off. Each part runs to its
+release 1.4's ECO layout, its checks, its sign-off and the DRC windows of the
+two sign-off runs compared. Each part runs to its
 end even where a part before it failed, and its exit status goes to
 ``build/signoff_parts/PART.status``.
 
@@ -810,9 +811,11 @@ end even where a part before it failed, and its exit status goes to
      - ``signoff run signoff/foulard_dmm_eco.toml -j 4 --out
        build/signoff_eco``, the whole sign-off run of the ECO configuration,
        with its log in ``build/eco/signoff.log``; its result lines are printed
+   * - ``eco-drc-windows``
+     - ``make eco-drc-windows`` (section "DRC windows of the ECO")
 
 The run ends with one line a part (``make signoff: summary: PART exit N``) and
-``make signoff: N of 7 parts failed``, and fails if any part failed. A whole
+``make signoff: N of 8 parts failed``, and fails if any part failed. A whole
 sign-off run takes up to 36 GB, so it is run alone on the machine.
 The stop-on-error and wake-up benches run there as extra benches in sign-off's
 coverage and mutant checks, and the ECO configuration's planted faults of
@@ -932,9 +935,36 @@ The proof then runs as ``make equivalence-final`` does, in two jobs, with
 hints (``make eco-equivalence``).
 
 Release 1.4's other comparisons with release 1.3 (setup and hold, IR drop
-within 0.05 points a rail, no new DRC marker, the cell and net counts of the
-frozen check) are read from the two sign-off runs, and no project check
-compares them.
+within 0.05 points a rail, the cell and net counts of the frozen check) are
+read from the two sign-off runs, and no project check compares them. The DRC
+markers of the two runs are compared by ``make eco-drc-windows`` (section
+"DRC windows of the ECO").
+
+DRC windows of the ECO
+~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's DRC runs the flow's KLayout deck on sampled windows of about
+10 um, the same 56 on both layouts of this die, and writes each window's GDS
+and the markers' places (``drc/window*.gds``, ``drc/violations.txt``) into its
+output folder. ``make eco-drc-windows`` (``scripts/drc_windows.py``) reads
+the two sign-off runs of ``make signoff`` (``build/signoff_full`` and
+``build/signoff_eco``) and the two final DEFs. It prints:
+
+* the wires and vias that the ECO added, as the pieces of each net's wiring
+  in the ECO DEF that release 1.3's DEF lacks,
+* each window that holds any of them, with its box and the nets, and how
+  many pieces lie in no window,
+* the markers of the ECO run against release 1.3's, as the sets of rule and
+  box.
+
+A window's box is read as the extent of its vias on V1 to V3, which the clip
+keeps whole. The check fails where the ECO run has a marker that release
+1.3's lacks, or where the two runs sampled other windows; it reads
+KLayout's Python module (``PYTHON_EXE``). Wires outside every window are
+judged only by sign-off's ``routing`` check. ``make test-eco-drc-windows``
+plants a marker in a copy of the ECO run's ``violations.txt`` and leaves
+``window0.gds`` out of a second copy; each must fail. It runs in ``make
+eco-tests`` and needs the two sign-off runs.
 
 Planted faults
 ~~~~~~~~~~~~~~
@@ -959,7 +989,7 @@ Each must end with NOT-EQUIVALENT or with the failure named in its recipe.
 ``make eco-tests`` runs the planted faults of the metal-only stage, outside
 CI: a wrong and a dropped gate in the patch, a function that no group holds,
 a filler taken out with a moved wire, one more register taken off the trunk
-net, and ``make test-eco-equivalence`` (run record "Release 1.4: the stop
+net, ``make test-eco-equivalence`` and ``make test-eco-drc-windows`` (run record "Release 1.4: the stop
 record as a metal-only ECO"). The other ``test-*`` targets do not depend on
 the layout they judge and are not repeated on the ECO layout. The used-flop
 cases of ``make test-check-scan``, ``test-check-idle-clocks`` and
@@ -1006,9 +1036,9 @@ Results of release 1.4
 The figures below are the check runs of commit e8834e0: ``make eco-checks``
 on the ECO layout (``build/eco/final``, DEF sha256 50b93e75f8f7) and ``make
 checks`` on release 1.3's layout as make rebuilds it (``build/flow/final``,
-DEF sha256 4cb76060190b) in the same checkout. ``make signoff`` in a fresh
-clone of commit e7e36d9 (the release record, section "Release 1.4") printed
-the same figures in both columns, and in its run the timing models and the
+DEF sha256 4cb76060190b) in the same checkout. ``make signoff`` in fresh
+clones of commits e7e36d9 and e16ff05 (the release record, section "Release
+1.4") printed the same figures in both columns, and in its run the timing models and the
 cell list of release 1.3 passed too. The limits in parentheses are release
 1.4's own targets.
 

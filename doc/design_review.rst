@@ -681,7 +681,7 @@ it has passed.
        rebuilt release 1.3 layout off without them, and release 1.3's views
        are no longer committed.
      - Both sign-off runs of the clean-checkout ``make signoff``.
-     - closed: in the clean-checkout make signoff of e7e36d9, foulard_dmm signed off without its rebuilt items (SIGNOFF PASS, 29 passed) and foulard_dmm_eco with them on the ECO views (SIGNOFF PASS, 32 passed; rebuilt 4 of 4)
+     - closed: in the clean-checkout make signoff of e16ff05 (and of e7e36d9), foulard_dmm signed off without its rebuilt items (SIGNOFF PASS, 29 passed) and foulard_dmm_eco with them on the ECO views (SIGNOFF PASS, 32 passed; rebuilt 4 of 4)
    * - M2
      - The chain whose hop passes nearest can be chain 15, the ``pclk``
        chain, whose ``u_apb`` and crossing flops lie at y 1 to 5 um beside
@@ -754,4 +754,4 @@ it has passed.
      - The release targets say so, and sign-off's ``routing`` check judges
        every changed wire by the LEF's rules.
      - Sign-off's ``drc`` and ``routing`` checks of ``foulard_dmm_eco``.
-     - closed: drc 0 violations and 64,772 stock markers as release 1.3, routing PASS (sign-off of foulard_dmm_eco)
+     - closed: drc 0 violations and the same 64,772 stock markers as release 1.3, routing PASS (sign-off of foulard_dmm_eco); make eco-drc-windows names windows 0, 24, 26 and 33 of 56, which hold 232 of the ECO's 411 new wire and via pieces, and 179 lie in none (clean-checkout make signoff)

@@ -10,8 +10,8 @@ eco-layout``, ``make eco-gds`` and ``make eco-tests`` in a checkout whose
 ``build/flow`` held that database unchanged (``make final`` did nothing), with
 4 threads for layout work and 6 for routing. The ECO DEF has sha256
 50b93e75f8f7; two runs of ``make eco-layout`` with the same inputs wrote the
-same DEF, and so did ``make signoff`` in a fresh clone of commit e7e36d9
-(release record, section "Release 1.4").
+same DEF, and so did ``make signoff`` in fresh clones of commits e7e36d9
+and e16ff05 (release record, section "Release 1.4").
 
 Patch
 -----
@@ -251,6 +251,27 @@ antenna violation.
      clock pins moved 1 (spare_b0_c2_sdfh_1/CLK from clknet_leaf_2_u_dir__00833_ to clknet_leaf_32_clk)
    layout_diff: PASS, every cell, filler and supply wire and every net outside the change is unchanged
    check-celllist: PASS, no off-list instance
+
+Sign-off's DRC samples 56 windows of about 10 um, the same on both layouts.
+``make eco-drc-windows`` in the clean-checkout ``make signoff`` of commit
+e16ff05 (release record, section "Release 1.4") names the windows that hold
+the ECO's new wires and vias, 411 pieces on 21 nets:
+
+.. code-block:: text
+
+   drc_windows: window0 x 96.86 to 107.82, y 8.74 to 19.27 um: 7 new pieces of 1 nets (u_cdc._0074_)
+   drc_windows: window24 x 116.35 to 125.55, y 8.74 to 19.27 um: 164 new pieces of 17 nets (...)
+   drc_windows: window26 x 135.86 to 146.81, y 0.05 to 9.92 um: 60 new pieces of 4 nets (_0145_, eco_net_3, eco_net_4, u_apb._066_)
+   drc_windows: window33 x 77.36 to 88.33, y 18.08 to 28.58 um: 1 new pieces of 1 nets (_0002_)
+   drc_windows: 232 of 411 new pieces lie in a window, 179 in none
+   drc_windows: markers 64772 against 64772: 0 new, 0 gone
+
+Window 24 holds the east part of group ``b0_c2``, with the used flop at x
+119.178, and pieces of 17 of the 21 nets. The 179 pieces outside every
+window, among them the wires at ``spare_b0_c1_and2_1`` (x 88.722),
+``spare_b0_c3_or2_1`` (x 143.856, y 13.5) and the two inverters of
+``b0_c2`` (x 114.4 to 114.7), are judged only by sign-off's ``routing``
+check, which passed.
 
 Timing
 ------

@@ -26,3 +26,4 @@ spares_f,spares_1_3.rst,final,45.0,0,8.0,,0,7729.2,56.2,47.2,6.9,release 1.3: sp
 spares_g,spares_1_3.rst,final,45.1,0,8.0,,,7719.7,56.2,,,spares_e and spares_f together; 929 hold cells; SLVT 5.5%; idle 9.5%; failed the floorplan check (triangle store's logic beyond its west edge)
 eco_1_4,eco_1_4.rst,eco,45.0,0,8.0,,0,7729.2,56.2,47.2,6.9,release 1.4 metal-only ECO on spares_f (final DEF 4cb76060190b to ECO DEF 50b93e75f8f7); 9 spares used (8 gates and spare_b0_c2_sdfh_1 with its clock moved to clknet_leaf_32_clk); 0 cells added removed resized moved; 24 nets rerouted; sign-off from signoff run --record of foulard_dmm_eco
 clean_1_4,release.rst,signoff,,,,,0,,,47.2,6.9,release 1.4 clean-checkout make signoff at e7e36d9: foulard_dmm rebuilt (final DEF 4cb76060190b) SIGNOFF PASS 29 passed; ECO DEF 50b93e75f8f7 foulard_dmm_eco SIGNOFF PASS 32 passed; every project check PASS on both layouts; 0 of 7 parts failed
+clean_1_4b,release.rst,signoff,,,,,0,,,47.2,6.9,release 1.4 clean-checkout make signoff at e16ff05 (release commit): as clean_1_4 with the eighth part make eco-drc-windows PASS (same 56 windows and 64772 markers; 232 of 411 new ECO wire pieces in windows 0 24 26 33); 0 of 8 parts failed

@@ -28,21 +28,22 @@ behaviour [doc/interface.rst](doc/interface.rst), the review table
 Release 1.4 is measured on its ECO layout (DEF sha256 50b93e75f8f7) against
 release 1.3, whose figures come from `make signoff` in a fresh clone of commit
 16abcc4. The release 1.4 figures come from `make signoff` in a fresh clone of
-commit e7e36d9 with an empty build folder and an empty `HOME` (0 of 7 parts
-failed). The ECO's own record is `runs/eco_1_4.rst`. The runs in the last
+commit e16ff05 with an empty build folder and an empty `HOME` (0 of 8 parts
+failed; a run of e7e36d9, before the DRC window part, gave the same figures).
+The ECO's own record is `runs/eco_1_4.rst`. The runs in the last
 column are parts of that `make signoff`, except `make eco-bench-stop` on the
 patched RTL, which runs in `make ci` (sign-off's coverage check runs the same
 bench).
 
 | Figure | Release 1.3 | Release 1.4 target | Release 1.4 | Run |
 |---|---|---|---|---|
-| `SIGNOFF PASS`, project checks | `foulard_dmm` 30 passed; every check PASS; exit 0 | `foulard_dmm` (release 1.3 rebuilt, final DEF 4cb76060190b) and `foulard_dmm_eco` from one clean-checkout `make signoff`; every project check PASS on both layouts; exit 0 | `SIGNOFF PASS foulard_dmm: 29 passed` (final DEF 4cb76060190b); `SIGNOFF PASS foulard_dmm_eco: 32 passed`; every project check PASS on both layouts; exit 0 | `make signoff` at e7e36d9 |
+| `SIGNOFF PASS`, project checks | `foulard_dmm` 30 passed; every check PASS; exit 0 | `foulard_dmm` (release 1.3 rebuilt, final DEF 4cb76060190b) and `foulard_dmm_eco` from one clean-checkout `make signoff`; every project check PASS on both layouts; exit 0 | `SIGNOFF PASS foulard_dmm: 29 passed` (final DEF 4cb76060190b); `SIGNOFF PASS foulard_dmm_eco: 32 passed`; every project check PASS on both layouts; exit 0 | `make signoff` at e16ff05 |
 | Frozen | - | ports, pins, pin order, outline, placement, clock tree and base layers kept, `except` only the moved clock pin if the check shows it; cells added, removed, resized and moved 0; fill unchanged; nets rerouted at most 40 | 7 keeps pass, `except` only `spare_b0_c2_sdfh_1` (the moved clock sink, as `--only frozen` printed it); cells added, removed, resized and moved 0; fillers unchanged; 24 nets rerouted | sign-off of `foulard_dmm_eco`; `eco/layout_diff.py` in `make eco-layout` |
 | Spares | 768 free | the used spares named with their places; every other spare unchanged and on its tie | 9 used (8 gates and `spare_b0_c2_sdfh_1`, all in the south band), 759 free, none changed, every free spare on its tie | `make eco-checks` (spare check) |
 | Function | `ID` 0x444D4D02 | `ID` 0x444D4D03; the stop-record runs pass on the RTL and the ECO netlist; the three planted faults of `stopped` caught | `ID` 0x444D4D03; stop bench 8 of 8 runs on the patched RTL and on the ECO netlist; bench and gate simulation PASS; faults 3 of 3 caught | sign-off; `make eco-bench-stop`, `eco-bench-stop-netlist` |
 | Setup, SS, `func` | +47.2 ps | at least +45 ps | +47.2 ps | sign-off of `foulard_dmm_eco` |
 | Hold, FF, both modes | +6.9 ps | at least +5 ps | +6.9 ps | sign-off of `foulard_dmm_eco` |
-| DRC | 64,772 markers on the sampled windows | no marker that release 1.3 lacks (the windows that cover the ECO's wires named); `routing` PASS | 64,772 stock markers, as release 1.3; 0 violations; `routing` PASS on every changed wire | sign-off (`drc`, `routing`) |
+| DRC | 64,772 markers on the sampled windows | no marker that release 1.3 lacks (the windows that cover the ECO's wires named); `routing` PASS | the same 64,772 stock markers as release 1.3 (0 new, 0 gone); 0 violations; windows 0, 24, 26 and 33 of 56 hold 232 of the ECO's 411 new wire and via pieces, 179 lie in none; `routing` PASS | sign-off (`drc`, `routing`); `make eco-drc-windows` |
 | Idle and full-load standard-cell power | 0.780 and 7.804 mW, 10.0% | idle within 1% and full load within 0.5% of release 1.3's; idle at most 10.5% of full load | 0.781 and 7.805 mW (idle +0.13%, full load +0.01%), 10.01% | `make eco-checks` (`check-power-against`) |
 | IR drop per rail | VDD 1.81%, VSS 2.24% | within 0.05 percentage points | VDD 1.81%, VSS 2.24%, as release 1.3 | sign-off (`ir`) |
 | SLVT, off-list | 6.5%, 0 | unchanged | 6.5%, 0 | `make eco-checks` |
@@ -58,13 +59,14 @@ Release 1.1's three own objectives stay listed as missed in `signoff/pending`
 
 ## Release 1.4 status
 
-**Signed off.** `make signoff` in a fresh clone of commit e7e36d9, with an
+**Signed off.** `make signoff` in a fresh clone of commit e16ff05, with an
 empty build folder, an empty `HOME` and the pinned thread counts, rebuilt
 release 1.3 (final DEF 4cb76060190b) and signed it off (`SIGNOFF PASS
 foulard_dmm: 29 passed`), ran every project check and the proof on it, laid
 the ECO (DEF 50b93e75f8f7), ran every project check and the proof on the ECO
-layout, and signed it off (`SIGNOFF PASS foulard_dmm_eco: 32 passed`). All 7
-parts passed, in about 117 minutes. Later commits change only documents.
+layout, signed it off (`SIGNOFF PASS foulard_dmm_eco: 32 passed`), and
+compared the DRC markers and windows of the two sign-off runs. All 8 parts
+passed, in about 125 minutes. Later commits change only documents.
 
 Closed:
 
@@ -138,6 +140,8 @@ running even where one before it failed, and fails if any part failed:
 4. The sign-off run of `signoff/foulard_dmm_eco.toml`.
 5. Every project check on the ECO layout, and the proof of the ECO netlist
    against the patched RTL.
+6. The DRC markers and sampled windows of the two sign-off runs compared
+   (`make eco-drc-windows`).
 
 A whole sign-off run takes up to 36 GB, so run `make signoff` alone. The
 flow's thread counts are pinned in `flow/foulard_dmm/setup.tcl`.
@@ -177,4 +181,4 @@ Its record and its status at release are in
 | 1.1 | 53006b0 | A second clock-gate level and hold repair on known wires: idle power 13.2% to 10.1% of full load, hold cells 3,904 to 1,098; three own objectives missed |
 | 1.2 | de92b41 | `CONTROL.stop_on_error`, an all-layer ECO on release 1.1's layout (13 cells added, 4 removed) |
 | 1.3 | 16abcc4 | Release 1.2's change in the RTL and 48 groups of spare cells, a new base for metal-only changes |
-| 1.4 | e7e36d9 | `ERRORS.stopped` and `ID` 0x444D4D03, a metal-only ECO on release 1.3's layout |
+| 1.4 | e16ff05 | `ERRORS.stopped` and `ID` 0x444D4D03, a metal-only ECO on release 1.3's layout |
