@@ -88,6 +88,8 @@ Open:
 - The project's proof reads a copy of the ECO netlist in which the used
   spare flop takes its register's name; the equivalence checker found no
   partner for the spare's own name within its budget.
+- 179 of the ECO's 411 new wire and via pieces lie in none of sign-off's
+  56 sampled DRC windows, so only its `routing` check judges them.
 - Carried from release 1.3: mutant 103 is caught by no test, and the stop
   edge is not visible at the ports. The patch generator matches by
   signatures, so the proofs are the check. The VSS drop is 2.24% of 2.5%.
