@@ -533,12 +533,15 @@ def errors_bits(end_record):
 
 # registers
 
-ID_VALUE = 0x444D4D02
+ID_VALUE = 0x444D4D03
 CONTROL_ENABLE = 1 << 0
 CONTROL_FLUSH = 1 << 1
 CONTROL_STOP_ON_ERROR = 1 << 2
 CONTROL_RESET = CONTROL_ENABLE
 END_RECORD_FLAGS = ((1 << 13) - 1) << 93
+ERRORS_RECORDS = (1 << 9) - 1
+ERRORS_STOPPED = 1 << 9
+RESUME_CLEAR = ERRORS_RECORDS | ERRORS_STOPPED
 
 
 def end_flagged(end_record):
@@ -567,23 +570,47 @@ def control_edge(control, busy, end_loaded=None, write=None):
     return value, flush, stop
 
 
+def errors_edge(errors, new=0, stop=False, clear=0):
+    """ERRORS after one clk edge: return bits 9:0.
+
+    errors is the register before the edge, new the bits 8:0 that the edge
+    sets (an end record sent, a discarded beat, a dropped cluster), stop whether
+    control_edge stops the block at the edge, and clear the data of an ERRORS
+    write that the core applies at the edge (0 for none). A bit that is set and
+    cleared at the same edge stays set, bit 9 stopped included, and reserved
+    bits ignore the write. The core reset clears the register; the APB reset
+    alone leaves it as it is.
+    """
+    value = errors & ~clear & (ERRORS_RECORDS | ERRORS_STOPPED)
+    value |= new & ERRORS_RECORDS
+    if stop:
+        value |= ERRORS_STOPPED
+    return value
+
+
 def stop_sequence(end_records, errors_before, stop_on_error):
     """Where a run of matched clusters stops, with software that resumes after each stop.
 
     end_records holds each matched cluster's end record in order, and
     errors_before the ERRORS bits of stray beats and dropped clusters between
     the cluster before it and itself. At each stop software waits for busy 0,
-    reads ERRORS and CLUSTERS, clears ERRORS and writes enable 1. Return, for
-    each cluster, None when the block goes on after it, else the pair
-    (CLUSTERS, ERRORS) read at its stop, CLUSTERS counted from the first cluster.
+    reads ERRORS and CLUSTERS, clears ERRORS with RESUME_CLEAR and writes
+    enable 1. Return, for each cluster, None when the block goes on after it,
+    else the pair (CLUSTERS, ERRORS bits 8:0) read at its stop, CLUSTERS counted
+    from the first cluster. ERRORS bit 9 stopped reads 1 at every stop.
     """
     result = []
     errors = 0
     for number, (end_record, before) in enumerate(zip(end_records, errors_before)):
-        errors |= before | errors_bits(end_record)
-        if stop_on_error and end_flagged(end_record):
-            result.append((number + 1, errors))
-            errors = 0
+        stop = bool(stop_on_error) and end_flagged(end_record)
+
+        # the stop edge loads the end record, which sets its bits when it is sent
+        errors = errors_edge(errors, new=before)
+        errors = errors_edge(errors, stop=stop)
+        errors = errors_edge(errors, new=errors_bits(end_record))
+        if stop:
+            result.append((number + 1, errors & ERRORS_RECORDS))
+            errors = errors_edge(errors, clear=RESUME_CLEAR)
         else:
             result.append(None)
     return result

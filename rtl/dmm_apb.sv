@@ -29,7 +29,7 @@ module dmm_apb
   input  logic        response_error
 );
 
-  localparam logic [31:0] IDENTIFICATION = 32'h444D4D02;
+  localparam logic [31:0] IDENTIFICATION = 32'h444D4D03;
   localparam logic [9:0] ADDRESS_ID = 10'd0;
   localparam logic [9:0] ADDRESS_STATUS = 10'd2;
 

@@ -9,7 +9,7 @@ package dmm_tb_pkg;
   localparam logic [11:0] ADDR_STATUS = 12'h008;
   localparam logic [11:0] ADDR_ERRORS = 12'h00C;
   localparam logic [11:0] ADDR_CLUSTERS = 12'h010;
-  localparam logic [31:0] ID_VALUE = 32'h444D4D02;
+  localparam logic [31:0] ID_VALUE = 32'h444D4D03;
 
   localparam int GRID_MAX = (1 << 21) - 1;
   localparam int LEAVES = 64;
@@ -39,7 +39,8 @@ package dmm_tb_pkg;
   typedef enum int {
     WATCH_NONE,
     WATCH_IDLE,
-    WATCH_STARVED
+    WATCH_STARVED,
+    WATCH_IDLE_ACCESS
   } gate_watch_t;
 
   gate_watch_t gate_watch = WATCH_NONE;

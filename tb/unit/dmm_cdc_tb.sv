@@ -311,7 +311,7 @@ module dmm_cdc_tb;
           break;
         end
       end
-      expect_okay(1'b0, ADDRESS_ID, '0, 32'h444D4D02);
+      expect_okay(1'b0, ADDRESS_ID, '0, 32'h444D4D03);
       wait_core_running();
       expect_okay(1'b1, ADDRESS_CLUSTERS, value, '0);
       expect_okay(1'b0, ADDRESS_CLUSTERS, '0, value);
@@ -399,7 +399,7 @@ module dmm_cdc_tb;
     rst_n = 1'b1;
     presetn = 1'b1;
     @(posedge pclk);
-    expect_okay(1'b0, ADDRESS_ID, '0, 32'h444D4D02);
+    expect_okay(1'b0, ADDRESS_ID, '0, 32'h444D4D03);
     wait_core_running();
 
     // registers and decode
@@ -407,7 +407,7 @@ module dmm_cdc_tb;
     expect_okay(1'b1, ADDRESS_ERRORS, 32'h0000_0123, '0);
     expect_okay(1'b0, ADDRESS_ERRORS, '0, 32'h0000_0123);
     expect_okay(1'b1, ADDRESS_ID, 32'hFFFF_FFFF, '0);
-    expect_okay(1'b0, ADDRESS_ID, '0, 32'h444D4D02);
+    expect_okay(1'b0, ADDRESS_ID, '0, 32'h444D4D03);
     apb_access(1'b0, 12'h014, '0, done, error, read_data, seen);
     if (!done || !error) begin
       fail("unmapped read without pslverr");

@@ -121,6 +121,11 @@ module dmm_stop_tb;
   localparam logic [31:0] CONTROL_STOP_ON_ERROR = 32'h4;
   localparam logic [31:0] CONTROL_RUN_AND_STOP = CONTROL_ENABLE | CONTROL_STOP_ON_ERROR;
 
+  // ERRORS fields
+  localparam logic [31:0] ERRORS_RECORDS = 32'h1FF;
+  localparam logic [31:0] ERRORS_STOPPED = 32'h200;
+  localparam logic [31:0] ERRORS_ALL = ERRORS_RECORDS | ERRORS_STOPPED;
+
   // case set, as the generator writes it, with the model's stops
   logic [127:0] vtx_mem [VTX_DEPTH];
   logic [63:0] tri_mem [TRI_DEPTH];
@@ -494,9 +499,45 @@ module dmm_stop_tb;
     end while (status[0]);
   endtask
 
+  // polls STATUS until it reads idle
+  task automatic wait_idle(input int limit_cycles, input string what);
+    logic [31:0] status;
+    longint start;
+    start = cycle;
+    do begin
+      apb_checked(1'b0, ADDR_STATUS, 32'h0, 0, what, status);
+      if (cycle - start > limit_cycles) begin
+        fail($sformatf("%s: STATUS reads 0x%08h, not idle, after %0d cycles", what, status, limit_cycles));
+        return;
+      end
+    end while (status[1:0] != 2'b10);
+  endtask
+
+  // Clock gates that ran in a watched stretch, reported by the gate monitors
+  // that the project's own run binds. Sign-off's runs bind none, since its
+  // bench may not reach inside the design; +watch_gates makes a run without
+  // one fail.
+  task automatic check_gate_watch(string stretch);
+    if (gates_watched == 0) begin
+      if ($test$plusargs("watch_gates"))
+        fail($sformatf("%s: no clock gate is watched", stretch));
+      else
+        note($sformatf("%s: clock gates not watched, no gate monitor is bound", stretch));
+      return;
+    end
+    note($sformatf("%s: %0d clock gates watched, %0d clocked where they must not", stretch, gates_watched,
+                   gates_clocked));
+    if (gates_clocked != 0)
+      fail($sformatf("%s: %0d clock gates clocked", stretch, gates_clocked));
+  endtask
+
   // nothing of the waiting cluster leaves the block while it is stopped
   localparam int STOPPED_WATCH_CYCLES = 1500;
   localparam int SKID_BEATS = 2;
+
+  // idle stretch after a stop with no cluster behind it
+  localparam int IDLE_SETTLE_CYCLES = 100;
+  localparam int IDLE_WATCH_CYCLES = 400;
 
   int clusters_offset = 0;
 
@@ -520,7 +561,8 @@ module dmm_stop_tb;
       fail($sformatf("%s: STATUS reads 0x%08h while stopped with a cluster waiting, expected neither busy nor idle",
                      what, status));
     expect_register(ADDR_CONTROL, control, CORE_WAIT_BOUND, {what, ": CONTROL at the stop"});
-    expect_register(ADDR_ERRORS, o_stop_errors[r % set_results], CORE_WAIT_BOUND, {what, ": ERRORS at the stop"});
+    expect_register(ADDR_ERRORS, o_stop_errors[r % set_results] | ERRORS_STOPPED, CORE_WAIT_BOUND,
+                    {what, ": ERRORS at the stop"});
     expect_register(ADDR_CLUSTERS, clusters_offset + clusters_model(r), CORE_WAIT_BOUND,
                     {what, ": CLUSTERS at the stop"});
     note($sformatf("%s: stopped after cluster %0d with cluster %0d waiting (%0d of its triangle beats taken)", what,
@@ -529,9 +571,10 @@ module dmm_stop_tb;
 
   longint resume_cycle = 0;
 
-  // the rest of the software sequence: clear ERRORS, then write enable 1
+  // the rest of the software sequence: clear ERRORS with 0x3FF, then write enable 1
   task automatic resume(input string what);
-    write_register(ADDR_ERRORS, 32'h1FF, {what, ": ERRORS clear"});
+    write_register(ADDR_ERRORS, ERRORS_ALL, {what, ": ERRORS clear"});
+    expect_register(ADDR_ERRORS, 32'h0, CORE_WAIT_BOUND, {what, ": ERRORS after the clear with 0x3FF"});
     resume_cycle = cycle;
     write_register(ADDR_CONTROL, CONTROL_RUN_AND_STOP, {what, ": CONTROL resume"});
   endtask
@@ -619,7 +662,9 @@ module dmm_stop_tb;
     expect_register(ADDR_CLUSTERS, 32'd6, CORE_WAIT_BOUND, "CLUSTERS at the end");
   endtask
 
-  // E2: the resume sequence, then a second flagged cluster
+  // E2: a resume, then a second flagged cluster. The first stop is cleared as
+  // a driver of releases 1.2 and 1.3 clears it, with 0x1FF, which leaves
+  // stopped set; the second clears stopped alone, then the rest.
   task automatic test_resume();
     load_set("stop_resume");
     write_register(ADDR_CONTROL, CONTROL_RUN_AND_STOP, "CONTROL stop_on_error");
@@ -629,7 +674,17 @@ module dmm_stop_tb;
       what = $sformatf("E2 stop %0d, after cluster %0d", stop, stop);
       wait_done(stop, 8000, what);
       check_stopped(stop, CONTROL_STOP_ON_ERROR, what);
-      resume(what);
+      if (stop == 1) begin
+        write_register(ADDR_ERRORS, ERRORS_RECORDS, {what, ": ERRORS clear with 0x1FF"});
+        expect_register(ADDR_ERRORS, ERRORS_STOPPED, CORE_WAIT_BOUND, {what, ": ERRORS after the clear with 0x1FF"});
+        resume_cycle = cycle;
+        write_register(ADDR_CONTROL, CONTROL_RUN_AND_STOP, {what, ": CONTROL resume with stopped set"});
+      end else begin
+        write_register(ADDR_ERRORS, ERRORS_STOPPED, {what, ": ERRORS clear of bit 9"});
+        expect_register(ADDR_ERRORS, o_stop_errors[stop], CORE_WAIT_BOUND,
+                        {what, ": ERRORS after the clear of bit 9 alone"});
+        resume(what);
+      end
       check_resumed(stop + 1, what);
     end
     wait_drained(8000, "clusters after the two stops");
@@ -655,27 +710,39 @@ module dmm_stop_tb;
     expect_register(ADDR_ERRORS, 32'h0, CORE_WAIT_BOUND, "ERRORS at the end");
   endtask
 
-  // E4: a CONTROL write that the core applies at the stop edge
+  // E4: a CONTROL or ERRORS write that the core applies at the stop edge
   int next_pair = 0;
   longint p0_cycle = 0;
 
   // One trial on the next flagged and clean pair of stop_edge: from a pclk
-  // edge, the streams start after offset clk edges, and a CONTROL write of
-  // value (none when negative) starts pclk_delay pclk edges later. Returns
-  // whether the block stopped after the flagged cluster, with every check done
-  // and the block left idle with CONTROL at 0x5 and ERRORS clear.
-  task automatic trial(input int offset, input int value, input int pclk_delay, output bit stopped,
-                       output longint leaf_offset, input logic [31:0] prior = CONTROL_RUN_AND_STOP);
+  // edge, the streams start after offset clk edges, and a write of value to
+  // address (none when value is negative) starts pclk_delay pclk edges later.
+  // recorded is ERRORS.stopped as the trial must leave it. Returns whether the
+  // block stopped after the flagged cluster, with every check done and the
+  // block left idle with CONTROL at 0x5 and ERRORS clear.
+  task automatic trial(input int offset, input logic [11:0] address, input int value, input int pclk_delay,
+                       input bit recorded, output bit stopped, output longint leaf_offset,
+                       input logic [31:0] prior = CONTROL_RUN_AND_STOP);
     int r;
     string what;
+    string register_name;
     logic [31:0] data;
     logic [31:0] status;
+    logic [31:0] control;
+    logic [31:0] errors;
     bit error;
     int wait_states;
     r = next_pair;
     next_pair += 2;
+    if (address == ADDR_CONTROL)
+      register_name = "CONTROL";
+    else
+      register_name = "ERRORS";
     what = value < 0 ? $sformatf("trial at offset %0d with no write", offset)
-         : $sformatf("write of 0x%0h at offset %0d with CONTROL at 0x%0h before it", value, offset, prior);
+         : $sformatf("%s write of 0x%0h at offset %0d with CONTROL at 0x%0h before it", register_name, value, offset,
+                     prior);
+    control = value >= 0 && address == ADDR_CONTROL ? 32'(value) & CONTROL_RUN_AND_STOP : CONTROL_RUN_AND_STOP;
+    errors = o_stop_errors[r % set_results] | (recorded ? ERRORS_STOPPED : 32'h0);
     if (prior != CONTROL_RUN_AND_STOP)
       write_register(ADDR_CONTROL, prior, {what, ": CONTROL before the trial"});
     @(posedge pclk);
@@ -692,9 +759,9 @@ module dmm_stop_tb;
       begin
         if (value >= 0) begin
           repeat (pclk_delay) @(posedge pclk);
-          apb_access(1'b1, ADDR_CONTROL, 32'(value), data, error, wait_states);
+          apb_access(1'b1, address, 32'(value), data, error, wait_states);
           if (error || apb_aborted)
-            fail($sformatf("%s: the CONTROL write failed", what));
+            fail($sformatf("%s: the write failed", what));
         end
       end
     join
@@ -704,23 +771,23 @@ module dmm_stop_tb;
     idle(600);
     stopped = last_begun == r && triangles_taken(r + 1) <= SKID_BEATS;
     if (stopped) begin
-      expect_register(ADDR_CONTROL, value < 0 ? CONTROL_STOP_ON_ERROR : 32'(value) & CONTROL_STOP_ON_ERROR,
-                      CORE_WAIT_BOUND, {what, ": CONTROL while stopped"});
-      expect_register(ADDR_ERRORS, o_stop_errors[r % set_results], CORE_WAIT_BOUND, {what, ": ERRORS while stopped"});
+      expect_register(ADDR_CONTROL, control & CONTROL_STOP_ON_ERROR, CORE_WAIT_BOUND, {what, ": CONTROL while stopped"});
+      expect_register(ADDR_ERRORS, errors, CORE_WAIT_BOUND, {what, ": ERRORS while stopped"});
       expect_register(ADDR_CLUSTERS, clusters_offset + clusters_model(r), CORE_WAIT_BOUND,
                       {what, ": CLUSTERS while stopped"});
       resume(what);
       wait_done(r + 1, 3000, $sformatf("%s: loaded cluster %0d did not run after the resume, so it was flushed",
                                        what, r + 1));
-    end else if (value < 0) begin
+    end else if (value < 0 || address != ADDR_CONTROL) begin
       fail($sformatf("%s: the flagged cluster %0d did not stop the block", what, r));
       wait_done(r + 1, 3000, $sformatf("%s: cluster %0d", what, r + 1));
-      write_register(ADDR_ERRORS, 32'h1FF, {what, ": ERRORS clear"});
+      write_register(ADDR_ERRORS, ERRORS_ALL, {what, ": ERRORS clear"});
+      write_register(ADDR_CONTROL, CONTROL_RUN_AND_STOP, {what, ": CONTROL back to 0x5"});
     end else begin
       wait_done(r + 1, 3000, $sformatf("%s: cluster %0d", what, r + 1));
-      expect_register(ADDR_CONTROL, 32'(value) & CONTROL_RUN_AND_STOP, CORE_WAIT_BOUND,
-                      {what, ": CONTROL after the write"});
-      write_register(ADDR_ERRORS, 32'h1FF, {what, ": ERRORS clear"});
+      expect_register(ADDR_CONTROL, control, CORE_WAIT_BOUND, {what, ": CONTROL after the write"});
+      expect_register(ADDR_ERRORS, errors, CORE_WAIT_BOUND, {what, ": ERRORS after the clusters"});
+      write_register(ADDR_ERRORS, ERRORS_ALL, {what, ": ERRORS clear"});
       write_register(ADDR_CONTROL, CONTROL_RUN_AND_STOP, {what, ": CONTROL back to 0x5"});
     end
     if (stopped)
@@ -743,7 +810,7 @@ module dmm_stop_tb;
     write_register(ADDR_CONTROL, CONTROL_RUN_AND_STOP, "CONTROL stop_on_error");
 
     // the stop edge against the pclk edge that starts a trial, from the leaf records
-    trial(0, -1, 0, stopped, leaf_offset);
+    trial(0, ADDR_CONTROL, -1, 0, 1'b1, stopped, leaf_offset);
     if (!stopped)
       fail("E4: the flagged cluster of the first trial did not stop the block");
     pclk_delay = int'(leaf_offset / 9) + 1;
@@ -751,10 +818,10 @@ module dmm_stop_tb;
     // Offsets bracket the stop edge: at offset 0 the write lands after it, at
     // the highest offset before it. A write of 0x7 leaves the block stopped
     // exactly when the core applies it at or before the stop edge.
-    trial(0, 7, pclk_delay, stopped, leaf_offset);
+    trial(0, ADDR_CONTROL, 7, pclk_delay, 1'b1, stopped, leaf_offset);
     if (stopped)
       fail("E4: a write of 0x7 at offset 0 lands at or before the stop edge; the sweep does not bracket it");
-    trial(HIGHEST_OFFSET, 7, pclk_delay, stopped, leaf_offset);
+    trial(HIGHEST_OFFSET, ADDR_CONTROL, 7, pclk_delay, 1'b1, stopped, leaf_offset);
     if (!stopped)
       fail($sformatf("E4: a write of 0x7 at offset %0d lands after the stop edge; the sweep does not bracket it",
                      HIGHEST_OFFSET));
@@ -762,7 +829,7 @@ module dmm_stop_tb;
     high = HIGHEST_OFFSET;
     while (high - low > 1 && error_count == 0) begin
       middle = (low + high) / 2;
-      trial(middle, 7, pclk_delay, stopped, leaf_offset);
+      trial(middle, ADDR_CONTROL, 7, pclk_delay, 1'b1, stopped, leaf_offset);
       if (stopped)
         high = middle;
       else
@@ -773,7 +840,7 @@ module dmm_stop_tb;
     // A write of 0x1 clears stop_on_error, so it stops the block only when the
     // core applies it at the stop edge itself: one edge earlier the stop is
     // off, one edge later the write resumes. So the write lands on the edge.
-    trial(high, 1, pclk_delay, stopped, leaf_offset);
+    trial(high, ADDR_CONTROL, 1, pclk_delay, 1'b1, stopped, leaf_offset);
     if (!stopped)
       fail($sformatf("E4: the write of 0x1 at offset %0d did not stop the block, so no write landed on the stop edge, or a write at the stop edge won over the stop",
                      high));
@@ -781,26 +848,32 @@ module dmm_stop_tb;
       note($sformatf("E4: at offset %0d the write lands on the stop edge", high));
 
     // the writes at the stop edge
-    trial(high, 7, pclk_delay, stopped, leaf_offset);
+    trial(high, ADDR_CONTROL, 7, pclk_delay, 1'b1, stopped, leaf_offset);
     if (!stopped)
       fail("E4: a write of 0x7 at the stop edge left enable at 1");
-    trial(high, 6, pclk_delay, stopped, leaf_offset);
+    trial(high, ADDR_CONTROL, 6, pclk_delay, 1'b1, stopped, leaf_offset);
     if (!stopped)
       fail("E4: a write of 0x6 at the stop edge left enable at 1");
 
     // one edge after the stop edge a write of enable 1 is the resume; one
     // edge before it a write of stop_on_error 0 turns the stop off
-    trial(high - 1, 7, pclk_delay, stopped, leaf_offset);
+    trial(high - 1, ADDR_CONTROL, 7, pclk_delay, 1'b1, stopped, leaf_offset);
     if (stopped)
       fail("E4: a write of 0x7 one edge after the stop edge did not resume the block");
-    trial(high + 1, 1, pclk_delay, stopped, leaf_offset);
+    trial(high + 1, ADDR_CONTROL, 1, pclk_delay, 1'b0, stopped, leaf_offset);
     if (stopped)
       fail("E4: a write of 0x1 one edge before the stop edge did not turn the stop off");
 
     // the stop takes stop_on_error from before the edge, not the written one
-    trial(high, 7, pclk_delay, stopped, leaf_offset, CONTROL_ENABLE);
+    trial(high, ADDR_CONTROL, 7, pclk_delay, 1'b0, stopped, leaf_offset, CONTROL_ENABLE);
     if (stopped)
       fail("E4: with stop_on_error at 0, a write of 0x7 at the stop edge stopped the block");
+
+    // A clear with 0x3FF at the stop edge leaves stopped set. One edge later
+    // it clears stopped; one edge earlier it comes first and the stop sets it.
+    trial(high, ADDR_ERRORS, ERRORS_ALL, pclk_delay, 1'b1, stopped, leaf_offset);
+    trial(high - 1, ADDR_ERRORS, ERRORS_ALL, pclk_delay, 1'b0, stopped, leaf_offset);
+    trial(high + 1, ADDR_ERRORS, ERRORS_ALL, pclk_delay, 1'b1, stopped, leaf_offset);
     expect_register(ADDR_CLUSTERS, next_pair, CORE_WAIT_BOUND, "CLUSTERS after the trials");
   endtask
 
@@ -854,7 +927,7 @@ module dmm_stop_tb;
     tri_position = 0;
     vtx_stop = 0;
     tri_stop = 0;
-    write_register(ADDR_ERRORS, 32'h1FF, "ERRORS clear");
+    write_register(ADDR_ERRORS, ERRORS_ALL, "ERRORS clear");
     write_register(ADDR_CONTROL, CONTROL_RUN_AND_STOP, "CONTROL write of 0x5");
     @(negedge clk);
     expected.push_back(0);
@@ -867,9 +940,10 @@ module dmm_stop_tb;
     tri_stop = triangle_end(1);
     wait_drained(6000, "flagged cluster after stop_on_error was cleared in its triangle pass");
     expect_register(ADDR_CONTROL, CONTROL_ENABLE, CORE_WAIT_BOUND, "CONTROL after the flagged cluster");
+    expect_register(ADDR_ERRORS, o_stop_errors[0], CORE_WAIT_BOUND, "ERRORS after the flagged cluster");
 
     // and set while the next one's triangles wait: it stops there
-    write_register(ADDR_ERRORS, 32'h1FF, "ERRORS clear");
+    write_register(ADDR_ERRORS, ERRORS_ALL, "ERRORS clear");
     @(negedge clk);
     expected.push_back(2);
     expected.push_back(3);
@@ -886,12 +960,15 @@ module dmm_stop_tb;
     wait_drained(6000, "clusters after the stop");
   endtask
 
-  // each reset alone while stopped, then an access in the first cycle after it
+  // each reset alone while stopped, then an access in the first cycle after
+  // it; then a stop with nothing behind it, cleared in idle
   task automatic test_resets_stopped();
     realtime reset_start;
     logic [31:0] data;
+    logic [31:0] status;
     bit error;
     int wait_states;
+    int okay_read;
     load_set("stop_edge");
     write_register(ADDR_CONTROL, CONTROL_RUN_AND_STOP, "CONTROL stop_on_error");
     send_results(0, 2);
@@ -914,19 +991,24 @@ module dmm_stop_tb;
     #(60.0 - ($realtime - reset_start));
     rst_n = 1'b1;
 
-    // a core-register read in the first pclk cycle may still see the core in
-    // reset and end with apb_pslverr; if it ends OKAY it reads the reset value
-    apb_access(1'b0, ADDR_CONTROL, 32'h0, data, error, wait_states);
-    if (apb_aborted)
-      fail("CONTROL read in the first pclk cycle after the core reset has no apb_pready");
-    else if (!error && data != CONTROL_ENABLE)
-      fail($sformatf("CONTROL reads 0x%08h in the first pclk cycle after the core reset, expected its reset value 0x1",
-                     data));
-    note($sformatf("CONTROL read in the first pclk cycle after the core reset ends %s",
-                   error ? "with apb_pslverr" : "OKAY"));
-    apb_access(1'b0, ADDR_STATUS, 32'h0, data, error, wait_states);
-    if (error || apb_aborted)
-      fail("STATUS read right after the core reset failed");
+    // ERRORS read back to back from the first pclk cycle on: reads that still
+    // see the core in reset end with apb_pslverr, and the first that ends OKAY
+    // reads the reset value, stopped cleared
+    okay_read = 0;
+    for (int n = 1; n <= 8 && okay_read == 0 && !apb_aborted; n++) begin
+      apb_access(1'b0, ADDR_ERRORS, 32'h0, data, error, wait_states);
+      if (apb_aborted) begin
+        fail("ERRORS read after the core reset has no apb_pready");
+      end else if (!error) begin
+        okay_read = n;
+        if (data != 32'h0)
+          fail($sformatf("ERRORS read %0d after the core reset reads 0x%08h, expected its reset value 0", n, data));
+      end
+    end
+    if (okay_read == 0 && !apb_aborted)
+      fail("none of 8 ERRORS reads after the core reset ended OKAY");
+    note($sformatf("ERRORS read from the first pclk cycle after the core reset: read %0d is the first to end OKAY",
+                   okay_read));
     wait_core_out_of_reset();
     expect_register(ADDR_CONTROL, CONTROL_ENABLE, CORE_WAIT_BOUND, "CONTROL after the core reset");
     expect_register(ADDR_ERRORS, 32'h0, CORE_WAIT_BOUND, "ERRORS after the core reset");
@@ -941,7 +1023,7 @@ module dmm_stop_tb;
 
     // APB reset alone: the core stays stopped and keeps its registers
     clusters_offset = -2;
-    write_register(ADDR_ERRORS, 32'h1FF, "ERRORS clear");
+    write_register(ADDR_ERRORS, ERRORS_ALL, "ERRORS clear");
     write_register(ADDR_CONTROL, CONTROL_RUN_AND_STOP, "CONTROL stop_on_error");
     send_results(4, 2);
     wait_done(4, 4000, "flagged cluster 4");
@@ -951,9 +1033,9 @@ module dmm_stop_tb;
     presetn = 1'b0;
     #60;
     presetn = 1'b1;
-    expect_register(ADDR_CONTROL, CONTROL_STOP_ON_ERROR, RESET_WAIT_BOUND + CORE_WAIT_BOUND,
-                    "CONTROL read in the first cycle after the APB reset");
-    expect_register(ADDR_ERRORS, o_stop_errors[4], CORE_WAIT_BOUND, "ERRORS after the APB reset");
+    expect_register(ADDR_ERRORS, o_stop_errors[4] | ERRORS_STOPPED, RESET_WAIT_BOUND + CORE_WAIT_BOUND,
+                    "ERRORS read in the first cycle after the APB reset");
+    expect_register(ADDR_CONTROL, CONTROL_STOP_ON_ERROR, CORE_WAIT_BOUND, "CONTROL after the APB reset");
     expect_register(ADDR_CLUSTERS, 32'd3, CORE_WAIT_BOUND, "CLUSTERS after the APB reset");
     expect_register(ADDR_ID, ID_VALUE, 0, "ID after the APB reset");
     idle(STOPPED_WATCH_CYCLES);
@@ -962,7 +1044,33 @@ module dmm_stop_tb;
     resume("stop across the APB reset");
     check_resumed(5, "stop across the APB reset");
     wait_drained(6000, "cluster 5 after the APB reset");
-    expect_register(ADDR_CLUSTERS, 32'd4, CORE_WAIT_BOUND, "CLUSTERS at the end");
+    expect_register(ADDR_CLUSTERS, 32'd4, CORE_WAIT_BOUND, "CLUSTERS after cluster 5");
+
+    // stopped with no cluster behind the flagged one, so the block goes idle
+    // and every unit gate closes; stopped is read and cleared in idle
+    send_results(6, 1);
+    wait_done(6, 4000, "flagged cluster 6 with no cluster behind it");
+    wait_idle(4000, "stop with no cluster behind it");
+    idle(IDLE_SETTLE_CYCLES);
+    @(negedge clk);
+    gate_watch = WATCH_IDLE;
+    idle(IDLE_WATCH_CYCLES);
+    @(negedge clk);
+    gate_watch = WATCH_IDLE_ACCESS;
+    expect_register(ADDR_ERRORS, o_stop_errors[6] | ERRORS_STOPPED, CORE_WAIT_BOUND, "ERRORS in idle after the stop");
+    write_register(ADDR_ERRORS, ERRORS_STOPPED, "ERRORS clear of bit 9 in idle");
+    expect_register(ADDR_ERRORS, o_stop_errors[6], CORE_WAIT_BOUND, "ERRORS after the clear of bit 9 in idle");
+    write_register(ADDR_ERRORS, ERRORS_ALL, "ERRORS clear with 0x3FF in idle");
+    expect_register(ADDR_ERRORS, 32'h0, CORE_WAIT_BOUND, "ERRORS after the clear with 0x3FF in idle");
+    expect_register(ADDR_CONTROL, CONTROL_STOP_ON_ERROR, CORE_WAIT_BOUND, "CONTROL in idle after the stop");
+    apb_checked(1'b0, ADDR_STATUS, 32'h0, 0, "STATUS after the accesses in idle", status);
+    if (status[1:0] != 2'b10)
+      fail($sformatf("STATUS reads 0x%08h after the accesses in idle, expected idle", status));
+    @(negedge clk);
+    gate_watch = WATCH_NONE;
+    check_gate_watch("stopped in idle");
+    write_register(ADDR_CONTROL, CONTROL_RUN_AND_STOP, "CONTROL resume in idle");
+    expect_register(ADDR_CLUSTERS, 32'd5, CORE_WAIT_BOUND, "CLUSTERS at the end");
   endtask
 
   // watchdog

@@ -4,8 +4,10 @@
 Each set has the files of the top bench's case sets (vtx, tri, exp and idx,
 written by the model's own generator) and stop.hex: the stop_on_error
 value that the set is run with, the number of matched clusters, then for each
-matched cluster whether the block stops after it and the CLUSTERS and ERRORS
-values read at that stop, as the model's stop_sequence gives them.
+matched cluster whether the block stops after it and the CLUSTERS value and
+ERRORS bits 8:0 read at that stop, as the model's stop_sequence gives them.
+ERRORS bit 9 reads 1 at every stop and is left out, so the sets stay those of
+release 1.3.
 """
 
 import argparse
