@@ -5,7 +5,11 @@ export BLOCK_DIR
 
 include tools/tools.mk
 
-RTL_SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# the flow builds the 1 GHz grade; the 900 MHz bin signs the same layout off
+DESIGN_FILE ?= designs/foulard_dmm_1ghz.json
+PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_FILE)"))["clocks"][0]["period_ns"])')
+export CLK_PERIOD := $(shell python3 -c 'print(round(1000 * $(PERIOD_NS)))')
+RTL_SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 MACROS := fakeram_256x128 fakeram_256x64 fakeregfile_32x46 fakeregfile_64x64
 
 CELLLIST := $(BUILD)/celllist
@@ -85,7 +89,7 @@ $(ALLOWED_LIST) $(DONT_USE_LIST) &: $(CELLLIST)/inputs.sha256
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH)/inputs.sha256: $(DONT_USE_LIST) FORCE
-	$(call input_hashes,$(RTL_SOURCES) $(CONSTRAINTS) tools/synth.tcl $(BLOCK_DIR)/setup.tcl $(DONT_USE_LIST) flow/units.tcl flow/synth_report.tcl,$(SYNTHESIS_VERSION) $(LAYOUT_VERSION) $(RTL_SOURCES))
+	$(call input_hashes,$(RTL_SOURCES) $(CONSTRAINTS) tools/synth.tcl $(BLOCK_DIR)/setup.tcl $(DONT_USE_LIST) flow/units.tcl flow/synth_report.tcl,$(SYNTHESIS_VERSION) $(LAYOUT_VERSION) CLK_PERIOD=$(CLK_PERIOD) $(RTL_SOURCES))
 
 $(SYNTH_NETLIST): $(SYNTH)/inputs.sha256
 	printf '%s\n' $(RTL_SOURCES) > $(SYNTH)/sources.txt
@@ -98,7 +102,7 @@ $(SYNTH_NETLIST): $(SYNTH)/inputs.sha256
 floorplan: $(FLOORPLAN_DB)
 
 $(FLOORPLAN)/inputs.sha256: $(SYNTH_NETLIST) FORCE
-	$(call input_hashes,$(SYNTH_NETLIST) $(CONSTRAINTS) $(BLOCK_SCRIPTS) $(DONT_USE_LIST) flow/floorplan.tcl flow/libraries.tcl flow/scan_swap.tcl flow/spares.tcl $(SPARE_SCRIPTS) flow/bump_power.tcl flow/checks.tcl,$(LAYOUT_VERSION))
+	$(call input_hashes,$(SYNTH_NETLIST) $(CONSTRAINTS) $(BLOCK_SCRIPTS) $(DONT_USE_LIST) flow/floorplan.tcl flow/libraries.tcl flow/scan_swap.tcl flow/spares.tcl $(SPARE_SCRIPTS) flow/bump_power.tcl flow/checks.tcl,$(LAYOUT_VERSION) CLK_PERIOD=$(CLK_PERIOD))
 
 $(FLOORPLAN_DB): $(FLOORPLAN)/inputs.sha256
 	NETLIST=$(SYNTH_NETLIST) SDC=constraints/flow.sdc OUT_DIR=$(FLOORPLAN) SPARE_TABLE=$(SPARE_TABLE) SPARE_CLOCKS=0 $(call layout,flow/floorplan.tcl,$(FLOORPLAN)/floorplan.log) || { tail -n 30 $(FLOORPLAN)/floorplan.log; exit 1; }
@@ -109,7 +113,7 @@ $(FLOORPLAN_DB): $(FLOORPLAN)/inputs.sha256
 place: $(PLACE_DB)
 
 $(PLACE)/inputs.sha256: $(FLOORPLAN_DB) FORCE
-	$(call input_hashes,$(FLOORPLAN_DB) $(CONSTRAINTS) $(BLOCK_SCRIPTS) $(DONT_USE_LIST) $(SPARE_TABLE) $(SPARE_SCRIPTS) flow/place.tcl flow/libraries.tcl flow/spare_clock.tcl flow/scan_stitch.tcl flow/power_sources.tcl flow/checks.tcl flow/timing_report.tcl flow/units.tcl,$(LAYOUT_VERSION))
+	$(call input_hashes,$(FLOORPLAN_DB) $(CONSTRAINTS) $(BLOCK_SCRIPTS) $(DONT_USE_LIST) $(SPARE_TABLE) $(SPARE_SCRIPTS) flow/place.tcl flow/libraries.tcl flow/spare_clock.tcl flow/scan_stitch.tcl flow/power_sources.tcl flow/checks.tcl flow/timing_report.tcl flow/units.tcl,$(LAYOUT_VERSION) CLK_PERIOD=$(CLK_PERIOD))
 
 $(PLACE_DB): $(PLACE)/inputs.sha256
 	IN_DB=$(FLOORPLAN_DB) SDC=constraints/flow.sdc OUT_DIR=$(PLACE) SPARE_TABLE=$(SPARE_TABLE) SPARE_CLOCKS=1 $(call layout,flow/place.tcl,$(PLACE)/place.log) || { tail -n 30 $(PLACE)/place.log; exit 1; }
@@ -124,7 +128,7 @@ $(PLACE_DB): $(PLACE)/inputs.sha256
 cts: $(CTS_DB)
 
 $(CTS)/inputs.sha256: $(PLACE_DB) FORCE
-	$(call input_hashes,$(PLACE_DB) $(CONSTRAINTS) $(BLOCK_SCRIPTS) $(DONT_USE_LIST) $(SPARE_TABLE) $(SPARE_SCRIPTS) flow/cts.tcl flow/libraries.tcl flow/macro_clock_hang.tcl flow/scan_restitch.tcl flow/clock_report.tcl flow/hold_report.tcl flow/checks.tcl flow/timing_report.tcl flow/units.tcl,$(LAYOUT_VERSION))
+	$(call input_hashes,$(PLACE_DB) $(CONSTRAINTS) $(BLOCK_SCRIPTS) $(DONT_USE_LIST) $(SPARE_TABLE) $(SPARE_SCRIPTS) flow/cts.tcl flow/libraries.tcl flow/macro_clock_hang.tcl flow/scan_restitch.tcl flow/clock_report.tcl flow/hold_report.tcl flow/checks.tcl flow/timing_report.tcl flow/units.tcl,$(LAYOUT_VERSION) CLK_PERIOD=$(CLK_PERIOD))
 
 $(CTS_DB): $(CTS)/inputs.sha256
 	IN_DB=$(PLACE_DB) SDC=constraints/flow.sdc OUT_DIR=$(CTS) SPARE_TABLE=$(SPARE_TABLE) SPARE_CLOCKS=1 $(call layout,flow/cts.tcl,$(CTS)/cts.log) || { tail -n 30 $(CTS)/cts.log; exit 1; }
@@ -137,7 +141,7 @@ $(CTS_DB): $(CTS)/inputs.sha256
 groute: $(GROUTE_DB)
 
 $(GROUTE)/inputs.sha256: $(CTS_DB) FORCE
-	$(call input_hashes,$(CTS_DB) $(CONSTRAINTS) $(BLOCK_SCRIPTS) $(DONT_USE_LIST) $(SPARE_TABLE) $(SPARE_SCRIPTS) flow/groute.tcl tools/hold_repair.tcl flow/libraries.tcl flow/hold_report.tcl flow/checks.tcl flow/timing_report.tcl flow/units.tcl,$(LAYOUT_VERSION))
+	$(call input_hashes,$(CTS_DB) $(CONSTRAINTS) $(BLOCK_SCRIPTS) $(DONT_USE_LIST) $(SPARE_TABLE) $(SPARE_SCRIPTS) flow/groute.tcl tools/hold_repair.tcl flow/libraries.tcl flow/hold_report.tcl flow/checks.tcl flow/timing_report.tcl flow/units.tcl,$(LAYOUT_VERSION) CLK_PERIOD=$(CLK_PERIOD))
 
 $(GROUTE_DB): $(GROUTE)/inputs.sha256
 	IN_DB=$(CTS_DB) SDC=constraints/flow.sdc OUT_DIR=$(GROUTE) SPARE_TABLE=$(SPARE_TABLE) SPARE_CLOCKS=1 $(call layout,flow/groute.tcl,$(GROUTE)/groute.log) || { tail -n 30 $(GROUTE)/groute.log; exit 1; }
@@ -150,7 +154,7 @@ $(GROUTE_DB): $(GROUTE)/inputs.sha256
 route: $(ROUTE_DB)
 
 $(ROUTE)/inputs.sha256: $(GROUTE_DB) FORCE
-	$(call input_hashes,$(GROUTE_DB) $(CONSTRAINTS) $(BLOCK_SCRIPTS) $(DONT_USE_LIST) $(SPARE_TABLE) $(SPARE_SCRIPTS) flow/route.tcl flow/libraries.tcl flow/checks.tcl flow/timing_report.tcl flow/units.tcl,$(LAYOUT_VERSION))
+	$(call input_hashes,$(GROUTE_DB) $(CONSTRAINTS) $(BLOCK_SCRIPTS) $(DONT_USE_LIST) $(SPARE_TABLE) $(SPARE_SCRIPTS) flow/route.tcl flow/libraries.tcl flow/checks.tcl flow/timing_report.tcl flow/units.tcl,$(LAYOUT_VERSION) CLK_PERIOD=$(CLK_PERIOD))
 
 $(ROUTE_DB): $(ROUTE)/inputs.sha256
 	IN_DB=$(GROUTE_DB) SDC=constraints/flow.sdc OUT_DIR=$(ROUTE) SPARE_TABLE=$(SPARE_TABLE) SPARE_CLOCKS=1 $(call layout,flow/route.tcl,$(ROUTE)/route.log) || { tail -n 30 $(ROUTE)/route.log; exit 1; }
@@ -162,7 +166,7 @@ $(ROUTE_DB): $(ROUTE)/inputs.sha256
 eco: $(ECO_DB)
 
 $(ECO)/inputs.sha256: $(ROUTE_DB) FORCE
-	$(call input_hashes,$(ROUTE_DB) $(CONSTRAINTS) $(BLOCK_SCRIPTS) $(DONT_USE_LIST) $(SPARE_TABLE) $(SPARE_SCRIPTS) flow/eco.tcl tools/hold_repair.tcl flow/libraries.tcl flow/hold_report.tcl flow/checks.tcl flow/timing_report.tcl flow/units.tcl,$(LAYOUT_VERSION))
+	$(call input_hashes,$(ROUTE_DB) $(CONSTRAINTS) $(BLOCK_SCRIPTS) $(DONT_USE_LIST) $(SPARE_TABLE) $(SPARE_SCRIPTS) flow/eco.tcl tools/hold_repair.tcl flow/libraries.tcl flow/hold_report.tcl flow/checks.tcl flow/timing_report.tcl flow/units.tcl,$(LAYOUT_VERSION) CLK_PERIOD=$(CLK_PERIOD))
 
 $(ECO_DB): $(ECO)/inputs.sha256
 	IN_DB=$(ROUTE_DB) SDC=constraints/flow.sdc OUT_DIR=$(ECO) SPARE_TABLE=$(SPARE_TABLE) SPARE_CLOCKS=1 $(call layout,flow/eco.tcl,$(ECO)/eco.log) || { tail -n 30 $(ECO)/eco.log; exit 1; }
@@ -175,7 +179,7 @@ $(ECO_DB): $(ECO)/inputs.sha256
 leakage: $(LEAKAGE_DB)
 
 $(LEAKAGE)/inputs.sha256: $(ECO_DB) FORCE
-	$(call input_hashes,$(ECO_DB) $(CONSTRAINTS) $(BLOCK_SCRIPTS) $(DONT_USE_LIST) $(SPARE_TABLE) $(SPARE_SCRIPTS) flow/leakage.tcl flow/recovery_views.tcl flow/libraries.tcl flow/checks.tcl flow/timing_report.tcl flow/units.tcl,$(LAYOUT_VERSION))
+	$(call input_hashes,$(ECO_DB) $(CONSTRAINTS) $(BLOCK_SCRIPTS) $(DONT_USE_LIST) $(SPARE_TABLE) $(SPARE_SCRIPTS) flow/leakage.tcl flow/recovery_views.tcl flow/libraries.tcl flow/checks.tcl flow/timing_report.tcl flow/units.tcl,$(LAYOUT_VERSION) CLK_PERIOD=$(CLK_PERIOD))
 
 $(LEAKAGE_DB): $(LEAKAGE)/inputs.sha256
 	IN_DB=$(ECO_DB) SDC=constraints/flow.sdc OUT_DIR=$(LEAKAGE) SPARE_TABLE=$(SPARE_TABLE) SPARE_CLOCKS=1 $(call layout,flow/leakage.tcl,$(LEAKAGE)/leakage.log) || { tail -n 30 $(LEAKAGE)/leakage.log; exit 1; }
@@ -187,7 +191,7 @@ $(LEAKAGE_DB): $(LEAKAGE)/inputs.sha256
 final: $(FINAL_DB)
 
 $(FINAL)/inputs.sha256: $(LEAKAGE_DB) FORCE
-	$(call input_hashes,$(LEAKAGE_DB) $(CONSTRAINTS) $(BLOCK_SCRIPTS) $(DONT_USE_LIST) $(SPARE_TABLE) $(SPARE_SCRIPTS) flow/final.tcl flow/recovery_views.tcl flow/libraries.tcl flow/clock_report.tcl flow/hold_report.tcl flow/checks.tcl flow/timing_report.tcl flow/units.tcl,$(LAYOUT_VERSION))
+	$(call input_hashes,$(LEAKAGE_DB) $(CONSTRAINTS) $(BLOCK_SCRIPTS) $(DONT_USE_LIST) $(SPARE_TABLE) $(SPARE_SCRIPTS) flow/final.tcl flow/recovery_views.tcl flow/libraries.tcl flow/clock_report.tcl flow/hold_report.tcl flow/checks.tcl flow/timing_report.tcl flow/units.tcl,$(LAYOUT_VERSION) CLK_PERIOD=$(CLK_PERIOD))
 
 $(FINAL_DB) $(FINAL_DEF) &: $(FINAL)/inputs.sha256
 	IN_DB=$(LEAKAGE_DB) SDC=constraints/flow.sdc OUT_DIR=$(FINAL) SPARE_TABLE=$(SPARE_TABLE) SPARE_CLOCKS=1 $(call layout,flow/final.tcl,$(FINAL)/final.log) || { tail -n 30 $(FINAL)/final.log; exit 1; }
@@ -377,7 +381,7 @@ pictures: $(PLACE_DB)
 # the sign-off report of the same DEF. A figure that cannot be had fails.
 INTEGRATION := $(BUILD)/integration
 SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
-FLOW_INPUTS := rtl constraints flow tools/synth.tcl design.json
+FLOW_INPUTS := rtl constraints flow tools/synth.tcl designs
 .PHONY: integration-figures
 integration-figures: $(FINAL_DB) $(VIEWS)/$(DESIGN).lef $(ALLOWED_LIST)
 	@mkdir -p $(INTEGRATION)
@@ -425,7 +429,7 @@ PHYSICAL_MODELS := $(CHECKS)/sim/physical.v
 TB_DIR ?= tb
 RTL_MODELS ?= rtl/models
 GATE_MODELS := $(CELL_MODELS) $(PHYSICAL_MODELS) $(sort $(wildcard $(TB_DIR)/cells/*.sv)) $(sort $(wildcard $(RTL_MODELS)/*.sv))
-BENCH_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["bench"]["files"]))')
 
 # expect_failure COMMAND LOG PATTERNS: the command, which writes the log,
 # exits non-zero and the log holds every pattern
@@ -940,7 +944,7 @@ bench-wake:
 		-f $(WAKE)/files.f > $(WAKE)/build.log 2>&1 || { tail -n 20 $(WAKE)/build.log; echo "bench_wake: FAIL, the bench does not build"; exit 1; }
 	status=0; for run in $(WAKE_RUNS); do \
 		start=$$(date +%s.%N); \
-		timeout 120 $(WAKE)/obj/Vdmm_wake_tb +test=$$run +seed=1 +period_ns=1.111 > $(WAKE)/$$run.log 2>&1; code=$$?; \
+		timeout 120 $(WAKE)/obj/Vdmm_wake_tb +test=$$run +seed=1 +period_ns=$(PERIOD_NS) > $(WAKE)/$$run.log 2>&1; code=$$?; \
 		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 		if [ $$code -eq 0 ] && ! grep -q '^BENCH FAIL' $(WAKE)/$$run.log && [ "$$(grep -v '^- ' $(WAKE)/$$run.log | tail -n 1)" = "BENCH PASS" ]; then \
 			printf 'bench_wake: %s PASS in %.2f s\n' $$run $$seconds; \
@@ -1017,7 +1021,7 @@ bench-stop:
 		-f $(STOP)/files.f > $(STOP)/build.log 2>&1 || { tail -n 20 $(STOP)/build.log; echo "bench_stop: FAIL, the bench does not build"; exit 1; }
 	status=0; for run in $(STOP_RUNS); do \
 		start=$$(date +%s.%N); \
-		timeout 120 $(STOP)/obj/Vdmm_stop_tb +test=$$run +seed=1 $(STOP_PLUSARGS) +period_ns=1.111 > $(STOP)/$$run.log 2>&1; code=$$?; \
+		timeout 120 $(STOP)/obj/Vdmm_stop_tb +test=$$run +seed=1 $(STOP_PLUSARGS) +period_ns=$(PERIOD_NS) > $(STOP)/$$run.log 2>&1; code=$$?; \
 		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 		if [ $$code -eq 0 ] && ! grep -q '^BENCH FAIL' $(STOP)/$$run.log && [ "$$(grep -v '^- ' $(STOP)/$$run.log | tail -n 1)" = "BENCH PASS" ]; then \
 			printf 'bench_stop: %s PASS in %.2f s\n' $$run $$seconds; \

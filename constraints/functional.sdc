@@ -1,5 +1,5 @@
-# core clock at 900 MHz, APB at 100 MHz
-set core_period 1111
+# core clock period in ps from the mode's CLK_PERIOD (1000 or 1111), APB at 100 MHz
+set core_period $::env(CLK_PERIOD)
 set apb_period 10000
 source constraints/clocks.sdc
 source constraints/environment.sdc

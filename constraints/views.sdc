@@ -8,7 +8,7 @@ set_case_analysis 0 [get_ports test_mode]
 # scan shift disabled in functional mode
 set_case_analysis 0 [get_ports scan_en]
 
-set core_period 1111
+set core_period $::env(CLK_PERIOD)
 set apb_period 10000
 source constraints/clocks.sdc
 set_load 5 [all_outputs]

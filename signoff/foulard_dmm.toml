@@ -1,5 +1,5 @@
 include = "signoff/foulard_dmm.limits.toml"
-design = "design.json"
+design = "designs/foulard_dmm.json"
 
 [files]
 synth = "build/flow/synth/foulard_dmm.v"
@@ -9,10 +9,12 @@ gds = "build/flow/final/foulard_dmm.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CLK_PERIOD = "1111" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { CLK_PERIOD = "1111" }
 
 # Outside shift the scan ports take the stream budget; the specification gives
 # them a budget in shift mode only.
