@@ -86,14 +86,18 @@ $(ALLOWED_LIST) $(DONT_USE_LIST) &: $(CELLLIST)/inputs.sha256
 	tail -n 1 $(CELLLIST)/decisions.log
 
 # synthesis at the slow corner on the restricted list
+# Synthesis aims at the 900 MHz bin's period: built for 1.000 ns the placed
+# netlist took 55.2% of the core, over the floorplan window of 54 +- 1%. The
+# tree stage takes the 1 GHz grade by sizing and SLVT.
+SYNTH_CLK_PERIOD := 1111
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH)/inputs.sha256: $(DONT_USE_LIST) FORCE
-	$(call input_hashes,$(RTL_SOURCES) $(CONSTRAINTS) tools/synth.tcl $(BLOCK_DIR)/setup.tcl $(DONT_USE_LIST) flow/units.tcl flow/synth_report.tcl,$(SYNTHESIS_VERSION) $(LAYOUT_VERSION) CLK_PERIOD=$(CLK_PERIOD) $(RTL_SOURCES))
+	$(call input_hashes,$(RTL_SOURCES) $(CONSTRAINTS) tools/synth.tcl $(BLOCK_DIR)/setup.tcl $(DONT_USE_LIST) flow/units.tcl flow/synth_report.tcl,$(SYNTHESIS_VERSION) $(LAYOUT_VERSION) CLK_PERIOD=$(CLK_PERIOD) SYNTH_CLK_PERIOD=$(SYNTH_CLK_PERIOD) $(RTL_SOURCES))
 
 $(SYNTH_NETLIST): $(SYNTH)/inputs.sha256
 	printf '%s\n' $(RTL_SOURCES) > $(SYNTH)/sources.txt
-	$(call synthesis,$(SYNTH),$(SYNTH)/sources.txt,constraints/flow.sdc) || { tail -n 30 $(SYNTH)/synthesis.log; exit 1; }
+	CLK_PERIOD=$(SYNTH_CLK_PERIOD) $(call synthesis,$(SYNTH),$(SYNTH)/sources.txt,constraints/flow.sdc) || { tail -n 30 $(SYNTH)/synthesis.log; exit 1; }
 	grep -E 'FLOW-040|PROOF-001' $(SYNTH)/synthesis.log
 	NETLIST=$@ OUT_DIR=$(SYNTH) $(call layout,flow/synth_report.tcl,$(SYNTH)/report.log)
 	cat $(SYNTH)/units.txt

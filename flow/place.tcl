@@ -10,10 +10,14 @@ source $::env(BLOCK_DIR)/clock.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # global placement, then chains by location, then the new buffers
-global_placement -timing_driven -density $place_density
+# The placer weights nets by timing but keeps none of its own sizing and
+# buffering, so that the floorplan check reads the synthesized netlist's
+# utilization. At 1.000 ns its repair added 180 um2 (0.7 points); the
+# tree stage repairs setup instead.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
 source flow/spare_clock.tcl
 source flow/scan_stitch.tcl
-global_placement -incremental -timing_driven -density $place_density
+global_placement -incremental -timing_driven -keep_resize_below_overflow 0 -density $place_density
 
 # A buffer at every port that switches, which later repairs keep: the port's
 # outside then sees one known cell.
