@@ -222,7 +222,10 @@ length and inversion as ``scripts/scan_chains.py`` traces them, so no inverter
 is needed. Traced on the ECO netlist, chain 9 grows from 503 flops, inverting,
 to 504, not inverting; the 16 chains hold 7,668 flops and 47 free spare flops
 stay out. Chain 15 (``pclk``) is unchanged at 125 flops. The scan flush itself
-was not run here.
+was not run here. It ran in ``make eco-checks`` within the clean-checkout
+``make signoff`` of commits e7e36d9 and e16ff05 (release record, section
+"Release 1.4"), and every chain of the ECO netlist returned its pattern (16
+of 16 chains over 568 shifts).
 
 Routing and layout
 ------------------
@@ -364,7 +367,14 @@ Open items
 
 - Sign-off of ``foulard_dmm_eco`` (``frozen`` with its figures, what the
   ``clock_tree`` item prints for the moved pin, DRC, ``routing``), the scan
-  flush and the project's checks were not run in this record.
+  flush and the project's checks were not run in this record. The
+  clean-checkout ``make signoff`` of commits e7e36d9 and e16ff05 ran them
+  (release record, section "Release 1.4"; rows ``clean_1_4`` and
+  ``clean_1_4b`` of ``runs/runs.csv``). It ended ``SIGNOFF PASS
+  foulard_dmm_eco: 32 passed``, with ``frozen`` 8 of 8 and ``except`` naming
+  only ``spare_b0_c2_sdfh_1``, DRC 0 violations on the same 64,772 stock
+  markers as release 1.3, and ``routing`` PASS. ``make eco-checks`` passed
+  every check there, the flush of 16 of 16 chains among them.
 - ``make eco-equivalence`` on the ECO netlist ended ``Verdict: INCONCLUSIVE
   (exit 2)`` at its 600 s budget (``no relation between the registers was
   found``), so the proof fails as it stands. The used flop keeps its spare
@@ -373,7 +383,11 @@ Open items
   ``u_seq.stopped$_SDFF_PP0_`` in the proof's folded copy of the netlist
   each gave ``Verdict: EQUIVALENT (exit 0)`` (the second against the netlist
   as written, ``build/eco/checks/equivalence_renamed``), so the proof needs
-  that name mapped in its copy of the netlist.
+  that name mapped in its copy of the netlist. The proof was then made to
+  read such a copy (``make eco-proof-netlist``, ``scripts/proof_names.py``),
+  and in the clean-checkout ``make signoff`` of commits e7e36d9 and e16ff05
+  ``make eco-checks`` proved the copy EQUIVALENT to the patched RTL in both
+  jobs (release record, section "Release 1.4").
 - ``eco_8`` sits 30 um west of the flop it feeds, in group ``b0_c1``; the
   trade of spares judges only cells of one function that are both in the
   change.
