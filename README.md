@@ -78,7 +78,9 @@ Closed:
   and which joins scan chain 9. No cell added, removed, resized or moved.
 - Sign-off of `foulard_dmm_eco` with its frozen, goals, faults and rebuilt
   views; the project checks on the ECO layout; the stop bench on the patched
-  RTL and on the ECO netlist; CI at 0f216d6 in a fresh clone (17 passed).
+  RTL and on the ECO netlist; clean `make ci` runs at 44c72b9 (17 passed,
+  0 failed, 1,060 s) and ca861db (17 passed, 0 failed), the commits of the
+  release record.
 - Release 1.3's final DEF rebuilt byte for byte (4cb76060190b) in the fresh
   clone after the comment change of `flow/spares.tcl`, and signed off without
   its rebuilt items.
