@@ -6,8 +6,8 @@ displacement-micromapped cluster of a skinned mesh. It takes skinned vertices
 and triangles on two input streams, forms an area-weighted normal for every
 vertex, normalizes it to FP16, places every vertex on an inner and an outer
 shell, and merges each triangle's prism box into the bounds of its leaf. The
-results leave on one output stream. The block is flat, runs at 900 MHz on
-ASAP7, and holds 14 SRAM macros.
+results leave on one output stream. The block is flat, runs at 1 GHz on
+ASAP7 with a 900 MHz bin from the same layout, and holds 14 SRAM macros.
 
 This document is the specification. It refines the Foulard-DMM architecture
 plan, and where the two differ it says why. Everything seen at the ports and at
@@ -752,8 +752,9 @@ register drives every consumer.
 Clocks, resets and gating
 -------------------------
 
-``clk`` (1.111 ns) runs the core and ``pclk`` (10 ns) the APB slave. The two
-are asynchronous. Register accesses cross by a toggle handshake with held data
+``clk`` runs the core, at 1.000 ns in the 1 GHz bin and at 1.111 ns in the
+900 MHz bin (section `Bins`_), and ``pclk`` (10 ns) runs the APB slave. The
+two are asynchronous. Register accesses cross by a toggle handshake with held data
 (see the interface specification).
 
 Each reset enters through a two-flop synchronizer in its own domain
@@ -1211,8 +1212,8 @@ the macros' 50 ps input hold, so that few hold cells sit at the macro inputs.
 The routed figures are in ``runs/clock_tree.rst``.
 
 The project's clock check (``make check-clocks``) holds the tree to these
-budgets at SS and FF: skew over the registers at most 10% of the period (111
-ps), insertion delay at most 40% (444 ps), every macro clock pin within the
+budgets at SS and FF: skew over the registers at most 10% of the period (100
+ps at 1.000 ns), insertion delay at most 40% (400 ps), every macro clock pin within the
 skew budget of the registers' mean, and every register on a port path within
 30 ps of the mean arrival of the port registers, inside sign-off's window of 5%
 of the period.
@@ -1543,13 +1544,20 @@ Stop record (release 1.4)
 
 Release 1.4 adds ``ERRORS`` bit 9 ``stopped``, a record of a stop on error,
 and raises ``ID`` to 0x444D4D03 (interface specification, section "Stop
-record"). Release 1.3 (commit 16abcc4, final DEF sha256 4cb76060190b) is the
+record"). Release 1.3 (commit 16abcc4, final DEF sha256 4cb76060190b) was the
 frozen design. Its RTL, model, benches, constraints, design file, synthesis
-script, cell list and the flow's stage and block scripts stay as they are, so
-that make rebuilds its database byte for byte. The change is a patch in
-``eco/`` that make applies to a copy of the sources, and it is laid on release
-1.3's routed layout as a metal-only ECO: only wires and vias change, and spare
-cells are put to use.
+script, cell list and the flow's stage and block scripts stayed as they were,
+so that make rebuilt its database byte for byte. The change was a patch in
+``eco/`` that make applied to a copy of the sources, laid on release 1.3's
+routed layout as a metal-only ECO: only wires and vias changed, and spare
+cells were put to use.
+
+Release 2.0 holds the change in its RTL, model and benches, as the patch
+stated it. The patch, its copy, the ECO configuration and their make targets
+are retired, and release 1.4 is built by ``make signoff`` in a checkout of
+commit e16ff05. The rules below are release 1.4's. In release 2.0
+``stopped`` is an ordinary register of ``u_seq``, synthesized and placed with
+the rest, on the ungated trunk like ``errors``.
 
 Logic
 ~~~~~
@@ -1643,8 +1651,9 @@ reset or set pin, a new port, or timing that wiring and spare buffers cannot
 mend. The stage fails and names the function when a cell finds no spare, and
 such a change needs every layer again. The stage's planted faults (a function
 that no group holds, a filler taken out, a moved wire, and a wrong or a
-dropped gate in the patch) run on release 1.4's change outside CI, and each
-must fail. The kit has no antenna rules, so
+dropped gate in the patch, a register taken off its clock net) run outside
+CI on release 2.0's database with a test patch under ``tests/cases/``, and
+each must fail. The kit has no antenna rules, so
 antennas on the new wires go unchecked. Sign-off's DRC deck samples windows,
 which the new wires may miss, so sign-off's ``routing`` check judges every
 changed wire by the LEF's rules.
@@ -1689,14 +1698,231 @@ the ECO layout the checks tell them apart.
 Sign-off
 ~~~~~~~~
 
-The ECO has its own configuration (``signoff/foulard_dmm_eco.toml``, name
-``foulard_dmm_eco``). It includes the block's locked limits and reads the
-patched copy and the ECO layout. Its ``[frozen]`` table starts from release
-1.3's final DEF and keeps ``ports``, ``pins``, ``pin_order``, ``outline``,
-``placement``, ``clock_tree`` and ``base_layers``. Its goals are no cell
-added, removed, resized or moved, and at most 40 nets rerouted. The committed
-views are release 1.4's, so its ``[[rebuilt]]`` items hold them, and the
-block's configuration signs the rebuilt release 1.3 layout off without them.
-The new logic is a few lines in sign-off's mutant draw, which seldom lands in
-them, so the configuration plants three faults of ``stopped`` (a stuck set, a
-stuck clear and a stuck read term), each of which must fail the bench.
+The ECO had its own configuration (``signoff/foulard_dmm_eco.toml``, name
+``foulard_dmm_eco``), retired in release 2.0. It included the block's locked
+limits and read the patched copy and the ECO layout. Its ``[frozen]`` table
+started from release 1.3's final DEF and kept ``ports``, ``pins``,
+``pin_order``, ``outline``, ``placement``, ``clock_tree`` and
+``base_layers``. Its goals were no cell added, removed, resized or moved, and
+at most 40 nets rerouted. The committed views were release 1.4's, so its
+``[[rebuilt]]`` items held them, and the block's configuration signed the
+rebuilt release 1.3 layout off without them. The new logic was a few lines in
+sign-off's mutant draw, which seldom lands in them, so the configuration
+planted three faults of ``stopped`` (a stuck set, a stuck clear and a stuck
+read term), each of which had to fail the bench.
+
+1 GHz speed grade (release 2.0)
+-------------------------------
+
+Release 2.0 is a faster speed grade of the block. It has release 1.4's
+function, registers, ports, pins, pin order and outline, and it is closed at
+1.000 ns on ``clk`` at SS 0.63 V 100 C with the same OCV derates, the same
+clock uncertainties (setup 30 ps, hold 10 ps) and hold at FF. ``pclk``, the
+``shift`` mode and the port budgets are unchanged. The port budgets stay in
+ns, because they are the neighbours' logic and wire delays and not shares of
+the period. The block drops into the cluster floorplan where release 1.4
+sits, and release 1.4 stays buildable from its commit, e16ff05.
+
+Release 1.4's change is in the RTL, the model and the benches as its patch
+stated it (section `Stop record (release 1.4)`_), and ``ID`` stays
+0x444D4D03. ``ID`` tells a driver the register set, and the register set
+does not change with the clock.
+
+Bins
+~~~~
+
+One layout serves two bins. Sign-off judges it at each period with a
+configuration and a design file of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bin
+     - ``clk`` period
+     - Sign-off configuration (name)
+     - Limits
+     - Design file
+     - ``CLK_PERIOD``
+   * - 1 GHz
+     - 1.000 ns
+     - ``signoff/foulard_dmm_1ghz.toml`` (``foulard_dmm_1ghz``)
+     - ``signoff/foulard_dmm_1ghz.limits.toml``
+     - ``designs/foulard_dmm_1ghz.json``
+     - 1000
+   * - 900 MHz
+     - 1.111 ns
+     - ``signoff/foulard_dmm.toml`` (``foulard_dmm``)
+     - ``signoff/foulard_dmm.limits.toml``
+     - ``designs/foulard_dmm.json``
+     - 1111
+
+The two limits files differ only in the period of ``clk`` in ``func``.
+Sign-off runs every bench with ``+period_ns`` of its design file's first
+clock and runs the power workload at the period of the constraints, so a
+configuration, its design file and its constraints must agree. Each
+configuration therefore names its own design file and passes the same period
+to the constraints as the mode variable ``CLK_PERIOD`` (ps), which
+``constraints/functional.sdc`` reads for ``clk``. The flow builds the layout
+at the period of ``DESIGN_FILE``, which is the 1 GHz design file unless it is
+set. The committed views are those of the 1.000 ns layout, held by the
+``[[rebuilt]]`` items of ``signoff/foulard_dmm_1ghz.toml``.
+
+The cluster period is a count of ``clk`` cycles and does not change with the
+bin. Its goal stays at 1.05 x 1,150 cycles for full clusters at one lane
+(section `Cluster period`_), so a full cluster takes at most 1.21 us at
+1.000 ns and at most 1.34 us at 1.111 ns. Release 1.4 takes 1,194 cycles,
+1.33 us at 1.111 ns.
+
+Timing plan
+~~~~~~~~~~~
+
+The worst path at 1.111 ns is the accumulator bank's read-modify-write: the
+macro's read data (218 ps from the clock, with the 10% derate of the typical
+macro view) through the alignment plan, the shifts and the three adds into
+the sum register. The leaf merge's read path is the next loop through a
+macro. The routed figures are the project's loop timing at 1.111 ns (run
+record "Accumulator and leaf loops through the macros"). The figures at
+1.000 ns are estimates, the same paths with the period 111 ps shorter. Every
+macro figure rests on the typical-only SRAM model and is an estimate too.
+
+.. list-table:: Loops through the macros at SS, slack in ps
+   :header-rows: 1
+
+   * - Path
+     - Routed at 1.111 ns
+     - At 1.000 ns (estimate)
+   * - Accumulator, macro read data to the bank registers
+     - +41.3 (1,060 ps of data)
+     - about -70, so 90 short of the +20 ps target
+   * - Leaf merge, macro read data to the ``u_leaf`` registers
+     - +215.6
+     - about +100
+   * - Accumulator, bank registers to the macro write pins
+     - +466.8
+     - about +356
+   * - Leaf merge, ``u_leaf`` registers to the macro write pins
+     - +717.5
+     - about +606
+
+The grade is closed by implementation first, because that adds neither area
+nor cycles:
+
+#. SLVT on the paths that need it. At SS an SLVT cell is about 15% faster
+   than the LVT cell of the same footprint (an estimate from the kit's
+   Liberty tables). The restricted list holds no SLVT flop or clock gate, so
+   the registers at both ends of each loop stay LVT.
+#. Useful skew at the clock pins of the accumulator and leaf macros. An
+   earlier macro clock brings the read data to the loop sooner, and the write
+   side pays for it out of its slack, which is more than 450 ps at 1.111 ns.
+   Hold at FF is checked on the registers that take the read data and at the
+   macros' write pins after the move.
+#. Placement of each bank's logic against its macro pins.
+#. Sizing.
+
+The RTL changes only when placed timing at 1.000 ns, with these in and with
+scan flops, clock gates, OCV and uncertainty, still leaves a path more than
+3% of the period (30 ps) short, and then only for that path, named by its
+report. No function, record format, queue depth, bank map or unit port
+changes, because the locked unit benches instantiate the units.
+
+If the bank's read data is registered, an update is written four edges after
+its head and is still in flight when a later update of the same word reads
+it. Each bank then keeps three history values (the sum, the previous sum and
+the one before, each with its word, base and carry), selected by age at the
+head compare, and the leaf merge does the same (design review, row G3). A
+directed bench under ``tests/`` drives one bank with updates of one word 0, 1,
+2 and 3 slots apart, with bubbles between them and across queue stalls,
+against the model. The cycles of an added stage come out of the margin that
+the locked bench leaves: it holds each cluster of the alternating and torus
+runs within 16 cycles of ``T + max(D(N), V(N+1)) + S`` and each torus cluster
+within 1.05 x 1,150 cycles, and the stage may take no more than the smaller
+margin that release 1.4's per-cluster figures of those runs show (row G5).
+
+Setup at SS in ``func`` must be at least +20 ps at 1.000 ns.
+
+Area budget
+~~~~~~~~~~~
+
+The outline is release 1.4's, 194.94 x 130.68 um, held by the die-area goal
+of at most 25,475 um2 in both limits files. The pins and the pin order equal
+those of release 1.4's abstract, compared by script. The macros stay where
+release 1.3 placed them unless a path report shows a macro-to-logic distance
+on a failing path, and the 48 spare groups are placed as in release 1.3 and
+stay unchanged through the final stage.
+
+The floorplan check holds starting utilization, without the spare cells, to
+54% within 1 point. Release 1.4 starts at 54.8% of the 24,776 um2 core, so
+the grade has about 0.2 points, about 50 um2, to spend. A threshold swap keeps
+the footprint and costs nothing. Synthesis is set so that the placed netlist
+stays inside the window, and timing is then taken at placement by sizing,
+SLVT and skew. A flop added to the RTL is paid for by area recovery on logic
+with slack before the clock tree. A registered bank read alone is 4 x 92 =
+368 flops, about 134 um2 or 0.54 points (an estimate), more than the budget.
+
+Threshold plan
+~~~~~~~~~~~~~~
+
+LVT stays the base flavour. SLVT goes only on paths that need it, up to 20%
+of the standard-cell instances against the statement of work's 28%, because
+SLVT leakage enters the idle power. The leakage recovery step returns SLVT
+cells to LVT where slack allows. Release 1.4 holds 6.5% SLVT. No off-list
+instance is allowed.
+
+IR drop and the power grid
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power and IR analysis adds each macro's own Liberty power to the
+macro figures of the limits, and the internal power of the macros scales with
+the clock. On the workload at 1.111 ns the block draws 64.18 mW at TT, 58.20
+mW of it in the macros (release record, section "Release 1.1"; releases 1.3
+and 1.4 read 64.28 mW). At 1.000 ns the total rises by about 9%, to about
+69.8 mW, and the static drop rises with it.
+
+.. list-table:: Static drop per rail
+   :header-rows: 1
+
+   * - Rail
+     - Release 1.4 at 1.111 ns
+     - 1.000 ns on release 1.4's grid (estimate)
+     - Release 2.0 target
+   * - ``VDD``
+     - 1.81%
+     - about 1.97%
+     - at most 2.35%
+   * - ``VSS``
+     - 2.24%
+     - about 2.44%
+     - at most 2.35%
+
+The bump map is the chip's 50 um grid, with three ``VSS`` bump columns over
+the block against four of ``VDD``, so no feed point can be added. The
+``VSS`` straps on M8 and M9 are widened or doubled in the first floorplan,
+within the layers that carry power only. No strap is added on M1 to M7 over
+the accumulator columns. The abstract's power pins change with the straps
+(integration notes, section "Release 2.0: the 1 GHz speed grade").
+
+Hold and power
+~~~~~~~~~~~~~~
+
+Hold at FF must be at least +5 ps in both modes, and the hold cells are
+reported by class. Idle standard-cell power must be at most 11% of full load,
+with both figures taken at 1.000 ns. At least 98% of the flops sit behind
+clock gates. At most 119 flops clock in idle, ``stopped`` among them as an
+RTL register of ``u_seq`` on the trunk, and no macro clocks in idle.
+
+The clock check's budgets follow the period (section `Floorplan and clock
+tree`_): skew at most 100 ps and insertion delay at most 400 ps at 1.000 ns.
+The port registers stay within 30 ps of their mean arrival.
+
+Sign-off
+~~~~~~~~
+
+``make signoff`` builds release 2.0 from a clean checkout, signs the layout
+off with both configurations and runs every project check at 1.000 ns. Both
+must give ``SIGNOFF PASS``. The placed and routed netlists must be proved
+equal to the RTL, coverage and mutant scores must not fall below release
+1.4's, the 16 scan chains must each pass a scan flush, and sign-off's
+``routing`` check must pass, with the DRC markers of the sampled windows
+reported against release 1.4's. The views are renewed, and their change
+against release 1.4's is listed for integration. Release 1.1's three own
+objectives retire with the 1.x line and stay in its record.
