@@ -22,7 +22,7 @@ Ports
      - 1
      - -
      - south
-     - Core clock, 1.111 ns
+     - Core clock, 1.000 ns or 1.111 ns by bin (see `Clock and bins`_)
    * - ``rst_n``
      - in
      - 1
@@ -92,6 +92,30 @@ Ports
 
 Every output is driven from a register. ``scan_out`` carries the last flop of
 its chain; in functional mode its value has no meaning.
+
+Clock and bins
+~~~~~~~~~~~~~~
+
+Release 2.0 comes in two bins from one layout, which differ only in the
+period of ``clk``. The function, the registers, the ports and their timing
+budgets in ns are the same in both, and ``pclk`` is 10 ns in both. Releases
+1.0 to 1.4 run ``clk`` at 1.111 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bin
+     - ``clk`` period
+     - Cluster period, full clusters at one lane
+   * - 1 GHz
+     - 1.000 ns
+     - at most 1,207 cycles, 1.21 us
+   * - 900 MHz
+     - 1.111 ns
+     - at most 1,207 cycles, 1.34 us
+
+The cluster period is a count of ``clk`` cycles, the same in both bins (see
+`Bench figures`_), so a cluster takes about 10% less time in the 1 GHz bin.
 
 Streams
 -------
@@ -227,7 +251,7 @@ cycles.
      - ``ID``
      - RO
      - local
-     - 0x444D4D03 (release 1.4); 0x444D4D02 (releases 1.2 and 1.3);
+     - 0x444D4D03 (releases 1.4 and 2.0); 0x444D4D02 (releases 1.2 and 1.3);
        0x444D4D01 (releases 1.0 and 1.1)
      - Block identification
    * - 0x004
@@ -236,7 +260,7 @@ cycles.
      - core
      - 0x1
      - bit 0 ``enable``; bit 1 ``flush`` (write-only, reads 0); bit 2
-       ``stop_on_error`` (releases 1.2 to 1.4; reserved before)
+       ``stop_on_error`` (release 1.2 on; reserved before)
    * - 0x008
      - ``STATUS``
      - RO
@@ -249,8 +273,8 @@ cycles.
      - W1C
      - core
      - 0x0
-     - bits 8:0 as in the table above; bit 9 ``stopped`` (release 1.4;
-       reserved before, see `Stop record`_)
+     - bits 8:0 as in the table above; bit 9 ``stopped`` (release 1.4
+       on; reserved before, see `Stop record`_)
    * - 0x010
      - ``CLUSTERS``
      - RO
@@ -294,7 +318,8 @@ sent; ``ERRORS`` and ``CLUSTERS`` still update when its end record is sent.
 Release 1.3 has the same function in its RTL, and its ``ID`` reads 0x444D4D02
 as in release 1.2, since the function has not changed. Release 1.4 keeps the
 stop as it is and adds a record of it, ``ERRORS.stopped`` (see `Stop
-record`_).
+record`_). Release 2.0 has the stop and its record in the RTL, with release
+1.4's behaviour and ``ID``.
 
 * What stops: a cluster whose end record carries a flag. What does not stop:
   ``ERRORS`` bits with no end record, that is a discarded beat between clusters
@@ -331,7 +356,7 @@ record`_).
      - with ``stop_on_error`` at 1, ``enable`` is cleared when the cluster's
        end record is loaded
      - reserved: reads 0, writes ignored
-   * - 1.4
+   * - 1.4, 2.0
      - 0x444D4D03
      - ``stop_on_error``
      - as in releases 1.2 and 1.3
@@ -343,7 +368,10 @@ Stop record
 Release 1.4 adds ``ERRORS`` bit 9 ``stopped``. After a late read a driver
 cannot tell a stop from its own pause, since both leave ``enable`` at 0, and
 ``ERRORS`` may hold bits of events that never stop the block. ``stopped`` is
-set only by a stop.
+set only by a stop. Release 1.4 made it by a change of the metal layers of
+release 1.3's layout. Release 2.0 has it as a register of the RTL, with the
+same behaviour and the same ``ID`` (0x444D4D03), since ``ID`` gives the
+register set and not the bin.
 
 * Set: at the stop edge, the ``clk`` edge at which ``stop_on_error`` at 1 and
   a flagged cluster's end-record load clear ``enable`` (see `Stop on
@@ -361,26 +389,26 @@ between the two can return bit 9 set and the cluster's bits still clear. Once
 ``STATUS.busy`` reads 0 both are set.
 
 A driver written for releases 1.2 and 1.3 clears ``ERRORS`` with 0x1FF. On
-release 1.4 that leaves bit 9 set, so after its resume ``ERRORS`` reads 0x200
-where reserved bits read 0 before. ``ID`` tells a driver which release it
-has.
+releases 1.4 and 2.0 that leaves bit 9 set, so after its resume ``ERRORS``
+reads 0x200 where reserved bits read 0 before. ``ID`` tells a driver which
+register set it has.
 
 Outcomes where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * APB write to ``CONTROL`` while a cluster runs: the new ``enable`` applies at
   the next cluster start; the running cluster is not affected.
-* APB write to ``CONTROL`` applied at a stop edge (releases 1.2 to 1.4): the
+* APB write to ``CONTROL`` applied at a stop edge (release 1.2 on): the
   stop wins for ``enable``, which reads 0 after the edge, so a stop is never lost;
   ``stop_on_error`` takes the written value. A flush in that write is judged on
   the written ``enable`` and on ``busy`` before the edge, which is 1 while the
   flagged cluster is in its shell pass, so it is ignored: a write of 0x7 at the
   stop edge leaves ``enable`` at 0, ``stop_on_error`` at 1 and a loaded cluster
   in place. The stop is judged on ``stop_on_error`` as held before the edge,
-  so in release 1.4 ``stopped`` is set at that edge whatever value the write
+  so from release 1.4 on ``stopped`` is set at that edge whatever value the write
   gives ``stop_on_error``.
 * ``ERRORS`` write-one-to-clear in the same ``clk`` cycle as a new error on
-  that bit: the bit stays set (the new error wins). For bit 9 (release 1.4)
+  that bit: the bit stays set (the new error wins). For bit 9 (release 1.4 on)
   the new error is a stop, so a clear of bit 9 applied at a stop edge leaves it
   set. A read straight after a clear returns the register with the cleared
   bits at 0 unless a new error set them again.
@@ -465,3 +493,8 @@ in the steady state (the median over the clusters after the first two). It also
 prints ``FIGURE shell_lanes N``, read from ``STATUS``. It then leaves the block
 idle for a stretch and prints the times in ns that bound the full-load window
 and the idle window, from which the power figures are taken.
+
+``cluster_cycles`` is counted in ``clk`` cycles and must be at most 1.05 x
+1,150 cycles at one lane in either bin. The bench takes the period of ``clk``
+from ``+period_ns``, which sign-off sets from the bin's design file, so the
+times that it prints are those of the bin.
