@@ -405,7 +405,7 @@ release 1.0.
        idle 0.776 over 7.679 mW, 10.1%, against 9%; the tap buffers that keep
        the macro and stream-input clock cells off the register nets switch in
        idle (trunk 0.499 mW against the budget's 0.41 mW).
-     - open: target missed, listed in signoff/pending
+     - missed (10.1% on route 9, 10.0% in release 1.4); the objective retired with the 1.x line in release 2.0 and stays in release 1.1's record
    * - P5
      - If scan enable forced a unit gate through its enable register, in shift
        that register's input is scan data and the gate follows it.
@@ -422,7 +422,7 @@ release 1.0.
      - Counted in the hold-cell target.
      - Sign-off hold at FF in ``shift`` on route 9: +7.6 ps, the worst end a
        scan hop between two gate groups; 1,098 hold cells in all.
-     - open: hold and hold-cell targets missed by 0.4 ps and 98 cells, listed in signoff/pending
+     - missed by 0.4 ps and 98 cells; the two objectives retired with the 1.x line in release 2.0 and stay in release 1.1's record
    * - P7
      - Removing about 2,900 hold cells raises the SLVT share by about 6% of
        itself.
@@ -656,7 +656,9 @@ route on M2 and M3 alone in the band, how the shift constraints relate
 whether release 1.3's DEF rebuilds byte for byte, whether the proof matches a
 spare register by its name, which DRC windows are sampled, or the trunk net's
 slew with the new branch. Each row stays open until the test or run named in
-it has passed.
+it has passed. Release 2.0 holds the change in its RTL and retires the ECO
+configuration ``foulard_dmm_eco``, the patched copy and their make targets,
+so the rows name them as they ran at commit e16ff05.
 
 .. list-table::
    :header-rows: 1
@@ -755,3 +757,120 @@ it has passed.
        every changed wire by the LEF's rules.
      - Sign-off's ``drc`` and ``routing`` checks of ``foulard_dmm_eco``.
      - closed: drc 0 violations and the same 64,772 stock markers as release 1.3, routing PASS (sign-off of foulard_dmm_eco); make eco-drc-windows names windows 0, 24, 26 and 33 of 56, which hold 232 of the ECO's 411 new wire and via pieces, and 179 lie in none (clean-checkout make signoff)
+
+Review of release 2.0
+---------------------
+
+Release 2.0 is the 1 GHz speed grade of the block, one layout signed off at
+1.000 ns and at 1.111 ns (section 12 of the architecture plan, "Release 2.0:
+the 1 GHz speed grade"; specification, section "1 GHz speed grade (release
+2.0)"). One reviewer with no part in the change read the requirements, the
+whole plan, both limits files, the block's configuration, the specification,
+the interface specification, the accumulator, leaf, sequencer and package
+RTL, the locked top testbench, the constraints, release 1.4's patch and the
+records of the loop timing, the releases, the power by tree level and the
+spares, with sign-off's help and the kit's Liberty files for facts. G1 to G3
+were checked against the records, the RTL and the Liberty files, G4 against
+sign-off's help, and G5 is reasoning from the bench source. The timing plan
+was also put in a new order after the review: implementation first (SLVT,
+useful skew at the macro clock pins, placement and sizing), and the RTL only
+for a path still more than 3% short at placement, because that adds neither
+area nor cycles. The reviewer did not check the timing of the direction unit
+or of the bank queues, how many paths
+lie between +47 and +131 ps at 1.111 ns (which sets the SLVT share), or
+whether useful skew at the macro clock pins keeps hold at FF on the write
+side. Each row stays open until the test or run named in it has passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - G1
+     - Release 1.4 starts placement at 54.8% of the 24,776 um2 core (spare
+       cells aside) against the floorplan check's 54% within 1 point. A
+       registered bank read adds 4 x 92 = 368 SDFHx1 (134 um2, +0.54 points),
+       and the 500 flops first planned +0.7 points, so placement would start
+       at 55.3 to 55.5% and the floorplan check would fail in CI and in
+       ``make signoff``, while the die-area goal keeps the outline frozen.
+     - serious
+     - Implementation first, since a threshold swap costs no area. Synthesis
+       is set so that the placed netlist stays inside the window, with timing
+       taken at placement, and any flop added to the RTL is paid for by area
+       recovery on logic with slack before the clock tree.
+     - The floorplan check on every placed layout of release 2.0; starting
+       utilization among the release targets.
+     - open
+   * - G2
+     - The plan took the macros' IR power as fixed by the limits. Sign-off
+       adds ``macro_mw`` to each macro's own Liberty power, and
+       ``fakeregfile_32x46`` carries internal power on each clock edge: the
+       workload drew 64.18 mW with 58.20 mW in the macros. At 1.000 ns the
+       total rises about 9% (about 69.8 mW), so ``VSS`` goes from 2.24% to
+       about 2.44% and ``VDD`` from 1.81% to about 1.97%, over the 2.35%
+       target and 0.06 points under the 2.5% limit.
+     - serious
+     - The estimate redone with the macros' power scaled by the clock. The
+       ``VSS`` straps on M8 and M9 are widened or doubled in the first
+       floorplan, within the layers that carry power only, and the abstract's
+       power pins follow, as the integration notes say.
+     - Sign-off ``ir`` of both configurations, and the first IR run on the
+       placed layout with the new grid.
+     - open
+   * - G3
+     - With the bank's read data registered, an update is written four edges
+       after its head. Head A (word w) at edge k, C (word x) at k+1, D (word
+       y) at k+2 and B (word w) at k+3: B's read is sampled at A's write edge
+       and returns the old word, and in B's add cycle the sum register holds
+       D and the previous sum C, so A's cross product is lost and the
+       direction record differs from the model. ``previous_mantissa`` shifts
+       only on a new sum, so an entry's age depends on bubbles, and
+       ``dmm_leaf`` has only its write and written registers.
+     - serious
+     - If the read is registered, three history values (the sum, the previous
+       sum and the one before, each with its word, base and carry), selected
+       by age at the head compare, in both units.
+     - A directed bench under ``tests/`` that updates one word 0, 1, 2 and 3
+       slots apart, with bubbles and across queue stalls, against the model.
+       It runs only if the RTL gains the stage.
+     - open
+   * - G4
+     - Sign-off runs every bench with ``+period_ns`` of its design file's
+       first clock, and the power workload at the period of the constraints
+       within 1%. With one ``design.json`` at 1.000 ns and the 900 MHz bin's
+       period only a mode variable, the 900 MHz configuration takes its power
+       and IR from a workload 10% off its 1.111 ns constraints and its
+       ``sdc`` check fails. With ``design.json`` at 1.111 ns the 1 GHz
+       configuration fails alike.
+     - serious
+     - Each configuration names its own design file
+       (``designs/foulard_dmm_1ghz.json`` at 1.000 ns,
+       ``designs/foulard_dmm.json`` at 1.111 ns) and passes the same period
+       to the constraints as ``CLK_PERIOD``.
+     - Both sign-off runs of the clean-checkout ``make signoff``.
+     - open
+   * - G5
+     - The budget of 8 cycles for an added stage came from the workload's
+       median (1,194 cycles against the formula's 1,188). The locked bench
+       holds every cluster of the alternating and torus runs within 16 cycles
+       of the formula and each torus cluster within 1.05 x 1,150 cycles, so a
+       torus cluster that already deviates more leaves less than 8 cycles for
+       the stage.
+     - serious
+     - The budget of an added stage is the smaller margin that release 1.4's
+       per-cluster figures of those runs show. Implementation first adds no
+       cycle.
+     - The locked bench's period checks on the RTL of release 2.0.
+     - open
+   * - G6
+     - "About 110 ps short": the routed read path of the accumulator has
+       +41.3 ps at 1.111 ns, so it is about 70 ps short at 1.000 ns.
+     - minor
+     - About 70 ps short, 90 ps against the +20 ps target.
+     - Placed timing at 1.000 ns, first run.
+     - open
