@@ -12,9 +12,11 @@ Views
 ``build/flow/views/``. ``make update-views`` copies the abstract and the three
 timing models from there into ``views/`` of the repository, and sign-off
 holds the committed copies to the ones that ``make views`` has just built.
-``make views`` alone changes nothing in ``views/``. Release 1.4's views are
-written in the same way from the ECO layout into ``build/eco/views/``, and
-sign-off's ECO configuration holds the committed copies to them.
+``make views`` alone changes nothing in ``views/``. Release 2.0's views come
+from its layout at 1.000 ns, and the ``[[rebuilt]]`` items of
+``signoff/foulard_dmm_1ghz.toml`` hold the committed copies (section
+`Release 2.0: the 1 GHz speed grade`_). Release 1.4's views were written from
+its ECO layout, which make no longer builds.
 
 .. list-table::
    :header-rows: 1
@@ -59,10 +61,11 @@ that each figure can be made again. It fails when a figure cannot be had, for
 example when the sign-off report judged another DEF than the final one. The
 figures below are those of release 1.3 and come from these runs, unless a
 table or sentence names release 1.1's route 9 or release 1.4.
-``make eco-integration-figures`` prints the same figures for release 1.4's
-ECO layout, its views, the ECO netlist and the sign-off report of
-``foulard_dmm_eco``, with the spares in use and each moved clock pin
-besides. It reads these files and builds none of them.
+Release 1.4's figures came from ``make eco-integration-figures``, which
+printed the same figures for the ECO layout, its views, the ECO netlist and
+the sign-off report of ``foulard_dmm_eco``, with the spares in use and each
+moved clock pin besides. Release 2.0 retires it with the ECO path of release
+1.4.
 
 .. list-table::
    :header-rows: 1
@@ -105,10 +108,12 @@ besides. It reads these files and builds none of them.
    * - Figures run of release 1.4
      - ``build/eco/integration``
      - ``make eco-integration-figures`` in the checkout of commit 6eb3bd1,
-       with no flow or ECO input uncommitted; one session a corner. It ends
-       failing, since no sign-off report of ``foulard_dmm_eco`` exists yet,
-       so the figures that need that report (static drop, sign-off slack,
-       power and DRC) are not measured for release 1.4
+       with no flow or ECO input uncommitted; one session a corner. It ended
+       failing, since no sign-off report of ``foulard_dmm_eco`` existed
+       then, so the figures that need that report (static drop, sign-off
+       slack, power and DRC) were not printed for release 1.4. The sign-off
+       runs of ``foulard_dmm_eco`` later gave them (release record, section
+       "Release 1.4")
    * - View comparison of release 1.4
      - ``build/eco/logs/compare_views_16abcc4.log``
      - ``python3 scripts/compare_views.py 16abcc4 build/eco/views``
@@ -121,7 +126,9 @@ the models' agreement with the layout from ``make check-views``. The figures
 run of release 1.3 does not make these, and each such table says so.
 Release 1.2's layout was release 1.1's with an ECO of 13 cells (section
 `Release 1.2: stop on error`_). Outline, pins, supply straps, feed points and
-abstract are the same on the layouts of releases 1.0 to 1.4.
+abstract are the same on the layouts of releases 1.0 to 1.4. Release 2.0
+keeps the outline, pins and feed points and changes the ``VSS`` straps
+(section `Release 2.0: the 1 GHz speed grade`_).
 
 Outline and pins
 ----------------
@@ -304,8 +311,9 @@ there. Its supply connections go to the M9 straps at the feed points above.
 Clocks
 ------
 
-``clk`` (1.111 ns) and ``pclk`` (10 ns) are asynchronous to each other. Both
-enter on the south edge. Each port drives a BUFx12 root buffer, and the trees
+``clk`` and ``pclk`` (10 ns) are asynchronous to each other. ``clk`` is
+1.111 ns in releases 1.0 to 1.4 and in release 2.0's 900 MHz bin, and
+1.000 ns in its 1 GHz bin. Both enter on the south edge. Each port drives a BUFx12 root buffer, and the trees
 below reach every register with the arrivals below. Arrivals are midway between
 the early and late arrival at each corner's 5% derates, as the port budgets
 count them, with propagated clocks on the final database and the views'
@@ -1582,7 +1590,10 @@ the free cells of each, is ``build/eco/integration/spare_table.rst``. The
 groups' places and the clock nets of the free spare flops are those of the
 table in section `Release 1.3: spare cells`_, and a later metal-only change
 takes its cells from the free spares. The spare check of the ECO layout
-(``make check-spares`` with the used spares named) is not yet measured.
+(``make check-spares`` with the used spares named) passed in the
+clean-checkout ``make signoff`` of e16ff05: 9 spares used as listed, and 759
+free and unchanged from release 1.3 (project checks, section "Results of
+release 1.4").
 
 Moved clock pin
 ~~~~~~~~~~~~~~~
@@ -1631,8 +1642,11 @@ corner, and 0.5 to 1.3 ps ahead of the mean ``clk`` register arrival. The
 ``u_dir`` registers of the net that it left arrive at 238.1, 172.8 and
 136.2 ps. The flop is clocked in idle like the registers beside it, so the
 block has one more flop clocked in idle than release 1.3's 118 (``make
-check-idle-clocks`` on the ECO layout: not yet measured), and the gating
-check counts it as ungated (``make check-gating``: not yet measured).
+check-idle-clocks`` on the ECO layout: 119 flops, the used flop among them),
+and the gating check counts it as ungated (``make check-gating``: 98.5% of
+7,715 flops gated, 102 ungated on ``clk``). Both figures come from the
+clean-checkout ``make signoff`` of e16ff05 (project checks, section "Results
+of release 1.4").
 
 Longer chain
 ~~~~~~~~~~~~
@@ -1663,8 +1677,9 @@ follows its input. The other 15 chains and their clocks stay as they are.
      - 7,667
      - 7,668
 
-The scan flush through every chain of the ECO netlist (``make check-scan``):
-not yet measured.
+The scan flush through every chain of the ECO netlist (``make check-scan``)
+passed on 16 of 16 chains over 568 shifts in the clean-checkout ``make
+signoff`` of e16ff05.
 
 Pins, loads and clock insertion
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1703,11 +1718,12 @@ routed, so the difference is the extraction's.
 Views of release 1.4
 ~~~~~~~~~~~~~~~~~~~~
 
-The views of release 1.4 are written by ``make eco-views`` from the ECO
-layout and replace release 1.3's in ``views/`` (commit 7b81e6d). ``python3
-scripts/compare_views.py 16abcc4 build/eco/views`` compares them with release
+The views of release 1.4 were written by ``make eco-views`` from the ECO
+layout and replaced release 1.3's in ``views/`` (commit 7b81e6d). ``python3
+scripts/compare_views.py 16abcc4 build/eco/views`` compared them with release
 1.3's committed views as in section `Views of release 1.3`_. The committed
-abstract and timing models equal those of ``build/eco/views`` byte for byte.
+abstract and timing models equalled those of ``build/eco/views`` byte for
+byte.
 
 .. list-table:: Views of release 1.4 against release 1.3's (commit 16abcc4)
    :header-rows: 1
@@ -1792,6 +1808,88 @@ at SS only was not traced. The bound of the whole APB input group stays at
      - -0.02 to +0.01
      - -0.01 to +0.01
 
+Release 2.0: the 1 GHz speed grade
+----------------------------------
+
+Release 2.0 is a faster speed grade of release 1.4. Function, registers,
+ports, pins, pin order, outline and macro places are release 1.4's, so the
+block drops into the cluster floorplan where release 1.4 sits. It is a new
+layout, with a placement, a clock tree and routing of its own, built from
+RTL that holds release 1.4's change. The 48 spare groups stand where release
+1.3 placed them, and all 768 spares are free. The specification gives the
+plan (section "1 GHz speed grade (release 2.0)").
+
+Bins
+~~~~
+
+One layout serves two bins, which differ only in the period that the cluster
+gives ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bin
+     - ``clk`` period
+     - Sign-off configuration
+     - Full cluster at one lane
+   * - 1 GHz
+     - 1.000 ns
+     - ``signoff/foulard_dmm_1ghz.toml``
+     - at most 1,207 cycles, 1.21 us
+   * - 900 MHz
+     - 1.111 ns
+     - ``signoff/foulard_dmm.toml``
+     - at most 1,207 cycles, 1.34 us
+
+The port budgets are in ns and the same in both bins (0.4 ns on the vertex
+and triangle streams, 0.55 ns on the results, 4.0 ns on APB, 4.0 ns on every
+port in ``shift``), as are ``pclk`` and the ``shift`` clocks. The
+constraints of the views are written at 1.000 ns. A cluster that uses the
+900 MHz bin times the block with ``clk`` at 1.111 ns and every other
+constraint unchanged. ``ID`` reads 0x444D4D03 in both bins, as in release
+1.4, so a driver for release 1.4 runs unchanged and the bin is known from the
+clock that the cluster supplies, not from a register.
+
+Clock arrivals
+~~~~~~~~~~~~~~
+
+Release 2.0's clock tree is its own, so the arrivals at the register clock
+pins, at the port registers and at the macro clock pins differ from those of
+section `Clocks`_. The port registers are held within 30 ps of their mean
+arrival, and the cluster's tree must treat each clock pin as a sink whose own
+insertion delay is the mean register arrival, as that section describes.
+The arrivals of release 2.0 are given by its integration figures
+(``make integration-figures`` on the release 2.0 layout).
+
+Power pins
+~~~~~~~~~~
+
+The macros' internal power scales with the clock, so the block draws about
+9% more at 1.000 ns than at 1.111 ns (about 69.8 mW on the workload at TT, an
+estimate), and the static drop rises with it. On release 1.4's grid the
+``VSS`` drop would be about 2.44% (an estimate), so the ``VSS`` straps on M8
+and M9 are widened or doubled in release 2.0's floorplan, within the layers
+that carry power only. No strap is added on M1 to M7 over the accumulator
+columns. The ``VSS`` pins of
+the abstract are the M9 straps (section `Power`_), so they change with them.
+The ``VDD`` pins, the bump grid and the feed points are those of section
+`Power`_: no feed point is added, and the cluster feeds the straps at the
+same bumps. The strap table and the static drop of release 2.0 are given by
+its integration figures and its sign-off records.
+
+Views against release 1.4's
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0's views are written by ``make views`` from its layout and
+copied into ``views/`` by ``make update-views``, and the ``[[rebuilt]]``
+items of ``signoff/foulard_dmm_1ghz.toml`` hold the committed copies to the
+ones just built. ``python3 scripts/compare_views.py e16ff05 build/flow/views``
+compares them with release 1.4's committed views, as in section `Views of
+release 1.4`_. The abstract must keep release 1.4's size, signal pins, pin
+shapes, layers and order, and its ``VSS`` pins change with the straps. The
+timing models come from a new layout and tree, so their arcs, pin loads and
+area change. The comparison's figures are given with the release 2.0 views.
+
 What the views leave out
 ------------------------
 
@@ -1838,7 +1936,7 @@ What the views leave out
      - Hold at FF is +6.9 ps and the ``VSS`` drop 2.24% of 2.5% (sign-off
        record of release 1.3). Release 1.3's hold target of at least +5 ps
        at FF is met. Release 1.1's objective of +8 ps (route 9 read +7.6 ps)
-       stays missed and listed.
+       stayed missed and retired with the 1.x line.
      - The worst hold path at FF runs from ``u_intake.write_grid[18]`` to the
        write data of a vertex-store replica (``u_vstore_c.u_ram``, pin
        ``wd_in[18]``), in the functional and the shift mode. The ECO stage
