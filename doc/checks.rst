@@ -9,7 +9,7 @@ fails or when the check cannot run: a missing file, tool or report section is a
 failure. Each check but the final netlist's proof has a ``test-*`` target
 that plants a fault, kept small under ``tests/cases/``, and passes only when
 the check fails on it. Logs go to
-``build/checks/``, and to ``build/eco/checks/`` for the ECO layout.
+``build/checks/``.
 
 The checks read the final layout: the routed netlist and database of the final
 stage (tree, hold, port-buffer and ECO cells included) and the parasitics that
@@ -17,9 +17,9 @@ stage (tree, hold, port-buffer and ECO cells included) and the parasitics that
 equivalence proof of CI, read the placed design. A make variable names another
 design where one is wanted (``CHECK_NETLIST``, ``CLOCK_DB``,
 ``POWER_NETLIST``, ``SCAN_NETLIST``, ``RESET_X_NETLIST``,
-``EQUIVALENCE_NETLIST``, ``FLOORPLAN_CHECK_DB``, ``SPARE_DEF``), and ``make
-eco-checks`` uses them to run the same checks on an ECO layout (section
-"Checks on the ECO layout"). The checks read these files and never build
+``EQUIVALENCE_NETLIST``, ``FLOORPLAN_CHECK_DB``, ``SPARE_DEF``), so that the
+same checks can run on an ECO layout (section "Checks on an ECO layout").
+The checks read these files and never build
 them, so ``make checks`` after the flow starts no stage of it; ``make
 signoff`` builds the layout and the views first.
 
@@ -108,17 +108,11 @@ signoff`` builds the layout and the views first.
      - every run ends with BENCH PASS
      - ``make test-bench-wake``: eight faults, each with the runs that must
        fail on it (``tests/cases/wake_faults/``)
-   * - Stop on error at the ports
+   * - Stop on error and its record at the ports
      - ``make bench-stop`` (``tests/bench/dmm_stop_tb.sv``)
      - every run ends with BENCH PASS
      - ``make test-bench-stop``: four faults, each with the run that must
        fail on it and its message (``tests/cases/stop_faults/``)
-   * - Stop record and wake-up on the patched copy
-     - ``make eco-bench-stop``, ``make eco-bench-wake`` (the copy's benches)
-     - every run ends with BENCH PASS; no unit gate clocks in the stop
-       bench's idle stretch
-     - ``make test-eco-gate-watch``: the lane's unit gate held open; the
-       three faults of ``stopped`` in ``signoff/foulard_dmm_eco.toml``
    * - Clock-only surviving mutants in the gate watch
      - ``make test-gate-watch-mutants``
      - the gate watch fails on every one and names its gate, but for the
@@ -134,20 +128,19 @@ signoff`` builds the layout and the views first.
      - a proof (exit 0 of the checker) in each of its two jobs
      - none of its own (section "Equivalence")
    * - ECO netlist equal to the patched RTL
-     - ``make eco-equivalence`` on the proof's copy of the netlist (in
-       ``make eco-checks``)
+     - the proof on a copy of the ECO netlist with each used spare flop under
+       its register's name (section "Checks on an ECO layout")
      - a proof in each of its two jobs
      - ``make test-eco-proof``: an AND2 of the APB slave made an OR2 in the
-       copy (``tests/cases/eco_proof_fault.sed``); ``make
-       test-eco-equivalence``: release 1.3's final netlist
+       copy (``tests/cases/eco_proof_fault.sed``)
 
 The limits of the SLVT share, the gate share and the idle power are those of
 the Foulard-DMM statement of work (section "Targets"). The idle-clock share
 takes the gate share's 90% and holds it on the activity of the idle stretch
-instead of the netlist's structure. The gate share of 98%, the 119 flops
-clocked in idle and the power against release 1.3 are release 1.4's own
-targets (specification, section "Stop record (release 1.4)"), which ``make
-eco-checks`` passes to the checks.
+instead of the netlist's structure. A release's own targets of gate share and
+flops clocked in idle (98% and 119 for release 2.0, specification, section
+"Hold and power") reach the checks through ``GATING_TARGET`` and
+``IDLE_MAX_CLOCKED``.
 
 Floorplan and scan
 ------------------
@@ -492,10 +485,10 @@ pins.
 
 The check fails above the statement of work's limit of 15%. Release 1.1's
 objective of 9% (specification, section "Idle budget of release 1.1") is
-printed on a line of its own, with the figure and whether the miss stands in
-``signoff/pending`` (row ``release_idle_power``), and fails nothing. On
-release 1.1's final layout (route 9, final DEF sha256 ab49ef42fbd7),
-``make check-power`` ends:
+printed on a line of its own and fails nothing. It was missed, and it retired with the 1.x line in release 2.0,
+together with ``signoff/pending``, where it stood. On release 1.1's final
+layout (route 9, final DEF sha256 ab49ef42fbd7), ``make check-power``
+ended:
 
 .. code-block:: text
 
@@ -565,7 +558,7 @@ Wake-up bench
 ``tests/bench/dmm_wake_tb.sv`` drives the block at its ports and checks every
 record against the model's case sets. It covers rows P1 and P2 of the design
 review's release 1.1 table. Sign-off runs it as an extra bench
-(``[[extra_bench]]`` in ``signoff/foulard_dmm.toml``) in its coverage and
+(``[[extra_bench]]`` in both configurations) in its coverage and
 mutant checks only, not in its bench group. ``make bench-wake`` builds it as
 sign-off builds its benches and runs it. ``make ci`` runs its planted faults
 (``make test-bench-wake``), and the function step of ``make ci`` runs the
@@ -663,11 +656,22 @@ the model by ``python3 tests/bench/gen_stop_cases.py``. Each set holds the top
 bench's files (``vtx``, ``tri``, ``exp``, ``idx``) and ``stop.hex``, the
 model's stops with the ``CLUSTERS`` and ``ERRORS`` values read at each.
 
-Like the wake-up bench it is an extra bench of ``signoff/foulard_dmm.toml``,
-so sign-off runs it in its coverage and mutant checks and not in its bench
+Since release 2.0 the bench also checks release 1.4's stop record
+(interface specification, section "Stop record"), as release 1.4's patch
+stated it for the patched copy: ``ERRORS`` reads bit 9 set at each stop, the
+resume clears it with 0x3FF, and a clear with 0x1FF, as a driver of releases
+1.2 and 1.3 writes it, leaves 0x200 (rows M4 and M7 of the design review's
+release 1.4 table). With the gate monitor bound (``STOP_MONITOR`` set to
+``tb/dmm_gate_monitor.sv`` and ``STOP_PLUSARGS`` to ``+watch_gates``) the
+run ``resets_stopped`` also fails on any unit gate that clocks while
+``stopped`` is cleared in idle.
+
+Like the wake-up bench it is an extra bench of both configurations, so
+sign-off runs it in its coverage and mutant checks and not in its bench
 group. ``make bench-stop`` builds it with Verilator as sign-off builds its
 benches (``STOP_THREADS`` build threads, 4 by default) and runs each run with
-``+seed=1`` and the 1.111 ns clock, each within 120 s. A run passes when it
+``+seed=1`` and the ``clk`` period of the design file (1.000 ns unless
+``DESIGN_FILE`` names the 900 MHz one), each within 120 s. A run passes when it
 exits 0, prints no ``BENCH FAIL`` and ends with ``BENCH PASS``.
 
 .. list-table::
@@ -772,58 +776,50 @@ The bench runs on it as it was, but that it reads its case sets from
 The release run
 ---------------
 
-``make signoff`` builds both releases from the checkout in eight parts, one
-after the other: release 1.3's layout, checks, sign-off and proof, then
-release 1.4's ECO layout, its checks, its sign-off and the DRC windows of the
-two sign-off runs compared. Each part runs to its
-end even where a part before it failed, and its exit status goes to
-``build/signoff_parts/PART.status``.
+``make signoff`` builds release 2.0 from the checkout and signs the one
+layout off in both bins. Its parts run one after the other, each to its end
+even where a part before it failed, and each part's exit status goes to
+``build/signoff_parts/PART.status``:
 
-.. list-table::
-   :header-rows: 1
+* the flow from the RTL to the final database at 1.000 ns, the GDS and the
+  hand-off views (``make -k gds views``),
+* the timing models against the flat layout, the restricted cell list on the
+  final netlist, and ``make checks`` (floorplan and scan, spare cells, SLVT
+  share, gate share, clocks, power, idle clocks, gate watch, scan flush,
+  reset X and the placed netlist's proof), all at 1.000 ns,
+* the whole sign-off run of ``signoff/foulard_dmm_1ghz.toml``, with the
+  ``[[rebuilt]]`` items that hold the committed views,
+* the whole sign-off run of ``signoff/foulard_dmm.toml`` on the same layout
+  at 1.111 ns,
+* the final netlist's proof against the RTL with ``test_mode`` held at 0
+  (``make equivalence-final``).
 
-   * - Part
-     - What it runs
-   * - ``layout``
-     - ``make -k gds views``: the flow from the RTL to the final database,
-       the GDS and the hand-off views
-   * - ``checks``
-     - ``make -k check-views check-celllist-final checks``: the timing models
-       against the flat layout, the restricted cell list on the final
-       netlist, and ``make checks`` (floorplan and scan, spare cells, SLVT
-       share, gate share, clocks, power, idle clocks, gate watch, scan flush,
-       reset X and the placed netlist's proof)
-   * - ``signoff``
-     - ``signoff run signoff/foulard_dmm.toml -j 4 --out build/signoff_full``,
-       the whole sign-off run of the block's configuration, with its log in
-       ``build/flow/signoff.log``; its result lines are printed
-   * - ``equivalence``
-     - ``make equivalence-final``: the final netlist's proof against the RTL
-       with ``test_mode`` held at 0
-   * - ``eco-layout``
-     - ``make -k eco-signoff-build eco-layout-picture``: the patched copy and
-       its synthesis, the metal-only ECO on release 1.3's final database, its
-       GDS and views, the inputs of ``signoff/foulard_dmm_eco.toml`` and the
-       layout picture
-   * - ``eco-checks``
-     - ``make eco-checks`` (section "Checks on the ECO layout")
-   * - ``eco-signoff``
-     - ``signoff run signoff/foulard_dmm_eco.toml -j 4 --out
-       build/signoff_eco``, the whole sign-off run of the ECO configuration,
-       with its log in ``build/eco/signoff.log``; its result lines are printed
-   * - ``eco-drc-windows``
-     - ``make eco-drc-windows`` (section "DRC windows of the ECO")
+The run ends with one line a part (``make signoff: summary: PART exit N``)
+and a count of the parts that failed, and fails if any part failed. A whole
+sign-off run takes up to 36 GB, so the two run one after the other and
+``make signoff`` is run alone on the machine. The stop-on-error and wake-up
+benches run there as extra benches in sign-off's coverage and mutant checks.
+``make signoff`` runs no ``test-*`` target.
 
-The run ends with one line a part (``make signoff: summary: PART exit N``) and
-``make signoff: N of 8 parts failed``, and fails if any part failed. A whole
-sign-off run takes up to 36 GB, so it is run alone on the machine.
-The stop-on-error and wake-up benches run there as extra benches in sign-off's
-coverage and mutant checks, and the ECO configuration's planted faults of
-``stopped`` run in its ``faults`` check. ``make signoff`` runs no ``test-*``
-target.
+Release 1.4's ``make signoff`` (commit e16ff05) ran eight parts: release
+1.3's layout, checks, sign-off and proof, then the ECO layout with the
+patched copy, ``make eco-checks``, the sign-off run of
+``signoff/foulard_dmm_eco.toml`` and ``make eco-drc-windows``. Release 2.0
+retires the ECO parts with release 1.4's patch.
 
-Checks on the ECO layout
-------------------------
+Checks on an ECO layout
+-----------------------
+
+An ECO layout is checked with the recipes of ``make checks``, given its
+files by the variables of the table below. Release 1.4's metal-only ECO was
+such a layout, and ``make eco-checks`` ran the checks on it. Release 2.0
+holds that change in its RTL. This section, with its subsections, describes
+release 1.4 as ``make signoff`` builds it in a checkout of commit e16ff05,
+and the release 1.4 targets and configuration that it names (``make
+eco-checks``, the patched copy and its benches, ``make eco-drc-windows`` and
+``signoff/foulard_dmm_eco.toml``) no longer exist on this commit. The
+checks' variables, their rules for used spares and the planted faults of the
+metal-only stage (section `Planted faults`_) stay for the next change.
 
 Release 1.4 is a metal-only ECO on release 1.3's final layout (specification,
 section "Stop record (release 1.4)"). ``make eco-checks`` runs the project
@@ -938,10 +934,10 @@ Release 1.4's other comparisons with release 1.3 (setup and hold, IR drop
 within 0.05 points a rail, the cell and net counts of the frozen check) are
 read from the two sign-off runs, and no project check compares them. The DRC
 markers of the two runs are compared by ``make eco-drc-windows`` (section
-"DRC windows of the ECO").
+"DRC windows of the ECO (release 1.4)").
 
-DRC windows of the ECO
-~~~~~~~~~~~~~~~~~~~~~~
+DRC windows of the ECO (release 1.4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off's DRC runs the flow's KLayout deck on sampled windows of about
 10 um, the same 56 on both layouts of this die, and writes each window's GDS
@@ -969,8 +965,8 @@ eco-tests`` and needs the two sign-off runs.
 Planted faults
 ~~~~~~~~~~~~~~
 
-``make eco-check-tests`` runs the planted faults that bear on the change, on
-the files that ``make eco-checks`` reads:
+In release 1.4, ``make eco-check-tests`` ran the planted faults that bear on
+the change, on the files that ``make eco-checks`` read:
 
 * ``make test-eco-check-spares``: a listed flop on the trunk that must pass,
   and five faults (section "Spares of an ECO layout").
@@ -986,45 +982,47 @@ the files that ``make eco-checks`` reads:
   flavour).
 
 Each must end with NOT-EQUIVALENT or with the failure named in its recipe.
-``make eco-tests`` runs the planted faults of the metal-only stage, outside
-CI: a wrong and a dropped gate in the patch, a function that no group holds,
-a filler taken out with a moved wire, one more register taken off the trunk
-net, ``make test-eco-equivalence`` and ``make test-eco-drc-windows`` (run record "Release 1.4: the stop
-record as a metal-only ECO"). The other ``test-*`` targets do not depend on
+``make eco-tests`` runs the planted faults of the metal-only stage outside
+CI, on release 2.0's database with a test patch under ``tests/cases/``: a
+wrong and a dropped gate in the patch, a function that no group holds, a
+filler taken out with a moved wire, and one more register taken off its
+clock net. Each must fail. Release 1.4 ran the same faults on its own change,
+with ``make test-eco-equivalence`` and ``make test-eco-drc-windows`` besides
+(run record "Release 1.4: the stop record as a metal-only ECO"). The other ``test-*`` targets do not depend on
 the layout they judge and are not repeated on the ECO layout. The used-flop
 cases of ``make test-check-scan``, ``test-check-idle-clocks`` and
 ``test-check-gating`` run on stand-ins (sections "Scan rule for spares" and
 "Idle clocks").
 
-Benches of the patched copy
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Benches of the patched copy (release 1.4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make eco-bench-stop`` and ``make eco-bench-wake`` build and run the patched
-copy's stop and wake benches as ``make bench-stop`` and ``make bench-wake``
-run the released ones, from the copy's RTL, macro models, package and benches
-(``eco/bench.mk``). Logs go to ``build/eco/checks/bench_stop`` and
-``bench_wake``. The stop bench holds the runs of the stop record (interface
-specification, section "Stop record"), and it is built at ``-O1`` in split
-functions, which halves its build time for its short runs. It binds the gate
-monitor (``+watch_gates``), so its clear of ``ERRORS.stopped`` in idle, in
-the run ``resets_stopped``, also fails on any unit gate that clocks there.
-``make test-eco-gate-watch`` holds the lane's unit gate open by its test
-enable in a copy of the patched top (``tests/cases/gates_open/foulard_dmm.sed``)
-and runs ``resets_stopped``. The run must fail and report
-``u_unit_gate_spass.u_cell`` both in the idle stretch and during the register
-accesses in idle, so the simulator's error limit is raised for it. The
-``eco-function`` step of ``make ci`` runs ``make eco-bench-stop``.
+Release 2.0's stop bench holds these runs on the RTL (section
+"Stop-on-error bench"). In release 1.4, ``make eco-bench-stop`` and ``make
+eco-bench-wake`` built and ran the patched copy's stop and wake benches as
+``make bench-stop`` and ``make bench-wake`` ran the released ones, from the
+copy's RTL, macro models, package and benches (``eco/bench.mk``), with logs
+in ``build/eco/checks/bench_stop`` and ``bench_wake``. The stop bench held
+the runs of the stop record (interface specification, section "Stop
+record"), and it was built at ``-O1`` in split functions, which halved its
+build time for its short runs. It bound the gate monitor (``+watch_gates``),
+so its clear of ``ERRORS.stopped`` in idle, in the run ``resets_stopped``,
+also failed on any unit gate that clocked there. ``make
+test-eco-gate-watch`` held the lane's unit gate open by its test enable in a
+copy of the patched top (``tests/cases/gates_open/foulard_dmm.sed``) and ran
+``resets_stopped``, which had to fail and report ``u_unit_gate_spass.u_cell``
+both in the idle stretch and during the register accesses in idle. The
+``eco-function`` step of ``make ci`` ran ``make eco-bench-stop``.
 
-``signoff/foulard_dmm_eco.toml`` lists three faults of ``stopped``
+``signoff/foulard_dmm_eco.toml`` listed three faults of ``stopped``
 (``[[fault]]``): the set term, the clear term and the read term, each stuck
-at 0 by a ``sed`` on the copy's ``dmm_seq.sv``. Each then runs ``make
-eco-bench-stop`` with one build thread and ``ECO_BENCH_NEEDS`` empty, so that
-make does not copy the sources again over the fault, and must fail with the
-message that its entry gives. These are the project's own tests, run by
-sign-off's ``faults`` check. Sign-off's own bench runs cannot catch them,
-because the top bench never sets ``stop_on_error``, and sign-off's coverage
-check ends in error, with no failed item, when a run of an extra bench fails.
-In ``signoff run signoff/foulard_dmm_eco.toml --only faults`` at commit
+at 0 by a ``sed`` on the copy's ``dmm_seq.sv``. Each then ran ``make
+eco-bench-stop`` with one build thread and had to fail with the message that
+its entry gave. These were the project's own tests, run by sign-off's
+``faults`` check. Sign-off's own bench runs cannot catch them, because the
+top bench never sets ``stop_on_error``, and sign-off's coverage check ends
+in error, with no failed item, when a run of an extra bench fails. In
+``signoff run signoff/foulard_dmm_eco.toml --only faults`` at commit
 b8d7d00 all three were caught: the set and read faults with ``ERRORS at the
 stop: register 0x00c reads 0x00000004, expected 0x00000204``, and the clear
 fault with ``ERRORS after the clear with 0x3FF: register 0x00c reads
@@ -1191,8 +1189,8 @@ from the figures, and no check fails on them.
 Release 1.3's comparisons with release 1.2 (standard-cell power within 2%,
 standard-cell area within 1% plus the spare cells, IR drop within 0.1 points a
 rail) have no check target. Release 1.2's ``make check-against-release`` was
-retired with its ECO configuration, and ``make check-power-against`` now
-compares release 1.4's ECO layout with release 1.3 (section "Checks on the
+retired with its ECO configuration, and ``make check-power-against``
+compared release 1.4's ECO layout with release 1.3 (section "Checks on an
 ECO layout").
 
 The frozen check on the ECO (release 1.2)
@@ -1641,13 +1639,13 @@ copy differs. The test plants its fault in the placed netlist only, and the
 final netlist's proof has no planted fault of its own on this commit.
 ``tests/cases/eco_proof_fault.sed`` matches the same gate in any threshold
 flavour, and ``make test-eco-proof`` plants it in the proof's copy of the ECO
-netlist (section "Checks on the ECO layout").
+netlist (section "Checks on an ECO layout").
 
 Continuous integration
 ----------------------
 
-``make ci`` (called by ``.ci/run``) runs 17 steps, each with its log in
-``build/ci/STEP.log``. The two function steps run in the background beside
+``make ci`` (called by ``.ci/run``) runs the steps below, each with its log
+in ``build/ci/STEP.log``. The function step runs in the background beside
 the others, which run one after the other in this order:
 
 .. list-table::
@@ -1660,12 +1658,6 @@ the others, which run one after the other in this order:
        lock,design,bench,coverage,mutants --out build/ci/function``: sign-off's
        function groups on the RTL, with the unit, wake-up and stop-on-error
        benches as extra benches in coverage and mutants
-   * - ``eco-function`` (background)
-     - release 1.4's patched copy: ``make eco-signoff-inputs``, then
-       ``signoff run signoff/foulard_dmm_eco.toml -j 4 --only design,bench
-       --out build/ci/eco_function``, which runs the top bench on the copy,
-       then ``make eco-bench-stop`` into ``build/ci/eco_bench_stop``, the
-       copy's stop bench with the gate monitor bound
    * - ``test-bench-stop``
      - the four stop-on-error faults, their benches built at once
    * - ``test-bench-wake``
@@ -1675,7 +1667,7 @@ the others, which run one after the other in this order:
      - the gate watch on the RTL, its planted gates and the clock-only
        surviving mutants
    * - ``place``
-     - the flow through global placement, with the spare cells
+     - the flow through global placement at 1.000 ns, with the spare cells
    * - ``check-floorplan``, ``test-check-floorplan``
      - the floorplan and scan check on the placed database and its planted
        faults
@@ -1687,8 +1679,8 @@ the others, which run one after the other in this order:
    * - ``equivalence``, ``test-equivalence``
      - the placed netlist's proof against the RTL and its planted fault
    * - ``early``
-     - ``signoff run signoff/foulard_dmm.toml -j 2 --early`` on the placed
-       DEF, into ``build/ci/early``
+     - ``signoff run signoff/foulard_dmm_1ghz.toml -j 2 --early`` on the
+       placed DEF, into ``build/ci/early``
 
 Each step prints a line ``ci: STEP PASS`` or ``FAIL`` with its time and the
 tail of its log. The run ends with a line ``N passed, N failed`` and fails
@@ -1697,10 +1689,16 @@ when any step fails. After a failed placement the later steps but
 the locked files beside it, sign-off's ``lock`` check is not applicable. The
 spare-cell check of the final DEF, the scan, reset, clock and power checks and
 the other planted faults run with ``make checks`` and the ``test-*`` targets,
-outside CI, and so do the ECO layout, its checks, its sign-off and the
-planted faults of ``stopped``. ``make ci-eco-function`` alone took 247 s on
-four threads at commit eec3f57, with the patched copy already made. The whole
-``make ci`` with 17 steps has no recorded run yet.
+outside CI, and so do the planted faults of the metal-only stage (``make
+eco-tests``). If the RTL gains a registered bank read, its directed bench
+(design review, row G3) joins the steps.
+
+Release 1.4's ``make ci`` ran 17 steps, with an ``eco-function`` step in the
+background that ran sign-off's design and bench groups of
+``signoff/foulard_dmm_eco.toml`` and the stop bench on the patched copy.
+Clean runs at commits 44c72b9 and ca861db each passed 17 steps and failed
+none, the first in 1,060 s. ``make ci-eco-function`` alone took 247 s on
+four threads at commit eec3f57, with the patched copy already made.
 
 Release 1.3's ``make ci`` ran 16 steps, without ``eco-function``. From a
 fresh clone of commit c7a421e with an empty build folder
