@@ -5,25 +5,56 @@ engine of a ray-tracing BVH builder. It takes the skinned vertices and the
 triangles of one cluster (up to 128 vertices and 256 triangles) on two streams,
 forms an area-weighted normal per vertex, normalizes it to FP16, places each
 vertex on an inner and an outer shell, and merges each triangle's prism box into
-the bounds of its leaf. It is a flat ASAP7 block of 47,441 synthesized cells
-(51,781 standard cells after layout, with the clock tree, 1,027 hold cells
-and 768 spare cells in 48 groups) and 14 SRAM macros, closed at 900 MHz on a
-restricted cell list.
+the bounds of its leaf. It is a flat ASAP7 block with 14 SRAM macros on a
+restricted cell list. Release 1.4 holds 47,441 synthesized cells (51,781
+standard cells after layout, with the clock tree, 1,027 hold cells and 768
+spare cells in 48 groups) and is closed at 900 MHz.
 
 <img src="runs/layout.png" width="320" alt="routed layout of foulard_dmm, spare groups in red">
 
-Release 1.4 adds `ERRORS` bit 9 `stopped`, a record of a stop on error, and
-raises `ID` to 0x444D4D03. It is a metal-only ECO on release 1.3's routed
-layout: only wires and vias change, and spare cells are put to use.
+Release 2.0, in work, is the 1 GHz speed grade of the block. It keeps
+release 1.4's function, registers, ports, pins, pin order and outline, is
+closed at 1.000 ns, and serves two bins from one layout, signed off at
+1.000 ns with `signoff/foulard_dmm_1ghz.toml` and at 1.111 ns with
+`signoff/foulard_dmm.toml`. Each bin has its design file in `designs/`, and
+`CLK_PERIOD` carries its period to the constraints. Release 1.4's change,
+`ERRORS` bit 9 `stopped` and `ID` 0x444D4D03, made as a metal-only ECO on
+release 1.3's layout, is now in the RTL.
 
 The specification is [doc/plan.rst](doc/plan.rst), the port and register
 behaviour [doc/interface.rst](doc/interface.rst), the review table
 [doc/design_review.rst](doc/design_review.rst), the project's own checks
 [doc/checks.rst](doc/checks.rst) and the integration notes
-[doc/integration.rst](doc/integration.rst). Each release's record is in
-[runs/release.rst](runs/release.rst).
+[doc/integration.rst](doc/integration.rst). Release 2.0's plan is the
+specification's section "1 GHz speed grade (release 2.0)". Each release's
+record is in [runs/release.rst](runs/release.rst).
 
-## Targets and results
+## Release 2.0 targets
+
+Release 2.0 is measured against release 1.4, whose figures come from `make
+signoff` in a fresh clone of commit e16ff05 (section "Release 1.4 targets
+and results"). No release 2.0 figure has been measured on this commit.
+
+| Figure | Release 1.4 (1.111 ns) | Release 2.0 target |
+|---|---|---|
+| `SIGNOFF PASS`, project checks | `foulard_dmm` 29 and `foulard_dmm_eco` 32 passed; exit 0 | `foulard_dmm_1ghz` and `foulard_dmm` on one layout from one clean-checkout `make signoff`; every project check PASS; exit 0 |
+| Setup, SS, `func` | +47.2 ps at 1.111 ns | at least +20 ps at 1.000 ns |
+| Hold, FF, both modes | +6.9 ps | at least +5 ps |
+| Cluster period | 1,194 cycles (1.33 us) | the locked bench's per-cluster checks pass; within 1.05 x 1,150 cycles, at most 1.21 us at 1.000 ns |
+| Starting utilization | 54.8% (spare cells aside) | 54% within 1 point on the frozen outline |
+| Die, pins, pin order | 25,474.8 um2, 445 pins | unchanged; the abstract's pins equal to release 1.4's |
+| IR drop per rail | VDD 1.81%, VSS 2.24% | at most 2.35% each |
+| SLVT, off-list | 6.5%, 0 | at most 20%, 0 |
+| Idle and full-load standard-cell power | 0.781 and 7.805 mW, 10.0% | idle at most 11% of full load, both at 1.000 ns |
+| Gating, idle clocks | 98.5%; 119 flops, no macro | at least 98%; at most 119 flops, no macro |
+| Hold cells | 1,027 | reported by class |
+| Scan | 16 chains, 7,668 flops | 16 chains, a scan flush through every chain |
+| Spares | 48 groups of 16 | the same, unchanged through the final stage |
+| Equivalence | ECO netlist equal to the patched RTL | placed and routed netlists equal to the RTL (project proof; sign-off `equiv` and `rtl`) |
+| Coverage, mutants | 100/99.4%, 96.7/85.0% | not below release 1.4's |
+| DRC | 64,772 markers on the sampled windows; `routing` PASS | `routing` PASS; markers reported against release 1.4's |
+
+## Release 1.4 targets and results
 
 Release 1.4 is measured on its ECO layout (DEF sha256 50b93e75f8f7) against
 release 1.3, whose figures come from `make signoff` in a fresh clone of commit
@@ -32,8 +63,9 @@ commit e16ff05 with an empty build folder and an empty `HOME` (0 of 8 parts
 failed; a run of e7e36d9, before the DRC window part, gave the same figures).
 The ECO's own record is `runs/eco_1_4.rst`. The runs in the last
 column are parts of that `make signoff`, except `make eco-bench-stop` on the
-patched RTL, which runs in `make ci` (sign-off's coverage check runs the same
-bench).
+patched RTL, which ran in `make ci` (sign-off's coverage check runs the same
+bench). The ECO targets that the table names exist at e16ff05 and retire in
+release 2.0.
 
 | Figure | Release 1.3 | Release 1.4 target | Release 1.4 | Run |
 |---|---|---|---|---|
@@ -54,8 +86,10 @@ bench).
 | Outline, pins, macros | die 25,474.8 um2 | unchanged | die 25,474.8 um2; ports, pins, pin order, outline and placement unchanged | sign-off (goals, `frozen`) |
 | Every other target of the specification | met ([runs/release.rst](runs/release.rst), release 1.3) | held | held in the ECO sign-off run (SIGNOFF PASS) | sign-off |
 
-Release 1.1's three own objectives stay listed as missed in `signoff/pending`
-(idle power 9%, 1,000 hold cells, hold at FF +8 ps).
+Release 1.1's three own objectives (idle power 9%, 1,000 hold cells, hold
+at FF +8 ps) stayed missed through release 1.4. They retire with the 1.x
+line, and `signoff/pending`, which listed them, retires with them. Their
+record is the release record's section "Release 1.1".
 
 ## Release 1.4 status
 
@@ -66,13 +100,15 @@ foulard_dmm: 29 passed`), ran every project check and the proof on it, laid
 the ECO (DEF 50b93e75f8f7), ran every project check and the proof on the ECO
 layout, signed it off (`SIGNOFF PASS foulard_dmm_eco: 32 passed`), and
 compared the DRC markers and windows of the two sign-off runs. All 8 parts
-passed, in about 125 minutes. Later commits change only documents.
+passed, in about 125 minutes. The commits after it change only documents
+until release 2.0's work begins.
 
 Closed:
 
 - `ERRORS.stopped` and `ID` 0x444D4D03, specified in the interface
   specification (section "Stop record") and made by `eco/release_1_4.patch`
-  on a copy of the released sources.
+  on a copy of the released sources (in the RTL since release 2.0's first
+  commits).
 - The metal-only ECO: 8 spare gates and spare flop `spare_b0_c2_sdfh_1`,
   whose `CLK` moves by wiring to the ungated trunk net `clknet_leaf_32_clk`
   and which joins scan chain 9. No cell added, removed, resized or moved.
@@ -101,70 +137,70 @@ Open:
 
 ## Hand-off
 
-Release 1.4's views are written from the ECO layout. The abstract and the
-three timing models are committed in `views/` and held to the ones just built
-by the rebuilt items of `signoff/foulard_dmm_eco.toml`.
+Release 2.0's views are written by `make views` from its layout at
+1.000 ns. The abstract and the three timing models are copied into `views/`
+by `make update-views`, and the rebuilt items of
+`signoff/foulard_dmm_1ghz.toml` hold them to the ones just built. Until
+release 2.0's views are committed, `views/` holds release 1.4's, which were
+written from its ECO layout.
 
 | File | Built by |
 |---|---|
-| `build/eco/final/foulard_dmm.gds` | `make eco-gds` (the ECO DEF streamed with the kit's cells) |
-| `views/foulard_dmm.lef`, `views/foulard_dmm_SS.lib`, `_TT.lib`, `_FF.lib` | `make eco-views` into `build/eco/views`, copied by `make update-views` |
-| `build/eco/final/foulard_dmm.v` | `make eco-layout` (ECO netlist) |
-| `build/eco/views/foulard_dmm.spef`, `_func.sdc`, `_shift.sdc` | `make eco-views` |
+| `build/flow/final/foulard_dmm.gds` | `make gds` (the final DEF streamed with the kit's cells) |
+| `views/foulard_dmm.lef`, `views/foulard_dmm_SS.lib`, `_TT.lib`, `_FF.lib` | `make views` into `build/flow/views`, copied by `make update-views` |
+| `build/flow/views/foulard_dmm.v`, `.spef`, `_func.sdc`, `_shift.sdc` | `make views` |
 | `build/flow/celllist/restricted.txt` and `flow/check_celllist.py` | `make celllist`; the check runs on every netlist |
 
-The integration notes give the spares used and left, the moved clock pin and
-what changed in the views from release 1.3.
+The integration notes give the two bins, the clock arrivals, the power pins
+that change and the views against release 1.4's.
 
 ## Building and testing
 
-`make` builds the flow through global placement, with the spare cells, and
-checks the synthesized and placed netlists against the restricted cell list.
+`make` builds the flow through global placement, with the spare cells, at
+the period of the design file that `DESIGN_FILE` names
+(`designs/foulard_dmm_1ghz.json` unless it is set), and checks the
+synthesized and placed netlists against the restricted cell list.
 
-`make ci` is the test of every landing. It runs 17 steps, each with its log in
-`build/ci/`, and ends with a line `N passed, N failed`: sign-off's function
-groups (lock, design, bench, coverage and mutants, with the unit, wake-up and
-stop-on-error benches) and the patched copy's benches of release 1.4 (the top
-bench and the stop bench) in the background; the planted faults of the
-stop-on-error and wake-up benches; the clock-gate watch with its planted gates
-and the clock-only mutants; the flow through global placement; the floorplan
-and scan check, the spare check of the placed layout and the cell-list check,
-each with its planted faults; the proof of the placed netlist and its planted
-fault; and sign-off's early run on the placed layout.
+`make ci` is the test of every landing. Each step has its log in
+`build/ci/`, and the run ends with a line `N passed, N failed`: sign-off's
+function groups (lock, design, bench, coverage and mutants, with the unit,
+wake-up and stop-on-error benches) in the background; the planted faults of
+the stop-on-error and wake-up benches; the clock-gate watch with its planted
+gates and the clock-only mutants; the flow through global placement; the
+floorplan and scan check, the spare check of the placed layout and the
+cell-list check, each with its planted faults; the proof of the placed
+netlist and its planted fault; and sign-off's early run of
+`signoff/foulard_dmm_1ghz.toml` on the placed layout.
 
-`make signoff` builds the release from a clean checkout in parts, each
+`make signoff` builds release 2.0 from a clean checkout in parts, each
 running even where one before it failed, and fails if any part failed:
 
-1. Release 1.3: the flow to its final layout (final DEF sha256 4cb76060190b
-   at its release), its GDS and views.
-2. Its sign-off run with `signoff/foulard_dmm.toml`, and every project check
-   on it.
-3. The release 1.4 ECO in metal-only mode on that layout, with its GDS and
-   views.
-4. The sign-off run of `signoff/foulard_dmm_eco.toml`.
-5. Every project check on the ECO layout, and the proof of the ECO netlist
-   against the patched RTL.
-6. The DRC markers and sampled windows of the two sign-off runs compared
-   (`make eco-drc-windows`).
+1. The flow to the final layout at 1.000 ns, its GDS and views.
+2. Every project check at 1.000 ns, with the timing models against the
+   layout and the cell list of the final netlist.
+3. The sign-off run of `signoff/foulard_dmm_1ghz.toml`.
+4. The sign-off run of `signoff/foulard_dmm.toml` on the same layout, at
+   1.111 ns.
+5. The proof of the final netlist against the RTL.
 
 A whole sign-off run takes up to 36 GB, so run `make signoff` alone. The
 flow's thread counts are pinned in `flow/foulard_dmm/setup.tcl`.
 
-The ECO's own targets, each from the one before:
+The ECO stage, in its all-layer and metal-only modes, stays the block's
+means of change. `make eco-tests` runs its planted faults outside CI, on
+release 2.0's database with a test patch under `tests/cases/`: a function
+that no group holds, a filler taken out, a moved wire, a register taken off
+its clock net, and a wrong or a dropped gate in the patch. Each must fail.
 
-- `make eco-copy` applies `eco/release_1_4.patch` to a copy of the RTL, model,
-  benches, constraints and design file under `build/eco/src`.
-- `make eco-synth` synthesizes the copy with the release's settings, and
-  `make eco-spare-synth` with only the spare groups' functions.
-- `make eco-patch` writes the logic difference against release 1.3's final
-  netlist and checks it.
-- `make eco-layout` maps each new cell to the nearest free spare of its
-  function and routes the changed nets only, and `make eco-gds` streams it.
-
-`make trial`, `signoff/foulard_dmm_trial.toml` and
-`tests/cases/trial_id03.patch` are retired, since release 1.4 uses `ID`
-0x444D4D03 for a real change. [runs/trial_1_3.rst](runs/trial_1_3.rst) stays
-as the record of the trial. Single benches and checks are described in
+Release 1.4's patch (`eco/release_1_4.patch`), its patched copy, its
+configuration `signoff/foulard_dmm_eco.toml` and their targets (`make
+eco-copy`, `eco-signoff-build`, `eco-checks`, `eco-drc-windows` and the
+copy's benches) are retired, since release 2.0 holds the change in its RTL.
+[runs/eco_1_4.rst](runs/eco_1_4.rst) stays as the ECO's record. `make
+trial`, `signoff/foulard_dmm_trial.toml` and `tests/cases/trial_id03.patch`
+were retired in release 1.4, and
+[runs/trial_1_3.rst](runs/trial_1_3.rst) stays as the record of the trial.
+Single benches and checks are described in
 [doc/checks.rst](doc/checks.rst).
 
 The project's sign-off is the installed `signoff` command, and only `SIGNOFF
