@@ -601,12 +601,12 @@ POWER_FILES := $(GATE_MODELS) $(POWER_NETLIST) $(BENCH_SOURCES) $(TB_DIR)/power_
 window = $$(awk '$$1 == "$(1)" { print $$2, $$3 }' $(POWER)/windows.txt)
 
 $(POWER)/inputs.sha256: $(POWER_FILES) FORCE
-	$(call input_hashes,$(POWER_FILES),$(POWER_NETLIST))
+	$(call input_hashes,$(POWER_FILES),$(POWER_NETLIST) PERIOD_NS=$(PERIOD_NS))
 
 $(POWER)/windows.txt: $(POWER)/inputs.sha256
 	printf '%s\n' $(POWER_FILES) > $(POWER)/files.f
 	printf 'power: read %s\n' $(POWER_FILES)
-	$(call simulate,$(POWER)/files.f,foulard_dmm_tb,$(POWER)/workload.log,+test=workload); \
+	$(call simulate,$(POWER)/files.f,foulard_dmm_tb,$(POWER)/workload.log,+test=workload +period_ns=$(PERIOD_NS)); \
 	$(call passed,$(POWER)/workload.log,^(FIGURE|BENCH),^BENCH PASS)
 	figure() { awk -v name=$$1 '$$1 == "FIGURE" && $$2 == name { print $$3 }' $(POWER)/workload.log; }; \
 	for window in load idle; do \
@@ -618,7 +618,7 @@ $(POWER)/windows.txt: $(POWER)/inputs.sha256
 # each dump's run must give the same windows as the workload run
 $(POWER)/load.vcd $(POWER)/idle.vcd: $(POWER)/%.vcd: $(POWER)/windows.txt
 	set -- $(call window,$*); \
-	$(call simulate,$(POWER)/files.f,foulard_dmm_tb power_dump,$(POWER)/$*_dump.log,+test=workload +dump_file=$@ +dump_from_ns=$$1 +dump_to_ns=$$2) \
+	$(call simulate,$(POWER)/files.f,foulard_dmm_tb power_dump,$(POWER)/$*_dump.log,+test=workload +period_ns=$(PERIOD_NS) +dump_file=$@ +dump_from_ns=$$1 +dump_to_ns=$$2) \
 		|| { tail -n 20 $(POWER)/$*_dump.log; exit 1; }
 	awk '$$1 == "FIGURE" && $$2 ~ /^(load|idle)_start_ns$$/ { window = substr($$2, 1, 4); start = $$3 } \
 		$$1 == "FIGURE" && $$2 == window "_end_ns" { print window, start, $$3 }' $(POWER)/$*_dump.log | cmp -s - $< \
@@ -748,7 +748,7 @@ check-gate-watch:
 	@$(call need,$(RTL_SOURCES) $(BENCH_SOURCES) $(TB_DIR)/dmm_gate_monitor.sv)
 	sed 's/^/gate_watch: read /' $(CHECKS)/sim/gate_watch.f
 	status=0; for run in $(GATE_WATCH_RUNS); do \
-		$(call simulate,$(CHECKS)/sim/gate_watch.f,foulard_dmm_tb,$(CHECKS)/sim/gate_watch_$$run.log,+test=$$run +watch_gates) || status=1; \
+		$(call simulate,$(CHECKS)/sim/gate_watch.f,foulard_dmm_tb,$(CHECKS)/sim/gate_watch_$$run.log,+test=$$run +period_ns=$(PERIOD_NS) +watch_gates) || status=1; \
 		grep -E 'clock gate|^BENCH' $(CHECKS)/sim/gate_watch_$$run.log | sed "s/^/gate_watch: $$run: /"; \
 		grep -q '^BENCH PASS' $(CHECKS)/sim/gate_watch_$$run.log || status=1; \
 	done; \

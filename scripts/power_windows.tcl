@@ -162,32 +162,18 @@ if {$cells(idle) > 0.0} {
         $power(idle,Clock) $clock_share [llength $flops] $flop_internal(idle) $with_flops]
 }
 
-# The check holds the limit of the statement of work (section "Targets"):
-# idle standard-cell power at most 15% of full load. Release 1.1's own
-# objective of 9% (specification, section "Idle budget of release 1.1") is
-# reported on a line of its own and judged by no exit code; a miss stands in
-# signoff/pending under release_idle_power.
+# The check holds the statement of work's limit of 15% (section "Targets");
+# release 2.0's target of 11% is reported on a line of its own.
 set limit 0.15
-set objective 0.09
+set target 0.11
 if {$cells(load) <= 0.0} {
     puts "power: FAIL, no standard-cell power at full load"
     exit 1
 }
 set ratio [expr {$cells(idle) / $cells(load)}]
 set verdict [expr {$ratio <= $limit && !$failed ? "PASS" : "FAIL"}]
-set pending_row "not listed in signoff/pending"
-if {[file isfile signoff/pending]} {
-    set handle [open signoff/pending]
-    foreach line [split [read $handle] "\n"] {
-        if {[lindex [split [string trim $line]] 0] eq "release_idle_power"} {
-            set pending_row "listed in signoff/pending"
-        }
-    }
-    close $handle
-}
-set outcome [expr {$ratio <= $objective ? "met" : "missed, $pending_row"}]
-puts [format "power: objective of release 1.1: %.1f%% against %.0f%% (%s)" \
-    [expr {100 * $ratio}] [expr {100 * $objective}] $outcome]
+puts [format "power: release 2.0 target: %.1f%% against at most %.0f%% (%s)" \
+    [expr {100 * $ratio}] [expr {100 * $target}] [expr {$ratio <= $target ? "met" : "missed"}]]
 puts [format "power: idle over full-load standard-cell power %.1f%% (%s corner, %s), at most %.0f%%: %s" \
     [expr {100 * $ratio}] $corner $wires [expr {100 * $limit}] $verdict]
 exit [expr {$verdict eq "PASS" ? 0 : 1}]
