@@ -246,7 +246,7 @@ define write_views
 endef
 
 $(VIEWS)/$(DESIGN).lef: $(FINAL_DB) $(FINAL_GDS) flow/views.tcl flow/view_constraints.tcl flow/libraries.tcl flow/gds_dates.py constraints/views.sdc $(CONSTRAINTS)
-	$(call write_views,$(FINAL_DB),$(FINAL)/$(DESIGN).v,$(FINAL_GDS),$(VIEWS),make views from the release 1.3 routed layout)
+	$(call write_views,$(FINAL_DB),$(FINAL)/$(DESIGN).v,$(FINAL_GDS),$(VIEWS),make views from the routed layout)
 
 # The timing models of make views against the routed netlist and SPEF of the
 # same run, at the slow and fast corners under the views' port budgets. The
