@@ -454,11 +454,11 @@ passed = status=$$?; grep -E -- '$(2)' $(1) || tail -n 20 $(1); [ $$status -eq 0
 # need FILES: every file that the check reads and does not build is there
 need = for file in $(1); do test -f $$file || { echo "$@: FAIL, no file $$file"; exit 1; }; done
 
-.PHONY: checks check-floorplan test-check-floorplan check-slvt test-check-slvt check-gating test-check-gating \
+.PHONY: checks check-floorplan test-check-floorplan check-pins test-check-pins check-slvt test-check-slvt check-gating test-check-gating \
 	check-clocks test-check-clocks check-power test-check-power check-idle-clocks test-check-idle-clocks \
 	check-scan test-check-scan check-reset-x test-check-reset-x equivalence test-equivalence equivalence-final
 
-checks: check-floorplan check-spares check-slvt check-gating check-clocks check-power check-idle-clocks check-gate-watch check-scan check-reset-x equivalence
+checks: check-floorplan check-pins check-spares check-slvt check-gating check-clocks check-power check-idle-clocks check-gate-watch check-scan check-reset-x equivalence
 
 # Floorplan and scan targets on the placed design and the flow's settings. A
 # layout changed after release (FLOORPLAN_CHECK_DB, with the change's list of
@@ -487,6 +487,16 @@ test-check-floorplan:
 check-slvt:
 	@$(call need,$(CHECK_NETLIST))
 	python3 scripts/slvt_share.py $(CHECK_NETLIST)
+
+# signal pins, their order and the outline against release 1.4's abstract
+PINS_RELEASED := e16ff05:views/$(DESIGN).lef
+check-pins: $(VIEWS)/$(DESIGN).lef
+	python3 scripts/check_pins.py $(PINS_RELEASED) $<
+
+test-check-pins: $(VIEWS)/$(DESIGN).lef
+	@mkdir -p $(CHECKS)/faults
+	sed '/PIN apb_paddr\[2\]/,/END apb_paddr\[2\]/ s/RECT  \([0-9.]*\) /RECT  1\1 /' $< > $(CHECKS)/faults/moved_pin.lef
+	$(call expect_failure,python3 scripts/check_pins.py $(PINS_RELEASED) $(CHECKS)/faults/moved_pin.lef > $(CHECKS)/faults/pins.log 2>&1,$(CHECKS)/faults/pins.log,'1 pins with other shapes' 'check_pins: FAIL')
 
 test-check-slvt:
 	$(call expect_failure,python3 scripts/slvt_share.py tests/cases/slvt_heavy.v > $(CHECKS)/faults/slvt.log 2>&1,$(CHECKS)/faults/slvt.log,'60.0% SLVT of 5')
