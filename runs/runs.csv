@@ -27,3 +27,7 @@ spares_g,spares_1_3.rst,final,45.1,0,8.0,,,7719.7,56.2,,,spares_e and spares_f t
 eco_1_4,eco_1_4.rst,eco,45.0,0,8.0,,0,7729.2,56.2,47.2,6.9,release 1.4 metal-only ECO on spares_f (final DEF 4cb76060190b to ECO DEF 50b93e75f8f7); 9 spares used (8 gates and spare_b0_c2_sdfh_1 with its clock moved to clknet_leaf_32_clk); 0 cells added removed resized moved; 24 nets rerouted; sign-off from signoff run --record of foulard_dmm_eco
 clean_1_4,release.rst,signoff,,,,,0,,,47.2,6.9,release 1.4 clean-checkout make signoff at e7e36d9: foulard_dmm rebuilt (final DEF 4cb76060190b) SIGNOFF PASS 29 passed; ECO DEF 50b93e75f8f7 foulard_dmm_eco SIGNOFF PASS 32 passed; every project check PASS on both layouts; 0 of 7 parts failed
 clean_1_4b,release.rst,signoff,,,,,0,,,47.2,6.9,release 1.4 clean-checkout make signoff at e16ff05 (release commit): as clean_1_4 with the eighth part make eco-drc-windows PASS (same 56 windows and 64772 markers; 232 of 411 new ECO wire pieces in windows 0 24 26 33); 0 of 8 parts failed
+place_2_0_a,grade_2_0.rst,place,17.5,0,,,,7547.0,55.5,,,release 2.0 first placement at 1.000 ns: synthesis at 1.000 ns and the placer's repair kept; worst u_fnorm.product[74]; accumulator read path +26.0 ps; floorplan check FAIL 55.2% without spares
+place_2_0_b,grade_2_0.rst,groute,24.6,0,,,,7546.8,55.5,,,synthesis at 1.111 ns and the placer's repair kept (+257 um2); floorplan check FAIL 55.2% without spares
+place_2_0_c,grade_2_0.rst,groute,29.5,0,,,,7506.9,55.3,,,synthesis at 1.000 ns and the placer's repair not kept; 54.9% without spares; 920 hold cells at global route
+route_2_0_d,grade_2_0.rst,final,33.1,0,8.0,0,0,7926.4,57.0,40.3,6.4,synthesis at 1.111 ns and the placer's repair not kept; placed at 54.6% without spares; M8 and M9 straps 2.0 um; 1025 hold cells; SLVT 11.1%; sign-off --only timing groups of foulard_dmm_1ghz
