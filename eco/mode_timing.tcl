@@ -29,7 +29,7 @@ if {[info exists ::env(ENDPOINTS)]} {
     set handle [open $::env(ENDPOINTS)]
     set names [split [string trim [read $handle]] "\n"]
     close $handle
-    set endpoints [get_pins -quiet $names]
+    set endpoints [concat [get_pins -quiet [lsearch -all -inline $names */*]] [get_ports -quiet [lsearch -all -inline -not $names */*]]]
     if {[llength $endpoints] != [llength $names]} {
         error "mode_timing: [llength $names] endpoints listed, [llength $endpoints] found"
     }
