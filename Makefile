@@ -211,8 +211,7 @@ $(FINAL_GDS): $(FINAL_DEF) flow/stream.py
 # parasitics, the constraints of each mode, netlist and GDS. The writer's
 # stamp in their first line gives way to one that names the make target, and
 # the GDS loses the dates of writing. The abstract and timing models of the
-# current release, the ECO layout's since release 1.4, are kept in views/
-# (make update-views, eco/views.mk).
+# current release are kept in views/ (make update-views).
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
 COMMITTED_VIEWS := $(DESIGN).lef $(DESIGN)_SS.lib $(DESIGN)_TT.lib $(DESIGN)_FF.lib
@@ -243,6 +242,11 @@ endef
 
 $(VIEWS)/$(DESIGN).lef: $(FINAL_DB) $(FINAL_GDS) flow/views.tcl flow/view_constraints.tcl flow/libraries.tcl flow/gds_dates.py constraints/views.sdc $(CONSTRAINTS)
 	$(call write_views,$(FINAL_DB),$(FINAL)/$(DESIGN).v,$(FINAL_GDS),$(VIEWS),make views from the release 1.3 routed layout)
+
+.PHONY: update-views
+update-views: $(VIEWS)/$(DESIGN).lef
+	mkdir -p views
+	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
 
 # The timing models of make views against the routed netlist and SPEF of the
 # same run, at the slow and fast corners under the views' port budgets. The
@@ -323,19 +327,15 @@ check-celllist: $(ALLOWED_LIST) $(SYNTH_NETLIST) $(PLACE_DB)
 	python3 flow/check_celllist.py $(ALLOWED_LIST) $(SYNTH_NETLIST) $(MACROS)
 	python3 flow/check_celllist.py $(ALLOWED_LIST) $(PLACE)/$(DESIGN).v $(MACROS)
 
-# The releases from the checkout: release 1.3's layout to its GDS and views,
-# the project checks, the whole sign-off run and the final netlist's proof;
-# then release 1.4's metal-only ECO on that layout with its GDS, views and
-# picture, the same checks with the proof of the ECO netlist against the
-# patched RTL (make eco-checks), its own sign-off run, and the DRC windows of
-# the two sign-off runs compared (make eco-drc-windows). Every part runs
+# The release from the checkout: the layout to its GDS and views, the project
+# checks, the whole sign-off run and the final netlist's proof. Every part runs
 # even where one before it failed, and its exit status goes to
 # build/signoff_parts; the last lines give one line a part, and make signoff
 # fails if any part failed. No line that runs the sign-off command also calls
 # make, since make -n runs every line that calls make.
 SIGNOFF_OUT := build/signoff_full
 SIGNOFF_PARTS := build/signoff_parts
-SIGNOFF_PART_NAMES := layout checks signoff equivalence eco-layout eco-checks eco-signoff eco-drc-windows
+SIGNOFF_PART_NAMES := layout checks signoff equivalence
 # signoff_part NAME: keeps the exit status of the command before it
 signoff_part = status=$$?; echo $$status > $(SIGNOFF_PARTS)/$(1).status; echo "make signoff: $(1) exit $$status"
 signoff:
@@ -345,11 +345,6 @@ signoff:
 	signoff run signoff/$(DESIGN).toml -j 4 --out $(SIGNOFF_OUT) > $(BUILD)/signoff.log 2>&1; $(call signoff_part,signoff); \
 	grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF)' $(BUILD)/signoff.log
 	$(MAKE) --no-print-directory equivalence-final; $(call signoff_part,equivalence)
-	$(MAKE) --no-print-directory -k eco-signoff-build eco-layout-picture; $(call signoff_part,eco-layout)
-	$(MAKE) --no-print-directory eco-checks; $(call signoff_part,eco-checks)
-	signoff run signoff/$(DESIGN)_eco.toml -j 4 --out $(ECO_SIGNOFF_OUT) > $(ECO_DIR)/signoff.log 2>&1; $(call signoff_part,eco-signoff); \
-	grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF)' $(ECO_DIR)/signoff.log
-	$(MAKE) --no-print-directory eco-drc-windows; $(call signoff_part,eco-drc-windows)
 	@failed=0; for part in $(SIGNOFF_PART_NAMES); do \
 		status=$$(cat $(SIGNOFF_PARTS)/$$part.status 2>/dev/null || echo "not run"); \
 		echo "make signoff: summary: $$part exit $$status"; [ "$$status" = 0 ] || failed=$$((failed + 1)); \
@@ -424,8 +419,7 @@ CHECK_LIBS := $(foreach flavour,LVT RVT SLVT,$(sort $(wildcard $(PLATFORM_DIR)/l
 	$(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 CELL_MODELS := $(CHECKS)/sim/cells.v
 PHYSICAL_MODELS := $(CHECKS)/sim/physical.v
-# the benches and macro models that the checks simulate; a change after
-# release gives its patched copy's
+# benches and macro models that the checks simulate
 TB_DIR ?= tb
 RTL_MODELS ?= rtl/models
 GATE_MODELS := $(CELL_MODELS) $(PHYSICAL_MODELS) $(sort $(wildcard $(TB_DIR)/cells/*.sv)) $(sort $(wildcard $(RTL_MODELS)/*.sv))
@@ -930,7 +924,6 @@ WAKE_BENCH := tests/bench/dmm_wake_tb.sv
 WAKE_RUNS := idle_start reset_first_beat vertex_pause triangle_pause error_pauses apb_idle apb_reset_idle
 WAKE := $(CHECKS)/bench_wake
 WAKE_SOURCES ?= $(RTL_SOURCES)
-# the patched copy's run gives its own package and cell and macro models
 WAKE_PACKAGE ?= tb/dmm_tb_pkg.sv
 WAKE_CELLS ?= tb/cells/clock_gates.sv
 WAKE_MODELS ?= $(sort $(wildcard rtl/models/*.sv))
@@ -1000,28 +993,22 @@ STOP_BENCH := tests/bench/dmm_stop_tb.sv
 STOP_RUNS := back_to_back late_vertices resume stray_and_drop write_at_stop no_stop resets_stopped every_flag
 STOP := $(CHECKS)/bench_stop
 STOP_SOURCES ?= $(RTL_SOURCES)
-# The patched copy's run gives its own package and cell and macro models, and
-# binds the gate monitor, which watches the clock gates in the idle stretch
-# of its resets_stopped run.
 STOP_PACKAGE ?= tb/dmm_tb_pkg.sv
 STOP_CELLS ?= tb/cells/clock_gates.sv
 STOP_MODELS ?= $(sort $(wildcard rtl/models/*.sv))
-STOP_MONITOR ?=
-STOP_PLUSARGS ?=
-STOP_BUILD_OPTIONS ?=
 # threads of each bench build; the planted faults build four at once
 STOP_THREADS ?= 4
 .PHONY: bench-stop test-bench-stop
 bench-stop:
 	@mkdir -p $(STOP)
-	@$(call need,$(STOP_SOURCES) $(STOP_BENCH) $(STOP_PACKAGE) $(STOP_CELLS) $(STOP_MONITOR))
-	printf '%s\n' $(STOP_CELLS) $(STOP_SOURCES) $(STOP_MODELS) $(STOP_PACKAGE) $(STOP_BENCH) $(STOP_MONITOR) > $(STOP)/files.f
+	@$(call need,$(STOP_SOURCES) $(STOP_BENCH) $(STOP_PACKAGE) $(STOP_CELLS))
+	printf '%s\n' $(STOP_CELLS) $(STOP_SOURCES) $(STOP_MODELS) $(STOP_PACKAGE) $(STOP_BENCH) > $(STOP)/files.f
 	sed 's/^/bench_stop: read /' $(STOP)/files.f
-	verilator --binary --timing -j $(STOP_THREADS) -Wno-fatal -Wno-lint -Wno-style $(STOP_BUILD_OPTIONS) --top-module dmm_stop_tb -Mdir $(STOP)/obj \
+	verilator --binary --timing -j $(STOP_THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module dmm_stop_tb -Mdir $(STOP)/obj \
 		-f $(STOP)/files.f > $(STOP)/build.log 2>&1 || { tail -n 20 $(STOP)/build.log; echo "bench_stop: FAIL, the bench does not build"; exit 1; }
 	status=0; for run in $(STOP_RUNS); do \
 		start=$$(date +%s.%N); \
-		timeout 120 $(STOP)/obj/Vdmm_stop_tb +test=$$run +seed=1 $(STOP_PLUSARGS) +period_ns=$(PERIOD_NS) > $(STOP)/$$run.log 2>&1; code=$$?; \
+		timeout 120 $(STOP)/obj/Vdmm_stop_tb +test=$$run +seed=1 +period_ns=$(PERIOD_NS) > $(STOP)/$$run.log 2>&1; code=$$?; \
 		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 		if [ $$code -eq 0 ] && ! grep -q '^BENCH FAIL' $(STOP)/$$run.log && [ "$$(grep -v '^- ' $(STOP)/$$run.log | tail -n 1)" = "BENCH PASS" ]; then \
 			printf 'bench_stop: %s PASS in %.2f s\n' $$run $$seconds; \
@@ -1070,86 +1057,6 @@ test-bench-stop:
 	if [ $$status -ne 0 ]; then echo "$@: FAIL, a planted fault was not caught by the run that must catch it"; exit 1; fi; \
 	echo "$@: PASS, every planted fault failed the run that must catch it"
 
-# The checks on the layout of a change after release (make eco-layout): its
-# database, DEF and netlist, the parasitics and timing models of its views,
-# the patched copy's RTL and benches, and the change's list of used spares.
-# The recipes are those of make checks, given the change's files by their
-# variables, with the release's own targets where a check holds them; the
-# logs go to build/eco/checks, so that the release's stay. Then the restricted
-# cell list, the power against the release's, the patched stop bench on the
-# change's netlist, and the proof of that netlist against the patched RTL in
-# both jobs. make builds neither the views nor a stage
-# of the release here (-o).
-ECO_SPARES_USED ?= $(ECO_LAYOUT)/patch/spares_used.tsv
-ECO_BENCH_SOURCES = $(addprefix $(ECO_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["bench"]["files"]))'))
-ECO_CHECK_TARGETS := check-floorplan check-spares check-views check-slvt check-gating check-clocks check-power check-idle-clocks \
-	check-gate-watch check-scan check-reset-x
-ECO_CHECK_AFTER := check-celllist-eco check-power-against eco-proof-netlist eco-bench-stop-netlist
-# release 1.4's targets: gating at least 98%, at most 119 flops clocked in idle
-ECO_GATING_TARGET := 98
-ECO_IDLE_MAX_CLOCKED := 119
-eco_kept_files = -o $(ALLOWED_LIST) -o $(DONT_USE_LIST) -o $(FINAL_DB) -o $(FINAL_DEF) -o $(ECO_VIEWS)/$(DESIGN).lef
-eco_check_variables = CHECKS=$(ECO_CHECKS) VIEWS=$(ECO_VIEWS) TB_DIR=$(ECO_SRC)/tb RTL_MODELS=$(ECO_SRC)/rtl/models \
-	FLOORPLAN_CHECK_DB=$(ECO_LAYOUT_DB) SPARE_DEF=$(ECO_LAYOUT_DEF) SPARES_USED=$(ECO_SPARES_USED) \
-	CHECK_NETLIST=$(ECO_NETLIST) SCAN_NETLIST=$(ECO_NETLIST) RESET_X_NETLIST=$(ECO_NETLIST) \
-	CLOCK_DB=$(ECO_LAYOUT_DB) CLOCK_SPEF=$(ECO_VIEWS)/$(DESIGN).spef POWER_NETLIST=$(ECO_NETLIST) POWER_SPEF=$(ECO_VIEWS)/$(DESIGN).spef \
-	RTL_SOURCES="$(ECO_RTL_SOURCES)" BENCH_SOURCES="$(ECO_BENCH_SOURCES)" \
-	GATING_TARGET=$(ECO_GATING_TARGET) IDLE_MAX_CLOCKED=$(ECO_IDLE_MAX_CLOCKED)
-.PHONY: eco-checks eco-check-tests check-power-against test-check-power-against
-eco-checks: eco-copy
-	@mkdir -p $(ECO_CHECKS)
-	@echo "eco-checks: $(ECO_LAYOUT), $(ECO_VIEWS), $(ECO_SPARES_USED), RTL and benches of $(ECO_SRC)"
-	$(MAKE) --no-print-directory -k $(eco_kept_files) $(ECO_CHECK_TARGETS) $(eco_check_variables); status=$$?; \
-	$(MAKE) --no-print-directory -k $(eco_kept_files) $(ECO_CHECK_AFTER) || status=1; \
-	$(MAKE) --no-print-directory $(eco_kept_files) eco-equivalence ECO_NETLIST=$(ECO_PROOF_NETLIST) || status=1; \
-	exit $$status
-
-# The proof reads a copy of the change's netlist in which each used spare
-# flop takes the name of the register that the patch maps to it. The
-# equivalence checker pairs registers by name, and with the spare's own name
-# it found no partner for the flop within its budget.
-ECO_PROOF_NETLIST = $(ECO_CHECKS)/proof/$(DESIGN).v
-.PHONY: eco-proof-netlist test-eco-proof
-eco-proof-netlist:
-	@mkdir -p $(dir $(ECO_PROOF_NETLIST))
-	@$(call need,$(ECO_NETLIST) $(ECO_SPARES_USED))
-	python3 scripts/proof_names.py $(ECO_NETLIST) $(ECO_SPARES_USED) $(ECO_PROOF_NETLIST)
-
-# the proof of that copy must fail with an AND of the APB slave made an OR,
-# a gate that the change leaves in place
-test-eco-proof: eco-proof-netlist
-	@mkdir -p $(ECO_CHECKS)/faults
-	sed -f tests/cases/eco_proof_fault.sed $(ECO_PROOF_NETLIST) > $(ECO_CHECKS)/faults/proof_fault.v
-	! cmp -s $(ECO_PROOF_NETLIST) $(ECO_CHECKS)/faults/proof_fault.v
-	$(call expect_failure,$(MAKE) --no-print-directory $(eco_kept_files) eco-equivalence ECO_NETLIST=$(ECO_CHECKS)/faults/proof_fault.v \
-		ECO_CHECKS=$(ECO_CHECKS)/faults/proof > $(ECO_CHECKS)/faults/proof.log 2>&1,$(ECO_CHECKS)/faults/proof.log,'Verdict: NOT-EQUIVALENT (exit 1)')
-
-# Idle and full-load standard-cell power of the changed layout against the
-# release's, from the logs of the two power checks: full load within 0.5%,
-# idle within 1%, and idle at most 10.5% of full load (release 1.4's targets)
-RELEASE_POWER_LOG := $(CHECKS)/power/power.log
-ECO_POWER_LOG = $(ECO_CHECKS)/power/power.log
-power_against = python3 scripts/power_against.py --base $(1) --changed $(2) --load-tolerance 0.5 --idle-tolerance 1 --idle-share 10.5
-check-power-against:
-	@$(call need,$(RELEASE_POWER_LOG) $(ECO_POWER_LOG))
-	$(call power_against,$(RELEASE_POWER_LOG),$(ECO_POWER_LOG))
-
-# release 1.3's two windows against copies with the full-load figure 0.59%
-# higher and the idle figure 5.8% higher
-test-check-power-against:
-	@mkdir -p $(CHECKS)/faults
-	$(call power_against,tests/cases/power_against/base.log,tests/cases/power_against/base.log)
-	$(call expect_failure,$(call power_against,tests/cases/power_against/base.log,tests/cases/power_against/load_high.log) \
-		> $(CHECKS)/faults/power_against_load.log 2>&1,$(CHECKS)/faults/power_against_load.log,\
-		'load standard cells 7.804 -> 7.850 mW (+0.59%)' 'within 0.5%: FAIL' 'power_against: FAIL')
-	$(call expect_failure,$(call power_against,tests/cases/power_against/base.log,tests/cases/power_against/idle_high.log) \
-		> $(CHECKS)/faults/power_against_idle.log 2>&1,$(CHECKS)/faults/power_against_idle.log,\
-		'idle standard cells 0.780 -> 0.825 mW (+5.77%)' 'within 1%: FAIL' '9.99% -> 10.57%' 'at most 10.5%: FAIL')
-
-# the planted faults that bear on a change after release: the spares of the
-# changed layout, the power comparison and the proof against the patched RTL
-eco-check-tests: test-eco-check-spares test-check-power-against test-eco-equivalence test-eco-proof
-
 # The test command of every landing. Each step runs with its log in build/ci;
 # a step after a failed placement is not run and counts as failed. The planted
 # faults of the stop and wake benches and of the gate watch test those checks on
@@ -1158,9 +1065,8 @@ eco-check-tests: test-eco-check-spares test-check-power-against test-eco-equival
 CI := build/ci
 # The function steps run in the background beside the others: sign-off's
 # function groups on the released sources (about ten minutes on four
-# threads), and release 1.4's patched copy with its design and bench groups
-# and the stop bench's runs (about four minutes).
-CI_BACKGROUND_STEPS := function eco-function
+# threads).
+CI_BACKGROUND_STEPS := function
 CI_STEPS := test-bench-stop test-bench-wake check-gate-watch test-check-gate-watch \
 	test-gate-watch-mutants place check-floorplan test-check-floorplan check-spares-place test-check-spares \
 	check-celllist test-check-celllist equivalence test-equivalence early
@@ -1200,14 +1106,6 @@ ci:
 ci-function:
 	signoff run signoff/$(DESIGN).toml -j 4 --only lock,design,bench,coverage,mutants --out $(CI)/function
 
-# The patched copy's benches, each in a folder of its own: sign-off's design
-# and bench groups on foulard_dmm_eco, which run the top bench on the copy,
-# then the copy's stop bench with the gate monitor bound.
-ci-eco-function:
-	$(MAKE) --no-print-directory eco-signoff-inputs
-	signoff run signoff/$(DESIGN)_eco.toml -j 4 --only design,bench --out $(CI)/eco_function
-	$(MAKE) --no-print-directory eco-bench-stop ECO_STOP=$(CI)/eco_bench_stop
-
 ci-test-bench-stop: test-bench-stop
 
 ci-place: place
@@ -1239,5 +1137,5 @@ ci-test-gate-watch-mutants: test-gate-watch-mutants
 ci-early: $(PLACE_DB)
 	signoff run signoff/$(DESIGN).toml -j 2 --early $(PLACE_DEF) --out $(CI)/early
 
-# functional changes after release: release 1.4's metal-only change, its patch, layout, views, sign-off inputs and benches
-include eco/copy.mk eco/synth.mk eco/patch.mk eco/layout.mk eco/views.mk eco/signoff.mk eco/bench.mk
+# functional changes after release
+include eco/synth.mk eco/patch.mk eco/layout.mk eco/views.mk eco/faults.mk

@@ -1,22 +1,15 @@
-# The functional patch. In metal-only mode (ECO_MODE = metal_only) it is the
-# logic difference alone, taken from the synthesis on the spare functions: the
-# routed nets that carry a new net's function are reused, only logic that the
-# routed netlist lacks becomes new cells, each with a spare's master, and no
-# start cell is removed. In all-layer mode the new logic comes from the
-# release synthesis and dead gates are swept. The generator reads the start
-# netlist and never builds a stage beyond what make does for it. The patch is
-# laid on a copy of that netlist as text and compared again with the new
-# netlist.
+# base database of the change
+ECO_BASE ?= $(FINAL)
+ECO_START_DB := $(ECO_BASE)/$(DESIGN).odb
+ECO_START_DEF := $(ECO_BASE)/$(DESIGN).def
+ECO_START_NETLIST := $(ECO_BASE)/$(DESIGN).v
+
+# logic difference
 ECO_MODE ?= metal_only
-ECO_START_DB ?= $(FINAL_DB)
-ECO_START_DEF ?= $(FINAL_DEF)
-ECO_START_NETLIST ?= $(FINAL)/$(DESIGN).v
 ECO_PATCH_DIR := $(ECO_DIR)/patch
 ECO_PATCH_JSON := $(ECO_PATCH_DIR)/patch.json
 ECO_NEW_NETLIST := $(if $(filter metal_only,$(ECO_MODE)),$(ECO_SPARE_SYNTH_NETLIST),$(ECO_SYNTH_NETLIST))
 ECO_PATCH_MODE_ARGS := $(if $(filter metal_only,$(ECO_MODE)),--spare-masters $(ECO_SPARE_MASTERS))
-# the checks' liberty (every flavour at the slow corner, and the macros), for
-# the cell functions
 ECO_LIBS = $(CHECK_LIBS)
 ECO_COMPARE = --new $(ECO_NEW_NETLIST) --lib $(ECO_LIBS) $(addprefix --removed-port ,$(EQUIVALENCE_REMOVED))
 
@@ -35,13 +28,8 @@ $(ECO_PATCH_JSON): $(ECO_PATCH_DIR)/inputs.sha256
 		> $(ECO_PATCH_DIR)/check.log 2>&1; $(call passed,$(ECO_PATCH_DIR)/check.log,^eco_patch check: (exhaustive|[0-9]+ of the|read|PASS|FAIL),^eco_patch check: PASS)
 	mv $@.new $@
 
-# Two wrong patches: the OAI21 of the stopped flop's next state made an
-# AOI21, and the OR2 that joins the stop record into the held read data bit 9
-# left out, so that the register reads a net that nothing drives. The check
-# must fail on each and name what is wrong.
+# wrong gate, dropped gate
 ECO_PATCH_FAULTS := $(ECO_PATCH_DIR)/faults
-ECO_PATCH_CHANGED_ENDPOINT := u_seq.stopped$$_SDFF_PP0_
-ECO_PATCH_DROPPED_ENDPOINT := u_cdc.held_read_data[9]$$_DFF_P_
 test-eco-patch: $(ECO_PATCH_JSON)
 	@mkdir -p $(ECO_PATCH_FAULTS)
 	for fault in gate_changed gate_dropped; do \
@@ -52,7 +40,7 @@ test-eco-patch: $(ECO_PATCH_JSON)
 	done
 	$(call expect_failure,python3 eco/eco_patch.py check $(ECO_COMPARE) --patched $(ECO_PATCH_FAULTS)/gate_changed.v \
 		--patch $(ECO_PATCH_FAULTS)/gate_changed.json > $(ECO_PATCH_FAULTS)/gate_changed.log 2>&1,$(ECO_PATCH_FAULTS)/gate_changed.log,\
-		'endpoint $(ECO_PATCH_CHANGED_ENDPOINT) differs' 'eco_patch check: FAIL')
+		'endpoint $(ECO_PATCH_FAULT_ENDPOINT) differs' 'eco_patch check: FAIL')
 	$(call expect_failure,python3 eco/eco_patch.py check $(ECO_COMPARE) --patched $(ECO_PATCH_FAULTS)/gate_dropped.v \
 		--patch $(ECO_PATCH_FAULTS)/gate_dropped.json > $(ECO_PATCH_FAULTS)/gate_dropped.log 2>&1,$(ECO_PATCH_FAULTS)/gate_dropped.log,\
-		'endpoint $(ECO_PATCH_DROPPED_ENDPOINT) reads the undriven net eco_net_4' 'eco_patch check: FAIL')
+		'endpoint $(ECO_PATCH_FAULT_ENDPOINT) reads the undriven net' 'eco_patch check: FAIL')

@@ -1,28 +1,44 @@
-# Synthesis of the patched copy with the release's own settings: the same
-# script, block setup, constraints and do-not-use list as the synth stage, on
-# the copy's sources. The source list is read from the copy's design.json once
-# the copy is made, so the variable is expanded in the recipe only. This
-# netlist is the one that sign-off and the proof compare the change with.
+ECO_DIR ?= build/eco
+
+# the change's RTL
+# ECO_CHANGE, a diff of rtl/ from the root, is applied to a copy, because make
+# must still rebuild the released database from rtl/
+ECO_CHANGE ?=
+ECO_RTL := $(ECO_DIR)/rtl
+ECO_RTL_SOURCES := $(patsubst rtl/%,$(ECO_RTL)/%,$(RTL_SOURCES))
+
+.PHONY: eco-rtl eco-synth eco-spare-synth
+eco-rtl: $(ECO_RTL)/changed.sha256
+
+$(ECO_RTL)/inputs.sha256: FORCE
+	$(call input_hashes,$(ECO_CHANGE) $(RTL_SOURCES),$(ECO_CHANGE))
+
+$(ECO_RTL)/changed.sha256: $(ECO_RTL)/inputs.sha256
+	@test -n "$(ECO_CHANGE)" || { echo "eco-rtl: FAIL, ECO_CHANGE names no patch of rtl/"; exit 1; }
+	find $(ECO_RTL) -mindepth 1 -maxdepth 1 ! -name inputs.sha256 -exec rm -rf {} +
+	cp -r rtl/. $(ECO_RTL)/
+	patch -d $(ECO_DIR) -p1 --no-backup-if-mismatch --quiet < $(ECO_CHANGE)
+	! diff -rq rtl $(ECO_RTL) -x '*.sha256' > /dev/null || { echo "eco-rtl: FAIL, $(ECO_CHANGE) changes no RTL file"; exit 1; }
+	diff -rq rtl $(ECO_RTL) -x '*.sha256' | sed 's/^/eco-rtl: /'
+	cd $(ECO_RTL) && find . -type f ! -name '*.sha256' | sort | xargs sha256sum > changed.sha256
+
+# synthesis with the release's settings
 ECO_SYNTH := $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH)/$(DESIGN).v
-ECO_RTL_SOURCES = $(addprefix $(ECO_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))'))
 
-.PHONY: eco-synth eco-spare-synth
 eco-synth: $(ECO_SYNTH_NETLIST)
 
-$(ECO_SYNTH)/inputs.sha256: $(ECO_SRC)/patched.sha256 $(DONT_USE_LIST) FORCE
-	$(call input_hashes,$(ECO_RTL_SOURCES) $(CONSTRAINTS) tools/synth.tcl $(BLOCK_DIR)/setup.tcl $(DONT_USE_LIST),$(SYNTHESIS_VERSION) $(ECO_RTL_SOURCES))
+$(ECO_SYNTH)/inputs.sha256: $(ECO_RTL)/changed.sha256 $(DONT_USE_LIST) FORCE
+	$(call input_hashes,$(ECO_RTL_SOURCES) $(CONSTRAINTS) tools/synth.tcl $(BLOCK_DIR)/setup.tcl $(DONT_USE_LIST),$(SYNTHESIS_VERSION) CLK_PERIOD=$(CLK_PERIOD) $(ECO_RTL_SOURCES))
 
 $(ECO_SYNTH_NETLIST): $(ECO_SYNTH)/inputs.sha256
 	printf '%s\n' $(ECO_RTL_SOURCES) > $(ECO_SYNTH)/sources.txt
 	$(call synthesis,$(ECO_SYNTH),$(ECO_SYNTH)/sources.txt,constraints/flow.sdc) || { tail -n 30 $(ECO_SYNTH)/synthesis.log; exit 1; }
 	grep -E 'FLOW-040|PROOF-001' $(ECO_SYNTH)/synthesis.log
 
-# The same synthesis with a do-not-use list that leaves only the functions of
-# the spare groups, each as the master that a group holds, with the flop and
-# clock gate that synthesis maps registers and the gate wrappers to. The patch
-# generator takes its new logic from this netlist in metal-only mode, so that
-# each new cell has a spare of its master.
+# synthesis on the spare functions
+# the flop and clock gate that registers and gate wrappers map to are kept
+# beside the spare masters
 ECO_SPARE_SYNTH := $(ECO_DIR)/spare_synth
 ECO_SPARE_SYNTH_NETLIST := $(ECO_SPARE_SYNTH)/$(DESIGN).v
 ECO_SPARE_DONT_USE := $(ECO_SPARE_SYNTH)/dont_use.txt
@@ -39,8 +55,8 @@ $(ECO_SPARE_DONT_USE): $(ALLOWED_LIST) $(DONT_USE_LIST)
 	sort -u $(ALLOWED_LIST) $(DONT_USE_LIST) | grep -vxF $(addprefix -e ,$(ECO_SPARE_MASTERS) $(ECO_SPARE_SYNTH_KEPT)) > $@
 	echo "eco-spare-synth: $$(wc -l < $@) masters left out, $(words $(ECO_SPARE_MASTERS) $(ECO_SPARE_SYNTH_KEPT)) kept"
 
-$(ECO_SPARE_SYNTH)/inputs.sha256: $(ECO_SRC)/patched.sha256 $(ECO_SPARE_DONT_USE) FORCE
-	$(call input_hashes,$(ECO_RTL_SOURCES) $(CONSTRAINTS) tools/synth.tcl $(BLOCK_DIR)/setup.tcl $(ECO_SPARE_DONT_USE),$(SYNTHESIS_VERSION) $(ECO_RTL_SOURCES))
+$(ECO_SPARE_SYNTH)/inputs.sha256: $(ECO_RTL)/changed.sha256 $(ECO_SPARE_DONT_USE) FORCE
+	$(call input_hashes,$(ECO_RTL_SOURCES) $(CONSTRAINTS) tools/synth.tcl $(BLOCK_DIR)/setup.tcl $(ECO_SPARE_DONT_USE),$(SYNTHESIS_VERSION) CLK_PERIOD=$(CLK_PERIOD) $(ECO_RTL_SOURCES))
 
 $(ECO_SPARE_SYNTH_NETLIST): private DONT_USE_LIST = $(ECO_SPARE_DONT_USE)
 $(ECO_SPARE_SYNTH_NETLIST): $(ECO_SPARE_SYNTH)/inputs.sha256

@@ -1,20 +1,12 @@
-# Hand-off views of the ECO layout, as make views writes them for the
-# release's own layout. They are the current release's, so views/ holds
-# their abstract and timing models.
 ECO_VIEWS := $(ECO_DIR)/views
 
-.PHONY: eco-views update-views eco-layout-picture
+.PHONY: eco-views eco-layout-picture
 eco-views: $(ECO_VIEWS)/$(DESIGN).lef
 
 $(ECO_VIEWS)/$(DESIGN).lef: $(ECO_LAYOUT_DB) $(ECO_LAYOUT_GDS) flow/views.tcl flow/view_constraints.tcl flow/libraries.tcl flow/gds_dates.py constraints/views.sdc $(CONSTRAINTS)
-	$(call write_views,$(ECO_LAYOUT_DB),$(ECO_LAYOUT)/$(DESIGN).v,$(ECO_LAYOUT_GDS),$(ECO_VIEWS),make eco-views from the release 1.4 ECO layout)
+	$(call write_views,$(ECO_LAYOUT_DB),$(ECO_LAYOUT)/$(DESIGN).v,$(ECO_LAYOUT_GDS),$(ECO_VIEWS),make eco-views from the ECO layout)
 
-update-views: $(ECO_VIEWS)/$(DESIGN).lef
-	mkdir -p views
-	cp $(addprefix $(ECO_VIEWS)/,$(COMMITTED_VIEWS)) views/
-
-# the layout picture of the README and the run records: the ECO layout's M1 to
-# M3 with the free spare groups in red and the used spares in blue
+# layout picture, free spare groups in red and used spares in blue
 eco-layout-picture: $(ECO_LAYOUT)/block.png
 	cp $(ECO_LAYOUT)/block.png runs/layout.png
 
@@ -25,16 +17,11 @@ $(ECO_LAYOUT)/block.png: $(ECO_LAYOUT_GDS) $(SPARE_TABLE) flow/spare_picture.py
 		-rd width=400 -rd out=$@ > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
 	grep '^spare_picture:' $@.log
 
-# Every figure of the integration notes for the ECO layout, by the generator
-# of make integration-figures, with the spares in use and the moved clock
-# pins besides. It reads the ECO's database, views, netlist and patch lists,
-# release 1.3's final netlist and spare list, and the sign-off report of
-# foulard_dmm_eco, and builds none of them, so that no stage of the flow or
-# of the ECO starts from here. A figure that cannot be had fails, as in make
-# integration-figures; the spare table is written before the sign-off report
-# is read.
+# integration figures of the ECO layout
+# the target builds none of its inputs, so that no stage of the flow or of the
+# change starts from here
 ECO_INTEGRATION := $(ECO_DIR)/integration
-ECO_SIGNOFF_REPORT ?= $(ECO_SIGNOFF_OUT)/report.json
+ECO_SIGNOFF_REPORT ?= build/signoff_eco/report.json
 ECO_INTEGRATION_INPUTS = $(ECO_LAYOUT_DB) $(ECO_LAYOUT_DEF) $(ECO_LAYOUT)/$(DESIGN).v $(ECO_LAYOUT)/patch/clock_moves.tsv \
 	$(ECO_LAYOUT)/patch/spares_used.tsv $(addprefix $(ECO_VIEWS)/,$(COMMITTED_VIEWS) $(DESIGN).spef) \
 	$(ECO_START_NETLIST) $(SPARE_TABLE) $(PLACE)/place.log $(ALLOWED_LIST) $(DONT_USE_LIST) $(CELLLIST)/decisions.log
@@ -58,7 +45,7 @@ eco-integration-figures:
 	python3 scripts/spare_table.py --spares $(SPARE_TABLE) $(addprefix --lef ,$(CELL_LEFS)) --place-log $(PLACE)/place.log \
 		--dbu $$(awk '/^UNITS DISTANCE MICRONS/ { print $$4; exit }' $(ECO_LAYOUT_DEF)) --netlist $(ECO_LAYOUT)/$(DESIGN).v \
 		--start-netlist $(ECO_START_NETLIST) --used $(ECO_LAYOUT)/patch/spares_used.tsv \
-		--title 'Spare groups of the release 1.4 layout' > $(ECO_INTEGRATION)/spare_table.rst
+		--title 'Spare groups of the ECO layout' > $(ECO_INTEGRATION)/spare_table.rst
 	echo "$@: wrote $(ECO_INTEGRATION)/spare_table.rst"
 	python3 scripts/integration_figures.py --views $(ECO_VIEWS) --def $(ECO_LAYOUT_DEF) --netlist $(ECO_LAYOUT)/$(DESIGN).v \
 		--signoff $(ECO_SIGNOFF_REPORT) --dont-use $(DONT_USE_LIST)

@@ -1,3 +1,3 @@
-# the OR2 that joins the stop record into the held read data bit 9 left out,
-# its output net kept
-/"master": "OR2x2_ASAP7_75t_L", "pins": {"A": "_0145_"/d
+# the first new gate on a net of the changed unit left out, its output net
+# kept
+0,/"pins": {[^}]*"u_result\./{/"pins": {[^}]*"u_result\./d}

@@ -1,264 +1,0 @@
-# Release 1.4: ERRORS bit 9 stopped and ID 0x444D4D03, a metal-only change on
-# release 1.3's final layout. The design file is the patched copy's, with its
-# paths pointing into the copy (make eco-signoff-inputs). The rest follows
-# signoff/foulard_dmm.toml.
-include = "signoff/foulard_dmm.limits.toml"
-name = "foulard_dmm_eco"
-design = "build/eco/signoff_inputs/design.json"
-
-[files]
-synth = "build/eco/synth/foulard_dmm.v"
-def = "build/eco/final/foulard_dmm.def"
-gds = "build/eco/final/foulard_dmm.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-# Outside shift the scan ports take the stream budget; the specification gives
-# them a budget in shift mode only.
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.4]
-output_ns = [0.0, 0.4]
-
-# the kit's register-file models have the wrong ports
-[[macro]]
-name = "fakeram_256x128"
-model = ["build/eco/src/rtl/models/fakeram_256x128.sv"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["build/eco/src/rtl/models/fakeram_256x64.sv"]
-
-[[macro]]
-name = "fakeregfile_32x46"
-model = ["build/eco/src/rtl/models/fakeregfile_32x46.sv"]
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["build/eco/src/rtl/models/fakeregfile_64x64.sv"]
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "presetn"]
-modes = ["func"]
-reason = "asynchronous resets, each sampled only by the two-flop reset synchronizer of its own domain"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_cdc.request_toggle", "u_cdc.acknowledge_toggle", "u_cdc.core_running", "u_cdc.pclk_end_reset_held"]
-reason = "toggle handshake of register accesses and the reset of each end, synchronized by dmm_sync in the other domain"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_seq.status_busy", "u_seq.status_idle"]
-reason = "status levels of the sequencer, read in the APB status register through dmm_sync"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_cdc.held_write", "u_cdc.held_address", "u_cdc.held_write_data", "u_cdc.held_read_data", "u_cdc.held_error"]
-reason = "request and response held stable until the synchronized toggle enables their capture gate"
-
-[[allow]]
-what = "unread_input"
-names = ["vtx_data[111]", "vtx_data[112]", "vtx_data[113]", "vtx_data[114]", "vtx_data[115]", "vtx_data[116]",
-    "vtx_data[117]", "vtx_data[118]", "vtx_data[119]", "vtx_data[120]", "vtx_data[121]", "vtx_data[122]", "vtx_data[123]"]
-reason = "reserved bits of the vertex header, ignored by the specification (section Input formats); vertex beats use bits 95:0 and 127 only"
-
-[[allow]]
-what = "unread_input"
-names = ["apb_paddr[0]", "apb_paddr[1]"]
-reason = "registers are word-addressed: accesses use apb_paddr[11:2] and bits 1:0 are ignored (interface specification, section APB)"
-
-[[allow]]
-what = "unread_input"
-names = ["apb_penable"]
-reason = "dmm_apb takes an access on apb_psel and answers with a registered apb_pready, which can rise only at the edge that ends the setup phase or later, so apb_penable carries nothing that it needs"
-
-# unit benches: their runs count for coverage and mutants; the leaf bench
-# builds one, two and three lanes, which the top bench cannot
-[[extra_bench]]
-top = "dmm_accum_tb"
-files = ["build/eco/src/tb/unit/dmm_accum_tb.sv"]
-plusargs = ["+seed=1"]
-
-[[extra_bench]]
-top = "dmm_front_tb"
-files = ["build/eco/src/tb/unit/dmm_front_tb.sv"]
-plusargs = ["+seed=1"]
-
-[[extra_bench]]
-top = "dmm_dir_tb"
-files = ["build/eco/src/tb/unit/dmm_dir_tb.sv"]
-plusargs = ["+seed=1"]
-
-[[extra_bench]]
-top = "dmm_spass_leaf_tb"
-files = ["build/eco/src/tb/unit/dmm_spass_leaf_tb.sv"]
-plusargs = ["+seed=1"]
-
-[[extra_bench]]
-top = "dmm_result_tb"
-files = ["build/eco/src/tb/unit/dmm_result_tb.sv"]
-plusargs = ["+seed=1"]
-
-[[extra_bench]]
-top = "dmm_cdc_tb"
-files = ["build/eco/src/tb/unit/dmm_cdc_tb.sv"]
-plusargs = ["+seed=1"]
-
-# the top at its ports: clusters from idle, the first beats after each reset,
-# source pauses in the direction and triangle passes, pauses before beats that
-# an intake takes without its consumer, and register accesses and the APB
-# reset in idle
-[[extra_bench]]
-top = "dmm_wake_tb"
-files = ["build/eco/src/tb/dmm_tb_pkg.sv", "build/eco/src/tests/bench/dmm_wake_tb.sv"]
-plusargs = ["+test=idle_start +seed=1", "+test=reset_first_beat +seed=1", "+test=vertex_pause +seed=1",
-    "+test=triangle_pause +seed=1", "+test=error_pauses +seed=1", "+test=apb_idle +seed=1",
-    "+test=apb_reset_idle +seed=1"]
-
-# stop on error and ERRORS.stopped: back-to-back clusters with the flagged
-# cluster's successor waiting or late, the resume sequence with clears of
-# 0x1FF, bit 9 alone and 0x3FF, stray beats and drops, a CONTROL write and an
-# ERRORS clear at the stop edge, stop_on_error at 0, resets while stopped with
-# an ERRORS read in the first cycle after each, a clear in idle, and a stop on
-# each end-record flag
-[[extra_bench]]
-top = "dmm_stop_tb"
-files = ["build/eco/src/tb/dmm_tb_pkg.sv", "build/eco/src/tests/bench/dmm_stop_tb.sv"]
-plusargs = ["+test=back_to_back +seed=1", "+test=late_vertices +seed=1", "+test=resume +seed=1",
-    "+test=stray_and_drop +seed=1", "+test=write_at_stop +seed=1", "+test=no_stop +seed=1",
-    "+test=resets_stopped +seed=1", "+test=every_flag +seed=1"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
-
-# IR feed points: bumps on a 50 um grid for each rail, VSS 25 um east of VDD,
-# each bump feeding every M9 strap of its net under its 16 um pad
-[power]
-sources.VDD = [
-    ["M9", 23.080, 14.000],
-    ["M9", 15.080, 14.000],
-    ["M9", 23.080, 64.000],
-    ["M9", 15.080, 64.000],
-    ["M9", 23.080, 114.000],
-    ["M9", 15.080, 114.000],
-    ["M9", 71.080, 14.000],
-    ["M9", 63.080, 14.000],
-    ["M9", 71.080, 64.000],
-    ["M9", 63.080, 64.000],
-    ["M9", 71.080, 114.000],
-    ["M9", 63.080, 114.000],
-    ["M9", 127.080, 14.000],
-    ["M9", 119.080, 14.000],
-    ["M9", 127.080, 64.000],
-    ["M9", 119.080, 64.000],
-    ["M9", 127.080, 114.000],
-    ["M9", 119.080, 114.000],
-    ["M9", 175.080, 14.000],
-    ["M9", 167.080, 14.000],
-    ["M9", 175.080, 64.000],
-    ["M9", 167.080, 64.000],
-    ["M9", 175.080, 114.000],
-    ["M9", 167.080, 114.000],
-]
-sources.VSS = [
-    ["M9", 51.080, 14.000],
-    ["M9", 43.080, 14.000],
-    ["M9", 51.080, 64.000],
-    ["M9", 43.080, 64.000],
-    ["M9", 51.080, 114.000],
-    ["M9", 43.080, 114.000],
-    ["M9", 99.080, 14.000],
-    ["M9", 91.080, 14.000],
-    ["M9", 99.080, 64.000],
-    ["M9", 91.080, 64.000],
-    ["M9", 99.080, 114.000],
-    ["M9", 91.080, 114.000],
-    ["M9", 147.080, 14.000],
-    ["M9", 139.080, 14.000],
-    ["M9", 147.080, 64.000],
-    ["M9", 139.080, 64.000],
-    ["M9", 147.080, 114.000],
-    ["M9", 139.080, 114.000],
-]
-
-# hand-off views kept in the repository, written from the ECO layout
-[[rebuilt]]
-committed = "views/foulard_dmm.lef"
-built = "build/eco/views/foulard_dmm.lef"
-
-[[rebuilt]]
-committed = "views/foulard_dmm_SS.lib"
-built = "build/eco/views/foulard_dmm_SS.lib"
-
-[[rebuilt]]
-committed = "views/foulard_dmm_TT.lib"
-built = "build/eco/views/foulard_dmm_TT.lib"
-
-[[rebuilt]]
-committed = "views/foulard_dmm_FF.lib"
-built = "build/eco/views/foulard_dmm_FF.lib"
-
-# Release 1.3's final layout is the start. A metal-only change keeps every
-# cell and filler where it was. The clock tree keeps its cells and places; one
-# sink moves.
-[frozen]
-start = "build/flow/final/foulard_dmm.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
-except = ["spare_b0_c2_sdfh_1"]
-reason = "the spare flop that holds ERRORS.stopped: its CLK moves by wiring from the u_dir unit net it hung on to the ungated trunk net that clocks u_seq.errors and u_seq.control_enable, since stopped must clear in idle with every unit gate closed (specification, section Stop record (release 1.4)); no clock cell is added, moved or removed"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 40
-
-# ERRORS.stopped: each term of the new bit planted stuck in the patched copy
-# (made by make eco-signoff-inputs), each of which must fail the stop bench.
-# Only that bench sets stop_on_error. Sign-off runs it in its coverage and
-# mutant checks, and its coverage check ends in error, with no failed item,
-# when a run fails, so the project's own run of the bench judges each fault. The set and read terms look the
-# same at the ports: ERRORS reads the cluster's bits without bit 9 at a stop.
-[[fault]]
-name = "stopped_set_stuck"
-build = '''sed -i "s/stopped <= stop | (stopped/stopped <= 1'b0 | (stopped/" build/eco/src/rtl/dmm_seq.sv'''
-command = "make eco-bench-stop ECO_BENCH_NEEDS= STOP_THREADS=1"
-says = "E1 stop after cluster 1: ERRORS at the stop: register 0x00c reads 0x00000004, expected 0x00000204"
-
-[[fault]]
-name = "stopped_clear_stuck"
-build = '''sed -i "s/assign stopped_cleared = .*;/assign stopped_cleared = 1'b0;/" build/eco/src/rtl/dmm_seq.sv'''
-command = "make eco-bench-stop ECO_BENCH_NEEDS= STOP_THREADS=1"
-says = "E1 stop after cluster 1: ERRORS after the clear with 0x3FF: register 0x00c reads 0x00000200, expected 0x00000000"
-
-[[fault]]
-name = "stopped_read_stuck"
-build = '''sed -i "s/{22'd0, stopped, errors}/{22'd0, 1'b0, errors}/" build/eco/src/rtl/dmm_seq.sv'''
-command = "make eco-bench-stop ECO_BENCH_NEEDS= STOP_THREADS=1"
-says = "E1 stop after cluster 1: ERRORS at the stop: register 0x00c reads 0x00000004, expected 0x00000204"
