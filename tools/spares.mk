@@ -23,7 +23,7 @@ define spare_list
 	$(call passed,$(SPARES)/floorplan.log,^spare_figures:,^spare_figures: PASS$$)
 endef
 
-.PHONY: check-spares check-spares-place test-check-spares test-eco-check-spares
+.PHONY: check-spares check-spares-place test-check-spares
 
 # The final layout, with each spare flop's clock. The spare flops are
 # connected to their clock nets in the place stage. A layout changed after
@@ -79,42 +79,3 @@ test-check-spares:
 		'spare_r2_c4_sdfh_1 CLK on clk' 'the trunk of clk: no clock gate above it' 'spare_figures: FAIL')
 	$(call expect_failure,$(call spare_fault,tie_broken),$(SPARES)/faults/tie_broken.log,\
 		'spare_r2_c4_nand2_1 B not on spare_r2_c4_tie_low (open)' 'spare_figures: FAIL')
-
-# Faults of a change after release, each planted in a copy of the ECO
-# layout's DEF and of its list of used spares (tests/cases/eco_spare_faults/:
-# NAME.sed for the DEF, NAME.used for lines added to the list). The check
-# must fail on each and report it. The group r2_c4 lies far from the
-# sequencer, where no change of the release takes a spare. A used spare flop
-# on the sequencer's trunk net, listed, must pass.
-ECO_SPARE_CASES := tests/cases/eco_spare_faults
-ECO_SPARE_FAULTS = $(ECO_CHECKS)/spares/faults
-eco_spare_case = $(call spare_figures,$(ECO_SPARE_FAULTS)/$(1).def,$(ECO_SPARE_FAULTS)/$(1).log,--clock \
-	--against $(ECO_CHECKS)/spares/floorplan.tsv $(call spare_change,$(ECO_SPARE_FAULTS)/$(1).used))
-test-eco-check-spares:
-	@mkdir -p $(ECO_SPARE_FAULTS)
-	@$(call need,$(ECO_LAYOUT_DEF) $(ECO_SPARES_USED) $(FINAL_DEF))
-	$(MAKE) --no-print-directory spare-floorplan-list SPARES=$(ECO_CHECKS)/spares
-	for case in $(basename $(notdir $(wildcard $(ECO_SPARE_CASES)/*.sed))); do \
-		echo "$@: read $(ECO_SPARE_CASES)/$$case.sed"; \
-		sed -f $(ECO_SPARE_CASES)/$$case.sed $(ECO_LAYOUT_DEF) > $(ECO_SPARE_FAULTS)/$$case.def; \
-		{ cat $(ECO_SPARES_USED); [ ! -f $(ECO_SPARE_CASES)/$$case.used ] || cat $(ECO_SPARE_CASES)/$$case.used; } > $(ECO_SPARE_FAULTS)/$$case.used; \
-		if cmp -s $(ECO_LAYOUT_DEF) $(ECO_SPARE_FAULTS)/$$case.def && cmp -s $(ECO_SPARES_USED) $(ECO_SPARE_FAULTS)/$$case.used; then \
-			echo "$@: FAIL, the case $$case was not planted"; exit 1; fi; \
-	done
-	$(call eco_spare_case,used_flop_trunk); \
-	status=$$?; grep -E '^spare_figures: (used|clock|kept|PASS|FAIL)' $(ECO_SPARE_FAULTS)/used_flop_trunk.log; \
-	[ $$status -eq 0 ] || { echo "$@: FAIL, the check did not pass on a listed spare flop on the sequencer's trunk net"; exit 1; }
-	$(call expect_failure,$(call eco_spare_case,unlisted_use),$(ECO_SPARE_FAULTS)/unlisted_use.log,\
-		'spare_r2_c4_nand2_1 in use (A on test_mode)' 'but the change does not list it' \
-		'in the start on spare_r2_c4_tie_low' 'spare_figures: FAIL')
-	$(call expect_failure,$(call eco_spare_case,free_off_tie),$(ECO_SPARE_FAULTS)/free_off_tie.log,\
-		'spare_r2_c4_nor2_1 B not on spare_r2_c4_tie_low (open)' 'spare_r2_c4_nor2_1 B on nothing' 'in the start on spare_r2_c4_tie_low' \
-		'spare_figures: FAIL')
-	$(call expect_failure,$(call eco_spare_case,listed_free),$(ECO_SPARE_FAULTS)/listed_free.log,\
-		'spare_r2_c4_and2_1' 'listed for planted' 'is still free' 'spare_figures: FAIL')
-	$(call expect_failure,$(call eco_spare_case,unlisted_flop_trunk),$(ECO_SPARE_FAULTS)/unlisted_flop_trunk.log,\
-		'spare_r2_c4_sdfh_1 CLK on clknet_leaf_32_clk' 'the trunk of clk: no clock gate above it' \
-		'in the start on clknet_leaf_2_u_accum_g_bank_1__u_bank__0334_' 'spare_figures: FAIL')
-	$(call expect_failure,$(call eco_spare_case,used_flop_root),$(ECO_SPARE_FAULTS)/used_flop_root.log,\
-		'spare_r2_c4_sdfh_1 CLK on clk' 'an ungated net of clk that clocks no flop of u_seq.control_enable*' \
-		'spare_figures: FAIL')

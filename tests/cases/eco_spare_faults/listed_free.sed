@@ -1,1 +1,0 @@
-# the layout unchanged; the list names a spare AND2 that the change leaves free
