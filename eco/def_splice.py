@@ -1,19 +1,10 @@
 #!/usr/bin/env python3
-# Wiring of a metal-only change in DEF. "prune" cuts away, from each net that
-# lost pins, the wires and vias that served only those pins, and keeps every
-# other wire of the net as it was. "splice" puts the wiring of the routed
-# nets into the patched DEF: each listed net's statement in the patched DEF
-# (pins, and no wires unless the net is in the optional file of kept nets)
-# gives way to the same net's statement from the routing session's DEF.
-# Nothing else of the patched DEF changes, so every other wire, cell and
-# filler stays as it is.
 import argparse
 import re
 import sys
 
 
 def sections(path):
-    """The lines of a DEF, with the NETS statements by name and the VIAS section."""
     with open(path) as handle:
         lines = handle.readlines()
     statements = {}
@@ -102,7 +93,6 @@ def splice(arguments):
 # pruning
 
 def routing_layers(lef_path):
-    """Routing layers of the technology in order, and each via's routing layers."""
     layers = []
     vias = {}
     layer = None
@@ -143,8 +133,6 @@ def def_vias(via_lines, vias):
 
 
 class Wiring:
-    """The paths of one net's statement and the wires, vias and patches in them."""
-
     KEYWORDS = {"TAPER", "TAPERRULE", "STYLE", "MASK", "VIRTUAL", "SHAPE"}
 
     def __init__(self, text, layers, vias):
@@ -203,7 +191,6 @@ class Wiring:
 
 
 def contacts(element):
-    """Points of an element, each as (layer, x, y)."""
     kind, layer, point, extra = element
     if kind == "wire":
         return [(layer, *point), (layer, *extra)]
@@ -228,8 +215,6 @@ def inside(contact, pin):
 
 
 def on_pin(element, pin):
-    """Whether an element touches a pin (its box on each of its layers): a
-    point of the element in a box, or a wire across a box on its layer."""
     for box in pin:
         if any(inside(contact, box) for contact in contacts(element)):
             return True
@@ -242,7 +227,6 @@ def on_pin(element, pin):
 
 
 def prune_net(wiring, lost, kept):
-    """Cuts the wires and vias that served only the lost pins; returns counts."""
     elements = [element for path in wiring.paths for element in path["elements"]]
     owner = [index for index, path in enumerate(wiring.paths) for _ in path["elements"]]
     alive = set(range(len(elements)))
@@ -289,7 +273,6 @@ def prune_net(wiring, lost, kept):
 
 
 def connected_pins(elements, alive, pins):
-    """Pins that the remaining wiring reaches, and the number of pieces it forms."""
     parent = {index: index for index in alive}
 
     def root(index):

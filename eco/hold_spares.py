@@ -1,9 +1,4 @@
 #!/usr/bin/env python3
-# Add a spare buffer in front of each endpoint pin that missed hold on a
-# metal-only change: the buffer reads the pin's net and drives a new net that
-# the pin moves to. The stage then takes a free BUFx4 spare near the pin for
-# it, so hold is mended with wiring and spares alone. Writes the patch for the
-# next round of the stage.
 import json
 import sys
 

@@ -1,13 +1,4 @@
 #!/usr/bin/env python3
-# Compare a layout after an ECO with its start, both as DEF: cells added,
-# removed, resized and moved (fillers apart), nets with other pins or other
-# wiring, and the supply wiring. Fails where a start cell moved or the supply
-# wiring changed. With --metal-only (the file of the nets that the change
-# routed) it also fails on any cell or filler added, removed or resized, and
-# on any other net with other pins or wiring; --removed names the nets that
-# the change may remove. A clock net may change only where --clock-moves (a
-# table of instance, pin, old net, new net) moves a clock pin, and then by
-# that pin alone.
 import argparse
 import re
 import sys
@@ -16,7 +7,6 @@ FILLER = re.compile(r"FILLER.*")
 
 
 def statements(lines, section):
-    """Statements of one DEF section, each as its list of words."""
     inside = False
     words = []
     for line in lines:
@@ -57,7 +47,6 @@ def read_def(path):
 
 
 def net_content(words):
-    """Pins and wiring of a net; the wiring as a set of its segments."""
     pins = set()
     at = 2
     while at < len(words) and words[at] == "(":
@@ -70,7 +59,6 @@ def net_content(words):
 
 
 def wire_length(wiring):
-    """Length of the wires of a net in database units, vias and patches apart."""
     total = 0
     for part in wiring:
         points = re.findall(r"\( (\S+) (\S+) \)", part.split(" RECT ")[0])
@@ -151,7 +139,7 @@ def main():
               f"({(after - before) / 1000:+.3f} um); {len(old_parts & new_parts)} of {len(old_parts)} wires, vias "
               f"and patches kept, {len(new_parts - old_parts)} new")
 
-    # clock nets: only the listed clock pins move, each from its old net to its new one
+    # clock nets, listed pin moves only
     moves = []
     if arguments.clock_moves:
         with open(arguments.clock_moves) as handle:

@@ -1,9 +1,3 @@
-# The layout of a metal-only change, read from its spliced DEF: wiring,
-# router and antenna checks, the database and netlist for the later steps,
-# and timing of the block and of the paths through the changed nets on
-# extracted wires, with the clock arrival of each moved clock pin. A setup,
-# hold or antenna miss fails it; antennas are mended by metal bridges in the
-# routing session, and hold by a spare buffer in a further round of the stage.
 source $::env(BLOCK_DIR)/setup.tcl
 source flow/recovery_views.tcl
 set_thread_count $thread_count
@@ -29,7 +23,7 @@ set handle [open $::env(NETS)]
 set changed [split [string trim [read $handle]] "\n"]
 close $handle
 
-# wiring, the router's rules and antennas
+# wiring and antennas
 set wiring_faults [check_wiring]
 drt::check_drc -output_file $out_dir/drc.rpt
 set handle [open $out_dir/drc.rpt]
@@ -42,7 +36,7 @@ puts "metal_check: $wiring_faults wiring faults, $router_violations router viola
 write_db $out_dir/$design_top.odb
 write_verilog $out_dir/$design_top.v
 
-# the paths through the changed nets: their loads' fanout
+# touched paths
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 set seeds {}
 foreach name $changed {
@@ -57,8 +51,7 @@ foreach name $changed {
 set touched_endpoints [get_fanout -from $seeds -endpoints_only]
 puts "metal_check: [llength $touched_endpoints] endpoints on paths through the changed nets"
 
-# Registers on a changed clock net see another clock arrival, so the paths
-# that they launch and capture count as touched too.
+# registers on a changed clock net see another arrival, so their paths count
 set clock_seeds {}
 set clock_captures {}
 foreach name $changed {
@@ -84,8 +77,7 @@ set handle [open $out_dir/touched_endpoints.txt w]
 puts $handle [join [lsort [lmap pin $touched_endpoints { get_full_name $pin }]] "\n"]
 close $handle
 
-# clock arrival of each moved clock pin against the other sinks of its new
-# net, early and late, by corner
+# moved clock pins against the other sinks of their new net
 proc arrival_at {pin corner} {
     with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
     if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { return [list $early $late] }
@@ -119,7 +111,7 @@ if {[info exists ::env(CLOCK_MOVES)] && [file size $::env(CLOCK_MOVES)]} {
             puts [format "metal_check: clock arrival at %s: %s/%s early %.1f late %.1f ps; the %d other sinks of %s early %.1f to %.1f, late %.1f to %.1f ps" \
                 $corner $inst_name $pin_name {*}$times [llength $others] $new_net [lindex $earlies 0] [lindex $earlies end] [lindex $lates 0] [lindex $lates end]]
 
-            # the paths that the moved register captures and launches
+            # paths of the moved register
             set inputs [get_pins -quiet -of_objects [get_cells $inst_name] -filter "direction == input"]
             foreach {label paths} [list \
                     "into $inst_name" [list -to [lsearch -all -inline -not -exact $inputs [get_pins $inst_name/$pin_name]]] \
@@ -141,9 +133,7 @@ if {[info exists ::env(CLOCK_MOVES)] && [file size $::env(CLOCK_MOVES)]} {
         }
     }
 }
-# Hold below HOLD_TARGET ps on a touched path is a miss: its endpoint pins go
-# to hold_misses.tsv, from which eco/hold_spares.py puts a spare buffer in
-# front of each for the next round of the stage.
+# setup and hold of the touched paths
 set hold_target [expr {[info exists ::env(HOLD_TARGET)] ? $::env(HOLD_TARGET) : 0}]
 set setup_target [expr {[info exists ::env(SETUP_TARGET)] ? $::env(SETUP_TARGET) : 0}]
 set report [open $out_dir/touched_paths.txt w]

@@ -1,9 +1,3 @@
-# Routing of a metal-only change in a session of its own, read from the
-# patched DEF: every other net is held as special wiring, so that the router
-# can neither move nor rip it, and only the changed nets (listed one a line in
-# NETS, without wires in the DEF) are routed. The database of the flow cannot
-# serve here, since the router stops on a database read with special nets
-# made from its wires.
 source $::env(BLOCK_DIR)/setup.tcl
 set_thread_count $thread_count
 set out_dir $::env(OUT_DIR)
@@ -16,7 +10,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_def $::env(IN_DEF)
 set block [ord::get_db_block]
 
-# changed nets, and those of them that keep their wires and gain branches
+# changed and kept nets
 proc read_names {path} {
     set handle [open $path]
     set names [split [string trim [read $handle]] "\n"]
@@ -31,10 +25,7 @@ foreach name $changed {
     if {[$net getWire] ne "NULL" && $name ni $kept} { error "metal_route: changed net $name still has wires" }
 }
 
-# The clock nets' rules and layers, as the layout has them: a changed clock
-# net is routed under its own rule (the router takes a net's non-default rule
-# from the database) and on the flow's clock layers, apart from the ways
-# into pins.
+# clock rules and layers
 proc wire_layers {net} {
     set found {}
     set wire [$net getWire]
@@ -66,8 +57,10 @@ foreach name $changed {
     }
 }
 
-# held nets: each wire and via of a routed net becomes a special shape of
-# the same net, and the net's own wire goes
+# held nets
+# every other routed net becomes special wiring, which the router can neither
+# move nor rip up, and the DEF is read because the router stops on a database
+# read back with special nets made from its wires
 set held 0
 set shapes 0
 set shape [odb::dbShape]
@@ -94,7 +87,7 @@ foreach net [$block getNets] {
 }
 puts "metal_route: held $held nets as special wiring, $shapes shapes, in [expr {[clock seconds] - $started}] s"
 
-# the changed nets, held to a layer range apart from the ways into pins
+# changed nets
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 if {[info exists ::env(ECO_NET_LAYERS)] && $::env(ECO_NET_LAYERS) ne ""} {
     set signal_changed {}

@@ -1,5 +1,3 @@
-# Setup and hold of one mode at each corner on extracted wires, as sign-off
-# judges the modes: scan logic off in func, chains shifting in shift.
 source $::env(BLOCK_DIR)/setup.tcl
 source flow/recovery_views.tcl
 set_thread_count $thread_count
@@ -23,8 +21,7 @@ foreach corner $corners {
 }
 close $report
 
-# worst setup and hold of the given endpoints, as the touched paths of a
-# change
+# touched endpoints
 if {[info exists ::env(ENDPOINTS)]} {
     set handle [open $::env(ENDPOINTS)]
     set names [split [string trim [read $handle]] "\n"]

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Write a functional patch (JSON) as a tab-separated table for the layout
-stage, one edit a line, in the order in which the stage applies them."""
 import json
 import sys
 

@@ -1,5 +1,3 @@
-# klayout's -rd options give gds, layers (a .lyp), cells (the stage's list of
-# new cells: name, kind and box in um) and out.
 import pya
 
 with open(cells) as handle:
@@ -15,7 +13,7 @@ cellview = view.cellview(0)
 layout = cellview.layout()
 top = cellview.cell
 
-# new cells on marker layers of their own, the patch's and the repair's
+# marker layers of the new cells
 colors = {"patch": 0xff2020, "repair": 0x20a0ff}
 markers = {}
 for kind, color in colors.items():
@@ -37,8 +35,7 @@ for name, kind, *box in new_cells:
     area = shape if area is None else area + shape
     print(f"picture: {kind} cell {name} at {x0:.3f} {y0:.3f}")
 
-# The block with a ring around the new cells, and a view 6 um around them,
-# each with the metal layers alone.
+# block with the new cells ringed, and a view 6 um around them
 width = int(image_width) if "image_width" in globals() else 800
 height = width * 2 // 3
 ring = area.enlarged(4.0, 4.0)
