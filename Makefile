@@ -201,17 +201,45 @@ $(FINAL_DB) $(FINAL_DEF) &: $(FINAL)/inputs.sha256
 	head -n 4 $(FINAL)/timing.txt
 
 # GDS with the platform's layer map
+# The writer stamps the library and each cell with the time of writing, so
+# every stream has its dates cleared, to give the same bytes for the same DEF.
+GDS_DATES := python3 flow/gds_dates.py
+# stream_gds DEF GDS
+stream_gds = $(call stream,$(LAYER_MAP),$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),$(CELL_GDS),$(1),$(DESIGN),$(EMPTY_MASTERS),$(2)) \
+	&& $(GDS_DATES) $(2) >> $(2).log
+
 gds: $(FINAL_GDS)
 
-$(FINAL_GDS): $(FINAL_DEF) flow/stream.py
-	$(call stream,$(LAYER_MAP),$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),$(CELL_GDS),$(FINAL_DEF),$(DESIGN),$(EMPTY_MASTERS),$@) || { tail -n 20 $@.log; rm -f $@; exit 1; }
-	grep '^stream:' $@.log
+$(FINAL_GDS): $(FINAL_DEF) flow/stream.py flow/gds_dates.py
+	$(call stream_gds,$(FINAL_DEF),$@) || { tail -n 20 $@.log; rm -f $@; exit 1; }
+	grep -E '^(stream|gds_dates):' $@.log
+
+# the same DEF streamed twice, a second apart, must give the same sha256
+GDS_REPEAT_DEF ?= $(FINAL_DEF)
+GDS_REPEAT := build/checks/gds_repeat
+.PHONY: check-gds-repeat test-check-gds-repeat
+check-gds-repeat:
+	@$(call need,$(GDS_REPEAT_DEF))
+	@rm -rf $(GDS_REPEAT) && mkdir -p $(GDS_REPEAT)
+	for run in first second; do \
+		[ $$run = first ] || sleep 1; \
+		$(call stream_gds,$(GDS_REPEAT_DEF),$(GDS_REPEAT)/$$run.gds) || { tail -n 20 $(GDS_REPEAT)/$$run.gds.log; exit 1; }; \
+	done
+	cd $(GDS_REPEAT) && sha256sum first.gds second.gds | tee sha256.txt | sed 's/^/gds_repeat: /'
+	@if [ $$(cut -d ' ' -f 1 $(GDS_REPEAT)/sha256.txt | sort -u | wc -l) -ne 1 ]; then \
+		echo "gds_repeat: FAIL, two streams of $(GDS_REPEAT_DEF) differ"; exit 1; fi; \
+	echo "gds_repeat: PASS, two streams of $(GDS_REPEAT_DEF) are the same"
+
+# streams without the fixed dates
+test-check-gds-repeat:
+	$(call expect_failure,$(MAKE) --no-print-directory check-gds-repeat GDS_DATES=true GDS_REPEAT=$(GDS_REPEAT)/faults \
+		> $(GDS_REPEAT)_faults.log 2>&1,$(GDS_REPEAT)_faults.log,'two streams of $(GDS_REPEAT_DEF) differ' 'gds_repeat: FAIL')
 
 # Hand-off views for the cluster: abstract, timing model at each corner,
 # parasitics, the constraints of each mode, netlist and GDS. The writer's
-# stamp in their first line gives way to one that names the make target, and
-# the GDS loses the dates of writing. The abstract and timing models of the
-# current release are kept in views/ (make update-views).
+# stamp in their first line gives way to one that names the make target. The
+# abstract and timing models of the current release are kept in views/ (make
+# update-views).
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
 COMMITTED_VIEWS := $(DESIGN).lef $(DESIGN)_SS.lib $(DESIGN)_TT.lib $(DESIGN)_FF.lib
@@ -232,7 +260,6 @@ define write_views
 	done
 	cp $(2) $(4)/$(DESIGN).v
 	cp $(3) $(4)/$(DESIGN).gds
-	python3 flow/gds_dates.py $(4)/$(DESIGN).gds
 	sed -i -e '1i # $(5) writes this file' -e '1{/generated-by:/d}' $(4)/$(DESIGN).lef
 	sed -i -e '1i /* $(5) writes this file */' -e '1{/generated-by:/d}' $(4)/$(DESIGN)_*.lib
 	if grep -l -F -e '$(CURDIR)' -e '$(realpath $(BUILD))' -e '$(realpath build)' $(4)/$(DESIGN).lef $(4)/$(DESIGN)*.sdc $(4)/$(DESIGN).spef $(4)/$(DESIGN).v $(4)/$(DESIGN)_*.lib; then \
@@ -240,7 +267,7 @@ define write_views
 	ls $(4)
 endef
 
-$(VIEWS)/$(DESIGN).lef: $(FINAL_DB) $(FINAL_GDS) flow/views.tcl flow/view_constraints.tcl flow/libraries.tcl flow/gds_dates.py constraints/views.sdc $(CONSTRAINTS)
+$(VIEWS)/$(DESIGN).lef: $(FINAL_DB) $(FINAL_GDS) flow/views.tcl flow/view_constraints.tcl flow/libraries.tcl constraints/views.sdc $(CONSTRAINTS)
 	$(call write_views,$(FINAL_DB),$(FINAL)/$(DESIGN).v,$(FINAL_GDS),$(VIEWS),make views from the release 1.3 routed layout)
 
 .PHONY: update-views

@@ -98,9 +98,9 @@ endif
 
 eco-gds: $(ECO_LAYOUT_GDS)
 
-$(ECO_LAYOUT_GDS): $(ECO_LAYOUT_DEF) flow/stream.py
-	$(call stream,$(LAYER_MAP),$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),$(CELL_GDS),$(ECO_LAYOUT_DEF),$(DESIGN),$(EMPTY_MASTERS),$@) || { tail -n 20 $@.log; rm -f $@; exit 1; }
-	grep '^stream:' $@.log
+$(ECO_LAYOUT_GDS): $(ECO_LAYOUT_DEF) flow/stream.py flow/gds_dates.py
+	$(call stream_gds,$(ECO_LAYOUT_DEF),$@) || { tail -n 20 $@.log; rm -f $@; exit 1; }
+	grep -E '^(stream|gds_dates):' $@.log
 
 # a function that no spare group holds
 ECO_NO_SPARE := $(ECO_DIR)/faults/no_spare

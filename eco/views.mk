@@ -3,7 +3,7 @@ ECO_VIEWS := $(ECO_DIR)/views
 .PHONY: eco-views eco-layout-picture
 eco-views: $(ECO_VIEWS)/$(DESIGN).lef
 
-$(ECO_VIEWS)/$(DESIGN).lef: $(ECO_LAYOUT_DB) $(ECO_LAYOUT_GDS) flow/views.tcl flow/view_constraints.tcl flow/libraries.tcl flow/gds_dates.py constraints/views.sdc $(CONSTRAINTS)
+$(ECO_VIEWS)/$(DESIGN).lef: $(ECO_LAYOUT_DB) $(ECO_LAYOUT_GDS) flow/views.tcl flow/view_constraints.tcl flow/libraries.tcl constraints/views.sdc $(CONSTRAINTS)
 	$(call write_views,$(ECO_LAYOUT_DB),$(ECO_LAYOUT)/$(DESIGN).v,$(ECO_LAYOUT_GDS),$(ECO_VIEWS),make eco-views from the ECO layout)
 
 # layout picture, free spare groups in red and used spares in blue
