@@ -358,23 +358,27 @@ check-celllist: $(ALLOWED_LIST) $(SYNTH_NETLIST) $(PLACE_DB)
 	python3 flow/check_celllist.py $(ALLOWED_LIST) $(SYNTH_NETLIST) $(MACROS)
 	python3 flow/check_celllist.py $(ALLOWED_LIST) $(PLACE)/$(DESIGN).v $(MACROS)
 
-# The release from the checkout: the layout to its GDS and views, the project
-# checks, the whole sign-off run and the final netlist's proof. Every part runs
-# even where one before it failed, and its exit status goes to
-# build/signoff_parts; the last lines give one line a part, and make signoff
-# fails if any part failed. No line that runs the sign-off command also calls
-# make, since make -n runs every line that calls make.
-SIGNOFF_OUT := build/signoff_full
+# The release from the checkout: the layout to its GDS, views and picture, the
+# project checks at the design file's period, the whole sign-off run of each
+# bin on the one layout, and the final netlist's proof. Every part runs even
+# where one before it failed, and its exit status goes to build/signoff_parts;
+# the last lines give one line a part, and make signoff fails if any part
+# failed. No line that runs the sign-off command also calls make, since make -n
+# runs every line that calls make.
+SIGNOFF_OUT := build/signoff_1ghz
+SIGNOFF_900_OUT := build/signoff_900
 SIGNOFF_PARTS := build/signoff_parts
-SIGNOFF_PART_NAMES := layout checks signoff equivalence
+SIGNOFF_PART_NAMES := layout checks signoff-1ghz signoff-900 equivalence
 # signoff_part NAME: keeps the exit status of the command before it
 signoff_part = status=$$?; echo $$status > $(SIGNOFF_PARTS)/$(1).status; echo "make signoff: $(1) exit $$status"
 signoff:
 	rm -rf $(SIGNOFF_PARTS) && mkdir -p $(SIGNOFF_PARTS)
-	$(MAKE) --no-print-directory -k gds views; $(call signoff_part,layout)
-	$(MAKE) --no-print-directory -k check-views check-celllist-final checks; $(call signoff_part,checks)
-	signoff run signoff/$(DESIGN).toml -j 4 --out $(SIGNOFF_OUT) > $(BUILD)/signoff.log 2>&1; $(call signoff_part,signoff); \
-	grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF)' $(BUILD)/signoff.log
+	$(MAKE) --no-print-directory -k gds views layout-picture; $(call signoff_part,layout)
+	$(MAKE) --no-print-directory -k check-views check-celllist-final check-gds-repeat test-check-pins checks; $(call signoff_part,checks)
+	signoff run signoff/$(DESIGN)_1ghz.toml -j 4 --out $(SIGNOFF_OUT) > $(BUILD)/signoff_1ghz.log 2>&1; $(call signoff_part,signoff-1ghz); \
+	grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF)' $(BUILD)/signoff_1ghz.log
+	signoff run signoff/$(DESIGN).toml -j 4 --out $(SIGNOFF_900_OUT) > $(BUILD)/signoff_900.log 2>&1; $(call signoff_part,signoff-900); \
+	grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF)' $(BUILD)/signoff_900.log
 	$(MAKE) --no-print-directory equivalence-final; $(call signoff_part,equivalence)
 	@failed=0; for part in $(SIGNOFF_PART_NAMES); do \
 		status=$$(cat $(SIGNOFF_PARTS)/$$part.status 2>/dev/null || echo "not run"); \
