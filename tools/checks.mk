@@ -29,11 +29,20 @@ define equivalence
 		$(addprefix --constant ,$(EQUIVALENCE_CONSTANTS)) $(addprefix --remove-port ,$(EQUIVALENCE_REMOVED)) \
 		--hints in/stages || { echo "equivalence: FAIL, no job file"; exit 1; }
 	cd $$(realpath $(6)) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
-		grep -E 'Verdict' run.log || tail -n 20 run.log; \
-		if [ $$status -ne 0 ]; then echo "equivalence: FAIL, no proof of the netlist against the RTL (exit $$status)"; exit 1; fi; \
+		$(call equivalence_result,run.log,the netlist and the RTL,$(6)); \
 		if [ -f job_copies.yaml ]; then \
 			eqcheck --config job_copies.yaml > run_copies.log 2>&1; status=$$?; \
-			grep -E 'Verdict' run_copies.log || tail -n 20 run_copies.log; \
-			if [ $$status -ne 0 ]; then echo "equivalence: FAIL, no proof of the netlist against its copy with the gate copies folded (exit $$status)"; exit 1; fi; \
-		fi; echo "equivalence: PASS"
+			$(call equivalence_result,run_copies.log,the netlist and its copy with the gate copies folded,$(6)); \
+		fi; echo "equivalence: PASS, $(3) equal to the RTL"
 endef
+
+# equivalence_result LOG WHAT FOLDER: the project's line for one job, from
+# the exit status in status and the checker's verdict in the log. The line
+# that names a difference needs exit 1 with the checker's own verdict of one,
+# since exit 2 (no answer) is no evidence of a fault.
+equivalence_result = verdict=$$(sed -n 's/^.*Verdict: \([A-Z-]*\) (exit \([0-9]*\)).*$$/\1 \2/p' $(1) | tail -n 1); \
+	case "$$status $$verdict" in \
+		"0 EQUIVALENT 0") echo "equivalence: $(2) are equal" ;; \
+		"1 NOT-EQUIVALENT 1") echo "equivalence: FAIL, $(2) differ, log $(3)/$(1)"; exit 1 ;; \
+		*) tail -n 20 $(1); echo "equivalence: FAIL, no proof that $(2) are equal (exit $$status), log $(3)/$(1)"; exit 1 ;; \
+	esac

@@ -27,3 +27,13 @@ unit_picture = klayout -zz -r flow/unit_picture.py -rd lefs="$(1)" -rd def_file=
 # messages of a layout log that fail a stage: constraints that match nothing,
 # and errors
 layout_faults = grep -E '^\[(ERROR|WARNING) STA-[0-9]+\].*(not found|does nothing|matches nothing)|^\[ERROR ' $(1)
+
+# the installed tools that CI runs, each with its version; a missing tool fails
+CI_TOOLS := gatesyn:--version laypnr:-version poppy:--version eqcheck:--version verilator:--version signoff:--version
+.PHONY: tool-versions
+tool-versions:
+	@status=0; for entry in $(CI_TOOLS); do \
+		tool=$${entry%%:*}; option=$${entry#*:}; \
+		if command -v $$tool > /dev/null; then echo "tools: $$($$tool $$option 2>&1 | head -n 1)"; \
+		else echo "tools: FAIL, $$tool is not installed"; status=1; fi; \
+	done; exit $$status
