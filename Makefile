@@ -914,14 +914,17 @@ equivalence-final: private EQUIVALENCE_CONSTANTS += test_mode=0
 equivalence-final:
 	$(equivalence_final)
 
-# the proof must fail on a copy of the netlist with one gate changed
+# The proof must fail on a copy of the netlist with one gate changed, with
+# the line that names a difference. The line is held in a variable, since make
+# splits the arguments of a call at its comma.
+EQUIVALENCE_DIFFERS := 'equivalence: FAIL, the netlist and the RTL differ'
 test-equivalence:
 	@mkdir -p $(CHECKS)/faults
 	@$(call need,$(EQUIVALENCE_NETLIST))
 	sed -f tests/cases/equivalence_fault.sed $(EQUIVALENCE_NETLIST) > $(CHECKS)/faults/equivalence_fault.v
 	! cmp -s $(EQUIVALENCE_NETLIST) $(CHECKS)/faults/equivalence_fault.v
 	$(call expect_failure,$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(CHECKS)/faults/equivalence_fault.v \
-		CHECKS=$(CHECKS)/faults > $(CHECKS)/faults/equivalence.log 2>&1,$(CHECKS)/faults/equivalence.log,'Verdict: NOT-EQUIVALENT (exit 1)')
+		CHECKS=$(CHECKS)/faults > $(CHECKS)/faults/equivalence.log 2>&1,$(CHECKS)/faults/equivalence.log,$(EQUIVALENCE_DIFFERS))
 
 # Wake-up and idle-access bench at the ports, built as sign-off builds its
 # benches. Sign-off runs an extra bench only in its coverage and mutant
@@ -1122,7 +1125,7 @@ test-eco-proof: eco-proof-netlist
 	sed -f tests/cases/eco_proof_fault.sed $(ECO_PROOF_NETLIST) > $(ECO_CHECKS)/faults/proof_fault.v
 	! cmp -s $(ECO_PROOF_NETLIST) $(ECO_CHECKS)/faults/proof_fault.v
 	$(call expect_failure,$(MAKE) --no-print-directory $(eco_kept_files) eco-equivalence ECO_NETLIST=$(ECO_CHECKS)/faults/proof_fault.v \
-		ECO_CHECKS=$(ECO_CHECKS)/faults/proof > $(ECO_CHECKS)/faults/proof.log 2>&1,$(ECO_CHECKS)/faults/proof.log,'Verdict: NOT-EQUIVALENT (exit 1)')
+		ECO_CHECKS=$(ECO_CHECKS)/faults/proof > $(ECO_CHECKS)/faults/proof.log 2>&1,$(ECO_CHECKS)/faults/proof.log,$(EQUIVALENCE_DIFFERS))
 
 # Idle and full-load standard-cell power of the changed layout against the
 # release's, from the logs of the two power checks: full load within 0.5%,
