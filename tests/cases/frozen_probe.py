@@ -2,13 +2,16 @@
 """Edited copies of a final DEF for probing the sign-off command's frozen check.
 
 Each variant changes the start DEF in a few known ways, and a scratch
-configuration freezes the start:
+configuration freezes the start. The configuration takes the design file (the
+1 GHz grade's by default), the limits file of the same name and the file's
+clock period for the constraints:
 
-    python3 tests/cases/frozen_probe.py START.def OUT_FOLDER
+    python3 tests/cases/frozen_probe.py START.def OUT_FOLDER [--design DESIGN_FILE]
     signoff run OUT_FOLDER/probe.toml -D variant=NAME --only frozen --out OUT_FOLDER/run_NAME
 """
 
 import argparse
+import json
 import os
 import re
 
@@ -47,8 +50,8 @@ EXCEPT = {
     "probe_patterns.toml": ["u_seq._05*", "u_seq._0808_", "u_seq.probe_added_fl*", "u_seq.errors[7]*", "u_seq.errors\\[7\\]*"],
 }
 
-CONFIG = """include = "signoff/foulard_dmm.limits.toml"
-design = "design.json"
+CONFIG = """include = "{limits}"
+design = "{design}"
 
 [vars]
 variant = "logic"
@@ -60,6 +63,7 @@ def = "{out}/$variant.def"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = {{ CLK_PERIOD = "{period}" }}
 {macros}
 
 [frozen]
@@ -117,7 +121,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("start")
     parser.add_argument("out")
+    parser.add_argument("--design", default="designs/foulard_dmm_1ghz.json")
     arguments = parser.parse_args()
+    with open(arguments.design) as handle:
+        period_ps = round(1000 * json.load(handle)["clocks"][0]["period_ns"])
+    stem = os.path.splitext(os.path.basename(arguments.design))[0]
+    limits = f"signoff/{stem}.limits.toml"
     os.makedirs(arguments.out, exist_ok=True)
     with open(arguments.start) as handle:
         original = handle.readlines()
@@ -132,7 +141,8 @@ def main():
             + 'reason = "probe: the listed cells were moved, resized, removed or added on purpose"\n'
     for name, line in configurations.items():
         with open(os.path.join(arguments.out, name), "w") as handle:
-            handle.write(CONFIG.format(out=arguments.out, start=arguments.start, except_line=line, macros=macros))
+            handle.write(CONFIG.format(limits=limits, design=arguments.design, period=period_ps, out=arguments.out,
+                                       start=arguments.start, except_line=line, macros=macros))
 
 
 if __name__ == "__main__":
