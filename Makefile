@@ -10,6 +10,8 @@ DESIGN_FILE ?= designs/foulard_dmm_1ghz.json
 PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_FILE)"))["clocks"][0]["period_ns"])')
 export CLK_PERIOD := $(shell python3 -c 'print(round(1000 * $(PERIOD_NS)))')
 RTL_SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
+# the sign-off configuration that names the design file, and so the period, in use
+SIGNOFF_CONFIG := signoff/$(basename $(notdir $(DESIGN_FILE))).toml
 MACROS := fakeram_256x128 fakeram_256x64 fakeregfile_32x46 fakeregfile_64x64
 
 CELLLIST := $(BUILD)/celllist
@@ -121,8 +123,8 @@ $(PLACE_DB): $(PLACE)/inputs.sha256
 	grep -E '^(checks|scan):|^spare clocks: [0-9]+ spare' $(PLACE)/place.log
 	head -n 2 $(PLACE)/timing.txt
 	cat $(PLACE)/units.txt
-	sed -n '/^sources\./,/^\]/p' signoff/$(DESIGN).toml | cmp -s - $(PLACE)/power_sources.toml \
-		|| { echo "place: the IR feed points in signoff/$(DESIGN).toml differ from $(PLACE)/power_sources.toml"; exit 1; }
+	sed -n '/^sources\./,/^\]/p' $(SIGNOFF_CONFIG) | cmp -s - $(PLACE)/power_sources.toml \
+		|| { echo "place: the IR feed points in $(SIGNOFF_CONFIG) differ from $(PLACE)/power_sources.toml"; exit 1; }
 
 # clock tree, hung macros, and timing repair at the slow and fast corners
 cts: $(CTS_DB)
@@ -312,7 +314,7 @@ SPARE_PROBE := build/spare_probe
 .PHONY: spare-probe
 spare-probe: $(PLACE_DB)
 	mkdir -p $(SPARE_PROBE)/touch
-	sed -e 's#^def = .*#def = "$(PLACE_DEF)"#' signoff/$(DESIGN).toml > $(SPARE_PROBE)/$(DESIGN).toml
+	sed -e 's#^def = .*#def = "$(PLACE_DEF)"#' $(SIGNOFF_CONFIG) > $(SPARE_PROBE)/$(DESIGN).toml
 	signoff run $(SPARE_PROBE)/$(DESIGN).toml -j 4 --only structure,equiv,rtl --out $(SPARE_PROBE)/logic > $(SPARE_PROBE)/logic.log 2>&1; \
 	grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF)|^ +note' $(SPARE_PROBE)/logic.log
 	IN_DB=$(PLACE_DB) SDC=constraints/flow.sdc $(call layout,scripts/spare_touch_probe.tcl,$(SPARE_PROBE)/touch/probe.log); \
@@ -369,7 +371,7 @@ test-check-celllist: $(ALLOWED_LIST)
 
 # constraints and taps in every mode and corner, before routing
 early: $(PLACE_DB)
-	signoff run signoff/$(DESIGN).toml -j 4 --early $(PLACE_DEF) --out $(EARLY) > $(BUILD)/early.log 2>&1; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 --early $(PLACE_DEF) --out $(EARLY) > $(BUILD)/early.log 2>&1; \
 	status=$$?; tail -n 40 $(BUILD)/early.log; exit $$status
 
 pictures: $(PLACE_DB)
@@ -597,12 +599,12 @@ POWER_FILES := $(GATE_MODELS) $(POWER_NETLIST) $(BENCH_SOURCES) $(TB_DIR)/power_
 window = $$(awk '$$1 == "$(1)" { print $$2, $$3 }' $(POWER)/windows.txt)
 
 $(POWER)/inputs.sha256: $(POWER_FILES) FORCE
-	$(call input_hashes,$(POWER_FILES),$(POWER_NETLIST))
+	$(call input_hashes,$(POWER_FILES),$(POWER_NETLIST) period_ns=$(PERIOD_NS))
 
 $(POWER)/windows.txt: $(POWER)/inputs.sha256
 	printf '%s\n' $(POWER_FILES) > $(POWER)/files.f
 	printf 'power: read %s\n' $(POWER_FILES)
-	$(call simulate,$(POWER)/files.f,foulard_dmm_tb,$(POWER)/workload.log,+test=workload); \
+	$(call simulate,$(POWER)/files.f,foulard_dmm_tb,$(POWER)/workload.log,+test=workload +period_ns=$(PERIOD_NS)); \
 	$(call passed,$(POWER)/workload.log,^(FIGURE|BENCH),^BENCH PASS)
 	figure() { awk -v name=$$1 '$$1 == "FIGURE" && $$2 == name { print $$3 }' $(POWER)/workload.log; }; \
 	for window in load idle; do \
@@ -614,7 +616,7 @@ $(POWER)/windows.txt: $(POWER)/inputs.sha256
 # each dump's run must give the same windows as the workload run
 $(POWER)/load.vcd $(POWER)/idle.vcd: $(POWER)/%.vcd: $(POWER)/windows.txt
 	set -- $(call window,$*); \
-	$(call simulate,$(POWER)/files.f,foulard_dmm_tb power_dump,$(POWER)/$*_dump.log,+test=workload +dump_file=$@ +dump_from_ns=$$1 +dump_to_ns=$$2) \
+	$(call simulate,$(POWER)/files.f,foulard_dmm_tb power_dump,$(POWER)/$*_dump.log,+test=workload +period_ns=$(PERIOD_NS) +dump_file=$@ +dump_from_ns=$$1 +dump_to_ns=$$2) \
 		|| { tail -n 20 $(POWER)/$*_dump.log; exit 1; }
 	awk '$$1 == "FIGURE" && $$2 ~ /^(load|idle)_start_ns$$/ { window = substr($$2, 1, 4); start = $$3 } \
 		$$1 == "FIGURE" && $$2 == window "_end_ns" { print window, start, $$3 }' $(POWER)/$*_dump.log | cmp -s - $< \
@@ -744,7 +746,7 @@ check-gate-watch:
 	@$(call need,$(RTL_SOURCES) $(BENCH_SOURCES) $(TB_DIR)/dmm_gate_monitor.sv)
 	sed 's/^/gate_watch: read /' $(CHECKS)/sim/gate_watch.f
 	status=0; for run in $(GATE_WATCH_RUNS); do \
-		$(call simulate,$(CHECKS)/sim/gate_watch.f,foulard_dmm_tb,$(CHECKS)/sim/gate_watch_$$run.log,+test=$$run +watch_gates) || status=1; \
+		$(call simulate,$(CHECKS)/sim/gate_watch.f,foulard_dmm_tb,$(CHECKS)/sim/gate_watch_$$run.log,+test=$$run +watch_gates +period_ns=$(PERIOD_NS)) || status=1; \
 		grep -E 'clock gate|^BENCH' $(CHECKS)/sim/gate_watch_$$run.log | sed "s/^/gate_watch: $$run: /"; \
 		grep -q '^BENCH PASS' $(CHECKS)/sim/gate_watch_$$run.log || status=1; \
 	done; \
@@ -1154,32 +1156,32 @@ test-check-power-against:
 eco-check-tests: test-eco-check-spares test-check-power-against test-eco-equivalence test-eco-proof
 
 # The test command of every landing. Each step runs with its log in build/ci;
-# a step after a failed placement is not run and counts as failed. The planted
-# faults of the stop and wake benches and of the gate watch test those checks on
-# the RTL; the flow runs through global placement with the spare cells, with its
-# checks, its proof and the early run.
+# a step after a failed placement is not run and counts as failed. The stop
+# and wake benches, their planted faults and the gate watch run on the RTL;
+# the flow runs through global placement at the period of DESIGN_FILE with the
+# spare cells, with its checks, its proof and sign-off's early run under
+# SIGNOFF_CONFIG.
 CI := build/ci
-# The function steps run in the background beside the others: sign-off's
-# function groups on the released sources (about ten minutes on four
-# threads), and release 1.4's patched copy with its design and bench groups
-# and the stop bench's runs (about four minutes).
-CI_BACKGROUND_STEPS := function eco-function
-CI_STEPS := test-bench-stop test-bench-wake check-gate-watch test-check-gate-watch \
+# sign-off's function groups on the RTL and the two benches at the ports,
+# beside the other steps
+CI_BACKGROUND_STEPS := function bench-stop bench-wake
+CI_STEPS := tools lock test-bench-stop test-bench-wake check-gate-watch test-check-gate-watch \
 	test-gate-watch-mutants place check-floorplan test-check-floorplan check-spares-place test-check-spares \
 	check-celllist test-check-celllist equivalence test-equivalence early
 .PHONY: ci $(addprefix ci-,$(CI_BACKGROUND_STEPS) $(CI_STEPS))
-# ci_result STEP RESULT START: prints a step's line and the tail of its log
-ci_result = echo "ci: $(1) $(2) in $$(($$(date +%s) - $(3))) s, log $(CI)/$(1).log"; \
+# ci_result STEP RESULT SECONDS: prints a step's line and the tail of its log
+ci_result = echo "ci: $(1) $(2) in $(3) s, log $(CI)/$(1).log"; \
 	case "$(2)" in \
 		PASS) passed=$$((passed + 1)); tail -n 3 $(CI)/$(1).log | sed 's/^/    /' ;; \
 		*) failed=$$((failed + 1)); [ -f $(CI)/$(1).log ] && tail -n 25 $(CI)/$(1).log | sed 's/^/    /' ;; \
 	esac
 ci:
 	@mkdir -p $(CI); passed=0; failed=0; placed=yes; \
-	background_start=$$(date +%s); \
+	echo "ci: $(DESIGN_FILE) (clk $(PERIOD_NS) ns), $(SIGNOFF_CONFIG)"; \
 	for step in $(CI_BACKGROUND_STEPS); do \
 		rm -f $(CI)/$$step.status; \
-		{ $(MAKE) -s --no-print-directory ci-$$step > $(CI)/$$step.log 2>&1; echo $$? > $(CI)/$$step.status; } & \
+		{ start=$$(date +%s); $(MAKE) -s --no-print-directory ci-$$step > $(CI)/$$step.log 2>&1; \
+			echo $$? $$(($$(date +%s) - start)) > $(CI)/$$step.status; } & \
 	done; \
 	for step in $(CI_STEPS); do \
 		start=$$(date +%s); \
@@ -1190,28 +1192,38 @@ ci:
 		else \
 			result=FAIL; \
 		fi; \
-		$(call ci_result,$$step,$$result,$$start); \
+		$(call ci_result,$$step,$$result,$$(($$(date +%s) - start))); \
 		if [ $$step = place ] && [ "$$result" != PASS ]; then placed=no; fi; \
 	done; \
 	wait; \
 	for step in $(CI_BACKGROUND_STEPS); do \
-		if [ "$$(cat $(CI)/$$step.status 2>/dev/null)" = 0 ]; then result=PASS; else result=FAIL; fi; \
-		$(call ci_result,$$step,$$result,$$background_start); \
+		set -- $$(cat $(CI)/$$step.status 2>/dev/null) no-status unknown; \
+		if [ "$$1" = 0 ]; then result=PASS; else result=FAIL; fi; \
+		$(call ci_result,$$step,$$result,$$2); \
 	done; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 ci-function:
-	signoff run signoff/$(DESIGN).toml -j 4 --only lock,design,bench,coverage,mutants --out $(CI)/function
+	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,coverage,mutants --out $(CI)/function
 
-# The patched copy's benches, each in a folder of its own: sign-off's design
-# and bench groups on foulard_dmm_eco, which run the top bench on the copy,
-# then the copy's stop bench with the gate monitor bound.
-ci-eco-function:
-	$(MAKE) --no-print-directory eco-signoff-inputs
-	signoff run signoff/$(DESIGN)_eco.toml -j 4 --only design,bench --out $(CI)/eco_function
-	$(MAKE) --no-print-directory eco-bench-stop ECO_STOP=$(CI)/eco_bench_stop
+ci-tools: tool-versions
+
+# the project's locked files against the lock beside the checkout
+ci-lock:
+	signoff lock
+
+# The stop bench binds the gate monitor, so that its clear of ERRORS.stopped
+# in idle also fails on any unit gate that clocks there. Its runs are short,
+# so it is compiled at -O1 in split functions, which halves its build time.
+ci-bench-stop:
+	$(MAKE) --no-print-directory bench-stop STOP_MONITOR=tb/dmm_gate_monitor.sv STOP_PLUSARGS=+watch_gates \
+		STOP_BUILD_OPTIONS="--output-split-cfuncs 1000 --output-groups 4 -MAKEFLAGS OPT_FAST=-O1 -MAKEFLAGS OPT_GLOBAL=-O1"
 
 ci-test-bench-stop: test-bench-stop
+
+ci-bench-wake: bench-wake
+
+ci-test-bench-wake: test-bench-wake
 
 ci-place: place
 
@@ -1231,8 +1243,6 @@ ci-equivalence: equivalence
 
 ci-test-equivalence: test-equivalence
 
-ci-test-bench-wake: test-bench-wake
-
 ci-check-gate-watch: check-gate-watch
 
 ci-test-check-gate-watch: test-check-gate-watch
@@ -1240,7 +1250,7 @@ ci-test-check-gate-watch: test-check-gate-watch
 ci-test-gate-watch-mutants: test-gate-watch-mutants
 
 ci-early: $(PLACE_DB)
-	signoff run signoff/$(DESIGN).toml -j 2 --early $(PLACE_DEF) --out $(CI)/early
+	signoff run $(SIGNOFF_CONFIG) -j 2 --early $(PLACE_DEF) --out $(CI)/early
 
 # functional changes after release: release 1.4's metal-only change, its patch, layout, views, sign-off inputs and benches
 include eco/copy.mk eco/synth.mk eco/patch.mk eco/layout.mk eco/views.mk eco/signoff.mk eco/bench.mk
