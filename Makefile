@@ -1013,7 +1013,9 @@ STOP_CELLS ?= tb/cells/clock_gates.sv
 STOP_MODELS ?= $(sort $(wildcard rtl/models/*.sv))
 STOP_MONITOR ?=
 STOP_PLUSARGS ?=
-STOP_BUILD_OPTIONS ?=
+# The runs are short, so the bench is compiled at -O1 in split functions,
+# which halves its build time.
+STOP_BUILD_OPTIONS ?= --output-split-cfuncs 1000 --output-groups 4 -MAKEFLAGS OPT_FAST=-O1 -MAKEFLAGS OPT_GLOBAL=-O1
 # threads of each bench build; the planted faults build four at once
 STOP_THREADS ?= 4
 .PHONY: bench-stop test-bench-stop
@@ -1162,13 +1164,20 @@ eco-check-tests: test-eco-check-spares test-check-power-against test-eco-equival
 # spare cells, with its checks, its proof and sign-off's early run under
 # SIGNOFF_CONFIG.
 CI := build/ci
-# sign-off's function groups on the RTL and the two benches at the ports,
-# beside the other steps
+# Sign-off's function groups on the RTL and the two benches at the ports run
+# in the background from the start, and sign-off's early run from the end of
+# placement, beside the other steps.
 CI_BACKGROUND_STEPS := function bench-stop bench-wake
+CI_PLACED_BACKGROUND_STEPS := early
 CI_STEPS := tools lock test-bench-stop test-bench-wake check-gate-watch test-check-gate-watch \
 	test-gate-watch-mutants place check-floorplan test-check-floorplan check-spares-place test-check-spares \
-	check-celllist test-check-celllist equivalence test-equivalence early
-.PHONY: ci $(addprefix ci-,$(CI_BACKGROUND_STEPS) $(CI_STEPS))
+	check-celllist test-check-celllist equivalence test-equivalence
+.PHONY: ci $(addprefix ci-,$(CI_BACKGROUND_STEPS) $(CI_PLACED_BACKGROUND_STEPS) $(CI_STEPS))
+# ci_start STEP: starts a step in the background, which writes its exit
+# status and time to its status file
+ci_start = rm -f $(CI)/$(1).status; \
+	{ start=$$(date +%s); $(MAKE) -s --no-print-directory ci-$(1) > $(CI)/$(1).log 2>&1; \
+		echo $$? $$(($$(date +%s) - start)) > $(CI)/$(1).status; } &
 # ci_result STEP RESULT SECONDS: prints a step's line and the tail of its log
 ci_result = echo "ci: $(1) $(2) in $(3) s, log $(CI)/$(1).log"; \
 	case "$(2)" in \
@@ -1176,12 +1185,10 @@ ci_result = echo "ci: $(1) $(2) in $(3) s, log $(CI)/$(1).log"; \
 		*) failed=$$((failed + 1)); [ -f $(CI)/$(1).log ] && tail -n 25 $(CI)/$(1).log | sed 's/^/    /' ;; \
 	esac
 ci:
-	@mkdir -p $(CI); passed=0; failed=0; placed=yes; \
+	@mkdir -p $(CI); rm -f $(CI)/*.log $(CI)/*.status; passed=0; failed=0; placed=yes; \
 	echo "ci: $(DESIGN_FILE) (clk $(PERIOD_NS) ns), $(SIGNOFF_CONFIG)"; \
 	for step in $(CI_BACKGROUND_STEPS); do \
-		rm -f $(CI)/$$step.status; \
-		{ start=$$(date +%s); $(MAKE) -s --no-print-directory ci-$$step > $(CI)/$$step.log 2>&1; \
-			echo $$? $$(($$(date +%s) - start)) > $(CI)/$$step.status; } & \
+		$(call ci_start,$$step) \
 	done; \
 	for step in $(CI_STEPS); do \
 		start=$$(date +%s); \
@@ -1194,11 +1201,18 @@ ci:
 		fi; \
 		$(call ci_result,$$step,$$result,$$(($$(date +%s) - start))); \
 		if [ $$step = place ] && [ "$$result" != PASS ]; then placed=no; fi; \
+		if [ $$step = place ] && [ $$placed = yes ]; then \
+			for placed_step in $(CI_PLACED_BACKGROUND_STEPS); do \
+				$(call ci_start,$$placed_step) \
+			done; \
+		fi; \
 	done; \
 	wait; \
-	for step in $(CI_BACKGROUND_STEPS); do \
-		set -- $$(cat $(CI)/$$step.status 2>/dev/null) no-status unknown; \
-		if [ "$$1" = 0 ]; then result=PASS; else result=FAIL; fi; \
+	for step in $(CI_BACKGROUND_STEPS) $(CI_PLACED_BACKGROUND_STEPS); do \
+		set -- $$(cat $(CI)/$$step.status 2>/dev/null) no-status 0; \
+		if [ "$$1" = 0 ]; then result=PASS; \
+		elif [ $$placed = no ] && [ "$$1" = no-status ]; then result="FAIL, not run because place failed"; \
+		else result=FAIL; fi; \
 		$(call ci_result,$$step,$$result,$$2); \
 	done; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
@@ -1213,11 +1227,9 @@ ci-lock:
 	signoff lock
 
 # The stop bench binds the gate monitor, so that its clear of ERRORS.stopped
-# in idle also fails on any unit gate that clocks there. Its runs are short,
-# so it is compiled at -O1 in split functions, which halves its build time.
+# in idle also fails on any unit gate that clocks there.
 ci-bench-stop:
-	$(MAKE) --no-print-directory bench-stop STOP_MONITOR=tb/dmm_gate_monitor.sv STOP_PLUSARGS=+watch_gates \
-		STOP_BUILD_OPTIONS="--output-split-cfuncs 1000 --output-groups 4 -MAKEFLAGS OPT_FAST=-O1 -MAKEFLAGS OPT_GLOBAL=-O1"
+	$(MAKE) --no-print-directory bench-stop STOP_MONITOR=tb/dmm_gate_monitor.sv STOP_PLUSARGS=+watch_gates
 
 ci-test-bench-stop: test-bench-stop
 
@@ -1249,7 +1261,10 @@ ci-test-check-gate-watch: test-check-gate-watch
 
 ci-test-gate-watch-mutants: test-gate-watch-mutants
 
-ci-early: $(PLACE_DB)
+# The placed DEF is there from the place step. The recipe does not ask make
+# to check the flow's stages, since other steps do so at the same time.
+ci-early:
+	@$(call need,$(PLACE_DEF))
 	signoff run $(SIGNOFF_CONFIG) -j 2 --early $(PLACE_DEF) --out $(CI)/early
 
 # functional changes after release: release 1.4's metal-only change, its patch, layout, views, sign-off inputs and benches
