@@ -10,6 +10,8 @@ DESIGN_FILE ?= designs/foulard_dmm_1ghz.json
 PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_FILE)"))["clocks"][0]["period_ns"])')
 export CLK_PERIOD := $(shell python3 -c 'print(round(1000 * $(PERIOD_NS)))')
 RTL_SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
+# the sign-off configuration that names the design file, and so the period, in use
+SIGNOFF_CONFIG := signoff/$(basename $(notdir $(DESIGN_FILE))).toml
 MACROS := fakeram_256x128 fakeram_256x64 fakeregfile_32x46 fakeregfile_64x64
 
 CELLLIST := $(BUILD)/celllist
@@ -125,8 +127,8 @@ $(PLACE_DB): $(PLACE)/inputs.sha256
 	grep -E '^(checks|scan):|^spare clocks: [0-9]+ spare' $(PLACE)/place.log
 	head -n 2 $(PLACE)/timing.txt
 	cat $(PLACE)/units.txt
-	sed -n '/^sources\./,/^\]/p' signoff/$(DESIGN).toml | cmp -s - $(PLACE)/power_sources.toml \
-		|| { echo "place: the IR feed points in signoff/$(DESIGN).toml differ from $(PLACE)/power_sources.toml"; exit 1; }
+	sed -n '/^sources\./,/^\]/p' $(SIGNOFF_CONFIG) | cmp -s - $(PLACE)/power_sources.toml \
+		|| { echo "place: the IR feed points in $(SIGNOFF_CONFIG) differ from $(PLACE)/power_sources.toml"; exit 1; }
 
 # clock tree, hung macros, and timing repair at the slow and fast corners
 cts: $(CTS_DB)
@@ -347,7 +349,7 @@ SPARE_PROBE := build/spare_probe
 .PHONY: spare-probe
 spare-probe: $(PLACE_DB)
 	mkdir -p $(SPARE_PROBE)/touch
-	sed -e 's#^def = .*#def = "$(PLACE_DEF)"#' signoff/$(DESIGN).toml > $(SPARE_PROBE)/$(DESIGN).toml
+	sed -e 's#^def = .*#def = "$(PLACE_DEF)"#' $(SIGNOFF_CONFIG) > $(SPARE_PROBE)/$(DESIGN).toml
 	signoff run $(SPARE_PROBE)/$(DESIGN).toml -j 4 --only structure,equiv,rtl --out $(SPARE_PROBE)/logic > $(SPARE_PROBE)/logic.log 2>&1; \
 	grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF)|^ +note' $(SPARE_PROBE)/logic.log
 	IN_DB=$(PLACE_DB) SDC=constraints/flow.sdc $(call layout,scripts/spare_touch_probe.tcl,$(SPARE_PROBE)/touch/probe.log); \
@@ -399,7 +401,7 @@ test-check-celllist: $(ALLOWED_LIST)
 
 # constraints and taps in every mode and corner, before routing
 early: $(PLACE_DB)
-	signoff run signoff/$(DESIGN).toml -j 4 --early $(PLACE_DEF) --out $(EARLY) > $(BUILD)/early.log 2>&1; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 --early $(PLACE_DEF) --out $(EARLY) > $(BUILD)/early.log 2>&1; \
 	status=$$?; tail -n 40 $(BUILD)/early.log; exit $$status
 
 pictures: $(PLACE_DB)
@@ -953,14 +955,17 @@ equivalence-final: private EQUIVALENCE_CONSTANTS += test_mode=0
 equivalence-final:
 	$(equivalence_final)
 
-# the proof must fail on a copy of the netlist with one gate changed
+# The proof must fail on a copy of the netlist with one gate changed, with
+# the line that names a difference. The line is held in a variable, since make
+# splits the arguments of a call at its comma.
+EQUIVALENCE_DIFFERS := 'equivalence: FAIL, the netlist and the RTL differ'
 test-equivalence:
 	@mkdir -p $(CHECKS)/faults
 	@$(call need,$(EQUIVALENCE_NETLIST))
 	sed -f tests/cases/equivalence_fault.sed $(EQUIVALENCE_NETLIST) > $(CHECKS)/faults/equivalence_fault.v
 	! cmp -s $(EQUIVALENCE_NETLIST) $(CHECKS)/faults/equivalence_fault.v
 	$(call expect_failure,$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(CHECKS)/faults/equivalence_fault.v \
-		CHECKS=$(CHECKS)/faults > $(CHECKS)/faults/equivalence.log 2>&1,$(CHECKS)/faults/equivalence.log,'Verdict: NOT-EQUIVALENT (exit 1)')
+		CHECKS=$(CHECKS)/faults > $(CHECKS)/faults/equivalence.log 2>&1,$(CHECKS)/faults/equivalence.log,$(EQUIVALENCE_DIFFERS))
 
 # Wake-up and idle-access bench at the ports, built as sign-off builds its
 # benches. Sign-off runs an extra bench only in its coverage and mutant
@@ -1038,22 +1043,29 @@ STOP_BENCH := tests/bench/dmm_stop_tb.sv
 STOP_RUNS := back_to_back late_vertices resume stray_and_drop write_at_stop no_stop resets_stopped every_flag
 STOP := $(CHECKS)/bench_stop
 STOP_SOURCES ?= $(RTL_SOURCES)
+# CI's run binds the gate monitor, which watches the clock gates in the idle
+# stretch of the resets_stopped run.
 STOP_PACKAGE ?= tb/dmm_tb_pkg.sv
 STOP_CELLS ?= tb/cells/clock_gates.sv
 STOP_MODELS ?= $(sort $(wildcard rtl/models/*.sv))
+STOP_MONITOR ?=
+STOP_PLUSARGS ?=
+# The runs are short, so the bench is compiled at -O1 in split functions,
+# which halves its build time.
+STOP_BUILD_OPTIONS ?= --output-split-cfuncs 1000 --output-groups 4 -MAKEFLAGS OPT_FAST=-O1 -MAKEFLAGS OPT_GLOBAL=-O1
 # threads of each bench build; the planted faults build four at once
 STOP_THREADS ?= 4
 .PHONY: bench-stop test-bench-stop
 bench-stop:
 	@mkdir -p $(STOP)
-	@$(call need,$(STOP_SOURCES) $(STOP_BENCH) $(STOP_PACKAGE) $(STOP_CELLS))
-	printf '%s\n' $(STOP_CELLS) $(STOP_SOURCES) $(STOP_MODELS) $(STOP_PACKAGE) $(STOP_BENCH) > $(STOP)/files.f
+	@$(call need,$(STOP_SOURCES) $(STOP_BENCH) $(STOP_PACKAGE) $(STOP_CELLS) $(STOP_MONITOR))
+	printf '%s\n' $(STOP_CELLS) $(STOP_SOURCES) $(STOP_MODELS) $(STOP_PACKAGE) $(STOP_BENCH) $(STOP_MONITOR) > $(STOP)/files.f
 	sed 's/^/bench_stop: read /' $(STOP)/files.f
-	verilator --binary --timing -j $(STOP_THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module dmm_stop_tb -Mdir $(STOP)/obj \
+	verilator --binary --timing -j $(STOP_THREADS) -Wno-fatal -Wno-lint -Wno-style $(STOP_BUILD_OPTIONS) --top-module dmm_stop_tb -Mdir $(STOP)/obj \
 		-f $(STOP)/files.f > $(STOP)/build.log 2>&1 || { tail -n 20 $(STOP)/build.log; echo "bench_stop: FAIL, the bench does not build"; exit 1; }
 	status=0; for run in $(STOP_RUNS); do \
 		start=$$(date +%s.%N); \
-		timeout 120 $(STOP)/obj/Vdmm_stop_tb +test=$$run +seed=1 +period_ns=$(PERIOD_NS) > $(STOP)/$$run.log 2>&1; code=$$?; \
+		timeout 120 $(STOP)/obj/Vdmm_stop_tb +test=$$run +seed=1 $(STOP_PLUSARGS) +period_ns=$(PERIOD_NS) > $(STOP)/$$run.log 2>&1; code=$$?; \
 		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 		if [ $$code -eq 0 ] && ! grep -q '^BENCH FAIL' $(STOP)/$$run.log && [ "$$(grep -v '^- ' $(STOP)/$$run.log | tail -n 1)" = "BENCH PASS" ]; then \
 			printf 'bench_stop: %s PASS in %.2f s\n' $$run $$seconds; \
@@ -1103,31 +1115,37 @@ test-bench-stop:
 	echo "$@: PASS, every planted fault failed the run that must catch it"
 
 # The test command of every landing. Each step runs with its log in build/ci;
-# a step after a failed placement is not run and counts as failed. The planted
-# faults of the stop and wake benches and of the gate watch test those checks on
-# the RTL; the flow runs through global placement with the spare cells, with its
-# checks, its proof and the early run.
+# a step after a failed placement is not run and counts as failed. The stop
+# and wake benches, their planted faults and the gate watch run on the RTL;
+# the flow runs through global placement at the period of DESIGN_FILE with the
+# spare cells, with its checks, its proof and sign-off's early run under
+# SIGNOFF_CONFIG.
 CI := build/ci
-# The function steps run in the background beside the others: sign-off's
-# function groups on the released sources (about ten minutes on four
-# threads).
-CI_BACKGROUND_STEPS := function
-CI_STEPS := test-bench-stop test-bench-wake check-gate-watch test-check-gate-watch \
+# Sign-off's function groups on the RTL and the two benches at the ports run
+# in the background from the start, and sign-off's early run from the end of
+# placement, beside the other steps.
+CI_BACKGROUND_STEPS := function bench-stop bench-wake
+CI_PLACED_BACKGROUND_STEPS := early
+CI_STEPS := tools lock test-bench-stop test-bench-wake check-gate-watch test-check-gate-watch \
 	test-gate-watch-mutants place check-floorplan test-check-floorplan check-spares-place test-check-spares \
-	check-celllist test-check-celllist equivalence test-equivalence early
-.PHONY: ci $(addprefix ci-,$(CI_BACKGROUND_STEPS) $(CI_STEPS))
-# ci_result STEP RESULT START: prints a step's line and the tail of its log
-ci_result = echo "ci: $(1) $(2) in $$(($$(date +%s) - $(3))) s, log $(CI)/$(1).log"; \
+	check-celllist test-check-celllist equivalence test-equivalence
+.PHONY: ci $(addprefix ci-,$(CI_BACKGROUND_STEPS) $(CI_PLACED_BACKGROUND_STEPS) $(CI_STEPS))
+# ci_start STEP: starts a step in the background, which writes its exit
+# status and time to its status file
+ci_start = rm -f $(CI)/$(1).status; \
+	{ start=$$(date +%s); $(MAKE) -s --no-print-directory ci-$(1) > $(CI)/$(1).log 2>&1; \
+		echo $$? $$(($$(date +%s) - start)) > $(CI)/$(1).status; } &
+# ci_result STEP RESULT SECONDS: prints a step's line and the tail of its log
+ci_result = echo "ci: $(1) $(2) in $(3) s, log $(CI)/$(1).log"; \
 	case "$(2)" in \
 		PASS) passed=$$((passed + 1)); tail -n 3 $(CI)/$(1).log | sed 's/^/    /' ;; \
 		*) failed=$$((failed + 1)); [ -f $(CI)/$(1).log ] && tail -n 25 $(CI)/$(1).log | sed 's/^/    /' ;; \
 	esac
 ci:
-	@mkdir -p $(CI); passed=0; failed=0; placed=yes; \
-	background_start=$$(date +%s); \
+	@mkdir -p $(CI); rm -f $(CI)/*.log $(CI)/*.status; passed=0; failed=0; placed=yes; \
+	echo "ci: $(DESIGN_FILE) (clk $(PERIOD_NS) ns), $(SIGNOFF_CONFIG)"; \
 	for step in $(CI_BACKGROUND_STEPS); do \
-		rm -f $(CI)/$$step.status; \
-		{ $(MAKE) -s --no-print-directory ci-$$step > $(CI)/$$step.log 2>&1; echo $$? > $(CI)/$$step.status; } & \
+		$(call ci_start,$$step) \
 	done; \
 	for step in $(CI_STEPS); do \
 		start=$$(date +%s); \
@@ -1138,20 +1156,43 @@ ci:
 		else \
 			result=FAIL; \
 		fi; \
-		$(call ci_result,$$step,$$result,$$start); \
+		$(call ci_result,$$step,$$result,$$(($$(date +%s) - start))); \
 		if [ $$step = place ] && [ "$$result" != PASS ]; then placed=no; fi; \
+		if [ $$step = place ] && [ $$placed = yes ]; then \
+			for placed_step in $(CI_PLACED_BACKGROUND_STEPS); do \
+				$(call ci_start,$$placed_step) \
+			done; \
+		fi; \
 	done; \
 	wait; \
-	for step in $(CI_BACKGROUND_STEPS); do \
-		if [ "$$(cat $(CI)/$$step.status 2>/dev/null)" = 0 ]; then result=PASS; else result=FAIL; fi; \
-		$(call ci_result,$$step,$$result,$$background_start); \
+	for step in $(CI_BACKGROUND_STEPS) $(CI_PLACED_BACKGROUND_STEPS); do \
+		set -- $$(cat $(CI)/$$step.status 2>/dev/null) no-status 0; \
+		if [ "$$1" = 0 ]; then result=PASS; \
+		elif [ $$placed = no ] && [ "$$1" = no-status ]; then result="FAIL, not run because place failed"; \
+		else result=FAIL; fi; \
+		$(call ci_result,$$step,$$result,$$2); \
 	done; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 ci-function:
-	signoff run signoff/$(DESIGN).toml -j 4 --only lock,design,bench,coverage,mutants --out $(CI)/function
+	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,coverage,mutants --out $(CI)/function
+
+ci-tools: tool-versions
+
+# the project's locked files against the lock beside the checkout
+ci-lock:
+	signoff lock
+
+# The stop bench binds the gate monitor, so that its clear of ERRORS.stopped
+# in idle also fails on any unit gate that clocks there.
+ci-bench-stop:
+	$(MAKE) --no-print-directory bench-stop STOP_MONITOR=tb/dmm_gate_monitor.sv STOP_PLUSARGS=+watch_gates
 
 ci-test-bench-stop: test-bench-stop
+
+ci-bench-wake: bench-wake
+
+ci-test-bench-wake: test-bench-wake
 
 ci-place: place
 
@@ -1171,16 +1212,17 @@ ci-equivalence: equivalence
 
 ci-test-equivalence: test-equivalence
 
-ci-test-bench-wake: test-bench-wake
-
 ci-check-gate-watch: check-gate-watch
 
 ci-test-check-gate-watch: test-check-gate-watch
 
 ci-test-gate-watch-mutants: test-gate-watch-mutants
 
-ci-early: $(PLACE_DB)
-	signoff run signoff/$(DESIGN).toml -j 2 --early $(PLACE_DEF) --out $(CI)/early
+# The placed DEF is there from the place step. The recipe does not ask make
+# to check the flow's stages, since other steps do so at the same time.
+ci-early:
+	@$(call need,$(PLACE_DEF))
+	signoff run $(SIGNOFF_CONFIG) -j 2 --early $(PLACE_DEF) --out $(CI)/early
 
 # functional changes after release
 include eco/synth.mk eco/patch.mk eco/layout.mk eco/views.mk eco/faults.mk
