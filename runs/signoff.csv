@@ -19,6 +19,26 @@ foulard_dmm,setup_slack_ns,0.047203
 foulard_dmm,synth_cells,47441
 foulard_dmm,timed_endpoints,33130
 foulard_dmm,wire_length_um,340736
+foulard_dmm_1ghz,bench_cluster_cycles,1194
+foulard_dmm_1ghz,bench_idle_end_ns,19248
+foulard_dmm_1ghz,bench_idle_start_ns,15248
+foulard_dmm_1ghz,bench_load_end_ns,14702
+foulard_dmm_1ghz,bench_load_start_ns,3956
+foulard_dmm_1ghz,bench_shell_lanes,1
+foulard_dmm_1ghz,cell_area_um2,7807.93
+foulard_dmm_1ghz,cluster_period_vs_plan,1.03826
+foulard_dmm_1ghz,core_area_um2,24776.1
+foulard_dmm_1ghz,die_area_um2,25474.8
+foulard_dmm_1ghz,excepted_endpoints,336
+foulard_dmm_1ghz,exceptions,10
+foulard_dmm_1ghz,hold_slack_ns,0.006365
+foulard_dmm_1ghz,max_delays_ns,1
+foulard_dmm_1ghz,period_ns,1
+foulard_dmm_1ghz,power_mw,69.2877
+foulard_dmm_1ghz,setup_slack_ns,0.040262
+foulard_dmm_1ghz,synth_cells,47455
+foulard_dmm_1ghz,timed_endpoints,33134
+foulard_dmm_1ghz,wire_length_um,345586
 foulard_dmm_eco,bench_cluster_cycles,1194
 foulard_dmm_eco,bench_idle_end_ns,21364
 foulard_dmm_eco,bench_idle_start_ns,16920
