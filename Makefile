@@ -376,7 +376,7 @@ signoff_part = status=$$?; echo $$status > $(SIGNOFF_PARTS)/$(1).status; echo "m
 signoff:
 	rm -rf $(SIGNOFF_PARTS) && mkdir -p $(SIGNOFF_PARTS)
 	$(MAKE) --no-print-directory -k gds views layout-picture; $(call signoff_part,layout)
-	$(MAKE) --no-print-directory -k check-views check-celllist-final check-gds-repeat test-check-pins checks; $(call signoff_part,checks)
+	$(MAKE) --no-print-directory -k check-views check-celllist-final check-gds-repeat test-check-pins hold-classes checks; $(call signoff_part,checks)
 	signoff run signoff/$(DESIGN)_1ghz.toml -j 4 --out $(SIGNOFF_OUT) > $(BUILD)/signoff_1ghz.log 2>&1; $(call signoff_part,signoff-1ghz); \
 	grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF)' $(BUILD)/signoff_1ghz.log
 	signoff run signoff/$(DESIGN).toml -j 4 --out $(SIGNOFF_900_OUT) > $(BUILD)/signoff_900.log 2>&1; $(call signoff_part,signoff-900); \
