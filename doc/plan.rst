@@ -1643,7 +1643,13 @@ with these settings.
   layers.
 * No cell is added, moved, resized or removed, and the fill stays.
 * Setup and hold on the touched paths are fixed by wiring and spare buffers
-  only.
+  only. The touched paths must keep 20 ps of setup and 8 ps of hold at both
+  corners (the hold margin to which the flow repairs the routed layout). A
+  path short of hold gets spare BUFx4 buffers in front of its endpoint, and
+  the stage runs again. The first repair round adds one buffer, which
+  measures what a buffer gains on that path, and the next adds as many as
+  that gain asks for, because each group holds one BUFx4. A setup miss, or a
+  hold miss after three repair rounds, fails the stage.
 
 The mode cannot serve a change that needs a function that no group holds, more
 spares of one function than lie within 40 um, a new clock gate, a flop with a

@@ -21,7 +21,9 @@ ECO_PRUNE_LOST ?= 1
 # the flow's extraction reads hold about 2.4 ps above sign-off's, hence 8 ps
 ECO_SETUP_TARGET ?= 20
 ECO_HOLD_TARGET ?= 8
-ECO_HOLD_ROUNDS ?= 2
+# the first repair round measures what a spare buffer gains and the second adds
+# as many as that asks for; a third mends a chain whose farther spares gain less
+ECO_HOLD_ROUNDS ?= 3
 
 .PHONY: eco-layout eco-gds eco-picture test-eco-no-spare test-eco-layout-diff
 eco-layout: $(ECO_LAYOUT_DB)
@@ -40,7 +42,7 @@ ifeq ($(ECO_MODE),metal_only)
 	rm -rf $(ECO_LAYOUT)/patch $(ECO_LAYOUT)/route $(ECO_LAYOUT)/rounds && mkdir -p $(ECO_LAYOUT)/rounds
 	cp $(ECO_LAYOUT_PATCH) $(ECO_LAYOUT)/rounds/patch_0.json
 	round=0; while :; do \
-		rm -rf $(ECO_LAYOUT)/patch $(ECO_LAYOUT)/route && mkdir -p $(ECO_LAYOUT)/patch $(ECO_LAYOUT)/route; \
+		rm -rf $(ECO_LAYOUT)/patch $(ECO_LAYOUT)/route $(ECO_LAYOUT)/hold_misses.tsv && mkdir -p $(ECO_LAYOUT)/patch $(ECO_LAYOUT)/route; \
 		echo "eco-layout: round $$round, patch $(ECO_LAYOUT)/rounds/patch_$$round.json"; \
 		$(call eco_stage,$(ECO_LAYOUT)/rounds/patch_$$round.json,$(ECO_LAYOUT)/patch) || { tail -n 30 $(ECO_LAYOUT)/patch/eco.log; exit 1; }; \
 		! $(call layout_faults,$(ECO_LAYOUT)/patch/eco.log) || exit 1; \
@@ -62,9 +64,10 @@ ifeq ($(ECO_MODE),metal_only)
 		grep -E '^metal_check:' $(ECO_LAYOUT)/check.log || tail -n 30 $(ECO_LAYOUT)/check.log; \
 		! $(call layout_faults,$(ECO_LAYOUT)/check.log) || exit 1; \
 		[ $$status -eq 0 ] && break; \
+		[ ! -f $(ECO_LAYOUT)/hold_misses.tsv ] || cp $(ECO_LAYOUT)/hold_misses.tsv $(ECO_LAYOUT)/rounds/hold_misses_$$round.tsv; \
 		if [ ! -s $(ECO_LAYOUT)/hold_misses.tsv ] || [ $$round -ge $(ECO_HOLD_ROUNDS) ]; then exit 1; fi; \
 		python3 eco/hold_spares.py $(ECO_LAYOUT)/rounds/patch_$$round.json $(ECO_LAYOUT)/hold_misses.tsv \
-			$(ECO_LAYOUT)/rounds/patch_$$((round + 1)).json || exit 1; \
+			$(ECO_LAYOUT)/rounds/hold_buffers.tsv $(ECO_HOLD_TARGET) $(ECO_LAYOUT)/rounds/patch_$$((round + 1)).json || exit 1; \
 		round=$$((round + 1)); \
 	done
 else

@@ -138,7 +138,8 @@ set hold_target [expr {[info exists ::env(HOLD_TARGET)] ? $::env(HOLD_TARGET) : 
 set setup_target [expr {[info exists ::env(SETUP_TARGET)] ? $::env(SETUP_TARGET) : 0}]
 set report [open $out_dir/touched_paths.txt w]
 set misses {}
-set hold_misses {}
+set hold_slacks {}
+set hold_nets {}
 foreach corner $corners {
     puts $report [format "%s: block setup wns %.1f ps, hold wns %.1f ps" $corner \
         [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
@@ -153,11 +154,9 @@ foreach corner $corners {
                 set worst $slack
                 set at [get_full_name $endpoint]
             }
-            if {$check eq "hold" && $slack < $hold_target} {
-                set name [get_full_name $endpoint]
-                if {![dict exists $hold_misses $name] || $slack < [lindex [dict get $hold_misses $name] 2]} {
-                    dict set hold_misses $name [list [get_full_name [get_nets -of_objects $endpoint]] $corner $slack]
-                }
+            if {$check eq "hold"} {
+                dict set hold_slacks [get_full_name $endpoint] $corner $slack
+                dict set hold_nets [get_full_name $endpoint] [get_full_name [get_nets -of_objects $endpoint]]
             }
         }
         set line [format "metal_check: touched paths %s %s worst %.1f ps at %s" $corner $check $worst $at]
@@ -167,16 +166,28 @@ foreach corner $corners {
     }
 }
 close $report
+
+# hold misses with the slack at each corner, for the next repair round
+set hold_misses 0
 set handle [open $out_dir/hold_misses.tsv w]
-dict for {name fields} $hold_misses {
-    lassign $fields net corner slack
+dict for {name slacks} $hold_slacks {
+    set corner ""
+    dict for {each slack} $slacks {
+        if {$corner eq "" || $slack < [dict get $slacks $corner]} { set corner $each }
+    }
+    set slack [dict get $slacks $corner]
+    if {$slack >= $hold_target} continue
+    incr hold_misses
+    set net [dict get $hold_nets $name]
     set pin [string range $name [expr {[string last / $name] + 1}] end]
     set inst [string range $name 0 [expr {[string last / $name] - 1}]]
-    puts $handle [join [list $inst $pin $net $corner [format %.1f $slack]] "\t"]
-    puts [format "metal_check: hold miss at %s, %.1f ps at %s against %s ps, on net %s" $name $slack $corner $hold_target $net]
+    set by_corner [join [lmap {each value} $slacks { format %s=%.1f $each $value }] ,]
+    puts $handle [join [list $inst $pin $net $corner [format %.1f $slack] $by_corner] "\t"]
+    puts [format "metal_check: hold miss at %s, %.1f ps at %s against %s ps (%s), on net %s" \
+        $name $slack $corner $hold_target [join [lmap {each value} $slacks { format "%s %.1f" $each $value }] {, }] $net]
 }
 close $handle
-if {[dict size $hold_misses]} { lappend misses "hold at [dict size $hold_misses] endpoints under $hold_target ps" }
+if {$hold_misses} { lappend misses "hold at $hold_misses endpoints under $hold_target ps" }
 puts "metal_check: run time [expr {[clock seconds] - $started}] s"
 if {$wiring_faults || $router_violations || $antenna_violations || [llength $misses]} {
     error "metal_check: $wiring_faults wiring faults, $router_violations router violations, $antenna_violations antenna violations, timing misses on touched paths: [join $misses {, }]"
