@@ -982,11 +982,12 @@ the change, on the files that ``make eco-checks`` read:
   flavour).
 
 Each must end with NOT-EQUIVALENT or with the failure named in its recipe.
-``make eco-tests`` runs the planted faults of the metal-only stage outside
+``make eco-faults`` runs the planted faults of the metal-only stage outside
 CI, on release 2.0's database with a test patch under ``tests/cases/``: a
 wrong and a dropped gate in the patch, a function that no group holds, a
 filler taken out with a moved wire, and one more register taken off its
-clock net. Each must fail. Release 1.4 ran the same faults on its own change,
+clock net. Each must fail (run record "Release 2.0: the ECO stage's planted
+faults"). Release 1.4 ran the same faults on its own change,
 with ``make test-eco-equivalence`` and ``make test-eco-drc-windows`` besides
 (run record "Release 1.4: the stop record as a metal-only ECO"). The other ``test-*`` targets do not depend on
 the layout they judge and are not repeated on the ECO layout. The used-flop
@@ -1690,7 +1691,7 @@ the locked files beside it, sign-off's ``lock`` check is not applicable. The
 spare-cell check of the final DEF, the scan, reset, clock and power checks and
 the other planted faults run with ``make checks`` and the ``test-*`` targets,
 outside CI, and so do the planted faults of the metal-only stage (``make
-eco-tests``). If the RTL gains a registered bank read, its directed bench
+eco-faults``). If the RTL gains a registered bank read, its directed bench
 (design review, row G3) joins the steps.
 
 Release 1.4's ``make ci`` ran 17 steps, with an ``eco-function`` step in the

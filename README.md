@@ -187,7 +187,7 @@ A whole sign-off run takes up to 36 GB, so run `make signoff` alone. The
 flow's thread counts are pinned in `flow/foulard_dmm/setup.tcl`.
 
 The ECO stage, in its all-layer and metal-only modes, stays the block's
-means of change. `make eco-tests` runs its planted faults outside CI, on
+means of change. `make eco-faults` runs its planted faults outside CI, on
 release 2.0's database with a test patch under `tests/cases/`: a function
 that no group holds, a filler taken out, a moved wire, a register taken off
 its clock net, and a wrong or a dropped gate in the patch. Each must fail.
