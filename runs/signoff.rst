@@ -1,6 +1,50 @@
 Sign-off runs
 =============
 
+Release 2.0: route_2_0_d at both periods
+----------------------------------------
+
+Two whole runs on the final layout of run ``route_2_0_d`` (flow inputs of
+commit 355fb86, unchanged since; record ``runs/grade_2_0.rst``) renewed
+``runs/signoff.csv`` one after the other:
+
+- ``signoff run signoff/foulard_dmm_1ghz.toml -j 4 --record --out
+  build/signoff_1ghz`` (commit 56f263f): ``SIGNOFF PASS foulard_dmm_1ghz: 29
+  passed; not applicable: frozen, antenna, levels, faults, record``. Setup
+  +40.3 ps at SS (``u_intake.grid_offset[77]``), hold +6.4 ps at FF in both
+  modes, 69.288 mW on the workload at 1.000 ns, IR drop VDD 1.72% and VSS
+  2.02%, cluster period 1,194 cycles (1.0383 of plan), coverage 100% of
+  lines and 99.37% of branches, mutants 96.7% and 85.0%, 0 judged DRC
+  markers (75,100 stock markers in 56 of 280 windows), the four committed
+  views equal to the ones just built.
+- ``signoff run signoff/foulard_dmm.toml -j 4 --record --out
+  build/signoff_900`` (commit 1d3fdb3 and later, the same flow inputs):
+  ``SIGNOFF PASS foulard_dmm: 28 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults, record``. Setup +151.3 ps at SS at 1.111 ns, hold
+  +6.4 ps, 64.396 mW on the workload at 1.111 ns, IR drop VDD 1.59% and VSS
+  1.87%.
+
+Group lines of the 1 GHz run::
+
+  PASS  lock         3 of 3      PASS  rebuilt      4 of 4
+  PASS  size         2 of 2      PASS  design      14 of 14
+  PASS  structure    7 of 7      PASS  crossings    6 of 6
+  PASS  lvs          7 of 7      PASS  placement    4 of 4
+  PASS  grid         7 of 7      PASS  routing      6 of 6
+  PASS  power        4 of 4      PASS  equiv        6 of 6
+  PASS  parasitics   3 of 3      PASS  electrical  13 of 13
+  PASS  slack       36 of 36     PASS  corners     11 of 11
+  PASS  macros      19 of 19     PASS  bench       13 of 13
+  PASS  coverage     3 of 3      PASS  ir           2 of 2
+  PASS  constrained 19 of 19     PASS  exceptions   3 of 3
+  PASS  clocks      16 of 16     PASS  sdc         23 of 23
+  PASS  gatesim     18 of 18     PASS  rtl          7 of 7
+  PASS  drc          3 of 3      PASS  mutants      2 of 2
+  PASS  goals        4 of 4
+  N/A   frozen, antenna, levels, faults, record
+
+The clean-checkout run of the release is in ``runs/release.rst``.
+
 Release 1.1: route 9
 --------------------
 
