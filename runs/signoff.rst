@@ -9,7 +9,7 @@ commit 355fb86, unchanged since; record ``runs/grade_2_0.rst``) renewed
 ``runs/signoff.csv`` one after the other:
 
 - ``signoff run signoff/foulard_dmm_1ghz.toml -j 4 --record --out
-  build/signoff_1ghz`` (commit 56f263f): ``SIGNOFF PASS foulard_dmm_1ghz: 29
+  build/signoff_1ghz`` (commit 1b6eb47): ``SIGNOFF PASS foulard_dmm_1ghz: 29
   passed; not applicable: frozen, antenna, levels, faults, record``. Setup
   +40.3 ps at SS (``u_intake.grid_offset[77]``), hold +6.4 ps at FF in both
   modes, 69.288 mW on the workload at 1.000 ns, IR drop VDD 1.72% and VSS
@@ -18,7 +18,7 @@ commit 355fb86, unchanged since; record ``runs/grade_2_0.rst``) renewed
   markers (75,100 stock markers in 56 of 280 windows), the four committed
   views equal to the ones just built.
 - ``signoff run signoff/foulard_dmm.toml -j 4 --record --out
-  build/signoff_900`` (commit 1d3fdb3 and later, the same flow inputs):
+  build/signoff_900`` (commit 593600c):
   ``SIGNOFF PASS foulard_dmm: 28 passed; not applicable: frozen, antenna,
   rebuilt, levels, faults, record``. Setup +151.3 ps at SS at 1.111 ns, hold
   +6.4 ps, 64.396 mW on the workload at 1.111 ns, IR drop VDD 1.59% and VSS
