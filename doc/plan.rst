@@ -1734,6 +1734,15 @@ stated it (section `Stop record (release 1.4)`_), and ``ID`` stays
 0x444D4D03. ``ID`` tells a driver the register set, and the register set
 does not change with the clock.
 
+The measured figures of this section come from the final layout of run
+``route_2_0_d`` (flow inputs of commit 355fb86; run record "Release 2.0:
+timing at 1.000 ns"). "1 GHz sign-off" and "900 MHz sign-off" are the whole
+sign-off runs of ``signoff/foulard_dmm_1ghz.toml`` and
+``signoff/foulard_dmm.toml`` on that layout, whose figures stand in
+``runs/signoff.csv``. The project checks ran on the same layout at
+1.000 ns. Figures from earlier placements name their run, and figures that
+no run measured are marked as estimates.
+
 Bins
 ~~~~
 
@@ -1777,7 +1786,9 @@ The cluster period is a count of ``clk`` cycles and does not change with the
 bin. Its goal stays at 1.05 x 1,150 cycles for full clusters at one lane
 (section `Cluster period`_), so a full cluster takes at most 1.21 us at
 1.000 ns and at most 1.34 us at 1.111 ns. Release 1.4 takes 1,194 cycles,
-1.33 us at 1.111 ns.
+1.33 us at 1.111 ns. Release 2.0 keeps release 1.4's pipeline and takes the
+same 1,194 cycles on the workload in both sign-off runs (1.038 of the plan's
+1,150), 1.194 us at 1.000 ns.
 
 Timing plan
 ~~~~~~~~~~~
@@ -1846,6 +1857,73 @@ margin that release 1.4's per-cluster figures of those runs show (row G5).
 
 Setup at SS in ``func`` must be at least +20 ps at 1.000 ns.
 
+The first placement at 1.000 ns (run ``place_2_0_a``, tree 8c61c32)
+synthesized and placed release 1.4's RTL for 1.000 ns, with scan flops,
+clock gates, OCV derates, 30 ps of setup uncertainty, ideal clocks and the
+placer's own sizing and buffering kept. It left no path short:
+
+.. list-table:: Worst path by unit at the first placement at 1.000 ns (run ``place_2_0_a``)
+   :header-rows: 1
+
+   * - Unit
+     - Slack at SS (ps)
+     - Endpoint
+   * - ``u_fnorm``
+     - +17.5
+     - ``u_fnorm.product[74]``
+   * - ``u_dir``
+     - +23.0
+     - ``u_dir.stage8_product[2][26]``
+   * - ``u_spass``
+     - +25.8
+     - ``u_spass.g_lane[0].u_lane.context_outer[27]``
+   * - ``u_accum``
+     - +26.0
+     - ``u_accum.g_bank[1].u_bank.sum_mantissa[72]``
+   * - ``u_intake``
+     - +61.4
+     - ``u_intake.offset_value[68]``
+   * - ``u_seq``
+     - +101.5
+     - ``u_seq.clusters[31]``
+   * - ``u_leaf``
+     - +178.7
+     - ``u_leaf.write_max[47]``
+
+The RTL therefore keeps release 1.4's pipeline. The bank read is not
+registered, the history values and their directed bench are not built, and
+no cycle is added (design review, rows G3 and G5). The estimate of about
+-70 ps on the accumulator's read path took release 1.3's routed path with the
+period 111 ps shorter, while a netlist synthesized and repaired for 1.000 ns
+makes the path itself faster (row G6).
+
+The release flow takes its timing at the tree stage (section `Area
+budget`_ gives the reason). Its placement reads -157.8 ps with ideal clocks,
+and the tree stage's repair, by sizing and SLVT, brings setup to +32.7 ps in
+the flow's own timing. The flow's macro clock advance of 50 ps is kept: the
+macro clock pins arrive 31.8 to 58.6 ps ahead of the registers' mean at SS
+(``make integration-figures``). No further useful skew was needed.
+
+.. list-table:: Worst setup at SS and hold at FF (sign-off runs)
+   :header-rows: 1
+
+   * - Figure
+     - 1 GHz sign-off (1.000 ns)
+     - 900 MHz sign-off (1.111 ns)
+     - Target
+   * - Setup, SS, ``func``
+     - +40.3 ps at ``u_intake.grid_offset[77]``
+     - +151.3 ps at the same end
+     - at least +20 ps at 1.000 ns
+   * - Accumulator read path, SS
+     - +44.6 ps at ``u_accum.g_bank[3].u_bank.sum_mantissa[60]``
+     - 
+     - 
+   * - Hold, FF, ``func`` and ``shift``
+     - +6.4 ps, a scan hop into ``u_intake.unpack_address[2]``
+     - +6.4 ps, the same hop
+     - at least +5 ps
+
 Area budget
 ~~~~~~~~~~~
 
@@ -1860,10 +1938,53 @@ The floorplan check holds starting utilization, without the spare cells, to
 54% within 1 point. Release 1.4 starts at 54.8% of the 24,776 um2 core, so
 the grade has about 0.2 points, about 50 um2, to spend. A threshold swap keeps
 the footprint and costs nothing. Synthesis is set so that the placed netlist
-stays inside the window, and timing is then taken at placement by sizing,
-SLVT and skew. A flop added to the RTL is paid for by area recovery on logic
+stays inside the window, and timing is then taken after placement by
+sizing, SLVT and skew. A flop added to the RTL is paid for by area recovery on logic
 with slack before the clock tree. A registered bank read alone is 4 x 92 =
 368 flops, about 134 um2 or 0.54 points (an estimate), more than the budget.
+
+The first placement at 1.000 ns (run ``place_2_0_a``) took 55.2% without
+the spare cells and failed the floorplan check. Synthesis for 1.000 ns builds
+larger logic, and the timing-driven placer keeps its own sizing and
+buffering. Two more placements separated the two settings:
+
+.. list-table:: Starting utilization by flow setting (run record "Release 2.0: timing at 1.000 ns")
+   :header-rows: 1
+
+   * - Run
+     - Synthesis period
+     - Placer's repair
+     - Placed cells (um2)
+     - Utilization without spares
+   * - ``place_2_0_a``
+     - 1.000 ns
+     - kept
+     - 7,547.0
+     - 55.2% (FAIL)
+   * - ``place_2_0_b``
+     - 1.111 ns
+     - kept
+     - 7,546.8
+     - 55.2% (FAIL)
+   * - ``place_2_0_c``
+     - 1.000 ns
+     - not kept
+     - 7,506.9
+     - 54.9% (PASS)
+   * - ``route_2_0_d``
+     - 1.111 ns
+     - not kept
+     - 7,415.7
+     - 54.6% (PASS)
+
+The placer repairs toward the clock whatever synthesis gives it, so the
+synthesis period alone changed nothing. The flow therefore synthesizes at the
+900 MHz bin's period (``SYNTH_CLK_PERIOD`` in the Makefile), keeps none of the
+placer's repair (``flow/place.tcl``), and leaves the grade to the tree
+stage's repair. Run ``route_2_0_d`` placed at 54.6% of the core without the
+spare cells and 55.0% with them (``make check-floorplan``, PASS). The tree,
+hold and repair cells then bring the final layout to 7,926.4 um2, 57.0% of
+the core. No flop was added to the RTL, so no area recovery was needed.
 
 Threshold plan
 ~~~~~~~~~~~~~~
@@ -1874,6 +1995,10 @@ SLVT leakage enters the idle power. The leakage recovery step returns SLVT
 cells to LVT where slack allows. Release 1.4 holds 6.5% SLVT. No off-list
 instance is allowed.
 
+Release 2.0's final layout holds 11.1% SLVT (``make check-slvt``): 6,021 of
+54,011 standard-cell instances, with 21,044 LVT and 26,946 RVT. No instance
+is off the restricted list (``make check-celllist-final``).
+
 IR drop and the power grid
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1882,7 +2007,10 @@ macro figures of the limits, and the internal power of the macros scales with
 the clock. On the workload at 1.111 ns the block draws 64.18 mW at TT, 58.20
 mW of it in the macros (release record, section "Release 1.1"; releases 1.3
 and 1.4 read 64.28 mW). At 1.000 ns the total rises by about 9%, to about
-69.8 mW, and the static drop rises with it.
+69.8 mW, and the static drop rises with it. Release 2.0 draws 69.288 mW at
+1.000 ns and 64.396 mW at 1.111 ns, 62.41 and 58.20 mW of it in the macros
+(sign-off ``power`` on the workload at TT, 1 GHz and 900 MHz sign-off), so
+the rise is 7.6%.
 
 .. list-table:: Static drop per rail
    :header-rows: 1
@@ -1890,14 +2018,20 @@ and 1.4 read 64.28 mW). At 1.000 ns the total rises by about 9%, to about
    * - Rail
      - Release 1.4 at 1.111 ns
      - 1.000 ns on release 1.4's grid (estimate)
+     - Release 2.0 at 1.000 ns (1 GHz sign-off)
+     - Release 2.0 at 1.111 ns (900 MHz sign-off)
      - Release 2.0 target
    * - ``VDD``
      - 1.81%
      - about 1.97%
+     - 1.72%
+     - 1.59%
      - at most 2.35%
    * - ``VSS``
      - 2.24%
      - about 2.44%
+     - 2.02%
+     - 1.87%
      - at most 2.35%
 
 The bump map is the chip's 50 um grid, with three ``VSS`` bump columns over
@@ -1906,6 +2040,14 @@ the block against four of ``VDD``, so no feed point can be added. The
 within the layers that carry power only. No strap is added on M1 to M7 over
 the accumulator columns. The abstract's power pins change with the straps
 (integration notes, section "Release 2.0: the 1 GHz speed grade").
+
+The first floorplan of run ``route_2_0_d`` widened the M8 and M9 straps of
+both rails from 1.6 to 2.0 um, at the same 8 um pitch and centres, with the
+bumps and feed points unchanged (``make integration-figures``). The drops of
+release 2.0 in the table are those of this grid. No recorded run measured
+release 1.4's grid at 1.000 ns, so that column stays an estimate. Every drop
+rests on estimated macro power (integration notes, section "What the views
+leave out").
 
 Hold and power
 ~~~~~~~~~~~~~~
@@ -1920,6 +2062,57 @@ The clock check's budgets follow the period (section `Floorplan and clock
 tree`_): skew at most 100 ps and insertion delay at most 400 ps at 1.000 ns.
 The port registers stay within 30 ps of their mean arrival.
 
+Hold at FF is +6.4 ps in both modes in both sign-off runs. The hold cells of
+the final layout, 1,025 of them, are reported by the class of the endpoint
+they serve (``make hold-classes``):
+
+.. list-table:: Hold cells by class (``make hold-classes``)
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - Share
+   * - Port path
+     - 646
+     - 63.0%
+   * - Other register (``D``, ``SE``, ``ENA``)
+     - 203
+     - 19.8%
+   * - Scan input (``SI``)
+     - 102
+     - 10.0%
+   * - Macro input
+     - 74
+     - 7.2%
+   * - All
+     - 1,025
+     - 100%
+
+.. list-table:: Power, gating and clocks at 1.000 ns (project checks)
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Target
+   * - Idle and full-load standard-cell power, TT (``make check-power``)
+     - 0.876 and 8.846 mW, 9.9% (release 1.4: 0.781 and 7.805 mW, 10.0%)
+     - idle at most 11% of full load
+   * - Flops behind clock gates (``make check-gating``)
+     - 98.5% of 7,716
+     - at least 98%
+   * - Flops clocked in idle (``make check-idle-clocks``)
+     - 119, and 0 of 14 macros
+     - at most 119, no macro
+   * - Clock skew and insertion delay at SS (``make check-clocks``)
+     - 23.8 ps, 208.5 to 285.8 ps
+     - at most 100 ps and 400 ps
+   * - Port registers at SS (``make check-clocks``)
+     - 497 registers, farthest +10.8 ps from their mean
+     - within 30 ps
+
+The macros draw 58.790 mW at full load in the power check, which the ratio
+leaves out.
+
 Sign-off
 ~~~~~~~~
 
@@ -1932,3 +2125,18 @@ equal to the RTL, coverage and mutant scores must not fall below release
 reported against release 1.4's. The views are renewed, and their change
 against release 1.4's is listed for integration. Release 1.1's three own
 objectives retire with the 1.x line and stay in its record.
+
+On the final layout of run ``route_2_0_d`` the 1 GHz sign-off gave
+``SIGNOFF PASS foulard_dmm_1ghz: 29 passed``, with ``frozen``, ``antenna``,
+``levels``, ``faults`` and ``record`` not applicable, and the 900 MHz
+sign-off gave ``SIGNOFF PASS foulard_dmm: 28 passed``, with ``rebuilt`` not
+applicable as well. Coverage is 100% of 1,137 lines and 99.4% of 317 branches, and the
+mutant scores are 96.7% (29 of 30) and 85.0% in control logic (17 of 20), as
+in release 1.4. The DRC deck finds 0 violations and 75,100 stock markers in
+14 rules on 56 of the 280 windows, against release 1.4's 64,772 in 13. Most
+of the rise is ``V7.M8.AUX.2`` (34,153 to 42,580), from the V7 cuts under
+the wider M8 straps. ``routing`` passes with 0 violations, opens and shorts.
+The project checks at 1.000 ns all passed, the scan flush among them (16 of
+16 chains over 567 shifts), and the placed netlist is proved equal to the
+RTL (``make equivalence``). The final netlist's proof and the clean-checkout
+``make signoff`` are recorded in the release record (section "Release 2.0").
