@@ -1819,6 +1819,12 @@ RTL that holds release 1.4's change. The 48 spare groups stand where release
 1.3 placed them, and all 768 spares are free. The specification gives the
 plan (section "1 GHz speed grade (release 2.0)").
 
+The figures below are those of the final layout of run ``route_2_0_d``
+(run record "Release 2.0: timing at 1.000 ns"): the figures run of release
+2.0 (``make integration-figures``), the views written by ``make views``, and
+the whole sign-off runs of ``signoff/foulard_dmm_1ghz.toml`` (1 GHz sign-off)
+and ``signoff/foulard_dmm.toml`` (900 MHz sign-off) on that layout.
+
 Bins
 ~~~~
 
@@ -1846,36 +1852,200 @@ and triangle streams, 0.55 ns on the results, 4.0 ns on APB, 4.0 ns on every
 port in ``shift``), as are ``pclk`` and the ``shift`` clocks. The
 constraints of the views are written at 1.000 ns. A cluster that uses the
 900 MHz bin times the block with ``clk`` at 1.111 ns and every other
-constraint unchanged. ``ID`` reads 0x444D4D03 in both bins, as in release
-1.4, so a driver for release 1.4 runs unchanged and the bin is known from the
-clock that the cluster supplies, not from a register.
+constraint unchanged. The workload takes 1,194 cycles a cluster in both
+sign-off runs, 1.194 us at 1.000 ns and 1.33 us at 1.111 ns. ``ID`` reads
+0x444D4D03 in both bins, as in release 1.4, so a driver for release 1.4 runs
+unchanged and the bin is known from the clock that the cluster supplies, not
+from a register.
 
 Clock arrivals
 ~~~~~~~~~~~~~~
 
 Release 2.0's clock tree is its own, so the arrivals at the register clock
 pins, at the port registers and at the macro clock pins differ from those of
-section `Clocks`_. The port registers are held within 30 ps of their mean
-arrival, and the cluster's tree must treat each clock pin as a sink whose own
-insertion delay is the mean register arrival, as that section describes.
-The arrivals of release 2.0 are given by its integration figures
-(``make integration-figures`` on the release 2.0 layout).
+section `Clocks`_. They are taken as in that section, midway between the
+early and late arrival at each corner's derates, with propagated clocks on
+the final database and the views' parasitics.
+
+.. list-table:: Clock arrival at SS, ps (figures run of release 2.0)
+   :header-rows: 1
+
+   * - Clock, pins
+     - Count
+     - Minimum
+     - Mean
+     - Maximum
+     - Against the registers' mean
+   * - ``clk``, registers
+     - 7,591
+     - 243.5
+     - 252.8
+     - 264.7
+     - 
+   * - ``clk``, port registers
+     - 520
+     - 244.9
+     - 248.9
+     - 260.7
+     - -3.8 (mean)
+   * - ``clk``, macro clock pins
+     - 24
+     - 194.1
+     - 211.0
+     - 220.9
+     - -58.6 to -31.8
+   * - ``pclk``, registers
+     - 125
+     - 126.5
+     - 127.6
+     - 129.9
+     - 
+   * - ``pclk``, port registers
+     - 81
+     - 126.8
+     - 127.6
+     - 129.9
+     - +0.1 (mean)
+
+.. list-table:: Clock arrival at FF, ps (figures run of release 2.0)
+   :header-rows: 1
+
+   * - Clock, pins
+     - Count
+     - Minimum
+     - Mean
+     - Maximum
+     - Against the registers' mean
+   * - ``clk``, registers
+     - 7,591
+     - 135.6
+     - 145.2
+     - 151.9
+     - 
+   * - ``clk``, port registers
+     - 520
+     - 141.9
+     - 146.9
+     - 150.6
+     - +1.7 (mean)
+   * - ``clk``, macro clock pins
+     - 24
+     - 112.1
+     - 120.8
+     - 128.4
+     - -33.1 to -16.8
+   * - ``pclk``, registers
+     - 125
+     - 74.3
+     - 75.0
+     - 76.7
+     - 
+   * - ``pclk``, port registers
+     - 81
+     - 74.3
+     - 75.0
+     - 76.6
+     - -0.1 (mean)
+
+The 7,591 ``clk`` registers are the 7,543 flops of chains 0 to 14 and the
+48 spare flops. The latest late arrival at a register at SS is 285.8 ps for
+``clk`` and 138.1 ps for ``pclk``. Against release 1.3's tree (section
+`Clocks`_) the mean ``clk`` register arrival at SS is 11.5 ps later and the
+``pclk`` one 37.8 ps later. The macro clock pins are launched early on
+purpose, for the read paths through the macros. Sign-off's port skew check
+finds the 520 ``clk`` port registers within 7.6 ps of their mean at SS,
+5.7 ps at TT and 5.4 ps at FF, and the 81 ``pclk`` port registers within
+2.5 ps (1 GHz sign-off).
+
+The cluster's tree must treat each clock pin as a sink whose own insertion
+delay is the mean register arrival, as section `Clocks`_ describes, now
+252.8 ps for ``clk`` at SS. The ``clk`` root buffer (``clkbuf_0_clk``) now
+stands 40.0 um from its pin, so the wire on the ``clk`` port net is 5.372 fF
+against release 1.3's 2.562 fF. The ``pclk`` root stands 16.7 um from its
+pin, with 1.835 fF of wire against 1.183 fF. The input pin of each root
+buffer is the same BUFx12 (0.859 to 1.162 fF at SS).
 
 Power pins
 ~~~~~~~~~~
 
-The macros' internal power scales with the clock, so the block draws about
-9% more at 1.000 ns than at 1.111 ns (about 69.8 mW on the workload at TT, an
-estimate), and the static drop rises with it. On release 1.4's grid the
-``VSS`` drop would be about 2.44% (an estimate), so the ``VSS`` straps on M8
-and M9 are widened or doubled in release 2.0's floorplan, within the layers
-that carry power only. No strap is added on M1 to M7 over the accumulator
-columns. The ``VSS`` pins of
-the abstract are the M9 straps (section `Power`_), so they change with them.
-The ``VDD`` pins, the bump grid and the feed points are those of section
-`Power`_: no feed point is added, and the cluster feeds the straps at the
-same bumps. The strap table and the static drop of release 2.0 are given by
-its integration figures and its sign-off records.
+The macros' internal power scales with the clock, so the block draws more at
+1.000 ns than at 1.111 ns: 69.288 mW against 64.396 mW on the workload at TT
+(sign-off ``power`` of the two runs), and the static drop rises with it. The
+straps of both rails on M8 and M9 are therefore 2.0 um wide in release 2.0,
+against 1.6 um in releases 1.3 and 1.4, within the layers that carry power
+only. Their number, pitch, centres and extent are unchanged, and no strap is
+added on M1 to M7.
+
+.. list-table:: Supply straps on M8 and M9 (figures run of release 2.0)
+   :header-rows: 1
+
+   * - Rail
+     - Layer
+     - Straps
+     - Width (um)
+     - Pitch (um)
+     - Centres (um)
+     - Extent (um)
+   * - ``VDD``
+     - M9, vertical
+     - 24
+     - 2.0
+     - 8.0
+     - x 7.08 to 191.08
+     - y 1.071 to 129.609
+   * - ``VSS``
+     - M9, vertical
+     - 24
+     - 2.0
+     - 8.0
+     - x 3.08 to 187.08
+     - y 1.071 to 129.609
+   * - ``VDD``
+     - M8, horizontal
+     - 16
+     - 2.0
+     - 8.0
+     - y 7.08 to 127.08
+     - x 2.896 to 192.440
+   * - ``VSS``
+     - M8, horizontal
+     - 16
+     - 2.0
+     - 8.0
+     - y 3.08 to 123.08
+     - x 1.808 to 191.352
+
+The ``VDD`` and ``VSS`` pins of the abstract are the M9 straps (section
+`Power`_), so both pins change shape with them, and the straps of the two
+rails now stand 2.0 um apart at their edges. The bumps (12 ``VDD``, 9
+``VSS``) and the feed points (24 ``VDD`` and 18 ``VSS`` straps fed) are
+those of section `Power`_: no feed point is added, and the cluster feeds the
+straps at the same bumps.
+
+.. list-table:: Static drop of release 2.0 (sign-off runs)
+   :header-rows: 1
+
+   * - Rail
+     - At 1.000 ns (1 GHz sign-off)
+     - At 1.111 ns (900 MHz sign-off)
+     - Worst point
+     - Left of the block's 2.5% at 1.000 ns
+   * - ``VDD``
+     - 1.72% (12.1 mV)
+     - 1.59% (11.1 mV)
+     - ``u_accmem_b3_lo`` at (90.5, 113.7) um
+     - 0.78 points
+   * - ``VSS``
+     - 2.02% (14.1 mV)
+     - 1.87% (13.1 mV)
+     - ``u_leafmem_min`` at (189.6, 115.5) um
+     - 0.48 points
+
+The worst points are release 1.3's. Release 1.4 read 1.81% and 2.24% at
+1.111 ns on the narrower straps, so the cluster's share of the drop up to the
+feed points grows by 0.22 points on ``VSS`` and 0.09 on ``VDD`` in the 1 GHz
+bin, and by 0.37 and 0.22 points in the 900 MHz bin. The figures rest on
+estimated macro power (section `What the views leave out`_).
 
 Views against release 1.4's
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1883,12 +2053,36 @@ Views against release 1.4's
 Release 2.0's views are written by ``make views`` from its layout and
 copied into ``views/`` by ``make update-views``, and the ``[[rebuilt]]``
 items of ``signoff/foulard_dmm_1ghz.toml`` hold the committed copies to the
-ones just built. ``python3 scripts/compare_views.py e16ff05 build/flow/views``
-compares them with release 1.4's committed views, as in section `Views of
-release 1.4`_. The abstract must keep release 1.4's size, signal pins, pin
-shapes, layers and order, and its ``VSS`` pins change with the straps. The
-timing models come from a new layout and tree, so their arcs, pin loads and
-area change. The comparison's figures are given with the release 2.0 views.
+ones just built (4 of 4 in the 1 GHz sign-off). ``python3
+scripts/compare_views.py e16ff05 build/flow/views`` compares them with
+release 1.4's committed views, as in section `Views of release 1.4`_.
+
+.. list-table:: Views of release 2.0 against release 1.4's (commit e16ff05)
+   :header-rows: 1
+
+   * - View
+     - Change
+   * - Abstract (LEF)
+     - The same size and 447 pins, none only in one of them. Two pins have
+       other shapes, ``VDD`` and ``VSS``, whose straps widen. The 445 signal
+       pins keep their names, order, layers, shapes, directions and uses
+       (``make check-pins``), and the 15 obstruction rectangles are the same.
+   * - Timing models, area
+     - 13,544.490 um2 to 13,741.723 um2 at SS.
+   * - Timing models, arcs
+     - The minimum period of ``clk`` falls from 1,066.03 to 966.92 ps at the
+       first index. The maximum clock insertion changes by -2.20 ps on
+       ``clk`` and by +45.44 ps on ``pclk``.
+   * - Netlist, parasitics, GDS
+     - Release 2.0's routed netlist, extraction and layout, with all 768
+       spares free.
+   * - Constraints of each mode
+     - Written with ``clk`` at 1.000 ns (section `Bins`_). The comparison
+       does not read them.
+
+The timing models come from a new layout and tree, so their arcs and pin
+loads change. The comparison's figures for each port group are not repeated
+here.
 
 What the views leave out
 ------------------------
@@ -1904,18 +2098,21 @@ What the views leave out
        10% instead of 5%.
      - Paths into and out of the 14 macros are estimates at SS and FF, in the
        block's sign-off and inside the timing views. The worst setup path at
-       SS (+47.2 ps, sign-off record of release 1.3) starts at an accumulator
-       macro's read data (``u_accmem_b3_hi``).
+       SS in release 2.0 (+40.3 ps at 1.000 ns, 1 GHz sign-off) ends at
+       ``u_intake.grid_offset[77]`` and passes through no macro. The
+       accumulator's path from a macro's read data has +44.6 ps
+       (``u_accum.g_bank[3].u_bank.sum_mantissa[60]``). In releases 1.3 and
+       1.4 that path was the worst (+47.2 ps at 1.111 ns).
    * - Macro power
      - The macro models carry no power. The IR analysis uses the statement of
        work's estimates, 2 mW for each 256-word single-port macro and 1 mW for
        each 1R1W macro (18 mW for the 14).
-     - The drops of the Power section are estimates, and the views give no
-       macro power. Sign-off's power on the workload, 64.28 mW at TT (sign-off
-       record of release 1.3), holds
-       the macros as Liberty and these estimates state them, and leaves out
-       glitch power. The block's own idle power check counts standard cells
-       alone.
+     - The drops of the Power section and of release 2.0 are estimates, and
+       the views give no macro power. Sign-off's power on the workload at TT,
+       69.288 mW at 1.000 ns and 64.396 mW at 1.111 ns (release 2.0's two
+       sign-off runs; 64.28 mW in releases 1.3 and 1.4), holds the macros as
+       Liberty and these estimates state them, and leaves out glitch power.
+       The block's own idle power check counts standard cells alone.
    * - Parasitics at SS and FF
      - One set of extraction rules serves every corner.
      - The SPEF and the wire delays of the SS and FF views are the typical
@@ -1926,21 +2123,22 @@ What the views leave out
        them as black boxes with their LEF pins.
    * - DRC
      - Sign-off's deck ran on 56 of the die's 280 windows and does not judge
-       64,772 markers in 13 rules that stock blocks break too (sign-off
-       record of release 1.3; 64,439 on route 9). The kit has no antenna
-       rules and no LVS deck, so LVS traced the metal and vias to the cells'
-       pins and extracted no device.
+       75,100 markers in 14 rules that stock blocks break too (1 GHz sign-off
+       of release 2.0; 64,772 in 13 rules in releases 1.3 and 1.4). Most of
+       the rise is ``V7.M8.AUX.2`` (34,153 to 42,580), from the V7 cuts under
+       the wider M8 straps, and ``GATE.S.1`` (11 markers) is new. The kit has
+       no antenna rules and no LVS deck, so LVS traced the metal and vias to
+       the cells' pins and extracted no device.
      - DRC is a sample, antennas are unchecked and LVS is a check of
        connectivity.
    * - Margins
-     - Hold at FF is +6.9 ps and the ``VSS`` drop 2.24% of 2.5% (sign-off
-       record of release 1.3). Release 1.3's hold target of at least +5 ps
-       at FF is met. Release 1.1's objective of +8 ps (route 9 read +7.6 ps)
-       stayed missed and retired with the 1.x line.
-     - The worst hold path at FF runs from ``u_intake.write_grid[18]`` to the
-       write data of a vertex-store replica (``u_vstore_c.u_ram``, pin
-       ``wd_in[18]``), in the functional and the shift mode. The ECO stage
-       repairs hold to 8 ps in the flow's own timing (+8.0 ps at FF, run
-       record "Release 1.3: spare cells in the flow"), and sign-off reads
-       +6.9 ps. The ``VSS`` margin is thin: a drop at the feed points beyond
-       the cluster's own share takes it.
+     - Hold at FF is +6.4 ps in both bins, and the ``VSS`` drop is 2.02% of
+       2.5% at 1.000 ns (release 2.0's sign-off runs). The hold target of at
+       least +5 ps at FF is met.
+     - The worst hold path at FF is a scan hop from
+       ``u_accum.g_bank[0].u_bank.addend[40]`` into the scan input of
+       ``u_intake.unpack_address[2]``, in the functional and the shift mode.
+       The flow repairs hold to 8 ps in its own timing (+8.0 ps at FF,
+       ``make hold-classes``), and sign-off reads +6.4 ps. The ``VSS``
+       margin is 0.48 points in the 1 GHz bin, and a drop at the feed points
+       beyond the cluster's own share takes it.
