@@ -37,6 +37,14 @@ signoff`` builds the layout and the views first.
        an ECO layout); 3:2 within 1%; the rest as below
      - ``make test-check-floorplan``: one fault for each item, and a spare
        flop put to use (``tests/cases/floorplan_faults.tcl``)
+   * - Signal pins, their order and the outline against release 1.4's
+       abstract
+     - ``make check-pins`` (``scripts/check_pins.py``)
+     - every signal pin of release 1.4's LEF (commit e16ff05) in the same
+       order, with the same layer, shapes, direction and use, and the same
+       size; ``VDD`` and ``VSS`` left out
+     - ``make test-check-pins``: ``apb_paddr[2]`` moved in a copy of the
+       built LEF
    * - Spare cells: groups, mix, runs, keep-outs, distance, ties, spare flop
        clocks, no change since the floorplan; on an ECO layout, the spares in
        use against the change's list
@@ -45,9 +53,7 @@ signoff`` builds the layout and the views first.
      - 48 groups of 16 cells; every standard cell and row site within 20 um
        of a group centre; the rest as in section "Spare cells"
      - ``make test-check-spares``: a two-group case that must pass and six
-       faults (``tests/cases/spare_faults/``); ``make test-eco-check-spares``:
-       a listed flop on the trunk that must pass and five faults
-       (``tests/cases/eco_spare_faults/``)
+       faults (``tests/cases/spare_faults/``)
    * - SLVT share of the standard-cell instances
      - ``make check-slvt`` (``scripts/slvt_share.py``)
      - at most 28%
@@ -64,14 +70,8 @@ signoff`` builds the layout and the views first.
      - ``make test-check-clocks``: the placed design, which has no tree
    * - Idle over full-load standard-cell power
      - ``make check-power`` (``scripts/power_windows.tcl``)
-     - at most 15%
+     - at most 15%; release 2.0's target of 11% reported beside it
      - ``make test-check-power``: ``tests/cases/power_busy_idle/``
-   * - Standard-cell power of an ECO layout against its release
-     - ``make check-power-against`` (``scripts/power_against.py``)
-     - full load within 0.5% and idle within 1% of the release's; idle at
-       most 10.5% of full load
-     - ``make test-check-power-against``: a full-load and an idle figure too
-       high (``tests/cases/power_against/``)
    * - Standard-cell power by clock-tree level (a record for the idle
        budget)
      - ``make power-levels`` (``scripts/power_levels.tcl``)
@@ -127,12 +127,16 @@ signoff`` builds the layout and the views first.
      - ``make equivalence-final`` (in ``make signoff``)
      - a proof (exit 0 of the checker) in each of its two jobs
      - none of its own (section "Equivalence")
-   * - ECO netlist equal to the patched RTL
-     - the proof on a copy of the ECO netlist with each used spare flop under
-       its register's name (section "Checks on an ECO layout")
-     - a proof in each of its two jobs
-     - ``make test-eco-proof``: an AND2 of the APB slave made an OR2 in the
-       copy (``tests/cases/eco_proof_fault.sed``)
+   * - The same GDS from the same DEF
+     - ``make check-gds-repeat`` (``flow/stream.py``, ``flow/gds_dates.py``)
+     - two streams of the final DEF, a second apart, with the same sha256
+     - ``make test-check-gds-repeat``: the two streams without the fixed
+       dates
+   * - Hold cells by the class of the endpoint they serve (a record)
+     - ``make hold-classes`` (``scripts/hold_classes.tcl``)
+     - no limit; fails when the layout holds no hold cell or a stage's DEF
+       is missing
+     - ``make test-hold-classes``: the placed design, which has no hold cell
 
 The limits of the SLVT share, the gate share and the idle power are those of
 the Foulard-DMM statement of work (section "Targets"). The idle-clock share
@@ -140,7 +144,10 @@ takes the gate share's 90% and holds it on the activity of the idle stretch
 instead of the netlist's structure. A release's own targets of gate share and
 flops clocked in idle (98% and 119 for release 2.0, specification, section
 "Hold and power") reach the checks through ``GATING_TARGET`` and
-``IDLE_MAX_CLOCKED``.
+``IDLE_MAX_CLOCKED``. Release 1.4's own checks of its ECO layout (the power
+against release 1.3, the spares of the change and the proof of the ECO
+netlist) retired with its patch and are described as they ran at commit
+e16ff05 (section "Checks on an ECO layout").
 
 Floorplan and scan
 ------------------
@@ -204,6 +211,24 @@ fault alone also prints, since the flops of the broken chain are on no chain.
 So the test does not show on its own that the used spare flop is counted;
 ``make test-check-scan`` is the test that names a used spare flop.
 
+Pins against release 1.4
+------------------------
+
+Release 2.0 keeps release 1.4's pins, pin order and outline, so that it drops
+into the cluster floorplan in release 1.4's place. ``make check-pins``
+(``scripts/check_pins.py``) reads release 1.4's abstract from the
+repository's history (``git show e16ff05:views/foulard_dmm.lef``) and the
+abstract that ``make views`` just built (``build/flow/views/foulard_dmm.lef``).
+It fails when the sizes differ, when a signal pin is missing or added, when
+the signal pins stand in another order, or when a pin has another layer,
+shape, direction or use. The supply pins (``USE POWER`` and ``GROUND``) are
+left out and named, since release 2.0 widens their straps. A clone without
+commit e16ff05 cannot read the released abstract, and the check fails.
+
+``make test-check-pins`` copies the built abstract with the first
+coordinate of ``apb_paddr[2]``'s rectangle moved and must see the check fail
+with ``1 pins with other shapes``.
+
 Spare cells
 -----------
 
@@ -212,8 +237,7 @@ check-spares-place`` those of the placed DEF, against the rules of the
 specification (section "Spare cells (release 1.3)"). ``make checks``, and so
 ``make signoff``, runs ``make check-spares``. ``make ci`` runs ``make
 check-spares-place`` and ``make test-check-spares`` after the flow through
-global placement. These targets and ``make test-eco-check-spares`` stand in
-``tools/spares.mk``.
+global placement. These targets stand in ``tools/spares.mk``.
 
 Both checks run ``scripts/spare_figures.py``, which reads the DEF with the LEF
 files of the three cell flavours and of the macros, and prints one line a
@@ -304,16 +328,17 @@ also clocks flops of both ``u_seq.control_enable*`` and ``u_seq.errors*``
 (``SPARE_TRUNK_SINKS``). Every free spare flop must still be below a unit
 gate.
 
-``make test-eco-check-spares`` plants its cases in copies of the ECO layout's
-DEF and list (``tests/cases/eco_spare_faults/``: a ``.sed`` file for the DEF
-and a ``.used`` file for lines added to the list). All cases use group
-``r2_c4``, far from the sequencer, where no change of release 1.4 takes a
-spare. The free flop of that group put to use, listed and moved onto the
-trunk net ``clknet_leaf_32_clk`` must pass. The check must fail on each of
-five faults: a NAND2 in use that the list leaves out, a free NOR2 input taken
-off its tie, a listed AND2 that is still free, the free flop moved onto the
-trunk net without a listing, and a listed flop on the ``clk`` port's own net,
-which clocks no sequencer register.
+In release 1.4, ``make test-eco-check-spares`` planted its cases in copies of
+the ECO layout's DEF and list (``tests/cases/eco_spare_faults/``: a ``.sed``
+file for the DEF and a ``.used`` file for lines added to the list). All cases
+used group ``r2_c4``, far from the sequencer, where no change of release 1.4
+takes a spare. The free flop of that group put to use, listed and moved onto
+the trunk net ``clknet_leaf_32_clk`` had to pass. The check had to fail on
+each of five faults: a NAND2 in use that the list leaves out, a free NOR2
+input taken off its tie, a listed AND2 that is still free, the free flop
+moved onto the trunk net without a listing, and a listed flop on the ``clk``
+port's own net, which clocks no sequencer register. The test and its cases
+named the nets of that ECO layout, so they retired with it in release 2.0.
 
 Scan rule for spares
 ~~~~~~~~~~~~~~~~~~~~
@@ -483,21 +508,24 @@ The log therefore gives the clock group alone and the clock group with the
 internal power of every flop, an upper bound that also counts the flops' data
 pins.
 
-The check fails above the statement of work's limit of 15%. Release 1.1's
-objective of 9% (specification, section "Idle budget of release 1.1") is
-printed on a line of its own and fails nothing. It was missed, and it retired with the 1.x line in release 2.0,
-together with ``signoff/pending``, where it stood. On release 1.1's final
-layout (route 9, final DEF sha256 ab49ef42fbd7), ``make check-power``
-ended:
+The check fails above the statement of work's limit of 15%. Release 2.0's
+target of 11% (specification, section "Hold and power") is printed on a line
+of its own, met or missed, and fails nothing. The workload runs at the
+period of ``DESIGN_FILE``, 1.000 ns unless it is set. On release 2.0's final
+layout (run ``route_2_0_d``), ``make check-power`` ended:
 
 .. code-block:: text
 
-   power: objective of release 1.1: 10.1% against 9% (missed, listed in signoff/pending)
-   power: idle over full-load standard-cell power 10.1% (typical corner, wires from
+   power: release 2.0 target: 9.9% against at most 11% (met)
+   power: idle over full-load standard-cell power 9.9% (typical corner, wires from
      build/flow/views/foulard_dmm.spef, propagated clocks), at most 15%: PASS
 
-Until release 1.2 the check failed at 9%, so the release 1.1 results below
-read FAIL for a figure within the statement of work's limit.
+Release 1.1's objective of 9% (specification, section "Idle budget of
+release 1.1") was printed the same way until release 2.0. It was missed
+(10.1% on route 9, final DEF sha256 ab49ef42fbd7) and retired with the 1.x
+line, together with ``signoff/pending``, where it stood. Until release 1.2
+the check failed at 9%, so the release 1.1 results below read FAIL for a
+figure within the statement of work's limit.
 
 Idle clocks
 -----------
@@ -551,6 +579,30 @@ trees, traced from the clock ports. It writes ``build/checks/power/levels.tsv``
 and fails when the levels do not add up to the power check's totals within
 1%. The method and route 6's figures are in the specification (section "Idle
 power by tree level") and in ``runs/power_levels.rst``.
+
+Repeated GDS stream
+-------------------
+
+The GDS writer stamps the library and each cell with the time of writing, so
+every stream that make writes has its dates cleared afterwards
+(``flow/gds_dates.py``), and one DEF gives one GDS. ``make
+check-gds-repeat`` streams the final DEF (or ``GDS_REPEAT_DEF``) twice, a
+second apart, into ``build/checks/gds_repeat/``, and fails unless the two
+files have the same sha256. ``make test-check-gds-repeat`` runs it with the
+dates left as written (``GDS_DATES=true``) and must see it fail with
+``two streams of ... differ``.
+
+Hold cells by class
+-------------------
+
+``make hold-classes`` (``scripts/hold_classes.tcl``) reads the final
+database at FF with extracted wires, and the DEFs of the tree and global
+route stages. It sorts the hold cells by the class of the endpoint that each
+serves (port path, scan input, macro input, other register), with the delay
+they add and the stage that added them, into
+``build/checks/hold_classes.txt``. It is a record with no limit, and it
+fails when it cannot run or finds no hold cell. ``make test-hold-classes``
+runs it on the placed design, which has none.
 
 Wake-up bench
 -------------
@@ -777,35 +829,91 @@ The release run
 ---------------
 
 ``make signoff`` builds release 2.0 from the checkout and signs the one
-layout off in both bins. Its parts run one after the other, each to its end
-even where a part before it failed, and each part's exit status goes to
+layout off in both bins. Its five parts run one after the other, each to its
+end even where a part before it failed, and each part's exit status goes to
 ``build/signoff_parts/PART.status``:
 
-* the flow from the RTL to the final database at 1.000 ns, the GDS and the
-  hand-off views (``make -k gds views``),
-* the timing models against the flat layout, the restricted cell list on the
-  final netlist, and ``make checks`` (floorplan and scan, spare cells, SLVT
-  share, gate share, clocks, power, idle clocks, gate watch, scan flush,
-  reset X and the placed netlist's proof), all at 1.000 ns,
-* the whole sign-off run of ``signoff/foulard_dmm_1ghz.toml``, with the
-  ``[[rebuilt]]`` items that hold the committed views,
-* the whole sign-off run of ``signoff/foulard_dmm.toml`` on the same layout
-  at 1.111 ns,
-* the final netlist's proof against the RTL with ``test_mode`` held at 0
-  (``make equivalence-final``).
+.. list-table::
+   :header-rows: 1
 
-The run ends with one line a part (``make signoff: summary: PART exit N``)
-and a count of the parts that failed, and fails if any part failed. A whole
-sign-off run takes up to 36 GB, so the two run one after the other and
-``make signoff`` is run alone on the machine. The stop-on-error and wake-up
-benches run there as extra benches in sign-off's coverage and mutant checks.
-``make signoff`` runs no ``test-*`` target.
+   * - Part
+     - What it runs
+   * - ``layout``
+     - ``make -k gds views layout-picture``: the flow from the RTL to the
+       final database at the period of ``DESIGN_FILE`` (1.000 ns, with
+       synthesis at 1.111 ns), the GDS with its dates cleared, the hand-off
+       views and ``runs/layout.png``
+   * - ``checks``
+     - ``make -k check-views check-celllist-final check-gds-repeat
+       test-check-pins hold-classes checks``: the timing models against the
+       flat layout, the restricted cell list on the final netlist, two
+       streams of the final DEF, the planted fault of the pin comparison, the
+       hold cells by class, and ``make checks`` (floorplan and scan, pins
+       against release 1.4, spare cells, SLVT share, gate share, clocks,
+       power, idle clocks, gate watch, scan flush, reset X and the placed
+       netlist's proof), all at 1.000 ns
+   * - ``signoff-1ghz``
+     - ``signoff run signoff/foulard_dmm_1ghz.toml -j 4 --out
+       build/signoff_1ghz``, with the ``[[rebuilt]]`` items that hold the
+       committed views, log ``build/flow/signoff_1ghz.log``
+   * - ``signoff-900``
+     - ``signoff run signoff/foulard_dmm.toml -j 4 --out build/signoff_900``
+       on the same layout at 1.111 ns, log ``build/flow/signoff_900.log``
+   * - ``equivalence``
+     - ``make equivalence-final``: the final netlist's proof against the RTL
+       with ``test_mode`` held at 0
+
+Each sign-off part prints the result lines of its run. The run ends with one
+line a part (``make signoff: summary: PART exit N``) and ``make signoff: N
+of 5 parts failed``, and fails if any part failed. A whole sign-off run takes
+up to 36 GB, so the two run one after the other and ``make signoff`` is run
+alone on the machine. The stop-on-error and wake-up benches run there as
+extra benches in sign-off's coverage and mutant checks. The one ``test-*``
+target that ``make signoff`` runs is ``make test-check-pins``.
 
 Release 1.4's ``make signoff`` (commit e16ff05) ran eight parts: release
 1.3's layout, checks, sign-off and proof, then the ECO layout with the
 patched copy, ``make eco-checks``, the sign-off run of
 ``signoff/foulard_dmm_eco.toml`` and ``make eco-drc-windows``. Release 2.0
 retires the ECO parts with release 1.4's patch.
+
+Planted faults of the ECO stage
+-------------------------------
+
+The ECO stage, all-layer and metal-only, stays the block's means of change
+after release, and ``make eco-faults`` (``eco/faults.mk``) shows that it
+refuses a bad change. It runs outside CI and outside ``make signoff``, on the
+final database of the release (``ECO_BASE``, ``build/flow/final`` unless it
+is set), in ``build/eco_faults``. It first lays the test change
+``tests/cases/eco_change/end_sent.patch`` in the metal-only mode, which must
+pass the stage's own comparison of the layouts (``layout_diff: PASS``). It
+then runs three tests, each of which plants its faults in copies of that
+change's files and must see every one fail its check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Planted faults
+     - Failing line
+   * - ``make test-eco-patch``
+     - a wrong gate and a dropped gate in the patch
+       (``tests/cases/eco_patch/``)
+     - ``eco_patch check: FAIL``, with ``u_result.end_sent`` differing or
+       reading an undriven net
+   * - ``make test-eco-no-spare``
+     - a NAND3, a function that no spare group holds
+       (``tests/cases/eco_layout/no_spare.sed``)
+     - ``eco: no spare group holds the function NAND3``
+   * - ``make test-eco-layout-diff``
+     - a filler taken out, a wire moved and a register taken off its clock
+       net, each in a copy of the ECO DEF (``tests/cases/eco_layout/``)
+     - ``layout_diff: FAIL``, with the rule that each breaks
+
+The run ends with ``eco-faults: PASS, every planted fault failed its check``
+and fails if the change cannot be laid or any fault passes. On release 2.0's
+final layout it passed, and two runs wrote the same ECO DEF (run record
+"Release 2.0: the ECO stage's planted faults").
 
 Checks on an ECO layout
 -----------------------
@@ -819,7 +927,8 @@ and the release 1.4 targets and configuration that it names (``make
 eco-checks``, the patched copy and its benches, ``make eco-drc-windows`` and
 ``signoff/foulard_dmm_eco.toml``) no longer exist on this commit. The
 checks' variables, their rules for used spares and the planted faults of the
-metal-only stage (section `Planted faults`_) stay for the next change.
+metal-only stage (section `Planted faults of the ECO stage`_) stay for the
+next change.
 
 Release 1.4 is a metal-only ECO on release 1.3's final layout (specification,
 section "Stop record (release 1.4)"). ``make eco-checks`` runs the project
@@ -959,8 +1068,8 @@ keeps whole. The check fails where the ECO run has a marker that release
 KLayout's Python module (``PYTHON_EXE``). Wires outside every window are
 judged only by sign-off's ``routing`` check. ``make test-eco-drc-windows``
 plants a marker in a copy of the ECO run's ``violations.txt`` and leaves
-``window0.gds`` out of a second copy; each must fail. It runs in ``make
-eco-tests`` and needs the two sign-off runs.
+``window0.gds`` out of a second copy; each had to fail. It ran in ``make
+eco-tests`` and needed the two sign-off runs.
 
 Planted faults
 ~~~~~~~~~~~~~~
@@ -981,13 +1090,10 @@ the change, on the files that ``make eco-checks`` read:
   (``tests/cases/eco_proof_fault.sed``, which matches every threshold
   flavour).
 
-Each must end with NOT-EQUIVALENT or with the failure named in its recipe.
-``make eco-faults`` runs the planted faults of the metal-only stage outside
-CI, on release 2.0's database with a test patch under ``tests/cases/``: a
-wrong and a dropped gate in the patch, a function that no group holds, a
-filler taken out with a moved wire, and one more register taken off its
-clock net. Each must fail (run record "Release 2.0: the ECO stage's planted
-faults"). Release 1.4 ran the same faults on its own change,
+Each had to end with a difference found by the proof or with the failure
+named in its recipe. Release 2.0 runs the planted faults of the metal-only
+stage with ``make eco-faults`` (section `Planted faults of the ECO stage`_).
+Release 1.4 ran the same faults on its own change,
 with ``make test-eco-equivalence`` and ``make test-eco-drc-windows`` besides
 (run record "Release 1.4: the stop record as a metal-only ECO"). The other ``test-*`` targets do not depend on
 the layout they judge and are not repeated on the ECO layout. The used-flop
@@ -1028,6 +1134,82 @@ b8d7d00 all three were caught: the set and read faults with ``ERRORS at the
 stop: register 0x00c reads 0x00000004, expected 0x00000204``, and the clear
 fault with ``ERRORS after the clear with 0x3FF: register 0x00c reads
 0x00000200, expected 0x00000000``.
+
+Results of release 2.0
+----------------------
+
+The figures below come from the commands of the ``checks`` part of ``make
+signoff`` (``make -k check-views check-celllist-final check-gds-repeat
+test-check-pins checks``, and ``make hold-classes``) on the final layout of
+run ``route_2_0_d`` (flow inputs of commit 355fb86), at 1.000 ns. Every check
+passed. The
+limits in parentheses are release 2.0's own targets. The final netlist's
+proof and the clean-checkout ``make signoff`` are recorded in the release
+record (section "Release 2.0").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Limit
+     - Release 2.0
+   * - Floorplan and scan
+     - 54% within 1 point without the spare cells; 3:2 within 1%; every
+       flop on a chain but the free spare flops
+     - 54.6% without the spare cells (55.0% with them); 7,668 of 7,716
+       flops on 16 chains, 48 free spare flops off them. PASS
+   * - Pins against release 1.4
+     - every signal pin equal, the same size
+     - 445 of 445 signal pins equal in name, order, layer, shape, direction
+       and use; ``VDD`` and ``VSS`` left out. PASS
+   * - Spare cells
+     - as in section "Spare cells"
+     - PASS
+   * - Timing models against the flat layout
+     - within 5 ps or 2%, not optimistic
+     - PASS at slow and fast
+   * - Repeated GDS stream
+     - the same sha256
+     - two streams of the final DEF the same. PASS
+   * - SLVT share
+     - at most 28% (20%)
+     - 11.1% of 54,011 (21,044 LVT, 26,946 RVT, 6,021 SLVT). PASS
+   * - Flops behind clock gates
+     - at least 90% (98%)
+     - 98.5% of 7,716. PASS
+   * - Clocks, SS and FF
+     - 100 ps skew, 400 ps insertion, 30 ps port registers
+     - at SS skew 23.8 ps, insertion 208.5 to 285.8 ps, macro clock pins
+       35.9 to 64.8 ps ahead of the registers' mean, 497 port registers
+       within 10.8 ps of their mean. PASS
+   * - Power
+     - at most 15% (11%)
+     - 9.9% (0.876 of 8.846 mW at TT); the macros' 58.790 mW at full load
+       left out. PASS
+   * - Idle clocks
+     - at least 90%; no flop outside the list; no macro (at most 119 flops)
+     - 119 flops clocked, none outside the list; 0 of 14 macros. PASS
+   * - Gate watch, reset X
+     - no gate open in a watched stretch; no unknown control output
+     - PASS, PASS
+   * - Scan shift
+     - every chain
+     - 16 of 16 chains over 567 shifts. PASS
+   * - Restricted cell list
+     - no off-list instance
+     - PASS on the final netlist
+   * - Equivalence
+     - a proof
+     - the placed netlist equal to the RTL (``make equivalence``). PASS
+   * - Hold cells by class (a record)
+     - none
+     - 1,025 cells: port path 646, other register 203, scan input 102,
+       macro input 74. PASS
+
+``make eco-faults`` passed on the same layout (section `Planted faults of the
+ECO stage`_), and the ``test-*`` targets of ``make ci`` passed in its run at
+commit 593600c (section "Continuous integration"). No run of the other
+``test-*`` targets on this layout is recorded here.
 
 Results of release 1.4
 ----------------------
@@ -1638,16 +1820,19 @@ netlist the leakage recovery has made every AND2x2 of the slave an RVT cell
 ``EQUIVALENCE_NETLIST`` set to the final netlist stops at its check that the
 copy differs. The test plants its fault in the placed netlist only, and the
 final netlist's proof has no planted fault of its own on this commit.
-``tests/cases/eco_proof_fault.sed`` matches the same gate in any threshold
-flavour, and ``make test-eco-proof`` plants it in the proof's copy of the ECO
-netlist (section "Checks on an ECO layout").
+In release 1.4, ``tests/cases/eco_proof_fault.sed`` matched the same gate in
+any threshold flavour, and ``make test-eco-proof`` planted it in the proof's
+copy of the ECO netlist (section "Checks on an ECO layout").
 
 Continuous integration
 ----------------------
 
-``make ci`` (called by ``.ci/run``) runs the steps below, each with its log
-in ``build/ci/STEP.log``. The function step runs in the background beside
-the others, which run one after the other in this order:
+``make ci`` (called by ``.ci/run``) runs 20 steps, each with its log in
+``build/ci/STEP.log``. It works at the period of ``DESIGN_FILE`` (the 1 GHz
+design file unless it is set) and under the sign-off configuration of the
+same name (``SIGNOFF_CONFIG``, ``signoff/foulard_dmm_1ghz.toml``). Three
+steps start in the background at once, and a fourth when placement has
+passed. The other sixteen run one after the other in the order of the table.
 
 .. list-table::
    :header-rows: 1
@@ -1655,10 +1840,20 @@ the others, which run one after the other in this order:
    * - Step
      - What it runs
    * - ``function`` (background)
-     - ``signoff run signoff/foulard_dmm.toml -j 4 --only
-       lock,design,bench,coverage,mutants --out build/ci/function``: sign-off's
-       function groups on the RTL, with the unit, wake-up and stop-on-error
-       benches as extra benches in coverage and mutants
+     - ``signoff run signoff/foulard_dmm_1ghz.toml -j 4 --only
+       lock,design,bench,coverage,mutants --out build/ci/function``:
+       sign-off's function groups on the RTL, with the unit, wake-up and
+       stop-on-error benches as extra benches in coverage and mutants
+   * - ``bench-stop`` (background)
+     - the stop-on-error bench on the RTL, with the gate monitor bound
+       (``+watch_gates``)
+   * - ``bench-wake`` (background)
+     - the wake-up bench on the RTL
+   * - ``tools``
+     - ``make tool-versions``: the version of each installed tool that CI
+       runs, failing on a missing one
+   * - ``lock``
+     - ``signoff lock``: the locked files against the lock
    * - ``test-bench-stop``
      - the four stop-on-error faults, their benches built at once
    * - ``test-bench-wake``
@@ -1679,20 +1874,26 @@ the others, which run one after the other in this order:
        its planted failure
    * - ``equivalence``, ``test-equivalence``
      - the placed netlist's proof against the RTL and its planted fault
-   * - ``early``
+   * - ``early`` (background, from the end of ``place``)
      - ``signoff run signoff/foulard_dmm_1ghz.toml -j 2 --early`` on the
        placed DEF, into ``build/ci/early``
 
 Each step prints a line ``ci: STEP PASS`` or ``FAIL`` with its time and the
-tail of its log. The run ends with a line ``N passed, N failed`` and fails
-when any step fails. After a failed placement the later steps but
-``test-check-celllist`` are not run and count as failed. In a clone without
-the locked files beside it, sign-off's ``lock`` check is not applicable. The
-spare-cell check of the final DEF, the scan, reset, clock and power checks and
-the other planted faults run with ``make checks`` and the ``test-*`` targets,
-outside CI, and so do the planted faults of the metal-only stage (``make
-eco-faults``). If the RTL gains a registered bank read, its directed bench
-(design review, row G3) joins the steps.
+tail of its log, the background steps after the others, once they have all
+ended. The run ends with a line ``N passed, N failed`` and fails when any
+step fails. After a failed placement the later steps but
+``test-check-celllist`` are not run and count as failed, and so does the
+early run, which never starts. In a clone without the locked files beside
+it, sign-off's ``lock`` check is not applicable. The spare-cell check of the
+final DEF, the pin comparison, the repeated GDS stream, the scan, reset,
+clock and power checks and the other planted faults run with ``make
+checks``, ``make signoff`` and the ``test-*`` targets, outside CI, and so do
+the planted faults of the metal-only stage (``make eco-faults``). The RTL
+gained no registered bank read, so no directed bench for it joins the steps
+(design review, row G3).
+
+From a fresh clone of commit 593600c with an empty build folder, ``make
+ci`` passed 20 steps and failed none.
 
 Release 1.4's ``make ci`` ran 17 steps, with an ``eco-function`` step in the
 background that ran sign-off's design and bench groups of
