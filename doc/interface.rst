@@ -107,15 +107,20 @@ budgets in ns are the same in both, and ``pclk`` is 10 ns in both. Releases
    * - Bin
      - ``clk`` period
      - Cluster period, full clusters at one lane
+     - Measured on the workload
    * - 1 GHz
      - 1.000 ns
-     - at most 1,207 cycles, 1.21 us
+     - at most 1,207 cycles, 1.207 us
+     - 1,194 cycles, 1.194 us
    * - 900 MHz
      - 1.111 ns
-     - at most 1,207 cycles, 1.34 us
+     - at most 1,207 cycles, 1.341 us
+     - 1,194 cycles, 1.327 us
 
 The cluster period is a count of ``clk`` cycles, the same in both bins (see
 `Bench figures`_), so a cluster takes about 10% less time in the 1 GHz bin.
+The measured figure is ``cluster_cycles`` of the workload run on release
+2.0's RTL in sign-off's bench group, at the period of each bin.
 
 Streams
 -------
