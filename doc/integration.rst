@@ -2041,10 +2041,11 @@ straps at the same bumps.
      - ``u_leafmem_min`` at (189.6, 115.5) um
      - 0.48 points
 
-The worst points are release 1.3's. Release 1.4 read 1.81% and 2.24% at
-1.111 ns on the narrower straps, so the cluster's share of the drop up to the
-feed points grows by 0.22 points on ``VSS`` and 0.09 on ``VDD`` in the 1 GHz
-bin, and by 0.37 and 0.22 points in the 900 MHz bin. The figures rest on
+The worst points are those of release 1.3. Release 1.4 read 1.81% and 2.24%
+at 1.111 ns on the narrower straps, so the part of the 2.5% left for the
+cluster's own drop up to the feed points grows by 0.22 points on ``VSS`` and
+0.09 on ``VDD`` in the 1 GHz bin, and by 0.37 and 0.22 points in the 900 MHz
+bin. The figures rest on
 estimated macro power (section `What the views leave out`_).
 
 Views against release 1.4's
