@@ -1296,8 +1296,8 @@ cell list of release 1.3 passed too. The limits in parentheses are release
      - none of 51,781. PASS
    * - Equivalence
      - a proof
-     - the placed netlist EQUIVALENT. PASS
-     - the ECO netlist's proof copy EQUIVALENT in both jobs. PASS
+     - the placed netlist equal. PASS
+     - the ECO netlist's proof copy equal in both jobs. PASS
 
 The power logs round to 1 uW, so the idle change of +0.13% is one step
 (0.780 to 0.781 mW), and the power check prints the idle share to one decimal
@@ -1367,7 +1367,7 @@ from the figures, and no check fails on them.
      - none of 51,781 standard cells. PASS
    * - Equivalence of the final netlist
      - a proof against the RTL in each job
-     - EQUIVALENT in both jobs. PASS
+     - equal in both jobs. PASS
 
 Release 1.3's comparisons with release 1.2 (standard-cell power within 2%,
 standard-cell area within 1% plus the spare cells, IR drop within 0.1 points a
@@ -1529,8 +1529,8 @@ are in the release record (``runs/release.rst``, section "Release 1.2").
      - timing within 2 ps, IR within 0.05 points, no new DRC marker
      - every figure within 0.3 ps; IR unchanged; 0 new markers, 3 gone. PASS
    * - Equivalence of the ECO netlist
-     - EQUIVALENT against the patched RTL
-     - both jobs EQUIVALENT. PASS
+     - equal to the patched RTL
+     - both jobs equal. PASS
 
 Results of release 1.1
 ----------------------
@@ -1745,7 +1745,7 @@ over 7.994 mW, clock group 75.2%). The other figures of the rows that route
 ``make signoff`` runs no ``test-*`` target, and they were not run again on
 route 6. On route 5 every ``test-*`` target of these checks passed: each
 check failed on its planted fault and reported it (the equivalence fault as
-NOT-EQUIVALENT in 42 s). The idle-clock test also requires the check to pass
+a difference in 42 s). The idle-clock test also requires the check to pass
 on its case before the fault is planted (96.0% of 25 flops quiet, against
 32.0% with the fault). On route 6 the planted fault of the final netlist's
 proof failed as it must (section "Equivalence").

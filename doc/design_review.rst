@@ -604,7 +604,7 @@ Each row stays open until the test or run named in it has passed.
        a planted patch with a function that no group holds fails the stage.
      - closed: ``make trial`` on release 1.3's layout (final DEF
        4cb76060190b): one spare OR2, 4 nets routed, ``frozen`` 7 of 7 with
-       ``base_layers`` kept, the trial netlist EQUIVALENT to the trial RTL;
+       ``base_layers`` kept, the trial netlist equal to the trial RTL;
        a planted NAND3 patch fails the stage naming the function
        (runs/trial_1_3.rst)
    * - S3

@@ -1502,7 +1502,7 @@ one of sign-off's checks shows the need. None does: on the first placed
 netlist with spares (``make spare-probe``) sign-off's ``structure``,
 ``equiv`` and ``rtl`` checks passed with no finding on the spares, whose
 outputs have no net, and the project's proof (``make equivalence``) was
-EQUIVALENT with its count of dropped candidate instances unchanged from
+equal with its count of dropped candidate instances unchanged from
 release 1.2's placed netlist, so the spares leave the proof before it counts.
 ``constrained`` needs a routed layout; it passed on the first routed layout
 with spares and in the release run, since each spare flop is clocked. The

@@ -360,7 +360,7 @@ Planted faults
        than the moved clock pins``
    * - ``make test-eco-equivalence``
      - release 1.3's netlist against the patched RTL
-     - ``Verdict: NOT-EQUIVALENT (exit 1)``
+     - the checker found a difference (exit 1)
 
 Open items
 ----------
@@ -375,18 +375,18 @@ Open items
   only ``spare_b0_c2_sdfh_1``, DRC 0 violations on the same 64,772 stock
   markers as release 1.3, and ``routing`` PASS. ``make eco-checks`` passed
   every check there, the flush of 16 of 16 chains among them.
-- ``make eco-equivalence`` on the ECO netlist ended ``Verdict: INCONCLUSIVE
-  (exit 2)`` at its 600 s budget (``no relation between the registers was
+- ``make eco-equivalence`` on the ECO netlist ended without a proof
+  (exit 2) at its 600 s budget (``no relation between the registers was
   found``), so the proof fails as it stands. The used flop keeps its spare
   name, ``spare_b0_c2_sdfh_1``, where the patched RTL has ``u_seq.stopped``.
   The same two jobs with that one instance renamed
   ``u_seq.stopped$_SDFF_PP0_`` in the proof's folded copy of the netlist
-  each gave ``Verdict: EQUIVALENT (exit 0)`` (the second against the netlist
+  each proved the netlists equal (exit 0) (the second against the netlist
   as written, ``build/eco/checks/equivalence_renamed``), so the proof needs
   that name mapped in its copy of the netlist. The proof was then made to
   read such a copy (``make eco-proof-netlist``, ``scripts/proof_names.py``),
   and in the clean-checkout ``make signoff`` of commits e7e36d9 and e16ff05
-  ``make eco-checks`` proved the copy EQUIVALENT to the patched RTL in both
+  ``make eco-checks`` proved the copy equal to the patched RTL in both
   jobs (release record, section "Release 1.4").
 - ``eco_8`` sits 30 um west of the flop it feeds, in group ``b0_c1``; the
   trade of spares judges only cells of one function that are both in the

@@ -63,7 +63,7 @@ block's with the placed DEF as its ``def``):
      - No finding: each spare flop's clock pin is on a gated clock net, so
        no register clock pin is unclocked (review row S1).
    * - project proof (``make equivalence``)
-     - EQUIVALENT
+     - equal
      - The report names no spare; its count of dropped candidate instances
        (4,064) is the same as on release 1.2's placed netlist, so the tool
        leaves the spares out before it counts.

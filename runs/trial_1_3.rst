@@ -170,7 +170,7 @@ Sign-off and proof
 ------------------
 
 ``make trial-equivalence`` proved the trial netlist equal to the trial's RTL
-(both jobs ``Verdict: EQUIVALENT (exit 0)``, the second with the macro clock
+(both jobs proved equal with exit 0, the second with the macro clock
 gate copies folded). ``make test-trial-equivalence`` runs the same proof on
 the start's netlist, which still reads 0x444D4D02, and must see it fail.
 
@@ -259,7 +259,7 @@ Planted faults
        the change with other pins or wiring``
    * - ``make test-trial-equivalence``
      - the start's netlist against the trial's RTL
-     - ``Verdict: NOT-EQUIVALENT (exit 1)``
+     - the checker found a difference (exit 1)
 
 Open items
 ----------
@@ -296,5 +296,5 @@ part was the proof: the trial's synthesis with the release settings, whose
 stages guide it, was not a prerequisite of ``trial-equivalence`` and had not
 yet run (``trial-equivalence: FAIL, no file
 build/trial/synth/stages/hints.lec``). ``eco/signoff.mk`` now names it, and
-``make trial-equivalence`` then gave ``Verdict: EQUIVALENT (exit 0)`` in both
+``make trial-equivalence`` then proved the netlists equal (exit 0) in both
 jobs. The trial DEF is sha256 330335cca66e, the same as above.
