@@ -33,3 +33,5 @@ place_2_0_c,grade_2_0.rst,groute,29.5,0,,,,7506.9,55.3,,,synthesis at 1.000 ns a
 route_2_0_d,grade_2_0.rst,final,33.1,0,8.0,0,0,7926.4,57.0,40.3,6.4,synthesis at 1.111 ns and the placer's repair not kept; placed at 54.6% without spares; M8 and M9 straps 2.0 um; 1025 hold cells; SLVT 11.1%; sign-off --only timing groups of foulard_dmm_1ghz
 eco_faults_2_0_a,eco_faults_2_0.rst,eco,,,,,,,,,,make eco-faults on release 2.0's final DEF de5c7bf27151 with the test change end_sent.patch: one spare BUFx4 a hold round; end_sent hold at FF -24.9 then -12.0 then +6.1 ps against the 8 ps margin; stage failed after two repair rounds; planted faults not reached
 eco_faults_2_0_b,eco_faults_2_0.rst,eco,33.1,0,8.0,,,,,,,as eco_faults_2_0_a with hold rounds sized by the gain per buffer (12.9 ps at FF): 3 BUFx4 in two repair rounds; worst touched hold +20.9 ps at FF; 6 spares used; ECO DEF f3e700ab59f3 twice; every planted fault failed its check
+signoff_2_0_1ghz,signoff.rst,signoff,,,,,0,7807.9,,40.3,6.4,release 2.0 route_2_0_d: signoff run signoff/foulard_dmm_1ghz.toml --record at 1b6eb47: SIGNOFF PASS 29 passed; IR VDD 1.72% VSS 2.02%; 69.288 mW; 75100 stock DRC markers
+signoff_2_0_900,signoff.rst,signoff,,,,,0,7807.9,,151.3,6.4,release 2.0 route_2_0_d at 1.111 ns: signoff run signoff/foulard_dmm.toml --record at 593600c: SIGNOFF PASS 28 passed; IR VDD 1.59% VSS 1.87%; 64.396 mW
