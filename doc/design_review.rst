@@ -874,9 +874,10 @@ side. Each row stays open until the test or run named in it has passed.
        (``SIGNOFF PASS``, 29 passed, the workload at 1.000 ns) and
        ``foulard_dmm`` with ``designs/foulard_dmm.json`` (``SIGNOFF PASS``,
        28 passed, the workload at 1.111 ns), each ``sdc`` check meeting its
-       own period. The
-       two runs of the clean-checkout ``make signoff`` are recorded in the
-       release record (section "Release 2.0").
+       own period. The clean-checkout ``make signoff`` of fcfc154 signed the
+       rebuilt layout off in both bins (``foulard_dmm_1ghz`` 30 passed,
+       ``foulard_dmm`` 29 passed, each with ``record`` 22 of 22; release
+       record, section "Release 2.0").
    * - G5
      - The budget of 8 cycles for an added stage came from the workload's
        median (1,194 cycles against the formula's 1,188). The locked bench

@@ -35,3 +35,4 @@ eco_faults_2_0_a,eco_faults_2_0.rst,eco,,,,,,,,,,make eco-faults on release 2.0'
 eco_faults_2_0_b,eco_faults_2_0.rst,eco,33.1,0,8.0,,,,,,,as eco_faults_2_0_a with hold rounds sized by the gain per buffer (12.9 ps at FF): 3 BUFx4 in two repair rounds; worst touched hold +20.9 ps at FF; 6 spares used; ECO DEF f3e700ab59f3 twice; every planted fault failed its check
 signoff_2_0_1ghz,signoff.rst,signoff,,,,,0,7807.9,,40.3,6.4,release 2.0 route_2_0_d: signoff run signoff/foulard_dmm_1ghz.toml --record at 1b6eb47: SIGNOFF PASS 29 passed; IR VDD 1.72% VSS 2.02%; 69.288 mW; 75100 stock DRC markers
 signoff_2_0_900,signoff.rst,signoff,,,,,0,7807.9,,151.3,6.4,release 2.0 route_2_0_d at 1.111 ns: signoff run signoff/foulard_dmm.toml --record at 593600c: SIGNOFF PASS 28 passed; IR VDD 1.59% VSS 1.87%; 64.396 mW
+clean_2_0,release.rst,signoff,,,,,0,7807.9,55.0,40.3,6.4,release 2.0 clean-checkout make signoff at fcfc154: final DEF de5c7bf27151; foulard_dmm_1ghz SIGNOFF PASS 30 passed; foulard_dmm SIGNOFF PASS 29 passed (setup +151.3 ps at 1.111 ns); every project check PASS at 1.000 ns; final netlist equal to the RTL; 0 of 5 parts failed in 111 min

@@ -6,147 +6,95 @@ triangles of one cluster (up to 128 vertices and 256 triangles) on two streams,
 forms an area-weighted normal per vertex, normalizes it to FP16, places each
 vertex on an inner and an outer shell, and merges each triangle's prism box into
 the bounds of its leaf. It is a flat ASAP7 block with 14 SRAM macros on a
-restricted cell list. Release 1.4 holds 47,441 synthesized cells (51,781
-standard cells after layout, with the clock tree, 1,027 hold cells and 768
-spare cells in 48 groups) and is closed at 900 MHz.
+restricted cell list. Release 2.0 is its 1 GHz speed grade: release 1.4's
+function, registers, ports, pins, pin order and outline, closed at 1.000 ns,
+with 47,455 synthesized cells (54,011 standard cells after layout, taps and
+fillers aside, with the clock tree, 1,025 hold cells and 768 spare cells in
+48 groups).
 
 <img src="runs/layout.png" width="320" alt="routed layout of foulard_dmm, spare groups in red">
 
-Release 2.0, in work, is the 1 GHz speed grade of the block. It keeps
-release 1.4's function, registers, ports, pins, pin order and outline, is
-closed at 1.000 ns, and serves two bins from one layout, signed off at
-1.000 ns with `signoff/foulard_dmm_1ghz.toml` and at 1.111 ns with
+One layout serves two bins. It is signed off at 1.000 ns with
+`signoff/foulard_dmm_1ghz.toml` and at 1.111 ns with
 `signoff/foulard_dmm.toml`. Each bin has its design file in `designs/`, and
-`CLK_PERIOD` carries its period to the constraints. Release 1.4's change,
-`ERRORS` bit 9 `stopped` and `ID` 0x444D4D03, made as a metal-only ECO on
-release 1.3's layout, is now in the RTL.
+the constraints take its period from `CLK_PERIOD`. Release 1.4's change,
+`ERRORS` bit 9 `stopped` and `ID` 0x444D4D03, is now in the RTL.
 
-The specification is [doc/plan.rst](doc/plan.rst), the port and register
-behaviour [doc/interface.rst](doc/interface.rst), the review table
+**Status: signed off.** `make signoff` in a fresh clone of commit fcfc154,
+with an empty build folder, an empty `HOME` and the pinned thread counts,
+built the layout, ran every project check at 1.000 ns, signed the layout off
+in both bins (`SIGNOFF PASS foulard_dmm_1ghz: 30 passed`, `SIGNOFF PASS
+foulard_dmm: 29 passed`, each with `record` 22 of 22) and proved the final netlist equal to the RTL: 0 of
+5 parts failed, in about 111 minutes. The commits after fcfc154 change only documents and
+records. `make ci` in a fresh clone of 63f7745 passed 20 of 20 steps.
+
+The specification is [doc/plan.rst](doc/plan.rst) (release 2.0 in its
+section "1 GHz speed grade (release 2.0)"), the port and register behaviour
+[doc/interface.rst](doc/interface.rst), the review table
 [doc/design_review.rst](doc/design_review.rst), the project's own checks
 [doc/checks.rst](doc/checks.rst) and the integration notes
-[doc/integration.rst](doc/integration.rst). Release 2.0's plan is the
-specification's section "1 GHz speed grade (release 2.0)". Each release's
+[doc/integration.rst](doc/integration.rst). The runs that set the flow at
+1.000 ns are in [runs/grade_2_0.rst](runs/grade_2_0.rst), and each release's
 record is in [runs/release.rst](runs/release.rst).
 
-## Release 2.0 targets
+## Release 2.0 targets and results
 
-Release 2.0 is measured against release 1.4, whose figures come from `make
-signoff` in a fresh clone of commit e16ff05 (section "Release 1.4 targets
-and results"). No release 2.0 figure has been measured on this commit.
+Release 1.4's figures come from `make signoff` in a fresh clone of e16ff05.
+Release 2.0's come from that `make signoff` of fcfc154, whose final DEF
+(sha256 de5c7bf27151) and figures equal the recording runs of
+[runs/signoff.rst](runs/signoff.rst).
 
-| Figure | Release 1.4 (1.111 ns) | Release 2.0 target |
-|---|---|---|
-| `SIGNOFF PASS`, project checks | `foulard_dmm` 29 and `foulard_dmm_eco` 32 passed; exit 0 | `foulard_dmm_1ghz` and `foulard_dmm` on one layout from one clean-checkout `make signoff`; every project check PASS; exit 0 |
-| Setup, SS, `func` | +47.2 ps at 1.111 ns | at least +20 ps at 1.000 ns |
-| Hold, FF, both modes | +6.9 ps | at least +5 ps |
-| Cluster period | 1,194 cycles (1.33 us) | the locked bench's per-cluster checks pass; within 1.05 x 1,150 cycles, at most 1.21 us at 1.000 ns |
-| Starting utilization | 54.8% (spare cells aside) | 54% within 1 point on the frozen outline |
-| Die, pins, pin order | 25,474.8 um2, 445 pins | unchanged; the abstract's pins equal to release 1.4's |
-| IR drop per rail | VDD 1.81%, VSS 2.24% | at most 2.35% each |
-| SLVT, off-list | 6.5%, 0 | at most 20%, 0 |
-| Idle and full-load standard-cell power | 0.781 and 7.805 mW, 10.0% | idle at most 11% of full load, both at 1.000 ns |
-| Gating, idle clocks | 98.5%; 119 flops, no macro | at least 98%; at most 119 flops, no macro |
-| Hold cells | 1,027 | reported by class |
-| Scan | 16 chains, 7,668 flops | 16 chains, a scan flush through every chain |
-| Spares | 48 groups of 16 | the same, unchanged through the final stage |
-| Equivalence | ECO netlist equal to the patched RTL | placed and routed netlists equal to the RTL (project proof; sign-off `equiv` and `rtl`) |
-| Coverage, mutants | 100/99.4%, 96.7/85.0% | not below release 1.4's |
-| DRC | 64,772 markers on the sampled windows; `routing` PASS | `routing` PASS; markers reported against release 1.4's |
-
-## Release 1.4 targets and results
-
-Release 1.4 is measured on its ECO layout (DEF sha256 50b93e75f8f7) against
-release 1.3, whose figures come from `make signoff` in a fresh clone of commit
-16abcc4. The release 1.4 figures come from `make signoff` in a fresh clone of
-commit e16ff05 with an empty build folder and an empty `HOME` (0 of 8 parts
-failed; a run of e7e36d9, before the DRC window part, gave the same figures).
-The ECO's own record is `runs/eco_1_4.rst`. The runs in the last
-column are parts of that `make signoff`, except `make eco-bench-stop` on the
-patched RTL, which ran in `make ci` (sign-off's coverage check runs the same
-bench). The ECO targets that the table names exist at e16ff05 and retire in
-release 2.0.
-
-| Figure | Release 1.3 | Release 1.4 target | Release 1.4 | Run |
+| Figure | Release 1.4 (1.111 ns) | Release 2.0 target | Release 2.0 | Run |
 |---|---|---|---|---|
-| `SIGNOFF PASS`, project checks | `foulard_dmm` 30 passed; every check PASS; exit 0 | `foulard_dmm` (release 1.3 rebuilt, final DEF 4cb76060190b) and `foulard_dmm_eco` from one clean-checkout `make signoff`; every project check PASS on both layouts; exit 0 | `SIGNOFF PASS foulard_dmm: 29 passed` (final DEF 4cb76060190b); `SIGNOFF PASS foulard_dmm_eco: 32 passed`; every project check PASS on both layouts; exit 0 | `make signoff` at e16ff05 |
-| Frozen | - | ports, pins, pin order, outline, placement, clock tree and base layers kept, `except` only the moved clock pin if the check shows it; cells added, removed, resized and moved 0; fill unchanged; nets rerouted at most 40 | 7 keeps pass, `except` only `spare_b0_c2_sdfh_1` (the moved clock sink, as `--only frozen` printed it); cells added, removed, resized and moved 0; fillers unchanged; 24 nets rerouted | sign-off of `foulard_dmm_eco`; `eco/layout_diff.py` in `make eco-layout` |
-| Spares | 768 free | the used spares named with their places; every other spare unchanged and on its tie | 9 used (8 gates and `spare_b0_c2_sdfh_1`, all in the south band), 759 free, none changed, every free spare on its tie | `make eco-checks` (spare check) |
-| Function | `ID` 0x444D4D02 | `ID` 0x444D4D03; the stop-record runs pass on the RTL and the ECO netlist; the three planted faults of `stopped` caught | `ID` 0x444D4D03; stop bench 8 of 8 runs on the patched RTL and on the ECO netlist; bench and gate simulation PASS; faults 3 of 3 caught | sign-off; `make eco-bench-stop`, `eco-bench-stop-netlist` |
-| Setup, SS, `func` | +47.2 ps | at least +45 ps | +47.2 ps | sign-off of `foulard_dmm_eco` |
-| Hold, FF, both modes | +6.9 ps | at least +5 ps | +6.9 ps | sign-off of `foulard_dmm_eco` |
-| DRC | 64,772 markers on the sampled windows | no marker that release 1.3 lacks (the windows that cover the ECO's wires named); `routing` PASS | the same 64,772 stock markers as release 1.3 (0 new, 0 gone); 0 violations; windows 0, 24, 26 and 33 of 56 hold 232 of the ECO's 411 new wire and via pieces, 179 lie in none; `routing` PASS | sign-off (`drc`, `routing`); `make eco-drc-windows` |
-| Idle and full-load standard-cell power | 0.780 and 7.804 mW, 10.0% | idle within 1% and full load within 0.5% of release 1.3's; idle at most 10.5% of full load | 0.781 and 7.805 mW (idle +0.13%, full load +0.01%), 10.01% | `make eco-checks` (`check-power-against`) |
-| IR drop per rail | VDD 1.81%, VSS 2.24% | within 0.05 percentage points | VDD 1.81%, VSS 2.24%, as release 1.3 | sign-off (`ir`) |
-| SLVT, off-list | 6.5%, 0 | unchanged | 6.5%, 0 | `make eco-checks` |
-| Gating, idle clocks | 98.5%; 118 flops, no macro | at least 98%; at most 119 flops (the used flop named), no macro | 98.5%; 119 flops (the used flop named), no macro | `make eco-checks` |
-| Scan | 16 chains, 7,667 flops | 16 chains, the used flop on the `control_enable` chain, a scan flush through every chain of the ECO netlist | 16 chains, 7,668 flops; the used flop on chain 9 between `u_seq.errors[5]` and `[7]`; flush 16 of 16 chains | `make eco-checks` (`check-scan`) |
-| Equivalence | placed and routed netlists equal to the RTL | ECO netlist equal to the patched RTL (project proof, both jobs; sign-off `equiv` and `rtl`) | ECO netlist EQUIVALENT to the patched RTL in both jobs (used flop under its register's name); sign-off `equiv` and `rtl` PASS | `make eco-checks`; sign-off |
-| Coverage, mutants | 100/99.4%, 96.7/85.0% | not below release 1.3's on the patched RTL | 100/99.4%, 96.7/85.0% | sign-off of `foulard_dmm_eco` |
-| Outline, pins, macros | die 25,474.8 um2 | unchanged | die 25,474.8 um2; ports, pins, pin order, outline and placement unchanged | sign-off (goals, `frozen`) |
-| Every other target of the specification | met ([runs/release.rst](runs/release.rst), release 1.3) | held | held in the ECO sign-off run (SIGNOFF PASS) | sign-off |
+| `SIGNOFF PASS`, project checks | `foulard_dmm` 29 and `foulard_dmm_eco` 32 passed; exit 0 | `foulard_dmm_1ghz` and `foulard_dmm` on one layout from one clean-checkout `make signoff`; every project check PASS; exit 0 | `SIGNOFF PASS foulard_dmm_1ghz: 30 passed`, `SIGNOFF PASS foulard_dmm: 29 passed` on final DEF de5c7bf27151; every project check PASS; 0 of 5 parts failed | `make signoff` |
+| Setup, SS, `func` | +47.2 ps at 1.111 ns | at least +20 ps at 1.000 ns | +40.3 ps at 1.000 ns; +151.3 ps at 1.111 ns | sign-off `slack` |
+| Hold, FF, both modes | +6.9 ps | at least +5 ps | +6.4 ps (`func` and `shift`) | sign-off `slack` |
+| Cluster period | 1,194 cycles (1.33 us) | the locked bench's per-cluster checks pass; within 1.05 x 1,150 cycles; at most 1.21 us | 1,194 cycles, 1.038 of plan, 1.194 us at 1.000 ns; per-cluster checks pass | sign-off `bench`, `goals` |
+| Starting utilization | 54.8% (spares aside) | 54% within 1 point on the frozen outline | 54.6% (spares aside), 55.0% with them | `make check-floorplan` |
+| Die, pins, pin order | 25,474.8 um2, 445 pins | unchanged; LEF pins equal to release 1.4's | 25,474.8 um2; 445 of 445 signal pins equal in name, order, layer and shape | sign-off `goals`; `make check-pins` |
+| IR drop per rail | VDD 1.81%, VSS 2.24% | at most 2.35% each | VDD 1.72%, VSS 2.02% at 1.000 ns; VDD 1.59%, VSS 1.87% at 1.111 ns | sign-off `ir` |
+| SLVT, off-list | 6.5%, 0 | at most 20%, 0 | 11.1% of 54,011, 0 | `make check-slvt`, `check-celllist-final` |
+| Idle and full-load standard-cell power | 0.781 and 7.805 mW, 10.0% | idle at most 11% of full load, both at 1.000 ns | 0.876 and 8.846 mW, 9.9%, at 1.000 ns | `make check-power` |
+| Gating, idle clocks | 98.5%; 119 flops, no macro | at least 98%; at most 119 flops, no macro | 98.5%; 119 flops, no macro | `make check-gating`, `check-idle-clocks` |
+| Hold cells | 1,027 | reported by class | 1,025: port paths 646, other registers 203, scan inputs 102, macro inputs 74 | `make hold-classes` |
+| Scan | 16 chains, 7,668 flops | 16 chains, a scan flush through every chain | 16 chains, 7,668 flops; flush 16 of 16 over 567 shifts | `make check-scan` |
+| Spares | 48 groups of 16 | the same, unchanged through final | 48 groups, 768 cells, unchanged | `make check-spares` |
+| Equivalence | ECO netlist equal to the patched RTL | placed and routed netlists equal to the RTL | placed and final netlists proved equal to the RTL; sign-off `equiv` and `rtl` PASS | `make equivalence`, `equivalence-final`; sign-off |
+| Coverage, mutants | 100/99.4%, 96.7/85.0% | not below release 1.4's | lines 100%, branches 99.37%; mutants 96.7% (29 of 30), control 85.0% (17 of 20) | sign-off `coverage`, `mutants` |
+| DRC | 64,772 markers on the sampled windows; `routing` PASS | `routing` PASS; markers against release 1.4's | 0 judged markers; 75,100 stock markers in 14 rules on 56 sampled windows (+10,328; 8,427 of them V7.M8.AUX.2 under the wider M8 straps, 11 in GATE.S.1, which release 1.4 lacked; [runs/grade_2_0.rst](runs/grade_2_0.rst)); `routing` PASS, 0 violations | sign-off `drc`, `routing` |
 
-Release 1.1's three own objectives (idle power 9%, 1,000 hold cells, hold
-at FF +8 ps) stayed missed through release 1.4. They retire with the 1.x
-line, and `signoff/pending`, which listed them, retires with them. Their
-record is the release record's section "Release 1.1".
-
-## Release 1.4 status
-
-**Signed off.** `make signoff` in a fresh clone of commit e16ff05, with an
-empty build folder, an empty `HOME` and the pinned thread counts, rebuilt
-release 1.3 (final DEF 4cb76060190b) and signed it off (`SIGNOFF PASS
-foulard_dmm: 29 passed`), ran every project check and the proof on it, laid
-the ECO (DEF 50b93e75f8f7), ran every project check and the proof on the ECO
-layout, signed it off (`SIGNOFF PASS foulard_dmm_eco: 32 passed`), and
-compared the DRC markers and windows of the two sign-off runs. All 8 parts
-passed, in about 125 minutes. The commits after it change only documents
-until release 2.0's work begins.
-
-Closed:
-
-- `ERRORS.stopped` and `ID` 0x444D4D03, specified in the interface
-  specification (section "Stop record") and made by `eco/release_1_4.patch`
-  on a copy of the released sources (in the RTL since release 2.0's first
-  commits).
-- The metal-only ECO: 8 spare gates and spare flop `spare_b0_c2_sdfh_1`,
-  whose `CLK` moves by wiring to the ungated trunk net `clknet_leaf_32_clk`
-  and which joins scan chain 9. No cell added, removed, resized or moved.
-- Sign-off of `foulard_dmm_eco` with its frozen, goals, faults and rebuilt
-  views; the project checks on the ECO layout; the stop bench on the patched
-  RTL and on the ECO netlist; clean `make ci` runs at 44c72b9 (17 passed,
-  0 failed, 1,060 s) and ca861db (17 passed, 0 failed), the commits of the
-  release record.
-- Release 1.3's final DEF rebuilt byte for byte (4cb76060190b) in the fresh
-  clone after the comment change of `flow/spares.tcl`, and signed off without
-  its rebuilt items.
+Closed by implementation alone: placed at 1.000 ns, no path was short, so
+the RTL keeps release 1.4's pipeline, the cluster keeps its cycle count, and
+the three-deep bank history and its directed bench were not needed.
 
 Open:
 
-- The project's proof reads a copy of the ECO netlist in which the used
-  spare flop takes its register's name; the equivalence checker found no
-  partner for the spare's own name within its budget.
-- 179 of the ECO's 411 new wire and via pieces lie in none of sign-off's
-  56 sampled DRC windows, so only its `routing` check judges them.
-- Carried from release 1.3: mutant 103 is caught by no test, and the stop
+- The ECO stage on release 2.0 passes its planted faults
+  ([runs/eco_faults_2_0.rst](runs/eco_faults_2_0.rst)), but the ECO
+  netlist proof and the ECO sign-off configuration retired with release
+  1.4's copy, so a future change needs its own. An ECO on an ECO layout
+  stops at the used spare flop's name, and the stage has no fallback when
+  the spare BUFx4 near a hold miss run out.
+- Carried from release 1.4: mutant 103 is caught by no test, and the stop
   edge is not visible at the ports. The patch generator matches by
-  signatures, so the proofs are the check. The VSS drop is 2.24% of 2.5%.
-  The SRAM models are typical only and carry no power. The DRC deck runs on
-  sampled windows, LVS is sign-off's trace, and the clock-tree budgets are
-  the project's own.
+  signatures, so the proofs are the check. The SRAM models are typical only
+  and carry no power. The DRC deck runs on sampled windows, LVS is
+  sign-off's trace, and the clock-tree budgets are the project's own.
+- No release 2.0 target is missed. The locked open-items list is
+  `tb/pending` (`*`), and sign-off refuses a second list, so
+  `signoff/pending` is retired and a missed target would stand here and in
+  the release record.
 
 ## Hand-off
 
 Release 2.0's views are written by `make views` from its layout at
 1.000 ns. The abstract and the three timing models are copied into `views/`
 by `make update-views`, and the rebuilt items of
-`signoff/foulard_dmm_1ghz.toml` hold them to the ones just built. Until
-release 2.0's views are committed, `views/` holds release 1.4's, which were
-written from its ECO layout.
+`signoff/foulard_dmm_1ghz.toml` hold them to the ones just built.
 
 | File | Built by |
 |---|---|
-| `build/flow/final/foulard_dmm.gds` | `make gds` (the final DEF streamed with the kit's cells) |
+| `build/flow/final/foulard_dmm.gds` | `make gds` (the final DEF streamed with the kit's cells, dates cleared; `make check-gds-repeat` streams it twice and compares) |
 | `views/foulard_dmm.lef`, `views/foulard_dmm_SS.lib`, `_TT.lib`, `_FF.lib` | `make views` into `build/flow/views`, copied by `make update-views` |
 | `build/flow/views/foulard_dmm.v`, `.spef`, `_func.sdc`, `_shift.sdc` | `make views` |
 | `build/flow/celllist/restricted.txt` and `flow/check_celllist.py` | `make celllist`; the check runs on every netlist |
@@ -162,10 +110,11 @@ the period of the design file that `DESIGN_FILE` names
 synthesized and placed netlists against the restricted cell list.
 
 `make ci` is the test of every landing. Each step has its log in
-`build/ci/`, and the run ends with a line `N passed, N failed`: sign-off's
-function groups (lock, design, bench, coverage and mutants, with the unit,
-wake-up and stop-on-error benches) in the background; the planted faults of
-the stop-on-error and wake-up benches; the clock-gate watch with its planted
+`build/ci/`, and the run ends with a line `N passed, N failed`: the tool
+versions and `signoff lock`; sign-off's function groups (lock, design,
+bench, coverage and mutants, with the unit, wake-up and stop-on-error
+benches) and the stop-on-error and wake-up benches at the ports, in the
+background; the planted faults of those two benches; the clock-gate watch with its planted
 gates and the clock-only mutants; the flow through global placement; the
 floorplan and scan check, the spare check of the placed layout and the
 cell-list check, each with its planted faults; the proof of the placed
@@ -175,9 +124,10 @@ netlist and its planted fault; and sign-off's early run of
 `make signoff` builds release 2.0 from a clean checkout in parts, each
 running even where one before it failed, and fails if any part failed:
 
-1. The flow to the final layout at 1.000 ns, its GDS and views.
+1. The flow to the final layout at 1.000 ns, its GDS, views and picture.
 2. Every project check at 1.000 ns, with the timing models against the
-   layout and the cell list of the final netlist.
+   layout, the cell list of the final netlist, the abstract's pins against
+   release 1.4's, a repeated GDS stream and the hold cells by class.
 3. The sign-off run of `signoff/foulard_dmm_1ghz.toml`.
 4. The sign-off run of `signoff/foulard_dmm.toml` on the same layout, at
    1.111 ns.
@@ -192,14 +142,9 @@ release 2.0's database with a test patch under `tests/cases/`: a function
 that no group holds, a filler taken out, a moved wire, a register taken off
 its clock net, and a wrong or a dropped gate in the patch. Each must fail.
 
-Release 1.4's patch (`eco/release_1_4.patch`), its patched copy, its
-configuration `signoff/foulard_dmm_eco.toml` and their targets (`make
-eco-copy`, `eco-signoff-build`, `eco-checks`, `eco-drc-windows` and the
-copy's benches) are retired, since release 2.0 holds the change in its RTL.
-[runs/eco_1_4.rst](runs/eco_1_4.rst) stays as the ECO's record. `make
-trial`, `signoff/foulard_dmm_trial.toml` and `tests/cases/trial_id03.patch`
-were retired in release 1.4, and
-[runs/trial_1_3.rst](runs/trial_1_3.rst) stays as the record of the trial.
+Release 1.4's patch, its patched copy, `signoff/foulard_dmm_eco.toml` and
+their targets are retired, since release 2.0 holds the change in its RTL.
+[runs/eco_1_4.rst](runs/eco_1_4.rst) stays as the ECO's record.
 Single benches and checks are described in
 [doc/checks.rst](doc/checks.rst).
 
@@ -222,3 +167,4 @@ Its record and its status at release are in
 | 1.2 | de92b41 | `CONTROL.stop_on_error`, an all-layer ECO on release 1.1's layout (13 cells added, 4 removed) |
 | 1.3 | 16abcc4 | Release 1.2's change in the RTL and 48 groups of spare cells, a new base for metal-only changes |
 | 1.4 | e16ff05 | `ERRORS.stopped` and `ID` 0x444D4D03, a metal-only ECO on release 1.3's layout |
+| 2.0 | fcfc154 | The 1 GHz speed grade: release 1.4 in the RTL, closed at 1.000 ns and signed off in two bins from one layout |
