@@ -1,23 +1,39 @@
 DESIGN := foulard_dmm
-BUILD := build/flow
-BLOCK_DIR := flow/$(DESIGN)
+
+# The flow builds release 2.0's 1 GHz grade, whose layout the 900 MHz bin
+# signs off too. The two-lane derivative (DESIGN_FILE of foulard_dmm_2l) has
+# block files and a build folder of its own, so that building one design never
+# overwrites the other's databases. Both keep the cell name foulard_dmm.
+DESIGN_FILE ?= designs/foulard_dmm_1ghz.json
+CONFIG_NAME := $(basename $(notdir $(DESIGN_FILE)))
+ifeq ($(CONFIG_NAME),foulard_dmm_2l)
+BLOCK := foulard_dmm_2l
+BUILD_ROOT := build/foulard_dmm_2l
+else
+BLOCK := $(DESIGN)
+BUILD_ROOT := build
+endif
+BUILD := $(BUILD_ROOT)/flow
+BLOCK_DIR := flow/$(BLOCK)
 export BLOCK_DIR
 
 include tools/tools.mk
 
-# the flow builds the 1 GHz grade; the 900 MHz bin signs the same layout off
-DESIGN_FILE ?= designs/foulard_dmm_1ghz.json
+design_field = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)")).get("$(1)") or []))')
 PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_FILE)"))["clocks"][0]["period_ns"])')
 export CLK_PERIOD := $(shell python3 -c 'print(round(1000 * $(PERIOD_NS)))')
-RTL_SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
+RTL_SOURCES ?= $(call design_field,files)
+# defines of the RTL (the derivative's lane count), for synthesis, the proofs
+# and every simulation of the RTL
+RTL_DEFINES := $(call design_field,defines)
 # the sign-off configuration that names the design file, and so the period, in use
-SIGNOFF_CONFIG := signoff/$(basename $(notdir $(DESIGN_FILE))).toml
+SIGNOFF_CONFIG := signoff/$(CONFIG_NAME).toml
 MACROS := fakeram_256x128 fakeram_256x64 fakeregfile_32x46 fakeregfile_64x64
 
 CELLLIST := $(BUILD)/celllist
 # the restricted cell list is the statement of work's three rules alone; the
 # flow's do-not-use list adds the project's own cells, each with its reason
-PROJECT_DONT_USE := $(BLOCK_DIR)/do_not_use.tsv
+PROJECT_DONT_USE := flow/$(DESIGN)/do_not_use.tsv
 export DONT_USE_LIST := $(CELLLIST)/dont_use.txt
 ALLOWED_LIST := $(CELLLIST)/restricted.txt
 
@@ -88,14 +104,19 @@ $(ALLOWED_LIST) $(DONT_USE_LIST) &: $(CELLLIST)/inputs.sha256
 	tail -n 1 $(CELLLIST)/decisions.log
 
 # synthesis at the slow corner on the restricted list
-# Synthesis aims at the 900 MHz bin's period: built for 1.000 ns the placed
-# netlist took 55.2% of the core, over the floorplan window of 54 +- 1%. The
-# tree stage takes the 1 GHz grade by sizing and SLVT.
-SYNTH_CLK_PERIOD := 1111
+# Release 2.0 is synthesized at the 900 MHz bin's period. Built for 1.000 ns,
+# its netlist placed at 55.2% of the frozen core, over the floorplan window of
+# 54 +- 1%; synthesis at 1.000 ns with the placer's own repair turned off
+# placed at 54.9% (runs place_2_0_b and place_2_0_c), so the placer's repair
+# caused the excess. Synthesis at 1.111 ns gains 0.3 points of starting
+# utilization, and costs a tree-stage repair of -157.8 ps that grows the cell
+# area by 428 um2 (55.0% at placement, 56.7% after the tree stage). The
+# derivative has an outline of its own and is synthesized at its period.
+SYNTH_CLK_PERIOD := $(if $(filter foulard_dmm_2l,$(BLOCK)),$(CLK_PERIOD),1111)
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH)/inputs.sha256: $(DONT_USE_LIST) FORCE
-	$(call input_hashes,$(RTL_SOURCES) $(CONSTRAINTS) tools/synth.tcl $(BLOCK_DIR)/setup.tcl $(DONT_USE_LIST) flow/units.tcl flow/synth_report.tcl,$(SYNTHESIS_VERSION) $(LAYOUT_VERSION) CLK_PERIOD=$(CLK_PERIOD) SYNTH_CLK_PERIOD=$(SYNTH_CLK_PERIOD) $(RTL_SOURCES))
+	$(call input_hashes,$(RTL_SOURCES) $(CONSTRAINTS) tools/synth.tcl $(BLOCK_DIR)/setup.tcl $(DONT_USE_LIST) flow/units.tcl flow/synth_report.tcl,$(SYNTHESIS_VERSION) $(LAYOUT_VERSION) CLK_PERIOD=$(CLK_PERIOD) SYNTH_CLK_PERIOD=$(SYNTH_CLK_PERIOD) $(RTL_SOURCES)$(if $(RTL_DEFINES), DEFINES=$(RTL_DEFINES)))
 
 $(SYNTH_NETLIST): $(SYNTH)/inputs.sha256
 	printf '%s\n' $(RTL_SOURCES) > $(SYNTH)/sources.txt
@@ -222,7 +243,7 @@ $(FINAL_GDS): $(FINAL_DEF) flow/stream.py flow/gds_dates.py
 
 # the same DEF streamed twice, a second apart, must give the same sha256
 GDS_REPEAT_DEF ?= $(FINAL_DEF)
-GDS_REPEAT := build/checks/gds_repeat
+GDS_REPEAT := $(BUILD_ROOT)/checks/gds_repeat
 .PHONY: check-gds-repeat test-check-gds-repeat
 check-gds-repeat:
 	@$(call need,$(GDS_REPEAT_DEF))
@@ -448,7 +469,7 @@ FORCE:
 # stage of the flow; make signoff builds the layout and the views first.
 include tools/checks.mk
 include tools/spares.mk
-CHECKS := build/checks
+CHECKS := $(BUILD_ROOT)/checks
 FINAL_NETLIST := $(FINAL)/$(DESIGN).v
 FINAL_SPEF := $(VIEWS)/$(DESIGN).spef
 CHECK_NETLIST ?= $(FINAL_NETLIST)
@@ -1120,7 +1141,7 @@ test-bench-stop:
 # the flow runs through global placement at the period of DESIGN_FILE with the
 # spare cells, with its checks, its proof and sign-off's early run under
 # SIGNOFF_CONFIG.
-CI := build/ci
+CI := $(BUILD_ROOT)/ci
 # Sign-off's function groups on the RTL and the two benches at the ports run
 # in the background from the start, and sign-off's early run from the end of
 # placement, beside the other steps.

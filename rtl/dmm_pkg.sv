@@ -1,7 +1,12 @@
 package dmm_pkg;
 
   // sizing
+  // the two-lane derivative sets the lane count by the define DMM_SHELL_LANES
+`ifdef DMM_SHELL_LANES
+  parameter int SHELL_LANES = `DMM_SHELL_LANES;
+`else
   parameter int SHELL_LANES = 1;
+`endif
   parameter int SCAN_CHAINS = 16;
 
   // cluster limits

@@ -20,7 +20,7 @@ simulate = poppy sim -f $(1) $(addprefix --top ,$(2)) --threads 1 --timescale 1n
 # jobs must pass.
 define equivalence
 	rm -rf $(6) && mkdir -p $(6)/in
-	gatesyn ref --top $(1) $(addprefix --lib ,$(5)) $(addprefix --remove-port ,$(EQUIVALENCE_REMOVED)) \
+	gatesyn ref --top $(1) $(addprefix -D ,$(RTL_DEFINES)) $(addprefix --lib ,$(5)) $(addprefix --remove-port ,$(EQUIVALENCE_REMOVED)) \
 		--findings $(6)/in/findings.txt -o $(6)/in/ref.v $(2) > $(6)/ref.log 2>&1 || { tail -n 20 $(6)/ref.log; echo "equivalence: FAIL, no reference"; exit 1; }
 	test -f $(4)/hints.lec || { echo "equivalence: FAIL, no stages of synthesis in $(4)"; exit 1; }
 	cp -r $(4) $(6)/in/stages

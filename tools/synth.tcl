@@ -19,7 +19,13 @@ set_tie_cells -high $tie_high -low $tie_low
 set handle [open [dict get $options sources]]
 set sources [split [string trim [read $handle]] "\n"]
 close $handle
-read_rtl -top $design_top {*}$sources
+set define_options {}
+if {[dict exists $options defines]} {
+    foreach define [dict get $options defines] {
+        lappend define_options -define $define
+    }
+}
+read_rtl -top $design_top {*}$define_options {*}$sources
 
 # Units stay modules only to name the cells after them; logic is optimised
 # across their ports. Registers keep their names and polarity so that the

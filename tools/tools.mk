@@ -9,7 +9,7 @@ LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null)
 
 # synthesis OUT_DIR SOURCE_LIST SDC
 synthesis = gatesyn tools/synth.tcl setup $(BLOCK_DIR)/setup.tcl sources $(2) sdc $(3) \
-	dont_use $(DONT_USE_LIST) out $(1) > $(1)/synthesis.log 2>&1
+	dont_use $(DONT_USE_LIST) $(if $(RTL_DEFINES),defines "$(RTL_DEFINES)") out $(1) > $(1)/synthesis.log 2>&1
 
 # layout SCRIPT LOG
 layout = laypnr -exit $(1) > $(2) 2>&1
