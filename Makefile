@@ -78,7 +78,8 @@ EMPTY_MASTERS := fakeram_.*|fakeregfile_.*
 
 # the views' constraints bear on no stage of the flow
 CONSTRAINTS := $(filter-out constraints/views.sdc,$(sort $(wildcard constraints/*.sdc)))
-BLOCK_SCRIPTS := $(sort $(wildcard $(BLOCK_DIR)/*.tcl))
+# the derivative's block files source release 2.0's
+BLOCK_SCRIPTS := $(sort $(wildcard flow/$(DESIGN)/*.tcl $(BLOCK_DIR)/*.tcl))
 PLATFORM_VIEWS := $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/* $(PLATFORM_DIR)/lef/*))
 
 .PHONY: all celllist synth floorplan place cts groute route eco leakage final gds views layout-picture signoff check-celllist check-celllist-final test-check-celllist early pictures clean FORCE

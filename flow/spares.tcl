@@ -179,6 +179,11 @@ for {set r 0} {$r < $spare_grid_rows} {incr r} {
         set x [expr {$core_x0 + ($c + 0.5) * $pitch_x}]
         set y [expr {$core_y0 + ($r + 0.5) * $pitch_y}]
         set group r${r}_c${c}
+        if {[dict exists $spare_moved_points $group]} {
+            lassign [dict get $spare_moved_points $group] moved_x moved_y
+            lappend points $group [dbu_of $moved_x] [dbu_of $moved_y]
+            continue
+        }
         if {[in_macro $x $y]} {
             lappend left_out "$group (macro)"
             continue

@@ -139,6 +139,81 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# IR feed points: bumps on the chip's 50 um grid over the derivative's
+# outline, VSS 25 um east of VDD, each bump feeding every M9 strap of its net
+# under its 16 um pad
+[power]
+sources.VDD = [
+    ["M9", 24.080, 14.000],
+    ["M9", 18.080, 14.000],
+    ["M9", 12.080, 14.000],
+    ["M9", 24.080, 64.000],
+    ["M9", 18.080, 64.000],
+    ["M9", 12.080, 64.000],
+    ["M9", 24.080, 114.000],
+    ["M9", 18.080, 114.000],
+    ["M9", 12.080, 114.000],
+    ["M9", 72.080, 14.000],
+    ["M9", 66.080, 14.000],
+    ["M9", 72.080, 64.000],
+    ["M9", 66.080, 64.000],
+    ["M9", 72.080, 114.000],
+    ["M9", 66.080, 114.000],
+    ["M9", 126.080, 14.000],
+    ["M9", 120.080, 14.000],
+    ["M9", 114.080, 14.000],
+    ["M9", 126.080, 64.000],
+    ["M9", 120.080, 64.000],
+    ["M9", 114.080, 64.000],
+    ["M9", 126.080, 114.000],
+    ["M9", 120.080, 114.000],
+    ["M9", 114.080, 114.000],
+    ["M9", 174.080, 14.000],
+    ["M9", 168.080, 14.000],
+    ["M9", 162.080, 14.000],
+    ["M9", 174.080, 64.000],
+    ["M9", 168.080, 64.000],
+    ["M9", 162.080, 64.000],
+    ["M9", 174.080, 114.000],
+    ["M9", 168.080, 114.000],
+    ["M9", 162.080, 114.000],
+]
+sources.VSS = [
+    ["M9", 51.080, 14.000],
+    ["M9", 45.080, 14.000],
+    ["M9", 39.080, 14.000],
+    ["M9", 51.080, 64.000],
+    ["M9", 45.080, 64.000],
+    ["M9", 39.080, 64.000],
+    ["M9", 51.080, 114.000],
+    ["M9", 45.080, 114.000],
+    ["M9", 39.080, 114.000],
+    ["M9", 99.080, 14.000],
+    ["M9", 93.080, 14.000],
+    ["M9", 87.080, 14.000],
+    ["M9", 99.080, 64.000],
+    ["M9", 93.080, 64.000],
+    ["M9", 87.080, 64.000],
+    ["M9", 99.080, 114.000],
+    ["M9", 93.080, 114.000],
+    ["M9", 87.080, 114.000],
+    ["M9", 147.080, 14.000],
+    ["M9", 141.080, 14.000],
+    ["M9", 147.080, 64.000],
+    ["M9", 141.080, 64.000],
+    ["M9", 147.080, 114.000],
+    ["M9", 141.080, 114.000],
+    ["M9", 201.080, 14.000],
+    ["M9", 195.080, 14.000],
+    ["M9", 189.080, 14.000],
+    ["M9", 201.080, 64.000],
+    ["M9", 195.080, 64.000],
+    ["M9", 189.080, 64.000],
+    ["M9", 201.080, 114.000],
+    ["M9", 195.080, 114.000],
+    ["M9", 189.080, 114.000],
+]
+
 [[rebuilt]]
 committed = "views/foulard_dmm_2l/foulard_dmm.lef"
 built = "build/foulard_dmm_2l/flow/views/foulard_dmm.lef"

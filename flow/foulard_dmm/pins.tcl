@@ -15,7 +15,10 @@ proc bus_bits {name width} {
 }
 
 proc place_pin_row {pins edge from to} {
-    global die_right pin_layer_horizontal pin_layer_vertical
+    global die_right pin_layer_horizontal pin_layer_vertical pin_scale_x pin_scale_y
+    set scale [expr {$edge eq "south" ? $pin_scale_x : $pin_scale_y}]
+    set from [expr {$from * $scale}]
+    set to [expr {$to * $scale}]
     set step [expr {($to - $from) / max(1, [llength $pins] - 1)}]
     set position $from
     foreach pin $pins {

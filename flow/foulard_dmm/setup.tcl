@@ -49,6 +49,10 @@ set core_sites 3570
 set core_margin 1.08
 set target_utilization 0.54
 
+# pin rows of the edges at their release 2.0 places
+set pin_scale_x 1.0
+set pin_scale_y 1.0
+
 # routing
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}

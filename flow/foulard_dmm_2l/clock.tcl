@@ -1,0 +1,1 @@
+source flow/foulard_dmm/clock.tcl
