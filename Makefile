@@ -640,6 +640,25 @@ test-loop-timing:
 		$(call layout,scripts/loop_timing.tcl,$(CHECKS)/faults/loop_timing.log),\
 		$(CHECKS)/faults/loop_timing.log,'clk period 800.0 ps' 'accumulator loop: worst slack -' 'loop_timing: FAIL')
 
+# Each shell lane's read paths at placement, at SS with ideal clocks: the
+# read data from its replica's bank, its accumulator column and the triangle
+# store into the lane, and the lane's read addresses into those macros, each
+# with its slack and its length. A path more than 3% of the period short fails.
+LANE_DB ?= $(PLACE_DB)
+.PHONY: lane-paths test-lane-paths
+lane-paths:
+	@mkdir -p $(CHECKS)
+	@$(call need,$(LANE_DB))
+	IN_DB=$(LANE_DB) $(call layout,scripts/lane_paths.tcl,$(CHECKS)/lane_paths.log); \
+	$(call passed,$(CHECKS)/lane_paths.log,^lane_paths: (lane|PASS|FAIL),^lane_paths: PASS)
+
+# the placed design on a core clock cut to 800 ps
+test-lane-paths:
+	@$(call need,$(PLACE_DB))
+	$(call expect_failure,IN_DB=$(PLACE_DB) SDC=tests/cases/loop_timing_tight_clock.sdc \
+		$(call layout,scripts/lane_paths.tcl,$(CHECKS)/faults/lane_paths.log),\
+		$(CHECKS)/faults/lane_paths.log,'clk period 800.0 ps' 'read address short by' 'lane_paths: FAIL')
+
 $(CELL_MODELS): $(CHECK_LIBS)
 	@mkdir -p $(@D)
 	$(call cell_models,$(filter %.lib %.lib.gz,$(CHECK_LIBS)),$@) || { tail -n 5 $@.log; exit 1; }
