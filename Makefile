@@ -298,10 +298,12 @@ endef
 $(VIEWS)/$(DESIGN).lef: $(FINAL_DB) $(FINAL_GDS) flow/views.tcl flow/view_constraints.tcl flow/libraries.tcl constraints/views.sdc $(CONSTRAINTS)
 	$(call write_views,$(FINAL_DB),$(FINAL)/$(DESIGN).v,$(FINAL_GDS),$(VIEWS),make views from the routed layout)
 
+# the derivative's views go under views/foulard_dmm_2l/
+VIEW_FOLDER := views$(if $(filter-out $(DESIGN),$(BLOCK)),/$(BLOCK))
 .PHONY: update-views
 update-views: $(VIEWS)/$(DESIGN).lef
-	mkdir -p views
-	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
+	mkdir -p $(VIEW_FOLDER)
+	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) $(VIEW_FOLDER)/
 
 # The timing models of make views against the routed netlist and SPEF of the
 # same run, at the slow and fast corners under the views' port budgets. The
