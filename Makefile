@@ -341,6 +341,9 @@ test-check-views: $(VIEWS)/$(DESIGN).lef
 		$(call layout,scripts/model_against_flat.tcl,$(VIEW_CHECKS)/faults/model_slow.log),$(VIEW_CHECKS)/faults/model_slow.log,\
 		'result clock_to_output_max optimistic' 'model_against_flat: slow FAIL')
 
+# the derivative's pictures go beside release 2.0's under runs/
+PICTURE_SUFFIX := $(if $(filter foulard_dmm_2l,$(BLOCK)),_2l)
+
 # the layout picture of the run records: the routed block's M1 to M3 with the
 # spare groups marked in red
 layout-picture: runs/layout.png
@@ -360,7 +363,7 @@ unit-picture:
 	$(call unit_picture,$(CELL_LEFS) $(MACRO_LEFS),$(FINAL_DEF),$(FINAL)/placement_units.png) \
 		|| { tail -n 20 $(FINAL)/placement_units.png.log; exit 1; }
 	grep '^unit_picture:' $(FINAL)/placement_units.png.log
-	cp $(FINAL)/placement_units.png runs/placement_units.png
+	cp $(FINAL)/placement_units.png runs/placement_units$(PICTURE_SUFFIX).png
 
 # Sign-off's logic checks on the placed netlist with the spare cells, and
 # whether the tree builder accepts a spare flop marked dont_touch

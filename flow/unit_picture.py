@@ -21,6 +21,7 @@ classes = [
     ("u_seq", r"u_seq\..*", 0xbcbd22),
     ("u_apb, u_cdc, reset sync", r"(u_apb|u_cdc|u_rst_sync_core|u_rst_sync_apb)\..*", 0x000080),
     ("memory wrappers", r"(u_vstore|u_tstore|u_accmem|u_leafmem)\w*\..*", 0x66c2a5),
+    ("spare cells", r"spare_.*", 0xffcc00),
     ("top level and repair", r"[^.]+", 0xd2b48c),
 ]
 patterns = [re.compile(pattern) for _, pattern, _ in classes]
