@@ -1081,120 +1081,153 @@ beside its pin.
 
 ``make unit-picture`` draws the placement of the final DEF by unit
 (``runs/placement_units.png``). Each unit's standard cells have one colour, the
-unit being the first level of the instance name. Clock-tree cells, hold cells
-and port buffers are drawn apart, and so are the top level's own cells with the
-repair cells, which carry no unit name. Fill and taps are left out, and the 14
-macros are outlined. The picture and the figures below are those of route 6,
-the layout of the present flow inputs (commit 59bbece), from ``make
-unit-picture`` at commit c069608 and its log
-``build/flow/final/placement_units.png.log``. The final DEF has not changed
-since, so the picture was not drawn again. Route 6 differs from route 5 only
-in the 816 hold cells of the ECO stage. Every unit keeps its cells and its
-span, and the hold cells, drawn apart, are 3,904 (323.6 um2) in x 5.0 to
-181.3 um and y 15.8 to 101.4 um.
+unit being the first level of the instance name. Clock-tree cells, hold cells,
+port buffers and spare cells are drawn apart, and so are the top level's own
+cells with the repair cells, which carry no unit name. Fill and taps are left
+out, and the 14 macros are outlined. The picture and the figures below are
+those of release 2.0's final DEF (sha256 de5c7bf27151), as ``make signoff``
+built it in a fresh clone of commit fcfc154. ``make unit-picture`` drew them
+from that DEF in a tree at commit 4a0effb, with its log in
+``build/flow/final/placement_units.png.log``. The derivative's picture
+(``make unit-picture DESIGN_FILE=designs/foulard_dmm_2l.json``, written to
+``runs/placement_units_2l.png``) will be added beside this one once the
+derivative has a final layout.
 
 .. figure:: ../runs/placement_units.png
    :width: 100%
 
-   Placement of route 6 by unit. The soft blockage at the mouth of the replica
-   channel is outlined in blue.
+   Placement of release 2.0 by unit. The soft blockage at the mouth of the
+   replica channel is outlined in blue.
 
 The units lie along the data flow from the stream inputs on the west edge to
-the results on the east. Each span is the 10th to 90th percentile of the unit's
-cell centres, in die coordinates.
+the results on the east. Each span is the 10th to 90th percentile of the
+class's cell centres, in die coordinates. The classes add up to the 54,011
+standard cells of the final netlist, taps and fill aside. Counts of a class's
+cells by region are taken from the component places of the same DEF.
 
 .. list-table::
    :header-rows: 1
 
-   * - Unit
+   * - Class
      - Cells
      - x (um)
      - y (um)
      - Against the data flow and the macros
    * - ``u_intake``
-     - 3,269
-     - 5 to 28
-     - 21 to 85
+     - 3,247
+     - 5 to 30
+     - 21 to 68
      - At the ``vtx_*`` pins (west edge, y 15 to 41) and up the channel between
        replicas A and B, whose pin edges face it.
    * - ``u_tri_intake``
-     - 642
-     - 38 to 57
-     - 14 to 34
-     - At the ``tri_*`` pins (west edge, y 2 to 14), below the replicas that it
-       reads. Its writes cross about 95 um to the triangle store.
+     - 718
+     - 69 to 121
+     - 7 to 38
+     - About 640 cells in the south band at x 60 to 90, east of the
+       face-normal logic and about 60 um from the ``tri_*`` pins (west edge,
+       y 2 to 14). About 60 more sit at the pin edge of the triangle store
+       (x 166), which it writes.
    * - ``u_fnorm``
-     - 6,581
-     - 32 to 88
-     - 38 to 120
-     - Along the pin edge of replica C and below the replicas, between the
-       positions it reads and the accumulator.
+     - 6,433
+     - 34 to 76
+     - 11 to 42
+     - Below replicas B and C, between the intake and the accumulator logic.
    * - ``u_accum``
-     - 14,003
-     - 74 to 121
-     - 21 to 114
+     - 13,464
+     - 81 to 121
+     - 16 to 107
      - Between the two accumulator macro columns (x 87 to 94 and 126 to 132),
-       whose pin edges face it. Part of the four banks' logic spreads west of
-       the low column in the south half.
+       whose pin edges face it, with 10,370 cells. Another 2,267 lie west of
+       the low column and 827 east of the high one.
    * - ``u_dir``
-     - 8,162
-     - 107 to 183
-     - 6 to 58
-     - South-east, from the south ends of the bank columns around the triangle
-       store to the result stage.
+     - 8,159
+     - 106 to 156
+     - 63 to 98
+     - In the north half around bank 2 of the high column (y 73 to 90), with
+       2,953 cells between the columns and 5,206 east of the high column.
    * - ``u_spass`` (the lane)
-     - 7,706
-     - 144 to 174
-     - 51 to 94
-     - East of the high accumulator column, between the triangle store (south),
-       whose pins face east, and the leaf macros.
+     - 7,559
+     - 139 to 175
+     - 33 to 73
+     - East of the high accumulator column, north of the triangle store (x 150
+       to 166, y 1 to 43), whose pins face east, and south of the leaf macros.
    * - ``u_leaf``
-     - 2,128
-     - 164 to 182
-     - 74 to 111
+     - 2,181
+     - 171 to 187
+     - 61 to 104
      - Against the pin edges of the two leaf macros (x 185 to 194, y 73 to
-       130).
+       130), mostly along their lower half and below them.
    * - ``u_result``
-     - 1,086
-     - 180 to 192
-     - 43 to 66
+     - 1,075
+     - 183 to 193
+     - 33 to 57
      - At the ``res_*`` pins (east edge, y 2 to 66), below the leaf macros.
    * - ``u_seq``
-     - 617
-     - 40 to 172
-     - 5 to 55
+     - 677
+     - 84 to 175
+     - 8 to 46
      - Spread over the south half, since it drives the gate enables of every
        unit.
    * - ``u_apb``, ``u_cdc``, reset synchronizers
-     - 525
-     - 84 to 130
-     - 1 to 5
+     - 540
+     - 119 to 141
+     - 1 to 7
      - Along the south edge at the APB and clock pins (x 95 to 145).
    * - Memory wrappers
-     - 1,193
-     - 21 to 183
-     - 42 to 119
-     - The replicas' read-data banks in the channel between A and B and beside
-       C, and the other wrappers' cells at their macros.
+     - 1,252
+     - 22 to 183
+     - 36 to 119
+     - The replicas' read-data banks in the channel between A and B (502
+       cells) and beside C (136), and the other wrappers' cells at their
+       macros.
+   * - Clock tree and unit gates
+     - 589
+     - 29 to 175
+     - 13 to 91
+     - Among the registers that they clock.
+   * - Hold cells
+     - 1,025
+     - 3 to 179
+     - 3 to 76
+     - Over the south two thirds of the core. By class, 646 of them are on
+       port paths (``make hold-classes``).
+   * - Port buffers
+     - 394
+     - 1 to 194
+     - 1 to 47
+     - Beside their pins on the west, south and east edges.
+   * - Spare cells
+     - 768
+     - 28 to 177
+     - 12 to 119
+     - 48 groups of 16, in the places that section "Spare cells (release
+       1.3)" gives them.
+   * - Top level and repair
+     - 5,930
+     - 45 to 163
+     - 21 to 102
+     - Among the units whose paths they repair.
 
-The dark area in the north-east quarter of the routed picture is a block of
-empty rows. Its largest empty rectangle, x 133.6 to 175.6 and y 113.6 to 129.6
-um (42.0 x 16.0 um, 672 um2, 2.7% of the core), holds no standard cell but its
-taps, and the rows below it beside the high accumulator column are sparse. It
-is neither a keep-out nor a halo. The only placement blockage is the soft one
-at the mouth of the replica channel, and the 2 um halo of ``u_accmem_b3_hi``
-ends at x 133.6, where the rectangle begins. Global placement left the area
-empty (49.5 x 14.0 um in the placed DEF), and no later stage filled it. The
-standard cells take 43.5% of the row area after placement and 46.6% at the end,
-while global placement packs them to its target density of 62%, so at that
-density they need only about 70% of the rows. The placer leaves the rest where
-no net pulls: no pin is on the north edge, the high accumulator macros turn
-their pin edges away from the area, the leaf logic gathers at the lower half of
-the leaf macros' pin edges toward the lane and the result stage, and the lane
-is drawn south toward the triangle store. The north-east quarter as a whole
-holds 45.8%, close to the core's 46.6%. The next largest empty rectangles are
-less than half as large: 42.5 x 7.0 um along the south edge below the triangle
-intake, and 11.0 x 27.0 um at the north end of the replica channel.
+The largest empty rectangle of rows lies along the north edge of the
+north-east quarter, at x 133.6 to 180.6 and y 119.1 to 129.6 um (47.0 x 10.5
+um, 494 um2, 2.0% of the core). It holds no standard cell, taps and fill
+aside, and it is neither a keep-out nor a halo. The only placement blockage is
+the soft one at the mouth of the replica channel, and the 2 um halo of
+``u_accmem_b3_hi`` ends at x 133.6, where the rectangle begins. Global
+placement left the area empty (49.5 x 10.5 um in the placed DEF of the same
+run, from ``flow/unit_picture.py`` run on that DEF, log
+``build/flow/place/placement_units.png.log``), and no later stage filled it.
+The standard cells take 43.8% of the row area after placement and 46.8% at
+the end, while global placement packs them to its target density of 62%, so at
+that density they need only about 71% of the rows. The placer leaves the rest
+where no net pulls. No pin is on the north edge, the high accumulator macros
+turn their pin edges away from the area, and the leaf logic gathers at the
+lower half of the leaf macros' pin edge, toward the lane and the result stage.
+The north-east quarter as a whole holds 44.8%, close to the core's 46.8%. The
+north-west quarter, mostly replicas, holds 30.8% of its rows. The next largest
+empty rectangles are less than half as large: 16.0 x 14.5 um at the east edge
+below the result stage, 39.5 x 5.5 um along the south edge below the intake,
+and 12.5 x 14.0 um at the north end of the replica channel.
 
 The power grid runs from the M1 rails through straps on M2 to M9; M8 and M9
 carry only supply. Sign-off feeds each rail at the pads of a 50 um bump grid on
