@@ -344,15 +344,15 @@ test-check-views: $(VIEWS)/$(DESIGN).lef
 # the derivative's pictures go beside release 2.0's under runs/
 PICTURE_SUFFIX := $(if $(filter foulard_dmm_2l,$(BLOCK)),_2l)
 
-# the layout picture of the run records: the routed block's M1 to M3 with the
-# spare groups marked in red
-layout-picture: runs/layout.png
+# the README's picture of the routed layout: the final DEF's macros, cell rows,
+# signal wiring on M4 to M7 and spare groups, 400 pixels wide
+layout-picture: runs/layout$(PICTURE_SUFFIX).png
 
-runs/layout.png: $(FINAL_GDS) $(SPARE_TABLE) flow/spare_picture.py
-	klayout -zz -r flow/spare_picture.py -rd gds=$(FINAL_GDS) -rd layers=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd spares=$(SPARE_TABLE) \
-		-rd dbu=$$(awk '/^UNITS DISTANCE MICRONS/ { print $$4; exit }' $(FINAL_DEF)) -rd width=400 -rd out=$(FINAL)/layout.png \
+runs/layout$(PICTURE_SUFFIX).png: $(FINAL_DEF) $(SPARE_TABLE) flow/layout_picture.py
+	klayout -zz -r flow/layout_picture.py -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd def_file=$(FINAL_DEF) \
+		-rd spares=$(SPARE_TABLE) -rd width=400 -rd out=$(FINAL)/layout.png \
 		> $(FINAL)/layout.png.log 2>&1 || { tail -n 20 $(FINAL)/layout.png.log; exit 1; }
-	grep '^spare_picture:' $(FINAL)/layout.png.log
+	grep '^layout_picture:' $(FINAL)/layout.png.log
 	cp $(FINAL)/layout.png $@
 
 # The placement by unit against the macros, for the floorplan section of the
