@@ -1229,6 +1229,20 @@ empty rectangles are less than half as large: 16.0 x 14.5 um at the east edge
 below the result stage, 39.5 x 5.5 um along the south edge below the intake,
 and 12.5 x 14.0 um at the north end of the replica channel.
 
+The README's picture of the routed layout (``runs/layout.png``) is drawn by
+``make layout-picture`` from the final DEF, 400 pixels wide. It shows the
+macros as dark blue blocks, the cell rows in a light fill, the signal wiring of
+M4 to M7 in orange, green, blue and magenta, and the spare groups in red. The
+supply straps are left out, since the M8 and M9 straps (2.0 um for each rail at
+an 8 um pitch) cover half of the die on each layer. A wire is a tenth of a
+pixel wide or less, so each wiring layer is drawn with four times its coverage
+of a pixel, up to 0.8, and the rows show through it. The present picture is
+that of release 2.0's final DEF (sha256 de5c7bf27151), drawn in a tree at
+commit e98eb46 with its log in ``build/flow/final/layout.png.log``. With
+``DESIGN_FILE`` set to ``designs/foulard_dmm_2l.json`` the target draws the
+derivative's final DEF into ``runs/layout_2l.png``, which follows once that
+layout exists.
+
 The power grid runs from the M1 rails through straps on M2 to M9; M8 and M9
 carry only supply. Sign-off feeds each rail at the pads of a 50 um bump grid on
 M9, the two rails' bumps 25 um apart, each bump feeding every M9 strap under
