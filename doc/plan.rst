@@ -1123,9 +1123,9 @@ cells by region are taken from the component places of the same DEF.
      - 718
      - 69 to 121
      - 7 to 38
-     - About 640 cells in the south band at x 60 to 90, east of the
-       face-normal logic and about 60 um from the ``tri_*`` pins (west edge,
-       y 2 to 14). About 60 more sit at the pin edge of the triangle store
+     - About 640 cells in the south band at x 60 to 90, at the east end of
+       the face-normal logic and about 60 um from the ``tri_*`` pins (west
+       edge, y 2 to 14). About 60 more sit at the pin edge of the triangle store
        (x 166), which it writes.
    * - ``u_fnorm``
      - 6,433
