@@ -8,7 +8,7 @@ $(ECO_VIEWS)/$(DESIGN).lef: $(ECO_LAYOUT_DB) $(ECO_LAYOUT_GDS) flow/views.tcl fl
 
 # layout picture, free spare groups in red and used spares in blue
 eco-layout-picture: $(ECO_LAYOUT)/block.png
-	cp $(ECO_LAYOUT)/block.png runs/layout.png
+	cp $(ECO_LAYOUT)/block.png runs/eco_layout.png
 
 $(ECO_LAYOUT)/block.png: $(ECO_LAYOUT_GDS) $(SPARE_TABLE) flow/spare_picture.py
 	cut -f 2 $(ECO_LAYOUT)/patch/spares_used.tsv > $(ECO_LAYOUT)/used_spares.txt
