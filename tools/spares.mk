@@ -8,8 +8,12 @@ SPARES = $(CHECKS)/spares
 SPARE_LEFS = $(CELL_LEFS) $(MACRO_LEFS)
 FLOORPLAN_DEF = $(FLOORPLAN)/$(DESIGN).def
 
+# the group count that the block's spare file sets last (the derivative's
+# file sources release 2.0's and sets its own)
+SPARE_GROUPS := $(shell awk '$$1 == "set" && $$2 == "spare_groups" { count = $$3 } END { print count }' flow/$(DESIGN)/spares.tcl $(BLOCK_DIR)/spares.tcl)
+
 # spare_figures DEF LOG OPTIONS
-spare_figures = python3 scripts/spare_figures.py $(1) $(addprefix --lef ,$(SPARE_LEFS)) $(3) > $(2) 2>&1
+spare_figures = python3 scripts/spare_figures.py $(1) $(addprefix --lef ,$(SPARE_LEFS)) --groups $(SPARE_GROUPS) $(3) > $(2) 2>&1
 
 # the floorplan's own figures, and its spare list for the later stages
 .PHONY: spare-floorplan-list
