@@ -36,3 +36,7 @@ eco_faults_2_0_b,eco_faults_2_0.rst,eco,33.1,0,8.0,,,,,,,as eco_faults_2_0_a wit
 signoff_2_0_1ghz,signoff.rst,signoff,,,,,0,7807.9,,40.3,6.4,release 2.0 route_2_0_d: signoff run signoff/foulard_dmm_1ghz.toml --record at 1b6eb47: SIGNOFF PASS 29 passed; IR VDD 1.72% VSS 2.02%; 69.288 mW; 75100 stock DRC markers
 signoff_2_0_900,signoff.rst,signoff,,,,,0,7807.9,,151.3,6.4,release 2.0 route_2_0_d at 1.111 ns: signoff run signoff/foulard_dmm.toml --record at 593600c: SIGNOFF PASS 28 passed; IR VDD 1.59% VSS 1.87%; 64.396 mW
 clean_2_0,release.rst,signoff,,,,,0,7807.9,55.0,40.3,6.4,release 2.0 clean-checkout make signoff at fcfc154: final DEF de5c7bf27151; foulard_dmm_1ghz SIGNOFF PASS 30 passed; foulard_dmm SIGNOFF PASS 29 passed (setup +151.3 ps at 1.111 ns); every project check PASS at 1.000 ns; final netlist equal to the RTL; 0 of 5 parts failed in 111 min
+trial_2l,first_pass_2l.rst,synth,,,,,,7694.3,,,,derivative foulard_dmm_2l (DMM_SHELL_LANES=2) trial synthesis at 1.000 ns at 97714d7: 57442 cells with 14 macros (estimate 55500; u_spass 16100)
+place_2l_a,first_pass_2l.rst,place,-70.9,-6423.8,,,,8686.0,54.5,,,derivative at 98837cc: core 202.50 x 135.00 um (500 rows 3750 sites); 54.1% without spares; floorplan check PASS; ideal clocks and no placer repair (worst u_accum plan_forward); lane read paths worst +117.4 ps (lane 0 low column read address)
+route_2l_a,first_pass_2l.rst,final,40.6,0,8.0,0,0,9054.1,55.8,45.5,6.6,derivative first routed layout at 98837cc: final DEF ccac6c09092e; 844 hold cells; SLVT 8.5% of 62271; M8 and M9 straps 2.0 um at 6.0 um a pair; sign-off from signoff_2l_first
+signoff_2l_first,first_pass_2l.rst,signoff,,,,,0,8928.8,,45.5,6.6,derivative route_2l_a: signoff run signoff/foulard_dmm_2l.toml at adacf00: SIGNOFF FAIL 29 passed failed record (no runs/signoff.csv row); IR VDD 1.29% VSS 1.29%; 66.736 mW; cluster 811 cycles (1.014 of plan); mutants 96.7/90.0; 95486 stock DRC markers
