@@ -2085,6 +2085,66 @@ The timing models come from a new layout and tree, so their arcs and pin
 loads change. The comparison's figures for each port group are not repeated
 here.
 
+Release 2.1: the two-lane derivative
+------------------------------------
+
+The derivative ``foulard_dmm_2l`` is for a cluster that needs a result about
+every 800 cycles. It is release 2.0's RTL with two shell lanes, set by the
+define ``DMM_SHELL_LANES=2`` (specification, section "Two-lane derivative
+(release 2.1)"), on an outline of its own, at 1.000 ns only. Function,
+registers, ports, port order, clocks, modes and port budgets are release
+2.0's. ``STATUS`` bits 5:4 read 2 where release 2.0 reads 1, and ``ID``
+reads 0x444D4D03 in both, so a driver tells the two apart by ``STATUS``.
+The derivative is in work: its first routed layout is not signed off, and
+its views may change before its release.
+
+The cell is named ``foulard_dmm`` in every view of the derivative and in
+its GDS, as in release 2.0, because the same module serves both. A chip
+library therefore holds one of the two, never both: two abstracts or GDS
+cells of one name cannot stand in one library. The derivative's views are
+written by ``make views DESIGN_FILE=designs/foulard_dmm_2l.json`` into
+``build/foulard_dmm_2l/flow/views/`` and copied into
+``views/foulard_dmm_2l/`` by ``make update-views`` with the same design
+file; the ``[[rebuilt]]`` items of ``signoff/foulard_dmm_2l.toml`` hold the
+committed copies.
+
+.. list-table:: The derivative's first layout against release 2.0 (run ``route_2l_a``, sign-off run ``signoff_2l_first``)
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0
+     - Derivative
+   * - Die
+     - 194.94 x 130.68 um, 25,474.8 um2
+     - 204.66 x 137.16 um, 28,071.2 um2
+   * - Signal pins
+     - 445
+     - the same 445 on the same sides in the same order, each row spread
+       over the longer edge in proportion to its length
+   * - M8 and M9 straps of each rail
+     - 2.0 um, one a rail every 8.0 um
+     - 2.0 um, one a rail every 6.0 um
+   * - Bump columns over the die (VDD, VSS)
+     - 4, 3
+     - 4, 4
+   * - IR drop at 1.000 ns (VDD, VSS)
+     - 1.72%, 2.02%
+     - 1.29%, 1.29%
+   * - Workload power at 1.000 ns (sign-off ``power``)
+     - 69.288 mW
+     - 66.736 mW
+   * - Mean ``clk`` arrival at the registers, SS and FF
+     - see `Clock arrivals`_
+     - 261.2 ps and 149.6 ps
+   * - Full cluster
+     - 1,194 cycles
+     - 811 cycles (0.811 us)
+
+The workload power of the two is not a full-load figure: the workload runs
+its clusters and then idles, and the derivative finishes the same clusters
+sooner. The specification gives the full-load estimate from which the grid
+was sized.
+
 What the views leave out
 ------------------------
 

@@ -119,6 +119,13 @@ budgets in ns are the same in both, and ``pclk`` is 10 ns in both. Releases
 
 The cluster period is a count of ``clk`` cycles, the same in both bins (see
 `Bench figures`_), so a cluster takes about 10% less time in the 1 GHz bin.
+
+The two-lane derivative ``foulard_dmm_2l`` (release 2.1, in work) has the
+same ports, registers and port budgets at 1.000 ns only. Its two shell lanes
+take a full cluster in at most 1.05 x 800 = 840 cycles, and the workload
+measured 811 cycles (0.811 us) in the derivative's sign-off run
+``signoff_2l_first``. ``STATUS`` bits 5:4 read 2 in the derivative, where
+release 2.0 reads 1, and ``ID`` is 0x444D4D03 in both.
 The measured figure is ``cluster_cycles`` of the workload run on release
 2.0's RTL in sign-off's bench group, at the period of each bin.
 
@@ -500,6 +507,7 @@ idle for a stretch and prints the times in ns that bound the full-load window
 and the idle window, from which the power figures are taken.
 
 ``cluster_cycles`` is counted in ``clk`` cycles and must be at most 1.05 x
-1,150 cycles at one lane in either bin. The bench takes the period of ``clk``
+1,150 cycles at one lane in either bin, and at most 1.05 x 800 cycles at two
+lanes. The bench takes the period of ``clk``
 from ``+period_ns``, which sign-off sets from the bin's design file, so the
 times that it prints are those of the bin.
