@@ -18,6 +18,10 @@ layout = laypnr -exit $(1) > $(2) 2>&1
 stream = klayout -zz -r flow/stream.py -rd tech=$(1) -rd lefs="$(2)" -rd gds_files="$(3)" \
 	-rd def_file=$(4) -rd top=$(5) -rd allow_empty='$(6)' -rd out=$(7) > $(7).log 2>&1
 
+# grid_drop LOG: the static drop of one net for scripts/grid_estimate.tcl, whose
+# inputs come from the environment
+grid_drop = openroad -no_splash -threads 1 -exit scripts/grid_estimate.tcl > $(1) 2>&1
+
 # picture DEF PNG
 picture = DEF=$(1) IMAGE=$(2) QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(2).log 2>&1
 
