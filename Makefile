@@ -728,6 +728,69 @@ test-power-levels: $(POWER)/load.vcd $(POWER)/idle.vcd
 	$(call expect_failure,$(call power_levels_case,$(LEVELS_FAULTS)/clk_unconnected.v,$(POWER)/idle.vcd,$(LEVELS_FAULTS)/unconnected.log),\
 		$(LEVELS_FAULTS)/unconnected.log,'the clk port reaches no flop or macro clock pin')
 
+# Power of the two-lane derivative and the static drop of its planned grid,
+# estimated from release 2.0's 1 GHz sign-off folder (POWER_RUN, with
+# report.json and power/instances.tsv) and final DEF (specification, section
+# "Power estimate and grid"). power-rates counts the gated clock edges of the
+# workload run at the lane count of DESIGN_FILE, which the estimate takes from
+# the port schedule. None of them runs in CI.
+POWER_RUN ?= build/signoff_1ghz
+RELEASE_DEF ?= build/flow/final/$(DESIGN).def
+TWO_LANE_PERIOD ?= 811
+POWER_RATES := $(CHECKS)/power_rates
+GRID := build/foulard_dmm_2l/grid
+LOWER_LAYERS := M1_M2_M3_M4_M5_M6_M7_V0_V1_V2_V3_V4_V5_V6_V7
+# name:power:core sites_rows:M8 and M9 pitch:offset:lossless layers
+GRID_CASES := release:release:::: \
+	release_lossless_m8_m9:release::::M8_M9_V8 \
+	release_lossless_m1_m7:release::::$(LOWER_LAYERS) \
+	release_grid_full:full:::: \
+	release_grid_workload:run:::: \
+	outline_8_full:full:3760_504::: \
+	outline_8_workload:run:3760_504::: \
+	outline_6.25_vss_full:full:3760_504:6.25:6.42: \
+	outline_6.25_vdd_full:full:3760_504:6.25:3.295: \
+	outline_6.0_full:full:3760_504:6.0:1.92: \
+	outline_7.144_full:full:3760_504:7.144:1.056: \
+	outline_7.144_workload:run:3760_504:7.144:1.056: \
+	outline_7.144_lossless_m8_m9:full:3760_504:7.144:1.056:M8_M9_V8
+GRID_LOGS := $(foreach case,$(GRID_CASES),$(foreach net,VDD VSS,$(GRID)/$(firstword $(subst :, ,$(case))).$(net).log))
+.PHONY: power-rates power-estimate grid-estimate
+power-rates:
+	@mkdir -p $(POWER_RATES)
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP -Itb -Irtl \
+		$(addprefix -D,$(RTL_DEFINES)) -Mdir $(POWER_RATES)/obj -o bench $(WAKE_CELLS) $(RTL_SOURCES) $(WAKE_MODELS) \
+		$(BENCH_SOURCES) tests/cases/power_rates/probe.sv > $(POWER_RATES)/build.log 2>&1 \
+		|| { tail -n 20 $(POWER_RATES)/build.log; echo "power_rates: FAIL, the bench does not build"; exit 1; }
+	$(POWER_RATES)/obj/bench +test=workload +period_ns=$(PERIOD_NS) > $(POWER_RATES)/workload.log 2>&1; \
+	$(call passed,$(POWER_RATES)/workload.log,^(FIGURE|RATES),^BENCH PASS)
+
+power-estimate: $(GRID)/full.tsv
+	python3 scripts/power_estimate.py $(POWER_RUN) --two-lane-period $(TWO_LANE_PERIOD)
+
+$(GRID)/full.tsv: scripts/power_estimate.py
+	@$(call need,$(POWER_RUN)/report.json $(POWER_RUN)/power/instances.tsv)
+	@mkdir -p $(GRID)
+	for power in release full run; do \
+		python3 scripts/power_estimate.py $(POWER_RUN) --two-lane-period $(TWO_LANE_PERIOD) --scenario $$power \
+			--watts $(GRID)/$$power.tsv > /dev/null || exit 1; \
+	done
+
+# one net of one case; make -j 2 runs two at a time
+$(GRID)/%.log: $(GRID)/full.tsv scripts/grid_estimate.tcl flow/$(DESIGN)/pdn.tcl
+	@$(call need,$(RELEASE_DEF))
+	IFS=:; set -- $$(printf '%s\n' $(GRID_CASES) | grep '^$(basename $*):'); unset IFS; \
+	env GRID_DEF=$(RELEASE_DEF) GRID_PDN=flow/$(DESIGN)/pdn.tcl GRID_WATTS=$(GRID)/$$2.tsv GRID_NET=$(subst .,,$(suffix $*)) \
+		GRID_OUT=$(GRID)/$*.voltage.csv $${3:+GRID_CORE=$$3} $${4:+GRID_PITCH=$$4} $${5:+GRID_OFFSET=$$5} $${6:+GRID_IDEAL=$$6} \
+		$(call grid_drop,$@.part) || { tail -n 5 $@.part; exit 1; }
+	mv $@.part $@
+
+grid-estimate: $(GRID_LOGS)
+	for log in $(GRID_LOGS); do \
+		printf 'grid: %-30s %s\n' $$(basename $$log .log | sed 's/\.\(VDD\|VSS\)$$/ \1/') \
+			"$$(sed -n 's/^Percentage drop *: *//p' $$log)"; \
+	done | tee $(GRID)/drops.txt
+
 # Flops that get no clock edge in the idle window of the power check's dump.
 # The specification (release 1.1) lets the sequencer with the unit-gate
 # enable registers, the synchronizers, the reset copies, the register
