@@ -787,8 +787,9 @@ $(GRID)/%.log: $(GRID)/full.tsv scripts/grid_estimate.tcl flow/$(DESIGN)/pdn.tcl
 
 grid-estimate: $(GRID_LOGS)
 	for log in $(GRID_LOGS); do \
-		printf 'grid: %-30s %s\n' $$(basename $$log .log | sed 's/\.\(VDD\|VSS\)$$/ \1/') \
-			"$$(sed -n 's/^Percentage drop *: *//p' $$log)"; \
+		printf 'grid: %-30s %s %s, at most %s mW of macros in a bump cell\n' \
+			$$(basename $$log .log | sed 's/\.\(VDD\|VSS\)$$/ \1/') "$$(sed -n 's/^Percentage drop *: *//p' $$log)" \
+			"$$(sed -n 's/^grid: at most \([0-9.]*\) mW.*/\1/p' $$log)"; \
 	done | tee $(GRID)/drops.txt
 
 # Flops that get no clock edge in the idle window of the power check's dump.

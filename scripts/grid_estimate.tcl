@@ -1,9 +1,9 @@
-# Static drop of one supply net for a planned power grid: release 2.0's final
-# layout, optionally stretched to another core, with the grid of pdn.tcl
-# redrawn at the M8 and M9 pitch given and each instance at the power given.
-# Environment: GRID_DEF, GRID_PDN, GRID_WATTS, GRID_NET, GRID_OUT, and
-# optionally GRID_CORE (sites rows), GRID_PITCH, GRID_OFFSET, GRID_IDEAL
-# (layers taken as lossless).
+# Static drop of one supply net (GRID_NET) on a planned grid. The layout of
+# GRID_DEF may be stretched to another core (GRID_CORE, sites_rows), the grid
+# of GRID_PDN is redrawn with the M8 and M9 pitch and offset given
+# (GRID_PITCH, GRID_OFFSET, and GRID_M8 as pitch_offset for M8 alone), the
+# layers of GRID_IDEAL are taken as lossless, and every instance draws the
+# watts of GRID_WATTS. The voltages go to GRID_OUT.
 set platform $::env(PLATFORM_DIR)/lef
 read_lef $platform/asap7_tech_1x_201209.lef
 foreach flavour {L R SL} { read_lef $platform/asap7sc7p5t_28_${flavour}_1x_220121a.lef }
@@ -165,5 +165,38 @@ foreach inst [$block getInsts] {
 }
 puts [format "grid: %.3f mW on a die of %.2f x %.2f um" [expr {$total * 1e3}] \
     [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+
+# macro power of each 50 um bump cell, each macro's power spread over its
+# area, as flow/bump_power.tcl counts it
+set macros {}
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[[$inst getMaster] getType] eq "BLOCK" && [dict exists $watts $name]} {
+        set box [$inst getBBox]
+        lappend macros [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}] \
+            [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}] [dict get $watts $name]]
+    }
+}
+set worst_mw 0.0
+set worst_cell ""
+foreach {rail first} {VDD 20.0 VSS 45.0} {
+    for {set x $first} {$x * $dbu < [$die xMax]} {set x [expr {$x + 50.0}]} {
+        for {set y 14.0} {$y * $dbu < [$die yMax]} {set y [expr {$y + 50.0}]} {
+            set cell_mw 0.0
+            foreach macro $macros {
+                lassign $macro left right bottom top power
+                set overlap_x [expr {max(0.0, min($right, $x + 25.0) - max($left, $x - 25.0))}]
+                set overlap_y [expr {max(0.0, min($top, $y + 25.0) - max($bottom, $y - 25.0))}]
+                set share [expr {$overlap_x * $overlap_y / (($right - $left) * ($top - $bottom))}]
+                set cell_mw [expr {$cell_mw + $share * $power * 1e3}]
+            }
+            if {$cell_mw > $worst_mw} {
+                set worst_mw $cell_mw
+                set worst_cell "$rail bump at ($x, $y)"
+            }
+        }
+    }
+}
+puts [format "grid: at most %.2f mW of macro power in one bump cell, at the %s" $worst_mw $worst_cell]
 
 analyze_power_grid -net $::env(GRID_NET) -voltage_file $::env(GRID_OUT)

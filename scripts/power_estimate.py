@@ -32,7 +32,6 @@ ALWAYS_ON = ("u_seq", "u_cdc", "u_apb", "u_rst_sync_core", "u_rst_sync_apb")
 def phases(lanes):
     """Cycles of each phase of a full cluster, as the specification's cluster period gives them."""
     return {
-        "V": 128 + 1,
         "T": 256 + 12,
         "D": 128 + 12,
         "S": 3 * math.ceil(256 / lanes) + 12,
