@@ -2140,3 +2140,438 @@ The project checks at 1.000 ns all passed, the scan flush among them (16 of
 16 chains over 567 shifts), and the placed netlist is proved equal to the
 RTL (``make equivalence``). The final netlist's proof and the clean-checkout
 ``make signoff`` are recorded in the release record (section "Release 2.0").
+
+Two-lane derivative (release 2.1)
+---------------------------------
+
+Release 2.1 adds the derivative ``foulard_dmm_2l``, release 2.0's RTL with
+``SHELL_LANES`` at 2 (the define ``DMM_SHELL_LANES=2``) on an outline of its
+own, closed at 1.000 ns. Function, registers, ports, clocks and modes are
+release 2.0's. The bench's workload takes 811 cycles a full cluster at two
+lanes (``make power-rates``) against release 2.0's 1,194.
+
+Power estimate and grid
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's power grid is sized before its first layout, from an
+estimate of its power at 1.000 ns. The estimate scales release 2.0's power
+instance by instance: the per-instance power of the 1 GHz sign-off (run
+``signoff_2_0_1ghz`` at commit 1b6eb47, the file ``power/instances.tsv`` of
+its folder) and its cluster period of 1,194 cycles, against the two-lane
+period of 811 cycles. ``make power-estimate POWER_RUN=FOLDER`` runs
+``scripts/power_estimate.py`` on that folder. Every figure of this section
+that no sign-off run measured is an estimate, and every macro figure rests on
+the kit's typical-only macro views.
+
+Macro power in sign-off
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Of the 69.288 mW that the 1 GHz sign-off reports, 62.412 mW is macro power
+and 6.876 mW standard cells. The macro power is each macro's own Liberty
+power (44.412 mW in ``instances.tsv``) plus the specification's figures of
+2 mW for each 256-word macro and 1 mW for each 1R1W macro (18.0 mW), which
+sign-off adds to each instance as they stand. The kit's macro views charge
+1.345 pJ on every edge of every clock pin and 0.129 mW of leakage, and almost
+nothing on the enable and data pins. A macro's Liberty power therefore
+follows the clock edges that its gate passes, not its accesses.
+
+The accumulator macros sit behind one group gate, which is open for the whole
+triangle, direction and shell passes. The leaf macros sit behind one that is
+open for the shell pass and the leaf readout, and the triangle store behind
+one that is open for the triangle and shell passes. Each vertex-store replica
+is clocked only at its own accesses. The clock edges of a full cluster follow
+from the phase lengths of section `Cluster period`_ (T 268, D 140, S 780 at
+one lane and 396 at two, readout 65 cycles) and from the port schedule
+(section `Memories and port schedule`_).
+
+.. list-table:: Clock edges of each macro in one full cluster
+   :header-rows: 1
+
+   * - Macros
+     - Gate open in
+     - One lane
+     - Two lanes
+     - Workload run, one and two lanes (``make power-rates`` at commit 2d79352)
+   * - Accumulator, 8
+     - T, D, S
+     - 1,188
+     - 804
+     - 14,291 and 9,695
+   * - Leaf partials, 2
+     - S, readout
+     - 845
+     - 461
+     - 10,164 and 5,568
+   * - Triangle store
+     - T, S
+     - 1,048
+     - 664
+     - 12,611 and 8,015
+   * - Replica A
+     - its accesses: 128 writes, 256 reads in T, lane 0's reads in S
+     - 1,152
+     - 768
+     - 13,824 and 9,216
+   * - Replica B
+     - its accesses: 128 writes, 256 reads in T, lane 1's reads in S
+     - 384
+     - 768
+     - 4,608 and 9,216
+   * - Replica C
+     - its accesses: 128 writes, 256 reads in T
+     - 384
+     - 384
+     - 4,608 and 4,608
+
+``make power-rates`` runs the bench's workload on the RTL with a probe
+(``tests/cases/power_rates/probe.sv``) that counts the cycles in which each
+gate is enabled, at the lane count of ``DESIGN_FILE``. Over its 12 clusters
+the counts agree with the table within 4 cycles a cluster, and at one lane
+they equal the clock activity of the macros in the 1 GHz sign-off. At two
+lanes replica B is clocked twice as often in a cluster, which is 2.9 times as
+often per cycle. Lane 1's direction reads move only the read enables of the
+``_hi`` accumulator macros, which are clocked through the whole cluster in
+any case.
+
+Workload and full load
+^^^^^^^^^^^^^^^^^^^^^^
+
+Sign-off's power is the average over the bench's workload run: 12 full
+clusters back to back, then 4,000 idle cycles and the register reads around
+them. The run takes 19,308 cycles at one lane and 14,708 at two (``make
+power-rates``), and the estimate takes 19,308 - 12 x (1,194 - 811) = 14,712,
+so the fixed idle stretch weighs more in the derivative's average. The
+estimate gives each design's power at steady full load, clusters back to
+back, and on sign-off's workload, which sign-off's ``power`` and ``ir``
+checks will judge. The grid is sized for full load.
+
+The estimate scales each instance by these rules:
+
+* Logic that follows the cluster (every unit, the ports, the repair and hold
+  cells, and each unit's branch of the clock tree) does the same work in a
+  cluster at either lane count, so its energy per cluster is release 2.0's.
+* The shell pass places the same 768 (triangle, vertex) pairs in half the
+  cycles with two lanes. Each lane works as the single lane did, so the
+  unit's energy per cluster is also unchanged.
+* Release 2.0's per-instance figures are workload averages. Logic that
+  follows the cluster draws 19,308 / (12 x 1,194) = 1.348 times its average
+  at full load, and 1,194 / 811 = 1.472 times more at two lanes.
+* The sequencer, the APB slave, the crossing, the reset logic and the clock
+  trunk run on every cycle, so their power does not change.
+* A macro's Liberty power, its wrapper's registers and its clock cells scale
+  with the macro's clock edges per cycle from the table above. The macros'
+  leakage and the specification's figures do not change.
+* Leakage scales with the standard-cell area of the trial synthesis at two
+  lanes and 1.000 ns against release 2.0's synthesis at 1.111 ns
+  (``u_spass`` 2,078.7 against 1,026.4 um2, ``u_accum`` 2,024.5 against
+  1,975.3 um2, the rest 3,590.8 against 3,503.7 um2), and the clock trunk
+  with the cell count (57,442 against 47,469).
+* Spatial spread, data-dependent switching and glitches are release 2.0's.
+
+For release 2.0 the same rules give 8.99 mW of standard cells at full load,
+1.6% above the 8.846 mW that ``make check-power`` measured in the load window
+of its final layout.
+
+.. list-table:: Power at 1.000 ns, typical corner, in mW (``make power-estimate`` at commit 2d79352)
+   :header-rows: 1
+
+   * - Part
+     - Release 2.0, workload (1 GHz sign-off)
+     - Release 2.0, full load (estimate)
+     - Release 2.1, full load (estimate)
+     - Release 2.1, workload (estimate)
+   * - Accumulator macros, 8
+     - 32.968
+     - 44.068
+     - 43.912
+     - 29.397
+   * - Leaf macros, 2
+     - 5.942
+     - 7.918
+     - 6.410
+     - 4.328
+   * - Triangle store
+     - 1.891
+     - 2.503
+     - 2.344
+     - 1.594
+   * - Replica A
+     - 2.063
+     - 2.736
+     - 2.687
+     - 1.821
+   * - Replica B
+     - 0.773
+     - 0.997
+     - 2.684
+     - 1.819
+   * - Replica C
+     - 0.776
+     - 1.001
+     - 1.413
+     - 0.978
+   * - Specification's macro figures
+     - 18.000
+     - 18.000
+     - 18.000
+     - 18.000
+   * - ``u_spass``
+     - 1.488
+     - 2.002
+     - 2.953
+     - 1.961
+   * - ``u_accum``
+     - 0.920
+     - 1.232
+     - 1.803
+     - 1.201
+   * - ``u_fnorm``
+     - 0.769
+     - 1.033
+     - 1.517
+     - 1.006
+   * - ``u_dir``
+     - 0.438
+     - 0.586
+     - 0.857
+     - 0.571
+   * - ``u_intake``, ``u_tri_intake``, ``u_leaf``, ``u_result``
+     - 0.500
+     - 0.669
+     - 0.982
+     - 0.653
+   * - Memory wrappers
+     - 0.323
+     - 0.434
+     - 0.587
+     - 0.389
+   * - Top level (ports, repair and hold cells)
+     - 0.789
+     - 1.054
+     - 1.540
+     - 1.028
+   * - Sequencer, APB, crossing, resets, spares
+     - 0.143
+     - 0.143
+     - 0.143
+     - 0.143
+   * - Clock tree
+     - 1.506
+     - 1.837
+     - 2.314
+     - 1.758
+   * - Total
+     - 69.288
+     - 86.213
+     - 90.146
+     - 66.646
+
+At full load the derivative draws about 90.1 mW, 4.6% more than release 2.0
+at full load. The accumulator macros, which take half of it, are clocked
+through every cluster at either lane count, so their power stays. The
+standard cells rise by 1.47 with the work and the leaf macros and the
+triangle store fall with their shorter gated phases, while replica B gains
+1.7 mW. On sign-off's workload the derivative draws about 66.6 mW, 3.8% less
+than release 2.0's 69.288 mW, because the same 12 clusters take about 4,600
+fewer cycles while the idle stretch stays. Release 2.0's 69.288 mW is a workload
+average, and its own full load is about 86.2 mW.
+
+Drop on release 2.0's grid
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make grid-estimate`` solves the static drop of each net with
+``scripts/grid_estimate.tcl``. It reads release 2.0's final DEF, redraws the
+grid of ``flow/foulard_dmm/pdn.tcl`` (at another M8 and M9 pitch where
+asked), feeds each net at the bumps as the sign-off configuration does (each
+bump feeding every M9 strap of its rail under its 16 um pad), gives every
+instance the power of the estimate, and takes the kit's sheet and via
+resistances as sign-off's ``ir`` check takes them. With release 2.0's own
+power it gives 1.72% on ``VDD`` and 2.02% on ``VSS``, the figures of the
+1 GHz sign-off, so the same solver is used for the changes below. The
+figures of this subsection and the next come from ``make -j 2
+grid-estimate`` at commit 61798f4, which also prints the largest macro power
+of a bump cell in each case.
+
+The drop splits as follows at release 2.0's worst points. With M8 and M9
+taken as lossless, what remains is the lower grid: the vias from M9 down, the
+M1 to M7 straps between the 8 um M9 pitch, and each macro's M4 pins and M5
+straps. With M1 to M7 taken as lossless, M8 and M9 alone give 0.4 mV on
+``VDD`` and 0.8 mV on ``VSS``, because the lossless lower layers then carry
+the spread from the bumps.
+
+.. list-table:: Static drop at release 2.0's worst points, release 2.0's power, in mV
+   :header-rows: 1
+
+   * - Point
+     - Drop
+     - M8 and M9 lossless (lower grid)
+     - Spreading from the bumps (the rest)
+   * - ``VDD`` at ``u_accmem_b3_lo`` (90.5, 113.7)
+     - 12.07
+     - 5.63
+     - 6.44
+   * - ``VSS`` at ``u_leafmem_min`` (189.6, 115.5)
+     - 14.13
+     - 2.61
+     - 11.52
+   * - ``VSS`` at ``u_accmem_b0_hi`` (128.6, 16.6)
+     - 13.44
+     - 5.82
+     - 7.62
+
+The drop map of the 1 GHz sign-off (``ir/VSS.voltage.csv``) shows the same.
+The standard cells sit at 4.8 mV on ``VSS`` at the median, rising from about
+3.5 mV in the west to 8 to 11 mV east of x = 160 um, beyond the last ``VSS``
+bump column at x = 145 um. The worst point is the leaf macro at the east
+edge, 45 um from that column, where spreading takes 11.5 of its 14.1 mV. On
+``VDD`` the field is 3.1 mV at the median and 4 to 7 mV between the bump
+columns. The accumulator macros stand 5 to 6 mV above the field around them,
+and that local part lies in the lower grid and does not depend on the M8 and
+M9 pitch.
+
+Release 2.0's layout and grid with the derivative's power give 2.21% on
+``VDD`` and 2.45% on ``VSS`` at full load, and 1.70% and 1.78% on the
+derivative's workload. At full load ``VSS`` exceeds the target of 2.35% and
+``VDD`` is 0.14 points short of it, so the grid is not carried over as it is.
+
+Grid of the derivative
+^^^^^^^^^^^^^^^^^^^^^^
+
+The derivative's core is taken as 203.04 x 136.08 um (3,760 sites of
+0.054 um, 504 rows of 0.27 um; die 205.20 x 138.24 um), 11.5% larger than
+release 2.0's. Its power density at full load is 3.26 W/mm2 against release
+2.0's 3.48 W/mm2 (2.41 against 2.80 W/mm2 on the workloads). Of the
+3.26 W/mm2 the standard cells take 0.46 W/mm2 (12.7 mW), which spreads with
+the core if the outline moves, while the macros' 77.4 mW do not. The chip's
+50 um bump grid puts ``VDD`` columns at x = 20, 70, 120 and 170 um and
+``VSS`` columns at 45, 95, 145 and 195 um over rows at y = 14, 64 and
+114 um, so ``VSS`` gains a fourth column (12 bumps of each rail, against 12
+``VDD`` and 9 ``VSS``). Scaled by density alone, release 2.0's grid would
+give 1.98% on ``VDD`` and 2.20% on ``VSS`` at full load. The estimate below
+places release 2.0's final layout stretched onto the derivative's core
+(every cell and macro moved in proportion, 1.053 in x and 1.059 in y) with
+each instance at its two-lane power. It keeps release 2.0's macro columns and
+unit spans, so the first placed layout replaces it.
+
+.. list-table:: Static drop on the derivative's core at two-lane power
+   :header-rows: 1
+
+   * - M8 and M9 straps of 2.0 um, pitch of a rail pair
+     - M9 straps fed under each pad (``VDD``, ``VSS``)
+     - ``VDD``
+     - ``VSS``
+   * - 8.0 um (release 2.0's), full load
+     - 2, 2
+     - 2.12%
+     - 1.99%
+   * - 8.0 um, workload
+     - 2, 2
+     - 1.53%
+     - 1.44%
+   * - 6.25 um, ``VSS`` straps centred on their pads, full load
+     - 2, 3
+     - 2.11%
+     - 1.50%
+   * - 6.25 um, ``VDD`` straps centred on their pads, full load
+     - 3, 2
+     - 1.58%
+     - 2.00%
+   * - 6.0 um, full load
+     - 2 or 3, 2 or 3
+     - 1.68%
+     - 1.65%
+   * - 7.144 um, full load
+     - 3, 3
+     - 1.66%
+     - 1.73%
+   * - 7.144 um, workload
+     - 3, 3
+     - 1.19%
+     - 1.25%
+   * - 7.144 um with M8 and M9 lossless, full load
+     - 3, 3
+     - 1.08%
+     - 1.06%
+
+On the derivative's core the worst points of every case are accumulator
+macros. The drop is set mostly by how many straps each pad feeds. A rail with
+two straps under each pad stays at 2.0 to 2.1% whether the pitch is 8 or
+6.25 um, and one with three falls to 1.5 to 1.7%. The deck's M8.S.8 and
+M9.S.8 rules (and the LEF's spacing table) ask 1.0 um between 2.0 um straps,
+so a rail pair takes at least 6.0 um. A uniform pitch ``p`` centres a strap of
+each rail on every pad of its rail only if the 25 um between the two rails'
+pads is an odd number of half pitches, ``p`` = 50 / (2k + 1) um. Of these,
+50 / 7 um is the only one between 6.0 and 8 um, and with a strap 7.14 um to
+each side of the centre one it puts three straps under every 16 um pad.
+pdngen takes 7.144 um, the least pitch for 2.0 um straps at a spacing of
+1.572 um.
+
+The derivative's grid therefore takes M8 and M9 straps of 2.0 um at a pitch
+of 7.144 um for each rail pair, with a spacing of 1.572 um between the rails
+and an offset of 1.056 um from the core origin in ``add_pdn_stripe`` on both
+layers. The ``VSS`` straps are then centred at x = 2.136 + 7.144 k um and the
+``VDD`` straps at 5.708 + 7.144 k um (die coordinates, core origin at
+1.08 um), and M8 likewise in y. Each ``VDD`` pad at x = 20 + 50 k um covers
+the strap at its centre and one 7.144 um to each side (12.852, 19.996 and
+27.140 um at the first), and each ``VSS`` pad at 45 + 50 k um the same
+(37.856, 45.000 and 52.144 um). Seven pitches are 50.008 um, so the straps
+drift 8 nm a bump column, 24 nm at the last. The grid gives an estimated
+1.66% on ``VDD`` and 1.73% on ``VSS`` at full load, 0.62 points under the
+target, and 1.19% and 1.25% on the workload. A pitch of 6.0 um gives about
+the same (1.68% and 1.65%), but its straps fall under the pads unevenly and
+it needs 1.0 um spacing.
+
+No strap on M1 to M7 is added over the lanes. With M8 and M9 taken as
+lossless the derivative still shows 1.08% on ``VDD`` and 1.06% on ``VSS`` at
+full load, at the accumulator macros. That part lies in the lower grid at the
+macros and in their own pins, which straps over the lanes would not reach,
+and the power-only layers carry the rest within the target.
+
+Macro power by bump cell
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+``flow/bump_power.tcl`` spreads each macro's figure over its area and sums
+it over each 50 um square centred on a bump. Release 2.0's figures were the
+specification's alone (1 or 2 mW a macro), under a cap of 4.0 mW, and its
+final floorplan carries at most 3.45 mW at the ``VDD`` bump at (70, 64). With
+each macro's Liberty power added at release 2.0's workload rates, the same
+bump cell carries 12.1 mW, and the grid measured 1.72% with it. For the
+derivative every macro takes its two-lane figure at full load, the
+specification's figure included:
+
+.. list-table:: Two-lane full-load figure of each macro for the bump-cell check (estimate)
+   :header-rows: 1
+
+   * - Master (instances)
+     - Release 2.0, workload
+     - Release 2.1, full load
+     - Figure for the check
+   * - ``fakeregfile_32x46`` (8 accumulator macros)
+     - 5.12 mW
+     - 6.48 to 6.50 mW
+     - 6.50 mW
+   * - ``fakeregfile_64x64`` (2 leaf macros)
+     - 3.97 mW
+     - 4.21 mW
+     - 4.21 mW
+   * - ``fakeram_256x64`` (triangle store)
+     - 3.89 mW
+     - 4.34 mW
+     - 4.34 mW
+   * - ``fakeram_256x128`` (replicas A, B, C)
+     - 4.06, 2.77, 2.78 mW
+     - 4.69, 4.68, 3.41 mW
+     - 4.69 mW
+
+With these figures the stretched floorplan of the grid estimate carries at
+most 16.7 mW in one bump cell (the ``VDD`` bump at (120, 64), over the two
+accumulator columns) and met the target with 0.62 points to spare.
+Release 2.0's own floorplan would carry 15.5 mW. The derivative's floorplan
+must hold every bump cell to at most 16.7 mW by these figures. Since
+``flow/bump_power.tcl`` allows 5% over its limit, that is a
+``bump_cell_limit_mw`` of 15.92 with ``macro_power_mw`` set to the figures
+above. The figure for ``fakeram_256x128`` is replica A's, which overstates
+replica C by 1.3 mW.
+
+The estimate is to be replaced by sign-off's ``power`` and ``ir`` checks on
+the first routed layout of the derivative (design review, row D1).
