@@ -2553,20 +2553,21 @@ each side of the centre one it puts three straps under every 16 um pad.
 pdngen takes 7.144 um, the least pitch for 2.0 um straps at a spacing of
 1.572 um.
 
-The derivative's grid therefore takes M8 and M9 straps of 2.0 um at a pitch
-of 7.144 um for each rail pair, with a spacing of 1.572 um between the rails
-and an offset of 1.056 um from the core origin in ``add_pdn_stripe`` on both
-layers. The ``VSS`` straps are then centred at x = 2.136 + 7.144 k um and the
-``VDD`` straps at 5.708 + 7.144 k um (die coordinates, core origin at
-1.08 um), and M8 likewise in y. Each ``VDD`` pad at x = 20 + 50 k um covers
-the strap at its centre and one 7.144 um to each side (12.852, 19.996 and
-27.140 um at the first), and each ``VSS`` pad at 45 + 50 k um the same
-(37.856, 45.000 and 52.144 um). Seven pitches are 50.008 um, so the straps
-drift 8 nm a bump column, 24 nm at the last. The grid gives an estimated
-1.66% on ``VDD`` and 1.73% on ``VSS`` at full load, 0.62 points under the
-target, and 1.19% and 1.25% on the workload. A pitch of 6.0 um gives about
-the same (1.68% and 1.65%), but its straps fall under the pads unevenly and
-it needs 1.0 um spacing.
+Both pitches that feed three straps under most pads meet the target with
+about 0.6 points to spare at full load: 6.0 um (1.68% and 1.65%) and
+7.144 um (1.66% and 1.73%). A uniform pitch ``p`` centres a strap of each
+rail on every pad only if ``p`` = 50 / (2k + 1) um, and 50 / 7 um (7.144 um
+for pdngen at a spacing of 1.572 um) then puts three straps under every pad.
+At 6.0 um the straps fall under the pads unevenly, two or three a pad, but
+each layer carries a third more metal, and the estimate does not tell the two
+apart. The first floorplan was drawn at 6.0 um while the estimate ran, and
+the estimate keeps it: the derivative's grid takes 6.0 um, the least pitch
+that the deck allows (``flow/foulard_dmm_2l/pdn.tcl``, 2.0 um straps at 1.0 um spacing,
+offset 2.0 um from the core origin on both layers), with 7.144 um as the
+alternative should a later layout need straps centred on every pad. The
+first routed layout read 1.29% on ``VDD`` and 1.29% on ``VSS`` on sign-off's
+workload (run ``signoff_2l_first``), against the estimate's 1.19% and 1.25%
+for the workload at 7.144 um.
 
 No strap on M1 to M7 is added over the lanes. With M8 and M9 taken as
 lossless the derivative still shows 1.08% on ``VDD`` and 1.06% on ``VSS`` at
@@ -2617,7 +2618,8 @@ Release 2.0's own floorplan would carry 15.5 mW. The derivative's floorplan
 must hold every bump cell to at most 16.7 mW by these figures. Since
 ``flow/bump_power.tcl`` allows 5% over its limit, that is a
 ``bump_cell_limit_mw`` of 15.92 with ``macro_power_mw`` set to the figures
-above. The figure for ``fakeram_256x128`` is replica A's, which overstates
+above (``flow/foulard_dmm_2l/bumps.tcl``). The derivative's floorplan
+carries at most 14.10 mW, at the ``VDD`` bump at (70, 64). The figure for ``fakeram_256x128`` is replica A's, which overstates
 replica C by 1.3 mW.
 
 The estimate is to be replaced by sign-off's ``power`` and ``ir`` checks on
