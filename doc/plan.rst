@@ -2197,6 +2197,103 @@ own, closed at 1.000 ns. Function, registers, ports, clocks and modes are
 release 2.0's. The bench's workload takes 811 cycles a full cluster at two
 lanes (``make power-rates``) against release 2.0's 1,194.
 
+Size and outline
+~~~~~~~~~~~~~~~~
+
+The derivative is synthesized at its own period of 1.000 ns, since no frozen
+outline constrains it. Its trial synthesis (run ``trial_2l``, commit 97714d7,
+``build/foulard_dmm_2l/flow/synth/units.txt``) gives 57,442 cells, 14 of them
+macros, and 7,694.3 um2 of standard cells. The estimate of section "Size and
+lane count" was about 55,500 cells, so the count is 3.5% over it. The second
+lane adds what the estimate expected (8,177 cells in ``u_spass``). The rest
+comes from the shorter synthesis period: release 2.0's netlist is
+synthesized at 1.111 ns, and its accumulator, direction, face-normal and leaf
+units grow by 1,796 cells at 1.000 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Release 2.0 at 1.111 ns (cells, um2)
+     - Derivative at 1.000 ns (cells, um2)
+   * - ``u_spass``
+     - 7,923, 1,026.4
+     - 16,100, 2,078.7
+   * - ``u_accum``
+     - 14,378, 1,975.3
+     - 15,142, 2,024.5
+   * - ``u_dir``
+     - 8,500, 1,083.7
+     - 8,888, 1,117.5
+   * - ``u_fnorm``
+     - 6,769, 985.9
+     - 7,143, 1,015.4
+   * - ``u_intake``
+     - 3,327, 488.0
+     - 3,349, 490.6
+   * - ``u_leaf``
+     - 2,184, 324.5
+     - 2,420, 344.5
+   * - ``u_result``
+     - 928, 134.6
+     - 929, 134.6
+   * - memory wrappers and gates
+     - 810, 135.3
+     - 810, 135.3
+   * - ``u_seq``
+     - 774, 100.4
+     - 772, 100.4
+   * - ``u_tri_intake``
+     - 730, 98.6
+     - 730, 98.5
+   * - top level
+     - 566, 69.3
+     - 577, 70.3
+   * - ``u_apb``, ``u_cdc``, reset synchronizers
+     - 566, 83.5
+     - 568, 83.6
+   * - standard cells
+     - 47,455, 6,505.7
+     - 57,428, 7,694.3
+   * - macros
+     - 14, 6,200.7
+     - 14, 6,200.7
+
+The outline is a 3:2 core at 54% starting utilization of the derivative's
+placed netlist, measured as the floorplan check measures release 2.0:
+standard cells with scan flops, taps and port buffers, and the macros, over
+the core, with the spare cells aside. A first floorplan on a core of
+27,662.9 um2 held 8,432.3 um2 of standard cells without the spares and
+6,201.0 um2 of macros (52.9%). Release 2.0's placement adds about 150 um2
+to its floorplan (the port buffers and the scan-enable tree), so the core
+is (8,432.3 + 150 + 6,201.0) / 0.54 = 27,376 um2, about 202.6 x 135.1 um
+at 3:2. On the site grid that is 500 rows of 0.27 um and 3,750 sites of
+0.054 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Derivative
+   * - Core
+     - 192.78 x 128.52 um, 24,776.1 um2
+     - 202.50 x 135.00 um, 27,337.5 um2
+   * - Die (1.08 um margin)
+     - 194.94 x 130.68 um, 25,474.8 um2
+     - 204.66 x 137.16 um, 28,071.2 um2
+   * - Standard cells at placement, spares aside
+     - 7,332.4 um2
+     - 8,590.6 um2
+   * - Starting utilization, spares aside (with them)
+     - 54.6% (55.0%)
+     - 54.1% (54.5%)
+
+The derivative's placement (run ``place_2l_a``) starts at 54.1% without
+the spare cells, and ``make check-floorplan`` passes. The outline then joins
+the locked limits as the derivative's die-area goal.
+
+
 Power estimate and grid
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -2618,9 +2715,67 @@ Release 2.0's own floorplan would carry 15.5 mW. The derivative's floorplan
 must hold every bump cell to at most 16.7 mW by these figures. Since
 ``flow/bump_power.tcl`` allows 5% over its limit, that is a
 ``bump_cell_limit_mw`` of 15.92 with ``macro_power_mw`` set to the figures
-above (``flow/foulard_dmm_2l/bumps.tcl``). The derivative's floorplan
-carries at most 14.10 mW, at the ``VDD`` bump at (70, 64). The figure for ``fakeram_256x128`` is replica A's, which overstates
-replica C by 1.3 mW.
+above (``flow/foulard_dmm_2l/bumps.tcl``). The figure for
+``fakeram_256x128`` is replica A's, which overstates replica C by 1.3 mW. The
+derivative's floorplan carries at most 14.10 mW, at the ``VDD`` bump at
+(70, 64).
 
 The estimate is to be replaced by sign-off's ``power`` and ``ir`` checks on
 the first routed layout of the derivative (design review, row D1).
+
+Floorplan
+~~~~~~~~~
+
+The derivative keeps release 2.0's floorplan scripts, which place every macro
+and pin row from the core edges and find the macros by their master names, so
+the larger core widens the east half and lengthens the edges. The replicas,
+the accumulator columns, the triangle store and the leaf macros keep their
+edges, orientations, channels and halos. The replicas stand in the north-west
+with the read-data banks of A and B in the channel between them, so both lanes'
+position reads start at a replica's pin edge. Both lanes lie east of the high
+accumulator column, between the columns and the leaf macros, around the
+triangle store, and the leaf merge with its arbitration lies beside the leaf
+macros on the east edge (``runs/placement_units_2l.png``). The pin rows keep
+release 2.0's sides and order and are spread over the longer edges in
+proportion (``pin_scale_x`` and ``pin_scale_y`` of the block's setup).
+
+The spare groups keep release 2.0's density: 48 groups on 24,776 um2 make
+53.0 groups on 27,338 um2. An 11 x 6 grid of 18.4 x 22.5 um squares with the
+control band scaled to the core gives 53 groups. Two grid points fall in the
+leaf macros, and the sites below and in front of those macros would lie more
+than 20 um from a group, so each moves beside the macros, which makes 55
+groups of 16 cells. The 16 scan chains are stitched by location as in release
+2.0, 551 or 552 flops on each ``clk`` chain and 125 on the ``pclk`` chain.
+The project's spare check measures one site of the top rows, in front of the
+upper leaf macro, 20.43 um from its nearest group (``make check-spares`` on
+the first layout), while the floorplan's own measure read at most 19.36 um.
+That site is an open item of the first layout. Moving the grid point
+``r4_c10`` to (186, 122) um instead of (187, 110) um reads 19.93 um in the
+check at the floorplan.
+
+.. figure:: ../runs/placement_units_2l.png
+   :width: 100%
+
+   Placement of the derivative's first routed layout by unit (``make
+   unit-picture DESIGN_FILE=designs/foulard_dmm_2l.json`` at commit 2e161b7,
+   final DEF ccac6c09092e).
+
+Timing at placement and the lane read paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The placement stage keeps none of the placer's own sizing and buffering, so
+that the floorplan check reads the synthesized netlist, and its timing is
+that of the synthesized cells with ideal clocks. Every unit then misses by 40
+to 70 ps (``u_accum`` -70.9 ps), and after the tree stage's repair every unit
+has at least +41.2 ps, as in release 2.0 (run record "Two-lane derivative:
+the first full pass"). No path is short at a structural cause.
+
+Each lane reads its replica, its accumulator column and the triangle store.
+``make lane-paths`` reports each of these read paths at placement, with the
+lane's read addresses into the macros, and fails on a path more than 3% of the
+period short. At the first placement the read data reaches the lanes with at
+least +446.3 ps, because each read lands in a register of the lane, and the
+tightest lane path is lane 0's read address into the low column, +117.4 ps
+over a span of 103.1 um. Lane 0 reads the low column across the bank logic,
+as design review row D3 expected, but no lane path is short, so no register
+is added at a column's pin edge and the one-lane netlist is untouched.
