@@ -914,3 +914,92 @@ no path was short at placement and the RTL keeps release 1.4's pipeline. The
 runs are those of the final layout of run ``route_2_0_d`` (flow inputs of
 commit 355fb86): the whole sign-off run of each configuration, recorded in
 ``runs/signoff.csv``, and the project checks at 1.000 ns.
+
+Review of release 2.1
+---------------------
+
+Release 2.1 adds the two-lane derivative ``foulard_dmm_2l`` (section 13 of
+the architecture plan, "Release 2.1: the two-lane derivative
+``foulard_dmm_2l``"; specification, section "Two-lane derivative (release
+2.1)"). The review of the plan for it read the requirements, the whole plan
+and the three limits files, with sign-off's help and the kit's Liberty files
+for facts. It found two serious and two minor faults. D1 was checked against
+release 2.0's sign-off figures and kept, and D2 was checked against the RTL
+and the interface specification and rejected. The rows below give the test or
+run of each for the derivative's first full pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - D1
+     - The plan carried release 2.0's grid and IR target to the derivative.
+       Everything that follows the work rises by up to 1.48 at two lanes
+       (replica B about triples its accesses), so the derivative draws about
+       93 mW on a core about 9% larger, about 23% more power density, and
+       release 2.0's ``VSS`` drop of 2.02% becomes about 2.5%. The 3.1 mW cap
+       a bump cell covered only the accumulator macros at one-lane rates.
+     - serious
+     - Full-load power estimated first from release 2.0's per-instance
+       power, scaled by each macro's and unit's two-lane rate; the M8 and M9
+       straps closer in pitch, no M1 to M7 strap over the lanes unless the
+       estimate shows the need; the cap recomputed for all 14 macros.
+     - The power estimate in the specification (section "Power estimate and
+       grid"); sign-off ``ir`` and ``power`` of ``foulard_dmm_2l`` on the
+       first routed layout and on the release layout.
+     - open until the release layout. The estimate gives 90.1 mW at full
+       load and 66.6 mW on sign-off's workload, because the accumulator
+       macros are clocked through every cluster at either lane count. The
+       grid at 6.0 um a rail pair gives an estimated 1.68% and 1.65% at full
+       load, and no M1 to M7 strap is needed. The cap is 16.7 mW a bump cell
+       at the two-lane figures, and the first floorplan carries 14.10 mW. The
+       first routed layout read 66.736 mW and 1.29% on each rail (run
+       ``signoff_2l_first``).
+   * - D2
+     - "``STATUS.SHELL_LANES`` is a new field: release 2.0's read mux and its
+       DEF change, the locked benches fail on the first ``STATUS`` read and
+       ``ID`` must change."
+     - rejected
+     - None needed. ``STATUS`` bits 5:4 already carry ``SHELL_LANES`` and
+       read 1 in release 2.0 (interface specification, section "APB"), and
+       the locked bench reads the lane count from them.
+     - The locked bench's ``STATUS`` checks at two lanes.
+     - rejected: the locked bench passes 13 of 13 runs at two lanes and
+       prints ``shell_lanes`` 2 from ``STATUS`` (run ``signoff_2l_first``,
+       group ``bench``), and release 2.0's RTL and DEF are unchanged.
+   * - D3
+     - Each macro has its pins on one edge and the accumulator columns face
+       each other across the bank logic, so a lane east of the ``_hi``
+       column reads 184 direction bits from the column's far side, and a
+       lane reading the ``_lo`` column crosses the bank logic and the other
+       column. These reads are not registered and load the macro outputs
+       that start the accumulator loop.
+     - minor
+     - Each lane's read paths reported at placement with lengths and slack;
+       a short one fixed by the floorplan first, then by a register at the
+       column's pin edge inside the lane-count generate, its fill cycle
+       inside the 840-cycle goal, the one-lane netlist unchanged.
+     - The derivative's placement report of the lane read paths; release
+       2.0's final DEF rebuilt unchanged.
+     - closed: ``make lane-paths`` on the first placement (run
+       ``place_2l_a``) gives at least +446.3 ps on every column read into a
+       lane and +117.4 ps on the tightest path, lane 0's read address into
+       the low column over 103.1 um, so nothing was added. Release 2.0 was
+       rebuilt from a fresh clone at 3cf767d to final DEF de5c7bf27151.
+   * - D4
+     - "CI covers both designs' function groups" would run sign-off checks
+       that need a routed layout, and a check that cannot run fails on every
+       landing.
+     - minor
+     - CI named per design: sign-off's lock, design and bench groups with
+       coverage and mutants, the flow through global placement with its
+       floorplan and scan check, the placed netlist's proof and the early
+       run.
+     - ``make ci`` of the first landing with the derivative.
+     - CI_RESULT
