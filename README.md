@@ -14,6 +14,12 @@ fillers aside, with the clock tree, 1,025 hold cells and 768 spare cells in
 
 <img src="runs/layout.png" width="320" alt="routed layout of foulard_dmm, spare groups in red">
 
+Release 2.1 adds the two-lane derivative `foulard_dmm_2l` for a cluster that
+needs a result about every 800 cycles: the same RTL with `SHELL_LANES` at 2
+(the define `DMM_SHELL_LANES=2`) on an outline of its own, at 1.000 ns. It
+is in work. Its first full pass is described below, and release 2.0 stays
+the block's signed-off release.
+
 One layout serves two bins. It is signed off at 1.000 ns with
 `signoff/foulard_dmm_1ghz.toml` and at 1.111 ns with
 `signoff/foulard_dmm.toml`. Each bin has its design file in `designs/`, and
@@ -84,6 +90,41 @@ Open:
   `tb/pending` (`*`), and sign-off refuses a second list, so
   `signoff/pending` is retired and a missed target would stand here and in
   the release record.
+
+## Release 2.1, the two-lane derivative: first pass
+
+**Status: in work, not signed off.** The figures come from the first routed
+layout of the flow at commit 98837cc (final DEF ccac6c09092e), its whole
+sign-off run `signoff_2l_first` at adacf00, and the project checks on that
+layout (run record [runs/first_pass_2l.rst](runs/first_pass_2l.rst)). The
+design file is `designs/foulard_dmm_2l.json`, the configuration
+`signoff/foulard_dmm_2l.toml`, the block files `flow/foulard_dmm_2l/`, and
+the build folder `build/foulard_dmm_2l/`. Make selects the derivative with
+`DESIGN_FILE=designs/foulard_dmm_2l.json`.
+
+Its first layout is drawn in [runs/layout_2l.png](runs/layout_2l.png) and by
+unit in [runs/placement_units_2l.png](runs/placement_units_2l.png).
+
+| Figure | Target | First pass | Run |
+|---|---|---|---|
+| `SIGNOFF PASS` | `foulard_dmm_2l` | `SIGNOFF FAIL`, 29 passed; failed: `record` (no recorded row yet) | `signoff_2l_first` |
+| Cells | at most 111,000 | 57,442 synthesized (estimate 55,500), 62,271 placed standard cells | trial synthesis, sign-off `size` |
+| Outline | 3:2 at 54 +- 1% | core 202.50 x 135.00 um, die 204.66 x 137.16 um (28,071.2 um2); 54.1% spares aside | `make check-floorplan` |
+| Setup, SS, `func` | at least +20 ps at 1.000 ns | +45.5 ps | sign-off `slack` |
+| Hold, FF, both modes | at least +5 ps | +6.6 ps | sign-off `slack` |
+| IR drop per rail | at most 2.35% (limit 2.5%) | VDD 1.29%, VSS 1.29% | sign-off `ir` |
+| Cluster period | at most 840 cycles | 811 cycles (1.014 of 800) | sign-off `bench`, `goals` |
+| SLVT | at most 20% | 8.5% of 62,271 | `make check-slvt` |
+| Idle power | at most 11% of full load | 0.910 of 12.356 mW, 7.4% | `make check-power` |
+| Gating, idle clocks | at least 98%; 119 flops, no macro | 98.6%; 119 flops, no macro | `make check-gating`, `check-idle-clocks` |
+| Coverage, mutants | not below release 2.0's | 100/99.37%; 96.7/90.0% | sign-off `coverage`, `mutants` |
+| Scan, spares | 16 chains flushed; 55 groups | 16 of 16; spare site 20.43 um from a group (FAIL, limit 20) | `make check-scan`, `check-spares` |
+| Equivalence | placed and final equal to the RTL | both proved with the define | `make equivalence`, `equivalence-final` |
+| Routing, DRC | 0 violations | 0 router violations; 0 judged markers (95,486 stock) | sign-off `routing`, `drc` |
+
+Open for the derivative: the `record` item (the closing layout's run records
+it) and the spare site stand in `tb/pending`; the outline joins the locked
+limits as the die-area goal; closure and the release follow.
 
 ## Hand-off
 
