@@ -552,6 +552,27 @@ test-check-pins: $(VIEWS)/$(DESIGN).lef
 	sed '/PIN apb_paddr\[2\]/,/END apb_paddr\[2\]/ s/RECT  \([0-9.]*\) /RECT  1\1 /' $< > $(CHECKS)/faults/moved_pin.lef
 	$(call expect_failure,python3 scripts/check_pins.py $(PINS_RELEASED) $(CHECKS)/faults/moved_pin.lef > $(CHECKS)/faults/pins.log 2>&1,$(CHECKS)/faults/pins.log,'1 pins with other shapes' 'check_pins: FAIL')
 
+# The derivative's outline differs from release 1.4's, so its pins are held
+# to release 2.0's abstract by side and order along each edge, with their
+# layer, width, depth, direction and use, and not by their places. The check
+# reads the built abstract, or the placed DEF in CI.
+PIN_SIDES_RELEASED := fcfc154:views/$(DESIGN).lef
+PIN_SIDES_LAYOUT ?= $(VIEWS)/$(DESIGN).lef
+.PHONY: check-pin-sides test-check-pin-sides
+check-pin-sides:
+	@$(call need,$(PIN_SIDES_LAYOUT))
+	python3 scripts/check_pin_sides.py $(PIN_SIDES_RELEASED) $(PIN_SIDES_LAYOUT)
+
+# two pins of the west edge swapped, and res_valid moved to the west edge
+PIN_SIDES_FORMAT = $(lastword $(subst ., ,$(PIN_SIDES_LAYOUT)))
+PIN_SIDES_PLANTED = $(CHECKS)/faults/pin_sides.$(PIN_SIDES_FORMAT)
+test-check-pin-sides:
+	@mkdir -p $(CHECKS)/faults
+	@$(call need,$(PIN_SIDES_LAYOUT))
+	sed -f tests/cases/pin_sides/swap.sed -f tests/cases/pin_sides/moved.$(PIN_SIDES_FORMAT).sed $(PIN_SIDES_LAYOUT) > $(PIN_SIDES_PLANTED)
+	$(call expect_failure,python3 scripts/check_pin_sides.py $(PIN_SIDES_RELEASED) $(PIN_SIDES_PLANTED) > $(CHECKS)/faults/pin_sides.log 2>&1,\
+		$(CHECKS)/faults/pin_sides.log,'west: 1 pins on another side than released (res_valid from east)' 'west: order differs' 'check_pin_sides: FAIL')
+
 test-check-slvt:
 	$(call expect_failure,python3 scripts/slvt_share.py tests/cases/slvt_heavy.v > $(CHECKS)/faults/slvt.log 2>&1,$(CHECKS)/faults/slvt.log,'60.0% SLVT of 5')
 
