@@ -24,8 +24,9 @@ PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_FIL
 export CLK_PERIOD := $(shell python3 -c 'print(round(1000 * $(PERIOD_NS)))')
 RTL_SOURCES ?= $(call design_field,files)
 # defines of the RTL (the derivative's lane count), for synthesis, the proofs
-# and every simulation of the RTL
+# and every simulation of the RTL, where they go in the simulators' file lists
 RTL_DEFINES := $(call design_field,defines)
+RTL_DEFINE_ARGS := $(addprefix +define+,$(RTL_DEFINES))
 # the sign-off configuration that names the design file, and so the period, in use
 SIGNOFF_CONFIG := signoff/$(CONFIG_NAME).toml
 MACROS := fakeram_256x128 fakeram_256x64 fakeregfile_32x46 fakeregfile_64x64
@@ -512,7 +513,20 @@ need = for file in $(1); do test -f $$file || { echo "$@: FAIL, no file $$file";
 	check-clocks test-check-clocks check-power test-check-power check-idle-clocks test-check-idle-clocks \
 	check-scan test-check-scan check-reset-x test-check-reset-x equivalence test-equivalence equivalence-final
 
-checks: check-floorplan check-pins check-spares check-slvt check-gating check-clocks check-power check-idle-clocks check-gate-watch check-scan check-reset-x equivalence
+# The derivative holds its pins to release 2.0's by side and order, and its
+# gate share, flops clocked in idle and idle power to the targets of release
+# 2.0, which carry over to it. The second lane adds no flop that clocks in
+# idle, since the lanes share the shell pass's unit gate and reset copy.
+ifeq ($(BLOCK),foulard_dmm_2l)
+PIN_CHECK := check-pin-sides
+GATING_TARGET ?= 98
+IDLE_MAX_CLOCKED ?= 119
+POWER_TARGET_NAME := foulard_dmm_2l
+else
+PIN_CHECK := check-pins
+endif
+
+checks: check-floorplan $(PIN_CHECK) check-spares check-slvt check-gating check-clocks check-power check-idle-clocks check-gate-watch check-scan check-reset-x equivalence
 
 # Floorplan and scan targets on the placed design and the flow's settings. A
 # layout changed after release (FLOORPLAN_CHECK_DB, with the change's list of
@@ -730,7 +744,7 @@ $(POWER)/load.vcd $(POWER)/idle.vcd: $(POWER)/%.vcd: $(POWER)/windows.txt
 
 check-power: $(POWER)/load.vcd $(POWER)/idle.vcd
 	@$(call need,$(POWER_SPEF))
-	POWER_DESIGN=$(POWER_NETLIST) POWER_SPEF=$(POWER_SPEF) SCOPE=foulard_dmm_tb/dut \
+	POWER_DESIGN=$(POWER_NETLIST) POWER_SPEF=$(POWER_SPEF) SCOPE=foulard_dmm_tb/dut $(if $(POWER_TARGET_NAME),TARGET_NAME=$(POWER_TARGET_NAME)) \
 		LOAD_VCD=$(POWER)/load.vcd IDLE_VCD=$(POWER)/idle.vcd LOAD_WINDOW="$(call window,load)" IDLE_WINDOW="$(call window,idle)" \
 		$(call layout,scripts/power_windows.tcl,$(POWER)/power.log); \
 	$(call passed,$(POWER)/power.log,^power:,^power: idle over .*: PASS$$)
@@ -847,7 +861,7 @@ GATE_WATCH_RUNS := workload directed
 .PHONY: check-gate-watch test-check-gate-watch
 check-gate-watch:
 	@mkdir -p $(CHECKS)/sim
-	printf '%s\n' $(RTL_SOURCES) $(sort $(wildcard $(RTL_MODELS)/*.sv)) $(sort $(wildcard $(TB_DIR)/cells/*.sv)) $(BENCH_SOURCES) \
+	printf '%s\n' $(RTL_DEFINE_ARGS) $(RTL_SOURCES) $(sort $(wildcard $(RTL_MODELS)/*.sv)) $(sort $(wildcard $(TB_DIR)/cells/*.sv)) $(BENCH_SOURCES) \
 		$(TB_DIR)/dmm_gate_monitor.sv > $(CHECKS)/sim/gate_watch.f
 	@$(call need,$(RTL_SOURCES) $(BENCH_SOURCES) $(TB_DIR)/dmm_gate_monitor.sv)
 	sed 's/^/gate_watch: read /' $(CHECKS)/sim/gate_watch.f
@@ -984,7 +998,7 @@ RESET_X_NETLIST ?= $(FINAL_NETLIST)
 check-reset-x: $(GATE_MODELS)
 	@mkdir -p $(CHECKS)/sim
 	@$(call need,$(RESET_X_NETLIST))
-	printf '%s\n' $(RTL_SOURCES) $(sort $(wildcard $(RTL_MODELS)/*.sv)) $(sort $(wildcard $(TB_DIR)/cells/*.sv)) $(TB_DIR)/reset_x_tb.sv > $(CHECKS)/sim/reset_x_rtl.f
+	printf '%s\n' $(RTL_DEFINE_ARGS) $(RTL_SOURCES) $(sort $(wildcard $(RTL_MODELS)/*.sv)) $(sort $(wildcard $(TB_DIR)/cells/*.sv)) $(TB_DIR)/reset_x_tb.sv > $(CHECKS)/sim/reset_x_rtl.f
 	sed 's/^/reset_x: read /' $(CHECKS)/sim/reset_x_rtl.f
 	$(call simulate,$(CHECKS)/sim/reset_x_rtl.f,reset_x_tb,$(CHECKS)/sim/reset_x_rtl.log); \
 	$(call passed,$(CHECKS)/sim/reset_x_rtl.log,^reset_x:,^reset_x: PASS)
@@ -1007,14 +1021,14 @@ EQUIVALENCE_REMOVED := scan_out
 EQUIVALENCE_NETLIST ?= $(PLACE)/$(DESIGN).v
 equivalence:
 	@$(call need,$(EQUIVALENCE_NETLIST))
-	@echo "equivalence: read $(EQUIVALENCE_NETLIST) $(RTL_SOURCES)"
+	@echo "equivalence: read $(EQUIVALENCE_NETLIST) $(RTL_SOURCES)$(if $(RTL_DEFINES), with $(RTL_DEFINES))"
 	$(call equivalence,$(DESIGN),$(RTL_SOURCES),$(EQUIVALENCE_NETLIST),$(SYNTH)/stages,$(CHECK_LIBS),$(CHECKS)/equivalence)
 
 # the final netlist, tree, hold, port-buffer and ECO cells included, with
 # test_mode held at 0 as well; make signoff runs the same recipe
 define equivalence_final
 	@$(call need,$(FINAL_NETLIST))
-	@echo "equivalence: read $(FINAL_NETLIST) $(RTL_SOURCES)"
+	@echo "equivalence: read $(FINAL_NETLIST) $(RTL_SOURCES)$(if $(RTL_DEFINES), with $(RTL_DEFINES))"
 	$(call equivalence,$(DESIGN),$(RTL_SOURCES),$(FINAL_NETLIST),$(SYNTH)/stages,$(CHECK_LIBS),$(CHECKS)/equivalence_final)
 endef
 
@@ -1048,7 +1062,7 @@ WAKE_MODELS ?= $(sort $(wildcard rtl/models/*.sv))
 bench-wake:
 	@mkdir -p $(WAKE)
 	@$(call need,$(WAKE_SOURCES) $(WAKE_BENCH) $(WAKE_PACKAGE) $(WAKE_CELLS))
-	printf '%s\n' $(WAKE_CELLS) $(WAKE_SOURCES) $(WAKE_MODELS) $(WAKE_PACKAGE) $(WAKE_BENCH) > $(WAKE)/files.f
+	printf '%s\n' $(RTL_DEFINE_ARGS) $(WAKE_CELLS) $(WAKE_SOURCES) $(WAKE_MODELS) $(WAKE_PACKAGE) $(WAKE_BENCH) > $(WAKE)/files.f
 	sed 's/^/bench_wake: read /' $(WAKE)/files.f
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module dmm_wake_tb -Mdir $(WAKE)/obj \
 		-f $(WAKE)/files.f > $(WAKE)/build.log 2>&1 || { tail -n 20 $(WAKE)/build.log; echo "bench_wake: FAIL, the bench does not build"; exit 1; }
@@ -1126,7 +1140,7 @@ STOP_THREADS ?= 4
 bench-stop:
 	@mkdir -p $(STOP)
 	@$(call need,$(STOP_SOURCES) $(STOP_BENCH) $(STOP_PACKAGE) $(STOP_CELLS) $(STOP_MONITOR))
-	printf '%s\n' $(STOP_CELLS) $(STOP_SOURCES) $(STOP_MODELS) $(STOP_PACKAGE) $(STOP_BENCH) $(STOP_MONITOR) > $(STOP)/files.f
+	printf '%s\n' $(RTL_DEFINE_ARGS) $(STOP_CELLS) $(STOP_SOURCES) $(STOP_MODELS) $(STOP_PACKAGE) $(STOP_BENCH) $(STOP_MONITOR) > $(STOP)/files.f
 	sed 's/^/bench_stop: read /' $(STOP)/files.f
 	verilator --binary --timing -j $(STOP_THREADS) -Wno-fatal -Wno-lint -Wno-style $(STOP_BUILD_OPTIONS) --top-module dmm_stop_tb -Mdir $(STOP)/obj \
 		-f $(STOP)/files.f > $(STOP)/build.log 2>&1 || { tail -n 20 $(STOP)/build.log; echo "bench_stop: FAIL, the bench does not build"; exit 1; }

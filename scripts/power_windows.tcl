@@ -163,16 +163,18 @@ if {$cells(idle) > 0.0} {
 }
 
 # The check holds the statement of work's limit of 15% (section "Targets");
-# release 2.0's target of 11% is reported on a line of its own.
+# release 2.0's target of 11%, which the derivative takes over under its own
+# name (TARGET_NAME), is reported on a line of its own.
 set limit 0.15
 set target 0.11
+set target_name [expr {[info exists ::env(TARGET_NAME)] ? $::env(TARGET_NAME) : "release 2.0"}]
 if {$cells(load) <= 0.0} {
     puts "power: FAIL, no standard-cell power at full load"
     exit 1
 }
 set ratio [expr {$cells(idle) / $cells(load)}]
 set verdict [expr {$ratio <= $limit && !$failed ? "PASS" : "FAIL"}]
-puts [format "power: release 2.0 target: %.1f%% against at most %.0f%% (%s)" \
+puts [format "power: %s target: %.1f%% against at most %.0f%% (%s)" $target_name \
     [expr {100 * $ratio}] [expr {100 * $target}] [expr {$ratio <= $target ? "met" : "missed"}]]
 puts [format "power: idle over full-load standard-cell power %.1f%% (%s corner, %s), at most %.0f%%: %s" \
     [expr {100 * $ratio}] $corner $wires [expr {100 * $limit}] $verdict]
