@@ -6,12 +6,12 @@ DESIGN := foulard_dmm
 # overwrites the other's databases. Both keep the cell name foulard_dmm.
 DESIGN_FILE ?= designs/foulard_dmm_1ghz.json
 CONFIG_NAME := $(basename $(notdir $(DESIGN_FILE)))
+build_root = $(if $(filter foulard_dmm_2l,$(1)),build/foulard_dmm_2l,build)
+BUILD_ROOT := $(call build_root,$(CONFIG_NAME))
 ifeq ($(CONFIG_NAME),foulard_dmm_2l)
 BLOCK := foulard_dmm_2l
-BUILD_ROOT := build/foulard_dmm_2l
 else
 BLOCK := $(DESIGN)
-BUILD_ROOT := build
 endif
 BUILD := $(BUILD_ROOT)/flow
 BLOCK_DIR := flow/$(BLOCK)
@@ -388,17 +388,21 @@ check-celllist: $(ALLOWED_LIST) $(SYNTH_NETLIST) $(PLACE_DB)
 	python3 flow/check_celllist.py $(ALLOWED_LIST) $(SYNTH_NETLIST) $(MACROS)
 	python3 flow/check_celllist.py $(ALLOWED_LIST) $(PLACE)/$(DESIGN).v $(MACROS)
 
-# The release from the checkout: the layout to its GDS, views and picture, the
-# project checks at the design file's period, the whole sign-off run of each
-# bin on the one layout, and the final netlist's proof. Every part runs even
-# where one before it failed, and its exit status goes to build/signoff_parts;
-# the last lines give one line a part, and make signoff fails if any part
-# failed. No line that runs the sign-off command also calls make, since make -n
-# runs every line that calls make.
+# Both designs from the checkout, release 2.0 first. Each gets the layout to
+# its GDS, views and picture, the project checks at its design file's period,
+# the whole sign-off run of each bin (release 2.0's two on the one layout),
+# and the final netlist's proof. Every part runs even where one before it
+# failed, and its exit status goes to build/signoff_parts; the last lines give
+# one line a part, and make signoff fails if any part failed. No line that
+# runs the sign-off command also calls make, since make -n runs every line
+# that calls make.
 SIGNOFF_OUT := build/signoff_1ghz
 SIGNOFF_900_OUT := build/signoff_900
 SIGNOFF_PARTS := build/signoff_parts
-SIGNOFF_PART_NAMES := layout checks signoff-1ghz signoff-900 equivalence
+SIGNOFF_2L := DESIGN_FILE=designs/foulard_dmm_2l.json
+SIGNOFF_2L_OUT := $(call build_root,foulard_dmm_2l)/signoff
+SIGNOFF_2L_LOG := $(call build_root,foulard_dmm_2l)/flow/signoff.log
+SIGNOFF_PART_NAMES := layout checks signoff-1ghz signoff-900 equivalence layout-2l checks-2l signoff-2l equivalence-2l
 # signoff_part NAME: keeps the exit status of the command before it
 signoff_part = status=$$?; echo $$status > $(SIGNOFF_PARTS)/$(1).status; echo "make signoff: $(1) exit $$status"
 signoff:
@@ -410,6 +414,12 @@ signoff:
 	signoff run signoff/$(DESIGN).toml -j 4 --out $(SIGNOFF_900_OUT) > $(BUILD)/signoff_900.log 2>&1; $(call signoff_part,signoff-900); \
 	grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF)' $(BUILD)/signoff_900.log
 	$(MAKE) --no-print-directory equivalence-final; $(call signoff_part,equivalence)
+	$(MAKE) --no-print-directory -k $(SIGNOFF_2L) gds views layout-picture; $(call signoff_part,layout-2l)
+	$(MAKE) --no-print-directory -k $(SIGNOFF_2L) check-views check-celllist-final check-gds-repeat test-check-pin-sides hold-classes checks; \
+	$(call signoff_part,checks-2l)
+	mkdir -p $(dir $(SIGNOFF_2L_LOG)); signoff run signoff/foulard_dmm_2l.toml -j 4 --out $(SIGNOFF_2L_OUT) > $(SIGNOFF_2L_LOG) 2>&1; \
+	$(call signoff_part,signoff-2l); grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF)' $(SIGNOFF_2L_LOG) || tail -n 20 $(SIGNOFF_2L_LOG)
+	$(MAKE) --no-print-directory $(SIGNOFF_2L) equivalence-final; $(call signoff_part,equivalence-2l)
 	@failed=0; for part in $(SIGNOFF_PART_NAMES); do \
 		status=$$(cat $(SIGNOFF_PARTS)/$$part.status 2>/dev/null || echo "not run"); \
 		echo "make signoff: summary: $$part exit $$status"; [ "$$status" = 0 ] || failed=$$((failed + 1)); \
