@@ -1144,8 +1144,11 @@ STOP_PLUSARGS ?=
 # The runs are short, so the bench is compiled at -O1 in split functions,
 # which halves its build time.
 STOP_BUILD_OPTIONS ?= --output-split-cfuncs 1000 --output-groups 4 -MAKEFLAGS OPT_FAST=-O1 -MAKEFLAGS OPT_GLOBAL=-O1
-# threads of each bench build; the planted faults build four at once
+# threads of each bench build; the planted faults build four at once, and in
+# CI with one thread each, since a build spends most of its time compiling
+# one file
 STOP_THREADS ?= 4
+STOP_FAULT_THREADS ?= 2
 .PHONY: bench-stop test-bench-stop
 bench-stop:
 	@mkdir -p $(STOP)
@@ -1182,7 +1185,7 @@ test-bench-stop:
 			echo "$@: fault $$fault was not planted"; status=1; continue; \
 		fi; \
 		sources=$$(for file in $(RTL_SOURCES); do echo $$folder/$$file; done | tr '\n' ' '); \
-		{ $(MAKE) --no-print-directory bench-stop STOP=$$folder STOP_SOURCES="$$sources" STOP_THREADS=2 > $$folder/bench.log 2>&1; \
+		{ $(MAKE) --no-print-directory bench-stop STOP=$$folder STOP_SOURCES="$$sources" STOP_THREADS=$(STOP_FAULT_THREADS) > $$folder/bench.log 2>&1; \
 			echo $$? > $$folder/bench.status; } & \
 	done; \
 	wait; \
@@ -1205,65 +1208,39 @@ test-bench-stop:
 	if [ $$status -ne 0 ]; then echo "$@: FAIL, a planted fault was not caught by the run that must catch it"; exit 1; fi; \
 	echo "$@: PASS, every planted fault failed the run that must catch it"
 
-# The test command of every landing. Each step runs with its log in build/ci;
-# a step after a failed placement is not run and counts as failed. The stop
-# and wake benches, their planted faults and the gate watch run on the RTL;
-# the flow runs through global placement at the period of DESIGN_FILE with the
-# spare cells, with its checks, its proof and sign-off's early run under
-# SIGNOFF_CONFIG.
+# The test command of every landing, for release 2.0 and the derivative side
+# by side. The steps of each design are grouped in chains: a chain runs its
+# steps one after the other, and the chains of both designs run side by side
+# while their threads fit in CI_CORES, the first chains of the lists first.
+# A step after place in its chain waits for the design's placement, as does
+# the early run, and is not run, so counted as failed, when it fails. Every
+# step has its log in its design's build folder (build/ci and
+# build/foulard_dmm_2l/ci). The stop and wake benches, their planted faults
+# and the gate watch run on release 2.0's RTL; the flow runs through global
+# placement at the period of each design file, with its checks, its proof and
+# sign-off's early run under the configuration of the same name.
 CI := $(BUILD_ROOT)/ci
-# Sign-off's function groups on the RTL and the two benches at the ports run
-# in the background from the start, and sign-off's early run from the end of
-# placement, beside the other steps.
-CI_BACKGROUND_STEPS := function bench-stop bench-wake
-CI_PLACED_BACKGROUND_STEPS := early
-CI_STEPS := tools lock test-bench-stop test-bench-wake check-gate-watch test-check-gate-watch \
-	test-gate-watch-mutants place check-floorplan test-check-floorplan check-spares-place test-check-spares \
-	check-celllist test-check-celllist equivalence test-equivalence
-.PHONY: ci $(addprefix ci-,$(CI_BACKGROUND_STEPS) $(CI_PLACED_BACKGROUND_STEPS) $(CI_STEPS))
-# ci_start STEP: starts a step in the background, which writes its exit
-# status and time to its status file
-ci_start = rm -f $(CI)/$(1).status; \
-	{ start=$$(date +%s); $(MAKE) -s --no-print-directory ci-$(1) > $(CI)/$(1).log 2>&1; \
-		echo $$? $$(($$(date +%s) - start)) > $(CI)/$(1).status; } &
-# ci_result STEP RESULT SECONDS: prints a step's line and the tail of its log
-ci_result = echo "ci: $(1) $(2) in $(3) s, log $(CI)/$(1).log"; \
-	case "$(2)" in \
-		PASS) passed=$$((passed + 1)); tail -n 3 $(CI)/$(1).log | sed 's/^/    /' ;; \
-		*) failed=$$((failed + 1)); [ -f $(CI)/$(1).log ] && tail -n 25 $(CI)/$(1).log | sed 's/^/    /' ;; \
-	esac
+CI_CORES := 15
+CI_DESIGNS := foulard_dmm_1ghz foulard_dmm_2l
+# The cell list's planted failure runs first in its chain, so that only one
+# make at a time builds the cell list, and it runs even where place fails.
+CI_CHAINS.foulard_dmm_1ghz := function \
+	test-check-celllist+place+check-floorplan+test-check-floorplan+check-spares-place+test-check-spares+check-celllist+equivalence+test-equivalence \
+	early tools+lock+test-bench-stop+test-bench-wake+check-gate-watch+test-check-gate-watch+test-gate-watch-mutants \
+	bench-stop bench-wake
+CI_CHAINS.foulard_dmm_2l := function \
+	place+check-floorplan+check-pin-sides+test-check-pin-sides+lane-paths+check-celllist+equivalence early
+CI_PLACED_STEPS := early
+# threads of each step as its recipe and the block's setup pin them; every
+# other step takes one
+CI_THREADS := function:4 place:4 early:2 equivalence:2 test-equivalence:2 \
+	bench-stop:4 bench-wake:4 test-bench-stop:4 test-bench-wake:4
+.PHONY: ci $(addprefix ci-,function early place check-floorplan check-pin-sides test-check-pin-sides lane-paths check-spares-place \
+	test-check-spares test-check-floorplan check-celllist test-check-celllist equivalence test-equivalence tools lock \
+	bench-stop bench-wake test-bench-stop test-bench-wake check-gate-watch test-check-gate-watch test-gate-watch-mutants)
 ci:
-	@mkdir -p $(CI); rm -f $(CI)/*.log $(CI)/*.status; passed=0; failed=0; placed=yes; \
-	echo "ci: $(DESIGN_FILE) (clk $(PERIOD_NS) ns), $(SIGNOFF_CONFIG)"; \
-	for step in $(CI_BACKGROUND_STEPS); do \
-		$(call ci_start,$$step) \
-	done; \
-	for step in $(CI_STEPS); do \
-		start=$$(date +%s); \
-		if [ $$placed = no ] && [ $$step != test-check-celllist ]; then \
-			result="FAIL, not run because place failed"; \
-		elif $(MAKE) -s --no-print-directory ci-$$step > $(CI)/$$step.log 2>&1; then \
-			result=PASS; \
-		else \
-			result=FAIL; \
-		fi; \
-		$(call ci_result,$$step,$$result,$$(($$(date +%s) - start))); \
-		if [ $$step = place ] && [ "$$result" != PASS ]; then placed=no; fi; \
-		if [ $$step = place ] && [ $$placed = yes ]; then \
-			for placed_step in $(CI_PLACED_BACKGROUND_STEPS); do \
-				$(call ci_start,$$placed_step) \
-			done; \
-		fi; \
-	done; \
-	wait; \
-	for step in $(CI_BACKGROUND_STEPS) $(CI_PLACED_BACKGROUND_STEPS); do \
-		set -- $$(cat $(CI)/$$step.status 2>/dev/null) no-status 0; \
-		if [ "$$1" = 0 ]; then result=PASS; \
-		elif [ $$placed = no ] && [ "$$1" = no-status ]; then result="FAIL, not run because place failed"; \
-		else result=FAIL; fi; \
-		$(call ci_result,$$step,$$result,$$2); \
-	done; \
-	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+	@python3 scripts/ci_steps.py --cores $(CI_CORES) $(addprefix --threads ,$(CI_THREADS)) $(addprefix --placed ,$(CI_PLACED_STEPS)) \
+		$(foreach design,$(CI_DESIGNS),--design $(design) designs/$(design).json $(call build_root,$(design))/ci $(CI_CHAINS.$(design)))
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,coverage,mutants --out $(CI)/function
@@ -1279,7 +1256,8 @@ ci-lock:
 ci-bench-stop:
 	$(MAKE) --no-print-directory bench-stop STOP_MONITOR=tb/dmm_gate_monitor.sv STOP_PLUSARGS=+watch_gates
 
-ci-test-bench-stop: test-bench-stop
+ci-test-bench-stop:
+	$(MAKE) --no-print-directory test-bench-stop STOP_FAULT_THREADS=1
 
 ci-bench-wake: bench-wake
 
@@ -1290,6 +1268,14 @@ ci-place: place
 ci-check-floorplan: check-floorplan
 
 ci-check-spares-place: check-spares-place
+
+ci-check-pin-sides:
+	$(MAKE) --no-print-directory check-pin-sides PIN_SIDES_LAYOUT=$(PLACE_DEF)
+
+ci-test-check-pin-sides:
+	$(MAKE) --no-print-directory test-check-pin-sides PIN_SIDES_LAYOUT=$(PLACE_DEF)
+
+ci-lane-paths: lane-paths
 
 ci-test-check-spares: test-check-spares
 
