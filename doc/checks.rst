@@ -11,6 +11,14 @@ that plants a fault, kept small under ``tests/cases/``, and passes only when
 the check fails on it. Logs go to
 ``build/checks/``.
 
+Every check also runs on the two-lane derivative with its design file
+(``DESIGN_FILE=designs/foulard_dmm_2l.json``), which selects its block files,
+its build folder and its logs in ``build/foulard_dmm_2l/checks/``. The
+simulations of the RTL (the gate watch, the reset check and the wake-up and
+stop-on-error benches) then take the design file's define
+``DMM_SHELL_LANES=2``, and the proofs read the RTL with it. The derivative's
+own values are named in the sections below.
+
 The checks read the final layout: the routed netlist and database of the final
 stage (tree, hold, port-buffer and ECO cells included) and the parasitics that
 ``make views`` extracts. The floorplan check, and the spare-cell check and the
@@ -45,13 +53,22 @@ signoff`` builds the layout and the views first.
        size; ``VDD`` and ``VSS`` left out
      - ``make test-check-pins``: ``apb_paddr[2]`` moved in a copy of the
        built LEF
+   * - The derivative's signal pins on release 2.0's sides in release 2.0's
+       order
+     - ``make check-pin-sides`` (``scripts/check_pin_sides.py``)
+     - every signal pin of release 2.0's LEF (commit fcfc154) on the same
+       edge, in the same order along it, with the same layer, width, depth,
+       direction and use
+     - ``make test-check-pin-sides``: two west pins swapped and
+       ``res_valid`` moved to the west edge (``tests/cases/pin_sides/``)
    * - Spare cells: groups, mix, runs, keep-outs, distance, ties, spare flop
        clocks, no change since the floorplan; on an ECO layout, the spares in
        use against the change's list
      - ``make check-spares`` (final DEF, or ``SPARE_DEF``), ``make
        check-spares-place`` (placed DEF) (``scripts/spare_figures.py``)
-     - 48 groups of 16 cells; every standard cell and row site within 20 um
-       of a group centre; the rest as in section "Spare cells"
+     - 48 groups of 16 cells (55 in the derivative); every standard cell and
+       row site within 20 um of a group centre; the rest as in section "Spare
+       cells"
      - ``make test-check-spares``: a two-group case that must pass and six
        faults (``tests/cases/spare_faults/``)
    * - SLVT share of the standard-cell instances
@@ -144,7 +161,12 @@ takes the gate share's 90% and holds it on the activity of the idle stretch
 instead of the netlist's structure. A release's own targets of gate share and
 flops clocked in idle (98% and 119 for release 2.0, specification, section
 "Hold and power") reach the checks through ``GATING_TARGET`` and
-``IDLE_MAX_CLOCKED``. Release 1.4's own checks of its ECO layout (the power
+``IDLE_MAX_CLOCKED``. Release 2.0's ``make signoff`` passes neither, so its
+checks judge the statement of work's limits and print the figures. Release
+2.0's targets carry over to the derivative, and the Makefile sets both for
+its design file. The second lane adds no flop that clocks in idle, because
+the two lanes share the shell pass's unit gate and its reset copy, so the
+count stays 119. Release 1.4's own checks of its ECO layout (the power
 against release 1.3, the spares of the change and the proof of the ECO
 netlist) retired with its patch and are described as they ran at commit
 e16ff05 (section "Checks on an ECO layout").
@@ -229,6 +251,34 @@ commit e16ff05 cannot read the released abstract, and the check fails.
 coordinate of ``apb_paddr[2]``'s rectangle moved and must see the check fail
 with ``1 pins with other shapes``.
 
+Pins of the derivative
+----------------------
+
+The derivative has an outline of its own, so ``make check-pins`` cannot hold
+it to release 1.4's abstract and is not run for it. Its pins keep release
+2.0's sides and order, spread over the longer edges by the same pin script,
+and ``make check-pin-sides`` (``scripts/check_pin_sides.py``) holds them to
+that. It reads release 2.0's abstract from the repository's history (``git
+show fcfc154:views/foulard_dmm.lef``) and the derivative's built abstract, or
+the DEF that ``PIN_SIDES_LAYOUT`` names. Each signal pin's edge is the die
+edge that its one shape touches, and the pins of each edge are ordered along
+it (west and east from south to north, south from west to east). The check
+fails when a signal pin is missing or added, stands on another edge, or
+stands in another order along its edge, or when its layer, its width along
+the edge, its depth into the die, its direction or its use differs. A pin
+with more than one shape, or one that touches no edge or two, fails too.
+Places along the edge and the outline are printed and not judged. Each edge's
+line gives its first and last pin and their distance from the edge's start.
+
+``make test-check-pin-sides`` plants two faults in a copy of the same file
+(``tests/cases/pin_sides/``): ``vtx_data[5]`` and ``vtx_data[6]`` swap names,
+and ``res_valid`` moves to the west edge. The check must fail with ``west: 1
+pins on another side than released (res_valid from east)`` and ``west: order
+differs``. CI runs both on the derivative's placed DEF. On the placed DEF of
+the derivative at commit 9603aaf, the check passed with 445 of 445 signal pins
+(196 west, 119 south and 130 east), and the test failed the planted copy as
+it must.
+
 Spare cells
 -----------
 
@@ -247,7 +297,9 @@ parsed fails. Each target first runs the script on the floorplan's DEF, whose
 figures must pass too, and writes its spare list
 (``build/checks/spares/floorplan.tsv``: name, master, x, y in database units,
 orientation, group). The later stage is then held to that list, so that a
-spare added, removed, resized or moved fails.
+spare added, removed, resized or moved fails. The group count is the one that
+the block's spare file sets (``spare_groups``): 48 for release 2.0, and 55
+for the derivative, whose file sets it after sourcing release 2.0's.
 
 .. list-table::
    :header-rows: 1
@@ -510,7 +562,8 @@ pins.
 
 The check fails above the statement of work's limit of 15%. Release 2.0's
 target of 11% (specification, section "Hold and power") is printed on a line
-of its own, met or missed, and fails nothing. The workload runs at the
+of its own, met or missed, and fails nothing. The derivative takes the same
+target, and its line reads ``power: foulard_dmm_2l target``. The workload runs at the
 period of ``DESIGN_FILE``, 1.000 ns unless it is set. On release 2.0's final
 layout (run ``route_2_0_d``), ``make check-power`` ended:
 
@@ -828,8 +881,9 @@ The bench runs on it as it was, but that it reads its case sets from
 The release run
 ---------------
 
-``make signoff`` builds release 2.0 from the checkout and signs the one
-layout off in both bins. Its five parts run one after the other, each to its
+``make signoff`` builds release 2.0 and then the two-lane derivative from the
+checkout. Release 2.0's one layout is signed off in both bins, and the
+derivative's in its own. The nine parts run one after the other, each to its
 end even where a part before it failed, and each part's exit status goes to
 ``build/signoff_parts/PART.status``:
 
@@ -862,14 +916,39 @@ end even where a part before it failed, and each part's exit status goes to
    * - ``equivalence``
      - ``make equivalence-final``: the final netlist's proof against the RTL
        with ``test_mode`` held at 0
+   * - ``layout-2l``
+     - the same as ``layout`` with ``DESIGN_FILE=designs/foulard_dmm_2l.json``:
+       the derivative's flow at 1.000 ns (synthesis at 1.000 ns too) into
+       ``build/foulard_dmm_2l/flow``, its GDS, views and
+       ``runs/layout_2l.png``
+   * - ``checks-2l``
+     - ``make -k check-views check-celllist-final check-gds-repeat
+       test-check-pin-sides hold-classes checks`` with the derivative's
+       design file, into ``build/foulard_dmm_2l/checks``: ``make checks``
+       runs ``check-pin-sides`` in place of ``check-pins``, judges 55 spare
+       groups, holds the gate share to 98% and the flops clocked in idle to
+       119, scans 16 chains, and simulates the RTL and proves the placed
+       netlist with ``DMM_SHELL_LANES=2``
+   * - ``signoff-2l``
+     - ``signoff run signoff/foulard_dmm_2l.toml -j 4 --out
+       build/foulard_dmm_2l/signoff``, with the ``[[rebuilt]]`` items that
+       hold ``views/foulard_dmm_2l/``, log
+       ``build/foulard_dmm_2l/flow/signoff.log``
+   * - ``equivalence-2l``
+     - ``make equivalence-final`` with the derivative's design file: its
+       final netlist proved against the RTL with the define
 
-Each sign-off part prints the result lines of its run. The run ends with one
-line a part (``make signoff: summary: PART exit N``) and ``make signoff: N
-of 5 parts failed``, and fails if any part failed. A whole sign-off run takes
-up to 36 GB, so the two run one after the other and ``make signoff`` is run
-alone on the machine. The stop-on-error and wake-up benches run there as
-extra benches in sign-off's coverage and mutant checks. The one ``test-*``
-target that ``make signoff`` runs is ``make test-check-pins``.
+Each sign-off part prints the result lines of its run, and the derivative's
+prints the tail of its log where no result line was written. The run ends
+with one line a part (``make signoff: summary: PART exit N``) and ``make
+signoff: N of 9 parts failed``, and fails if any part failed. A whole
+sign-off run takes up to 36 GB, so the three run one after the other and
+``make signoff`` is run alone on the machine. The stop-on-error and wake-up
+benches run there as extra benches in sign-off's coverage and mutant checks.
+The ``test-*`` targets that ``make signoff`` runs are ``make test-check-pins``
+and ``make test-check-pin-sides``. The derivative's parts name its design
+file, and release 2.0's take the default, so ``make signoff`` is run without
+``DESIGN_FILE``.
 
 Release 1.4's ``make signoff`` (commit e16ff05) ran eight parts: release
 1.3's layout, checks, sign-off and proof, then the ECO layout with the
@@ -1827,70 +1906,93 @@ copy of the ECO netlist (section "Checks on an ECO layout").
 Continuous integration
 ----------------------
 
-``make ci`` (called by ``.ci/run``) runs 20 steps, each with its log in
-``build/ci/STEP.log``. It works at the period of ``DESIGN_FILE`` (the 1 GHz
-design file unless it is set) and under the sign-off configuration of the
-same name (``SIGNOFF_CONFIG``, ``signoff/foulard_dmm_1ghz.toml``). Three
-steps start in the background at once, and a fourth when placement has
-passed. The other sixteen run one after the other in the order of the table.
+``make ci`` (called by ``.ci/run``) runs 29 steps: release 2.0's 20 under
+``designs/foulard_dmm_1ghz.json`` and ``signoff/foulard_dmm_1ghz.toml``, and
+the derivative's 9 under ``designs/foulard_dmm_2l.json`` and
+``signoff/foulard_dmm_2l.toml``. Each step has its log in its design's
+folder, ``build/ci/STEP.log`` and ``build/foulard_dmm_2l/ci/STEP.log``.
+``scripts/ci_steps.py`` runs them. The steps of a design are grouped in
+chains, and a chain runs its steps one after the other. The chains of both
+designs run side by side while the threads of their running steps fit in 15
+cores (``CI_CORES``). Each step's thread count is pinned in ``CI_THREADS`` as
+its recipe and the block's setup pin it, and a step that is not listed takes
+one. Whenever a step ends, the waiting steps are started in the order of the
+chains, the first chain of each design before the second, so that the two
+function runs start at once and the placements next. A step that does not
+fit waits, and a later one that fits may start before it.
 
 .. list-table::
    :header-rows: 1
 
-   * - Step
-     - What it runs
-   * - ``function`` (background)
-     - ``signoff run signoff/foulard_dmm_1ghz.toml -j 4 --only
-       lock,design,bench,coverage,mutants --out build/ci/function``:
+   * - Chain
+     - Steps in order
+     - Threads
+   * - release 2.0, function; derivative, function
+     - ``signoff run signoff/NAME.toml -j 4 --only
+       lock,design,bench,coverage,mutants --out FOLDER/function``:
        sign-off's function groups on the RTL, with the unit, wake-up and
        stop-on-error benches as extra benches in coverage and mutants
-   * - ``bench-stop`` (background)
-     - the stop-on-error bench on the RTL, with the gate monitor bound
-       (``+watch_gates``)
-   * - ``bench-wake`` (background)
-     - the wake-up bench on the RTL
-   * - ``tools``
-     - ``make tool-versions``: the version of each installed tool that CI
-       runs, failing on a missing one
-   * - ``lock``
-     - ``signoff lock``: the locked files against the lock
-   * - ``test-bench-stop``
-     - the four stop-on-error faults, their benches built at once
-   * - ``test-bench-wake``
-     - the wake-up bench's eight faults
-   * - ``check-gate-watch``, ``test-check-gate-watch``,
-       ``test-gate-watch-mutants``
-     - the gate watch on the RTL, its planted gates and the clock-only
-       surviving mutants
-   * - ``place``
-     - the flow through global placement at 1.000 ns, with the spare cells
-   * - ``check-floorplan``, ``test-check-floorplan``
-     - the floorplan and scan check on the placed database and its planted
-       faults
-   * - ``check-spares-place``, ``test-check-spares``
-     - the spare-cell check on the placed DEF and its planted faults
-   * - ``check-celllist``, ``test-check-celllist``
-     - the restricted cell list on the synthesized and placed netlists, and
-       its planted failure
-   * - ``equivalence``, ``test-equivalence``
-     - the placed netlist's proof against the RTL and its planted fault
-   * - ``early`` (background, from the end of ``place``)
-     - ``signoff run signoff/foulard_dmm_1ghz.toml -j 2 --early`` on the
-       placed DEF, into ``build/ci/early``
+     - 4 each
+   * - release 2.0, layout
+     - ``test-check-celllist`` (the restricted cell list's planted failure),
+       ``place`` (the flow through global placement at 1.000 ns with the
+       spare cells), ``check-floorplan``, ``test-check-floorplan``,
+       ``check-spares-place``, ``test-check-spares``, ``check-celllist`` (on
+       the synthesized and placed netlists), ``equivalence`` (the placed
+       netlist's proof), ``test-equivalence``
+     - 4 for ``place``, 2 for the proofs, 1 for the others
+   * - derivative, layout
+     - ``place``, ``check-floorplan``, ``check-pin-sides`` and
+       ``test-check-pin-sides`` on the placed DEF, ``lane-paths`` (each
+       lane's read paths at placement), ``check-celllist``, ``equivalence``
+     - as above
+   * - release 2.0, early; derivative, early
+     - ``signoff run signoff/NAME.toml -j 2 --early`` on the placed DEF,
+       into ``FOLDER/early``, once ``place`` has passed
+     - 2 each
+   * - release 2.0, RTL
+     - ``tools`` (``make tool-versions``, failing on a missing tool),
+       ``lock`` (``signoff lock``), ``test-bench-stop`` (the four
+       stop-on-error faults, their benches built at once with one thread
+       each), ``test-bench-wake`` (the wake-up bench's eight faults),
+       ``check-gate-watch``, ``test-check-gate-watch``,
+       ``test-gate-watch-mutants`` (the gate watch, its planted gates and
+       the clock-only surviving mutants)
+     - 4 for the two fault steps, 1 for the others
+   * - release 2.0, ``bench-stop``; release 2.0, ``bench-wake``
+     - the stop-on-error bench on the RTL with the gate monitor bound
+       (``+watch_gates``); the wake-up bench on the RTL
+     - 4 each
 
-Each step prints a line ``ci: STEP PASS`` or ``FAIL`` with its time and the
-tail of its log, the background steps after the others, once they have all
-ended. The run ends with a line ``N passed, N failed`` and fails when any
-step fails. After a failed placement the later steps but
-``test-check-celllist`` are not run and count as failed, and so does the
-early run, which never starts. In a clone without the locked files beside
-it, sign-off's ``lock`` check is not applicable. The spare-cell check of the
-final DEF, the pin comparison, the repeated GDS stream, the scan, reset,
-clock and power checks and the other planted faults run with ``make
-checks``, ``make signoff`` and the ``test-*`` targets, outside CI, and so do
-the planted faults of the metal-only stage (``make eco-faults``). The RTL
-gained no registered bank read, so no directed bench for it joins the steps
-(design review, row G3).
+The test of the cell list's planted failure leads release 2.0's layout chain,
+so that only one make at a time builds the cell list. Release 2.0's
+stop-on-error faults build with one thread each in CI (``STOP_FAULT_THREADS
+1``) and with two by hand, because each build spends most of its time
+compiling one file: a build with its first run took 258 s with one thread
+and 228 s with two, the two side by side on the sources of commit 9603aaf. Four builds at once then take four threads
+instead of eight, which fit beside the two function runs.
+
+Each step prints one line with its design, its result, its time and when it
+started, and the tail of its log, as it ends. The run ends with a line
+``N passed, N failed`` and fails when any step fails. A step after ``place``
+in its chain, and the early run, wait for the design's placement. When it
+fails they are not run, print ``FAIL, not run because place failed`` and
+count as failed, while the other design's steps go on. In a clone without the
+locked files beside it, sign-off's ``lock`` check is not applicable. The
+derivative's steps are those that the design review names (row D4) with the
+pin-side check, the lane read paths and the cell list added. Its spare cells
+are judged by the spare-cell check of the final DEF in ``make signoff``, not
+in CI. That check, the pin comparison, the repeated GDS
+stream, the scan, reset, clock and power checks and the other planted faults
+run with ``make checks``, ``make signoff`` and the ``test-*`` targets,
+outside CI, and so do the planted faults of the metal-only stage (``make
+eco-faults``). The RTL gained no registered bank read, so no directed bench
+for it joins the steps (design review, row G3).
+
+Release 2.0's ``make ci`` ran the 20 steps of release 2.0 alone: the function
+step and the two benches at the ports in the background from the start, the
+early run from the end of placement, and the other sixteen one after the
+other.
 
 From a fresh clone of commit 593600c with an empty build folder, ``make
 ci`` passed 20 steps and failed none.

@@ -109,22 +109,28 @@ the period of the design file that `DESIGN_FILE` names
 (`designs/foulard_dmm_1ghz.json` unless it is set), and checks the
 synthesized and placed netlists against the restricted cell list.
 
-`make ci` is the test of every landing. Each step has its log in
-`build/ci/`, and the run ends with a line `N passed, N failed`: the tool
-versions and `signoff lock`; sign-off's function groups (lock, design,
-bench, coverage and mutants, with the unit, wake-up and stop-on-error
-benches) and the stop-on-error and wake-up benches at the ports, in the
-background; the planted faults of those two benches; the clock-gate watch with its planted
-gates and the clock-only mutants; the flow through global placement; the
-floorplan and scan check, the spare check of the placed layout and the
-cell-list check, each with its planted faults; the proof of the placed
-netlist and its planted fault; and sign-off's early run of
-`signoff/foulard_dmm_1ghz.toml` on the placed layout.
+`make ci` is the test of every landing, for release 2.0 and the two-lane
+derivative side by side within 15 cores. Each step has its log in
+`build/ci/` or `build/foulard_dmm_2l/ci/`, and the run ends with a line
+`N passed, N failed`. For release 2.0: the tool versions and `signoff lock`;
+sign-off's function groups (lock, design, bench, coverage and mutants, with
+the unit, wake-up and stop-on-error benches) and the stop-on-error and
+wake-up benches at the ports; the planted faults of those two benches; the
+clock-gate watch with its planted gates and the clock-only mutants; the flow
+through global placement; the floorplan and scan check, the spare check of
+the placed layout and the cell-list check, each with its planted faults; the
+proof of the placed netlist and its planted fault; and sign-off's early run
+of `signoff/foulard_dmm_1ghz.toml` on the placed layout. For the derivative:
+sign-off's function groups; the flow through global placement with the
+floorplan and scan check, the pins' sides and order against release 2.0's
+with its planted fault, each lane's read paths and the cell-list check; the
+placed netlist's proof; and the early run of `signoff/foulard_dmm_2l.toml`.
 
-`make signoff` builds release 2.0 from a clean checkout in parts, each
+`make signoff` builds both designs from a clean checkout in parts, each
 running even where one before it failed, and fails if any part failed:
 
-1. The flow to the final layout at 1.000 ns, its GDS, views and picture.
+1. Release 2.0's flow to the final layout at 1.000 ns, its GDS, views and
+   picture.
 2. Every project check at 1.000 ns, with the timing models against the
    layout, the cell list of the final netlist, the abstract's pins against
    release 1.4's, a repeated GDS stream and the hold cells by class.
@@ -132,6 +138,12 @@ running even where one before it failed, and fails if any part failed:
 4. The sign-off run of `signoff/foulard_dmm.toml` on the same layout, at
    1.111 ns.
 5. The proof of the final netlist against the RTL.
+6. The derivative's flow to its final layout at 1.000 ns, its GDS, views
+   and picture.
+7. Its project checks, with the pins' sides and order against release 2.0's
+   in place of release 1.4's pins.
+8. The sign-off run of `signoff/foulard_dmm_2l.toml`.
+9. The proof of its final netlist against the RTL with the define.
 
 A whole sign-off run takes up to 36 GB, so run `make signoff` alone. The
 flow's thread counts are pinned in `flow/foulard_dmm/setup.tcl`.
