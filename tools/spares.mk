@@ -5,10 +5,6 @@
 # gives the spare list that each later stage is held to: no spare added,
 # removed, resized or moved.
 SPARES = $(CHECKS)/spares
-# the block's group count, which the derivative's spare file sets after
-# sourcing release 2.0's
-SPARE_GROUPS := $(shell awk '$$1 == "set" && $$2 == "spare_groups" { count = $$3 } END { print count }' \
-	$(wildcard flow/$(DESIGN)/spares.tcl $(BLOCK_DIR)/spares.tcl))
 SPARE_LEFS = $(CELL_LEFS) $(MACRO_LEFS)
 FLOORPLAN_DEF = $(FLOORPLAN)/$(DESIGN).def
 
@@ -27,7 +23,7 @@ spare-floorplan-list:
 define spare_list
 	@mkdir -p $(SPARES)
 	@$(call need,$(FLOORPLAN_DEF))
-	$(call spare_figures,$(FLOORPLAN_DEF),$(SPARES)/floorplan.log,--floorplan --groups $(SPARE_GROUPS) --write-tsv $(SPARES)/floorplan.tsv); \
+	$(call spare_figures,$(FLOORPLAN_DEF),$(SPARES)/floorplan.log,--floorplan --write-tsv $(SPARES)/floorplan.tsv); \
 	$(call passed,$(SPARES)/floorplan.log,^spare_figures:,^spare_figures: PASS$$)
 endef
 
@@ -47,7 +43,7 @@ spare_change = --used $(1) --start $(FINAL_DEF) $(foreach pattern,$(SPARE_TRUNK_
 check-spares:
 	@$(call need,$(SPARE_DEF) $(SPARES_USED) $(if $(SPARES_USED),$(FINAL_DEF)))
 	$(spare_list)
-	$(call spare_figures,$(SPARE_DEF),$(SPARES)/final.log,--groups $(SPARE_GROUPS) --clock --against $(SPARES)/floorplan.tsv $(if $(SPARES_USED),$(call spare_change,$(SPARES_USED)))); \
+	$(call spare_figures,$(SPARE_DEF),$(SPARES)/final.log,--clock --against $(SPARES)/floorplan.tsv $(if $(SPARES_USED),$(call spare_change,$(SPARES_USED)))); \
 	$(call passed,$(SPARES)/final.log,^spare_figures:,^spare_figures: PASS$$)
 
 # The placed layout. Its standard cells are where global placement put them,
@@ -55,14 +51,14 @@ check-spares:
 check-spares-place:
 	@$(call need,$(PLACE_DEF))
 	$(spare_list)
-	$(call spare_figures,$(PLACE_DEF),$(SPARES)/place.log,--global-placement --groups $(SPARE_GROUPS) --clock --against $(SPARES)/floorplan.tsv); \
+	$(call spare_figures,$(PLACE_DEF),$(SPARES)/place.log,--global-placement --clock --against $(SPARES)/floorplan.tsv); \
 	$(call passed,$(SPARES)/place.log,^spare_figures:,^spare_figures: PASS$$)
 
 # The check passes on a small layout of two groups written by
 # tests/cases/spare_figures/two_groups.py, and fails on each fault of
 # tests/cases/spare_faults/ planted in a copy of the placed DEF.
 SPARE_FAULTS := missing_cell keepout_pin_strip keepout_blockage keepout_core_edge clock_trunk tie_broken
-spare_fault = $(call spare_figures,$(SPARES)/faults/$(1).def,$(SPARES)/faults/$(1).log,--global-placement --groups $(SPARE_GROUPS) --clock)
+spare_fault = $(call spare_figures,$(SPARES)/faults/$(1).def,$(SPARES)/faults/$(1).log,--global-placement --clock)
 test-check-spares:
 	@mkdir -p $(SPARES)/faults
 	@$(call need,$(PLACE_DEF))
