@@ -1989,6 +1989,47 @@ outside CI, and so do the planted faults of the metal-only stage (``make
 eco-faults``). The RTL gained no registered bank read, so no directed bench
 for it joins the steps (design review, row G3).
 
+From a fresh clone of commit b71874c with an empty build folder and an empty
+``HOME``, ``bash .ci/run`` passed 29 steps and failed none in 1,060 s (17
+minutes 40 seconds). In that clone the pending row of the derivative's
+spare-site distance was keyed ``foulard_dmm_2l-check-spares``, without
+colons: sign-off takes a key with colons as one of its own checks, and with
+the committed key ``foulard_dmm_2l:check-spares:sites`` every run of
+``signoff/foulard_dmm_2l.toml`` ended in ``SIGNOFF ERROR``, so the
+derivative's function step failed in 2 s on the first try. Other work kept 5
+to 13 more threads busy on the machine during the run. The two function runs
+set the time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Started at
+     - Time
+   * - both designs' ``function``
+     - 0 s
+     - 837 s (release 2.0), 884 s (derivative)
+   * - derivative's ``place``, then release 2.0's
+     - 0 s, 115 s
+     - 115 s, 100 s
+   * - both ``early`` runs
+     - 115 s (derivative), 215 s
+     - 270 s, 229 s
+   * - both proofs of the placed netlist
+     - 215 s (derivative), 279 s
+     - 64 s, 51 s
+   * - ``test-bench-stop``, ``test-bench-wake``
+     - 401 s, 711 s
+     - 310 s, 266 s
+   * - ``bench-stop``, ``bench-wake``
+     - 837 s, 884 s
+     - 222 s, 33 s
+
+The stop-on-error bench waited for the first function run to end and closed
+the run at 1,059 s. At six cores (``make ci CI_CORES=6`` on the worktree of
+commit 9603aaf, with both placements already built) the same 29 steps passed
+in 2,669 s.
+
 Release 2.0's ``make ci`` ran the 20 steps of release 2.0 alone: the function
 step and the two benches at the ports in the background from the start, the
 early run from the end of placement, and the other sixteen one after the

@@ -26,7 +26,11 @@ built the layout, ran every project check at 1.000 ns, signed the layout off
 in both bins (`SIGNOFF PASS foulard_dmm_1ghz: 30 passed`, `SIGNOFF PASS
 foulard_dmm: 29 passed`, each with `record` 22 of 22) and proved the final netlist equal to the RTL: 0 of
 5 parts failed, in about 111 minutes. The commits after fcfc154 change only documents and
-records. `make ci` in a fresh clone of 63f7745 passed 20 of 20 steps.
+records. `make ci` in a fresh clone of 63f7745 passed 20 of 20 steps. With
+the two-lane derivative beside release 2.0, `make ci` in a fresh clone of
+b71874c passed 29 of 29 steps in 1,060 s, with one pending row rekeyed in
+that clone ([doc/checks.rst](doc/checks.rst), section "Continuous
+integration").
 
 The specification is [doc/plan.rst](doc/plan.rst) (release 2.0 in its
 section "1 GHz speed grade (release 2.0)"), the port and register behaviour
