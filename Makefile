@@ -6,12 +6,12 @@ DESIGN := foulard_dmm
 # overwrites the other's databases. Both keep the cell name foulard_dmm.
 DESIGN_FILE ?= designs/foulard_dmm_1ghz.json
 CONFIG_NAME := $(basename $(notdir $(DESIGN_FILE)))
+build_root = $(if $(filter foulard_dmm_2l,$(1)),build/foulard_dmm_2l,build)
+BUILD_ROOT := $(call build_root,$(CONFIG_NAME))
 ifeq ($(CONFIG_NAME),foulard_dmm_2l)
 BLOCK := foulard_dmm_2l
-BUILD_ROOT := build/foulard_dmm_2l
 else
 BLOCK := $(DESIGN)
-BUILD_ROOT := build
 endif
 BUILD := $(BUILD_ROOT)/flow
 BLOCK_DIR := flow/$(BLOCK)
@@ -24,8 +24,9 @@ PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_FIL
 export CLK_PERIOD := $(shell python3 -c 'print(round(1000 * $(PERIOD_NS)))')
 RTL_SOURCES ?= $(call design_field,files)
 # defines of the RTL (the derivative's lane count), for synthesis, the proofs
-# and every simulation of the RTL
+# and every simulation of the RTL, where they go in the simulators' file lists
 RTL_DEFINES := $(call design_field,defines)
+RTL_DEFINE_ARGS := $(addprefix +define+,$(RTL_DEFINES))
 # the sign-off configuration that names the design file, and so the period, in use
 SIGNOFF_CONFIG := signoff/$(CONFIG_NAME).toml
 MACROS := fakeram_256x128 fakeram_256x64 fakeregfile_32x46 fakeregfile_64x64
@@ -387,17 +388,21 @@ check-celllist: $(ALLOWED_LIST) $(SYNTH_NETLIST) $(PLACE_DB)
 	python3 flow/check_celllist.py $(ALLOWED_LIST) $(SYNTH_NETLIST) $(MACROS)
 	python3 flow/check_celllist.py $(ALLOWED_LIST) $(PLACE)/$(DESIGN).v $(MACROS)
 
-# The release from the checkout: the layout to its GDS, views and picture, the
-# project checks at the design file's period, the whole sign-off run of each
-# bin on the one layout, and the final netlist's proof. Every part runs even
-# where one before it failed, and its exit status goes to build/signoff_parts;
-# the last lines give one line a part, and make signoff fails if any part
-# failed. No line that runs the sign-off command also calls make, since make -n
-# runs every line that calls make.
+# Both designs from the checkout, release 2.0 first. Each gets the layout to
+# its GDS, views and picture, the project checks at its design file's period,
+# the whole sign-off run of each bin (release 2.0's two on the one layout),
+# and the final netlist's proof. Every part runs even where one before it
+# failed, and its exit status goes to build/signoff_parts; the last lines give
+# one line a part, and make signoff fails if any part failed. No line that
+# runs the sign-off command also calls make, since make -n runs every line
+# that calls make.
 SIGNOFF_OUT := build/signoff_1ghz
 SIGNOFF_900_OUT := build/signoff_900
 SIGNOFF_PARTS := build/signoff_parts
-SIGNOFF_PART_NAMES := layout checks signoff-1ghz signoff-900 equivalence
+SIGNOFF_2L := DESIGN_FILE=designs/foulard_dmm_2l.json
+SIGNOFF_2L_OUT := $(call build_root,foulard_dmm_2l)/signoff
+SIGNOFF_2L_LOG := $(call build_root,foulard_dmm_2l)/flow/signoff.log
+SIGNOFF_PART_NAMES := layout checks signoff-1ghz signoff-900 equivalence layout-2l checks-2l signoff-2l equivalence-2l
 # signoff_part NAME: keeps the exit status of the command before it
 signoff_part = status=$$?; echo $$status > $(SIGNOFF_PARTS)/$(1).status; echo "make signoff: $(1) exit $$status"
 signoff:
@@ -409,6 +414,12 @@ signoff:
 	signoff run signoff/$(DESIGN).toml -j 4 --out $(SIGNOFF_900_OUT) > $(BUILD)/signoff_900.log 2>&1; $(call signoff_part,signoff-900); \
 	grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF)' $(BUILD)/signoff_900.log
 	$(MAKE) --no-print-directory equivalence-final; $(call signoff_part,equivalence)
+	$(MAKE) --no-print-directory -k $(SIGNOFF_2L) gds views layout-picture; $(call signoff_part,layout-2l)
+	$(MAKE) --no-print-directory -k $(SIGNOFF_2L) check-views check-celllist-final check-gds-repeat test-check-pin-sides hold-classes checks; \
+	$(call signoff_part,checks-2l)
+	mkdir -p $(dir $(SIGNOFF_2L_LOG)); signoff run signoff/foulard_dmm_2l.toml -j 4 --out $(SIGNOFF_2L_OUT) > $(SIGNOFF_2L_LOG) 2>&1; \
+	$(call signoff_part,signoff-2l); grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF)' $(SIGNOFF_2L_LOG) || tail -n 20 $(SIGNOFF_2L_LOG)
+	$(MAKE) --no-print-directory $(SIGNOFF_2L) equivalence-final; $(call signoff_part,equivalence-2l)
 	@failed=0; for part in $(SIGNOFF_PART_NAMES); do \
 		status=$$(cat $(SIGNOFF_PARTS)/$$part.status 2>/dev/null || echo "not run"); \
 		echo "make signoff: summary: $$part exit $$status"; [ "$$status" = 0 ] || failed=$$((failed + 1)); \
@@ -512,7 +523,20 @@ need = for file in $(1); do test -f $$file || { echo "$@: FAIL, no file $$file";
 	check-clocks test-check-clocks check-power test-check-power check-idle-clocks test-check-idle-clocks \
 	check-scan test-check-scan check-reset-x test-check-reset-x equivalence test-equivalence equivalence-final
 
-checks: check-floorplan check-pins check-spares check-slvt check-gating check-clocks check-power check-idle-clocks check-gate-watch check-scan check-reset-x equivalence
+# The derivative holds its pins to release 2.0's by side and order, and its
+# gate share, flops clocked in idle and idle power to the targets of release
+# 2.0, which carry over to it. The second lane adds no flop that clocks in
+# idle, since the lanes share the shell pass's unit gate and reset copy.
+ifeq ($(BLOCK),foulard_dmm_2l)
+PIN_CHECK := check-pin-sides
+GATING_TARGET ?= 98
+IDLE_MAX_CLOCKED ?= 119
+POWER_TARGET_NAME := foulard_dmm_2l
+else
+PIN_CHECK := check-pins
+endif
+
+checks: check-floorplan $(PIN_CHECK) check-spares check-slvt check-gating check-clocks check-power check-idle-clocks check-gate-watch check-scan check-reset-x equivalence
 
 # Floorplan and scan targets on the placed design and the flow's settings. A
 # layout changed after release (FLOORPLAN_CHECK_DB, with the change's list of
@@ -551,6 +575,27 @@ test-check-pins: $(VIEWS)/$(DESIGN).lef
 	@mkdir -p $(CHECKS)/faults
 	sed '/PIN apb_paddr\[2\]/,/END apb_paddr\[2\]/ s/RECT  \([0-9.]*\) /RECT  1\1 /' $< > $(CHECKS)/faults/moved_pin.lef
 	$(call expect_failure,python3 scripts/check_pins.py $(PINS_RELEASED) $(CHECKS)/faults/moved_pin.lef > $(CHECKS)/faults/pins.log 2>&1,$(CHECKS)/faults/pins.log,'1 pins with other shapes' 'check_pins: FAIL')
+
+# The derivative's outline differs from release 1.4's, so its pins are held
+# to release 2.0's abstract by side and order along each edge, with their
+# layer, width, depth, direction and use, and not by their places. The check
+# reads the built abstract, or the placed DEF in CI.
+PIN_SIDES_RELEASED := fcfc154:views/$(DESIGN).lef
+PIN_SIDES_LAYOUT ?= $(VIEWS)/$(DESIGN).lef
+.PHONY: check-pin-sides test-check-pin-sides
+check-pin-sides:
+	@$(call need,$(PIN_SIDES_LAYOUT))
+	python3 scripts/check_pin_sides.py $(PIN_SIDES_RELEASED) $(PIN_SIDES_LAYOUT)
+
+# two pins of the west edge swapped, and res_valid moved to the west edge
+PIN_SIDES_FORMAT = $(lastword $(subst ., ,$(PIN_SIDES_LAYOUT)))
+PIN_SIDES_PLANTED = $(CHECKS)/faults/pin_sides.$(PIN_SIDES_FORMAT)
+test-check-pin-sides:
+	@mkdir -p $(CHECKS)/faults
+	@$(call need,$(PIN_SIDES_LAYOUT))
+	sed -f tests/cases/pin_sides/swap.sed -f tests/cases/pin_sides/moved.$(PIN_SIDES_FORMAT).sed $(PIN_SIDES_LAYOUT) > $(PIN_SIDES_PLANTED)
+	$(call expect_failure,python3 scripts/check_pin_sides.py $(PIN_SIDES_RELEASED) $(PIN_SIDES_PLANTED) > $(CHECKS)/faults/pin_sides.log 2>&1,\
+		$(CHECKS)/faults/pin_sides.log,'west: 1 pins on another side than released (res_valid from east)' 'west: order differs' 'check_pin_sides: FAIL')
 
 test-check-slvt:
 	$(call expect_failure,python3 scripts/slvt_share.py tests/cases/slvt_heavy.v > $(CHECKS)/faults/slvt.log 2>&1,$(CHECKS)/faults/slvt.log,'60.0% SLVT of 5')
@@ -709,7 +754,7 @@ $(POWER)/load.vcd $(POWER)/idle.vcd: $(POWER)/%.vcd: $(POWER)/windows.txt
 
 check-power: $(POWER)/load.vcd $(POWER)/idle.vcd
 	@$(call need,$(POWER_SPEF))
-	POWER_DESIGN=$(POWER_NETLIST) POWER_SPEF=$(POWER_SPEF) SCOPE=foulard_dmm_tb/dut \
+	POWER_DESIGN=$(POWER_NETLIST) POWER_SPEF=$(POWER_SPEF) SCOPE=foulard_dmm_tb/dut $(if $(POWER_TARGET_NAME),TARGET_NAME=$(POWER_TARGET_NAME)) \
 		LOAD_VCD=$(POWER)/load.vcd IDLE_VCD=$(POWER)/idle.vcd LOAD_WINDOW="$(call window,load)" IDLE_WINDOW="$(call window,idle)" \
 		$(call layout,scripts/power_windows.tcl,$(POWER)/power.log); \
 	$(call passed,$(POWER)/power.log,^power:,^power: idle over .*: PASS$$)
@@ -890,7 +935,7 @@ GATE_WATCH_RUNS := workload directed
 .PHONY: check-gate-watch test-check-gate-watch
 check-gate-watch:
 	@mkdir -p $(CHECKS)/sim
-	printf '%s\n' $(RTL_SOURCES) $(sort $(wildcard $(RTL_MODELS)/*.sv)) $(sort $(wildcard $(TB_DIR)/cells/*.sv)) $(BENCH_SOURCES) \
+	printf '%s\n' $(RTL_DEFINE_ARGS) $(RTL_SOURCES) $(sort $(wildcard $(RTL_MODELS)/*.sv)) $(sort $(wildcard $(TB_DIR)/cells/*.sv)) $(BENCH_SOURCES) \
 		$(TB_DIR)/dmm_gate_monitor.sv > $(CHECKS)/sim/gate_watch.f
 	@$(call need,$(RTL_SOURCES) $(BENCH_SOURCES) $(TB_DIR)/dmm_gate_monitor.sv)
 	sed 's/^/gate_watch: read /' $(CHECKS)/sim/gate_watch.f
@@ -1027,7 +1072,7 @@ RESET_X_NETLIST ?= $(FINAL_NETLIST)
 check-reset-x: $(GATE_MODELS)
 	@mkdir -p $(CHECKS)/sim
 	@$(call need,$(RESET_X_NETLIST))
-	printf '%s\n' $(RTL_SOURCES) $(sort $(wildcard $(RTL_MODELS)/*.sv)) $(sort $(wildcard $(TB_DIR)/cells/*.sv)) $(TB_DIR)/reset_x_tb.sv > $(CHECKS)/sim/reset_x_rtl.f
+	printf '%s\n' $(RTL_DEFINE_ARGS) $(RTL_SOURCES) $(sort $(wildcard $(RTL_MODELS)/*.sv)) $(sort $(wildcard $(TB_DIR)/cells/*.sv)) $(TB_DIR)/reset_x_tb.sv > $(CHECKS)/sim/reset_x_rtl.f
 	sed 's/^/reset_x: read /' $(CHECKS)/sim/reset_x_rtl.f
 	$(call simulate,$(CHECKS)/sim/reset_x_rtl.f,reset_x_tb,$(CHECKS)/sim/reset_x_rtl.log); \
 	$(call passed,$(CHECKS)/sim/reset_x_rtl.log,^reset_x:,^reset_x: PASS)
@@ -1050,14 +1095,14 @@ EQUIVALENCE_REMOVED := scan_out
 EQUIVALENCE_NETLIST ?= $(PLACE)/$(DESIGN).v
 equivalence:
 	@$(call need,$(EQUIVALENCE_NETLIST))
-	@echo "equivalence: read $(EQUIVALENCE_NETLIST) $(RTL_SOURCES)"
+	@echo "equivalence: read $(EQUIVALENCE_NETLIST) $(RTL_SOURCES)$(if $(RTL_DEFINES), with $(RTL_DEFINES))"
 	$(call equivalence,$(DESIGN),$(RTL_SOURCES),$(EQUIVALENCE_NETLIST),$(SYNTH)/stages,$(CHECK_LIBS),$(CHECKS)/equivalence)
 
 # the final netlist, tree, hold, port-buffer and ECO cells included, with
 # test_mode held at 0 as well; make signoff runs the same recipe
 define equivalence_final
 	@$(call need,$(FINAL_NETLIST))
-	@echo "equivalence: read $(FINAL_NETLIST) $(RTL_SOURCES)"
+	@echo "equivalence: read $(FINAL_NETLIST) $(RTL_SOURCES)$(if $(RTL_DEFINES), with $(RTL_DEFINES))"
 	$(call equivalence,$(DESIGN),$(RTL_SOURCES),$(FINAL_NETLIST),$(SYNTH)/stages,$(CHECK_LIBS),$(CHECKS)/equivalence_final)
 endef
 
@@ -1091,7 +1136,7 @@ WAKE_MODELS ?= $(sort $(wildcard rtl/models/*.sv))
 bench-wake:
 	@mkdir -p $(WAKE)
 	@$(call need,$(WAKE_SOURCES) $(WAKE_BENCH) $(WAKE_PACKAGE) $(WAKE_CELLS))
-	printf '%s\n' $(WAKE_CELLS) $(WAKE_SOURCES) $(WAKE_MODELS) $(WAKE_PACKAGE) $(WAKE_BENCH) > $(WAKE)/files.f
+	printf '%s\n' $(RTL_DEFINE_ARGS) $(WAKE_CELLS) $(WAKE_SOURCES) $(WAKE_MODELS) $(WAKE_PACKAGE) $(WAKE_BENCH) > $(WAKE)/files.f
 	sed 's/^/bench_wake: read /' $(WAKE)/files.f
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module dmm_wake_tb -Mdir $(WAKE)/obj \
 		-f $(WAKE)/files.f > $(WAKE)/build.log 2>&1 || { tail -n 20 $(WAKE)/build.log; echo "bench_wake: FAIL, the bench does not build"; exit 1; }
@@ -1163,13 +1208,16 @@ STOP_PLUSARGS ?=
 # The runs are short, so the bench is compiled at -O1 in split functions,
 # which halves its build time.
 STOP_BUILD_OPTIONS ?= --output-split-cfuncs 1000 --output-groups 4 -MAKEFLAGS OPT_FAST=-O1 -MAKEFLAGS OPT_GLOBAL=-O1
-# threads of each bench build; the planted faults build four at once
+# threads of each bench build; the planted faults build four at once, and in
+# CI with one thread each, since a build spends most of its time compiling
+# one file
 STOP_THREADS ?= 4
+STOP_FAULT_THREADS ?= 2
 .PHONY: bench-stop test-bench-stop
 bench-stop:
 	@mkdir -p $(STOP)
 	@$(call need,$(STOP_SOURCES) $(STOP_BENCH) $(STOP_PACKAGE) $(STOP_CELLS) $(STOP_MONITOR))
-	printf '%s\n' $(STOP_CELLS) $(STOP_SOURCES) $(STOP_MODELS) $(STOP_PACKAGE) $(STOP_BENCH) $(STOP_MONITOR) > $(STOP)/files.f
+	printf '%s\n' $(RTL_DEFINE_ARGS) $(STOP_CELLS) $(STOP_SOURCES) $(STOP_MODELS) $(STOP_PACKAGE) $(STOP_BENCH) $(STOP_MONITOR) > $(STOP)/files.f
 	sed 's/^/bench_stop: read /' $(STOP)/files.f
 	verilator --binary --timing -j $(STOP_THREADS) -Wno-fatal -Wno-lint -Wno-style $(STOP_BUILD_OPTIONS) --top-module dmm_stop_tb -Mdir $(STOP)/obj \
 		-f $(STOP)/files.f > $(STOP)/build.log 2>&1 || { tail -n 20 $(STOP)/build.log; echo "bench_stop: FAIL, the bench does not build"; exit 1; }
@@ -1201,7 +1249,7 @@ test-bench-stop:
 			echo "$@: fault $$fault was not planted"; status=1; continue; \
 		fi; \
 		sources=$$(for file in $(RTL_SOURCES); do echo $$folder/$$file; done | tr '\n' ' '); \
-		{ $(MAKE) --no-print-directory bench-stop STOP=$$folder STOP_SOURCES="$$sources" STOP_THREADS=2 > $$folder/bench.log 2>&1; \
+		{ $(MAKE) --no-print-directory bench-stop STOP=$$folder STOP_SOURCES="$$sources" STOP_THREADS=$(STOP_FAULT_THREADS) > $$folder/bench.log 2>&1; \
 			echo $$? > $$folder/bench.status; } & \
 	done; \
 	wait; \
@@ -1224,65 +1272,39 @@ test-bench-stop:
 	if [ $$status -ne 0 ]; then echo "$@: FAIL, a planted fault was not caught by the run that must catch it"; exit 1; fi; \
 	echo "$@: PASS, every planted fault failed the run that must catch it"
 
-# The test command of every landing. Each step runs with its log in build/ci;
-# a step after a failed placement is not run and counts as failed. The stop
-# and wake benches, their planted faults and the gate watch run on the RTL;
-# the flow runs through global placement at the period of DESIGN_FILE with the
-# spare cells, with its checks, its proof and sign-off's early run under
-# SIGNOFF_CONFIG.
+# The test command of every landing, for release 2.0 and the derivative side
+# by side. The steps of each design are grouped in chains: a chain runs its
+# steps one after the other, and the chains of both designs run side by side
+# while their threads fit in CI_CORES, the first chains of the lists first.
+# A step after place in its chain waits for the design's placement, as does
+# the early run, and is not run, so counted as failed, when it fails. Every
+# step has its log in its design's build folder (build/ci and
+# build/foulard_dmm_2l/ci). The stop and wake benches, their planted faults
+# and the gate watch run on release 2.0's RTL; the flow runs through global
+# placement at the period of each design file, with its checks, its proof and
+# sign-off's early run under the configuration of the same name.
 CI := $(BUILD_ROOT)/ci
-# Sign-off's function groups on the RTL and the two benches at the ports run
-# in the background from the start, and sign-off's early run from the end of
-# placement, beside the other steps.
-CI_BACKGROUND_STEPS := function bench-stop bench-wake
-CI_PLACED_BACKGROUND_STEPS := early
-CI_STEPS := tools lock test-bench-stop test-bench-wake check-gate-watch test-check-gate-watch \
-	test-gate-watch-mutants place check-floorplan test-check-floorplan check-spares-place test-check-spares \
-	check-celllist test-check-celllist equivalence test-equivalence
-.PHONY: ci $(addprefix ci-,$(CI_BACKGROUND_STEPS) $(CI_PLACED_BACKGROUND_STEPS) $(CI_STEPS))
-# ci_start STEP: starts a step in the background, which writes its exit
-# status and time to its status file
-ci_start = rm -f $(CI)/$(1).status; \
-	{ start=$$(date +%s); $(MAKE) -s --no-print-directory ci-$(1) > $(CI)/$(1).log 2>&1; \
-		echo $$? $$(($$(date +%s) - start)) > $(CI)/$(1).status; } &
-# ci_result STEP RESULT SECONDS: prints a step's line and the tail of its log
-ci_result = echo "ci: $(1) $(2) in $(3) s, log $(CI)/$(1).log"; \
-	case "$(2)" in \
-		PASS) passed=$$((passed + 1)); tail -n 3 $(CI)/$(1).log | sed 's/^/    /' ;; \
-		*) failed=$$((failed + 1)); [ -f $(CI)/$(1).log ] && tail -n 25 $(CI)/$(1).log | sed 's/^/    /' ;; \
-	esac
+CI_CORES := 15
+CI_DESIGNS := foulard_dmm_1ghz foulard_dmm_2l
+# The cell list's planted failure runs first in its chain, so that only one
+# make at a time builds the cell list, and it runs even where place fails.
+CI_CHAINS.foulard_dmm_1ghz := function \
+	test-check-celllist+place+check-floorplan+test-check-floorplan+check-spares-place+test-check-spares+check-celllist+equivalence+test-equivalence \
+	early tools+lock+test-bench-stop+test-bench-wake+check-gate-watch+test-check-gate-watch+test-gate-watch-mutants \
+	bench-stop bench-wake
+CI_CHAINS.foulard_dmm_2l := function \
+	place+check-floorplan+check-pin-sides+test-check-pin-sides+lane-paths+check-celllist+equivalence early
+CI_PLACED_STEPS := early
+# threads of each step as its recipe and the block's setup pin them; every
+# other step takes one
+CI_THREADS := function:4 place:4 early:2 equivalence:2 test-equivalence:2 \
+	bench-stop:4 bench-wake:4 test-bench-stop:4 test-bench-wake:4
+.PHONY: ci $(addprefix ci-,function early place check-floorplan check-pin-sides test-check-pin-sides lane-paths check-spares-place \
+	test-check-spares test-check-floorplan check-celllist test-check-celllist equivalence test-equivalence tools lock \
+	bench-stop bench-wake test-bench-stop test-bench-wake check-gate-watch test-check-gate-watch test-gate-watch-mutants)
 ci:
-	@mkdir -p $(CI); rm -f $(CI)/*.log $(CI)/*.status; passed=0; failed=0; placed=yes; \
-	echo "ci: $(DESIGN_FILE) (clk $(PERIOD_NS) ns), $(SIGNOFF_CONFIG)"; \
-	for step in $(CI_BACKGROUND_STEPS); do \
-		$(call ci_start,$$step) \
-	done; \
-	for step in $(CI_STEPS); do \
-		start=$$(date +%s); \
-		if [ $$placed = no ] && [ $$step != test-check-celllist ]; then \
-			result="FAIL, not run because place failed"; \
-		elif $(MAKE) -s --no-print-directory ci-$$step > $(CI)/$$step.log 2>&1; then \
-			result=PASS; \
-		else \
-			result=FAIL; \
-		fi; \
-		$(call ci_result,$$step,$$result,$$(($$(date +%s) - start))); \
-		if [ $$step = place ] && [ "$$result" != PASS ]; then placed=no; fi; \
-		if [ $$step = place ] && [ $$placed = yes ]; then \
-			for placed_step in $(CI_PLACED_BACKGROUND_STEPS); do \
-				$(call ci_start,$$placed_step) \
-			done; \
-		fi; \
-	done; \
-	wait; \
-	for step in $(CI_BACKGROUND_STEPS) $(CI_PLACED_BACKGROUND_STEPS); do \
-		set -- $$(cat $(CI)/$$step.status 2>/dev/null) no-status 0; \
-		if [ "$$1" = 0 ]; then result=PASS; \
-		elif [ $$placed = no ] && [ "$$1" = no-status ]; then result="FAIL, not run because place failed"; \
-		else result=FAIL; fi; \
-		$(call ci_result,$$step,$$result,$$2); \
-	done; \
-	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+	@python3 scripts/ci_steps.py --cores $(CI_CORES) $(addprefix --threads ,$(CI_THREADS)) $(addprefix --placed ,$(CI_PLACED_STEPS)) \
+		$(foreach design,$(CI_DESIGNS),--design $(design) designs/$(design).json $(call build_root,$(design))/ci $(CI_CHAINS.$(design)))
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,coverage,mutants --out $(CI)/function
@@ -1298,7 +1320,8 @@ ci-lock:
 ci-bench-stop:
 	$(MAKE) --no-print-directory bench-stop STOP_MONITOR=tb/dmm_gate_monitor.sv STOP_PLUSARGS=+watch_gates
 
-ci-test-bench-stop: test-bench-stop
+ci-test-bench-stop:
+	$(MAKE) --no-print-directory test-bench-stop STOP_FAULT_THREADS=1
 
 ci-bench-wake: bench-wake
 
@@ -1309,6 +1332,14 @@ ci-place: place
 ci-check-floorplan: check-floorplan
 
 ci-check-spares-place: check-spares-place
+
+ci-check-pin-sides:
+	$(MAKE) --no-print-directory check-pin-sides PIN_SIDES_LAYOUT=$(PLACE_DEF)
+
+ci-test-check-pin-sides:
+	$(MAKE) --no-print-directory test-check-pin-sides PIN_SIDES_LAYOUT=$(PLACE_DEF)
+
+ci-lane-paths: lane-paths
 
 ci-test-check-spares: test-check-spares
 
