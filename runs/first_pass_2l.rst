@@ -262,10 +262,45 @@ The first sign-off
 
 Run ``signoff_2l_first``: ``signoff run signoff/foulard_dmm_2l.toml -j 4
 --out build/foulard_dmm_2l/signoff_first`` at commit adacf00 on the final
-DEF ccac6c09092e, 59 minutes::
+DEF ccac6c09092e, 54 minutes.
 
-  SIGNOFF FAIL foulard_dmm_2l (not signed off): 29 passed; failed: record;
-  not applicable: frozen, antenna, levels, faults
+The group lines of the run, in the order they ended::
+
+  N/A   frozen       the configuration freezes nothing
+  PASS  rebuilt      4 of 4 items passed, 2 s
+  PASS  lock         3 of 3 items passed, 2 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  size         2 of 2 items passed, 88 s
+  PASS  placement    4 of 4 items passed, 100 s
+  PASS  structure    7 of 7 items passed, 108 s
+  PASS  design       14 of 14 items passed, 132 s
+  PASS  lvs          7 of 7 items passed, 452 s
+  PASS  equiv        6 of 6 items passed, 530 s
+  PASS  grid         7 of 7 items passed, 650 s
+  PASS  crossings    6 of 6 items passed, 660 s
+  PASS  parasitics   3 of 3 items passed, 904 s
+  PASS  electrical   13 of 13 items passed, 904 s
+  PASS  slack        36 of 36 items passed, 907 s
+  PASS  corners      11 of 11 items passed, 907 s
+  PASS  power        4 of 4 items passed, 1133 s
+  PASS  ir           2 of 2 items passed, 1584 s
+  PASS  rtl          7 of 7 items passed, 1608 s
+  PASS  bench        13 of 13 items passed, 1755 s
+  PASS  coverage     3 of 3 items passed, 1971 s
+  PASS  routing      6 of 6 items passed, 2090 s
+  PASS  macros       19 of 19 items passed, 2091 s
+  PASS  exceptions   3 of 3 items passed, 2151 s
+  PASS  constrained  19 of 19 items passed, 2152 s
+  PASS  clocks       16 of 16 items passed, 2152 s
+  PASS  sdc          23 of 23 items passed, 2152 s
+  PASS  gatesim      18 of 18 items passed, 2390 s
+  PASS  drc          3 of 3 items passed, 2771 s
+  PASS  mutants      2 of 2 items passed, 2944 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        3 of 3 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  ERROR record       0 of 1 items passed, 0 s
+  SIGNOFF FAIL foulard_dmm_2l (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, levels, faults
 
 Failing checks by class:
 
