@@ -26,6 +26,8 @@ RTL_SOURCES ?= $(call design_field,files)
 # defines of the RTL (the derivative's lane count), for synthesis, the proofs
 # and every simulation of the RTL
 RTL_DEFINES := $(call design_field,defines)
+# the same defines as the simulators take them, on a command line or in a file list
+RTL_DEFINE_ARGS := $(addprefix +define+,$(RTL_DEFINES))
 # the sign-off configuration that names the design file, and so the period, in use
 SIGNOFF_CONFIG := signoff/$(CONFIG_NAME).toml
 MACROS := fakeram_256x128 fakeram_256x64 fakeregfile_32x46 fakeregfile_64x64
@@ -801,13 +803,13 @@ GATE_WATCH_RUNS := workload directed
 .PHONY: check-gate-watch test-check-gate-watch
 check-gate-watch:
 	@mkdir -p $(CHECKS)/sim
-	printf '%s\n' $(RTL_SOURCES) $(sort $(wildcard $(RTL_MODELS)/*.sv)) $(sort $(wildcard $(TB_DIR)/cells/*.sv)) $(BENCH_SOURCES) \
+	printf '%s\n' $(RTL_DEFINE_ARGS) $(RTL_SOURCES) $(sort $(wildcard $(RTL_MODELS)/*.sv)) $(sort $(wildcard $(TB_DIR)/cells/*.sv)) $(BENCH_SOURCES) \
 		$(TB_DIR)/dmm_gate_monitor.sv > $(CHECKS)/sim/gate_watch.f
 	@$(call need,$(RTL_SOURCES) $(BENCH_SOURCES) $(TB_DIR)/dmm_gate_monitor.sv)
-	sed 's/^/gate_watch: read /' $(CHECKS)/sim/gate_watch.f
+	sed -e 's/^+define+/gate_watch: define /;t' -e 's/^/gate_watch: read /' $(CHECKS)/sim/gate_watch.f
 	status=0; for run in $(GATE_WATCH_RUNS); do \
 		$(call simulate,$(CHECKS)/sim/gate_watch.f,foulard_dmm_tb,$(CHECKS)/sim/gate_watch_$$run.log,+test=$$run +period_ns=$(PERIOD_NS) +watch_gates) || status=1; \
-		grep -E 'clock gate|^BENCH' $(CHECKS)/sim/gate_watch_$$run.log | sed "s/^/gate_watch: $$run: /"; \
+		grep -E 'clock gate|^FIGURE shell_lanes|^BENCH' $(CHECKS)/sim/gate_watch_$$run.log | sed "s/^/gate_watch: $$run: /"; \
 		grep -q '^BENCH PASS' $(CHECKS)/sim/gate_watch_$$run.log || status=1; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "gate_watch: FAIL, a clock gate ran in a watched stretch or a run failed"; exit 1; fi; \
@@ -938,8 +940,8 @@ RESET_X_NETLIST ?= $(FINAL_NETLIST)
 check-reset-x: $(GATE_MODELS)
 	@mkdir -p $(CHECKS)/sim
 	@$(call need,$(RESET_X_NETLIST))
-	printf '%s\n' $(RTL_SOURCES) $(sort $(wildcard $(RTL_MODELS)/*.sv)) $(sort $(wildcard $(TB_DIR)/cells/*.sv)) $(TB_DIR)/reset_x_tb.sv > $(CHECKS)/sim/reset_x_rtl.f
-	sed 's/^/reset_x: read /' $(CHECKS)/sim/reset_x_rtl.f
+	printf '%s\n' $(RTL_DEFINE_ARGS) $(RTL_SOURCES) $(sort $(wildcard $(RTL_MODELS)/*.sv)) $(sort $(wildcard $(TB_DIR)/cells/*.sv)) $(TB_DIR)/reset_x_tb.sv > $(CHECKS)/sim/reset_x_rtl.f
+	sed -e 's/^+define+/reset_x: define /;t' -e 's/^/reset_x: read /' $(CHECKS)/sim/reset_x_rtl.f
 	$(call simulate,$(CHECKS)/sim/reset_x_rtl.f,reset_x_tb,$(CHECKS)/sim/reset_x_rtl.log); \
 	$(call passed,$(CHECKS)/sim/reset_x_rtl.log,^reset_x:,^reset_x: PASS)
 	printf '%s\n' $(GATE_MODELS) $(RESET_X_NETLIST) $(TB_DIR)/reset_x_tb.sv > $(CHECKS)/sim/reset_x_netlist.f
@@ -1004,8 +1006,9 @@ bench-wake:
 	@$(call need,$(WAKE_SOURCES) $(WAKE_BENCH) $(WAKE_PACKAGE) $(WAKE_CELLS))
 	printf '%s\n' $(WAKE_CELLS) $(WAKE_SOURCES) $(WAKE_MODELS) $(WAKE_PACKAGE) $(WAKE_BENCH) > $(WAKE)/files.f
 	sed 's/^/bench_wake: read /' $(WAKE)/files.f
+	$(if $(RTL_DEFINES),printf 'bench_wake: define %s\n' $(RTL_DEFINES))
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module dmm_wake_tb -Mdir $(WAKE)/obj \
-		-f $(WAKE)/files.f > $(WAKE)/build.log 2>&1 || { tail -n 20 $(WAKE)/build.log; echo "bench_wake: FAIL, the bench does not build"; exit 1; }
+		$(RTL_DEFINE_ARGS) -f $(WAKE)/files.f > $(WAKE)/build.log 2>&1 || { tail -n 20 $(WAKE)/build.log; echo "bench_wake: FAIL, the bench does not build"; exit 1; }
 	status=0; for run in $(WAKE_RUNS); do \
 		start=$$(date +%s.%N); \
 		timeout 120 $(WAKE)/obj/Vdmm_wake_tb +test=$$run +seed=1 +period_ns=$(PERIOD_NS) > $(WAKE)/$$run.log 2>&1; code=$$?; \
@@ -1082,8 +1085,9 @@ bench-stop:
 	@$(call need,$(STOP_SOURCES) $(STOP_BENCH) $(STOP_PACKAGE) $(STOP_CELLS) $(STOP_MONITOR))
 	printf '%s\n' $(STOP_CELLS) $(STOP_SOURCES) $(STOP_MODELS) $(STOP_PACKAGE) $(STOP_BENCH) $(STOP_MONITOR) > $(STOP)/files.f
 	sed 's/^/bench_stop: read /' $(STOP)/files.f
+	$(if $(RTL_DEFINES),printf 'bench_stop: define %s\n' $(RTL_DEFINES))
 	verilator --binary --timing -j $(STOP_THREADS) -Wno-fatal -Wno-lint -Wno-style $(STOP_BUILD_OPTIONS) --top-module dmm_stop_tb -Mdir $(STOP)/obj \
-		-f $(STOP)/files.f > $(STOP)/build.log 2>&1 || { tail -n 20 $(STOP)/build.log; echo "bench_stop: FAIL, the bench does not build"; exit 1; }
+		$(RTL_DEFINE_ARGS) -f $(STOP)/files.f > $(STOP)/build.log 2>&1 || { tail -n 20 $(STOP)/build.log; echo "bench_stop: FAIL, the bench does not build"; exit 1; }
 	status=0; for run in $(STOP_RUNS); do \
 		start=$$(date +%s.%N); \
 		timeout 120 $(STOP)/obj/Vdmm_stop_tb +test=$$run +seed=1 $(STOP_PLUSARGS) +period_ns=$(PERIOD_NS) > $(STOP)/$$run.log 2>&1; code=$$?; \
