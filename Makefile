@@ -842,11 +842,20 @@ test-check-gate-watch:
 # (doc/checks.rst, "Surviving mutants"). It is still planted and run, and the
 # test fails if a listed miss is caught or any other mutant is missed, so the
 # list stays true.
-GATE_WATCH_MUTANTS := spass_unit_gate_open:13:foulard_dmm:u_unit_gate_spass.u_cell \
-	shell_entry_gate_open:103:dmm_shell:u_spass.g_lane[0].u_lane.g_entry[0].u_entry_gate.u_cell \
-	tri_intake_reads_always:104:dmm_tri_intake:u_vstore_a.u_macro_gate.u_cell \
-	result_enable_set:109:dmm_seq:u_result.u_unit_gate.u_cell
-GATE_WATCH_MUTANTS_MISSED := 103
+# The numbers are those of sign-off's draw for the design in use. The
+# derivative's second lane adds expressions to the draw, which then numbers
+# the same four changes 13, 105, 103 and 108. Its bench catches 105, since the
+# held-open entry register then loads the other lane's triangle-store reads.
+ifeq ($(BLOCK),foulard_dmm_2l)
+GATE_WATCH_NUMBERS := 13 105 103 108
+else
+GATE_WATCH_NUMBERS := 13 103 104 109
+endif
+GATE_WATCH_MUTANTS := spass_unit_gate_open:$(word 1,$(GATE_WATCH_NUMBERS)):foulard_dmm:u_unit_gate_spass.u_cell \
+	shell_entry_gate_open:$(word 2,$(GATE_WATCH_NUMBERS)):dmm_shell:u_spass.g_lane[0].u_lane.g_entry[0].u_entry_gate.u_cell \
+	tri_intake_reads_always:$(word 3,$(GATE_WATCH_NUMBERS)):dmm_tri_intake:u_vstore_a.u_macro_gate.u_cell \
+	result_enable_set:$(word 4,$(GATE_WATCH_NUMBERS)):dmm_seq:u_result.u_unit_gate.u_cell
+GATE_WATCH_MUTANTS_MISSED := $(word 2,$(GATE_WATCH_NUMBERS))
 GATE_WATCH_MUTANT_CHECKS := $(CHECKS)/faults/gate_watch_mutants
 .PHONY: test-gate-watch-mutants
 test-gate-watch-mutants:
