@@ -115,12 +115,15 @@ plusargs = ["+seed=1"]
 # source pauses in the direction and triangle passes, pauses before beats that
 # an intake takes without its consumer, and register accesses and the APB
 # reset in idle
+# The last run starts every register at 0 instead of the random start of the
+# others. Registers without a reset, such as a replica's read_pending, then
+# take the start value that a fault in their gate enable needs to show.
 [[extra_bench]]
 top = "dmm_wake_tb"
 files = ["tb/dmm_tb_pkg.sv", "tests/bench/dmm_wake_tb.sv"]
 plusargs = ["+test=idle_start +seed=1", "+test=reset_first_beat +seed=1", "+test=vertex_pause +seed=1",
     "+test=triangle_pause +seed=1", "+test=error_pauses +seed=1", "+test=apb_idle +seed=1",
-    "+test=apb_reset_idle +seed=1"]
+    "+test=apb_reset_idle +seed=1", "+test=idle_start +seed=1 +verilator+rand+reset+0"]
 
 # stop on error: back-to-back clusters with the flagged cluster's successor
 # waiting or late, the resume sequence, stray beats and drops, a CONTROL write
