@@ -116,7 +116,7 @@ signoff`` builds the layout and the views first.
    * - Clock-only surviving mutants in the gate watch
      - ``make test-gate-watch-mutants``
      - the gate watch fails on every one and names its gate, but for the
-       listed misses (103)
+       listed misses (103, which the derivative's draw numbers 105)
      - the mutants themselves (``tests/cases/gate_watch_mutants/``)
    * - Placed netlist equal to the RTL
      - ``make equivalence``
@@ -611,8 +611,12 @@ Wake-up bench
 record against the model's case sets. It covers rows P1 and P2 of the design
 review's release 1.1 table. Sign-off runs it as an extra bench
 (``[[extra_bench]]`` in both configurations) in its coverage and
-mutant checks only, not in its bench group. ``make bench-wake`` builds it as
-sign-off builds its benches and runs it. ``make ci`` runs its planted faults
+mutant checks only, not in its bench group. Sign-off's configurations add
+to the seven runs below a run of ``idle_start`` from an all-zero start
+(``+verilator+rand+reset+0``), since the others start from one random state
+and a register without a reset then never starts at 0 (section "Surviving
+mutants"). ``make bench-wake`` builds the bench as sign-off builds its
+benches and runs the seven. ``make ci`` runs its planted faults
 (``make test-bench-wake``), and the function step of ``make ci`` runs the
 bench itself in sign-off's coverage and mutant checks.
 
@@ -824,6 +828,96 @@ of release 1.1's RTL (``make eco-bench`` and ``make test-eco-bench-faults``
 in a checkout of commit de92b41). Since release 1.3 the change is in the RTL.
 The bench runs on it as it was, but that it reads its case sets from
 ``tests/cases/``.
+
+Benches of the two-lane derivative
+----------------------------------
+
+With ``DESIGN_FILE=designs/foulard_dmm_2l.json`` the checks work in
+``build/foulard_dmm_2l/checks`` and simulate the RTL at two lanes. The design
+file's ``defines`` (``DMM_SHELL_LANES=2``) reach every simulation of the RTL.
+The wake-up and stop-on-error benches get them as ``+define+`` on the
+simulator's command line, and the gate watch and the RTL half of the reset
+check carry the same line at the head of their file lists. Each of these
+targets prints ``define DMM_SHELL_LANES=2`` beside the files that it reads.
+The netlist simulations take no define. For release 2.0 the design file has
+no ``defines``, and the file lists and command lines are as before.
+
+The lane count is seen in the runs. The gate watch's workload prints
+``FIGURE shell_lanes 2``, read from ``STATUS``, and watches 135 clock gates
+(125 at one lane). The wake-up and stop benches' builds hold the second
+lane's signals, which release 2.0's builds lack. A wrong value
+(``RTL_DEFINES=DMM_SHELL_LANES=bogus`` on the make command line) stops both
+simulators at ``rtl/dmm_pkg.sv`` line 6.
+
+The derivative's figures below come from ``signoff run
+signoff/foulard_dmm_2l.toml -j 4 --only lock,design,bench,coverage,mutants``
+at commit 97714d7 (``build/function_2l``), repeated with the same figures at
+commit e1bd086 (``build/function_2l_after``), and from the make targets with
+the derivative's design file at commit e1bd086. Release 2.0's sign-off
+figures are those of its release run of ``signoff/foulard_dmm_1ghz.toml``
+(``build/signoff_1ghz``), which the same groups at commit e1bd086 repeated
+(``build/function_1ghz_after``). Its make figures come from the same targets
+without a design file, with the Makefile of commit bd44ee8, which later
+commits leave as it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 2.0, one lane
+     - Derivative, two lanes
+   * - Sign-off ``lock``, ``design``, ``bench``
+     - 13 of 13 bench items; ``shell_lanes`` 1
+     - 3, 14 and 13 of 13 items; ``shell_lanes`` 2
+   * - ``cluster_cycles`` (workload median)
+     - 1,194 (goal 1,207.5)
+     - 811, periods 810 to 812 (goal 840)
+   * - Coverage, lines and branches
+     - 100% and 99.37% (315 of 317); top bench alone 97.3% and 94.0%
+     - 100% (1,137 lines) and 99.37% (315 of 317), the same two ``else``
+       arms; top bench alone 98.9% and 96.8%
+   * - Mutants, all and control
+     - 29 of 30 (96.7%), 17 of 20 (85.0%); survivors 13, 103, 104, 109
+     - 29 of 30 (96.7%), 18 of 20 (90.0%); survivors 13, 103, 108
+   * - ``make bench-wake``, ``make bench-stop``
+     - PASS, PASS
+     - 7 of 7 runs, 8 of 8 runs. PASS, PASS
+   * - ``make check-gate-watch``
+     - 125 gates. PASS
+     - 135 gates, none clocked in either stretch. PASS
+   * - ``make test-gate-watch-mutants``
+     - 13, 104, 109 caught; 103 listed. PASS
+     - 13, 103, 108 caught; 105 listed, its runs fail on their records. PASS
+   * - ``make check-reset-x``, RTL half
+     - PASS
+     - no unknown control output in 400 samples. PASS
+   * - ``make test-check-gate-watch``, ``test-bench-wake``,
+       ``test-bench-stop``
+     - PASS in ``make ci`` at commit 593600c
+     - PASS, PASS, PASS; every planted fault fails the runs that must catch
+       it
+   * - ``make ci-bench-stop`` (gate monitor bound)
+     - PASS in ``make ci`` at commit 593600c
+     - 8 of 8 runs; 135 gates, none clocked while ``stopped`` is cleared in
+       idle. PASS
+
+The locked bench checks every cluster of two sets against the formula ``T +
+max(D(N), V(N+1)) + S`` within 16 cycles, with S taken at the lane count that
+``STATUS`` gives, and every torus cluster against the goal (1.05 x 800
+cycles at two lanes). Every check passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run and set
+     - Release 2.0 (formula)
+     - Derivative (formula)
+   * - ``throughput``, alternating 32-vertex and full clusters
+     - 1,194 (1,188) and 400 (409)
+     - 811 (804) and 305 (313)
+   * - ``throughput``, torus and grid strides
+     - 1,193 to 1,194 (1,188)
+     - 810 to 811 (804), goal 840
 
 The release run
 ---------------
@@ -2014,3 +2108,95 @@ longer seen (run at commit 5f021bb). Since commit 3c778e8 the test holds the
 lane's unit gate open by its test enable (``tests/cases/gates_open/foulard_dmm.sed``)
 and keeps the ``vs_read`` fault; the gate watch fails on both and the test
 passes.
+
+Two-lane derivative
+~~~~~~~~~~~~~~~~~~~
+
+Sign-off's draw for the derivative (``build/function_2l``, commit 97714d7)
+holds the same four clock-only changes as release 2.0's, numbered by the
+derivative's draw, since the second lane adds expressions to it. Three
+survive, and the gate watch with the derivative's design file catches each of
+them and names its gate (``make test-gate-watch-mutants``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant (release 2.0's number)
+     - Change
+     - Outcome at two lanes
+   * - 13 (13)
+     - The lane's unit-gate enable stuck at 1
+     - Survives sign-off. The gate watch sees ``u_unit_gate_spass.u_cell``
+       clock in the idle stretch.
+   * - 103 (104)
+     - ``vs_read`` of the triangle intake stuck at 1
+     - Survives sign-off. The gate watch sees ``u_vstore_a.u_macro_gate.u_cell``
+       clock in the triangle-starved pass.
+   * - 108 (109)
+     - The result unit's enable register set at every edge
+     - Survives sign-off. The gate watch sees ``u_result.u_unit_gate.u_cell``
+       clock in the idle stretch.
+   * - 105 (103)
+     - The enable of the lane's first triangle-buffer entry gate stuck at 1
+     - Caught by sign-off's top bench (run ``errors``) and by every run of
+       the gate watch, on the leaf records. Lane 1 reads the triangle store
+       in the cycles between lane 0's reads, so lane 0's entry register,
+       clocked at every edge, loads lane 1's triangles. At one lane the store
+       holds its read data between the lane's own reads and only power
+       changes.
+
+The three survivors change only which edges a clock gate passes, and no port
+shows them, for the reasons given above for release 2.0. A bench that sign-off
+counts may watch only the ports, so no better test exists for them there.
+The unit benches cannot catch a mutant either: sign-off plants each mutant
+in its flattened copy of ``foulard_dmm``, and a unit bench instantiates its
+units from ``rtl/`` (``build/function_2l/mutants/bench4/build.log.cmd``).
+They count for coverage only. Only the top bench, the wake-up bench and the
+stop-on-error bench can catch a mutant.
+
+A second draw (``--seed 2``, ``build/function_2l_seed2``) was run to look
+for survivors in the second lane and the leaf arbitration. It found none
+there. It left five survivors elsewhere, caught 27 of 30 and 18 of 20, and
+proved two others equal. At two lanes each lane offers its boxes in its own
+cycle of three, so the leaf's round-robin order never decides a grant (the
+lane and leaf unit bench's waiting-box cluster counts no waiting box at one
+or two lanes and 14 at three), and only a mutant that keeps a lane from
+being served can show at the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 23, 108
+     - The enable of replica A's pending gate stuck at 0, and inverted
+     - Caught since commit e1bd086. ``read_pending`` has no reset. From the
+       random start of every run it started at 1, so the stuck gate held it
+       at 1 and the read-data register loaded at every edge, which the ports
+       cannot tell from loading after each read. The wake-up bench's run
+       ``idle_start`` from an all-zero start (``+verilator+rand+reset+0``)
+       fails on both at two lanes, and passes without them at one and at two
+       lanes. With it the draw catches 28 of 30 and 19 of 20
+       (``build/function_2l_seed2_after``).
+   * - 3
+     - The direction unit's read enable of bank 1 stuck at 1
+     - Survives. Bank 1 is read in every cycle of the direction pass, and the
+       unit takes read data only from the bank that it asked, so only power
+       changes.
+   * - 26
+     - The clear of a slot's loaded bit at the start of its triangle pass
+       stuck at 0
+     - Survives. The loaded bit is read only for the head slot, and the
+       start moves the head to the other slot. Before the head comes back,
+       the end of the slot's shell pass or its next header has cleared the
+       bit, so the clear is redundant.
+   * - 97
+     - ``presetn`` taken out of the reset of the crossing's ``pclk`` end
+     - Survives. The APB slave makes no request while it is in reset, and a
+       request made before the reset reaches the core within a few ``clk``
+       cycles, long before the synchronized reset reaches the crossing, so
+       the core has applied it either way. Its acknowledge returns while the
+       slave is still in reset and is dropped. With both clocks running, as
+       the interface specification requires during a reset, no port shows
+       the change.
