@@ -868,7 +868,7 @@ commits leave as it is.
      - Derivative, two lanes
    * - Sign-off ``lock``, ``design``, ``bench``
      - 13 of 13 bench items; ``shell_lanes`` 1
-     - 3, 14 and 13 of 13 items; ``shell_lanes`` 2
+     - 3 of 3, 14 of 14 and 13 of 13 items; ``shell_lanes`` 2
    * - ``cluster_cycles`` (workload median)
      - 1,194 (goal 1,207.5)
      - 811, periods 810 to 812 (goal 840)
