@@ -354,9 +354,11 @@ No function, logic, timing, layout or deck check failed. The main figures:
      - 62,271 placed, 57,428 synthesized
      - 54,011 placed, 47,455 synthesized
 
-The two mutants that survive in the derivative are 13 (the lanes' unit gate
-enable held at 1) and 103 (``u_tri_intake.vs_read`` held at 1), both
-clock-only changes.
+Three mutants survive in the derivative: 13 (the lanes' unit gate enable
+held at 1), 103 (``u_tri_intake.vs_read`` held at 1) and 108 (the result
+unit's gate enable held at 1). Each changes only which edges a clock gate
+passes, and the gate watch catches all three (run record "Release 2.1: the
+benches at two lanes").
 
 Project checks
 --------------
