@@ -2083,16 +2083,15 @@ outside CI, and so do the planted faults of the metal-only stage (``make
 eco-faults``). The RTL gained no registered bank read, so no directed bench
 for it joins the steps (design review, row G3).
 
-From a fresh clone of commit b71874c with an empty build folder and an empty
-``HOME``, ``bash .ci/run`` passed 29 steps and failed none in 1,060 s (17
-minutes 40 seconds). In that clone the pending row of the derivative's
-spare-site distance was keyed ``foulard_dmm_2l-check-spares``, without
-colons: sign-off takes a key with colons as one of its own checks, and with
-the committed key ``foulard_dmm_2l:check-spares:sites`` every run of
-``signoff/foulard_dmm_2l.toml`` ended in ``SIGNOFF ERROR``, so the
-derivative's function step failed in 2 s on the first try. Other work kept 5
-to 13 more threads busy on the machine during the run. The two function runs
-set the time:
+From a fresh clone of commit ae70521 with an empty build folder and an empty
+``HOME``, ``bash .ci/run`` passed 29 steps and failed none in 988 s. An
+earlier run at commit b71874c passed 29 steps in 1,060 s only with the
+derivative's spare-site row of ``tb/pending`` rekeyed in the clone: sign-off
+takes a key with colons as one of its own checks, and with the key
+``foulard_dmm_2l:check-spares:sites`` every run of
+``signoff/foulard_dmm_2l.toml`` ended in ``SIGNOFF ERROR``. The row now has a
+key of the project's own, ``make-check-spares-2l``. The two function runs
+set the time of the run at ae70521:
 
 .. list-table::
    :header-rows: 1
@@ -2102,25 +2101,25 @@ set the time:
      - Time
    * - both designs' ``function``
      - 0 s
-     - 837 s (release 2.0), 884 s (derivative)
+     - 753 s (release 2.0), 797 s (derivative)
    * - derivative's ``place``, then release 2.0's
-     - 0 s, 115 s
-     - 115 s, 100 s
+     - 0 s, 101 s
+     - 101 s, 69 s
    * - both ``early`` runs
-     - 115 s (derivative), 215 s
-     - 270 s, 229 s
+     - 101 s (derivative), 171 s
+     - 285 s, 233 s
    * - both proofs of the placed netlist
-     - 215 s (derivative), 279 s
-     - 64 s, 51 s
+     - 171 s (derivative), 230 s
+     - 57 s, 48 s
    * - ``test-bench-stop``, ``test-bench-wake``
-     - 401 s, 711 s
-     - 310 s, 266 s
+     - 386 s, 707 s
+     - 321 s, 266 s
    * - ``bench-stop``, ``bench-wake``
-     - 837 s, 884 s
-     - 222 s, 33 s
+     - 753 s, 797 s
+     - 218 s, 35 s
 
 The stop-on-error bench waited for the first function run to end and closed
-the run at 1,059 s. At six cores (``make ci CI_CORES=6`` on the worktree of
+the run at 971 s. At six cores (``make ci CI_CORES=6`` on the worktree of
 commit 9603aaf, with both placements already built) the same 29 steps passed
 in 2,669 s.
 

@@ -1004,7 +1004,6 @@ run of each for the derivative's first full pass.
      - ``make ci`` of the first landing with the derivative.
      - closed: ``make ci`` runs both designs' steps side by side within 15
        cores, the derivative's being those named here with its pin sides,
-       lane read paths and cell list. From a fresh clone of b71874c with an
-       empty build folder it passed 29 of 29 steps in 1,060 s, with the
-       derivative's pending spare-site row keyed without colons, since
-       sign-off refuses it as committed.
+       lane read paths and cell list. From a fresh clone of ae70521 with an
+       empty build folder and an empty ``HOME`` it passed 29 of 29 steps in
+       988 s.

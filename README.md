@@ -26,17 +26,19 @@ One layout serves two bins. It is signed off at 1.000 ns with
 the constraints take its period from `CLK_PERIOD`. Release 1.4's change,
 `ERRORS` bit 9 `stopped` and `ID` 0x444D4D03, is now in the RTL.
 
-**Status: signed off.** `make signoff` in a fresh clone of commit fcfc154,
-with an empty build folder, an empty `HOME` and the pinned thread counts,
-built the layout, ran every project check at 1.000 ns, signed the layout off
-in both bins (`SIGNOFF PASS foulard_dmm_1ghz: 30 passed`, `SIGNOFF PASS
-foulard_dmm: 29 passed`, each with `record` 22 of 22) and proved the final netlist equal to the RTL: 0 of
-5 parts failed, in about 111 minutes. The commits after fcfc154 change only documents and
-records. `make ci` in a fresh clone of 63f7745 passed 20 of 20 steps. With
-the two-lane derivative beside release 2.0, `make ci` in a fresh clone of
-b71874c passed 29 of 29 steps in 1,060 s, with one pending row rekeyed in
-that clone ([doc/checks.rst](doc/checks.rst), section "Continuous
-integration").
+**Status: release 2.0 signed off.** `make signoff` in a fresh clone of
+commit fcfc154, with an empty build folder, an empty `HOME` and the pinned
+thread counts, built the layout, ran every project check at 1.000 ns, signed
+the layout off in both bins (`SIGNOFF PASS foulard_dmm_1ghz: 30 passed`,
+`SIGNOFF PASS foulard_dmm: 29 passed`, each with `record` 22 of 22) and
+proved the final netlist equal to the RTL: 0 of 5 parts failed, in about 111
+minutes. The commits after fcfc154 add the two-lane derivative. Release
+2.0's parts of `make signoff` ran again in a fresh clone of 3cf767d, whose
+release 2.0 flow inputs equal those of the last commit: the same final DEF
+(sha256 de5c7bf27151), views and picture, every project check PASS, and the
+same two `SIGNOFF PASS` with `record` 22 of 22
+([runs/release.rst](runs/release.rst)). `make ci` in a fresh clone of
+ae70521, with both designs side by side, passed 29 of 29 steps in 988 s.
 
 The specification is [doc/plan.rst](doc/plan.rst) (release 2.0 in its
 section "1 GHz speed grade (release 2.0)"), the port and register behaviour
