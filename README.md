@@ -38,7 +38,10 @@ release 2.0 flow inputs equal those of the last commit: the same final DEF
 (sha256 de5c7bf27151), views and picture, every project check PASS, and the
 same two `SIGNOFF PASS` with `record` 22 of 22
 ([runs/release.rst](runs/release.rst)). `make ci` in a fresh clone of
-ae70521, with both designs side by side, passed 29 of 29 steps in 988 s.
+ae70521, with both designs side by side, passed 29 of 29 steps in 988 s, and
+the same clone then rebuilt release 2.0 to final DEF de5c7bf27151 with the
+committed views and picture. The commits after ae70521 change only documents
+and records.
 
 The specification is [doc/plan.rst](doc/plan.rst) (release 2.0 in its
 section "1 GHz speed grade (release 2.0)"), the port and register behaviour
