@@ -991,7 +991,8 @@ run of each for the derivative's first full pass.
        ``place_2l_a``) gives at least +446.3 ps on every column read into a
        lane and +117.4 ps on the tightest path, lane 0's read address into
        the low column over 103.1 um, so nothing was added. Release 2.0 was
-       rebuilt from a fresh clone at 3cf767d to final DEF de5c7bf27151.
+       rebuilt from fresh clones of 3cf767d and ae70521 to final DEF
+       de5c7bf27151.
    * - D4
      - "CI covers both designs' function groups" would run sign-off checks
        that need a routed layout, and a check that cannot run fails on every

@@ -411,4 +411,7 @@ the spare script gained settings that release 2.0 leaves at their old effect
 A fresh clone of 3cf767d with an empty build folder rebuilt release 2.0 with
 ``make gds views layout-picture``: its synthesized netlist, floorplan and
 placement equal those of the release run, its final DEF is de5c7bf27151, and
-its views and layout picture equal the committed ones.
+its views and layout picture equal the committed ones. A fresh clone of
+ae70521, the last commit of this work that changes more than documents and
+records, rebuilt it after its ``make ci`` to the same final DEF, views and
+picture.
