@@ -84,3 +84,7 @@ max = 2
 figure = "cluster_period_vs_plan"   # measured cycles per full cluster over the planned figure for the lane count
 value = "bench_cluster_cycles / (1150 - 350 * (bench_shell_lanes - 1) + 100 * (bench_shell_lanes - 1) * (bench_shell_lanes - 2))"
 max = 1.05
+
+[[goal]]
+figure = "die_area_um2"   # the derivative's 3:2 outline at 54% starting utilization of its own placed netlist: 204.66 x 137.16 um
+max = 28072
