@@ -24,20 +24,30 @@ classes = [
     ("spare cells", r"spare_.*", 0xffcc00),
     ("top level and repair", r"[^.]+", 0xd2b48c),
 ]
-patterns = [re.compile(pattern) for _, pattern, _ in classes]
 skipped_masters = re.compile(r"(FILLER|TAPCELL|DECAP).*")
 
-# master and site sizes, and the masters that are macros, from the LEF files
+# with more than one lane in the DEF, each lane, the shell pass's shared logic
+# and the leaf's arbitration get classes of their own
+lane_colours = [0x9467bd, 0x2ca0ff, 0x7f3f00]
+shared_class = ("u_spass shared", r"u_spass\..*", 0xc5b0d5)
+arbitration_class = ("u_leaf arbitration", None, 0x00e000)
+
+# master and site sizes, the masters that are macros, output pins and the
+# clocked masters from the LEF files
 sizes = {}
 site_heights = {}
 blocks = set()
+outputs = set()
+clocked = set()
 for path in lefs.split():
     master = None
     site = None
+    pin = None
     with open(path) as lef:
         for line in lef:
             words = line.split()
-            if len(words) >= 2 and words[0] in ("MACRO", "SITE"):
+            # a SITE line inside a MACRO is a reference and ends with a semicolon
+            if len(words) >= 2 and words[0] in ("MACRO", "SITE") and words[-1] != ";":
                 master, site = (words[1], None) if words[0] == "MACRO" else (None, words[1])
             elif len(words) >= 4 and words[0] == "SIZE":
                 if master:
@@ -46,17 +56,26 @@ for path in lefs.split():
                     site_heights[site] = float(words[3])
             elif master and words[:2] == ["CLASS", "BLOCK"]:
                 blocks.add(master)
+            elif master and len(words) >= 2 and words[0] == "PIN":
+                pin = words[1]
+                if pin == "CLK":
+                    clocked.add(master)
+            elif master and pin and words[:2] == ["DIRECTION", "OUTPUT"]:
+                outputs.add((master, pin))
     print(f"unit_picture: read {path}")
 
-# rows, components, placement blockages and the die from the DEF
+# rows, components, placement blockages, the pins of each net and the die
+# from the DEF
 die = None
 scale = 1000.0
 rows = []
 components = []
 blockages = []
+nets = []
 with open(def_file) as handle:
     section = None
     statement = []
+    pins = None
     for line in handle:
         words = line.split()
         if not words:
@@ -69,10 +88,23 @@ with open(def_file) as handle:
             x, y = float(words[3]) / scale, float(words[4]) / scale
             length = int(words[7]) * float(words[11]) / scale
             rows.append(pya.DBox(x, y, x + length, y + site_heights[words[2]]))
-        elif words[0] in ("COMPONENTS", "BLOCKAGES"):
+        elif words[0] in ("COMPONENTS", "BLOCKAGES", "NETS"):
             section = words[0]
         elif words[0] == "END" and words[1] == section:
             section = None
+        elif section == "NETS":
+            if words[0] == "-":
+                pins = []
+                nets.append(pins)
+                words = words[2:]
+            if pins is None:
+                continue
+            for at, word in enumerate(words):
+                if word in ("+", ";"):
+                    pins = None
+                    break
+                if word == "(":
+                    pins.append((words[at + 1], words[at + 2]))
         elif section:
             statement += words
             if statement[-1] != ";":
@@ -82,9 +114,63 @@ with open(def_file) as handle:
             else:
                 blockages.append(statement)
             statement = []
-if die is None or not components or not rows:
-    print(f"unit_picture: FAIL, no die area, rows or components in {def_file}")
+if die is None or not components or not rows or not nets:
+    print(f"unit_picture: FAIL, no die area, rows, components or nets in {def_file}")
     sys.exit(1)
+
+# lanes of the shell pass
+masters = {statement[1]: statement[2] for statement in components}
+lane_pattern = re.compile(r"u_spass\.g_lane\[(\d+)\]\..*")
+lanes = sorted({int(match.group(1)) for match in (lane_pattern.fullmatch(name.replace("\\", "")) for name in masters) if match})
+if len(lanes) > 1:
+    at = [label for label, _, _ in classes].index("u_spass (shell lane)")
+    lane_classes = [(f"shell lane {lane} (replica {'ABC'[lane]})", rf"u_spass\.g_lane\[{lane}\]\..*", lane_colours[lane]) for lane in lanes]
+    classes[at:at + 1] = lane_classes + [shared_class, arbitration_class]
+labels = [label for label, _, _ in classes]
+patterns = [re.compile(pattern) if pattern else None for _, pattern, _ in classes]
+
+
+def class_of(name):
+    plain_name = name.replace("\\", "")
+    for index, pattern in enumerate(patterns):
+        if pattern and pattern.fullmatch(plain_name):
+            return labels[index]
+    return None
+
+
+# The leaf's arbitration and lane select are unnamed after flattening, so they
+# are found by connectivity: the u_leaf cells reached forward from the lanes'
+# outputs and from first_lane up to the first flops, also through hold and
+# repair cells, which carry no unit name. first_lane and the arbiter's clock
+# gate are added by name.
+arbitration = set()
+if len(lanes) > 1:
+    driven = {}
+    for pins in nets:
+        for name, pin in pins:
+            if (masters.get(name), pin) in outputs:
+                driven.setdefault(name, []).append(pins)
+    starts = re.compile(r"u_spass\.g_lane\[\d+\]\..*|u_leaf\.first_lane\[\d+\].*")
+    pending = [pins for name in masters if starts.fullmatch(name.replace("\\", "")) for pins in driven.get(name, [])]
+    passed = set()
+    while pending:
+        for name, pin in pending.pop():
+            master = masters.get(name)
+            if master is None or master in clocked or master in blocks or (master, pin) in outputs:
+                continue
+            if name in arbitration or name in passed:
+                continue
+            if class_of(name) == "u_leaf":
+                arbitration.add(name)
+            elif class_of(name) in ("hold cells", "top level and repair"):
+                passed.add(name)
+            else:
+                continue
+            pending += driven.get(name, [])
+    if not arbitration:
+        print(f"unit_picture: FAIL, no u_leaf cell is reached from the lanes in {def_file}")
+        sys.exit(1)
+    arbitration |= {name for name in masters if re.fullmatch(r"u_leaf\.(first_lane\[\d+\]|u_arbiter_gate\.).*", name.replace("\\", ""))}
 
 layout = pya.Layout()
 layout.dbu = 0.001
@@ -124,13 +210,11 @@ for statement in components:
     if master in blocks:
         macros.append((name, box))
         continue
-    plain_name = name.replace("\\", "")
-    for index, pattern in enumerate(patterns):
-        if pattern.fullmatch(plain_name):
-            break
-    else:
+    label = "u_leaf arbitration" if name in arbitration else class_of(name)
+    if label is None:
         print(f"unit_picture: FAIL, {name} ({master}) is in no class")
         sys.exit(1)
+    index = labels.index(label)
     top.shapes(class_layers[index]).insert(box)
     cell_boxes.append(box)
     counts[index] += 1
@@ -275,6 +359,9 @@ for index, (label, _, _) in enumerate(classes):
         low, high = len(xs) // 10, (9 * len(xs)) // 10
         text += f", x {xs[low]:5.1f} to {xs[high]:5.1f}, y {ys[low]:5.1f} to {ys[high]:5.1f} um"
     print(text)
+for name, box in macros:
+    label = name.replace("\\", "")
+    print(f"unit_picture: macro {label:26s} x {box.left:5.1f} to {box.right:5.1f}, y {box.bottom:5.1f} to {box.top:5.1f} um")
 print(f"unit_picture: {len(macros)} macros, {len(blockages)} placement blockages")
 print(f"unit_picture: read {def_file}")
 print(f"unit_picture: wrote {out} ({image_width} x {image_height})")
