@@ -1090,8 +1090,8 @@ built it in a fresh clone of commit fcfc154. ``make unit-picture`` drew them
 from that DEF in a tree at commit 4a0effb, with its log in
 ``build/flow/final/placement_units.png.log``. The derivative's picture
 (``make unit-picture DESIGN_FILE=designs/foulard_dmm_2l.json``, written to
-``runs/placement_units_2l.png``) will be added beside this one once the
-derivative has a final layout.
+``runs/placement_units_2l.png``) is shown in section "Two-lane derivative
+(release 2.1)".
 
 .. figure:: ../runs/placement_units.png
    :width: 100%
@@ -2756,9 +2756,75 @@ check at the floorplan.
 .. figure:: ../runs/placement_units_2l.png
    :width: 100%
 
-   Placement of the derivative's first routed layout by unit (``make
-   unit-picture DESIGN_FILE=designs/foulard_dmm_2l.json`` at commit 2e161b7,
-   final DEF ccac6c09092e).
+   Placement of the derivative's closing layout by unit (``make
+   unit-picture DESIGN_FILE=designs/foulard_dmm_2l.json`` at commit 1663e27,
+   final DEF e11c4b2b1e7c). Each shell lane has a colour of its own.
+
+When the DEF holds more than one lane, ``make unit-picture`` draws each lane
+(``u_spass.g_lane[N]``) apart from the shell pass's shared logic (the
+triangle ranges, the triangle-store schedule and the accumulator read
+addresses) and draws the leaf arbitration apart from the rest of ``u_leaf``.
+The arbitration's cells carry no names after flattening, so the script finds
+them by the DEF's nets. They are the ``u_leaf`` cells reached from the lanes'
+outputs and from ``first_lane`` up to the first registers (the round-robin
+grant, the lane select, the leaf read address and the merge stage's
+compares), with ``first_lane`` and its clock gate. The figures below are
+those of the closing layout's final DEF (sha256 e11c4b2b1e7c) and the
+picture's log. Spans are the 10th to 90th percentile of cell centres, and
+counts by region are taken from the component places of the same DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - x (um)
+     - y (um)
+   * - Lane 0 (replica A, low column)
+     - 7,895
+     - 134.6 to 164.5
+     - 19.6 to 82.2
+   * - Lane 1 (replica B, high column)
+     - 7,906
+     - 170.3 to 194.3
+     - 19.0 to 69.3
+   * - ``u_spass``, shared
+     - 86
+     - 119.3 to 171.9
+     - 43.6 to 66.6
+   * - ``u_leaf``, arbitration
+     - 235
+     - 165.8 to 185.8
+     - 72.8 to 102.7
+   * - ``u_leaf``, the rest
+     - 2,173
+     - 163.8 to 192.4
+     - 72.2 to 104.1
+
+The lanes stand east of the accumulator columns in the order of their
+columns. Lane 0 lies east of the high column (x 125.6 to 131.6 um), west of
+and above the triangle store (x 149.7 to 166.4 um, y 1.1 to 43.1 um). The
+low column that it reads faces east at x 93.5 um, so lane 0 lies about 41 um
+from those pins, across the bank logic and the high column. Lane 1 lies
+between the triangle store's pin edge (x 166.4 um) and the leaf macros' pin
+edge (x 195.2 um), below the leaf macros (y 79.9 to 136.0 um). The high
+column that it reads faces west at x 125.6 um, so lane 1 reads it from the
+far side, about 45 um away. The direction-word select of each lane stays
+between the columns. Its cells take the outputs of all eight accumulator
+macros, because the lane's column choice is a register (``stage1_hi``) that
+synthesis keeps rather than a constant. These are 262 cells of lane 0 and 258
+of lane 1, mostly AO22 and OR4 gates, at x 114.5 to 120.0 um and y 46.8 to
+62.5 um, west of the high column's pin edge beside ``u_accmem_b1_hi``.
+
+Each replica's read-data bank stands at the replica's pin edge. Of the 128
+registers of replica A's bank, 98 lie in the channel between replicas A and B
+(x 17.8 to 35.9 um, above y 52.1 um) and 28 just below the replicas. Of
+replica B's, 103 lie in the channel and 19 below. The other eight registers
+of the two banks stand east of replica C. The position words therefore cross
+about 100 um of the core to lane 0 and about 135 um to lane 1, in the cycle
+after the bank's register. The leaf arbitration lies among the rest of
+``u_leaf``, west of the leaf macros' pin edge, north of lane 1 and east of
+lane 0's upper end.
 
 Timing at placement and the lane read paths
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
