@@ -39,6 +39,26 @@ foulard_dmm_1ghz,setup_slack_ns,0.040262
 foulard_dmm_1ghz,synth_cells,47455
 foulard_dmm_1ghz,timed_endpoints,33134
 foulard_dmm_1ghz,wire_length_um,345586
+foulard_dmm_2l,bench_cluster_cycles,811
+foulard_dmm_2l,bench_idle_end_ns,14648
+foulard_dmm_2l,bench_idle_start_ns,10648
+foulard_dmm_2l,bench_load_end_ns,10106
+foulard_dmm_2l,bench_load_start_ns,2807
+foulard_dmm_2l,bench_shell_lanes,2
+foulard_dmm_2l,cell_area_um2,8892.56
+foulard_dmm_2l,cluster_period_vs_plan,1.01375
+foulard_dmm_2l,core_area_um2,27337.5
+foulard_dmm_2l,die_area_um2,28071.2
+foulard_dmm_2l,excepted_endpoints,336
+foulard_dmm_2l,exceptions,10
+foulard_dmm_2l,hold_slack_ns,0.006447
+foulard_dmm_2l,max_delays_ns,1
+foulard_dmm_2l,period_ns,1
+foulard_dmm_2l,power_mw,66.6961
+foulard_dmm_2l,setup_slack_ns,0.039872
+foulard_dmm_2l,synth_cells,57428
+foulard_dmm_2l,timed_endpoints,36092
+foulard_dmm_2l,wire_length_um,411682
 foulard_dmm_eco,bench_cluster_cycles,1194
 foulard_dmm_eco,bench_idle_end_ns,21364
 foulard_dmm_eco,bench_idle_start_ns,16920
