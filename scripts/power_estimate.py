@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Full-load power of the two-lane derivative, estimated from release 2.0's
-per-instance power at 1.000 ns.
+per-instance power at 1.000 ns, or with --two-lane-run from the derivative's
+own per-instance power on sign-off's workload.
 
 Writes the estimate by group and by macro to standard output, and with
 --watts FILE the estimated power of every instance (name and watts, the
@@ -123,16 +124,95 @@ def factors(rule, scenario, timing):
     return 1.0, 1.0
 
 
+def instances(run):
+    """Instances with power in a sign-off folder: name, master, dynamic and leakage watts."""
+    with open(os.path.join(run, "power", "instances.tsv")) as table:
+        next(table)
+        for line in table:
+            instance, cell, internal, switching, leakage, total = line.rstrip("\n").split("\t")
+            dynamic = float(internal) + float(switching)
+            if dynamic + float(leakage) > 0.0:
+                yield instance, cell, dynamic, float(leakage)
+
+
+def two_lane_full_load(run, scenario, watts_file):
+    """The derivative's own workload power scaled to full load.
+
+    The workload's 12 clusters and its idle stretch are those of the bench, so
+    the logic that follows the cluster and the macros, whose gates pass no edge
+    in idle, draw their workload average times the run's cycles over those of
+    the 12 clusters back to back. The clock trunk and the always-on logic run
+    on every cycle, and leakage and the locked macro figures do not change.
+    """
+    report = json.load(open(os.path.join(run, "report.json")))
+    figures = report["figures"]
+    if figures.get("bench_shell_lanes") != 2:
+        raise SystemExit(f"{run}: the bench did not run at two lanes")
+    period = figures["bench_cluster_cycles"]
+    cycles = figures["workload_ns"] / figures["period_clk_ns"]
+    duty = cycles / (CLUSTERS * period)
+
+    totals = {}
+    macro_rows = {}
+    watts = []
+    for instance, cell, dynamic, leakage in instances(run):
+        group, (kind, _) = classify(instance)
+        locked = LOCKED_MW.get(cell, 0.0) * 1e-3
+        scale = duty if kind in ("cluster", "macro") else 1.0
+        values = (dynamic + leakage, dynamic * scale + leakage)
+        row = totals.setdefault(group, [0.0, 0.0])
+        row[0] += values[0]
+        row[1] += values[1]
+        if cell in LOCKED_MW:
+            macro_rows[instance.split(".")[0]] = (cell, [value + locked for value in values])
+        watts.append((instance, values[1 if scenario == "full" else 0] + locked))
+    locked = sum(LOCKED_MW[cell] for cell, _ in macro_rows.values()) * 1e-3
+    totals["macros: locked figures"] = [locked, locked]
+
+    print(f"{run}: workload of {cycles:.0f} cycles with {CLUSTERS} clusters of {period:.0f}, "
+          f"logic of the cluster and macros scaled by {duty:.4f} to full load")
+    header = ("group", "2.1 workload", "2.1 full load")
+    print(f"{header[0]:36s}{header[1]:>15s}{header[2]:>15s}")
+    for group in sorted(totals, key=lambda group: -totals[group][1]):
+        print(f"{group:36s}{totals[group][0] * 1e3:15.3f}{totals[group][1] * 1e3:15.3f}")
+    sums = [sum(row[column] for row in totals.values()) * 1e3 for column in (0, 1)]
+    print(f"{'total':36s}{sums[0]:15.3f}{sums[1]:15.3f}")
+    print(f"{'sign-off power on the workload':36s}{figures['power_mw']:15.3f}")
+    for item in report["checks"]["ir"]["items"]:
+        print(f"sign-off {item['name']}: {item['text']}")
+
+    print()
+    print(f"{'macro':16s}{'master':20s}{header[1]:>15s}{header[2]:>15s}")
+    for name in sorted(macro_rows):
+        cell, values = macro_rows[name]
+        print(f"{name:16s}{cell:20s}{values[0] * 1e3:15.3f}{values[1] * 1e3:15.3f}")
+
+    if watts_file:
+        with open(watts_file, "w") as out:
+            for instance, power in watts:
+                out.write(f"{instance}\t{power:.6e}\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("run", help="release 2.0's 1 GHz sign-off folder (report.json, power/instances.tsv)")
-    parser.add_argument("--two-lane-period", type=float, required=True,
+    parser.add_argument("run", help="release 2.0's 1 GHz sign-off folder (report.json, power/instances.tsv), "
+                                    "or the derivative's with --two-lane-run")
+    parser.add_argument("--two-lane-period", type=float,
                         help="cluster_cycles of the derivative's bench workload")
+    parser.add_argument("--two-lane-run", action="store_true",
+                        help="RUN is a sign-off folder of the derivative: scale its own power from the workload")
     parser.add_argument("--watts", help="write every instance's two-lane power here")
     parser.add_argument("--scenario", choices=("full", "run", "release"), default="full",
                         help="power written by --watts: the derivative at steady full load or on the sign-off "
                              "workload, or release 2.0 as signed off")
     args = parser.parse_args()
+    if args.two_lane_run:
+        if args.scenario == "release":
+            parser.error("--two-lane-run writes the derivative's power at full load or on the workload")
+        two_lane_full_load(args.run, args.scenario, args.watts)
+        return
+    if args.two_lane_period is None:
+        parser.error("release 2.0's folder needs --two-lane-period")
 
     report = json.load(open(os.path.join(args.run, "report.json")))
     figures = report["figures"]
@@ -145,34 +225,27 @@ def main():
     totals = {}
     macro_rows = {}
     watts = []
-    with open(os.path.join(args.run, "power", "instances.tsv")) as table:
-        next(table)
-        for line in table:
-            instance, cell, internal, switching, leakage, total = line.rstrip("\n").split("\t")
-            dynamic = float(internal) + float(switching)
-            leakage = float(leakage)
-            if dynamic + leakage == 0.0:
-                continue
-            group, rule = classify(instance)
-            unit = rule[1] if rule[0] == "cluster" and rule[1] else None
-            leak_two = leakage * (size_ratio(unit) if unit else size_ratio(None))
-            if cell in LOCKED_MW:
-                leak_two = leakage
-            values = [dynamic + leakage]
-            for scenario in ("full", "run"):
-                one, two = factors(rule, scenario, timing)
-                values += [dynamic * one + leakage, dynamic * two + leak_two]
-            row = totals.setdefault(group, [0.0] * 5)
-            for column, value in enumerate(values):
-                row[column] += value
-            if cell in LOCKED_MW:
-                macro_rows[instance.split(".")[0]] = (cell, values)
-            if args.scenario == "release":
-                power = dynamic + leakage
-            else:
-                power = dynamic * factors(rule, args.scenario, timing)[1] + leak_two
-            power += LOCKED_MW.get(cell, 0.0) * 1e-3
-            watts.append((instance, power))
+    for instance, cell, dynamic, leakage in instances(args.run):
+        group, rule = classify(instance)
+        unit = rule[1] if rule[0] == "cluster" and rule[1] else None
+        leak_two = leakage * (size_ratio(unit) if unit else size_ratio(None))
+        if cell in LOCKED_MW:
+            leak_two = leakage
+        values = [dynamic + leakage]
+        for scenario in ("full", "run"):
+            one, two = factors(rule, scenario, timing)
+            values += [dynamic * one + leakage, dynamic * two + leak_two]
+        row = totals.setdefault(group, [0.0] * 5)
+        for column, value in enumerate(values):
+            row[column] += value
+        if cell in LOCKED_MW:
+            macro_rows[instance.split(".")[0]] = (cell, values)
+        if args.scenario == "release":
+            power = dynamic + leakage
+        else:
+            power = dynamic * factors(rule, args.scenario, timing)[1] + leak_two
+        power += LOCKED_MW.get(cell, 0.0) * 1e-3
+        watts.append((instance, power))
 
     locked = sum(LOCKED_MW[cell] for cell, _ in macro_rows.values()) * 1e-3
     totals["macros: locked figures"] = [locked] * 5
