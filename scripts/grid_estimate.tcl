@@ -1,6 +1,6 @@
 # Static drop of one supply net (GRID_NET) on a planned grid. The layout of
 # GRID_DEF may be stretched to another core (GRID_CORE, sites_rows), the grid
-# of GRID_PDN is redrawn with the M8 and M9 pitch and offset given
+# of GRID_PDN is redrawn, at another M8 and M9 pitch and offset where given
 # (GRID_PITCH, GRID_OFFSET, and GRID_M8 as pitch_offset for M8 alone), the
 # layers of GRID_IDEAL are taken as lossless, and every instance draws the
 # watts of GRID_WATTS. The voltages go to GRID_OUT.
@@ -156,12 +156,19 @@ set watts [dict create]
 foreach line [split [string trim [read $handle]] "\n"] { dict set watts {*}[split $line "\t"] }
 close $handle
 set total 0.0
+set placed 0
 foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
     if {[dict exists $watts $name]} {
         psm::set_inst_power $inst [sta::cmd_scene] [dict get $watts $name]
         set total [expr {$total + [dict get $watts $name]}]
+        incr placed
     }
+}
+# a name that the layout lacks would drop its power without a trace
+if {$placed != [dict size $watts]} {
+    puts "grid: FAIL, [expr {[dict size $watts] - $placed}] instances of $::env(GRID_WATTS) are not in the layout"
+    exit 1
 }
 puts [format "grid: %.3f mW on a die of %.2f x %.2f um" [expr {$total * 1e3}] \
     [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
