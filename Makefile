@@ -863,6 +863,46 @@ grid-estimate: $(GRID_LOGS)
 			"$$(sed -n 's/^grid: at most \([0-9.]*\) mW.*/\1/p' $$log)"; \
 	done | tee $(GRID)/drops.txt
 
+# The same solve on the derivative's own final layout (GRID_FINAL_DEF) with
+# its own grid, each instance at its power in a sign-off run of that layout
+# (GRID_FINAL_RUN): on the workload as measured, which the run's own ir figures
+# check, and scaled to full load. The run must name the DEF among its inputs.
+# Give GRID_FINAL a folder of its own for each layout. Not in CI either.
+GRID_FINAL_DEF ?= $(call build_root,foulard_dmm_2l)/flow/final/$(DESIGN).def
+GRID_FINAL_RUN ?= $(SIGNOFF_2L_OUT)
+GRID_FINAL ?= $(call build_root,foulard_dmm_2l)/grid_final
+# name:power
+GRID_FINAL_CASES := final_workload:run final_full:full
+GRID_FINAL_LOGS := $(foreach case,$(GRID_FINAL_CASES),$(foreach net,VDD VSS,$(GRID_FINAL)/$(firstword $(subst :, ,$(case))).$(net).log))
+.PHONY: grid-final
+$(GRID_FINAL)/full.tsv: scripts/power_estimate.py \
+		$(wildcard $(GRID_FINAL_DEF) $(GRID_FINAL_RUN)/report.json $(GRID_FINAL_RUN)/power/instances.tsv)
+	@$(call need,$(GRID_FINAL_DEF) $(GRID_FINAL_RUN)/report.json $(GRID_FINAL_RUN)/power/instances.tsv)
+	@grep -q "$$(sha256sum $(GRID_FINAL_DEF) | cut -d ' ' -f 1)" $(GRID_FINAL_RUN)/report.json \
+		|| { echo "grid-final: FAIL, $(GRID_FINAL_RUN) did not sign off $(GRID_FINAL_DEF)"; exit 1; }
+	@mkdir -p $(GRID_FINAL)
+	for power in run full; do \
+		python3 scripts/power_estimate.py $(GRID_FINAL_RUN) --two-lane-run --scenario $$power \
+			--watts $(GRID_FINAL)/$$power.tsv > $(GRID_FINAL)/power.txt || exit 1; \
+	done
+
+$(GRID_FINAL)/%.log: $(GRID_FINAL)/full.tsv scripts/grid_estimate.tcl flow/foulard_dmm_2l/pdn.tcl
+	power=$$(printf '%s\n' $(GRID_FINAL_CASES) | sed -n 's/^$(basename $*)://p'); \
+	env GRID_DEF=$(GRID_FINAL_DEF) GRID_PDN=flow/foulard_dmm_2l/pdn.tcl GRID_WATTS=$(GRID_FINAL)/$$power.tsv \
+		GRID_NET=$(subst .,,$(suffix $*)) GRID_OUT=$(GRID_FINAL)/$*.voltage.csv \
+		$(call grid_drop,$@.part) || { tail -n 5 $@.part; exit 1; }
+	mv $@.part $@
+
+grid-final: $(GRID_FINAL_LOGS)
+	@{ echo "grid: final DEF $$(sha256sum $(GRID_FINAL_DEF) | cut -c 1-12), power of $(GRID_FINAL_RUN)"; \
+	grep -E '^(total|sign-off)' $(GRID_FINAL)/power.txt; \
+	for log in $(GRID_FINAL_LOGS); do \
+		drop=$$(sed -n 's/^Percentage drop *: *//p' $$log); \
+		[ -n "$$drop" ] || { echo "grid-final: FAIL, no drop in $$log"; exit 1; }; \
+		printf 'grid: %-16s %s %s at %s mW\n' $$(basename $$log .log | tr . ' ') "$$drop" \
+			"$$(sed -n 's/^grid: \([0-9.]*\) mW on .*/\1/p' $$log)"; \
+	done; } > $(GRID_FINAL)/drops.txt; status=$$?; cat $(GRID_FINAL)/drops.txt; exit $$status
+
 # Flops that get no clock edge in the idle window of the power check's dump.
 # The specification (release 1.1) lets the sequencer with the unit-gate
 # enable registers, the synchronizers, the reset copies, the register
