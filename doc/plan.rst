@@ -2720,8 +2720,56 @@ above (``flow/foulard_dmm_2l/bumps.tcl``). The figure for
 derivative's floorplan carries at most 14.10 mW, at the ``VDD`` bump at
 (70, 64).
 
-The estimate is to be replaced by sign-off's ``power`` and ``ir`` checks on
-the first routed layout of the derivative (design review, row D1).
+Drop on the final layout
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Sign-off's ``power`` and ``ir`` checks measure the derivative's final layout
+on the workload only, so the drop at full load is estimated on that layout.
+``make grid-final`` runs the same solver on the final DEF with the
+derivative's own grid (``flow/foulard_dmm_2l/pdn.tcl`` at its own pitch) and
+gives every instance its power in the sign-off run of that DEF, once as
+measured on the workload and once scaled to full load
+(``scripts/power_estimate.py --two-lane-run``). The scaling follows section
+`Workload and full load`_ with both sides at two lanes. The logic that
+follows the cluster and the macros draw their workload average times the
+run's 14,708 cycles over its 12 clusters of 811 cycles (1.511). The clock
+trunk, the always-on logic, leakage and the specification's macro figures
+stay as measured. With the measured power the solver reproduces sign-off's
+drop on both rails at the same macros, which calibrates it on this layout.
+
+.. list-table:: Static drop of the release layout (final DEF e11c4b2b1e7c, sign-off run ``signoff_2l_close``, ``make grid-final`` at commit 7a8559b)
+   :header-rows: 1
+
+   * - Rail
+     - Sign-off, workload (66.696 mW)
+     - Solver, workload (66.696 mW)
+     - Solver, full load (90.246 mW, estimate)
+     - Worst point
+   * - ``VDD``
+     - 1.284% (8.99 mV)
+     - 1.284% (8.99 mV)
+     - 1.78% (12.47 mV)
+     - ``u_accmem_b1_lo`` (90.5, 51.9)
+   * - ``VSS``
+     - 1.290% (9.03 mV)
+     - 1.290% (9.03 mV)
+     - 1.79% (12.53 mV)
+     - ``u_accmem_b3_hi`` (128.6, 118.6)
+
+Both rails stay under the target of 2.35% at full load, with about 0.56
+points to spare. On the first layout (final DEF ccac6c09092e, run
+``signoff_2l_first``, 90.302 mW at full load) the solver also gives
+sign-off's figures within 0.01 mV on the workload, and 1.78% and 1.79% at
+full load. The release layout draws 90.246 mW at full load by this scaling,
+0.1 mW above the estimate of section `Workload and full load`_. The macros
+draw 0.26 mW more, because their gates pass slightly more edges than the port
+schedule counts (9,695 edges of each accumulator macro in the workload
+against 12 x 804, ``make power-rates``). The standard cells draw 0.16 mW less.
+The shell pass and the accumulator, measured in their own netlist, draw
+0.38 mW more than scaled from release 2.0, and the top level with the ports,
+repair and hold cells draws 0.57 mW less, since the layout has 757 hold cells
+against release 2.0's 1,025. Every macro figure still rests on the kit's
+typical-only macro views.
 
 Floorplan
 ~~~~~~~~~
