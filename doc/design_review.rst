@@ -926,7 +926,8 @@ and the three limits files, with sign-off's help and the kit's Liberty files
 for facts. It found two serious and two minor faults. D1 was checked against
 release 2.0's sign-off figures and kept, and D2 was checked against the RTL
 and the interface specification and rejected. The rows below give the test or
-run of each for the derivative's first full pass.
+run of each for the derivative's first full pass, and for D1 also the release
+layout.
 
 .. list-table::
    :header-rows: 1
@@ -952,15 +953,26 @@ run of each for the derivative's first full pass.
        estimate shows the need; the cap recomputed for all 14 macros.
      - The power estimate in the specification (section "Power estimate and
        grid"); sign-off ``ir`` and ``power`` of ``foulard_dmm_2l`` on the
-       first routed layout and on the release layout.
-     - open until the release layout. The estimate gives 90.1 mW at full
-       load and 66.6 mW on sign-off's workload, because the accumulator
-       macros are clocked through every cluster at either lane count. The
-       grid at 6.0 um a rail pair gives an estimated 1.68% and 1.65% at full
-       load, and no M1 to M7 strap is needed. The cap is 16.7 mW a bump cell
-       at the two-lane figures, and the first floorplan carries 14.10 mW. The
-       first routed layout read 66.736 mW and 1.29% on each rail (run
-       ``signoff_2l_first``).
+       first routed layout and on the release layout; the full-load drop of
+       the release layout by ``make grid-final``.
+     - closed on the release layout (final DEF e11c4b2b1e7c). The grid came
+       first, not the estimate. The derivative's floorplan drew the M8 and
+       M9 straps of 2.0 um at 6.0 um a rail pair, the least pitch that the
+       deck allows, and the first layout was placed and routed on it (runs
+       ``place_2l_a`` and ``route_2l_a``) before the estimate was complete.
+       The estimate then gave 90.1 mW at full load and 66.6 mW on the
+       workload, because the accumulator macros are clocked through every
+       cluster at either lane count. On release 2.0's layout stretched to
+       the new core it put the 6.0 um pitch at 1.68% and 1.65% at full load,
+       level with the 7.144 um pitch that centres straps on every pad, so
+       the pitch was kept rather than set by the estimate, and no M1 to M7
+       strap was added. The cap of 16.7 mW a bump cell for all 14 macros was
+       set after the floorplan, which carries 14.10 mW. On the release layout
+       sign-off reads 1.284% on ``VDD`` and 1.290% on ``VSS`` on its
+       workload (66.696 mW, run ``signoff_2l_close``). The layout's own
+       power scaled to full load (90.246 mW, an estimate) and solved on its
+       own grid gives 1.78% and 1.79%, and the same solve with the workload
+       power gives sign-off's figures. Both are within the 2.35% target.
    * - D2
      - "``STATUS.SHELL_LANES`` is a new field: release 2.0's read mux and its
        DEF change, the locked benches fail on the first ``STATUS`` read and
