@@ -2095,8 +2095,9 @@ define ``DMM_SHELL_LANES=2`` (specification, section "Two-lane derivative
 registers, ports, port order, clocks, modes and port budgets are release
 2.0's. ``STATUS`` bits 5:4 read 2 where release 2.0 reads 1, and ``ID``
 reads 0x444D4D03 in both, so a driver tells the two apart by ``STATUS``.
-The derivative is in work: its first routed layout is not signed off, and
-its views may change before its release.
+The derivative is signed off in release 2.1 on its closing layout (final
+DEF e11c4b2b1e7c, run ``route_2l_c``; sign-off run ``signoff_2l_close`` and
+the release run of ``runs/release.rst``).
 
 The cell is named ``foulard_dmm`` in every view of the derivative and in
 its GDS, as in release 2.0, because the same module serves both. A chip
@@ -2108,42 +2109,61 @@ written by ``make views DESIGN_FILE=designs/foulard_dmm_2l.json`` into
 file; the ``[[rebuilt]]`` items of ``signoff/foulard_dmm_2l.toml`` hold the
 committed copies.
 
-.. list-table:: The derivative's first layout against release 2.0 (run ``route_2l_a``, sign-off run ``signoff_2l_first``)
+.. list-table:: The derivative's release layout against release 2.0 at 1.000 ns (runs ``route_2l_c``, ``signoff_2l_close``, ``make integration-figures`` and ``make grid-final``; release 2.0 from its release run and figures run)
    :header-rows: 1
 
    * - Item
      - Release 2.0
      - Derivative
-   * - Die
+   * - Die, core
      - 194.94 x 130.68 um, 25,474.8 um2
-     - 204.66 x 137.16 um, 28,071.2 um2
+     - 204.66 x 137.16 um (28,071.2 um2), core 202.50 x 135.00 um at 1.08,
+       1.08 um
    * - Signal pins
      - 445
-     - the same 445 on the same sides in the same order, each row spread
-       over the longer edge in proportion to its length
-   * - M8 and M9 straps of each rail
+     - the same 445 on the same sides, layers and order, each row spread
+       over its edge in proportion to the edge's length (section `Outline
+       and pins`_ gives the order)
+   * - Power pins: M8 and M9 straps of each rail
      - 2.0 um, one a rail every 8.0 um
-     - 2.0 um, one a rail every 6.0 um
-   * - Bump columns over the die (VDD, VSS)
-     - 4, 3
-     - 4, 4
-   * - IR drop at 1.000 ns (VDD, VSS)
+     - 2.0 um, one a rail every 6.0 um: ``VDD`` 22 on M8 and 33 on M9,
+       ``VSS`` 23 and 34
+   * - Bumps (16 um pads on the 50 um grid)
+     - ``VDD`` 4 columns, ``VSS`` 3
+     - ``VDD`` 12 at x 20, 70, 120 and 170 um, ``VSS`` 12 at x 45, 95, 145
+       and 195 um, each at y 14, 64 and 114 um; 33 feed points a rail
+   * - IR drop on the workload (``VDD``, ``VSS``)
      - 1.72%, 2.02%
-     - 1.29%, 1.29%
-   * - Workload power at 1.000 ns (sign-off ``power``)
+     - 1.28%, 1.29%
+   * - IR drop at full load, estimate (``VDD``, ``VSS``)
+     - not made
+     - 1.78%, 1.79% at 90.246 mW
+   * - Power on the workload, sign-off ``power`` at TT
      - 69.288 mW
-     - 66.736 mW
-   * - Mean ``clk`` arrival at the registers, SS and FF
-     - see `Clock arrivals`_
-     - 261.2 ps and 149.6 ps
+     - 66.696 mW
+   * - Power at full load, estimate
+     - 86.2 mW
+     - 90.2 mW
+   * - ``clk`` insertion delay at the registers, SS (minimum, mean, maximum)
+     - 243.5, 252.8, 264.7 ps
+     - 229.7, 256.9, 275.0 ps
+   * - ``clk`` arrival at the port registers, mean at SS and FF
+     - 248.9 and 146.9 ps (520 registers)
+     - 243.1 and 143.0 ps (515 registers), 13.8 and 5.4 ps before the
+       registers' mean
+   * - ``pclk`` arrival at the port registers, mean at SS and FF
+     - 127.6 ps at SS
+     - 89.1 and 51.9 ps (79 registers)
    * - Full cluster
-     - 1,194 cycles
-     - 811 cycles (0.811 us)
+     - 1,194 cycles, 1.194 us
+     - 811 cycles, 0.811 us
 
-The workload power of the two is not a full-load figure: the workload runs
-its clusters and then idles, and the derivative finishes the same clusters
-sooner. The specification gives the full-load estimate from which the grid
-was sized.
+The workload power is not a full-load figure: the workload runs its
+clusters and then idles, and the derivative finishes the same clusters
+sooner. The full-load figures are estimates from the derivative's own
+per-instance power on its workload, scaled to a steady stream of clusters
+(specification, section "Drop on the final layout"). The timing views carry
+the insertion delay inside their arcs, as release 2.0's do.
 
 What the views leave out
 ------------------------

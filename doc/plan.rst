@@ -2652,10 +2652,7 @@ pdngen takes 7.144 um, the least pitch for 2.0 um straps at a spacing of
 
 Both pitches that feed three straps under most pads meet the target with
 about 0.6 points to spare at full load: 6.0 um (1.68% and 1.65%) and
-7.144 um (1.66% and 1.73%). A uniform pitch ``p`` centres a strap of each
-rail on every pad only if ``p`` = 50 / (2k + 1) um, and 50 / 7 um (7.144 um
-for pdngen at a spacing of 1.572 um) then puts three straps under every pad.
-At 6.0 um the straps fall under the pads unevenly, two or three a pad, but
+7.144 um (1.66% and 1.73%). At 6.0 um the straps fall under the pads unevenly, two or three a pad, but
 each layer carries a third more metal, and the estimate does not tell the two
 apart. The first floorplan was drawn at 6.0 um while the estimate ran, and
 the estimate keeps it: the derivative's grid takes 6.0 um, the least pitch

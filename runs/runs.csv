@@ -40,3 +40,7 @@ trial_2l,first_pass_2l.rst,synth,,,,,,7694.3,,,,derivative foulard_dmm_2l (DMM_S
 place_2l_a,first_pass_2l.rst,place,-70.9,-6423.8,,,,8686.0,54.5,,,derivative at 98837cc: core 202.50 x 135.00 um (500 rows 3750 sites); 54.1% without spares; floorplan check PASS; ideal clocks and no placer repair (worst u_accum plan_forward); lane read paths worst +117.4 ps (lane 0 low column read address)
 route_2l_a,first_pass_2l.rst,final,40.6,0,8.0,0,0,9054.1,55.8,45.5,6.6,derivative first routed layout at 98837cc: final DEF ccac6c09092e; 844 hold cells; SLVT 8.5% of 62271; M8 and M9 straps 2.0 um at 6.0 um a pair; sign-off from signoff_2l_first
 signoff_2l_first,first_pass_2l.rst,signoff,,,,,0,8928.8,,45.5,6.6,derivative route_2l_a: signoff run signoff/foulard_dmm_2l.toml at adacf00: SIGNOFF FAIL 29 passed failed record (no runs/signoff.csv row); IR VDD 1.29% VSS 1.29%; 66.736 mW; cluster 811 cycles (1.014 of plan); mutants 96.7/90.0; 95486 stock DRC markers
+route_2l_b,closure_2l.rst,leakage,32.6,0,8.0,0,0,,,,,derivative with spare group r4_c10 at 186 122 um (2f7066a with the spare change): leakage stage FAIL; setup at SS 35.4 to 32.6 ps after the swaps (bound 2 ps); a lane inner-product path slowed through side-input slews
+route_2l_c,closure_2l.rst,final,35.5,0,8.0,0,0,9017.9,55.7,39.9,6.4,derivative closing layout at ed55c01: leakage take-back over side inputs; final DEF e11c4b2b1e7c; 757 hold cells; SLVT 10.4% of 62113; check-spares 19.93 um PASS; sign-off from signoff_2l_close
+signoff_2l_close,closure_2l.rst,signoff,,,,,0,8892.6,,39.9,6.4,derivative route_2l_c: signoff run signoff/foulard_dmm_2l.toml -j 4 --record at 78b7761: 29 passed; record failed on the pending row alone (removed in f66f47c); IR VDD 1.28% VSS 1.29%; 66.696 mW; cluster 811 cycles (1.0137 of plan); mutants 96.7/90.0; 95939 stock DRC markers
+grid_final_2l,closure_2l.rst,grid,,,,,,,,,,derivative full-load estimate on final DEF e11c4b2b1e7c (make grid-final with signoff_2l_close): 90.246 mW; VDD 1.78% VSS 1.79%; the same solve at workload power 1.284/1.290% against sign-off's 1.284/1.290%
