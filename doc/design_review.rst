@@ -926,8 +926,8 @@ and the three limits files, with sign-off's help and the kit's Liberty files
 for facts. It found two serious and two minor faults. D1 was checked against
 release 2.0's sign-off figures and kept, and D2 was checked against the RTL
 and the interface specification and rejected. The rows below give the test or
-run of each for the derivative's first full pass, and for D1 also the release
-layout.
+run of each for the derivative's first full pass and its release layout.
+All four rows are closed or rejected at release 2.1.
 
 .. list-table::
    :header-rows: 1
@@ -983,8 +983,10 @@ layout.
        the locked bench reads the lane count from them.
      - The locked bench's ``STATUS`` checks at two lanes.
      - rejected: the locked bench passes 13 of 13 runs at two lanes and
-       prints ``shell_lanes`` 2 from ``STATUS`` (run ``signoff_2l_first``,
-       group ``bench``), and release 2.0's RTL and DEF are unchanged.
+       prints ``shell_lanes`` 2 from ``STATUS`` (runs ``signoff_2l_first``
+       and ``signoff_2l_close``, group ``bench``, and the release run
+       ``release_2_1``), and release 2.0's RTL and final DEF de5c7bf27151
+       are unchanged in that run.
    * - D3
      - Each macro has its pins on one edge and the accumulator columns face
        each other across the bank logic, so a lane east of the ``_hi``
@@ -1002,9 +1004,14 @@ layout.
      - closed: ``make lane-paths`` on the first placement (run
        ``place_2l_a``) gives at least +446.3 ps on every column read into a
        lane and +117.4 ps on the tightest path, lane 0's read address into
-       the low column over 103.1 um, so nothing was added. Release 2.0 was
-       rebuilt from fresh clones of 3cf767d and ae70521 to final DEF
-       de5c7bf27151.
+       the low column over 103.1 um, so nothing was added. The release
+       layout meets setup with +39.9 ps at SS (run ``signoff_2l_close``).
+       Each lane's direction-word select takes the outputs of all eight
+       accumulator macros, because the lane's column choice is a register
+       that synthesis keeps, so the reads load both columns
+       (specification, derivative's floorplan). Release 2.0 was rebuilt
+       from fresh clones of 3cf767d and ae70521, and in the release run
+       ``release_2_1``, to final DEF de5c7bf27151.
    * - D4
      - "CI covers both designs' function groups" would run sign-off checks
        that need a routed layout, and a check that cannot run fails on every
@@ -1019,4 +1026,5 @@ layout.
        cores, the derivative's being those named here with its pin sides,
        lane read paths and cell list. From a fresh clone of ae70521 with an
        empty build folder and an empty ``HOME`` it passed 29 of 29 steps in
-       988 s.
+       988 s, and from a fresh clone of the release commit f66f47c in 1,076
+       s, beside the release run's layout.

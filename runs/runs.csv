@@ -44,3 +44,5 @@ route_2l_b,closure_2l.rst,leakage,32.6,0,8.0,0,0,,,,,derivative with spare group
 route_2l_c,closure_2l.rst,final,35.5,0,8.0,0,0,9017.9,55.7,39.9,6.4,derivative closing layout at ed55c01: leakage take-back over side inputs; final DEF e11c4b2b1e7c; 757 hold cells; SLVT 10.4% of 62113; check-spares 19.93 um PASS; sign-off from signoff_2l_close
 signoff_2l_close,closure_2l.rst,signoff,,,,,0,8892.6,,39.9,6.4,derivative route_2l_c: signoff run signoff/foulard_dmm_2l.toml -j 4 --record at 78b7761: 29 passed; record failed on the pending row alone (removed in f66f47c); IR VDD 1.28% VSS 1.29%; 66.696 mW; cluster 811 cycles (1.0137 of plan); mutants 96.7/90.0; 95939 stock DRC markers
 grid_final_2l,closure_2l.rst,grid,,,,,,,,,,derivative full-load estimate on final DEF e11c4b2b1e7c (make grid-final with signoff_2l_close): 90.246 mW; VDD 1.78% VSS 1.79%; the same solve at workload power 1.284/1.290% against sign-off's 1.284/1.290%
+release_2_1,release.rst,signoff,,,,,0,8892.6,54.1,39.9,6.4,make signoff in a fresh clone of f66f47c (empty build folder and HOME; pinned threads): 0 of 9 parts failed in 156 min; SIGNOFF PASS foulard_dmm_1ghz 30 and foulard_dmm 29 on final DEF de5c7bf27151; SIGNOFF PASS foulard_dmm_2l 30 on final DEF e11c4b2b1e7c (record 22 of 22)
+ci_2_1,release.rst,ci,,,,,,,,,,make ci in a fresh clone of f66f47c with an empty HOME beside the release run's first part: 29 passed 0 failed in 1076 s
