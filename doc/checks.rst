@@ -2090,7 +2090,10 @@ derivative's spare-site row of ``tb/pending`` rekeyed in the clone: sign-off
 takes a key with colons as one of its own checks, and with the key
 ``foulard_dmm_2l:check-spares:sites`` every run of
 ``signoff/foulard_dmm_2l.toml`` ended in ``SIGNOFF ERROR``. The row now has a
-key of the project's own, ``make-check-spares-2l``. The two function runs
+key of the project's own, ``make-check-spares-2l``, and it left
+``tb/pending`` with the release layout, whose spare check passes. At the
+release commit f66f47c the same run passed 29 steps in 1,076 s, beside the
+release run's first part. The two function runs
 set the time of the run at ae70521:
 
 .. list-table::

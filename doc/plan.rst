@@ -2794,9 +2794,9 @@ groups of 16 cells. The 16 scan chains are stitched by location as in release
 The project's spare check measures one site of the top rows, in front of the
 upper leaf macro, 20.43 um from its nearest group (``make check-spares`` on
 the first layout), while the floorplan's own measure read at most 19.36 um.
-That site is an open item of the first layout. Moving the grid point
-``r4_c10`` to (186, 122) um instead of (187, 110) um reads 19.93 um in the
-check at the floorplan.
+The grid point ``r4_c10`` therefore stands at (186, 122) um instead of (187,
+110) um. On the release layout the check reads 19.93 um at most, at a site
+of the south band (run ``route_2l_c``).
 
 .. figure:: ../runs/placement_units_2l.png
    :width: 100%

@@ -415,3 +415,6 @@ its views and layout picture equal the committed ones. A fresh clone of
 ae70521, the last commit of this work that changes more than documents and
 records, rebuilt it after its ``make ci`` to the same final DEF, views and
 picture.
+
+The derivative's closure on this outline, with the spare site and the
+record row settled, is in ``runs/closure_2l.rst``.
