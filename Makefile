@@ -1324,6 +1324,44 @@ test-bench-stop:
 	if [ $$status -ne 0 ]; then echo "$@: FAIL, a planted fault was not caught by the run that must catch it"; exit 1; fi; \
 	echo "$@: PASS, every planted fault failed the run that must catch it"
 
+# Triangle runs that name one vertex in every triangle, at the ports, built and
+# run as bench-stop builds and runs its bench. It reads tests/cases/fan_run,
+# pair_run and fan_eight (written by tests/bench/gen_fan_cases.py from the
+# model), and the top bench's torus and full sets for the torus runs, which
+# measure the same figures on strip-ordered clusters. Outside make ci and make
+# signoff.
+FAN_BENCH := tests/bench/dmm_fan_tb.sv
+FAN_RUNS := fan_intake pair_intake fan_period torus_intake torus_period
+FAN := $(CHECKS)/bench_fan
+FAN_SOURCES ?= $(RTL_SOURCES)
+FAN_PACKAGE ?= tb/dmm_tb_pkg.sv
+FAN_CELLS ?= tb/cells/clock_gates.sv
+FAN_MODELS ?= $(sort $(wildcard rtl/models/*.sv))
+FAN_THREADS ?= 4
+.PHONY: bench-fan
+bench-fan:
+	@mkdir -p $(FAN)
+	@$(call need,$(FAN_SOURCES) $(FAN_BENCH) $(FAN_PACKAGE) $(FAN_CELLS))
+	printf '%s\n' $(FAN_CELLS) $(FAN_SOURCES) $(FAN_MODELS) $(FAN_PACKAGE) $(FAN_BENCH) > $(FAN)/files.f
+	sed 's/^/bench_fan: read /' $(FAN)/files.f
+	$(if $(RTL_DEFINES),printf 'bench_fan: define %s\n' $(RTL_DEFINES))
+	verilator --binary --timing -j $(FAN_THREADS) -Wno-fatal -Wno-lint -Wno-style $(STOP_BUILD_OPTIONS) --top-module dmm_fan_tb -Mdir $(FAN)/obj \
+		$(RTL_DEFINE_ARGS) -f $(FAN)/files.f > $(FAN)/build.log 2>&1 || { tail -n 20 $(FAN)/build.log; echo "bench_fan: FAIL, the bench does not build"; exit 1; }
+	status=0; for run in $(FAN_RUNS); do \
+		start=$$(date +%s.%N); \
+		timeout 120 $(FAN)/obj/Vdmm_fan_tb +test=$$run +seed=1 +period_ns=$(PERIOD_NS) > $(FAN)/$$run.log 2>&1; code=$$?; \
+		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+		grep '^FIGURE' $(FAN)/$$run.log | sed "s/^/bench_fan: $$run: /"; \
+		if [ $$code -eq 0 ] && ! grep -q '^BENCH FAIL' $(FAN)/$$run.log && [ "$$(grep -v '^- ' $(FAN)/$$run.log | tail -n 1)" = "BENCH PASS" ]; then \
+			printf 'bench_fan: %s PASS in %.2f s\n' $$run $$seconds; \
+		else \
+			printf 'bench_fan: %s FAIL in %.2f s, log %s\n' $$run $$seconds $(FAN)/$$run.log; \
+			grep -m 3 'error:' $(FAN)/$$run.log | sed "s/^/bench_fan: $$run: /"; status=1; \
+		fi; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "bench_fan: FAIL, a run did not end with BENCH PASS"; exit 1; fi; \
+	echo "bench_fan: PASS"
+
 # The test command of every landing, for release 2.0 and the derivative side
 # by side. The steps of each design are grouped in chains: a chain runs its
 # steps one after the other, and the chains of both designs run side by side
