@@ -882,6 +882,102 @@ in a checkout of commit de92b41). Since release 1.3 the change is in the RTL.
 The bench runs on it as it was, but that it reads its case sets from
 ``tests/cases/``.
 
+Shared-vertex bench
+-------------------
+
+``tests/bench/dmm_fan_tb.sv`` drives the block at its ports with full clusters
+whose triangles name one vertex, or one pair of vertices, in long runs. It
+measures how fast the triangle stream is taken and the cluster period, and
+checks every record, ``CLUSTERS`` and ``ERRORS`` against the model. Its case
+sets are written from the model by ``python3 tests/bench/gen_fan_cases.py``.
+Every cluster holds 128 vertices and 256 triangles, each of non-zero area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Set
+     - Clusters
+     - Triangles
+   * - ``fan_run``
+     - 1
+     - (0, a, a + 1) round the rim of the model's fan geometry, twice round
+       its 127 rim vertices and two more, so vertex 0 is in every triangle
+   * - ``pair_run``
+     - 2
+     - (5, 6, r) with r random, then (10, 11, 12 + j mod 100)
+   * - ``fan_eight``
+     - 10
+     - eight fans of 32 triangles in turn, each round its own centre. The
+       centres stand above a ring of 120 vertices and each is fanned over 33
+       ring vertices. Vertices are numbered in the order in which the
+       triangles first name them, as a vertex-cache order numbers them. Each
+       cluster places the same mesh with its own rotation, grid and shells.
+
+The torus runs measure the same figures on strip-ordered clusters, from the
+top bench's ``torus`` and ``full`` sets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+     - Passes when
+   * - ``fan_intake``
+     - ``fan_run`` into an idle block. The vertices are sent and loaded, then
+       the triangles are offered in every cycle, and the sink is always ready.
+     - the cycles from the first triangle beat taken to the last, both
+       counted, are at most 256 + 12 (the fill of the triangle pass)
+   * - ``pair_intake``
+     - each cluster of ``pair_run`` as in ``fan_intake``
+     - as ``fan_intake``
+   * - ``torus_intake``
+     - each cluster of ``torus`` as in ``fan_intake``
+     - as ``fan_intake``
+   * - ``fan_period``
+     - ``fan_eight`` back to back, with the source and sink always ready
+     - the median period over the clusters after the first two (``FIGURE
+       cluster_cycles``) is at most 1,207 cycles at one lane and 840 at two,
+       with the lane count read from ``STATUS``
+   * - ``torus_period``
+     - ``full`` once, back to back, as in ``fan_period``
+     - as ``fan_period``
+
+Every run also needs each record equal to the model's. The intake runs print
+``FIGURE intake_cycles SET CLUSTER N`` and ``FIGURE tri_ready_low SET CLUSTER
+N``, the cycles of that stretch in which a beat was offered and ``tri_ready``
+was low.
+
+``make bench-fan`` builds and runs the bench as ``make bench-stop`` does, with
+the design file's period and defines. It is not part of ``make ci``, ``make
+signoff`` or the sign-off configurations. On the RTL of commit d4feb25 the
+triangle pass stalls on these lists, and the three runs on them fail. Every
+record of every run equals the model's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - One lane, 1.000 and 1.111 ns
+     - Two lanes, 1.000 and 1.111 ns
+   * - ``fan_intake``
+     - 374 cycles, ``tri_ready`` low in 118. FAIL
+     - 374 cycles, low in 118. FAIL
+   * - ``pair_intake``
+     - 314 and 315 cycles, low in 58 and 59. FAIL
+     - 314 and 315 cycles, low in 58 and 59. FAIL
+   * - ``torus_intake``
+     - 260 cycles for each cluster, low in 4. PASS
+     - 260 cycles for each cluster, low in 4. PASS
+   * - ``fan_period``
+     - 1,268 cycles, every period. FAIL
+     - 885 cycles, every period. FAIL
+   * - ``torus_period``
+     - 1,194 cycles (periods 1,194 and 1,195). PASS
+     - 811 cycles (periods 811 and 812). PASS
+
+At two lanes and 1.111 ns the runs were started from the two-lane build with
+``+period_ns=1.111``, since no design file has that pair.
+
 Benches of the two-lane derivative
 ----------------------------------
 
