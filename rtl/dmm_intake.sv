@@ -47,21 +47,28 @@ module dmm_intake (
 
   assign port_reset = rst_port | rst;
   assign beat_taken = vtx_valid & vtx_ready;
-  assign beat_load = (~beat_valid | beat_pop) & (spare_valid | beat_taken);
+  assign beat_load = (~beat_valid | beat_pop | flush) & (spare_valid | beat_taken);
   assign skid_empty = ~beat_valid & ~spare_valid;
 
   // ready rises on the first edge after reset, when no beat moves
   dmm_icg u_port_gate (
     .clk(clk),
-    .enable(port_reset | beat_taken | beat_pop | (~vtx_ready & ~spare_valid)),
+    .enable(port_reset | beat_taken | beat_pop | (~vtx_ready & ~spare_valid) | (flush & ~skid_empty)),
     .test_enable(test_mode),
     .gated_clk(port_clk)
   );
 
+  // The flush pulse empties the buffer, so every beat taken up to the edge at
+  // which the core applied the write is discarded. A beat taken at the end of
+  // the pulse is kept.
   always_ff @(posedge port_clk) begin
     if (port_reset) begin
       vtx_ready <= 1'b0;
       beat_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else if (flush) begin
+      vtx_ready <= 1'b1;
+      beat_valid <= beat_taken;
       spare_valid <= 1'b0;
     end else begin
       vtx_ready <= ~((spare_valid | (beat_taken & beat_valid)) & ~beat_pop);

@@ -170,6 +170,8 @@ module dmm_seq
   assign flush_request = write_control & creg_write_data[1] & ~creg_write_data[0] & ~busy;
 
   // cluster matching at the head
+  // No decision is made at the edge at which a flush acts, nor in the cycle of
+  // its pulse, because the pulse clears the slot table and the intakes under it.
   logic [2:0] head_vertex_cluster;
   logic [2:0] cluster_distance;
   logic head_ready;
@@ -182,7 +184,7 @@ module dmm_seq
 
   assign head_vertex_cluster = slot_cluster[head_slot];
   assign cluster_distance = tri_head_cluster - head_vertex_cluster;
-  assign head_ready = slot_loaded[head_slot] & tri_head_valid & control_enable & ~|decision_hold & ~flush;
+  assign head_ready = slot_loaded[head_slot] & tri_head_valid & control_enable & ~|decision_hold & ~flush & ~flush_request;
   assign clusters_agree = cluster_distance == 3'd0;
   assign vertex_behind = ~clusters_agree & (~cluster_distance[2] | cluster_distance[1:0] == 2'd0);
   assign triangle_behind = cluster_distance[2] & cluster_distance[1:0] != 2'd0;
