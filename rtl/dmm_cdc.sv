@@ -67,6 +67,9 @@ module dmm_cdc (
   );
 
   // request toggle and held request
+  // a reset returns the toggle to 0 one pclk edge after the end reset has left
+  // for clk, so the clk end is in reset before the toggle's fall can pass its
+  // own synchronizer, even when the two synchronizers resolve clk edges apart
   logic request_toggle;
   logic request_clk;
   logic held_write;
@@ -74,9 +77,9 @@ module dmm_cdc (
   logic [31:0] held_write_data;
 
   always_ff @(posedge pclk) begin
-    if (pclk_end_reset) begin
-      request_toggle <= 1'b0;
-    end else begin
+    if (pclk_end_reset_held) begin
+      request_toggle <= request & ~pclk_end_reset;
+    end else if (!pclk_end_reset) begin
       request_toggle <= request_toggle ^ request;
     end
   end
