@@ -136,6 +136,15 @@ plusargs = ["+test=back_to_back +seed=1", "+test=late_vertices +seed=1", "+test=
     "+test=stray_and_drop +seed=1", "+test=write_at_stop +seed=1", "+test=no_stop +seed=1",
     "+test=resets_stopped +seed=1", "+test=every_flag +seed=1"]
 
+# each reset alone against the register crossing, in idle and in steps of
+# about 3 ns through a write, with the end-reset synchronizer resolving up to
+# two clk edges after the request synchronizer, at the same edge, or up to two
+# edges before (the bench holds one first stage at its old value)
+[[extra_bench]]
+top = "dmm_cdc_reset_tb"
+files = ["tests/bench/dmm_cdc_reset_tb.sv"]
+plusargs = ["+test=apb_reset +seed=1", "+test=core_reset +seed=1"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
