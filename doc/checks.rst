@@ -851,7 +851,8 @@ every bench fails, its named run fails and that run's log holds the message.
        cluster: not seen within``
    * - ``flush_at_stop``: a flush written at the stop edge flushes
      - ``write_at_stop``
-     - ``did not run after the resume, so it was flushed``
+     - ``with CONTROL at 0x5 before it: cluster``, the cluster after the
+       flagged one never running
 
 On the RTL of commit 6c93698, ``make bench-stop STOP_THREADS=1`` built the
 bench in 4 minutes 24 seconds and passed all eight runs (1.2 s together). The

@@ -136,6 +136,15 @@ plusargs = ["+test=back_to_back +seed=1", "+test=late_vertices +seed=1", "+test=
     "+test=stray_and_drop +seed=1", "+test=write_at_stop +seed=1", "+test=no_stop +seed=1",
     "+test=resets_stopped +seed=1", "+test=every_flag +seed=1"]
 
+# flush: a triangle swept over the edge at which the core applies a flush, so
+# that its cluster runs, is discarded by the flush or is dropped after it, and
+# then the next cluster; beats waiting in a full triangle or vertex skid buffer
+# at a flush, discarded with it
+[[extra_bench]]
+top = "dmm_flush_tb"
+files = ["tb/dmm_tb_pkg.sv", "tests/bench/dmm_flush_tb.sv"]
+plusargs = ["+test=start_sweep +seed=1", "+test=triangle_skid +seed=1", "+test=vertex_skid +seed=1"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
