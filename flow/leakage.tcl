@@ -85,14 +85,6 @@ proc slack_through {inst} {
     return $worst
 }
 
-# A cell's output slew is the worst over all its input arcs, so a swap on a
-# side input slows a path without touching its cells or nets. With
-# leakage_side_inputs set, the take-back also covers the cells on the nets of
-# every input of the path's cells. Release 2.0's layout was built without it.
-if {![info exists leakage_side_inputs]} {
-    set leakage_side_inputs 0
-}
-
 # Rounds from the cells with the most setup slack down. Each round swaps every
 # candidate with at least the round's slack, then takes back the swaps of the
 # round along each path that falls under a floor, and on the nets of that
@@ -116,14 +108,14 @@ foreach threshold $leakage_rounds {
         set back 0
         foreach path $paths {
             # the cells on the path and those that load its nets, since an
-            # RVT input also slows the LVT cell that drives it
+            # RVT input also slows the LVT cell that drives it, and the cells
+            # on the nets of every input of the path's cells, since a cell's
+            # output slew is the worst over all its input arcs
             foreach point [get_property $path points] {
                 set pin [get_property $point pin]
                 set cells [concat [list [$pin instance]] [get_cells -quiet -of_objects [get_nets -quiet -of_objects $pin]]]
-                if {$leakage_side_inputs} {
-                    foreach input [get_pins -quiet -of_objects [$pin instance] -filter "direction == input"] {
-                        lappend cells {*}[get_cells -quiet -of_objects [get_nets -quiet -of_objects $input]]
-                    }
+                foreach input [get_pins -quiet -of_objects [$pin instance] -filter "direction == input"] {
+                    lappend cells {*}[get_cells -quiet -of_objects [get_nets -quiet -of_objects $input]]
                 }
                 foreach cell $cells {
                     set inst [$block findInst [get_full_name $cell]]

@@ -11,7 +11,3 @@ set core_sites 3750
 set pin_scale_x [expr {($core_sites * 0.054 + 2 * $core_margin) / 194.94}]
 set pin_scale_y [expr {($core_rows * 0.27 + 2 * $core_margin) / 130.68}]
 
-# leakage recovery: the take-back follows side inputs too, since on this
-# layout a swap on a side input of a full-adder chain slowed a lane's
-# inner-product path by 4 ps with no swapped cell on the path
-set leakage_side_inputs 1
