@@ -883,6 +883,79 @@ in a checkout of commit de92b41). Since release 1.3 the change is in the RTL.
 The bench runs on it as it was, but that it reads its case sets from
 ``tests/cases/``.
 
+Flush bench
+-----------
+
+``tests/bench/dmm_flush_tb.sv`` drives the block at its ports around a flush.
+Its case sets are written from the model by ``python3
+tests/bench/gen_flush_cases.py``, which also checks that keeping the stale
+beats would change the model's records. ``pclk`` is a whole number of ``clk``
+periods (10 at 1.000 ns, 9 at 1.111 ns), so the write is applied at the same
+edge in every trial. It is an extra bench of the three sign-off
+configurations, so its runs count in sign-off's coverage and mutants and run
+in ``make ci``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+     - Passes when
+   * - ``start_sweep``
+     - A loaded four-vertex cluster, ``CONTROL`` = 0x2, and its one triangle
+       offered 12 to 32 ``clk`` edges after the write, one trial a step
+     - each trial ends with the cluster run to its end record, discarded by
+       the flush or dropped by matching, in that order over the sweep, with at
+       least one discarded by the flush; the next cluster then runs with its
+       records and ``ERRORS`` as due
+   * - ``triangle_skid``
+     - Defect input A: three beats of a triangle cluster offered, two taken, a
+       flush, then a new cluster 4 on both streams
+     - only the new cluster's 71 records, ``STATUS`` idle after the flush and
+       ``ERRORS`` 0
+   * - ``vertex_skid``
+     - Defect input B: a vertex cluster's header and first vertex taken with
+       ``CONTROL`` at 0x0, a flush, then a new cluster 3
+     - only the new cluster's 70 records and ``ERRORS`` 0
+
+On the RTL of commit d4feb25 every run fails at one and two lanes and at
+1.000 and 1.111 ns: the sweep hangs with ``STATUS`` 0x11 and ``ERRORS``
+0x100 at offset 21 (1.000 ns) and 19 (1.111 ns), and the skid runs see the
+stale beats' records. On the mended RTL (commit 04f54ab) every run passes,
+with the triangle discarded by the flush in 2 of 21 trials. Each half of the
+mend alone still fails the sweep. Only the triangle's arrival is swept, at one
+``pclk`` phase.
+
+Crossing reset bench
+--------------------
+
+``tests/bench/dmm_cdc_reset_tb.sv`` is a unit bench of ``dmm_cdc`` and
+``dmm_apb`` with the top's reset synchronizers. It holds the first stage of
+the end-reset or the request synchronizer at its old value for one or two
+``clk`` edges, which gives five orders of the two crossings. In each order it
+resets one domain in idle, with the request toggle at either value and the last
+access a write-one-to-clear of ``ERRORS``, and in steps of about 3 ns through a
+``CONTROL`` write. Every trial ends with an access in the first ``pclk``
+cycle after the release. A trial fails on any core-register access that the
+reset alone makes, and on a request applied twice or lost.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit d4feb25, 1.111 and 1.000 ns
+     - Commit bb79461
+   * - ``apb_reset`` (180 trials)
+     - FAIL (46 trials at 1.111 ns), in the orders with the end reset behind
+     - PASS
+   * - ``core_reset`` (180 trials)
+     - PASS, since the core reset masks the ``clk`` end
+     - PASS
+
+``core_reset`` does fail on commit d4feb25 with that mask removed. The bench
+is an extra bench of the three sign-off configurations. The force reaches
+inside the unit, which sign-off's coverage and mutant runs accept.
+
 Shared-vertex bench
 -------------------
 
@@ -950,8 +1023,10 @@ was low.
 
 ``make bench-fan`` builds and runs the bench as ``make bench-stop`` does, with
 the design file's period and defines. It is not part of ``make ci``, ``make
-signoff`` or the sign-off configurations. On the RTL of commit d4feb25 the
-triangle pass stalls on these lists, and the three runs on them fail. Every
+signoff`` or the sign-off configurations, because its three runs on the
+shared-vertex lists fail: the triangle pass stalls on these lists
+(specification, section "Pipeline and hazards"). The figures are the same on
+the RTL of commits d4feb25 and 3917e0a, whose accumulators are the same. Every
 record of every run equals the model's.
 
 .. list-table::

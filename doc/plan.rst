@@ -400,6 +400,16 @@ the sum register through select, align, add and renormalize back to the sum
 register is one cycle, local to one bank, so consecutive updates of one vertex
 never stall.
 
+Each bank applies one update a cycle. A vertex named by every triangle of a
+run takes its bank's whole rate, so that bank's share of the other vertices
+fills its queue and the face-normal pipeline stalls. The 256 triangles of a
+fan around one vertex are taken in 374 cycles instead of about 260, and
+triangles (5, 6, r) in 314 (``make bench-fan`` on the RTL of commit 3917e0a). A second add path for such a vertex
+would remove the stall. It is not built: a bank's add path is most of the
+bank's 316.5 um2 in synthesis, and four more would take the placed netlist
+about 2 points of utilization past the floorplan's 55% bound on the locked
+outline (an estimate).
+
 The triangle pass ends when the triangle intake has sent its last triangle and
 the slot buffer, every queue and every bank pipeline are empty.
 
@@ -641,7 +651,10 @@ L(N-1) starts, and V(N+1) may start in the drain of T(N). A cluster of three
 vertices and one triangle therefore takes about 100 cycles, set by the 68
 records on the result port, not by the formula. The bench measures the period
 of full clusters as ``cluster_cycles`` (interface specification, section
-"Bench figures").
+"Bench figures"). T holds while no accumulator bank receives more than one
+update a cycle on average (section `Pipeline and hazards`_). Full clusters
+ordered as eight fans of 32 triangles take 1,268 cycles at one lane and 885
+at two (``make bench-fan``).
 
 Cluster matching
 ~~~~~~~~~~~~~~~~
