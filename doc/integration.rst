@@ -593,9 +593,9 @@ Idle
 ----
 
 The block is idle when no cluster is between the start of its triangle pass
-and the transfer of its end record, no vertex cluster is loaded and the stream
-skid buffers are empty (``STATUS.idle``, interface specification, section
-"APB").
+and the transfer of its end record, no vertex cluster is loaded or being
+loaded, and the stream skid buffers are empty (``STATUS.idle``, interface
+specification, section "APB").
 
 At the ports
 ~~~~~~~~~~~~

@@ -165,6 +165,9 @@ Back-pressure
    * - ``res_valid``
      - No record is ready; or in reset.
 
+Except in reset, ``ready`` falls only when both entries of the skid buffer are
+full, so a port can take up to two beats after its condition arises.
+
 With ``res_ready`` low the block keeps order: the direction pass of cluster N+1
 does not start before end(N) has been sent, and the shell pass of N+1 does not
 start before every leaf of N has been read out.
@@ -247,8 +250,8 @@ The slave follows the AMBA APB protocol (APB4 without ``PPROT`` and
 ``PSTRB``). Accesses use ``apb_paddr[11:2]``; bits 1:0 are ignored. An address
 that is not in the table completes with ``apb_pslverr`` high, and a write to it
 changes nothing. Local registers answer with no wait state. Core registers
-cross to ``clk`` and back, so ``apb_pready`` is low for several ``pclk``
-cycles.
+cross to ``clk`` and back, and a core-register access completes within 8 wait
+states unless a reset ends it.
 
 .. list-table::
    :header-rows: 1
@@ -299,21 +302,26 @@ taken, no cluster matching is done and no new triangle pass starts. Clusters
 that have started run to their end record. ``flush`` written as 1 acts when the
 written ``enable`` bit is 0 and ``busy`` is 0 before the ``clk`` edge at which
 the core applies the write: both intakes then discard their partial input and
-any vertex cluster loaded but not started, and wait for a first beat. Otherwise
-the flush is ignored. A write of 0x3 therefore sets ``enable`` and ignores the
-flush. The ``enable`` that the register holds after that edge does not enter the
-rule, so a flush written at a stop edge (see `Stop on error`_) is judged on the
-written ``enable`` and on ``busy`` before the edge.
+any vertex cluster loaded but not started, and wait for a first beat. The flush
+also empties both ports' skid buffers, so every beat taken at or before the edge
+at which the core applies the write is discarded. No cluster starts at the edge
+at which a flush acts. In any other case the flush is ignored. A write of 0x3
+therefore sets ``enable`` and ignores the flush. The ``enable`` that the
+register holds after that edge does not enter the rule, so a flush written at a
+stop edge (see `Stop on error`_) is judged on the written ``enable`` and on
+``busy`` before the edge.
 
 Writes to ``ID``, ``STATUS`` and ``CLUSTERS`` complete without error and change
 nothing. Reserved bits read as 0 and ignore writes.
 
 ``busy`` is 1 while any cluster is between the start of its triangle pass and
-the transfer of its end record on the result port. ``idle`` is 1 when ``busy`` is 0, no vertex cluster is loaded,
-and the stream skid buffers are empty. Both are synchronized into ``pclk`` one
-bit at a time, so a read may see a change one or two ``pclk`` cycles late, and
-the two bits may briefly both read 0. ``core_in_reset`` is 1 while the core
-reset, as seen in the ``pclk`` domain, is asserted.
+the transfer of its end record on the result port. ``idle`` is 1 when ``busy``
+is 0, no vertex cluster is loaded or being loaded, and the stream skid buffers
+are empty. ``core_in_reset`` is 1 while the core reset, as seen in the ``pclk``
+domain, is asserted. ``busy``, ``idle`` and ``core_in_reset`` are synchronized
+into ``pclk`` one bit at a time, so for one ``pclk`` cycle while they change a
+read may mix old and new values: ``busy`` and ``idle`` may both read 0 or both
+read 1, and ``busy`` or ``idle`` may read 1 beside ``core_in_reset``.
 
 Stop on error
 ~~~~~~~~~~~~~
