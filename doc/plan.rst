@@ -448,10 +448,12 @@ is 1 for a unit vector, so NED equals MED here.
 
 The bounds hold per component at every vertex whose exact normal sum is at least
 half as long as the sum of the lengths of its triangles' exact normals, in a
-cluster in which every triangle of non-zero area has edges of at least 512 grid
-steps and a height of at least 256 steps, no vertex is clamped and the header is
-free of errors. The MED is taken over the vertices of a case set that meet these
-conditions.
+cluster in which no vertex is clamped, the header is free of errors and every
+triangle either has its three vertices on one line parallel to a grid axis or
+has edges of at least 512 grid steps, a height of at least 256 steps and a
+longest edge of at most 8 times its height. The MED is taken over the vertices
+of a case set that meet these conditions. A vertex with a zero normal whose
+reference is not zero counts with components of 0.
 
 .. list-table::
    :header-rows: 1
@@ -468,40 +470,51 @@ conditions.
 
 The measured figures are printed by ``python3 model/gen_cases.py`` over the case
 sets in ``tests/cases``, for the vertices of the clusters within the edge and
-height conditions. ``python3 scripts/direction_figures.py`` also applies the
-normal-sum condition and prints the same figures, since every such vertex has a
-ratio of the two lengths of at least 0.57 (1/sqrt(3), at the tips of the
-octahedra in the grid-face set). The error comes mostly from the grid snap and
-the 12-bit edge rounding: at 512 steps a half-step snap error alone tilts an
-edge by about 1e-3. Slivers break the bound: a triangle with 900,000-step edges
-and a height of 1 to 16 steps gives its far vertices a zero or reversed normal
-(error distance up to 1), which is why the height condition is stated. Folds
-break it too: two triangles with edges of about 850,000 steps that fold back
-onto each other until the normal sum at their shared vertices is 4e-4 of the
-normals' lengths give those vertices an error distance of 0.096. A vertex with a
-zero normal whose reference is not zero counts with components of 0. The bench
-checks both bounds on every run.
+height conditions. These clusters include the precision set's fans, whose
+longest edges reach 30 times the height, outside the shape condition. No vertex
+in them has a ratio of the two lengths below 0.57.
+``python3 scripts/direction_figures.py`` prints the case-set figures under every
+condition. The bench checks both bounds on every run.
 
-The fraction of one half is derived as follows. Let ``S`` be the exact normal
-sum at a vertex, ``T`` the sum of its triangles' normal lengths and
-``r = |S| / T``. The block's sum differs from ``S`` by errors that belong to the
-single triangles and do not shrink when their normals cancel. Each normal
-carries the snap of its vertices (at most half a step per axis) and the 12-bit
-rounding of its edges (at most 2^-12 of an edge's largest component). Each
-addition floors a mantissa by at most two units in the last place of the sum.
-That place is at most about 2^-24 of ``T``, since an addend is normalized to 25
-bits and the exponent rises only when a sum overflows 26 bits, so 256 additions
-lose under 2^-14 of ``T``. A triangle that names the vertex more than once has a
-zero normal, which adds exactly. The direction therefore moves by at most the
-sum's error over ``|S|``, which is 1/r times the sum's error over ``T``, and a
-vertex without cancellation (r = 1) shows that error as its direction error.
-Normalization and FP16 rounding add at most about 3e-4 (2^-12 for half a unit in
-the last place below 1.0, and the 16-bit cut and the Newton step), which does
-not grow with 1/r. Over the case sets the error over ``T`` stays within the
-measured figures, 2^-8.5 worst and 2^-11.8 as the largest mean of a set, because
-r is at most 1. Divided by r, they stay within 2^-7 down to r = 0.34 and within
-2^-10 down to r = 0.29. The condition r >= 1/2 leaves a factor of 1.4 to the
-worst-case bound and 1.7 to the MED bound.
+Let ``S`` be the exact normal sum at a vertex, ``T`` the sum of its triangles'
+normal lengths and ``r = |S| / T``. The grid snap, which the height condition
+limits, and the 12-bit edge rounding, which grows with the longest edge over the
+height, give each triangle's normal an error that does not shrink when the
+normals cancel, so the direction error can grow by up to 1/r.
+``python3 scripts/direction_figures.py --slivers`` (seed 1, 2,000 trials of each
+kind per band) measures single slivers (r = 1) and slivers folded about their
+shortest edge until r is just above 1/2, each listing its sharpest vertex first
+and each coordinate just off a grid point. The worst figures include two cases
+found by a local search, which the script keeps and evaluates (8.0e-3 at r = 1
+and 6.1e-3 at r = 0.51).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Longest edge over height
+     - Worst ED at r = 1
+     - Worst ED at r near 1/2
+     - MED at r near 1/2
+   * - up to 2
+     - 2.5e-3
+     - 3.0e-3
+     - 2.5e-4
+   * - 2 to 4
+     - 3.2e-3
+     - 2.9e-3
+     - 3.2e-4
+   * - 4 to 8
+     - 5.0e-3
+     - 6.1e-3
+     - 4.8e-4
+   * - 8 to 16
+     - 8.0e-3
+     - 8.1e-3
+     - 8.3e-4
+
+For a longest edge of up to 8 heights, the condition r >= 1/2 leaves a factor
+of 1.3 to the worst-case bound and 2.0 to the MED bound. The next band passes
+2^-7.
 
 Shell lanes (dmm_shell)
 -----------------------
