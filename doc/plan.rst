@@ -372,7 +372,7 @@ the three mantissas are added, and when any sum does not fit in 26 bits signed
 all three are shifted right by one place (floor) and the exponent grows by one.
 The count grows by one, saturating at 255; the first update that would take it
 past 255 sets the cluster's count-saturated flag. The exponent cannot pass 63:
-a conversion gives at most 23 and 256 additions at most 9 more.
+a conversion gives at most 23 and 768 additions at most 10 more.
 
 Because the alignment rounds down, the result depends on the order of the adds.
 Updates to one vertex are applied in triangle order, and the three updates of
@@ -456,9 +456,14 @@ Array Multipliers", section "Accuracy Metrics": ED is the absolute difference of
 one component, MED its mean, and NED the MED over the largest exact value, which
 is 1 for a unit vector, so NED equals MED here.
 
-The bounds hold per component for a cluster in which every triangle of non-zero
-area has edges of at least 512 grid steps and a height of at least 256 steps,
-no vertex is clamped and the header is free of errors:
+The bounds hold per component at every vertex whose exact normal sum is at least
+half as long as the sum of the lengths of its triangles' exact normals, in a
+cluster in which no vertex is clamped, the header is free of errors and every
+triangle either has its three vertices on one line parallel to a grid axis or
+has edges of at least 512 grid steps, a height of at least 256 steps and a
+longest edge of at most 8 times its height. The MED is taken over the vertices
+of a case set that meet these conditions. A vertex with a zero normal whose
+reference is not zero counts with components of 0.
 
 .. list-table::
    :header-rows: 1
@@ -474,13 +479,52 @@ no vertex is clamped and the header is free of errors:
      - 2.8e-4 in the precision set, 1.2e-4 over all sets together
 
 The measured figures are printed by ``python3 model/gen_cases.py`` over the case
-sets in ``tests/cases``, for the vertices within the conditions. The error comes
-mostly from the grid snap and the 12-bit edge rounding: at 512 steps a half-step
-snap error alone tilts an edge by about 1e-3. Slivers break the bound: a
-triangle with 900,000-step edges and a height of 1 to 16 steps gives its far
-vertices a zero or reversed normal (error distance up to 1), which is why the
-height condition is stated. A vertex with a zero normal whose reference is not
-zero counts with components of 0. The bench checks both bounds on every run.
+sets in ``tests/cases``, for the vertices of the clusters within the edge and
+height conditions. These clusters include the precision set's fans, whose
+longest edges reach 30 times the height, outside the shape condition. No vertex
+in them has a ratio of the two lengths below 0.57.
+``python3 scripts/direction_figures.py`` prints the case-set figures under every
+condition. The bench checks both bounds on every run.
+
+Let ``S`` be the exact normal sum at a vertex, ``T`` the sum of its triangles'
+normal lengths and ``r = |S| / T``. The grid snap, which the height condition
+limits, and the 12-bit edge rounding, which grows with the longest edge over the
+height, give each triangle's normal an error that does not shrink when the
+normals cancel, so the direction error can grow by up to 1/r.
+``python3 scripts/direction_figures.py --slivers`` (seed 1, 2,000 trials of each
+kind per band) measures single slivers (r = 1) and slivers folded about their
+shortest edge until r is just above 1/2, each listing its sharpest vertex first
+and each coordinate just off a grid point. The worst figures include two cases
+found by a local search, which the script keeps and evaluates (8.0e-3 at r = 1
+and 6.1e-3 at r = 0.51).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Longest edge over height
+     - Worst ED at r = 1
+     - Worst ED at r near 1/2
+     - MED at r near 1/2
+   * - up to 2
+     - 2.5e-3
+     - 3.0e-3
+     - 2.5e-4
+   * - 2 to 4
+     - 3.2e-3
+     - 2.9e-3
+     - 3.2e-4
+   * - 4 to 8
+     - 5.0e-3
+     - 6.1e-3
+     - 4.8e-4
+   * - 8 to 16
+     - 8.0e-3
+     - 8.1e-3
+     - 8.3e-4
+
+For a longest edge of up to 8 heights, the condition r >= 1/2 leaves a factor
+of 1.3 to the worst-case bound and 2.0 to the MED bound. The next band passes
+2^-7.
 
 Shell lanes (dmm_shell)
 -----------------------
