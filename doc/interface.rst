@@ -489,8 +489,12 @@ APB reset (``presetn``) alone
 
 * ``apb_pready`` is low while the APB slave is in reset, and an access in flight
   is abandoned. The core's end of the crossing is held in reset too, so no
-  half-finished request is applied. A request that the core had already applied
-  stays applied.
+  half-finished request is applied, and no request is applied a second time. A
+  request that the core had already applied stays applied. The ``pclk`` end
+  returns its request toggle to 0 one ``pclk`` cycle after its reset has been
+  sent to the ``clk`` end, so the order holds while the two synchronizers
+  resolve fewer than nine ``clk`` edges apart (each crossing is bounded to
+  1 ns).
 * The core keeps running: streams, clusters and the core registers are not
   affected.
 * After release, ``apb_pready`` stays low until the slave has left reset (at
@@ -516,6 +520,9 @@ and the idle window, from which the power figures are taken.
 
 ``cluster_cycles`` is counted in ``clk`` cycles and must be at most 1.05 x
 1,150 cycles at one lane in either bin, and at most 1.05 x 800 cycles at two
-lanes. The bench takes the period of ``clk``
+lanes. The bound holds for strip-ordered triangles such as the workload's. A
+triangle order in which one vertex is named by a long run stalls the triangle
+pass (specification, section "Pipeline and hazards"): full clusters ordered as
+eight fans of 32 triangles take 1,268 cycles at one lane and 885 at two. The bench takes the period of ``clk``
 from ``+period_ns``, which sign-off sets from the bin's design file, so the
 times that it prints are those of the bin.
