@@ -198,9 +198,15 @@ for {set r 0} {$r < $spare_grid_rows} {incr r} {
 lassign $spare_band bx0 by0 bx1 by1
 for {set r 0} {$r < $spare_band_rows} {incr r} {
     for {set c 0} {$c < $spare_band_columns} {incr c} {
+        set group b${r}_c${c}
+        if {[dict exists $spare_moved_points $group]} {
+            lassign [dict get $spare_moved_points $group] moved_x moved_y
+            lappend points $group [dbu_of $moved_x] [dbu_of $moved_y]
+            continue
+        }
         set x [dbu_of [expr {$bx0 + ($c + 0.5) * ($bx1 - $bx0) / $spare_band_columns}]]
         set y [dbu_of [expr {$by0 + ($r + 0.5) * ($by1 - $by0) / $spare_band_rows}]]
-        lappend points b${r}_c${c} $x $y
+        lappend points $group $x $y
     }
 }
 puts "spares: grid points left out: $left_out"

@@ -44,8 +44,8 @@ set spare_band_rows 2
 set spare_band_replaces {r0_c2 r0_c4 r0_c5 r0_c6}
 set spare_groups 48
 
-# grid points that fall in a macro and are moved beside it instead, in um
-set spare_moved_points {}
+# grid and band points that fall in a macro and are moved beside it instead, in um
+set spare_moved_points {b0_c3 {139.0 13.75}}
 
 # Keep-outs besides the macros and their halos: the strip in front of a
 # macro's pin edge, this far beyond the halo, where the macro's pins reach
