@@ -1132,8 +1132,8 @@ vertex-store replicas stand side by side in the west half beside the intake and
 the face-normal logic, the accumulator macros form two facing columns around
 the accumulator logic at the centre, spread so that no 50 um bump cell carries
 more than 3.1 mW of macro power, the triangle store sits between the triangle
-intake and the lane, and the leaf macros stand by the result stage near the
-east edge. Every macro's pins face its logic. Every switching port has a buffer
+intake and the lane with its pins west toward the triangle intake that writes
+it, and the leaf macros stand by the result stage near the east edge. Every macro's pins face its logic. Every switching port has a buffer
 beside its pin.
 
 ``make unit-picture`` draws the placement of the final DEF by unit
@@ -1449,7 +1449,9 @@ control logic lies.
   tree`_). Functional changes fall mostly in control logic, so the band gets
   8 groups of its own, on a lattice of 4 columns and 2 rows of 33 x 27.5 um
   (132 / 4 and 55 / 2), at x 56.5, 89.5, 122.5 and 155.5 um and y 13.75 and
-  41.25 um.
+  41.25 um. The point of b0_c3 (155.5, 13.75) falls in the triangle store,
+  whose pins face west, so the group takes the point (139.0, 13.75) in the
+  channel west of the store instead.
 * The band's south row takes the place of 4 grid points, which lie close to
   its groups and would add little: r0_c2 (2.7 um from the band group at
   56.5, 13.75), r0_c4 (8.2 um from 89.5, 13.75), r0_c5 (4.1 um from 122.5,
