@@ -51,9 +51,9 @@ for {set bank 0} {$bank < 4} {incr bank} {
     set place(accmem_b${bank}_hi) [list $high_x $y R0]
 }
 
-# triangle store: flush with the south edge east of the accumulator, pins west
-# toward the triangle intake that writes it
-set place(tstore) [list [expr {$high_x + $bank_width + $channel}] $core_bottom R0]
+# triangle store: flush with the south edge east of the accumulator, in the
+# design's orientation
+set place(tstore) [list [expr {$high_x + $bank_width + $channel}] $core_bottom $tstore_orientation]
 
 # leaf partials: flush with the east edge at the north end, pins west toward
 # the lanes and the leaf merge; the result pins take the edge below them

@@ -66,6 +66,10 @@ set route_thread_count 6
 # placement
 set place_density 0.62
 set macro_halo 2.0
+
+# the triangle store's orientation: R0 turns its pins west, toward the
+# triangle intake that writes it
+set tstore_orientation R0
 set tap_distance 25
 
 # repair margins by stage, in ps: setup keeps room for the wires still to

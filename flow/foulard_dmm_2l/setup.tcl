@@ -7,6 +7,10 @@ source flow/foulard_dmm/setup.tcl
 set core_rows 500
 set core_sites 3750
 
+# the triangle store keeps release 2.1's pins east (MY), toward the lanes,
+# where the floorplan check passes on this outline
+set tstore_orientation MY
+
 # pins keep release 2.0's sides and order, spread over the longer edges
 set pin_scale_x [expr {($core_sites * 0.054 + 2 * $core_margin) / 194.94}]
 set pin_scale_y [expr {($core_rows * 0.27 + 2 * $core_margin) / 130.68}]
