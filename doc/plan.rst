@@ -1142,9 +1142,10 @@ unit being the first level of the instance name. Clock-tree cells, hold cells,
 port buffers and spare cells are drawn apart, and so are the top level's own
 cells with the repair cells, which carry no unit name. Fill and taps are left
 out, and the 14 macros are outlined. The picture and the figures below are
-those of release 2.0's final DEF (sha256 de5c7bf27151), as ``make signoff``
-built it in a fresh clone of commit fcfc154. ``make unit-picture`` drew them
-from that DEF in a tree at commit 4a0effb, with its log in
+those of release 2.0's layout in release 2.2, the layout of the mended RTL
+with the triangle store's pins west (run ``layout_2_2_c``, final DEF sha256
+061cfe01e8eb). ``make unit-picture`` drew them from that DEF in a tree at
+commit fa69027, with its log in
 ``build/flow/final/placement_units.png.log``. The derivative's picture
 (``make unit-picture DESIGN_FILE=designs/foulard_dmm_2l.json``, written to
 ``runs/placement_units_2l.png``) is shown in section "Two-lane derivative
@@ -1153,12 +1154,12 @@ from that DEF in a tree at commit 4a0effb, with its log in
 .. figure:: ../runs/placement_units.png
    :width: 100%
 
-   Placement of release 2.0 by unit. The soft blockage at the mouth of the
-   replica channel is outlined in blue.
+   Placement of release 2.0 by unit (run ``layout_2_2_c``). The soft
+   blockage at the mouth of the replica channel is outlined in blue.
 
 The units lie along the data flow from the stream inputs on the west edge to
 the results on the east. Each span is the 10th to 90th percentile of the
-class's cell centres, in die coordinates. The classes add up to the 54,011
+class's cell centres, in die coordinates. The classes add up to the 53,566
 standard cells of the final netlist, taps and fill aside. Counts of a class's
 cells by region are taken from the component places of the same DEF.
 
@@ -1171,83 +1172,85 @@ cells by region are taken from the component places of the same DEF.
      - y (um)
      - Against the data flow and the macros
    * - ``u_intake``
-     - 3,247
-     - 5 to 30
-     - 21 to 68
+     - 3,248
+     - 4 to 30
+     - 22 to 70
      - At the ``vtx_*`` pins (west edge, y 15 to 41) and up the channel between
        replicas A and B, whose pin edges face it.
    * - ``u_tri_intake``
-     - 718
-     - 69 to 121
-     - 7 to 38
-     - About 640 cells in the south band at x 60 to 90, at the east end of
+     - 689
+     - 68 to 100
+     - 7 to 32
+     - About 610 cells in the south band at x 60 to 100, at the east end of
        the face-normal logic and about 60 um from the ``tri_*`` pins (west
-       edge, y 2 to 14). About 60 more sit at the pin edge of the triangle store
-       (x 166), which it writes.
+       edge, y 2 to 14). About 60 more sit at the pin edge of the triangle
+       store (x 150, y 30 to 45), which it writes.
    * - ``u_fnorm``
-     - 6,433
-     - 34 to 76
-     - 11 to 42
+     - 6,461
+     - 35 to 73
+     - 9 to 40
      - Below replicas B and C, between the intake and the accumulator logic.
    * - ``u_accum``
-     - 13,464
-     - 81 to 121
-     - 16 to 107
+     - 13,809
+     - 82 to 120
+     - 17 to 106
      - Between the two accumulator macro columns (x 87 to 94 and 126 to 132),
-       whose pin edges face it, with 10,370 cells. Another 2,267 lie west of
-       the low column and 827 east of the high one.
+       whose pin edges face it, with 11,099 cells. Another 2,215 lie west of
+       the low column and 495 east of the high one.
    * - ``u_dir``
-     - 8,159
-     - 106 to 156
-     - 63 to 98
+     - 8,196
+     - 107 to 148
+     - 60 to 101
      - In the north half around bank 2 of the high column (y 73 to 90), with
-       2,953 cells between the columns and 5,206 east of the high column.
+       3,302 cells between the columns and 4,894 east of the high column.
    * - ``u_spass`` (the lane)
-     - 7,559
-     - 139 to 175
-     - 33 to 73
+     - 7,574
+     - 147 to 176
+     - 45 to 90
      - East of the high accumulator column, north of the triangle store (x 150
-       to 166, y 1 to 43), whose pins face east, and south of the leaf macros.
+       to 166, y 1 to 43) and south and west of the leaf macros. About 220
+       cells lie in the channel at the store's pin edge (x 140 to 150) and
+       about 350 east of the store.
    * - ``u_leaf``
      - 2,181
-     - 171 to 187
-     - 61 to 104
+     - 173 to 188
+     - 53 to 105
      - Against the pin edges of the two leaf macros (x 185 to 194, y 73 to
        130), mostly along their lower half and below them.
    * - ``u_result``
-     - 1,075
+     - 1,081
      - 183 to 193
-     - 33 to 57
+     - 28 to 52
      - At the ``res_*`` pins (east edge, y 2 to 66), below the leaf macros.
    * - ``u_seq``
-     - 677
-     - 84 to 175
-     - 8 to 46
+     - 674
+     - 82 to 177
+     - 8 to 43
      - Spread over the south half, since it drives the gate enables of every
        unit.
    * - ``u_apb``, ``u_cdc``, reset synchronizers
-     - 540
-     - 119 to 141
-     - 1 to 7
+     - 544
+     - 118 to 141
+     - 1 to 8
      - Along the south edge at the APB and clock pins (x 95 to 145).
    * - Memory wrappers
-     - 1,252
-     - 22 to 183
-     - 36 to 119
-     - The replicas' read-data banks in the channel between A and B (502
-       cells) and beside C (136), and the other wrappers' cells at their
+     - 1,241
+     - 25 to 183
+     - 40 to 119
+     - The replicas' read-data banks in the channel between A and B (468
+       cells) and beside C (131), and the other wrappers' cells at their
        macros.
    * - Clock tree and unit gates
-     - 589
-     - 29 to 175
-     - 13 to 91
+     - 678
+     - 29 to 177
+     - 14 to 94
      - Among the registers that they clock.
    * - Hold cells
-     - 1,025
-     - 3 to 179
-     - 3 to 76
-     - Over the south two thirds of the core. By class, 646 of them are on
-       port paths (``make hold-classes``).
+     - 1,133
+     - 4 to 183
+     - 7 to 101
+     - Over the south three quarters of the core. By class, 539 of them are on
+       port paths and 273 at macro inputs (``make hold-classes``).
    * - Port buffers
      - 394
      - 1 to 194
@@ -1260,9 +1263,9 @@ cells by region are taken from the component places of the same DEF.
      - 48 groups of 16, in the places that section "Spare cells (release
        1.3)" gives them.
    * - Top level and repair
-     - 5,930
-     - 45 to 163
-     - 21 to 102
+     - 4,895
+     - 41 to 169
+     - 19 to 97
      - Among the units whose paths they repair.
 
 The largest empty rectangle of rows lies along the north edge of the
@@ -1274,17 +1277,19 @@ the soft one at the mouth of the replica channel, and the 2 um halo of
 placement left the area empty (49.5 x 10.5 um in the placed DEF of the same
 run, from ``flow/unit_picture.py`` run on that DEF, log
 ``build/flow/place/placement_units.png.log``), and no later stage filled it.
-The standard cells take 43.8% of the row area after placement and 46.8% at
+The standard cells take 43.7% of the row area after placement and 46.6% at
 the end, while global placement packs them to its target density of 62%, so at
 that density they need only about 71% of the rows. The placer leaves the rest
 where no net pulls. No pin is on the north edge, the high accumulator macros
 turn their pin edges away from the area, and the leaf logic gathers at the
 lower half of the leaf macros' pin edge, toward the lane and the result stage.
-The north-east quarter as a whole holds 44.8%, close to the core's 46.8%. The
-north-west quarter, mostly replicas, holds 30.8% of its rows. The next largest
-empty rectangles are less than half as large: 16.0 x 14.5 um at the east edge
-below the result stage, 39.5 x 5.5 um along the south edge below the intake,
-and 12.5 x 14.0 um at the north end of the replica channel.
+The north-east quarter as a whole holds 46.6%, the core's figure. The
+north-west quarter, mostly replicas, holds 29.9% of its rows. The next largest
+empty rectangle, 11.0 x 31.0 um (341 um2), lies along the south edge east of
+the triangle store, at x 168.6 to 179.6 um, where no pin edge faces since the
+store's pins face west. The others are less than half the largest: 12.5 x
+18.5 um at the north end of the replica channel and 14.5 x 15.5 um at the
+south-west corner below the intake.
 
 The README's picture of the routed layout (``runs/layout.png``) is drawn by
 ``make layout-picture`` from the final DEF, 400 pixels wide. It shows the
@@ -1294,11 +1299,12 @@ supply straps are left out, since the M8 and M9 straps (2.0 um for each rail at
 an 8 um pitch) cover half of the die on each layer. A wire is a tenth of a
 pixel wide or less, so each wiring layer is drawn with four times its coverage
 of a pixel, up to 0.8, and the rows show through it. The present picture is
-that of release 2.0's final DEF (sha256 de5c7bf27151), drawn in a tree at
-commit e98eb46 with its log in ``build/flow/final/layout.png.log``. With
-``DESIGN_FILE`` set to ``designs/foulard_dmm_2l.json`` the target draws the
-derivative's final DEF into ``runs/layout_2l.png``, which follows once that
-layout exists.
+that of release 2.0's layout in release 2.2 (run ``layout_2_2_c``, final DEF
+sha256 061cfe01e8eb), committed at fa69027 with its log in
+``build/flow/final/layout.png.log``. With ``DESIGN_FILE`` set to
+``designs/foulard_dmm_2l.json`` the target draws the derivative's final DEF
+into ``runs/layout_2l.png``, now that of run ``layout_2l_2_2`` (final DEF
+1338f97790b6).
 
 The power grid runs from the M1 rails through straps on M2 to M9; M8 and M9
 carry only supply. Sign-off feeds each rail at the pads of a 50 um bump grid on
