@@ -2799,39 +2799,42 @@ trunk, the always-on logic, leakage and the specification's macro figures
 stay as measured. With the measured power the solver reproduces sign-off's
 drop on both rails at the same macros, which calibrates it on this layout.
 
-.. list-table:: Static drop of the release layout (final DEF e11c4b2b1e7c, sign-off run ``signoff_2l_close``, ``make grid-final`` at commit 7a8559b)
+.. list-table:: Static drop of the derivative's layout in release 2.2 (run ``layout_2l_2_2``, final DEF 1338f97790b6; sign-off run ``signoff_2_2_2l``; ``make grid-final``, run ``grid_final_2_2``)
    :header-rows: 1
 
    * - Rail
-     - Sign-off, workload (66.696 mW)
-     - Solver, workload (66.696 mW)
-     - Solver, full load (90.246 mW, estimate)
+     - Sign-off, workload (66.617 mW)
+     - Solver, workload (66.617 mW)
+     - Solver, full load (90.119 mW, estimate)
      - Worst point
    * - ``VDD``
      - 1.284% (8.99 mV)
      - 1.284% (8.99 mV)
-     - 1.78% (12.47 mV)
+     - 1.78% (12.46 mV)
      - ``u_accmem_b1_lo`` (90.5, 51.9)
    * - ``VSS``
-     - 1.290% (9.03 mV)
-     - 1.290% (9.03 mV)
-     - 1.79% (12.53 mV)
+     - 1.294% (9.05 mV)
+     - 1.294% (9.06 mV)
+     - 1.80% (12.57 mV)
      - ``u_accmem_b3_hi`` (128.6, 118.6)
 
-Both rails stay under the target of 2.35% at full load, with about 0.56
-points to spare. On the first layout (final DEF ccac6c09092e, run
-``signoff_2l_first``, 90.302 mW at full load) the solver also gives
-sign-off's figures within 0.01 mV on the workload, and 1.78% and 1.79% at
-full load. The release layout draws 90.246 mW at full load by this scaling,
-0.1 mW above the estimate of section `Workload and full load`_. The macros
-draw 0.26 mW more, because their gates pass slightly more edges than the port
-schedule counts (9,695 edges of each accumulator macro in the workload
-against 12 x 804, ``make power-rates``). The standard cells draw 0.16 mW less.
-The shell pass and the accumulator, measured in their own netlist, draw
-0.38 mW more than scaled from release 2.0, and the top level with the ports,
-repair and hold cells draws 0.57 mW less, since the layout has 757 hold cells
-against release 2.0's 1,025. Every macro figure still rests on the kit's
-typical-only macro views.
+Both rails stay under the target of 2.35% at full load, with at least 0.55
+points to spare. Release 2.1's closing layout (final DEF e11c4b2b1e7c, run
+``signoff_2l_close``, ``make grid-final`` at commit 7a8559b, run
+``grid_final_2l``) read 1.284% and 1.290% on its workload of 66.696 mW and
+1.78% and 1.79% at 90.246 mW of full load, at the same macros, and the first
+layout (final DEF ccac6c09092e, run ``signoff_2l_first``, 90.302 mW at full
+load) 1.78% and 1.79%. On each layout the solver gives sign-off's figures on
+the workload within 0.01 mV. Release 2.2's layout draws 90.119 mW at full
+load by this scaling, 0.03 mW below the estimate of section `Workload and
+full load`_. The macros draw 0.24 mW more, because their gates pass slightly
+more edges than the port schedule counts (9,695 edges of each accumulator
+macro in the workload against 12 x 804, ``make power-rates``). The standard
+cells draw 0.27 mW less. The shell pass and the accumulator, measured in
+their own netlist, draw 0.33 mW more than scaled from release 2.0, and the
+top level with the ports, repair and hold cells draws 0.61 mW less, since the
+layout has 701 hold cells against release 2.0's 1,025. Every macro figure
+still rests on the kit's typical-only macro views.
 
 Floorplan
 ~~~~~~~~~
@@ -2860,15 +2863,18 @@ The project's spare check measures one site of the top rows, in front of the
 upper leaf macro, 20.43 um from its nearest group (``make check-spares`` on
 the first layout), while the floorplan's own measure read at most 19.36 um.
 The grid point ``r4_c10`` therefore stands at (186, 122) um instead of (187,
-110) um. On the release layout the check reads 19.93 um at most, at a site
-of the south band (run ``route_2l_c``).
+110) um. On release 2.1's closing layout (run ``route_2l_c``) and on the
+layout of the mended RTL in release 2.2 (run ``layout_2l_2_2``) the check
+reads 19.93 um at most, at a site of the south band, and the farthest
+standard cell of release 2.2's layout lies 19.71 um from a group centre.
 
 .. figure:: ../runs/placement_units_2l.png
    :width: 100%
 
-   Placement of the derivative's closing layout by unit (``make
-   unit-picture DESIGN_FILE=designs/foulard_dmm_2l.json`` at commit 1663e27,
-   final DEF e11c4b2b1e7c). Each shell lane has a colour of its own.
+   Placement of the derivative by unit in release 2.2 (run
+   ``layout_2l_2_2``, final DEF 1338f97790b6; ``make unit-picture
+   DESIGN_FILE=designs/foulard_dmm_2l.json`` at commit fa69027). Each shell
+   lane has a colour of its own.
 
 When the DEF holds more than one lane, ``make unit-picture`` draws each lane
 (``u_spass.g_lane[N]``) apart from the shell pass's shared logic (the
@@ -2879,8 +2885,9 @@ them by the DEF's nets. They are the ``u_leaf`` cells reached from the lanes'
 outputs and from ``first_lane`` up to the first registers (the round-robin
 grant, the lane select, the leaf read address and the merge stage's
 compares), with ``first_lane`` and its clock gate. The figures below are
-those of the closing layout's final DEF (sha256 e11c4b2b1e7c) and the
-picture's log. Spans are the 10th to 90th percentile of cell centres, and
+those of the derivative's layout in release 2.2 (run ``layout_2l_2_2``, final
+DEF sha256 1338f97790b6) and the picture's log
+(``build/foulard_dmm_2l/flow/final/placement_units.png.log``). Spans are the 10th to 90th percentile of cell centres, and
 counts by region are taken from the component places of the same DEF.
 
 .. list-table::
@@ -2891,50 +2898,62 @@ counts by region are taken from the component places of the same DEF.
      - x (um)
      - y (um)
    * - Lane 0 (replica A, low column)
-     - 7,895
-     - 134.6 to 164.5
-     - 19.6 to 82.2
+     - 7,904
+     - 169.3 to 193.0
+     - 23.6 to 72.2
    * - Lane 1 (replica B, high column)
-     - 7,906
-     - 170.3 to 194.3
-     - 19.0 to 69.3
+     - 7,875
+     - 134.9 to 163.1
+     - 25.5 to 82.8
    * - ``u_spass``, shared
-     - 86
-     - 119.3 to 171.9
-     - 43.6 to 66.6
+     - 91
+     - 120.7 to 169.4
+     - 49.0 to 72.0
    * - ``u_leaf``, arbitration
      - 235
-     - 165.8 to 185.8
-     - 72.8 to 102.7
+     - 170.9 to 184.2
+     - 67.9 to 101.7
    * - ``u_leaf``, the rest
-     - 2,173
-     - 163.8 to 192.4
-     - 72.2 to 104.1
+     - 2,166
+     - 178.2 to 192.4
+     - 76.8 to 110.6
 
-The lanes stand east of the accumulator columns in the order of their
-columns. Lane 0 lies east of the high column (x 125.6 to 131.6 um), west of
-and above the triangle store (x 149.7 to 166.4 um, y 1.1 to 43.1 um). The
-low column that it reads faces east at x 93.5 um, so lane 0 lies about 41 um
-from those pins, across the bank logic and the high column. Lane 1 lies
-between the triangle store's pin edge (x 166.4 um) and the leaf macros' pin
-edge (x 195.2 um), below the leaf macros (y 79.9 to 136.0 um). The high
-column that it reads faces west at x 125.6 um, so lane 1 reads it from the
-far side, about 45 um away. The direction-word select of each lane stays
-between the columns. Its cells take the outputs of all eight accumulator
-macros, because the lane's column choice is a register (``stage1_hi``) that
-synthesis keeps rather than a constant. These are 262 cells of lane 0 and 258
-of lane 1, mostly AO22 and OR4 gates, at x 114.5 to 120.0 um and y 46.8 to
-62.5 um, west of the high column's pin edge beside ``u_accmem_b1_hi``.
+The lanes stand east of the accumulator columns, in the opposite order to
+their columns. Lane 1 lies east of the high column (x 125.6 to 131.6 um),
+west of and above the triangle store (x 149.7 to 166.4 um, y 1.1 to 43.1
+um). The high column that it reads faces west at x 125.6 um, so lane 1
+reads it from the far side, about 9 um away. Lane 0 lies between the
+triangle store's pin edge (x 166.4 um) and the leaf macros' pin edge (x 195.2
+um), below the leaf macros (y 79.9 to 136.0 um). The low column that it reads
+faces east at x 93.5 um, so lane 0 lies about 76 um from those pins, across
+the bank logic, the high column and lane 1. The direction-word select of each
+lane stays between the columns. Its cells take the outputs of all eight
+accumulator macros, because the lane's column choice is a register
+(``stage1_hi``) that synthesis keeps rather than a constant. From the macros'
+outputs to the lane's first registers these are 237 cells of each lane,
+mostly AO22 and OR4 gates, at x 119.0 to 126.9 um and y 61.2 to 74.4 um,
+west of the high column's pin edge between ``u_accmem_b1_hi`` and
+``u_accmem_b2_hi``.
 
 Each replica's read-data bank stands at the replica's pin edge. Of the 128
-registers of replica A's bank, 98 lie in the channel between replicas A and B
-(x 17.8 to 35.9 um, above y 52.1 um) and 28 just below the replicas. Of
-replica B's, 103 lie in the channel and 19 below. The other eight registers
-of the two banks stand east of replica C. The position words therefore cross
-about 100 um of the core to lane 0 and about 135 um to lane 1, in the cycle
+registers of replica A's bank, 95 lie in the channel between replicas A and B
+(x 17.8 to 35.9 um, above y 52.1 um) and 30 just below the replicas. Of
+replica B's, 104 lie in the channel and 8 below. The other 19 registers of
+the two banks stand east of replica C. The position words therefore cross
+about 135 um of the core to lane 0 and about 100 um to lane 1, in the cycle
 after the bank's register. The leaf arbitration lies among the rest of
-``u_leaf``, west of the leaf macros' pin edge, north of lane 1 and east of
-lane 0's upper end.
+``u_leaf``, west of the leaf macros' pin edge, north of lane 0 and east of
+lane 1's upper end.
+
+On release 2.1's closing layout (run ``route_2l_c``, final DEF e11c4b2b1e7c)
+the lanes stood the other way round, lane 0 west of the triangle store and
+lane 1 east of it. No floorplan constraint places the lanes, so the order is
+the placer's. The triangle store's pins face east in both
+of the derivative's layouts (``make check-floorplan``: 274 connected cells,
+96 beyond the pin edge and 161 beyond the west edge in release 2.2, PASS).
+The floorplan scripts that the derivative shares with release 2.0 now turn the
+store's pins west, so a new layout of the derivative from the present scripts
+would differ from both in this point.
 
 Timing at placement and the lane read paths
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
