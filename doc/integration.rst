@@ -12,11 +12,13 @@ Views
 ``build/flow/views/``. ``make update-views`` copies the abstract and the three
 timing models from there into ``views/`` of the repository, and sign-off
 holds the committed copies to the ones that ``make views`` has just built.
-``make views`` alone changes nothing in ``views/``. Release 2.0's views come
-from its layout at 1.000 ns, and the ``[[rebuilt]]`` items of
-``signoff/foulard_dmm_1ghz.toml`` hold the committed copies (section
-`Release 2.0: the 1 GHz speed grade`_). Release 1.4's views were written from
-its ECO layout, which make no longer builds.
+``make views`` alone changes nothing in ``views/``. The committed views are
+those of release 2.2, written from the layouts of the mended RTL at 1.000 ns
+(section `Release 2.2: mended RTL`_): release 2.0's design in ``views/``,
+held by the ``[[rebuilt]]`` items of ``signoff/foulard_dmm_1ghz.toml``, and
+the derivative's in ``views/foulard_dmm_2l/`` (section `Release 2.1: the
+two-lane derivative`_). Release 1.4's views were written from its ECO
+layout, which make no longer builds.
 
 .. list-table::
    :header-rows: 1
@@ -65,7 +67,9 @@ Release 1.4's figures came from ``make eco-integration-figures``, which
 printed the same figures for the ECO layout, its views, the ECO netlist and
 the sign-off report of ``foulard_dmm_eco``, with the spares in use and each
 moved clock pin besides. Release 2.0 retires it with the ECO path of release
-1.4.
+1.4. Releases 2.0, 2.1 and 2.2 give their figures in their own sections, each
+with its runs. The present layouts of both designs are release 2.2's (section
+`Release 2.2: mended RTL`_).
 
 .. list-table::
    :header-rows: 1
@@ -1132,7 +1136,7 @@ spare list and the place stage's spare clock lines. The clock tree inserts
 buffers below these nets; the flop's final driver is a tree buffer on the same
 branch.
 
-.. list-table:: Spare groups of the release layout (written by scripts/spare_table.py)
+.. list-table:: Spare groups of release 1.3's layout (written by scripts/spare_table.py)
    :header-rows: 1
 
    * - Group
@@ -1823,7 +1827,9 @@ The figures below are those of the final layout of run ``route_2_0_d``
 (run record "Release 2.0: timing at 1.000 ns"): the figures run of release
 2.0 (``make integration-figures``), the views written by ``make views``, and
 the whole sign-off runs of ``signoff/foulard_dmm_1ghz.toml`` (1 GHz sign-off)
-and ``signoff/foulard_dmm.toml`` (900 MHz sign-off) on that layout.
+and ``signoff/foulard_dmm.toml`` (900 MHz sign-off) on that layout. Release
+2.2 lays the same design out again from the mended RTL, and its figures are
+in section `Release 2.2: mended RTL`_.
 
 Bins
 ~~~~
@@ -1958,8 +1964,9 @@ finds the 520 ``clk`` port registers within 7.6 ps of their mean at SS,
 2.5 ps (1 GHz sign-off).
 
 The cluster's tree must treat each clock pin as a sink whose own insertion
-delay is the mean register arrival, as section `Clocks`_ describes, now
-252.8 ps for ``clk`` at SS. The ``clk`` root buffer (``clkbuf_0_clk``) now
+delay is the mean register arrival, as section `Clocks`_ describes, in
+release 2.0 252.8 ps for ``clk`` at SS (release 2.2 in section `Release 2.2:
+mended RTL`_). In release 2.0 the ``clk`` root buffer (``clkbuf_0_clk``)
 stands 40.0 um from its pin, so the wire on the ``clk`` port net is 5.372 fF
 against release 1.3's 2.562 fF. The ``pclk`` root stands 16.7 um from its
 pin, with 1.835 fF of wire against 1.183 fF. The input pin of each root
@@ -2022,7 +2029,7 @@ rails now stand 2.0 um apart at their edges. The bumps (12 ``VDD``, 9
 those of section `Power`_: no feed point is added, and the cluster feeds the
 straps at the same bumps.
 
-.. list-table:: Static drop of release 2.0 (sign-off runs)
+.. list-table:: Static drop of release 2.0 (sign-off runs on the final layout of ``route_2_0_d``)
    :header-rows: 1
 
    * - Rail
@@ -2046,7 +2053,9 @@ at 1.111 ns on the narrower straps, so the part of the 2.5% left for the
 cluster's own drop up to the feed points grows by 0.22 points on ``VSS`` and
 0.09 on ``VDD`` in the 1 GHz bin, and by 0.37 and 0.22 points in the 900 MHz
 bin. The figures rest on
-estimated macro power (section `What the views leave out`_).
+estimated macro power (section `What the views leave out`_). Release 2.2
+keeps these straps, bumps and feed points, and its drops are given in
+section `Release 2.2: mended RTL`_.
 
 Views against release 1.4's
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2097,7 +2106,9 @@ registers, ports, port order, clocks, modes and port budgets are release
 reads 0x444D4D03 in both, so a driver tells the two apart by ``STATUS``.
 The derivative is signed off in release 2.1 on its closing layout (final
 DEF e11c4b2b1e7c, run ``route_2l_c``; sign-off run ``signoff_2l_close`` and
-the release run of ``runs/release.rst``).
+the release run of ``runs/release.rst``), and the figures of this section are
+that layout's. Release 2.2 lays it out again from the mended RTL (section
+`Release 2.2: mended RTL`_).
 
 The cell is named ``foulard_dmm`` in every view of the derivative and in
 its GDS, as in release 2.0, because the same module serves both. A chip
@@ -2109,7 +2120,7 @@ written by ``make views DESIGN_FILE=designs/foulard_dmm_2l.json`` into
 file; the ``[[rebuilt]]`` items of ``signoff/foulard_dmm_2l.toml`` hold the
 committed copies.
 
-.. list-table:: The derivative's release layout against release 2.0 at 1.000 ns (runs ``route_2l_c``, ``signoff_2l_close``, ``make integration-figures`` and ``make grid-final``; release 2.0 from its release run and figures run)
+.. list-table:: Release 2.1's layout of the derivative against release 2.0 at 1.000 ns (runs ``route_2l_c``, ``signoff_2l_close``, ``make integration-figures`` and ``make grid-final``; release 2.0 from its release run and figures run)
    :header-rows: 1
 
    * - Item
@@ -2165,6 +2176,244 @@ per-instance power on its workload, scaled to a steady stream of clusters
 (specification, section "Drop on the final layout"). The timing views carry
 the insertion delay inside their arcs, as release 2.0's do.
 
+Release 2.2: mended RTL
+-----------------------
+
+Release 2.2 lays both designs out again from RTL in which three defects that
+releases 2.0 and 2.1 share are mended. Release 2.0's design keeps its two
+bins and the derivative its one. Registers, ``ID`` (0x444D4D03), ports,
+pins, pin order, outlines, supply straps, bumps and feed points are those of
+releases 2.0 and 2.1, so each design drops into the cluster where its
+earlier release sits.
+
+For the integrator
+~~~~~~~~~~~~~~~~~~
+
+The mends change behaviour at the ports and registers only, as the interface
+specification states it (sections "APB" and "APB reset (``presetn``)
+alone"):
+
+* A flush that acts at the ``clk`` edge at which a cluster would start no
+  longer hangs the block. No cluster starts at the edge at which a flush
+  acts (commit 04f54ab).
+* A flush also empties both ports' skid buffers, so beats taken at or before
+  that edge are discarded with the rest of the partial input (commit
+  04f54ab). A driver that sets ``enable`` to 0, waits for ``busy`` at 0 and
+  flushes now reaches a clean state while the sources keep offering beats.
+* ``presetn`` alone no longer applies the last core-register access a
+  second time when the crossing's two synchronizers resolve on different
+  ``clk`` edges (commit bb79461). Before the mend a repeated
+  write-one-to-clear of ``ERRORS``, flush or resume could follow.
+
+One defect stays open. A vertex named by a long run of triangles stalls the
+triangle pass (specification, section "Pipeline and hazards"), so full
+clusters ordered as eight fans of 32 triangles take 1,268 cycles at one lane
+and 885 at two (``make bench-fan``), over the bounds of 1,207 and 840
+cycles that the interface specification gives for strip-ordered triangles
+(section "Bench figures"). A cluster fed with meshes ordered for a vertex
+cache must allow for it.
+
+The abstracts are unchanged. ``views/foulard_dmm.lef`` and
+``views/foulard_dmm_2l/foulard_dmm.lef`` equal those of releases 2.0 and 2.1,
+and commit fa69027 renews the committed timing models alone. The routed
+netlists, parasitics, GDS and constraints of each mode come from the new
+layouts (``make views``). The timing models carry the new trees'
+insertion delays in their arcs, so the cluster's tree must balance each
+``clk`` pin at the new mean register arrival: 238.8 ps at SS for release
+2.0's design and 253.7 ps for the derivative.
+
+Inside release 2.0's design the triangle store (``u_tstore.u_ram``) now
+stands with its pins west (R0), toward the triangle intake that writes it,
+where release 2.0 turned them east toward the lane (commit 4ded98c). Spare
+group ``b0_c3``, which stood at the store's west edge, takes the point
+(139.0, 13.75) um in the channel west of the store, clear of the strip in
+front of the new pin edge. Its run is centred at (139.02, 13.63) um, against
+(144.31, 13.63) um in release 1.3's layout (section `Release 1.3: spare
+cells`_). The store keeps its place, so the outline, the pins and the
+abstract's obstructions are unchanged. A metal-only change takes the places
+of the groups and the clock net of each spare flop from the figures run
+(``build/flow/integration/spare_table.rst``, and
+``build/foulard_dmm_2l/flow/integration/spare_table.rst`` for the
+derivative), since each layout has a tree of its own. The derivative's
+layout keeps its store's pins east.
+
+Figures
+~~~~~~~
+
+Arrivals are taken as in section `Clocks`_, midway between early and late at
+each corner's derates, with propagated clocks on the final database and the
+views' parasitics. Power and drop are sign-off's on the workload at 1.000 ns,
+and every drop rests on estimated macro power (section `What the views leave
+out`_).
+
+.. list-table:: Both designs at 1.000 ns in releases 2.0, 2.1 and 2.2
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0
+     - Release 2.2, release 2.0's design
+     - Release 2.1, derivative
+     - Release 2.2, derivative
+   * - Layout (final DEF)
+     - ``route_2_0_d`` (de5c7bf27151)
+     - ``layout_2_2_c`` (061cfe01e8eb)
+     - ``route_2l_c`` (e11c4b2b1e7c)
+     - ``layout_2l_2_2`` (1338f97790b6)
+   * - Die
+     - 194.94 x 130.68 um
+     - the same
+     - 204.66 x 137.16 um
+     - the same
+   * - Signal pins
+     - 445
+     - the same
+     - the same 445, spread over the derivative's edges
+     - the same
+   * - M8 and M9 straps of each rail
+     - 2.0 um, one every 8.0 um
+     - the same
+     - 2.0 um, one every 6.0 um
+     - the same
+   * - Power on the workload, TT
+     - 69.288 mW
+     - 69.235 mW
+     - 66.696 mW
+     - 66.617 mW
+   * - IR drop on the workload (``VDD``, ``VSS``)
+     - 1.72%, 2.02%
+     - 1.72%, 2.03%
+     - 1.28%, 1.29%
+     - 1.28%, 1.29%
+   * - Full load, estimate: power, then drop (``VDD``, ``VSS``)
+     - 86.2 mW, drop not estimated
+     - not estimated
+     - 90.246 mW, 1.78%, 1.79%
+     - 90.119 mW, 1.78%, 1.80%
+   * - ``clk`` insertion at the registers, SS (minimum, mean, maximum)
+     - 243.5, 252.8, 264.7 ps
+     - 224.3, 238.8, 257.2 ps
+     - 229.7, 256.9, 275.0 ps
+     - 241.1, 253.7, 268.2 ps
+   * - ``clk`` insertion at the registers, FF (mean)
+     - 145.2 ps
+     - 136.1 ps
+     - 148.4 ps
+     - 145.3 ps
+   * - ``clk`` port registers, mean at SS and FF
+     - 248.9 and 146.9 ps (520)
+     - 235.4 and 135.9 ps (520)
+     - 243.1 and 143.0 ps (515)
+     - 252.4 and 145.0 ps (516)
+   * - ``pclk`` port registers, mean at SS and FF
+     - 127.6 and 75.0 ps (81)
+     - 114.9 and 66.3 ps (79)
+     - 89.1 and 51.9 ps (79)
+     - 89.9 and 52.8 ps (80)
+   * - Setup at SS, hold at FF in both modes
+     - +40.3, +6.4 ps
+     - +45.5, +6.6 ps
+     - +39.9, +6.4 ps
+     - +43.1, +5.8 ps
+   * - Hold cells: all (port path, macro input, other register, scan input)
+     - 1,025 (646, 74, 203, 102)
+     - 1,133 (539, 273, 189, 132)
+     - 757 (218, 182, 179, 178)
+     - 701 (449, 28, 101, 123)
+   * - Idle and full-load standard-cell power, TT
+     - 0.876 and 8.846 mW, 9.9%
+     - 0.841 and 8.774 mW, 9.6%
+     - 0.902 and 12.306 mW, 7.3%
+     - 0.909 and 12.200 mW, 7.5%
+   * - Cluster period, workload
+     - 1,194 cycles
+     - 1,194 cycles
+     - 811 cycles
+     - 811 cycles
+   * - Cluster period, eight fans of 32 triangles
+     - 1,268 cycles
+     - 1,268 cycles
+     - 885 cycles
+     - 885 cycles
+
+The full-load estimate scales each instance's power in the sign-off run to a
+steady stream of clusters (specification, section "Drop on the final
+layout"). No such estimate was made for release 2.0's design. Its 86.2 mW
+comes from the power estimate of the specification, and its drop at full
+load was not solved. The hold figures are sign-off's worst slack at FF, in
+the ``func`` and ``shift`` modes alike, against the target of at least
++5 ps. The hold cells are counted by the class of the endpoint that they
+serve (``make hold-classes``). Release 2.0's design now has 273 hold cells at
+macro inputs against 74, while its macro clock pins arrive 33.2 to 56.1 ps
+ahead of the registers' mean at SS, against 31.8 to 58.6 ps in release 2.0.
+The rise was not analysed further. The idle figure is ``make check-power`` on the workload's idle and
+load windows, against at most 11% of full load. Both designs keep 119 flops
+and no macro clocked in idle, and 98.5% and 98.6% of their flops behind
+clock gates. The fan-ordered period was measured by ``make bench-fan`` on the
+RTL of releases 2.1 (commit d4feb25) and 2.2 (commit 3917e0a), whose
+accumulators are the same.
+
+Runs
+~~~~
+
+.. list-table:: Runs of release 2.2
+   :header-rows: 1
+
+   * - Run
+     - Design, flow inputs
+     - Result
+   * - ``layout_2_2_a``
+     - Release 2.0's design, the first layout of the mended RTL
+     - Stopped in the leakage stage, which took setup at SS from 25.4 to
+       15.3 ps without taking back swaps on side inputs
+   * - ``layout_2_2_b``
+     - The same, with the leakage stage's take-back covering side inputs
+       (commit 3917e0a)
+     - Setup +26.2 ps in the flow's timing. ``make check-floorplan`` failed
+       on macro facing: ``u_tstore.u_ram`` with its pins east had 213
+       connected cells, 62 beyond its pin edge and 151 beyond its west edge
+   * - ``layout_2_2_c``
+     - The same, with the triangle store turned west (commit 4ded98c)
+     - Final DEF 061cfe01e8eb. Setup +37.6 ps at SS and hold +8.1 ps at FF in
+       the flow's timing, 215 of the store's 219 connected cells on its pin
+       side. The release layout of release 2.0's design
+   * - ``layout_2l_2_2``
+     - The derivative (flow inputs of commit 3917e0a)
+     - Final DEF 1338f97790b6. Setup +36.8 ps at SS and hold +8.1 ps at FF in
+       the flow's timing
+   * - Project checks
+     - Both layouts, each at its design file's period
+     - Every check passed, the floorplan check, the scan flush of 16 chains
+       and the placed netlist's proof among them
+   * - ``signoff_2_2_1ghz``
+     - ``signoff run signoff/foulard_dmm_1ghz.toml --record`` on
+       ``layout_2_2_c``
+     - ``SIGNOFF PASS foulard_dmm_1ghz: 29 passed``; ``record`` not
+       applicable
+   * - ``signoff_2_2_2l``
+     - ``signoff run signoff/foulard_dmm_2l.toml --record`` on
+       ``layout_2l_2_2``
+     - ``SIGNOFF PASS foulard_dmm_2l: 29 passed``; ``record`` not applicable
+   * - Figures runs
+     - ``make integration-figures`` on each layout, with
+       ``SIGNOFF_REPORT`` set to the report of ``signoff_2_2_1ghz`` and of
+       ``signoff_2_2_2l``, in a tree at commits fa69027 and 5c3838e with no
+       flow input uncommitted
+     - Every figure of the table but power, hold cells, idle power and the
+       cluster periods
+   * - ``grid_final_2_2``
+     - ``make grid-final`` for the derivative on ``layout_2l_2_2`` and the
+       folder of ``signoff_2_2_2l``
+     - Full load 90.119 mW: ``VDD`` 1.78% (12.46 mV) at
+       ``u_accmem_b1_lo``, ``VSS`` 1.80% (12.57 mV) at ``u_accmem_b3_hi``.
+       On the workload the solver gives sign-off's 1.28% and 1.29% at the
+       same macros
+
+The derivative's layout was made before the triangle store of release 2.0's
+design turned west. The two designs share the floorplan scripts, so the
+present checkout would lay the derivative out with its store's pins west
+too. The derivative's views and figures are those of run ``layout_2l_2_2``
+as it was made.
+
 What the views leave out
 ------------------------
 
@@ -2179,11 +2428,15 @@ What the views leave out
        10% instead of 5%.
      - Paths into and out of the 14 macros are estimates at SS and FF, in the
        block's sign-off and inside the timing views. The worst setup path at
-       SS in release 2.0 (+40.3 ps at 1.000 ns, 1 GHz sign-off) ends at
-       ``u_intake.grid_offset[77]`` and passes through no macro. The
-       accumulator's path from a macro's read data has +44.6 ps
-       (``u_accum.g_bank[3].u_bank.sum_mantissa[60]``). In releases 1.3 and
-       1.4 that path was the worst (+47.2 ps at 1.111 ns).
+       SS in release 2.2 (+45.5 ps at 1.000 ns, run ``signoff_2_2_1ghz``)
+       starts at replica A's read-data register
+       ``u_vstore_a.read_data[0]``, ends in ``u_fnorm`` and passes through no
+       macro. The accumulator's path from a macro's read data has +51.9 ps
+       (``u_accum.g_bank[3].u_bank.sum_mantissa[39]``, from
+       ``u_accmem_b3_hi``). In release 2.0 the worst path had +40.3 ps and
+       ended at ``u_intake.grid_offset[77]``, and the accumulator's had
+       +44.6 ps. In releases 1.3 and 1.4 that path was the worst (+47.2 ps at
+       1.111 ns).
    * - Macro power
      - The macro models carry no power. The IR analysis uses the statement of
        work's estimates, 2 mW for each 256-word single-port macro and 1 mW for
@@ -2204,12 +2457,15 @@ What the views leave out
        them as black boxes with their LEF pins.
    * - DRC
      - Sign-off's deck ran on 56 of the die's 280 windows and does not judge
-       75,100 markers in 14 rules that stock blocks break too (1 GHz sign-off
-       of release 2.0; 64,772 in 13 rules in releases 1.3 and 1.4). Most of
-       the rise is ``V7.M8.AUX.2`` (34,153 to 42,580), from the V7 cuts under
-       the wider M8 straps, and ``GATE.S.1`` (11 markers) is new. The kit has
-       no antenna rules and no LVS deck, so LVS traced the metal and vias to
-       the cells' pins and extracted no device.
+       73,526 markers in 13 rules that stock blocks break too (release 2.2,
+       run ``signoff_2_2_1ghz``), 42,328 of them ``V7.M8.AUX.2`` at the V7
+       cuts under the M8 straps. Release 2.0 read 75,100 in 14 rules, with
+       ``GATE.S.1`` (11 markers) besides, and releases 1.3 and 1.4 read 64,772
+       in 13 under narrower straps. On the derivative the deck ran on 59 of
+       294 windows and does not judge 94,879 markers in 13 rules (run
+       ``signoff_2_2_2l``). The kit has no antenna rules and no LVS deck, so
+       LVS traced the metal and vias to the cells' pins and extracted no
+       device.
      - DRC is a sample, antennas are unchecked and LVS is a check of
        connectivity.
    * - Margins
