@@ -1853,7 +1853,8 @@ sign-off runs of ``signoff/foulard_dmm_1ghz.toml`` and
 ``signoff/foulard_dmm.toml`` on that layout, whose figures stand in
 ``runs/signoff.csv``. The project checks ran on the same layout at
 1.000 ns. Figures from earlier placements name their run, and figures that
-no run measured are marked as estimates.
+no run measured are marked as estimates. Release 2.2's layout of this design
+has its own figures in subsection `Layout of the mended RTL (release 2.2)`_.
 
 Bins
 ~~~~
@@ -2252,6 +2253,104 @@ The project checks at 1.000 ns all passed, the scan flush among them (16 of
 16 chains over 567 shifts), and the placed netlist is proved equal to the
 RTL (``make equivalence``). The final netlist's proof and the clean-checkout
 ``make signoff`` are recorded in the release record (section "Release 2.0").
+
+Layout of the mended RTL (release 2.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 lays this design out again from the mended RTL, with the
+triangle store's pins turned west (section `Floorplan and clock tree`_). Its
+layout is run ``layout_2_2_c`` (flow inputs of commit 4ded98c, final DEF
+sha256 061cfe01e8eb). The project checks ran on it at 1.000 ns, and the whole
+sign-off runs ``signoff_2_2_1ghz`` and ``signoff_2_2_900`` judged it at
+1.000 and 1.111 ns. Its figures stand beside those of the layout above, and
+each target of this section holds.
+
+.. list-table:: Release 2.0's design in releases 2.0 and 2.2
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0 (``route_2_0_d``)
+     - Release 2.2 (``layout_2_2_c``)
+     - Target
+   * - Starting utilization without the spares (with them), ``make
+       check-floorplan``
+     - 54.6% (55.0%)
+     - 54.6% (54.9%)
+     - 54% within 1 point
+   * - Setup at SS in ``func``, 1 GHz sign-off
+     - +40.3 ps at ``u_intake.grid_offset[77]``
+     - +45.5 ps at ``u_fnorm.g_entry[0].first_magnitude_held[20]``, from
+       ``u_vstore_a.read_data[0]``
+     - at least +20 ps
+   * - Accumulator read path at SS, 1 GHz sign-off
+     - +44.6 ps
+     - +51.9 ps at ``u_accum.g_bank[3].u_bank.sum_mantissa[39]``
+     - 
+   * - Setup at SS in ``func``, 900 MHz sign-off
+     - +151.3 ps
+     - +156.5 ps at the same end
+     - 
+   * - Hold at FF in ``func`` and ``shift``
+     - +6.4 ps in both sign-off runs
+     - +6.6 ps in both sign-off runs, a scan hop into
+       ``u_vstore_b.read_pending``
+     - at least +5 ps
+   * - SLVT share (``make check-slvt``)
+     - 11.1% of 54,011
+     - 10.9% of 53,566 (5,816)
+     - at most 20%
+   * - Static drop at 1.000 ns (``VDD``, ``VSS``)
+     - 1.72%, 2.02%
+     - 1.72%, 2.03%
+     - at most 2.35%
+   * - Static drop at 1.111 ns (``VDD``, ``VSS``)
+     - 1.59%, 1.87%
+     - 1.59%, 1.88%
+     - at most 2.35%
+   * - Power on the workload at TT, 1.000 and 1.111 ns
+     - 69.288 and 64.396 mW
+     - 69.235 and 64.347 mW
+     - 
+   * - Hold cells (``make hold-classes``): port path, macro input, other
+       register, scan input
+     - 1,025: 646, 74, 203, 102
+     - 1,133: 539, 273, 189, 132
+     - 
+   * - Idle and full-load standard-cell power at TT (``make check-power``)
+     - 0.876 and 8.846 mW, 9.9%
+     - 0.841 and 8.774 mW, 9.6%
+     - idle at most 11% of full load
+   * - Flops behind clock gates (``make check-gating``)
+     - 98.5% of 7,716
+     - 98.5% of 7,716
+     - at least 98%
+   * - Flops clocked in idle (``make check-idle-clocks``)
+     - 119, and 0 of 14 macros
+     - 119, and 0 of 14 macros
+     - at most 119, no macro
+   * - Clock skew and insertion delay at SS (``make check-clocks``)
+     - 23.8 ps, 208.5 to 285.8 ps
+     - 36.9 ps, 196.2 to 278.4 ps
+     - at most 100 ps and 400 ps
+   * - Port registers at SS (``make check-clocks``)
+     - 497 registers, farthest +10.8 ps from their mean
+     - 497 registers, farthest -8.3 ps from their mean
+     - within 30 ps
+   * - Sign-off
+     - ``SIGNOFF PASS`` of both runs, 29 and 28 passed
+     - ``SIGNOFF PASS`` of both runs, 29 and 28 passed
+     - ``SIGNOFF PASS`` of both
+
+On release 2.2's layout the macro clock pins arrive 33.2 to 56.1 ps ahead of
+the registers' mean at SS (``make integration-figures``). The hold cells at
+macro inputs rose from 74 to 273, and the cause was not analysed further.
+The worst hold path at FF starts at ``u_intake.write_grid[53]``. Coverage is
+100% of 1,145 lines and 99.4% of 320 branches, and the mutant scores are
+96.7% (29 of 30) and 85.0% in control logic (17 of 20), as in release 2.0
+(run ``signoff_2_2_1ghz``). The scan flush passes on 16 of 16 chains over 567
+shifts, and the placed netlist is proved equal to the RTL (``make
+equivalence``). The macros draw 58.802 mW at full load in the power check,
+which the ratio leaves out.
 
 Two-lane derivative (release 2.1)
 ---------------------------------
