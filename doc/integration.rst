@@ -2335,6 +2335,11 @@ out`_).
      - 885 cycles
      - 885 cycles
 
+In the 900 MHz bin release 2.2's layout of release 2.0's design draws
+64.347 mW on the workload at TT (64.396 mW in release 2.0) and drops 1.59%
+on ``VDD`` and 1.88% on ``VSS`` (1.59% and 1.87%), with setup +156.5 ps at
+SS and hold +6.6 ps at FF (run ``signoff_2_2_900``).
+
 The full-load estimate scales each instance's power in the sign-off run to a
 steady stream of clusters (specification, section "Drop on the final
 layout"). No such estimate was made for release 2.0's design. Its 86.2 mW
@@ -2388,11 +2393,20 @@ Runs
      - ``signoff run signoff/foulard_dmm_1ghz.toml --record`` on
        ``layout_2_2_c``
      - ``SIGNOFF PASS foulard_dmm_1ghz: 29 passed``; ``record`` not
-       applicable
+       applicable. Its ``rtl`` check proved 23,671 of 24,140 compare points
+       and took the other 469 from 20,000 random cycles
    * - ``signoff_2_2_2l``
      - ``signoff run signoff/foulard_dmm_2l.toml --record`` on
        ``layout_2l_2_2``
-     - ``SIGNOFF PASS foulard_dmm_2l: 29 passed``; ``record`` not applicable
+     - ``SIGNOFF PASS foulard_dmm_2l: 29 passed``; ``record`` not
+       applicable. Its ``rtl`` check proved 25,665 of 26,348 compare points
+       and took the other 683 from 20,000 random cycles
+   * - ``signoff_2_2_900``
+     - ``signoff run signoff/foulard_dmm.toml --record`` on
+       ``layout_2_2_c``
+     - ``SIGNOFF PASS foulard_dmm: 28 passed``; ``record`` and ``rebuilt``
+       not applicable. Its ``rtl`` check took 469 compare points from
+       random cycles, as at 1.000 ns
    * - Figures runs
      - ``make integration-figures`` on each layout, with
        ``SIGNOFF_REPORT`` set to the report of ``signoff_2_2_1ghz`` and of
@@ -2441,12 +2455,15 @@ What the views leave out
      - The macro models carry no power. The IR analysis uses the statement of
        work's estimates, 2 mW for each 256-word single-port macro and 1 mW for
        each 1R1W macro (18 mW for the 14).
-     - The drops of the Power section and of release 2.0 are estimates, and
-       the views give no macro power. Sign-off's power on the workload at TT,
-       69.288 mW at 1.000 ns and 64.396 mW at 1.111 ns (release 2.0's two
-       sign-off runs; 64.28 mW in releases 1.3 and 1.4), holds the macros as
-       Liberty and these estimates state them, and leaves out glitch power.
-       The block's own idle power check counts standard cells alone.
+     - Every drop of this document is an estimate, and the views give no
+       macro power. Sign-off's power on the workload at TT holds the macros
+       as Liberty and these estimates state them, and leaves out glitch
+       power: in release 2.2 69.235 mW at 1.000 ns and 64.347 mW at
+       1.111 ns for release 2.0's design (runs ``signoff_2_2_1ghz`` and
+       ``signoff_2_2_900``; 69.288 and 64.396 mW in release 2.0, 64.28 mW in
+       releases 1.3 and 1.4) and 66.617 mW for the derivative (run
+       ``signoff_2_2_2l``). The block's own idle power check counts standard
+       cells alone.
    * - Parasitics at SS and FF
      - One set of extraction rules serves every corner.
      - The SPEF and the wire delays of the SS and FF views are the typical
@@ -2469,13 +2486,17 @@ What the views leave out
      - DRC is a sample, antennas are unchecked and LVS is a check of
        connectivity.
    * - Margins
-     - Hold at FF is +6.4 ps in both bins, and the ``VSS`` drop is 2.02% of
-       2.5% at 1.000 ns (release 2.0's sign-off runs). The hold target of at
-       least +5 ps at FF is met.
-     - The worst hold path at FF is a scan hop from
-       ``u_accum.g_bank[0].u_bank.addend[40]`` into the scan input of
-       ``u_intake.unpack_address[2]``, in the functional and the shift mode.
-       The flow repairs hold to 8 ps in its own timing (+8.0 ps at FF,
-       ``make hold-classes``), and sign-off reads +6.4 ps. The ``VSS``
-       margin is 0.48 points in the 1 GHz bin, and a drop at the feed points
-       beyond the cluster's own share takes it.
+     - In release 2.2 hold at FF is +6.6 ps in both bins of release 2.0's
+       design and +5.8 ps in the derivative, and the ``VSS`` drop of release
+       2.0's design is 2.03% of 2.5% at 1.000 ns (runs ``signoff_2_2_1ghz``,
+       ``signoff_2_2_900`` and ``signoff_2_2_2l``). The hold target of at
+       least +5 ps at FF is met. Release 2.0 read +6.4 ps and 2.02%.
+     - The worst hold paths at FF are scan hops, in the functional and the
+       shift mode: from ``u_intake.write_grid[53]`` into the scan input of
+       ``u_vstore_b.read_pending`` in release 2.0's design, and from
+       ``u_spass.g_lane[1].u_lane.box_valid`` into that of
+       ``u_dir.stage5_count[7]`` in the derivative. The flow repairs hold to
+       8 ps in its own timing (+8.1 ps at FF in both layouts), and sign-off
+       reads 1.5 and 2.3 ps less. The ``VSS`` margin of release 2.0's design
+       is 0.47 points in the 1 GHz bin, and a drop at the feed points beyond
+       the cluster's own share takes it.
