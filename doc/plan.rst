@@ -1498,7 +1498,10 @@ row site outside the macros and halos) and fails if a site lies more than 20
 um from every group centre. ``make check-spares`` checks it on every standard
 cell of a layout. On release 1.3's layout (``make signoff`` at commit
 16abcc4) the farthest placeable site lies 18.34 um from a group centre and
-the farthest standard cell 18.23 um.
+the farthest standard cell 18.23 um. On release 2.2's layout (run
+``layout_2_2_c``, with ``b0_c3`` west of the triangle store) the check finds
+the farthest site 18.07 um from group ``r0_c8``, at (168.45, 1.22) um east
+of the store, and the farthest standard cell 17.85 um.
 
 The groups are placed by the floorplan stage after the macros, the taps and
 the power grid, and before global placement, with status ``FIRM``, so the
