@@ -2412,8 +2412,10 @@ Runs
        ``SIGNOFF_REPORT`` set to the report of ``signoff_2_2_1ghz`` and of
        ``signoff_2_2_2l``, in a tree at commits fa69027 and 5c3838e with no
        flow input uncommitted
-     - Every figure of the table but power, hold cells, idle power and the
-       cluster periods
+     - The die, pins, straps and clock arrivals of the table, and the
+       sign-off report's power, drop and slack. The full-load estimate, the
+       hold cells, the idle power and the cluster periods come from the other
+       runs of this table, the project checks and ``make bench-fan``
    * - ``grid_final_2_2``
      - ``make grid-final`` for the derivative on ``layout_2l_2_2`` and the
        folder of ``signoff_2_2_2l``
