@@ -2368,8 +2368,8 @@ Runs
      - Result
    * - ``layout_2_2_a``
      - Release 2.0's design, the first layout of the mended RTL
-     - Stopped in the leakage stage, which took setup at SS from 25.4 to
-       15.3 ps without taking back swaps on side inputs
+     - Failed in the leakage stage, which took setup at SS from 25.4 to
+       15.3 ps, since its take-back did not cover swaps on side inputs
    * - ``layout_2_2_b``
      - The same, with the leakage stage's take-back covering side inputs
        (commit 3917e0a)
