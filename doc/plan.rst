@@ -1142,9 +1142,10 @@ unit being the first level of the instance name. Clock-tree cells, hold cells,
 port buffers and spare cells are drawn apart, and so are the top level's own
 cells with the repair cells, which carry no unit name. Fill and taps are left
 out, and the 14 macros are outlined. The picture and the figures below are
-those of release 2.0's final DEF (sha256 de5c7bf27151), as ``make signoff``
-built it in a fresh clone of commit fcfc154. ``make unit-picture`` drew them
-from that DEF in a tree at commit 4a0effb, with its log in
+those of release 2.0's layout in release 2.2, the layout of the mended RTL
+with the triangle store's pins west (run ``layout_2_2_c``, final DEF sha256
+061cfe01e8eb). ``make unit-picture`` drew them from that DEF in a tree at
+commit fa69027, with its log in
 ``build/flow/final/placement_units.png.log``. The derivative's picture
 (``make unit-picture DESIGN_FILE=designs/foulard_dmm_2l.json``, written to
 ``runs/placement_units_2l.png``) is shown in section "Two-lane derivative
@@ -1153,12 +1154,12 @@ from that DEF in a tree at commit 4a0effb, with its log in
 .. figure:: ../runs/placement_units.png
    :width: 100%
 
-   Placement of release 2.0 by unit. The soft blockage at the mouth of the
-   replica channel is outlined in blue.
+   Placement of release 2.0 by unit (run ``layout_2_2_c``). The soft
+   blockage at the mouth of the replica channel is outlined in blue.
 
 The units lie along the data flow from the stream inputs on the west edge to
 the results on the east. Each span is the 10th to 90th percentile of the
-class's cell centres, in die coordinates. The classes add up to the 54,011
+class's cell centres, in die coordinates. The classes add up to the 53,566
 standard cells of the final netlist, taps and fill aside. Counts of a class's
 cells by region are taken from the component places of the same DEF.
 
@@ -1171,83 +1172,85 @@ cells by region are taken from the component places of the same DEF.
      - y (um)
      - Against the data flow and the macros
    * - ``u_intake``
-     - 3,247
-     - 5 to 30
-     - 21 to 68
+     - 3,248
+     - 4 to 30
+     - 22 to 70
      - At the ``vtx_*`` pins (west edge, y 15 to 41) and up the channel between
        replicas A and B, whose pin edges face it.
    * - ``u_tri_intake``
-     - 718
-     - 69 to 121
-     - 7 to 38
-     - About 640 cells in the south band at x 60 to 90, at the east end of
+     - 689
+     - 68 to 100
+     - 7 to 32
+     - About 610 cells in the south band at x 60 to 100, at the east end of
        the face-normal logic and about 60 um from the ``tri_*`` pins (west
-       edge, y 2 to 14). About 60 more sit at the pin edge of the triangle store
-       (x 166), which it writes.
+       edge, y 2 to 14). About 60 more sit at the pin edge of the triangle
+       store (x 150, y 30 to 45), which it writes.
    * - ``u_fnorm``
-     - 6,433
-     - 34 to 76
-     - 11 to 42
+     - 6,461
+     - 35 to 73
+     - 9 to 40
      - Below replicas B and C, between the intake and the accumulator logic.
    * - ``u_accum``
-     - 13,464
-     - 81 to 121
-     - 16 to 107
+     - 13,809
+     - 82 to 120
+     - 17 to 106
      - Between the two accumulator macro columns (x 87 to 94 and 126 to 132),
-       whose pin edges face it, with 10,370 cells. Another 2,267 lie west of
-       the low column and 827 east of the high one.
+       whose pin edges face it, with 11,099 cells. Another 2,215 lie west of
+       the low column and 495 east of the high one.
    * - ``u_dir``
-     - 8,159
-     - 106 to 156
-     - 63 to 98
+     - 8,196
+     - 107 to 148
+     - 60 to 101
      - In the north half around bank 2 of the high column (y 73 to 90), with
-       2,953 cells between the columns and 5,206 east of the high column.
+       3,302 cells between the columns and 4,894 east of the high column.
    * - ``u_spass`` (the lane)
-     - 7,559
-     - 139 to 175
-     - 33 to 73
+     - 7,574
+     - 147 to 176
+     - 45 to 90
      - East of the high accumulator column, north of the triangle store (x 150
-       to 166, y 1 to 43), whose pins face east, and south of the leaf macros.
+       to 166, y 1 to 43) and south and west of the leaf macros. About 220
+       cells lie in the channel at the store's pin edge (x 140 to 150) and
+       about 350 east of the store.
    * - ``u_leaf``
      - 2,181
-     - 171 to 187
-     - 61 to 104
+     - 173 to 188
+     - 53 to 105
      - Against the pin edges of the two leaf macros (x 185 to 194, y 73 to
        130), mostly along their lower half and below them.
    * - ``u_result``
-     - 1,075
+     - 1,081
      - 183 to 193
-     - 33 to 57
+     - 28 to 52
      - At the ``res_*`` pins (east edge, y 2 to 66), below the leaf macros.
    * - ``u_seq``
-     - 677
-     - 84 to 175
-     - 8 to 46
+     - 674
+     - 82 to 177
+     - 8 to 43
      - Spread over the south half, since it drives the gate enables of every
        unit.
    * - ``u_apb``, ``u_cdc``, reset synchronizers
-     - 540
-     - 119 to 141
-     - 1 to 7
+     - 544
+     - 118 to 141
+     - 1 to 8
      - Along the south edge at the APB and clock pins (x 95 to 145).
    * - Memory wrappers
-     - 1,252
-     - 22 to 183
-     - 36 to 119
-     - The replicas' read-data banks in the channel between A and B (502
-       cells) and beside C (136), and the other wrappers' cells at their
+     - 1,241
+     - 25 to 183
+     - 40 to 119
+     - The replicas' read-data banks in the channel between A and B (468
+       cells) and beside C (131), and the other wrappers' cells at their
        macros.
    * - Clock tree and unit gates
-     - 589
-     - 29 to 175
-     - 13 to 91
+     - 678
+     - 29 to 177
+     - 14 to 94
      - Among the registers that they clock.
    * - Hold cells
-     - 1,025
-     - 3 to 179
-     - 3 to 76
-     - Over the south two thirds of the core. By class, 646 of them are on
-       port paths (``make hold-classes``).
+     - 1,133
+     - 4 to 183
+     - 7 to 101
+     - Over the south three quarters of the core. By class, 539 of them are on
+       port paths and 273 at macro inputs (``make hold-classes``).
    * - Port buffers
      - 394
      - 1 to 194
@@ -1260,9 +1263,9 @@ cells by region are taken from the component places of the same DEF.
      - 48 groups of 16, in the places that section "Spare cells (release
        1.3)" gives them.
    * - Top level and repair
-     - 5,930
-     - 45 to 163
-     - 21 to 102
+     - 4,895
+     - 41 to 169
+     - 19 to 97
      - Among the units whose paths they repair.
 
 The largest empty rectangle of rows lies along the north edge of the
@@ -1274,17 +1277,19 @@ the soft one at the mouth of the replica channel, and the 2 um halo of
 placement left the area empty (49.5 x 10.5 um in the placed DEF of the same
 run, from ``flow/unit_picture.py`` run on that DEF, log
 ``build/flow/place/placement_units.png.log``), and no later stage filled it.
-The standard cells take 43.8% of the row area after placement and 46.8% at
+The standard cells take 43.7% of the row area after placement and 46.6% at
 the end, while global placement packs them to its target density of 62%, so at
 that density they need only about 71% of the rows. The placer leaves the rest
 where no net pulls. No pin is on the north edge, the high accumulator macros
 turn their pin edges away from the area, and the leaf logic gathers at the
 lower half of the leaf macros' pin edge, toward the lane and the result stage.
-The north-east quarter as a whole holds 44.8%, close to the core's 46.8%. The
-north-west quarter, mostly replicas, holds 30.8% of its rows. The next largest
-empty rectangles are less than half as large: 16.0 x 14.5 um at the east edge
-below the result stage, 39.5 x 5.5 um along the south edge below the intake,
-and 12.5 x 14.0 um at the north end of the replica channel.
+The north-east quarter as a whole holds 46.6%, the core's figure. The
+north-west quarter, mostly replicas, holds 29.9% of its rows. The next largest
+empty rectangle, 11.0 x 31.0 um (341 um2), lies along the south edge east of
+the triangle store, at x 168.6 to 179.6 um, where no pin edge faces since the
+store's pins face west. The others are less than half the largest: 12.5 x
+18.5 um at the north end of the replica channel and 14.5 x 15.5 um at the
+south-west corner below the intake.
 
 The README's picture of the routed layout (``runs/layout.png``) is drawn by
 ``make layout-picture`` from the final DEF, 400 pixels wide. It shows the
@@ -1294,11 +1299,12 @@ supply straps are left out, since the M8 and M9 straps (2.0 um for each rail at
 an 8 um pitch) cover half of the die on each layer. A wire is a tenth of a
 pixel wide or less, so each wiring layer is drawn with four times its coverage
 of a pixel, up to 0.8, and the rows show through it. The present picture is
-that of release 2.0's final DEF (sha256 de5c7bf27151), drawn in a tree at
-commit e98eb46 with its log in ``build/flow/final/layout.png.log``. With
-``DESIGN_FILE`` set to ``designs/foulard_dmm_2l.json`` the target draws the
-derivative's final DEF into ``runs/layout_2l.png``, which follows once that
-layout exists.
+that of release 2.0's layout in release 2.2 (run ``layout_2_2_c``, final DEF
+sha256 061cfe01e8eb), committed at fa69027 with its log in
+``build/flow/final/layout.png.log``. With ``DESIGN_FILE`` set to
+``designs/foulard_dmm_2l.json`` the target draws the derivative's final DEF
+into ``runs/layout_2l.png``, now that of run ``layout_2l_2_2`` (final DEF
+1338f97790b6).
 
 The power grid runs from the M1 rails through straps on M2 to M9; M8 and M9
 carry only supply. Sign-off feeds each rail at the pads of a 50 um bump grid on
@@ -1492,7 +1498,10 @@ row site outside the macros and halos) and fails if a site lies more than 20
 um from every group centre. ``make check-spares`` checks it on every standard
 cell of a layout. On release 1.3's layout (``make signoff`` at commit
 16abcc4) the farthest placeable site lies 18.34 um from a group centre and
-the farthest standard cell 18.23 um.
+the farthest standard cell 18.23 um. On release 2.2's layout (run
+``layout_2_2_c``, with ``b0_c3`` west of the triangle store) the check finds
+the farthest site 18.07 um from group ``r0_c8``, at (168.45, 1.22) um east
+of the store, and the farthest standard cell 17.85 um.
 
 The groups are placed by the floorplan stage after the macros, the taps and
 the power grid, and before global placement, with status ``FIRM``, so the
@@ -1847,7 +1856,8 @@ sign-off runs of ``signoff/foulard_dmm_1ghz.toml`` and
 ``signoff/foulard_dmm.toml`` on that layout, whose figures stand in
 ``runs/signoff.csv``. The project checks ran on the same layout at
 1.000 ns. Figures from earlier placements name their run, and figures that
-no run measured are marked as estimates.
+no run measured are marked as estimates. Release 2.2's layout of this design
+has its own figures in subsection `Layout of the mended RTL (release 2.2)`_.
 
 Bins
 ~~~~
@@ -2246,6 +2256,104 @@ The project checks at 1.000 ns all passed, the scan flush among them (16 of
 16 chains over 567 shifts), and the placed netlist is proved equal to the
 RTL (``make equivalence``). The final netlist's proof and the clean-checkout
 ``make signoff`` are recorded in the release record (section "Release 2.0").
+
+Layout of the mended RTL (release 2.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 lays this design out again from the mended RTL, with the
+triangle store's pins turned west (section `Floorplan and clock tree`_). Its
+layout is run ``layout_2_2_c`` (flow inputs of commit 4ded98c, final DEF
+sha256 061cfe01e8eb). The project checks ran on it at 1.000 ns, and the whole
+sign-off runs ``signoff_2_2_1ghz`` and ``signoff_2_2_900`` judged it at
+1.000 and 1.111 ns. Its figures stand beside those of the layout above, and
+each target of this section holds.
+
+.. list-table:: Release 2.0's design in releases 2.0 and 2.2
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0 (``route_2_0_d``)
+     - Release 2.2 (``layout_2_2_c``)
+     - Target
+   * - Starting utilization without the spares (with them), ``make
+       check-floorplan``
+     - 54.6% (55.0%)
+     - 54.6% (54.9%)
+     - 54% within 1 point
+   * - Setup at SS in ``func``, 1 GHz sign-off
+     - +40.3 ps at ``u_intake.grid_offset[77]``
+     - +45.5 ps at ``u_fnorm.g_entry[0].first_magnitude_held[20]``, from
+       ``u_vstore_a.read_data[0]``
+     - at least +20 ps
+   * - Accumulator read path at SS, 1 GHz sign-off
+     - +44.6 ps
+     - +51.9 ps at ``u_accum.g_bank[3].u_bank.sum_mantissa[39]``
+     - 
+   * - Setup at SS in ``func``, 900 MHz sign-off
+     - +151.3 ps
+     - +156.5 ps at the same end
+     - 
+   * - Hold at FF in ``func`` and ``shift``
+     - +6.4 ps in both sign-off runs
+     - +6.6 ps in both sign-off runs, a scan hop into
+       ``u_vstore_b.read_pending``
+     - at least +5 ps
+   * - SLVT share (``make check-slvt``)
+     - 11.1% of 54,011
+     - 10.9% of 53,566 (5,816)
+     - at most 20%
+   * - Static drop at 1.000 ns (``VDD``, ``VSS``)
+     - 1.72%, 2.02%
+     - 1.72%, 2.03%
+     - at most 2.35%
+   * - Static drop at 1.111 ns (``VDD``, ``VSS``)
+     - 1.59%, 1.87%
+     - 1.59%, 1.88%
+     - at most 2.35%
+   * - Power on the workload at TT, 1.000 and 1.111 ns
+     - 69.288 and 64.396 mW
+     - 69.235 and 64.347 mW
+     - 
+   * - Hold cells (``make hold-classes``): port path, macro input, other
+       register, scan input
+     - 1,025: 646, 74, 203, 102
+     - 1,133: 539, 273, 189, 132
+     - 
+   * - Idle and full-load standard-cell power at TT (``make check-power``)
+     - 0.876 and 8.846 mW, 9.9%
+     - 0.841 and 8.774 mW, 9.6%
+     - idle at most 11% of full load
+   * - Flops behind clock gates (``make check-gating``)
+     - 98.5% of 7,716
+     - 98.5% of 7,716
+     - at least 98%
+   * - Flops clocked in idle (``make check-idle-clocks``)
+     - 119, and 0 of 14 macros
+     - 119, and 0 of 14 macros
+     - at most 119, no macro
+   * - Clock skew and insertion delay at SS (``make check-clocks``)
+     - 23.8 ps, 208.5 to 285.8 ps
+     - 36.9 ps, 196.2 to 278.4 ps
+     - at most 100 ps and 400 ps
+   * - Port registers at SS (``make check-clocks``)
+     - 497 registers, farthest +10.8 ps from their mean
+     - 497 registers, farthest -8.3 ps from their mean
+     - within 30 ps
+   * - Sign-off
+     - ``SIGNOFF PASS`` of both runs, 29 and 28 passed
+     - ``SIGNOFF PASS`` of both runs, 29 and 28 passed
+     - ``SIGNOFF PASS`` of both
+
+On release 2.2's layout the macro clock pins arrive 33.2 to 56.1 ps ahead of
+the registers' mean at SS (``make integration-figures``). The hold cells at
+macro inputs rose from 74 to 273, and the cause was not analysed further.
+The worst hold path at FF starts at ``u_intake.write_grid[53]``. Coverage is
+100% of 1,145 lines and 99.4% of 320 branches, and the mutant scores are
+96.7% (29 of 30) and 85.0% in control logic (17 of 20), as in release 2.0
+(run ``signoff_2_2_1ghz``). The scan flush passes on 16 of 16 chains over 567
+shifts, and the placed netlist is proved equal to the RTL (``make
+equivalence``). The macros draw 58.802 mW at full load in the power check,
+which the ratio leaves out.
 
 Two-lane derivative (release 2.1)
 ---------------------------------
@@ -2793,39 +2901,42 @@ trunk, the always-on logic, leakage and the specification's macro figures
 stay as measured. With the measured power the solver reproduces sign-off's
 drop on both rails at the same macros, which calibrates it on this layout.
 
-.. list-table:: Static drop of the release layout (final DEF e11c4b2b1e7c, sign-off run ``signoff_2l_close``, ``make grid-final`` at commit 7a8559b)
+.. list-table:: Static drop of the derivative's layout in release 2.2 (run ``layout_2l_2_2``, final DEF 1338f97790b6; sign-off run ``signoff_2_2_2l``; ``make grid-final``, run ``grid_final_2_2``)
    :header-rows: 1
 
    * - Rail
-     - Sign-off, workload (66.696 mW)
-     - Solver, workload (66.696 mW)
-     - Solver, full load (90.246 mW, estimate)
+     - Sign-off, workload (66.617 mW)
+     - Solver, workload (66.617 mW)
+     - Solver, full load (90.119 mW, estimate)
      - Worst point
    * - ``VDD``
      - 1.284% (8.99 mV)
      - 1.284% (8.99 mV)
-     - 1.78% (12.47 mV)
+     - 1.78% (12.46 mV)
      - ``u_accmem_b1_lo`` (90.5, 51.9)
    * - ``VSS``
-     - 1.290% (9.03 mV)
-     - 1.290% (9.03 mV)
-     - 1.79% (12.53 mV)
+     - 1.294% (9.05 mV)
+     - 1.294% (9.06 mV)
+     - 1.80% (12.57 mV)
      - ``u_accmem_b3_hi`` (128.6, 118.6)
 
-Both rails stay under the target of 2.35% at full load, with about 0.56
-points to spare. On the first layout (final DEF ccac6c09092e, run
-``signoff_2l_first``, 90.302 mW at full load) the solver also gives
-sign-off's figures within 0.01 mV on the workload, and 1.78% and 1.79% at
-full load. The release layout draws 90.246 mW at full load by this scaling,
-0.1 mW above the estimate of section `Workload and full load`_. The macros
-draw 0.26 mW more, because their gates pass slightly more edges than the port
-schedule counts (9,695 edges of each accumulator macro in the workload
-against 12 x 804, ``make power-rates``). The standard cells draw 0.16 mW less.
-The shell pass and the accumulator, measured in their own netlist, draw
-0.38 mW more than scaled from release 2.0, and the top level with the ports,
-repair and hold cells draws 0.57 mW less, since the layout has 757 hold cells
-against release 2.0's 1,025. Every macro figure still rests on the kit's
-typical-only macro views.
+Both rails stay under the target of 2.35% at full load, with at least 0.55
+points to spare. Release 2.1's closing layout (final DEF e11c4b2b1e7c, run
+``signoff_2l_close``, ``make grid-final`` at commit 7a8559b, run
+``grid_final_2l``) read 1.284% and 1.290% on its workload of 66.696 mW and
+1.78% and 1.79% at 90.246 mW of full load, at the same macros, and the first
+layout (final DEF ccac6c09092e, run ``signoff_2l_first``, 90.302 mW at full
+load) 1.78% and 1.79%. On each layout the solver gives sign-off's figures on
+the workload within 0.01 mV. Release 2.2's layout draws 90.119 mW at full
+load by this scaling, 0.03 mW below the estimate of section `Workload and
+full load`_. The macros draw 0.24 mW more, because their gates pass slightly
+more edges than the port schedule counts (9,695 edges of each accumulator
+macro in the workload against 12 x 804, ``make power-rates``). The standard
+cells draw 0.27 mW less. The shell pass and the accumulator, measured in
+their own netlist, draw 0.33 mW more than scaled from release 2.0, and the
+top level with the ports, repair and hold cells draws 0.61 mW less, since the
+layout has 701 hold cells against release 2.0's 1,025. Every macro figure
+still rests on the kit's typical-only macro views.
 
 Floorplan
 ~~~~~~~~~
@@ -2854,15 +2965,18 @@ The project's spare check measures one site of the top rows, in front of the
 upper leaf macro, 20.43 um from its nearest group (``make check-spares`` on
 the first layout), while the floorplan's own measure read at most 19.36 um.
 The grid point ``r4_c10`` therefore stands at (186, 122) um instead of (187,
-110) um. On the release layout the check reads 19.93 um at most, at a site
-of the south band (run ``route_2l_c``).
+110) um. On release 2.1's closing layout (run ``route_2l_c``) and on the
+layout of the mended RTL in release 2.2 (run ``layout_2l_2_2``) the check
+reads 19.93 um at most, at a site of the south band, and the farthest
+standard cell of release 2.2's layout lies 19.71 um from a group centre.
 
 .. figure:: ../runs/placement_units_2l.png
    :width: 100%
 
-   Placement of the derivative's closing layout by unit (``make
-   unit-picture DESIGN_FILE=designs/foulard_dmm_2l.json`` at commit 1663e27,
-   final DEF e11c4b2b1e7c). Each shell lane has a colour of its own.
+   Placement of the derivative by unit in release 2.2 (run
+   ``layout_2l_2_2``, final DEF 1338f97790b6; ``make unit-picture
+   DESIGN_FILE=designs/foulard_dmm_2l.json`` at commit fa69027). Each shell
+   lane has a colour of its own.
 
 When the DEF holds more than one lane, ``make unit-picture`` draws each lane
 (``u_spass.g_lane[N]``) apart from the shell pass's shared logic (the
@@ -2873,8 +2987,9 @@ them by the DEF's nets. They are the ``u_leaf`` cells reached from the lanes'
 outputs and from ``first_lane`` up to the first registers (the round-robin
 grant, the lane select, the leaf read address and the merge stage's
 compares), with ``first_lane`` and its clock gate. The figures below are
-those of the closing layout's final DEF (sha256 e11c4b2b1e7c) and the
-picture's log. Spans are the 10th to 90th percentile of cell centres, and
+those of the derivative's layout in release 2.2 (run ``layout_2l_2_2``, final
+DEF sha256 1338f97790b6) and the picture's log
+(``build/foulard_dmm_2l/flow/final/placement_units.png.log``). Spans are the 10th to 90th percentile of cell centres, and
 counts by region are taken from the component places of the same DEF.
 
 .. list-table::
@@ -2885,50 +3000,62 @@ counts by region are taken from the component places of the same DEF.
      - x (um)
      - y (um)
    * - Lane 0 (replica A, low column)
-     - 7,895
-     - 134.6 to 164.5
-     - 19.6 to 82.2
+     - 7,904
+     - 169.3 to 193.0
+     - 23.6 to 72.2
    * - Lane 1 (replica B, high column)
-     - 7,906
-     - 170.3 to 194.3
-     - 19.0 to 69.3
+     - 7,875
+     - 134.9 to 163.1
+     - 25.5 to 82.8
    * - ``u_spass``, shared
-     - 86
-     - 119.3 to 171.9
-     - 43.6 to 66.6
+     - 91
+     - 120.7 to 169.4
+     - 49.0 to 72.0
    * - ``u_leaf``, arbitration
      - 235
-     - 165.8 to 185.8
-     - 72.8 to 102.7
+     - 170.9 to 184.2
+     - 67.9 to 101.7
    * - ``u_leaf``, the rest
-     - 2,173
-     - 163.8 to 192.4
-     - 72.2 to 104.1
+     - 2,166
+     - 178.2 to 192.4
+     - 76.8 to 110.6
 
-The lanes stand east of the accumulator columns in the order of their
-columns. Lane 0 lies east of the high column (x 125.6 to 131.6 um), west of
-and above the triangle store (x 149.7 to 166.4 um, y 1.1 to 43.1 um). The
-low column that it reads faces east at x 93.5 um, so lane 0 lies about 41 um
-from those pins, across the bank logic and the high column. Lane 1 lies
-between the triangle store's pin edge (x 166.4 um) and the leaf macros' pin
-edge (x 195.2 um), below the leaf macros (y 79.9 to 136.0 um). The high
-column that it reads faces west at x 125.6 um, so lane 1 reads it from the
-far side, about 45 um away. The direction-word select of each lane stays
-between the columns. Its cells take the outputs of all eight accumulator
-macros, because the lane's column choice is a register (``stage1_hi``) that
-synthesis keeps rather than a constant. These are 262 cells of lane 0 and 258
-of lane 1, mostly AO22 and OR4 gates, at x 114.5 to 120.0 um and y 46.8 to
-62.5 um, west of the high column's pin edge beside ``u_accmem_b1_hi``.
+The lanes stand east of the accumulator columns, in the opposite order to
+their columns. Lane 1 lies east of the high column (x 125.6 to 131.6 um),
+west of and above the triangle store (x 149.7 to 166.4 um, y 1.1 to 43.1
+um). The high column that it reads faces west at x 125.6 um, so lane 1
+reads it from the far side, about 9 um away. Lane 0 lies between the
+triangle store's pin edge (x 166.4 um) and the leaf macros' pin edge (x 195.2
+um), below the leaf macros (y 79.9 to 136.0 um). The low column that it reads
+faces east at x 93.5 um, so lane 0 lies about 76 um from those pins, across
+the bank logic, the high column and lane 1. The direction-word select of each
+lane stays between the columns. Its cells take the outputs of all eight
+accumulator macros, because the lane's column choice is a register
+(``stage1_hi``) that synthesis keeps rather than a constant. From the macros'
+outputs to the lane's first registers these are 237 cells of each lane,
+mostly AO22 and OR4 gates, at x 119.0 to 126.9 um and y 61.2 to 74.4 um,
+west of the high column's pin edge between ``u_accmem_b1_hi`` and
+``u_accmem_b2_hi``.
 
 Each replica's read-data bank stands at the replica's pin edge. Of the 128
-registers of replica A's bank, 98 lie in the channel between replicas A and B
-(x 17.8 to 35.9 um, above y 52.1 um) and 28 just below the replicas. Of
-replica B's, 103 lie in the channel and 19 below. The other eight registers
-of the two banks stand east of replica C. The position words therefore cross
-about 100 um of the core to lane 0 and about 135 um to lane 1, in the cycle
+registers of replica A's bank, 95 lie in the channel between replicas A and B
+(x 17.8 to 35.9 um, above y 52.1 um) and 30 just below the replicas. Of
+replica B's, 104 lie in the channel and 8 below. The other 19 registers of
+the two banks stand east of replica C. The position words therefore cross
+about 135 um of the core to lane 0 and about 100 um to lane 1, in the cycle
 after the bank's register. The leaf arbitration lies among the rest of
-``u_leaf``, west of the leaf macros' pin edge, north of lane 1 and east of
-lane 0's upper end.
+``u_leaf``, west of the leaf macros' pin edge, north of lane 0 and east of
+lane 1's upper end.
+
+On release 2.1's closing layout (run ``route_2l_c``, final DEF e11c4b2b1e7c)
+the lanes stood the other way round, lane 0 west of the triangle store and
+lane 1 east of it. No floorplan constraint places the lanes, so the order is
+the placer's. The triangle store's pins face east in both
+of the derivative's layouts (``make check-floorplan``: 274 connected cells,
+96 beyond the pin edge and 161 beyond the west edge in release 2.2, PASS).
+The floorplan scripts that the derivative shares with release 2.0 now turn the
+store's pins west, so a new layout of the derivative from the present scripts
+would differ from both in this point.
 
 Timing at placement and the lane read paths
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
