@@ -2424,11 +2424,10 @@ Runs
        On the workload the solver gives sign-off's 1.28% and 1.29% at the
        same macros
 
-The derivative's layout was made before the triangle store of release 2.0's
-design turned west. The two designs share the floorplan scripts, so the
-present checkout would lay the derivative out with its store's pins west
-too. The derivative's views and figures are those of run ``layout_2l_2_2``
-as it was made.
+The two designs share the floorplan scripts, and each design's setup sets
+the store's orientation: west (R0) in release 2.0's design, east (MY) in the
+derivative, whose layout ``layout_2l_2_2`` was made with its store facing
+east.
 
 What the views leave out
 ------------------------

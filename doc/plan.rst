@@ -3053,9 +3053,8 @@ lane 1 east of it. No floorplan constraint places the lanes, so the order is
 the placer's. The triangle store's pins face east in both
 of the derivative's layouts (``make check-floorplan``: 274 connected cells,
 96 beyond the pin edge and 161 beyond the west edge in release 2.2, PASS).
-The floorplan scripts that the derivative shares with release 2.0 now turn the
-store's pins west, so a new layout of the derivative from the present scripts
-would differ from both in this point.
+The derivative's setup keeps the store in that orientation
+(``tstore_orientation``), where release 2.0's turns it west.
 
 Timing at placement and the lane read paths
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
