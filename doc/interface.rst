@@ -123,11 +123,12 @@ The cluster period is a count of ``clk`` cycles, the same in both bins (see
 The two-lane derivative ``foulard_dmm_2l`` (release 2.1) has the
 same ports, registers and port budgets at 1.000 ns only. Its two shell lanes
 take a full cluster in at most 1.05 x 800 = 840 cycles, and the workload
-measured 811 cycles (0.811 us) in the derivative's sign-off runs
-``signoff_2l_first`` and ``signoff_2l_close`` and in the release run. ``STATUS`` bits 5:4 read 2 in the derivative, where
+measured 811 cycles (0.811 us) in the derivative's sign-off run
+``signoff_2_2_2l``. ``STATUS`` bits 5:4 read 2 in the derivative, where
 release 2.0 reads 1, and ``ID`` is 0x444D4D03 in both.
-The measured figure is ``cluster_cycles`` of the workload run on release
-2.0's RTL in sign-off's bench group, at the period of each bin.
+The measured figure is ``cluster_cycles`` of the workload run in sign-off's
+bench group, at the period of each bin (runs ``signoff_2_2_1ghz`` and
+``signoff_2_2_900``).
 
 Streams
 -------

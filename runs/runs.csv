@@ -46,3 +46,11 @@ signoff_2l_close,closure_2l.rst,signoff,,,,,0,8892.6,,39.9,6.4,derivative route_
 grid_final_2l,closure_2l.rst,grid,,,,,,,,,,derivative full-load estimate on final DEF e11c4b2b1e7c (make grid-final with signoff_2l_close): 90.246 mW; VDD 1.78% VSS 1.79%; the same solve at workload power 1.284/1.290% against sign-off's 1.284/1.290%
 release_2_1,release.rst,signoff,,,,,0,8892.6,54.1,39.9,6.4,make signoff in a fresh clone of f66f47c (empty build folder and HOME; pinned threads): 0 of 9 parts failed in 156 min; SIGNOFF PASS foulard_dmm_1ghz 30 and foulard_dmm 29 on final DEF de5c7bf27151; SIGNOFF PASS foulard_dmm_2l 30 on final DEF e11c4b2b1e7c (record 22 of 22)
 ci_2_1,release.rst,ci,,,,,,,,,,make ci in a fresh clone of f66f47c with an empty HOME beside the release run's first part: 29 passed 0 failed in 1076 s
+layout_2_2_a,release.rst,leakage,15.3,0,8.1,0,,,,,,release 2.0 from the mended RTL at 6c80ba9: the leakage stage failed; setup 25.4 to 15.3 ps at SS after the swaps without the side-input take-back
+layout_2_2_b,release.rst,final,26.2,0,8.1,0,0,7862.9,56.8,,,release 2.0 with the side-input take-back at 3917e0a: make check-floorplan failed on macro-facing (u_tstore.u_ram pins east; 62 connected cells beyond the pin edge and 151 beyond the west edge)
+layout_2_2_c,release.rst,final,37.6,0,8.1,0,0,7889.2,56.9,45.5,6.6,release 2.0's release 2.2 layout at 4ded98c: triangle store pins west and spare group b0_c3 at (139.0 13.75); final DEF 061cfe01e8eb; placed at 54.6% without spares; 1133 hold cells; SLVT 10.9%
+layout_2l_2_2,release.rst,final,36.8,0,8.1,0,0,9022.9,55.7,43.1,5.8,derivative's release 2.2 layout at 3917e0a: final DEF 1338f97790b6; placed at 54.1% without spares; 701 hold cells; SLVT 9.9% of 62107
+signoff_2_2_1ghz,release.rst,signoff,,,,,0,7770.7,,45.5,6.6,release 2.0 layout_2_2_c: signoff run signoff/foulard_dmm_1ghz.toml -j 4 --record at 5094216: SIGNOFF PASS 29 passed; IR VDD 1.72% VSS 2.03%; 69.235 mW; 73526 stock DRC markers; mutants 96.7/85.0
+signoff_2_2_2l,release.rst,signoff,,,,,0,8897.6,,43.1,5.8,derivative layout_2l_2_2: signoff run signoff/foulard_dmm_2l.toml -j 4 --record at fa69027: SIGNOFF PASS 29 passed; IR VDD 1.28% VSS 1.29%; 66.617 mW; cluster 811 cycles (1.0138 of plan); mutants 96.7/90.0; 94879 stock DRC markers
+signoff_2_2_900,release.rst,signoff,,,,,0,7770.7,,156.5,6.6,release 2.0 layout_2_2_c at 1.111 ns: signoff run signoff/foulard_dmm.toml -j 4 --record at 1bf35d0: SIGNOFF PASS 28 passed; IR VDD 1.59% VSS 1.88%; 64.347 mW
+grid_final_2_2,release.rst,grid,,,,,,,,,,derivative full-load estimate on final DEF 1338f97790b6 (make grid-final with signoff_2_2_2l): 90.119 mW; VDD 1.78% VSS 1.80%
