@@ -54,3 +54,4 @@ signoff_2_2_1ghz,release.rst,signoff,,,,,0,7770.7,,45.5,6.6,release 2.0 layout_2
 signoff_2_2_2l,release.rst,signoff,,,,,0,8897.6,,43.1,5.8,derivative layout_2l_2_2: signoff run signoff/foulard_dmm_2l.toml -j 4 --record at fa69027: SIGNOFF PASS 29 passed; IR VDD 1.28% VSS 1.29%; 66.617 mW; cluster 811 cycles (1.0138 of plan); mutants 96.7/90.0; 94879 stock DRC markers
 signoff_2_2_900,release.rst,signoff,,,,,0,7770.7,,156.5,6.6,release 2.0 layout_2_2_c at 1.111 ns: signoff run signoff/foulard_dmm.toml -j 4 --record at 1bf35d0: SIGNOFF PASS 28 passed; IR VDD 1.59% VSS 1.88%; 64.347 mW
 grid_final_2_2,release.rst,grid,,,,,,,,,,derivative full-load estimate on final DEF 1338f97790b6 (make grid-final with signoff_2_2_2l): 90.119 mW; VDD 1.78% VSS 1.80%
+ci_2_2,release.rst,ci,,,,,,,,,,make ci in a fresh clone of 71fac90 with an empty HOME: 29 passed 0 failed in 676 s (1bf35d0: 29 passed in 824 s; fa69027: 28 passed and test-check-spares failed)

@@ -27,8 +27,9 @@ from the mended RTL (release 2.0's final DEF 061cfe01e8eb, the derivative's
 proved equal to the RTL. The fourth defect is open: a vertex named by a run
 of triangles stalls the triangle stream (see Open items). The figures below
 come from those runs ([runs/release.rst](runs/release.rst), section "Release
-2.2"). The scripts of commit 6e6a25f rebuild both final DEFs byte for byte
-from a clean build folder.
+2.2"). The scripts of commit 6e6a25f rebuild both final DEFs byte for byte,
+every stage from synthesis on rerun. `make ci` in a fresh clone of
+71fac90 passed 29 of 29 steps in 676 s.
 
 The specification is [doc/plan.rst](doc/plan.rst) (release 2.0 in section
 "1 GHz speed grade (release 2.0)", the derivative in "Two-lane derivative
