@@ -63,13 +63,12 @@ module dmm_accum
   assign update_ready = ~rst & slot_available & (~update_valid | (&bank_room));
   assign accept = update_valid & update_ready;
 
-  // slot buffer
-  logic [2:0]                                   write_slot;
-  logic                                         slots_empty;
-  logic [ACC_BANKS-1:0]                         head_valid;
-  logic [ACC_BANKS-1:0][4:0]                    head_word;
-  logic [ACC_BANKS-1:0][2:0]                    head_slot;
-  logic [ACC_BANKS-1:0][ACC_WORD-ACC_COUNT-1:0] head_addend;
+  // slot buffer: a main and a hot read port per bank
+  logic [2:0]                                     write_slot;
+  logic                                           slots_empty;
+  logic [2*ACC_BANKS-1:0][2:0]                    read_slot;
+  logic [2*ACC_BANKS-1:0][ACC_WORD-ACC_COUNT-1:0] read_addend;
+  logic [2*ACC_BANKS-1:0]                         release_valid;
 
   dmm_accum_slots u_slots (
     .clk(clk),
@@ -80,9 +79,9 @@ module dmm_accum
     .available(slot_available),
     .write_slot(write_slot),
     .empty(slots_empty),
-    .release_valid(head_valid),
-    .release_slot(head_slot),
-    .read_addend(head_addend)
+    .read_slot(read_slot),
+    .read_addend(read_addend),
+    .release_valid(release_valid)
   );
 
   // Bank queues and pipelines. A vertex lives in one bank, and its queue keeps arrival order,
@@ -93,6 +92,15 @@ module dmm_accum
   logic [ACC_BANKS-1:0]       bank_busy;
 
   for (genvar b = 0; b < ACC_BANKS; b++) begin : g_bank
+    logic       backlog;
+    logic       head_valid;
+    logic [4:0] head_word;
+    logic [2:0] head_slot;
+    logic       second_valid;
+    logic [4:0] second_word;
+    logic [2:0] second_slot;
+    logic       take_second;
+
     dmm_accum_queue u_queue (
       .clk(clk),
       .rst(rst),
@@ -100,11 +108,16 @@ module dmm_accum
       .enqueue(hit[b] & {3{accept}}),
       .enqueue_word({acc_word(index[2]), acc_word(index[1]), acc_word(index[0])}),
       .enqueue_slot(write_slot),
+      .take_second(take_second),
       .room_two(room_two[b]),
       .room_three(room_three[b]),
-      .head_valid(head_valid[b]),
-      .head_word(head_word[b]),
-      .head_slot(head_slot[b])
+      .backlog(backlog),
+      .head_valid(head_valid),
+      .head_word(head_word),
+      .head_slot(head_slot),
+      .second_valid(second_valid),
+      .second_word(second_word),
+      .second_slot(second_slot)
     );
 
     dmm_accum_bank u_bank (
@@ -112,9 +125,21 @@ module dmm_accum
       .rst(rst),
       .test_mode(test_mode),
       .pass_start(pass_start),
-      .head_valid(head_valid[b]),
-      .head_word(head_word[b]),
-      .head_addend(head_addend[b]),
+      .drain(slots_empty),
+      .backlog(backlog),
+      .head_valid(head_valid),
+      .head_word(head_word),
+      .head_slot(head_slot),
+      .second_valid(second_valid),
+      .second_word(second_word),
+      .second_slot(second_slot),
+      .take_second(take_second),
+      .main_slot(read_slot[2 * b]),
+      .hot_slot(read_slot[2 * b + 1]),
+      .main_release(release_valid[2 * b]),
+      .hot_release(release_valid[2 * b + 1]),
+      .main_addend(read_addend[2 * b]),
+      .hot_addend(read_addend[2 * b + 1]),
       .read_enable(bank_read_enable[b]),
       .read_address(bank_read_address[b]),
       .read_data({bank_read_data_hi[b], bank_read_data_lo[b]}),

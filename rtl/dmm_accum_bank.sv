@@ -5,9 +5,21 @@ module dmm_accum_bank
   input  logic                          rst,
   input  logic                          test_mode,
   input  logic                          pass_start,
+  input  logic                          drain,
+  input  logic                          backlog,
   input  logic                          head_valid,
   input  logic [4:0]                    head_word,
-  input  logic [ACC_WORD-ACC_COUNT-1:0] head_addend,
+  input  logic [2:0]                    head_slot,
+  input  logic                          second_valid,
+  input  logic [4:0]                    second_word,
+  input  logic [2:0]                    second_slot,
+  output logic                          take_second,
+  output logic [2:0]                    main_slot,
+  output logic [2:0]                    hot_slot,
+  output logic                          main_release,
+  output logic                          hot_release,
+  input  logic [ACC_WORD-ACC_COUNT-1:0] main_addend,
+  input  logic [ACC_WORD-ACC_COUNT-1:0] hot_addend,
   output logic                          read_enable,
   output logic [4:0]                    read_address,
   input  logic [ACC_WORD-1:0]           read_data,
@@ -55,6 +67,14 @@ module dmm_accum_bank
     end
   endfunction
 
+  // Two add paths. The main path reads and writes the macros. The hot path holds one vertex in
+  // its own sum register and takes every update of that vertex, so the main path is free for the
+  // rest of the bank. The hot path takes a vertex whose update meets the main path's sum while
+  // the queue holds a backlog. When it takes another vertex, the old one goes back through the
+  // main path's add and write. While the hot path is idle, its sum is written at a cycle in
+  // which the main path does not write, and the vertex is given up once no update is pending.
+  // The queue keeps arrival order and a vertex is on one path at a time, so the updates of a
+  // vertex are applied in triangle order.
   logic                       valid_operand;
   logic                       valid_write;
   logic [4:0]                 operand_word;
@@ -68,29 +88,80 @@ module dmm_accum_bank
   plan_t                      plan_now;
   logic                       carry_now;
 
-  assign busy = valid_operand | valid_write;
+  logic                       hot_valid;
+  logic [4:0]                 hot_word;
+  logic                       hot_operand_valid;
+  logic [2:0][WIDE-1:0]       hot_sum_mantissa;
+  logic [ACC_EXP-1:0]         hot_sum_base;
+  logic                       hot_sum_carry;
+  logic [ACC_COUNT-1:0]       hot_sum_count;
+  plan_t                      hot_plan;
+  logic                       hot_carry_now;
+
+  logic                       hot_write;
+  logic                       hot_clean;
+
+  assign busy = valid_operand | valid_write | hot_valid | hot_operand_valid | hot_write;
+
+  // path of the head and of the entry behind it
+  logic head_hot;
+  logic second_hot;
+  logic main_offered;
+  logic [4:0] main_word;
+
+  assign head_hot = hot_valid & (head_word == hot_word);
+  assign second_hot = second_valid & hot_valid & (second_word == hot_word);
+  assign main_offered = head_hot ? (second_valid & ~second_hot) : head_valid;
+  assign main_word = head_hot ? second_word : head_word;
+  assign main_slot = head_hot ? second_slot : head_slot;
+  assign hot_slot = (head_hot | ~second_hot) ? head_slot : second_slot;
 
   // read
-  assign read_enable = head_valid;
-  assign read_address = head_word;
+  assign read_enable = main_offered;
+  assign read_address = main_word;
 
   // forwarding matches, a cycle early
   logic match_fresh;
   logic match_held;
 
-  assign match_fresh = valid_operand & (operand_word == head_word);
-  assign match_held = valid_write & (sum_word == head_word);
+  assign match_fresh = valid_operand & (operand_word == main_word);
+  assign match_held = valid_write & (sum_word == main_word);
+
+  // the hot path takes the head when it meets the main path's sum and the hot path is idle
+  logic acquire;
+  logic give_back;
+  logic write_back;
+  logic release_hot;
+  logic main_issue;
+  logic hot_issue;
+
+  assign acquire = backlog & head_valid & ~head_hot & ~second_hot & (match_fresh | match_held);
+  assign give_back = hot_valid & ~hot_clean & acquire;
+  assign write_back = hot_valid & ~hot_clean & ~hot_issue & ~hot_write & ~valid_operand;
+  assign release_hot = hot_valid & hot_clean & drain & ~head_valid;
+  assign main_issue = main_offered & ~acquire;
+  assign hot_issue = head_valid & (head_hot | second_hot | acquire);
+  assign take_second = head_hot ? main_offered : second_hot;
+  assign main_release = main_issue;
+  assign hot_release = hot_issue;
 
   // alignment against the sum in the loop, for either carry, and against the held sum
-  logic [ACC_EXP-1:0] head_exponent;
+  logic [ACC_EXP-1:0] main_exponent;
   plan_t              plan_fresh;
   plan_t              plan_fresh_carry;
   plan_t              plan_held;
+  plan_t              plan_next;
 
-  assign head_exponent = head_addend[EXP_LSB +: ACC_EXP];
-  assign plan_fresh = alignment(head_exponent, plan_now.base, 1'b0);
-  assign plan_fresh_carry = alignment(head_exponent, plan_now.base, 1'b1);
-  assign plan_held = alignment(head_exponent, sum_base, sum_carry);
+  assign main_exponent = main_addend[EXP_LSB +: ACC_EXP];
+  assign plan_fresh = alignment(main_exponent, plan_now.base, 1'b0);
+  assign plan_fresh_carry = alignment(main_exponent, plan_now.base, 1'b1);
+  assign plan_held = alignment(main_exponent, sum_base, sum_carry);
+  assign plan_next = match_fresh ? (carry_now ? plan_fresh_carry : plan_fresh) : plan_held;
+
+  // base of the hot sum at the next edge, for the give-back
+  logic [ACC_EXP-1:0] hot_base_next;
+
+  assign hot_base_next = hot_operand_valid ? hot_plan.base : hot_sum_base;
 
   // operand stage
   logic                          stage_clk;
@@ -98,29 +169,38 @@ module dmm_accum_bank
   logic                          take_sum;
   logic                          take_previous;
   logic                          take_memory;
+  logic                          take_hot;
   logic                          forwarded;
   plan_t                         plan_forward;
 
   dmm_icg u_stage_icg (
     .clk(clk),
-    .enable(rst | head_valid),
+    .enable(rst | main_issue | give_back),
     .test_enable(test_mode),
     .gated_clk(stage_clk)
   );
 
   // With no update in the last cycle the sum register still holds the update two back, which
-  // the previous-sum register does not.
+  // the previous-sum register does not. A give-back adds zero to the hot sum and keeps its count.
   always_ff @(posedge stage_clk) begin
-    addend <= head_addend;
-    operand_word <= head_word;
-    take_sum <= match_fresh | (match_held & ~valid_operand);
-    take_previous <= match_held & valid_operand & ~match_fresh;
-    take_memory <= ~match_fresh & ~match_held & touched[head_word];
-    forwarded <= match_fresh | match_held;
-    if (match_fresh) begin
-      plan_forward <= carry_now ? plan_fresh_carry : plan_fresh;
+    if (give_back) begin
+      addend <= '0;
+      operand_word <= hot_word;
+      take_sum <= 1'b0;
+      take_previous <= 1'b0;
+      take_memory <= 1'b0;
+      take_hot <= 1'b1;
+      forwarded <= 1'b1;
+      plan_forward <= '{base: hot_base_next, shift_addend: 5'd0, shift_sum: 5'd0};
     end else begin
-      plan_forward <= plan_held;
+      addend <= main_addend;
+      operand_word <= main_word;
+      take_sum <= match_fresh | (match_held & ~valid_operand);
+      take_previous <= match_held & valid_operand & ~match_fresh;
+      take_memory <= ~match_fresh & ~match_held & touched[main_word];
+      take_hot <= 1'b0;
+      forwarded <= match_fresh | match_held;
+      plan_forward <= plan_next;
     end
   end
 
@@ -145,7 +225,8 @@ module dmm_accum_bank
     assign memory_wide = WIDE'($signed(read_data[c * ACC_MANT +: ACC_MANT]));
     assign operand = (sum_mantissa[c] & {WIDE{take_sum}})
                    | (previous_mantissa[c] & {WIDE{take_previous}})
-                   | (memory_wide & {WIDE{take_memory}});
+                   | (memory_wide & {WIDE{take_memory}})
+                   | (hot_sum_mantissa[c] & {WIDE{take_hot}});
     assign total[c] = (addend_wide >>> plan_now.shift_addend) + (operand >>> plan_now.shift_sum);
     assign overflow[c] = total[c][WIDE-1] ^ total[c][WIDE-2];
   end
@@ -155,14 +236,14 @@ module dmm_accum_bank
   // count
   logic [ACC_COUNT-1:0] operand_count;
   logic                 count_full;
-  logic                 count_open;
+  logic                 count_step;
 
   assign operand_count = (sum_count & {ACC_COUNT{take_sum}})
                        | (previous_count & {ACC_COUNT{take_previous}})
-                       | (read_data[COUNT_LSB +: ACC_COUNT] & {ACC_COUNT{take_memory}});
+                       | (read_data[COUNT_LSB +: ACC_COUNT] & {ACC_COUNT{take_memory}})
+                       | (hot_sum_count & {ACC_COUNT{take_hot}});
   assign count_full = &operand_count;
-  assign count_open = ~count_full;
-  assign saturated = valid_operand & count_full;
+  assign count_step = ~count_full & ~take_hot;
 
   // sum stage
   logic sum_clk;
@@ -178,29 +259,116 @@ module dmm_accum_bank
     sum_mantissa <= total;
     sum_base <= plan_now.base;
     sum_carry <= carry_now;
-    sum_count <= operand_count + ACC_COUNT'(count_open);
+    sum_count <= operand_count + ACC_COUNT'(count_step);
     sum_word <= operand_word;
     previous_mantissa <= sum_mantissa;
     previous_count <= sum_count;
   end
 
-  // write, renormalized
-  assign write_enable = valid_write;
-  assign write_address = sum_word;
+  // write, renormalized; the hot sum writes only where the main path does not
+  logic [ACC_WORD-1:0] main_word_data;
+  logic [ACC_WORD-1:0] hot_word_data;
 
   for (genvar c = 0; c < 3; c++) begin : g_write
-    assign write_data[c * ACC_MANT +: ACC_MANT] = sum_carry ? sum_mantissa[c][WIDE-1:1] : sum_mantissa[c][ACC_MANT-1:0];
+    assign main_word_data[c * ACC_MANT +: ACC_MANT] = sum_carry ? sum_mantissa[c][WIDE-1:1] : sum_mantissa[c][ACC_MANT-1:0];
+    assign hot_word_data[c * ACC_MANT +: ACC_MANT] = hot_sum_carry ? hot_sum_mantissa[c][WIDE-1:1] : hot_sum_mantissa[c][ACC_MANT-1:0];
   end
 
-  assign write_data[EXP_LSB +: ACC_EXP] = sum_base + ACC_EXP'(sum_carry);
-  assign write_data[COUNT_LSB +: ACC_COUNT] = sum_count;
+  assign main_word_data[EXP_LSB +: ACC_EXP] = sum_base + ACC_EXP'(sum_carry);
+  assign main_word_data[COUNT_LSB +: ACC_COUNT] = sum_count;
+  assign hot_word_data[EXP_LSB +: ACC_EXP] = hot_sum_base + ACC_EXP'(hot_sum_carry);
+  assign hot_word_data[COUNT_LSB +: ACC_COUNT] = hot_sum_count;
+
+  assign write_enable = valid_write | hot_write;
+  assign write_address = hot_write ? hot_word : sum_word;
+  assign write_data = hot_write ? hot_word_data : main_word_data;
+
+  // hot path alignment: the first update takes the main path's plan, later ones the hot sum's
+  logic [ACC_EXP-1:0] hot_exponent;
+  plan_t              hot_plan_fresh;
+  plan_t              hot_plan_fresh_carry;
+  plan_t              hot_plan_held;
+
+  assign hot_exponent = hot_addend[EXP_LSB +: ACC_EXP];
+  assign hot_plan_fresh = alignment(hot_exponent, hot_plan.base, 1'b0);
+  assign hot_plan_fresh_carry = alignment(hot_exponent, hot_plan.base, 1'b1);
+  assign hot_plan_held = alignment(hot_exponent, hot_sum_base, hot_sum_carry);
+
+  // hot operand stage
+  logic                          hot_stage_clk;
+  logic [ACC_WORD-ACC_COUNT-1:0] hot_operand_addend;
+  logic                          hot_first;
+  logic                          hot_take_sum;
+
+  dmm_icg u_hot_stage_icg (
+    .clk(clk),
+    .enable(rst | hot_issue),
+    .test_enable(test_mode),
+    .gated_clk(hot_stage_clk)
+  );
+
+  always_ff @(posedge hot_stage_clk) begin
+    hot_operand_addend <= hot_addend;
+    hot_first <= acquire;
+    hot_take_sum <= match_fresh | ~valid_operand;
+    if (acquire) begin
+      hot_plan <= plan_next;
+    end else if (hot_operand_valid) begin
+      hot_plan <= hot_carry_now ? hot_plan_fresh_carry : hot_plan_fresh;
+    end else begin
+      hot_plan <= hot_plan_held;
+    end
+  end
+
+  // hot select, align, add
+  logic [2:0][WIDE-1:0] hot_total;
+  logic [2:0]           hot_overflow;
+
+  for (genvar c = 0; c < 3; c++) begin : g_hot_component
+    logic signed [WIDE-1:0] addend_wide;
+    logic signed [WIDE-1:0] operand;
+
+    assign addend_wide = WIDE'($signed(hot_operand_addend[c * ACC_MANT +: ACC_MANT]));
+    assign operand = hot_first ? (hot_take_sum ? sum_mantissa[c] : previous_mantissa[c]) : hot_sum_mantissa[c];
+    assign hot_total[c] = (addend_wide >>> hot_plan.shift_addend) + (operand >>> hot_plan.shift_sum);
+    assign hot_overflow[c] = hot_total[c][WIDE-1] ^ hot_total[c][WIDE-2];
+  end
+
+  assign hot_carry_now = |hot_overflow;
+
+  // hot count
+  logic [ACC_COUNT-1:0] hot_operand_count;
+  logic                 hot_count_full;
+  logic                 hot_count_step;
+
+  assign hot_operand_count = hot_first ? (hot_take_sum ? sum_count : previous_count) : hot_sum_count;
+  assign hot_count_full = &hot_operand_count;
+  assign hot_count_step = ~hot_count_full;
+  assign saturated = (valid_operand & count_full & ~take_hot) | (hot_operand_valid & hot_count_full);
+
+  // hot sum stage
+  logic hot_sum_clk;
+
+  dmm_icg u_hot_sum_icg (
+    .clk(clk),
+    .enable(rst | hot_operand_valid),
+    .test_enable(test_mode),
+    .gated_clk(hot_sum_clk)
+  );
+
+  always_ff @(posedge hot_sum_clk) begin
+    hot_sum_mantissa <= hot_total;
+    hot_sum_base <= hot_plan.base;
+    hot_sum_carry <= hot_carry_now;
+    hot_sum_count <= hot_operand_count + ACC_COUNT'(hot_count_step);
+  end
 
   // stage valid bits
   logic control_clk;
 
   dmm_icg u_control_icg (
     .clk(clk),
-    .enable(rst | head_valid | valid_operand | valid_write),
+    .enable(rst | head_valid | busy),
     .test_enable(test_mode),
     .gated_clk(control_clk)
   );
@@ -209,9 +377,38 @@ module dmm_accum_bank
     if (rst) begin
       valid_operand <= 1'b0;
       valid_write <= 1'b0;
+      hot_operand_valid <= 1'b0;
+      hot_write <= 1'b0;
     end else begin
-      valid_operand <= head_valid;
+      valid_operand <= main_issue | give_back;
       valid_write <= valid_operand;
+      hot_operand_valid <= hot_issue;
+      hot_write <= write_back;
+    end
+  end
+
+  // vertex on the hot path
+  always_ff @(posedge control_clk) begin
+    if (rst) begin
+      hot_valid <= 1'b0;
+    end else if (acquire) begin
+      hot_valid <= 1'b1;
+    end else if (release_hot) begin
+      hot_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge control_clk) begin
+    if (rst || hot_issue) begin
+      hot_clean <= 1'b0;
+    end else if (hot_write) begin
+      hot_clean <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge control_clk) begin
+    if (acquire) begin
+      hot_word <= head_word;
     end
   end
 
@@ -220,7 +417,7 @@ module dmm_accum_bank
 
   dmm_icg u_touched_icg (
     .clk(clk),
-    .enable(rst | pass_start | head_valid),
+    .enable(rst | pass_start | main_offered),
     .test_enable(test_mode),
     .gated_clk(touched_clk)
   );
@@ -228,8 +425,8 @@ module dmm_accum_bank
   always_ff @(posedge touched_clk) begin
     if (rst || pass_start) begin
       touched <= '0;
-    end else if (head_valid) begin
-      touched[head_word] <= 1'b1;
+    end else if (main_offered) begin
+      touched[main_word] <= 1'b1;
     end
   end
 

@@ -5,25 +5,40 @@ module dmm_accum_queue (
   input  logic [2:0]      enqueue,
   input  logic [2:0][4:0] enqueue_word,
   input  logic [2:0]      enqueue_slot,
+  input  logic            take_second,
   output logic            room_two,
   output logic            room_three,
+  output logic            backlog,
   output logic            head_valid,
   output logic [4:0]      head_word,
-  output logic [2:0]      head_slot
+  output logic [2:0]      head_slot,
+  output logic            second_valid,
+  output logic [4:0]      second_word,
+  output logic [2:0]      second_slot
 );
 
   logic [7:0][7:0] entry;
   logic [2:0]      write_pointer;
   logic [2:0]      read_pointer;
+  logic [2:0]      second_pointer;
   logic [3:0]      count;
+  logic [1:0]      removed;
 
   // the bank takes its head every cycle, so a full queue still frees one entry at the edge
   assign head_valid = count != 4'd0;
+  assign second_valid = count > 4'd1;
   assign room_two = ~count[3];
   assign room_three = count <= 4'd6;
 
+  // the hot path may take a vertex only while the queue holds half its depth
+  assign backlog = count >= 4'd4;
+
+  assign second_pointer = read_pointer + 3'd1;
   assign head_word = entry[read_pointer][4:0];
   assign head_slot = entry[read_pointer][7:5];
+  assign second_word = entry[second_pointer][4:0];
+  assign second_slot = entry[second_pointer][7:5];
+  assign removed = 2'(head_valid) + 2'(take_second);
 
   // entry of each port, in port order
   logic [2:0][2:0] position;
@@ -64,8 +79,8 @@ module dmm_accum_queue (
       count <= '0;
     end else begin
       write_pointer <= write_pointer + 3'(added);
-      read_pointer <= read_pointer + 3'(head_valid);
-      count <= count + 4'(added) - 4'(head_valid);
+      read_pointer <= read_pointer + 3'(removed);
+      count <= count + 4'(added) - 4'(removed);
     end
   end
 

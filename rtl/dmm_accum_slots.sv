@@ -9,9 +9,9 @@ module dmm_accum_slots
   output logic                                         available,
   output logic [2:0]                                   write_slot,
   output logic                                         empty,
-  input  logic [ACC_BANKS-1:0]                         release_valid,
-  input  logic [ACC_BANKS-1:0][2:0]                    release_slot,
-  output logic [ACC_BANKS-1:0][ACC_WORD-ACC_COUNT-1:0] read_addend
+  input  logic [2*ACC_BANKS-1:0][2:0]                  read_slot,
+  output logic [2*ACC_BANKS-1:0][ACC_WORD-ACC_COUNT-1:0] read_addend,
+  input  logic [2*ACC_BANKS-1:0]                       release_valid
 );
 
   logic [7:0][ACC_WORD-ACC_COUNT-1:0] addend;
@@ -54,8 +54,9 @@ module dmm_accum_slots
     assign addend[s] = stored;
   end
 
-  for (genvar b = 0; b < ACC_BANKS; b++) begin : g_read
-    assign read_addend[b] = addend[release_slot[b]];
+  // two paths a bank, each releasing the slot it reads
+  for (genvar r = 0; r < 2 * ACC_BANKS; r++) begin : g_read
+    assign read_addend[r] = addend[read_slot[r]];
   end
 
   // updates still queued per slot
@@ -64,8 +65,8 @@ module dmm_accum_slots
   always_comb begin
     for (int s = 0; s < 8; s++) begin
       released[s] = '0;
-      for (int b = 0; b < ACC_BANKS; b++) begin
-        released[s] = released[s] + 3'(release_valid[b] && release_slot[b] == 3'(s));
+      for (int r = 0; r < 2 * ACC_BANKS; r++) begin
+        released[s] = released[s] + 3'(release_valid[r] && read_slot[r] == 3'(s));
       end
     end
   end
