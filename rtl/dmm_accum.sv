@@ -64,11 +64,13 @@ module dmm_accum
   assign accept = update_valid & update_ready;
 
   // slot buffer: a main and a hot read port per bank
-  logic [2:0]                                     write_slot;
-  logic                                           slots_empty;
-  logic [2*ACC_BANKS-1:0][2:0]                    read_slot;
-  logic [2*ACC_BANKS-1:0][ACC_WORD-ACC_COUNT-1:0] read_addend;
-  logic [2*ACC_BANKS-1:0]                         release_valid;
+  logic [2:0]                               write_slot;
+  logic                                     slots_empty;
+  logic [2*ACC_BANKS-1:0][2:0]              issue_slot;
+  logic [2*ACC_BANKS-1:0][ACC_EXP-1:0]      issue_exponent;
+  logic [2*ACC_BANKS-1:0]                   release_valid;
+  logic [2*ACC_BANKS-1:0][2:0]              operand_slot;
+  logic [2*ACC_BANKS-1:0][3*ACC_MANT-1:0]   operand_mantissa;
 
   dmm_accum_slots u_slots (
     .clk(clk),
@@ -79,9 +81,11 @@ module dmm_accum
     .available(slot_available),
     .write_slot(write_slot),
     .empty(slots_empty),
-    .read_slot(read_slot),
-    .read_addend(read_addend),
-    .release_valid(release_valid)
+    .issue_slot(issue_slot),
+    .issue_exponent(issue_exponent),
+    .release_valid(release_valid),
+    .operand_slot(operand_slot),
+    .operand_mantissa(operand_mantissa)
   );
 
   // Bank queues and pipelines. A vertex lives in one bank, and its queue keeps arrival order,
@@ -134,12 +138,16 @@ module dmm_accum
       .second_word(second_word),
       .second_slot(second_slot),
       .take_second(take_second),
-      .main_slot(read_slot[2 * b]),
-      .hot_slot(read_slot[2 * b + 1]),
+      .main_slot(issue_slot[2 * b]),
+      .hot_slot(issue_slot[2 * b + 1]),
       .main_release(release_valid[2 * b]),
       .hot_release(release_valid[2 * b + 1]),
-      .main_addend(read_addend[2 * b]),
-      .hot_addend(read_addend[2 * b + 1]),
+      .main_exponent(issue_exponent[2 * b]),
+      .hot_exponent(issue_exponent[2 * b + 1]),
+      .main_operand_slot(operand_slot[2 * b]),
+      .hot_operand_slot(operand_slot[2 * b + 1]),
+      .main_mantissa(operand_mantissa[2 * b]),
+      .hot_mantissa(operand_mantissa[2 * b + 1]),
       .read_enable(bank_read_enable[b]),
       .read_address(bank_read_address[b]),
       .read_data({bank_read_data_hi[b], bank_read_data_lo[b]}),

@@ -18,8 +18,12 @@ module dmm_accum_bank
   output logic [2:0]                    hot_slot,
   output logic                          main_release,
   output logic                          hot_release,
-  input  logic [ACC_WORD-ACC_COUNT-1:0] main_addend,
-  input  logic [ACC_WORD-ACC_COUNT-1:0] hot_addend,
+  input  logic [ACC_EXP-1:0]            main_exponent,
+  input  logic [ACC_EXP-1:0]            hot_exponent,
+  output logic [2:0]                    main_operand_slot,
+  output logic [2:0]                    hot_operand_slot,
+  input  logic [3*ACC_MANT-1:0]         main_mantissa,
+  input  logic [3*ACC_MANT-1:0]         hot_mantissa,
   output logic                          read_enable,
   output logic [4:0]                    read_address,
   input  logic [ACC_WORD-1:0]           read_data,
@@ -38,11 +42,14 @@ module dmm_accum_bank
   // Alignment of an add: the base exponent of the sum and the shift of each operand. The sum
   // register keeps 27-bit mantissas and a carry bit, and the renormalization is left to the next
   // add and to the write, which keeps it out of the forwarding loop. A held carry adds one place
-  // to the sum's shift, and a floor of a floor is one floor, so the result is exact.
+  // to the sum's shift, and a floor of a floor is one floor, so the result is exact. The operand
+  // with the larger exponent shifts by the held carry at most, so each path has one full
+  // shifter, for the other operand; swap marks the sum as the larger.
   typedef struct packed {
     logic [ACC_EXP-1:0] base;
-    logic [4:0]         shift_addend;
-    logic [4:0]         shift_sum;
+    logic               swap;
+    logic               shift_larger;
+    logic [4:0]         shift_smaller;
   } plan_t;
 
   function automatic logic [4:0] saturate(input logic [6:0] amount);
@@ -58,12 +65,14 @@ module dmm_accum_bank
     sum_exponent = {1'b0, sum_base} + 7'(sum_carry);
     if ({1'b0, addend_exponent} >= sum_exponent) begin
       alignment.base = addend_exponent;
-      alignment.shift_addend = 5'd0;
-      alignment.shift_sum = saturate({1'b0, addend_exponent} - {1'b0, sum_base});
+      alignment.swap = 1'b0;
+      alignment.shift_larger = 1'b0;
+      alignment.shift_smaller = saturate({1'b0, addend_exponent} - {1'b0, sum_base});
     end else begin
       alignment.base = sum_exponent[ACC_EXP-1:0];
-      alignment.shift_addend = saturate(sum_exponent - {1'b0, addend_exponent});
-      alignment.shift_sum = 5'(sum_carry);
+      alignment.swap = 1'b1;
+      alignment.shift_larger = sum_carry;
+      alignment.shift_smaller = saturate(sum_exponent - {1'b0, addend_exponent});
     end
   endfunction
 
@@ -71,8 +80,8 @@ module dmm_accum_bank
   // its own sum register and takes every update of that vertex, so the main path is free for the
   // rest of the bank. The hot path takes a vertex whose update meets the main path's sum while
   // the queue holds a backlog. When it takes another vertex, the old one goes back through the
-  // main path's add and write. While the hot path is idle, its sum is written at a cycle in
-  // which the main path does not write, and the vertex is given up once no update is pending.
+  // main path's add and write, as it does while the hot path and the main path are both idle,
+  // and the vertex is given up once it is written back and no update is pending.
   // The queue keeps arrival order and a vertex is on one path at a time, so the updates of a
   // vertex are applied in triangle order.
   logic                       valid_operand;
@@ -98,10 +107,9 @@ module dmm_accum_bank
   plan_t                      hot_plan;
   logic                       hot_carry_now;
 
-  logic                       hot_write;
   logic                       hot_clean;
 
-  assign busy = valid_operand | valid_write | hot_valid | hot_operand_valid | hot_write;
+  assign busy = valid_operand | valid_write | hot_valid | hot_operand_valid;
 
   // path of the head and of the entry behind it
   logic head_hot;
@@ -130,29 +138,25 @@ module dmm_accum_bank
   // the hot path takes the head when it meets the main path's sum and the hot path is idle
   logic acquire;
   logic give_back;
-  logic write_back;
   logic release_hot;
   logic main_issue;
   logic hot_issue;
 
   assign acquire = backlog & head_valid & ~head_hot & ~second_hot & (match_fresh | match_held);
-  assign give_back = hot_valid & ~hot_clean & acquire;
-  assign write_back = hot_valid & ~hot_clean & ~hot_issue & ~hot_write & ~valid_operand;
-  assign release_hot = hot_valid & hot_clean & drain & ~head_valid;
   assign main_issue = main_offered & ~acquire;
   assign hot_issue = head_valid & (head_hot | second_hot | acquire);
+  assign give_back = hot_valid & ~hot_clean & (acquire | (~main_offered & ~hot_issue));
+  assign release_hot = hot_valid & hot_clean & drain & ~head_valid;
   assign take_second = head_hot ? main_offered : second_hot;
   assign main_release = main_issue;
   assign hot_release = hot_issue;
 
   // alignment against the sum in the loop, for either carry, and against the held sum
-  logic [ACC_EXP-1:0] main_exponent;
   plan_t              plan_fresh;
   plan_t              plan_fresh_carry;
   plan_t              plan_held;
   plan_t              plan_next;
 
-  assign main_exponent = main_addend[EXP_LSB +: ACC_EXP];
   assign plan_fresh = alignment(main_exponent, plan_now.base, 1'b0);
   assign plan_fresh_carry = alignment(main_exponent, plan_now.base, 1'b1);
   assign plan_held = alignment(main_exponent, sum_base, sum_carry);
@@ -165,7 +169,7 @@ module dmm_accum_bank
 
   // operand stage
   logic                          stage_clk;
-  logic [ACC_WORD-ACC_COUNT-1:0] addend;
+  logic [ACC_EXP-1:0]            addend_exponent;
   logic                          take_sum;
   logic                          take_previous;
   logic                          take_memory;
@@ -184,16 +188,16 @@ module dmm_accum_bank
   // the previous-sum register does not. A give-back adds zero to the hot sum and keeps its count.
   always_ff @(posedge stage_clk) begin
     if (give_back) begin
-      addend <= '0;
       operand_word <= hot_word;
       take_sum <= 1'b0;
       take_previous <= 1'b0;
       take_memory <= 1'b0;
       take_hot <= 1'b1;
       forwarded <= 1'b1;
-      plan_forward <= '{base: hot_base_next, shift_addend: 5'd0, shift_sum: 5'd0};
+      plan_forward <= '{base: hot_base_next, swap: 1'b1, shift_larger: 1'b0, shift_smaller: 5'd0};
     end else begin
-      addend <= main_addend;
+      addend_exponent <= main_exponent;
+      main_operand_slot <= main_slot;
       operand_word <= main_word;
       take_sum <= match_fresh | (match_held & ~valid_operand);
       take_previous <= match_held & valid_operand & ~match_fresh;
@@ -209,7 +213,7 @@ module dmm_accum_bank
   plan_t              plan_memory;
 
   assign memory_exponent = take_memory ? read_data[EXP_LSB +: ACC_EXP] : '0;
-  assign plan_memory = alignment(addend[EXP_LSB +: ACC_EXP], memory_exponent, 1'b0);
+  assign plan_memory = alignment(addend_exponent, memory_exponent, 1'b0);
   assign plan_now = forwarded ? plan_forward : plan_memory;
 
   // select, align, add
@@ -220,14 +224,18 @@ module dmm_accum_bank
     logic signed [WIDE-1:0] addend_wide;
     logic signed [WIDE-1:0] memory_wide;
     logic signed [WIDE-1:0] operand;
+    logic signed [WIDE-1:0] larger;
+    logic signed [WIDE-1:0] smaller;
 
-    assign addend_wide = WIDE'($signed(addend[c * ACC_MANT +: ACC_MANT]));
+    assign addend_wide = WIDE'($signed(main_mantissa[c * ACC_MANT +: ACC_MANT])) & {WIDE{~take_hot}};
     assign memory_wide = WIDE'($signed(read_data[c * ACC_MANT +: ACC_MANT]));
     assign operand = (sum_mantissa[c] & {WIDE{take_sum}})
                    | (previous_mantissa[c] & {WIDE{take_previous}})
                    | (memory_wide & {WIDE{take_memory}})
                    | (hot_sum_mantissa[c] & {WIDE{take_hot}});
-    assign total[c] = (addend_wide >>> plan_now.shift_addend) + (operand >>> plan_now.shift_sum);
+    assign larger = plan_now.swap ? operand : addend_wide;
+    assign smaller = plan_now.swap ? addend_wide : operand;
+    assign total[c] = (larger >>> plan_now.shift_larger) + (smaller >>> plan_now.shift_smaller);
     assign overflow[c] = total[c][WIDE-1] ^ total[c][WIDE-2];
   end
 
@@ -265,38 +273,35 @@ module dmm_accum_bank
     previous_count <= sum_count;
   end
 
-  // write, renormalized; the hot sum writes only where the main path does not
-  logic [ACC_WORD-1:0] main_word_data;
-  logic [ACC_WORD-1:0] hot_word_data;
+  // write, renormalized
+  assign write_enable = valid_write;
+  assign write_address = sum_word;
 
   for (genvar c = 0; c < 3; c++) begin : g_write
-    assign main_word_data[c * ACC_MANT +: ACC_MANT] = sum_carry ? sum_mantissa[c][WIDE-1:1] : sum_mantissa[c][ACC_MANT-1:0];
-    assign hot_word_data[c * ACC_MANT +: ACC_MANT] = hot_sum_carry ? hot_sum_mantissa[c][WIDE-1:1] : hot_sum_mantissa[c][ACC_MANT-1:0];
+    assign write_data[c * ACC_MANT +: ACC_MANT] = sum_carry ? sum_mantissa[c][WIDE-1:1] : sum_mantissa[c][ACC_MANT-1:0];
   end
 
-  assign main_word_data[EXP_LSB +: ACC_EXP] = sum_base + ACC_EXP'(sum_carry);
-  assign main_word_data[COUNT_LSB +: ACC_COUNT] = sum_count;
-  assign hot_word_data[EXP_LSB +: ACC_EXP] = hot_sum_base + ACC_EXP'(hot_sum_carry);
-  assign hot_word_data[COUNT_LSB +: ACC_COUNT] = hot_sum_count;
+  assign write_data[EXP_LSB +: ACC_EXP] = sum_base + ACC_EXP'(sum_carry);
+  assign write_data[COUNT_LSB +: ACC_COUNT] = sum_count;
 
-  assign write_enable = valid_write | hot_write;
-  assign write_address = hot_write ? hot_word : sum_word;
-  assign write_data = hot_write ? hot_word_data : main_word_data;
+  // Hot path alignment: the first update takes the main path's plan, later ones the hot sum's.
+  // An idle hot path's plan still holds the base of its sum.
+  plan_t hot_plan_fresh;
+  plan_t hot_plan_fresh_carry;
+  plan_t hot_plan_clear;
+  plan_t hot_plan_set;
+  logic  hot_carry;
 
-  // hot path alignment: the first update takes the main path's plan, later ones the hot sum's
-  logic [ACC_EXP-1:0] hot_exponent;
-  plan_t              hot_plan_fresh;
-  plan_t              hot_plan_fresh_carry;
-  plan_t              hot_plan_held;
-
-  assign hot_exponent = hot_addend[EXP_LSB +: ACC_EXP];
   assign hot_plan_fresh = alignment(hot_exponent, hot_plan.base, 1'b0);
   assign hot_plan_fresh_carry = alignment(hot_exponent, hot_plan.base, 1'b1);
-  assign hot_plan_held = alignment(hot_exponent, hot_sum_base, hot_sum_carry);
+
+  // the carry that picks the plan arrives last, so it selects at the end
+  assign hot_plan_clear = acquire ? (match_fresh ? plan_fresh : plan_held) : hot_plan_fresh;
+  assign hot_plan_set = acquire ? (match_fresh ? plan_fresh_carry : plan_held) : hot_plan_fresh_carry;
+  assign hot_carry = acquire ? carry_now : (hot_operand_valid ? hot_carry_now : hot_sum_carry);
 
   // hot operand stage
   logic                          hot_stage_clk;
-  logic [ACC_WORD-ACC_COUNT-1:0] hot_operand_addend;
   logic                          hot_first;
   logic                          hot_take_sum;
 
@@ -308,16 +313,10 @@ module dmm_accum_bank
   );
 
   always_ff @(posedge hot_stage_clk) begin
-    hot_operand_addend <= hot_addend;
+    hot_operand_slot <= hot_slot;
     hot_first <= acquire;
     hot_take_sum <= match_fresh | ~valid_operand;
-    if (acquire) begin
-      hot_plan <= plan_next;
-    end else if (hot_operand_valid) begin
-      hot_plan <= hot_carry_now ? hot_plan_fresh_carry : hot_plan_fresh;
-    end else begin
-      hot_plan <= hot_plan_held;
-    end
+    hot_plan <= hot_carry ? hot_plan_set : hot_plan_clear;
   end
 
   // hot select, align, add
@@ -327,10 +326,14 @@ module dmm_accum_bank
   for (genvar c = 0; c < 3; c++) begin : g_hot_component
     logic signed [WIDE-1:0] addend_wide;
     logic signed [WIDE-1:0] operand;
+    logic signed [WIDE-1:0] larger;
+    logic signed [WIDE-1:0] smaller;
 
-    assign addend_wide = WIDE'($signed(hot_operand_addend[c * ACC_MANT +: ACC_MANT]));
+    assign addend_wide = WIDE'($signed(hot_mantissa[c * ACC_MANT +: ACC_MANT]));
     assign operand = hot_first ? (hot_take_sum ? sum_mantissa[c] : previous_mantissa[c]) : hot_sum_mantissa[c];
-    assign hot_total[c] = (addend_wide >>> hot_plan.shift_addend) + (operand >>> hot_plan.shift_sum);
+    assign larger = hot_plan.swap ? operand : addend_wide;
+    assign smaller = hot_plan.swap ? addend_wide : operand;
+    assign hot_total[c] = (larger >>> hot_plan.shift_larger) + (smaller >>> hot_plan.shift_smaller);
     assign hot_overflow[c] = hot_total[c][WIDE-1] ^ hot_total[c][WIDE-2];
   end
 
@@ -378,12 +381,10 @@ module dmm_accum_bank
       valid_operand <= 1'b0;
       valid_write <= 1'b0;
       hot_operand_valid <= 1'b0;
-      hot_write <= 1'b0;
     end else begin
       valid_operand <= main_issue | give_back;
       valid_write <= valid_operand;
       hot_operand_valid <= hot_issue;
-      hot_write <= write_back;
     end
   end
 
@@ -401,7 +402,7 @@ module dmm_accum_bank
   always_ff @(posedge control_clk) begin
     if (rst || hot_issue) begin
       hot_clean <= 1'b0;
-    end else if (hot_write) begin
+    end else if (give_back) begin
       hot_clean <= 1'b1;
     end
   end

@@ -9,9 +9,11 @@ module dmm_accum_slots
   output logic                                         available,
   output logic [2:0]                                   write_slot,
   output logic                                         empty,
-  input  logic [2*ACC_BANKS-1:0][2:0]                  read_slot,
-  output logic [2*ACC_BANKS-1:0][ACC_WORD-ACC_COUNT-1:0] read_addend,
-  input  logic [2*ACC_BANKS-1:0]                       release_valid
+  input  logic [2*ACC_BANKS-1:0][2:0]                  issue_slot,
+  output logic [2*ACC_BANKS-1:0][ACC_EXP-1:0]          issue_exponent,
+  input  logic [2*ACC_BANKS-1:0]                       release_valid,
+  input  logic [2*ACC_BANKS-1:0][2:0]                  operand_slot,
+  output logic [2*ACC_BANKS-1:0][3*ACC_MANT-1:0]       operand_mantissa
 );
 
   logic [7:0][ACC_WORD-ACC_COUNT-1:0] addend;
@@ -54,9 +56,11 @@ module dmm_accum_slots
     assign addend[s] = stored;
   end
 
-  // two paths a bank, each releasing the slot it reads
+  // Two paths a bank. A path reads the exponent of the slot that it issues and releases, and
+  // the mantissas a cycle later: a released slot is written again no sooner than that edge.
   for (genvar r = 0; r < 2 * ACC_BANKS; r++) begin : g_read
-    assign read_addend[r] = addend[read_slot[r]];
+    assign issue_exponent[r] = addend[issue_slot[r]][3 * ACC_MANT +: ACC_EXP];
+    assign operand_mantissa[r] = addend[operand_slot[r]][3 * ACC_MANT-1:0];
   end
 
   // updates still queued per slot
@@ -66,7 +70,7 @@ module dmm_accum_slots
     for (int s = 0; s < 8; s++) begin
       released[s] = '0;
       for (int r = 0; r < 2 * ACC_BANKS; r++) begin
-        released[s] = released[s] + 3'(release_valid[r] && read_slot[r] == 3'(s));
+        released[s] = released[s] + 3'(release_valid[r] && issue_slot[r] == 3'(s));
       end
     end
   end
