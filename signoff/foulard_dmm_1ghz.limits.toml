@@ -86,5 +86,5 @@ value = "bench_cluster_cycles / (1150 - 350 * (bench_shell_lanes - 1) + 100 * (b
 max = 1.05
 
 [[goal]]
-figure = "die_area_um2"   # the 3:2 outline at 54% starting utilization of the frozen netlist: 194.94 x 130.68 um
-max = 25475
+figure = "die_area_um2"   # the 3:2 outline at 54% starting utilization of the netlist with a second add path in each accumulator bank: about 600 um2 of cells more than release 2.2 (194.94 x 130.68 um) give about 200.3 x 134.2 um, and the bound leaves 2% for the estimate
+max = 27500

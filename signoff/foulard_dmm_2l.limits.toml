@@ -86,5 +86,5 @@ value = "bench_cluster_cycles / (1150 - 350 * (bench_shell_lanes - 1) + 100 * (b
 max = 1.05
 
 [[goal]]
-figure = "die_area_um2"   # the derivative's 3:2 outline at 54% starting utilization of its own placed netlist: 204.66 x 137.16 um
-max = 28072
+figure = "die_area_um2"   # the derivative's 3:2 outline at 54% starting utilization of its own placed netlist with a second add path in each accumulator bank: about 600 um2 of cells more than release 2.2 (204.66 x 137.16 um) give about 208.9 x 140.0 um, and the bound leaves 2% for the estimate
+max = 30000

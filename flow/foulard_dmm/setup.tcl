@@ -39,19 +39,21 @@ foreach flavour $logic_flavours {
 }
 
 # core outline
-# 3:2 core sized for 54% utilization of the placed netlist. With one shell
-# lane the floorplan holds 7,185 um2 of cells (scan flops swapped in, taps
-# included) and 6,201 um2 of macros, so the core takes 13,386 / 0.54 =
-# 24,790 um2: 476 rows of 0.27 um by 3,570 sites of 0.054 um
-# (192.78 x 128.52 um, 54.0%). This outline is the die-area goal from now on.
-set core_rows 476
-set core_sites 3570
+# 3:2 core sized for 54% utilization (specification, section "Outline"). The
+# floorplan holds 8,310.7 um2 of cells (scan flops swapped in, taps and spares
+# included) and 6,201.0 um2 of macros, so the core takes 14,511.7 / 0.54 =
+# 26,874 um2. A 3:2 core is 2k rows of 0.27 um by 15k sites of 0.054 um; k =
+# 247 gives 494 rows by 3,705 sites (200.07 x 133.38 um, 26,685 um2). The
+# next, k = 248, would take the die to 27,630 um2, over its goal of 27,500.
+set core_rows 494
+set core_sites 3705
 set core_margin 1.08
 set target_utilization 0.54
 
-# pin rows of the edges at their release 2.0 places
-set pin_scale_x 1.0
-set pin_scale_y 1.0
+# pins keep release 2.0's sides and order, spread over the edges of the
+# outline on which they were placed first (194.94 x 130.68 um)
+set pin_scale_x [expr {($core_sites * 0.054 + 2 * $core_margin) / 194.94}]
+set pin_scale_y [expr {($core_rows * 0.27 + 2 * $core_margin) / 130.68}]
 
 # routing
 set signal_layers {M2 M7}
