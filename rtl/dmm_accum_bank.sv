@@ -42,15 +42,21 @@ module dmm_accum_bank
   // Alignment of an add: the base exponent of the sum and the shift of each operand. The sum
   // register keeps 27-bit mantissas and a carry bit, and the renormalization is left to the next
   // add and to the write, which keeps it out of the forwarding loop. A held carry adds one place
-  // to the sum's shift, and a floor of a floor is one floor, so the result is exact. The operand
-  // with the larger exponent shifts by the held carry at most, so each path has one full
-  // shifter, for the other operand; swap marks the sum as the larger.
+  // to the sum's shift, and a floor of a floor is one floor, so the result is exact.
+  typedef struct packed {
+    logic [ACC_EXP-1:0] base;
+    logic [4:0]         shift_addend;
+    logic [4:0]         shift_sum;
+  } plan_t;
+
+  // The hot path's plan names the operand with the larger exponent, which shifts by the held
+  // carry at most, so the hot path has one full shifter, for the other operand.
   typedef struct packed {
     logic [ACC_EXP-1:0] base;
     logic               swap;
     logic               shift_larger;
     logic [4:0]         shift_smaller;
-  } plan_t;
+  } hot_plan_t;
 
   function automatic logic [4:0] saturate(input logic [6:0] amount);
     saturate = (amount > 7'd31) ? 5'd31 : amount[4:0];
@@ -65,14 +71,32 @@ module dmm_accum_bank
     sum_exponent = {1'b0, sum_base} + 7'(sum_carry);
     if ({1'b0, addend_exponent} >= sum_exponent) begin
       alignment.base = addend_exponent;
-      alignment.swap = 1'b0;
-      alignment.shift_larger = 1'b0;
-      alignment.shift_smaller = saturate({1'b0, addend_exponent} - {1'b0, sum_base});
+      alignment.shift_addend = 5'd0;
+      alignment.shift_sum = saturate({1'b0, addend_exponent} - {1'b0, sum_base});
     end else begin
       alignment.base = sum_exponent[ACC_EXP-1:0];
-      alignment.swap = 1'b1;
-      alignment.shift_larger = sum_carry;
-      alignment.shift_smaller = saturate(sum_exponent - {1'b0, addend_exponent});
+      alignment.shift_addend = saturate(sum_exponent - {1'b0, addend_exponent});
+      alignment.shift_sum = 5'(sum_carry);
+    end
+  endfunction
+
+  function automatic hot_plan_t hot_alignment(
+    input logic [ACC_EXP-1:0] addend_exponent,
+    input logic [ACC_EXP-1:0] sum_base,
+    input logic               sum_carry
+  );
+    logic [6:0] sum_exponent;
+    sum_exponent = {1'b0, sum_base} + 7'(sum_carry);
+    if ({1'b0, addend_exponent} >= sum_exponent) begin
+      hot_alignment.base = addend_exponent;
+      hot_alignment.swap = 1'b0;
+      hot_alignment.shift_larger = 1'b0;
+      hot_alignment.shift_smaller = saturate({1'b0, addend_exponent} - {1'b0, sum_base});
+    end else begin
+      hot_alignment.base = sum_exponent[ACC_EXP-1:0];
+      hot_alignment.swap = 1'b1;
+      hot_alignment.shift_larger = sum_carry;
+      hot_alignment.shift_smaller = saturate(sum_exponent - {1'b0, addend_exponent});
     end
   endfunction
 
@@ -104,7 +128,9 @@ module dmm_accum_bank
   logic [ACC_EXP-1:0]         hot_sum_base;
   logic                       hot_sum_carry;
   logic [ACC_COUNT-1:0]       hot_sum_count;
-  plan_t                      hot_plan;
+  hot_plan_t                  hot_plan;
+  hot_plan_t                  hot_plan_now;
+  logic [ACC_EXP-1:0]         hot_base;
   logic                       hot_carry_now;
 
   logic                       hot_clean;
@@ -162,11 +188,6 @@ module dmm_accum_bank
   assign plan_held = alignment(main_exponent, sum_base, sum_carry);
   assign plan_next = match_fresh ? (carry_now ? plan_fresh_carry : plan_fresh) : plan_held;
 
-  // base of the hot sum at the next edge, for the give-back
-  logic [ACC_EXP-1:0] hot_base_next;
-
-  assign hot_base_next = hot_operand_valid ? hot_plan.base : hot_sum_base;
-
   // operand stage
   logic                          stage_clk;
   logic [ACC_EXP-1:0]            addend_exponent;
@@ -194,7 +215,7 @@ module dmm_accum_bank
       take_memory <= 1'b0;
       take_hot <= 1'b1;
       forwarded <= 1'b1;
-      plan_forward <= '{base: hot_base_next, swap: 1'b1, shift_larger: 1'b0, shift_smaller: 5'd0};
+      plan_forward <= '{base: hot_base, shift_addend: 5'd0, shift_sum: 5'd0};
     end else begin
       addend_exponent <= main_exponent;
       main_operand_slot <= main_slot;
@@ -224,8 +245,6 @@ module dmm_accum_bank
     logic signed [WIDE-1:0] addend_wide;
     logic signed [WIDE-1:0] memory_wide;
     logic signed [WIDE-1:0] operand;
-    logic signed [WIDE-1:0] larger;
-    logic signed [WIDE-1:0] smaller;
 
     assign addend_wide = WIDE'($signed(main_mantissa[c * ACC_MANT +: ACC_MANT])) & {WIDE{~take_hot}};
     assign memory_wide = WIDE'($signed(read_data[c * ACC_MANT +: ACC_MANT]));
@@ -233,9 +252,7 @@ module dmm_accum_bank
                    | (previous_mantissa[c] & {WIDE{take_previous}})
                    | (memory_wide & {WIDE{take_memory}})
                    | (hot_sum_mantissa[c] & {WIDE{take_hot}});
-    assign larger = plan_now.swap ? operand : addend_wide;
-    assign smaller = plan_now.swap ? addend_wide : operand;
-    assign total[c] = (larger >>> plan_now.shift_larger) + (smaller >>> plan_now.shift_smaller);
+    assign total[c] = (addend_wide >>> plan_now.shift_addend) + (operand >>> plan_now.shift_sum);
     assign overflow[c] = total[c][WIDE-1] ^ total[c][WIDE-2];
   end
 
@@ -284,25 +301,25 @@ module dmm_accum_bank
   assign write_data[EXP_LSB +: ACC_EXP] = sum_base + ACC_EXP'(sum_carry);
   assign write_data[COUNT_LSB +: ACC_COUNT] = sum_count;
 
-  // Hot path alignment: the first update takes the main path's plan, later ones the hot sum's.
-  // An idle hot path's plan still holds the base of its sum.
-  plan_t hot_plan_fresh;
-  plan_t hot_plan_fresh_carry;
-  plan_t hot_plan_clear;
-  plan_t hot_plan_set;
-  logic  hot_carry;
+  // Hot path alignment. The first update takes the main path's plan; where the head met the
+  // main path's previous sum, both plans are kept and the main path's carry, registered by then,
+  // picks one in the operand stage. Later updates align against the hot sum, whose carry
+  // selects last.
+  hot_plan_t          hot_plan_fresh;
+  hot_plan_t          hot_plan_fresh_carry;
+  hot_plan_t          hot_plan_carry;
+  logic               hot_carry;
+  logic               hot_first;
+  logic               hot_first_fresh;
 
-  assign hot_plan_fresh = alignment(hot_exponent, hot_plan.base, 1'b0);
-  assign hot_plan_fresh_carry = alignment(hot_exponent, hot_plan.base, 1'b1);
-
-  // the carry that picks the plan arrives last, so it selects at the end
-  assign hot_plan_clear = acquire ? (match_fresh ? plan_fresh : plan_held) : hot_plan_fresh;
-  assign hot_plan_set = acquire ? (match_fresh ? plan_fresh_carry : plan_held) : hot_plan_fresh_carry;
-  assign hot_carry = acquire ? carry_now : (hot_operand_valid ? hot_carry_now : hot_sum_carry);
+  assign hot_plan_now = (hot_first & hot_first_fresh & sum_carry) ? hot_plan_carry : hot_plan;
+  assign hot_base = hot_operand_valid ? hot_plan_now.base : hot_sum_base;
+  assign hot_carry = hot_operand_valid ? hot_carry_now : hot_sum_carry;
+  assign hot_plan_fresh = hot_alignment(hot_exponent, hot_base, 1'b0);
+  assign hot_plan_fresh_carry = hot_alignment(hot_exponent, hot_base, 1'b1);
 
   // hot operand stage
   logic                          hot_stage_clk;
-  logic                          hot_first;
   logic                          hot_take_sum;
 
   dmm_icg u_hot_stage_icg (
@@ -315,8 +332,14 @@ module dmm_accum_bank
   always_ff @(posedge hot_stage_clk) begin
     hot_operand_slot <= hot_slot;
     hot_first <= acquire;
+    hot_first_fresh <= match_fresh;
     hot_take_sum <= match_fresh | ~valid_operand;
-    hot_plan <= hot_carry ? hot_plan_set : hot_plan_clear;
+    hot_plan_carry <= hot_alignment(main_exponent, plan_now.base, 1'b1);
+    if (acquire) begin
+      hot_plan <= match_fresh ? hot_alignment(main_exponent, plan_now.base, 1'b0) : hot_alignment(main_exponent, sum_base, sum_carry);
+    end else begin
+      hot_plan <= hot_carry ? hot_plan_fresh_carry : hot_plan_fresh;
+    end
   end
 
   // hot select, align, add
@@ -331,9 +354,9 @@ module dmm_accum_bank
 
     assign addend_wide = WIDE'($signed(hot_mantissa[c * ACC_MANT +: ACC_MANT]));
     assign operand = hot_first ? (hot_take_sum ? sum_mantissa[c] : previous_mantissa[c]) : hot_sum_mantissa[c];
-    assign larger = hot_plan.swap ? operand : addend_wide;
-    assign smaller = hot_plan.swap ? addend_wide : operand;
-    assign hot_total[c] = (larger >>> hot_plan.shift_larger) + (smaller >>> hot_plan.shift_smaller);
+    assign larger = hot_plan_now.swap ? operand : addend_wide;
+    assign smaller = hot_plan_now.swap ? addend_wide : operand;
+    assign hot_total[c] = (larger >>> hot_plan_now.shift_larger) + (smaller >>> hot_plan_now.shift_smaller);
     assign hot_overflow[c] = hot_total[c][WIDE-1] ^ hot_total[c][WIDE-2];
   end
 
@@ -361,7 +384,7 @@ module dmm_accum_bank
 
   always_ff @(posedge hot_sum_clk) begin
     hot_sum_mantissa <= hot_total;
-    hot_sum_base <= hot_plan.base;
+    hot_sum_base <= hot_plan_now.base;
     hot_sum_carry <= hot_carry_now;
     hot_sum_count <= hot_operand_count + ACC_COUNT'(hot_count_step);
   end
