@@ -1328,8 +1328,8 @@ test-bench-stop:
 # run as bench-stop builds and runs its bench. It reads tests/cases/fan_run,
 # pair_run and fan_eight (written by tests/bench/gen_fan_cases.py from the
 # model), and the top bench's torus and full sets for the torus runs, which
-# measure the same figures on strip-ordered clusters. Outside make ci and make
-# signoff.
+# measure the same figures on strip-ordered clusters. make ci runs it at one
+# and two lanes, and sign-off runs it among its extra benches.
 FAN_BENCH := tests/bench/dmm_fan_tb.sv
 FAN_RUNS := fan_intake pair_intake fan_period torus_intake torus_period
 FAN := $(CHECKS)/bench_fan
@@ -1381,17 +1381,17 @@ CI_DESIGNS := foulard_dmm_1ghz foulard_dmm_2l
 CI_CHAINS.foulard_dmm_1ghz := function \
 	test-check-celllist+place+check-floorplan+test-check-floorplan+check-spares-place+test-check-spares+check-celllist+equivalence+test-equivalence \
 	early tools+lock+test-bench-stop+test-bench-wake+check-gate-watch+test-check-gate-watch+test-gate-watch-mutants \
-	bench-stop bench-wake
+	bench-stop bench-wake bench-fan
 CI_CHAINS.foulard_dmm_2l := function \
-	place+check-floorplan+check-pin-sides+test-check-pin-sides+lane-paths+check-celllist+equivalence early
+	place+check-floorplan+check-pin-sides+test-check-pin-sides+lane-paths+check-celllist+equivalence early bench-fan
 CI_PLACED_STEPS := early
 # threads of each step as its recipe and the block's setup pin them; every
 # other step takes one
 CI_THREADS := function:4 place:4 early:2 equivalence:2 test-equivalence:2 \
-	bench-stop:4 bench-wake:4 test-bench-stop:4 test-bench-wake:4
+	bench-stop:4 bench-wake:4 test-bench-stop:4 test-bench-wake:4 bench-fan:4
 .PHONY: ci $(addprefix ci-,function early place check-floorplan check-pin-sides test-check-pin-sides lane-paths check-spares-place \
 	test-check-spares test-check-floorplan check-celllist test-check-celllist equivalence test-equivalence tools lock \
-	bench-stop bench-wake test-bench-stop test-bench-wake check-gate-watch test-check-gate-watch test-gate-watch-mutants)
+	bench-stop bench-wake bench-fan test-bench-stop test-bench-wake check-gate-watch test-check-gate-watch test-gate-watch-mutants)
 ci:
 	@python3 scripts/ci_steps.py --cores $(CI_CORES) $(addprefix --threads ,$(CI_THREADS)) $(addprefix --placed ,$(CI_PLACED_STEPS)) \
 		$(foreach design,$(CI_DESIGNS),--design $(design) designs/$(design).json $(call build_root,$(design))/ci $(CI_CHAINS.$(design)))
@@ -1414,6 +1414,8 @@ ci-test-bench-stop:
 	$(MAKE) --no-print-directory test-bench-stop STOP_FAULT_THREADS=1
 
 ci-bench-wake: bench-wake
+
+ci-bench-fan: bench-fan
 
 ci-test-bench-wake: test-bench-wake
 

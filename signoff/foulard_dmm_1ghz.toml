@@ -154,6 +154,15 @@ top = "dmm_cdc_reset_tb"
 files = ["tests/bench/dmm_cdc_reset_tb.sv"]
 plusargs = ["+test=apb_reset +seed=1", "+test=core_reset +seed=1"]
 
+# shared vertices: a fan of 256 triangles around one vertex and triangles
+# (5, 6, r), each against the strips' 260 cycles; full clusters sent as eight
+# fans of 32 triangles and as the torus, against the cluster-period bound
+[[extra_bench]]
+top = "dmm_fan_tb"
+files = ["tb/dmm_tb_pkg.sv", "tests/bench/dmm_fan_tb.sv"]
+plusargs = ["+test=fan_intake +seed=1", "+test=pair_intake +seed=1", "+test=fan_period +seed=1",
+    "+test=torus_intake +seed=1", "+test=torus_period +seed=1"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -208,6 +217,12 @@ sources.VSS = [
     ["M9", 139.080, 64.000],
     ["M9", 147.080, 114.000],
     ["M9", 139.080, 114.000],
+    ["M9", 195.080, 14.000],
+    ["M9", 187.080, 14.000],
+    ["M9", 195.080, 64.000],
+    ["M9", 187.080, 64.000],
+    ["M9", 195.080, 114.000],
+    ["M9", 187.080, 114.000],
 ]
 
 [[rebuilt]]
