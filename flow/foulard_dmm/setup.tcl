@@ -39,14 +39,14 @@ foreach flavour $logic_flavours {
 }
 
 # core outline
-# 3:2 core sized for 54% utilization (specification, section "Outline"). The
-# floorplan holds 8,310.7 um2 of cells (scan flops swapped in, taps and spares
-# included) and 6,201.0 um2 of macros, so the core takes 14,511.7 / 0.54 =
-# 26,874 um2. A 3:2 core is 2k rows of 0.27 um by 15k sites of 0.054 um; k =
-# 247 gives 494 rows by 3,705 sites (200.07 x 133.38 um, 26,685 um2). The
-# next, k = 248, would take the die to 27,630 um2, over its goal of 27,500.
-set core_rows 494
-set core_sites 3705
+# 3:2 core sized for 54% utilization of the placed netlist, spares aside
+# (specification, section "Outline"). A 3:2 core is 2k rows of 0.27 um by 15k
+# sites of 0.054 um. On k = 247 the placement held 8,440.0 um2 of cells
+# without the spares and 6,201.0 um2 of macros, so the core takes 14,641.0 /
+# 0.54 = 27,113 um2, and k = 248 gives 496 rows by 3,720 sites (200.88 x
+# 133.92 um, 26,903 um2, 54.4%).
+set core_rows 496
+set core_sites 3720
 set core_margin 1.08
 set target_utilization 0.54
 

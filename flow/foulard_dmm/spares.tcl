@@ -28,35 +28,37 @@ set spare_group {
 set spare_tie_kind tielo_1
 set spare_flop_kind sdfh_1
 
-# Grid: the centres of a 9 x 6 grid of 22.23 um squares over the core
-# (200.07 x 133.38 um). Points inside a macro or its halo are left out.
+# Grid: the centres of a 9 x 6 grid of 22.32 um squares over the core
+# (200.88 x 133.92 um). Points inside a macro or its halo are left out.
 set spare_grid_columns 9
 set spare_grid_rows 6
 
 # The south control band, where the sequencer, the APB slave, the crossing
-# and the reset logic lie, takes 8 groups of its own on a 4 x 2 lattice. Its
-# south row takes the place of four grid points of the first grid row, each
-# within 15 um of a band group; without them every placeable site is still
-# within 18 um of a group centre (the insertion checks 20 um).
+# and the reset logic lie, takes 8 groups of its own on a 4 x 2 lattice, in
+# the place of three grid points of the first grid row and one of the second,
+# each near a band group (the insertion checks that every placeable site is
+# within 20 um of a group centre).
 set spare_band [list [expr {40.0 * $pin_scale_x}] 0.0 [expr {172.0 * $pin_scale_x}] [expr {55.0 * $pin_scale_y}]]
 set spare_band_columns 4
 set spare_band_rows 2
-set spare_band_replaces {r0_c2 r0_c4 r0_c5 r0_c6}
+set spare_band_replaces {r0_c2 r0_c4 r0_c5 r0_c6 r1_c7}
 set spare_groups 48
 
 # Grid and band points that fall in a macro and are moved beside it instead, in
-# um. The grid's second column falls in replica B's halo and moves to the
-# middle of the channel between replicas A and B. The two south-east points
-# move toward the triangle store, so that the rows east of the store stay
-# within reach.
+# um. Band point b0_c2 falls in the first high accumulator macro's halo and
+# moves west of it. The grid's second column falls in replica B's halo and
+# moves to the middle of the channel between replicas A and B. The sixth
+# column falls in the halos of the high accumulator macros; two of its points
+# move west of them, and the fifth column reaches the rest of the bank logic.
 set spare_moved_points {
+    b0_c2 {119.0 14.0}
     b0_c3 {139.0 13.75}
-    r0_c8 {186.0 10.0}
-    r1_c8 {184.0 28.0}
-    r2_c1 {26.9 56.66}
-    r3_c1 {26.9 78.89}
-    r4_c1 {26.9 101.12}
-    r5_c1 {26.9 123.35}
+    r2_c1 {26.9 56.88}
+    r3_c1 {26.9 79.2}
+    r4_c1 {26.9 101.52}
+    r5_c1 {26.9 123.84}
+    r3_c5 {120.7 79.2}
+    r5_c5 {120.7 123.84}
 }
 
 # Keep-outs besides the macros and their halos: the strip in front of a
