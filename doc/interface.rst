@@ -521,9 +521,6 @@ and the idle window, from which the power figures are taken.
 
 ``cluster_cycles`` is counted in ``clk`` cycles and must be at most 1.05 x
 1,150 cycles at one lane in either bin, and at most 1.05 x 800 cycles at two
-lanes. The bound holds for strip-ordered triangles such as the workload's. A
-triangle order in which one vertex is named by a long run stalls the triangle
-pass (specification, section "Pipeline and hazards"): full clusters ordered as
-eight fans of 32 triangles take 1,268 cycles at one lane and 885 at two. The bench takes the period of ``clk``
+lanes. The bench takes the period of ``clk``
 from ``+period_ns``, which sign-off sets from the bin's design file, so the
 times that it prints are those of the bin.

@@ -385,33 +385,57 @@ Pipeline and hazards
 ~~~~~~~~~~~~~~~~~~~~
 
 A triangle's addend enters an 8-entry slot buffer, and each of its three
-updates enters the queue of its bank (three enqueue ports, one dequeue a cycle
-per bank, 8 entries). The face-normal pipeline stalls only when a queue or the
-slot buffer is full. A slot is freed when its third update has been applied.
+updates enters the queue of its bank (three enqueue ports, 8 entries). The
+face-normal pipeline stalls only when a queue or the slot buffer is full. A
+slot is freed when its third update has been issued. An update reads its
+slot's exponent when it is issued and the mantissas a cycle later, in its
+operand stage. A freed slot is written again no sooner than the end of that
+cycle.
 
-Each bank runs read-modify-write: the read address is presented in cycle k, the
-macro's read data is valid in cycle k+1, and in k+1 the operand is selected,
-aligned and added, and the sum is registered. The registered sum is written to
-both macros of the bank in cycle k+2. A read sampled at the edge of a write
-returns the old word, so the operand is forwarded from the bank's previous sum
-(update k-1) or the one before (update k-2) when the word matches, the newer
-first. The match flags are computed and registered a cycle early. The loop from
-the sum register through select, align, add and renormalize back to the sum
-register is one cycle, local to one bank, so consecutive updates of one vertex
-never stall.
+Each bank has two add paths. The main path reads and writes the bank's
+macros. The hot path holds one vertex of the bank, the hot vertex, in a sum
+register of its own. The bank takes up to two updates a cycle from the head
+of its queue, in order:
 
-Each bank applies one update a cycle. A vertex named by every triangle of a
-run takes its bank's whole rate, so that bank's share of the other vertices
-fills its queue and the face-normal pipeline stalls. The 256 triangles of a
-fan around one vertex are taken in 374 cycles instead of about 260, and
-triangles (5, 6, r) in 314 (``make bench-fan`` on the RTL of commit 3917e0a). A second add path for such a vertex
-would remove the stall. It is not built: a bank's add path is most of the
-bank's 316.5 um2 in synthesis, and four more would take the placed netlist
-about 2 points of utilization past the floorplan's 55% bound on the locked
-outline (an estimate).
+* The head and the update behind it, one to each path, when exactly one of
+  the two is an update of the hot vertex.
+* Otherwise the head alone, to the hot path if it updates the hot vertex and
+  to the main path if not.
+
+The main path runs read-modify-write: the read address is presented in cycle
+k, the macro's read data is valid in cycle k+1, and in k+1 the operand is
+selected, aligned and added, and the sum is registered. The registered sum is
+written to both macros of the bank in cycle k+2. A read sampled at the edge of
+a write returns the old word, so the operand is forwarded from the path's
+previous sum (update k-1) or the one before (update k-2) when the word
+matches, the newer first. The match flags are computed and registered a cycle
+early. The loop from the sum register through select, align, add and
+renormalize back to the sum register is one cycle, local to one bank, so
+consecutive updates of one vertex never stall.
+
+The hot path takes a vertex when the bank's queue holds 4 or more updates,
+neither the head nor the update behind it is the hot vertex's, and the head
+matches the main path's previous sum or the one before. In that cycle the head goes to the hot path, whose first
+operand is the sum that the main path would have forwarded, and the main path
+takes no update from the queue. Later updates of the hot vertex add into the
+hot sum in a one-cycle loop like the main path's. The hot sum goes back to the
+macros through the main path, which adds zero to it, keeps its count and
+writes it. This happens in the cycle in which the hot path takes another
+vertex, and in any cycle in which neither path takes an update while the hot
+sum is not yet written back. The hot path gives up its vertex once its sum is
+written back, the slot buffer is empty and the bank's queue is empty. A vertex
+is on one path at a time and the queue keeps arrival order, so the updates of
+a vertex are applied in triangle order.
+
+The hot path serves any vertex that takes its bank's whole rate. A fan of 256
+triangles around one vertex and the triangles (5, 6, r) are taken at one a
+cycle after the fill, as strips are. A bank still takes at most two updates a
+cycle and one of each vertex, so a run that names two vertices of one bank in
+every triangle, or one vertex twice in every triangle, stalls.
 
 The triangle pass ends when the triangle intake has sent its last triangle and
-the slot buffer, every queue and every bank pipeline are empty.
+the slot buffer, every queue and both paths of every bank are empty and no
+bank holds a hot vertex.
 
 Direction (dmm_dir)
 -------------------
@@ -695,10 +719,8 @@ L(N-1) starts, and V(N+1) may start in the drain of T(N). A cluster of three
 vertices and one triangle therefore takes about 100 cycles, set by the 68
 records on the result port, not by the formula. The bench measures the period
 of full clusters as ``cluster_cycles`` (interface specification, section
-"Bench figures"). T holds while no accumulator bank receives more than one
-update a cycle on average (section `Pipeline and hazards`_). Full clusters
-ordered as eight fans of 32 triangles take 1,268 cycles at one lane and 885
-at two (``make bench-fan``).
+"Bench figures"). T holds for every triangle order that the banks take at
+one triangle a cycle (section `Pipeline and hazards`_).
 
 Cluster matching
 ~~~~~~~~~~~~~~~~
