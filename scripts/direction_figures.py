@@ -334,7 +334,7 @@ def fold_points(rng, fold):
 
     The turn sets r at the shared vertices just above CANCELLATION. Each
     coordinate lies 1/64 step off a grid point, where the snap moves it by
-    almost half a step.
+    almost half a step, mostly on the side that aligns the snap errors.
     """
     height = HEIGHT * 2 ** rng.uniform(0, 0.1)
     longest = SHAPE * 2 ** rng.uniform(-0.15, 0) * height
@@ -348,6 +348,9 @@ def fold_points(rng, fold):
         offset = [points[apex][a] - points[start][a] for a in range(3)]
         along = sum(axis[a] * offset[a] for a in range(3)) / sum(c * c for c in axis)
         mirror = [2 * (points[start][a] + along * axis[a]) - points[apex][a] for a in range(3)]
+        if rng.random() < 0.5:
+            # the image's apex over the other end of the edge: the two slivers then point opposite ways
+            mirror = [mirror[a] + (1 - 2 * along) * axis[a] for a in range(3)]
         angle = 2 * math.acos(rng.uniform(CANCELLATION, CANCELLATION + 0.03))
         points.append(turned(mirror, points[start], points[end], angle))
         triangles.append((end, start, 3))
@@ -356,7 +359,47 @@ def fold_points(rng, fold):
         first = rng.randrange(3)
         ordered.append(tuple(triangle[(first + k) % 3] for k in range(3)))
     points = cases.transform(points, cases.rotation(rng), [98304 + rng.uniform(-4096, 4096) for _ in range(3)])
-    return [[math.floor(c) + rng.choice((1 / 64, 63 / 64)) for c in p] for p in points], ordered
+    if rng.random() < 0.25:
+        return [[math.floor(c) + rng.choice((1 / 64, 63 / 64)) for c in p] for p in points], ordered
+    return aligned_snap(points, ordered), ordered
+
+
+def float_directions(points, triangles):
+    sums = [[0.0] * 3 for _ in points]
+    for triangle in triangles:
+        p = [points[i] for i in triangle]
+        normal = m.cross([p[1][a] - p[0][a] for a in range(3)], [p[2][a] - p[0][a] for a in range(3)])
+        for i in triangle:
+            for a in range(3):
+                sums[i][a] += normal[a]
+    return [[c / math.sqrt(sum(x * x for x in total)) for c in total] for total in sums]
+
+
+def aligned_snap(points, triangles):
+    """Put every coordinate on the side of its grid point that moves one component of one direction most.
+
+    The block takes the centre of each snapped interval, so an exact
+    coordinate 1/64 above a grid point lies almost half a step below the
+    centre. Signs follow the gradient of the reference direction at the
+    centres, the worst snap to first order.
+    """
+    centres = [[math.floor(c) + 0.5 for c in p] for p in points]
+    reference = float_directions(centres, triangles)
+    gradients = []
+    for vertex in range(len(points)):
+        for axis in range(3):
+            gradients.append([])
+    for moved in range(len(points)):
+        for coordinate in range(3):
+            shifted = [list(p) for p in centres]
+            shifted[moved][coordinate] += 1e-3
+            directions = float_directions(shifted, triangles)
+            for vertex in range(len(points)):
+                for axis in range(3):
+                    gradients[3 * vertex + axis].append(directions[vertex][axis] - reference[vertex][axis])
+    largest = max(gradients, key=lambda row: sum(abs(g) for g in row))
+    return [[math.floor(centres[v][a]) + (1 / 64 if largest[3 * v + a] > 0 else 63 / 64) for a in range(3)]
+            for v in range(len(points))]
 
 
 def turned(point, start, end, angle):
@@ -372,17 +415,30 @@ def turned(point, start, end, angle):
 
 
 def climb(points, triangles, facts, rng, steps, key):
-    """Move single coordinates by whole steps or across their grid point while the worst ED or the mean grows."""
+    """Turn the cluster a little or move one vertex, with the snap aligned again, or move one coordinate across
+    its grid point or by whole steps, while the worst ED or the mean grows."""
     for _ in range(steps):
         trial = [list(p) for p in points]
-        vertex = rng.randrange(len(trial))
-        axis = rng.randrange(3)
-        whole = math.floor(trial[vertex][axis])
-        fraction = trial[vertex][axis] - whole
-        if rng.random() < 0.3:
-            trial[vertex][axis] = whole + 1 - fraction
+        move = rng.random()
+        if move < 0.25:
+            centre = [sum(p[a] for p in trial) / len(trial) for a in range(3)]
+            axis = [rng.gauss(0, 1) for _ in range(3)]
+            angle = rng.gauss(0, 0.03)
+            trial = aligned_snap([turned(p, centre, [centre[a] + axis[a] for a in range(3)], angle) for p in trial],
+                                 triangles)
+        elif move < 0.5:
+            vertex = rng.randrange(len(trial))
+            trial[vertex] = [c + rng.gauss(0, 0.01 * HEIGHT) for c in trial[vertex]]
+            trial = aligned_snap(trial, triangles)
         else:
-            trial[vertex][axis] = whole + rng.choice((-1, 1)) * rng.randint(1, 16) + fraction
+            vertex = rng.randrange(len(trial))
+            axis = rng.randrange(3)
+            whole = math.floor(trial[vertex][axis])
+            fraction = trial[vertex][axis] - whole
+            if move < 0.65:
+                trial[vertex][axis] = whole + 1 - fraction
+            else:
+                trial[vertex][axis] = whole + rng.choice((-1, 1)) * rng.randint(1, 16) + fraction
         candidate = evaluate(trial, triangles)
         if not candidate['reasons'] and candidate[key] > facts[key]:
             points, facts = trial, candidate
