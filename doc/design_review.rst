@@ -80,7 +80,7 @@ Review of the plan
      - Block floating point: three 26-bit mantissas, 6-bit shared exponent.
      - Precision cases (full-span fan, 2^9-step triangles, mix); error
        bounds; loop slack at placement.
-     - closed: precision set within the bounds of the specification; the loop meets setup at sign-off (+46.0 ps worst at SS, route 5)
+     - closed: the bench holds the precision set to the figures of the direction bounds; the loop meets setup at sign-off (+46.0 ps worst at SS, route 5)
    * - R8
      - IR with one feed point per bump exceeds 2.5% with the locked macro
        powers.

@@ -456,75 +456,108 @@ Array Multipliers", section "Accuracy Metrics": ED is the absolute difference of
 one component, MED its mean, and NED the MED over the largest exact value, which
 is 1 for a unit vector, so NED equals MED here.
 
-The bounds hold per component at every vertex whose exact normal sum is at least
-half as long as the sum of the lengths of its triangles' exact normals, in a
-cluster in which no vertex is clamped, the header is free of errors and every
-triangle either has its three vertices on one line parallel to a grid axis or
-has edges of at least 512 grid steps, a height of at least 256 steps and a
-longest edge of at most 8 times its height. The MED is taken over the vertices
-of a case set that meet these conditions. A vertex with a zero normal whose
-reference is not zero counts with components of 0.
+Let ``S`` be the exact normal sum at a vertex, ``T`` the sum of its triangles'
+exact normal lengths and ``r = |S| / T``. The bounds hold per component at every
+vertex with ``r >= 1/2``, in a cluster in which no vertex is clamped, the header
+is free of errors and every triangle either has its three vertices on one line
+parallel to a grid axis (it then adds exactly zero) or has a height of at least
+8,192 grid steps and a longest edge of at most 4 times its height. Because the
+grid spans 2^21 steps, the height condition can hold only in a cluster whose
+extent is at most 256 times its smallest triangle height. The MED is taken per
+component over the vertices within these conditions of one case set in
+``tests/cases``, as ``python3 model/gen_cases.py`` writes them. A vertex with a
+zero normal whose reference is not zero counts with components of 0.
 
 .. list-table::
    :header-rows: 1
 
    * - Metric
      - Bound
+     - Derived
      - Measured by the model
-   * - Worst-case ED
+   * - Worst-case ED, every vertex within the conditions
      - 2^-7 (7.8e-3)
-     - 2.69e-3 (2^-8.5)
-   * - MED (= NED), over the vertices of a case set
+     - 7.68e-3
+     - 4.2e-4
+   * - MED (= NED), per case set
      - 2^-10 (9.8e-4)
-     - 2.8e-4 in the precision set, 1.2e-4 over all sets together
+     - none
+     - 1.5e-4 (``leafface`` set)
 
-The measured figures are printed by ``python3 model/gen_cases.py`` over the case
-sets in ``tests/cases``, for the vertices of the clusters within the edge and
-height conditions. These clusters include the precision set's fans, whose
-longest edges reach 30 times the height, outside the shape condition. No vertex
-in them has a ratio of the two lengths below 0.57.
-``python3 scripts/direction_figures.py`` prints the case-set figures under every
-condition. The bench checks both bounds on every run.
+The measured figures cover the 3,631 vertices of the case sets that lie within
+the conditions, printed by ``python3 scripts/direction_figures.py``. They leave
+a factor of 18 to the worst-case bound and 6.6 to the MED bound. The precision
+set has no cluster within the conditions.
 
-Let ``S`` be the exact normal sum at a vertex, ``T`` the sum of its triangles'
-normal lengths and ``r = |S| / T``. The grid snap, which the height condition
-limits, and the 12-bit edge rounding, which grows with the longest edge over the
-height, give each triangle's normal an error that does not shrink when the
-normals cancel, so the direction error can grow by up to 1/r.
-``python3 scripts/direction_figures.py --slivers`` (seed 1, 2,000 trials of each
-kind per band) measures single slivers (r = 1) and slivers folded about their
-shortest edge until r is just above 1/2, each listing its sharpest vertex first
-and each coordinate just off a grid point. The worst figures include two cases
-found by a local search, which the script keeps and evaluates (8.0e-3 at r = 1
-and 6.1e-3 at r = 0.51).
+The bench checks both bounds on every run over a wider set: every vertex of
+each case set's clusters that are free of position errors and have edges of at
+least 512 steps and heights of at least 256, whatever their shape and ratio.
+Over that set the model gives a worst ED of 2.69e-3 and a largest MED of 2.8e-4
+(precision set).
+
+The worst-case bound is derived term by term below, with ``l`` the longest edge
+and ``h`` the height of a triangle. A relative error ``e`` of every triangle's
+normal gives the vertex sum an error of at most ``e T = e |S| / r``, and a sum
+error of ``d |S|`` moves each component of the unit vector by at most
+``d (1 + d^2)``. The two triangle terms are largest together at a height of
+8,192 steps and a longest edge of 4 heights, so the figures are taken there,
+with ``r = 1/2`` and second-order terms included
+(``python3 scripts/direction_figures.py --derivation``).
 
 .. list-table::
    :header-rows: 1
 
-   * - Longest edge over height
-     - Worst ED at r = 1
-     - Worst ED at r near 1/2
-     - MED at r near 1/2
-   * - up to 2
-     - 2.5e-3
-     - 3.0e-3
-     - 2.5e-4
-   * - 2 to 4
-     - 3.2e-3
-     - 2.9e-3
-     - 3.2e-4
-   * - 4 to 8
-     - 5.0e-3
-     - 6.1e-3
-     - 4.8e-4
-   * - 8 to 16
-     - 8.0e-3
-     - 8.1e-3
-     - 8.3e-4
+   * - Term
+     - Reasoning
+     - Bound
+     - At the limit
+   * - Grid snap
+     - Every coordinate moves by at most half a step. The normal moves by each
+       vertex's move crossed with its opposite edge, and the perimeter is at
+       most ``2l + 2h``.
+     - ``sqrt(3) (1/h + 1/l)`` of the normal
+     - 2.64e-4
+   * - Edge rounding
+     - Every component of an edge moves by at most 2^-12 of the edge's largest
+       component. Both edges start at the triangle's first vertex and are at
+       most ``l`` long, and ``l^2`` is ``l/h`` times the normal's length.
+     - ``2 sqrt(3) 2^-12 l/h`` of the normal
+     - 3.38e-3
+   * - Both, over ``r``
+     -
+     - ``e / r``
+     - 7.30e-3
+   * - Accumulator floors
+     - The alignment and the renormalization lose less than one unit of the
+       word's last exponent per component at each of up to 256 updates, and
+       the conversion less than 2^-24 of each addend. That unit is at most
+       2^-24 of the sum of the addends' lengths, ``(1 + e) T``.
+     - ``sqrt(3) x 257 x 2^-24 (1 + e) T / |S|``
+     - 5.3e-5
+   * - Cut to 16 bits
+     - The largest component is at least 2^15 after the cut.
+     - ``sqrt(3) 2^-15``
+     - 5.3e-5
+   * - Reciprocal square root
+     - Table and Newton step (steps 5 and 6), evaluated over every input.
+     -
+     - 3.7e-5
+   * - FP16 rounding
+     - Half a unit in the last place of a component of at most 1.
+     - 2^-12
+     - 2.44e-4
+   * - Worst-case ED
+     -
+     -
+     - 7.68e-3
 
-For a longest edge of up to 8 heights, the condition r >= 1/2 leaves a factor
-of 1.3 to the worst-case bound and 2.0 to the MED bound. The next band passes
-2^-7.
+The derivation leaves 1.7% to the worst-case bound. It gives no MED figure
+below the worst case, so the MED bound holds for the case sets, where it is
+measured. The mean of another set of meshes, or of one cluster, is bounded only
+by the worst-case figure, and a single cluster within the conditions can have a
+mean above 2^-10. ``python3 scripts/direction_figures.py --stored`` evaluates the
+clusters kept in ``tests/cases/direction`` against the conditions, the bound and
+the derivation at each cluster's own triangles.
 
 Shell lanes (dmm_shell)
 -----------------------
