@@ -55,3 +55,4 @@ signoff_2_2_2l,release.rst,signoff,,,,,0,8897.6,,43.1,5.8,derivative layout_2l_2
 signoff_2_2_900,release.rst,signoff,,,,,0,7770.7,,156.5,6.6,release 2.0 layout_2_2_c at 1.111 ns: signoff run signoff/foulard_dmm.toml -j 4 --record at 1bf35d0: SIGNOFF PASS 28 passed; IR VDD 1.59% VSS 1.88%; 64.347 mW
 grid_final_2_2,release.rst,grid,,,,,,,,,,derivative full-load estimate on final DEF 1338f97790b6 (make grid-final with signoff_2_2_2l): 90.119 mW; VDD 1.78% VSS 1.80%
 ci_2_2,release.rst,ci,,,,,,,,,,make ci in a fresh clone of 71fac90 with an empty HOME: 29 passed 0 failed in 676 s (1bf35d0: 29 passed in 824 s; fa69027: 28 passed and test-check-spares failed)
+direction_2_3,release.rst,model,,,,,,,,,,direction precision with scripts/direction_figures.py at bd230f1: derived worst-case ED 7.684e-3 at heights from 8192 steps and shape 4 (2.920e-2 at the old 256 steps and shape 8); search of 6 x 100000 draws found 4.076e-3 within the new conditions (1.181e-2 within the old); case sets within the conditions 4.244e-4 worst and 1.484e-4 largest MED
