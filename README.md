@@ -83,11 +83,17 @@ its 1.111 ns bin reads setup +156.5 ps, IR VDD 1.59% and VSS 1.88%, 64.347 mW.
 - The APB reset's crossing is ordered by one `pclk` cycle, not by a
   handshake: it holds while the two synchronizers resolve fewer than nine
   `clk` edges apart.
-- The direction-precision conditions rest on the model's sweeps
-  (`scripts/direction_figures.py --slivers`), not on a proof, with a factor
-  of 1.3 to the worst-case bound at a longest edge of 8 heights. The
-  measured figures still include the precision set's fans, whose shape is
-  outside the new condition.
+- The direction bounds hold by a worst-case derivation
+  (`scripts/direction_figures.py --derivation`) only where every triangle is
+  at least 8,192 grid steps high with a longest edge of at most 4 heights,
+  and the derivation leaves 1.7% to the worst-case bound. A search near that
+  limit found at most 4.08e-3, about half of the bound
+  ([runs/release.rst](runs/release.rst), section "Release 2.3: direction
+  precision"), so the conditions are conservative. A cluster whose extent
+  passes 256 of its smallest triangle heights cannot meet them. The MED bound
+  is measured on the case sets, not derived, and one cluster within the
+  conditions has a mean above it (specification, section "Direction
+  precision").
 - The surviving mutants are clock-only or listed in
   [doc/checks.rst](doc/checks.rst): release 2.0's 13, 104 and 109 are caught
   by the gate watch and 103 by no test; at two lanes 13, 103 and 108 survive and the gate watch catches each.
