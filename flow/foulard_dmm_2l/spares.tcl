@@ -12,6 +12,7 @@ source flow/foulard_dmm/spares.tcl
 set spare_grid_columns 11
 set spare_grid_rows 6
 set spare_band {42.0 0.0 180.6 57.9}
+set spare_band_replaces {r0_c2 r0_c4 r0_c5 r0_c6}
 set spare_moved_points {
     r3_c10 {202.5 76.3}
     r4_c10 {192.5 126.3}
