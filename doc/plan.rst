@@ -422,16 +422,19 @@ hot sum in a one-cycle loop like the main path's. The hot sum goes back to the
 macros through the main path, which adds zero to it, keeps its count and
 writes it. This happens in the cycle in which the hot path takes another
 vertex, and in any cycle in which neither path takes an update while the hot
-sum is not yet written back. The hot path gives up its vertex once its sum is
-written back, the slot buffer is empty and the bank's queue is empty. A vertex
+sum is not yet given back. The hot path gives up its vertex once its sum has
+been given back, the slot buffer is empty and the bank's queue is empty; the
+main path's write of the sum follows and holds the accumulator busy. A vertex
 is on one path at a time and the queue keeps arrival order, so the updates of
 a vertex are applied in triangle order.
 
-The hot path serves any vertex that takes its bank's whole rate. A fan of 256
-triangles around one vertex and the triangles (5, 6, r) are taken at one a
-cycle after the fill, as strips are. A bank still takes at most two updates a
-cycle and one of each vertex, so a run that names two vertices of one bank in
-every triangle, or one vertex twice in every triangle, stalls.
+With the hot path a bank takes up to two updates a cycle, at most one of each
+vertex. A fan of 256 triangles around one vertex and the triangles (5, 6, r)
+are taken at one a cycle after the fill, as strips are. A fan in which every
+triangle also names one other vertex of the centre's bank puts two updates a
+cycle on that bank, and its 256 triangles take 264 cycles, the stalls falling
+before the hot path takes the centre. A run that puts more than two updates
+a cycle on one bank, or names one vertex twice in every triangle, stalls.
 
 The triangle pass ends when the triangle intake has sent its last triangle and
 the slot buffer, every queue and both paths of every bank are empty and no
@@ -1178,9 +1181,9 @@ between leaves and needs fewer hold cells.
 Floorplan and clock tree
 ------------------------
 
-The core is a 3:2 rectangle of 192.78 x 128.52 um (476 rows of 0.27 um, 3,570
+The core is a 3:2 rectangle of 200.88 x 133.92 um (496 rows of 0.27 um, 3,720
 sites of 0.054 um), sized for 54% utilization of the placed netlist with scan
-flops, taps and macros (section "Size and lane count"). The vertex and
+flops, taps and macros (section `Area budget`_). The vertex and
 triangle streams enter on the west edge and the results leave on the east,
 with APB, clocks, resets and test on the south, as the data flows: the three
 vertex-store replicas stand side by side in the west half beside the intake and
@@ -1495,29 +1498,31 @@ wires of a change stay short. A group's centre is the centre of its run. The
 groups stand on a grid over the core, with more in the south band, where the
 control logic lies.
 
-* Main grid. The core of 192.78 x 128.52 um divides into 9 columns and 6 rows
-  of squares of 21.42 um (192.78 / 9 = 128.52 / 6 = 21.42), so the grid
-  covers the core exactly. Its points are the squares' centres, at
-  ``x = 1.08 + 21.42 (C + 0.5)`` and ``y = 1.08 + 21.42 (R + 0.5)`` um, with
-  column C = 0 to 8 from the west and row R = 0 to 5 from the south: 54
-  points.
+* Main grid. The core of 200.88 x 133.92 um divides into 9 columns and 6 rows
+  of squares of 22.32 um, so the grid covers the core exactly. Its points are
+  the squares' centres, at ``x = 1.08 + 22.32 (C + 0.5)`` and
+  ``y = 1.08 + 22.32 (R + 0.5)`` um, with column C = 0 to 8 from the west and
+  row R = 0 to 5 from the south: 54 points.
 * Points in macros. 10 points lie inside a macro or its 2 um halo and are
   left out: rows 2 to 5 of column 0 (replica A), rows 2 to 5 of column 2
-  (replica C), and rows 0 and 1 of column 7 (the triangle store). 44 points
-  remain.
+  (replica C), and rows 0 and 2 of column 5 (the high accumulator macros).
+  Six more move beside their macro: rows 2 to 5 of column 1, in replica B's
+  halo, to x 26.9 um in the channel between replicas A and B, and rows 3 and 5
+  of column 5 to x 120.7 um, west of the high accumulator macros.
 * South band. The sequencer, the APB slave, the crossing and the reset logic
-  lie in x 40 to 172 um and y 0 to 55 um (section `Floorplan and clock
-  tree`_). Functional changes fall mostly in control logic, so the band gets
-  8 groups of its own, on a lattice of 4 columns and 2 rows of 33 x 27.5 um
-  (132 / 4 and 55 / 2), at x 56.5, 89.5, 122.5 and 155.5 um and y 13.75 and
-  41.25 um. The point of b0_c3 (155.5, 13.75) falls in the triangle store,
-  whose pins face west, so the group takes the point (139.0, 13.75) in the
-  channel west of the store instead.
-* The band's south row takes the place of 4 grid points, which lie close to
-  its groups and would add little: r0_c2 (2.7 um from the band group at
-  56.5, 13.75), r0_c4 (8.2 um from 89.5, 13.75), r0_c5 (4.1 um from 122.5,
-  13.75) and r0_c6 (15.3 um from 155.5, 13.75). That leaves 40 grid groups
-  and 8 band groups, 48 in all.
+  lie in the south of the core between x 42 and 179 um, below y 57 um
+  (section `Floorplan and clock tree`_). Functional changes fall mostly in
+  control logic, so the band gets 8 groups of its own, on a lattice of 4
+  columns and 2 rows over x 41.66 to 179.15 um and y 0 to 57.27 um (release
+  1.3's band scaled with the south edge), at x 58.85, 93.22, 127.59 and
+  161.96 um and y 14.32 and 42.96 um. Two points of its south row fall in a
+  macro and move: b0_c2 to (119.0, 14.0), west of the first high accumulator
+  macro, and b0_c3 to (139.0, 13.75), in the channel west of the triangle
+  store, whose pins face west.
+* The band takes the place of 4 grid points, which lie close to its groups
+  and would add little: r0_c2, r0_c4 and r0_c6 of the first row and r1_c7 of
+  the second. That leaves 40 grid groups and 8 band groups, 48 in all. The
+  farthest placeable site lies 19.22 um from a group centre.
 
 .. list-table::
    :header-rows: 1
@@ -1531,7 +1536,7 @@ control logic lies.
    * - Area
      - 83.3 um2, 1.1% of release 1.2's standard-cell area (7,513.1 um2)
    * - Utilization
-     - about 0.34 points more on the same core (83.3 of 24,776 um2)
+     - about 0.31 points more on the same core (83.3 of 26,902 um2)
 
 Each group goes to the legal run nearest its point: 119 free sites in one row,
 with no tap and no other group on them, clear of every keep-out. The
@@ -2098,12 +2103,19 @@ macro clock pins arrive 31.8 to 58.6 ps ahead of the registers' mean at SS
 Area budget
 ~~~~~~~~~~~
 
-The outline is release 1.4's, 194.94 x 130.68 um, held by the die-area goal
-of at most 25,475 um2 in both limits files. The pins and the pin order equal
-those of release 1.4's abstract, compared by script. The macros stay where
-release 1.3 placed them unless a path report shows a macro-to-logic distance
-on a failing path, and the 48 spare groups are placed as in release 1.3 and
-stay unchanged through the final stage.
+The outline is a 3:2 core at 54% starting utilization of the placed netlist,
+without the spare cells. A 3:2 core is 2k rows of 0.27 um by 15k sites of
+0.054 um. Release 2.3's accumulator with its hot paths places 8,440.0 um2 of
+standard cells without the spares (on k = 247) beside 6,201.0 um2 of macros,
+so the core takes 14,641.0 / 0.54 = 27,113 um2, and k = 248 gives 496 rows by
+3,720 sites: a core of 200.88 x 133.92 um (26,902 um2) and a die of 203.04 x
+136.08 um (27,630 um2). The die-area goal in both limits files is 27,500 um2,
+which this outline exceeds by 130 um2 (0.5%). The next smaller 3:2 core, k =
+247 (die 27,410 um2), starts at 54.9%. The pins keep release 1.4's sides and
+order, their rows spread over each edge in proportion to its length. The
+macros keep their places from the west and south edges, so the core's growth
+widens the region east of the triangle store. The 48 spare groups are placed
+by the floorplan and stay unchanged through the final stage.
 
 The floorplan check holds starting utilization, without the spare cells, to
 54% within 1 point. Release 1.4 starts at 54.8% of the 24,776 um2 core, so
