@@ -17,7 +17,7 @@ module dmm_accum_paths_tb;
     logic [2:0][6:0]          index;
     logic [2:0][ACC_MANT-1:0] mantissa;
     logic [ACC_EXP-1:0]       exponent;
-    logic [3:0]               gap;
+    logic [5:0]               gap;
   } triangle_t;
 
   logic                     update_valid = 1'b0;
@@ -108,12 +108,12 @@ module dmm_accum_paths_tb;
 
   int errors = 0;
 
-  task automatic fail(input string text);
+  function automatic void fail(input string text);
     errors++;
     if (errors <= 20) begin
       $display("mismatch: %s", text);
     end
-  endtask
+  endfunction
 
   // The reference adds by the rule of the specification, one update at a time. The sum of a
   // vertex depends on the order of its adds. The design keeps every update of a vertex in one
@@ -125,6 +125,10 @@ module dmm_accum_paths_tb;
   bit     ref_touched [MAX_VERTICES];
   bit     ref_saturated;
 
+  // word of each vertex after each of its adds, and whether that add carried
+  logic [ACC_WORD-1:0] ref_history [MAX_VERTICES][$];
+  bit                  ref_carry [MAX_VERTICES][$];
+
   function automatic void reference_clear();
     for (int v = 0; v < MAX_VERTICES; v++) begin
       for (int c = 0; c < 3; c++) begin
@@ -133,6 +137,8 @@ module dmm_accum_paths_tb;
       ref_exponent[v] = 0;
       ref_count[v] = 0;
       ref_touched[v] = 1'b0;
+      ref_history[v].delete();
+      ref_carry[v].delete();
     end
     ref_saturated = 1'b0;
   endfunction
@@ -178,6 +184,8 @@ module dmm_accum_paths_tb;
       ref_count[v]++;
     end
     ref_touched[v] = 1'b1;
+    ref_history[v].push_back(reference_word(v));
+    ref_carry[v].push_back(overflow);
   endfunction
 
   function automatic logic [ACC_WORD-1:0] reference_word(input int v);
@@ -190,29 +198,118 @@ module dmm_accum_paths_tb;
     return word;
   endfunction
 
-  // Model of the queues and slots seen from the ports: an update enters its bank queue when its
-  // triangle is taken and leaves when the bank reads it; a slot is free when all three have left.
-  int queue_vertex [ACC_BANKS][$];
-  int queue_triangle [ACC_BANKS][$];
-  int remaining [int];
-  int slots_busy = 0;
-  int triangle_number = 0;
-  int drain = 0;
+  // monitor state
+  triangle_t stream [$];
+  bit        fired = 1'b0;
+  bit        checking = 1'b0;
+  int        stalls = 0;
+  int        last_stall = 0;
+  int        accepted = 0;
+  int        first_accept = 0;
+  int        last_accept = 0;
+  int        cycle = 0;
+  int        watch_bank = 0;
+  int        write_run = 0;
+  int        longest_write_run = 0;
+
+  // Cycle model of each bank, seen from the ports. A queue entry carries its vertex, its
+  // triangle, its place in the vertex's order of adds and its addend's exponent. The main path
+  // has an operand and a sum stage, the hot path an operand stage, and each stage carries the
+  // vertex and the order of the last add in it, so that every write can be checked.
+  typedef struct {
+    int vertex;
+    int triangle;
+    int order;
+    int exponent;
+  } entry_t;
+
+  entry_t queue [ACC_BANKS][$];
+  int     remaining [int];
+  int     slots_busy = 0;
+  int     triangle_number = 0;
+
+  bit operand_valid [ACC_BANKS];
+  int operand_vertex [ACC_BANKS];
+  int operand_order [ACC_BANKS];
+  bit operand_give_back [ACC_BANKS];
+  bit sum_valid [ACC_BANKS];
+  int sum_vertex [ACC_BANKS];
+  int sum_order [ACC_BANKS];
+  bit sum_give_back [ACC_BANKS];
+  bit hot_valid [ACC_BANKS];
+  int hot_vertex [ACC_BANKS];
+  int hot_order [ACC_BANKS];
+  bit hot_clean [ACC_BANKS];
+  bit hot_operand_valid [ACC_BANKS];
+  bit hot_write [ACC_BANKS];
+  int released_vertex [ACC_BANKS];
+  int released_cycle [ACC_BANKS];
+
+  // corners of the two paths, counted per pass
+  localparam int ACQUIRE_FRESH = 0;
+  localparam int ACQUIRE_HELD = 1;
+  localparam int ACQUIRE_PREVIOUS = 2;
+  localparam int ACQUIRE_CARRY = 3;
+  localparam int GIVE_BACK = 4;
+  localparam int CLEAN_SWAP = 5;
+  localparam int GIVE_BACK_FRESH = 6;
+  localparam int GIVE_BACK_HELD = 7;
+  localparam int WRITE_BACK = 8;
+  localparam int RELEASE = 9;
+  localparam int REUSE_AT_ONCE = 10;
+  localparam int TWO_HOT = 11;
+  localparam int SPLIT_ISSUE = 12;
+  localparam int HOT_SATURATE = 13;
+  localparam int HOT_CARRY = 14;
+  localparam int HOT_CARRY_HELD = 15;
+  localparam int HOT_CARRY_FAR = 16;
+  localparam int CORNERS = 17;
+
+  string corner_name [CORNERS] = '{"acquire_fresh", "acquire_held", "acquire_previous", "acquire_carry",
+    "give_back", "clean_swap", "give_back_fresh", "give_back_held", "write_back", "release",
+    "reuse_at_once", "two_hot", "split_issue", "hot_saturate", "hot_carry", "hot_carry_held", "hot_carry_far"};
+  int    corner_count [CORNERS];
+  int    reuse_distance = 0;
+
+  function automatic void corners_clear();
+    for (int c = 0; c < CORNERS; c++) begin
+      corner_count[c] = 0;
+    end
+    reuse_distance = 0;
+  endfunction
 
   function automatic void model_clear();
     for (int b = 0; b < ACC_BANKS; b++) begin
-      queue_vertex[b].delete();
-      queue_triangle[b].delete();
+      queue[b].delete();
+      operand_valid[b] = 1'b0;
+      sum_valid[b] = 1'b0;
+      hot_valid[b] = 1'b0;
+      hot_clean[b] = 1'b0;
+      hot_operand_valid[b] = 1'b0;
+      hot_write[b] = 1'b0;
+      released_vertex[b] = -1;
     end
     remaining.delete();
     slots_busy = 0;
-    drain = 0;
   endfunction
 
+  function automatic bit model_empty();
+    if (slots_busy != 0) begin
+      return 1'b0;
+    end
+    for (int b = 0; b < ACC_BANKS; b++) begin
+      if (operand_valid[b] || sum_valid[b] || hot_valid[b] || hot_operand_valid[b] || hot_write[b]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // the ready takes no account of a second dequeue
   function automatic bit expected_ready();
     int need [ACC_BANKS];
     int room;
-    if (slots_busy >= 8) begin
+    if (rst || slots_busy >= 8) begin
       return 1'b0;
     end
     if (!update_valid) begin
@@ -225,7 +322,7 @@ module dmm_accum_paths_tb;
       need[acc_bank(offered.index[p])]++;
     end
     for (int b = 0; b < ACC_BANKS; b++) begin
-      room = 8 - queue_vertex[b].size() + ((queue_vertex[b].size() > 0) ? 1 : 0);
+      room = 8 - queue[b].size() + ((queue[b].size() > 0) ? 1 : 0);
       if (need[b] > room) begin
         return 1'b0;
       end
@@ -233,19 +330,199 @@ module dmm_accum_paths_tb;
     return 1'b1;
   endfunction
 
-  // monitor: checks against the model at each edge, then advances it
-  triangle_t stream [$];
-  bit        fired = 1'b0;
-  bit        checking = 1'b0;
-  int        stalls = 0;
-  int        accepted = 0;
-  int        first_accept = 0;
-  int        last_accept = 0;
-  int        cycle = 0;
-  int        watch_bank = 0;
-  int        write_run = 0;
-  int        longest_write_run = 0;
+  function automatic void remove_head(input int b);
+    entry_t e;
+    e = queue[b].pop_front();
+    remaining[e.triangle]--;
+    if (remaining[e.triangle] == 0) begin
+      remaining.delete(e.triangle);
+      slots_busy--;
+    end
+  endfunction
 
+  function automatic void count_corner(input int c);
+    if (checking) begin
+      corner_count[c]++;
+    end
+  endfunction
+
+  // one cycle of every bank: check the outputs, then advance to the next edge
+  function automatic void model_step();
+    bit drain;
+
+    // the slot buffer as it stands before any bank dequeues
+    drain = slots_busy == 0;
+    for (int b = 0; b < ACC_BANKS; b++) begin
+      int     count;
+      bit     head_hot;
+      bit     second_hot;
+      bit     main_offered;
+      int     main_place;
+      int     main_vertex;
+      bit     match_fresh;
+      bit     match_held;
+      bit     acquire;
+      bit     give_back;
+      bit     hot_issue;
+      bit     write_back;
+      bit     release_hot;
+      bit     main_issue;
+      bit     take_second;
+      entry_t main_entry;
+      entry_t hot_entry;
+      int     write_vertex;
+      int     write_order;
+      bit     clean_next;
+
+      // path of the head and of the entry behind it
+      count = queue[b].size();
+      head_hot = hot_valid[b] && count > 0 && queue[b][0].vertex == hot_vertex[b];
+      second_hot = hot_valid[b] && count > 1 && queue[b][1].vertex == hot_vertex[b];
+      main_place = head_hot ? 1 : 0;
+      main_offered = head_hot ? (count > 1 && !second_hot) : (count > 0);
+      main_vertex = main_offered ? queue[b][main_place].vertex : -1;
+      match_fresh = main_offered && operand_valid[b] && operand_vertex[b] == main_vertex;
+      match_held = main_offered && sum_valid[b] && sum_vertex[b] == main_vertex;
+      acquire = count >= 4 && !head_hot && !second_hot && (match_fresh || match_held);
+      give_back = acquire && hot_valid[b] && !hot_clean[b];
+      hot_issue = head_hot || second_hot || acquire;
+      write_back = hot_valid[b] && !hot_clean[b] && !hot_issue && !hot_write[b] && !operand_valid[b];
+      release_hot = hot_valid[b] && hot_clean[b] && drain && count == 0;
+      main_issue = main_offered && !acquire;
+      take_second = head_hot ? main_offered : second_hot;
+      if (main_issue) begin
+        main_entry = queue[b][main_place];
+      end
+      if (hot_issue) begin
+        hot_entry = queue[b][(head_hot || acquire) ? 0 : 1];
+      end
+
+      // reads and writes
+      if (checking) begin
+        if (acc_read_enable[b] !== main_offered) begin
+          fail($sformatf("cycle %0d: bank %0d read enable %b, expected %b with %0d queued", cycle, b,
+            acc_read_enable[b], main_offered, count));
+        end else if (main_offered && acc_read_address[b] !== acc_word(7'(main_vertex))) begin
+          fail($sformatf("cycle %0d: bank %0d reads word %0d, expected vertex %0d", cycle, b, acc_read_address[b],
+            main_vertex));
+        end
+        if (hot_write[b] || sum_valid[b]) begin
+          write_vertex = hot_write[b] ? hot_vertex[b] : sum_vertex[b];
+          write_order = hot_write[b] ? hot_order[b] : sum_order[b];
+          if (write_enable[b] !== 1'b1) begin
+            fail($sformatf("cycle %0d: bank %0d writes nothing, expected vertex %0d", cycle, b, write_vertex));
+          end else if (write_address[b] !== acc_word(7'(write_vertex))) begin
+            fail($sformatf("cycle %0d: bank %0d writes word %0d, expected vertex %0d", cycle, b, write_address[b],
+              write_vertex));
+          end else if (write_order >= ref_history[write_vertex].size()) begin
+            fail($sformatf("cycle %0d: bank %0d writes vertex %0d after add %0d, which the reference lacks", cycle, b,
+              write_vertex, write_order));
+          end else if (write_data[b] !== ref_history[write_vertex][write_order]) begin
+            fail($sformatf("cycle %0d: bank %0d writes vertex %0d word %h, expected %h after add %0d", cycle, b,
+              write_vertex, write_data[b], ref_history[write_vertex][write_order], write_order));
+          end
+        end else if (write_enable[b] !== 1'b0) begin
+          fail($sformatf("cycle %0d: bank %0d writes word %0d, expected no write", cycle, b, write_address[b]));
+        end
+      end
+
+      // corners
+      if (acquire && match_fresh) begin
+        count_corner(ACQUIRE_FRESH);
+        if (ref_carry[operand_vertex[b]][operand_order[b]]) begin
+          count_corner(ACQUIRE_CARRY);
+        end
+      end
+      if (acquire && !match_fresh) begin
+        count_corner(operand_valid[b] ? ACQUIRE_PREVIOUS : ACQUIRE_HELD);
+      end
+      if (give_back) begin
+        count_corner(GIVE_BACK);
+      end
+      if (acquire && hot_valid[b] && hot_clean[b]) begin
+        count_corner(CLEAN_SWAP);
+      end
+      if (main_issue && match_fresh && operand_give_back[b]) begin
+        count_corner(GIVE_BACK_FRESH);
+      end
+      if (main_issue && !match_fresh && match_held && sum_give_back[b]) begin
+        count_corner(GIVE_BACK_HELD);
+      end
+      if (write_back) begin
+        count_corner(WRITE_BACK);
+      end
+      if (release_hot) begin
+        count_corner(RELEASE);
+      end
+      if (main_issue && main_vertex == released_vertex[b]) begin
+        if (checking && (reuse_distance == 0 || cycle - released_cycle[b] < reuse_distance)) begin
+          reuse_distance = cycle - released_cycle[b];
+        end
+        if (cycle - released_cycle[b] == 1) begin
+          count_corner(REUSE_AT_ONCE);
+        end
+        released_vertex[b] = -1;
+      end
+      if (head_hot && second_hot) begin
+        count_corner(TWO_HOT);
+      end
+      if (main_issue && hot_issue) begin
+        count_corner(SPLIT_ISSUE);
+      end
+      if (hot_issue && hot_entry.order >= 255) begin
+        count_corner(HOT_SATURATE);
+      end
+      if (hot_issue && !acquire && hot_entry.order > 0 && ref_carry[hot_entry.vertex][hot_entry.order - 1]) begin
+        count_corner(hot_operand_valid[b] ? HOT_CARRY : HOT_CARRY_HELD);
+        if (hot_entry.exponent > int'(ref_history[hot_entry.vertex][hot_entry.order - 1][3 * ACC_MANT +: ACC_EXP])) begin
+          count_corner(HOT_CARRY_FAR);
+        end
+      end
+
+      // main path
+      sum_valid[b] = operand_valid[b];
+      sum_vertex[b] = operand_vertex[b];
+      sum_order[b] = operand_order[b];
+      sum_give_back[b] = operand_give_back[b];
+      operand_valid[b] = main_issue || give_back;
+      if (give_back) begin
+        operand_vertex[b] = hot_vertex[b];
+        operand_order[b] = hot_order[b];
+        operand_give_back[b] = 1'b1;
+      end else if (main_issue) begin
+        operand_vertex[b] = main_entry.vertex;
+        operand_order[b] = main_entry.order;
+        operand_give_back[b] = 1'b0;
+      end
+
+      // hot path
+      clean_next = hot_issue ? 1'b0 : (hot_write[b] ? 1'b1 : hot_clean[b]);
+      hot_clean[b] = clean_next;
+      hot_write[b] = write_back;
+      hot_operand_valid[b] = hot_issue;
+      if (acquire) begin
+        hot_valid[b] = 1'b1;
+        hot_vertex[b] = queue[b][0].vertex;
+      end else if (release_hot) begin
+        hot_valid[b] = 1'b0;
+        released_vertex[b] = hot_vertex[b];
+        released_cycle[b] = cycle;
+      end
+      if (hot_issue) begin
+        hot_order[b] = hot_entry.order;
+      end
+
+      // dequeue: the head always, the second when both paths took an entry
+      if (count > 0) begin
+        remove_head(b);
+      end
+      if (take_second) begin
+        remove_head(b);
+      end
+    end
+  endfunction
+
+  // monitor: checks against the model at each edge, then advances it
   always @(posedge clk) begin
     cycle++;
     fired = update_valid && update_ready;
@@ -253,19 +530,13 @@ module dmm_accum_paths_tb;
       if (update_ready !== expected_ready()) begin
         fail($sformatf("cycle %0d: update_ready %b, expected %b", cycle, update_ready, expected_ready()));
       end
-      for (int b = 0; b < ACC_BANKS; b++) begin
-        if (acc_read_enable[b] !== (queue_vertex[b].size() > 0)) begin
-          fail($sformatf("cycle %0d: bank %0d read enable %b with %0d queued", cycle, b, acc_read_enable[b], queue_vertex[b].size()));
-        end else if (acc_read_enable[b] && acc_read_address[b] !== acc_word(7'(queue_vertex[b][0]))) begin
-          fail($sformatf("cycle %0d: bank %0d reads word %0d, expected vertex %0d", cycle, b, acc_read_address[b], queue_vertex[b][0]));
-        end
-      end
-      if (empty !== (slots_busy == 0 && drain == 0)) begin
-        fail($sformatf("cycle %0d: empty %b, %0d slots busy, drain %0d", cycle, empty, slots_busy, drain));
+      if (empty !== model_empty()) begin
+        fail($sformatf("cycle %0d: empty %b, expected %b with %0d slots busy", cycle, empty, model_empty(), slots_busy));
       end
     end
     if (update_valid && !update_ready) begin
       stalls++;
+      last_stall = cycle;
     end
     if (write_enable[watch_bank]) begin
       write_run++;
@@ -277,25 +548,20 @@ module dmm_accum_paths_tb;
     end
 
     // dequeues first: an update taken at this edge cannot leave its queue at the same edge
-    drain = (drain > 0) ? drain - 1 : 0;
-    for (int b = 0; b < ACC_BANKS; b++) begin
-      if (queue_vertex[b].size() > 0) begin
-        int t;
-        t = queue_triangle[b].pop_front();
-        void'(queue_vertex[b].pop_front());
-        remaining[t]--;
-        if (remaining[t] == 0) begin
-          remaining.delete(t);
-          slots_busy--;
-        end
-        drain = 2;
-      end
+    if (rst) begin
+      model_clear();
+    end else begin
+      model_step();
     end
     if (fired) begin
       for (int p = 0; p < 3; p++) begin
-        queue_vertex[acc_bank(offered.index[p])].push_back(int'(offered.index[p]));
-        queue_triangle[acc_bank(offered.index[p])].push_back(triangle_number);
+        entry_t e;
         reference_add(int'(offered.index[p]), offered);
+        e.vertex = int'(offered.index[p]);
+        e.triangle = triangle_number;
+        e.order = ref_history[e.vertex].size() - 1;
+        e.exponent = int'(offered.exponent);
+        queue[acc_bank(offered.index[p])].push_back(e);
       end
       remaining[triangle_number] = 3;
       triangle_number++;
@@ -384,30 +650,45 @@ module dmm_accum_paths_tb;
       t.mantissa[c] = random_mantissa(kind);
     end
     t.exponent = ACC_EXP'(exponent_low + random_below(exponent_span));
-    t.gap = 4'(random_gap(busy_percent));
+    t.gap = 6'(random_gap(busy_percent));
     return t;
   endfunction
 
   // one pass: clear, send the stream, drain, read every word back and compare
+  int pass_begin = 0;
+
   task automatic run_pass(input string name, input bit expect_saturated);
-    int start;
+    start_pass();
+    drain_pass(name);
+    finish_pass(name, expect_saturated);
+  endtask
+
+  task automatic start_pass();
     reference_clear();
+    corners_clear();
     stalls = 0;
+    last_stall = 0;
     accepted = 0;
-    start = cycle;
+    pass_begin = cycle;
     pass_start = 1'b1;
     driving = 1'b1;
     checking = 1'b1;
     @(negedge clk);
     pass_start = 1'b0;
-    while ((stream.size() > 0 || update_valid || !empty) && cycle - start < 20000) begin
+  endtask
+
+  task automatic drain_pass(input string name);
+    while ((stream.size() > 0 || update_valid || !empty) && cycle - pass_begin < 20000) begin
       @(negedge clk);
     end
     driving = 1'b0;
     checking = 1'b0;
-    if (cycle - start >= 20000) begin
+    if (cycle - pass_begin >= 20000) begin
       fail($sformatf("%s: pass did not drain", name));
     end
+  endtask
+
+  task automatic finish_pass(input string name, input bit expect_saturated);
     if (count_saturated !== ref_saturated) begin
       fail($sformatf("%s: count_saturated %b, expected %b", name, count_saturated, ref_saturated));
     end
@@ -415,8 +696,28 @@ module dmm_accum_paths_tb;
       fail($sformatf("%s: stream was meant to saturate %b", name, expect_saturated));
     end
     check_words(name);
-    $display("%s: %0d triangles in %0d cycles, %0d stall cycles", name, accepted, last_accept - first_accept + 1, stalls);
+    report_pass(name);
   endtask
+
+  function automatic void report_pass(input string name);
+    string text;
+    $display("%s: %0d triangles in %0d cycles, %0d stall cycles", name, accepted, last_accept - first_accept + 1, stalls);
+    text = "";
+    for (int c = 0; c < CORNERS; c++) begin
+      if (corner_count[c] > 0) begin
+        text = {text, $sformatf(" %s %0d", corner_name[c], corner_count[c])};
+      end
+    end
+    if (text != "") begin
+      $display("%s: paths%s", name, text);
+    end
+  endfunction
+
+  function automatic void expect_corner(input string name, input int c);
+    if (corner_count[c] == 0) begin
+      fail($sformatf("%s: no %s", name, corner_name[c]));
+    end
+  endfunction
 
   task automatic check_words(input string name);
     logic [ACC_WORD-1:0] word;
@@ -657,6 +958,333 @@ module dmm_accum_paths_tb;
     test_random();
   endtask
 
+  // two-path tests
+  function automatic int other_in_bank(input int bank, input int avoid_one, input int avoid_two);
+    int v;
+    v = int'(vertex_in_bank(bank));
+    while (v == avoid_one || v == avoid_two) begin
+      v = int'(vertex_in_bank(bank));
+    end
+    return v;
+  endfunction
+
+  function automatic int other_bank(input int bank);
+    return (bank + 1 + random_below(3)) % 4;
+  endfunction
+
+  // the 32 vertices of a bank in random order
+  int bank_order [32];
+
+  function automatic void shuffle_bank(input int bank);
+    int count;
+    int pick;
+    int held;
+    count = 0;
+    for (int v = 0; v < MAX_VERTICES; v++) begin
+      if (acc_bank(7'(v)) == 2'(bank)) begin
+        bank_order[count] = v;
+        count++;
+      end
+    end
+    for (int k = 31; k > 0; k--) begin
+      pick = random_below(k + 1);
+      held = bank_order[k];
+      bank_order[k] = bank_order[pick];
+      bank_order[pick] = held;
+    end
+  endfunction
+
+  // Triangles from a pattern of roles in one bank, three letters a triangle: V and W are two
+  // heavy vertices, x one of four other vertices of the bank in turn, z a vertex of another
+  // bank. The roles alone set the queues and paths, so the vertex numbers drawn do not.
+  function automatic void push_pattern(input int bank, input int first, input int second, input string pattern,
+    input int repeats);
+    int others [4];
+    int next_other;
+    int index [3];
+    for (int k = 0; k < 4; k++) begin
+      others[k] = other_in_bank(bank, first, second);
+      for (int j = 0; j < k; j++) begin
+        if (others[k] == others[j]) begin
+          others[k] = other_in_bank(bank, first, second);
+          j = -1;
+        end
+      end
+    end
+    next_other = 0;
+    for (int r = 0; r < repeats; r++) begin
+      for (int t = 0; t + 2 < pattern.len(); t += 3) begin
+        for (int p = 0; p < 3; p++) begin
+          case (pattern[t + p])
+            "V": index[p] = first;
+            "W": index[p] = second;
+            "x": begin
+              index[p] = others[next_other];
+              next_other = (next_other + 1) % 4;
+            end
+            default: index[p] = int'(vertex_in_bank(other_bank(bank)));
+          endcase
+        end
+        stream.push_back(make_triangle(index[0], index[1], index[2], 0, 0, 24, 100));
+      end
+    end
+  endfunction
+
+  // a heavy vertex between others of its bank, two entries a triangle, so that its bank backs up
+  function automatic void push_heavy(input int heavy, input int triangles, input bit paired);
+    int bank;
+    int x;
+    int z;
+    bank = int'(acc_bank(7'(heavy)));
+    for (int n = 0; n < triangles; n++) begin
+      x = other_in_bank(bank, heavy, -1);
+      z = int'(vertex_in_bank(other_bank(bank)));
+      if (paired && n % 2 == 1) begin
+        stream.push_back(make_triangle(heavy, x, z, 0, 0, 24, 100));
+      end else begin
+        stream.push_back(make_triangle(x, heavy, z, 0, 0, 24, 100));
+      end
+    end
+  endfunction
+
+  task automatic test_acquire();
+    int bank;
+    int heavy;
+    bank = random_below(4);
+    heavy = int'(vertex_in_bank(bank));
+
+    // x V V x: the head meets the operand stage
+    push_heavy(heavy, 120, 1'b1);
+    run_pass("acquire fresh", 1'b0);
+    expect_corner("acquire fresh", ACQUIRE_FRESH);
+    expect_corner("acquire fresh", SPLIT_ISSUE);
+
+    // x V x V: the head meets the sum stage behind another word
+    push_heavy(heavy, 120, 1'b0);
+    run_pass("acquire held", 1'b0);
+    expect_corner("acquire held", ACQUIRE_PREVIOUS);
+    expect_corner("acquire held", SPLIT_ISSUE);
+
+    // the head meets the sum stage behind the idle cycle of an acquire with no give-back
+    push_pattern(bank, heavy, other_in_bank(bank, heavy, -1), "WVzWVzxWx", 20);
+    run_pass("acquire idle", 1'b0);
+    expect_corner("acquire idle", ACQUIRE_HELD);
+    expect_corner("acquire idle", GIVE_BACK_HELD);
+  endtask
+
+  // two heavy vertices of one bank in turn, then named twice and three times in a triangle
+  task automatic test_thrash();
+    int bank;
+    int first;
+    bank = random_below(4);
+    first = int'(vertex_in_bank(bank));
+    push_pattern(bank, first, other_in_bank(bank, first, -1), "VVWWWV", 20);
+    push_pattern(bank, first, other_in_bank(bank, first, -1), "VVVxWWWVxVWWVxz", 8);
+    run_pass("thrash", 1'b0);
+    expect_corner("thrash", ACQUIRE_FRESH);
+    expect_corner("thrash", GIVE_BACK);
+    expect_corner("thrash", GIVE_BACK_FRESH);
+    expect_corner("thrash", TWO_HOT);
+  endtask
+
+  // a dirty hot vertex replaced, with its next update on the main path one or two cycles later
+  task automatic test_give_back();
+    int bank;
+    int first;
+    bank = random_below(4);
+    first = int'(vertex_in_bank(bank));
+    push_pattern(bank, first, other_in_bank(bank, first, -1), "WVxWVxVWzVWzWVx", 20);
+    run_pass("give-back", 1'b0);
+    expect_corner("give-back", GIVE_BACK);
+    expect_corner("give-back", GIVE_BACK_FRESH);
+    expect_corner("give-back", GIVE_BACK_HELD);
+  endtask
+
+  // a hot vertex written back while its bank idles, then replaced with no give-back
+  task automatic test_clean_swap();
+    int bank;
+    int first;
+    int second;
+    bank = random_below(4);
+    first = int'(vertex_in_bank(bank));
+    second = other_in_bank(bank, first, -1);
+    for (int round = 0; round < 4; round++) begin
+      push_heavy(first, 20, 1'b0);
+      for (int n = 0; n < 12; n++) begin
+        stream.push_back(make_triangle(int'(vertex_in_bank((bank + 1) % 4)), int'(vertex_in_bank((bank + 2) % 4)),
+          int'(vertex_in_bank((bank + 3) % 4)), 0, 0, 24, 100));
+      end
+      push_heavy(second, 20, 1'b0);
+      for (int n = 0; n < 12; n++) begin
+        stream.push_back(make_triangle(int'(vertex_in_bank((bank + 1) % 4)), int'(vertex_in_bank((bank + 2) % 4)),
+          int'(vertex_in_bank((bank + 3) % 4)), 0, 0, 24, 100));
+      end
+    end
+    run_pass("clean swap", 1'b0);
+    expect_corner("clean swap", WRITE_BACK);
+    expect_corner("clean swap", CLEAN_SWAP);
+  endtask
+
+  // A hot vertex written back and given up in a source gap, and named again by the first
+  // triangle after the gap. The gap sweeps over the cycle of the release.
+  task automatic test_release();
+    int bank;
+    int heavy;
+    triangle_t t;
+    bank = random_below(4);
+    heavy = int'(vertex_in_bank(bank));
+    for (int gap = 1; gap < 40; gap++) begin
+      push_heavy(heavy, 16, 1'b0);
+      t = make_triangle(heavy, int'(vertex_in_bank(other_bank(bank))), int'(vertex_in_bank(other_bank(bank))), 0, 0, 24, 100);
+      t.gap = 6'(gap);
+      stream.push_back(t);
+    end
+    run_pass("release gap", 1'b1);
+    expect_corner("release gap", WRITE_BACK);
+    expect_corner("release gap", RELEASE);
+    expect_corner("release gap", REUSE_AT_ONCE);
+
+    // the next pass from the first cycle after the drain, with the vertex given up last
+    push_heavy(heavy, 40, 1'b0);
+    start_pass();
+    drain_pass("release pass");
+    report_pass("release pass");
+    expect_corner("release pass", RELEASE);
+    if (count_saturated !== 1'b0) begin
+      fail("release pass: count_saturated set");
+    end
+    stream.push_back(make_triangle(heavy, int'(vertex_in_bank(other_bank(bank))), int'(vertex_in_bank(other_bank(bank))),
+      0, 0, 24, 100));
+    push_heavy(heavy, 40, 1'b0);
+    run_pass("next pass", 1'b0);
+    $display("next pass: vertex %0d read %0d cycles after it was given up", heavy, reuse_distance);
+    if (reuse_distance == 0 || reuse_distance > 3) begin
+      fail($sformatf("next pass: the vertex given up at the drain came back after %0d cycles", reuse_distance));
+    end
+  endtask
+
+  // count saturation and carries on the hot path
+  task automatic test_hot_count();
+    triangle_t t;
+    int centre;
+    int bank;
+    int x;
+    int y;
+    int w;
+    int z;
+    centre = random_below(MAX_VERTICES);
+    bank = int'(acc_bank(7'(centre)));
+    for (int n = 0; n < 256; n++) begin
+      stream.push_back(make_triangle(centre, (centre + 1 + n % 127) % 128, (centre + 2 + n % 126) % 128, 2, 20, 2, 100));
+    end
+    for (int n = 0; n < 4; n++) begin
+      stream.push_back(make_triangle(centre, int'(vertex_in_bank((bank + 1) % 4)), int'(vertex_in_bank((bank + 2) % 4)),
+        2, 20, 1, 100));
+    end
+    run_pass("hot fan", 1'b1);
+    expect_corner("hot fan", HOT_SATURATE);
+    expect_corner("hot fan", HOT_CARRY);
+
+    // A pending renormalization on the hot path followed by an addend far above the sum, at
+    // once or a cycle later. In the even rounds the vertex is taken on its third add, whose
+    // operand carries from the second. Every round names its own vertices of the bank, so that
+    // the carries fall on the same adds for any seed.
+    shuffle_bank(bank);
+    for (int n = 0; n < 48; n++) begin
+      centre = bank_order[n % 24];
+      x = bank_order[24 + (3 * n) % 8];
+      y = bank_order[24 + (3 * n + 1) % 8];
+      w = bank_order[24 + (3 * n + 2) % 8];
+      z = int'(vertex_in_bank(other_bank(bank)));
+      if (n % 2 == 0) begin
+        t = make_triangle(centre, centre, z, 2, 5, 1, 100);
+        t.gap = 6'd12;
+        stream.push_back(t);
+        stream.push_back(make_triangle(centre, z, int'(vertex_in_bank(other_bank(bank))), 2, 5, 1, 100));
+        stream.push_back(make_triangle(x, y, w, 0, 0, 24, 100));
+      end else begin
+        stream.push_back(make_triangle(centre, centre, centre, 2, 5, 1, 100));
+      end
+      stream.push_back(make_triangle(centre, x, z, 3, 30, 8, 100));
+    end
+    run_pass("hot carry", 1'b0);
+    expect_corner("hot carry", ACQUIRE_CARRY);
+    expect_corner("hot carry", HOT_CARRY);
+    expect_corner("hot carry", HOT_CARRY_FAR);
+    expect_corner("hot carry", HOT_CARRY_HELD);
+  endtask
+
+  // every triangle names the same vertex, or the same two vertices in two banks
+  task automatic test_fan_rate();
+    int other;
+    for (int n = 0; n < 256; n++) begin
+      stream.push_back(make_triangle(0, 1 + n % 127, 1 + (n + 1) % 127, 0, 0, 24, 100));
+    end
+    run_pass("fan rate", 1'b1);
+    check_rate("fan rate");
+    for (int n = 0; n < 256; n++) begin
+      other = random_below(MAX_VERTICES);
+      while (other == 5 || other == 6) begin
+        other = random_below(MAX_VERTICES);
+      end
+      stream.push_back(make_triangle(5, 6, other, 0, 0, 24, 100));
+    end
+    run_pass("pair rate", 1'b1);
+    check_rate("pair rate");
+  endtask
+
+  // the stall cycles of a rate run end with the fill of the heavy bank's queue
+  localparam int FILL_CYCLES = 8;
+
+  function automatic void check_rate(input string name);
+    if (last_accept - first_accept + 1 > accepted + FILL_CYCLES) begin
+      fail($sformatf("%s: %0d triangles took %0d cycles", name, accepted, last_accept - first_accept + 1));
+    end
+    if (stalls > 0 && last_stall > first_accept + FILL_CYCLES) begin
+      fail($sformatf("%s: stall %0d cycles after the first triangle", name, last_stall - first_accept));
+    end
+  endfunction
+
+  // a reset while a vertex is hot and dirty, then its vertex at once
+  task automatic test_hot_reset();
+    int bank;
+    int heavy;
+    int waited;
+    bank = random_below(4);
+    heavy = int'(vertex_in_bank(bank));
+    push_heavy(heavy, 200, 1'b0);
+    start_pass();
+    waited = 0;
+    while (!(hot_valid[bank] && !hot_clean[bank] && hot_operand_valid[bank]) && waited < 400) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= 400) begin
+      fail("hot reset: the vertex did not become hot");
+    end
+    rst = 1'b1;
+    driving = 1'b0;
+    checking = 1'b0;
+    stream.delete();
+    #(period_ns / 4.0);
+    if (update_ready !== 1'b0) begin
+      fail("hot reset: update_ready high in reset");
+    end
+    @(negedge clk);
+    rst = 1'b0;
+    if (empty !== 1'b1 || touched !== '0 || count_saturated !== 1'b0) begin
+      fail($sformatf("hot reset: empty %b, count_saturated %b, touched %h", empty, count_saturated, touched));
+    end
+
+    // the first triangle after the reset is offered in its first cycle
+    push_heavy(heavy, 60, 1'b1);
+    #(period_ns / 4.0);
+    offered = stream.pop_front();
+    update_valid = 1'b1;
+    run_pass("hot reset", 1'b0);
+    expect_corner("hot reset", ACQUIRE_FRESH);
+  endtask
+
   // watchdog
   initial begin
     #(200000.0 * period_ns);
@@ -689,6 +1317,14 @@ module dmm_accum_paths_tb;
     test_carry();
     test_fan_three();
     test_reset();
+    test_acquire();
+    test_thrash();
+    test_give_back();
+    test_clean_swap();
+    test_release();
+    test_hot_count();
+    test_fan_rate();
+    test_hot_reset();
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
