@@ -1362,6 +1362,80 @@ bench-fan:
 	if [ $$status -ne 0 ]; then echo "bench_fan: FAIL, a run did not end with BENCH PASS"; exit 1; fi; \
 	echo "bench_fan: PASS"
 
+# Unit bench of the accumulator's two add paths per bank, with a cycle model of
+# both paths, built and run as bench-fan builds and runs its bench, once for
+# each seed. Loops are not unrolled, which cuts the build from about 50 s to
+# about 10 s and leaves the runs alike. Outside make ci and make signoff.
+PATHS_BENCH := tests/bench/dmm_accum_paths_tb.sv
+PATHS := $(CHECKS)/bench_accum_paths
+PATHS_SOURCES ?= $(RTL_SOURCES)
+PATHS_CELLS ?= tb/cells/clock_gates.sv
+PATHS_MODELS ?= $(sort $(wildcard rtl/models/*.sv))
+PATHS_SEEDS ?= 1 2 3
+PATHS_THREADS ?= 4
+PATHS_BUILD_OPTIONS ?= --unroll-count 1 $(STOP_BUILD_OPTIONS)
+.PHONY: bench-accum-paths test-bench-accum-paths
+bench-accum-paths:
+	@mkdir -p $(PATHS)
+	@$(call need,$(PATHS_SOURCES) $(PATHS_BENCH) $(PATHS_CELLS))
+	printf '%s\n' $(PATHS_CELLS) $(PATHS_SOURCES) $(PATHS_MODELS) $(PATHS_BENCH) > $(PATHS)/files.f
+	sed 's/^/bench_accum_paths: read /' $(PATHS)/files.f
+	$(if $(RTL_DEFINES),printf 'bench_accum_paths: define %s\n' $(RTL_DEFINES))
+	verilator --binary --timing -j $(PATHS_THREADS) -Wno-fatal -Wno-lint -Wno-style $(PATHS_BUILD_OPTIONS) --top-module dmm_accum_paths_tb -Mdir $(PATHS)/obj \
+		$(RTL_DEFINE_ARGS) -f $(PATHS)/files.f > $(PATHS)/build.log 2>&1 || { tail -n 20 $(PATHS)/build.log; echo "bench_accum_paths: FAIL, the bench does not build"; exit 1; }
+	status=0; for seed in $(PATHS_SEEDS); do \
+		run=seed_$$seed; start=$$(date +%s.%N); \
+		timeout 60 $(PATHS)/obj/Vdmm_accum_paths_tb +seed=$$seed +period_ns=$(PERIOD_NS) > $(PATHS)/$$run.log 2>&1; code=$$?; \
+		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+		grep -E '^(fan|pair) rate: [0-9]+ triangles' $(PATHS)/$$run.log | sed "s/^/bench_accum_paths: $$run: /"; \
+		if [ $$code -eq 0 ] && ! grep -q '^BENCH FAIL' $(PATHS)/$$run.log && [ "$$(grep -v '^- ' $(PATHS)/$$run.log | tail -n 1)" = "BENCH PASS" ]; then \
+			printf 'bench_accum_paths: %s PASS in %.2f s\n' $$run $$seconds; \
+		else \
+			printf 'bench_accum_paths: %s FAIL in %.2f s, log %s\n' $$run $$seconds $(PATHS)/$$run.log; \
+			grep -m 3 '^mismatch' $(PATHS)/$$run.log | sed "s/^/bench_accum_paths: $$run: /"; status=1; \
+		fi; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "bench_accum_paths: FAIL, a run did not end with BENCH PASS"; exit 1; fi; \
+	echo "bench_accum_paths: PASS"
+
+# Faults planted one at a time in a copy of one accumulator file, each a sed
+# script in tests/cases/accum_faults/ whose 'Message:' comment gives a line that
+# the seed-1 log of the bench must hold. The faulted benches build
+# PATHS_FAULT_JOBS at a time.
+PATHS_FAULTS := give_back_off:dmm_accum_bank acquire_without_backlog:dmm_accum_bank write_back_over_main:dmm_accum_bank \
+	hot_take_sum_inverted:dmm_accum_bank release_before_drain:dmm_accum_bank clean_kept:dmm_accum_bank \
+	backlog_three:dmm_accum_queue
+PATHS_FAULT_JOBS ?= 4
+PATHS_FAULT_THREADS ?= 1
+test-bench-accum-paths:
+	status=0; jobs=0; for entry in $(PATHS_FAULTS); do \
+		fault=$${entry%%:*}; module=$${entry#*:}; folder=$(PATHS)/faults/$$fault; \
+		rm -rf $$folder; mkdir -p $$folder; \
+		echo "$@: read tests/cases/accum_faults/$$fault.sed rtl/$$module.sv"; \
+		sed -f tests/cases/accum_faults/$$fault.sed rtl/$$module.sv > $$folder/$$module.sv; \
+		if cmp -s rtl/$$module.sv $$folder/$$module.sv; then echo "$@: fault $$fault was not planted in $$module.sv"; status=1; continue; fi; \
+		sources=$$(for file in $(RTL_SOURCES); do case $$file in rtl/$$module.sv) echo $$folder/$$module.sv ;; *) echo $$file ;; esac; done | tr '\n' ' '); \
+		{ $(MAKE) --no-print-directory bench-accum-paths PATHS=$$folder PATHS_SOURCES="$$sources" PATHS_SEEDS=1 PATHS_THREADS=$(PATHS_FAULT_THREADS) \
+			> $$folder/bench.log 2>&1; echo $$? > $$folder/bench.status; } & \
+		jobs=$$((jobs + 1)); if [ $$jobs -ge $(PATHS_FAULT_JOBS) ]; then wait; jobs=0; fi; \
+	done; \
+	wait; \
+	for entry in $(PATHS_FAULTS); do \
+		fault=$${entry%%:*}; folder=$(PATHS)/faults/$$fault; \
+		[ -f $$folder/bench.status ] || continue; \
+		message=$$(sed -n 's/^# Message: //p' tests/cases/accum_faults/$$fault.sed); \
+		grep -E '^bench_accum_paths: seed_1 (PASS|FAIL)' $$folder/bench.log | sed "s/^/$@: $$fault: /"; \
+		if [ "$$(cat $$folder/bench.status)" -eq 0 ]; then echo "$@: fault $$fault: the bench passed"; status=1; \
+		elif ! grep -q '^bench_accum_paths: seed_1 FAIL' $$folder/bench.log; then echo "$@: fault $$fault: the bench did not run"; status=1; \
+		elif [ -z "$$message" ] || ! grep -qF -- "$$message" $$folder/seed_1.log; then \
+			echo "$@: fault $$fault: the log does not report '$$message'"; status=1; \
+		else \
+			echo "$@: fault $$fault: fails with '$$message'"; \
+		fi; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "$@: FAIL, a planted fault did not fail the bench as its script says"; exit 1; fi; \
+	echo "$@: PASS, every planted fault failed the bench"
+
 # The test command of every landing, for release 2.0 and the derivative side
 # by side. The steps of each design are grouped in chains: a chain runs its
 # steps one after the other, and the chains of both designs run side by side
