@@ -263,11 +263,14 @@ module dmm_accum_paths_tb;
   localparam int HOT_CARRY = 14;
   localparam int HOT_CARRY_HELD = 15;
   localparam int HOT_CARRY_FAR = 16;
-  localparam int CORNERS = 17;
+  localparam int GIVE_BACK_ADDING = 17;
+  localparam int GIVE_BACK_WRITING = 18;
+  localparam int CORNERS = 19;
 
   string corner_name [CORNERS] = '{"acquire_fresh", "acquire_held", "acquire_previous", "acquire_carry",
     "give_back", "clean_swap", "give_back_fresh", "give_back_held", "write_back", "release",
-    "reuse_at_once", "two_hot", "split_issue", "hot_saturate", "hot_carry", "hot_carry_held", "hot_carry_far"};
+    "reuse_at_once", "two_hot", "split_issue", "hot_saturate", "hot_carry", "hot_carry_held", "hot_carry_far",
+    "give_back_adding", "give_back_writing"};
   int    corner_count [CORNERS];
   int    reuse_distance = 0;
 
@@ -438,6 +441,12 @@ module dmm_accum_paths_tb;
       end
       if (give_back) begin
         count_corner(GIVE_BACK);
+        if (hot_operand_valid[b]) begin
+          count_corner(GIVE_BACK_ADDING);
+        end
+        if (hot_write[b]) begin
+          count_corner(GIVE_BACK_WRITING);
+        end
       end
       if (acquire && hot_valid[b] && hot_clean[b]) begin
         count_corner(CLEAN_SWAP);
@@ -1085,6 +1094,7 @@ module dmm_accum_paths_tb;
     expect_corner("thrash", GIVE_BACK);
     expect_corner("thrash", GIVE_BACK_FRESH);
     expect_corner("thrash", TWO_HOT);
+    expect_corner("thrash", GIVE_BACK_WRITING);
   endtask
 
   // a dirty hot vertex replaced, with its next update on the main path one or two cycles later
@@ -1098,6 +1108,7 @@ module dmm_accum_paths_tb;
     expect_corner("give-back", GIVE_BACK);
     expect_corner("give-back", GIVE_BACK_FRESH);
     expect_corner("give-back", GIVE_BACK_HELD);
+    expect_corner("give-back", GIVE_BACK_ADDING);
   endtask
 
   // a hot vertex written back while its bank idles, then replaced with no give-back
@@ -1245,11 +1256,52 @@ module dmm_accum_paths_tb;
     end
   endfunction
 
+  // random triangles over five vertices of one bank and three of another, with a random
+  // vertex one time in eight, random gaps and now and then a gap long enough for a release
+  task automatic test_hot_mix();
+    int pool [8];
+    int bank;
+    int index [3];
+    triangle_t t;
+    for (int pass = 0; pass < 2; pass++) begin
+      bank = random_below(4);
+      shuffle_bank(bank);
+      for (int k = 0; k < 5; k++) begin
+        pool[k] = bank_order[k];
+      end
+      shuffle_bank((bank + 1) % 4);
+      for (int k = 5; k < 8; k++) begin
+        pool[k] = bank_order[k];
+      end
+      for (int n = 0; n < 600; n++) begin
+        for (int p = 0; p < 3; p++) begin
+          if (random_below(8) == 0) begin
+            index[p] = random_below(MAX_VERTICES);
+          end else begin
+            index[p] = pool[random_below(8)];
+          end
+        end
+        t = make_triangle(index[0], index[1], index[2], random_below(4), 0, 30 + random_below(10), 85);
+        if (random_below(100) == 0) begin
+          t.gap = 6'(random_below(40));
+        end
+        stream.push_back(t);
+      end
+      start_pass();
+      drain_pass("hot mix");
+      finish_pass("hot mix", ref_saturated);
+      expect_corner("hot mix", GIVE_BACK);
+      expect_corner("hot mix", CLEAN_SWAP);
+      expect_corner("hot mix", RELEASE);
+    end
+  endtask
+
   // a reset while a vertex is hot and dirty, then its vertex at once
   task automatic test_hot_reset();
     int bank;
     int heavy;
     int waited;
+    int released;
     bank = random_below(4);
     heavy = int'(vertex_in_bank(bank));
     push_heavy(heavy, 200, 1'b0);
@@ -1278,11 +1330,15 @@ module dmm_accum_paths_tb;
 
     // the first triangle after the reset is offered in its first cycle
     push_heavy(heavy, 60, 1'b1);
+    released = cycle + 1;
     #(period_ns / 4.0);
     offered = stream.pop_front();
     update_valid = 1'b1;
     run_pass("hot reset", 1'b0);
     expect_corner("hot reset", ACQUIRE_FRESH);
+    if (first_accept != released) begin
+      fail($sformatf("hot reset: first triangle taken %0d cycles after the reset", first_accept - released + 1));
+    end
   endtask
 
   // watchdog
@@ -1324,6 +1380,7 @@ module dmm_accum_paths_tb;
     test_release();
     test_hot_count();
     test_fan_rate();
+    test_hot_mix();
     test_hot_reset();
     if (errors == 0) begin
       $display("BENCH PASS");
