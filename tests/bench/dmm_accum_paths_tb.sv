@@ -1301,7 +1301,7 @@ module dmm_accum_paths_tb;
     int bank;
     int heavy;
     int waited;
-    int released;
+    int first_cycle;
     bank = random_below(4);
     heavy = int'(vertex_in_bank(bank));
     push_heavy(heavy, 200, 1'b0);
@@ -1330,14 +1330,14 @@ module dmm_accum_paths_tb;
 
     // the first triangle after the reset is offered in its first cycle
     push_heavy(heavy, 60, 1'b1);
-    released = cycle + 1;
+    first_cycle = cycle + 1;
     #(period_ns / 4.0);
     offered = stream.pop_front();
     update_valid = 1'b1;
     run_pass("hot reset", 1'b0);
     expect_corner("hot reset", ACQUIRE_FRESH);
-    if (first_accept != released) begin
-      fail($sformatf("hot reset: first triangle taken %0d cycles after the reset", first_accept - released + 1));
+    if (first_accept != first_cycle) begin
+      fail($sformatf("hot reset: first triangle taken %0d cycles after the reset", first_accept - first_cycle + 1));
     end
   endtask
 
