@@ -130,6 +130,11 @@ signoff`` builds the layout and the views first.
      - every run ends with BENCH PASS
      - ``make test-bench-stop``: four faults, each with the run that must
        fail on it and its message (``tests/cases/stop_faults/``)
+   * - The accumulator's two add paths, cycle by cycle
+     - ``make bench-accum-paths`` (``tests/bench/dmm_accum_paths_tb.sv``)
+     - every seed ends with BENCH PASS
+     - ``make test-bench-accum-paths``: seven faults, each with the message
+       that the bench must print (``tests/cases/accum_faults/``)
    * - Clock-only surviving mutants in the gate watch
      - ``make test-gate-watch-mutants``
      - the gate watch fails on every one and names its gate, but for the
@@ -1053,6 +1058,226 @@ record of every run equals the model's.
 
 At two lanes and 1.111 ns the runs were started from the two-lane build with
 ``+period_ns=1.111``, since no design file has that pair.
+
+Accumulator paths bench
+-----------------------
+
+``tests/bench/dmm_accum_paths_tb.sv`` is a unit bench of ``dmm_accum`` with
+the two add paths of each bank. It keeps the stimulus, the sequential
+reference adds, the word checks after each pass and the plusargs of the
+accumulator's locked unit bench, whose queue model takes one entry a bank a
+cycle and so fails its readiness and read checks on a bank that takes two.
+In their place the bench keeps a cycle model of each bank: the queue, the hot
+vertex with its clean flag, the main path's operand and sum stages, the hot
+path's operand stage and a pending write-back. Every cycle it checks
+``update_ready``, ``empty``, each bank's read enable and address, and each
+write. A write is checked by address and by the whole word, which must equal
+the reference's word of that vertex after the last add that the model has put
+in that stage.
+
+The model also counts the corners of the two paths. Each pass prints its
+triangles, cycles and stall cycles and the corners that it reached, and the
+new passes fail when their corner is not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Triangles
+     - Must reach
+   * - ``acquire fresh``, ``acquire held``
+     - a heavy vertex between other vertices of its bank (x V V x and
+       x V x V), two entries a triangle in that bank
+     - a take by the operand stage, and by the sum stage behind another word
+   * - ``acquire idle``
+     - two heavy vertices and others of one bank in a fixed pattern
+     - a take by the sum stage behind the idle cycle of a take without
+       give-back
+   * - ``thrash``
+     - two heavy vertices of one bank in turn, then named two and three times
+       in a triangle
+     - give-backs, one of them while the hot sum is written, and the old
+       vertex's next update forwarded from the give-back
+   * - ``give-back``
+     - two heavy vertices and others of one bank in a fixed pattern
+     - the old vertex's next update one and two cycles after its give-back,
+       and a give-back while a hot add is in flight
+   * - ``clean swap``
+     - a heavy vertex, a stretch with no triangle in its bank, then another
+     - a write-back and a take with no give-back
+   * - ``release gap``, ``release pass``, ``next pass``
+     - a heavy vertex, then a source gap of 1 to 39 cycles and the vertex
+       again; a pass that ends with the vertex hot and the next pass from the
+       first cycle after the drain
+     - a release, the vertex read in the cycle after its release, and read
+       at most 3 cycles after its release in the next pass
+   * - ``hot fan``, ``hot carry``
+     - the locked bench's fan and carry streams, placed so that the hot path
+       takes the vertex
+     - the count saturated on the hot path, a carry taken into the next hot
+       add at once and a cycle later, with an addend far above the sum, and a
+       take whose operand carries
+   * - ``fan rate``, ``pair rate``
+     - (0, a, a + 1) round 127 vertices, and (5, 6, r) with r random, 256 each
+     - at most 256 + 8 cycles, and no stall more than 8 cycles after the
+       first triangle
+   * - ``hot mix``
+     - two passes of 600 random triangles over five vertices of one bank and
+       three of another, with random gaps
+     - a give-back, a take with no give-back and a release
+   * - ``hot reset``
+     - a reset while a hot add is in flight, then a pass from the first cycle
+       after it
+     - the first triangle taken in that cycle
+
+A pattern pass names its vertices by role, so the queues and paths do the same
+for any seed. ``make bench-accum-paths`` builds the bench as ``make
+bench-stop`` does, without loop unrolling (about 12 s to build instead of
+about 50 s, with the same output), and runs seeds 1, 2 and 3 at the design
+file's period. A run takes less than 0.1 s of wall time. The bench is
+outside ``make ci``, ``make signoff`` and the sign-off configurations.
+
+``make test-bench-accum-paths`` plants each fault in a copy of one file by a
+sed script and runs seed 1 on it. The script's ``Message:`` line is a line
+that the log must hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - First failures printed
+   * - ``give_back_off``: no give-back
+     - a missing write of the old hot vertex
+   * - ``acquire_without_backlog``
+     - read addresses only, since the sums stay exact
+   * - ``write_back_over_main``: a write-back while the main path writes
+     - a main-path write lost
+   * - ``hot_take_sum_inverted``: the first hot add takes the other sum
+     - written words
+   * - ``release_before_drain``
+     - read enables
+   * - ``clean_kept``: the clean flag not cleared by a hot add
+     - missing write-backs and written words
+   * - ``backlog_three``: a take from three entries instead of four
+     - read addresses only
+
+At commit bed9387 the bench passed for seeds 1 to 3 (make) and for seeds 1 to
+100 (the same build, by hand), and every fault failed it. On the RTL of
+commit 3917e0a, whose banks take one entry a cycle, every seed failed, among
+others with ``update_ready 0, expected 1`` and wrong read addresses, and the
+two rate passes took 373 and 320 cycles (seed 1).
+
+Passes of seed 1 at 1.000 ns, commit bed9387:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Triangles
+     - Cycles
+     - Stall cycles
+   * - ``random``
+     - 443
+     - 599
+     - 0
+   * - ``one vertex``
+     - 200
+     - 200
+     - 0
+   * - ``two apart``
+     - 300
+     - 537
+     - 0
+   * - ``one bank``
+     - 150
+     - 401
+     - 251
+   * - ``torus strip``, ``torus ring``
+     - 256, 256
+     - 256, 256
+     - 0, 0
+   * - ``grid 16``
+     - 210
+     - 210
+     - 0
+   * - ``fan``
+     - 260
+     - 260
+     - 0
+   * - ``exponents``
+     - 300
+     - 459
+     - 0
+   * - ``carry far``
+     - 256
+     - 258
+     - 2
+   * - ``carry mixed``
+     - 300
+     - 374
+     - 0
+   * - ``fan 3x``
+     - 90
+     - 263
+     - 159
+   * - ``random`` after the reset
+     - 443
+     - 626
+     - 0
+   * - ``acquire fresh``, ``acquire held``
+     - 120, 120
+     - 120, 120
+     - 0, 0
+   * - ``acquire idle``
+     - 60
+     - 97
+     - 37
+   * - ``thrash``
+     - 80
+     - 157
+     - 77
+   * - ``give-back``
+     - 100
+     - 160
+     - 60
+   * - ``clean swap``
+     - 256
+     - 256
+     - 0
+   * - ``release gap``
+     - 663
+     - 1,443 (with the gaps)
+     - 0
+   * - ``release pass``, ``next pass``
+     - 40, 41
+     - 40, 41
+     - 0, 0
+   * - ``hot fan``
+     - 260
+     - 260
+     - 0
+   * - ``hot carry``
+     - 144
+     - 420 (with the gaps)
+     - 0
+   * - ``fan rate``, ``pair rate``
+     - 256, 256
+     - 256, 256
+     - 0, 0
+   * - ``hot mix``
+     - 600, 600
+     - 912, 990
+     - 100, 105
+   * - ``hot reset``
+     - 60
+     - 60
+     - 0
+
+The stalls of ``one bank``, ``fan 3x``, ``thrash``, ``give-back`` and
+``acquire idle`` come from banks that receive more than two entries a cycle.
+Each take also costs the main path a cycle, so two heavy vertices of one bank
+that the hot path takes in turn slow their bank below two entries a cycle
+(``thrash`` takes 157 cycles for 240 entries of one bank).
 
 Benches of the two-lane derivative
 ----------------------------------
