@@ -1277,7 +1277,7 @@ The stalls of ``one bank``, ``fan 3x``, ``thrash``, ``give-back`` and
 ``acquire idle`` come from banks that receive more than two entries a cycle.
 Each take also costs the main path a cycle, so two heavy vertices of one bank
 that the hot path takes in turn slow their bank below two entries a cycle
-(``thrash`` takes 157 cycles for 240 entries of one bank).
+(``thrash`` takes 157 cycles for 232 entries of one bank).
 
 Benches of the two-lane derivative
 ----------------------------------
