@@ -215,7 +215,8 @@ module dmm_accum_paths_tb;
   // Cycle model of each bank, seen from the ports. A queue entry carries its vertex, its
   // triangle, its place in the vertex's order of adds and its addend's exponent. The main path
   // has an operand and a sum stage, the hot path an operand stage, and each stage carries the
-  // vertex and the order of the last add in it, so that every write can be checked.
+  // vertex and the order of the last add in it, so that every write can be checked. The hot sum
+  // reaches the macros only as a give-back, which the main path writes like an add of its own.
   typedef struct {
     int vertex;
     int triangle;
@@ -226,6 +227,9 @@ module dmm_accum_paths_tb;
   entry_t queue [ACC_BANKS][$];
   int     remaining [int];
   int     slots_busy = 0;
+  int     triangle_slot [int];
+  bit     slot_taken [8];
+  int     slot_freed [8];
   int     triangle_number = 0;
 
   bit operand_valid [ACC_BANKS];
@@ -241,7 +245,6 @@ module dmm_accum_paths_tb;
   int hot_order [ACC_BANKS];
   bit hot_clean [ACC_BANKS];
   bit hot_operand_valid [ACC_BANKS];
-  bit hot_write [ACC_BANKS];
   int released_vertex [ACC_BANKS];
   int released_cycle [ACC_BANKS];
 
@@ -254,7 +257,7 @@ module dmm_accum_paths_tb;
   localparam int CLEAN_SWAP = 5;
   localparam int GIVE_BACK_FRESH = 6;
   localparam int GIVE_BACK_HELD = 7;
-  localparam int WRITE_BACK = 8;
+  localparam int IDLE_GIVE_BACK = 8;
   localparam int RELEASE = 9;
   localparam int REUSE_AT_ONCE = 10;
   localparam int TWO_HOT = 11;
@@ -264,13 +267,17 @@ module dmm_accum_paths_tb;
   localparam int HOT_CARRY_HELD = 15;
   localparam int HOT_CARRY_FAR = 16;
   localparam int GIVE_BACK_ADDING = 17;
-  localparam int GIVE_BACK_WRITING = 18;
-  localparam int CORNERS = 19;
+  localparam int IDLE_GIVE_BACK_ADDING = 18;
+  localparam int HOT_BEHIND_GIVE_BACK = 19;
+  localparam int ACQUIRE_HELD_CARRY = 20;
+  localparam int SLOT_REUSE_AT_ONCE = 21;
+  localparam int CORNERS = 22;
 
   string corner_name [CORNERS] = '{"acquire_fresh", "acquire_held", "acquire_previous", "acquire_carry",
-    "give_back", "clean_swap", "give_back_fresh", "give_back_held", "write_back", "release",
+    "give_back", "clean_swap", "give_back_fresh", "give_back_held", "idle_give_back", "release",
     "reuse_at_once", "two_hot", "split_issue", "hot_saturate", "hot_carry", "hot_carry_held", "hot_carry_far",
-    "give_back_adding", "give_back_writing"};
+    "give_back_adding", "idle_give_back_adding", "hot_behind_give_back", "acquire_held_carry",
+    "slot_reuse_at_once"};
   int    corner_count [CORNERS];
   int    reuse_distance = 0;
 
@@ -289,10 +296,14 @@ module dmm_accum_paths_tb;
       hot_valid[b] = 1'b0;
       hot_clean[b] = 1'b0;
       hot_operand_valid[b] = 1'b0;
-      hot_write[b] = 1'b0;
       released_vertex[b] = -1;
     end
     remaining.delete();
+    triangle_slot.delete();
+    for (int s = 0; s < 8; s++) begin
+      slot_taken[s] = 1'b0;
+      slot_freed[s] = -2;
+    end
     slots_busy = 0;
   endfunction
 
@@ -301,7 +312,7 @@ module dmm_accum_paths_tb;
       return 1'b0;
     end
     for (int b = 0; b < ACC_BANKS; b++) begin
-      if (operand_valid[b] || sum_valid[b] || hot_valid[b] || hot_operand_valid[b] || hot_write[b]) begin
+      if (operand_valid[b] || sum_valid[b] || hot_valid[b] || hot_operand_valid[b]) begin
         return 1'b0;
       end
     end
@@ -339,8 +350,27 @@ module dmm_accum_paths_tb;
     remaining[e.triangle]--;
     if (remaining[e.triangle] == 0) begin
       remaining.delete(e.triangle);
+      slot_taken[triangle_slot[e.triangle]] = 1'b0;
+      slot_freed[triangle_slot[e.triangle]] = cycle;
+      triangle_slot.delete(e.triangle);
       slots_busy--;
     end
+  endfunction
+
+  // The slot buffer writes its lowest free slot. A slot freed at this edge is not yet free, and
+  // one freed at the edge before is written while the operand stage reads its mantissas.
+  function automatic void take_slot(input int triangle);
+    for (int s = 0; s < 8; s++) begin
+      if (!slot_taken[s] && slot_freed[s] != cycle) begin
+        if (slot_freed[s] == cycle - 1) begin
+          count_corner(SLOT_REUSE_AT_ONCE);
+        end
+        slot_taken[s] = 1'b1;
+        triangle_slot[triangle] = s;
+        return;
+      end
+    end
+    fail($sformatf("cycle %0d: triangle taken with no free slot", cycle));
   endfunction
 
   function automatic void count_corner(input int c);
@@ -367,14 +397,11 @@ module dmm_accum_paths_tb;
       bit     acquire;
       bit     give_back;
       bit     hot_issue;
-      bit     write_back;
       bit     release_hot;
       bit     main_issue;
       bit     take_second;
       entry_t main_entry;
       entry_t hot_entry;
-      int     write_vertex;
-      int     write_order;
       bit     clean_next;
 
       // path of the head and of the entry behind it
@@ -387,9 +414,8 @@ module dmm_accum_paths_tb;
       match_fresh = main_offered && operand_valid[b] && operand_vertex[b] == main_vertex;
       match_held = main_offered && sum_valid[b] && sum_vertex[b] == main_vertex;
       acquire = count >= 4 && !head_hot && !second_hot && (match_fresh || match_held);
-      give_back = acquire && hot_valid[b] && !hot_clean[b];
       hot_issue = head_hot || second_hot || acquire;
-      write_back = hot_valid[b] && !hot_clean[b] && !hot_issue && !hot_write[b] && !operand_valid[b];
+      give_back = hot_valid[b] && !hot_clean[b] && (acquire || (!main_offered && !hot_issue));
       release_hot = hot_valid[b] && hot_clean[b] && drain && count == 0;
       main_issue = main_offered && !acquire;
       take_second = head_hot ? main_offered : second_hot;
@@ -409,20 +435,18 @@ module dmm_accum_paths_tb;
           fail($sformatf("cycle %0d: bank %0d reads word %0d, expected vertex %0d", cycle, b, acc_read_address[b],
             main_vertex));
         end
-        if (hot_write[b] || sum_valid[b]) begin
-          write_vertex = hot_write[b] ? hot_vertex[b] : sum_vertex[b];
-          write_order = hot_write[b] ? hot_order[b] : sum_order[b];
+        if (sum_valid[b]) begin
           if (write_enable[b] !== 1'b1) begin
-            fail($sformatf("cycle %0d: bank %0d writes nothing, expected vertex %0d", cycle, b, write_vertex));
-          end else if (write_address[b] !== acc_word(7'(write_vertex))) begin
+            fail($sformatf("cycle %0d: bank %0d writes nothing, expected vertex %0d", cycle, b, sum_vertex[b]));
+          end else if (write_address[b] !== acc_word(7'(sum_vertex[b]))) begin
             fail($sformatf("cycle %0d: bank %0d writes word %0d, expected vertex %0d", cycle, b, write_address[b],
-              write_vertex));
-          end else if (write_order >= ref_history[write_vertex].size()) begin
+              sum_vertex[b]));
+          end else if (sum_order[b] >= ref_history[sum_vertex[b]].size()) begin
             fail($sformatf("cycle %0d: bank %0d writes vertex %0d after add %0d, which the reference lacks", cycle, b,
-              write_vertex, write_order));
-          end else if (write_data[b] !== ref_history[write_vertex][write_order]) begin
+              sum_vertex[b], sum_order[b]));
+          end else if (write_data[b] !== ref_history[sum_vertex[b]][sum_order[b]]) begin
             fail($sformatf("cycle %0d: bank %0d writes vertex %0d word %h, expected %h after add %0d", cycle, b,
-              write_vertex, write_data[b], ref_history[write_vertex][write_order], write_order));
+              sum_vertex[b], write_data[b], ref_history[sum_vertex[b]][sum_order[b]], sum_order[b]));
           end
         end else if (write_enable[b] !== 1'b0) begin
           fail($sformatf("cycle %0d: bank %0d writes word %0d, expected no write", cycle, b, write_address[b]));
@@ -438,15 +462,24 @@ module dmm_accum_paths_tb;
       end
       if (acquire && !match_fresh) begin
         count_corner(operand_valid[b] ? ACQUIRE_PREVIOUS : ACQUIRE_HELD);
+        if (ref_carry[sum_vertex[b]][sum_order[b]]) begin
+          count_corner(ACQUIRE_HELD_CARRY);
+        end
       end
-      if (give_back) begin
+      if (give_back && acquire) begin
         count_corner(GIVE_BACK);
         if (hot_operand_valid[b]) begin
           count_corner(GIVE_BACK_ADDING);
         end
-        if (hot_write[b]) begin
-          count_corner(GIVE_BACK_WRITING);
+      end
+      if (give_back && !acquire) begin
+        count_corner(IDLE_GIVE_BACK);
+        if (hot_operand_valid[b]) begin
+          count_corner(IDLE_GIVE_BACK_ADDING);
         end
+      end
+      if (hot_issue && !acquire && operand_valid[b] && operand_give_back[b] && operand_vertex[b] == hot_vertex[b]) begin
+        count_corner(HOT_BEHIND_GIVE_BACK);
       end
       if (acquire && hot_valid[b] && hot_clean[b]) begin
         count_corner(CLEAN_SWAP);
@@ -456,9 +489,6 @@ module dmm_accum_paths_tb;
       end
       if (main_issue && !match_fresh && match_held && sum_give_back[b]) begin
         count_corner(GIVE_BACK_HELD);
-      end
-      if (write_back) begin
-        count_corner(WRITE_BACK);
       end
       if (release_hot) begin
         count_corner(RELEASE);
@@ -505,9 +535,8 @@ module dmm_accum_paths_tb;
       end
 
       // hot path
-      clean_next = hot_issue ? 1'b0 : (hot_write[b] ? 1'b1 : hot_clean[b]);
+      clean_next = hot_issue ? 1'b0 : (give_back ? 1'b1 : hot_clean[b]);
       hot_clean[b] = clean_next;
-      hot_write[b] = write_back;
       hot_operand_valid[b] = hot_issue;
       if (acquire) begin
         hot_valid[b] = 1'b1;
@@ -573,6 +602,7 @@ module dmm_accum_paths_tb;
         queue[acc_bank(offered.index[p])].push_back(e);
       end
       remaining[triangle_number] = 3;
+      take_slot(triangle_number);
       triangle_number++;
       slots_busy++;
       if (accepted == 0) begin
@@ -1094,7 +1124,7 @@ module dmm_accum_paths_tb;
     expect_corner("thrash", GIVE_BACK);
     expect_corner("thrash", GIVE_BACK_FRESH);
     expect_corner("thrash", TWO_HOT);
-    expect_corner("thrash", GIVE_BACK_WRITING);
+    expect_corner("thrash", GIVE_BACK_ADDING);
   endtask
 
   // a dirty hot vertex replaced, with its next update on the main path one or two cycles later
@@ -1111,7 +1141,7 @@ module dmm_accum_paths_tb;
     expect_corner("give-back", GIVE_BACK_ADDING);
   endtask
 
-  // a hot vertex written back while its bank idles, then replaced with no give-back
+  // a hot vertex given back while its bank idles, then replaced with no give-back
   task automatic test_clean_swap();
     int bank;
     int first;
@@ -1132,11 +1162,12 @@ module dmm_accum_paths_tb;
       end
     end
     run_pass("clean swap", 1'b0);
-    expect_corner("clean swap", WRITE_BACK);
+    expect_corner("clean swap", IDLE_GIVE_BACK);
+    expect_corner("clean swap", IDLE_GIVE_BACK_ADDING);
     expect_corner("clean swap", CLEAN_SWAP);
   endtask
 
-  // A hot vertex written back and given up in a source gap, and named again by the first
+  // A hot vertex given back and released in a source gap, and named again by the first
   // triangle after the gap. The gap sweeps over the cycle of the release.
   task automatic test_release();
     int bank;
@@ -1151,7 +1182,7 @@ module dmm_accum_paths_tb;
       stream.push_back(t);
     end
     run_pass("release gap", 1'b1);
-    expect_corner("release gap", WRITE_BACK);
+    expect_corner("release gap", IDLE_GIVE_BACK);
     expect_corner("release gap", RELEASE);
     expect_corner("release gap", REUSE_AT_ONCE);
 
@@ -1293,6 +1324,8 @@ module dmm_accum_paths_tb;
       expect_corner("hot mix", GIVE_BACK);
       expect_corner("hot mix", CLEAN_SWAP);
       expect_corner("hot mix", RELEASE);
+      expect_corner("hot mix", IDLE_GIVE_BACK);
+      expect_corner("hot mix", HOT_BEHIND_GIVE_BACK);
     end
   endtask
 
