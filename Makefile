@@ -1402,9 +1402,9 @@ bench-accum-paths:
 # script in tests/cases/accum_faults/ whose 'Message:' comment gives a line that
 # the seed-1 log of the bench must hold. The faulted benches build
 # PATHS_FAULT_JOBS at a time.
-PATHS_FAULTS := give_back_off:dmm_accum_bank acquire_without_backlog:dmm_accum_bank write_back_over_main:dmm_accum_bank \
-	hot_take_sum_inverted:dmm_accum_bank release_before_drain:dmm_accum_bank clean_kept:dmm_accum_bank \
-	backlog_three:dmm_accum_queue
+PATHS_FAULTS := replace_without_give_back:dmm_accum_bank idle_give_back_with_hot_add:dmm_accum_bank \
+	acquire_without_backlog:dmm_accum_bank hot_take_sum_inverted:dmm_accum_bank carry_plan_late:dmm_accum_bank \
+	release_before_drain:dmm_accum_bank clean_kept:dmm_accum_bank backlog_three:dmm_accum_queue
 PATHS_FAULT_JOBS ?= 4
 PATHS_FAULT_THREADS ?= 1
 test-bench-accum-paths:
