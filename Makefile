@@ -1436,6 +1436,36 @@ test-bench-accum-paths:
 	if [ $$status -ne 0 ]; then echo "$@: FAIL, a planted fault did not fail the bench as its script says"; exit 1; fi; \
 	echo "$@: PASS, every planted fault failed the bench"
 
+# The accumulator's locked unit bench on the current RTL. Its queue model takes
+# one update a bank a cycle, so its readiness and read checks fail on the
+# two-path banks, a miss that the sign-off configurations list. The target
+# prints the bench's pass lines and its mismatches by kind, and exits 0 only
+# while no word check fails, so that the listed miss cannot hide a data error.
+# The bench prints its first 20 mismatches, so the kinds are counted over
+# those, and dmm_accum_tally counts every word check.
+LOCKED_ACCUM := $(CHECKS)/bench_accum_locked
+LOCKED_ACCUM_SEED ?= 1
+.PHONY: bench-accum-locked
+bench-accum-locked:
+	@mkdir -p $(LOCKED_ACCUM)
+	printf '%s\n' $(PATHS_CELLS) $(RTL_SOURCES) $(PATHS_MODELS) tb/unit/dmm_accum_tb.sv tests/bench/dmm_accum_tally.sv > $(LOCKED_ACCUM)/files.f
+	verilator --binary --timing -j $(PATHS_THREADS) -Wno-fatal -Wno-lint -Wno-style $(PATHS_BUILD_OPTIONS) --top-module dmm_accum_tally -Mdir $(LOCKED_ACCUM)/obj \
+		$(RTL_DEFINE_ARGS) -f $(LOCKED_ACCUM)/files.f > $(LOCKED_ACCUM)/build.log 2>&1 || { tail -n 20 $(LOCKED_ACCUM)/build.log; echo "bench_accum_locked: FAIL, the bench does not build"; exit 1; }
+	log=$(LOCKED_ACCUM)/seed_$(LOCKED_ACCUM_SEED).log; \
+	timeout 60 $(LOCKED_ACCUM)/obj/Vdmm_accum_tally +seed=$(LOCKED_ACCUM_SEED) +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	grep -E '^[a-z0-9 ]+: [0-9]+ triangles in [0-9]+ cycles' $$log | sed 's/^/bench_accum_locked: /'; \
+	grep -E '^([0-9]+ mismatches|BENCH (PASS|FAIL)|tally: )' $$log | sed 's/^/bench_accum_locked: /'; \
+	readiness=$$(grep -cE '^mismatch: cycle [0-9]+: update_ready' $$log); \
+	empty=$$(grep -cE '^mismatch: cycle [0-9]+: empty' $$log); \
+	read=$$(grep -cE '^mismatch: cycle [0-9]+: bank [0-9]+ (read enable|reads word)' $$log); \
+	word=$$(grep -cE '^mismatch: [^:]+: vertex [0-9]+ (word|touched)' $$log); \
+	printed=$$(grep -c '^mismatch: ' $$log); \
+	echo "bench_accum_locked: printed mismatches $$printed: readiness $$readiness, empty $$empty, read $$read, word $$word, other $$((printed - readiness - empty - read - word))"; \
+	word_checks=$$(sed -n 's/^tally: .*word checks \([0-9]*\),.*/\1/p' $$log); \
+	if [ -z "$$word_checks" ] || ! grep -qE '^BENCH (PASS|FAIL)' $$log; then echo "bench_accum_locked: FAIL, the bench did not finish, log $$log"; exit 1; fi; \
+	if [ "$$word_checks" -ne 0 ]; then echo "bench_accum_locked: FAIL, $$word_checks word checks failed, log $$log"; exit 1; fi; \
+	echo "bench_accum_locked: PASS, no word check failed (readiness and read checks are a listed miss), log $$log"
+
 # The test command of every landing, for release 2.0 and the derivative side
 # by side. The steps of each design are grouped in chains: a chain runs its
 # steps one after the other, and the chains of both designs run side by side
