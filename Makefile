@@ -1365,7 +1365,8 @@ bench-fan:
 # Unit bench of the accumulator's two add paths per bank, with a cycle model of
 # both paths, built and run as bench-fan builds and runs its bench, once for
 # each seed. Loops are not unrolled, which cuts the build from about 50 s to
-# about 10 s and leaves the runs alike. Outside make ci and make signoff.
+# about 10 s and leaves the runs alike. make ci runs it with its planted
+# faults, and sign-off runs seed 1 among its extra benches.
 PATHS_BENCH := tests/bench/dmm_accum_paths_tb.sv
 PATHS := $(CHECKS)/bench_accum_paths
 PATHS_SOURCES ?= $(RTL_SOURCES)
@@ -1485,17 +1486,18 @@ CI_DESIGNS := foulard_dmm_1ghz foulard_dmm_2l
 CI_CHAINS.foulard_dmm_1ghz := function \
 	test-check-celllist+place+check-floorplan+test-check-floorplan+check-spares-place+test-check-spares+check-celllist+equivalence+test-equivalence \
 	early tools+lock+test-bench-stop+test-bench-wake+check-gate-watch+test-check-gate-watch+test-gate-watch-mutants \
-	bench-stop bench-wake bench-fan
+	bench-stop bench-wake bench-fan bench-accum-paths+test-bench-accum-paths
 CI_CHAINS.foulard_dmm_2l := function \
 	place+check-floorplan+check-pin-sides+test-check-pin-sides+lane-paths+check-celllist+equivalence early bench-fan
 CI_PLACED_STEPS := early
 # threads of each step as its recipe and the block's setup pin them; every
 # other step takes one
 CI_THREADS := function:4 place:4 early:2 equivalence:2 test-equivalence:2 \
-	bench-stop:4 bench-wake:4 test-bench-stop:4 test-bench-wake:4 bench-fan:4
+	bench-stop:4 bench-wake:4 test-bench-stop:4 test-bench-wake:4 bench-fan:4 bench-accum-paths:4 test-bench-accum-paths:4
 .PHONY: ci $(addprefix ci-,function early place check-floorplan check-pin-sides test-check-pin-sides lane-paths check-spares-place \
 	test-check-spares test-check-floorplan check-celllist test-check-celllist equivalence test-equivalence tools lock \
-	bench-stop bench-wake bench-fan test-bench-stop test-bench-wake check-gate-watch test-check-gate-watch test-gate-watch-mutants)
+	bench-stop bench-wake bench-fan bench-accum-paths test-bench-stop test-bench-wake test-bench-accum-paths check-gate-watch \
+	test-check-gate-watch test-gate-watch-mutants)
 ci:
 	@python3 scripts/ci_steps.py --cores $(CI_CORES) $(addprefix --threads ,$(CI_THREADS)) $(addprefix --placed ,$(CI_PLACED_STEPS)) \
 		$(foreach design,$(CI_DESIGNS),--design $(design) designs/$(design).json $(call build_root,$(design))/ci $(CI_CHAINS.$(design)))
@@ -1520,6 +1522,10 @@ ci-test-bench-stop:
 ci-bench-wake: bench-wake
 
 ci-bench-fan: bench-fan
+
+ci-bench-accum-paths: bench-accum-paths
+
+ci-test-bench-accum-paths: test-bench-accum-paths
 
 ci-test-bench-wake: test-bench-wake
 
