@@ -133,8 +133,13 @@ signoff`` builds the layout and the views first.
    * - The accumulator's two add paths, cycle by cycle
      - ``make bench-accum-paths`` (``tests/bench/dmm_accum_paths_tb.sv``)
      - every seed ends with BENCH PASS
-     - ``make test-bench-accum-paths``: seven faults, each with the message
+     - ``make test-bench-accum-paths``: eight faults, each with the message
        that the bench must print (``tests/cases/accum_faults/``)
+   * - Word checks of the locked accumulator bench
+     - ``make bench-accum-locked`` (``tb/unit/dmm_accum_tb.sv``,
+       ``tests/bench/dmm_accum_tally.sv``)
+     - no word check fails; its readiness and read checks are a listed miss
+     - by hand: ``hot_take_sum_inverted`` planted through ``RTL_SOURCES``
    * - Clock-only surviving mutants in the gate watch
      - ``make test-gate-watch-mutants``
      - the gate watch fails on every one and names its gate, but for the
@@ -1068,16 +1073,23 @@ reference adds, the word checks after each pass and the plusargs of the
 accumulator's locked unit bench, whose queue model takes one entry a bank a
 cycle and so fails its readiness and read checks on a bank that takes two.
 In their place the bench keeps a cycle model of each bank: the queue, the hot
-vertex with its clean flag, the main path's operand and sum stages, the hot
-path's operand stage and a pending write-back. Every cycle it checks
-``update_ready``, ``empty``, each bank's read enable and address, and each
-write. A write is checked by address and by the whole word, which must equal
-the reference's word of that vertex after the last add that the model has put
-in that stage.
+vertex with its clean flag, the main path's operand and sum stages and the
+hot path's operand stage. Every cycle it checks ``update_ready``, ``empty``,
+each bank's read enable and address, and each write.
 
-The model also counts the corners of the two paths. Each pass prints its
-triangles, cycles and stall cycles and the corners that it reached, and the
-new passes fail when their corner is not reached.
+The main path's write is the only write of a bank. It comes two cycles after
+the issue, and a give-back is such an issue that carries the hot sum. The
+model gives back a dirty hot vertex in the cycle in which the hot path takes
+another vertex, and in any cycle in which neither path issues, and counts the
+hot vertex clean from then until the hot path issues again. A write is checked
+by address and by the whole word, which must equal the reference's word of
+that vertex after the last add that the model has put in that stage. The model
+also follows the slot buffer, which writes its lowest free slot, so that it
+can count a slot written in the cycle after its release, while the operand
+stage of the last update still reads the slot's mantissas.
+
+Each pass prints its triangles, cycles and stall cycles and the corners that
+it reached. The two-path passes fail when their corner is not reached.
 
 .. list-table::
    :header-rows: 1
@@ -1096,27 +1108,29 @@ new passes fail when their corner is not reached.
    * - ``thrash``
      - two heavy vertices of one bank in turn, then named two and three times
        in a triangle
-     - give-backs, one of them while the hot sum is written, and the old
-       vertex's next update forwarded from the give-back
+     - give-backs on takes, one of them while a hot add is in flight, and the
+       old vertex's next update forwarded from the give-back
    * - ``give-back``
      - two heavy vertices and others of one bank in a fixed pattern
      - the old vertex's next update one and two cycles after its give-back,
        and a give-back while a hot add is in flight
    * - ``clean swap``
      - a heavy vertex, a stretch with no triangle in its bank, then another
-     - a write-back and a take with no give-back
+     - a give-back in an idle cycle, one of them in the cycle after a hot
+       add, and a take with no give-back
    * - ``release gap``, ``release pass``, ``next pass``
      - a heavy vertex, then a source gap of 1 to 39 cycles and the vertex
        again; a pass that ends with the vertex hot and the next pass from the
        first cycle after the drain
-     - a release, the vertex read in the cycle after its release, and read
-       at most 3 cycles after its release in the next pass
+     - an idle give-back, a release, the vertex read in the cycle after its
+       release, and read at most 3 cycles after its release in the next pass
    * - ``hot fan``, ``hot carry``
      - the locked bench's fan and carry streams, placed so that the hot path
        takes the vertex
      - the count saturated on the hot path, a carry taken into the next hot
        add at once and a cycle later, with an addend far above the sum, and a
-       take whose operand carries
+       take from the operand stage whose sum carries (the plan picked by the
+       registered carry)
    * - ``fan rate``, ``pair rate``
      - (0, a, a + 1) round 127 vertices, and (5, 6, r) with r random, 256 each
      - at most 256 + 8 cycles, and no stall more than 8 cycles after the
@@ -1124,18 +1138,31 @@ new passes fail when their corner is not reached.
    * - ``hot mix``
      - two passes of 600 random triangles over five vertices of one bank and
        three of another, with random gaps
-     - a give-back, a take with no give-back and a release
+     - a give-back on a take, a take with no give-back, an idle give-back, a
+       hot add in the cycle after an idle give-back, and a release
    * - ``hot reset``
      - a reset while a hot add is in flight, then a pass from the first cycle
        after it
      - the first triangle taken in that cycle
 
 A pattern pass names its vertices by role, so the queues and paths do the same
-for any seed. ``make bench-accum-paths`` builds the bench as ``make
-bench-stop`` does, without loop unrolling (about 12 s to build instead of
-about 50 s, with the same output), and runs seeds 1, 2 and 3 at the design
-file's period. A run takes less than 0.1 s of wall time. The bench is
-outside ``make ci``, ``make signoff`` and the sign-off configurations.
+for any seed. Two corners are counted and not required. A take from the sum
+stage whose sum carried (``acquire_held_carry``) is reached in 2 to 8 passes
+of every seed from 1 to 20, but in no single pass for every seed. A slot
+written in the cycle after its release (``slot_reuse_at_once``) is reached in
+every pass.
+
+``make bench-accum-paths`` builds the bench as ``make bench-stop`` does,
+without loop unrolling (about 12 s to build instead of about 50 s, with the
+same output), and runs seeds 1, 2 and 3 at the design file's period. A run
+takes less than 0.1 s of wall time. ``make ci`` runs it and ``make
+test-bench-accum-paths`` in one chain of release 2.0's design, and the three
+sign-off configurations run seed 1 among their extra benches, in place of the
+locked unit bench. Sign-off runs its extra benches under coverage and mutants,
+which were not run for this entry. A run of ``foulard_dmm_1ghz`` with
+``--only design,bench`` read the configuration with it (design 14 of 14 and
+bench 13 of 13 passed, SIGNOFF PARTIAL), so the paths bench has not yet run
+under sign-off.
 
 ``make test-bench-accum-paths`` plants each fault in a copy of one file by a
 sed script and runs seed 1 on it. The script's ``Message:`` line is a line
@@ -1146,28 +1173,36 @@ that the log must hold.
 
    * - Fault
      - First failures printed
-   * - ``give_back_off``: no give-back
+   * - ``replace_without_give_back``: no give-back on a take
      - a missing write of the old hot vertex
+   * - ``idle_give_back_with_hot_add``: an idle give-back in a cycle with a
+       hot issue
+     - a write where none is due
    * - ``acquire_without_backlog``
      - read addresses only, since the sums stay exact
-   * - ``write_back_over_main``: a write-back while the main path writes
-     - a main-path write lost
    * - ``hot_take_sum_inverted``: the first hot add takes the other sum
      - written words
+   * - ``carry_plan_late``: the hot operand stage picks the plan of a take
+       with the main path's carry of the current cycle
+     - written words, one unit in the last place of a mantissa apart
    * - ``release_before_drain``
      - read enables
    * - ``clean_kept``: the clean flag not cleared by a hot add
-     - missing write-backs and written words
+     - missing give-backs and written words
    * - ``backlog_three``: a take from three entries instead of four
      - read addresses only
 
-At commit bed9387 the bench passed for seeds 1 to 3 (make) and for seeds 1 to
-100 (the same build, by hand), and every fault failed it. On the RTL of
-commit 3917e0a, whose banks take one entry a cycle, every seed failed, among
-others with ``update_ready 0, expected 1`` and wrong read addresses, and the
-two rate passes took 373 and 320 cycles (seed 1).
+At commit f39e777, on the RTL of commit b0d4b6c, the bench passed seeds 1 to
+20 (``make bench-accum-paths PATHS_SEEDS="1 2 ... 20"``), and every fault
+failed it. On the RTL of commit 3917e0a, whose banks take one entry a cycle,
+and of commit b74e2ac, whose hot sum had a write port of its own, every seed
+from 1 to 20 failed. Seed 1 failed on 3917e0a with ``bank 3 writes word 5,
+expected no write`` and a read enable, and its two rate passes took 373 and
+320 cycles. On b74e2ac it failed with the same write, made there by the hot
+sum's own port, and with a missing write of vertex 113, where the give-back
+rule writes the hot sum through the main path.
 
-Passes of seed 1 at 1.000 ns, commit bed9387:
+Passes of seed 1 at 1.000 ns, commit f39e777:
 
 .. list-table::
    :header-rows: 1
@@ -1266,8 +1301,8 @@ Passes of seed 1 at 1.000 ns, commit bed9387:
      - 0, 0
    * - ``hot mix``
      - 600, 600
-     - 912, 990
-     - 100, 105
+     - 915, 993
+     - 103, 108
    * - ``hot reset``
      - 60
      - 60
@@ -1277,7 +1312,27 @@ The stalls of ``one bank``, ``fan 3x``, ``thrash``, ``give-back`` and
 ``acquire idle`` come from banks that receive more than two entries a cycle.
 Each take also costs the main path a cycle, so two heavy vertices of one bank
 that the hot path takes in turn slow their bank below two entries a cycle
-(``thrash`` takes 157 cycles for 232 entries of one bank).
+(``thrash`` takes 157 cycles for 232 entries of one bank). Against the hot
+write port of commit b74e2ac, only ``hot mix`` changed, by 3 cycles and 3
+stall cycles in each pass. The cause was not traced.
+
+Locked accumulator bench
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make bench-accum-locked`` builds ``tb/unit/dmm_accum_tb.sv`` on the current
+RTL under ``tests/bench/dmm_accum_tally.sv``, runs seed 1 and prints the
+bench's pass lines, its total of mismatches and the mismatches by kind. The
+bench prints only its first 20 mismatches, so the kinds (readiness, empty,
+read, word) are counted over those, and the tally counts every mismatch by
+the phase in which it was found: the cycle checks while a pass is checked, the
+word checks during the readback. The target exits 0 only while no word check
+fails. Its readiness and read checks are a listed miss.
+
+On the RTL of commit b0d4b6c (seed 1) the bench printed 2,603 mismatches, all
+in the cycle checks, with none in the word checks. Of the 20 printed, 5 were
+readiness and 15 were read checks. Every pass line equals the paths bench's.
+With ``hot_take_sum_inverted`` planted (given to the target as
+``RTL_SOURCES``), 126 word checks failed and the target failed.
 
 Benches of the two-lane derivative
 ----------------------------------
