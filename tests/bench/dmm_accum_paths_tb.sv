@@ -1,0 +1,1427 @@
+`timescale 1ns/1ps
+
+module dmm_accum_paths_tb;
+  import dmm_pkg::*;
+
+  real period_ns = 1.111;
+
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+  logic test_mode = 1'b0;
+  logic pass_start = 1'b0;
+
+  always #(period_ns / 2.0) clk = ~clk;
+
+  // triangle source
+  typedef struct packed {
+    logic [2:0][6:0]          index;
+    logic [2:0][ACC_MANT-1:0] mantissa;
+    logic [ACC_EXP-1:0]       exponent;
+    logic [5:0]               gap;
+  } triangle_t;
+
+  logic                     update_valid = 1'b0;
+  logic                     update_ready;
+  triangle_t                offered;
+  logic                     empty;
+  logic                     count_saturated;
+  logic [MAX_VERTICES-1:0]  touched;
+
+  // accumulator macros, read by the bench after each pass
+  logic                              bench_reads = 1'b0;
+  logic [ACC_BANKS-1:0][4:0]         bench_read_address;
+  logic [ACC_BANKS-1:0]              acc_read_enable;
+  logic [ACC_BANKS-1:0][4:0]         acc_read_address;
+  logic [ACC_BANKS-1:0][45:0]        read_data_lo;
+  logic [ACC_BANKS-1:0][45:0]        read_data_hi;
+  logic [ACC_BANKS-1:0]              write_enable;
+  logic [ACC_BANKS-1:0][4:0]         write_address;
+  logic [ACC_BANKS-1:0][ACC_WORD-1:0] write_data;
+
+  dmm_accum dut (
+    .clk(clk),
+    .rst(rst),
+    .test_mode(test_mode),
+    .pass_start(pass_start),
+    .update_valid(update_valid),
+    .update_ready(update_ready),
+    .update_index0(offered.index[0]),
+    .update_index1(offered.index[1]),
+    .update_index2(offered.index[2]),
+    .update_mantissa_x(offered.mantissa[0]),
+    .update_mantissa_y(offered.mantissa[1]),
+    .update_mantissa_z(offered.mantissa[2]),
+    .update_exponent(offered.exponent),
+    .empty(empty),
+    .count_saturated(count_saturated),
+    .touched(touched),
+    .bank_read_enable(acc_read_enable),
+    .bank_read_address(acc_read_address),
+    .bank_read_data_lo(read_data_lo),
+    .bank_read_data_hi(read_data_hi),
+    .bank_write_enable(write_enable),
+    .bank_write_address(write_address),
+    .bank_write_data(write_data)
+  );
+
+  for (genvar b = 0; b < ACC_BANKS; b++) begin : g_memory
+    logic       read_enable;
+    logic [4:0] read_address;
+
+    assign read_enable = bench_reads ? 1'b1 : acc_read_enable[b];
+    assign read_address = bench_reads ? bench_read_address[b] : acc_read_address[b];
+
+    dmm_rf_32x46 u_lo (
+      .clk(clk),
+      .read_enable(read_enable),
+      .read_address(read_address),
+      .read_data(read_data_lo[b]),
+      .write_enable(write_enable[b]),
+      .write_address(write_address[b]),
+      .write_data(write_data[b][45:0])
+    );
+
+    dmm_rf_32x46 u_hi (
+      .clk(clk),
+      .read_enable(read_enable),
+      .read_address(read_address),
+      .read_data(read_data_hi[b]),
+      .write_enable(write_enable[b]),
+      .write_address(write_address[b]),
+      .write_data(write_data[b][91:46])
+    );
+  end
+
+  // random numbers (xorshift), the same in every simulator
+  logic [31:0] seed = 32'h1234_5678;
+
+  function automatic int unsigned random_word();
+    seed = seed ^ (seed << 13);
+    seed = seed ^ (seed >> 17);
+    seed = seed ^ (seed << 5);
+    return seed;
+  endfunction
+
+  function automatic int random_below(input int limit);
+    return int'(random_word() % limit);
+  endfunction
+
+  int errors = 0;
+
+  function automatic void fail(input string text);
+    errors++;
+    if (errors <= 20) begin
+      $display("mismatch: %s", text);
+    end
+  endfunction
+
+  // The reference adds by the rule of the specification, one update at a time. The sum of a
+  // vertex depends on the order of its adds. The design keeps every update of a vertex in one
+  // bank queue in arrival order, with the ports of a triangle in order 0, 1, 2, so the reference
+  // adds them in the order in which triangles are taken, and within a triangle in port order.
+  longint ref_mantissa [MAX_VERTICES][3];
+  int     ref_exponent [MAX_VERTICES];
+  int     ref_count [MAX_VERTICES];
+  bit     ref_touched [MAX_VERTICES];
+  bit     ref_saturated;
+
+  // word of each vertex after each of its adds, and whether that add carried
+  logic [ACC_WORD-1:0] ref_history [MAX_VERTICES][$];
+  bit                  ref_carry [MAX_VERTICES][$];
+
+  function automatic void reference_clear();
+    for (int v = 0; v < MAX_VERTICES; v++) begin
+      for (int c = 0; c < 3; c++) begin
+        ref_mantissa[v][c] = 0;
+      end
+      ref_exponent[v] = 0;
+      ref_count[v] = 0;
+      ref_touched[v] = 1'b0;
+      ref_history[v].delete();
+      ref_carry[v].delete();
+    end
+    ref_saturated = 1'b0;
+  endfunction
+
+  function automatic void reference_add(input int v, input triangle_t t);
+    longint addend [3];
+    longint sum [3];
+    int     exponent;
+    bit     overflow;
+    for (int c = 0; c < 3; c++) begin
+      addend[c] = longint'($signed(t.mantissa[c]));
+    end
+    if (int'(t.exponent) >= ref_exponent[v]) begin
+      exponent = int'(t.exponent);
+      for (int c = 0; c < 3; c++) begin
+        sum[c] = addend[c] + (ref_mantissa[v][c] >>> (exponent - ref_exponent[v]));
+      end
+    end else begin
+      exponent = ref_exponent[v];
+      for (int c = 0; c < 3; c++) begin
+        sum[c] = (addend[c] >>> (exponent - int'(t.exponent))) + ref_mantissa[v][c];
+      end
+    end
+    overflow = 1'b0;
+    for (int c = 0; c < 3; c++) begin
+      if (sum[c] > 64'sd33554431 || sum[c] < -64'sd33554432) begin
+        overflow = 1'b1;
+      end
+    end
+    if (overflow) begin
+      for (int c = 0; c < 3; c++) begin
+        sum[c] = sum[c] >>> 1;
+      end
+      exponent++;
+    end
+    for (int c = 0; c < 3; c++) begin
+      ref_mantissa[v][c] = sum[c];
+    end
+    ref_exponent[v] = exponent;
+    if (ref_count[v] == 255) begin
+      ref_saturated = 1'b1;
+    end else begin
+      ref_count[v]++;
+    end
+    ref_touched[v] = 1'b1;
+    ref_history[v].push_back(reference_word(v));
+    ref_carry[v].push_back(overflow);
+  endfunction
+
+  function automatic logic [ACC_WORD-1:0] reference_word(input int v);
+    logic [ACC_WORD-1:0] word;
+    for (int c = 0; c < 3; c++) begin
+      word[c * ACC_MANT +: ACC_MANT] = ACC_MANT'(ref_mantissa[v][c]);
+    end
+    word[3 * ACC_MANT +: ACC_EXP] = ACC_EXP'(ref_exponent[v]);
+    word[3 * ACC_MANT + ACC_EXP +: ACC_COUNT] = ACC_COUNT'(ref_count[v]);
+    return word;
+  endfunction
+
+  // monitor state
+  triangle_t stream [$];
+  bit        fired = 1'b0;
+  bit        checking = 1'b0;
+  int        stalls = 0;
+  int        last_stall = 0;
+  int        accepted = 0;
+  int        first_accept = 0;
+  int        last_accept = 0;
+  int        cycle = 0;
+  int        watch_bank = 0;
+  int        write_run = 0;
+  int        longest_write_run = 0;
+
+  // Cycle model of each bank, seen from the ports. A queue entry carries its vertex, its
+  // triangle, its place in the vertex's order of adds and its addend's exponent. The main path
+  // has an operand and a sum stage, the hot path an operand stage, and each stage carries the
+  // vertex and the order of the last add in it, so that every write can be checked. The hot sum
+  // reaches the macros only as a give-back, which the main path writes like an add of its own.
+  typedef struct {
+    int vertex;
+    int triangle;
+    int order;
+    int exponent;
+  } entry_t;
+
+  entry_t queue [ACC_BANKS][$];
+  int     remaining [int];
+  int     slots_busy = 0;
+  int     triangle_slot [int];
+  bit     slot_taken [8];
+  int     slot_freed [8];
+  int     triangle_number = 0;
+
+  bit operand_valid [ACC_BANKS];
+  int operand_vertex [ACC_BANKS];
+  int operand_order [ACC_BANKS];
+  bit operand_give_back [ACC_BANKS];
+  bit sum_valid [ACC_BANKS];
+  int sum_vertex [ACC_BANKS];
+  int sum_order [ACC_BANKS];
+  bit sum_give_back [ACC_BANKS];
+  bit hot_valid [ACC_BANKS];
+  int hot_vertex [ACC_BANKS];
+  int hot_order [ACC_BANKS];
+  bit hot_clean [ACC_BANKS];
+  bit hot_operand_valid [ACC_BANKS];
+  int released_vertex [ACC_BANKS];
+  int released_cycle [ACC_BANKS];
+
+  // corners of the two paths, counted per pass
+  localparam int ACQUIRE_FRESH = 0;
+  localparam int ACQUIRE_HELD = 1;
+  localparam int ACQUIRE_PREVIOUS = 2;
+  localparam int ACQUIRE_CARRY = 3;
+  localparam int GIVE_BACK = 4;
+  localparam int CLEAN_SWAP = 5;
+  localparam int GIVE_BACK_FRESH = 6;
+  localparam int GIVE_BACK_HELD = 7;
+  localparam int IDLE_GIVE_BACK = 8;
+  localparam int RELEASE = 9;
+  localparam int REUSE_AT_ONCE = 10;
+  localparam int TWO_HOT = 11;
+  localparam int SPLIT_ISSUE = 12;
+  localparam int HOT_SATURATE = 13;
+  localparam int HOT_CARRY = 14;
+  localparam int HOT_CARRY_HELD = 15;
+  localparam int HOT_CARRY_FAR = 16;
+  localparam int GIVE_BACK_ADDING = 17;
+  localparam int IDLE_GIVE_BACK_ADDING = 18;
+  localparam int HOT_BEHIND_GIVE_BACK = 19;
+  localparam int ACQUIRE_HELD_CARRY = 20;
+  localparam int SLOT_REUSE_AT_ONCE = 21;
+  localparam int CORNERS = 22;
+
+  string corner_name [CORNERS] = '{"acquire_fresh", "acquire_held", "acquire_previous", "acquire_carry",
+    "give_back", "clean_swap", "give_back_fresh", "give_back_held", "idle_give_back", "release",
+    "reuse_at_once", "two_hot", "split_issue", "hot_saturate", "hot_carry", "hot_carry_held", "hot_carry_far",
+    "give_back_adding", "idle_give_back_adding", "hot_behind_give_back", "acquire_held_carry",
+    "slot_reuse_at_once"};
+  int    corner_count [CORNERS];
+  int    reuse_distance = 0;
+
+  function automatic void corners_clear();
+    for (int c = 0; c < CORNERS; c++) begin
+      corner_count[c] = 0;
+    end
+    reuse_distance = 0;
+  endfunction
+
+  function automatic void model_clear();
+    for (int b = 0; b < ACC_BANKS; b++) begin
+      queue[b].delete();
+      operand_valid[b] = 1'b0;
+      sum_valid[b] = 1'b0;
+      hot_valid[b] = 1'b0;
+      hot_clean[b] = 1'b0;
+      hot_operand_valid[b] = 1'b0;
+      released_vertex[b] = -1;
+    end
+    remaining.delete();
+    triangle_slot.delete();
+    for (int s = 0; s < 8; s++) begin
+      slot_taken[s] = 1'b0;
+      slot_freed[s] = -2;
+    end
+    slots_busy = 0;
+  endfunction
+
+  function automatic bit model_empty();
+    if (slots_busy != 0) begin
+      return 1'b0;
+    end
+    for (int b = 0; b < ACC_BANKS; b++) begin
+      if (operand_valid[b] || sum_valid[b] || hot_valid[b] || hot_operand_valid[b]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // the ready takes no account of a second dequeue
+  function automatic bit expected_ready();
+    int need [ACC_BANKS];
+    int room;
+    if (rst || slots_busy >= 8) begin
+      return 1'b0;
+    end
+    if (!update_valid) begin
+      return 1'b1;
+    end
+    for (int b = 0; b < ACC_BANKS; b++) begin
+      need[b] = 0;
+    end
+    for (int p = 0; p < 3; p++) begin
+      need[acc_bank(offered.index[p])]++;
+    end
+    for (int b = 0; b < ACC_BANKS; b++) begin
+      room = 8 - queue[b].size() + ((queue[b].size() > 0) ? 1 : 0);
+      if (need[b] > room) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void remove_head(input int b);
+    entry_t e;
+    e = queue[b].pop_front();
+    remaining[e.triangle]--;
+    if (remaining[e.triangle] == 0) begin
+      remaining.delete(e.triangle);
+      slot_taken[triangle_slot[e.triangle]] = 1'b0;
+      slot_freed[triangle_slot[e.triangle]] = cycle;
+      triangle_slot.delete(e.triangle);
+      slots_busy--;
+    end
+  endfunction
+
+  // The slot buffer writes its lowest free slot. A slot freed at this edge is not yet free, and
+  // one freed at the edge before is written while the operand stage reads its mantissas.
+  function automatic void take_slot(input int triangle);
+    for (int s = 0; s < 8; s++) begin
+      if (!slot_taken[s] && slot_freed[s] != cycle) begin
+        if (slot_freed[s] == cycle - 1) begin
+          count_corner(SLOT_REUSE_AT_ONCE);
+        end
+        slot_taken[s] = 1'b1;
+        triangle_slot[triangle] = s;
+        return;
+      end
+    end
+    fail($sformatf("cycle %0d: triangle taken with no free slot", cycle));
+  endfunction
+
+  function automatic void count_corner(input int c);
+    if (checking) begin
+      corner_count[c]++;
+    end
+  endfunction
+
+  // one cycle of every bank: check the outputs, then advance to the next edge
+  function automatic void model_step();
+    bit drain;
+
+    // the slot buffer as it stands before any bank dequeues
+    drain = slots_busy == 0;
+    for (int b = 0; b < ACC_BANKS; b++) begin
+      int     count;
+      bit     head_hot;
+      bit     second_hot;
+      bit     main_offered;
+      int     main_place;
+      int     main_vertex;
+      bit     match_fresh;
+      bit     match_held;
+      bit     acquire;
+      bit     give_back;
+      bit     hot_issue;
+      bit     release_hot;
+      bit     main_issue;
+      bit     take_second;
+      entry_t main_entry;
+      entry_t hot_entry;
+      bit     clean_next;
+
+      // path of the head and of the entry behind it
+      count = queue[b].size();
+      head_hot = hot_valid[b] && count > 0 && queue[b][0].vertex == hot_vertex[b];
+      second_hot = hot_valid[b] && count > 1 && queue[b][1].vertex == hot_vertex[b];
+      main_place = head_hot ? 1 : 0;
+      main_offered = head_hot ? (count > 1 && !second_hot) : (count > 0);
+      main_vertex = main_offered ? queue[b][main_place].vertex : -1;
+      match_fresh = main_offered && operand_valid[b] && operand_vertex[b] == main_vertex;
+      match_held = main_offered && sum_valid[b] && sum_vertex[b] == main_vertex;
+      acquire = count >= 4 && !head_hot && !second_hot && (match_fresh || match_held);
+      hot_issue = head_hot || second_hot || acquire;
+      give_back = hot_valid[b] && !hot_clean[b] && (acquire || (!main_offered && !hot_issue));
+      release_hot = hot_valid[b] && hot_clean[b] && drain && count == 0;
+      main_issue = main_offered && !acquire;
+      take_second = head_hot ? main_offered : second_hot;
+      if (main_issue) begin
+        main_entry = queue[b][main_place];
+      end
+      if (hot_issue) begin
+        hot_entry = queue[b][(head_hot || acquire) ? 0 : 1];
+      end
+
+      // reads and writes
+      if (checking) begin
+        if (acc_read_enable[b] !== main_offered) begin
+          fail($sformatf("cycle %0d: bank %0d read enable %b, expected %b with %0d queued", cycle, b,
+            acc_read_enable[b], main_offered, count));
+        end else if (main_offered && acc_read_address[b] !== acc_word(7'(main_vertex))) begin
+          fail($sformatf("cycle %0d: bank %0d reads word %0d, expected vertex %0d", cycle, b, acc_read_address[b],
+            main_vertex));
+        end
+        if (sum_valid[b]) begin
+          if (write_enable[b] !== 1'b1) begin
+            fail($sformatf("cycle %0d: bank %0d writes nothing, expected vertex %0d", cycle, b, sum_vertex[b]));
+          end else if (write_address[b] !== acc_word(7'(sum_vertex[b]))) begin
+            fail($sformatf("cycle %0d: bank %0d writes word %0d, expected vertex %0d", cycle, b, write_address[b],
+              sum_vertex[b]));
+          end else if (sum_order[b] >= ref_history[sum_vertex[b]].size()) begin
+            fail($sformatf("cycle %0d: bank %0d writes vertex %0d after add %0d, which the reference lacks", cycle, b,
+              sum_vertex[b], sum_order[b]));
+          end else if (write_data[b] !== ref_history[sum_vertex[b]][sum_order[b]]) begin
+            fail($sformatf("cycle %0d: bank %0d writes vertex %0d word %h, expected %h after add %0d", cycle, b,
+              sum_vertex[b], write_data[b], ref_history[sum_vertex[b]][sum_order[b]], sum_order[b]));
+          end
+        end else if (write_enable[b] !== 1'b0) begin
+          fail($sformatf("cycle %0d: bank %0d writes word %0d, expected no write", cycle, b, write_address[b]));
+        end
+      end
+
+      // corners
+      if (acquire && match_fresh) begin
+        count_corner(ACQUIRE_FRESH);
+        if (ref_carry[operand_vertex[b]][operand_order[b]]) begin
+          count_corner(ACQUIRE_CARRY);
+        end
+      end
+      if (acquire && !match_fresh) begin
+        count_corner(operand_valid[b] ? ACQUIRE_PREVIOUS : ACQUIRE_HELD);
+        if (ref_carry[sum_vertex[b]][sum_order[b]]) begin
+          count_corner(ACQUIRE_HELD_CARRY);
+        end
+      end
+      if (give_back && acquire) begin
+        count_corner(GIVE_BACK);
+        if (hot_operand_valid[b]) begin
+          count_corner(GIVE_BACK_ADDING);
+        end
+      end
+      if (give_back && !acquire) begin
+        count_corner(IDLE_GIVE_BACK);
+        if (hot_operand_valid[b]) begin
+          count_corner(IDLE_GIVE_BACK_ADDING);
+        end
+      end
+      if (hot_issue && !acquire && operand_valid[b] && operand_give_back[b] && operand_vertex[b] == hot_vertex[b]) begin
+        count_corner(HOT_BEHIND_GIVE_BACK);
+      end
+      if (acquire && hot_valid[b] && hot_clean[b]) begin
+        count_corner(CLEAN_SWAP);
+      end
+      if (main_issue && match_fresh && operand_give_back[b]) begin
+        count_corner(GIVE_BACK_FRESH);
+      end
+      if (main_issue && !match_fresh && match_held && sum_give_back[b]) begin
+        count_corner(GIVE_BACK_HELD);
+      end
+      if (release_hot) begin
+        count_corner(RELEASE);
+      end
+      if (main_issue && main_vertex == released_vertex[b]) begin
+        if (checking && (reuse_distance == 0 || cycle - released_cycle[b] < reuse_distance)) begin
+          reuse_distance = cycle - released_cycle[b];
+        end
+        if (cycle - released_cycle[b] == 1) begin
+          count_corner(REUSE_AT_ONCE);
+        end
+        released_vertex[b] = -1;
+      end
+      if (head_hot && second_hot) begin
+        count_corner(TWO_HOT);
+      end
+      if (main_issue && hot_issue) begin
+        count_corner(SPLIT_ISSUE);
+      end
+      if (hot_issue && hot_entry.order >= 255) begin
+        count_corner(HOT_SATURATE);
+      end
+      if (hot_issue && !acquire && hot_entry.order > 0 && ref_carry[hot_entry.vertex][hot_entry.order - 1]) begin
+        count_corner(hot_operand_valid[b] ? HOT_CARRY : HOT_CARRY_HELD);
+        if (hot_entry.exponent > int'(ref_history[hot_entry.vertex][hot_entry.order - 1][3 * ACC_MANT +: ACC_EXP])) begin
+          count_corner(HOT_CARRY_FAR);
+        end
+      end
+
+      // main path
+      sum_valid[b] = operand_valid[b];
+      sum_vertex[b] = operand_vertex[b];
+      sum_order[b] = operand_order[b];
+      sum_give_back[b] = operand_give_back[b];
+      operand_valid[b] = main_issue || give_back;
+      if (give_back) begin
+        operand_vertex[b] = hot_vertex[b];
+        operand_order[b] = hot_order[b];
+        operand_give_back[b] = 1'b1;
+      end else if (main_issue) begin
+        operand_vertex[b] = main_entry.vertex;
+        operand_order[b] = main_entry.order;
+        operand_give_back[b] = 1'b0;
+      end
+
+      // hot path
+      clean_next = hot_issue ? 1'b0 : (give_back ? 1'b1 : hot_clean[b]);
+      hot_clean[b] = clean_next;
+      hot_operand_valid[b] = hot_issue;
+      if (acquire) begin
+        hot_valid[b] = 1'b1;
+        hot_vertex[b] = queue[b][0].vertex;
+      end else if (release_hot) begin
+        hot_valid[b] = 1'b0;
+        released_vertex[b] = hot_vertex[b];
+        released_cycle[b] = cycle;
+      end
+      if (hot_issue) begin
+        hot_order[b] = hot_entry.order;
+      end
+
+      // dequeue: the head always, the second when both paths took an entry
+      if (count > 0) begin
+        remove_head(b);
+      end
+      if (take_second) begin
+        remove_head(b);
+      end
+    end
+  endfunction
+
+  // monitor: checks against the model at each edge, then advances it
+  always @(posedge clk) begin
+    cycle++;
+    fired = update_valid && update_ready;
+    if (checking) begin
+      if (update_ready !== expected_ready()) begin
+        fail($sformatf("cycle %0d: update_ready %b, expected %b", cycle, update_ready, expected_ready()));
+      end
+      if (empty !== model_empty()) begin
+        fail($sformatf("cycle %0d: empty %b, expected %b with %0d slots busy", cycle, empty, model_empty(), slots_busy));
+      end
+    end
+    if (update_valid && !update_ready) begin
+      stalls++;
+      last_stall = cycle;
+    end
+    if (write_enable[watch_bank]) begin
+      write_run++;
+      if (write_run > longest_write_run) begin
+        longest_write_run = write_run;
+      end
+    end else begin
+      write_run = 0;
+    end
+
+    // dequeues first: an update taken at this edge cannot leave its queue at the same edge
+    if (rst) begin
+      model_clear();
+    end else begin
+      model_step();
+    end
+    if (fired) begin
+      for (int p = 0; p < 3; p++) begin
+        entry_t e;
+        reference_add(int'(offered.index[p]), offered);
+        e.vertex = int'(offered.index[p]);
+        e.triangle = triangle_number;
+        e.order = ref_history[e.vertex].size() - 1;
+        e.exponent = int'(offered.exponent);
+        queue[acc_bank(offered.index[p])].push_back(e);
+      end
+      remaining[triangle_number] = 3;
+      take_slot(triangle_number);
+      triangle_number++;
+      slots_busy++;
+      if (accepted == 0) begin
+        first_accept = cycle;
+      end
+      last_accept = cycle;
+      accepted++;
+    end
+  end
+
+  // driver: holds a triangle until it is taken, then waits its gap
+  int gap_left = 0;
+  bit driving = 1'b0;
+
+  always @(negedge clk) begin
+    if (rst) begin
+      update_valid <= 1'b0;
+    end else if (!update_valid || fired) begin
+      update_valid <= 1'b0;
+      offered <= 'x;
+      if (driving && stream.size() > 0) begin
+        if (gap_left < int'(stream[0].gap)) begin
+          gap_left++;
+        end else begin
+          gap_left = 0;
+          offered <= stream.pop_front();
+          update_valid <= 1'b1;
+        end
+      end
+    end
+    fired = 1'b0;
+  end
+
+  // stimulus helpers
+  function automatic logic [6:0] vertex_in_bank(input int bank);
+    logic [6:0] v;
+    v = 7'(random_below(MAX_VERTICES));
+    while (acc_bank(v) != 2'(bank)) begin
+      v = 7'(random_below(MAX_VERTICES));
+    end
+    return v;
+  endfunction
+
+  function automatic logic [ACC_MANT-1:0] random_mantissa(input int kind);
+    case (kind)
+      0: return ACC_MANT'(random_word());
+      1: return ACC_MANT'(random_word() & 32'h0000_0fff);
+      2: return 26'h1ff_ffff - ACC_MANT'(random_below(4));
+      default: begin
+        case (random_below(6))
+          0: return 26'h200_0000;
+          1: return 26'h1ff_ffff;
+          2: return 26'h000_0000;
+          3: return 26'h3ff_ffff;
+          4: return ACC_MANT'(random_word() & 32'h0000_00ff);
+          default: return ACC_MANT'(random_word());
+        endcase
+      end
+    endcase
+  endfunction
+
+  function automatic int random_gap(input int busy_percent);
+    if (random_below(100) < busy_percent) begin
+      return 0;
+    end
+    return 1 + random_below(3);
+  endfunction
+
+  // every random draw is a statement of its own, so that all simulators send the same stream
+  function automatic triangle_t make_triangle(
+    input int i0,
+    input int i1,
+    input int i2,
+    input int kind,
+    input int exponent_low,
+    input int exponent_span,
+    input int busy_percent
+  );
+    triangle_t t;
+    t.index[0] = 7'(i0);
+    t.index[1] = 7'(i1);
+    t.index[2] = 7'(i2);
+    for (int c = 0; c < 3; c++) begin
+      t.mantissa[c] = random_mantissa(kind);
+    end
+    t.exponent = ACC_EXP'(exponent_low + random_below(exponent_span));
+    t.gap = 6'(random_gap(busy_percent));
+    return t;
+  endfunction
+
+  // one pass: clear, send the stream, drain, read every word back and compare
+  int pass_begin = 0;
+
+  task automatic run_pass(input string name, input bit expect_saturated);
+    start_pass();
+    drain_pass(name);
+    finish_pass(name, expect_saturated);
+  endtask
+
+  task automatic start_pass();
+    reference_clear();
+    corners_clear();
+    stalls = 0;
+    last_stall = 0;
+    accepted = 0;
+    pass_begin = cycle;
+    pass_start = 1'b1;
+    driving = 1'b1;
+    checking = 1'b1;
+    @(negedge clk);
+    pass_start = 1'b0;
+  endtask
+
+  task automatic drain_pass(input string name);
+    while ((stream.size() > 0 || update_valid || !empty) && cycle - pass_begin < 20000) begin
+      @(negedge clk);
+    end
+    driving = 1'b0;
+    checking = 1'b0;
+    if (cycle - pass_begin >= 20000) begin
+      fail($sformatf("%s: pass did not drain", name));
+    end
+  endtask
+
+  task automatic finish_pass(input string name, input bit expect_saturated);
+    if (count_saturated !== ref_saturated) begin
+      fail($sformatf("%s: count_saturated %b, expected %b", name, count_saturated, ref_saturated));
+    end
+    if (ref_saturated !== expect_saturated) begin
+      fail($sformatf("%s: stream was meant to saturate %b", name, expect_saturated));
+    end
+    check_words(name);
+    report_pass(name);
+  endtask
+
+  function automatic void report_pass(input string name);
+    string text;
+    $display("%s: %0d triangles in %0d cycles, %0d stall cycles", name, accepted, last_accept - first_accept + 1, stalls);
+    text = "";
+    for (int c = 0; c < CORNERS; c++) begin
+      if (corner_count[c] > 0) begin
+        text = {text, $sformatf(" %s %0d", corner_name[c], corner_count[c])};
+      end
+    end
+    if (text != "") begin
+      $display("%s: paths%s", name, text);
+    end
+  endfunction
+
+  function automatic void expect_corner(input string name, input int c);
+    if (corner_count[c] == 0) begin
+      fail($sformatf("%s: no %s", name, corner_name[c]));
+    end
+  endfunction
+
+  task automatic check_words(input string name);
+    logic [ACC_WORD-1:0] word;
+    bench_reads = 1'b1;
+    for (int w = 0; w < 32; w++) begin
+      for (int b = 0; b < ACC_BANKS; b++) begin
+        bench_read_address[b] = 5'(w);
+      end
+      @(negedge clk);
+      for (int v = 0; v < MAX_VERTICES; v++) begin
+        if (acc_word(7'(v)) == 5'(w)) begin
+          word = {read_data_hi[acc_bank(7'(v))], read_data_lo[acc_bank(7'(v))]};
+          if (touched[v] !== ref_touched[v]) begin
+            fail($sformatf("%s: vertex %0d touched %b, expected %b", name, v, touched[v], ref_touched[v]));
+          end else if (ref_touched[v] && word !== reference_word(v)) begin
+            fail($sformatf("%s: vertex %0d word %h, expected %h", name, v, word, reference_word(v)));
+          end
+        end
+      end
+    end
+    bench_reads = 1'b0;
+  endtask
+
+  // tests
+  task automatic test_random();
+    int a;
+    int b;
+    int c;
+    for (int v = 0; v < MAX_VERTICES; v += 3) begin
+      stream.push_back(make_triangle(v, (v + 1) % MAX_VERTICES, (v + 2) % MAX_VERTICES, 0, 0, 24, 100));
+    end
+    for (int n = 0; n < 400; n++) begin
+      a = random_below(MAX_VERTICES);
+      b = random_below(MAX_VERTICES);
+      c = random_below(MAX_VERTICES);
+      stream.push_back(make_triangle(a, b, c, 0, 0, 24, 80));
+    end
+    run_pass("random", 1'b0);
+  endtask
+
+  task automatic test_one_vertex();
+    int centre;
+    int bank;
+    int a;
+    int b;
+    centre = random_below(MAX_VERTICES);
+    bank = int'(acc_bank(7'(centre)));
+    for (int n = 0; n < 200; n++) begin
+      a = int'(vertex_in_bank((bank + 1) % 4));
+      b = int'(vertex_in_bank((bank + 2) % 4));
+      stream.push_back(make_triangle(centre, a, b, 0, 0, 24, 100));
+    end
+    watch_bank = bank;
+    longest_write_run = 0;
+    run_pass("one vertex", 1'b0);
+    if (stalls != 0 || last_accept - first_accept + 1 != 200) begin
+      fail($sformatf("one vertex: %0d stall cycles, 200 triangles in %0d cycles", stalls, last_accept - first_accept + 1));
+    end
+    if (longest_write_run < 200) begin
+      fail($sformatf("one vertex: longest run of writes %0d, expected 200", longest_write_run));
+    end
+  endtask
+
+  task automatic test_two_apart();
+    int first;
+    int second;
+    int bank;
+    int a;
+    int b;
+    first = random_below(MAX_VERTICES);
+    bank = int'(acc_bank(7'(first)));
+    second = int'(vertex_in_bank(bank));
+    while (second == first) begin
+      second = int'(vertex_in_bank(bank));
+    end
+    for (int n = 0; n < 300; n++) begin
+      a = int'(vertex_in_bank((bank + 1) % 4));
+      b = int'(vertex_in_bank((bank + 3) % 4));
+      stream.push_back(make_triangle((n % 2 == 1) ? second : first, a, b, 0, 0, 24, 60));
+    end
+    run_pass("two apart", 1'b0);
+  endtask
+
+  task automatic test_one_bank();
+    int a;
+    int b;
+    int c;
+    int shape;
+    for (int n = 0; n < 150; n++) begin
+      a = int'(vertex_in_bank(0));
+      b = int'(vertex_in_bank(0));
+      c = int'(vertex_in_bank(0));
+      shape = random_below(4);
+      case (shape)
+        0: stream.push_back(make_triangle(a, a, a, 0, 0, 24, 100));
+        1: stream.push_back(make_triangle(a, a, b, 0, 0, 24, 100));
+        2: stream.push_back(make_triangle(a, b, a, 0, 0, 24, 100));
+        default: stream.push_back(make_triangle(a, b, c, 0, 0, 24, 100));
+      endcase
+    end
+    run_pass("one bank", 1'b0);
+    if (last_accept - first_accept + 1 > 3 * 150 + 8) begin
+      fail($sformatf("one bank: 150 triangles took %0d cycles", last_accept - first_accept + 1));
+    end
+  endtask
+
+  task automatic test_strip();
+    int a;
+    int b;
+    int c;
+    int d;
+    for (int r = 0; r < 16; r++) begin
+      for (int j = 0; j < 8; j++) begin
+        a = r * 8 + j;
+        b = r * 8 + (j + 1) % 8;
+        c = ((r + 1) % 16) * 8 + j;
+        d = ((r + 1) % 16) * 8 + (j + 1) % 8;
+        stream.push_back(make_triangle(a, b, c, 0, 0, 24, 100));
+        stream.push_back(make_triangle(b, d, c, 0, 0, 24, 100));
+      end
+    end
+    run_pass("torus strip", 1'b0);
+    for (int j = 0; j < 8; j++) begin
+      for (int r = 0; r < 16; r++) begin
+        a = r * 8 + j;
+        b = r * 8 + (j + 1) % 8;
+        c = ((r + 1) % 16) * 8 + j;
+        d = ((r + 1) % 16) * 8 + (j + 1) % 8;
+        stream.push_back(make_triangle(a, b, c, 0, 0, 24, 100));
+        stream.push_back(make_triangle(b, d, c, 0, 0, 24, 100));
+      end
+    end
+    run_pass("torus ring", 1'b0);
+    for (int r = 0; r < 7; r++) begin
+      for (int j = 0; j < 15; j++) begin
+        a = r * 16 + j;
+        stream.push_back(make_triangle(a, a + 1, a + 16, 0, 0, 24, 100));
+        stream.push_back(make_triangle(a + 1, a + 17, a + 16, 0, 0, 24, 100));
+      end
+    end
+    run_pass("grid 16", 1'b0);
+  endtask
+
+  task automatic test_fan();
+    int centre;
+    int bank;
+    int a;
+    int b;
+    centre = random_below(MAX_VERTICES);
+    for (int n = 0; n < 256; n++) begin
+      stream.push_back(make_triangle(centre, (centre + 1 + n % 127) % 128, (centre + 2 + n % 126) % 128, 2, 20, 2, 100));
+    end
+
+    // the centre last in its bank, so that the pass ends on a saturated count
+    bank = int'(acc_bank(7'(centre)));
+    for (int n = 0; n < 4; n++) begin
+      a = int'(vertex_in_bank((bank + 1) % 4));
+      b = int'(vertex_in_bank((bank + 2) % 4));
+      stream.push_back(make_triangle(centre, a, b, 2, 20, 1, 100));
+    end
+    run_pass("fan", 1'b1);
+  endtask
+
+  task automatic test_fan_three();
+    int centre;
+    centre = random_below(MAX_VERTICES);
+    for (int n = 0; n < 90; n++) begin
+      stream.push_back(make_triangle(centre, centre, centre, 3, 0, 24, 90));
+    end
+    run_pass("fan 3x", 1'b1);
+  endtask
+
+  task automatic test_exponents();
+    int a;
+    int b;
+    int c;
+    for (int n = 0; n < 300; n++) begin
+      a = random_below(16);
+      b = random_below(16);
+      c = random_below(16);
+      stream.push_back(make_triangle(a, b, c, 3, 0, 41, 70));
+    end
+    run_pass("exponents", 1'b0);
+  endtask
+
+  // a pending renormalization followed at once by an addend far above the sum
+  task automatic test_carry();
+    int v;
+    int w;
+    int kind;
+    for (int n = 0; n < 128; n++) begin
+      v = (n * 37) % MAX_VERTICES;
+      w = (v + 64) % MAX_VERTICES;
+      stream.push_back(make_triangle(v, v, v, 2, 5, 1, 100));
+      stream.push_back(make_triangle(v, w, (v + 1) % MAX_VERTICES, 3, 30, 8, 100));
+    end
+    run_pass("carry far", 1'b0);
+    for (int n = 0; n < 300; n++) begin
+      v = random_below(8);
+      w = random_below(8);
+      kind = 2 + random_below(2);
+      stream.push_back(make_triangle(v, v, w, kind, 0, 41, 85));
+    end
+    run_pass("carry mixed", 1'b0);
+  endtask
+
+  task automatic test_reset();
+    int a;
+    int b;
+    int c;
+    for (int n = 0; n < 200; n++) begin
+      a = random_below(MAX_VERTICES);
+      b = random_below(MAX_VERTICES);
+      c = random_below(MAX_VERTICES);
+      stream.push_back(make_triangle(a, b, c, 0, 0, 24, 100));
+    end
+    // traffic on top of the last pass, whose saturation flag and touched words are still set
+    if (count_saturated !== 1'b1) begin
+      fail("reset test: count_saturated not set before the reset");
+    end
+    driving = 1'b1;
+    repeat (60) @(negedge clk);
+
+    // one cycle of reset in mid-traffic, then a pass from the first cycle after it
+    rst = 1'b1;
+    driving = 1'b0;
+    stream.delete();
+    #(period_ns / 4.0);
+    if (update_ready !== 1'b0) begin
+      fail("update_ready high in reset");
+    end
+    @(negedge clk);
+    rst = 1'b0;
+    model_clear();
+    if (empty !== 1'b1 || touched !== '0 || count_saturated !== 1'b0) begin
+      fail($sformatf("after reset: empty %b, count_saturated %b, touched %h", empty, count_saturated, touched));
+    end
+    test_random();
+  endtask
+
+  // two-path tests
+  function automatic int other_in_bank(input int bank, input int avoid_one, input int avoid_two);
+    int v;
+    v = int'(vertex_in_bank(bank));
+    while (v == avoid_one || v == avoid_two) begin
+      v = int'(vertex_in_bank(bank));
+    end
+    return v;
+  endfunction
+
+  function automatic int other_bank(input int bank);
+    return (bank + 1 + random_below(3)) % 4;
+  endfunction
+
+  // the 32 vertices of a bank in random order
+  int bank_order [32];
+
+  function automatic void shuffle_bank(input int bank);
+    int count;
+    int pick;
+    int held;
+    count = 0;
+    for (int v = 0; v < MAX_VERTICES; v++) begin
+      if (acc_bank(7'(v)) == 2'(bank)) begin
+        bank_order[count] = v;
+        count++;
+      end
+    end
+    for (int k = 31; k > 0; k--) begin
+      pick = random_below(k + 1);
+      held = bank_order[k];
+      bank_order[k] = bank_order[pick];
+      bank_order[pick] = held;
+    end
+  endfunction
+
+  // Triangles from a pattern of roles in one bank, three letters a triangle: V and W are two
+  // heavy vertices, x one of four other vertices of the bank in turn, z a vertex of another
+  // bank. The roles alone set the queues and paths, so the vertex numbers drawn do not.
+  function automatic void push_pattern(input int bank, input int first, input int second, input string pattern,
+    input int repeats);
+    int others [4];
+    int next_other;
+    int index [3];
+    for (int k = 0; k < 4; k++) begin
+      others[k] = other_in_bank(bank, first, second);
+      for (int j = 0; j < k; j++) begin
+        if (others[k] == others[j]) begin
+          others[k] = other_in_bank(bank, first, second);
+          j = -1;
+        end
+      end
+    end
+    next_other = 0;
+    for (int r = 0; r < repeats; r++) begin
+      for (int t = 0; t + 2 < pattern.len(); t += 3) begin
+        for (int p = 0; p < 3; p++) begin
+          case (pattern[t + p])
+            "V": index[p] = first;
+            "W": index[p] = second;
+            "x": begin
+              index[p] = others[next_other];
+              next_other = (next_other + 1) % 4;
+            end
+            default: index[p] = int'(vertex_in_bank(other_bank(bank)));
+          endcase
+        end
+        stream.push_back(make_triangle(index[0], index[1], index[2], 0, 0, 24, 100));
+      end
+    end
+  endfunction
+
+  // a heavy vertex between others of its bank, two entries a triangle, so that its bank backs up
+  function automatic void push_heavy(input int heavy, input int triangles, input bit paired);
+    int bank;
+    int x;
+    int z;
+    bank = int'(acc_bank(7'(heavy)));
+    for (int n = 0; n < triangles; n++) begin
+      x = other_in_bank(bank, heavy, -1);
+      z = int'(vertex_in_bank(other_bank(bank)));
+      if (paired && n % 2 == 1) begin
+        stream.push_back(make_triangle(heavy, x, z, 0, 0, 24, 100));
+      end else begin
+        stream.push_back(make_triangle(x, heavy, z, 0, 0, 24, 100));
+      end
+    end
+  endfunction
+
+  task automatic test_acquire();
+    int bank;
+    int heavy;
+    bank = random_below(4);
+    heavy = int'(vertex_in_bank(bank));
+
+    // x V V x: the head meets the operand stage
+    push_heavy(heavy, 120, 1'b1);
+    run_pass("acquire fresh", 1'b0);
+    expect_corner("acquire fresh", ACQUIRE_FRESH);
+    expect_corner("acquire fresh", SPLIT_ISSUE);
+
+    // x V x V: the head meets the sum stage behind another word
+    push_heavy(heavy, 120, 1'b0);
+    run_pass("acquire held", 1'b0);
+    expect_corner("acquire held", ACQUIRE_PREVIOUS);
+    expect_corner("acquire held", SPLIT_ISSUE);
+
+    // the head meets the sum stage behind the idle cycle of an acquire with no give-back
+    push_pattern(bank, heavy, other_in_bank(bank, heavy, -1), "WVzWVzxWx", 20);
+    run_pass("acquire idle", 1'b0);
+    expect_corner("acquire idle", ACQUIRE_HELD);
+    expect_corner("acquire idle", GIVE_BACK_HELD);
+  endtask
+
+  // two heavy vertices of one bank in turn, then named twice and three times in a triangle
+  task automatic test_thrash();
+    int bank;
+    int first;
+    bank = random_below(4);
+    first = int'(vertex_in_bank(bank));
+    push_pattern(bank, first, other_in_bank(bank, first, -1), "VVWWWV", 20);
+    push_pattern(bank, first, other_in_bank(bank, first, -1), "VVVxWWWVxVWWVxz", 8);
+    run_pass("thrash", 1'b0);
+    expect_corner("thrash", ACQUIRE_FRESH);
+    expect_corner("thrash", GIVE_BACK);
+    expect_corner("thrash", GIVE_BACK_FRESH);
+    expect_corner("thrash", TWO_HOT);
+    expect_corner("thrash", GIVE_BACK_ADDING);
+  endtask
+
+  // a dirty hot vertex replaced, with its next update on the main path one or two cycles later
+  task automatic test_give_back();
+    int bank;
+    int first;
+    bank = random_below(4);
+    first = int'(vertex_in_bank(bank));
+    push_pattern(bank, first, other_in_bank(bank, first, -1), "WVxWVxVWzVWzWVx", 20);
+    run_pass("give-back", 1'b0);
+    expect_corner("give-back", GIVE_BACK);
+    expect_corner("give-back", GIVE_BACK_FRESH);
+    expect_corner("give-back", GIVE_BACK_HELD);
+    expect_corner("give-back", GIVE_BACK_ADDING);
+  endtask
+
+  // a hot vertex given back while its bank idles, then replaced with no give-back
+  task automatic test_clean_swap();
+    int bank;
+    int first;
+    int second;
+    bank = random_below(4);
+    first = int'(vertex_in_bank(bank));
+    second = other_in_bank(bank, first, -1);
+    for (int round = 0; round < 4; round++) begin
+      push_heavy(first, 20, 1'b0);
+      for (int n = 0; n < 12; n++) begin
+        stream.push_back(make_triangle(int'(vertex_in_bank((bank + 1) % 4)), int'(vertex_in_bank((bank + 2) % 4)),
+          int'(vertex_in_bank((bank + 3) % 4)), 0, 0, 24, 100));
+      end
+      push_heavy(second, 20, 1'b0);
+      for (int n = 0; n < 12; n++) begin
+        stream.push_back(make_triangle(int'(vertex_in_bank((bank + 1) % 4)), int'(vertex_in_bank((bank + 2) % 4)),
+          int'(vertex_in_bank((bank + 3) % 4)), 0, 0, 24, 100));
+      end
+    end
+    run_pass("clean swap", 1'b0);
+    expect_corner("clean swap", IDLE_GIVE_BACK);
+    expect_corner("clean swap", IDLE_GIVE_BACK_ADDING);
+    expect_corner("clean swap", CLEAN_SWAP);
+  endtask
+
+  // A hot vertex given back and released in a source gap, and named again by the first
+  // triangle after the gap. The gap sweeps over the cycle of the release.
+  task automatic test_release();
+    int bank;
+    int heavy;
+    triangle_t t;
+    bank = random_below(4);
+    heavy = int'(vertex_in_bank(bank));
+    for (int gap = 1; gap < 40; gap++) begin
+      push_heavy(heavy, 16, 1'b0);
+      t = make_triangle(heavy, int'(vertex_in_bank(other_bank(bank))), int'(vertex_in_bank(other_bank(bank))), 0, 0, 24, 100);
+      t.gap = 6'(gap);
+      stream.push_back(t);
+    end
+    run_pass("release gap", 1'b1);
+    expect_corner("release gap", IDLE_GIVE_BACK);
+    expect_corner("release gap", RELEASE);
+    expect_corner("release gap", REUSE_AT_ONCE);
+
+    // the next pass from the first cycle after the drain, with the vertex given up last
+    push_heavy(heavy, 40, 1'b0);
+    start_pass();
+    drain_pass("release pass");
+    report_pass("release pass");
+    expect_corner("release pass", RELEASE);
+    if (count_saturated !== 1'b0) begin
+      fail("release pass: count_saturated set");
+    end
+    stream.push_back(make_triangle(heavy, int'(vertex_in_bank(other_bank(bank))), int'(vertex_in_bank(other_bank(bank))),
+      0, 0, 24, 100));
+    push_heavy(heavy, 40, 1'b0);
+    run_pass("next pass", 1'b0);
+    $display("next pass: vertex %0d read %0d cycles after it was given up", heavy, reuse_distance);
+    if (reuse_distance == 0 || reuse_distance > 3) begin
+      fail($sformatf("next pass: the vertex given up at the drain came back after %0d cycles", reuse_distance));
+    end
+  endtask
+
+  // count saturation and carries on the hot path
+  task automatic test_hot_count();
+    triangle_t t;
+    int centre;
+    int bank;
+    int x;
+    int y;
+    int w;
+    int z;
+    centre = random_below(MAX_VERTICES);
+    bank = int'(acc_bank(7'(centre)));
+    for (int n = 0; n < 256; n++) begin
+      stream.push_back(make_triangle(centre, (centre + 1 + n % 127) % 128, (centre + 2 + n % 126) % 128, 2, 20, 2, 100));
+    end
+    for (int n = 0; n < 4; n++) begin
+      stream.push_back(make_triangle(centre, int'(vertex_in_bank((bank + 1) % 4)), int'(vertex_in_bank((bank + 2) % 4)),
+        2, 20, 1, 100));
+    end
+    run_pass("hot fan", 1'b1);
+    expect_corner("hot fan", HOT_SATURATE);
+    expect_corner("hot fan", HOT_CARRY);
+
+    // A pending renormalization on the hot path followed by an addend far above the sum, at
+    // once or a cycle later. In the even rounds the vertex is taken on its third add, whose
+    // operand carries from the second. Every round names its own vertices of the bank, so that
+    // the carries fall on the same adds for any seed.
+    shuffle_bank(bank);
+    for (int n = 0; n < 48; n++) begin
+      centre = bank_order[n % 24];
+      x = bank_order[24 + (3 * n) % 8];
+      y = bank_order[24 + (3 * n + 1) % 8];
+      w = bank_order[24 + (3 * n + 2) % 8];
+      z = int'(vertex_in_bank(other_bank(bank)));
+      if (n % 2 == 0) begin
+        t = make_triangle(centre, centre, z, 2, 5, 1, 100);
+        t.gap = 6'd12;
+        stream.push_back(t);
+        stream.push_back(make_triangle(centre, z, int'(vertex_in_bank(other_bank(bank))), 2, 5, 1, 100));
+        stream.push_back(make_triangle(x, y, w, 0, 0, 24, 100));
+      end else begin
+        stream.push_back(make_triangle(centre, centre, centre, 2, 5, 1, 100));
+      end
+      stream.push_back(make_triangle(centre, x, z, 3, 30, 8, 100));
+    end
+    run_pass("hot carry", 1'b0);
+    expect_corner("hot carry", ACQUIRE_CARRY);
+    expect_corner("hot carry", HOT_CARRY);
+    expect_corner("hot carry", HOT_CARRY_FAR);
+    expect_corner("hot carry", HOT_CARRY_HELD);
+  endtask
+
+  // every triangle names the same vertex, or the same two vertices in two banks
+  task automatic test_fan_rate();
+    int other;
+    for (int n = 0; n < 256; n++) begin
+      stream.push_back(make_triangle(0, 1 + n % 127, 1 + (n + 1) % 127, 0, 0, 24, 100));
+    end
+    run_pass("fan rate", 1'b1);
+    check_rate("fan rate");
+    for (int n = 0; n < 256; n++) begin
+      other = random_below(MAX_VERTICES);
+      while (other == 5 || other == 6) begin
+        other = random_below(MAX_VERTICES);
+      end
+      stream.push_back(make_triangle(5, 6, other, 0, 0, 24, 100));
+    end
+    run_pass("pair rate", 1'b1);
+    check_rate("pair rate");
+  endtask
+
+  // the stall cycles of a rate run end with the fill of the heavy bank's queue
+  localparam int FILL_CYCLES = 8;
+
+  function automatic void check_rate(input string name);
+    if (last_accept - first_accept + 1 > accepted + FILL_CYCLES) begin
+      fail($sformatf("%s: %0d triangles took %0d cycles", name, accepted, last_accept - first_accept + 1));
+    end
+    if (stalls > 0 && last_stall > first_accept + FILL_CYCLES) begin
+      fail($sformatf("%s: stall %0d cycles after the first triangle", name, last_stall - first_accept));
+    end
+  endfunction
+
+  // random triangles over five vertices of one bank and three of another, with a random
+  // vertex one time in eight, random gaps and now and then a gap long enough for a release
+  task automatic test_hot_mix();
+    int pool [8];
+    int bank;
+    int index [3];
+    triangle_t t;
+    for (int pass = 0; pass < 2; pass++) begin
+      bank = random_below(4);
+      shuffle_bank(bank);
+      for (int k = 0; k < 5; k++) begin
+        pool[k] = bank_order[k];
+      end
+      shuffle_bank((bank + 1) % 4);
+      for (int k = 5; k < 8; k++) begin
+        pool[k] = bank_order[k];
+      end
+      for (int n = 0; n < 600; n++) begin
+        for (int p = 0; p < 3; p++) begin
+          if (random_below(8) == 0) begin
+            index[p] = random_below(MAX_VERTICES);
+          end else begin
+            index[p] = pool[random_below(8)];
+          end
+        end
+        t = make_triangle(index[0], index[1], index[2], random_below(4), 0, 30 + random_below(10), 85);
+        if (random_below(100) == 0) begin
+          t.gap = 6'(random_below(40));
+        end
+        stream.push_back(t);
+      end
+      start_pass();
+      drain_pass("hot mix");
+      finish_pass("hot mix", ref_saturated);
+      expect_corner("hot mix", GIVE_BACK);
+      expect_corner("hot mix", CLEAN_SWAP);
+      expect_corner("hot mix", RELEASE);
+      expect_corner("hot mix", IDLE_GIVE_BACK);
+      expect_corner("hot mix", HOT_BEHIND_GIVE_BACK);
+    end
+  endtask
+
+  // a reset while a vertex is hot and dirty, then its vertex at once
+  task automatic test_hot_reset();
+    int bank;
+    int heavy;
+    int waited;
+    int first_cycle;
+    bank = random_below(4);
+    heavy = int'(vertex_in_bank(bank));
+    push_heavy(heavy, 200, 1'b0);
+    start_pass();
+    waited = 0;
+    while (!(hot_valid[bank] && !hot_clean[bank] && hot_operand_valid[bank]) && waited < 400) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= 400) begin
+      fail("hot reset: the vertex did not become hot");
+    end
+    rst = 1'b1;
+    driving = 1'b0;
+    checking = 1'b0;
+    stream.delete();
+    #(period_ns / 4.0);
+    if (update_ready !== 1'b0) begin
+      fail("hot reset: update_ready high in reset");
+    end
+    @(negedge clk);
+    rst = 1'b0;
+    if (empty !== 1'b1 || touched !== '0 || count_saturated !== 1'b0) begin
+      fail($sformatf("hot reset: empty %b, count_saturated %b, touched %h", empty, count_saturated, touched));
+    end
+
+    // the first triangle after the reset is offered in its first cycle
+    push_heavy(heavy, 60, 1'b1);
+    first_cycle = cycle + 1;
+    #(period_ns / 4.0);
+    offered = stream.pop_front();
+    update_valid = 1'b1;
+    run_pass("hot reset", 1'b0);
+    expect_corner("hot reset", ACQUIRE_FRESH);
+    if (first_accept != first_cycle) begin
+      fail($sformatf("hot reset: first triangle taken %0d cycles after the reset", first_accept - first_cycle + 1));
+    end
+  endtask
+
+  // watchdog
+  initial begin
+    #(200000.0 * period_ns);
+    $display("watchdog: bench did not finish");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      $display("clock period %0.3f ns", period_ns);
+    end
+    // xorshift stays at zero from a zero seed
+    if ($value$plusargs("seed=%d", seed) && seed != 0) begin
+      $display("seed %0d", seed);
+    end else begin
+      seed = 32'h1234_5678;
+    end
+    bench_read_address = '0;
+    offered = '0;
+    @(negedge clk);
+    rst = 1'b0;
+    test_random();
+    test_one_vertex();
+    test_two_apart();
+    test_one_bank();
+    test_strip();
+    test_fan();
+    test_exponents();
+    test_carry();
+    test_fan_three();
+    test_reset();
+    test_acquire();
+    test_thrash();
+    test_give_back();
+    test_clean_swap();
+    test_release();
+    test_hot_count();
+    test_fan_rate();
+    test_hot_mix();
+    test_hot_reset();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d mismatches", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
