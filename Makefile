@@ -409,7 +409,7 @@ signoff_part = status=$$?; echo $$status > $(SIGNOFF_PARTS)/$(1).status; echo "m
 signoff:
 	rm -rf $(SIGNOFF_PARTS) && mkdir -p $(SIGNOFF_PARTS)
 	$(MAKE) --no-print-directory -k gds views layout-picture; $(call signoff_part,layout)
-	$(MAKE) --no-print-directory -k check-views check-celllist-final check-gds-repeat test-check-pins hold-classes checks; $(call signoff_part,checks)
+	$(MAKE) --no-print-directory -k check-views check-celllist-final check-gds-repeat test-check-pin-sides hold-classes checks; $(call signoff_part,checks)
 	signoff run signoff/$(DESIGN)_1ghz.toml -j 4 --out $(SIGNOFF_OUT) > $(BUILD)/signoff_1ghz.log 2>&1; $(call signoff_part,signoff-1ghz); \
 	grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF)' $(BUILD)/signoff_1ghz.log
 	signoff run signoff/$(DESIGN).toml -j 4 --out $(SIGNOFF_900_OUT) > $(BUILD)/signoff_900.log 2>&1; $(call signoff_part,signoff-900); \
@@ -524,17 +524,16 @@ need = for file in $(1); do test -f $$file || { echo "$@: FAIL, no file $$file";
 	check-clocks test-check-clocks check-power test-check-power check-idle-clocks test-check-idle-clocks \
 	check-scan test-check-scan check-reset-x test-check-reset-x equivalence test-equivalence equivalence-final
 
-# The derivative holds its pins to release 2.0's by side and order, and its
-# gate share, flops clocked in idle and idle power to the targets of release
-# 2.0, which carry over to it. The second lane adds no flop that clocks in
-# idle, since the lanes share the shell pass's unit gate and reset copy.
-ifeq ($(BLOCK),foulard_dmm_2l)
+# Both designs hold their pins to release 2.0's by side and order, since
+# release 2.3's outlines spread the pin rows over longer edges. The derivative
+# holds its gate share, flops clocked in idle and idle power to the targets of
+# release 2.0, which carry over to it. The second lane adds no flop that clocks
+# in idle, since the lanes share the shell pass's unit gate and reset copy.
 PIN_CHECK := check-pin-sides
+ifeq ($(BLOCK),foulard_dmm_2l)
 GATING_TARGET ?= 98
 IDLE_MAX_CLOCKED ?= 119
 POWER_TARGET_NAME := foulard_dmm_2l
-else
-PIN_CHECK := check-pins
 endif
 
 checks: check-floorplan $(PIN_CHECK) check-spares check-slvt check-gating check-clocks check-power check-idle-clocks check-gate-watch check-scan check-reset-x equivalence
@@ -1484,7 +1483,7 @@ CI_DESIGNS := foulard_dmm_1ghz foulard_dmm_2l
 # The cell list's planted failure runs first in its chain, so that only one
 # make at a time builds the cell list, and it runs even where place fails.
 CI_CHAINS.foulard_dmm_1ghz := function \
-	test-check-celllist+place+check-floorplan+test-check-floorplan+check-spares-place+test-check-spares+check-celllist+equivalence+test-equivalence \
+	test-check-celllist+place+check-floorplan+test-check-floorplan+check-pin-sides+test-check-pin-sides+check-spares-place+test-check-spares+check-celllist+equivalence+test-equivalence \
 	early tools+lock+test-bench-stop+test-bench-wake+check-gate-watch+test-check-gate-watch+test-gate-watch-mutants \
 	bench-stop bench-wake bench-fan bench-accum-paths+test-bench-accum-paths
 CI_CHAINS.foulard_dmm_2l := function \

@@ -130,6 +130,11 @@ signoff`` builds the layout and the views first.
      - every run ends with BENCH PASS
      - ``make test-bench-stop``: four faults, each with the run that must
        fail on it and its message (``tests/cases/stop_faults/``)
+   * - Triangle runs that share a vertex, at the ports
+     - ``make bench-fan`` (``tests/bench/dmm_fan_tb.sv``)
+     - every run ends with BENCH PASS
+     - by hand: three runs fail on the single-path accumulator of commit
+       3917e0a
    * - The accumulator's two add paths, cycle by cycle
      - ``make bench-accum-paths`` (``tests/bench/dmm_accum_paths_tb.sv``)
      - every seed ends with BENCH PASS
@@ -1032,37 +1037,34 @@ N``, the cycles of that stretch in which a beat was offered and ``tri_ready``
 was low.
 
 ``make bench-fan`` builds and runs the bench as ``make bench-stop`` does, with
-the design file's period and defines. It is not part of ``make ci``, ``make
-signoff`` or the sign-off configurations, because its three runs on the
-shared-vertex lists fail: the triangle pass stalls on these lists
-(specification, section "Pipeline and hazards"). The figures are the same on
-the RTL of commits d4feb25 and 3917e0a, whose accumulators are the same. Every
-record of every run equals the model's.
+the design file's period and defines. ``make ci`` runs it at one and two lanes,
+and the three sign-off configurations run it among their extra benches. On the
+single-path accumulator of commit 3917e0a its ``fan_intake``, ``pair_intake``
+and ``fan_period`` runs fail (374, 314 and 1,268 cycles at one lane, 885 at
+two). On the two-path accumulator of commit b0d4b6c every run passes, with
+every record equal to the model's:
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - One lane, 1.000 and 1.111 ns
-     - Two lanes, 1.000 and 1.111 ns
+     - Two lanes, 1.000 ns
    * - ``fan_intake``
-     - 374 cycles, ``tri_ready`` low in 118. FAIL
-     - 374 cycles, low in 118. FAIL
+     - 260 cycles, ``tri_ready`` low in 4
+     - 260 cycles, low in 4
    * - ``pair_intake``
-     - 314 and 315 cycles, low in 58 and 59. FAIL
-     - 314 and 315 cycles, low in 58 and 59. FAIL
+     - 260 cycles for each cluster, low in 4
+     - 260 cycles for each cluster, low in 4
    * - ``torus_intake``
-     - 260 cycles for each cluster, low in 4. PASS
-     - 260 cycles for each cluster, low in 4. PASS
+     - 260 cycles for each cluster, low in 4
+     - 260 cycles for each cluster, low in 4
    * - ``fan_period``
-     - 1,268 cycles, every period. FAIL
-     - 885 cycles, every period. FAIL
+     - 1,195 cycles
+     - 812 cycles
    * - ``torus_period``
-     - 1,194 cycles (periods 1,194 and 1,195). PASS
-     - 811 cycles (periods 811 and 812). PASS
-
-At two lanes and 1.111 ns the runs were started from the two-lane build with
-``+period_ns=1.111``, since no design file has that pair.
+     - 1,194 cycles
+     - 811 cycles
 
 Accumulator paths bench
 -----------------------

@@ -1515,14 +1515,13 @@ control logic lies.
   control logic, so the band gets 8 groups of its own, on a lattice of 4
   columns and 2 rows over x 41.66 to 179.15 um and y 0 to 57.27 um (release
   1.3's band scaled with the south edge), at x 58.85, 93.22, 127.59 and
-  161.96 um and y 14.32 and 42.96 um. Two points of its south row fall in a
-  macro and move: b0_c2 to (119.0, 14.0), west of the first high accumulator
-  macro, and b0_c3 to (139.0, 13.75), in the channel west of the triangle
-  store, whose pins face west.
+  161.96 um and y 14.32 and 42.96 um. Three of its points fall in a macro
+  and move: b0_c2 to (119.0, 14.0) and b1_c2 to (120.7, 50.0), west of the
+  first two high accumulator macros, and b0_c3 to (139.0, 13.75), in the
+  channel west of the triangle store, whose pins face west.
 * The band takes the place of 4 grid points, which lie close to its groups
   and would add little: r0_c2, r0_c4 and r0_c6 of the first row and r1_c7 of
-  the second. That leaves 40 grid groups and 8 band groups, 48 in all. The
-  farthest placeable site lies 19.22 um from a group centre.
+  the second. That leaves 40 grid groups and 8 band groups, 48 in all.
 
 .. list-table::
    :header-rows: 1

@@ -45,14 +45,15 @@ set spare_band_replaces {r0_c2 r0_c4 r0_c5 r0_c6 r1_c7}
 set spare_groups 48
 
 # Grid and band points that fall in a macro and are moved beside it instead, in
-# um. Band point b0_c2 falls in the first high accumulator macro's halo and
-# moves west of it. The grid's second column falls in replica B's halo and
+# um. Band points b0_c2 and b1_c2 fall in the halos of the first two high
+# accumulator macros and move west of them. The grid's second column falls in replica B's halo and
 # moves to the middle of the channel between replicas A and B. The sixth
 # column falls in the halos of the high accumulator macros; two of its points
 # move west of them, and the fifth column reaches the rest of the bank logic.
 set spare_moved_points {
     b0_c2 {119.0 14.0}
     b0_c3 {139.0 13.75}
+    b1_c2 {120.7 50.0}
     r2_c1 {26.9 56.88}
     r3_c1 {26.9 79.2}
     r4_c1 {26.9 101.52}
