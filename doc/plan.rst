@@ -2495,13 +2495,11 @@ units grow by 1,796 cells at 1.000 ns.
 The outline is a 3:2 core at 54% starting utilization of the derivative's
 placed netlist, measured as the floorplan check measures release 2.0:
 standard cells with scan flops, taps and port buffers, and the macros, over
-the core, with the spare cells aside. A first floorplan on a core of
-27,662.9 um2 held 8,432.3 um2 of standard cells without the spares and
-6,201.0 um2 of macros (52.9%). Release 2.0's placement adds about 150 um2
-to its floorplan (the port buffers and the scan-enable tree), so the core
-is (8,432.3 + 150 + 6,201.0) / 0.54 = 27,376 um2, about 202.6 x 135.1 um
-at 3:2. On the site grid that is 500 rows of 0.27 um and 3,750 sites of
-0.054 um.
+the core, with the spare cells aside. A 3:2 core is 2k rows of 0.27 um by 15k
+sites of 0.054 um, and each outline takes the smallest k at which the placed
+netlist starts within half a point of 54%. With release 2.3's accumulator
+the derivative places 9,660.9 um2 of standard cells without the spares and
+6,201.0 um2 of macros, so k = 258: 516 rows by 3,870 sites.
 
 .. list-table::
    :header-rows: 1
@@ -2510,22 +2508,20 @@ at 3:2. On the site grid that is 500 rows of 0.27 um and 3,750 sites of
      - Release 2.0
      - Derivative
    * - Core
-     - 192.78 x 128.52 um, 24,776.1 um2
-     - 202.50 x 135.00 um, 27,337.5 um2
+     - 200.88 x 133.92 um, 26,901.8 um2
+     - 208.98 x 139.32 um, 29,115.1 um2
    * - Die (1.08 um margin)
-     - 194.94 x 130.68 um, 25,474.8 um2
-     - 204.66 x 137.16 um, 28,071.2 um2
+     - 203.04 x 136.08 um, 27,629.7 um2
+     - 211.14 x 141.48 um, 29,872.1 um2
    * - Standard cells at placement, spares aside
-     - 7,332.4 um2
-     - 8,590.6 um2
+     - 8,443.4 um2
+     - 9,660.9 um2
    * - Starting utilization, spares aside (with them)
-     - 54.6% (55.0%)
-     - 54.1% (54.5%)
-
-The derivative's placement (run ``place_2l_a``) starts at 54.1% without
-the spare cells, and ``make check-floorplan`` passes. The outline then joins
-the locked limits as the derivative's die-area goal.
-
+     - 54.4% (54.7%)
+     - 54.5% (54.8%)
+   * - Die-area goal
+     - 27,500 um2, missed by 130 um2
+     - 30,000 um2
 
 Power estimate and grid
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -22,23 +22,23 @@ foulard_dmm,wire_length_um,342970
 foulard_dmm_1ghz,bench_cluster_cycles,1194
 foulard_dmm_1ghz,bench_idle_end_ns,19248
 foulard_dmm_1ghz,bench_idle_start_ns,15248
-foulard_dmm_1ghz,bench_load_end_ns,14702
+foulard_dmm_1ghz,bench_load_end_ns,14703
 foulard_dmm_1ghz,bench_load_start_ns,3956
 foulard_dmm_1ghz,bench_shell_lanes,1
-foulard_dmm_1ghz,cell_area_um2,7770.69
+foulard_dmm_1ghz,cell_area_um2,8863.56
 foulard_dmm_1ghz,cluster_period_vs_plan,1.03826
-foulard_dmm_1ghz,core_area_um2,24776.1
-foulard_dmm_1ghz,die_area_um2,25474.8
+foulard_dmm_1ghz,core_area_um2,26901.8
+foulard_dmm_1ghz,die_area_um2,27629.7
 foulard_dmm_1ghz,excepted_endpoints,336
 foulard_dmm_1ghz,exceptions,10
-foulard_dmm_1ghz,hold_slack_ns,0.006582
+foulard_dmm_1ghz,hold_slack_ns,0.006869
 foulard_dmm_1ghz,max_delays_ns,1
 foulard_dmm_1ghz,period_ns,1
-foulard_dmm_1ghz,power_mw,69.2351
-foulard_dmm_1ghz,setup_slack_ns,0.045477
-foulard_dmm_1ghz,synth_cells,47466
-foulard_dmm_1ghz,timed_endpoints,33134
-foulard_dmm_1ghz,wire_length_um,342970
+foulard_dmm_1ghz,power_mw,69.4502
+foulard_dmm_1ghz,setup_slack_ns,0.04162
+foulard_dmm_1ghz,synth_cells,56824
+foulard_dmm_1ghz,timed_endpoints,34142
+foulard_dmm_1ghz,wire_length_um,432751
 foulard_dmm_2l,bench_cluster_cycles,811
 foulard_dmm_2l,bench_idle_end_ns,14648
 foulard_dmm_2l,bench_idle_start_ns,10648
