@@ -2,23 +2,23 @@ name,figure,value
 foulard_dmm,bench_cluster_cycles,1194
 foulard_dmm,bench_idle_end_ns,21364
 foulard_dmm,bench_idle_start_ns,16920
-foulard_dmm,bench_load_end_ns,16314
+foulard_dmm,bench_load_end_ns,16316
 foulard_dmm,bench_load_start_ns,4376
 foulard_dmm,bench_shell_lanes,1
-foulard_dmm,cell_area_um2,7770.69
+foulard_dmm,cell_area_um2,8863.56
 foulard_dmm,cluster_period_vs_plan,1.03826
-foulard_dmm,core_area_um2,24776.1
-foulard_dmm,die_area_um2,25474.8
+foulard_dmm,core_area_um2,26901.8
+foulard_dmm,die_area_um2,27629.7
 foulard_dmm,excepted_endpoints,336
 foulard_dmm,exceptions,10
-foulard_dmm,hold_slack_ns,0.006582
+foulard_dmm,hold_slack_ns,0.006869
 foulard_dmm,max_delays_ns,1
 foulard_dmm,period_ns,1.111
-foulard_dmm,power_mw,64.3472
-foulard_dmm,setup_slack_ns,0.156477
-foulard_dmm,synth_cells,47466
-foulard_dmm,timed_endpoints,33134
-foulard_dmm,wire_length_um,342970
+foulard_dmm,power_mw,64.5437
+foulard_dmm,setup_slack_ns,0.15262
+foulard_dmm,synth_cells,56824
+foulard_dmm,timed_endpoints,34142
+foulard_dmm,wire_length_um,432751
 foulard_dmm_1ghz,bench_cluster_cycles,1194
 foulard_dmm_1ghz,bench_idle_end_ns,19248
 foulard_dmm_1ghz,bench_idle_start_ns,15248
