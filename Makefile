@@ -1014,14 +1014,15 @@ test-check-gate-watch:
 # (doc/checks.rst, "Surviving mutants"). It is still planted and run, and the
 # test fails if a listed miss is caught or any other mutant is missed, so the
 # list stays true.
-# The numbers are those of sign-off's draw for the design in use. The
-# derivative's second lane adds expressions to the draw, which then numbers
-# the same four changes 13, 105, 103 and 108. Its bench catches 105, since the
-# held-open entry register then loads the other lane's triangle-store reads.
+# The numbers are those of sign-off's draw for the design in use (release
+# 2.3's RTL). The derivative's second lane adds expressions to the draw, which
+# then numbers the same four changes 14, 105, 103 and 109. Its bench catches
+# 105, since the held-open entry register then loads the other lane's
+# triangle-store reads.
 ifeq ($(BLOCK),foulard_dmm_2l)
-GATE_WATCH_NUMBERS := 13 105 103 108
+GATE_WATCH_NUMBERS := 14 105 103 109
 else
-GATE_WATCH_NUMBERS := 13 103 104 109
+GATE_WATCH_NUMBERS := 14 103 104 110
 endif
 GATE_WATCH_MUTANTS := spass_unit_gate_open:$(word 1,$(GATE_WATCH_NUMBERS)):foulard_dmm:u_unit_gate_spass.u_cell \
 	shell_entry_gate_open:$(word 2,$(GATE_WATCH_NUMBERS)):dmm_shell:u_spass.g_lane[0].u_lane.g_entry[0].u_entry_gate.u_cell \

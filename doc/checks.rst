@@ -2653,7 +2653,9 @@ one and names the gate that the mutant opens, but for the listed misses
 (``GATE_WATCH_MUTANTS_MISSED``, now 103): a listed miss is still planted and
 run, and the test fails if it is caught or if any other mutant is missed, so
 the list stays true. At commit 3c778e8 it catches 13, 104 and 109 and misses
-103, and passes with that miss listed (3.6 s):
+103, and passes with that miss listed (3.6 s). Release 2.3's RTL adds
+expressions to sign-off's draw, which numbers the same four changes 14, 103,
+104 and 110 (the derivative's 14, 105, 103 and 109):
 
 .. list-table::
    :header-rows: 1

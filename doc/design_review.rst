@@ -1028,3 +1028,117 @@ All four rows are closed or rejected at release 2.1.
        empty build folder and an empty ``HOME`` it passed 29 of 29 steps in
        988 s, and from a fresh clone of the release commit f66f47c in 1,076
        s, beside the release run's layout.
+
+Review of release 2.3
+---------------------
+
+Release 2.3 gives each accumulator bank a second add path, the hot path, so
+that a vertex named by a run of triangles no longer stalls the triangle
+stream (specification, section "Pipeline and hazards"). The change was
+reviewed against the requirements, that section and the RTL at commit
+d9adda2, with a unit bench and eight planted faults of the review's own
+(kept outside the repository) and the locked unit bench. It found one
+serious fault, four minor ones and four points that need no change. The
+rows below give the fix taken and the test or run of each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - H1
+     - The locked unit bench of the accumulator (``dmm_accum_tb``) models one
+       dequeue a bank a cycle. On the two-path banks its readiness, read
+       enable and read address checks fail (2,603 mismatches at seed 1),
+       while every word check passes. It was an extra bench of all three
+       sign-off configurations, so coverage and mutants would fail.
+     - serious
+     - The locked bench is not changed. The sign-off configurations run
+       ``tests/bench/dmm_accum_paths_tb.sv`` in its place: the same
+       stimulus and word checks with a cycle model of both paths, failing on
+       the single-path RTL and on eight planted faults. ``make
+       bench-accum-locked`` runs the locked bench and fails only on a word
+       check.
+     - ``make bench-accum-paths`` (seeds 1 to 20), ``make
+       test-bench-accum-paths``, ``make bench-accum-locked``; sign-off
+       ``coverage`` and ``mutants``.
+     - closed in sign-off: coverage and mutants pass in all three
+       configurations with the paths bench; the locked bench stays a listed
+       miss
+   * - H2
+     - At d9adda2 the specification still described the one-path bank and
+       the interface specification the stalled periods.
+     - minor
+     - The hot path's specification landed (37b4be0, 0700e27), with this
+       review.
+     - Review of the specification at the release commit.
+     - closed
+   * - H3
+     - The mend adds about 1,040 um2 of placed cells, against the 600 um2 on
+       which the die-area goals were set, so the outline at 54% may pass
+       the goal.
+     - minor
+     - Starting utilization measured on each placement and the outline
+       sized from it (specification, section "Area budget"). Release 2.0's
+       54% outline is 27,630 um2 of die, over its goal of 27,500 um2; the
+       derivative's is 29,872 of 30,000 um2.
+     - ``make check-floorplan`` on each placement; sign-off ``goals``.
+     - open: release 2.0's die is 27,630 um2, and its ``goals`` check
+       fails in both bins (runs ``signoff_2_3_1ghz`` and ``signoff_2_3_900``)
+   * - H4
+     - The specification said that the hot path gives up its vertex once its
+       sum is written back; the RTL gives it up once the give-back is
+       issued, two cycles before the write.
+     - none
+     - Wording changed to "given back". The write in flight holds the
+       accumulator busy and the main path forwards it.
+     - The paths bench's release passes (reuse at once after a give-back).
+     - closed
+   * - H5
+     - A fan in which every triangle also names one other vertex of the
+       centre's bank takes 264 cycles for 256 triangles: the hot path takes
+       the centre only after the queue has backed up.
+     - minor
+     - The specification states the bound as two updates a bank a cycle and
+       gives this case's 264 cycles.
+     - The review's own bench (case ``fan_own_all``); not in the project's
+       benches.
+     - closed in the specification; not covered by a project bench
+   * - H6
+     - An acquire cycle still reads both macros of the bank for the head,
+       whose sum the hot path takes from the main path.
+     - none
+     - None: acquires are rare, and the read enable would otherwise depend
+       on the late acquire decision.
+     - Workload power (sign-off ``power``).
+     - kept
+   * - H7
+     - The stage gates' enables and the hot plan now pass through the
+       hot-word compare, the candidate select and the match compare.
+     - minor
+     - The main path keeps its own plan and shifters, and the hot path no
+       longer takes the main path's carry into its plan register
+       (b0d4b6c).
+     - Routed timing at SS.
+     - closed: setup +41.6 ps (release 2.0's design) and +28.0 ps
+       (derivative) at SS in sign-off
+   * - H8
+     - A vertex replaced by an acquire cannot be taken again in the next
+       cycle, since it would be the entry behind the head, which blocks the
+       acquire.
+     - none
+     - None, structural.
+     - None.
+     - no case
+   * - H9
+     - A planted fault that releases the vertex without the clean bit leaves
+       the function unchanged, since the give-back fires in the same cycle.
+     - none
+     - None: an equivalent change.
+     - None.
+     - no case

@@ -2205,14 +2205,6 @@ alone"):
   ``clk`` edges (commit bb79461). Before the mend a repeated
   write-one-to-clear of ``ERRORS``, flush or resume could follow.
 
-One defect stays open. A vertex named by a long run of triangles stalls the
-triangle pass (specification, section "Pipeline and hazards"), so full
-clusters ordered as eight fans of 32 triangles take 1,268 cycles at one lane
-and 885 at two (``make bench-fan``), over the bounds of 1,207 and 840
-cycles that the interface specification gives for strip-ordered triangles
-(section "Bench figures"). A cluster fed with meshes ordered for a vertex
-cache must allow for it.
-
 The abstracts are unchanged. ``views/foulard_dmm.lef`` and
 ``views/foulard_dmm_2l/foulard_dmm.lef`` equal those of releases 2.0 and 2.1,
 and commit fa69027 renews the committed timing models alone. The routed
@@ -2428,6 +2420,144 @@ The two designs share the floorplan scripts, and each design's setup sets
 the store's orientation: west (R0) in release 2.0's design, east (MY) in the
 derivative, whose layout ``layout_2l_2_2`` was made with its store facing
 east.
+
+Release 2.3: hot paths and larger outlines
+------------------------------------------
+
+Release 2.3 gives each accumulator bank a second add path, so a vertex named
+by a run of triangles no longer stalls the triangle stream (specification,
+section "Pipeline and hazards"). A cluster fed with meshes ordered for a
+vertex cache keeps the cluster period of strip-ordered ones: full clusters
+sent as eight fans of 32 triangles take 1,195 cycles at one lane and 812 at
+two (``make bench-fan``). Registers, ``ID`` (0x444D4D03), ports and the
+order of the pins are unchanged. The outlines grow, so each design needs its
+new abstract.
+
+For the integrator
+~~~~~~~~~~~~~~~~~~
+
+* Outline. Release 2.0's design has a die of 203.04 x 136.08 um with a core
+  of 200.88 x 133.92 um at (1.08, 1.08) um. The derivative has a die of
+  211.14 x 141.48 um with a core of 208.98 x 139.32 um.
+* Pins. Each interface keeps its edge, layer and order, and its span grows
+  with its edge. The spans in release 2.0's design, from the figures run:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Interface
+       - Edge, layer
+       - Span (um)
+       - Pitch (um)
+     * - Triangle stream
+       - west, M4
+       - y 2.076 to 14.076
+       - 0.144 to 0.192
+     * - Vertex stream
+       - west, M4
+       - y 15.084 to 42.156
+       - 0.192 to 0.240
+     * - Result stream
+       - east, M4
+       - y 2.076 to 68.748
+       - 0.480 to 0.528
+     * - Scan chains
+       - south, M5
+       - x 4.188 to 62.508
+       - 1.872 to 1.920
+     * - Test controls
+       - south, M5
+       - x 64.572 to 65.628
+       - 1.056
+     * - Core clock and reset
+       - south, M5
+       - x 98.940 to 99.996
+       - 1.056
+     * - APB clock, reset and bus
+       - south, M5
+       - x 108.300 to 151.020
+       - 0.480 to 0.528
+
+  In the derivative the same spans are, west: y 2.172 to 14.604 and 15.708
+  to 43.836 um; east: y 2.172 to 71.436 um; south: x 4.332 to 65.004, 67.164
+  to 68.220, 102.876 to 103.980 and 112.620 to 157.068 um.
+* Straps. In release 2.0's design the M8 and M9 straps of each rail stay 2.0
+  um wide, one every 8.0 um: ``VDD`` has 25 on M9 (x 7.08 to 199.08 um) and
+  16 on M8, ``VSS`` 25 on M9 (x 3.08 to 195.08 um) and 17 on M8. The
+  derivative keeps one every 6.0 um: 34 ``VDD`` and 35 ``VSS`` straps on M9
+  and 23 of each on M8.
+* Bumps and feed points. The bumps stay on the 50 um grid of each rail. In
+  release 2.0's design the die is now wide enough for a fourth ``VSS``
+  column at x = 195 um, so each rail has 12 bumps over 24 M9 straps.
+* Clock. The timing models carry the new trees' insertion delays, so the
+  cluster's tree must balance each ``clk`` pin at the new mean register
+  arrival at SS: 258.4 ps in release 2.0's design and 265.2 ps in the
+  derivative.
+
+Figures
+~~~~~~~
+
+.. list-table:: Both designs at 1.000 ns in releases 2.2 and 2.3
+   :header-rows: 1
+
+   * - Item
+     - Release 2.2, release 2.0's design
+     - Release 2.3, release 2.0's design
+     - Release 2.2, derivative
+     - Release 2.3, derivative
+   * - Layout
+     - ``layout_2_2_c``
+     - ``layout_2_3_c``
+     - ``layout_2l_2_2``
+     - ``layout_2l_2_3_b``
+   * - Die
+     - 194.94 x 130.68 um
+     - 203.04 x 136.08 um
+     - 204.66 x 137.16 um
+     - 211.14 x 141.48 um
+   * - Power on the workload, TT
+     - 69.235 mW
+     - 69.450 mW
+     - 66.617 mW
+     - 66.924 mW
+   * - IR drop on the workload (``VDD``, ``VSS``)
+     - 1.72%, 2.03%
+     - 1.85%, 1.71%
+     - 1.28%, 1.29%
+     - 1.33%, 1.32%
+   * - ``clk`` insertion at the registers, SS (minimum, mean, maximum)
+     - 224.3, 238.8, 257.2 ps
+     - 222.6, 258.4, 283.0 ps
+     - 241.1, 253.7, 268.2 ps
+     - 243.6, 265.2, 280.1 ps
+   * - Setup at SS, hold at FF in both modes
+     - +45.5, +6.6 ps
+     - +41.6, +6.9 ps
+     - +43.1, +5.8 ps
+     - +28.0, +6.7 ps
+   * - Hold cells: all (port path, macro input, other register, scan input)
+     - 1,133 (539, 273, 189, 132)
+     - 626 (237, 54, 181, 154)
+     - 701 (449, 28, 101, 123)
+     - 1,000 (279, 260, 281, 180)
+   * - Idle and full-load standard-cell power, TT
+     - 0.841 and 8.774 mW, 9.6%
+     - 0.929 and 9.008 mW, 10.3%
+     - 0.909 and 12.200 mW, 7.5%
+     - 0.967 and 12.590 mW, 7.7%
+   * - Cluster period, workload and eight fans of 32
+     - 1,194 and 1,268 cycles
+     - 1,194 and 1,195 cycles
+     - 811 and 885 cycles
+     - 811 and 812 cycles
+
+In the 900 MHz bin release 2.3's layout of release 2.0's design draws
+64.544 mW on the workload at TT and drops 1.71% on ``VDD`` and 1.58% on
+``VSS``, with setup +152.6 ps at SS and hold +6.9 ps at FF (run
+``signoff_2_3_900``). No full-load estimate of the drop was made in release
+2.3. Release 2.0's worst ``VSS`` drop moved from the leaf macros to the
+first high accumulator macro, since the fourth ``VSS`` column now feeds the
+east edge.
 
 What the views leave out
 ------------------------

@@ -56,3 +56,11 @@ signoff_2_2_900,release.rst,signoff,,,,,0,7770.7,,156.5,6.6,release 2.0 layout_2
 grid_final_2_2,release.rst,grid,,,,,,,,,,derivative full-load estimate on final DEF 1338f97790b6 (make grid-final with signoff_2_2_2l): 90.119 mW; VDD 1.78% VSS 1.80%
 ci_2_2,release.rst,ci,,,,,,,,,,make ci in a fresh clone of 71fac90 with an empty HOME: 29 passed 0 failed in 676 s (1bf35d0: 29 passed in 824 s; fa69027: 28 passed and test-check-spares failed)
 direction_2_3,release.rst,model,,,,,,,,,,direction precision with scripts/direction_figures.py at bd230f1: derived worst-case ED 7.684e-3 at heights from 8192 steps and shape 4 (2.920e-2 at the old 256 steps and shape 8); search of 6 x 100000 draws found 4.076e-3 within the new conditions (1.181e-2 within the old); case sets within the conditions 4.244e-4 worst and 1.484e-4 largest MED
+layout_2_3_a,release.rst,groute,-51.4,,,,,,,,,release 2.0's design at f43bf81 on k = 247 (494 x 3705): stopped after global routing; worst hot_plan and plan_forward from the macro read data
+layout_2_3_b,release.rst,final,24.6,0,8.0,0,0,,,,,release 2.0's design at b0d4b6c on k = 248 (496 x 3720): make check-spares failed at 20.13 um (band point b1_c2)
+layout_2_3_c,release.rst,final,34.5,0,8.1,0,0,8988.2,56.5,41.6,6.9,release 2.0's release 2.3 layout at 7cd04bc: die 203.04 x 136.08 um (27630 um2); placed at 54.4% without spares; 626 hold cells; SLVT 12.6%
+layout_2l_2_3_a,release.rst,final,18.2,0,8.0,0,0,,,,,derivative at b0d4b6c on k = 258 (516 x 3870): make check-spares failed at 20.65 um (grid point r1_c0)
+layout_2l_2_3_b,release.rst,final,20.3,0,8.0,0,0,10175.7,56.2,28.0,6.7,derivative's release 2.3 layout at e71ddd8: die 211.14 x 141.48 um (29872 um2); placed at 54.5% without spares; 1000 hold cells; SLVT 11.1%
+signoff_2_3_1ghz,release.rst,signoff,,,,,0,8863.6,,41.6,6.9,release 2.0 layout_2_3_c: signoff run signoff/foulard_dmm_1ghz.toml -j 4 --record: SIGNOFF FAIL 28 passed; failed: goals (die_area_um2 27630 of 27500); IR VDD 1.85% VSS 1.71%; 69.450 mW; mutants 96.7/85.0
+signoff_2_3_900,release.rst,signoff,,,,,0,8863.6,,152.6,6.9,release 2.0 layout_2_3_c at 1.111 ns: signoff run signoff/foulard_dmm.toml -j 4 --record: SIGNOFF FAIL 27 passed; failed: goals; IR VDD 1.71% VSS 1.58%; 64.544 mW
+signoff_2_3_2l,release.rst,signoff,,,,,0,10045.3,,28.0,6.7,derivative layout_2l_2_3_b: signoff run signoff/foulard_dmm_2l.toml -j 4 --record: SIGNOFF PASS 29 passed; IR VDD 1.33% VSS 1.32%; 66.924 mW; cluster 811 cycles; mutants 96.7/90.0

@@ -42,23 +42,23 @@ foulard_dmm_1ghz,wire_length_um,432751
 foulard_dmm_2l,bench_cluster_cycles,811
 foulard_dmm_2l,bench_idle_end_ns,14648
 foulard_dmm_2l,bench_idle_start_ns,10648
-foulard_dmm_2l,bench_load_end_ns,10106
+foulard_dmm_2l,bench_load_end_ns,10107
 foulard_dmm_2l,bench_load_start_ns,2807
 foulard_dmm_2l,bench_shell_lanes,2
-foulard_dmm_2l,cell_area_um2,8897.59
+foulard_dmm_2l,cell_area_um2,10045.3
 foulard_dmm_2l,cluster_period_vs_plan,1.01375
-foulard_dmm_2l,core_area_um2,27337.5
-foulard_dmm_2l,die_area_um2,28071.2
+foulard_dmm_2l,core_area_um2,29115.1
+foulard_dmm_2l,die_area_um2,29872.1
 foulard_dmm_2l,excepted_endpoints,336
 foulard_dmm_2l,exceptions,10
-foulard_dmm_2l,hold_slack_ns,0.005805
+foulard_dmm_2l,hold_slack_ns,0.006653
 foulard_dmm_2l,max_delays_ns,1
 foulard_dmm_2l,period_ns,1
-foulard_dmm_2l,power_mw,66.6171
-foulard_dmm_2l,setup_slack_ns,0.043085
-foulard_dmm_2l,synth_cells,57523
-foulard_dmm_2l,timed_endpoints,36092
-foulard_dmm_2l,wire_length_um,388354
+foulard_dmm_2l,power_mw,66.9242
+foulard_dmm_2l,setup_slack_ns,0.027961
+foulard_dmm_2l,synth_cells,65901
+foulard_dmm_2l,timed_endpoints,37100
+foulard_dmm_2l,wire_length_um,497604
 foulard_dmm_eco,bench_cluster_cycles,1194
 foulard_dmm_eco,bench_idle_end_ns,21364
 foulard_dmm_eco,bench_idle_start_ns,16920
