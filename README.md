@@ -10,26 +10,29 @@ restricted cell list, in two designs from one RTL:
 
 | Design | Shell lanes | Cluster period | Period | Die | Release |
 |---|---|---|---|---|---|
-| `foulard_dmm` | 1 | 1,194 cycles | 1.000 ns and 1.111 ns (two bins of one layout) | 194.94 x 130.68 um | 2.2 (from 2.0) |
-| `foulard_dmm_2l` | 2 (`DMM_SHELL_LANES=2`) | 811 cycles | 1.000 ns | 204.66 x 137.16 um | 2.2 (from 2.1) |
+| `foulard_dmm` | 1 | 1,194 cycles | 1.000 ns and 1.111 ns (two bins of one layout) | 203.04 x 136.08 um | 2.3 (from 2.0) |
+| `foulard_dmm_2l` | 2 (`DMM_SHELL_LANES=2`) | 811 cycles | 1.000 ns | 211.14 x 141.48 um | 2.3 (from 2.1) |
 
 <img src="runs/layout_2l.png" width="320" alt="routed layout of foulard_dmm_2l, spare groups marked">
 
-**Status: release 2.2, both designs signed off again; one of its four RTL
-defects stays open.** Release 2.2 mends three defects that releases 2.0 and
-2.1 share: a flush at the edge at which a cluster starts hung the block, a
-flush kept the beats in the ports' skid buffers, and an APB reset alone could
-apply the last core-register access again. Both designs were laid out anew
-from the mended RTL (release 2.0's final DEF 061cfe01e8eb, the derivative's
-1338f97790b6) and signed off with `--record`:
-`SIGNOFF PASS foulard_dmm_1ghz: 29 passed` (run `signoff_2_2_1ghz`),
-`SIGNOFF PASS foulard_dmm_2l: 29 passed` (run `signoff_2_2_2l`) and `SIGNOFF PASS foulard_dmm: 28 passed` (run `signoff_2_2_900`, the 1.111 ns bin), with every project check PASS and both final netlists
-proved equal to the RTL. The fourth defect is open: a vertex named by a run
-of triangles stalls the triangle stream (see Open items). The figures below
-come from those runs ([runs/release.rst](runs/release.rst), section "Release
-2.2"). The scripts of commit 6e6a25f rebuild both final DEFs byte for byte,
-every stage from synthesis on rerun. `make ci` in a fresh clone of
-71fac90 passed 29 of 29 steps in 676 s.
+**Status: release 2.3. The stall on vertex runs is mended, and both designs
+were laid out again on larger outlines. The derivative is signed off. Release
+2.0's design passes every sign-off check but its die-area goal: its outline
+at 54% starting utilization is 27,630 um2 of die, over the goal of 27,500
+um2.** Each accumulator bank now has a hot path, a second add loop that takes
+a vertex named by a run of triangles, so a fan of 256 triangles is taken in
+260 cycles instead of 374, and clusters sent as eight fans of 32 take 1,195
+cycles at one lane and 812 at two. The layouts (release 2.0's design on 496
+rows by 3,720 sites, the derivative on 516 by 3,870) were made with the
+scripts of commits 7cd04bc and e71ddd8 and signed off with `--record`:
+`SIGNOFF FAIL foulard_dmm_1ghz: 28 passed; failed: goals` (run
+`signoff_2_3_1ghz`), `SIGNOFF FAIL foulard_dmm: 27 passed; failed: goals`
+(run `signoff_2_3_900`, the 1.111 ns bin) and `SIGNOFF PASS foulard_dmm_2l: 29 passed` (run `signoff_2_3_2l`).
+Every project check passed and both final netlists are proved equal to the
+RTL. The figures below come from those runs
+([runs/release.rst](runs/release.rst), section "Release 2.3: hot paths").
+`make ci` was run in a fresh clone of the release commit (see
+[runs/release.rst](runs/release.rst)).
 
 The specification is [doc/plan.rst](doc/plan.rst) (release 2.0 in section
 "1 GHz speed grade (release 2.0)", the derivative in "Two-lane derivative
@@ -41,45 +44,51 @@ The specification is [doc/plan.rst](doc/plan.rst) (release 2.0 in section
 
 ## Targets and results
 
-Measured on the release 2.2 layouts. Release 2.0's column is its 1 GHz bin;
-its 1.111 ns bin reads setup +156.5 ps, IR VDD 1.59% and VSS 1.88%, 64.347 mW.
+Measured on the release 2.3 layouts. Release 2.0's column is its 1 GHz bin;
+its 1.111 ns bin reads setup +152.6 ps, IR VDD 1.71% and VSS 1.58%, 64.544 mW.
 
 | Figure | Target | `foulard_dmm_2l` | `foulard_dmm` (`foulard_dmm_1ghz`) | Run |
 |---|---|---|---|---|
-| Sign-off | `SIGNOFF PASS`, with the die-area, lane and cluster goals | `SIGNOFF PASS`, 29 passed; die 28,071 of 28,072 um2, 2 lanes, 1.014 of 1.05 | `SIGNOFF PASS`, 29 passed; die 25,475 um2, 1 lane, 1.038 of 1.05 | `signoff_2_2_2l`, `signoff_2_2_1ghz` |
+| Sign-off | `SIGNOFF PASS`, with the die-area, lane and cluster goals | `SIGNOFF PASS`, 29 passed; die 29,872 of 30,000 um2, 2 lanes, 1.014 of 1.05 | `SIGNOFF FAIL`, 28 passed; die 27,630 of 27,500 um2 (missed), 1 lane, 1.038 of 1.05 | `signoff_2_3_2l`, `signoff_2_3_1ghz` |
 | Cluster period, workload | at most 840 (two lanes) and 1,207 (one lane) cycles | 811 cycles | 1,194 cycles | sign-off `bench` |
-| Cluster period, eight fans of 32 triangles | as above | 885 cycles (missed) | 1,268 cycles (missed) | `make bench-fan` |
-| Setup, SS, `func` | at least +20 ps at 1.000 ns | +43.1 ps | +45.5 ps | sign-off `slack` |
-| Hold, FF, both modes | at least +5 ps | +5.8 ps | +6.6 ps | sign-off `slack` |
-| IR drop per rail, workload | at most 2.35% (limit 2.5%) | VDD 1.28%, VSS 1.29% | VDD 1.72%, VSS 2.03% | sign-off `ir` |
-| IR drop per rail, full-load estimate | at most 2.35% | VDD 1.78%, VSS 1.80% at 90.119 mW (estimate on the final layout, run `grid_final_2_2`) | not made | `make grid-final` |
-| Workload power | reported | 66.617 mW | 69.235 mW | sign-off `power` |
-| Starting utilization | 54 +- 1%, spares aside | 54.1% (54.5% with them) | 54.6% (54.9% with them) | `make check-floorplan` |
-| Cells | at most 111,000 | 57,523 synthesized, 62,107 placed | 47,466 synthesized, 53,566 placed | sign-off `size` |
-| SLVT, off-list | at most 20%, 0 | 9.9%, 0 | 10.9%, 0 | `make check-slvt`, `check-celllist-final` |
-| Idle power | at most 11% of full load | 0.909 of 12.200 mW, 7.5% | 0.841 of 8.774 mW, 9.6% | `make check-power` |
-| Gating, idle clocks | at least 98%; 119 flops, no macro | 98.6% of 8,458; 119, no macro | 98.5% of 7,716; 119, no macro | `make check-gating`, `check-idle-clocks` |
-| Hold cells by class | reported | 701: port 449, scan 123, other 101, macro 28 | 1,133: port 539, macro 273, other 189, scan 132 | `make hold-classes` |
-| Scan | 16 chains flushed | 16 of 16, 8,403 flops | 16 of 16, 7,668 flops | `make check-scan` |
-| Spares | every group unchanged through final | 55 groups, 880 cells; farthest site 19.93 um | 48 groups, 768 cells; farthest site 18.07 um | `make check-spares` |
-| Pins | release 2.0's by side and order | 445 of 445 | release 1.4's, 445 of 445 | `make check-pin-sides`, `check-pins` |
+| Cluster period, eight fans of 32 triangles | as above | 812 cycles | 1,195 cycles | `make bench-fan` |
+| Triangles taken, fan of 256 and (5, 6, r) | 256 plus the fill (4), as strips | 260 and 260 cycles | 260 and 260 cycles | `make bench-fan` |
+| Setup, SS, `func` | at least +20 ps at 1.000 ns | +28.0 ps | +41.6 ps | sign-off `slack` |
+| Hold, FF, both modes | at least +5 ps | +6.7 ps | +6.9 ps | sign-off `slack` |
+| IR drop per rail, workload | at most 2.35% (limit 2.5%) | VDD 1.33%, VSS 1.32% | VDD 1.85%, VSS 1.71% | sign-off `ir` |
+| Workload power | reported | 66.924 mW | 69.450 mW | sign-off `power` |
+| Starting utilization | 54 +- 1%, spares aside | 54.5% (54.8% with them) | 54.4% (54.7% with them) | `make check-floorplan` |
+| Cells | at most 111,000 | 65,901 synthesized, 71,654 placed | 56,824 synthesized, 62,753 placed | sign-off `size` |
+| SLVT, off-list | at most 20%, 0 | 11.1%, 0 | 12.6%, 0 | `make check-slvt`, `check-celllist-final` |
+| Idle power | at most 11% of full load | 0.967 of 12.590 mW, 7.7% | 0.929 of 9.008 mW, 10.3% | `make check-power` |
+| Gating, idle clocks | at least 98%; 119 flops, no macro | 98.6% of 8,706; 119, no macro | 98.5% of 7,964; 119, no macro | `make check-gating`, `check-idle-clocks` |
+| Hold cells by class | reported | 1,000: other 281, port 279, macro 260, scan 180 | 626: port 237, other 181, scan 154, macro 54 | `make hold-classes` |
+| Scan | 16 chains flushed | 16 of 16, 8,651 flops | 16 of 16, 7,916 flops | `make check-scan` |
+| Spares | every group unchanged through final | 55 groups, 880 cells; farthest site 19.68 um | 48 groups, 768 cells; farthest site 18.74 um | `make check-spares` |
+| Pins | release 2.0's by side and order | 445 of 445 | 445 of 445 | `make check-pin-sides` |
 | Equivalence | placed and final netlists equal to the RTL | both, with the define | both | `make equivalence`, `equivalence-final` |
-| Coverage, mutants | 100/99.37%; 96.7% and 85.0% | 100/99.38%; 96.7% (29 of 30), 90.0% | 100/99.38%; 96.7%, 85.0% | sign-off `coverage`, `mutants` |
-| DRC, routing | 0 violations | 0; 94,879 stock markers on 59 of 294 windows | 0; 73,526 stock markers on 56 of 280 windows | sign-off `drc`, `routing` |
+| Coverage, mutants | 100/99.37%; 96.7% and 85.0% | 100/99.46%; 96.7% (29 of 30), 90.0% | 100/99.46%; 96.7% (29 of 30), 85.0% | sign-off `coverage`, `mutants` |
+| DRC, routing | 0 violations | 0; 105,664 stock markers on 66 of 330 windows | 0; 83,694 stock markers on 59 of 294 windows | sign-off `drc`, `routing` |
 
 ## Open items
 
-- A vertex named by a run of triangles stalls the triangle stream. Each
-  accumulator bank applies one update a cycle, and such a vertex takes its
-  bank's whole rate. A fan of 256 triangles is taken in 374 cycles, and full
-  clusters ordered as eight fans of 32 take 1,268 cycles at one lane and 885
-  at two, against 1,207 and 840 (`make bench-fan`, whose three runs on
-  these lists fail and which is outside CI and `make signoff`). A second add
-  path per bank removes the stall but costs about 600 um2 (an estimate from
-  the bank's synthesis area), which takes release 2.0 from 54.6% to about 57%
-  starting utilization on its locked outline, past the floorplan's 55%
-  bound (specification, section "Pipeline and hazards"). The mend waits for
-  a decision on area.
+- Release 2.0's die-area goal: the outline at 54% starting utilization of
+  the mended netlist is 27,630 um2 of die, against the limit of 27,500 um2,
+  so sign-off fails its `goals` check in both bins. The limit assumed about
+  600 um2 of cells for the hot paths; they placed about 1,100 um2. The next
+  smaller 3:2 outline (27,410 um2) would start at 54.9%. The row cannot
+  stand in `tb/pending`, whose rows must be on the locked list.
+- The locked unit bench of the accumulator (`tb/unit/dmm_accum_tb.sv`)
+  models one update a bank a cycle, so its readiness and read checks fail on
+  the two-path banks (2,603 mismatches at seed 1) while its word checks pass.
+  It is a listed miss: `make bench-accum-locked` runs it and fails only on a
+  word check, and sign-off runs `tests/bench/dmm_accum_paths_tb.sv` in its
+  place. The locked copy needs a two-path model.
+- A bank takes at most two updates a cycle, one of each vertex. A fan whose
+  every triangle also names another vertex of the centre's bank takes 264
+  cycles for 256 triangles (a case of the design review's own bench, not in
+  the project's benches), and a run that puts more than two updates a cycle
+  on one bank stalls.
 - The APB reset's crossing is ordered by one `pclk` cycle, not by a
   handshake: it holds while the two synchronizers resolve fewer than nine
   `clk` edges apart.
@@ -95,14 +104,14 @@ its 1.111 ns bin reads setup +156.5 ps, IR VDD 1.59% and VSS 1.88%, 64.347 mW.
   conditions has a mean above it (specification, section "Direction
   precision").
 - The surviving mutants are clock-only or listed in
-  [doc/checks.rst](doc/checks.rst): release 2.0's 13, 104 and 109 are caught
-  by the gate watch and 103 by no test; at two lanes 13, 103 and 108 survive and the gate watch catches each.
+  [doc/checks.rst](doc/checks.rst): release 2.0's 14, 104 and 110 are caught
+  by the gate watch and 103 by no test; at two lanes 14, 103 and 109 survive and the gate watch catches each.
 - The derivative's full-load drop is an estimate. Each lane's
   direction-word select takes the outputs of all eight accumulator macros.
 - The ECO stage and its planted faults (`eco/`, `make eco-faults`) run
   outside CI and `make signoff`, at commit d4feb25 on release 2.0's layout
-  de5c7bf27151; release 2.2 needed no ECO, and they were not run on the new
-  layouts. The ECO stage has no proof or sign-off configuration of its own.
+  de5c7bf27151; releases 2.2 and 2.3 needed no ECO, and they were not run on
+  the new layouts. The ECO stage has no proof or sign-off configuration of its own.
 - Carried from release 1.4: the stop edge is not visible at the ports; the
   patch generator matches by signatures; the SRAM models are typical only and
   carry no power; DRC runs on sampled windows; LVS is sign-off's trace; the
@@ -134,16 +143,17 @@ the period of the design file that `DESIGN_FILE` names
 (`designs/foulard_dmm_1ghz.json` unless it is set), and checks the
 synthesized and placed netlists against the restricted cell list.
 
-`make ci` is the test of every landing: 29 steps for both designs side by
+`make ci` is the test of every landing: 35 steps for both designs side by
 side within 15 cores, each with its log in `build/ci/` or
 `build/foulard_dmm_2l/ci/`, ending with `N passed, N failed`. Release 2.0:
 tool versions and `signoff lock`; sign-off's function groups and the
-stop-on-error and wake-up benches with their planted faults; the clock-gate
-watch; the flow through global placement with the floorplan, scan, spare and
-cell-list checks and their faults; the placed netlist's proof; sign-off's
-early run. The derivative: its function groups; its flow through placement
-with the floorplan, scan, pin-side (and its fault), lane-path and cell-list
-checks; its placed proof; its early run.
+stop-on-error, wake-up, shared-vertex and accumulator paths benches, with
+the planted faults of three of them; the clock-gate watch; the flow through
+global placement with the floorplan, scan, pin-side, spare and cell-list
+checks and their faults; the placed netlist's proof; sign-off's early run.
+The derivative: its function groups and shared-vertex bench; its flow through
+placement with the floorplan, scan, pin-side (and its fault), lane-path and
+cell-list checks; its placed proof; its early run.
 
 `make signoff` builds both designs from a clean checkout in nine parts, each
 running even where one before it failed, and fails if any part failed:
@@ -153,11 +163,11 @@ final proof. A whole sign-off run takes up to 36 GB, so run `make signoff`
 alone. The thread counts are pinned in `flow/foulard_dmm/setup.tcl` (4, 6 for
 routing; sign-off with `-j 4`).
 
-The flush and crossing-reset benches run as extra benches of all three
-sign-off configurations, so they count in its coverage and mutants and run in
-`make ci`. `make bench-fan` runs the shared-vertex bench outside CI; its runs
-on vertex runs fail while the stall is open. Single benches and checks are
-described in [doc/checks.rst](doc/checks.rst).
+The flush, crossing-reset, shared-vertex and accumulator paths benches run
+as extra benches of all three sign-off configurations, so they count in its
+coverage and mutants and run in `make ci`. `make bench-accum-locked` runs the
+locked accumulator unit bench as a listed miss, outside CI. Single benches
+and checks are described in [doc/checks.rst](doc/checks.rst).
 
 The project's sign-off is the installed `signoff` command, and only `SIGNOFF
 PASS` signs a design off. The synthesis, layout, simulation and equivalence
@@ -168,7 +178,8 @@ OpenROAD-flow-scripts under `$FLOW_HOME` are needed too.
 ## Releases
 
 Releases 1.0 to 2.1 were built by `make signoff` in a checkout of their
-commit; release 2.2 by its record runs on layouts that its commit rebuilds.
+commit; releases 2.2 and 2.3 by their record runs on layouts that their
+commits rebuild.
 Each release's record is in [runs/release.rst](runs/release.rst).
 
 | Release | Commit | Change |
@@ -181,3 +192,4 @@ Each release's record is in [runs/release.rst](runs/release.rst).
 | 2.0 | fcfc154 | The 1 GHz speed grade: release 1.4 in the RTL, closed at 1.000 ns and signed off in two bins from one layout |
 | 2.1 | f66f47c | The two-lane derivative `foulard_dmm_2l` (811-cycle cluster) on its own outline, beside release 2.0 rebuilt unchanged |
 | 2.2 | 6e6a25f | Flush and APB-reset defects mended in the RTL, both designs laid out and signed off again; the stall on vertex runs stays open |
+| 2.3 | 70a2e40 | A hot add path in each accumulator bank mends the stall on vertex runs; both designs on larger outlines, release 2.0's over its die-area goal |
