@@ -40,7 +40,7 @@ foreach flavour $logic_flavours {
 
 # core outline
 # 3:2 core sized for 54% utilization of the placed netlist, spares aside
-# (specification, section "Outline"). A 3:2 core is 2k rows of 0.27 um by 15k
+# (specification, section "Area budget"). A 3:2 core is 2k rows of 0.27 um by 15k
 # sites of 0.054 um. On k = 247 the placement held 8,440.0 um2 of cells
 # without the spares and 6,201.0 um2 of macros, so the core takes 14,641.0 /
 # 0.54 = 27,113 um2, and k = 248 gives 496 rows by 3,720 sites (200.88 x

@@ -3,7 +3,7 @@ source flow/foulard_dmm/setup.tcl
 
 # core outline
 # 3:2 core sized for 54% utilization of the derivative's placed netlist
-# (specification, section "Outline of the derivative"): 516 rows by 3,870 sites
+# (specification, section "Size and outline"): 516 rows by 3,870 sites
 set core_rows 516
 set core_sites 3870
 
