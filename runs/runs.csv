@@ -64,3 +64,4 @@ layout_2l_2_3_b,release.rst,final,20.3,0,8.0,0,0,10175.7,56.2,28.0,6.7,derivativ
 signoff_2_3_1ghz,release.rst,signoff,,,,,0,8863.6,,41.6,6.9,release 2.0 layout_2_3_c: signoff run signoff/foulard_dmm_1ghz.toml -j 4 --record: SIGNOFF FAIL 28 passed; failed: goals (die_area_um2 27630 of 27500); IR VDD 1.85% VSS 1.71%; 69.450 mW; mutants 96.7/85.0
 signoff_2_3_900,release.rst,signoff,,,,,0,8863.6,,152.6,6.9,release 2.0 layout_2_3_c at 1.111 ns: signoff run signoff/foulard_dmm.toml -j 4 --record: SIGNOFF FAIL 27 passed; failed: goals; IR VDD 1.71% VSS 1.58%; 64.544 mW
 signoff_2_3_2l,release.rst,signoff,,,,,0,10045.3,,28.0,6.7,derivative layout_2l_2_3_b: signoff run signoff/foulard_dmm_2l.toml -j 4 --record: SIGNOFF PASS 29 passed; IR VDD 1.33% VSS 1.32%; 66.924 mW; cluster 811 cycles; mutants 96.7/90.0
+ci_2_3,release.rst,ci,,,,,,,,,,make ci in a fresh clone of b37cbdd with an empty HOME: 35 passed 0 failed in 689 s (fdf3dec: 34 passed and test-check-spares failed)
