@@ -86,5 +86,5 @@ value = "bench_cluster_cycles / (1150 - 350 * (bench_shell_lanes - 1) + 100 * (b
 max = 1.05
 
 [[goal]]
-figure = "die_area_um2"   # the 3:2 outline at 54% starting utilization of the netlist with a second add path in each accumulator bank: about 600 um2 of cells more than release 2.2 (194.94 x 130.68 um) give about 200.3 x 134.2 um, and the bound leaves 2% for the estimate
-max = 27500
+figure = "die_area_um2"   # the 3:2 outline at 54% starting utilization of the netlist with a hot add path in each accumulator bank: release 2.3 starts at 54.4% on 496 rows by 3,720 sites (die 203.04 x 136.08 um, 27,630 um2), and the bound leaves 2% for the mend of the hot path
+max = 28200

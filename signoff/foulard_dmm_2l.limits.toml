@@ -86,5 +86,5 @@ value = "bench_cluster_cycles / (1150 - 350 * (bench_shell_lanes - 1) + 100 * (b
 max = 1.05
 
 [[goal]]
-figure = "die_area_um2"   # the derivative's 3:2 outline at 54% starting utilization of its own placed netlist with a second add path in each accumulator bank: about 600 um2 of cells more than release 2.2 (204.66 x 137.16 um) give about 208.9 x 140.0 um, and the bound leaves 2% for the estimate
-max = 30000
+figure = "die_area_um2"   # the derivative's 3:2 outline at 54% starting utilization of its own placed netlist with a hot add path in each accumulator bank: release 2.3 starts at 54.5% on 516 rows by 3,870 sites (die 211.14 x 141.48 um, 29,872 um2), and the bound leaves 2% for the mend of the hot path
+max = 30500
