@@ -88,22 +88,24 @@ module dmm_accum
     .operand_mantissa(operand_mantissa)
   );
 
-  // Bank queues and pipelines. A vertex lives in one bank, and its queue keeps arrival order,
-  // with the ports of one triangle in order 0, 1, 2: the updates of a vertex are applied in
-  // triangle order, and a triangle that names the vertex twice adds in port order.
+  // Bank queues and pipelines. A vertex lives in one bank and on one of its paths at a time, and
+  // each path takes its updates in arrival order, with the ports of one triangle in order 0, 1,
+  // 2: the updates of a vertex are applied in triangle order, and a triangle that names the
+  // vertex twice adds in port order.
   logic [ACC_BANKS-1:0][31:0] bank_touched;
   logic [ACC_BANKS-1:0]       bank_saturated;
   logic [ACC_BANKS-1:0]       bank_busy;
 
   for (genvar b = 0; b < ACC_BANKS; b++) begin : g_bank
     logic       backlog;
-    logic       head_valid;
-    logic [4:0] head_word;
-    logic [2:0] head_slot;
-    logic       second_valid;
-    logic [4:0] second_word;
-    logic [2:0] second_slot;
-    logic       take_second;
+    logic       hot_named;
+    logic       main_offered;
+    logic [4:0] main_word;
+    logic       hot_waiting;
+    logic [2:0] waiting_slot;
+    logic       acquire;
+    logic       hot_keep;
+    logic [4:0] hot_word;
 
     dmm_accum_queue u_queue (
       .clk(clk),
@@ -112,16 +114,18 @@ module dmm_accum
       .enqueue(hit[b] & {3{accept}}),
       .enqueue_word({acc_word(index[2]), acc_word(index[1]), acc_word(index[0])}),
       .enqueue_slot(write_slot),
-      .take_second(take_second),
+      .hot_keep(hot_keep),
+      .hot_word(hot_word),
+      .acquire(acquire),
       .room_two(room_two[b]),
       .room_three(room_three[b]),
       .backlog(backlog),
-      .head_valid(head_valid),
-      .head_word(head_word),
-      .head_slot(head_slot),
-      .second_valid(second_valid),
-      .second_word(second_word),
-      .second_slot(second_slot)
+      .hot_named(hot_named),
+      .main_valid(main_offered),
+      .main_word(main_word),
+      .main_slot(issue_slot[2 * b]),
+      .hot_waiting(hot_waiting),
+      .hot_slot(waiting_slot)
     );
 
     dmm_accum_bank u_bank (
@@ -130,15 +134,17 @@ module dmm_accum
       .test_mode(test_mode),
       .pass_start(pass_start),
       .drain(slots_empty),
+      .taken(accept),
       .backlog(backlog),
-      .head_valid(head_valid),
-      .head_word(head_word),
-      .head_slot(head_slot),
-      .second_valid(second_valid),
-      .second_word(second_word),
-      .second_slot(second_slot),
-      .take_second(take_second),
+      .hot_named(hot_named),
+      .main_offered(main_offered),
+      .main_word(main_word),
       .main_slot(issue_slot[2 * b]),
+      .hot_waiting(hot_waiting),
+      .waiting_slot(waiting_slot),
+      .acquire(acquire),
+      .hot_keep(hot_keep),
+      .hot_word(hot_word),
       .hot_slot(issue_slot[2 * b + 1]),
       .main_release(release_valid[2 * b]),
       .hot_release(release_valid[2 * b + 1]),

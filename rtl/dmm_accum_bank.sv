@@ -6,15 +6,17 @@ module dmm_accum_bank
   input  logic                          test_mode,
   input  logic                          pass_start,
   input  logic                          drain,
+  input  logic                          taken,
   input  logic                          backlog,
-  input  logic                          head_valid,
-  input  logic [4:0]                    head_word,
-  input  logic [2:0]                    head_slot,
-  input  logic                          second_valid,
-  input  logic [4:0]                    second_word,
-  input  logic [2:0]                    second_slot,
-  output logic                          take_second,
-  output logic [2:0]                    main_slot,
+  input  logic                          hot_named,
+  input  logic                          main_offered,
+  input  logic [4:0]                    main_word,
+  input  logic [2:0]                    main_slot,
+  input  logic                          hot_waiting,
+  input  logic [2:0]                    waiting_slot,
+  output logic                          acquire,
+  output logic                          hot_keep,
+  output logic [4:0]                    hot_word,
   output logic [2:0]                    hot_slot,
   output logic                          main_release,
   output logic                          hot_release,
@@ -101,13 +103,12 @@ module dmm_accum_bank
   endfunction
 
   // Two add paths. The main path reads and writes the macros. The hot path holds one vertex in
-  // its own sum register and takes every update of that vertex, so the main path is free for the
-  // rest of the bank. The hot path takes a vertex whose update meets the main path's sum while
-  // the queue holds a backlog. When it takes another vertex, the old one goes back through the
-  // main path's add and write, as it does while the hot path and the main path are both idle,
-  // and the vertex is given up once it is written back and no update is pending.
-  // The queue keeps arrival order and a vertex is on one path at a time, so the updates of a
-  // vertex are applied in triangle order.
+  // its own sum register and takes every update of that vertex, wherever it stands in the
+  // queue, so the main path is free for the rest of the bank. The hot path takes a vertex whose
+  // update meets the main path's sum while the queue holds a backlog, and keeps it until two
+  // triangles in a row have not named it. When it takes another vertex, the old one goes back
+  // through the main path's add and write, as it does while both paths are idle, and the
+  // vertex is given up once it is written back and no update is pending.
   logic                       valid_operand;
   logic                       valid_write;
   logic [4:0]                 operand_word;
@@ -122,7 +123,6 @@ module dmm_accum_bank
   logic                       carry_now;
 
   logic                       hot_valid;
-  logic [4:0]                 hot_word;
   logic                       hot_operand_valid;
   logic [2:0][WIDE-1:0]       hot_sum_mantissa;
   logic [ACC_EXP-1:0]         hot_sum_base;
@@ -137,19 +137,6 @@ module dmm_accum_bank
 
   assign busy = valid_operand | valid_write | hot_valid | hot_operand_valid;
 
-  // path of the head and of the entry behind it
-  logic head_hot;
-  logic second_hot;
-  logic main_offered;
-  logic [4:0] main_word;
-
-  assign head_hot = hot_valid & (head_word == hot_word);
-  assign second_hot = second_valid & hot_valid & (second_word == hot_word);
-  assign main_offered = head_hot ? (second_valid & ~second_hot) : head_valid;
-  assign main_word = head_hot ? second_word : head_word;
-  assign main_slot = head_hot ? second_slot : head_slot;
-  assign hot_slot = (head_hot | ~second_hot) ? head_slot : second_slot;
-
   // read
   assign read_enable = main_offered;
   assign read_address = main_word;
@@ -161,19 +148,23 @@ module dmm_accum_bank
   assign match_fresh = valid_operand & (operand_word == main_word);
   assign match_held = valid_write & (sum_word == main_word);
 
-  // the hot path takes the head when it meets the main path's sum and the hot path is idle
-  logic acquire;
-  logic give_back;
-  logic release_hot;
-  logic main_issue;
-  logic hot_issue;
+  // the hot path takes the main path's update when it meets the main path's sum and the hot
+  // vertex's run is over
+  logic [1:0] quiet;
+  logic       run_over;
+  logic       give_back;
+  logic       release_hot;
+  logic       main_issue;
+  logic       hot_issue;
 
-  assign acquire = backlog & head_valid & ~head_hot & ~second_hot & (match_fresh | match_held);
+  assign run_over = ~hot_valid | quiet[1];
+  assign acquire = backlog & main_offered & run_over & (match_fresh | match_held);
   assign main_issue = main_offered & ~acquire;
-  assign hot_issue = head_valid & (head_hot | second_hot | acquire);
-  assign give_back = hot_valid & ~hot_clean & (acquire | (~main_offered & ~hot_issue));
-  assign release_hot = hot_valid & hot_clean & drain & ~head_valid;
-  assign take_second = head_hot ? main_offered : second_hot;
+  assign hot_issue = acquire | hot_waiting;
+  assign hot_slot = acquire ? main_slot : waiting_slot;
+  assign give_back = hot_valid & ~hot_clean & (acquire | (~main_offered & ~hot_waiting));
+  assign release_hot = hot_valid & hot_clean & drain & ~main_offered & ~hot_waiting;
+  assign hot_keep = hot_valid & ~release_hot;
   assign main_release = main_issue;
   assign hot_release = hot_issue;
 
@@ -301,7 +292,7 @@ module dmm_accum_bank
   assign write_data[EXP_LSB +: ACC_EXP] = sum_base + ACC_EXP'(sum_carry);
   assign write_data[COUNT_LSB +: ACC_COUNT] = sum_count;
 
-  // Hot path alignment. The first update takes the main path's plan; where the head met the
+  // Hot path alignment. The first update takes the main path's plan; where the update met the
   // main path's previous sum, both plans are kept and the main path's carry, registered by then,
   // picks one in the operand stage. Later updates align against the hot sum, whose carry
   // selects last.
@@ -394,7 +385,7 @@ module dmm_accum_bank
 
   dmm_icg u_control_icg (
     .clk(clk),
-    .enable(rst | head_valid | busy),
+    .enable(rst | main_offered | hot_waiting | busy),
     .test_enable(test_mode),
     .gated_clk(control_clk)
   );
@@ -432,7 +423,18 @@ module dmm_accum_bank
 
   always_ff @(posedge control_clk) begin
     if (acquire) begin
-      hot_word <= head_word;
+      hot_word <= main_word;
+    end
+  end
+
+  // triangles taken since the hot vertex was last named
+  always_ff @(posedge control_clk) begin
+    if (rst || acquire) begin
+      quiet <= '0;
+    end else if (taken && hot_named) begin
+      quiet <= '0;
+    end else if (taken && !quiet[1]) begin
+      quiet <= quiet + 2'd1;
     end
   end
 
