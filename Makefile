@@ -1326,12 +1326,15 @@ test-bench-stop:
 
 # Triangle runs that name one vertex in every triangle, at the ports, built and
 # run as bench-stop builds and runs its bench. It reads tests/cases/fan_run,
-# pair_run and fan_eight (written by tests/bench/gen_fan_cases.py from the
-# model), and the top bench's torus and full sets for the torus runs, which
-# measure the same figures on strip-ordered clusters. make ci runs it at one
-# and two lanes, and sign-off runs it among its extra benches.
+# pair_run, fan_eight, fan_steps, bipyramid, same_bank and fan_five (written by
+# tests/bench/gen_fan_cases.py from the model), and the top bench's torus and
+# full sets for the torus runs, which measure the same figures on
+# strip-ordered clusters. make ci runs it at one and two lanes, and sign-off
+# runs its first five runs among its extra benches. The rim-step runs after
+# them fail on the present accumulator, a listed miss.
 FAN_BENCH := tests/bench/dmm_fan_tb.sv
-FAN_RUNS := fan_intake pair_intake fan_period torus_intake torus_period
+FAN_RUNS := fan_intake pair_intake fan_period torus_intake torus_period fan_steps_intake bipyramid_intake \
+	same_bank_intake fan_five_period
 FAN := $(CHECKS)/bench_fan
 FAN_SOURCES ?= $(RTL_SOURCES)
 FAN_PACKAGE ?= tb/dmm_tb_pkg.sv

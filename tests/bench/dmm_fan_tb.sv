@@ -111,25 +111,34 @@ module dmm_fan_tb;
   endfunction
 
   // case set, as the generator writes it
-  logic [127:0] vtx_mem [VTX_DEPTH];
-  logic [63:0] tri_mem [TRI_DEPTH];
-  logic [127:0] exp_mem [EXP_DEPTH];
-  logic [31:0] idx_mem [IDX_DEPTH];
+  // The rim-step sets hold up to 126 clusters, more than the top bench's
+  // depths allow, so the bench sizes its own memories.
+  localparam int SET_CLUSTERS = 128;
+  localparam int SET_VTX_DEPTH = 32768;
+  localparam int SET_TRI_DEPTH = 32768;
+  localparam int SET_EXP_DEPTH = 32768;
+  localparam int SET_IDX_DEPTH = 4096;
+
+  logic [127:0] vtx_mem [SET_VTX_DEPTH];
+  logic [63:0] tri_mem [SET_TRI_DEPTH];
+  logic [127:0] exp_mem [SET_EXP_DEPTH];
+  logic [31:0] idx_mem [SET_IDX_DEPTH];
+  logic [31:0] step_mem [SET_CLUSTERS];
 
   string set_name = "";
   int set_results = 0;
   int set_vtx_beats = 0;
   int set_tri_beats = 0;
   int set_errors_expected = 0;
-  int v_start [MAX_STREAM_CLUSTERS];
-  int v_beats [MAX_STREAM_CLUSTERS];
-  int v_count [MAX_STREAM_CLUSTERS];
-  int t_start [MAX_STREAM_CLUSTERS];
-  int t_beats [MAX_STREAM_CLUSTERS];
-  int o_vertex_cluster [MAX_STREAM_CLUSTERS];
-  int o_triangle_cluster [MAX_STREAM_CLUSTERS];
-  int o_exp_start [MAX_STREAM_CLUSTERS];
-  int o_exp_count [MAX_STREAM_CLUSTERS];
+  int v_start [SET_CLUSTERS];
+  int v_beats [SET_CLUSTERS];
+  int v_count [SET_CLUSTERS];
+  int t_start [SET_CLUSTERS];
+  int t_beats [SET_CLUSTERS];
+  int o_vertex_cluster [SET_CLUSTERS];
+  int o_triangle_cluster [SET_CLUSTERS];
+  int o_exp_start [SET_CLUSTERS];
+  int o_exp_count [SET_CLUSTERS];
 
   task automatic load_set(string name);
     int vertex_clusters;
@@ -146,9 +155,9 @@ module dmm_fan_tb;
     set_vtx_beats = int'(idx_mem[3]);
     set_tri_beats = int'(idx_mem[4]);
     set_errors_expected = int'(idx_mem[7]);
-    if (set_results < 1 || set_results > MAX_STREAM_CLUSTERS || vertex_clusters != set_results
-        || triangle_clusters != set_results || set_vtx_beats > VTX_DEPTH || set_tri_beats > TRI_DEPTH
-        || int'(idx_mem[5]) > EXP_DEPTH)
+    if (set_results < 1 || set_results > SET_CLUSTERS || vertex_clusters != set_results
+        || triangle_clusters != set_results || set_vtx_beats > SET_VTX_DEPTH || set_tri_beats > SET_TRI_DEPTH
+        || int'(idx_mem[5]) > SET_EXP_DEPTH)
       $fatal(1, "case set %s does not fit the bench", name);
     base = 16;
     for (int i = 0; i < vertex_clusters; i++) begin
@@ -193,9 +202,9 @@ module dmm_fan_tb;
   // Triangle beats taken, by cluster: the cycles from the first beat taken to
   // the last, and the cycles in between at which a beat was offered and
   // tri_ready was low.
-  longint first_taken [MAX_STREAM_CLUSTERS];
-  longint last_taken [MAX_STREAM_CLUSTERS];
-  int ready_low [MAX_STREAM_CLUSTERS];
+  longint first_taken [SET_CLUSTERS];
+  longint last_taken [SET_CLUSTERS];
+  int ready_low [SET_CLUSTERS];
   int taking = -1;
 
   function automatic int triangle_cluster_at(int position);
@@ -435,24 +444,29 @@ module dmm_fan_tb;
   // loaded, then its triangles are offered every cycle.
   localparam int VERTEX_SETTLE_CYCLES = 200;
 
-  task automatic intake_set(input string name);
-    int worst;
+  task automatic take_cluster(input string name, input int r);
     longint start;
+    @(negedge clk);
+    expected.push_back(r);
+    vtx_stop = vertex_end(r);
+    start = cycle;
+    while (vtx_position < vtx_stop && !late(start, 2000, $sformatf("vertices of cluster %0d", r)))
+      @(posedge clk);
+    idle(VERTEX_SETTLE_CYCLES);
+    @(negedge clk);
+    tri_stop = triangle_end(r);
+    wait_done(r, 8000, $sformatf("set %s cluster %0d", name, r));
+  endtask
+
+  task automatic intake_set(input string name, output int worst, input bit each_figure = 1'b1);
     load_set(name);
     worst = 0;
     for (int r = 0; r < set_results; r++) begin
-      @(negedge clk);
-      expected.push_back(r);
-      vtx_stop = vertex_end(r);
-      start = cycle;
-      while (vtx_position < vtx_stop && !late(start, 2000, $sformatf("vertices of cluster %0d", r)))
-        @(posedge clk);
-      idle(VERTEX_SETTLE_CYCLES);
-      @(negedge clk);
-      tri_stop = triangle_end(r);
-      wait_done(r, 8000, $sformatf("set %s cluster %0d", name, r));
-      $display("FIGURE intake_cycles %s %0d %0d", name, r, intake_cycles(r));
-      $display("FIGURE tri_ready_low %s %0d %0d", name, r, ready_low[r]);
+      take_cluster(name, r);
+      if (each_figure) begin
+        $display("FIGURE intake_cycles %s %0d %0d", name, r, intake_cycles(r));
+        $display("FIGURE tri_ready_low %s %0d %0d", name, r, ready_low[r]);
+      end
       if (intake_cycles(r) > worst)
         worst = intake_cycles(r);
       if (intake_cycles(r) > t_beats[r] + TRIANGLE_FILL)
@@ -461,6 +475,55 @@ module dmm_fan_tb;
     end
     check_end({"set ", name});
     note($sformatf("set %s: at most %0d cycles from the first triangle beat taken to the last", name, worst));
+  endtask
+
+  // Clusters of a rim-step set as in intake_set, each named by its rim step
+  // and, when judged, held to the intake of the strips.
+  task automatic step_intake_set(input string name, input bit judged, input int strips);
+    int over;
+    int worst;
+    int worst_step;
+    load_set(name);
+    $readmemh({"tests/cases/", name, "/step.hex"}, step_mem);
+    over = 0;
+    worst = 0;
+    worst_step = 0;
+    for (int r = 0; r < set_results; r++) begin
+      take_cluster(name, r);
+      $display("FIGURE step_intake %s %0d %0d %0d", name, step_mem[r], intake_cycles(r), ready_low[r]);
+      if (intake_cycles(r) > worst) begin
+        worst = intake_cycles(r);
+        worst_step = int'(step_mem[r]);
+      end
+      if (judged && intake_cycles(r) > strips) begin
+        over++;
+        fail($sformatf("set %s step %0d: %0d triangles taken in %0d cycles with tri_ready low in %0d, the strips take %0d",
+                       name, step_mem[r], t_beats[r], intake_cycles(r), ready_low[r], strips));
+      end
+    end
+    check_end({"set ", name});
+    if (judged) begin
+      $display("FIGURE steps_over_strips %s %0d %0d", name, over, set_results);
+      $display("FIGURE worst_step_intake %s %0d %0d", name, worst, worst_step);
+      note($sformatf("set %s: %0d of %0d clusters taken in more cycles than the strips' %0d, the worst in %0d at step %0d",
+                     name, over, set_results, strips, worst, worst_step));
+    end
+  endtask
+
+  // The torus set gives the strips' intake, the worst over its clusters. A set
+  // after it in the same run starts from a reset of both domains, so that
+  // CLUSTERS and ERRORS count that set alone.
+  task automatic strip_intake(output int strips);
+    intake_set("torus", strips, 1'b0);
+    $display("FIGURE strip_intake torus %0d", strips);
+    @(negedge clk);
+    vtx_position = 0;
+    vtx_stop = 0;
+    tri_position = 0;
+    tri_stop = 0;
+    last_done = -1;
+    end_cycle.delete();
+    initial_reset();
   endtask
 
   // Every cluster of the set back to back with the source and sink always
@@ -499,24 +562,41 @@ module dmm_fan_tb;
 
   initial begin
     int seed;
+    int worst;
+    int strips;
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("watchdog_us=%d", watchdog_us));
     note($sformatf("test %s, clk %0.3f ns, pclk %0.3f ns", test_name, clk_period, pclk_period));
     initial_reset();
     case (test_name)
-      "fan_intake": intake_set("fan_run");
-      "pair_intake": intake_set("pair_run");
-      "torus_intake": intake_set("torus");
+      "fan_intake": intake_set("fan_run", worst);
+      "pair_intake": intake_set("pair_run", worst);
+      "torus_intake": intake_set("torus", worst);
       "fan_period": period_set("fan_eight");
       "torus_period": period_set("full");
+      "fan_steps_intake": begin
+        strip_intake(strips);
+        step_intake_set("fan_steps", 1'b1, strips);
+      end
+      "bipyramid_intake": begin
+        strip_intake(strips);
+        step_intake_set("bipyramid", 1'b1, strips);
+      end
+      "same_bank_intake": step_intake_set("same_bank", 1'b0, 0);
+      "fan_five_period": period_set("fan_five");
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
   end
 
+  // 126 clusters one at a time outrun the default
   initial begin
+    string test;
+    void'($value$plusargs("test=%s", test));
+    if (test == "fan_steps_intake")
+      watchdog_us = 1000;
+    void'($value$plusargs("watchdog_us=%d", watchdog_us));
     #1;
     #(real'(watchdog_us) * 1000.0);
     fail($sformatf("watchdog: test %s still running after %0d us", test_name, watchdog_us));
