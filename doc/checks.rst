@@ -134,7 +134,8 @@ signoff`` builds the layout and the views first.
      - ``make bench-fan`` (``tests/bench/dmm_fan_tb.sv``)
      - every run ends with BENCH PASS
      - by hand: three runs fail on the single-path accumulator of commit
-       3917e0a
+       3917e0a. The rim-step runs fail on the two-path accumulator of commit
+       b0d4b6c, which is a listed miss (section "Shared-vertex bench")
    * - The accumulator's two add paths, cycle by cycle
      - ``make bench-accum-paths`` (``tests/bench/dmm_accum_paths_tb.sv``)
      - every seed ends with BENCH PASS
@@ -979,7 +980,9 @@ whose triangles name one vertex, or one pair of vertices, in long runs. It
 measures how fast the triangle stream is taken and the cluster period, and
 checks every record, ``CLUSTERS`` and ``ERRORS`` against the model. Its case
 sets are written from the model by ``python3 tests/bench/gen_fan_cases.py``.
-Every cluster holds 128 vertices and 256 triangles, each of non-zero area.
+Every cluster holds 128 vertices and 256 triangles, each of non-zero area,
+with the first-beat bit on its first triangle beat and the last-beat bit on
+its last.
 
 .. list-table::
    :header-rows: 1
@@ -1001,9 +1004,31 @@ Every cluster holds 128 vertices and 256 triangles, each of non-zero area.
        ring vertices. Vertices are numbered in the order in which the
        triangles first name them, as a vertex-cache order numbers them. Each
        cluster places the same mesh with its own rotation, grid and shells.
+   * - ``fan_steps``
+     - 126
+     - (0, r(j), r(j + 1)) for j = 0 to 255 round the rim of the model's fan
+       geometry, with r(j) = 1 + (m x j mod 127). Cluster k has the rim step
+       m = k + 1, so every step from 1 to 126 is taken once. Step 1 is the
+       order of ``fan_run``.
+   * - ``bipyramid``
+     - 36
+     - two fans taken in turn round one rim of 126 vertices, (0, s(j), s(j +
+       1)) and then (1, s(j + 1), s(j)) for j = 0 to 127, with s(j) = 2 + (m
+       x j mod 126), for every step m from 1 to 125 that is coprime to 126.
+       Vertex 0 stands above the rim and vertex 1 below it, in banks 0 and
+       1.
+   * - ``same_bank``
+     - 1
+     - as ``bipyramid`` with m = 17, but with vertex 5 as the lower pole,
+       so that both poles are in bank 0. Vertex 1 takes the place of vertex
+       5 on the rim.
+   * - ``fan_five``
+     - 10
+     - the ``fan_steps`` order of step 5, in every cluster
 
 The torus runs measure the same figures on strip-ordered clusters, from the
-top bench's ``torus`` and ``full`` sets.
+top bench's ``torus`` and ``full`` sets. The sets with a rim step also hold
+``step.hex``, the step of each cluster in order.
 
 .. list-table::
    :header-rows: 1
@@ -1030,19 +1055,50 @@ top bench's ``torus`` and ``full`` sets.
    * - ``torus_period``
      - ``full`` once, back to back, as in ``fan_period``
      - as ``fan_period``
+   * - ``fan_steps_intake``
+     - ``torus`` as in ``torus_intake``, which gives the strips' intake (the
+       most cycles of its clusters). Then a reset of both domains, and each
+       cluster of ``fan_steps`` as in ``fan_intake``.
+     - ``torus_intake`` passes, and every cluster of ``fan_steps`` takes at
+       most the strips' intake
+   * - ``bipyramid_intake``
+     - as ``fan_steps_intake``, with ``bipyramid``
+     - as ``fan_steps_intake``
+   * - ``same_bank_intake``
+     - ``same_bank`` as in ``fan_intake``
+     - the records match. The intake is printed and not judged. It shows
+       the rate limit of one bank, because both poles are in bank 0 and
+       only one of them can be its hot vertex.
+   * - ``fan_five_period``
+     - ``fan_five`` back to back, as in ``fan_period``
+     - as ``fan_period``
+
+The specification takes every triangle order of a full cluster at one
+triangle a cycle after the fill, as strips are, and holds every order to the
+cluster-period bound (sections "Pipeline and hazards" and "Cluster period").
+The last four runs, the rim-step runs, test that claim for fans and
+bipyramids whose rim is visited out of index order. The intake is judged
+against the strips' intake measured in the same run, so that the bound
+follows the strips if the fill changes.
 
 Every run also needs each record equal to the model's. The intake runs print
 ``FIGURE intake_cycles SET CLUSTER N`` and ``FIGURE tri_ready_low SET CLUSTER
 N``, the cycles of that stretch in which a beat was offered and ``tri_ready``
-was low.
+was low. The rim-step runs print ``FIGURE strip_intake torus N`` and, for
+each cluster, ``FIGURE step_intake SET STEP N LOW`` with the same two counts.
+The judged ones close with ``FIGURE steps_over_strips SET OVER CLUSTERS``
+(the clusters taken in more cycles than the strips) and ``FIGURE
+worst_step_intake SET N STEP``, and every cluster over the strips' intake is
+an error line that names its step.
 
 ``make bench-fan`` builds and runs the bench as ``make bench-stop`` does, with
-the design file's period and defines. ``make ci`` runs it at one and two lanes,
-and the three sign-off configurations run it among their extra benches. On the
-single-path accumulator of commit 3917e0a its ``fan_intake``, ``pair_intake``
-and ``fan_period`` runs fail (374, 314 and 1,268 cycles at one lane, 885 at
-two). On the two-path accumulator of commit b0d4b6c every run passes, with
-every record equal to the model's:
+the design file's period and defines, and ``FAN_SOURCES`` runs it on other RTL.
+``make ci`` runs it at one and two lanes. The three sign-off configurations
+run its first five runs among their extra benches, and not the rim-step runs.
+On the single-path accumulator of commit 3917e0a its ``fan_intake``,
+``pair_intake`` and ``fan_period`` runs fail (374, 314 and 1,268 cycles at one
+lane, 885 at two). On the two-path accumulator of commit b0d4b6c those five
+runs pass, with every record equal to the model's:
 
 .. list-table::
    :header-rows: 1
@@ -1065,6 +1121,11 @@ every record equal to the model's:
    * - ``torus_period``
      - 1,194 cycles
      - 811 cycles
+
+On the same accumulator ``fan_steps_intake`` and ``bipyramid_intake`` fail at
+one and two lanes, and ``fan_five_period`` fails at one lane. These failures
+are a listed miss of ``make bench-fan``, and so of ``make ci``, until the
+accumulator takes every rim order as it takes strips.
 
 Accumulator paths bench
 -----------------------
