@@ -104,7 +104,7 @@ module dmm_accum
     logic       hot_waiting;
     logic [2:0] waiting_slot;
     logic       acquire;
-    logic       hot_keep;
+    logic       hot_valid;
     logic [4:0] hot_word;
 
     dmm_accum_queue u_queue (
@@ -114,7 +114,7 @@ module dmm_accum
       .enqueue(hit[b] & {3{accept}}),
       .enqueue_word({acc_word(index[2]), acc_word(index[1]), acc_word(index[0])}),
       .enqueue_slot(write_slot),
-      .hot_keep(hot_keep),
+      .hot_valid(hot_valid),
       .hot_word(hot_word),
       .acquire(acquire),
       .room_two(room_two[b]),
@@ -143,7 +143,7 @@ module dmm_accum
       .hot_waiting(hot_waiting),
       .waiting_slot(waiting_slot),
       .acquire(acquire),
-      .hot_keep(hot_keep),
+      .hot_valid(hot_valid),
       .hot_word(hot_word),
       .hot_slot(issue_slot[2 * b + 1]),
       .main_release(release_valid[2 * b]),

@@ -15,7 +15,7 @@ module dmm_accum_bank
   input  logic                          hot_waiting,
   input  logic [2:0]                    waiting_slot,
   output logic                          acquire,
-  output logic                          hot_keep,
+  output logic                          hot_valid,
   output logic [4:0]                    hot_word,
   output logic [2:0]                    hot_slot,
   output logic                          main_release,
@@ -122,7 +122,6 @@ module dmm_accum_bank
   plan_t                      plan_now;
   logic                       carry_now;
 
-  logic                       hot_valid;
   logic                       hot_operand_valid;
   logic [2:0][WIDE-1:0]       hot_sum_mantissa;
   logic [ACC_EXP-1:0]         hot_sum_base;
@@ -164,7 +163,6 @@ module dmm_accum_bank
   assign hot_slot = acquire ? main_slot : waiting_slot;
   assign give_back = hot_valid & ~hot_clean & (acquire | (~main_offered & ~hot_waiting));
   assign release_hot = hot_valid & hot_clean & drain & ~main_offered & ~hot_waiting;
-  assign hot_keep = hot_valid & ~release_hot;
   assign main_release = main_issue;
   assign hot_release = hot_issue;
 

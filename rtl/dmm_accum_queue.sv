@@ -7,7 +7,7 @@ module dmm_accum_queue #(
   input  logic [2:0]      enqueue,
   input  logic [2:0][4:0] enqueue_word,
   input  logic [2:0]      enqueue_slot,
-  input  logic            hot_keep,
+  input  logic            hot_valid,
   input  logic [4:0]      hot_word,
   input  logic            acquire,
   output logic            room_two,
@@ -21,19 +21,20 @@ module dmm_accum_queue #(
   output logic [2:0]      hot_slot
 );
 
-  // Entries stay in arrival order from entry 0 and close up as updates leave. An entry is
-  // marked when it updates the hot vertex: the hot path takes the oldest marked entry and the
-  // main path the oldest unmarked one, so each vertex keeps its own order.
+  // Entries stay in arrival order from entry 0 and close up as updates leave. The hot path
+  // takes the oldest entry of the hot vertex and the main path the oldest of any other vertex,
+  // so each vertex keeps its own order.
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
   logic [DEPTH-1:0][4:0]  word;
   logic [DEPTH-1:0][2:0]  slot;
-  logic [DEPTH-1:0]       hot;
   logic [COUNT_BITS-1:0]  count;
   logic [DEPTH-1:0]       valid;
+  logic [DEPTH-1:0]       hot;
 
-  for (genvar i = 0; i < DEPTH; i++) begin : g_valid
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     assign valid[i] = count > COUNT_BITS'(i);
+    assign hot[i] = hot_valid & (word[i] == hot_word);
   end
 
   // at least one entry leaves every cycle while the queue holds any
@@ -77,91 +78,72 @@ module dmm_accum_queue #(
   logic [DEPTH-1:0]      removed;
   logic [DEPTH-1:0]      kept;
   logic [DEPTH-1:0][1:0] shift;
+  logic [COUNT_BITS-1:0] kept_count;
+  logic                  hot_leaves;
 
-  assign removed = main_first | (hot_first & {DEPTH{~acquire}});
+  assign hot_leaves = hot_waiting & ~acquire;
+  assign removed = main_first | (hot_first & {DEPTH{hot_leaves}});
   assign kept = valid & ~removed;
-
+  assign kept_count = count - COUNT_BITS'(main_valid) - COUNT_BITS'(hot_leaves);
   assign shift[0] = '0;
 
   for (genvar i = 1; i < DEPTH; i++) begin : g_shift
     assign shift[i] = shift[i - 1] + 2'(removed[i - 1]);
   end
 
-  logic [COUNT_BITS-1:0] kept_count;
+  // entry of each port, in port order, behind the kept entries
+  logic [DEPTH-1:0]      tail;
+  logic [2:0][DEPTH-1:0] at_port;
 
-  always_comb begin
-    kept_count = '0;
-    for (int i = 0; i < DEPTH; i++) begin
-      kept_count = kept_count + COUNT_BITS'(kept[i]);
-    end
+  for (genvar k = 0; k < DEPTH; k++) begin : g_tail
+    assign tail[k] = kept_count == COUNT_BITS'(k);
   end
 
-  // entry of each port, in port order, behind the kept entries
-  logic [2:0][COUNT_BITS-1:0] position;
+  assign at_port[0] = tail;
+  assign at_port[1] = enqueue[0] ? {tail[DEPTH-2:0], 1'b0} : tail;
+  assign at_port[2] = enqueue[1] ? {at_port[1][DEPTH-2:0], 1'b0} : at_port[1];
 
-  assign position[0] = kept_count;
-  assign position[1] = kept_count + COUNT_BITS'(enqueue[0]);
-  assign position[2] = position[1] + COUNT_BITS'(enqueue[1]);
-
-  // marks of the next cycle
-  logic [4:0] next_hot_word;
-  logic       next_hot_valid;
-
-  assign next_hot_word = acquire ? main_word : hot_word;
-  assign next_hot_valid = acquire | hot_keep;
-
-  logic [2:0] port_hot;
+  // updates of the hot vertex among those taken
   logic [2:0] port_named;
-  logic [DEPTH-1:0] entry_hot;
 
   for (genvar p = 0; p < 3; p++) begin : g_port
-    assign port_hot[p] = next_hot_valid & (enqueue_word[p] == next_hot_word);
-    assign port_named[p] = enqueue[p] & hot_keep & (enqueue_word[p] == hot_word);
+    assign port_named[p] = enqueue[p] & hot_valid & (enqueue_word[p] == hot_word);
   end
 
   assign hot_named = |port_named;
-
-  for (genvar i = 0; i < DEPTH; i++) begin : g_mark
-    assign entry_hot[i] = acquire ? (word[i] == main_word) : (hot[i] & hot_keep);
-  end
 
   // closed-up entries, then the new ones
   logic [DEPTH+1:0]      kept_wide;
   logic [DEPTH+1:0][1:0] shift_wide;
   logic [DEPTH+1:0][4:0] word_wide;
   logic [DEPTH+1:0][2:0] slot_wide;
-  logic [DEPTH+1:0]      hot_wide;
+  logic [DEPTH-1:0][4:0] next_word;
+  logic [DEPTH-1:0][2:0] next_slot;
 
   assign kept_wide = {2'b00, kept};
   assign shift_wide = {4'b0000, shift};
   assign word_wide = {10'd0, word};
   assign slot_wide = {6'd0, slot};
-  assign hot_wide = {2'b00, entry_hot};
 
-  logic [DEPTH-1:0][4:0] next_word;
-  logic [DEPTH-1:0][2:0] next_slot;
-  logic [DEPTH-1:0]      next_hot;
+  for (genvar k = 0; k < DEPTH; k++) begin : g_next
+    logic [2:0] from_entry;
+    logic [2:0] from_port;
 
-  always_comb begin
-    for (int k = 0; k < DEPTH; k++) begin
-      next_word[k] = word[k];
-      next_slot[k] = slot[k];
-      next_hot[k] = entry_hot[k];
-      for (int p = 2; p >= 0; p--) begin
-        if (enqueue[p] && position[p] == COUNT_BITS'(k)) begin
-          next_word[k] = enqueue_word[p];
-          next_slot[k] = enqueue_slot;
-          next_hot[k] = port_hot[p];
-        end
-      end
-      for (int d = 2; d >= 0; d--) begin
-        if (kept_wide[k + d] && shift_wide[k + d] == 2'(d)) begin
-          next_word[k] = word_wide[k + d];
-          next_slot[k] = slot_wide[k + d];
-          next_hot[k] = hot_wide[k + d];
-        end
-      end
+    for (genvar d = 0; d < 3; d++) begin : g_source
+      assign from_entry[d] = kept_wide[k + d] & (shift_wide[k + d] == 2'(d));
+      assign from_port[d] = enqueue[d] & at_port[d][k];
     end
+
+    assign next_word[k] = (word_wide[k] & {5{from_entry[0]}})
+                        | (word_wide[k + 1] & {5{from_entry[1]}})
+                        | (word_wide[k + 2] & {5{from_entry[2]}})
+                        | (enqueue_word[0] & {5{from_port[0]}})
+                        | (enqueue_word[1] & {5{from_port[1]}})
+                        | (enqueue_word[2] & {5{from_port[2]}});
+    assign next_slot[k] = (slot_wide[k] & {3{from_entry[0]}})
+                        | (slot_wide[k + 1] & {3{from_entry[1]}})
+                        | (slot_wide[k + 2] & {3{from_entry[2]}})
+                        | (enqueue_slot & {3{|from_port}});
   end
 
   logic gated_clk;
@@ -180,10 +162,8 @@ module dmm_accum_queue #(
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
-      hot <= '0;
       count <= '0;
     end else begin
-      hot <= next_hot;
       count <= kept_count + COUNT_BITS'(enqueue[0]) + COUNT_BITS'(enqueue[1]) + COUNT_BITS'(enqueue[2]);
     end
   end

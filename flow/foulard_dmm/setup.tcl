@@ -41,12 +41,9 @@ foreach flavour $logic_flavours {
 # core outline
 # 3:2 core sized for 54% utilization of the placed netlist, spares aside
 # (specification, section "Area budget"). A 3:2 core is 2k rows of 0.27 um by 15k
-# sites of 0.054 um. On k = 247 the placement held 8,440.0 um2 of cells
-# without the spares and 6,201.0 um2 of macros, so the core takes 14,641.0 /
-# 0.54 = 27,113 um2, and k = 248 gives 496 rows by 3,720 sites (200.88 x
-# 133.92 um, 26,903 um2, 54.4%).
-set core_rows 496
-set core_sites 3720
+# sites of 0.054 um; k = 250 gives 500 rows by 3,750 sites (202.50 x 135.00 um).
+set core_rows 500
+set core_sites 3750
 set core_margin 1.08
 set target_utilization 0.54
 

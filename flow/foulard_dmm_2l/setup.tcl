@@ -3,9 +3,9 @@ source flow/foulard_dmm/setup.tcl
 
 # core outline
 # 3:2 core sized for 54% utilization of the derivative's placed netlist
-# (specification, section "Size and outline"): 516 rows by 3,870 sites
-set core_rows 516
-set core_sites 3870
+# (specification, section "Size and outline"): 520 rows by 3,900 sites
+set core_rows 520
+set core_sites 3900
 
 # the triangle store keeps release 2.1's pins east (MY), toward the lanes,
 # where the floorplan check passes on this outline
