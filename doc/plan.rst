@@ -385,7 +385,7 @@ Pipeline and hazards
 ~~~~~~~~~~~~~~~~~~~~
 
 A triangle's addend enters an 8-entry slot buffer, and each of its three
-updates enters the queue of its bank (three enqueue ports, 8 entries). The
+updates enters the queue of its bank (three enqueue ports, 12 entries). The
 face-normal pipeline stalls only when a queue or the slot buffer is full. A
 slot is freed when its third update has been issued. An update reads its
 slot's exponent when it is issued and the mantissas a cycle later, in its
@@ -394,13 +394,10 @@ cycle.
 
 Each bank has two add paths. The main path reads and writes the bank's
 macros. The hot path holds one vertex of the bank, the hot vertex, in a sum
-register of its own. The bank takes up to two updates a cycle from the head
-of its queue, in order:
-
-* The head and the update behind it, one to each path, when exactly one of
-  the two is an update of the hot vertex.
-* Otherwise the head alone, to the hot path if it updates the hot vertex and
-  to the main path if not.
+register of its own. The bank's queue holds 12 updates in arrival order and
+closes up as they leave. In each cycle the hot path takes the oldest update
+of the hot vertex and the main path the oldest update of any other vertex,
+wherever they stand in the queue.
 
 The main path runs read-modify-write: the read address is presented in cycle
 k, the macro's read data is valid in cycle k+1, and in k+1 the operand is
@@ -414,27 +411,38 @@ renormalize back to the sum register is one cycle, local to one bank, so
 consecutive updates of one vertex never stall.
 
 The hot path takes a vertex when the bank's queue holds 4 or more updates,
-neither the head nor the update behind it is the hot vertex's, and the head
-matches the main path's previous sum or the one before. In that cycle the head goes to the hot path, whose first
-operand is the sum that the main path would have forwarded, and the main path
-takes no update from the queue. Later updates of the hot vertex add into the
-hot sum in a one-cycle loop like the main path's. The hot sum goes back to the
-macros through the main path, which adds zero to it, keeps its count and
-writes it. This happens in the cycle in which the hot path takes another
-vertex, and in any cycle in which neither path takes an update while the hot
-sum is not yet given back. The hot path gives up its vertex once its sum has
-been given back, the slot buffer is empty and the bank's queue is empty; the
-main path's write of the sum follows and holds the accumulator busy. A vertex
-is on one path at a time and the queue keeps arrival order, so the updates of
-a vertex are applied in triangle order.
+the main path's next update matches the main path's previous sum or the one
+before, and the bank either has no hot vertex or its hot vertex's run is over.
+A run is over once two triangles in a row have been taken without naming the
+hot vertex. In that cycle the update goes to the hot path, whose first operand
+is the sum that the main path would have forwarded, and the main path takes no
+update from the queue. Later updates of the hot vertex add into the hot sum in
+a one-cycle loop like the main path's. The hot sum goes back to the macros
+through the main path, which adds zero to it, keeps its count and writes it.
+This happens in the cycle in which the hot path takes another vertex, and in
+any cycle in which neither path has an update while the hot sum is not yet
+given back. The hot path gives up its vertex once its sum has been given back,
+the slot buffer is empty and the bank's queue is empty; the main path's write
+of the sum follows and holds the accumulator busy. A vertex is on one path at
+a time and each path takes its updates in arrival order, so the updates of a
+vertex are applied in triangle order.
 
-With the hot path a bank takes up to two updates a cycle, at most one of each
-vertex. A fan of 256 triangles around one vertex and the triangles (5, 6, r)
-are taken at one a cycle after the fill, as strips are. A fan in which every
-triangle also names one other vertex of the centre's bank puts two updates a
-cycle on that bank, and its 256 triangles take 264 cycles, the stalls falling
-before the hot path takes the centre. A run that puts more than two updates
-a cycle on one bank, or names one vertex twice in every triangle, stalls.
+A bank takes one update a cycle of its hot vertex and one of all its other
+vertices together. The queue and the slot buffer absorb short runs above that
+rate. A fan of 256 triangles around one vertex and the triangles (5, 6, r) are
+taken at one a cycle after the fill, as strips are. Orders that name the other
+vertices of one bank more than once a cycle for longer than the queue absorbs
+stall:
+
+* Fans (0, r(j), r(j+1)) with r(j) = 1 + (mj mod 127) whose rim crosses one
+  bank in long runs. Steps 5, 10, 112, 117 and 122 of the 126 take 261 to 265
+  cycles for 256 triangles.
+* Two fans taken in turn around one rim, for 10 of the 36 rim steps that are
+  coprime to 126, take 262 to 270 cycles. The hot path takes one pole, and the
+  rim's runs through that pole's bank go to the main path.
+* Two fans in turn whose poles lie in one bank take 288 cycles at rim step 17,
+  since only one pole can be the hot vertex.
+* A run that names one vertex twice in every triangle.
 
 The triangle pass ends when the triangle intake has sent its last triangle and
 the slot buffer, every queue and both paths of every bank are empty and no
