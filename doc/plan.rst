@@ -385,7 +385,7 @@ Pipeline and hazards
 ~~~~~~~~~~~~~~~~~~~~
 
 A triangle's addend enters an 8-entry slot buffer, and each of its three
-updates enters the queue of its bank (three enqueue ports, 12 entries). The
+updates enters the queue of its bank (three enqueue ports, 11 entries). The
 face-normal pipeline stalls only when a queue or the slot buffer is full. A
 slot is freed when its third update has been issued. An update reads its
 slot's exponent when it is issued and the mantissas a cycle later, in its
@@ -394,7 +394,7 @@ cycle.
 
 Each bank has two add paths. The main path reads and writes the bank's
 macros. The hot path holds one vertex of the bank, the hot vertex, in a sum
-register of its own. The bank's queue holds 12 updates in arrival order and
+register of its own. The bank's queue holds 11 updates in arrival order and
 closes up as they leave. In each cycle the hot path takes the oldest update
 of the hot vertex and the main path the oldest update of any other vertex,
 wherever they stand in the queue.
@@ -429,18 +429,20 @@ vertex are applied in triangle order.
 
 A bank takes one update a cycle of its hot vertex and one of all its other
 vertices together. The queue and the slot buffer absorb short runs above that
-rate. A fan of 256 triangles around one vertex and the triangles (5, 6, r) are
-taken at one a cycle after the fill, as strips are. Orders that name the other
-vertices of one bank more than once a cycle for longer than the queue absorbs
-stall:
+rate. A fan of 256 triangles around one vertex whose rim runs in index order,
+120 of the 126 rim steps below, 26 of the 36 pairs of fans in turn and the
+triangles (5, 6, r) are taken at one a cycle after the fill, as strips are.
+Orders that name the other vertices of one bank more than once a cycle for
+longer than the queue absorbs stall (``make bench-fan``, at one and at two
+lanes):
 
 * Fans (0, r(j), r(j+1)) with r(j) = 1 + (mj mod 127) whose rim crosses one
-  bank in long runs. Steps 5, 10, 112, 117 and 122 of the 126 take 261 to 265
-  cycles for 256 triangles.
+  bank in long runs. Steps 5, 10, 110, 112, 117 and 122 of the 126 take 261
+  to 265 cycles for 256 triangles.
 * Two fans taken in turn around one rim, for 10 of the 36 rim steps that are
-  coprime to 126, take 262 to 270 cycles. The hot path takes one pole, and the
+  coprime to 126, take 262 to 271 cycles. The hot path takes one pole, and the
   rim's runs through that pole's bank go to the main path.
-* Two fans in turn whose poles lie in one bank take 288 cycles at rim step 17,
+* Two fans in turn whose poles lie in one bank take 290 cycles at rim step 17,
   since only one pole can be the hot vertex.
 * A run that names one vertex twice in every triangle.
 

@@ -1,5 +1,5 @@
 module dmm_accum_queue #(
-  parameter int DEPTH = 12
+  parameter int DEPTH = 11
 ) (
   input  logic            clk,
   input  logic            rst,
