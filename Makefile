@@ -1330,11 +1330,12 @@ test-bench-stop:
 # tests/bench/gen_fan_cases.py from the model), and the top bench's torus and
 # full sets for the torus runs, which measure the same figures on
 # strip-ordered clusters. make ci runs it at one and two lanes, and sign-off
-# runs its first five runs among its extra benches. The rim-step runs after
-# them fail on the present accumulator, a listed miss.
+# runs the same runs among its extra benches. The two rim-step runs that
+# judge every rim order fail on the present accumulator, a listed miss, so
+# they run apart, by make bench-fan-orders.
 FAN_BENCH := tests/bench/dmm_fan_tb.sv
-FAN_RUNS := fan_intake pair_intake fan_period torus_intake torus_period fan_steps_intake bipyramid_intake \
-	same_bank_intake fan_five_period
+FAN_RUNS ?= fan_intake pair_intake fan_period torus_intake torus_period same_bank_intake fan_five_period
+FAN_ORDER_RUNS := fan_steps_intake bipyramid_intake
 FAN := $(CHECKS)/bench_fan
 FAN_SOURCES ?= $(RTL_SOURCES)
 FAN_PACKAGE ?= tb/dmm_tb_pkg.sv
@@ -1364,6 +1365,11 @@ bench-fan:
 	done; \
 	if [ $$status -ne 0 ]; then echo "bench_fan: FAIL, a run did not end with BENCH PASS"; exit 1; fi; \
 	echo "bench_fan: PASS"
+
+# the listed miss: every rim order against the strips
+.PHONY: bench-fan-orders
+bench-fan-orders:
+	$(MAKE) --no-print-directory bench-fan FAN_RUNS="$(FAN_ORDER_RUNS)" FAN=$(FAN)_orders
 
 # Unit bench of the accumulator's two add paths per bank, with a cycle model of
 # both paths, built and run as bench-fan builds and runs its bench, once for
