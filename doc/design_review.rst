@@ -1142,3 +1142,269 @@ rows below give the fix taken and the test or run of each.
      - None: an equivalent change.
      - None.
      - no case
+
+Review of release 2.4
+---------------------
+
+Release 2.4 lets each accumulator bank keep its hot vertex until two
+triangles in a row have not named it, and issue the hot vertex's updates from
+anywhere in a 12-entry queue that closes up as entries leave, while the main
+path takes the oldest entry of any other vertex (specification, section
+"Pipeline and hazards"). The change was reviewed at commit 472c077 against the
+requirements, that section and section "Cluster period", and the RTL of
+``dmm_accum_queue``, ``dmm_accum_bank`` and ``dmm_accum``. The review ran
+``make bench-fan`` at one and two lanes, ``make bench-accum-paths`` (seeds 1
+to 3), sign-off's ``bench`` and ``mutants`` groups of ``foulard_dmm_1ghz``,
+and a unit bench and fifteen planted faults of its own, kept outside the
+repository. It found no functional error. It found one serious fault, which
+fails sign-off and ``make ci``, five minor ones, and four hazards of the
+change that are sound.
+
+``make bench-fan`` gives the figures that the specification states, with
+every record equal to the model's. A fan and the triangles (5, 6, r) take 260
+cycles, as the strips do. Rim steps 5, 10, 112, 117 and 122 take 261 to 265
+cycles, 10 of the 36 bipyramids take 262 to 270, and the same-bank pair takes
+288. The periods are 1,195 cycles for ``fan_period`` and ``fan_five_period``
+and 1,194 for ``torus_period`` at one lane, and 812, 812 and 811 at two.
+Sign-off's ``bench`` group passed with 13 of 13 items and ``cluster_cycles``
+at 1,194.
+
+The review's bench drives ``dmm_accum`` with the stimulus of the paths bench,
+three rate orders and a stress set of six vertices, each named up to three
+times in a triangle. It keeps a cycle model of the release 2.4 rules and
+checks in every cycle ``update_ready``, ``empty``, each bank's read enable and
+address, each queue's count, and each write by address and whole word against
+the sequential reference after that add. Every word is read back after each
+pass. Seeds 1 to 30 pass. Over them the model counted these cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Count
+   * - Acquire while the old hot vertex has updates waiting
+     - 2,643
+   * - Old hot vertex on the main path in the cycle after its give-back
+     - 2,228
+   * - The same two cycles after, and three or four cycles after from the
+       macros
+     - 423 and 1,299
+   * - Release in the cycle in which a triangle names the released vertex
+     - 570
+   * - Acquire of an update whose triangle names the vertex again
+     - 4,652
+   * - Triangle naming the hot vertex three times
+     - 5,282
+   * - Acquire meeting the sum stage behind an idle main path
+     - 373
+   * - Queue holding 12 updates
+     - 12,851
+   * - Triangle taken with three updates at 10 queued, two at 11
+     - 9,594 and 13,633
+
+Each planted fault, a one-line change to a copy of the RTL, failed seeds 1
+and 2 of the review's bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - File
+     - First failing check
+   * - The old hot vertex's oldest update also leaves in an acquire cycle
+     - queue
+     - read address
+   * - Three updates taken at 11 queued
+     - queue
+     - ``update_ready``
+   * - The main path takes the youngest entry
+     - queue
+     - read address
+   * - An entry behind two leaving ones moves up by one
+     - queue
+     - read address
+   * - Port 2 placed behind port 0 alone
+     - queue
+     - read address
+   * - Port 2 does not name the hot vertex for the run counter
+     - queue
+     - queue count
+   * - Acquire at 3 queued
+     - queue
+     - write
+   * - Give-back only in idle cycles
+     - bank
+     - write
+   * - Run counter not cleared by an acquire
+     - bank
+     - read address
+   * - Run over after one triangle
+     - bank
+     - read address
+   * - Release with the slot buffer not empty
+     - bank
+     - read enable
+   * - The main path never takes its previous sum
+     - bank
+     - write word
+   * - The hot path's first operand behind an idle main path is the previous sum
+     - bank
+     - write word
+   * - A give-back keeps the queue's word in the operand stage
+     - bank
+     - write address
+   * - The hot path's first plan ignores the main path's carry
+     - bank
+     - write word
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - Q1
+     - Sign-off runs ``dmm_accum_paths_tb`` and ``dmm_fan_tb`` among the
+       extra benches of all three configurations. On this RTL the paths
+       bench fails at every seed (9,189 mismatches at seed 1 in readiness,
+       reads and writes), because its cycle model takes updates from the
+       head of an 8-entry queue. Its final word checks all pass. Since
+       81c70ce the configurations also run ``fan_steps_intake`` and
+       ``bipyramid_intake``, which fail with 5 of 126 rim steps and 10 of 36
+       bipyramids over the strips' 260 cycles. Sign-off's ``mutants`` check
+       needs every run to pass with no mutant on, and ``make ci`` runs both
+       benches, so both fail.
+     - serious
+     - The paths bench's model takes the release 2.4 rules (the oldest
+       update of each path, the run counter, room for 12) and counts the
+       cases above, and its planted faults are renewed. The two rim-step
+       runs leave the extra benches and ``make ci`` as a listed miss until
+       they pass.
+     - ``make bench-accum-paths``, ``make test-bench-accum-paths``, ``make
+       bench-fan`` and sign-off ``mutants`` in each configuration.
+     - open: sign-off ``mutants`` of ``foulard_dmm_1ghz`` at 472c077 stops
+       with an error after 224 s, because with no mutant on seed 1 of
+       ``dmm_accum_paths_tb`` does not pass
+   * - Q2
+     - A vertex made hot and then named in every other triangle stays hot,
+       because its run never ends. A vertex of its bank named in every
+       triangle then shares the main path with the bank's other vertices at
+       1.5 updates a cycle. After 16 triangles that make vertex h hot, 240
+       triangles (c, h, z) and (c, x, z) in turn, with c, h and the x in one
+       bank, take 369 cycles with ``update_ready`` low in 113. The same 240
+       triangles with no run before them take 240 cycles, because c is
+       acquired. The order is not a manifold, since edge (c, h) lies in 120
+       triangles, but the interface accepts it and the specification does
+       not list it among the orders that stall.
+     - minor
+     - The specification lists the order. A run rule that weighs the main
+       path's next vertex against the hot one would take it at one a cycle.
+       None of the bench-fan sets needs that.
+     - The review's bench, case ``kept hot``, the same figures at seeds 1
+       to 30.
+     - open
+   * - Q3
+     - The specification says that a bank takes one update a cycle of its
+       hot vertex and one of its other vertices. In an acquire cycle it
+       takes one, since the main path takes none and the old hot vertex's
+       next update waits. The run counter restarts at an acquire and does
+       not count a triangle taken in that cycle, so a run ends with the
+       second triangle taken after the acquire cycle.
+     - minor
+     - The specification states both.
+     - The review's bench, whose model follows the RTL here.
+     - open
+   * - Q4
+     - Project checks, sections "Shared-vertex bench" and "Accumulator
+       paths bench", still describe release 2.3. They say that sign-off runs
+       only the first five runs of ``dmm_fan_tb``, give the failures of
+       b0d4b6c (``fan_five_period`` among them, which now passes) as the
+       present state, and describe a model that takes up to two updates from
+       the head of the queue.
+     - minor
+     - Both sections rewritten with the fix of Q1.
+     - Review of the document with Q1.
+     - open
+   * - Q5
+     - The main path's word and slot now come from twelve compares with the
+       hot word, a find-first over 12 entries and a 12-way select. They
+       feed the macros' read address, the slot buffer's exponent read and
+       the alignment plan into the operand stage. The acquire decision,
+       through the match compare on that word, also selects the hot path's
+       slot and removes entries, which sets the close-up shifts into all 12
+       entries. In release 2.3 the word and slot came from an 8-way pointer
+       read, two compares and a 2-way select. These paths were not timed in
+       this review.
+     - minor
+     - Placed timing at SS of the queue's registers to the read address
+       pins, the plan registers and the queue's entries, against the +20 ps
+       target. A path that is short can take back the mark per entry of
+       51617f7, which moves the compares off it at 35.6 um2 a queue (that
+       commit's estimate).
+     - Placed and routed timing at 1.000 ns.
+     - open
+   * - Q6
+     - The change adds 112 flops: 26 a queue (12 entries of 8 bits and a
+       count, in place of 8 entries, two pointers and a count) and a 2-bit
+       run counter a bank. A generic mapping of ``dmm_accum`` alone onto the
+       LVT library at SS, without the restricted list, gives 3,310 um2
+       against 3,160 um2 at 8139274, about 150 um2 more (an estimate).
+     - minor
+     - Starting utilization measured on the first placement of each design
+       against the outlines of 81c70ce and the die-area goals.
+     - ``make check-floorplan`` on each placement; sign-off ``goals``.
+     - open: no placement was run in this review
+   * - Q7
+     - Order of one vertex's updates. An acquire while the old hot vertex
+       has updates waiting, a release in the cycle in which a triangle names
+       that vertex, the old vertex's next update on the main path one, two
+       or more cycles after its give-back, and triangles that name a vertex
+       two or three times, also on the acquired update. A vertex is on one
+       path at a time, and the give-back enters the main path in the acquire
+       cycle, in which the main path issues nothing. The old vertex's later
+       updates are forwarded from the give-back or read after its write.
+     - none
+     - None needed.
+     - The review's bench (seeds 1 to 30) and its faults on the oldest
+       entry, the acquire cycle and the give-back.
+     - no case
+   * - Q8
+     - The hot path's first operand on an acquire. It is the main path's
+       newer sum when the update met the operand stage, the previous sum
+       when it met the sum stage behind another update, and the sum
+       register when the main path was idle in between. The last case can
+       now occur behind updates of the hot vertex (373 times). A give-back
+       is never the first operand, because the run counter holds the next
+       acquire at least two triangles after the last.
+     - none
+     - None needed.
+     - The review's bench and its faults on the first operand and the
+       first plan.
+     - no case
+   * - Q9
+     - Capacity. In every cycle in which a queue holds updates, the main
+       path's oldest entry leaves, or else the hot path's. The room rule
+       (two updates at 11 queued, three at 10) therefore never takes a
+       queue past 12, and no update is lost.
+     - none
+     - None needed.
+     - The review's bench, which checks each queue's count every cycle,
+       and its faults on the room rule, the close-up and the port places.
+     - no case
+   * - Q10
+     - Run counter, pass start, reset, drain and ``empty``. The counter is
+       not cleared at pass start, which is harmless because every bank gives
+       up its hot vertex before ``empty`` rises. A reset clears it. Because
+       an acquire restarts it, a vertex given back by an acquire cannot be
+       taken again within two triangles, which row H8 held by structure in
+       release 2.3.
+     - none
+     - None needed.
+     - The review's bench (``empty`` every cycle, a pass from the first
+       cycle after a drain, a reset in mid-traffic with a dirty hot vertex)
+       and its faults on the run counter and the release.
+     - no case
