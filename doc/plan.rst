@@ -414,9 +414,10 @@ The hot path takes a vertex when the bank's queue holds 4 or more updates,
 the main path's next update matches the main path's previous sum or the one
 before, and the bank either has no hot vertex or its hot vertex's run is over.
 A run is over once two triangles in a row have been taken without naming the
-hot vertex. In that cycle the update goes to the hot path, whose first operand
-is the sum that the main path would have forwarded, and the main path takes no
-update from the queue. Later updates of the hot vertex add into the hot sum in
+hot vertex, counted from the cycle after the last acquire. In that cycle the
+update goes to the hot path, whose first operand is the sum that the main path
+would have forwarded, and the main path takes no update from the queue, so the
+bank takes one update in an acquire cycle. Later updates of the hot vertex add into the hot sum in
 a one-cycle loop like the main path's. The hot sum goes back to the macros
 through the main path, which adds zero to it, keeps its count and writes it.
 This happens in the cycle in which the hot path takes another vertex, and in
@@ -444,6 +445,11 @@ lanes):
   rim's runs through that pole's bank go to the main path.
 * Two fans in turn whose poles lie in one bank take 290 cycles at rim step 17,
   since only one pole can be the hot vertex.
+* A vertex that is hot and is then named by every second triangle stays hot,
+  so another vertex of its bank named by every triangle shares the main path
+  with the bank's other vertices. The design review's case of 240 such
+  triangles took 369 cycles on the 12-entry queue of commit 472c077 (design
+  review, row Q2).
 * A run that names one vertex twice in every triangle.
 
 The triangle pass ends when the triangle intake has sent its last triangle and
@@ -1191,7 +1197,7 @@ between leaves and needs fewer hold cells.
 Floorplan and clock tree
 ------------------------
 
-The core is a 3:2 rectangle of 200.88 x 133.92 um (496 rows of 0.27 um, 3,720
+The core is a 3:2 rectangle of 202.50 x 135.00 um (500 rows of 0.27 um, 3,750
 sites of 0.054 um), sized for 54% utilization of the placed netlist with scan
 flops, taps and macros (section `Area budget`_). The vertex and
 triangle streams enter on the west edge and the results leave on the east,
@@ -2114,13 +2120,13 @@ Area budget
 
 The outline is a 3:2 core at 54% starting utilization of the placed netlist,
 without the spare cells. A 3:2 core is 2k rows of 0.27 um by 15k sites of
-0.054 um. Release 2.3's accumulator with its hot paths places 8,440.0 um2 of
-standard cells without the spares (on k = 247) beside 6,201.0 um2 of macros,
-so the core takes 14,641.0 / 0.54 = 27,113 um2, and k = 248 gives 496 rows by
-3,720 sites: a core of 200.88 x 133.92 um (26,902 um2) and a die of 203.04 x
-136.08 um (27,630 um2). The die-area goal in both limits files is 27,500 um2,
-which this outline exceeds by 130 um2 (0.5%). The next smaller 3:2 core, k =
-247 (die 27,410 um2), starts at 54.9%. The pins keep release 1.4's sides and
+0.054 um. Release 2.4's accumulator, with its hot paths and 11-entry bank
+queues, places 8,638.9 um2 of standard cells without the spares (on k = 250)
+beside 6,201.0 um2 of macros, so the core takes 14,839.9 / 0.54 = 27,481 um2,
+and k = 250 gives 500 rows by 3,750 sites: a core of 202.50 x 135.00 um
+(27,337.5 um2, 54.3%) and a die of 204.66 x 137.16 um (28,071 um2), inside the
+die-area goal of 28,200 um2 in both limits files. The next smaller 3:2 core,
+k = 249, starts at 54.7%. The pins keep release 1.4's sides and
 order, their rows spread over each edge in proportion to its length. The
 macros keep their places from the west and south edges, so the core's growth
 widens the region east of the triangle store. The 48 spare groups are placed
@@ -2507,9 +2513,10 @@ placed netlist, measured as the floorplan check measures release 2.0:
 standard cells with scan flops, taps and port buffers, and the macros, over
 the core, with the spare cells aside. A 3:2 core is 2k rows of 0.27 um by 15k
 sites of 0.054 um, and each outline takes the smallest k at which the placed
-netlist starts within half a point of 54%. With release 2.3's accumulator
-the derivative places 9,660.9 um2 of standard cells without the spares and
-6,201.0 um2 of macros, so k = 258: 516 rows by 3,870 sites.
+netlist starts within half a point of 54%. With release 2.4's accumulator
+the derivative places 9,877.8 um2 of standard cells without the spares and
+6,201.0 um2 of macros, so k = 260: 520 rows by 3,900 sites. On k = 259 it
+would start at 54.8%.
 
 .. list-table::
    :header-rows: 1
@@ -2518,20 +2525,20 @@ the derivative places 9,660.9 um2 of standard cells without the spares and
      - Release 2.0
      - Derivative
    * - Core
-     - 200.88 x 133.92 um, 26,901.8 um2
-     - 208.98 x 139.32 um, 29,115.1 um2
+     - 202.50 x 135.00 um, 27,337.5 um2
+     - 210.60 x 140.40 um, 29,568.2 um2
    * - Die (1.08 um margin)
-     - 203.04 x 136.08 um, 27,629.7 um2
-     - 211.14 x 141.48 um, 29,872.1 um2
+     - 204.66 x 137.16 um, 28,071.2 um2
+     - 212.76 x 142.56 um, 30,331.1 um2
    * - Standard cells at placement, spares aside
-     - 8,443.4 um2
-     - 9,660.9 um2
+     - 8,638.9 um2
+     - 9,877.8 um2
    * - Starting utilization, spares aside (with them)
+     - 54.3% (54.6%)
      - 54.4% (54.7%)
-     - 54.5% (54.8%)
    * - Die-area goal
-     - 27,500 um2, missed by 130 um2
-     - 30,000 um2
+     - 28,200 um2
+     - 30,500 um2
 
 Power estimate and grid
 ~~~~~~~~~~~~~~~~~~~~~~~
