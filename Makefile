@@ -1400,12 +1400,14 @@ bench-accum-paths:
 	echo "bench_accum_paths: PASS"
 
 # Faults planted one at a time in a copy of one accumulator file, each a sed
-# script in tests/cases/accum_faults/ whose 'Message:' comment gives a line that
-# the seed-1 log of the bench must hold. The faulted benches build
-# PATHS_FAULT_JOBS at a time.
+# script in tests/cases/accum_faults/ whose comment named by the bench's top
+# module gives a line that the bench's seed-1 log must hold. The faulted
+# benches build PATHS_FAULT_JOBS at a time.
 PATHS_FAULTS := replace_without_give_back:dmm_accum_bank idle_give_back_with_hot_add:dmm_accum_bank \
 	acquire_without_backlog:dmm_accum_bank hot_take_sum_inverted:dmm_accum_bank carry_plan_late:dmm_accum_bank \
-	release_before_drain:dmm_accum_bank clean_kept:dmm_accum_bank backlog_three:dmm_accum_queue
+	release_before_drain:dmm_accum_bank clean_kept:dmm_accum_bank backlog_three:dmm_accum_queue \
+	run_ignored:dmm_accum_bank quiet_kept_on_naming:dmm_accum_bank hot_newest_marked:dmm_accum_queue \
+	queue_depth_eight:dmm_accum_queue marks_kept_on_acquire:dmm_accum_queue entry_marked_by_old_vertex:dmm_accum_queue
 PATHS_FAULT_JOBS ?= 4
 PATHS_FAULT_THREADS ?= 1
 test-bench-accum-paths:
@@ -1424,7 +1426,7 @@ test-bench-accum-paths:
 	for entry in $(PATHS_FAULTS); do \
 		fault=$${entry%%:*}; folder=$(PATHS)/faults/$$fault; \
 		[ -f $$folder/bench.status ] || continue; \
-		message=$$(sed -n 's/^# Message: //p' tests/cases/accum_faults/$$fault.sed); \
+		message=$$(sed -n 's/^# dmm_accum_paths_tb: //p' tests/cases/accum_faults/$$fault.sed); \
 		grep -E '^bench_accum_paths: seed_1 (PASS|FAIL)' $$folder/bench.log | sed "s/^/$@: $$fault: /"; \
 		if [ "$$(cat $$folder/bench.status)" -eq 0 ]; then echo "$@: fault $$fault: the bench passed"; status=1; \
 		elif ! grep -q '^bench_accum_paths: seed_1 FAIL' $$folder/bench.log; then echo "$@: fault $$fault: the bench did not run"; status=1; \

@@ -116,9 +116,10 @@ module dmm_accum_paths_tb;
   endfunction
 
   // The reference adds by the rule of the specification, one update at a time. The sum of a
-  // vertex depends on the order of its adds. The design keeps every update of a vertex in one
-  // bank queue in arrival order, with the ports of a triangle in order 0, 1, 2, so the reference
-  // adds them in the order in which triangles are taken, and within a triangle in port order.
+  // vertex depends on the order of its adds. A vertex is on one path of its bank at a time and
+  // each path takes its entries in arrival order, with the ports of a triangle in order 0, 1, 2,
+  // so the reference adds them in the order in which triangles are taken, and within a triangle
+  // in port order.
   longint ref_mantissa [MAX_VERTICES][3];
   int     ref_exponent [MAX_VERTICES];
   int     ref_count [MAX_VERTICES];
@@ -213,15 +214,19 @@ module dmm_accum_paths_tb;
   int        longest_write_run = 0;
 
   // Cycle model of each bank, seen from the ports. A queue entry carries its vertex, its
-  // triangle, its place in the vertex's order of adds and its addend's exponent. The main path
-  // has an operand and a sum stage, the hot path an operand stage, and each stage carries the
-  // vertex and the order of the last add in it, so that every write can be checked. The hot sum
-  // reaches the macros only as a give-back, which the main path writes like an add of its own.
+  // triangle, its place in the vertex's order of adds, its addend's exponent and its mark. The
+  // main path has an operand and a sum stage, the hot path an operand stage, and each stage
+  // carries the vertex and the order of the last add in it, so that every write can be checked.
+  // The hot sum reaches the macros only as a give-back, which the main path writes like an add
+  // of its own.
+  localparam int QUEUE_DEPTH = 12;
+
   typedef struct {
     int vertex;
     int triangle;
     int order;
     int exponent;
+    bit marked;
   } entry_t;
 
   entry_t queue [ACC_BANKS][$];
@@ -245,6 +250,7 @@ module dmm_accum_paths_tb;
   int hot_order [ACC_BANKS];
   bit hot_clean [ACC_BANKS];
   bit hot_operand_valid [ACC_BANKS];
+  int quiet [ACC_BANKS];
   int released_vertex [ACC_BANKS];
   int released_cycle [ACC_BANKS];
 
@@ -260,7 +266,7 @@ module dmm_accum_paths_tb;
   localparam int IDLE_GIVE_BACK = 8;
   localparam int RELEASE = 9;
   localparam int REUSE_AT_ONCE = 10;
-  localparam int TWO_HOT = 11;
+  localparam int TWO_MARKED = 11;
   localparam int SPLIT_ISSUE = 12;
   localparam int HOT_SATURATE = 13;
   localparam int HOT_CARRY = 14;
@@ -271,13 +277,19 @@ module dmm_accum_paths_tb;
   localparam int HOT_BEHIND_GIVE_BACK = 19;
   localparam int ACQUIRE_HELD_CARRY = 20;
   localparam int SLOT_REUSE_AT_ONCE = 21;
-  localparam int CORNERS = 22;
+  localparam int HOT_PAST_MAIN = 22;
+  localparam int RUN_HOLDS = 23;
+  localparam int QUIET_RESET = 24;
+  localparam int UNMARK = 25;
+  localparam int MARK_QUEUED = 26;
+  localparam int DEEP_QUEUE = 27;
+  localparam int CORNERS = 28;
 
   string corner_name [CORNERS] = '{"acquire_fresh", "acquire_held", "acquire_previous", "acquire_carry",
     "give_back", "clean_swap", "give_back_fresh", "give_back_held", "idle_give_back", "release",
-    "reuse_at_once", "two_hot", "split_issue", "hot_saturate", "hot_carry", "hot_carry_held", "hot_carry_far",
+    "reuse_at_once", "two_marked", "split_issue", "hot_saturate", "hot_carry", "hot_carry_held", "hot_carry_far",
     "give_back_adding", "idle_give_back_adding", "hot_behind_give_back", "acquire_held_carry",
-    "slot_reuse_at_once"};
+    "slot_reuse_at_once", "hot_past_main", "run_holds", "quiet_reset", "unmark", "mark_queued", "deep_queue"};
   int    corner_count [CORNERS];
   int    reuse_distance = 0;
 
@@ -296,6 +308,7 @@ module dmm_accum_paths_tb;
       hot_valid[b] = 1'b0;
       hot_clean[b] = 1'b0;
       hot_operand_valid[b] = 1'b0;
+      quiet[b] = 0;
       released_vertex[b] = -1;
     end
     remaining.delete();
@@ -319,7 +332,9 @@ module dmm_accum_paths_tb;
     return 1'b1;
   endfunction
 
-  // the ready takes no account of a second dequeue
+  // A bank has room for n entries of a triangle while it holds at most QUEUE_DEPTH + 1 - n at
+  // the start of the cycle, because one entry leaves every cycle while the queue holds any. The
+  // ready takes no account of a second one.
   function automatic bit expected_ready();
     int need [ACC_BANKS];
     int room;
@@ -336,7 +351,7 @@ module dmm_accum_paths_tb;
       need[acc_bank(offered.index[p])]++;
     end
     for (int b = 0; b < ACC_BANKS; b++) begin
-      room = 8 - queue[b].size() + ((queue[b].size() > 0) ? 1 : 0);
+      room = QUEUE_DEPTH - queue[b].size() + ((queue[b].size() > 0) ? 1 : 0);
       if (need[b] > room) begin
         return 1'b0;
       end
@@ -344,9 +359,10 @@ module dmm_accum_paths_tb;
     return 1'b1;
   endfunction
 
-  function automatic void remove_head(input int b);
+  function automatic void remove_entry(input int b, input int place);
     entry_t e;
-    e = queue[b].pop_front();
+    e = queue[b][place];
+    queue[b].delete(place);
     remaining[e.triangle]--;
     if (remaining[e.triangle] == 0) begin
       remaining.delete(e.triangle);
@@ -379,6 +395,19 @@ module dmm_accum_paths_tb;
     end
   endfunction
 
+  // whether the triangle taken at this edge names a vertex
+  function automatic bit taken_names(input int vertex);
+    if (!fired) begin
+      return 1'b0;
+    end
+    for (int p = 0; p < 3; p++) begin
+      if (int'(offered.index[p]) == vertex) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   // one cycle of every bank: check the outputs, then advance to the next edge
   function automatic void model_step();
     bit drain;
@@ -387,43 +416,69 @@ module dmm_accum_paths_tb;
     drain = slots_busy == 0;
     for (int b = 0; b < ACC_BANKS; b++) begin
       int     count;
-      bit     head_hot;
-      bit     second_hot;
-      bit     main_offered;
       int     main_place;
+      int     hot_place;
+      int     marked;
+      int     queued_same;
+      bit     main_offered;
+      bit     hot_waiting;
       int     main_vertex;
       bit     match_fresh;
       bit     match_held;
+      bit     run_over;
       bit     acquire;
       bit     give_back;
       bit     hot_issue;
       bit     release_hot;
+      bit     hot_keep;
+      bit     hot_named;
       bit     main_issue;
-      bit     take_second;
+      int     main_out;
+      int     hot_out;
       entry_t main_entry;
       entry_t hot_entry;
-      bit     clean_next;
 
-      // path of the head and of the entry behind it
+      // oldest unmarked entry for the main path, oldest marked one for the hot path
       count = queue[b].size();
-      head_hot = hot_valid[b] && count > 0 && queue[b][0].vertex == hot_vertex[b];
-      second_hot = hot_valid[b] && count > 1 && queue[b][1].vertex == hot_vertex[b];
-      main_place = head_hot ? 1 : 0;
-      main_offered = head_hot ? (count > 1 && !second_hot) : (count > 0);
+      main_place = -1;
+      hot_place = -1;
+      marked = 0;
+      for (int i = 0; i < count; i++) begin
+        if (queue[b][i].marked) begin
+          marked++;
+          if (hot_place < 0) begin
+            hot_place = i;
+          end
+        end else if (main_place < 0) begin
+          main_place = i;
+        end
+      end
+      main_offered = main_place >= 0;
+      hot_waiting = hot_place >= 0;
       main_vertex = main_offered ? queue[b][main_place].vertex : -1;
+      queued_same = 0;
+      for (int i = 0; i < count; i++) begin
+        if (i != main_place && queue[b][i].vertex == main_vertex) begin
+          queued_same++;
+        end
+      end
+
+      // issue rules
       match_fresh = main_offered && operand_valid[b] && operand_vertex[b] == main_vertex;
       match_held = main_offered && sum_valid[b] && sum_vertex[b] == main_vertex;
-      acquire = count >= 4 && !head_hot && !second_hot && (match_fresh || match_held);
-      hot_issue = head_hot || second_hot || acquire;
-      give_back = hot_valid[b] && !hot_clean[b] && (acquire || (!main_offered && !hot_issue));
-      release_hot = hot_valid[b] && hot_clean[b] && drain && count == 0;
+      run_over = !hot_valid[b] || quiet[b] >= 2;
+      acquire = count >= 4 && main_offered && run_over && (match_fresh || match_held);
       main_issue = main_offered && !acquire;
-      take_second = head_hot ? main_offered : second_hot;
+      hot_issue = acquire || hot_waiting;
+      give_back = hot_valid[b] && !hot_clean[b] && (acquire || (!main_offered && !hot_waiting));
+      release_hot = hot_valid[b] && hot_clean[b] && drain && count == 0;
+      hot_keep = hot_valid[b] && !release_hot;
+      hot_named = hot_keep && taken_names(hot_vertex[b]);
       if (main_issue) begin
         main_entry = queue[b][main_place];
       end
       if (hot_issue) begin
-        hot_entry = queue[b][(head_hot || acquire) ? 0 : 1];
+        hot_entry = queue[b][acquire ? main_place : hot_place];
       end
 
       // reads and writes
@@ -502,11 +557,29 @@ module dmm_accum_paths_tb;
         end
         released_vertex[b] = -1;
       end
-      if (head_hot && second_hot) begin
-        count_corner(TWO_HOT);
+      if (hot_issue && !acquire && marked >= 2) begin
+        count_corner(TWO_MARKED);
       end
       if (main_issue && hot_issue) begin
         count_corner(SPLIT_ISSUE);
+      end
+      if (hot_issue && !acquire && main_offered && hot_place > main_place) begin
+        count_corner(HOT_PAST_MAIN);
+      end
+      if (!run_over && count >= 4 && main_offered && (match_fresh || match_held)) begin
+        count_corner(RUN_HOLDS);
+      end
+      if (hot_named && !acquire && quiet[b] == 1) begin
+        count_corner(QUIET_RESET);
+      end
+      if (acquire && hot_waiting) begin
+        count_corner(UNMARK);
+      end
+      if (acquire && queued_same > 0) begin
+        count_corner(MARK_QUEUED);
+      end
+      if (count > 8) begin
+        count_corner(DEEP_QUEUE);
       end
       if (hot_issue && hot_entry.order >= 255) begin
         count_corner(HOT_SATURATE);
@@ -534,13 +607,17 @@ module dmm_accum_paths_tb;
         operand_give_back[b] = 1'b0;
       end
 
-      // hot path
-      clean_next = hot_issue ? 1'b0 : (give_back ? 1'b1 : hot_clean[b]);
-      hot_clean[b] = clean_next;
+      // hot path, and the run of its vertex
+      hot_clean[b] = hot_issue ? 1'b0 : (give_back ? 1'b1 : hot_clean[b]);
       hot_operand_valid[b] = hot_issue;
+      if (acquire || hot_named) begin
+        quiet[b] = 0;
+      end else if (fired && quiet[b] < 2) begin
+        quiet[b]++;
+      end
       if (acquire) begin
         hot_valid[b] = 1'b1;
-        hot_vertex[b] = queue[b][0].vertex;
+        hot_vertex[b] = main_vertex;
       end else if (release_hot) begin
         hot_valid[b] = 1'b0;
         released_vertex[b] = hot_vertex[b];
@@ -550,12 +627,23 @@ module dmm_accum_paths_tb;
         hot_order[b] = hot_entry.order;
       end
 
-      // dequeue: the head always, the second when both paths took an entry
-      if (count > 0) begin
-        remove_head(b);
+      // Dequeue the main path's entry, which goes to the hot path on a take, and the hot path's
+      // own entry, the later place first. A take marks every entry of the new vertex and
+      // clears the others.
+      main_out = main_offered ? main_place : -1;
+      hot_out = (hot_waiting && !acquire) ? hot_place : -1;
+      if (hot_out > main_out) begin
+        remove_entry(b, hot_out);
+        hot_out = -1;
       end
-      if (take_second) begin
-        remove_head(b);
+      if (main_out >= 0) begin
+        remove_entry(b, main_out);
+      end
+      if (hot_out >= 0) begin
+        remove_entry(b, hot_out);
+      end
+      for (int i = 0; i < queue[b].size(); i++) begin
+        queue[b][i].marked = acquire ? (queue[b][i].vertex == main_vertex) : (queue[b][i].marked && hot_keep);
       end
     end
   endfunction
@@ -599,6 +687,7 @@ module dmm_accum_paths_tb;
         e.triangle = triangle_number;
         e.order = ref_history[e.vertex].size() - 1;
         e.exponent = int'(offered.exponent);
+        e.marked = hot_valid[acc_bank(offered.index[p])] && e.vertex == hot_vertex[acc_bank(offered.index[p])];
         queue[acc_bank(offered.index[p])].push_back(e);
       end
       remaining[triangle_number] = 3;
@@ -1104,27 +1193,34 @@ module dmm_accum_paths_tb;
     expect_corner("acquire held", ACQUIRE_PREVIOUS);
     expect_corner("acquire held", SPLIT_ISSUE);
 
-    // the head meets the sum stage behind the idle cycle of an acquire with no give-back
-    push_pattern(bank, heavy, other_in_bank(bank, heavy, -1), "WVzWVzxWx", 20);
+    // A backlog of the hot vertex, then the other vertex in two triangles with one between
+    // that has no entry in the bank. The main path idles behind the marked entries, so the
+    // second update of the other vertex meets the sum stage alone.
+    push_pattern(bank, heavy, other_in_bank(bank, heavy, -1), "VVVVVVWVzzzzWWz", 12);
     run_pass("acquire idle", 1'b0);
     expect_corner("acquire idle", ACQUIRE_HELD);
     expect_corner("acquire idle", GIVE_BACK_HELD);
+    expect_corner("acquire idle", UNMARK);
   endtask
 
-  // two heavy vertices of one bank in turn, then named twice and three times in a triangle
+  // Two heavy vertices of one bank named by every triangle, so that the first one taken keeps
+  // its run, then in turn, named up to three times in a triangle.
   task automatic test_thrash();
     int bank;
     int first;
     bank = random_below(4);
     first = int'(vertex_in_bank(bank));
     push_pattern(bank, first, other_in_bank(bank, first, -1), "VVWWWV", 20);
-    push_pattern(bank, first, other_in_bank(bank, first, -1), "VVVxWWWVxVWWVxz", 8);
+    push_pattern(bank, first, other_in_bank(bank, first, -1), "VVVVVVWVWWzzWxz", 12);
     run_pass("thrash", 1'b0);
     expect_corner("thrash", ACQUIRE_FRESH);
     expect_corner("thrash", GIVE_BACK);
     expect_corner("thrash", GIVE_BACK_FRESH);
-    expect_corner("thrash", TWO_HOT);
+    expect_corner("thrash", TWO_MARKED);
     expect_corner("thrash", GIVE_BACK_ADDING);
+    expect_corner("thrash", RUN_HOLDS);
+    expect_corner("thrash", QUIET_RESET);
+    expect_corner("thrash", HOT_PAST_MAIN);
   endtask
 
   // a dirty hot vertex replaced, with its next update on the main path one or two cycles later
@@ -1133,7 +1229,7 @@ module dmm_accum_paths_tb;
     int first;
     bank = random_below(4);
     first = int'(vertex_in_bank(bank));
-    push_pattern(bank, first, other_in_bank(bank, first, -1), "WVxWVxVWzVWzWVx", 20);
+    push_pattern(bank, first, other_in_bank(bank, first, -1), "xVVzWzWzWzxzVVWzzz", 10);
     run_pass("give-back", 1'b0);
     expect_corner("give-back", GIVE_BACK);
     expect_corner("give-back", GIVE_BACK_FRESH);
@@ -1247,7 +1343,9 @@ module dmm_accum_paths_tb;
       end else begin
         stream.push_back(make_triangle(centre, centre, centre, 2, 5, 1, 100));
       end
-      stream.push_back(make_triangle(centre, x, z, 3, 30, 8, 100));
+      t = make_triangle(centre, x, z, 3, 30, 8, 100);
+      t.gap = 6'(n % 4 == 2);
+      stream.push_back(t);
     end
     run_pass("hot carry", 1'b0);
     expect_corner("hot carry", ACQUIRE_CARRY);
@@ -1322,10 +1420,12 @@ module dmm_accum_paths_tb;
       drain_pass("hot mix");
       finish_pass("hot mix", ref_saturated);
       expect_corner("hot mix", GIVE_BACK);
-      expect_corner("hot mix", CLEAN_SWAP);
       expect_corner("hot mix", RELEASE);
       expect_corner("hot mix", IDLE_GIVE_BACK);
       expect_corner("hot mix", HOT_BEHIND_GIVE_BACK);
+      expect_corner("hot mix", RUN_HOLDS);
+      expect_corner("hot mix", QUIET_RESET);
+      expect_corner("hot mix", DEEP_QUEUE);
     end
   endtask
 

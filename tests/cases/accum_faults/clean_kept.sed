@@ -1,4 +1,4 @@
 # A hot vertex once given back stays clean through later hot updates, so it
 # is given up without its last sum.
 s/^    if (rst || hot_issue) begin$/    if (rst) begin/
-# Message: bank 3 writes nothing, expected vertex 113
+# dmm_accum_paths_tb: bank 3 writes nothing, expected vertex 113
