@@ -1362,12 +1362,17 @@ bench-fan:
 	if [ $$status -ne 0 ]; then echo "bench_fan: FAIL, a run did not end with BENCH PASS"; exit 1; fi; \
 	echo "bench_fan: PASS"
 
-# Unit bench of the accumulator's two add paths per bank, with a cycle model of
-# both paths, built and run as bench-fan builds and runs its bench, once for
-# each seed. Loops are not unrolled, which cuts the build from about 50 s to
-# about 10 s and leaves the runs alike. make ci runs it with its planted
-# faults, and sign-off runs seed 1 among its extra benches.
+# Unit benches of the accumulator, each with a cycle model of both add paths of
+# every bank: tb/unit/dmm_accum_tb.sv (make bench-accum) and the paths bench
+# (make bench-accum-paths), whose passes drive the corners of the two paths.
+# Both are built as bench-fan builds its bench and run once for each seed.
+# Loops are not unrolled, which cuts the build from about 50 s to about 10 s
+# and leaves the runs alike. make bench-accum runs the paths recipe on the unit
+# bench. make ci runs both with their planted faults, and sign-off runs seed 1
+# of each among its extra benches.
 PATHS_BENCH := tests/bench/dmm_accum_paths_tb.sv
+PATHS_TOP := dmm_accum_paths_tb
+PATHS_NAME := bench_accum_paths
 PATHS := $(CHECKS)/bench_accum_paths
 PATHS_SOURCES ?= $(RTL_SOURCES)
 PATHS_CELLS ?= tb/cells/clock_gates.sv
@@ -1375,48 +1380,55 @@ PATHS_MODELS ?= $(sort $(wildcard rtl/models/*.sv))
 PATHS_SEEDS ?= 1 2 3
 PATHS_THREADS ?= 4
 PATHS_BUILD_OPTIONS ?= --unroll-count 1 $(STOP_BUILD_OPTIONS)
-.PHONY: bench-accum-paths test-bench-accum-paths
+ACCUM_SEEDS ?= 1 2 3 4 5 6 7 8
+ACCUM_SETTINGS = PATHS_BENCH=tb/unit/dmm_accum_tb.sv PATHS_TOP=dmm_accum_tb PATHS_NAME=bench_accum \
+	PATHS=$(CHECKS)/bench_accum PATHS_FAULTS="$(ACCUM_FAULTS)"
+.PHONY: bench-accum-paths test-bench-accum-paths bench-accum test-bench-accum
 bench-accum-paths:
 	@mkdir -p $(PATHS)
 	@$(call need,$(PATHS_SOURCES) $(PATHS_BENCH) $(PATHS_CELLS))
 	printf '%s\n' $(PATHS_CELLS) $(PATHS_SOURCES) $(PATHS_MODELS) $(PATHS_BENCH) > $(PATHS)/files.f
-	sed 's/^/bench_accum_paths: read /' $(PATHS)/files.f
-	$(if $(RTL_DEFINES),printf 'bench_accum_paths: define %s\n' $(RTL_DEFINES))
-	verilator --binary --timing -j $(PATHS_THREADS) -Wno-fatal -Wno-lint -Wno-style $(PATHS_BUILD_OPTIONS) --top-module dmm_accum_paths_tb -Mdir $(PATHS)/obj \
-		$(RTL_DEFINE_ARGS) -f $(PATHS)/files.f > $(PATHS)/build.log 2>&1 || { tail -n 20 $(PATHS)/build.log; echo "bench_accum_paths: FAIL, the bench does not build"; exit 1; }
+	sed 's/^/$(PATHS_NAME): read /' $(PATHS)/files.f
+	$(if $(RTL_DEFINES),printf '$(PATHS_NAME): define %s\n' $(RTL_DEFINES))
+	verilator --binary --timing -j $(PATHS_THREADS) -Wno-fatal -Wno-lint -Wno-style $(PATHS_BUILD_OPTIONS) --top-module $(PATHS_TOP) -Mdir $(PATHS)/obj \
+		$(RTL_DEFINE_ARGS) -f $(PATHS)/files.f > $(PATHS)/build.log 2>&1 || { tail -n 20 $(PATHS)/build.log; echo "$(PATHS_NAME): FAIL, the bench does not build"; exit 1; }
 	status=0; for seed in $(PATHS_SEEDS); do \
 		run=seed_$$seed; start=$$(date +%s.%N); \
-		timeout 60 $(PATHS)/obj/Vdmm_accum_paths_tb +seed=$$seed +period_ns=$(PERIOD_NS) > $(PATHS)/$$run.log 2>&1; code=$$?; \
+		timeout 60 $(PATHS)/obj/V$(PATHS_TOP) +seed=$$seed +period_ns=$(PERIOD_NS) > $(PATHS)/$$run.log 2>&1; code=$$?; \
 		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-		grep -E '^(fan|pair) rate: [0-9]+ triangles' $(PATHS)/$$run.log | sed "s/^/bench_accum_paths: $$run: /"; \
+		grep -E '^(fan|pair) rate: [0-9]+ triangles' $(PATHS)/$$run.log | sed "s/^/$(PATHS_NAME): $$run: /"; \
 		if [ $$code -eq 0 ] && ! grep -q '^BENCH FAIL' $(PATHS)/$$run.log && [ "$$(grep -v '^- ' $(PATHS)/$$run.log | tail -n 1)" = "BENCH PASS" ]; then \
-			printf 'bench_accum_paths: %s PASS in %.2f s\n' $$run $$seconds; \
+			printf '$(PATHS_NAME): %s PASS in %.2f s\n' $$run $$seconds; \
 		else \
-			printf 'bench_accum_paths: %s FAIL in %.2f s, log %s\n' $$run $$seconds $(PATHS)/$$run.log; \
-			grep -m 3 '^mismatch' $(PATHS)/$$run.log | sed "s/^/bench_accum_paths: $$run: /"; status=1; \
+			printf '$(PATHS_NAME): %s FAIL in %.2f s, log %s\n' $$run $$seconds $(PATHS)/$$run.log; \
+			grep -m 3 '^mismatch' $(PATHS)/$$run.log | sed "s/^/$(PATHS_NAME): $$run: /"; status=1; \
 		fi; \
 	done; \
-	if [ $$status -ne 0 ]; then echo "bench_accum_paths: FAIL, a run did not end with BENCH PASS"; exit 1; fi; \
-	echo "bench_accum_paths: PASS"
+	if [ $$status -ne 0 ]; then echo "$(PATHS_NAME): FAIL, a run did not end with BENCH PASS"; exit 1; fi; \
+	echo "$(PATHS_NAME): PASS"
+
+bench-accum:
+	@$(MAKE) --no-print-directory bench-accum-paths $(ACCUM_SETTINGS) PATHS_SEEDS="$(ACCUM_SEEDS)"
 
 # Faults planted one at a time in a copy of one accumulator file, each a sed
-# script in tests/cases/accum_faults/ whose comment named by the bench's top
-# module gives a line that the bench's seed-1 log must hold. The faulted
-# benches build PATHS_FAULT_JOBS at a time.
+# script in tests/cases/accum_faults/ with a comment for each bench, named by
+# its top module, that gives a line that the bench's seed-1 log must hold. The
+# faulted benches build PATHS_FAULT_JOBS at a time.
 PATHS_FAULTS := replace_without_give_back:dmm_accum_bank idle_give_back_with_hot_add:dmm_accum_bank \
 	acquire_without_backlog:dmm_accum_bank hot_take_sum_inverted:dmm_accum_bank carry_plan_late:dmm_accum_bank \
 	release_before_drain:dmm_accum_bank clean_kept:dmm_accum_bank backlog_three:dmm_accum_queue \
 	run_ignored:dmm_accum_bank quiet_kept_on_naming:dmm_accum_bank hot_newest_marked:dmm_accum_queue \
 	queue_depth_eight:dmm_accum_queue marks_kept_on_acquire:dmm_accum_queue entry_marked_by_old_vertex:dmm_accum_queue
+ACCUM_FAULTS := $(PATHS_FAULTS)
 PATHS_FAULT_JOBS ?= 4
 PATHS_FAULT_THREADS ?= 1
 test-bench-accum-paths:
 	status=0; jobs=0; for entry in $(PATHS_FAULTS); do \
 		fault=$${entry%%:*}; module=$${entry#*:}; folder=$(PATHS)/faults/$$fault; \
 		rm -rf $$folder; mkdir -p $$folder; \
-		echo "$@: read tests/cases/accum_faults/$$fault.sed rtl/$$module.sv"; \
+		echo "test_$(PATHS_NAME): read tests/cases/accum_faults/$$fault.sed rtl/$$module.sv"; \
 		sed -f tests/cases/accum_faults/$$fault.sed rtl/$$module.sv > $$folder/$$module.sv; \
-		if cmp -s rtl/$$module.sv $$folder/$$module.sv; then echo "$@: fault $$fault was not planted in $$module.sv"; status=1; continue; fi; \
+		if cmp -s rtl/$$module.sv $$folder/$$module.sv; then echo "test_$(PATHS_NAME): fault $$fault was not planted in $$module.sv"; status=1; continue; fi; \
 		sources=$$(for file in $(RTL_SOURCES); do case $$file in rtl/$$module.sv) echo $$folder/$$module.sv ;; *) echo $$file ;; esac; done | tr '\n' ' '); \
 		{ $(MAKE) --no-print-directory bench-accum-paths PATHS=$$folder PATHS_SOURCES="$$sources" PATHS_SEEDS=1 PATHS_THREADS=$(PATHS_FAULT_THREADS) \
 			> $$folder/bench.log 2>&1; echo $$? > $$folder/bench.status; } & \
@@ -1426,48 +1438,21 @@ test-bench-accum-paths:
 	for entry in $(PATHS_FAULTS); do \
 		fault=$${entry%%:*}; folder=$(PATHS)/faults/$$fault; \
 		[ -f $$folder/bench.status ] || continue; \
-		message=$$(sed -n 's/^# dmm_accum_paths_tb: //p' tests/cases/accum_faults/$$fault.sed); \
-		grep -E '^bench_accum_paths: seed_1 (PASS|FAIL)' $$folder/bench.log | sed "s/^/$@: $$fault: /"; \
-		if [ "$$(cat $$folder/bench.status)" -eq 0 ]; then echo "$@: fault $$fault: the bench passed"; status=1; \
-		elif ! grep -q '^bench_accum_paths: seed_1 FAIL' $$folder/bench.log; then echo "$@: fault $$fault: the bench did not run"; status=1; \
+		message=$$(sed -n 's/^# $(PATHS_TOP): //p' tests/cases/accum_faults/$$fault.sed); \
+		grep -E '^$(PATHS_NAME): seed_1 (PASS|FAIL)' $$folder/bench.log | sed "s/^/test_$(PATHS_NAME): $$fault: /"; \
+		if [ "$$(cat $$folder/bench.status)" -eq 0 ]; then echo "test_$(PATHS_NAME): fault $$fault: the bench passed"; status=1; \
+		elif ! grep -q '^$(PATHS_NAME): seed_1 FAIL' $$folder/bench.log; then echo "test_$(PATHS_NAME): fault $$fault: the bench did not run"; status=1; \
 		elif [ -z "$$message" ] || ! grep -qF -- "$$message" $$folder/seed_1.log; then \
-			echo "$@: fault $$fault: the log does not report '$$message'"; status=1; \
+			echo "test_$(PATHS_NAME): fault $$fault: the log does not report '$$message'"; status=1; \
 		else \
-			echo "$@: fault $$fault: fails with '$$message'"; \
+			echo "test_$(PATHS_NAME): fault $$fault: fails with '$$message'"; \
 		fi; \
 	done; \
-	if [ $$status -ne 0 ]; then echo "$@: FAIL, a planted fault did not fail the bench as its script says"; exit 1; fi; \
-	echo "$@: PASS, every planted fault failed the bench"
+	if [ $$status -ne 0 ]; then echo "test_$(PATHS_NAME): FAIL, a planted fault did not fail the bench as its script says"; exit 1; fi; \
+	echo "test_$(PATHS_NAME): PASS, every planted fault failed the bench"
 
-# The accumulator's locked unit bench on the current RTL. Its queue model takes
-# one update a bank a cycle, so its readiness and read checks fail on the
-# two-path banks, a miss that the sign-off configurations list. The target
-# prints the bench's pass lines and its mismatches by kind, and exits 0 only
-# while no word check fails, so that the listed miss cannot hide a data error.
-# The bench prints its first 20 mismatches, so the kinds are counted over
-# those, and dmm_accum_tally counts every word check.
-LOCKED_ACCUM := $(CHECKS)/bench_accum_locked
-LOCKED_ACCUM_SEED ?= 1
-.PHONY: bench-accum-locked
-bench-accum-locked:
-	@mkdir -p $(LOCKED_ACCUM)
-	printf '%s\n' $(PATHS_CELLS) $(RTL_SOURCES) $(PATHS_MODELS) tb/unit/dmm_accum_tb.sv tests/bench/dmm_accum_tally.sv > $(LOCKED_ACCUM)/files.f
-	verilator --binary --timing -j $(PATHS_THREADS) -Wno-fatal -Wno-lint -Wno-style $(PATHS_BUILD_OPTIONS) --top-module dmm_accum_tally -Mdir $(LOCKED_ACCUM)/obj \
-		$(RTL_DEFINE_ARGS) -f $(LOCKED_ACCUM)/files.f > $(LOCKED_ACCUM)/build.log 2>&1 || { tail -n 20 $(LOCKED_ACCUM)/build.log; echo "bench_accum_locked: FAIL, the bench does not build"; exit 1; }
-	log=$(LOCKED_ACCUM)/seed_$(LOCKED_ACCUM_SEED).log; \
-	timeout 60 $(LOCKED_ACCUM)/obj/Vdmm_accum_tally +seed=$(LOCKED_ACCUM_SEED) +period_ns=$(PERIOD_NS) > $$log 2>&1; \
-	grep -E '^[a-z0-9 ]+: [0-9]+ triangles in [0-9]+ cycles' $$log | sed 's/^/bench_accum_locked: /'; \
-	grep -E '^([0-9]+ mismatches|BENCH (PASS|FAIL)|tally: )' $$log | sed 's/^/bench_accum_locked: /'; \
-	readiness=$$(grep -cE '^mismatch: cycle [0-9]+: update_ready' $$log); \
-	empty=$$(grep -cE '^mismatch: cycle [0-9]+: empty' $$log); \
-	read=$$(grep -cE '^mismatch: cycle [0-9]+: bank [0-9]+ (read enable|reads word)' $$log); \
-	word=$$(grep -cE '^mismatch: [^:]+: vertex [0-9]+ (word|touched)' $$log); \
-	printed=$$(grep -c '^mismatch: ' $$log); \
-	echo "bench_accum_locked: printed mismatches $$printed: readiness $$readiness, empty $$empty, read $$read, word $$word, other $$((printed - readiness - empty - read - word))"; \
-	word_checks=$$(sed -n 's/^tally: .*word checks \([0-9]*\),.*/\1/p' $$log); \
-	if [ -z "$$word_checks" ] || ! grep -qE '^BENCH (PASS|FAIL)' $$log; then echo "bench_accum_locked: FAIL, the bench did not finish, log $$log"; exit 1; fi; \
-	if [ "$$word_checks" -ne 0 ]; then echo "bench_accum_locked: FAIL, $$word_checks word checks failed, log $$log"; exit 1; fi; \
-	echo "bench_accum_locked: PASS, no word check failed (readiness and read checks are a listed miss), log $$log"
+test-bench-accum:
+	@$(MAKE) --no-print-directory test-bench-accum-paths $(ACCUM_SETTINGS)
 
 # The test command of every landing, for release 2.0 and the derivative side
 # by side. The steps of each design are grouped in chains: a chain runs its
@@ -1488,18 +1473,19 @@ CI_DESIGNS := foulard_dmm_1ghz foulard_dmm_2l
 CI_CHAINS.foulard_dmm_1ghz := function \
 	test-check-celllist+place+check-floorplan+test-check-floorplan+check-pin-sides+test-check-pin-sides+check-spares-place+test-check-spares+check-celllist+equivalence+test-equivalence \
 	early tools+lock+test-bench-stop+test-bench-wake+check-gate-watch+test-check-gate-watch+test-gate-watch-mutants \
-	bench-stop bench-wake bench-fan bench-accum-paths+test-bench-accum-paths
+	bench-stop bench-wake bench-fan bench-accum-paths+test-bench-accum-paths+bench-accum+test-bench-accum
 CI_CHAINS.foulard_dmm_2l := function \
 	place+check-floorplan+check-pin-sides+test-check-pin-sides+lane-paths+check-celllist+equivalence early bench-fan
 CI_PLACED_STEPS := early
 # threads of each step as its recipe and the block's setup pin them; every
 # other step takes one
 CI_THREADS := function:4 place:4 early:2 equivalence:2 test-equivalence:2 \
-	bench-stop:4 bench-wake:4 test-bench-stop:4 test-bench-wake:4 bench-fan:4 bench-accum-paths:4 test-bench-accum-paths:4
+	bench-stop:4 bench-wake:4 test-bench-stop:4 test-bench-wake:4 bench-fan:4 bench-accum-paths:4 test-bench-accum-paths:4 \
+	bench-accum:4 test-bench-accum:4
 .PHONY: ci $(addprefix ci-,function early place check-floorplan check-pin-sides test-check-pin-sides lane-paths check-spares-place \
 	test-check-spares test-check-floorplan check-celllist test-check-celllist equivalence test-equivalence tools lock \
-	bench-stop bench-wake bench-fan bench-accum-paths test-bench-stop test-bench-wake test-bench-accum-paths check-gate-watch \
-	test-check-gate-watch test-gate-watch-mutants)
+	bench-stop bench-wake bench-fan bench-accum-paths bench-accum test-bench-stop test-bench-wake test-bench-accum-paths \
+	test-bench-accum check-gate-watch test-check-gate-watch test-gate-watch-mutants)
 ci:
 	@python3 scripts/ci_steps.py --cores $(CI_CORES) $(addprefix --threads ,$(CI_THREADS)) $(addprefix --placed ,$(CI_PLACED_STEPS)) \
 		$(foreach design,$(CI_DESIGNS),--design $(design) designs/$(design).json $(call build_root,$(design))/ci $(CI_CHAINS.$(design)))
@@ -1528,6 +1514,10 @@ ci-bench-fan: bench-fan
 ci-bench-accum-paths: bench-accum-paths
 
 ci-test-bench-accum-paths: test-bench-accum-paths
+
+ci-bench-accum: bench-accum
+
+ci-test-bench-accum: test-bench-accum
 
 ci-test-bench-wake: test-bench-wake
 

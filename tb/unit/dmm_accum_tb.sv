@@ -108,22 +108,26 @@ module dmm_accum_tb;
 
   int errors = 0;
 
-  task automatic fail(input string text);
+  function automatic void fail(input string text);
     errors++;
     if (errors <= 20) begin
       $display("mismatch: %s", text);
     end
-  endtask
+  endfunction
 
   // The reference adds by the rule of the specification, one update at a time. The sum of a
-  // vertex depends on the order of its adds. The design keeps every update of a vertex in one
-  // bank queue in arrival order, with the ports of a triangle in order 0, 1, 2, so the reference
-  // adds them in the order in which triangles are taken, and within a triangle in port order.
+  // vertex depends on the order of its adds. A vertex is on one path of its bank at a time and
+  // each path takes its entries in arrival order, with the ports of a triangle in order 0, 1, 2,
+  // so the reference adds them in the order in which triangles are taken, and within a triangle
+  // in port order.
   longint ref_mantissa [MAX_VERTICES][3];
   int     ref_exponent [MAX_VERTICES];
   int     ref_count [MAX_VERTICES];
   bit     ref_touched [MAX_VERTICES];
   bit     ref_saturated;
+
+  // word of each vertex after each of its adds
+  logic [ACC_WORD-1:0] ref_history [MAX_VERTICES][$];
 
   function automatic void reference_clear();
     for (int v = 0; v < MAX_VERTICES; v++) begin
@@ -133,6 +137,7 @@ module dmm_accum_tb;
       ref_exponent[v] = 0;
       ref_count[v] = 0;
       ref_touched[v] = 1'b0;
+      ref_history[v].delete();
     end
     ref_saturated = 1'b0;
   endfunction
@@ -178,6 +183,7 @@ module dmm_accum_tb;
       ref_count[v]++;
     end
     ref_touched[v] = 1'b1;
+    ref_history[v].push_back(reference_word(v));
   endfunction
 
   function automatic logic [ACC_WORD-1:0] reference_word(input int v);
@@ -190,50 +196,7 @@ module dmm_accum_tb;
     return word;
   endfunction
 
-  // Model of the queues and slots seen from the ports: an update enters its bank queue when its
-  // triangle is taken and leaves when the bank reads it; a slot is free when all three have left.
-  int queue_vertex [ACC_BANKS][$];
-  int queue_triangle [ACC_BANKS][$];
-  int remaining [int];
-  int slots_busy = 0;
-  int triangle_number = 0;
-  int drain = 0;
-
-  function automatic void model_clear();
-    for (int b = 0; b < ACC_BANKS; b++) begin
-      queue_vertex[b].delete();
-      queue_triangle[b].delete();
-    end
-    remaining.delete();
-    slots_busy = 0;
-    drain = 0;
-  endfunction
-
-  function automatic bit expected_ready();
-    int need [ACC_BANKS];
-    int room;
-    if (slots_busy >= 8) begin
-      return 1'b0;
-    end
-    if (!update_valid) begin
-      return 1'b1;
-    end
-    for (int b = 0; b < ACC_BANKS; b++) begin
-      need[b] = 0;
-    end
-    for (int p = 0; p < 3; p++) begin
-      need[acc_bank(offered.index[p])]++;
-    end
-    for (int b = 0; b < ACC_BANKS; b++) begin
-      room = 8 - queue_vertex[b].size() + ((queue_vertex[b].size() > 0) ? 1 : 0);
-      if (need[b] > room) begin
-        return 1'b0;
-      end
-    end
-    return 1'b1;
-  endfunction
-
-  // monitor: checks against the model at each edge, then advances it
+  // monitor state
   triangle_t stream [$];
   bit        fired = 1'b0;
   bit        checking = 1'b0;
@@ -246,6 +209,255 @@ module dmm_accum_tb;
   int        write_run = 0;
   int        longest_write_run = 0;
 
+  // Cycle model of each bank, seen from the ports. A queue entry carries its vertex, its
+  // triangle, its place in the vertex's order of adds and its mark, set while it updates the hot
+  // vertex. The main path has an operand and a sum stage and the hot path an operand stage,
+  // each with the vertex and the order of the last add in it, so that every write can be
+  // checked against the reference. The hot sum reaches the macros only as a give-back, an add
+  // of zero that the main path writes like one of its own.
+  localparam int QUEUE_DEPTH = 12;
+
+  typedef struct {
+    int vertex;
+    int triangle;
+    int order;
+    bit marked;
+  } entry_t;
+
+  entry_t queue [ACC_BANKS][$];
+  int     remaining [int];
+  int     slots_busy = 0;
+  int     triangle_number = 0;
+
+  bit operand_valid [ACC_BANKS];
+  int operand_vertex [ACC_BANKS];
+  int operand_order [ACC_BANKS];
+  bit sum_valid [ACC_BANKS];
+  int sum_vertex [ACC_BANKS];
+  int sum_order [ACC_BANKS];
+  bit hot_valid [ACC_BANKS];
+  int hot_vertex [ACC_BANKS];
+  int hot_order [ACC_BANKS];
+  bit hot_clean [ACC_BANKS];
+  bit hot_operand_valid [ACC_BANKS];
+  int quiet [ACC_BANKS];
+
+  function automatic void model_clear();
+    for (int b = 0; b < ACC_BANKS; b++) begin
+      queue[b].delete();
+      operand_valid[b] = 1'b0;
+      sum_valid[b] = 1'b0;
+      hot_valid[b] = 1'b0;
+      hot_clean[b] = 1'b0;
+      hot_operand_valid[b] = 1'b0;
+      quiet[b] = 0;
+    end
+    remaining.delete();
+    slots_busy = 0;
+  endfunction
+
+  function automatic bit model_empty();
+    if (slots_busy != 0) begin
+      return 1'b0;
+    end
+    for (int b = 0; b < ACC_BANKS; b++) begin
+      if (operand_valid[b] || sum_valid[b] || hot_valid[b] || hot_operand_valid[b]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // A bank has room for n entries of a triangle while it holds at most QUEUE_DEPTH + 1 - n at
+  // the start of the cycle, because one entry leaves every cycle while the queue holds any.
+  function automatic bit expected_ready();
+    int need [ACC_BANKS];
+    int room;
+    if (rst || slots_busy >= 8) begin
+      return 1'b0;
+    end
+    if (!update_valid) begin
+      return 1'b1;
+    end
+    for (int b = 0; b < ACC_BANKS; b++) begin
+      need[b] = 0;
+    end
+    for (int p = 0; p < 3; p++) begin
+      need[acc_bank(offered.index[p])]++;
+    end
+    for (int b = 0; b < ACC_BANKS; b++) begin
+      room = QUEUE_DEPTH - queue[b].size() + ((queue[b].size() > 0) ? 1 : 0);
+      if (need[b] > room) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // a slot is free once all three updates of its triangle have left their queues
+  function automatic void remove_entry(input int b, input int place);
+    int t;
+    t = queue[b][place].triangle;
+    queue[b].delete(place);
+    remaining[t]--;
+    if (remaining[t] == 0) begin
+      remaining.delete(t);
+      slots_busy--;
+    end
+  endfunction
+
+  function automatic bit taken_names(input int vertex);
+    if (!fired) begin
+      return 1'b0;
+    end
+    for (int p = 0; p < 3; p++) begin
+      if (int'(offered.index[p]) == vertex) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // one cycle of every bank: check the reads and writes, then advance to the next edge
+  function automatic void model_step();
+    bit drain;
+
+    // the slot buffer as it stands before any bank dequeues
+    drain = slots_busy == 0;
+    for (int b = 0; b < ACC_BANKS; b++) begin
+      int     count;
+      int     main_place;
+      int     hot_place;
+      bit     main_offered;
+      bit     hot_waiting;
+      int     main_vertex;
+      bit     match_fresh;
+      bit     match_held;
+      bit     run_over;
+      bit     acquire;
+      bit     main_issue;
+      bit     hot_issue;
+      bit     give_back;
+      bit     release_hot;
+      bit     hot_keep;
+      bit     hot_named;
+      int     main_out;
+      int     hot_out;
+      entry_t main_entry;
+      entry_t hot_entry;
+
+      // oldest unmarked entry for the main path, oldest marked one for the hot path
+      count = queue[b].size();
+      main_place = -1;
+      hot_place = -1;
+      for (int i = 0; i < count; i++) begin
+        if (queue[b][i].marked && hot_place < 0) begin
+          hot_place = i;
+        end
+        if (!queue[b][i].marked && main_place < 0) begin
+          main_place = i;
+        end
+      end
+      main_offered = main_place >= 0;
+      hot_waiting = hot_place >= 0;
+      main_vertex = main_offered ? queue[b][main_place].vertex : -1;
+
+      // The hot path takes the main path's entry when it meets the main path's sum, the queue
+      // holds a backlog and the hot vertex's run is over, which it is once two triangles in a
+      // row have not named it.
+      match_fresh = main_offered && operand_valid[b] && operand_vertex[b] == main_vertex;
+      match_held = main_offered && sum_valid[b] && sum_vertex[b] == main_vertex;
+      run_over = !hot_valid[b] || quiet[b] >= 2;
+      acquire = count >= 4 && main_offered && run_over && (match_fresh || match_held);
+      main_issue = main_offered && !acquire;
+      hot_issue = acquire || hot_waiting;
+      give_back = hot_valid[b] && !hot_clean[b] && (acquire || (!main_offered && !hot_waiting));
+      release_hot = hot_valid[b] && hot_clean[b] && drain && count == 0;
+      hot_keep = hot_valid[b] && !release_hot;
+      hot_named = hot_keep && taken_names(hot_vertex[b]);
+      if (main_issue) begin
+        main_entry = queue[b][main_place];
+      end
+      if (hot_issue) begin
+        hot_entry = queue[b][acquire ? main_place : hot_place];
+      end
+
+      // reads and writes
+      if (checking) begin
+        if (acc_read_enable[b] !== main_offered) begin
+          fail($sformatf("cycle %0d: bank %0d read enable %b, expected %b with %0d queued", cycle, b,
+            acc_read_enable[b], main_offered, count));
+        end else if (main_offered && acc_read_address[b] !== acc_word(7'(main_vertex))) begin
+          fail($sformatf("cycle %0d: bank %0d reads word %0d, expected vertex %0d", cycle, b, acc_read_address[b],
+            main_vertex));
+        end
+        if (sum_valid[b]) begin
+          if (write_enable[b] !== 1'b1) begin
+            fail($sformatf("cycle %0d: bank %0d writes nothing, expected vertex %0d", cycle, b, sum_vertex[b]));
+          end else if (write_address[b] !== acc_word(7'(sum_vertex[b]))) begin
+            fail($sformatf("cycle %0d: bank %0d writes word %0d, expected vertex %0d", cycle, b, write_address[b],
+              sum_vertex[b]));
+          end else if (write_data[b] !== ref_history[sum_vertex[b]][sum_order[b]]) begin
+            fail($sformatf("cycle %0d: bank %0d writes vertex %0d word %h, expected %h after add %0d", cycle, b,
+              sum_vertex[b], write_data[b], ref_history[sum_vertex[b]][sum_order[b]], sum_order[b]));
+          end
+        end else if (write_enable[b] !== 1'b0) begin
+          fail($sformatf("cycle %0d: bank %0d writes word %0d, expected no write", cycle, b, write_address[b]));
+        end
+      end
+
+      // main path, where a give-back carries the hot sum after the hot path's last add
+      sum_valid[b] = operand_valid[b];
+      sum_vertex[b] = operand_vertex[b];
+      sum_order[b] = operand_order[b];
+      operand_valid[b] = main_issue || give_back;
+      if (give_back) begin
+        operand_vertex[b] = hot_vertex[b];
+        operand_order[b] = hot_order[b];
+      end else if (main_issue) begin
+        operand_vertex[b] = main_entry.vertex;
+        operand_order[b] = main_entry.order;
+      end
+
+      // hot path and the run of its vertex
+      hot_clean[b] = hot_issue ? 1'b0 : (give_back ? 1'b1 : hot_clean[b]);
+      hot_operand_valid[b] = hot_issue;
+      if (acquire || hot_named) begin
+        quiet[b] = 0;
+      end else if (fired && quiet[b] < 2) begin
+        quiet[b]++;
+      end
+      if (acquire) begin
+        hot_valid[b] = 1'b1;
+        hot_vertex[b] = main_vertex;
+      end else if (release_hot) begin
+        hot_valid[b] = 1'b0;
+      end
+      if (hot_issue) begin
+        hot_order[b] = hot_entry.order;
+      end
+
+      // Both paths' entries leave, the later place first. A take marks every entry of the new
+      // hot vertex and clears the others.
+      main_out = main_offered ? main_place : -1;
+      hot_out = (hot_waiting && !acquire) ? hot_place : -1;
+      if (hot_out > main_out) begin
+        remove_entry(b, hot_out);
+        hot_out = -1;
+      end
+      if (main_out >= 0) begin
+        remove_entry(b, main_out);
+      end
+      if (hot_out >= 0) begin
+        remove_entry(b, hot_out);
+      end
+      for (int i = 0; i < queue[b].size(); i++) begin
+        queue[b][i].marked = acquire ? (queue[b][i].vertex == main_vertex) : (queue[b][i].marked && hot_keep);
+      end
+    end
+  endfunction
+
+  // monitor: checks against the model at each edge, then advances it
   always @(posedge clk) begin
     cycle++;
     fired = update_valid && update_ready;
@@ -253,15 +465,8 @@ module dmm_accum_tb;
       if (update_ready !== expected_ready()) begin
         fail($sformatf("cycle %0d: update_ready %b, expected %b", cycle, update_ready, expected_ready()));
       end
-      for (int b = 0; b < ACC_BANKS; b++) begin
-        if (acc_read_enable[b] !== (queue_vertex[b].size() > 0)) begin
-          fail($sformatf("cycle %0d: bank %0d read enable %b with %0d queued", cycle, b, acc_read_enable[b], queue_vertex[b].size()));
-        end else if (acc_read_enable[b] && acc_read_address[b] !== acc_word(7'(queue_vertex[b][0]))) begin
-          fail($sformatf("cycle %0d: bank %0d reads word %0d, expected vertex %0d", cycle, b, acc_read_address[b], queue_vertex[b][0]));
-        end
-      end
-      if (empty !== (slots_busy == 0 && drain == 0)) begin
-        fail($sformatf("cycle %0d: empty %b, %0d slots busy, drain %0d", cycle, empty, slots_busy, drain));
+      if (empty !== model_empty()) begin
+        fail($sformatf("cycle %0d: empty %b, expected %b with %0d slots busy", cycle, empty, model_empty(), slots_busy));
       end
     end
     if (update_valid && !update_ready) begin
@@ -277,25 +482,22 @@ module dmm_accum_tb;
     end
 
     // dequeues first: an update taken at this edge cannot leave its queue at the same edge
-    drain = (drain > 0) ? drain - 1 : 0;
-    for (int b = 0; b < ACC_BANKS; b++) begin
-      if (queue_vertex[b].size() > 0) begin
-        int t;
-        t = queue_triangle[b].pop_front();
-        void'(queue_vertex[b].pop_front());
-        remaining[t]--;
-        if (remaining[t] == 0) begin
-          remaining.delete(t);
-          slots_busy--;
-        end
-        drain = 2;
-      end
+    if (rst) begin
+      model_clear();
+    end else begin
+      model_step();
     end
     if (fired) begin
       for (int p = 0; p < 3; p++) begin
-        queue_vertex[acc_bank(offered.index[p])].push_back(int'(offered.index[p]));
-        queue_triangle[acc_bank(offered.index[p])].push_back(triangle_number);
+        entry_t e;
+        int     b;
+        b = int'(acc_bank(offered.index[p]));
         reference_add(int'(offered.index[p]), offered);
+        e.vertex = int'(offered.index[p]);
+        e.triangle = triangle_number;
+        e.order = ref_history[e.vertex].size() - 1;
+        e.marked = hot_valid[b] && e.vertex == hot_vertex[b];
+        queue[b].push_back(e);
       end
       remaining[triangle_number] = 3;
       triangle_number++;

@@ -2,3 +2,4 @@
 # quiet triangles, so the run ends two triangles after the take.
 s/^    end else if (taken && hot_named) begin$/    end else if (1'b0) begin/
 # dmm_accum_paths_tb: bank 0 writes word 29, expected vertex 17
+# dmm_accum_tb: bank 0 writes word 29, expected vertex 17
