@@ -79,12 +79,13 @@ names = ["apb_penable"]
 reason = "dmm_apb takes an access on apb_psel and answers with a registered apb_pready, which can rise only at the edge that ends the setup phase or later, so apb_penable carries nothing that it needs"
 
 # unit benches: their runs count for coverage and mutants; the leaf bench
-# builds one, two and three lanes, which the top bench cannot
+# builds one, two and three lanes, which the top bench cannot; the accumulator
+# paths bench drives the corners of both add paths of a bank
+[[extra_bench]]
+top = "dmm_accum_tb"
+files = ["tb/unit/dmm_accum_tb.sv"]
+plusargs = ["+seed=1"]
 
-# the locked unit bench of the accumulator models one update a cycle per bank
-# and fails its readiness and read checks on the two-path banks, so it runs by
-# make bench-accum-locked as a listed miss and this bench of both add paths
-# stands in its place
 [[extra_bench]]
 top = "dmm_accum_paths_tb"
 files = ["tests/bench/dmm_accum_paths_tb.sv"]
