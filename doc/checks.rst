@@ -135,16 +135,16 @@ signoff`` builds the layout and the views first.
      - every run ends with BENCH PASS
      - by hand: three runs fail on the single-path accumulator of commit
        3917e0a
-   * - The accumulator's two add paths, cycle by cycle
-     - ``make bench-accum-paths`` (``tests/bench/dmm_accum_paths_tb.sv``)
+   * - The accumulator's banks, cycle by cycle
+     - ``make bench-accum`` (``tb/unit/dmm_accum_tb.sv``)
      - every seed ends with BENCH PASS
-     - ``make test-bench-accum-paths``: eight faults, each with the message
-       that the bench must print (``tests/cases/accum_faults/``)
-   * - Word checks of the locked accumulator bench
-     - ``make bench-accum-locked`` (``tb/unit/dmm_accum_tb.sv``,
-       ``tests/bench/dmm_accum_tally.sv``)
-     - no word check fails; its readiness and read checks are a listed miss
-     - by hand: ``hot_take_sum_inverted`` planted through ``RTL_SOURCES``
+     - ``make test-bench-accum``: fourteen faults, each with the message that
+       the bench must print (``tests/cases/accum_faults/``)
+   * - The corners of the accumulator's two add paths
+     - ``make bench-accum-paths`` (``tests/bench/dmm_accum_paths_tb.sv``)
+     - every seed ends with BENCH PASS and every pass reaches its corners
+     - ``make test-bench-accum-paths``: the same fourteen faults, each with
+       its message (``tests/cases/accum_faults/``)
    * - Clock-only surviving mutants in the gate watch
      - ``make test-gate-watch-mutants``
      - the gate watch fails on every one and names its gate, but for the
@@ -1066,73 +1066,88 @@ every record equal to the model's:
      - 1,194 cycles
      - 811 cycles
 
-Accumulator paths bench
------------------------
+Accumulator benches
+-------------------
 
-``tests/bench/dmm_accum_paths_tb.sv`` is a unit bench of ``dmm_accum`` with
-the two add paths of each bank. It keeps the stimulus, the sequential
-reference adds, the word checks after each pass and the plusargs of the
-accumulator's locked unit bench, whose queue model takes one entry a bank a
-cycle and so fails its readiness and read checks on a bank that takes two.
-In their place the bench keeps a cycle model of each bank: the queue, the hot
-vertex with its clean flag, the main path's operand and sum stages and the
-hot path's operand stage. Every cycle it checks ``update_ready``, ``empty``,
-each bank's read enable and address, and each write.
+Two unit benches check ``dmm_accum`` cycle by cycle: ``tb/unit/dmm_accum_tb.sv``
+and ``tests/bench/dmm_accum_paths_tb.sv``. Each sends a seeded stream of
+triangles, adds every update into a sequential reference in triangle order and
+port order, and reads every word and the touched flags back from the macros
+after each pass. Both keep the same cycle model of each bank, built from the
+bank's issue rules as the RTL applies them:
 
-The main path's write is the only write of a bank. It comes two cycles after
-the issue, and a give-back is such an issue that carries the hot sum. The
-model gives back a dirty hot vertex in the cycle in which the hot path takes
-another vertex, and in any cycle in which neither path issues, and counts the
-hot vertex clean from then until the hot path issues again. A write is checked
-by address and by the whole word, which must equal the reference's word of
-that vertex after the last add that the model has put in that stage. The model
-also follows the slot buffer, which writes its lowest free slot, so that it
-can count a slot written in the cycle after its release, while the operand
-stage of the last update still reads the slot's mantissas.
+* The queue holds 12 entries in arrival order and closes up as entries leave.
+  An entry is marked while it updates the hot vertex.
+* A triangle is taken while a slot is free and each target bank holds at most
+  11 entries (named twice) or 10 (named three times) at the start of the
+  cycle.
+* The main path issues the oldest unmarked entry and the hot path the oldest
+  marked one.
+* The hot path takes the main path's entry instead when the queue holds 4 or
+  more entries, the entry's word is in the main path's operand or sum stage,
+  and the hot vertex's run is over (no hot vertex, or two taken triangles in a
+  row that did not name it). Every queued entry of the new vertex is then
+  marked and every other entry cleared.
+* A dirty hot sum is given back through the main path on such a take and in
+  any cycle with neither a main candidate nor a marked entry. The vertex is
+  released once it is clean, the slot buffer is empty and the queue is empty.
 
-Each pass prints its triangles, cycles and stall cycles and the corners that
-it reached. The two-path passes fail when their corner is not reached.
+Every cycle the model checks ``update_ready``, ``empty``, each bank's read
+enable and address, and each write. A write is checked by address and by the
+whole word, which must equal the reference's word of that vertex after the
+last add that the model has put in the sum stage. A give-back carries the hot
+vertex's last add.
+
+The unit bench runs random, strip, fan, carry and exponent passes and a reset
+in mid-traffic. The paths bench runs the same passes and adds passes that
+drive the corners of the two paths, and fails a pass that does not reach its
+corners. A pattern pass names its vertices by role (V and W heavy, x one of
+four others of the bank, z a vertex of another bank), so its queues and paths
+are the same for every seed.
 
 .. list-table::
    :header-rows: 1
 
-   * - Pass
+   * - Pass of the paths bench
      - Triangles
      - Must reach
    * - ``acquire fresh``, ``acquire held``
-     - a heavy vertex between other vertices of its bank (x V V x and
-       x V x V), two entries a triangle in that bank
-     - a take by the operand stage, and by the sum stage behind another word
+     - a heavy vertex between others of its bank (x V V x, x V x V)
+     - a take from the operand stage, a take from the sum stage behind
+       another word, and both paths issuing in one cycle
    * - ``acquire idle``
-     - two heavy vertices and others of one bank in a fixed pattern
-     - a take by the sum stage behind the idle cycle of a take without
-       give-back
+     - a backlog of V, then W in two triangles with one between that has no
+       entry in the bank (VVV VVV WVz zzz WWz)
+     - a take from the sum stage behind an idle main cycle, the old vertex's
+       next update two cycles after its give-back, and its marked entries
+       cleared by the take
    * - ``thrash``
-     - two heavy vertices of one bank in turn, then named two and three times
-       in a triangle
-     - give-backs on takes, one of them while a hot add is in flight, and the
-       old vertex's next update forwarded from the give-back
+     - two heavy vertices named by every triangle, then in turn up to three
+       times in a triangle
+     - give-backs on takes, one while a hot add is in flight, the old
+       vertex's next update forwarded from the give-back, two marked entries,
+       a take held back by the run, a run restarted after one quiet
+       triangle, and a hot issue past an older unmarked entry
    * - ``give-back``
      - two heavy vertices and others of one bank in a fixed pattern
      - the old vertex's next update one and two cycles after its give-back,
        and a give-back while a hot add is in flight
    * - ``clean swap``
      - a heavy vertex, a stretch with no triangle in its bank, then another
-     - a give-back in an idle cycle, one of them in the cycle after a hot
-       add, and a take with no give-back
+     - an idle give-back, one in the cycle after a hot add, and a take with
+       no give-back
    * - ``release gap``, ``release pass``, ``next pass``
-     - a heavy vertex, then a source gap of 1 to 39 cycles and the vertex
-       again; a pass that ends with the vertex hot and the next pass from the
+     - a heavy vertex, a source gap of 1 to 39 cycles and the vertex again,
+       then a pass that ends with the vertex hot and the next pass from the
        first cycle after the drain
-     - an idle give-back, a release, the vertex read in the cycle after its
-       release, and read at most 3 cycles after its release in the next pass
+     - a release, the vertex read in the cycle after its release, and read
+       at most 3 cycles after its release in the next pass
    * - ``hot fan``, ``hot carry``
-     - the locked bench's fan and carry streams, placed so that the hot path
-       takes the vertex
+     - the fan and carry streams of the unit bench, placed so that the hot
+       path takes the vertex
      - the count saturated on the hot path, a carry taken into the next hot
-       add at once and a cycle later, with an addend far above the sum, and a
-       take from the operand stage whose sum carries (the plan picked by the
-       registered carry)
+       add at once and a cycle later with an addend far above the sum, and a
+       take from the operand stage whose sum carries
    * - ``fan rate``, ``pair rate``
      - (0, a, a + 1) round 127 vertices, and (5, 6, r) with r random, 256 each
      - at most 256 + 8 cycles, and no stall more than 8 cycles after the
@@ -1140,35 +1155,25 @@ it reached. The two-path passes fail when their corner is not reached.
    * - ``hot mix``
      - two passes of 600 random triangles over five vertices of one bank and
        three of another, with random gaps
-     - a give-back on a take, a take with no give-back, an idle give-back, a
-       hot add in the cycle after an idle give-back, and a release
+     - a give-back on a take, an idle give-back, a hot add in the cycle after
+       a give-back, a release, a take held back by the run, a restarted run
+       and a queue of more than 8 entries
    * - ``hot reset``
      - a reset while a hot add is in flight, then a pass from the first cycle
        after it
      - the first triangle taken in that cycle
 
-A pattern pass names its vertices by role, so the queues and paths do the same
-for any seed. Two corners are counted and not required. A take from the sum
-stage whose sum carried (``acquire_held_carry``) is reached in 2 to 8 passes
-of every seed from 1 to 20, but in no single pass for every seed. A slot
-written in the cycle after its release (``slot_reuse_at_once``) is reached in
-every pass.
+``make bench-accum`` runs seeds 1 to 8 of the unit bench and ``make
+bench-accum-paths`` seeds 1 to 3 of the paths bench, at the design file's
+period. Both are built without loop unrolling, which changes no output.
+``make ci`` runs both targets and their planted faults in one chain of
+release 2.0's design. The three sign-off configurations run seed 1 of each
+bench among their extra benches, which sign-off builds and runs under its
+coverage and mutant checks and not in its bench check.
 
-``make bench-accum-paths`` builds the bench as ``make bench-stop`` does,
-without loop unrolling (about 12 s to build instead of about 50 s, with the
-same output), and runs seeds 1, 2 and 3 at the design file's period. A run
-takes less than 0.1 s of wall time. ``make ci`` runs it and ``make
-test-bench-accum-paths`` in one chain of release 2.0's design, and the three
-sign-off configurations run seed 1 among their extra benches, in place of the
-locked unit bench. Sign-off runs its extra benches under coverage and mutants,
-which were not run for this entry. A run of ``foulard_dmm_1ghz`` with
-``--only design,bench`` read the configuration with it (design 14 of 14 and
-bench 13 of 13 passed, SIGNOFF PARTIAL), so the paths bench has not yet run
-under sign-off.
-
-``make test-bench-accum-paths`` plants each fault in a copy of one file by a
-sed script and runs seed 1 on it. The script's ``Message:`` line is a line
-that the log must hold.
+The test targets plant each fault in a copy of one RTL file by a sed script
+and run seed 1 of the bench on it. The script holds a comment for each bench,
+named by its top module, with a line that the bench's log must hold.
 
 .. list-table::
    :header-rows: 1
@@ -1177,11 +1182,11 @@ that the log must hold.
      - First failures printed
    * - ``replace_without_give_back``: no give-back on a take
      - a missing write of the old hot vertex
-   * - ``idle_give_back_with_hot_add``: an idle give-back in a cycle with a
-       hot issue
+   * - ``idle_give_back_with_hot_add``: an idle give-back while a marked
+       entry waits
      - a write where none is due
    * - ``acquire_without_backlog``
-     - read addresses only, since the sums stay exact
+     - writes and read addresses, since the sums stay exact
    * - ``hot_take_sum_inverted``: the first hot add takes the other sum
      - written words
    * - ``carry_plan_late``: the hot operand stage picks the plan of a take
@@ -1192,149 +1197,22 @@ that the log must hold.
    * - ``clean_kept``: the clean flag not cleared by a hot add
      - missing give-backs and written words
    * - ``backlog_three``: a take from three entries instead of four
-     - read addresses only
-
-At commit f39e777, on the RTL of commit b0d4b6c, the bench passed seeds 1 to
-20 (``make bench-accum-paths PATHS_SEEDS="1 2 ... 20"``), and every fault
-failed it. On the RTL of commit 3917e0a, whose banks take one entry a cycle,
-and of commit b74e2ac, whose hot sum had a write port of its own, every seed
-from 1 to 20 failed. Seed 1 failed on 3917e0a with ``bank 3 writes word 5,
-expected no write`` and a read enable, and its two rate passes took 373 and
-320 cycles. On b74e2ac it failed with the same write, made there by the hot
-sum's own port, and with a missing write of vertex 113, where the give-back
-rule writes the hot sum through the main path.
-
-Passes of seed 1 at 1.000 ns, commit f39e777:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Pass
-     - Triangles
-     - Cycles
-     - Stall cycles
-   * - ``random``
-     - 443
-     - 599
-     - 0
-   * - ``one vertex``
-     - 200
-     - 200
-     - 0
-   * - ``two apart``
-     - 300
-     - 537
-     - 0
-   * - ``one bank``
-     - 150
-     - 401
-     - 251
-   * - ``torus strip``, ``torus ring``
-     - 256, 256
-     - 256, 256
-     - 0, 0
-   * - ``grid 16``
-     - 210
-     - 210
-     - 0
-   * - ``fan``
-     - 260
-     - 260
-     - 0
-   * - ``exponents``
-     - 300
-     - 459
-     - 0
-   * - ``carry far``
-     - 256
-     - 258
-     - 2
-   * - ``carry mixed``
-     - 300
-     - 374
-     - 0
-   * - ``fan 3x``
-     - 90
-     - 263
-     - 159
-   * - ``random`` after the reset
-     - 443
-     - 626
-     - 0
-   * - ``acquire fresh``, ``acquire held``
-     - 120, 120
-     - 120, 120
-     - 0, 0
-   * - ``acquire idle``
-     - 60
-     - 97
-     - 37
-   * - ``thrash``
-     - 80
-     - 157
-     - 77
-   * - ``give-back``
-     - 100
-     - 160
-     - 60
-   * - ``clean swap``
-     - 256
-     - 256
-     - 0
-   * - ``release gap``
-     - 663
-     - 1,443 (with the gaps)
-     - 0
-   * - ``release pass``, ``next pass``
-     - 40, 41
-     - 40, 41
-     - 0, 0
-   * - ``hot fan``
-     - 260
-     - 260
-     - 0
-   * - ``hot carry``
-     - 144
-     - 420 (with the gaps)
-     - 0
-   * - ``fan rate``, ``pair rate``
-     - 256, 256
-     - 256, 256
-     - 0, 0
-   * - ``hot mix``
-     - 600, 600
-     - 915, 993
-     - 103, 108
-   * - ``hot reset``
-     - 60
-     - 60
-     - 0
-
-The stalls of ``one bank``, ``fan 3x``, ``thrash``, ``give-back`` and
-``acquire idle`` come from banks that receive more than two entries a cycle.
-Each take also costs the main path a cycle, so two heavy vertices of one bank
-that the hot path takes in turn slow their bank below two entries a cycle
-(``thrash`` takes 157 cycles for 232 entries of one bank). Against the hot
-write port of commit b74e2ac, only ``hot mix`` changed, by 3 cycles and 3
-stall cycles in each pass. The cause was not traced.
-
-Locked accumulator bench
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-``make bench-accum-locked`` builds ``tb/unit/dmm_accum_tb.sv`` on the current
-RTL under ``tests/bench/dmm_accum_tally.sv``, runs seed 1 and prints the
-bench's pass lines, its total of mismatches and the mismatches by kind. The
-bench prints only its first 20 mismatches, so the kinds (readiness, empty,
-read, word) are counted over those, and the tally counts every mismatch by
-the phase in which it was found: the cycle checks while a pass is checked, the
-word checks during the readback. The target exits 0 only while no word check
-fails. Its readiness and read checks are a listed miss.
-
-On the RTL of commit b0d4b6c (seed 1) the bench printed 2,603 mismatches, all
-in the cycle checks, with none in the word checks. Of the 20 printed, 5 were
-readiness and 15 were read checks. Every pass line equals the paths bench's.
-With ``hot_take_sum_inverted`` planted (given to the target as
-``RTL_SOURCES``), 126 word checks failed and the target failed.
+     - writes and read addresses
+   * - ``run_ignored``: a take while the hot vertex's run goes on
+     - read addresses
+   * - ``quiet_kept_on_naming``: a triangle that names the hot vertex does
+       not restart its run
+     - writes of another word
+   * - ``hot_newest_marked``: the hot path takes the newest marked entry
+     - written words
+   * - ``queue_depth_eight``: 8 queue entries
+     - ``update_ready`` low where the model has room
+   * - ``marks_kept_on_acquire``: a take leaves the old vertex's entries
+       marked
+     - read addresses
+   * - ``entry_marked_by_old_vertex``: an entry taken in the cycle of a take
+       is marked against the old hot vertex
+     - ``update_ready`` and written words
 
 Benches of the two-lane derivative
 ----------------------------------
