@@ -1326,15 +1326,17 @@ test-bench-stop:
 
 # Triangle runs that name one vertex in every triangle, at the ports, built and
 # run as bench-stop builds and runs its bench. It reads tests/cases/fan_run,
-# pair_run, fan_eight, fan_steps, bipyramid, same_bank and fan_five (written by
-# tests/bench/gen_fan_cases.py from the model), and the top bench's torus and
+# pair_run, fan_eight, fan_steps, bipyramid, same_bank, fan_five, fan_step122
+# and bipyramid_step5 (written by tests/bench/gen_fan_cases.py from the
+# model), and the top bench's torus and
 # full sets for the torus runs, which measure the same figures on
 # strip-ordered clusters. make ci runs it at one and two lanes, and sign-off
 # runs the same runs among its extra benches. The two rim-step runs that
 # judge every rim order fail on the present accumulator, a listed miss, so
 # they run apart, by make bench-fan-orders.
 FAN_BENCH := tests/bench/dmm_fan_tb.sv
-FAN_RUNS ?= fan_intake pair_intake fan_period torus_intake torus_period same_bank_intake fan_five_period
+FAN_RUNS ?= fan_intake pair_intake fan_period torus_intake torus_period same_bank_intake fan_five_period \
+	fan_step122_period bipyramid_step5_period
 FAN_ORDER_RUNS := fan_steps_intake bipyramid_intake
 FAN := $(CHECKS)/bench_fan
 FAN_SOURCES ?= $(RTL_SOURCES)

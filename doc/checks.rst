@@ -134,8 +134,9 @@ signoff`` builds the layout and the views first.
      - ``make bench-fan`` (``tests/bench/dmm_fan_tb.sv``)
      - every run ends with BENCH PASS
      - by hand: three runs fail on the single-path accumulator of commit
-       3917e0a, and ``fan_five_period`` on the accumulator of commit
-       b0d4b6c. ``make bench-fan-orders`` fails on the present accumulator,
+       3917e0a, and ``fan_five_period``, ``fan_step122_period`` and
+       ``bipyramid_step5_period`` on the accumulator of commit b0d4b6c.
+       ``make bench-fan-orders`` fails on the present accumulator,
        a listed miss (section "Shared-vertex bench")
    * - The accumulator's banks, cycle by cycle
      - ``make bench-accum`` (``tb/unit/dmm_accum_tb.sv``)
@@ -1026,6 +1027,12 @@ its last.
    * - ``fan_five``
      - 10
      - the ``fan_steps`` order of step 5, in every cluster
+   * - ``fan_step122``
+     - 10
+     - the ``fan_steps`` order of step 122, in every cluster
+   * - ``bipyramid_step5``
+     - 10
+     - the ``bipyramid`` order of step 5, in every cluster
 
 The torus runs measure the same figures on strip-ordered clusters, from the
 top bench's ``torus`` and ``full`` sets. The sets with a rim step also hold
@@ -1073,12 +1080,20 @@ top bench's ``torus`` and ``full`` sets. The sets with a rim step also hold
    * - ``fan_five_period``
      - ``fan_five`` back to back, as in ``fan_period``
      - as ``fan_period``
+   * - ``fan_step122_period``
+     - ``fan_step122`` back to back, as in ``fan_period``
+     - as ``fan_period``
+   * - ``bipyramid_step5_period``
+     - ``bipyramid_step5`` back to back, as in ``fan_period``
+     - as ``fan_period``
 
 The specification takes every triangle order of a full cluster at one
 triangle a cycle after the fill, as strips are, and holds every order to the
 cluster-period bound (sections "Pipeline and hazards" and "Cluster period").
-The last four runs, the rim-step runs, test that claim for fans and
-bipyramids whose rim is visited out of index order. The intake is judged
+The rim-step runs (``fan_steps_intake``, ``bipyramid_intake``,
+``same_bank_intake``) and the last three period runs test that claim for fans
+and bipyramids whose rim is visited out of index order. Steps 122 and 5 are
+the fan and the bipyramid that the present accumulator takes most slowly. The intake is judged
 against the strips' intake measured in the same run, so that the bound
 follows the strips if the fill changes.
 
@@ -1106,8 +1121,9 @@ On the single-path accumulator of commit 3917e0a ``fan_intake``,
 lane, 885 at two). On the accumulator of commit b0d4b6c, which gave up the
 hot vertex to any vertex that met the main path's sum, 89 of the 126 rim
 steps (261 to 288 cycles) and 25 of the 36 bipyramids (up to 289) took
-longer than the strips, and ``fan_five_period`` took 1,223 cycles at one
-lane. On the present accumulator (commit 0d47822) every record equals the
+longer than the strips, and ``fan_five_period``, ``fan_step122_period``
+and ``bipyramid_step5_period`` took 1,223, 1,225 and 1,223 cycles at one
+lane (``FAN_SOURCES`` set to that commit's RTL). On the present accumulator (commit 0d47822) every record equals the
 model's, and the runs give:
 
 .. list-table::
@@ -1137,6 +1153,12 @@ model's, and the runs give:
    * - ``fan_five_period``
      - 1,195 cycles
      - 812 cycles
+   * - ``fan_step122_period``
+     - 1,202 cycles
+     - 819 cycles
+   * - ``bipyramid_step5_period``
+     - 1,205 cycles
+     - 822 cycles
    * - ``fan_steps_intake`` (listed miss)
      - 6 of 126 steps over the strips' 260: steps 5, 10, 110, 112, 117 and
        122, 261 to 265 cycles
@@ -1150,7 +1172,9 @@ A bank takes one update a cycle of its hot vertex and one of its other
 vertices together (specification, section "Pipeline and hazards"). The steps
 that still stall send runs of rim vertices through one bank at two updates a
 cycle besides its hot vertex, for longer than the bank's queue and the slot
-buffer absorb.
+buffer absorb. Full clusters in the two slowest orders still keep the
+cluster-period bound, with 5 and 2 cycles to spare at one lane and 21 and 18
+at two.
 
 Accumulator benches
 -------------------

@@ -452,6 +452,12 @@ lanes):
   review, row Q2).
 * A run that names one vertex twice in every triangle.
 
+The stalls of the fans and of the pairs of fans in turn stay within the
+cluster period. Full clusters sent back to back in the slowest of those
+orders, the fan of rim step 122 and the pair of fans of rim step 5, take
+1,202 and 1,205 cycles a cluster at one lane and 819 and 822 at two, against
+at most 1,207 and 840 (``make bench-fan`` at 0d47822).
+
 The triangle pass ends when the triangle intake has sent its last triangle and
 the slot buffer, every queue and both paths of every bank are empty and no
 bank holds a hot vertex.

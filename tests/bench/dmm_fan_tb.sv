@@ -585,6 +585,8 @@ module dmm_fan_tb;
       end
       "same_bank_intake": step_intake_set("same_bank", 1'b0, 0);
       "fan_five_period": period_set("fan_five");
+      "fan_step122_period": period_set("fan_step122");
+      "bipyramid_step5_period": period_set("bipyramid_step5");
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

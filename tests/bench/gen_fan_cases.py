@@ -26,6 +26,8 @@ BIPYRAMID_RIM = 126
 PERIOD_STEP = 5
 PERIOD_CLUSTERS = 10
 SAME_BANK_STEP = 17
+SLOW_FAN_STEP = 122
+SLOW_BIPYRAMID_STEP = 5
 
 
 def load_model(model_dir):
@@ -177,6 +179,14 @@ def set_fan_five(g, rng):
     return g.streams_in_order([fan_step(g, rng, PERIOD_STEP) for _ in range(PERIOD_CLUSTERS)])
 
 
+def set_fan_step122(g, rng):
+    return g.streams_in_order([fan_step(g, rng, SLOW_FAN_STEP) for _ in range(PERIOD_CLUSTERS)])
+
+
+def set_bipyramid_step5(g, rng):
+    return g.streams_in_order([bipyramid(g, rng, SLOW_BIPYRAMID_STEP) for _ in range(PERIOD_CLUSTERS)])
+
+
 # rim steps of the clusters in order, for the sets that have them
 FAN_STEPS = list(range(1, RIM))
 BIPYRAMID_STEPS = [step for step in range(1, BIPYRAMID_RIM) if math.gcd(step, BIPYRAMID_RIM) == 1]
@@ -195,6 +205,8 @@ SETS = [
     ('bipyramid', set_bipyramid, 65, []),
     ('same_bank', set_same_bank, 66, []),
     ('fan_five', set_fan_five, 67, ['count_saturated']),
+    ('fan_step122', set_fan_step122, 68, ['count_saturated']),
+    ('bipyramid_step5', set_bipyramid_step5, 69, []),
 ]
 
 
