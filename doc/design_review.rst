@@ -1058,18 +1058,16 @@ rows below give the fix taken and the test or run of each.
        while every word check passes. It was an extra bench of all three
        sign-off configurations, so coverage and mutants would fail.
      - serious
-     - The locked bench is not changed. The sign-off configurations run
+     - In release 2.3 the sign-off configurations ran
        ``tests/bench/dmm_accum_paths_tb.sv`` in its place: the same
-       stimulus and word checks with a cycle model of both paths, failing on
-       the single-path RTL and on eight planted faults. ``make
-       bench-accum-locked`` runs the locked bench and fails only on a word
-       check.
-     - ``make bench-accum-paths`` (seeds 1 to 20), ``make
-       test-bench-accum-paths``, ``make bench-accum-locked``; sign-off
-       ``coverage`` and ``mutants``.
-     - closed in sign-off: coverage and mutants pass in all three
-       configurations with the paths bench; the locked bench stays a listed
-       miss
+       stimulus and word checks with a cycle model of both paths. In
+       release 2.4 the unit bench is no longer locked and has the cycle
+       model of both paths as well, and it runs again among the extra
+       benches.
+     - ``make bench-accum`` and ``make bench-accum-paths`` with their
+       planted faults (``make test-bench-accum``, ``make
+       test-bench-accum-paths``); sign-off ``coverage`` and ``mutants``.
+     - closed in release 2.4
    * - H2
      - At d9adda2 the specification still described the one-path bank and
        the interface specification the stalled periods.
@@ -1286,9 +1284,10 @@ and 2 of the review's bench:
        they pass.
      - ``make bench-accum-paths``, ``make test-bench-accum-paths``, ``make
        bench-fan`` and sign-off ``mutants`` in each configuration.
-     - open: sign-off ``mutants`` of ``foulard_dmm_1ghz`` at 472c077 stops
-       with an error after 224 s, because with no mutant on seed 1 of
-       ``dmm_accum_paths_tb`` does not pass
+     - closed in release 2.4: both accumulator benches model the 11-entry
+       queue of 0d47822 and pass (ec792df); the rim-step runs run by ``make
+       bench-fan-orders`` as a listed miss; sign-off ``mutants`` in runs
+       ``signoff_2_4_1ghz``, ``signoff_2_4_900`` and ``signoff_2_4_2l``
    * - Q2
      - A vertex made hot and then named in every other triangle stays hot,
        because its run never ends. A vertex of its bank named in every
@@ -1306,7 +1305,8 @@ and 2 of the review's bench:
        None of the bench-fan sets needs that.
      - The review's bench, case ``kept hot``, the same figures at seeds 1
        to 30.
-     - open
+     - open: listed among the orders that stall in the specification,
+       section "Pipeline and hazards"
    * - Q3
      - The specification says that a bank takes one update a cycle of its
        hot vertex and one of its other vertices. In an acquire cycle it
@@ -1317,7 +1317,8 @@ and 2 of the review's bench:
      - minor
      - The specification states both.
      - The review's bench, whose model follows the RTL here.
-     - open
+     - closed: the specification, section "Pipeline and hazards", states
+       both
    * - Q4
      - Project checks, sections "Shared-vertex bench" and "Accumulator
        paths bench", still describe release 2.3. They say that sign-off runs
@@ -1328,7 +1329,8 @@ and 2 of the review's bench:
      - minor
      - Both sections rewritten with the fix of Q1.
      - Review of the document with Q1.
-     - open
+     - closed: project checks, sections "Shared-vertex bench" and
+       "Accumulator benches", rewritten (f406cf8, 19a6485, b4c52d9)
    * - Q5
      - The main path's word and slot now come from twelve compares with the
        hot word, a find-first over 12 entries and a 12-way select. They
@@ -1346,7 +1348,9 @@ and 2 of the review's bench:
        51617f7, which moves the compares off it at 35.6 um2 a queue (that
        commit's estimate).
      - Placed and routed timing at 1.000 ns.
-     - open
+     - closed: with every path in, the final layouts meet setup at SS
+       with +39.1 ps (release 2.0's design, ``layout_2_4_b``) and +37.8 ps
+       (derivative, ``layout_2l_2_4_b``) in the flow
    * - Q6
      - The change adds 112 flops: 26 a queue (12 entries of 8 bits and a
        count, in place of 8 entries, two pointers and a count) and a 2-bit
@@ -1357,7 +1361,10 @@ and 2 of the review's bench:
      - Starting utilization measured on the first placement of each design
        against the outlines of 81c70ce and the die-area goals.
      - ``make check-floorplan`` on each placement; sign-off ``goals``.
-     - open: no placement was run in this review
+     - closed: at 11 entries the placed netlists start at 54.3% (500 rows
+       by 3,750 sites, 28,071 um2 of die, goal 28,200) and 54.4% (520 by
+       3,900, 30,331 um2, goal 30,500) (``layout_2_4_b``,
+       ``layout_2l_2_4_b``)
    * - Q7
      - Order of one vertex's updates. An acquire while the old hot vertex
        has updates waiting, a release in the cycle in which a triangle names
@@ -1408,3 +1415,14 @@ and 2 of the review's bench:
        cycle after a drain, a reset in mid-traffic with a dirty hot vertex)
        and its faults on the run counter and the release.
      - no case
+
+After the review the queue was cut to 11 entries (0d47822), so that the
+derivative's placed netlist starts within half a point of 54% on an outline
+within its die-area goal. The room rule became two updates at 10 queued and
+three at 9. The review's bench, with its model set to 11 entries, passed
+seeds 1 to 10 on 0d47822. ``make bench-fan`` on 0d47822 gives the figures
+that the specification states: the rim steps over the strips are 5, 10, 110,
+112, 117 and 122 (261 to 265 cycles), 10 of the 36 bipyramids take 262 to
+271, and the same-bank pair takes 290. Full clusters of the slowest fan (step
+122) and bipyramid (step 5) take 1,202 and 1,205 cycles at one lane and 819
+and 822 at two, within the cluster-period bound.
