@@ -1015,14 +1015,15 @@ test-check-gate-watch:
 # test fails if a listed miss is caught or any other mutant is missed, so the
 # list stays true.
 # The numbers are those of sign-off's draw for the design in use (release
-# 2.3's RTL). The derivative's second lane adds expressions to the draw, which
-# then numbers the same four changes 14, 105, 103 and 109. Its bench catches
-# 105, since the held-open entry register then loads the other lane's
+# 2.4's RTL). Release 2.0's draw no longer holds the result unit's change,
+# which the test still plants. The derivative's second lane adds expressions
+# to the draw, which then numbers the changes 14, 103, 101 and 109. Its bench
+# catches 103, since the held-open entry register then loads the other lane's
 # triangle-store reads.
 ifeq ($(BLOCK),foulard_dmm_2l)
-GATE_WATCH_NUMBERS := 14 105 103 109
+GATE_WATCH_NUMBERS := 14 103 101 109
 else
-GATE_WATCH_NUMBERS := 14 103 104 110
+GATE_WATCH_NUMBERS := 14 101 102 undrawn
 endif
 GATE_WATCH_MUTANTS := spass_unit_gate_open:$(word 1,$(GATE_WATCH_NUMBERS)):foulard_dmm:u_unit_gate_spass.u_cell \
 	shell_entry_gate_open:$(word 2,$(GATE_WATCH_NUMBERS)):dmm_shell:u_spass.g_lane[0].u_lane.g_entry[0].u_entry_gate.u_cell \
@@ -1326,18 +1327,18 @@ test-bench-stop:
 
 # Triangle runs that name one vertex in every triangle, at the ports, built and
 # run as bench-stop builds and runs its bench. It reads tests/cases/fan_run,
-# pair_run, fan_eight, fan_steps, bipyramid, same_bank, fan_five, fan_step122
-# and bipyramid_step5 (written by tests/bench/gen_fan_cases.py from the
-# model), and the top bench's torus and
+# fan_banks, pair_run, fan_eight, fan_steps, fan_steps_b3, bipyramid,
+# same_bank, fan_five, fan_step122 and bipyramid_step5 (written by
+# tests/bench/gen_fan_cases.py from the model), and the top bench's torus and
 # full sets for the torus runs, which measure the same figures on
 # strip-ordered clusters. make ci runs it at one and two lanes, and sign-off
-# runs the same runs among its extra benches. The two rim-step runs that
+# runs the same runs among its extra benches. The three rim-step runs that
 # judge every rim order fail on the present accumulator, a listed miss, so
 # they run apart, by make bench-fan-orders.
 FAN_BENCH := tests/bench/dmm_fan_tb.sv
-FAN_RUNS ?= fan_intake pair_intake fan_period torus_intake torus_period same_bank_intake fan_five_period \
-	fan_step122_period bipyramid_step5_period
-FAN_ORDER_RUNS := fan_steps_intake bipyramid_intake
+FAN_RUNS ?= fan_intake fan_banks_intake pair_intake fan_period torus_intake torus_period same_bank_intake \
+	fan_five_period fan_step122_period bipyramid_step5_period
+FAN_ORDER_RUNS := fan_steps_intake fan_steps_b3_intake bipyramid_intake
 FAN := $(CHECKS)/bench_fan
 FAN_SOURCES ?= $(RTL_SOURCES)
 FAN_PACKAGE ?= tb/dmm_tb_pkg.sv

@@ -571,6 +571,7 @@ module dmm_fan_tb;
     initial_reset();
     case (test_name)
       "fan_intake": intake_set("fan_run", worst);
+      "fan_banks_intake": intake_set("fan_banks", worst);
       "pair_intake": intake_set("pair_run", worst);
       "torus_intake": intake_set("torus", worst);
       "fan_period": period_set("fan_eight");
@@ -584,6 +585,10 @@ module dmm_fan_tb;
         step_intake_set("bipyramid", 1'b1, strips);
       end
       "same_bank_intake": step_intake_set("same_bank", 1'b0, 0);
+      "fan_steps_b3_intake": begin
+        strip_intake(strips);
+        step_intake_set("fan_steps_b3", 1'b1, strips);
+      end
       "fan_five_period": period_set("fan_five");
       "fan_step122_period": period_set("fan_step122");
       "bipyramid_step5_period": period_set("bipyramid_step5");
@@ -596,7 +601,7 @@ module dmm_fan_tb;
   initial begin
     string test;
     void'($value$plusargs("test=%s", test));
-    if (test == "fan_steps_intake")
+    if (test == "fan_steps_intake" || test == "fan_steps_b3_intake")
       watchdog_us = 1000;
     void'($value$plusargs("watchdog_us=%d", watchdog_us));
     #1;

@@ -28,6 +28,8 @@ PERIOD_CLUSTERS = 10
 SAME_BANK_STEP = 17
 SLOW_FAN_STEP = 122
 SLOW_BIPYRAMID_STEP = 5
+# a centre in each bank, in bank order
+BANK_CENTRES = [0, 1, 2, 3]
 
 
 def load_model(model_dir):
@@ -63,6 +65,17 @@ def fan_step(g, rng, step):
     rim = [1 + (step * j) % RIM for j in range(257)]
     triangles = [(0, rim[j], rim[j + 1]) for j in range(256)]
     return with_triangles(cluster, triangles)
+
+
+def fan_step_centred(g, rng, step, centre):
+    """fan_step with its centre given the number centre: vertices 0 and centre
+    trade numbers, so the geometry and the rim order stay those of fan_step."""
+    cluster = fan_step(g, rng, step)
+    trade = {0: centre, centre: 0}
+    points = cluster.grid_points
+    points[0], points[centre] = points[centre], points[0]
+    cluster.triangles = [tuple(trade.get(v, v) for v in t) for t in cluster.triangles]
+    return cluster
 
 
 def bipyramid(g, rng, step, bottom=1, stand_in=None):
@@ -187,6 +200,14 @@ def set_bipyramid_step5(g, rng):
     return g.streams_in_order([bipyramid(g, rng, SLOW_BIPYRAMID_STEP) for _ in range(PERIOD_CLUSTERS)])
 
 
+def set_fan_banks(g, rng):
+    return g.streams_in_order([fan_step_centred(g, rng, 1, centre) for centre in BANK_CENTRES])
+
+
+def set_fan_steps_b3(g, rng):
+    return g.streams_in_order([fan_step_centred(g, rng, step, 3) for step in FAN_STEPS])
+
+
 # rim steps of the clusters in order, for the sets that have them
 FAN_STEPS = list(range(1, RIM))
 BIPYRAMID_STEPS = [step for step in range(1, BIPYRAMID_RIM) if math.gcd(step, BIPYRAMID_RIM) == 1]
@@ -194,6 +215,7 @@ STEPS = {
     'fan_steps': FAN_STEPS,
     'bipyramid': BIPYRAMID_STEPS,
     'same_bank': [SAME_BANK_STEP],
+    'fan_steps_b3': FAN_STEPS,
 }
 
 # name, builder, seed, end-record flags that every cluster of the set carries
@@ -207,6 +229,8 @@ SETS = [
     ('fan_five', set_fan_five, 67, ['count_saturated']),
     ('fan_step122', set_fan_step122, 68, ['count_saturated']),
     ('bipyramid_step5', set_bipyramid_step5, 69, []),
+    ('fan_steps_b3', set_fan_steps_b3, 70, ['count_saturated']),
+    ('fan_banks', set_fan_banks, 71, ['count_saturated']),
 ]
 
 
@@ -277,6 +301,7 @@ def main():
     m, g = load_model(arguments.model)
     centres = eight_fans()[3]
     print('fan_eight  centres %s in banks %s' % (centres, [bank(c) for c in centres]))
+    print('fan_banks  centres %s in banks %s' % (BANK_CENTRES, [bank(c) for c in BANK_CENTRES]))
     print('bipyramid  poles 0 and 1 in banks %d and %d, same_bank poles 0 and 5 in banks %d and %d'
           % (bank(0), bank(1), bank(0), bank(5)))
     for name, builder, seed, flags_meant in SETS:
