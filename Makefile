@@ -1328,16 +1328,16 @@ test-bench-stop:
 # Triangle runs that name one vertex in every triangle, at the ports, built and
 # run as bench-stop builds and runs its bench. It reads tests/cases/fan_run,
 # fan_banks, pair_run, fan_eight, fan_steps, fan_steps_b3, bipyramid,
-# same_bank, fan_five, fan_step122 and bipyramid_step5 (written by
-# tests/bench/gen_fan_cases.py from the model), and the top bench's torus and
-# full sets for the torus runs, which measure the same figures on
-# strip-ordered clusters. make ci runs it at one and two lanes, and sign-off
+# same_bank, fan_five, fan_step122, fan_step10_b3 and bipyramid_step5
+# (written by tests/bench/gen_fan_cases.py from the model), and the top
+# bench's torus and full sets for the torus runs, which measure the same
+# figures on strip-ordered clusters. make ci runs it at one and two lanes, and sign-off
 # runs the same runs among its extra benches. The three rim-step runs that
 # judge every rim order fail on the present accumulator, a listed miss, so
 # they run apart, by make bench-fan-orders.
 FAN_BENCH := tests/bench/dmm_fan_tb.sv
 FAN_RUNS ?= fan_intake fan_banks_intake pair_intake fan_period torus_intake torus_period same_bank_intake \
-	fan_five_period fan_step122_period bipyramid_step5_period
+	fan_five_period fan_step122_period fan_step10_b3_period bipyramid_step5_period
 FAN_ORDER_RUNS := fan_steps_intake fan_steps_b3_intake bipyramid_intake
 FAN := $(CHECKS)/bench_fan
 FAN_SOURCES ?= $(RTL_SOURCES)

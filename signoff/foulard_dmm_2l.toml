@@ -163,15 +163,16 @@ plusargs = ["+test=apb_reset +seed=1", "+test=core_reset +seed=1"]
 # shared vertices: a fan of 256 triangles around one vertex, the same around a
 # vertex of each bank, and triangles (5, 6, r), each against the strips; full
 # clusters sent as eight fans of 32 triangles, as the torus, as the fans of rim
-# steps 5 and 122 and as the bipyramid of step 5, against the cluster-period
-# bound. The runs over every rim order fail on the present accumulator and run
+# steps 5 and 122, as the fan of step 10 around a vertex of bank 3 and as the
+# bipyramid of step 5, against the cluster-period bound. The runs over every rim order fail on the present accumulator and run
 # apart, by make bench-fan-orders, as a listed miss.
 [[extra_bench]]
 top = "dmm_fan_tb"
 files = ["tb/dmm_tb_pkg.sv", "tests/bench/dmm_fan_tb.sv"]
 plusargs = ["+test=fan_intake +seed=1", "+test=fan_banks_intake +seed=1", "+test=pair_intake +seed=1", "+test=fan_period +seed=1",
     "+test=torus_intake +seed=1", "+test=torus_period +seed=1", "+test=same_bank_intake +seed=1",
-    "+test=fan_five_period +seed=1", "+test=fan_step122_period +seed=1", "+test=bipyramid_step5_period +seed=1"]
+    "+test=fan_five_period +seed=1", "+test=fan_step122_period +seed=1",
+    "+test=fan_step10_b3_period +seed=1", "+test=bipyramid_step5_period +seed=1"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -592,6 +592,7 @@ module dmm_fan_tb;
       "fan_five_period": period_set("fan_five");
       "fan_step122_period": period_set("fan_step122");
       "bipyramid_step5_period": period_set("bipyramid_step5");
+      "fan_step10_b3_period": period_set("fan_step10_b3");
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

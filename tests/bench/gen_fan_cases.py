@@ -28,6 +28,7 @@ PERIOD_CLUSTERS = 10
 SAME_BANK_STEP = 17
 SLOW_FAN_STEP = 122
 SLOW_BIPYRAMID_STEP = 5
+SLOW_B3_STEP = 10
 # a centre in each bank, in bank order
 BANK_CENTRES = [0, 1, 2, 3]
 
@@ -204,6 +205,10 @@ def set_fan_banks(g, rng):
     return g.streams_in_order([fan_step_centred(g, rng, 1, centre) for centre in BANK_CENTRES])
 
 
+def set_fan_step10_b3(g, rng):
+    return g.streams_in_order([fan_step_centred(g, rng, SLOW_B3_STEP, 3) for _ in range(PERIOD_CLUSTERS)])
+
+
 def set_fan_steps_b3(g, rng):
     return g.streams_in_order([fan_step_centred(g, rng, step, 3) for step in FAN_STEPS])
 
@@ -231,6 +236,7 @@ SETS = [
     ('bipyramid_step5', set_bipyramid_step5, 69, []),
     ('fan_steps_b3', set_fan_steps_b3, 70, ['count_saturated']),
     ('fan_banks', set_fan_banks, 71, ['count_saturated']),
+    ('fan_step10_b3', set_fan_step10_b3, 72, ['count_saturated']),
 ]
 
 
