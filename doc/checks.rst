@@ -134,8 +134,10 @@ signoff`` builds the layout and the views first.
      - ``make bench-fan`` (``tests/bench/dmm_fan_tb.sv``)
      - every run ends with BENCH PASS
      - by hand: three runs fail on the single-path accumulator of commit
-       3917e0a, and ``fan_five_period``, ``fan_step122_period`` and
-       ``bipyramid_step5_period`` on the accumulator of commit b0d4b6c.
+       3917e0a, and ``fan_five_period``, ``fan_step122_period``,
+       ``fan_step10_b3_period`` and ``bipyramid_step5_period`` on the
+       accumulator of commit b0d4b6c; ``fan_banks_intake`` on sign-off's
+       mutant 9 (section "Surviving mutants").
        ``make bench-fan-orders`` fails on the present accumulator,
        a listed miss (section "Shared-vertex bench")
    * - The accumulator's banks, cycle by cycle
@@ -996,6 +998,12 @@ its last.
      - 1
      - (0, a, a + 1) round the rim of the model's fan geometry, twice round
        its 127 rim vertices and two more, so vertex 0 is in every triangle
+   * - ``fan_banks``
+     - 4
+     - the ``fan_steps`` order of step 1 with the centre numbered 0, 1, 2
+       and 3, one cluster each: a centre in each of the four banks. The
+       centre and the vertex whose number it takes trade places, so the
+       geometry is that of ``fan_steps``
    * - ``pair_run``
      - 2
      - (5, 6, r) with r random, then (10, 11, 12 + j mod 100)
@@ -1012,6 +1020,10 @@ its last.
        geometry, with r(j) = 1 + (m x j mod 127). Cluster k has the rim step
        m = k + 1, so every step from 1 to 126 is taken once. Step 1 is the
        order of ``fan_run``.
+   * - ``fan_steps_b3``
+     - 126
+     - as ``fan_steps``, with the centre numbered 3 (bank 3) as in
+       ``fan_banks``
    * - ``bipyramid``
      - 36
      - two fans taken in turn round one rim of 126 vertices, (0, s(j), s(j +
@@ -1030,6 +1042,9 @@ its last.
    * - ``fan_step122``
      - 10
      - the ``fan_steps`` order of step 122, in every cluster
+   * - ``fan_step10_b3``
+     - 10
+     - the ``fan_steps_b3`` order of step 10, in every cluster
    * - ``bipyramid_step5``
      - 10
      - the ``bipyramid`` order of step 5, in every cluster
@@ -1049,6 +1064,9 @@ top bench's ``torus`` and ``full`` sets. The sets with a rim step also hold
        the triangles are offered in every cycle, and the sink is always ready.
      - the cycles from the first triangle beat taken to the last, both
        counted, are at most 256 + 12 (the fill of the triangle pass)
+   * - ``fan_banks_intake``
+     - each cluster of ``fan_banks`` as in ``fan_intake``
+     - as ``fan_intake``
    * - ``pair_intake``
      - each cluster of ``pair_run`` as in ``fan_intake``
      - as ``fan_intake``
@@ -1069,6 +1087,9 @@ top bench's ``torus`` and ``full`` sets. The sets with a rim step also hold
        cluster of ``fan_steps`` as in ``fan_intake``.
      - ``torus_intake`` passes, and every cluster of ``fan_steps`` takes at
        most the strips' intake
+   * - ``fan_steps_b3_intake``
+     - as ``fan_steps_intake``, with ``fan_steps_b3``
+     - as ``fan_steps_intake``
    * - ``bipyramid_intake``
      - as ``fan_steps_intake``, with ``bipyramid``
      - as ``fan_steps_intake``
@@ -1083,6 +1104,9 @@ top bench's ``torus`` and ``full`` sets. The sets with a rim step also hold
    * - ``fan_step122_period``
      - ``fan_step122`` back to back, as in ``fan_period``
      - as ``fan_period``
+   * - ``fan_step10_b3_period``
+     - ``fan_step10_b3`` back to back, as in ``fan_period``
+     - as ``fan_period``
    * - ``bipyramid_step5_period``
      - ``bipyramid_step5`` back to back, as in ``fan_period``
      - as ``fan_period``
@@ -1090,10 +1114,13 @@ top bench's ``torus`` and ``full`` sets. The sets with a rim step also hold
 The specification takes every triangle order of a full cluster at one
 triangle a cycle after the fill, as strips are, and holds every order to the
 cluster-period bound (sections "Pipeline and hazards" and "Cluster period").
-The rim-step runs (``fan_steps_intake``, ``bipyramid_intake``,
-``same_bank_intake``) and the last three period runs test that claim for fans
-and bipyramids whose rim is visited out of index order. Steps 122 and 5 are
-the fan and the bipyramid that the present accumulator takes most slowly. The intake is judged
+The rim-step runs (``fan_steps_intake``, ``fan_steps_b3_intake``,
+``bipyramid_intake``, ``same_bank_intake``) and the last four period runs
+test that claim for fans and bipyramids whose rim is visited out of index
+order. Steps 122 and 5 are the fan around vertex 0 and the bipyramid that
+the present accumulator takes most slowly, and step 10 the slowest fan
+around vertex 3. ``fan_banks_intake`` takes a fan around a vertex of each
+bank, since each bank has its own queue and hot path. The intake is judged
 against the strips' intake measured in the same run, so that the bound
 follows the strips if the fill changes.
 
@@ -1109,11 +1136,11 @@ an error line that names its step.
 
 ``make bench-fan`` builds and runs the bench as ``make bench-stop`` does, with
 the design file's period and defines, and ``FAN_SOURCES`` runs it on other RTL.
-It runs every run but ``fan_steps_intake`` and ``bipyramid_intake``. ``make
-ci`` runs it at one and two lanes, and the three sign-off configurations run
-the same runs among their extra benches. The two runs over every rim order
-fail on the present accumulator and run apart, by ``make bench-fan-orders``,
-as a listed miss: a failing extra bench would fail sign-off's ``mutants``
+It runs every run but ``fan_steps_intake``, ``fan_steps_b3_intake`` and
+``bipyramid_intake``. ``make ci`` runs it at one and two lanes, and the three
+sign-off configurations run the same runs among their extra benches. The
+three runs over every rim order fail on the present accumulator and run
+apart, by ``make bench-fan-orders``, as a listed miss: a failing extra bench would fail sign-off's ``mutants``
 check, whose runs must all pass with no mutant on.
 
 On the single-path accumulator of commit 3917e0a ``fan_intake``,
@@ -1121,9 +1148,10 @@ On the single-path accumulator of commit 3917e0a ``fan_intake``,
 lane, 885 at two). On the accumulator of commit b0d4b6c, which gave up the
 hot vertex to any vertex that met the main path's sum, 89 of the 126 rim
 steps (261 to 288 cycles) and 25 of the 36 bipyramids (up to 289) took
-longer than the strips, and ``fan_five_period``, ``fan_step122_period``
-and ``bipyramid_step5_period`` took 1,223, 1,225 and 1,223 cycles at one
-lane (``FAN_SOURCES`` set to that commit's RTL). On the present accumulator (commit 0d47822) every record equals the
+longer than the strips, and ``fan_five_period``, ``fan_step122_period``,
+``fan_step10_b3_period`` and ``bipyramid_step5_period`` took 1,223, 1,225,
+1,233 and 1,223 cycles at one lane (``FAN_SOURCES`` set to that commit's
+RTL). On the present accumulator (commit 0d47822) every record equals the
 model's, and the runs give:
 
 .. list-table::
@@ -1135,6 +1163,9 @@ model's, and the runs give:
    * - ``fan_intake``
      - 260 cycles, ``tri_ready`` low in 4
      - 260 cycles, low in 4
+   * - ``fan_banks_intake``
+     - 260 cycles for each cluster, low in 4
+     - 260 cycles for each cluster, low in 4
    * - ``pair_intake``
      - 260 cycles for each cluster, low in 4
      - 260 cycles for each cluster, low in 4
@@ -1156,12 +1187,18 @@ model's, and the runs give:
    * - ``fan_step122_period``
      - 1,202 cycles
      - 819 cycles
+   * - ``fan_step10_b3_period``
+     - 1,203 cycles
+     - 820 cycles
    * - ``bipyramid_step5_period``
      - 1,205 cycles
      - 822 cycles
    * - ``fan_steps_intake`` (listed miss)
      - 6 of 126 steps over the strips' 260: steps 5, 10, 110, 112, 117 and
        122, 261 to 265 cycles
+     - the same
+   * - ``fan_steps_b3_intake`` (listed miss)
+     - 4 of 126 steps over 260: steps 5, 10, 117 and 122, 262 to 267 cycles
      - the same
    * - ``bipyramid_intake`` (listed miss)
      - 10 of 36 steps over 260: 5, 17, 29, 43, 53, 73, 83, 97, 109 and 121,
@@ -1172,9 +1209,9 @@ A bank takes one update a cycle of its hot vertex and one of its other
 vertices together (specification, section "Pipeline and hazards"). The steps
 that still stall send runs of rim vertices through one bank at two updates a
 cycle besides its hot vertex, for longer than the bank's queue and the slot
-buffer absorb. Full clusters in the two slowest orders still keep the
-cluster-period bound, with 5 and 2 cycles to spare at one lane and 21 and 18
-at two.
+buffer absorb. Full clusters in the three slowest orders still keep the
+cluster-period bound, with 5, 4 and 2 cycles to spare at one lane and 21, 20
+and 18 at two.
 
 Accumulator benches
 -------------------

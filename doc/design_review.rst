@@ -1423,6 +1423,8 @@ three at 9. The review's bench, with its model set to 11 entries, passed
 seeds 1 to 10 on 0d47822. ``make bench-fan`` on 0d47822 gives the figures
 that the specification states: the rim steps over the strips are 5, 10, 110,
 112, 117 and 122 (261 to 265 cycles), 10 of the 36 bipyramids take 262 to
-271, and the same-bank pair takes 290. Full clusters of the slowest fan (step
-122) and bipyramid (step 5) take 1,202 and 1,205 cycles at one lane and 819
-and 822 at two, within the cluster-period bound.
+271, and the same-bank pair takes 290. Around vertex 3 (bank 3) rim steps 5,
+10, 117 and 122 take 262 to 267 cycles. Full clusters of the slowest fans
+(step 122 around vertex 0, step 10 around vertex 3) and bipyramid (step 5)
+take 1,202, 1,203 and 1,205 cycles at one lane and 819, 820 and 822 at two,
+within the cluster-period bound.

@@ -430,16 +430,18 @@ vertex are applied in triangle order.
 
 A bank takes one update a cycle of its hot vertex and one of all its other
 vertices together. The queue and the slot buffer absorb short runs above that
-rate. A fan of 256 triangles around one vertex whose rim runs in index order,
-120 of the 126 rim steps below, 26 of the 36 pairs of fans in turn and the
-triangles (5, 6, r) are taken at one a cycle after the fill, as strips are.
+rate. A fan of 256 triangles around a vertex of any bank whose rim runs in
+index order, 120 of the 126 rim steps below around vertex 0 and 122 around
+vertex 3, 26 of the 36 pairs of fans in turn and the triangles (5, 6, r) are
+taken at one a cycle after the fill, as strips are.
 Orders that name the other vertices of one bank more than once a cycle for
 longer than the queue absorbs stall (``make bench-fan``, at one and at two
 lanes):
 
 * Fans (0, r(j), r(j+1)) with r(j) = 1 + (mj mod 127) whose rim crosses one
-  bank in long runs. Steps 5, 10, 110, 112, 117 and 122 of the 126 take 261
-  to 265 cycles for 256 triangles.
+  bank in long runs. Around vertex 0, steps 5, 10, 110, 112, 117 and 122 of
+  the 126 take 261 to 265 cycles for 256 triangles; around vertex 3 (bank 3),
+  steps 5, 10, 117 and 122 take 262 to 267.
 * Two fans taken in turn around one rim, for 10 of the 36 rim steps that are
   coprime to 126, take 262 to 271 cycles. The hot path takes one pole, and the
   rim's runs through that pole's bank go to the main path.
@@ -454,9 +456,10 @@ lanes):
 
 The stalls of the fans and of the pairs of fans in turn stay within the
 cluster period. Full clusters sent back to back in the slowest of those
-orders, the fan of rim step 122 and the pair of fans of rim step 5, take
-1,202 and 1,205 cycles a cluster at one lane and 819 and 822 at two, against
-at most 1,207 and 840 (``make bench-fan`` at 0d47822).
+orders, the fan of rim step 122 around vertex 0, that of step 10 around
+vertex 3 and the pair of fans of rim step 5, take 1,202, 1,203 and 1,205
+cycles a cluster at one lane and 819, 820 and 822 at two, against at most
+1,207 and 840 (``make bench-fan`` on 0d47822's RTL).
 
 The triangle pass ends when the triangle intake has sent its last triangle and
 the slot buffer, every queue and both paths of every bank are empty and no
