@@ -449,9 +449,10 @@ pictures: $(PLACE_DB)
 
 # Every figure of the integration notes, from the final database with the
 # views' parasitics (one corner a session), the views, the routed netlist and
-# the sign-off report of the same DEF. A figure that cannot be had fails.
+# the sign-off report of the same DEF (the derivative's own run for the
+# derivative). A figure that cannot be had fails.
 INTEGRATION := $(BUILD)/integration
-SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
+SIGNOFF_REPORT ?= $(if $(filter foulard_dmm_2l,$(BLOCK)),$(SIGNOFF_2L_OUT),$(SIGNOFF_OUT))/report.json
 FLOW_INPUTS := rtl constraints flow tools/synth.tcl designs
 .PHONY: integration-figures
 integration-figures: $(FINAL_DB) $(VIEWS)/$(DESIGN).lef $(ALLOWED_LIST)

@@ -1150,8 +1150,8 @@ hot vertex to any vertex that met the main path's sum, 89 of the 126 rim
 steps (261 to 288 cycles) and 25 of the 36 bipyramids (up to 289) took
 longer than the strips, and ``fan_five_period``, ``fan_step122_period``,
 ``fan_step10_b3_period`` and ``bipyramid_step5_period`` took 1,223, 1,225,
-1,233 and 1,223 cycles at one lane (``FAN_SOURCES`` set to that commit's
-RTL). On the present accumulator (commit 0d47822) every record equals the
+1,233 and 1,223 cycles at one lane and 840, 842, 850 and 840 at two
+(``FAN_SOURCES`` set to that commit's RTL). On the present accumulator (commit 0d47822) every record equals the
 model's, and the runs give:
 
 .. list-table::
@@ -2826,3 +2826,29 @@ being served can show at the ports.
        slave is still in reset and is dropped. With both clocks running, as
        the interface specification requires during a reset, no port shows
        the change.
+
+Release 2.4
+~~~~~~~~~~~
+
+Release 2.4's RTL changes sign-off's draw. In release 2.0's configuration
+the clock-only changes are 14 (the lane's unit-gate enable stuck at 1), 101
+(the enable of the lane's first triangle-buffer entry gate stuck at 1) and
+102 (``vs_read`` of the triangle intake stuck at 1); the result unit's change
+is no longer drawn, and ``make test-gate-watch-mutants`` still plants it,
+under the label ``undrawn``. In the derivative's they are 14, 103 (the entry
+gate, caught by sign-off's run ``throughput``), 101 (``vs_read``) and 109
+(the result unit's enable). The gate watch catches each of them but the
+entry gate, as before.
+
+Mutant 9 of both draws inverts ``enqueue[p] & hot_valid`` in bank 3's
+``port_named``. A triangle that names the hot vertex then does not restart
+the run counter, so the run ends while the centre is still named and a
+backlog lets another vertex take the hot path. It survived the first
+sign-off runs of release 2.4, at commit 8c1e13b, since every fan of the
+shared-vertex bench had its centre in bank 0. Planted by hand in bank 3 of a
+copy of the RTL, it makes a fan around vertex 3 take 286 cycles for 256
+triangles, against 260 without it, and ``fan_banks_intake`` (since 54da856)
+fails on it. In the record runs ``signoff_2_4_1ghz`` and ``signoff_2_4_2l``
+that run catches it, and each configuration catches 29 of 30 mutants
+(96.7%) and 18 of 20 in control logic (90.0%). The survivors are 14, 101 and
+102 in release 2.0's configuration and 14, 101 and 109 in the derivative's.

@@ -2559,6 +2559,156 @@ In the 900 MHz bin release 2.3's layout of release 2.0's design draws
 first high accumulator macro, since the fourth ``VSS`` column now feeds the
 east edge.
 
+Release 2.4: the hot vertex kept through its run
+------------------------------------------------
+
+Release 2.4 keeps a vertex on its bank's hot path until two triangles in a
+row have not named it, and issues its updates from anywhere in the bank's
+queue (specification, section "Pipeline and hazards"). Registers, ``ID``
+(0x444D4D03), ports and the order of the pins are unchanged. The outlines
+grow, so each design needs its new abstract.
+
+Release 2.3 stated above that a cluster fed with meshes ordered for a vertex
+cache keeps the cluster period of strip-ordered ones. That held for the
+orders it measured. Fans whose rim crosses the centre's bank in long runs
+took up to 1,233 cycles a cluster at one lane and 850 at two, over the
+stated period. In release 2.4 full clusters of the slowest fan and
+bipyramid orders found take at most 1,205 cycles at one lane and 822 at two
+(``make bench-fan``), within the stated 1,207 and 840. Such a cluster's
+triangles can still take up to 11 cycles more than a strip-ordered
+cluster's, in 20 of the 288 rim orders of the shared-vertex bench (project
+checks, section "Shared-vertex bench").
+
+For the integrator
+~~~~~~~~~~~~~~~~~~
+
+* Outline. Release 2.0's design has a die of 204.66 x 137.16 um with a core
+  of 202.50 x 135.00 um at (1.08, 1.08) um. The derivative has a die of
+  212.76 x 142.56 um with a core of 210.60 x 140.40 um.
+* Pins. Each interface keeps its edge, layer and order, and its span grows
+  with its edge. The spans in release 2.0's design, from the figures run:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Interface
+       - Edge, layer
+       - Span (um)
+       - Pitch (um)
+     * - Triangle stream
+       - west, M4
+       - y 2.076 to 14.172
+       - 0.144 to 0.192
+     * - Vertex stream
+       - west, M4
+       - y 15.228 to 42.492
+       - 0.192 to 0.240
+     * - Result stream
+       - east, M4
+       - y 2.076 to 69.276
+       - 0.480 to 0.528
+     * - Scan chains
+       - south, M5
+       - x 4.188 to 62.988
+       - 1.872 to 1.920
+     * - Test controls
+       - south, M5
+       - x 65.100 to 66.156
+       - 1.056
+     * - Core clock and reset
+       - south, M5
+       - x 99.756 to 100.764
+       - 1.008
+     * - APB clock, reset and bus
+       - south, M5
+       - x 109.164 to 152.220
+       - 0.480 to 0.528
+
+  In the derivative the same spans are, west: y 2.172 to 14.748 and 15.804
+  to 44.172 um; east: y 2.172 to 72.012 um; south: x 4.380 to 65.484, 67.692
+  to 68.748, 103.692 to 104.796 and 113.484 to 158.268 um.
+* Straps. In release 2.0's design the M8 and M9 straps of each rail stay 2.0
+  um wide, one every 8.0 um: ``VDD`` has 25 on M9 (x 7.08 to 199.08 um) and
+  17 on M8, ``VSS`` 26 on M9 (x 3.08 to 203.08 um) and 17 on M8. The
+  derivative keeps one every 6.0 um: 35 ``VDD`` and 35 ``VSS`` straps on M9,
+  23 ``VDD`` and 24 ``VSS`` straps on M8.
+* Bumps and feed points. The bumps stay on the 50 um grid of each rail, 12
+  a rail, over 24 M9 straps in release 2.0's design and 33 in the
+  derivative.
+* Clock. The timing models carry the new trees' insertion delays, so the
+  cluster's tree must balance each ``clk`` pin at the new mean register
+  arrival at SS: 246.2 ps in release 2.0's design and 261.9 ps in the
+  derivative.
+
+Figures
+~~~~~~~
+
+.. list-table:: Both designs at 1.000 ns in releases 2.3 and 2.4
+   :header-rows: 1
+
+   * - Item
+     - Release 2.3, release 2.0's design
+     - Release 2.4, release 2.0's design
+     - Release 2.3, derivative
+     - Release 2.4, derivative
+   * - Layout
+     - ``layout_2_3_c``
+     - ``layout_2_4_b``
+     - ``layout_2l_2_3_b``
+     - ``layout_2l_2_4_b``
+   * - Die
+     - 203.04 x 136.08 um
+     - 204.66 x 137.16 um
+     - 211.14 x 141.48 um
+     - 212.76 x 142.56 um
+   * - Power on the workload, TT
+     - 69.450 mW
+     - 69.437 mW
+     - 66.924 mW
+     - 66.842 mW
+   * - IR drop on the workload (``VDD``, ``VSS``)
+     - 1.85%, 1.71%
+     - 1.71%, 1.71%
+     - 1.33%, 1.32%
+     - 1.24%, 1.35%
+   * - ``clk`` insertion at the registers, SS (minimum, mean, maximum)
+     - 222.6, 258.4, 283.0 ps
+     - 218.0, 246.2, 262.7 ps
+     - 243.6, 265.2, 280.1 ps
+     - 243.5, 261.9, 275.7 ps
+   * - Setup at SS, hold at FF in both modes
+     - +41.6, +6.9 ps
+     - +45.1, +7.4 ps
+     - +28.0, +6.7 ps
+     - +44.2, +5.9 ps
+   * - Hold cells: all (port path, macro input, other register, scan input)
+     - 626 (237, 54, 181, 154)
+     - 983 (278, 159, 391, 155)
+     - 1,000 (279, 260, 281, 180)
+     - 1,057 (657, 40, 229, 131)
+   * - Idle and full-load standard-cell power, TT
+     - 0.929 and 9.008 mW, 10.3%
+     - 0.917 and 9.033 mW, 10.1%
+     - 0.967 and 12.590 mW, 7.7%
+     - 0.976 and 12.497 mW, 7.8%
+   * - Cluster period: workload, eight fans of 32, fan of rim step 10
+       around vertex 3
+     - 1,194, 1,195 and 1,233 cycles
+     - 1,194, 1,195 and 1,203 cycles
+     - 811, 812 and 850 cycles
+     - 811, 812 and 820 cycles
+
+The release 2.4 figures come from runs ``signoff_2_4_1ghz`` and
+``signoff_2_4_2l``, ``make integration-figures``, ``make hold-classes`` and
+``make check-power`` on those layouts, and the last row's third figure from
+``fan_step10_b3_period`` of ``make bench-fan``, for release 2.3 with
+``FAN_SOURCES`` set to its accumulator's commit (b0d4b6c).
+
+In the 900 MHz bin release 2.4's layout of release 2.0's design draws
+64.533 mW on the workload at TT and drops 1.58% on ``VDD`` and on ``VSS``,
+with setup +156.1 ps at SS and hold +7.4 ps at FF (run ``signoff_2_4_900``).
+No full-load estimate of the drop was made in release 2.4.
+
 What the views leave out
 ------------------------
 

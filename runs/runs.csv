@@ -65,3 +65,11 @@ signoff_2_3_1ghz,release.rst,signoff,,,,,0,8863.6,,41.6,6.9,release 2.0 layout_2
 signoff_2_3_900,release.rst,signoff,,,,,0,8863.6,,152.6,6.9,release 2.0 layout_2_3_c at 1.111 ns: signoff run signoff/foulard_dmm.toml -j 4 --record: SIGNOFF FAIL 27 passed; failed: goals; IR VDD 1.71% VSS 1.58%; 64.544 mW
 signoff_2_3_2l,release.rst,signoff,,,,,0,10045.3,,28.0,6.7,derivative layout_2l_2_3_b: signoff run signoff/foulard_dmm_2l.toml -j 4 --record: SIGNOFF PASS 29 passed; IR VDD 1.33% VSS 1.32%; 66.924 mW; cluster 811 cycles; mutants 96.7/90.0
 ci_2_3,release.rst,ci,,,,,,,,,,make ci in a fresh clone of b37cbdd with an empty HOME: 35 passed 0 failed in 689 s (fdf3dec: 34 passed and test-check-spares failed)
+layout_2_4_a,release.rst,groute,24.5,,,,,,54.4,,,release 2.0's design at 81c70ce (12-entry queue) on k = 250 (500 x 3750): placed at 54.4% without spares; stopped after global routing
+layout_2l_2_4_a,release.rst,groute,,,,,,,54.6,,,derivative at 81c70ce (12-entry queue) on k = 260 (520 x 3900): placed at 54.6% without spares; stopped after global routing; the queue was cut to 11 entries
+layout_2_4_b,release.rst,final,39.1,0,8.2,0,0,9224.5,56.4,45.1,7.4,release 2.0's release 2.4 layout at 0d47822: die 204.66 x 137.16 um (28071 um2); placed at 54.3% without spares; global route +30.3 ps; 983 hold cells; SLVT 15.2%
+layout_2l_2_4_b,release.rst,final,37.8,0,8.0,0,0,10392.4,56.1,44.2,5.9,derivative's release 2.4 layout at 0d47822: die 212.76 x 142.56 um (30331 um2); placed at 54.4% without spares; global route +25.1 ps; 1057 hold cells; SLVT 10.0%
+signoff_2_4_1ghz,release.rst,signoff,,,,,0,9099.2,,45.1,7.4,release 2.0 layout_2_4_b at 395aad1: signoff run signoff/foulard_dmm_1ghz.toml -j 4 --record: SIGNOFF PASS 29 passed; die 28071 of 28200 um2; IR VDD 1.71% VSS 1.71%; 69.437 mW; mutants 96.7/90.0 (survivors 14 101 102)
+signoff_2_4_900,release.rst,signoff,,,,,0,9099.2,,156.1,7.4,release 2.0 layout_2_4_b at 1.111 ns at 1457d32: signoff run signoff/foulard_dmm.toml -j 4 --record: SIGNOFF PASS 28 passed; die 28071 of 28200 um2; IR VDD 1.58% VSS 1.58%; 64.533 mW; mutants 96.7/90.0 (survivors 14 101 102)
+signoff_2_4_2l,release.rst,signoff,,,,,0,10261.3,,44.2,5.9,derivative layout_2l_2_4_b at 395aad1: signoff run signoff/foulard_dmm_2l.toml -j 4 --record: SIGNOFF PASS 29 passed; die 30331 of 30500 um2; IR VDD 1.24% VSS 1.35%; 66.842 mW; cluster 811 cycles; mutants 96.7/90.0 (survivors 14 101 109)
+ci_2_4,release.rst,ci,,,,,,,,,,make ci in a fresh clone of 1457d32 with an empty HOME: 37 passed 0 failed in 1040 s (beside a sign-off run on the same machine)

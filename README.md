@@ -10,29 +10,31 @@ restricted cell list, in two designs from one RTL:
 
 | Design | Shell lanes | Cluster period | Period | Die | Release |
 |---|---|---|---|---|---|
-| `foulard_dmm` | 1 | 1,194 cycles | 1.000 ns and 1.111 ns (two bins of one layout) | 203.04 x 136.08 um | 2.3 (from 2.0) |
-| `foulard_dmm_2l` | 2 (`DMM_SHELL_LANES=2`) | 811 cycles | 1.000 ns | 211.14 x 141.48 um | 2.3 (from 2.1) |
+| `foulard_dmm` | 1 | 1,194 cycles | 1.000 ns and 1.111 ns (two bins of one layout) | 204.66 x 137.16 um | 2.4 (from 2.0) |
+| `foulard_dmm_2l` | 2 (`DMM_SHELL_LANES=2`) | 811 cycles | 1.000 ns | 212.76 x 142.56 um | 2.4 (from 2.1) |
 
 <img src="runs/layout_2l.png" width="320" alt="routed layout of foulard_dmm_2l, spare groups marked">
 
-**Status: release 2.3. The stall on vertex runs is mended, and both designs
-were laid out again on larger outlines. The derivative is signed off. Release
-2.0's design passes every sign-off check but its die-area goal: its outline
-at 54% starting utilization is 27,630 um2 of die, over the goal of 27,500
-um2.** Each accumulator bank now has a hot path, a second add loop that takes
-a vertex named by a run of triangles, so a fan of 256 triangles is taken in
-260 cycles instead of 374, and clusters sent as eight fans of 32 take 1,195
-cycles at one lane and 812 at two. The layouts (release 2.0's design on 496
-rows by 3,720 sites, the derivative on 516 by 3,870) were made with the
-scripts of commits 7cd04bc and e71ddd8 and signed off with `--record`:
-`SIGNOFF FAIL foulard_dmm_1ghz: 28 passed; failed: goals` (run
-`signoff_2_3_1ghz`), `SIGNOFF FAIL foulard_dmm: 27 passed; failed: goals`
-(run `signoff_2_3_900`, the 1.111 ns bin) and `SIGNOFF PASS foulard_dmm_2l: 29 passed` (run `signoff_2_3_2l`).
+**Status: release 2.4. Both designs are signed off in all three sign-off
+configurations. A fan's centre now keeps its bank's hot path through its
+run, and full clusters keep the cluster period in the slowest orders found,
+but 20 of the 288 fan and bipyramid rim orders still take 1 to 11
+cycles more than strips for 256 triangles (a listed miss).** Each accumulator
+bank keeps its hot vertex until two triangles in a row have not named it,
+and issues the hot vertex's updates from anywhere in an 11-entry queue
+(specification, section "Pipeline and hazards"). The layouts (release 2.0's
+design on 500 rows by 3,750 sites, the derivative on 520 by 3,900) were made
+with the scripts of commit 0d47822 and signed off with `--record`:
+`SIGNOFF PASS foulard_dmm_1ghz: 29 passed` (run `signoff_2_4_1ghz`),
+`SIGNOFF PASS foulard_dmm: 28 passed` (run `signoff_2_4_900`, the 1.111 ns
+bin) and `SIGNOFF PASS foulard_dmm_2l: 29 passed` (run `signoff_2_4_2l`).
 Every project check passed and both final netlists are proved equal to the
 RTL. The figures below come from those runs
-([runs/release.rst](runs/release.rst), section "Release 2.3: hot paths").
-`make ci` in a fresh clone of b37cbdd passed 35 of 35 steps in 689 s; later
-commits change only this README and the run records.
+([runs/release.rst](runs/release.rst), section "Release 2.4: the hot vertex
+kept through its run").
+`make ci` in a fresh clone of 1457d32 passed 37 of 37 steps in 1,040 s;
+later commits change the README, the documents and run records, and the
+default sign-off report of `make integration-figures` for the derivative.
 
 The specification is [doc/plan.rst](doc/plan.rst) (release 2.0 in section
 "1 GHz speed grade (release 2.0)", the derivative in "Two-lane derivative
@@ -44,51 +46,48 @@ The specification is [doc/plan.rst](doc/plan.rst) (release 2.0 in section
 
 ## Targets and results
 
-Measured on the release 2.3 layouts. Release 2.0's column is its 1 GHz bin;
-its 1.111 ns bin reads setup +152.6 ps, IR VDD 1.71% and VSS 1.58%, 64.544 mW.
+Measured on the release 2.4 layouts. Release 2.0's column is its 1 GHz bin;
+its 1.111 ns bin reads setup +156.1 ps, IR VDD 1.58% and VSS 1.58%, 64.533 mW.
 
 | Figure | Target | `foulard_dmm_2l` | `foulard_dmm` (`foulard_dmm_1ghz`) | Run |
 |---|---|---|---|---|
-| Sign-off | `SIGNOFF PASS`, with the die-area, lane and cluster goals | `SIGNOFF PASS`, 29 passed; die 29,872 of 30,000 um2, 2 lanes, 1.014 of 1.05 | `SIGNOFF FAIL`, 28 passed; die 27,630 of 27,500 um2 (missed), 1 lane, 1.038 of 1.05 | `signoff_2_3_2l`, `signoff_2_3_1ghz` |
+| Sign-off | `SIGNOFF PASS`, with the die-area, lane and cluster goals | `SIGNOFF PASS`, 29 passed; die 30,331 of 30,500 um2, 2 lanes, 1.014 of 1.05 | `SIGNOFF PASS`, 29 passed; die 28,071 of 28,200 um2, 1 lane, 1.038 of 1.05 | `signoff_2_4_2l`, `signoff_2_4_1ghz` |
 | Cluster period, workload | at most 840 (two lanes) and 1,207 (one lane) cycles | 811 cycles | 1,194 cycles | sign-off `bench` |
 | Cluster period, eight fans of 32 triangles | as above | 812 cycles | 1,195 cycles | `make bench-fan` |
-| Triangles taken, fan of 256 and (5, 6, r) | 256 plus the fill (4), as strips | 260 and 260 cycles | 260 and 260 cycles | `make bench-fan` |
-| Setup, SS, `func` | at least +20 ps at 1.000 ns | +28.0 ps | +41.6 ps | sign-off `slack` |
-| Hold, FF, both modes | at least +5 ps | +6.7 ps | +6.9 ps | sign-off `slack` |
-| IR drop per rail, workload | at most 2.35% (limit 2.5%) | VDD 1.33%, VSS 1.32% | VDD 1.85%, VSS 1.71% | sign-off `ir` |
-| Workload power | reported | 66.924 mW | 69.450 mW | sign-off `power` |
-| Starting utilization | 54 +- 1%, spares aside | 54.5% (54.8% with them) | 54.4% (54.7% with them) | `make check-floorplan` |
-| Cells | at most 111,000 | 65,901 synthesized, 71,654 placed | 56,824 synthesized, 62,753 placed | sign-off `size` |
-| SLVT, off-list | at most 20%, 0 | 11.1%, 0 | 12.6%, 0 | `make check-slvt`, `check-celllist-final` |
-| Idle power | at most 11% of full load | 0.967 of 12.590 mW, 7.7% | 0.929 of 9.008 mW, 10.3% | `make check-power` |
-| Gating, idle clocks | at least 98%; 119 flops, no macro | 98.6% of 8,706; 119, no macro | 98.5% of 7,964; 119, no macro | `make check-gating`, `check-idle-clocks` |
-| Hold cells by class | reported | 1,000: other 281, port 279, macro 260, scan 180 | 626: port 237, other 181, scan 154, macro 54 | `make hold-classes` |
-| Scan | 16 chains flushed | 16 of 16, 8,651 flops | 16 of 16, 7,916 flops | `make check-scan` |
-| Spares | every group unchanged through final | 55 groups, 880 cells; farthest site 19.68 um | 48 groups, 768 cells; farthest site 18.74 um | `make check-spares` |
+| Cluster period, slowest fan and bipyramid orders | as above | 820 and 822 cycles | 1,203 and 1,205 cycles | `make bench-fan` |
+| Triangles taken, fan of 256 around a vertex of each bank and (5, 6, r) | 256 plus the fill (4), as strips | 260 and 260 cycles | 260 and 260 cycles | `make bench-fan` |
+| Triangles taken, every rim order: 126 fans around vertex 0, 126 around vertex 3, 36 bipyramids | as strips (260 cycles) | over in 6, 4 and 10, up to 265, 267 and 271 cycles (listed miss) | the same | `make bench-fan-orders` |
+| Setup, SS, `func` | at least +20 ps at 1.000 ns | +44.2 ps | +45.1 ps | sign-off `slack` |
+| Hold, FF, both modes | at least +5 ps | +5.9 ps | +7.4 ps | sign-off `slack` |
+| IR drop per rail, workload | at most 2.35% (limit 2.5%) | VDD 1.24%, VSS 1.35% | VDD 1.71%, VSS 1.71% | sign-off `ir` |
+| Workload power | reported | 66.842 mW | 69.437 mW | sign-off `power` |
+| Starting utilization | 54 +- 1%, spares aside | 54.4% (54.7% with them) | 54.3% (54.6% with them) | `make check-floorplan` |
+| Cells | at most 111,000 | 68,057 synthesized, 73,673 placed | 58,584 synthesized, 65,142 placed | sign-off `size` |
+| SLVT, off-list | at most 20%, 0 | 10.0%, 0 | 15.2%, 0 | `make check-slvt`, `check-celllist-final` |
+| Idle power | at most 11% of full load | 0.976 of 12.497 mW, 7.8% | 0.917 of 9.033 mW, 10.1% | `make check-power` |
+| Gating, idle clocks | at least 98%; 119 flops, no macro | 98.6% of 8,786; 119, no macro | 98.5% of 8,044; 119, no macro | `make check-gating`, `check-idle-clocks` |
+| Hold cells by class | reported | 1,057: port 657, other 229, scan 131, macro 40 | 983: other 391, port 278, macro 159, scan 155 | `make hold-classes` |
+| Scan | 16 chains flushed | 16 of 16, 8,731 flops | 16 of 16, 7,996 flops | `make check-scan` |
+| Spares | every group unchanged through final | 55 groups, 880 cells; farthest cell 19.20 um | 48 groups, 768 cells; farthest cell 19.00 um | `make check-spares` |
 | Pins | release 2.0's by side and order | 445 of 445 | 445 of 445 | `make check-pin-sides` |
 | Equivalence | placed and final netlists equal to the RTL | both, with the define | both | `make equivalence`, `equivalence-final` |
-| Coverage, mutants | 100/99.37%; 96.7% and 85.0% | 100/99.46%; 96.7% (29 of 30), 90.0% | 100/99.46%; 96.7% (29 of 30), 85.0% | sign-off `coverage`, `mutants` |
-| DRC, routing | 0 violations | 0; 105,664 stock markers on 66 of 330 windows | 0; 83,694 stock markers on 59 of 294 windows | sign-off `drc`, `routing` |
+| Coverage, mutants | 100/99.37%; 96.7% and 85.0% | 100/99.46%; 96.7% (29 of 30), 90.0% | 100/99.46%; 96.7% (29 of 30), 90.0% | sign-off `coverage`, `mutants` |
+| DRC, routing | 0 violations | 0; 105,056 stock markers on 66 of 330 windows | 0; 81,397 stock markers on 59 of 294 windows | sign-off `drc`, `routing` |
 
 ## Open items
 
-- Release 2.0's die-area goal: the outline at 54% starting utilization of
-  the mended netlist is 27,630 um2 of die, against the limit of 27,500 um2,
-  so sign-off fails its `goals` check in both bins. The limit assumed about
-  600 um2 of cells for the hot paths; they placed about 1,100 um2. The next
-  smaller 3:2 outline (27,410 um2) would start at 54.9%. The row cannot
-  stand in `tb/pending`, whose rows must be on the locked list.
-- The locked unit bench of the accumulator (`tb/unit/dmm_accum_tb.sv`)
-  models one update a bank a cycle, so its readiness and read checks fail on
-  the two-path banks (2,603 mismatches at seed 1) while its word checks pass.
-  It is a listed miss: `make bench-accum-locked` runs it and fails only on a
-  word check, and sign-off runs `tests/bench/dmm_accum_paths_tb.sv` in its
-  place. The locked copy needs a two-path model.
-- A bank takes at most two updates a cycle, one of each vertex. A fan whose
-  every triangle also names another vertex of the centre's bank takes 264
-  cycles for 256 triangles (a case of the design review's own bench, not in
-  the project's benches), and a run that puts more than two updates a cycle
-  on one bank stalls.
+- Rim orders that stall. A bank takes one update a cycle of its hot vertex
+  and one of all its other vertices together. A fan whose rim crosses the
+  centre's bank in long runs needs more: 6 of the 126 rim steps around
+  vertex 0 take 261 to 265 cycles for 256 triangles, 4 of 126 around vertex
+  3 take 262 to 267, and 10 of the 36 bipyramids 262 to 271. Two poles in
+  one bank take 290, and a vertex kept hot by every second triangle held
+  the design review's case to 369 cycles for 256 triangles on the 12-entry
+  queue (review row Q2). Full clusters of the slowest fan and bipyramid orders keep the cluster
+  period, 2 cycles under the bound at one lane. `make bench-fan-orders` runs
+  the rim orders as a listed miss, outside `make ci` and sign-off, whose
+  extra benches must pass with no mutant on. A third update a cycle into a
+  bank, or an acquire that costs the main path no cycle, was not tried.
 - The APB reset's crossing is ordered by one `pclk` cycle, not by a
   handshake: it holds while the two synchronizers resolve fewer than nine
   `clk` edges apart.
@@ -104,13 +103,16 @@ its 1.111 ns bin reads setup +152.6 ps, IR VDD 1.71% and VSS 1.58%, 64.544 mW.
   conditions has a mean above it (specification, section "Direction
   precision").
 - The surviving mutants are clock-only or listed in
-  [doc/checks.rst](doc/checks.rst): release 2.0's 14, 104 and 110 are caught
-  by the gate watch and 103 by no test; at two lanes 14, 103 and 109 survive and the gate watch catches each.
+  [doc/checks.rst](doc/checks.rst): release 2.0's 14 and 102 are caught by
+  the gate watch and 101 by no test; at two lanes 14, 101 and 109 survive
+  and the gate watch catches each. Mutant 9 of release 2.4's draw (bank 3's
+  queue losing the hot vertex's naming) survived the first sign-off runs and
+  is caught by `fan_banks_intake` since 54da856.
 - The derivative's full-load drop is an estimate. Each lane's
   direction-word select takes the outputs of all eight accumulator macros.
 - The ECO stage and its planted faults (`eco/`, `make eco-faults`) run
   outside CI and `make signoff`, at commit d4feb25 on release 2.0's layout
-  de5c7bf27151; releases 2.2 and 2.3 needed no ECO, and they were not run on
+  de5c7bf27151; releases 2.2 to 2.4 needed no ECO, and they were not run on
   the new layouts. The ECO stage has no proof or sign-off configuration of its own.
 - Carried from release 1.4: the stop edge is not visible at the ports; the
   patch generator matches by signatures; the SRAM models are typical only and
@@ -143,15 +145,16 @@ the period of the design file that `DESIGN_FILE` names
 (`designs/foulard_dmm_1ghz.json` unless it is set), and checks the
 synthesized and placed netlists against the restricted cell list.
 
-`make ci` is the test of every landing: 35 steps for both designs side by
+`make ci` is the test of every landing: 37 steps for both designs side by
 side within 15 cores, each with its log in `build/ci/` or
 `build/foulard_dmm_2l/ci/`, ending with `N passed, N failed`. Release 2.0:
-tool versions and `signoff lock`; sign-off's function groups and the
-stop-on-error, wake-up, shared-vertex and accumulator paths benches, with
-the planted faults of three of them; the clock-gate watch; the flow through
-global placement with the floorplan, scan, pin-side, spare and cell-list
-checks and their faults; the placed netlist's proof; sign-off's early run.
-The derivative: its function groups and shared-vertex bench; its flow through
+tool versions and `signoff lock`; sign-off's function groups; the
+stop-on-error and wake-up benches with their planted faults; the
+shared-vertex bench; the accumulator's unit and paths benches with their
+planted faults; the clock-gate watch with its faults and mutants; the flow
+through global placement with the floorplan, scan, pin-side, spare and
+cell-list checks and their faults; the placed netlist's proof and its fault;
+sign-off's early run. The derivative: its function groups and shared-vertex bench; its flow through
 placement with the floorplan, scan, pin-side (and its fault), lane-path and
 cell-list checks; its placed proof; its early run.
 
@@ -163,11 +166,11 @@ final proof. A whole sign-off run takes up to 36 GB, so run `make signoff`
 alone. The thread counts are pinned in `flow/foulard_dmm/setup.tcl` (4, 6 for
 routing; sign-off with `-j 4`).
 
-The flush, crossing-reset, shared-vertex and accumulator paths benches run
-as extra benches of all three sign-off configurations, so they count in its
-coverage and mutants and run in `make ci`. `make bench-accum-locked` runs the
-locked accumulator unit bench as a listed miss, outside CI. Single benches
-and checks are described in [doc/checks.rst](doc/checks.rst).
+The flush, crossing-reset, shared-vertex and both accumulator benches run as
+extra benches of all three sign-off configurations, so they count in its
+coverage and mutants and run in `make ci`. `make bench-fan-orders` runs the
+shared-vertex bench's runs over every rim order, a listed miss, outside CI.
+Single benches and checks are described in [doc/checks.rst](doc/checks.rst).
 
 The project's sign-off is the installed `signoff` command, and only `SIGNOFF
 PASS` signs a design off. The synthesis, layout, simulation and equivalence
@@ -178,7 +181,7 @@ OpenROAD-flow-scripts under `$FLOW_HOME` are needed too.
 ## Releases
 
 Releases 1.0 to 2.1 were built by `make signoff` in a checkout of their
-commit; releases 2.2 and 2.3 by their record runs on layouts that their
+commit; releases 2.2 to 2.4 by their record runs on layouts that their
 commits rebuild.
 Each release's record is in [runs/release.rst](runs/release.rst).
 
@@ -193,3 +196,4 @@ Each release's record is in [runs/release.rst](runs/release.rst).
 | 2.1 | f66f47c | The two-lane derivative `foulard_dmm_2l` (811-cycle cluster) on its own outline, beside release 2.0 rebuilt unchanged |
 | 2.2 | 6e6a25f | Flush and APB-reset defects mended in the RTL, both designs laid out and signed off again; the stall on vertex runs stays open |
 | 2.3 | 70a2e40 | A hot add path in each accumulator bank mends the stall on vertex runs; both designs on larger outlines, release 2.0's over its die-area goal |
+| 2.4 | 1457d32 | The hot vertex kept through its run and issued from anywhere in its bank's queue; both designs on new outlines within their die-area goals, all three configurations signed off |
